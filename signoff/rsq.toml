@@ -1,0 +1,52 @@
+include = "signoff/rsq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rsq/1_synth/rsq_top.v"
+def = "build/rsq/5_place.def"
+gds = "build/rsq/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsq_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rsq_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsq_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are swapped in and stitched by the layout flow; the RTL leaves scan_in unread and scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ctl_rst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous reset pins, each released through the two-flop rsq_reset_sync of its clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ctl_rst_n"]
+modes = ["shift"]
+reason = "with scan_mode high the synchronizers pass the pins straight through, and the tester drives them as timed inputs on the scan clocks"
+
+[power]
+workload = "test=workload"
