@@ -1,0 +1,41 @@
+# Synthesis at the slow corner, run by gatesyn
+
+set out $::env(SYNTH_OUT)
+file mkdir $out
+set_thread_count $::env(THREADS)
+
+# Libraries
+foreach lib $::env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# Design
+set options [list -top $::env(SYNTH_TOP)]
+foreach parameter $::env(SYNTH_PARAMS) {
+    lappend options -parameter $parameter
+}
+read_rtl {*}$options {*}$::env(SYNTH_RTL)
+
+# Registers keep their names and their polarity, so that the sign-off rtl
+# check and eqcheck can pair them with the RTL one to one.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Enables of register groups that the RTL leaves ungated get inferred gates.
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+write_hints $out/hints
+write_netlist $out/rsq_top.v
+
+# Reports
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_design_area > $out/area.txt
+report_checks -path_count 20 > $out/paths.txt
+report_checks -path_count 200 -format end > $out/endpoints.txt
+report_estimate -path_count 4 > $out/estimate.txt
