@@ -339,6 +339,8 @@ class Event:
     def text(self) -> str:
         words = [self.kind]
         words += [f"{name}={value}" for name, value in self.fields.items()]
+        if self.group is not None:
+            words.append(f"group={self.group}")
         return " ".join(words)
 
 
@@ -376,7 +378,7 @@ def read_case(path) -> Case:
             outcomes[-1].append(line)
         else:
             fields = parse_fields(words[1:])
-            group = fields.pop("par", None)
+            group = fields.pop("group", None)
             events.append(Event(kind, fields, group, number_of_line))
     return Case(name, comments, hold_queues, events, outcomes)
 
@@ -467,9 +469,12 @@ def run_events(events, hold_queues=HOLD_QUEUES):
             else:
                 apply_step = list(orders(step))
             for order in apply_step:
-                new_block = copy.deepcopy(block)
-                new_stamped = dict(stamped)
-                new_stamping = list(stamping)
+                if len(apply_step) == 1:
+                    new_block, new_stamped, new_stamping = block, stamped, stamping
+                else:
+                    new_block = copy.deepcopy(block)
+                    new_stamped = dict(stamped)
+                    new_stamping = list(stamping)
                 stamps = {}
                 for event in step:
                     if event.kind == "timeout":
