@@ -1,0 +1,134 @@
+# Pontefract-RSQ: RTL to placed layout, equivalence and sign-off
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+MAKEFLAGS += --no-builtin-rules
+
+TOP := rsq_top
+BUILD := build/rsq
+THREADS := 4
+
+include tools/tools.mk
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF := $(PLATFORM_DIR)/lef
+VTS := LVT RVT SLVT
+kit_libs = $(foreach vt,$(VTS),\
+    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# The SRAMs have one typical view, which serves every corner.
+MACROS := fakeram_256x64 fakeram_256x128 fakeram7_256x32
+MACRO_LIBS := $(MACROS:%=$(KIT_LIB)/%.lib)
+MACRO_LEFS := $(MACROS:%=$(KIT_LEF)/%.lef)
+MACRO_MODELS := $(MACROS:%=tb/macros/%.v)
+
+LIBS_SLOW := $(call kit_libs,SS) $(MACRO_LIBS)
+LIBS_TYPICAL := $(call kit_libs,TT) $(MACRO_LIBS)
+LIBS_FAST := $(call kit_libs,FF) $(MACRO_LIBS)
+TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+export PLATFORM_DIR LIBS_SLOW LIBS_TYPICAL LIBS_FAST TECH_LEF CELL_LEFS MACRO_LEFS THREADS
+
+# Sources
+RTL := rtl/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+# A stage waits on a stamp that holds the hash of its inputs and settings.
+# The stamp is rewritten only when that hash changes, so a stage is redone
+# when the content of an input changes, never for its date alone.
+#   $(eval $(call stamp_rule,NAME,FILES,SETTINGS))  gives $(STAMPS)/NAME
+STAMPS := $(BUILD)/stamps
+define stamp_rule
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) | sed 's| .*/| |'; echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Stages from the other fragments
+-include tb/bench.mk
+-include model/model.mk
+-include flow/synth.mk
+-include flow/layout.mk
+
+.PHONY: all lint bench model synth floorplan place eqcheck early check-floorplan signoff ci
+
+all: synth place eqcheck early
+
+# Lint
+lint: $(RTL) $(MACRO_MODELS)
+	$(VERILATOR) --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+	    --top-module $(TOP) $(MACRO_MODELS) $(RTL)
+
+# Fragments that are not there yet fail rather than pass unseen.
+missing = @echo "$(1) is missing, so '$@' cannot run"; exit 1
+ifeq ($(wildcard tb/bench.mk),)
+bench: ; $(call missing,tb/bench.mk)
+endif
+ifeq ($(wildcard model/model.mk),)
+model: ; $(call missing,model/model.mk)
+endif
+ifeq ($(wildcard flow/layout.mk),)
+floorplan place check-floorplan: ; $(call missing,flow/layout.mk)
+endif
+
+# Sign-off
+SIGNOFF_CONFIG := signoff/rsq.toml
+SIGNOFF_OUT := build/signoff
+
+early: $(BUILD)/5_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+
+signoff: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/rsq
+
+# CI
+# Each step runs even when an earlier one failed, so that one landing shows
+# every failure. A step that cannot run counts as failed.
+CI_STEPS := function synth place early check-floorplan layout slack eqcheck
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== ci: $$step"; \
+	    if $(MAKE) --no-print-directory ci-$$step; then \
+	        passed=$$((passed + 1)); echo "=== ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "=== ci: $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: $(CI_STEPS:%=ci-%)
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function
+
+ci-synth: synth
+
+ci-place: place
+
+ci-early: early
+
+ci-check-floorplan: check-floorplan
+
+# Macro legality and supply connections of the placed layout
+ci-layout: $(BUILD)/5_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid --out $(SIGNOFF_OUT)/ci-layout
+
+ci-slack: $(BUILD)/5_place.odb
+	$(MAKE) --no-print-directory placed-slack
+
+ci-eqcheck: eqcheck
