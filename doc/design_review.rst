@@ -1,0 +1,244 @@
+Design review
+=============
+
+Before design work started, the plan was given with the requirements to reviewers
+who had no part in it. Each took one kind of fault across the whole design
+(ordinary operation, then limits, errors and mode changes, then the budgets),
+worked concrete cases through the plan and reported only faults it could show. The
+plan was fixed for each of them, and the specification carries the fixes. Rows R1
+to R12 are that first review.
+
+Later changes to the architecture went through the same kind of review. A second
+review of the plan and the interface contract found the cases D1 to D6. D7 and D8
+settle points that the plan had left open, and they are reviewed here the same way.
+
+The last column names the testbench run (``+test=NAME``) or the model check that
+must show the fault is gone. Results are kept with the runs, not in this table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The kit's SRAM models OR each write into the stored word and start unknown.
+       Key 0x123 with sequence 0, 1, 2 stores 3 at the second update, so packet 2
+       is judged late. The clear walk leaves X, and March C- fails its first w0
+       after w1.
+     - high
+     - Every simulation uses the project's behavioural macro models, in which a
+       write replaces the word.
+     - every run; ``+test=directed`` (key 0x123, 0, 1, 2); ``+test=mbist``, which
+       must also fail once on a model with a stuck bit
+   * - R2
+     - Key 0x155 holds P1 and P2. P0 arrives in order and releases P1, but nothing
+       moves expected past P1, so P2 waits behind itself until the timeout. A walk
+       can also miss an append that lands while it runs.
+     - high
+     - Each released packet moves expected one past itself. A continuation ahead
+       of expected stops the walk and becomes the head. Link writes wait per bank
+       and forward to reads.
+     - ``+test=directed`` (P1, P2 held, then P0; P3 appended during the release of
+       P1)
+   * - R3
+     - With LIFO free lists, a writer that moves to another bank, or a run freed
+       between two of its allocations, leaves a stale link inside a packet's chain.
+       A later release sends the wrong beats and reuses a live cell.
+     - high
+     - Each bank's free list is a FIFO. Cells are taken at the head and freed runs
+       spliced at the tail. A writer that changes bank writes one splice link.
+     - ``+test=directed`` (release read meeting a writer mid-packet);
+       ``+test=soak`` (every released beat checked, free cells back to 2,048 after
+       the drain)
+   * - R4
+     - A link read and a link write per held cell on one single-port 256x32 let a
+       held packet in at half a beat per cycle (134 Gb/s). A released chain of
+       65-byte packets left at 262 Mpps against 294 Mpps offered.
+     - high
+     - One header cell per packet, written once at the last beat. A packet's data
+       cells are a run from one free list, whose links already chain it. The header
+       comes from another bank, the engine reads the next header while data
+       streams, and free cells are read ahead.
+     - ``+test=workload`` (one key held at line rate with 64- and 65-byte packets,
+       held-in and released-out rates)
+   * - R5
+     - A queue at its cell limit gets one more packet. The head was released and
+       the new packet followed it ahead of the rest, so ``tm`` carried P1, P21,
+       P2 to P20.
+     - high
+     - A give-up sends the whole queue under one merge ticket, ahead of the new
+       packet's ticket, and expected moves past both.
+     - ``+test=giveup`` (queue filled to ``QUEUE_LIMIT``, then one more)
+   * - R6
+     - A core reset alone while key K has packets 33 to 39 in the return paths.
+       Afterwards 36 to 39 are held as early against expected 0, go out in the
+       middle of the new flow, and stale packets fill the table.
+     - high
+     - A two-bit reset epoch in tag bits [23:22], stepped by a core reset alone.
+       A packet of another epoch goes out as late and is never held.
+     - ``+test=resets`` (core reset alone in mid-traffic, packets of one key in
+       both return paths)
+   * - R7
+     - Expected 3, packet 3 lost in software, 5 back from the fast path, then 4
+       from software. 4 was appended behind 5, so the timeout sent 5 and then 4 as
+       late.
+     - high
+     - Software packets go ahead of the fast-path run in the queue. Superseded by
+       D1, which keeps one chain per stream.
+     - ``+test=directed`` (5 fast, then 4 software, 3 lost; ``tm`` carries 4, 5
+       after the timeout)
+   * - R8
+     - A timeout is posted in the cycle the missing packet arrives. The arrival
+       releases the head, then the stale timeout releases it again, so it appears
+       twice and its cells are freed twice.
+     - high
+     - A releasing flag per entry, which the scanner skips. A timeout carries the
+       stamp it saw, and E1 drops a stale one.
+     - ``+test=timeout`` (short timeout, missing packet in the expiry cycle);
+       ``+test=soak`` (random losses, short timeouts, no duplicate); model
+       ``rsq_pipeline``
+   * - R9
+     - ``tm_ready`` falls while a released chain streams through a two-entry skid.
+       The read already issued leaves the macro with nowhere to go and is lost.
+       Credits on two entries would cap releases at two thirds of line rate.
+     - high
+     - The ``tm`` output stage is a FIFO that holds every beat already read, and
+       the engine reads only against free entries.
+     - ``+test=backpressure`` (random ``tm_ready`` during releases, every beat
+       checked)
+   * - R10
+     - After MBIST the link memories hold the last background, so every next-cell
+       pointer is wrong when traffic starts without a core reset.
+     - high
+     - The clear walk and free-list rebuild also run when ``mbist_mode`` falls.
+     - ``+test=mbist`` (traffic after the test, no core reset)
+   * - R11
+     - Lookup, decision and entry write of the hold-queue table in one cycle take
+       about 1,130 ps at 128 entries on LVT (-180 ps), and -218 ps at 160.
+     - high
+     - Lookup and decision in E1, entry write in E2, with a same-key bypass into
+       the next lookup and an at-limit flag per entry.
+     - placed timing at the slow corner with scan and clock gates; synthesis
+       timing at ``HOLD_QUEUES`` = 160
+   * - R12
+     - The in-order packet that triggers a release leaves first, so a 1,518-byte
+       trigger puts the first held beat on ``tm`` 50 cycles after the decision.
+     - medium
+     - No design change. The bound can only hold with nothing ahead in the merge,
+       so the held-packet latency is measured from the decision for a release
+       with nothing ahead of it, from the farthest bank.
+     - ``+test=latency`` (timeout releases and released chains from the farthest
+       bank)
+
+The first review also checked these figures and found them closing on its own hand
+estimates: 30,899 um2 of macros and a 345 x 215 um core at 62%, about 20 um for
+each pin channel with ten macros a tier, 1,051 west and 987 east pins on M4 and M6,
+the farthest-bank read at about 700 ps, about 35 ps to spare from ``tm_ready`` to
+the output stage on LVT, about 170 ps on the link-to-address path of a release, and
+about 5,120 cycles of MBIST. The specification derives each of them again.
+
+Changes after the plan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Flows A and C share a 12-bit key. 0 is a miss of C, 1 to 10 hits of A, 11 a
+       miss of C and 12 a hit of C. The fast path returns 1 to 10 and 12, held as
+       the fast run. Software returns 0, which starts the release, and then 11
+       while the release is still walking. 11 lies above the fast-run head, so it
+       cannot be inserted in one chain, and the give-up sends 12 ahead of 11
+       although nothing was lost.
+     - high
+     - Two chains per queue, one per return stream, each append-only. A release
+       takes whichever head equals expected and looks at both heads again after
+       each packet. A timeout jumps to the nearer head. A give-up merges both
+       chains in sequence order.
+     - ``+test=shared_key`` (``tm`` carries 0 to 12, nothing late, no give-up);
+       model ``rsq_protocol``
+   * - D2
+     - After a core reset the epoch is 1. A control reset alone clears it to 0
+       while packets of epoch 1 are in the return paths. They all go out late
+       although the core lost nothing, and after the next core reset the old
+       epoch-1 packets match again and are held against fresh state.
+     - high
+     - The epoch is cleared only while both resets are asserted together. A
+       control reset alone keeps it, and a core reset alone steps it.
+     - ``+test=resets`` (control reset alone after a core reset, packets in
+       flight stay in order and not late)
+   * - D3
+     - Expected 0, packet 0 lost, single-beat packets 1 to 511 held. Packet 512
+       arrives with ``d`` = 512 and goes out as late, ahead of 511 older packets.
+     - medium
+     - Packets are held only up to 383 ahead. ``d`` from 384 to 511 gives the
+       queue up, so a long hold is released before newer packets could count as
+       late.
+     - ``+test=window`` (``d`` = 383, 384, 511 and 512); ``+test=giveup`` (hold
+       of 1 to 383, then 384)
+   * - D4
+     - Key A from ``ae_rx`` is allocated by E2 in the cycle in which key B from
+       ``sw_rx`` is in E1. E1 still sees the entry as free, both keys take it,
+       and A's chain is lost. The same-key bypass does not catch it because the
+       keys differ.
+     - high
+     - E1 leaves the entry that E2 is allocating out of its free-entry choice and
+       its table-full test, whatever its key.
+     - ``+test=directed`` (two new keys on the two streams in consecutive cycles);
+       model ``rsq_pipeline``
+   * - D5
+     - A 288-beat packet from ``ae_rx`` is being held when the packet before it
+       arrives in order. The release reads its header cell before the last beat
+       has written it, sends stale beats and frees cells that the writer still
+       fills.
+     - high
+     - No packet is released, by a release, a timeout or a give-up, before its
+       last beat and header are written. The release engine waits for the writer.
+     - ``+test=directed`` (release reaching a packet still arriving, data
+       checked); model ``rsq_pipeline``
+   * - D6
+     - The action engine resets in the middle of a packet and starts again with a
+       first beat on ``ae_rx``. The held packet that was being written never ends,
+       so the writer never finishes, and by D5 the release of that key waits
+       forever. After a core reset of the block, continuation beats arrive with no
+       first beat.
+     - medium
+     - After a core reset each input drops beats until the next first beat. A
+       first beat on an input with an unfinished packet makes the input slice
+       insert one closing beat (``eop`` = 1, ``empty`` = 31, data zero), counted
+       in ``CUT_COUNT``. Outputs cut by a core reset start again with a first beat.
+     - ``+test=cuts`` (core reset mid-packet on ``ae_rx`` and on ``tm``; first
+       beat into an unfinished input packet)
+   * - D7
+     - The table is full, key K has no queue, expected is 3 and packet 5 arrives.
+       The plan's give-up has no chain to send and no rule for expected. If 5 is
+       sent and expected stays 3, then after 3 and 4 packet 6 is held waiting for
+       5, which has already gone, until the timeout.
+     - medium
+     - The give-up causes are listed in the specification. With no queue and the
+       table full, only the arriving packet is sent, expected becomes its number
+       plus one, and ``OVERFLOW_COUNT`` counts it.
+     - ``+test=giveup`` (each cause, the table filled with ``HOLD_QUEUES`` + 1
+       keys); model ``rsq_protocol``
+   * - D8
+     - With ``mbist_mode`` high, a beat accepted on ``cls`` reads the ingress state
+       while the collar drives the macro, and leaves stamped with a test
+       background for its sequence number.
+     - medium
+     - No stream input is ready while ``mbist_mode`` is high. When it falls, the
+       clear walk and the free-list rebuild run as after a core reset, and the
+       counters and the epoch are kept.
+     - ``+test=mbist`` (stream inputs offered during the test, traffic after it)

@@ -1,0 +1,657 @@
+Pontefract-RSQ specification
+============================
+
+Pontefract-RSQ puts packets of one 200GbE port back into per-key order at the
+egress of the SmartNIC. The classifier hands us every packet with its 5-tuple. We
+hash the 5-tuple to a 12-bit key, stamp a 10-bit sequence number that counts per
+key, and send the packet to the action engine when the flow table hit, or to the
+software path when it missed. Once software installs the rule, later packets of
+the same key take the fast path and can overtake the ones still in software. Both
+paths return on the east side, where we compare each packet with the number its
+key expects next. An in-order packet goes straight on to the traffic manager, an
+early one waits in a hold queue until the gap is filled, and a late one is sent on
+with a flag and counted.
+
+The block is one flat level named ``rsq`` (top module ``rsq_top``) on ASAP7 at
+1.05 GHz, with about 82,000 cells and 46 SRAM macros, full scan and memory BIST.
+The chip has two instances, one for each 200GbE port.
+
+What the block shows at its ports and registers is defined in the interface
+contract, `interface.rst <interface.rst>`_. This document gives the design behind
+it, with the sizes and margins worked out. The egress pipeline is described cycle
+by cycle in `egress_microarchitecture.rst <egress_microarchitecture.rst>`_, and the
+notes for the chip team are in `integration.rst <integration.rst>`_.
+
+
+Clocks, resets and modes
+------------------------
+
+============  ==================  ===========================================
+clock         period              drives
+============  ==================  ===========================================
+``core_clk``  952 ps (1.05 GHz)   every datapath, the state memories, the MBIST
+                                  controllers and the counters
+``ctl_clk``   1904 ps (525 MHz)   the AXI4-Lite slave and the configuration
+                                  registers
+============  ==================  ===========================================
+
+Both clocks come in on north pins. ``ctl_clk`` is divided outside the block from
+the same source, and each of its rising edges falls on a rising edge of
+``core_clk``. We therefore time paths between the domains as ordinary single-cycle
+paths of the faster clock and use no synchronizer between them. There are no
+asynchronous clocks.
+
+Each domain has its own reset pin (``core_rst_n``, ``ctl_rst_n``), asserted
+asynchronously and released through a two-stage synchronizer (``rsq_reset_sync``).
+Every other flop uses the synchronized reset synchronously, because ASAP7's scan
+flops have no asynchronous reset. In scan mode the synchronizer passes the pin
+straight through. The reset synchronizers are the only flops left out of the scan
+chains.
+
+A core reset alone drops every packet inside the block. Packets that were already
+in the action engine or the software path still come back afterwards, and their
+sequence numbers belong to the state we just lost. We tell them apart with a two-bit
+reset epoch carried in every block tag. A core reset alone steps the epoch, and the
+egress sends any packet of another epoch straight on as late, without holding it.
+A control reset alone keeps the epoch, since the core state that the epoch guards
+has not changed. The epoch returns to zero only while both resets are asserted
+together. After a core reset the block walks all 256 words of every state memory to
+zero and rebuilds the hold-buffer free lists, and no stream input is ready until
+``STATUS.init_done`` rises. The counters live in the core domain and only a core
+reset clears them. The configuration registers live in the control domain and only
+a control reset returns them to their defaults, while traffic goes on.
+
+=========  ==============================  ================================================
+mode       clocks                          purpose
+=========  ==============================  ================================================
+func       952 and 1904 ps                 traffic
+mbist      952 and 1904 ps                 at-speed memory test, started and read over AXI
+shift      5 ns on both clock pins         scan shift. ``scan_en`` is left free in timing,
+           (200 MHz)                       so capture at 200 MHz is timed as well.
+=========  ==============================  ================================================
+
+While ``mbist_mode`` is high, no stream input is ready and the collars own the
+macros. When it falls, the clear walk and the free-list rebuild run again as after a
+core reset, because the test leaves its last background in every macro, the link
+memories included. The counters and the epoch are kept.
+
+
+Units and pipeline
+------------------
+
+==========================  ====================================  ======  ===============================================
+unit                        module                                clock   content
+==========================  ====================================  ======  ===============================================
+stream slices               ``rsq_stream_slice``                  core    two-entry skid register on each stream port,
+                                                                          with the input rules on ``cls``, ``ae_rx`` and
+                                                                          ``sw_rx``
+ingress tagger              ``rsq_ingress_tagger``                core    CRC-16, sequence stamping, steering to
+                                                                          ``ae_tx`` or ``sw_tx``
+ingress state               ``rsq_ingress_state``                 core    2 x 256x128 with a word write buffer and
+                                                                          forwarding
+egress key pipeline         ``rsq_egress_key_pipeline``           core    event choice, next-expected access, decision
+next-expected state         ``rsq_next_expected``                 core    4 x 256x64 with a word write buffer and
+                                                                          forwarding
+hold-queue table            ``rsq_hold_queue_table``              core    ``HOLD_QUEUES`` entries in flops,
+                                                                          lookup-and-allocate, timeout scanner
+hold buffer                 ``rsq_hold_buffer``,                  core    8 banks of 4 x 256x64 data and 1 x 256x32
+                            ``rsq_hold_bank``                             links, free lists
+release engine              ``rsq_release_engine``                core    walks held chains and feeds released beats
+                                                                          to the merge
+egress merge                ``rsq_egress_merge``                  core    bypass, software-return and released packets
+                                                                          into ``tm``, in decision order
+core control                ``rsq_core_ctrl``                     core    epoch, clear walk start, counters, BIST start
+                                                                          and cycle count
+control registers           ``rsq_axi_regs``                      ctl     AXI4-Lite slave, configuration and status
+MBIST                       ``rsq_mbist_ctrl``,                   core    ten March C- controllers and one collar per
+                            ``rsq_mbist_collar``                          macro
+wrappers                    ``rsq_sram_*``, ``rsq_clock_gate``,           the only modules that name kit cells or macros
+                            ``rsq_reset_sync``
+==========================  ====================================  ======  ===============================================
+
+``HOLD_QUEUES`` is the one sizing parameter. It sets how many keys can resequence at
+the same time, not the rate. It is planned at 128 and accepted from 48 to 160, and
+it is set once after the first synthesis to bring the block nearest 82,000 cells.
+
+Ingress
+~~~~~~~
+
+The key is bits [11:0] of the CRC-16 of the 5-tuple (``cls_tag[103:0]``). The
+per-key next-sequence counts sit in two 256x128 macros. Key bit 11 picks the macro,
+bits [10:3] the word and bits [2:0] one of eight 16-bit lanes, of which the count
+uses the low ten bits. The macros have no write mask, so every update is a
+read-modify-write of the whole word, and two keys in one word share its entry in
+the write buffer. The tagger takes one packet every cycle while consecutive keys
+fall in different macros, and never fewer than one every two cycles. A 200GbE
+packet is at least 64 bytes, which is two beats, so this is line rate.
+
+Egress decision
+~~~~~~~~~~~~~~~
+
+Each return stream feeds a beat FIFO of a few entries. The decision runs in three
+stages:
+
+* E0 picks one event per cycle: a first beat from ``ae_rx`` or ``sw_rx`` (taken in
+  turn when both wait), a release continuation, or a timeout. It issues the
+  next-expected read (bank = key[1:0], word = key[9:2], lane = key[11:10]).
+* E1 takes the word from the macro or from the write buffer, computes
+  ``d = (seq - expected) mod 1024``, looks the key up in the hold-queue table and
+  decides. It writes the new expected value into the write buffer.
+* E2 writes the table entry. A same-key bypass from E2 into the next E1 lookup lets
+  back-to-back events of one key see each other. E1 also leaves out of its
+  free-entry choice, and out of its table-full test, the entry that E2 is allocating
+  in the same cycle, whatever key that entry is for.
+
+The write buffer holds recent words, drains into any bank that E0 is not reading,
+and forwards to reads. It stalls E0 only when it is full, which needs many different
+keys of one bank in a row. Even then the pipeline makes one decision every two
+cycles.
+
+The outcome for each value of ``d`` is in the interface contract, and the reasons
+for the bounds are under Sequence window below.
+
+Hold queues
+~~~~~~~~~~~
+
+A key with held packets owns one entry of the hold-queue table. The entry keeps two
+chains, one for each return stream. Each return path keeps the order of a key's
+packets, so each chain is in sequence order when we only ever append to its tail.
+We do not assume anything about how the two streams interleave. Two flows can share
+a 12-bit key, and then one flow's software packets can lie above the other flow's
+fast-path packets.
+
+For example, let flows A and C share a key. Packet 0 is a miss of C, 1 to 10 are
+hits of A, 11 is a miss of C and 12 is a hit of C. The fast path returns 1 to 10 and
+12 first, and they go on the ae chain. Software then returns 0, which is in order
+and releases 1 to 10, and 11, which goes on the sw chain while that release is still
+walking. Expected reaches 11, the sw head is released, and then 12 from the ae chain.
+``tm`` carries 0 to 12 in order, with nothing late and no give-up.
+
+A release takes whichever chain head equals expected, moves expected one past it,
+and then looks at both heads again. It stops when neither head is expected, and
+the queue restarts its timer. A timeout makes expected jump to the nearer head, the
+one with the smaller distance ahead of expected, and starts a release from there.
+
+An early packet that cannot be held causes a give-up. The causes are:
+
+* the key has no queue and the table is full
+* the queue already holds ``QUEUE_LIMIT`` cells
+* the buffer reserve is reached (free cells, less 289 for each packet being written,
+  are below 289)
+* the sequence number is not beyond the tail of its stream's chain
+* ``d`` is in 384 to 511
+
+A give-up sends the held packets of both chains merged in sequence order under one
+merge ticket, then the packet that could not be held, and moves expected one past
+the furthest of them. With no queue (the first cause) only the arriving packet is
+sent, and expected becomes its sequence number plus one.
+
+Each entry holds valid, the key, for each chain its head and tail header cells with
+their sequence numbers, a timer stamp, a cell count, and the releasing and at-limit
+flags. The releasing flag makes the timeout scanner skip the entry. A timeout event
+carries the stamp it saw, and E1 drops it when a release or an arrival has moved
+the queue on since. This way a packet is never released twice.
+
+Hold buffer
+~~~~~~~~~~~
+
+A held packet takes one header cell and one data cell per beat. The header cell
+holds the tag, sequence number, beat count, empty count and first data cell, and it
+is written once, at the last beat, from registers. Its link word names the next
+packet's header in the same chain.
+
+The data cells of one packet are a run taken in order from one bank's free list, so
+the free list's links already form the run's chain. Each free list is a FIFO
+threaded through its bank's links. Cells are taken at the head, and released runs
+are spliced at the tail with one link write, so freeing never disturbs a run that a
+writer is still taking. A header comes from a different bank than its data run. A
+few free cells of each bank are read ahead into flops. A release read has priority
+over a writer in the same bank. A writer that meets it, or runs out of cells,
+continues in another bank with one splice write. Link writes that must wait queue
+per bank and forward to reads, so a walk sees an append that was made while it
+runs.
+
+A packet is released only once its last beat and its header are written. The
+release engine never reads a header that a writer still owns. A release or a
+give-up that reaches such a packet waits for the writer to finish it.
+
+Release and merge
+~~~~~~~~~~~~~~~~~
+
+The release engine reads a header and its link in one cycle and the first data cell
+in the next. In the third cycle the beat passes the bank mux and the merge into the
+``tm`` output stage. While data streams out, the engine already reads the next
+packet's header, so a released chain leaves at one beat per cycle. For each
+further packet of a normal release it sends a continuation event to E0, which
+decides it like any other event. A give-up goes as one ticket.
+
+The merge sends whole packets in the order in which E1 decided them, from a FIFO of
+decision tickets. A key's released packets therefore never overtake the in-order
+packet that released them. The ``tm`` output stage is a small FIFO that holds every
+beat already read, and the engine reads only against free entries in it. So
+``tm_ready`` stops nothing in flight, and it reaches no logic beyond that stage.
+
+=============  ==============================================================  ======
+latency        path, in cycles                                                 bound
+=============  ==============================================================  ======
+fast path      accepted on ``ae_rx`` or ``sw_rx`` 0, E0 1, E1 2, merge 3,      6
+               on ``tm`` 4
+held packet    decision 0, header read 1, first data read 2, merge 3,          5
+               on ``tm`` 4
+=============  ==============================================================  ======
+
+The held-packet bound applies to a release with nothing ahead of it in the merge,
+from any bank. A timeout release qualifies, and so does a release whose trigger has
+already left. A 1,518-byte trigger alone is 48 beats on ``tm``, and the bound could
+not hold behind it.
+
+
+Memories
+--------
+
+=======================  ========================================  =====================  ==========
+group                    macros                                    organisation           controller
+=======================  ========================================  =====================  ==========
+ingress state            2 x ``fakeram_256x128``                   4096 keys x 16 bits,   0
+                                                                   8 keys a word
+next-expected state      4 x ``fakeram_256x64``                    4096 keys x 16 bits,   1
+                                                                   4 keys a word
+hold-buffer bank 0 to 7  4 x ``fakeram_256x64`` and                256 cells of 32 bytes  2 to 9
+                         1 x ``fakeram7_256x32`` each              and 256 links
+=======================  ========================================  =====================  ==========
+
+That is 46 macros. Each sits behind an ``rsq_sram_*`` wrapper with an MBIST collar.
+The collar is a multiplexer on the inputs and a comparator on the read data. It
+adds no register to any functional path. Read data is valid only in the cycle after
+a read with ``ce`` high, so the logic registers it or uses it in that cycle.
+
+The kit's simulation models OR each write into the stored word and start unknown.
+With them, one key's sequence 0, 1, 2 stores 3 at the second update, and March C-
+fails its first ``w0`` after ``w1``. Every simulation of this project therefore uses
+the behavioural models in ``tb/macros``, in which a write replaces the word.
+
+The macros' timing views are typical-only abstracts (218 ps clock to read data,
+50 ps setup). We time them with a 10% derate, so the read is 240 ps. Every figure
+below that rests on them is an estimate.
+
+
+Interfaces
+----------
+
+There are six 256-bit valid/ready packet streams, a 32-bit AXI4-Lite slave on
+``ctl_clk``, the clock and reset pins, and the test pins. The signals, tag layouts,
+stream rules and registers are in the interface contract. Every stream port is
+registered at the edge, and no port accepts a transfer while the logic behind it is
+in reset.
+
+A stream has 256 data bits, ``sop``, ``eop``, 5 ``empty`` bits, valid and ready, and
+its tag: 393 pins for ``cls`` with its 128-bit tag and 329 for each stream with a
+64-bit tag.
+
+=====  =============================================  ========================  =====
+edge   ports, north to south or west to east          count                     pins
+=====  =============================================  ========================  =====
+west   ``ae_tx``, ``cls``, ``sw_tx``                  329 + 393 + 329           1,051
+east   ``ae_rx``, ``tm``, ``sw_rx``                   3 x 329                   987
+north  AXI4-Lite, clocks and resets, ``scan_mode``,   106 + 4 + 3 + 32          145
+       ``scan_en``, ``mbist_mode``, ``scan_in``,
+       ``scan_out``
+=====  =============================================  ========================  =====
+
+The AXI count is 14 pins for write address, 38 for write data, 4 for the write
+response, 14 for read address and 36 for read data.
+
+
+Sizes and margins
+-----------------
+
+All figures here are derived by hand. Those marked as estimates are replaced by
+synthesis, layout or sign-off figures as they come.
+
+Throughput
+~~~~~~~~~~
+
+A stream moves 256 bits per cycle, so 256 x 1.05 GHz = 268.8 Gb/s, which is 34%
+above the 200 Gb/s of the port. The worst packet size for the bus is 65 bytes,
+which takes three beats. At 200 Gb/s with 20 bytes of preamble and gap per packet
+that is 200 / ((65 + 20) x 8) = 294 Mpps, or 882 M beats/s, still below the 1,050 M
+beats/s a stream can carry.
+
+Decision rate
+~~~~~~~~~~~~~
+
+The smallest 200GbE packet is 64 bytes, plus 20 bytes of preamble and gap, so the
+port carries at most 200 Gb/s / (84 x 8 bits) = 298 Mpps. One decision per cycle is
+1.05 G decisions/s, 3.5 times that. We size for one per cycle because both return
+streams can run at full rate with two-beat packets, which offers 2 x 525 M = 1.05 G
+first beats/s. The worst case of the next-expected write buffer, one decision every
+two cycles, still gives 525 M/s.
+
+Hold buffer
+~~~~~~~~~~~
+
+The buffer has 2,048 cells of 32 bytes (64 KiB), 256 cells in each of the eight
+banks. The largest packet is 9,216 bytes, 288 beats, and with its header it takes
+289 cells. We do not know a packet's length at its first beat, when we decide to
+hold it, so we reserve 289 cells for every packet that is being written. A packet
+is held only while the free cells less those reserves still cover 289. While the
+other return stream is writing a packet, a new one is held only with at least
+2 x 289 = 578 free cells.
+
+For scale, 64-byte packets take three cells each, so the buffer holds 682 of them.
+At the full port rate it fills in 65,536 x 8 / 200 Gb/s = 2.6 us. The default
+``QUEUE_LIMIT`` of 1,024 cells lets one queue take half of it.
+
+Sequence window
+~~~~~~~~~~~~~~~
+
+Sequence numbers are 10 bits, 1,024 values. The late half, ``d`` = 512 to 1023,
+covers packets 1 to 512 behind expected. A packet further behind wraps round and
+looks early. We hold packets only up to 383 ahead. A packet at 384 to 511 gives the queue up while
+its furthest packet is still at least 128 numbers short of the late half.
+
+Take expected 0 with packet 0 lost in software, and single-beat packets 1, 2, 3 and
+so on from the fast path. If we held up to 511, packet 512 would arrive with
+``d`` = 512 and go out as late ahead of 511 held packets that are older than it.
+With the bound at 384, packet 384 gives up the queue. The 383 held packets go out in
+order, then 384, and expected becomes 385, so 512 later arrives with ``d`` = 127.
+
+Timeout
+~~~~~~~
+
+The timebase steps every ``TICK_DIV`` + 1 cycles, and a queue times out after
+``TIMEOUT_TICKS`` steps. The defaults give 256 x 40 = 10,240 cycles, 9.75 us. The
+scanner checks one entry per cycle, so a timeout can come up to ``HOLD_QUEUES``
+cycles late, 128 cycles or 1.25% of the default. The longest setting is
+65,536 x 4,095 cycles, about 0.26 s.
+
+Hold-queue table
+~~~~~~~~~~~~~~~~
+
+The fields of one entry come to about 124 bits. This is an estimate, and the egress microarchitecture
+fixes the layout.
+
+=================================================  ====
+field                                              bits
+=================================================  ====
+valid                                              1
+key                                                12
+per chain: head and tail header cell (11 each),    2 x 43
+head and tail sequence (10 each), not empty (1)
+timer stamp                                        12
+cell count                                         11
+releasing, at limit                                2
+total                                              124
+=================================================  ====
+
+That is 15,872 flops at 128 entries, 5,952 at 48 and 19,840 at 160. The table is
+the largest block of logic and the one that ``HOLD_QUEUES`` moves. E1 compares the
+key against every entry, which is 128 comparisons of 12 bits in one cycle. The
+first review estimated this path at about 1,130 ps when lookup, decision and entry
+write shared one cycle, and that is why the entry write moved to E2.
+
+Flops and scan chains
+~~~~~~~~~~~~~~~~~~~~~
+
+The flop count at 128 queues is estimated below, unit by unit.
+
+====================================  ======  ===========================================
+unit                                  flops   basis
+====================================  ======  ===========================================
+stream slices                         3,400   two entries of 391 bits on ``cls``, of 327
+                                              bits on four other ports
+ingress tagger and state              1,100   two beat stages and the word write buffer
+egress beat FIFOs                     2,600   four entries of 327 bits on each return
+                                              stream
+key pipeline and next-expected        500     stage registers and the word write buffer
+hold-queue table                      15,900  128 entries of 124 bits
+hold buffer                           2,600   free lists, read-ahead cells, link queues,
+                                              two writers
+release engine and merge              800     header registers and the ticket FIFO
+``tm`` output stage                   1,300   four entries of 327 bits
+control, counters and MBIST           1,100   eleven 32-bit counters, ten controllers
+total                                 29,300
+====================================  ======  ===========================================
+
+At about 0.36 um2 for a scan flop (``SDFHx1``), the flops take about 10,700 um2.
+With about 53,000 other cells at an assumed 0.08 um2 each, the logic comes to about
+15,000 um2, which is the figure used for the core size below.
+
+Scan uses 16 chains, so each is ``flops / 16`` long, about 29,300 / 16 = 1,830 flops
+(estimate). The plan's first figure of 1,250 assumed 20,000 flops. The count from
+the scan-inserted netlist sets the real length. The chains must lie within 2% of
+each other, which is 36 flops at this length, and balanced stitching keeps them
+within one flop. One load takes about 1,830 cycles, 9.2 us at 200 MHz.
+
+MBIST
+~~~~~
+
+March C- makes ten operations per word: w0, then r0 w1 and r1 w0 going up, then r0
+w1 and r1 w0 going down, then r0. The macros are single-port, so one operation
+takes one cycle. With N = 256 words and two backgrounds (solid, then checkerboard),
+a controller needs 10 x 256 x 2 = 5,120 cycles. All ten controllers run at once,
+and all their macros have 256 words, so the whole test takes 5,120 cycles plus a few
+for start and for the last read. That is about 5,200 against the bound of 20,000.
+
+
+Floorplan and clocking
+----------------------
+
+Core size
+~~~~~~~~~
+
+The macro outlines from their LEF views:
+
+=====================  =============  ==========  =====  ===========
+macro                  size (um)      area (um2)  count  total (um2)
+=====================  =============  ==========  =====  ===========
+``fakeram_256x64``     16.72 x 42.00  702.24      36     25,280.6
+``fakeram_256x128``    16.72 x 84.00  1,404.48    2      2,809.0
+``fakeram7_256x32``    8.36 x 42.00   351.12      8      2,809.0
+total                                             46     30,898.6
+=====================  =============  ==========  =====  ===========
+
+With about 15,000 um2 of cells (estimate) at 62% utilization, the core needs
+(30,899 + 15,000) / 0.62 = 74,030 um2. At 1.6:1, wide east-west, that is
+sqrt(74,030 x 1.6) = 344 um by 215 um. We take 345 x 215 um (74,175 um2), which
+puts the start at 61.9%. The macros cover 42% of the core. The outline is fixed at
+RTL freeze from the synthesized area.
+
+Arrangement
+~~~~~~~~~~~
+
+The floorplan follows the data. Packets enter and leave the ingress at the west
+edge and the egress at the east edge, and the hold buffer lies between them.
+
+::
+
+                north: AXI, clocks, resets, test pins
+   +---------+-------------------------------------------+-------------+
+   | ingress | hold-buffer banks 0 to 3                  | next exp.   |
+   | state 0 | (two tiers of ten macros)                 | 0 and 1     |
+   |         +-------------------------------------------+             |
+   | tagger  | spine: write buses, free lists, release   | key pipe,   |  east:
+   |         | engine, bank mux, BIST                    | HQ table,   |  ae_rx
+   |         +-------------------------------------------+ merge,      |  tm
+   | ingress | hold-buffer banks 4 to 7                  | tm stage    |  sw_rx
+   | state 1 | (two tiers of ten macros)                 | next exp.   |
+   |         |                                           | 2 and 3     |
+   +---------+-------------------------------------------+-------------+
+    west: ae_tx (north), cls (middle), sw_tx (south)
+
+Banks 3 and 7 sit nearest the merge. Each half of the hold buffer holds four banks,
+16 data macros and 4 link macros, in two tiers of ten. A tier is
+8 x 16.72 + 2 x 8.36 = 150.5 um wide and 42 um tall, so two tiers take 84 um and the
+spine gets 215 - 2 x 84 = 47 um less the halos.
+
+The macros have all their pins on one vertical edge (M4) and block M1 to M4 only,
+so M5 to M7 run over them. They are not rotated. Pairs face each other across a
+shared pin channel, one of the pair mirrored about its vertical axis, which gives
+five channels a tier. We give the hold buffer 250 um of the width and leave 95 um for
+the west and east columns. The channels then get (250 - 150.5) / 5 = 20 um each.
+That is above the 14 um below which rows beside a macro get no tap cells, and it
+leaves room for the hold buffers that the macro inputs need at the fast corner.
+Each BIST controller sits in a channel of its own group.
+
+The east column is the densest part of the block. The hold-queue table alone is
+about 15,900 flops (5,800 um2) at 128 queues, so it takes the east end of the spine
+as well. The ingress macros and the next-expected macros keep a channel to the west
+and east edges, which their pins face, and through which the M4 pins enter.
+
+Pins
+~~~~
+
+Pins on the west and east edges use the horizontal layers M4 (0.048 um pitch) and
+M6 (0.064 um). We alternate the two layers and put the pins of each layer 0.384 um
+apart, which is one track in eight on M4 and one in six on M6. The west edge then
+needs 526 x 0.384 = 202 um of its 215 um, and the east edge 494 x 0.384 = 190 um.
+Each stream keeps its pins together, so a 256-bit bus spans about 63 um of the edge.
+The 145 north pins use M5 at 0.96 um (one track in twenty) and take 139 um. They sit
+over the logic regions rather than over the macro tiers.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the time the outside takes of the cycle, on the input and on the
+output, counted from the mean clock arrival at the port registers. What is left
+inside must also cover the setup uncertainty (30 ps) and the early derate on the
+capturing clock (5% of an estimated 300 ps insertion delay, 15 ps). The inside path
+itself runs with a 5% late derate, so its allowance is the rest divided by 1.05.
+
+==============  ======  ======  ===========  ===============  =================
+interface       period  budget  left (ps)    less 45 ps (ps)  allowance at +5%
+==============  ======  ======  ===========  ===============  =================
+``cls``         952     380     572          527              502
+``ae_*``        952     430     522          477              454
+``sw_*``        952     475     477          432              411
+``tm_*``        952     620     332          287              273
+``axi_*``       1904    950     954          909              866
+==============  ======  ======  ===========  ===============  =================
+
+The allowance holds the register's setup or clock-to-output, the port buffer and
+the wire. Port registers must sit within 30 ps of the mean clock arrival, and a
+register at that limit takes up to 30 ps more from one direction.
+
+The ``tm`` port is the tight one. The traffic manager sits across the die and its
+``tm_ready`` comes combinationally from its admission check, so the outside keeps
+620 ps and only 35% of the cycle is ours. For ``tm_ready``, 273 ps less about 25 ps
+of flop setup leaves about 250 ps for the input buffer, the wire from the pin and
+the output-stage logic it drives (estimate). The first review put the spare on LVT
+at about 35 ps. This is why ``tm_ready`` reaches only the output stage, and why that
+stage and the ``tm`` pins sit together at the east edge.
+
+Farthest-bank read
+~~~~~~~~~~~~~~~~~~
+
+The farthest data bank is about 280 um from the east edge. Its read data must reach
+the ``tm`` output stage in the same cycle.
+
+====================================================================  =========
+step                                                                  ps
+====================================================================  =========
+macro clock to read data (typical view with the 10% derate)           240
+repeated wire, about 300 um on M5 to M7 at 0.8 ps/um                  240
+bank mux over eight banks, three levels                               75
+merge select                                                          50
+5% late derate on wire and logic                                      18
+output-stage setup                                                    25
+setup uncertainty                                                     30
+total                                                                 678
+====================================================================  =========
+
+That leaves about 260 ps of the 937 ps that remain after the clock derate
+(estimate). The other tight memory path is the release engine's link-to-address
+path, from a header read to the address of the first data cell in another bank,
+which the first review put at about 170 ps in hand.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` and ``ctl_clk`` enter from the north edge and each gets its own tree.
+The trees are balanced against each other, because paths between the domains are
+timed in one 952 ps cycle. The macros' clock arrival is kept close to that of the
+flops around them, since the tight read paths above start at a macro and the
+address and write paths end at one.
+Clock gates are ``rsq_clock_gate`` (the kit's ICG with its test enable on
+``scan_en``) for the wide register groups, such as the 256-bit beat registers, and
+gates inferred by synthesis for the rest.
+
+Power
+~~~~~
+
+Signals route on M1 to M7. M8 and M9 carry the power straps, which are also the
+block's supply pins. Static IR drop must stay within 2.5% per rail. No SRAM power
+model exists, so we assume 2.0 mW per 256x64, 3.0 mW per 256x128 and 1.2 mW per
+256x32 at 1.05 GHz, which is 36 x 2.0 + 2 x 3.0 + 8 x 1.2 = 87.6 mW for the macros.
+The logic's share comes from the sign-off power run on the workload's activity.
+
+
+Test
+----
+
+MBIST
+~~~~~
+
+Ten controllers cover the 46 macros: one for the ingress state, one for the
+next-expected state and one for each hold-buffer bank. They are started together
+by ``BIST_CTRL.start`` with ``mbist_mode`` high, and ``BIST_STATUS`` gives done and
+a fail bit for each controller. Each controller runs March C- with a solid and a
+checkerboard background on all its macros at once, and its collars compare every
+read. The test runs at speed, 1.05 GHz.
+
+Scan
+~~~~
+
+Full scan replaces every flop but those of the two reset synchronizers. The 16
+chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``. The layout flow swaps the
+flops after the floorplan and stitches the chains by location after a first global
+placement. A chain that changes clock domain gets a lockup latch at that point, and
+no chain ends on a synchronizer's first stage. In the RTL ``scan_out`` is tied low
+and ``scan_in`` is not read. A scan shift simulation pushes a pattern through every
+chain.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Keeping per-key order is the main job of this block, so the ordering rules are
+model-checked in Murphi before and beside the RTL. One model covers the messages
+(stamping, the two return paths with loss, timeouts, late packets, give-ups and
+core resets with epochs). The other follows the egress key pipeline cycle by cycle
+with its tables, stalls and bypasses. Both check order, ownership of cells, data
+and deadlock at the smallest size where requests collide. ``make model`` runs them
+outside CI. Their results have not yet been taken over into this document.
+
+
+Targets
+-------
+
+==========================================  ==============================  ==========================================
+target                                      bound                           measured by
+==========================================  ==============================  ==========================================
+setup and hold in func, mbist and shift     no negative slack               sign-off timing, SS with 5% OCV, hold
+                                                                            also at FF
+port budgets                                as in Port budgets              sign-off constraint check
+port registers                              within 30 ps of the mean        sign-off clock check
+                                            clock arrival
+SLVT share                                  at most 35% of cells            project script on the final netlist
+static IR drop                              at most 2.5% per rail           sign-off IR analysis
+stream throughput                           at least 268.8 Gb/s, each       testbench ``+test=workload``,
+                                            stream                          ``FIGURE stream_gbps``
+sequencing decisions                        one per cycle                   testbench ``+test=workload``,
+                                                                            ``FIGURE decisions_per_cycle``
+fast-path latency                           at most 6 cycles                testbench ``+test=latency``,
+                                                                            ``FIGURE fast_latency_cycles``
+held-packet latency                         at most 5 cycles                testbench ``+test=latency``,
+                                                                            ``FIGURE held_latency_cycles``
+MBIST                                       every macro, under 20,000       testbench ``+test=mbist``,
+                                            cycles                          ``FIGURE mbist_cycles``
+collars                                     no cycle added to a             the latency figures, and equivalence
+                                            functional memory path          of the netlist with the RTL
+scan                                        16 chains within 2%             floorplan check script and the scan
+                                                                            shift simulation
+size                                        about 82,000 cells              synthesis, at the chosen ``HOLD_QUEUES``
+==========================================  ==============================  ==========================================
+
+The block is done when it signs off at 1.05 GHz with BIST and scan in place and
+both latency bounds met. Measured figures are kept with the runs in ``runs/`` and
+in the table of the top-level README, not here.
