@@ -20,7 +20,7 @@ THREADS ?= 4
 
 SYNTH_TOOL := gatesyn
 SYNTH_VERSION_CMD := $(SYNTH_TOOL) --version
-SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_RUN = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 SYNTH_REF = $(SYNTH_TOOL) ref
 
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
