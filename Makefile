@@ -88,7 +88,7 @@ SIGNOFF_CONFIG := signoff/rsq.toml
 SIGNOFF_OUT := build/signoff
 
 early: $(BUILD)/5_place.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/early
 
 signoff: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/rsq
@@ -114,7 +114,7 @@ ci:
 .PHONY: $(CI_STEPS:%=ci-%)
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function
 
 ci-synth: synth
 
@@ -126,9 +126,36 @@ ci-check-floorplan: check-floorplan
 
 # Macro legality and supply connections of the placed layout
 ci-layout: $(BUILD)/5_place.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid --out $(SIGNOFF_OUT)/ci-layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only placement,macros,grid --out $(SIGNOFF_OUT)/ci-layout
 
 ci-slack: $(BUILD)/5_place.odb
 	$(MAKE) --no-print-directory placed-slack
 
 ci-eqcheck: eqcheck
+
+# Setup slack after placement in every mode. A miss fails unless
+# signoff/pending lists it under placed_slack_MODE.
+SLACK := $(BUILD)/slack
+SLACK_MODES := func mbist shift
+
+.PHONY: placed-slack
+placed-slack: $(BUILD)/5_place.odb
+	@mkdir -p $(SLACK)
+	@status=0; \
+	for mode in $(SLACK_MODES); do \
+	    PLACED_DB=$< MODE_SDC=constraints/rsq_$$mode.sdc \
+	        $(PNR) -log $(SLACK)/$$mode.log .ci/placed_slack.tcl > /dev/null; \
+	    slack=$$(sed -n 's/^placed setup slack \([-0-9.]*\) ps.*/\1/p' $(SLACK)/$$mode.log); \
+	    if [ -z "$$slack" ]; then \
+	        echo "$$mode: no slack in $(SLACK)/$$mode.log"; status=1; \
+	    elif awk "BEGIN { exit !($$slack < 0) }"; then \
+	        if grep -q "^placed_slack_$$mode[[:space:]]" signoff/pending 2>/dev/null; then \
+	            echo "$$mode: setup slack $$slack ps, listed in signoff/pending"; \
+	        else \
+	            echo "$$mode: setup slack $$slack ps, not listed in signoff/pending"; status=1; \
+	        fi; \
+	    else \
+	        echo "$$mode: setup slack $$slack ps"; \
+	    fi; \
+	done; \
+	exit $$status

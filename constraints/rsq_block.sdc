@@ -5,8 +5,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAM macros ship only a typical view, so their own delays get 10% either way in place of a slow and a fast corner.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64 */fakeram_256x128 */fakeram7_256x32]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64 */fakeram_256x128 */fakeram7_256x32]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_256x32}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -50,3 +50,14 @@ reason = "with scan_mode high the synchronizers pass the pins straight through, 
 
 [power]
 workload = "test=workload"
+
+# In scan test the tester drives every pin at 200 MHz. The shift SDC keeps the
+# functional budgets, the tightest of which is the classifier's 380 ps, and
+# gives the scan and reset pins 2 ns.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
