@@ -45,7 +45,7 @@
       "+test=workload"
     ]
   },
-  "spec": "doc/interface.rst",
+  "spec": "doc/specification.rst",
   "model": "model/rsq_model.py",
   "macros": [
     "fakeram_256x64",
