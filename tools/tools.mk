@@ -43,14 +43,15 @@ empty :=
 space := $(empty) $(empty)
 
 # $(call EQUIV_RUN,NETLIST,FOLDER,HINTS)
-# The scan outputs are taken off both sides, since the RTL holds them low.
+# The scan outputs are taken off both sides, since the RTL holds them low,
+# and cells with no pins (taps) are dropped from the netlist.
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below.
 define EQUIV_RUN
 rm -rf $(2)
 mkdir -p $(2)/in
 $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(LIBS_SLOW)) --remove-port scan_out --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
-perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?),\s*scan_out\b/$$1/s; s/\boutput\s+\[15:0\]\s+scan_out\s*;/wire [15:0] scan_out;/' $(1) > $(2)/in/netlist.v
+perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?),\s*scan_out\b/$$1/s; s/\boutput\s+\[15:0\]\s+scan_out\s*;/wire [15:0] scan_out;/; s/^\s*\w+\s+\S+\s*\(\s*\)\s*;\n//mg' $(1) > $(2)/in/netlist.v
 cp -r $(3) $(2)/in/hints
 sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(LIBS_SLOW))))|" tools/eqcheck.job > $(2)/job.yaml
 cd "$$(realpath $(2))" && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1 || { tail -n 30 eqcheck.log; exit 1; }
