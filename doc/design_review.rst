@@ -12,8 +12,11 @@ Later changes to the architecture went through the same kind of review. A second
 review of the plan and the interface contract found the cases D1 to D6. D7 and D8
 settle points that the plan had left open, and they are reviewed here the same way.
 
-The last column names the testbench run (``+test=NAME``) or the model check that
-must show the fault is gone. Results are kept with the runs, not in this table.
+The last column names the testbench run (``+test=NAME``) and, where there is one,
+the directed case of the reference model (in ``tests/cases``) or the protocol model
+that must show the fault is gone. The reference model's self-test repeats the
+ordering cases R1, R2, R5, R7 and R8, the window edges, the epochs and the give-up
+causes. Results are kept with the runs, not in this table.
 
 First review
 ------------
@@ -35,8 +38,9 @@ First review
      - high
      - Every simulation uses the project's behavioural macro models, in which a
        write replaces the word.
-     - every run; ``+test=directed`` (key 0x123, 0, 1, 2); ``+test=mbist``, which
-       must also fail once on a model with a stuck bit
+     - every run; ``+test=order`` (key 0x123, 0, 1, 2); ``+test=mbist``, which
+       must also fail once on a model with a stuck bit; case
+       ``r1_one_key_sequence``
    * - R2
      - Key 0x155 holds P1 and P2. P0 arrives in order and releases P1, but nothing
        moves expected past P1, so P2 waits behind itself until the timeout. A walk
@@ -45,8 +49,8 @@ First review
      - Each released packet moves expected one past itself. A continuation ahead
        of expected stops the walk and becomes the head. Link writes wait per bank
        and forward to reads.
-     - ``+test=directed`` (P1, P2 held, then P0; P3 appended during the release of
-       P1)
+     - ``+test=order`` (P1, P2 held, then P0; P3 offered with P0); cases
+       ``r2_release_chain``, ``r2_append_during_release``
    * - R3
      - With LIFO free lists, a writer that moves to another bank, or a run freed
        between two of its allocations, leaves a stale link inside a packet's chain.
@@ -54,7 +58,7 @@ First review
      - high
      - Each bank's free list is a FIFO. Cells are taken at the head and freed runs
        spliced at the tail. A writer that changes bank writes one splice link.
-     - ``+test=directed`` (release read meeting a writer mid-packet);
+     - ``+test=order`` (a release read meeting a writer mid-packet);
        ``+test=soak`` (every released beat checked, free cells back to 2,048 after
        the drain)
    * - R4
@@ -75,7 +79,8 @@ First review
      - high
      - A give-up sends the whole queue under one merge ticket, ahead of the new
        packet's ticket, and expected moves past both.
-     - ``+test=giveup`` (queue filled to ``QUEUE_LIMIT``, then one more)
+     - ``+test=giveup`` (queue filled to ``QUEUE_LIMIT``, then one more); case
+       ``r5_queue_limit``
    * - R6
      - A core reset alone while key K has packets 33 to 39 in the return paths.
        Afterwards 36 to 39 are held as early against expected 0, go out in the
@@ -84,7 +89,7 @@ First review
      - A two-bit reset epoch in tag bits [23:22], stepped by a core reset alone.
        A packet of another epoch goes out as late and is never held.
      - ``+test=resets`` (core reset alone in mid-traffic, packets of one key in
-       both return paths)
+       both return paths); case ``epoch_core_reset``; model ``rsq_protocol``
    * - R7
      - Expected 3, packet 3 lost in software, 5 back from the fast path, then 4
        from software. 4 was appended behind 5, so the timeout sent 5 and then 4 as
@@ -92,8 +97,8 @@ First review
      - high
      - Software packets go ahead of the fast-path run in the queue. Superseded by
        D1, which keeps one chain per stream.
-     - ``+test=directed`` (5 fast, then 4 software, 3 lost; ``tm`` carries 4, 5
-       after the timeout)
+     - ``+test=timeout`` (5 fast, then 4 software, 3 lost; ``tm`` carries 4, 5
+       after the timeout); case ``r7_two_return_paths``
    * - R8
      - A timeout is posted in the cycle the missing packet arrives. The arrival
        releases the head, then the stale timeout releases it again, so it appears
@@ -101,9 +106,9 @@ First review
      - high
      - A releasing flag per entry, which the scanner skips. A timeout carries the
        stamp it saw, and E1 drops a stale one.
-     - ``+test=timeout`` (short timeout, missing packet in the expiry cycle);
-       ``+test=soak`` (random losses, short timeouts, no duplicate); model
-       ``rsq_pipeline``
+     - ``+test=timeout`` (short timeout, missing packet offered across the expiry
+       cycle); ``+test=soak`` (random losses, short timeouts, no duplicate); cases
+       ``r8_timeout_race``, ``r8_timeout_race_restart``
    * - R9
      - ``tm_ready`` falls while a released chain streams through a two-entry skid.
        The read already issued leaves the macro with nowhere to go and is lost.
@@ -111,14 +116,15 @@ First review
      - high
      - The ``tm`` output stage is a FIFO that holds every beat already read, and
        the engine reads only against free entries.
-     - ``+test=backpressure`` (random ``tm_ready`` during releases, every beat
-       checked)
+     - ``+test=pressure`` (long held chains released into a stalling ``tm``,
+       every beat checked)
    * - R10
      - After MBIST the link memories hold the last background, so every next-cell
        pointer is wrong when traffic starts without a core reset.
      - high
      - The clear walk and free-list rebuild also run when ``mbist_mode`` falls.
-     - ``+test=mbist`` (traffic after the test, no core reset)
+     - ``+test=mbist`` (traffic after the test, no core reset); case
+       ``mbist_restart``
    * - R11
      - Lookup, decision and entry write of the hold-queue table in one cycle take
        about 1,130 ps at 128 entries on LVT (-180 ps), and -218 ps at 160.
@@ -168,8 +174,8 @@ Changes after the plan
        takes whichever head equals expected and looks at both heads again after
        each packet. A timeout jumps to the nearer head. A give-up merges both
        chains in sequence order.
-     - ``+test=shared_key`` (``tm`` carries 0 to 12, nothing late, no give-up);
-       model ``rsq_protocol``
+     - ``+test=order`` (``tm`` carries 0 to 12, nothing late, no give-up); case
+       ``shared_key``; model ``rsq_protocol``
    * - D2
      - After a core reset the epoch is 1. A control reset alone clears it to 0
        while packets of epoch 1 are in the return paths. They all go out late
@@ -179,7 +185,8 @@ Changes after the plan
      - The epoch is cleared only while both resets are asserted together. A
        control reset alone keeps it, and a core reset alone steps it.
      - ``+test=resets`` (control reset alone after a core reset, packets in
-       flight stay in order and not late)
+       flight stay in order and not late); cases ``epoch_control_reset``,
+       ``epoch_both_resets``
    * - D3
      - Expected 0, packet 0 lost, single-beat packets 1 to 511 held. Packet 512
        arrives with ``d`` = 512 and goes out as late, ahead of 511 older packets.
@@ -187,8 +194,8 @@ Changes after the plan
      - Packets are held only up to 383 ahead. ``d`` from 384 to 511 gives the
        queue up, so a long hold is released before newer packets could count as
        late.
-     - ``+test=window`` (``d`` = 383, 384, 511 and 512); ``+test=giveup`` (hold
-       of 1 to 383, then 384)
+     - ``+test=order`` (``d`` = 383, 384, 511 and 512); ``+test=giveup`` (hold
+       up to 383, then 384); cases ``window_edges``, ``hold_383_then_384``
    * - D4
      - Key A from ``ae_rx`` is allocated by E2 in the cycle in which key B from
        ``sw_rx`` is in E1. E1 still sees the entry as free, both keys take it,
@@ -197,8 +204,9 @@ Changes after the plan
      - high
      - E1 leaves the entry that E2 is allocating out of its free-entry choice and
        its table-full test, whatever its key.
-     - ``+test=directed`` (two new keys on the two streams in consecutive cycles);
-       model ``rsq_pipeline``
+     - ``+test=order`` and ``+test=giveup`` (two new keys on the two streams in
+       consecutive cycles, the second with one entry left); case
+       ``two_keys_allocate``
    * - D5
      - A 288-beat packet from ``ae_rx`` is being held when the packet before it
        arrives in order. The release reads its header cell before the last beat
@@ -207,8 +215,8 @@ Changes after the plan
      - high
      - No packet is released, by a release, a timeout or a give-up, before its
        last beat and header are written. The release engine waits for the writer.
-     - ``+test=directed`` (release reaching a packet still arriving, data
-       checked); model ``rsq_pipeline``
+     - ``+test=order``, ``+test=giveup`` and ``+test=timeout`` (a release, a
+       give-up and a timeout each reaching a packet still arriving, data checked)
    * - D6
      - The action engine resets in the middle of a packet and starts again with a
        first beat on ``ae_rx``. The held packet that was being written never ends,
@@ -220,8 +228,8 @@ Changes after the plan
        first beat on an input with an unfinished packet makes the input slice
        insert one closing beat (``eop`` = 1, ``empty`` = 31, data zero), counted
        in ``CUT_COUNT``. Outputs cut by a core reset start again with a first beat.
-     - ``+test=cuts`` (core reset mid-packet on ``ae_rx`` and on ``tm``; first
-       beat into an unfinished input packet)
+     - ``+test=resets`` (closing beats at each input; core reset with a long
+       packet half through ``ae_rx`` and out on ``tm``)
    * - D7
      - The table is full, key K has no queue, expected is 3 and packet 5 arrives.
        The plan's give-up has no chain to send and no rule for expected. If 5 is
@@ -231,8 +239,9 @@ Changes after the plan
      - The give-up causes are listed in the specification. With no queue and the
        table full, only the arriving packet is sent, expected becomes its number
        plus one, and ``OVERFLOW_COUNT`` counts it.
-     - ``+test=giveup`` (each cause, the table filled with ``HOLD_QUEUES`` + 1
-       keys); model ``rsq_protocol``
+     - ``+test=giveup`` (each cause, the table filled one key at a time until the
+       first give-up); cases ``table_full``, ``buffer_reserve``,
+       ``chain_order_give_up``; model ``rsq_protocol``
    * - D8
      - With ``mbist_mode`` high, a beat accepted on ``cls`` reads the ingress state
        while the collar drives the macro, and leaves stamped with a test
@@ -241,4 +250,5 @@ Changes after the plan
      - No stream input is ready while ``mbist_mode`` is high. When it falls, the
        clear walk and the free-list rebuild run as after a core reset, and the
        counters and the epoch are kept.
-     - ``+test=mbist`` (stream inputs offered during the test, traffic after it)
+     - ``+test=mbist`` (every input offered a beat during the test, traffic after
+       it)

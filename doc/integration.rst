@@ -2,9 +2,9 @@ Integration notes
 =================
 
 Pontefract-RSQ is delivered as one hardened block, ``rsq_top``, for a flat ASAP7
-chip at 1.05 GHz. The chip uses two instances, one per 200GbE port. The instances
-share nothing but their clock sources and test control, and each has its own
-AXI4-Lite slave, counters and reset pins. Port behaviour and registers are in the
+chip at 1.05 GHz. The chip uses two instances, one per 200GbE port. The two are
+independent, and each has its own AXI4-Lite slave, counters, reset pins and test
+pins. Port behaviour and registers are in the
 interface contract (`interface.rst <interface.rst>`_), and the design and its
 margins are in the `specification <specification.rst>`_.
 
@@ -52,8 +52,8 @@ both together                  as both of the above, and the reset epoch returns
 After a core reset the block clears its state memories for about 260 cycles. The
 stream inputs are not ready until ``STATUS.init_done`` rises. The neighbours on
 ``ae_tx``, ``sw_tx`` and ``tm`` must discard a packet that is cut by a reset, as the
-stream rules of the interface contract say. Packets that come back on ``ae_rx`` and
-``sw_rx`` after a core reset are sent on with the late flag.
+stream rules of the interface contract say. Packets stamped before a core reset that come
+back on ``ae_rx`` or ``sw_rx`` afterwards are sent on with the late flag.
 
 Modes
 -----
