@@ -77,7 +77,8 @@ Pins
 ----
 
 Pins are grouped by interface along the edges, in the order below (west and east
-edges from north to south). West and east pins are on M4 and M6, north pins on M5.
+edges from north to south). West and east pins are on M4 and M6, north pins on M5
+and M7.
 
 =====  ==============================================================================
 edge   interfaces
@@ -85,9 +86,9 @@ edge   interfaces
 west   ``ae_tx`` (action engine), ``cls`` (classifier), ``sw_tx`` (software path)
 east   ``ae_rx`` (action engine return), ``tm`` (traffic manager), ``sw_rx``
        (software return)
-north  ``axi_*``, ``core_clk``, ``ctl_clk``, ``core_rst_n``, ``ctl_rst_n``,
-       ``scan_mode``, ``scan_en``, ``mbist_mode``, ``scan_in[15:0]``,
-       ``scan_out[15:0]``
+north  west part: ``core_clk``, ``core_rst_n``, ``mbist_mode``, ``scan_mode``,
+       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+north  east part: ``axi_*``, ``ctl_clk``, ``ctl_rst_n``
 =====  ==============================================================================
 
 Port budgets
@@ -145,14 +146,19 @@ BIST map       controllers, their status bits and their macros
 =============  ================================================================
 
 The timing views are written at the port budgets above and from constraints without
-the driving-cell lines, so that the chip's own drivers are counted once.
+the driving-cell lines, so that the chip's own drivers are counted once. The flow
+reaches placement so far. The routed views (GDS, LEF, Liberty, SPEF and the final
+netlist) are not built yet, and the SDC files are the ones in ``constraints/``.
 
 Scan chains
 ~~~~~~~~~~~
 
-The layout flow stitches 16 chains by location and writes the chain map with the
-scan-inserted netlist. The chains invert, because the kit's scan flop has only an
-inverted output. The map has this form, one row per chain:
+The layout flow stitches 16 chains by location after a first global placement. It
+writes the full map to ``build/rsq/reports/scan_chains.map``, one line for each
+flop or lockup latch with its chain, position, instance and clock domain, and a
+line per chain to ``scan_chains.txt`` beside it. The chains invert, because the
+kit's scan flop has only an inverted output. The hand-off map has this form, one
+row per chain:
 
 =======  ===============  ================  ======  ==========  ===============
 chain    input            output            length  domains     lockup latches
@@ -178,8 +184,8 @@ controller  done  fail   group                    macros
                                                   1 x ``fakeram7_256x32`` each
 ==========  ====  =====  =======================  ==========================================
 
-The generated map adds the instance path of each controller and each macro, taken
-from the final netlist.
+For the hand-off, the table is completed with the instance path of each controller
+and each macro from the final netlist.
 
 Building
 --------

@@ -502,12 +502,17 @@ Pins
 ~~~~
 
 Pins on the west and east edges use the horizontal layers M4 (0.048 um pitch) and
-M6 (0.064 um). We alternate the two layers and put the pins of each layer 0.384 um
-apart, which is one track in eight on M4 and one in six on M6. The west edge then
-needs 526 x 0.384 = 202 um of its 215 um, and the east edge 494 x 0.384 = 190 um.
-Each stream keeps its pins together, so a 256-bit bus spans about 63 um of the edge.
-The 145 north pins use M5 at 0.96 um (one track in twenty) and take 139 um. They sit
-over the logic regions rather than over the macro tiers.
+M6 (0.064 um), half on each. The west edge carries 1,051 pins, so each layer takes
+526 along 215 um, one every 0.41 um. That is about one M4 track in eight and one M6
+track in six, and leaves room to route between them. The east edge, with 987 pins,
+gets one every 0.44 um. Each stream keeps its pins together in its third of the
+edge, ``ae`` to the north, ``cls`` or ``tm`` in the middle and ``sw`` to the south,
+so a 256-bit bus enters over about 65 um.
+
+The 145 north pins use the vertical layers M5 and M7 and need only a few microns of
+edge per interface. The core clock and reset and the test pins sit over the west
+column. The AXI port with ``ctl_clk`` and ``ctl_rst_n`` sits over the east column,
+next to the control registers.
 
 Port budgets
 ~~~~~~~~~~~~
