@@ -347,8 +347,9 @@ Sequence window
 
 Sequence numbers are 10 bits, 1,024 values. The late half, ``d`` = 512 to 1023,
 covers packets 1 to 512 behind expected. A packet further behind wraps round and
-looks early. We hold packets only up to 383 ahead. A packet at 384 to 511 gives the queue up while
-its furthest packet is still at least 128 numbers short of the late half.
+looks early. We hold packets only up to 383 ahead. A packet at 384 to 511 gives
+the queue up while its furthest packet is still at least 128 numbers short of the
+late half.
 
 Take expected 0 with packet 0 lost in software, and single-beat packets 1, 2, 3 and
 so on from the fast path. If we held up to 511, packet 512 would arrive with
@@ -368,8 +369,8 @@ cycles late, 128 cycles or 1.25% of the default. The longest setting is
 Hold-queue table
 ~~~~~~~~~~~~~~~~
 
-The fields of one entry come to about 124 bits. This is an estimate, and the egress microarchitecture
-fixes the layout.
+The fields of one entry come to about 124 bits. This is an estimate, and the
+egress microarchitecture fixes the layout.
 
 =================================================  ====
 field                                              bits
@@ -418,8 +419,8 @@ With about 53,000 other cells at an assumed 0.08 um2 each, the logic comes to ab
 15,000 um2, which is the figure used for the core size below.
 
 Scan uses 16 chains, so each is ``flops / 16`` long, about 29,300 / 16 = 1,830 flops
-(estimate). The plan's first figure of 1,250 assumed 20,000 flops. The count from
-the scan-inserted netlist sets the real length. The chains must lie within 2% of
+(estimate). An earlier figure of 1,250 a chain assumed 20,000 flops. The count
+from the scan-inserted netlist sets the real length. The chains must lie within 2% of
 each other, which is 36 flops at this length, and balanced stitching keeps them
 within one flop. One load takes about 1,830 cycles, 9.2 us at 200 MHz.
 
