@@ -1,0 +1,254 @@
+# Floorplan: outline, macros, pins and taps
+
+source flow/common.tcl
+set_thread_count $threads
+read_libraries
+read_verilog $netlist
+link_design $design
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Outline from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_width [expr {sqrt($core_target * $aspect_ratio)}]
+set core_height [expr {$core_target / $core_width}]
+set sites [expr {int(round($core_width / $site_width))}]
+set rows [expr {int(round($core_height / $row_height))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+
+# 40 sites by 8 rows of margin keep the core on the placement grid
+set margin_x [expr {40 * $site_width}]
+set margin_y [expr {8 * $row_height}]
+set core_llx $margin_x
+set core_lly $margin_y
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_urx + $margin_x}] [expr {$core_ury + $margin_y}]] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $platform/openRoad/make_tracks.tcl
+
+# Macros by master and hierarchy
+set ingress {}
+set expected {}
+array unset bank_data
+array unset bank_link
+foreach inst [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} [macro_instances]] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram_256x128"} {
+        lappend ingress $inst
+    } elseif {[regexp {bank[^0-9]*([0-9]+)} $name -> bank]} {
+        if {$master eq "fakeram7_256x32"} {
+            lappend bank_link($bank) $inst
+        } else {
+            lappend bank_data($bank) $inst
+        }
+    } elseif {$master eq "fakeram_256x64"} {
+        lappend expected $inst
+    } else {
+        error "macro $name ($master) belongs to no known group"
+    }
+}
+if {[llength $ingress] != 2 || [llength $expected] != 4} {
+    error "expected 2 ingress-state and 4 next-expected macros, found [llength $ingress] and [llength $expected]"
+}
+for {set bank 0} {$bank < 8} {incr bank} {
+    if {![info exists bank_data($bank)] || [llength $bank_data($bank)] != 4 || [llength $bank_link($bank)] != 1} {
+        error "hold-buffer bank $bank does not have 4 data macros and 1 link macro"
+    }
+}
+
+proc snap {value grid origin} {
+    return [expr {$origin + round(($value - $origin) / $grid) * $grid}]
+}
+
+proc place_macro {inst x y orient} {
+    global dbu macro_halo
+    set h [expr {round($macro_halo * $dbu)}]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst -$h -$h $h $h
+}
+
+# Widths of the macro columns, west to east
+set wide 16.720
+set narrow 8.360
+set tall 42.000
+set pair_width [expr {2 * $wide + $channel_width}]
+set link_width [expr {2 * $narrow + $channel_width}]
+set middle_width [expr {4 * $pair_width + $link_width}]
+set strips [expr {$core_width - 2 * $wide - $middle_width}]
+set spine [expr {$core_height - 4 * $tall}]
+if {$spine < $min_spine_height || $strips < 2 * $min_strip_width} {
+    error [format "core %.1f x %.1f um leaves a spine of %.1f um and strips of %.1f um, too small for the macro arrangement" \
+        $core_width $core_height $spine $strips]
+}
+set west_strip [expr {$strips * $west_share}]
+set x_ingress [snap [expr {$core_llx + $west_strip}] $site_width $core_llx]
+set x_middle [expr {$x_ingress + $wide}]
+set x_expected [expr {$x_middle + $middle_width}]
+set y_north_outer [expr {$core_ury - $tall}]
+set y_north_inner [expr {$core_ury - 2 * $tall}]
+set y_south_inner [expr {$core_lly + $tall}]
+set y_south_outer $core_lly
+
+# Ingress state at the west, pins facing the tagger strip
+place_macro [lindex $ingress 0] $x_ingress $y_north_inner R0
+place_macro [lindex $ingress 1] $x_ingress $y_south_outer R0
+
+# Next-expected at the east, pins facing the key pipeline strip
+place_macro [lindex $expected 0] $x_expected $y_north_outer MY
+place_macro [lindex $expected 1] $x_expected $y_north_inner MY
+place_macro [lindex $expected 2] $x_expected $y_south_inner MY
+place_macro [lindex $expected 3] $x_expected $y_south_outer MY
+
+# Hold-buffer banks 0-3 north and 4-7 south, each a column of two facing
+# pairs around its pin channel. The link macros of the four banks of a half
+# form a column of their own between banks 1 and 2.
+set channels {}
+set x $x_middle
+foreach column {0 1 link 2 3} {
+    if {$column eq "link"} {
+        set width $narrow
+    } else {
+        set width $wide
+    }
+    set x_right [expr {$x + $width + $channel_width}]
+    lappend channels [list $column [expr {$x + $width}] $x_right]
+    foreach half {0 4} y_outer [list $y_north_outer $y_south_outer] y_inner [list $y_north_inner $y_south_inner] {
+        if {$column eq "link"} {
+            set tier_outer [list [lindex $bank_link([expr {$half}]) 0] [lindex $bank_link([expr {$half + 1}]) 0]]
+            set tier_inner [list [lindex $bank_link([expr {$half + 2}]) 0] [lindex $bank_link([expr {$half + 3}]) 0]]
+        } else {
+            set bank [expr {$half + $column}]
+            set tier_outer [lrange $bank_data($bank) 0 1]
+            set tier_inner [lrange $bank_data($bank) 2 3]
+        }
+        place_macro [lindex $tier_outer 0] $x $y_outer MY
+        place_macro [lindex $tier_outer 1] $x_right $y_outer R0
+        place_macro [lindex $tier_inner 0] $x $y_inner MY
+        place_macro [lindex $tier_inner 1] $x_right $y_inner R0
+    }
+    set x [expr {$x_right + $width}]
+}
+
+# Memory test controllers sit in a small fence beside the pins of their
+# group: a bank's at the tier boundary of its channel, the ingress and
+# next-expected ones in their strips level with the spine. The placer treats
+# a region as a fence for every other cell, so the box is kept to four times
+# the controller's area to leave the channels to the collars and hold buffers.
+set x_east_strip [expr {$x_expected + $wide + $macro_halo}]
+set y_middle [expr {($core_lly + $core_ury) / 2}]
+set group_span(ingress) [list $core_llx [expr {$x_ingress - $macro_halo}] $y_middle]
+set group_span(expected) [list $x_east_strip $core_urx $y_middle]
+foreach channel $channels {
+    lassign $channel column x_left x_right
+    if {$column ne "link"} {
+        set group_span(bank$column) [list [expr {$x_left + $macro_halo}] [expr {$x_right - $macro_halo}] $y_north_outer]
+        set group_span(bank[expr {$column + 4}]) [list [expr {$x_left + $macro_halo}] [expr {$x_right - $macro_halo}] $y_south_inner]
+    }
+}
+array unset group_cells
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isBlock] || ![regexp $bist_controller_pattern $name]} {
+        continue
+    }
+    if {[regexp {bank[^0-9]*([0-9]+)} $name -> bank]} {
+        lappend group_cells(bank$bank) $inst
+    } elseif {[string match *ingress* $name]} {
+        lappend group_cells(ingress) $inst
+    } elseif {[string match *expected* $name]} {
+        lappend group_cells(expected) $inst
+    }
+}
+foreach group [lsort [array names group_span]] {
+    if {![info exists group_cells($group)]} {
+        error "no memory test controller cells found for $group"
+    }
+    set area 0.0
+    foreach inst $group_cells($group) {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    lassign $group_span($group) llx urx y_center
+    set height [expr {max(5 * $row_height, 4 * $area / ($urx - $llx))}]
+    set lly [expr {$y_center - $height / 2}]
+    set ury [expr {$y_center + $height / 2}]
+    set region [odb::dbRegion_create $block bist_$group]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($llx * $dbu)}] [expr {round($lly * $dbu)}] \
+        [expr {round($urx * $dbu)}] [expr {round($ury * $dbu)}]
+    set group_object [odb::dbGroup_create $region bist_$group]
+    foreach inst $group_cells($group) {
+        $group_object addInst $inst
+    }
+    puts [format "bist_%s: %d cells, %.1f um2, in %.1f %.1f %.1f %.1f" $group [llength $group_cells($group)] $area $llx $lly $urx $ury]
+}
+
+# Taps; the halo keeps rows off the macro edges and out of the pin escapes
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins by edge and interface
+set die_width [expr {$core_urx + $margin_x}]
+set die_height [expr {$core_ury + $margin_y}]
+proc ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return $names
+}
+proc edge_share {edge start end ports} {
+    global die_width die_height
+    set length [expr {$edge eq "left" || $edge eq "right" ? $die_height : $die_width}]
+    set_io_pin_constraint -pin_names $ports \
+        -region [format "%s:%.2f-%.2f" $edge [expr {$start * $length}] [expr {$end * $length}]]
+}
+edge_share left 0.67 0.98 [ports {ae_tx_*}]
+edge_share left 0.35 0.65 [ports {cls_*}]
+edge_share left 0.02 0.33 [ports {sw_tx_*}]
+edge_share right 0.67 0.98 [ports {ae_rx_*}]
+edge_share right 0.35 0.65 [ports {tm_*}]
+edge_share right 0.02 0.33 [ports {sw_rx_*}]
+set west_top [expr {$x_ingress / $die_width}]
+set east_top [expr {$x_east_strip / $die_width}]
+edge_share top 0.01 $west_top [ports {core_clk core_rst_n mbist_mode scan_mode scan_en}]
+edge_share top $west_top $east_top [ports {scan_in* scan_out*}]
+edge_share top $east_top 0.99 [ports {axi_* ctl_clk ctl_rst_n}]
+place_pins -hor_layers $pin_layers(west) -ver_layers $pin_layers(north) -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# Report
+set report [open [stage_log floorplan.txt] w]
+puts $report [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts $report [format "cells %.1f um2, macros %.1f um2, utilization %.4f" $cell_area $macro_area \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "west strip %.2f um, east strip %.2f um, spine %.2f um, channel %.2f um" \
+    [expr {$x_ingress - $core_llx}] [expr {$core_urx - $x_expected - $wide}] $spine $channel_width]
+foreach inst [macro_instances] {
+    lassign [$inst getLocation] x y
+    puts $report [format "%-60s %-16s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+}
+close $report
+
+write_db $out/2_floorplan.odb
+write_def $out/2_floorplan.def

@@ -1,0 +1,56 @@
+# Placement with scan stitching, design repair and placed timing
+
+source flow/common.tcl
+set_thread_count $threads
+read_timing_libraries
+read_db $out/4_pdn.odb
+read_sdc $flow_sdc
+set_layout_rc
+set_dont_use $dont_use
+set started [clock seconds]
+
+# First placement, only to give the scan chains their order
+global_placement -density $place_density
+source flow/scan_stitch.tcl
+
+# Timing-driven placement of the stitched netlist
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout; this also builds the scan_en and reset trees
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose -report_file_name [stage_log place_check.txt]
+
+# Placed timing in each at-speed mode, clocks still ideal
+connect_supplies
+estimate_parasitics -placement
+set timing [stage_log place_timing.txt]
+file delete $timing
+foreach mode {func mbist} {
+    read_sdc $mode_sdc($mode)
+    set report [open $timing a]
+    puts $report "== $mode"
+    close $report
+    report_wns -digits 1 >> $timing
+    report_tns -digits 1 >> $timing
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $timing
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+}
+
+# Static IR drop with the specification's macro power, fed from the top straps
+foreach inst [macro_instances] {
+    set power $macro_mw([[$inst getMaster] getName])
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power * 1e-3}]
+}
+foreach {layer resistance} $upper_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance
+}
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -source_type STRAPS -voltage_file [stage_log ir_$net.csv]
+}
+
+puts "place: [expr {[clock seconds] - $started}] s"
+write_db $out/5_place.odb
+write_def $out/5_place.def
