@@ -1,0 +1,727 @@
+// Egress key pipeline: one sequencing decision per cycle over both return streams.
+// E0 picks an event (a continuation of a release, a table event, or a first beat
+// from ae_rx or sw_rx in turn) and reads the key's next-expected word. E1 compares
+// the sequence number with expected, looks the key up in the hold-queue table and
+// decides. E2 writes the entry and hands out tickets, jobs and destinations; it
+// also feeds the next E1 directly, so back-to-back events of one key see each other.
+// A release is followed two cycles later by a continuation of the same queue,
+// which E0 always takes, since it carries the link read that E2 has just made.
+
+module rsq_egress_key_pipeline #(
+  parameter int HOLD_QUEUES = 128
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                flush,
+  input  logic                init_start,
+  output logic                init_done,
+
+  input  logic [1:0]          epoch,
+  input  logic [15:0]         tick_div,
+  input  logic [11:0]         timeout_ticks,
+  input  logic [10:0]         queue_limit,
+  input  logic                ports_enable,
+
+  input  logic [1:0]          first_valid,
+  input  logic [1:0][63:0]    first_tag,
+  input  logic [1:0]          stream_space,
+  input  logic [1:0][2:0]     packet_count,
+  output logic [1:0]          take_first,
+
+  output logic [1:0]          dest_push,
+  output logic                dest_hold,
+  output logic [10:0]         dest_header,
+  output logic [7:0]          dest_queue,
+
+  output logic                ticket_first_valid,
+  output logic [1:0]          ticket_first_kind,
+  output logic                ticket_first_late,
+  output logic                ticket_second_valid,
+  output logic [1:0]          ticket_second_kind,
+  output logic                ticket_second_late,
+  input  logic [4:0]          ticket_count,
+
+  output logic                job_valid,
+  output logic                job_drain,
+  output logic [7:0]          job_queue,
+  output logic [10:0]         job_header,
+  output logic [9:0]          job_base,
+  output logic [1:0]          job_chain_valid,
+  output logic [1:0][10:0]    job_chain_head,
+  output logic [1:0][9:0]     job_chain_seq,
+  output logic [1:0][10:0]    job_chain_tail,
+  input  logic [3:0]          job_count,
+
+  output logic                link_read,
+  output logic [10:0]         link_read_cell,
+  input  logic [20:0]         link_result,
+  output logic                append,
+  output logic [10:0]         append_cell,
+  output logic [20:0]         append_data,
+  output logic                header_take,
+  output logic [10:0]         header_take_cell,
+  input  logic [10:0]         header_candidate,
+  input  logic                header_ok,
+  input  logic [11:0]         spare_cells,
+
+  input  logic                commit_valid,
+  input  logic [7:0]          commit_queue,
+  input  logic [10:0]         commit_cells,
+  input  logic                release_valid,
+  input  logic [7:0]          release_queue,
+  input  logic [10:0]         release_cells,
+
+  output logic                held_packet,
+  output logic                timeout_event,
+  output logic                overflow_event,
+  output logic [7:0]          active_queues,
+
+  input  rsq_pkg::bist_bus_t  bist,
+  output logic [3:0]          bist_fail
+);
+
+  localparam int TICKETS   = 16;
+  localparam int JOBS      = 6;
+  localparam int NE_BUFFER = 12;
+  localparam int PACKETS   = 4;
+
+  localparam logic [1:0] TICKET_RELEASE = 2'd2;
+  localparam logic [1:0] TICKET_GROUP   = 2'd3;
+
+  localparam logic [1:0] EVENT_ARRIVAL  = 2'd0;
+  localparam logic [1:0] EVENT_TIMEOUT  = 2'd1;
+  localparam logic [1:0] EVENT_RESUME   = 2'd2;
+  localparam logic [1:0] EVENT_CONTINUE = 2'd3;
+
+  typedef struct packed {
+    logic        filled;
+    logic [10:0] head;
+    logic [9:0]  head_seq;
+    logic [10:0] tail;
+    logic [9:0]  tail_seq;
+  } chain_t;
+
+  typedef struct packed {
+    logic         pending;
+    logic         release_chain;
+    chain_t [1:0] chain;
+  } rest_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [11:0] key;
+    logic        releasing;
+    logic        resume;
+    logic [11:0] stamp;
+    rest_t       rest;
+  } entry_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] kind;
+    logic       late;
+  } ticket_t;
+
+  typedef struct packed {
+    logic             valid;
+    logic             drain;
+    logic [7:0]       queue_id;
+    logic [10:0]      header;
+    logic [9:0]       base;
+    logic [1:0]       chain_valid;
+    logic [1:0][10:0] chain_head;
+    logic [1:0][9:0]  chain_seq;
+    logic [1:0][10:0] chain_tail;
+    logic             pending;
+    logic             pending_chain;
+  } job_t;
+
+  // everything E2 does, computed in E1
+  typedef struct packed {
+    logic        valid;
+    logic        proceed;
+    logic [11:0] key;
+    logic [7:0]  index;
+    logic        table_write;
+    logic        allocate;
+    logic        count_clear;
+    entry_t      entry;
+    ticket_t     ticket_first;
+    ticket_t     ticket_second;
+    job_t        job;
+    logic        dest_push;
+    logic        dest_stream;
+    logic        dest_hold;
+    logic [10:0] dest_header;
+    logic        ne_write;
+    logic [1:0]  ne_bank;
+    logic [7:0]  ne_word;
+    logic [63:0] ne_data;
+    logic        header_take;
+    logic [10:0] header_cell;
+    logic        append;
+    logic [10:0] append_cell;
+    logic [20:0] append_data;
+    logic        link_read;
+    logic [10:0] link_cell;
+    logic        held;
+    logic        timeout;
+    logic        overflow;
+    logic        queue_opened;
+    logic        queue_closed;
+    logic        hint;
+  } stage_t;
+
+  // timebase
+  logic [15:0] tick_count;
+  logic [11:0] now;
+
+  // E0
+  logic        continue_now;
+  logic        table_event_ok;
+  logic [1:0]  arrival_ok;
+  logic        arrival_pick;
+  logic        last_arrival;
+  logic [1:0]  in_flight;
+  logic        tickets_ok;
+  logic        jobs_ok;
+  logic        expected_ok;
+  logic        e0_valid;
+  logic [1:0]  e0_type;
+  logic [11:0] e0_key;
+  logic        event_take;
+
+  // table scanner events
+  logic        event_valid;
+  logic        event_resume;
+  logic [7:0]  event_index;
+  logic [11:0] event_key;
+  logic [11:0] event_stamp;
+
+  // E1
+  logic        e1_valid;
+  logic [1:0]  e1_type;
+  logic        e1_stream;
+  logic [11:0] e1_key;
+  logic [9:0]  e1_seq;
+  logic [1:0]  e1_epoch;
+  logic [7:0]  e1_index;
+  logic [11:0] e1_stamp;
+  logic [63:0] e1_word;
+  logic [4:0]  ne_count;
+
+  // table lookup
+  logic        lookup_hit;
+  logic [7:0]  lookup_index;
+  logic        lookup_releasing;
+  logic        lookup_resume;
+  logic [11:0] lookup_stamp;
+  rest_t       lookup_rest;
+  logic [10:0] lookup_count;
+  logic        free_found;
+  logic [7:0]  free_index;
+
+  // E1 decision
+  stage_t      n;
+  entry_t      x;
+  logic        same;
+  logic        hit;
+  logic [7:0]  index;
+  logic [10:0] cells;
+  logic [9:0]  expected;
+  logic [9:0]  expected_next;
+  logic [9:0]  distance;
+  logic [1:0][9:0] tail_distance;
+  logic [1:0][9:0] head_distance;
+  logic [9:0]  furthest;
+  logic        reserve_ok;
+  logic        release_ok;
+  logic [12:0] reserve_need;
+  logic [3:0]  writing;
+  logic        want_release;
+  logic        release_chain;
+  logic        give_up;
+  logic        can_hold;
+  logic        nearest;
+  logic [1:0]  at_expected;
+  logic        continue_patch;
+
+  // E2
+  stage_t      e2;
+  job_t        job_out;
+
+  function automatic logic [63:0] set_lane(input logic [63:0] word, input logic [1:0] lane, input logic [9:0] value);
+    logic [63:0] result;
+    result = word;
+    result[lane * 16 +: 16] = {6'd0, value};
+    return result;
+  endfunction
+
+  // timebase: one step every tick_div + 1 cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_count <= 16'd0;
+      now        <= 12'd0;
+    end else if (tick_count >= tick_div) begin
+      tick_count <= 16'd0;
+      now        <= now + 12'd1;
+    end else begin
+      tick_count <= tick_count + 16'd1;
+    end
+  end
+
+  // E0 admission: room for whatever the event and those ahead of it may need
+  assign in_flight   = {1'b0, e1_valid} + {1'b0, e2.valid};
+  assign tickets_ok  = {1'b0, ticket_count} + {2'd0, in_flight, 1'b0} <= 6'(TICKETS - 2);
+  assign jobs_ok     = {1'b0, job_count} + {3'd0, in_flight} <= 5'(JOBS - 1);
+  assign expected_ok = {1'b0, ne_count} + {4'd0, in_flight} <= 6'(NE_BUFFER - 2);
+
+  assign continue_now   = e2.valid & e2.proceed;
+  assign table_event_ok = event_valid & ports_enable & tickets_ok & expected_ok & (job_count <= 4'd1) & ~flush;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      arrival_ok[s] = first_valid[s] & stream_space[s] & ports_enable & tickets_ok & jobs_ok & expected_ok & ~flush
+                    & ({1'b0, packet_count[s]} + {3'd0, e1_valid & (e1_type == EVENT_ARRIVAL) & (e1_stream == s[0])}
+                       + {3'd0, e2.dest_push & (e2.dest_stream == s[0])} <= 4'(PACKETS - 1));
+    end
+  end
+
+  always_comb begin
+    if (arrival_ok[0] && arrival_ok[1])
+      arrival_pick = ~last_arrival;
+    else
+      arrival_pick = arrival_ok[1];
+  end
+
+  always_comb begin
+    take_first = '0;
+    event_take = 1'b0;
+    e0_valid   = 1'b0;
+    e0_type    = EVENT_ARRIVAL;
+    e0_key     = first_tag[arrival_pick][11:0];
+    if (continue_now) begin
+      e0_valid = 1'b1;
+      e0_type  = EVENT_CONTINUE;
+      e0_key   = e2.key;
+    end else if (table_event_ok) begin
+      e0_valid   = 1'b1;
+      e0_type    = event_resume ? EVENT_RESUME : EVENT_TIMEOUT;
+      e0_key     = event_key;
+      event_take = 1'b1;
+    end else if (|arrival_ok) begin
+      e0_valid = 1'b1;
+      take_first[arrival_pick] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      e1_valid     <= 1'b0;
+      last_arrival <= 1'b0;
+    end else begin
+      e1_valid <= e0_valid;
+      if (|take_first)
+        last_arrival <= arrival_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e1_type   <= e0_type;
+    e1_stream <= arrival_pick;
+    e1_key    <= e0_key;
+    e1_seq    <= first_tag[arrival_pick][21:12];
+    e1_epoch  <= first_tag[arrival_pick][23:22];
+    e1_index  <= continue_now ? e2.index : event_index;
+    e1_stamp  <= event_stamp;
+  end
+
+  // next-expected state
+  rsq_next_expected #(
+    .BUFFER (NE_BUFFER)
+  ) u_next_expected (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .flush        (flush),
+    .init_start   (init_start),
+    .init_done    (init_done),
+    .read         (e0_valid),
+    .read_key     (e0_key),
+    .read_word    (e1_word),
+    .write        (e2.valid & e2.ne_write),
+    .write_bank   (e2.ne_bank),
+    .write_word   (e2.ne_word),
+    .write_data   (e2.ne_data),
+    .buffer_count (ne_count),
+    .bist         (bist),
+    .bist_fail    (bist_fail)
+  );
+
+  // hold-queue table
+  rsq_hold_queue_table #(
+    .ENTRIES ((HOLD_QUEUES)),
+    .REST    ($bits(rest_t))
+  ) u_table (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .flush            (flush),
+    .lookup_key       (e1_key),
+    .lookup_hit       (lookup_hit),
+    .lookup_index     (lookup_index),
+    .lookup_releasing (lookup_releasing),
+    .lookup_resume    (lookup_resume),
+    .lookup_stamp     (lookup_stamp),
+    .lookup_rest      (lookup_rest),
+    .lookup_count     (lookup_count),
+    .exclude          (e2.valid & e2.allocate),
+    .exclude_index    (e2.index),
+    .free_found       (free_found),
+    .free_index       (free_index),
+    .write            (e2.valid & e2.table_write),
+    .write_index      (e2.index),
+    .write_valid      (e2.entry.valid),
+    .write_key        (e2.entry.key),
+    .write_releasing  (e2.entry.releasing),
+    .write_resume     (e2.entry.resume),
+    .write_stamp      (e2.entry.stamp),
+    .write_rest       (e2.entry.rest),
+    .count_clear      (e2.valid & e2.count_clear),
+    .commit_valid     (commit_valid),
+    .commit_queue     (commit_queue),
+    .commit_cells     (commit_cells),
+    .release_valid    (release_valid),
+    .release_queue    (release_queue),
+    .release_cells    (release_cells),
+    .now              (now),
+    .timeout_ticks    (timeout_ticks),
+    .hint_valid       (e2.valid & e2.hint),
+    .hint_index       (e2.index),
+    .hint_key         (e2.key),
+    .event_valid      (event_valid),
+    .event_resume     (event_resume),
+    .event_index      (event_index),
+    .event_key        (event_key),
+    .event_stamp      (event_stamp),
+    .event_take       (event_take)
+  );
+
+  // E1: the entry as E2 leaves it, then the decision
+  assign same = e2.valid & e2.table_write & (e2.entry.key == e1_key);
+
+  always_comb begin
+    if (same) begin
+      x     = e2.entry;
+      hit   = e2.entry.valid;
+      index = e2.index;
+      cells = e2.allocate ? 11'd0 : lookup_count;
+    end else begin
+      x.valid     = lookup_hit;
+      x.key       = e1_key;
+      x.releasing = lookup_releasing;
+      x.resume    = lookup_resume;
+      x.stamp     = lookup_stamp;
+      x.rest      = lookup_rest;
+      hit   = lookup_hit;
+      index = lookup_index;
+      cells = lookup_count;
+    end
+  end
+
+  assign expected = e1_word[e1_key[11:10] * 16 +: 10];
+  assign distance = e1_seq - expected;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      tail_distance[c] = x.rest.chain[c].tail_seq - expected;
+      head_distance[c] = x.rest.chain[c].head_seq - expected;
+    end
+  end
+
+  // buffer reserve: 289 free cells for this packet and for each one being written
+  assign reserve_need = ({9'd0, writing} + {12'd0, e2.valid & e2.held} + 13'd1) * 13'd289;
+  assign reserve_ok   = {1'b0, spare_cells} >= reserve_need;
+
+  // a release only starts while the engine and the merge have room for it
+  assign release_ok = ({1'b0, job_count} + {4'd0, e2.valid & e2.job.valid} <= 5'd2)
+                    & ({1'b0, ticket_count} + {5'd0, e2.valid & e2.ticket_first.valid} + {5'd0, e2.valid & e2.ticket_second.valid} <= 6'(TICKETS - 8))
+                    & ({1'b0, ne_count} + 6'd3 <= 6'(NE_BUFFER));
+
+  assign continue_patch = e1_valid & (e1_type == EVENT_CONTINUE) & e2.valid & e2.job.valid & e2.job.drain & e2.job.pending & (e2.job.queue_id == e1_index);
+
+  always_comb begin
+    n             = '0;
+    n.valid       = e1_valid;
+    n.key         = e1_key;
+    n.index       = index;
+    n.entry       = x;
+    n.ne_bank     = e1_key[1:0];
+    n.ne_word     = e1_key[9:2];
+    expected_next = expected;
+    want_release  = 1'b0;
+    release_chain = 1'b0;
+    give_up       = 1'b0;
+    can_hold      = 1'b0;
+    nearest       = 1'b0;
+    furthest      = distance;
+    at_expected   = 2'b00;
+
+    if (e1_valid) begin
+      case (e1_type)
+
+        EVENT_ARRIVAL: begin
+          n.dest_push   = 1'b1;
+          n.dest_stream = e1_stream;
+          if (e1_epoch != epoch || distance[9]) begin
+            n.ticket_first = '{valid: 1'b1, kind: {1'b0, e1_stream}, late: 1'b1};
+          end else if (distance == 10'd0) begin
+            n.ticket_first = '{valid: 1'b1, kind: {1'b0, e1_stream}, late: 1'b0};
+            expected_next  = expected + 10'd1;
+            n.ne_write     = 1'b1;
+            if (hit && !x.releasing) begin
+              for (int c = 0; c < 2; c++)
+                at_expected[c] = x.rest.chain[c].filled & (x.rest.chain[c].head_seq == expected_next);
+              want_release  = |at_expected;
+              release_chain = ~at_expected[0];
+            end
+          end else if (distance >= 10'd384) begin
+            give_up = 1'b1;
+          end else begin
+            if (hit)
+              can_hold = (~x.rest.chain[e1_stream].filled | (distance > tail_distance[e1_stream]))
+                       & (cells < queue_limit) & reserve_ok & header_ok;
+            else
+              can_hold = free_found & reserve_ok & header_ok;
+            if (can_hold) begin
+              n.dest_hold   = 1'b1;
+              n.dest_header = header_candidate;
+              n.header_take = 1'b1;
+              n.header_cell = header_candidate;
+              n.held        = 1'b1;
+              n.table_write = 1'b1;
+              if (hit) begin
+                if (x.rest.chain[e1_stream].filled) begin
+                  n.append      = 1'b1;
+                  n.append_cell = x.rest.chain[e1_stream].tail;
+                  n.append_data = {e1_seq, header_candidate};
+                  n.entry.rest.chain[e1_stream].tail     = header_candidate;
+                  n.entry.rest.chain[e1_stream].tail_seq = e1_seq;
+                end else begin
+                  n.entry.rest.chain[e1_stream] = '{filled: 1'b1, head: header_candidate, head_seq: e1_seq, tail: header_candidate, tail_seq: e1_seq};
+                end
+              end else begin
+                n.index        = free_index;
+                n.allocate     = 1'b1;
+                n.count_clear  = 1'b1;
+                n.queue_opened = 1'b1;
+                n.entry        = '0;
+                n.entry.valid  = 1'b1;
+                n.entry.key    = e1_key;
+                n.entry.stamp  = now;
+                n.entry.rest.chain[e1_stream] = '{filled: 1'b1, head: header_candidate, head_seq: e1_seq, tail: header_candidate, tail_seq: e1_seq};
+              end
+            end else begin
+              give_up = 1'b1;
+            end
+          end
+        end
+
+        EVENT_TIMEOUT: begin
+          if (hit && index == e1_index && !x.releasing && !x.resume && x.stamp == e1_stamp) begin
+            if (x.rest.chain[0].filled && x.rest.chain[1].filled)
+              nearest = head_distance[1] < head_distance[0];
+            else
+              nearest = ~x.rest.chain[0].filled;
+            n.timeout     = 1'b1;
+            n.table_write = 1'b1;
+            n.ne_write    = 1'b1;
+            expected_next = x.rest.chain[nearest].head_seq;
+            want_release  = 1'b1;
+            release_chain = nearest;
+          end
+        end
+
+        EVENT_RESUME: begin
+          if (hit && index == e1_index && !x.releasing && x.resume) begin
+            for (int c = 0; c < 2; c++)
+              at_expected[c] = x.rest.chain[c].filled & (x.rest.chain[c].head_seq == expected);
+            n.table_write = 1'b1;
+            if (|at_expected) begin
+              want_release  = 1'b1;
+              release_chain = ~at_expected[0];
+            end else begin
+              n.entry.resume = 1'b0;
+              n.entry.stamp  = now;
+            end
+          end
+        end
+
+        default: begin
+          if (hit) begin
+            n.table_write = 1'b1;
+            if (x.rest.pending) begin
+              n.entry.rest.chain[x.rest.release_chain].head     = link_result[10:0];
+              n.entry.rest.chain[x.rest.release_chain].head_seq = link_result[20:11];
+              n.entry.rest.pending = 1'b0;
+            end
+            for (int c = 0; c < 2; c++)
+              at_expected[c] = n.entry.rest.chain[c].filled & (n.entry.rest.chain[c].head_seq == expected);
+            if (|at_expected) begin
+              want_release  = 1'b1;
+              release_chain = ~at_expected[0];
+            end else if (n.entry.rest.chain[0].filled || n.entry.rest.chain[1].filled) begin
+              n.entry.releasing = 1'b0;
+              n.entry.stamp     = now;
+            end else begin
+              n.entry.valid     = 1'b0;
+              n.entry.releasing = 1'b0;
+              n.queue_closed    = 1'b1;
+            end
+          end
+        end
+
+      endcase
+
+      // release of one chain head; without room the queue waits for the scanner
+      if (want_release) begin
+        n.table_write = 1'b1;
+        if (release_ok) begin
+          n.proceed              = 1'b1;
+          n.job.valid            = 1'b1;
+          n.job.queue_id            = index;
+          n.job.header           = n.entry.rest.chain[release_chain].head;
+          expected_next          = n.entry.rest.chain[release_chain].head_seq + 10'd1;
+          n.ne_write             = 1'b1;
+          n.entry.releasing      = 1'b1;
+          n.entry.resume         = 1'b0;
+          n.entry.rest.release_chain = release_chain;
+          if (n.entry.rest.chain[release_chain].head == n.entry.rest.chain[release_chain].tail) begin
+            n.entry.rest.chain[release_chain].filled = 1'b0;
+            n.entry.rest.pending = 1'b0;
+          end else begin
+            n.entry.rest.pending = 1'b1;
+            n.link_read          = 1'b1;
+            n.link_cell          = n.entry.rest.chain[release_chain].head;
+          end
+          if (n.ticket_first.valid)
+            n.ticket_second = '{valid: 1'b1, kind: TICKET_RELEASE, late: 1'b0};
+          else
+            n.ticket_first  = '{valid: 1'b1, kind: TICKET_RELEASE, late: 1'b0};
+        end else begin
+          n.entry.releasing = 1'b0;
+          n.entry.resume    = 1'b1;
+          n.hint            = 1'b1;
+        end
+      end
+
+      // give-up: held packets of both chains in sequence order, then this one
+      if (give_up) begin
+        for (int c = 0; c < 2; c++) begin
+          if (hit && x.rest.chain[c].filled && tail_distance[c] > furthest)
+            furthest = tail_distance[c];
+        end
+        expected_next = expected + furthest + 10'd1;
+        n.ne_write    = 1'b1;
+        n.overflow    = 1'b1;
+        if (hit && (x.rest.chain[0].filled || x.rest.chain[1].filled)) begin
+          n.ticket_first  = '{valid: 1'b1, kind: TICKET_GROUP, late: 1'b0};
+          n.ticket_second = '{valid: 1'b1, kind: {1'b0, e1_stream}, late: 1'b0};
+          n.job.valid     = 1'b1;
+          n.job.drain     = 1'b1;
+          n.job.queue_id     = index;
+          n.job.base      = expected;
+          n.job.pending   = x.rest.pending;
+          n.job.pending_chain = x.rest.release_chain;
+          for (int c = 0; c < 2; c++) begin
+            n.job.chain_valid[c] = x.rest.chain[c].filled;
+            n.job.chain_head[c]  = x.rest.chain[c].head;
+            n.job.chain_seq[c]   = x.rest.chain[c].head_seq;
+            n.job.chain_tail[c]  = x.rest.chain[c].tail;
+          end
+        end else begin
+          n.ticket_first = '{valid: 1'b1, kind: {1'b0, e1_stream}, late: 1'b0};
+        end
+        if (hit) begin
+          n.table_write = 1'b1;
+          n.count_clear = 1'b1;
+          n.entry.rest.chain[0].filled = 1'b0;
+          n.entry.rest.chain[1].filled = 1'b0;
+          n.entry.rest.pending         = 1'b0;
+          if (!x.releasing) begin
+            n.entry.valid  = 1'b0;
+            n.queue_closed = 1'b1;
+          end
+        end
+      end
+    end
+
+    n.ne_data = set_lane(e1_word, e1_key[11:10], expected_next);
+  end
+
+  // E2
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      e2 <= '0;
+    else
+      e2 <= n;
+  end
+
+  // A give-up in the cycle after a release does not know the released chain's
+  // next packet yet; the continuation behind it brings the link, and it is
+  // written into the job on its way to the engine.
+  always_comb begin
+    job_out = e2.job;
+    if (continue_patch) begin
+      job_out.chain_head[e2.job.pending_chain] = link_result[10:0];
+      job_out.chain_seq[e2.job.pending_chain]  = link_result[20:11];
+    end
+  end
+
+  assign dest_push[0] = e2.valid & e2.dest_push & (e2.dest_stream == 1'b0);
+  assign dest_push[1] = e2.valid & e2.dest_push & (e2.dest_stream == 1'b1);
+  assign dest_hold    = e2.dest_hold;
+  assign dest_header  = e2.dest_header;
+  assign dest_queue   = e2.index;
+
+  assign ticket_first_valid  = e2.valid & e2.ticket_first.valid;
+  assign ticket_first_kind   = e2.ticket_first.kind;
+  assign ticket_first_late   = e2.ticket_first.late;
+  assign ticket_second_valid = e2.valid & e2.ticket_second.valid;
+  assign ticket_second_kind  = e2.ticket_second.kind;
+  assign ticket_second_late  = e2.ticket_second.late;
+
+  assign job_valid       = e2.valid & e2.job.valid;
+  assign job_drain       = job_out.drain;
+  assign job_queue       = job_out.queue_id;
+  assign job_header      = job_out.header;
+  assign job_base        = job_out.base;
+  assign job_chain_valid = job_out.chain_valid;
+  assign job_chain_head  = job_out.chain_head;
+  assign job_chain_seq   = job_out.chain_seq;
+  assign job_chain_tail  = job_out.chain_tail;
+
+  assign link_read        = e2.valid & e2.link_read;
+  assign link_read_cell   = e2.link_cell;
+  assign append           = e2.valid & e2.append;
+  assign append_cell      = e2.append_cell;
+  assign append_data      = e2.append_data;
+  assign header_take      = e2.valid & e2.header_take;
+  assign header_take_cell = e2.header_cell;
+
+  assign held_packet    = e2.valid & e2.held;
+  assign timeout_event  = e2.valid & e2.timeout;
+  assign overflow_event = e2.valid & e2.overflow;
+
+  // queues in use and packets being written
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      active_queues <= 8'd0;
+      writing       <= 4'd0;
+    end else begin
+      active_queues <= active_queues + {7'd0, e2.valid & e2.queue_opened} - {7'd0, e2.valid & e2.queue_closed};
+      writing       <= writing + {3'd0, e2.valid & e2.held} - {3'd0, commit_valid};
+    end
+  end
+
+endmodule

@@ -1,0 +1,368 @@
+// One hold-buffer bank: four data macros, a link macro, its free list and its
+// queue of waiting link writes.
+// The free list is a FIFO threaded through the links. A few cells at its head are
+// read ahead into flops, freed runs are spliced at its tail, and the last free cell
+// is never handed out, so the tail always names a free cell that can take a splice.
+// Link writes wait in a short queue that forwards to reads; the queue drains when
+// the port is idle, or ahead of the engine once it is nearly full.
+
+module rsq_hold_bank #(
+  parameter logic [2:0] BANK = 3'd0
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               flush,
+  input  logic               init_start,
+  output logic               init_done,
+
+  input  logic               header_read,
+  input  logic [7:0]         header_index,
+  input  logic               walk_read,
+  input  logic [7:0]         walk_index,
+  input  logic               header_write,
+  input  logic [7:0]         header_write_index,
+  input  logic [127:0]       header_write_data,
+  output logic               header_write_done,
+  input  logic               data_write,
+  input  logic [7:0]         data_write_index,
+  input  logic [255:0]       data_write_data,
+  output logic               data_write_done,
+  output logic [255:0]       read_data,
+
+  input  logic               link_read,
+  input  logic [7:0]         link_read_index,
+  input  logic               drain_read,
+  output logic [20:0]        link_data,
+  output logic               forced,
+
+  input  logic               link_write,
+  input  logic [7:0]         link_write_index,
+  input  logic [20:0]        link_write_data,
+
+  output logic [7:0]         free_head,
+  output logic [7:0]         free_second,
+  output logic [2:0]         ahead_count,
+  output logic [8:0]         free_count,
+  output logic               can_take,
+  input  logic               take,
+  input  logic               free_valid,
+  input  logic [7:0]         free_start,
+  input  logic [7:0]         free_last,
+  input  logic [8:0]         free_length,
+
+  input  rsq_pkg::bist_bus_t bist,
+  output logic [4:0]         bist_fail
+);
+
+  localparam int QUEUE = 4;
+
+  // init walk
+  logic       init_busy;
+  logic [7:0] init_index;
+
+  // read-ahead cells
+  logic [7:0] ahead [4];
+  logic [1:0] ahead_read;
+  logic [1:0] ahead_write;
+  logic [2:0] ahead_fill;
+
+  // rest of the list, in the link memory
+  logic [8:0] chain_count;
+  logic [7:0] chain_head;
+  logic       chain_from_link;
+  logic [7:0] tail;
+
+  // waiting link writes, oldest first
+  logic [QUEUE-1:0] queue_valid;
+  logic [7:0]       queue_index [QUEUE];
+  logic [20:0]      queue_data [QUEUE];
+  logic [2:0]       queue_fill;
+
+  // link port
+  logic        forced_write;
+  logic        engine_read;
+  logic        refill_want;
+  logic        refill_read;
+  logic        plain_write;
+  logic        link_ce;
+  logic        link_we;
+  logic [7:0]  link_addr;
+  logic [31:0] link_wd;
+  logic [31:0] link_rd;
+  logic [7:0]  read_index;
+  logic        forward_hit;
+  logic [20:0] forward_data;
+  logic        forward_hit_q;
+  logic [20:0] forward_data_q;
+
+  // free list updates
+  logic [7:0] head_value;
+  logic       push_last;
+  logic       pushed;
+  logic [8:0] chain_after;
+  logic       splice;
+  logic [2:0] ahead_next;
+  logic [8:0] free_next;
+  logic       enqueue;
+  logic [7:0] enqueue_index;
+  logic [20:0] enqueue_data;
+  logic        dequeue;
+  logic        merged;
+  logic [QUEUE-1:0] next_valid;
+  logic [7:0]  next_index [QUEUE];
+  logic [20:0] next_data [QUEUE];
+  logic [2:0]  next_fill;
+
+  // data port
+  logic       read_any;
+  logic [3:0] data_ce;
+  logic [3:0] data_we;
+  logic [7:0] data_addr;
+  logic [255:0] data_wd;
+
+  // data macros
+  assign read_any          = header_read | walk_read;
+  assign header_write_done = header_write & ~read_any;
+  assign data_write_done   = data_write & ~read_any & ~header_write;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      data_ce[j] = walk_read | data_write_done;
+      data_we[j] = data_write_done;
+      if (j < 2) begin
+        data_ce[j] = data_ce[j] | header_read | header_write_done;
+        data_we[j] = data_we[j] | header_write_done;
+      end
+    end
+    if (walk_read)
+      data_addr = walk_index;
+    else if (header_read)
+      data_addr = header_index;
+    else if (header_write)
+      data_addr = header_write_index;
+    else
+      data_addr = data_write_index;
+    if (header_write)
+      data_wd = {128'd0, header_write_data};
+    else
+      data_wd = data_write_data;
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_data
+    rsq_sram_256x64 u_data (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .ce        (data_ce[j]),
+      .we        (data_we[j]),
+      .addr      (data_addr),
+      .wd        (data_wd[j*64 +: 64]),
+      .rd        (read_data[j*64 +: 64]),
+      .bist      (bist),
+      .bist_fail (bist_fail[j])
+    );
+  end
+
+  // link port, in order of priority
+  assign forced        = queue_fill >= 3'd3;
+  assign forced_write  = forced & ~link_read;
+  assign engine_read   = (walk_read | drain_read) & ~link_read & ~forced;
+  assign refill_want   = ~init_busy & (chain_count >= 9'd2) & (ahead_fill < 3'd4);
+  assign refill_read   = refill_want & ~link_read & ~forced & ~walk_read & ~drain_read;
+  assign plain_write   = (queue_fill != 3'd0) & ~forced & ~link_read & ~walk_read & ~drain_read & ~refill_want;
+
+  assign head_value = chain_from_link ? link_data[7:0] : chain_head;
+
+  always_comb begin
+    if (link_read)
+      read_index = link_read_index;
+    else if (walk_read)
+      read_index = walk_index;
+    else if (drain_read)
+      read_index = header_index;
+    else
+      read_index = head_value;
+  end
+
+  always_comb begin
+    link_ce = init_busy | link_read | forced_write | engine_read | refill_read | plain_write;
+    link_we = init_busy | forced_write | plain_write;
+    if (init_busy) begin
+      link_addr = init_index;
+      link_wd   = {11'd0, 10'd0, BANK, init_index + 8'd1};
+    end else if (forced_write | plain_write) begin
+      link_addr = queue_index[0];
+      link_wd   = {11'd0, queue_data[0]};
+    end else begin
+      link_addr = read_index;
+      link_wd   = 32'd0;
+    end
+  end
+
+  rsq_sram_256x32 u_link (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ce        (link_ce),
+    .we        (link_we),
+    .addr      (link_addr),
+    .wd        (link_wd),
+    .rd        (link_rd),
+    .bist      (bist),
+    .bist_fail (bist_fail[4])
+  );
+
+  // Forwarding is decided in the read cycle, so the macro output passes only one
+  // late mux in the next cycle.
+  always_comb begin
+    forward_hit  = 1'b0;
+    forward_data = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (queue_valid[i] && queue_index[i] == read_index) begin
+        forward_hit  = 1'b1;
+        forward_data = queue_data[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    forward_hit_q  <= forward_hit;
+    forward_data_q <= forward_data;
+  end
+
+  assign link_data = forward_hit_q ? forward_data_q : link_rd[20:0];
+
+  // free list
+  assign push_last   = ~init_busy & (chain_count == 9'd1) & (ahead_fill < 3'd4);
+  assign pushed      = refill_read | push_last;
+  assign chain_after = chain_count - {8'd0, pushed};
+  assign splice      = free_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      init_busy       <= 1'b0;
+      init_done       <= 1'b0;
+      init_index      <= 8'd0;
+      ahead_read      <= 2'd0;
+      ahead_write     <= 2'd0;
+      ahead_fill      <= 3'd0;
+      chain_count     <= 9'd256;
+      chain_head      <= 8'd0;
+      chain_from_link <= 1'b0;
+      tail            <= 8'd255;
+    end else if (init_start) begin
+      init_busy       <= 1'b1;
+      init_done       <= 1'b0;
+      init_index      <= 8'd0;
+      ahead_read      <= 2'd0;
+      ahead_write     <= 2'd0;
+      ahead_fill      <= 3'd0;
+      chain_count     <= 9'd256;
+      chain_head      <= 8'd0;
+      chain_from_link <= 1'b0;
+      tail            <= 8'd255;
+    end else begin
+      if (init_busy) begin
+        init_index <= init_index + 8'd1;
+        if (init_index == 8'd255) begin
+          init_busy <= 1'b0;
+          init_done <= 1'b1;
+        end
+      end
+
+      if (pushed)
+        ahead_write <= ahead_write + 2'd1;
+      if (take)
+        ahead_read <= ahead_read + 2'd1;
+      ahead_fill <= ahead_next;
+
+      if (splice) begin
+        chain_count <= chain_after + free_length;
+        tail        <= free_last;
+      end else begin
+        chain_count <= chain_after;
+      end
+
+      if (splice && chain_after == 9'd0) begin
+        chain_head      <= free_start;
+        chain_from_link <= 1'b0;
+      end else if (refill_read) begin
+        chain_from_link <= 1'b1;
+      end else if (chain_from_link) begin
+        chain_head      <= head_value;
+        chain_from_link <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pushed)
+      ahead[ahead_write] <= head_value;
+  end
+
+  assign free_head   = ahead[ahead_read];
+  assign free_second = ahead[ahead_read + 2'd1];
+  assign ahead_count = ahead_fill;
+  assign free_count  = {6'd0, ahead_fill} + chain_count;
+
+  assign ahead_next = ahead_fill + {2'd0, pushed} - {2'd0, take};
+  assign free_next  = free_count - {8'd0, take} + (splice ? free_length : 9'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || init_start)
+      can_take <= 1'b0;
+    else
+      can_take <= ahead_next != 3'd0 && free_next >= 9'd2;
+  end
+
+  // link write queue; a write to a waiting index replaces its data
+  assign enqueue       = link_write | splice;
+  assign enqueue_index = link_write ? link_write_index : tail;
+  assign enqueue_data  = link_write ? link_write_data : {10'd0, BANK, free_start};
+  assign dequeue       = forced_write | plain_write;
+
+  always_comb begin
+    next_valid = queue_valid;
+    next_index = queue_index;
+    next_data  = queue_data;
+    next_fill  = queue_fill;
+    if (dequeue) begin
+      for (int i = 0; i < QUEUE - 1; i++) begin
+        next_valid[i] = queue_valid[i + 1];
+        next_index[i] = queue_index[i + 1];
+        next_data[i]  = queue_data[i + 1];
+      end
+      next_valid[QUEUE - 1] = 1'b0;
+      next_fill = queue_fill - 3'd1;
+    end
+    merged = 1'b0;
+    if (enqueue) begin
+      for (int i = 0; i < QUEUE; i++) begin
+        if (next_valid[i] && next_index[i] == enqueue_index) begin
+          next_data[i] = enqueue_data;
+          merged = 1'b1;
+        end
+      end
+      if (!merged) begin
+        next_valid[next_fill[1:0]] = 1'b1;
+        next_index[next_fill[1:0]] = enqueue_index;
+        next_data[next_fill[1:0]]  = enqueue_data;
+        next_fill = next_fill + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || init_start) begin
+      queue_valid <= '0;
+      queue_fill  <= 3'd0;
+    end else begin
+      queue_valid <= next_valid;
+      queue_fill  <= next_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_index <= next_index;
+    queue_data  <= next_data;
+  end
+
+endmodule

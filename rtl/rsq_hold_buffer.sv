@@ -1,0 +1,349 @@
+// Hold buffer: eight banks with their free lists, the writer, the header cells
+// handed to the decision pipeline, and the read ports of the release engine.
+// Release reads win over the writer in a bank. Link writes from the decision
+// pipeline (appends), from the writer (splices) and from the engine (freed runs)
+// enter a bank's queue one per cycle, appends first.
+
+module rsq_hold_buffer (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          flush,
+  input  logic                          init_start,
+  output logic                          init_done,
+
+  input  logic [1:0]                    head_valid,
+  input  logic [1:0][255:0]             head_data,
+  input  logic [1:0]                    head_sop,
+  input  logic [1:0]                    head_eop,
+  input  logic [1:0][4:0]               head_empty,
+  input  logic [1:0][63:0]              head_tag,
+  input  logic [1:0]                    dest_valid,
+  input  logic [1:0]                    dest_hold,
+  input  logic [1:0][10:0]              dest_header,
+  input  logic [1:0][7:0]               dest_queue,
+  output logic [1:0]                    pop,
+
+  input  logic                          link_read,
+  input  logic [10:0]                   link_read_cell,
+  output logic [20:0]                   link_result,
+  input  logic                          append,
+  input  logic [10:0]                   append_cell,
+  input  logic [20:0]                   append_data,
+  input  logic                          header_take,
+  input  logic [10:0]                   header_take_cell,
+  output logic [10:0]                   header_candidate,
+  output logic                          header_ok,
+  output logic [11:0]                   free_cells,
+  output logic [11:0]                   spare_cells,
+  output logic                          commit_valid,
+  output logic [7:0]                    commit_queue,
+  output logic [10:0]                   commit_cells,
+  output logic                          active_valid,
+  output logic [10:0]                   active_header,
+  output logic                          pending_valid,
+  output logic [10:0]                   pending_header,
+
+  input  logic                          header_read,
+  input  logic                          drain_read,
+  input  logic [10:0]                   header_cell,
+  output logic [63:0]                   header_tag,
+  output logic [10:0]                   header_first,
+  output logic [8:0]                    header_beats,
+  output logic [4:0]                    header_empty,
+  output logic [20:0]                   header_link,
+  input  logic                          walk_read,
+  input  logic [10:0]                   walk_cell,
+  output logic [255:0]                  walk_data,
+  output logic [10:0]                   walk_next,
+  output logic [7:0]                    forced,
+  input  logic                          free_valid,
+  input  logic [2:0]                    free_bank,
+  input  logic [7:0]                    free_start,
+  input  logic [7:0]                    free_last,
+  input  logic [8:0]                    free_length,
+  output logic                          free_ready,
+
+  input  rsq_pkg::bist_bus_t [7:0]      bist,
+  output logic [7:0][4:0]               bist_fail
+);
+
+  typedef struct packed {
+    logic [38:0] zero;
+    logic [10:0] first;
+    logic [8:0]  beats;
+    logic [4:0]  empty;
+    logic [63:0] tag;
+  } header_fields_t;
+
+  // bank status
+  logic [7:0]        bank_init_done;
+  logic [7:0][7:0]   free_head;
+  logic [7:0][7:0]   free_second;
+  logic [7:0][2:0]   ahead_count;
+  logic [7:0][8:0]   free_count;
+  logic [7:0]        can_take;
+  logic [7:0]        roomy;
+  logic [7:0]        bank_take;
+  logic [7:0]        writer_take;
+  logic [7:0][255:0] read_data;
+  logic [7:0][20:0]  link_data;
+
+  // per-bank requests
+  logic [7:0]        bank_header_read;
+  logic [7:0]        bank_drain_read;
+  logic [7:0]        bank_walk_read;
+  logic [7:0]        bank_link_read;
+  logic [7:0]        bank_header_write;
+  logic [7:0]        bank_header_write_done;
+  logic [7:0]        bank_data_write;
+  logic [7:0]        bank_data_write_done;
+  logic [7:0]        bank_append;
+  logic [7:0]        bank_splice;
+  logic [7:0]        bank_link_write;
+  logic [7:0][7:0]   bank_link_write_index;
+  logic [7:0][20:0]  bank_link_write_data;
+  logic [7:0]        bank_free;
+
+  // writer
+  logic              data_write;
+  logic [2:0]        data_bank;
+  logic [7:0]        data_index;
+  logic [255:0]      data_write_data;
+  logic              header_write;
+  logic [10:0]       header_write_cell;
+  logic [127:0]      header_write_data;
+  logic              splice_valid;
+  logic [10:0]       splice_cell;
+  logic [20:0]       splice_data;
+  logic              splice_done;
+  logic [2:0]        writer_bank;
+  logic [2:0]        writer_target;
+
+  // header cells for the decision pipeline
+  logic [2:0]        candidate_bank;
+  logic              candidate_valid;
+  logic [7:0]        taken_now;
+  logic [7:0]        candidate_ok;
+  logic [7:0]        candidate_mask;
+  logic [2:0]        candidate_next;
+  logic              candidate_found;
+
+  // engine hint and read result selects
+  logic              engine_bank_valid;
+  logic [2:0]        engine_bank;
+  logic [2:0]        link_bank_q;
+  logic [2:0]        header_bank_q;
+  logic [2:0]        walk_bank_q;
+  logic [11:0]       total;
+  header_fields_t    header_fields;
+
+  // requests by bank
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_header_read[b]  = header_read & (header_cell[10:8] == b[2:0]);
+      bank_drain_read[b]   = drain_read & (header_cell[10:8] == b[2:0]);
+      bank_walk_read[b]    = walk_read & (walk_cell[10:8] == b[2:0]);
+      bank_link_read[b]    = link_read & (link_read_cell[10:8] == b[2:0]);
+      bank_header_write[b] = header_write & (header_write_cell[10:8] == b[2:0]);
+      bank_data_write[b]   = data_write & (data_bank == b[2:0]);
+      bank_append[b]       = append & (append_cell[10:8] == b[2:0]);
+      bank_splice[b]       = splice_valid & (splice_cell[10:8] == b[2:0]) & ~bank_append[b] & ~bank_link_read[b];
+      bank_link_write[b]   = bank_append[b] | bank_splice[b];
+      if (bank_append[b]) begin
+        bank_link_write_index[b] = append_cell[7:0];
+        bank_link_write_data[b]  = append_data;
+      end else begin
+        bank_link_write_index[b] = splice_cell[7:0];
+        bank_link_write_data[b]  = splice_data;
+      end
+      bank_free[b] = free_valid & (free_bank == b[2:0]) & ~bank_link_write[b] & ~bank_link_read[b];
+      bank_take[b] = writer_take[b] | (header_take & (header_take_cell[10:8] == b[2:0]));
+      roomy[b]     = ahead_count[b] >= 3'd2;
+    end
+  end
+
+  assign splice_done = |bank_splice;
+  assign free_ready  = |bank_free;
+
+  // banks
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    rsq_hold_bank #(
+      .BANK (b[2:0])
+    ) u_bank (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .flush              (flush),
+      .init_start         (init_start),
+      .init_done          (bank_init_done[b]),
+      .header_read        (bank_header_read[b]),
+      .header_index       (header_cell[7:0]),
+      .walk_read          (bank_walk_read[b]),
+      .walk_index         (walk_cell[7:0]),
+      .header_write       (bank_header_write[b]),
+      .header_write_index (header_write_cell[7:0]),
+      .header_write_data  (header_write_data),
+      .header_write_done  (bank_header_write_done[b]),
+      .data_write         (bank_data_write[b]),
+      .data_write_index   (data_index),
+      .data_write_data    (data_write_data),
+      .data_write_done    (bank_data_write_done[b]),
+      .read_data          (read_data[b]),
+      .link_read          (bank_link_read[b]),
+      .link_read_index    (link_read_cell[7:0]),
+      .drain_read         (bank_drain_read[b]),
+      .link_data          (link_data[b]),
+      .forced             (forced[b]),
+      .link_write         (bank_link_write[b]),
+      .link_write_index   (bank_link_write_index[b]),
+      .link_write_data    (bank_link_write_data[b]),
+      .free_head          (free_head[b]),
+      .free_second        (free_second[b]),
+      .ahead_count        (ahead_count[b]),
+      .free_count         (free_count[b]),
+      .can_take           (can_take[b]),
+      .take               (bank_take[b]),
+      .free_valid         (bank_free[b]),
+      .free_start         (free_start),
+      .free_last          (free_last),
+      .free_length        (free_length),
+      .bist               (bist[b]),
+      .bist_fail          (bist_fail[b])
+    );
+  end
+
+  assign init_done = &bank_init_done;
+
+  // writer
+  rsq_hold_writer u_writer (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .flush             (flush | ~init_done),
+    .head_valid        (head_valid),
+    .head_data         (head_data),
+    .head_sop          (head_sop),
+    .head_eop          (head_eop),
+    .head_empty        (head_empty),
+    .head_tag          (head_tag),
+    .dest_valid        (dest_valid),
+    .dest_hold         (dest_hold),
+    .dest_header       (dest_header),
+    .dest_queue        (dest_queue),
+    .pop               (pop),
+    .can_take          (can_take),
+    .roomy             (roomy),
+    .free_head         (free_head),
+    .candidate_bank    (candidate_bank),
+    .header_take       (header_take),
+    .header_take_bank  (header_take_cell[10:8]),
+    .engine_bank_valid (engine_bank_valid),
+    .engine_bank       (engine_bank),
+    .data_write        (data_write),
+    .data_bank         (data_bank),
+    .data_index        (data_index),
+    .data_write_data   (data_write_data),
+    .data_write_done   (bank_data_write_done[data_bank]),
+    .take              (writer_take),
+    .header_write      (header_write),
+    .header_write_cell (header_write_cell),
+    .header_write_data (header_write_data),
+    .header_write_done (bank_header_write_done[header_write_cell[10:8]]),
+    .splice_valid      (splice_valid),
+    .splice_cell       (splice_cell),
+    .splice_data       (splice_data),
+    .splice_done       (splice_done),
+    .active_valid      (active_valid),
+    .active_header     (active_header),
+    .pending_valid     (pending_valid),
+    .pending_header    (pending_header),
+    .bank              (writer_bank),
+    .target            (writer_target),
+    .commit_valid      (commit_valid),
+    .commit_queue      (commit_queue),
+    .commit_cells      (commit_cells)
+  );
+
+  // Header cells come from a bank that neither the writer nor its next choice
+  // uses. The pipeline records the candidate one cycle before it takes it, so a
+  // take from the same bank in between moves the offer to the second cell.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      taken_now[b]    = bank_take[b];
+      candidate_ok[b] = can_take[b] & (ahead_count[b] - {2'd0, taken_now[b]} >= 3'd2) & (free_count[b] - {8'd0, taken_now[b]} >= 9'd3);
+    end
+    candidate_mask = candidate_ok;
+    candidate_mask[writer_bank] = 1'b0;
+    candidate_mask[writer_target] = 1'b0;
+    candidate_found = 1'b0;
+    candidate_next  = 3'd0;
+    for (int i = 8; i >= 1; i--) begin
+      if (candidate_mask[candidate_bank + i[2:0]]) begin
+        candidate_found = 1'b1;
+        candidate_next  = candidate_bank + i[2:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || !init_done) begin
+      candidate_valid <= 1'b0;
+      candidate_bank  <= 3'd0;
+    end else begin
+      candidate_valid <= candidate_found;
+      candidate_bank  <= candidate_next;
+    end
+  end
+
+  always_comb begin
+    header_candidate[10:8] = candidate_bank;
+    if (header_take && header_take_cell[10:8] == candidate_bank)
+      header_candidate[7:0] = free_second[candidate_bank];
+    else
+      header_candidate[7:0] = free_head[candidate_bank];
+  end
+
+  assign header_ok = candidate_valid;
+
+  // gauges
+  always_comb begin
+    total = '0;
+    for (int b = 0; b < 8; b++)
+      total = total + {3'd0, free_count[b]};
+  end
+
+  always_ff @(posedge clk) begin
+    free_cells  <= total;
+    spare_cells <= total - 12'd8;
+  end
+
+  // last bank the engine walked, for the writer to avoid
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      engine_bank_valid <= 1'b0;
+      engine_bank       <= 3'd0;
+    end else begin
+      engine_bank_valid <= walk_read;
+      if (walk_read)
+        engine_bank <= walk_cell[10:8];
+    end
+  end
+
+  // read results, one cycle after the read
+  always_ff @(posedge clk) begin
+    link_bank_q   <= link_read_cell[10:8];
+    header_bank_q <= header_cell[10:8];
+    walk_bank_q   <= walk_cell[10:8];
+  end
+
+  assign link_result   = link_data[link_bank_q];
+  assign header_fields = header_fields_t'(read_data[header_bank_q][127:0]);
+  assign header_tag    = header_fields.tag;
+  assign header_first  = header_fields.first;
+  assign header_beats  = header_fields.beats;
+  assign header_empty  = header_fields.empty;
+  assign header_link   = link_data[header_bank_q];
+  assign walk_data     = read_data[walk_bank_q];
+  assign walk_next     = link_data[walk_bank_q][10:0];
+
+endmodule

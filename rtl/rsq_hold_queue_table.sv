@@ -1,0 +1,250 @@
+// Hold-queue table: one entry per key with held packets, in flops.
+// E1 looks a key up in every entry at once and gets the free entry to allocate;
+// E2 writes whole entries. Cell counts change beside the entries, when the writer
+// finishes a packet and when the release engine gives one back. A scanner visits
+// one entry per cycle and offers a timeout, or a queue whose release waits for
+// room, to the decision pipeline.
+
+module rsq_hold_queue_table #(
+  parameter int ENTRIES = 128,
+  parameter int REST    = 88
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              flush,
+
+  input  logic [11:0]       lookup_key,
+  output logic              lookup_hit,
+  output logic [7:0]        lookup_index,
+  output logic              lookup_releasing,
+  output logic              lookup_resume,
+  output logic [11:0]       lookup_stamp,
+  output logic [REST-1:0]   lookup_rest,
+  output logic [10:0]       lookup_count,
+  input  logic              exclude,
+  input  logic [7:0]        exclude_index,
+  output logic              free_found,
+  output logic [7:0]        free_index,
+
+  input  logic              write,
+  input  logic [7:0]        write_index,
+  input  logic              write_valid,
+  input  logic [11:0]       write_key,
+  input  logic              write_releasing,
+  input  logic              write_resume,
+  input  logic [11:0]       write_stamp,
+  input  logic [REST-1:0]   write_rest,
+  input  logic              count_clear,
+
+  input  logic              commit_valid,
+  input  logic [7:0]        commit_queue,
+  input  logic [10:0]       commit_cells,
+  input  logic              release_valid,
+  input  logic [7:0]        release_queue,
+  input  logic [10:0]       release_cells,
+
+  input  logic [11:0]       now,
+  input  logic [11:0]       timeout_ticks,
+  input  logic              hint_valid,
+  input  logic [7:0]        hint_index,
+  input  logic [11:0]       hint_key,
+  output logic              event_valid,
+  output logic              event_resume,
+  output logic [7:0]        event_index,
+  output logic [11:0]       event_key,
+  output logic [11:0]       event_stamp,
+  input  logic              event_take
+);
+
+  // entries
+  logic [ENTRIES-1:0]             valid;
+  logic [ENTRIES-1:0][11:0]       key;
+  logic [ENTRIES-1:0]             releasing;
+  logic [ENTRIES-1:0]             resume;
+  logic [ENTRIES-1:0][11:0]       stamp;
+  logic [ENTRIES-1:0][REST-1:0]   rest;
+  logic [ENTRIES-1:0][10:0]       count;
+  logic [ENTRIES-1:0]             entry_write;
+  logic [ENTRIES-1:0]             entry_clk;
+  logic [ENTRIES-1:0]             match;
+
+  // cell counts
+  logic [10:0] commit_base;
+  logic [10:0] release_base;
+  logic [10:0] commit_sum;
+  logic [10:0] release_difference;
+  logic [11:0] both_sum;
+  logic [10:0] both_result;
+  logic        same_queue;
+
+  // scanner
+  localparam int INDEX_W = $clog2(ENTRIES);
+
+  logic [INDEX_W-1:0] scan_index;
+  logic        scan_due;
+  logic [11:0] scan_age;
+  logic        hint_held;
+  logic [7:0]  hint_held_index;
+  logic [11:0] hint_held_key;
+
+  // lookup
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      match[i] = valid[i] & (key[i] == lookup_key);
+  end
+
+  always_comb begin
+    lookup_hit       = 1'b0;
+    lookup_index     = 8'd0;
+    lookup_releasing = 1'b0;
+    lookup_resume    = 1'b0;
+    lookup_stamp     = '0;
+    lookup_rest      = '0;
+    lookup_count     = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      lookup_hit       = lookup_hit | match[i];
+      lookup_index     = lookup_index | (match[i] ? 8'(i) : 8'd0);
+      lookup_releasing = lookup_releasing | (match[i] & releasing[i]);
+      lookup_resume    = lookup_resume | (match[i] & resume[i]);
+      lookup_stamp     = lookup_stamp | (match[i] ? stamp[i] : 12'd0);
+      lookup_rest      = lookup_rest | (match[i] ? rest[i] : '0);
+      lookup_count     = lookup_count | (match[i] ? count[i] : 11'd0);
+    end
+  end
+
+  // The entry that E2 allocates this cycle is still free in the table, so it is
+  // left out here to keep the next event from taking it too.
+  always_comb begin
+    free_found = 1'b0;
+    free_index = 8'd0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!valid[i] && !(exclude && exclude_index == 8'(i))) begin
+        free_found = 1'b1;
+        free_index = 8'(i);
+      end
+    end
+  end
+
+  // entry writes
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      entry_write[i] = write & (write_index == 8'(i));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      valid <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (entry_write[i])
+          valid[i] <= write_valid;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    rsq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    logic [11:0]     stored_key;
+    logic            stored_releasing;
+    logic            stored_resume;
+    logic [11:0]     stored_stamp;
+    logic [REST-1:0] stored_rest;
+
+    always_ff @(posedge entry_clk[i]) begin
+      stored_key       <= write_key;
+      stored_releasing <= write_releasing;
+      stored_resume    <= write_resume;
+      stored_stamp     <= write_stamp;
+      stored_rest      <= write_rest;
+    end
+
+    assign key[i]       = stored_key;
+    assign releasing[i] = stored_releasing;
+    assign resume[i]    = stored_resume;
+    assign stamp[i]     = stored_stamp;
+    assign rest[i]      = stored_rest;
+  end
+
+  // cell counts: one adder for the writer, one for the engine
+  always_comb begin
+    commit_base  = '0;
+    release_base = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      commit_base  = commit_base | ((commit_queue == 8'(i)) ? count[i] : 11'd0);
+      release_base = release_base | ((release_queue == 8'(i)) ? count[i] : 11'd0);
+    end
+  end
+
+  assign same_queue         = commit_valid & release_valid & (commit_queue == release_queue);
+  assign commit_sum         = commit_base + commit_cells;
+  assign release_difference = (release_base > release_cells) ? release_base - release_cells : 11'd0;
+  assign both_sum           = {1'b0, commit_base} + {1'b0, commit_cells};
+  assign both_result        = (both_sum > {1'b0, release_cells}) ? 11'(both_sum - {1'b0, release_cells}) : 11'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      count <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (count_clear && write_index == 8'(i))
+          count[i] <= 11'd0;
+        else if (same_queue && commit_queue == 8'(i))
+          count[i] <= both_result;
+        else if (commit_valid && commit_queue == 8'(i))
+          count[i] <= commit_sum;
+        else if (release_valid && release_queue == 8'(i))
+          count[i] <= release_difference;
+      end
+    end
+  end
+
+  // timeout scanner
+  assign scan_age = now - stamp[scan_index];
+  assign scan_due = valid[scan_index] & ~releasing[scan_index] & (resume[scan_index] | (scan_age >= timeout_ticks));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      scan_index  <= '0;
+      event_valid <= 1'b0;
+      hint_held   <= 1'b0;
+    end else begin
+      scan_index <= (scan_index == INDEX_W'(ENTRIES - 1)) ? '0 : scan_index + 1'b1;
+
+      if (hint_valid)
+        hint_held <= 1'b1;
+      else if (!event_valid || event_take)
+        hint_held <= 1'b0;
+
+      if (!event_valid || event_take)
+        event_valid <= hint_held | scan_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hint_valid) begin
+      hint_held_index <= hint_index;
+      hint_held_key   <= hint_key;
+    end
+    if (!event_valid || event_take) begin
+      if (hint_held) begin
+        event_resume <= 1'b1;
+        event_index  <= hint_held_index;
+        event_key    <= hint_held_key;
+        event_stamp  <= 12'd0;
+      end else begin
+        event_resume <= resume[scan_index];
+        event_index  <= 8'(scan_index);
+        event_key    <= key[scan_index];
+        event_stamp  <= stamp[scan_index];
+      end
+    end
+  end
+
+endmodule

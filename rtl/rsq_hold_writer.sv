@@ -1,0 +1,286 @@
+// Hold-buffer writer: takes held packets from the heads of the two return streams,
+// one packet at a time, and writes one beat per cycle into read-ahead free cells.
+// A packet's data cells are a run from one bank's free list, so their links are
+// already in place. When a release read takes the bank, or the bank runs short,
+// the writer moves to another bank and queues one splice link for the run. The
+// header cell is written from registers after the last beat, once the splice is
+// queued, and only then is the packet complete.
+
+module rsq_hold_writer (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                flush,
+
+  input  logic [1:0]          head_valid,
+  input  logic [1:0][255:0]   head_data,
+  input  logic [1:0]          head_sop,
+  input  logic [1:0]          head_eop,
+  input  logic [1:0][4:0]     head_empty,
+  input  logic [1:0][63:0]    head_tag,
+  input  logic [1:0]          dest_valid,
+  input  logic [1:0]          dest_hold,
+  input  logic [1:0][10:0]    dest_header,
+  input  logic [1:0][7:0]     dest_queue,
+  output logic [1:0]          pop,
+
+  input  logic [7:0]          can_take,
+  input  logic [7:0]          roomy,
+  input  logic [7:0][7:0]     free_head,
+  input  logic [2:0]          candidate_bank,
+  input  logic                header_take,
+  input  logic [2:0]          header_take_bank,
+  input  logic                engine_bank_valid,
+  input  logic [2:0]          engine_bank,
+
+  output logic                data_write,
+  output logic [2:0]          data_bank,
+  output logic [7:0]          data_index,
+  output logic [255:0]        data_write_data,
+  input  logic                data_write_done,
+  output logic [7:0]          take,
+
+  output logic                header_write,
+  output logic [10:0]         header_write_cell,
+  output logic [127:0]        header_write_data,
+  input  logic                header_write_done,
+
+  output logic                splice_valid,
+  output logic [10:0]         splice_cell,
+  output logic [20:0]         splice_data,
+  input  logic                splice_done,
+
+  output logic                active_valid,
+  output logic [10:0]         active_header,
+  output logic                pending_valid,
+  output logic [10:0]         pending_header,
+  output logic [2:0]          bank,
+  output logic [2:0]          target,
+
+  output logic                commit_valid,
+  output logic [7:0]          commit_queue,
+  output logic [10:0]         commit_cells
+);
+
+  // packet in progress
+  logic        active;
+  logic        stream;
+  logic        last_stream;
+  logic [10:0] header;
+  logic [7:0]  queue;
+  logic [10:0] first;
+  logic [7:0]  previous;
+  logic [8:0]  beats;
+  logic [63:0] tag;
+  logic        failed;
+
+  // header waiting to be written
+  logic        pending;
+  logic [10:0] pending_cell;
+  logic [7:0]  pending_queue;
+  logic [8:0]  pending_beats;
+  logic [88:0] pending_word;
+
+  // choices of this cycle
+  logic [1:0]  first_ready;
+  logic        sel;
+  logic        beat_ok;
+  logic [10:0] job_header;
+  logic        switching;
+  logic [7:0]  exclude;
+  logic [7:0]  eligible;
+  logic [7:0]  preferred;
+  logic        pick_found;
+  logic [2:0]  pick_bank;
+  logic        target_ok;
+  logic        attempt;
+  logic        done;
+  logic [7:0]  write_cell;
+  logic        start;
+  logic        tag_load;
+  logic        pending_load;
+  logic        tag_clk;
+  logic        pending_clk;
+  logic [63:0] word_tag;
+  logic [10:0] word_first;
+  logic [8:0]  word_beats;
+
+  function automatic logic [3:0] pick(input logic [7:0] mask, input logic [2:0] after);
+    logic [3:0] result;
+    logic [2:0] b;
+    result = 4'd0;
+    for (int i = 8; i >= 1; i--) begin
+      b = after + i[2:0];
+      if (mask[b])
+        result = {1'b1, b};
+    end
+    return result;
+  endfunction
+
+  // job choice, taking the streams in turn at packet boundaries
+  assign first_ready[0] = head_valid[0] & head_sop[0] & dest_valid[0] & dest_hold[0];
+  assign first_ready[1] = head_valid[1] & head_sop[1] & dest_valid[1] & dest_hold[1];
+
+  always_comb begin
+    if (active)
+      sel = stream;
+    else if (first_ready[~last_stream])
+      sel = ~last_stream;
+    else
+      sel = last_stream;
+  end
+
+  assign beat_ok    = active ? head_valid[stream] : first_ready[sel];
+  assign job_header = active ? header : dest_header[sel];
+
+  // bank choice: a new packet, a refused write or an empty bank moves the run
+  assign switching = ~active | failed | ~can_take[bank];
+
+  always_comb begin
+    exclude = '0;
+    exclude[candidate_bank] = 1'b1;
+    exclude[job_header[10:8]] = 1'b1;
+    if (header_take)
+      exclude[header_take_bank] = 1'b1;
+    if (pending)
+      exclude[pending_cell[10:8]] = 1'b1;
+    if (active)
+      exclude[bank] = 1'b1;
+  end
+
+  assign eligible  = can_take & ~exclude;
+  assign preferred = eligible & roomy & ~(engine_bank_valid ? (8'd1 << engine_bank) : 8'd0);
+
+  always_comb begin
+    logic [3:0] choice;
+    choice = pick(preferred, bank);
+    if (!choice[3])
+      choice = pick(eligible, bank);
+    pick_found = choice[3];
+    pick_bank  = choice[2:0];
+  end
+
+  assign target    = switching ? pick_bank : bank;
+  assign target_ok = switching ? pick_found : 1'b1;
+  assign write_cell      = free_head[target];
+
+  // one write attempt per cycle; a release read in the bank refuses it
+  assign attempt = beat_ok & target_ok & ~(head_eop[sel] & pending) & ~(active & switching & splice_valid);
+  assign done    = attempt & data_write_done;
+  assign start   = done & ~active;
+
+  assign data_write      = attempt;
+  assign data_bank       = target;
+  assign data_index      = write_cell;
+  assign data_write_data = head_data[sel];
+
+  always_comb begin
+    take = '0;
+    take[target] = done;
+    pop = '0;
+    pop[sel] = done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      active       <= 1'b0;
+      stream       <= 1'b0;
+      last_stream  <= 1'b0;
+      failed       <= 1'b0;
+      bank         <= 3'd0;
+      splice_valid <= 1'b0;
+      pending      <= 1'b0;
+    end else begin
+      failed <= attempt & ~data_write_done;
+
+      if (done) begin
+        bank <= target;
+        if (head_eop[sel])
+          active <= 1'b0;
+        else if (start)
+          active <= 1'b1;
+        if (start) begin
+          stream      <= sel;
+          last_stream <= sel;
+        end
+      end
+
+      if (done && active && target != bank)
+        splice_valid <= 1'b1;
+      else if (splice_done)
+        splice_valid <= 1'b0;
+
+      if (pending_load)
+        pending <= 1'b1;
+      else if (header_write_done)
+        pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      header <= dest_header[sel];
+      queue  <= dest_queue[sel];
+      first  <= {target, write_cell};
+      beats  <= 9'd1;
+    end else if (done) begin
+      beats <= beats + 9'd1;
+    end
+    if (done)
+      previous <= write_cell;
+    if (done && active && target != bank) begin
+      splice_cell <= {bank, previous};
+      splice_data <= {10'd0, target, write_cell};
+    end
+  end
+
+  // tag of the packet in progress
+  assign tag_load = start;
+
+  rsq_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_load),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag <= head_tag[sel];
+  end
+
+  // header of the finished packet
+  assign pending_load = done & head_eop[sel];
+  assign word_tag     = start ? head_tag[sel] : tag;
+  assign word_first   = start ? {target, write_cell} : first;
+  assign word_beats   = start ? 9'd1 : beats + 9'd1;
+
+  rsq_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_load),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_cell  <= job_header;
+    pending_queue <= start ? dest_queue[sel] : queue;
+    pending_beats <= word_beats;
+    pending_word  <= {word_first, word_beats, head_empty[sel], word_tag};
+  end
+
+  // The header goes out only after the run's splice is queued, so a release that
+  // finds the header complete also finds every link of the run.
+  assign header_write      = pending & ~splice_valid;
+  assign header_write_cell = pending_cell;
+  assign header_write_data = {39'd0, pending_word};
+
+  assign commit_valid = header_write_done;
+  assign commit_queue = pending_queue;
+  assign commit_cells = {2'd0, pending_beats} + 11'd1;
+
+  assign active_valid   = active;
+  assign active_header  = header;
+  assign pending_valid  = pending;
+  assign pending_header = pending_cell;
+
+endmodule

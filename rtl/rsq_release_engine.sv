@@ -1,0 +1,493 @@
+// Release engine: reads held packets out of the hold buffer in decision order.
+// A job is one released packet or a give-up, which merges both chains of a queue
+// by sequence number. The header stage reads a header (and, for a give-up, its
+// link) while the walk stage streams the previous packet, one cell per cycle,
+// following the links. The walk reads only when the merge will take the beat and
+// the tm stage has room, and it gives back the cells of each packet as runs.
+
+module rsq_release_engine #(
+  parameter int JOBS = 6
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                flush,
+
+  input  logic                job_valid,
+  input  logic                job_drain,
+  input  logic [7:0]          job_queue,
+  input  logic [10:0]         job_header,
+  input  logic [9:0]          job_base,
+  input  logic [1:0]          job_chain_valid,
+  input  logic [1:0][10:0]    job_chain_head,
+  input  logic [1:0][9:0]     job_chain_seq,
+  input  logic [1:0][10:0]    job_chain_tail,
+  output logic [3:0]          job_count,
+
+  input  logic                link_read,
+  input  logic [2:0]          link_read_bank,
+  input  logic [7:0]          forced,
+  input  logic [9:0]          busy_valid,
+  input  logic [9:0][10:0]    busy_cell,
+
+  input  logic                grant,
+  input  logic                room,
+
+  output logic                header_read,
+  output logic                drain_read,
+  output logic [10:0]         header_cell,
+  input  logic [63:0]         header_tag,
+  input  logic [10:0]         header_first,
+  input  logic [8:0]          header_beats,
+  input  logic [4:0]          header_empty,
+  input  logic [20:0]         header_link,
+  output logic                walk_read,
+  output logic [10:0]         walk_cell,
+  input  logic [10:0]         walk_next,
+  output logic                free_valid,
+  output logic [2:0]          free_bank,
+  output logic [7:0]          free_start,
+  output logic [7:0]          free_last,
+  output logic [8:0]          free_length,
+  input  logic                free_ready,
+
+  output logic                beat_valid,
+  output logic                beat_sop,
+  output logic                beat_eop,
+  output logic [4:0]          beat_empty,
+  output logic [63:0]         beat_tag,
+  output logic                beat_end,
+
+  output logic                release_valid,
+  output logic [7:0]          release_queue,
+  output logic [10:0]         release_cells
+);
+
+  typedef struct packed {
+    logic            drain;
+    logic [7:0]      queue_id;
+    logic [10:0]     header;
+    logic [9:0]      base;
+    logic [1:0]      chain_valid;
+    logic [1:0][10:0] chain_head;
+    logic [1:0][9:0]  chain_seq;
+    logic [1:0][10:0] chain_tail;
+  } job_entry_t;
+
+  typedef struct packed {
+    logic [63:0] tag;
+    logic [10:0] first;
+    logic [8:0]  beats;
+    logic [4:0]  empty;
+    logic [10:0] header;
+    logic [7:0]  queue_id;
+    logic        counted;
+    logic        last;
+  } packet_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] bank;
+    logic [7:0] start;
+    logic [7:0] last;
+    logic [8:0] length;
+  } run_t;
+
+  localparam int FREES = 4;
+
+  // job FIFO
+  job_entry_t      jobs [JOBS];
+  logic [2:0]      job_read;
+  logic [2:0]      job_write;
+  job_entry_t      incoming;
+  job_entry_t      head_job;
+  logic            head_valid;
+  logic            head_bypass;
+  logic            job_pop;
+  logic            job_push;
+
+  // give-up in progress
+  logic            drain_active;
+  logic [7:0]      drain_queue;
+  logic [9:0]      drain_base;
+  logic [1:0]      chain_valid;
+  logic [1:0][10:0] chain_cell;
+  logic [1:0][9:0] chain_seq;
+  logic [1:0][10:0] chain_tail;
+  logic            drain_open;
+  logic            pick;
+  logic [9:0]      distance_ae;
+  logic [9:0]      distance_sw;
+
+  // header stage
+  logic            inflight;
+  logic            inflight_drain;
+  logic            inflight_chain;
+  logic [10:0]     inflight_cell;
+  logic [7:0]      inflight_queue;
+  logic            issue_release;
+  logic            issue_drain;
+  logic            busy_release;
+  logic            busy_drain;
+  logic [2:0]      drain_bank;
+  logic            drain_blocked;
+  packet_t         fresh;
+  logic            fresh_last;
+  logic            held_valid;
+  packet_t         held;
+  logic            held_load;
+  logic            held_clk;
+
+  // walk stage
+  logic            walk_active;
+  logic            walk_first;
+  logic [8:0]      walk_remaining;
+  logic            walk_from_link;
+  logic [10:0]     walk_address;
+  packet_t         walk_packet;
+  logic            loading;
+  packet_t         load_packet;
+  logic            current_first;
+  logic [8:0]      current_remaining;
+  packet_t         current_packet;
+  logic [10:0]     address;
+  logic [2:0]      address_bank;
+  logic            conflict;
+  logic            read;
+  logic            last_beat;
+  logic            walk_clk;
+
+  // runs being freed
+  run_t            segment;
+  run_t            free_first;
+  run_t            free_second;
+  run_t            frees [FREES];
+  logic [1:0]      free_read;
+  logic [1:0]      free_write;
+  logic [2:0]      free_fill;
+  logic            free_room;
+  logic            free_pop;
+  logic [1:0]      free_write_one;
+  logic [1:0]      free_write_next;
+  logic            beat_clk;
+
+  function automatic logic is_busy(input logic [10:0] probe, input logic [9:0] valid, input logic [9:0][10:0] cells);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 10; i++) begin
+      if (valid[i] && cells[i] == probe)
+        result = 1'b1;
+    end
+    return result;
+  endfunction
+
+  // jobs; a released packet may skip the FIFO when it is empty
+  always_comb begin
+    incoming.drain       = job_drain;
+    incoming.queue_id       = job_queue;
+    incoming.header      = job_header;
+    incoming.base        = job_base;
+    incoming.chain_valid = job_chain_valid;
+    incoming.chain_head  = job_chain_head;
+    incoming.chain_seq   = job_chain_seq;
+    incoming.chain_tail  = job_chain_tail;
+  end
+
+  assign head_bypass = (job_count == 4'd0) & job_valid & ~job_drain;
+  assign head_valid  = (job_count != 4'd0) | head_bypass;
+  assign head_job    = (job_count != 4'd0) ? jobs[job_read] : incoming;
+
+  // header stage
+  assign busy_release  = is_busy(head_job.header, busy_valid, busy_cell);
+  assign issue_release = head_valid & ~head_job.drain & ~drain_active & ~inflight & ~held_valid & ~busy_release;
+  assign drain_open    = (job_count != 4'd0) & head_job.drain & ~drain_active;
+
+  assign distance_ae = chain_seq[0] - drain_base;
+  assign distance_sw = chain_seq[1] - drain_base;
+
+  always_comb begin
+    if (chain_valid[0] && chain_valid[1])
+      pick = distance_sw < distance_ae;
+    else
+      pick = ~chain_valid[0];
+  end
+
+  assign drain_bank    = chain_cell[pick][10:8];
+  assign busy_drain    = is_busy(chain_cell[pick], busy_valid, busy_cell);
+  assign drain_blocked = (link_read & (link_read_bank == drain_bank)) | forced[drain_bank];
+  assign issue_drain   = drain_active & (|chain_valid) & ~inflight & ~held_valid & ~busy_drain & ~drain_blocked;
+
+  assign header_read = issue_release | issue_drain;
+  assign drain_read  = issue_drain;
+  assign header_cell = issue_drain ? chain_cell[pick] : head_job.header;
+
+  assign job_pop  = issue_release | drain_open;
+  assign job_push = job_valid & ~(head_bypass & issue_release);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      job_read  <= 3'd0;
+      job_write <= 3'd0;
+      job_count <= 4'd0;
+    end else begin
+      if (job_push)
+        job_write <= (job_write == 3'(JOBS - 1)) ? 3'd0 : job_write + 3'd1;
+      if (job_pop && !head_bypass)
+        job_read <= (job_read == 3'(JOBS - 1)) ? 3'd0 : job_read + 3'd1;
+      job_count <= job_count + {3'd0, job_push} - {3'd0, job_pop & ~head_bypass};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_push)
+      jobs[job_write] <= incoming;
+  end
+
+  // give-up context and header reads in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      drain_active <= 1'b0;
+      chain_valid  <= 2'b00;
+      inflight     <= 1'b0;
+    end else begin
+      inflight <= header_read;
+      if (drain_open) begin
+        drain_active <= |head_job.chain_valid;
+        chain_valid  <= head_job.chain_valid;
+      end else if (inflight && inflight_drain) begin
+        if (inflight_cell == chain_tail[inflight_chain])
+          chain_valid[inflight_chain] <= 1'b0;
+        if (fresh_last)
+          drain_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_open) begin
+      drain_queue <= head_job.queue_id;
+      drain_base  <= head_job.base;
+      chain_cell  <= head_job.chain_head;
+      chain_seq   <= head_job.chain_seq;
+      chain_tail  <= head_job.chain_tail;
+    end else if (inflight && inflight_drain && inflight_cell != chain_tail[inflight_chain]) begin
+      chain_cell[inflight_chain] <= header_link[10:0];
+      chain_seq[inflight_chain]  <= header_link[20:11];
+    end
+    if (header_read) begin
+      inflight_drain <= issue_drain;
+      inflight_chain <= pick;
+      inflight_cell  <= header_cell;
+      inflight_queue <= issue_drain ? drain_queue : head_job.queue_id;
+    end
+  end
+
+  // The last packet of a give-up closes its merge ticket.
+  always_comb begin
+    fresh_last = 1'b1;
+    if (inflight_drain) begin
+      for (int c = 0; c < 2; c++) begin
+        if (chain_valid[c] && !(c == int'(inflight_chain) && inflight_cell == chain_tail[c]))
+          fresh_last = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    fresh.tag     = header_tag;
+    fresh.first   = header_first;
+    fresh.beats   = header_beats;
+    fresh.empty   = header_empty;
+    fresh.header  = inflight_cell;
+    fresh.queue_id   = inflight_queue;
+    fresh.counted = ~inflight_drain;
+    fresh.last    = fresh_last;
+  end
+
+  // header waiting for the walk
+  assign held_load = inflight & walk_active;
+
+  rsq_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= fresh;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      held_valid <= 1'b0;
+    else if (held_load)
+      held_valid <= 1'b1;
+    else if (loading)
+      held_valid <= 1'b0;
+  end
+
+  // walk: the first cell comes from the header, the rest from the links
+  assign loading     = ~walk_active & (held_valid | inflight);
+  assign load_packet = held_valid ? held : fresh;
+
+  assign current_first     = walk_active ? walk_first : 1'b1;
+  assign current_remaining = walk_active ? walk_remaining : load_packet.beats;
+  assign current_packet    = walk_active ? walk_packet : load_packet;
+
+  always_comb begin
+    if (walk_active)
+      address = walk_from_link ? walk_next : walk_address;
+    else
+      address = load_packet.first;
+  end
+
+  assign address_bank = address[10:8];
+  assign conflict     = (header_read & (header_cell[10:8] == address_bank)) | (link_read & (link_read_bank == address_bank)) | forced[address_bank];
+  assign read         = (walk_active | loading) & grant & room & free_room & ~conflict;
+  assign last_beat    = current_remaining == 9'd1;
+
+  assign walk_read = read;
+  assign walk_cell = address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      walk_active    <= 1'b0;
+      walk_first     <= 1'b0;
+      walk_from_link <= 1'b0;
+    end else begin
+      if (read) begin
+        walk_active    <= ~last_beat;
+        walk_first     <= 1'b0;
+        walk_from_link <= 1'b1;
+      end else if (walk_active || loading) begin
+        walk_active    <= 1'b1;
+        walk_first     <= current_first;
+        walk_from_link <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read)
+      walk_remaining <= current_remaining - 9'd1;
+    else
+      walk_remaining <= current_remaining;
+    if (!read)
+      walk_address <= address;
+  end
+
+  rsq_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (loading),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    walk_packet <= load_packet;
+  end
+
+  // beat to the merge, with the data one cycle behind from the macros
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= read;
+    end
+    if (read) begin
+      beat_sop   <= current_first;
+      beat_eop   <= last_beat;
+      beat_empty <= last_beat ? current_packet.empty : 5'd0;
+      beat_end   <= last_beat & current_packet.last;
+    end
+  end
+
+  rsq_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (read & current_first),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_tag <= {current_packet.tag[63:26], 2'b10, current_packet.tag[23:0]};
+  end
+
+  // cells of a released packet leave its queue's count
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      release_valid <= 1'b0;
+    else
+      release_valid <= read & last_beat & current_packet.counted;
+    if (read && last_beat) begin
+      release_queue <= current_packet.queue_id;
+      release_cells <= {2'd0, current_packet.beats} + 11'd1;
+    end
+  end
+
+  // freed runs: the header at the first beat, a run at each bank change and at
+  // the last beat
+  always_comb begin
+    free_first  = '0;
+    free_second = '0;
+    if (read) begin
+      if (current_first) begin
+        free_first = '{valid: 1'b1, bank: current_packet.header[10:8], start: current_packet.header[7:0], last: current_packet.header[7:0], length: 9'd1};
+      end else if (address_bank != segment.bank) begin
+        free_first = segment;
+      end
+      if (last_beat) begin
+        if (current_first || address_bank != segment.bank)
+          free_second = '{valid: 1'b1, bank: address_bank, start: address[7:0], last: address[7:0], length: 9'd1};
+        else
+          free_second = '{valid: 1'b1, bank: segment.bank, start: segment.start, last: address[7:0], length: segment.length + 9'd1};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      if (current_first || address_bank != segment.bank) begin
+        segment <= '{valid: 1'b1, bank: address_bank, start: address[7:0], last: address[7:0], length: 9'd1};
+      end else begin
+        segment.last   <= address[7:0];
+        segment.length <= segment.length + 9'd1;
+      end
+    end
+  end
+
+  // free FIFO, two in and one out
+  assign free_room = free_fill <= 3'(FREES - 2);
+
+  assign free_pop        = free_valid & free_ready;
+  assign free_write_one  = free_write + {1'b0, free_first.valid};
+  assign free_write_next = free_write_one + {1'b0, free_second.valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      free_read  <= 2'd0;
+      free_write <= 2'd0;
+      free_fill  <= 3'd0;
+    end else begin
+      if (free_pop)
+        free_read <= free_read + 2'd1;
+      free_write <= free_write_next;
+      free_fill  <= free_fill + {2'd0, free_first.valid} + {2'd0, free_second.valid} - {2'd0, free_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_first.valid)
+      frees[free_write] <= free_first;
+    if (free_second.valid)
+      frees[free_write_one] <= free_second;
+  end
+
+  assign free_valid  = free_fill != 3'd0;
+  assign free_bank   = frees[free_read].bank;
+  assign free_start  = frees[free_read].start;
+  assign free_last   = frees[free_read].last;
+  assign free_length = frees[free_read].length;
+
+endmodule
