@@ -51,7 +51,7 @@ foreach inst [lsort -dictionary -command {apply {{a b} {string compare -nocase [
     set master [[$inst getMaster] getName]
     if {$master eq "fakeram_256x128"} {
         lappend ingress $inst
-    } elseif {[regexp {bank[^0-9]*([0-9]+)} $name -> bank]} {
+    } elseif {[regexp {hold_buffer[^0-9]*bank[^0-9]*([0-9]+)} $name -> bank]} {
         if {$master eq "fakeram7_256x32"} {
             lappend bank_link($bank) $inst
         } else {
@@ -82,7 +82,7 @@ proc place_macro {inst x y orient} {
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
-    odb::dbBox_create $inst -$h -$h $h $h
+    odb::dbBox_create $inst $h $h $h $h
 }
 
 # Widths of the macro columns, west to east
@@ -98,7 +98,7 @@ if {$spine < $min_spine_height || $strips < 2 * $min_strip_width} {
     error [format "core %.1f x %.1f um leaves a spine of %.1f um and strips of %.1f um, too small for the macro arrangement" \
         $core_width $core_height $spine $strips]
 }
-set west_strip [expr {$strips * $west_share}]
+set west_strip [expr {max($min_strip_width, $strips * $west_share)}]
 set x_ingress [snap [expr {$core_llx + $west_strip}] $site_width $core_llx]
 set x_middle [expr {$x_ingress + $wide}]
 set x_expected [expr {$x_middle + $middle_width}]
