@@ -187,8 +187,9 @@ the furthest of them. With no queue (the first cause) only the arriving packet i
 sent, and expected becomes its sequence number plus one.
 
 Each entry holds valid, the key, for each chain its head and tail header cells with
-their sequence numbers, a timer stamp, a cell count, and the releasing and at-limit
-flags. The releasing flag makes the timeout scanner skip the entry. A timeout event
+their sequence numbers, a timer stamp, a cell count, and a few flags for a release
+in progress or waiting. The releasing flag makes the timeout scanner skip the
+entry. A timeout event
 carries the stamp it saw, and E1 drops it when a release or an arrival has moved
 the queue on since. This way a packet is never released twice.
 
@@ -369,8 +370,7 @@ cycles late, 128 cycles or 1.25% of the default. The longest setting is
 Hold-queue table
 ~~~~~~~~~~~~~~~~
 
-The fields of one entry come to about 124 bits. This is an estimate, and the
-egress microarchitecture fixes the layout.
+An entry holds 126 bits, 115 in the entry itself and the cell count beside it.
 
 =================================================  ====
 field                                              bits
@@ -381,11 +381,11 @@ per chain: head and tail header cell (11 each),    2 x 43
 head and tail sequence (10 each), not empty (1)
 timer stamp                                        12
 cell count                                         11
-releasing, at limit                                2
-total                                              124
+releasing, resume, pending, release chain          4
+total                                              126
 =================================================  ====
 
-That is 15,872 flops at 128 entries, 5,952 at 48 and 19,840 at 160. The table is
+That is 16,128 flops at 128 entries, 6,048 at 48 and 20,160 at 160. The table is
 the largest block of logic and the one that ``HOLD_QUEUES`` moves. E1 compares the
 key against every entry, which is 128 comparisons of 12 bits in one cycle. The
 first review estimated this path at about 1,130 ps when lookup, decision and entry
@@ -404,25 +404,26 @@ stream slices                         3,400   two entries of 391 bits on ``cls``
 ingress tagger and state              1,100   two beat stages and the word write buffer
 egress beat FIFOs                     2,600   four entries of 327 bits on each return
                                               stream
-key pipeline and next-expected        500     stage registers and the word write buffer
-hold-queue table                      15,900  128 entries of 124 bits
+key pipeline and next-expected        1,300   stage registers, a 12-word write buffer
+                                              and 16 merge tickets
+hold-queue table                      16,100  128 entries of 126 bits
 hold buffer                           2,600   free lists, read-ahead cells, link queues,
                                               two writers
 release engine and merge              800     header registers and the ticket FIFO
 ``tm`` output stage                   1,300   four entries of 327 bits
 control, counters and MBIST           1,100   eleven 32-bit counters, ten controllers
-total                                 29,300
+total                                 30,300
 ====================================  ======  ===========================================
 
-At about 0.36 um2 for a scan flop (``SDFHx1``), the flops take about 10,700 um2.
-With about 53,000 other cells at an assumed 0.08 um2 each, the logic comes to about
+At about 0.36 um2 for a scan flop (``SDFHx1``), the flops take about 11,000 um2.
+With about 51,700 other cells at an assumed 0.08 um2 each, the logic comes to about
 15,000 um2, which is the figure used for the core size below.
 
-Scan uses 16 chains, so each is ``flops / 16`` long, about 29,300 / 16 = 1,830 flops
+Scan uses 16 chains, so each is ``flops / 16`` long, about 30,300 / 16 = 1,890 flops
 (estimate). An earlier figure of 1,250 a chain assumed 20,000 flops. The count
 from the scan-inserted netlist sets the real length. The chains must lie within 2% of
-each other, which is 36 flops at this length, and balanced stitching keeps them
-within one flop. One load takes about 1,830 cycles, 9.2 us at 200 MHz.
+each other, which is 38 flops at this length, and balanced stitching keeps them
+within one flop. One load takes about 1,890 cycles, 9.5 us at 200 MHz.
 
 MBIST
 ~~~~~
@@ -495,7 +496,7 @@ leaves room for the hold buffers that the macro inputs need at the fast corner.
 Each BIST controller sits in a channel of its own group.
 
 The east column is the densest part of the block. The hold-queue table alone is
-about 15,900 flops (5,800 um2) at 128 queues, so it takes the east end of the spine
+about 16,100 flops (5,900 um2) at 128 queues, so it takes the east end of the spine
 as well. The ingress macros and the next-expected macros keep a channel to the west
 and east edges, which their pins face, and through which the M4 pins enter.
 
