@@ -130,7 +130,7 @@ First review
        about 1,130 ps at 128 entries on LVT (-180 ps), and -218 ps at 160.
      - high
      - Lookup and decision in E1, entry write in E2, with a same-key bypass into
-       the next lookup and an at-limit flag per entry.
+       the next lookup.
      - placed timing at the slow corner with scan and clock gates; synthesis
        timing at ``HOLD_QUEUES`` = 160
    * - R12
