@@ -1,0 +1,65 @@
+# Testbench: build in Verilator, run each plusargs entry of design.json
+
+VERILATOR ?= verilator
+THREADS ?= 4
+RTL ?= rtl/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS ?= $(sort $(wildcard tb/macros/*.v))
+
+BENCH_DIR := build/tb
+BENCH_BIN := $(BENCH_DIR)/obj/rsq_tb
+BENCH_SOURCES := tb/rsq_tb.sv $(wildcard tb/rsq_tb_*.svh)
+BENCH_PERIOD := 0.952
+
+# Runs are named by test and seed (soak-2 for +test=soak +seed=2). Spaces
+# inside one entry travel as ^ through make's word lists.
+BENCH_TABLE := $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+    words = [dict(w.lstrip("+").split("=", 1) for w in r.split()) for r in runs]; \
+    print(" ".join(w.get("test", "run") + ("-" + w["seed"] if "seed" in w else "") + "|" + r.replace(" ", "^") \
+    for w, r in zip(words, runs)))' 2>/dev/null)
+BENCH_RUNS := $(foreach run,$(BENCH_TABLE),$(firstword $(subst |, ,$(run))))
+bench_args = $(subst ^, ,$(lastword $(subst |, ,$(filter $(1)|%,$(BENCH_TABLE)))))
+
+# The kit's clock-gating cell as a latch and an AND. Sign-off builds its own
+# cell models from the Liberty; this one serves the bench build alone.
+$(BENCH_DIR)/cells.v:
+	@mkdir -p $(@D)
+	@printf '%s\n' \
+	    'module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);' \
+	    '  reg enabled;' \
+	    '  always @(CLK or ENA or SE)' \
+	    '    if (!CLK)' \
+	    '      enabled = ENA | SE;' \
+	    '  assign GCLK = CLK & enabled;' \
+	    'endmodule' > $@
+
+$(BENCH_BIN): $(RTL) $(MACRO_MODELS) $(BENCH_SOURCES) $(BENCH_DIR)/cells.v
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    --x-initial unique --x-assign unique -Itb --top-module rsq_tb -Mdir $(BENCH_DIR)/obj -o rsq_tb \
+	    --build-jobs $(THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	    $(BENCH_DIR)/cells.v $(MACRO_MODELS) $(RTL) tb/rsq_tb.sv > $(BENCH_DIR)/build.log 2>&1 \
+	    || { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+
+# One run: its log, and a line with its name, verdict and time
+define bench_run
+	@$(BENCH_BIN) +verilator+seed+1 $(call bench_args,$(1)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(1).log 2>&1; \
+	verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $(BENCH_DIR)/$(1).log | tail -n 1); \
+	seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(BENCH_DIR)/$(1).log); \
+	grep '^FIGURE ' $(BENCH_DIR)/$(1).log | sed 's/^/    /' || true; \
+	echo "$(1): $$verdict ($${seconds:-?} s)"; \
+	test "$$verdict" = "BENCH PASS" || { grep -m 3 '^ERROR' $(BENCH_DIR)/$(1).log | sed 's/^/    /'; exit 1; }
+endef
+
+.PHONY: bench $(BENCH_RUNS:%=bench-%)
+
+bench: $(BENCH_BIN)
+	@test -n "$(BENCH_RUNS)" || { echo "design.json names no bench runs"; exit 1; }
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    $(MAKE) --no-print-directory bench-$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "$(words $(BENCH_RUNS)) runs, $$failed failed"; \
+	test $$failed -eq 0
+
+$(BENCH_RUNS:%=bench-%): bench-%: $(BENCH_BIN)
+	$(call bench_run,$*)
