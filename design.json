@@ -42,7 +42,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=mbist",
+      "+test=resets",
+      "+test=registers",
+      "+test=order",
+      "+test=giveup",
+      "+test=timeout",
+      "+test=pressure",
+      "+test=soak +seed=1",
+      "+test=soak +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
