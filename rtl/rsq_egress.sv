@@ -65,7 +65,6 @@ module rsq_egress #(
   logic [1:0][63:0]   in_tag;
   logic [1:0]         take_first;
   logic [1:0]         stream_space;
-  logic [1:0][2:0]    packet_count;
   logic [1:0]         dest_push;
   logic               dest_push_hold;
   logic [10:0]        dest_push_header;
@@ -158,6 +157,16 @@ module rsq_egress #(
   logic               grant;
   logic               room;
 
+  // mbist_mode is a static pin and ports_enable only opens after a clear, so one
+  // flop each keeps them off the decision paths
+  logic flush;
+  logic enable;
+
+  always_ff @(posedge clk) begin
+    flush  <= mbist_mode;
+    enable <= ports_enable;
+  end
+
   // glue
   assign in_valid = {sw_valid, ae_valid};
   assign in_data  = {sw_data, ae_data};
@@ -173,7 +182,7 @@ module rsq_egress #(
       .clk              (clk),
       .rst_n            (rst_n),
       .scan_en          (scan_en),
-      .flush            (mbist_mode),
+      .flush            (flush),
       .in_valid         (in_valid[s]),
       .in_ready         (in_ready[s]),
       .in_data          (in_data[s]),
@@ -183,7 +192,6 @@ module rsq_egress #(
       .in_tag           (in_tag[s]),
       .take_first       (take_first[s]),
       .space            (stream_space[s]),
-      .packet_count     (packet_count[s]),
       .dest_push        (dest_push[s]),
       .dest_push_hold   (dest_push_hold),
       .dest_push_header (dest_push_header),
@@ -210,18 +218,17 @@ module rsq_egress #(
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
-    .flush               (mbist_mode),
+    .flush               (flush),
     .init_start          (init_start),
     .init_done           (next_expected_init_done),
     .epoch               (epoch),
     .tick_div            (tick_div),
     .timeout_ticks       (timeout_ticks),
     .queue_limit         (queue_limit),
-    .ports_enable        (ports_enable),
+    .ports_enable        (enable),
     .first_valid         (in_valid & in_sop),
     .first_tag           (in_tag),
     .stream_space        (stream_space),
-    .packet_count        (packet_count),
     .take_first          (take_first),
     .dest_push           (dest_push),
     .dest_hold           (dest_push_hold),
@@ -273,7 +280,7 @@ module rsq_egress #(
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .flush            (mbist_mode),
+    .flush            (flush),
     .init_start       (init_start),
     .init_done        (hold_buffer_init_done),
     .head_valid       (head_valid),
@@ -333,7 +340,7 @@ module rsq_egress #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .flush           (mbist_mode),
+    .flush           (flush),
     .job_valid       (job_valid),
     .job_drain       (job_drain),
     .job_queue       (job_queue),
@@ -383,7 +390,7 @@ module rsq_egress #(
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
-    .flush               (mbist_mode),
+    .flush               (flush),
     .ticket_first_valid  (ticket_first_valid),
     .ticket_first_kind   (ticket_first_kind),
     .ticket_first_late   (ticket_first_late),

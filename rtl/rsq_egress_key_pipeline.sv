@@ -26,7 +26,6 @@ module rsq_egress_key_pipeline #(
   input  logic [1:0]          first_valid,
   input  logic [1:0][63:0]    first_tag,
   input  logic [1:0]          stream_space,
-  input  logic [1:0][2:0]     packet_count,
   output logic [1:0]          take_first,
 
   output logic [1:0]          dest_push,
@@ -84,7 +83,6 @@ module rsq_egress_key_pipeline #(
   localparam int TICKETS   = 16;
   localparam int JOBS      = 6;
   localparam int NE_BUFFER = 12;
-  localparam int PACKETS   = 4;
 
   localparam logic [1:0] TICKET_RELEASE = 2'd2;
   localparam logic [1:0] TICKET_GROUP   = 2'd3;
@@ -187,6 +185,7 @@ module rsq_egress_key_pipeline #(
   logic        tickets_ok;
   logic        jobs_ok;
   logic        expected_ok;
+  logic        enabled;
   logic        e0_valid;
   logic [1:0]  e0_type;
   logic [11:0] e0_key;
@@ -211,7 +210,16 @@ module rsq_egress_key_pipeline #(
   logic [63:0] e1_word;
   logic [4:0]  ne_count;
 
-  // table lookup
+  // table lookup in E0, and as registered for E1
+  logic        table_hit;
+  logic [7:0]  table_index;
+  logic        table_releasing;
+  logic        table_resume;
+  logic        follow;
+  logic [11:0] table_stamp;
+  rest_t       table_rest;
+  logic [10:0] table_count;
+  logic        probe_same;
   logic        lookup_hit;
   logic [7:0]  lookup_index;
   logic        lookup_releasing;
@@ -219,25 +227,35 @@ module rsq_egress_key_pipeline #(
   logic [11:0] lookup_stamp;
   rest_t       lookup_rest;
   logic [10:0] lookup_count;
+  logic        free_first_found;
+  logic [7:0]  free_first;
+  logic        free_second_found;
+  logic [7:0]  free_second;
   logic        free_found;
   logic [7:0]  free_index;
 
   // E1 decision
   stage_t      n;
   entry_t      x;
-  logic        same;
   logic        hit;
   logic [7:0]  index;
   logic [10:0] cells;
+  logic [1:0]  single;
+  logic [1:0]  continue_single;
   logic [9:0]  expected;
   logic [9:0]  expected_next;
   logic [9:0]  distance;
-  logic [1:0][9:0] tail_distance;
-  logic [1:0][9:0] head_distance;
-  logic [9:0]  furthest;
+  logic [9:0]  furthest_seq;
+  logic [1:0]  beyond_tail;
+  logic [1:0]  tail_beyond;
+  logic        tail_one_beyond_zero;
+  logic [1:0][9:0] head_plus_one;
+  logic [9:0]  seq_plus_one;
+  logic [9:0]  seq_plus_two;
+  logic [9:0]  expected_plus_one;
+  logic [9:0]  release_expected;
   logic        reserve_ok;
   logic        release_ok;
-  logic [12:0] reserve_need;
   logic [3:0]  writing;
   logic        want_release;
   logic        release_chain;
@@ -249,7 +267,15 @@ module rsq_egress_key_pipeline #(
 
   // E2
   stage_t      e2;
+  logic        e2_valid;
   job_t        job_out;
+
+  // a is 1 to 511 ahead of b
+  function automatic logic ahead(input logic [9:0] a, input logic [9:0] b);
+    logic [9:0] difference;
+    difference = a - b;
+    return (difference != 10'd0) && !difference[9];
+  endfunction
 
   function automatic logic [63:0] set_lane(input logic [63:0] word, input logic [1:0] lane, input logic [9:0] value);
     logic [63:0] result;
@@ -271,21 +297,33 @@ module rsq_egress_key_pipeline #(
     end
   end
 
-  // E0 admission: room for whatever the event and those ahead of it may need
-  assign in_flight   = {1'b0, e1_valid} + {1'b0, e2.valid};
-  assign tickets_ok  = {1'b0, ticket_count} + {2'd0, in_flight, 1'b0} <= 6'(TICKETS - 2);
-  assign jobs_ok     = {1'b0, job_count} + {3'd0, in_flight} <= 5'(JOBS - 1);
-  assign expected_ok = {1'b0, ne_count} + {4'd0, in_flight} <= 6'(NE_BUFFER - 2);
+  // E0 admission: room for whatever the event and those ahead of it may need.
+  // A stream's destinations need no check: each belongs to a first beat that
+  // is still in the stream FIFO, which holds no more than that.
+  // The checks are made a cycle early, counting the event chosen now as in
+  // flight, so that E0 starts its choice from flops.
+  assign in_flight = {1'b0, e0_valid} + {1'b0, e1_valid};
 
-  assign continue_now   = e2.valid & e2.proceed;
-  assign table_event_ok = event_valid & ports_enable & tickets_ok & expected_ok & (job_count <= 4'd1) & ~flush;
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      tickets_ok  <= 1'b0;
+      jobs_ok     <= 1'b0;
+      expected_ok <= 1'b0;
+      enabled     <= 1'b0;
+    end else begin
+      tickets_ok  <= {1'b0, ticket_count} + {5'd0, e2_valid & e2.ticket_first.valid} + {5'd0, e2_valid & e2.ticket_second.valid} + {3'd0, in_flight, 1'b0} <= 6'(TICKETS - 2);
+      jobs_ok     <= {1'b0, job_count} + {4'd0, e2_valid & e2.job.valid} + {3'd0, in_flight} <= 5'(JOBS - 1);
+      expected_ok <= {1'b0, ne_count} + {5'd0, e2_valid & e2.ne_write} + {4'd0, in_flight} <= 6'(NE_BUFFER - 2);
+      enabled <= ports_enable;
+    end
+  end
+
+  assign continue_now   = e2_valid & e2.proceed;
+  assign table_event_ok = event_valid & enabled & tickets_ok & expected_ok & jobs_ok & (job_count <= 4'd1);
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      arrival_ok[s] = first_valid[s] & stream_space[s] & ports_enable & tickets_ok & jobs_ok & expected_ok & ~flush
-                    & ({1'b0, packet_count[s]} + {3'd0, e1_valid & (e1_type == EVENT_ARRIVAL) & (e1_stream == s[0])}
-                       + {3'd0, e2.dest_push & (e2.dest_stream == s[0])} <= 4'(PACKETS - 1));
-    end
+    for (int s = 0; s < 2; s++)
+      arrival_ok[s] = first_valid[s] & stream_space[s] & enabled & tickets_ok & jobs_ok & expected_ok;
   end
 
   always_comb begin
@@ -349,7 +387,7 @@ module rsq_egress_key_pipeline #(
     .read         (e0_valid),
     .read_key     (e0_key),
     .read_word    (e1_word),
-    .write        (e2.valid & e2.ne_write),
+    .write        (e2_valid & e2.ne_write),
     .write_bank   (e2.ne_bank),
     .write_word   (e2.ne_word),
     .write_data   (e2.ne_data),
@@ -367,19 +405,19 @@ module rsq_egress_key_pipeline #(
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .flush            (flush),
-    .lookup_key       (e1_key),
-    .lookup_hit       (lookup_hit),
-    .lookup_index     (lookup_index),
-    .lookup_releasing (lookup_releasing),
-    .lookup_resume    (lookup_resume),
-    .lookup_stamp     (lookup_stamp),
-    .lookup_rest      (lookup_rest),
-    .lookup_count     (lookup_count),
-    .exclude          (e2.valid & e2.allocate),
-    .exclude_index    (e2.index),
-    .free_found       (free_found),
-    .free_index       (free_index),
-    .write            (e2.valid & e2.table_write),
+    .probe_key        (e0_key),
+    .lookup_hit       (table_hit),
+    .lookup_index     (table_index),
+    .lookup_releasing (table_releasing),
+    .lookup_resume    (table_resume),
+    .lookup_stamp     (table_stamp),
+    .lookup_rest      (table_rest),
+    .lookup_count     (table_count),
+    .free_first_found (free_first_found),
+    .free_first       (free_first),
+    .free_second_found(free_second_found),
+    .free_second      (free_second),
+    .write            (e2_valid & e2.table_write),
     .write_index      (e2.index),
     .write_valid      (e2.entry.valid),
     .write_key        (e2.entry.key),
@@ -387,7 +425,7 @@ module rsq_egress_key_pipeline #(
     .write_resume     (e2.entry.resume),
     .write_stamp      (e2.entry.stamp),
     .write_rest       (e2.entry.rest),
-    .count_clear      (e2.valid & e2.count_clear),
+    .count_clear      (e2_valid & e2.count_clear),
     .commit_valid     (commit_valid),
     .commit_queue     (commit_queue),
     .commit_cells     (commit_cells),
@@ -396,7 +434,7 @@ module rsq_egress_key_pipeline #(
     .release_cells    (release_cells),
     .now              (now),
     .timeout_ticks    (timeout_ticks),
-    .hint_valid       (e2.valid & e2.hint),
+    .hint_valid       (e2_valid & e2.hint),
     .hint_index       (e2.index),
     .hint_key         (e2.key),
     .event_valid      (event_valid),
@@ -407,65 +445,118 @@ module rsq_egress_key_pipeline #(
     .event_take       (event_take)
   );
 
-  // E1: the entry as E2 leaves it, then the decision
-  assign same = e2.valid & e2.table_write & (e2.entry.key == e1_key);
+  // The lookup is registered for E1. An entry that E1 or E2 writes in this
+  // cycle is taken from them, since the table still holds its old value; E1
+  // is newer.
+  assign probe_same = e2_valid & e2.table_write & (e2.entry.key == e0_key);
+  assign follow     = e1_valid & n.table_write & (e1_key == e0_key);
 
-  always_comb begin
-    if (same) begin
-      x     = e2.entry;
-      hit   = e2.entry.valid;
-      index = e2.index;
-      cells = e2.allocate ? 11'd0 : lookup_count;
+  always_ff @(posedge clk) begin
+    if (follow) begin
+      lookup_hit       <= n.entry.valid;
+      lookup_index     <= n.index;
+      lookup_releasing <= n.entry.releasing;
+      lookup_resume    <= n.entry.resume;
+      lookup_stamp     <= n.entry.stamp;
+      lookup_rest      <= n.entry.rest;
+      lookup_count     <= n.allocate ? 11'd0 : lookup_count;
+    end else if (probe_same) begin
+      lookup_hit       <= e2.entry.valid;
+      lookup_index     <= e2.index;
+      lookup_releasing <= e2.entry.releasing;
+      lookup_resume    <= e2.entry.resume;
+      lookup_stamp     <= e2.entry.stamp;
+      lookup_rest      <= e2.entry.rest;
+      lookup_count     <= e2.allocate ? 11'd0 : table_count;
     end else begin
-      x.valid     = lookup_hit;
-      x.key       = e1_key;
-      x.releasing = lookup_releasing;
-      x.resume    = lookup_resume;
-      x.stamp     = lookup_stamp;
-      x.rest      = lookup_rest;
-      hit   = lookup_hit;
-      index = lookup_index;
-      cells = lookup_count;
+      lookup_hit       <= table_hit;
+      lookup_index     <= table_index;
+      lookup_releasing <= table_releasing;
+      lookup_resume    <= table_resume;
+      lookup_stamp     <= table_stamp;
+      lookup_rest      <= table_rest;
+      lookup_count     <= table_count;
     end
   end
 
+  // E1: the entry as the events ahead of it leave it, then the decision
+  always_comb begin
+    x.valid     = lookup_hit;
+    x.key       = e1_key;
+    x.releasing = lookup_releasing;
+    x.resume    = lookup_resume;
+    x.stamp     = lookup_stamp;
+    x.rest      = lookup_rest;
+  end
+
+  assign hit   = lookup_hit;
+  assign index = lookup_index;
+  assign cells = lookup_count;
+
+  // E2 may be allocating the first free entry in this very cycle
+  assign free_found = (e2_valid & e2.allocate & (e2.index == free_first)) ? free_second_found : free_first_found;
+  assign free_index = (e2_valid & e2.allocate & (e2.index == free_first)) ? free_second : free_first;
+
+  // Held packets and the arriving one all lie less than 512 ahead of expected,
+  // so their order follows from their own difference and expected is needed
+  // only for the window and the equalities.
   assign expected = e1_word[e1_key[11:10] * 16 +: 10];
   assign distance = e1_seq - expected;
+  assign seq_plus_one = e1_seq + 10'd1;
+  assign seq_plus_two = e1_seq + 10'd2;
+  assign expected_plus_one = expected + 10'd1;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      tail_distance[c] = x.rest.chain[c].tail_seq - expected;
-      head_distance[c] = x.rest.chain[c].head_seq - expected;
+      beyond_tail[c]   = ahead(e1_seq, x.rest.chain[c].tail_seq);
+      tail_beyond[c]   = hit & x.rest.chain[c].filled & ahead(x.rest.chain[c].tail_seq, e1_seq);
+      head_plus_one[c] = x.rest.chain[c].head_seq + 10'd1;
+      single[c]        = x.rest.chain[c].head == x.rest.chain[c].tail;
     end
+    tail_one_beyond_zero = ahead(x.rest.chain[1].tail_seq, x.rest.chain[0].tail_seq);
+    if (tail_beyond[0] && !(tail_beyond[1] && tail_one_beyond_zero))
+      furthest_seq = x.rest.chain[0].tail_seq;
+    else if (tail_beyond[1])
+      furthest_seq = x.rest.chain[1].tail_seq;
+    else
+      furthest_seq = e1_seq;
+  end
+
+  // one packet left in a chain; a continuation's new head comes from the link
+  always_comb begin
+    continue_single = single;
+    if (e1_type == EVENT_CONTINUE && x.rest.pending)
+      continue_single[x.rest.release_chain] = link_result[10:0] == x.rest.chain[x.rest.release_chain].tail;
   end
 
   // buffer reserve: 289 free cells for this packet and for each one being written
-  assign reserve_need = ({9'd0, writing} + {12'd0, e2.valid & e2.held} + 13'd1) * 13'd289;
-  assign reserve_ok   = {1'b0, spare_cells} >= reserve_need;
+  always_ff @(posedge clk) begin
+    reserve_ok <= {1'b0, spare_cells} >= ({9'd0, writing} + {12'd0, e2_valid & e2.held} + {12'd0, e1_valid} + 13'd1) * 13'd289;
+  end
 
   // a release only starts while the engine and the merge have room for it
-  assign release_ok = ({1'b0, job_count} + {4'd0, e2.valid & e2.job.valid} <= 5'd2)
-                    & ({1'b0, ticket_count} + {5'd0, e2.valid & e2.ticket_first.valid} + {5'd0, e2.valid & e2.ticket_second.valid} <= 6'(TICKETS - 8))
+  assign release_ok = ({1'b0, job_count} + {4'd0, e2_valid & e2.job.valid} <= 5'd2)
+                    & ({1'b0, ticket_count} + {5'd0, e2_valid & e2.ticket_first.valid} + {5'd0, e2_valid & e2.ticket_second.valid} <= 6'(TICKETS - 8))
                     & ({1'b0, ne_count} + 6'd3 <= 6'(NE_BUFFER));
 
-  assign continue_patch = e1_valid & (e1_type == EVENT_CONTINUE) & e2.valid & e2.job.valid & e2.job.drain & e2.job.pending & (e2.job.queue_id == e1_index);
+  assign continue_patch = e1_valid & (e1_type == EVENT_CONTINUE) & e2_valid & e2.job.valid & e2.job.drain & e2.job.pending & (e2.job.queue_id == e1_index);
 
   always_comb begin
-    n             = '0;
-    n.valid       = e1_valid;
-    n.key         = e1_key;
-    n.index       = index;
-    n.entry       = x;
-    n.ne_bank     = e1_key[1:0];
-    n.ne_word     = e1_key[9:2];
-    expected_next = expected;
-    want_release  = 1'b0;
-    release_chain = 1'b0;
-    give_up       = 1'b0;
-    can_hold      = 1'b0;
-    nearest       = 1'b0;
-    furthest      = distance;
-    at_expected   = 2'b00;
+    n                = '0;
+    n.valid          = e1_valid;
+    n.key            = e1_key;
+    n.index          = index;
+    n.entry          = x;
+    n.ne_bank        = e1_key[1:0];
+    n.ne_word        = e1_key[9:2];
+    expected_next    = expected;
+    release_expected = expected_plus_one;
+    want_release     = 1'b0;
+    release_chain    = 1'b0;
+    give_up          = 1'b0;
+    can_hold         = 1'b0;
+    nearest          = 1'b0;
+    at_expected      = 2'b00;
 
     if (e1_valid) begin
       case (e1_type)
@@ -477,19 +568,20 @@ module rsq_egress_key_pipeline #(
             n.ticket_first = '{valid: 1'b1, kind: {1'b0, e1_stream}, late: 1'b1};
           end else if (distance == 10'd0) begin
             n.ticket_first = '{valid: 1'b1, kind: {1'b0, e1_stream}, late: 1'b0};
-            expected_next  = expected + 10'd1;
+            expected_next  = seq_plus_one;
             n.ne_write     = 1'b1;
             if (hit && !x.releasing) begin
               for (int c = 0; c < 2; c++)
-                at_expected[c] = x.rest.chain[c].filled & (x.rest.chain[c].head_seq == expected_next);
-              want_release  = |at_expected;
-              release_chain = ~at_expected[0];
+                at_expected[c] = x.rest.chain[c].filled & (x.rest.chain[c].head_seq == seq_plus_one);
+              want_release     = |at_expected;
+              release_chain    = ~at_expected[0];
+              release_expected = seq_plus_two;
             end
-          end else if (distance >= 10'd384) begin
+          end else if (distance[8] && distance[7]) begin
             give_up = 1'b1;
           end else begin
             if (hit)
-              can_hold = (~x.rest.chain[e1_stream].filled | (distance > tail_distance[e1_stream]))
+              can_hold = (~x.rest.chain[e1_stream].filled | beyond_tail[e1_stream])
                        & (cells < queue_limit) & reserve_ok & header_ok;
             else
               can_hold = free_found & reserve_ok & header_ok;
@@ -530,15 +622,16 @@ module rsq_egress_key_pipeline #(
         EVENT_TIMEOUT: begin
           if (hit && index == e1_index && !x.releasing && !x.resume && x.stamp == e1_stamp) begin
             if (x.rest.chain[0].filled && x.rest.chain[1].filled)
-              nearest = head_distance[1] < head_distance[0];
+              nearest = ahead(x.rest.chain[0].head_seq, x.rest.chain[1].head_seq);
             else
               nearest = ~x.rest.chain[0].filled;
-            n.timeout     = 1'b1;
-            n.table_write = 1'b1;
-            n.ne_write    = 1'b1;
-            expected_next = x.rest.chain[nearest].head_seq;
-            want_release  = 1'b1;
-            release_chain = nearest;
+            n.timeout        = 1'b1;
+            n.table_write    = 1'b1;
+            n.ne_write       = 1'b1;
+            expected_next    = x.rest.chain[nearest].head_seq;
+            want_release     = 1'b1;
+            release_chain    = nearest;
+            release_expected = head_plus_one[nearest];
           end
         end
 
@@ -589,14 +682,14 @@ module rsq_egress_key_pipeline #(
         if (release_ok) begin
           n.proceed              = 1'b1;
           n.job.valid            = 1'b1;
-          n.job.queue_id            = index;
+          n.job.queue_id         = index;
           n.job.header           = n.entry.rest.chain[release_chain].head;
-          expected_next          = n.entry.rest.chain[release_chain].head_seq + 10'd1;
+          expected_next          = release_expected;
           n.ne_write             = 1'b1;
           n.entry.releasing      = 1'b1;
           n.entry.resume         = 1'b0;
           n.entry.rest.release_chain = release_chain;
-          if (n.entry.rest.chain[release_chain].head == n.entry.rest.chain[release_chain].tail) begin
+          if (continue_single[release_chain]) begin
             n.entry.rest.chain[release_chain].filled = 1'b0;
             n.entry.rest.pending = 1'b0;
           end else begin
@@ -617,11 +710,7 @@ module rsq_egress_key_pipeline #(
 
       // give-up: held packets of both chains in sequence order, then this one
       if (give_up) begin
-        for (int c = 0; c < 2; c++) begin
-          if (hit && x.rest.chain[c].filled && tail_distance[c] > furthest)
-            furthest = tail_distance[c];
-        end
-        expected_next = expected + furthest + 10'd1;
+        expected_next = furthest_seq + 10'd1;
         n.ne_write    = 1'b1;
         n.overflow    = 1'b1;
         if (hit && (x.rest.chain[0].filled || x.rest.chain[1].filled)) begin
@@ -629,7 +718,7 @@ module rsq_egress_key_pipeline #(
           n.ticket_second = '{valid: 1'b1, kind: {1'b0, e1_stream}, late: 1'b0};
           n.job.valid     = 1'b1;
           n.job.drain     = 1'b1;
-          n.job.queue_id     = index;
+          n.job.queue_id  = index;
           n.job.base      = expected;
           n.job.pending   = x.rest.pending;
           n.job.pending_chain = x.rest.release_chain;
@@ -659,12 +748,16 @@ module rsq_egress_key_pipeline #(
     n.ne_data = set_lane(e1_word, e1_key[11:10], expected_next);
   end
 
-  // E2
+  // E2; only its valid bit is reset, everything else is qualified by it
   always_ff @(posedge clk) begin
     if (!rst_n || flush)
-      e2 <= '0;
+      e2_valid <= 1'b0;
     else
-      e2 <= n;
+      e2_valid <= n.valid;
+  end
+
+  always_ff @(posedge clk) begin
+    e2 <= n;
   end
 
   // A give-up in the cycle after a release does not know the released chain's
@@ -678,20 +771,20 @@ module rsq_egress_key_pipeline #(
     end
   end
 
-  assign dest_push[0] = e2.valid & e2.dest_push & (e2.dest_stream == 1'b0);
-  assign dest_push[1] = e2.valid & e2.dest_push & (e2.dest_stream == 1'b1);
+  assign dest_push[0] = e2_valid & e2.dest_push & (e2.dest_stream == 1'b0);
+  assign dest_push[1] = e2_valid & e2.dest_push & (e2.dest_stream == 1'b1);
   assign dest_hold    = e2.dest_hold;
   assign dest_header  = e2.dest_header;
   assign dest_queue   = e2.index;
 
-  assign ticket_first_valid  = e2.valid & e2.ticket_first.valid;
+  assign ticket_first_valid  = e2_valid & e2.ticket_first.valid;
   assign ticket_first_kind   = e2.ticket_first.kind;
   assign ticket_first_late   = e2.ticket_first.late;
-  assign ticket_second_valid = e2.valid & e2.ticket_second.valid;
+  assign ticket_second_valid = e2_valid & e2.ticket_second.valid;
   assign ticket_second_kind  = e2.ticket_second.kind;
   assign ticket_second_late  = e2.ticket_second.late;
 
-  assign job_valid       = e2.valid & e2.job.valid;
+  assign job_valid       = e2_valid & e2.job.valid;
   assign job_drain       = job_out.drain;
   assign job_queue       = job_out.queue_id;
   assign job_header      = job_out.header;
@@ -701,17 +794,17 @@ module rsq_egress_key_pipeline #(
   assign job_chain_seq   = job_out.chain_seq;
   assign job_chain_tail  = job_out.chain_tail;
 
-  assign link_read        = e2.valid & e2.link_read;
+  assign link_read        = e2_valid & e2.link_read;
   assign link_read_cell   = e2.link_cell;
-  assign append           = e2.valid & e2.append;
+  assign append           = e2_valid & e2.append;
   assign append_cell      = e2.append_cell;
   assign append_data      = e2.append_data;
-  assign header_take      = e2.valid & e2.header_take;
+  assign header_take      = e2_valid & e2.header_take;
   assign header_take_cell = e2.header_cell;
 
-  assign held_packet    = e2.valid & e2.held;
-  assign timeout_event  = e2.valid & e2.timeout;
-  assign overflow_event = e2.valid & e2.overflow;
+  assign held_packet    = e2_valid & e2.held;
+  assign timeout_event  = e2_valid & e2.timeout;
+  assign overflow_event = e2_valid & e2.overflow;
 
   // queues in use and packets being written
   always_ff @(posedge clk) begin
@@ -719,8 +812,8 @@ module rsq_egress_key_pipeline #(
       active_queues <= 8'd0;
       writing       <= 4'd0;
     end else begin
-      active_queues <= active_queues + {7'd0, e2.valid & e2.queue_opened} - {7'd0, e2.valid & e2.queue_closed};
-      writing       <= writing + {3'd0, e2.valid & e2.held} - {3'd0, commit_valid};
+      active_queues <= active_queues + {7'd0, e2_valid & e2.queue_opened} - {7'd0, e2_valid & e2.queue_closed};
+      writing       <= writing + {3'd0, e2_valid & e2.held} - {3'd0, commit_valid};
     end
   end
 

@@ -18,7 +18,6 @@ module rsq_egress_stream_fifo #(
   input  logic [63:0]               in_tag,
   input  logic                      take_first,
   output logic                      space,
-  output logic [2:0]                packet_count,
 
   input  logic                      dest_push,
   input  logic                      dest_push_hold,
@@ -125,7 +124,6 @@ module rsq_egress_stream_fifo #(
       packet_valid <= '0;
       packet_read  <= 2'd0;
       packet_write <= 2'd0;
-      packet_count <= 3'd0;
     end else begin
       if (dest_push) begin
         packet_valid[packet_write] <= 1'b1;
@@ -135,7 +133,6 @@ module rsq_egress_stream_fifo #(
         packet_valid[packet_read] <= 1'b0;
         packet_read <= (packet_read == 2'(PACKETS - 1)) ? 2'd0 : packet_read + 2'd1;
       end
-      packet_count <= packet_count + {2'd0, dest_push} - {2'd0, packet_pop};
     end
   end
 

@@ -102,12 +102,15 @@ module rsq_hold_bank #(
   logic [8:0] chain_after;
   logic       splice;
   logic [2:0] ahead_next;
-  logic [8:0] free_next;
   logic       enqueue;
   logic [7:0] enqueue_index;
   logic [20:0] enqueue_data;
   logic        dequeue;
-  logic        merged;
+  logic [1:0]  merged;
+  logic [QUEUE-1:0] stay_valid [2];
+  logic [7:0]  stay_index [2][QUEUE];
+  logic [20:0] stay_data [2][QUEUE];
+  logic [2:0]  stay_fill [2];
   logic [QUEUE-1:0] next_valid;
   logic [7:0]  next_index [QUEUE];
   logic [20:0] next_data [QUEUE];
@@ -304,13 +307,14 @@ module rsq_hold_bank #(
   assign free_count  = {6'd0, ahead_fill} + chain_count;
 
   assign ahead_next = ahead_fill + {2'd0, pushed} - {2'd0, take};
-  assign free_next  = free_count - {8'd0, take} + (splice ? free_length : 9'd0);
 
+  // Counted as if a cell were taken this cycle, which keeps the late take
+  // signal off this flop at the cost of one cell of margin.
   always_ff @(posedge clk) begin
     if (!rst_n || flush || init_start)
       can_take <= 1'b0;
     else
-      can_take <= ahead_next != 3'd0 && free_next >= 9'd2;
+      can_take <= ahead_fill + {2'd0, pushed} >= 3'd2 && free_count + (splice ? free_length : 9'd0) >= 9'd3;
   end
 
   // link write queue; a write to a waiting index replaces its data
@@ -319,35 +323,43 @@ module rsq_hold_bank #(
   assign enqueue_data  = link_write ? link_write_data : {10'd0, BANK, free_start};
   assign dequeue       = forced_write | plain_write;
 
+  // The next queue is built for both outcomes of the port, since a dequeue
+  // waits on the engine's late walk address.
   always_comb begin
-    next_valid = queue_valid;
-    next_index = queue_index;
-    next_data  = queue_data;
-    next_fill  = queue_fill;
-    if (dequeue) begin
-      for (int i = 0; i < QUEUE - 1; i++) begin
-        next_valid[i] = queue_valid[i + 1];
-        next_index[i] = queue_index[i + 1];
-        next_data[i]  = queue_data[i + 1];
+    for (int d = 0; d < 2; d++) begin
+      stay_valid[d] = queue_valid;
+      stay_index[d] = queue_index;
+      stay_data[d]  = queue_data;
+      stay_fill[d]  = queue_fill;
+      if (d == 1) begin
+        for (int i = 0; i < QUEUE - 1; i++) begin
+          stay_valid[d][i] = queue_valid[i + 1];
+          stay_index[d][i] = queue_index[i + 1];
+          stay_data[d][i]  = queue_data[i + 1];
+        end
+        stay_valid[d][QUEUE - 1] = 1'b0;
+        stay_fill[d] = queue_fill - 3'd1;
       end
-      next_valid[QUEUE - 1] = 1'b0;
-      next_fill = queue_fill - 3'd1;
-    end
-    merged = 1'b0;
-    if (enqueue) begin
-      for (int i = 0; i < QUEUE; i++) begin
-        if (next_valid[i] && next_index[i] == enqueue_index) begin
-          next_data[i] = enqueue_data;
-          merged = 1'b1;
+      merged[d] = 1'b0;
+      if (enqueue) begin
+        for (int i = 0; i < QUEUE; i++) begin
+          if (stay_valid[d][i] && stay_index[d][i] == enqueue_index) begin
+            stay_data[d][i] = enqueue_data;
+            merged[d] = 1'b1;
+          end
+        end
+        if (!merged[d]) begin
+          stay_valid[d][stay_fill[d][1:0]] = 1'b1;
+          stay_index[d][stay_fill[d][1:0]] = enqueue_index;
+          stay_data[d][stay_fill[d][1:0]]  = enqueue_data;
+          stay_fill[d] = stay_fill[d] + 3'd1;
         end
       end
-      if (!merged) begin
-        next_valid[next_fill[1:0]] = 1'b1;
-        next_index[next_fill[1:0]] = enqueue_index;
-        next_data[next_fill[1:0]]  = enqueue_data;
-        next_fill = next_fill + 3'd1;
-      end
     end
+    next_valid = stay_valid[dequeue];
+    next_index = stay_index[dequeue];
+    next_data  = stay_data[dequeue];
+    next_fill  = stay_fill[dequeue];
   end
 
   always_ff @(posedge clk) begin

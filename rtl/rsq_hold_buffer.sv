@@ -123,7 +123,6 @@ module rsq_hold_buffer (
   // header cells for the decision pipeline
   logic [2:0]        candidate_bank;
   logic              candidate_valid;
-  logic [7:0]        taken_now;
   logic [7:0]        candidate_ok;
   logic [7:0]        candidate_mask;
   logic [2:0]        candidate_next;
@@ -136,6 +135,7 @@ module rsq_hold_buffer (
   logic [2:0]        header_bank_q;
   logic [2:0]        walk_bank_q;
   logic [11:0]       total;
+  logic [7:0][8:0]   free_count_q;
   header_fields_t    header_fields;
 
   // requests by bank
@@ -235,8 +235,7 @@ module rsq_hold_buffer (
     .roomy             (roomy),
     .free_head         (free_head),
     .candidate_bank    (candidate_bank),
-    .header_take       (header_take),
-    .header_take_bank  (header_take_cell[10:8]),
+    .candidate_next    (candidate_next),
     .engine_bank_valid (engine_bank_valid),
     .engine_bank       (engine_bank),
     .data_write        (data_write),
@@ -266,11 +265,12 @@ module rsq_hold_buffer (
 
   // Header cells come from a bank that neither the writer nor its next choice
   // uses. The pipeline records the candidate one cycle before it takes it, so a
-  // take from the same bank in between moves the offer to the second cell.
+  // take from the same bank in between moves the offer to the second cell. The
+  // bank must keep a cell to spare after a take in this cycle, whether or not it
+  // happens.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      taken_now[b]    = bank_take[b];
-      candidate_ok[b] = can_take[b] & (ahead_count[b] - {2'd0, taken_now[b]} >= 3'd2) & (free_count[b] - {8'd0, taken_now[b]} >= 9'd3);
+      candidate_ok[b] = can_take[b] & (ahead_count[b] >= 3'd3) & (free_count[b] >= 9'd4);
     end
     candidate_mask = candidate_ok;
     candidate_mask[writer_bank] = 1'b0;
@@ -306,10 +306,15 @@ module rsq_hold_buffer (
   assign header_ok = candidate_valid;
 
   // gauges
+  // summed a cycle after the banks' counts are registered
+  always_ff @(posedge clk) begin
+    free_count_q <= free_count;
+  end
+
   always_comb begin
     total = '0;
     for (int b = 0; b < 8; b++)
-      total = total + {3'd0, free_count[b]};
+      total = total + {3'd0, free_count_q[b]};
   end
 
   always_ff @(posedge clk) begin

@@ -14,7 +14,7 @@ module rsq_hold_queue_table #(
   input  logic              scan_en,
   input  logic              flush,
 
-  input  logic [11:0]       lookup_key,
+  input  logic [11:0]       probe_key,
   output logic              lookup_hit,
   output logic [7:0]        lookup_index,
   output logic              lookup_releasing,
@@ -22,10 +22,10 @@ module rsq_hold_queue_table #(
   output logic [11:0]       lookup_stamp,
   output logic [REST-1:0]   lookup_rest,
   output logic [10:0]       lookup_count,
-  input  logic              exclude,
-  input  logic [7:0]        exclude_index,
-  output logic              free_found,
-  output logic [7:0]        free_index,
+  output logic              free_first_found,
+  output logic [7:0]        free_first,
+  output logic              free_second_found,
+  output logic [7:0]        free_second,
 
   input  logic              write,
   input  logic [7:0]        write_index,
@@ -68,6 +68,12 @@ module rsq_hold_queue_table #(
   logic [ENTRIES-1:0]             entry_write;
   logic [ENTRIES-1:0]             entry_clk;
   logic [ENTRIES-1:0]             match;
+  logic [ENTRIES-1:0]             valid_next;
+  logic [1:0]                     free_pairs;
+  logic                           found_one;
+  logic                           found_two;
+  logic [7:0]                     first_index;
+  logic [7:0]                     second_index;
 
   // cell counts
   logic [10:0] commit_base;
@@ -88,12 +94,17 @@ module rsq_hold_queue_table #(
   logic [7:0]  hint_held_index;
   logic [11:0] hint_held_key;
 
-  // lookup
+  // E0 compares the key with every entry. The entry that E1 or E2 writes in
+  // the same cycle is left to the pipeline, which knows its new value, and the
+  // free entries are picked from the valid bits as they will be.
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++)
-      match[i] = valid[i] & (key[i] == lookup_key);
+    for (int i = 0; i < ENTRIES; i++) begin
+      match[i]      = valid[i] & (key[i] == probe_key);
+      valid_next[i] = entry_write[i] ? write_valid : valid[i];
+    end
   end
 
+  // lookup, registered by the pipeline
   always_comb begin
     lookup_hit       = 1'b0;
     lookup_index     = 8'd0;
@@ -113,17 +124,52 @@ module rsq_hold_queue_table #(
     end
   end
 
-  // The entry that E2 allocates this cycle is still free in the table, so it is
-  // left out here to keep the next event from taking it too.
+  // Two free entries are offered, the lowest and the highest, because E2 may be
+  // allocating the first in the cycle that E1 needs one.
+  // lowest and highest free entry, both by priority from one end
   always_comb begin
-    free_found = 1'b0;
-    free_index = 8'd0;
+    found_one    = 1'b0;
+    found_two    = 1'b0;
+    first_index  = 8'd0;
+    second_index = 8'd0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!valid[i] && !(exclude && exclude_index == 8'(i))) begin
-        free_found = 1'b1;
-        free_index = 8'(i);
+      if (!valid_next[i]) begin
+        found_one   = 1'b1;
+        first_index = 8'(i);
       end
     end
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (!valid_next[i]) begin
+        found_two    = 1'b1;
+        second_index = 8'(i);
+      end
+    end
+    found_two = free_pairs[1];
+  end
+
+  // at least one and at least two free entries, by a tree of pairs
+  always_comb begin
+    logic [ENTRIES-1:0][1:0] level;
+    for (int i = 0; i < ENTRIES; i++)
+      level[i] = {1'b0, ~valid_next[i]};
+    for (int width = 1; width < ENTRIES; width = width * 2) begin
+      for (int i = 0; i + width < ENTRIES; i = i + 2 * width) begin
+        level[i] = {level[i][1] | level[i + width][1] | (level[i][0] & level[i + width][0]), level[i][0] | level[i + width][0]};
+      end
+    end
+    free_pairs = level[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      free_first_found  <= 1'b0;
+      free_second_found <= 1'b0;
+    end else begin
+      free_first_found  <= found_one;
+      free_second_found <= found_two;
+    end
+    free_first  <= first_index;
+    free_second <= second_index;
   end
 
   // entry writes

@@ -28,8 +28,7 @@ module rsq_hold_writer (
   input  logic [7:0]          roomy,
   input  logic [7:0][7:0]     free_head,
   input  logic [2:0]          candidate_bank,
-  input  logic                header_take,
-  input  logic [2:0]          header_take_bank,
+  input  logic [2:0]          candidate_next,
   input  logic                engine_bank_valid,
   input  logic [2:0]          engine_bank,
 
@@ -92,6 +91,10 @@ module rsq_hold_writer (
   logic [7:0]  preferred;
   logic        pick_found;
   logic [2:0]  pick_bank;
+  logic        other_found;
+  logic [2:0]  other_bank;
+  logic [1:0]  spare_valid;
+  logic [1:0][2:0] spare_bank;
   logic        target_ok;
   logic        attempt;
   logic        done;
@@ -136,33 +139,60 @@ module rsq_hold_writer (
   // bank choice: a new packet, a refused write or an empty bank moves the run
   assign switching = ~active | failed | ~can_take[bank];
 
+  // Two banks for the next move are chosen a cycle ahead, clear of the header
+  // cells' banks now and next, of this packet's header and of the current
+  // bank; the second stands in when the first holds the new packet's header.
   always_comb begin
     exclude = '0;
     exclude[candidate_bank] = 1'b1;
+    exclude[candidate_next] = 1'b1;
     exclude[job_header[10:8]] = 1'b1;
-    if (header_take)
-      exclude[header_take_bank] = 1'b1;
+    exclude[bank] = 1'b1;
+    exclude[target] = 1'b1;
     if (pending)
       exclude[pending_cell[10:8]] = 1'b1;
-    if (active)
-      exclude[bank] = 1'b1;
   end
 
-  assign eligible  = can_take & ~exclude;
-  assign preferred = eligible & roomy & ~(engine_bank_valid ? (8'd1 << engine_bank) : 8'd0);
+  assign eligible  = can_take & roomy & ~exclude;
+  assign preferred = eligible & ~(engine_bank_valid ? (8'd1 << engine_bank) : 8'd0);
 
   always_comb begin
     logic [3:0] choice;
+    logic [3:0] other;
     choice = pick(preferred, bank);
     if (!choice[3])
       choice = pick(eligible, bank);
-    pick_found = choice[3];
-    pick_bank  = choice[2:0];
+    other = pick(eligible & ~(8'd1 << choice[2:0]), choice[2:0]);
+    pick_found  = choice[3];
+    pick_bank   = choice[2:0];
+    other_found = other[3] & choice[3];
+    other_bank  = other[2:0];
   end
 
-  assign target    = switching ? pick_bank : bank;
-  assign target_ok = switching ? pick_found : 1'b1;
-  assign write_cell      = free_head[target];
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      spare_valid <= 2'b00;
+    end else begin
+      spare_valid <= {other_found, pick_found};
+    end
+    spare_bank[0] <= pick_bank;
+    spare_bank[1] <= other_bank;
+  end
+
+  always_comb begin
+    if (!switching) begin
+      target    = bank;
+      target_ok = 1'b1;
+    end else if (spare_valid[0] && spare_bank[0] != job_header[10:8] && can_take[spare_bank[0]]) begin
+      target    = spare_bank[0];
+      target_ok = 1'b1;
+    end else begin
+      target    = spare_bank[1];
+      target_ok = spare_valid[1] & (spare_bank[1] != job_header[10:8]) & can_take[spare_bank[1]];
+    end
+  end
+
+  assign write_cell = free_head[target];
 
   // one write attempt per cycle; a release read in the bank refuses it
   assign attempt = beat_ok & target_ok & ~(head_eop[sel] & pending) & ~(active & switching & splice_valid);
@@ -234,8 +264,9 @@ module rsq_hold_writer (
     end
   end
 
-  // tag of the packet in progress
-  assign tag_load = start;
+  // Tag of the packet in progress, loaded while its first beat waits at the
+  // stream head, so the gate enable does not wait for the bank's answer.
+  assign tag_load = ~active & first_ready[sel];
 
   rsq_clock_gate u_tag_gate (
     .clk         (clk),
@@ -248,7 +279,8 @@ module rsq_hold_writer (
     tag <= head_tag[sel];
   end
 
-  // header of the finished packet
+  // Header of the finished packet. Its register follows the current beat while
+  // it is free and holds once the last beat is written.
   assign pending_load = done & head_eop[sel];
   assign word_tag     = start ? head_tag[sel] : tag;
   assign word_first   = start ? {target, write_cell} : first;
@@ -256,7 +288,7 @@ module rsq_hold_writer (
 
   rsq_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (pending_load),
+    .enable      (~pending),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );

@@ -116,6 +116,7 @@ module rsq_release_engine #(
   logic [1:0][10:0] chain_tail;
   logic            drain_open;
   logic            pick;
+  logic            drain_settle;
   logic [9:0]      distance_ae;
   logic [9:0]      distance_sw;
 
@@ -205,17 +206,26 @@ module rsq_release_engine #(
   assign distance_ae = chain_seq[0] - drain_base;
   assign distance_sw = chain_seq[1] - drain_base;
 
-  always_comb begin
+  // The nearer chain head is chosen a cycle ahead, so the read address comes
+  // from a flop; a give-up waits that cycle after each change of its chains.
+  always_ff @(posedge clk) begin
     if (chain_valid[0] && chain_valid[1])
-      pick = distance_sw < distance_ae;
+      pick <= distance_sw < distance_ae;
     else
-      pick = ~chain_valid[0];
+      pick <= ~chain_valid[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      drain_settle <= 1'b0;
+    else
+      drain_settle <= drain_open | (inflight & inflight_drain);
   end
 
   assign drain_bank    = chain_cell[pick][10:8];
   assign busy_drain    = is_busy(chain_cell[pick], busy_valid, busy_cell);
   assign drain_blocked = (link_read & (link_read_bank == drain_bank)) | forced[drain_bank];
-  assign issue_drain   = drain_active & (|chain_valid) & ~inflight & ~held_valid & ~busy_drain & ~drain_blocked;
+  assign issue_drain   = drain_active & (|chain_valid) & ~drain_settle & ~inflight & ~held_valid & ~busy_drain & ~drain_blocked;
 
   assign header_read = issue_release | issue_drain;
   assign drain_read  = issue_drain;
