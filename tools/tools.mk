@@ -4,6 +4,7 @@
 #   THREADS        threads for one run (pinned, 4)
 #   SYNTH_RUN      synthesis of the RTL, driven by the SYNTH_* variables below
 #   SYNTH_REF      reference netlist of the RTL for the equivalence check
+#   SYNTH_LINT     lint of the RTL by the synthesis reader: $(SYNTH_LINT) FILES
 #   EQUIV_RUN      equivalence check: $(call EQUIV_RUN,netlist,folder,log)
 #   PNR            place and route, one Tcl script: $(PNR) -log LOG SCRIPT
 #   OPENROAD       OpenROAD itself (pictures, DEF hand-over): $(OPENROAD) SCRIPT
@@ -22,6 +23,8 @@ SYNTH_TOOL := gatesyn
 SYNTH_VERSION_CMD := $(SYNTH_TOOL) --version
 SYNTH_RUN = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 SYNTH_REF = $(SYNTH_TOOL) ref
+LINT_CELLS := tools/lint_cells.sv
+SYNTH_LINT = $(SYNTH_TOOL) lint --rules chip --top $(TOP) --ours $(LINT_CELLS) $(addprefix --ours ,$(MACRO_MODELS))
 
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 PNR_VERSION_CMD := laypnr --version
@@ -50,7 +53,7 @@ space := $(empty) $(empty)
 define EQUIV_RUN
 rm -rf $(2)
 mkdir -p $(2)/in
-$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(LIBS_SLOW)) --remove-port scan_out --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
+$(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(LIBS_SLOW)) --remove-port scan_out --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
 perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?),\s*scan_out\b/$$1/s; s/\boutput\s+\[15:0\]\s+scan_out\s*;/wire [15:0] scan_out;/; s/^\s*\w+\s+\S+\s*\(\s*\)\s*;\n//mg' $(1) > $(2)/in/netlist.v
 cp -r $(3) $(2)/in/hints
 sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(LIBS_SLOW))))|" tools/eqcheck.job > $(2)/job.yaml
