@@ -69,7 +69,8 @@ all: synth place eqcheck early
 # Lint
 lint: $(RTL) $(MACRO_MODELS)
 	$(VERILATOR) --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
-	    --top-module $(TOP) $(MACRO_MODELS) $(RTL)
+	    --top-module $(TOP) $(LINT_CELLS) $(MACRO_MODELS) $(RTL)
+	$(SYNTH_LINT) $(RTL)
 
 # Fragments that are not there yet fail rather than pass unseen.
 missing = @echo "$(1) is missing, so '$@' cannot run"; exit 1
