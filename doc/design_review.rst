@@ -129,8 +129,9 @@ First review
      - Lookup, decision and entry write of the hold-queue table in one cycle take
        about 1,130 ps at 128 entries on LVT (-180 ps), and -218 ps at 160.
      - high
-     - Lookup and decision in E1, entry write in E2, with a same-key bypass into
-       the next lookup.
+     - Lookup in E0, decision in E1 and entry write in E2. The entries that E1
+       and E2 are writing are bypassed into the registered lookup, and E2 feeds
+       the next E1, so events of one key in consecutive cycles see each other.
      - placed timing at the slow corner with scan and clock gates; synthesis
        timing at ``HOLD_QUEUES`` = 160
    * - R12

@@ -133,14 +133,17 @@ stages:
 
 * E0 picks one event per cycle: a first beat from ``ae_rx`` or ``sw_rx`` (taken in
   turn when both wait), a release continuation, or a timeout. It issues the
-  next-expected read (bank = key[1:0], word = key[9:2], lane = key[11:10]).
+  next-expected read (bank = key[1:0], word = key[9:2], lane = key[11:10]) and
+  compares the key with every entry of the hold-queue table. The lookup is
+  registered for E1, and an entry that E1 or E2 writes in the same cycle is taken
+  from them, since the table still holds its old value.
 * E1 takes the word from the macro or from the write buffer, computes
-  ``d = (seq - expected) mod 1024``, looks the key up in the hold-queue table and
-  decides. It writes the new expected value into the write buffer.
-* E2 writes the table entry. A same-key bypass from E2 into the next E1 lookup lets
-  back-to-back events of one key see each other. E1 also leaves out of its
-  free-entry choice, and out of its table-full test, the entry that E2 is allocating
-  in the same cycle, whatever key that entry is for.
+  ``d = (seq - expected) mod 1024`` and decides. It writes the new expected value
+  into the write buffer. E1 leaves out of its free-entry choice, and out of its
+  table-full test, the entry that E2 is allocating in the same cycle, whatever key
+  that entry is for.
+* E2 writes the table entry, and it feeds the next E1 directly, so back-to-back
+  events of one key see each other.
 
 The write buffer holds recent words, drains into any bank that E0 is not reading,
 and forwards to reads. It stalls E0 only when it is full, which needs many different
@@ -386,10 +389,10 @@ total                                              126
 =================================================  ====
 
 That is 16,128 flops at 128 entries, 6,048 at 48 and 20,160 at 160. The table is
-the largest block of logic and the one that ``HOLD_QUEUES`` moves. E1 compares the
-key against every entry, which is 128 comparisons of 12 bits in one cycle. The
-first review estimated this path at about 1,130 ps when lookup, decision and entry
-write shared one cycle, and that is why the entry write moved to E2.
+the largest block of logic and the one that ``HOLD_QUEUES`` moves. Every event
+compares its key against every entry, which is 128 comparisons of 12 bits in one
+cycle. The first review estimated about 1,130 ps for lookup, decision and entry
+write in one cycle, and that is why they now take a stage each.
 
 Flops and scan chains
 ~~~~~~~~~~~~~~~~~~~~~
