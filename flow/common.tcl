@@ -46,19 +46,19 @@ set channel_width 20.0
 set macro_halo 2.0
 set min_spine_height 30.0
 set min_strip_width 18.0
-set west_share 0.4
+set west_share 0.3
 set bist_controller_pattern {(^|[./])u_m?bist}
 
 # Taps; the kit's rule is 30 um along each well, so 25 keeps a margin
 set tap_distance 25
 
 # Placement
-set place_density 0.60
+set place_density 0.75
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # Power grid (um)
 set rail_width 0.018
-set strap(M5) {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
+set strap(M5) {width 0.12 spacing 0.072 pitch 2.7 offset 1.35}
 set strap(M6) {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
 set strap(M7) {width 0.544 spacing 0.16 pitch 21.6 offset 5.4}
 set strap(M8) {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}

@@ -39,7 +39,11 @@ foreach mode {func mbist} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 }
 
-# Static IR drop with the specification's macro power, fed from the top straps
+# Static IR drop with the specification's macro power, fed from the top straps.
+# Activity propagated through the CRC's XOR trees comes out at several
+# toggles a cycle, which no glitch-free net reaches, so every net is given
+# a flat 20% toggle rate here. Sign-off measures with the workload instead.
+set_power_activity -global -activity 0.2
 foreach inst [macro_instances] {
     set power $macro_mw([[$inst getMaster] getName])
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power * 1e-3}]
