@@ -13,20 +13,18 @@ foreach master $macro_masters {
 }
 read_def $layout
 
-# Cells, macros, pins and the top straps; the lower layers would hide the cells
+# Cells and macros; M4 shows the macros filled, since nothing else is drawn
+# on it before routing, and the supply straps above would hide the cells
 proc draw {picture} {
     gui::set_display_controls "*" visible false
-    foreach layer {M8 M9} {
-        gui::set_display_controls "Layers/$layer" visible true
-    }
+    gui::set_display_controls "Layers/M4" visible true
     gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
-    gui::set_display_controls "Misc/Detailed view" visible true
     gui::set_display_controls "Misc/Instances/Pins" visible true
+    gui::set_display_controls "Misc/Detailed view" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -width 1200 $picture
+    save_image -width 640 $picture
 }
 
 file mkdir [file dirname $picture]

@@ -1,0 +1,213 @@
+Floorplan and placement
+=======================
+
+.. image:: layout.png
+   :alt: Placed block, with the macros in green and the standard cells in grey
+
+Packets cross the block from west to east, and the floorplan follows them. The
+ingress (classifier input, tagger, ingress state and the two outputs to the
+action engine and the software path) sits in a strip along the west edge. The
+egress (the two return streams, the key pipeline with its next-expected state and
+hold-queue table, the merge and the ``tm`` output) sits in a strip along the east
+edge. The hold buffer fills the middle, with banks 0 to 3 in the north half and
+banks 4 to 7 in the south half, and a spine of logic between the halves carries the
+write buses, free lists, release engine and bank multiplexer. Banks 3 and 7 are
+nearest the merge.
+
+The layout flow is ``flow/floorplan.tcl``, ``scan_swap.tcl``, ``pdn.tcl`` and
+``place.tcl`` with ``scan_stitch.tcl``, all reading ``flow/common.tcl`` for their
+settings, and ``make floorplan``, ``scan``, ``pdn`` and ``place`` run them. Each stage
+is redone only when the content of one of its inputs changes. The tools behind
+each step are listed in ``tools/README.rst``.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist. The floorplan script adds up the
+cell and macro areas, divides by the starting utilization of 62%, and makes a
+rectangle of 1.6:1, wide east-west. Rows are 0.27 um and sites 0.054 um, so the
+width and height are rounded to whole sites and rows, and a margin of 2.16 um on
+each side keeps the core on the placement grid.
+
+For example, the trial synthesis of the current RTL (with small stand-ins for the
+three control modules not yet written) gave 15,448 um2 of cells. With the
+30,899 um2 of macros that is a core of 345.8 x 216.3 um at 61.97%, close to the
+345 x 215 um of the specification's estimate.
+
+Macros
+------
+
+Every macro has all its pins on one vertical edge on M4 and blocks M1 to M4 only,
+so M5 to M7 run over it. None is rotated. A macro whose pins must face east is
+mirrored about its vertical axis (MY), the others stay R0. Pairs of macros face
+each other across a pin channel, and the backs of neighbouring pairs abut. The
+macros are found by master and by hierarchy: ``fakeram_256x128`` is the ingress
+state, a macro under ``hold_buffer`` belongs to the bank whose number follows
+``bank`` in its path, and the other ``fakeram_256x64`` are the next-expected
+state. The script stops if a group does not have its expected number of macros.
+
+From west to east the core is made of these columns:
+
+=====================  ========  ==============================================
+column                 width     contents
+=====================  ========  ==============================================
+west strip             18.6 um   tagger, ``cls``, ``ae_tx`` and ``sw_tx`` slices
+ingress state          16.72 um  one ``fakeram_256x128`` in each half, R0, pins
+                                 facing the west strip
+bank 0 and 4           53.44 um  a facing pair in each tier, channel between
+bank 1 and 5           53.44 um  the same
+links                  36.72 um  the ``fakeram7_256x32`` of banks 0 to 3 (north)
+                                 and 4 to 7 (south), a facing pair in each tier
+bank 2 and 6           53.44 um  a facing pair in each tier
+bank 3 and 7           53.44 um  the same
+next-expected          16.72 um  two ``fakeram_256x64`` in each half, MY, pins
+                                 facing the east strip
+east strip             43.3 um   key pipeline, hold-queue table, merge, ``tm``
+                                 stage, ``ae_rx`` and ``sw_rx`` input stages
+=====================  ========  ==============================================
+
+A half holds two tiers of 42 um, so the macros take 2 x 84 um of the height and
+the spine gets the rest, 48.3 um in the example. In each bank column the outer
+tier holds data macros 0 and 1 and the inner tier data macros 2 and 3. The link
+macros sit in a column of their own because a bank's fifth macro has no partner to
+face. The column lies in the middle of the hold buffer, next to the free-list and
+release logic in the spine.
+
+The five pin channels of a tier are 20 um wide. With a 2 um halo on each macro
+the rows in a channel are 16 um long, above the 14 um below which a row beside a
+macro gets no tap cell, and they hold the collars and the hold buffers of the
+macro inputs. The 61.9 um of width left beside the macros and channels goes 30% to
+the west strip and 70% to the east strip, and neither gets less than 18 um. The
+east strip gets the larger share because the key pipeline is over half of the
+logic (9,500 um2 with scan, of which the hold-queue table alone is 7,400 um2).
+
+Each memory test controller is held in a small fence beside the pins of its group
+(four times the controller's area): a bank's at the tier boundary of its channel,
+the ingress controller in the west strip and the next-expected controller in the
+east strip, both level with the spine. The placer treats any region as a fence for
+all other cells, which is why these fences are kept small.
+
+Pins
+----
+
+=====  ===============================================  ======  =====================
+edge   ports                                            layers  place
+=====  ===============================================  ======  =====================
+west   ``ae_tx_*``, ``cls_*``, ``sw_tx_*``              M4, M6  a third of the edge
+                                                                each, north to south
+east   ``ae_rx_*``, ``tm_*``, ``sw_rx_*``               M4, M6  a third of the edge
+                                                                each, north to south
+north  ``core_clk``, ``core_rst_n``, ``mbist_mode``,    M5, M7  over the west strip
+       ``scan_mode``, ``scan_en``
+north  ``scan_in[15:0]``, ``scan_out[15:0]``            M5      above the ends of
+                                                                their chain
+north  ``axi_*``, ``ctl_clk``, ``ctl_rst_n``            M5, M7  over the east strip
+=====  ===============================================  ======  =====================
+
+The pin placer orders the pins within each region by wire length. After the
+chains are stitched, each scan pin is moved to the north edge above the first or
+last flop of its chain.
+
+Power grid
+----------
+
+The supply nets are ``VDD`` and ``VSS``. The rails follow the rows on M1 and M2,
+and straps rise through the layers to M8 and M9, whose straps are the block's
+supply pins. Each strap layer carries one ``VDD`` and one ``VSS`` strap per pitch.
+
+=====  ==========  ========  ========  ===========================================
+layer  direction   width     pitch     use
+=====  ==========  ========  ========  ===========================================
+M1     horizontal  0.018 um  0.54 um   rails along the rows
+M2     horizontal  0.018 um  0.54 um   rails along the rows
+M5     vertical    0.12 um   2.7 um    taps the rails
+M6     horizontal  0.288 um  5.4 um
+M7     vertical    0.544 um  21.6 um
+M8     horizontal  1.6 um    21.6 um   block supply pins
+M9     vertical    1.6 um    21.6 um   block supply pins
+=====  ==========  ========  ========  ===========================================
+
+Over each macro a grid of its own puts M5 straps every 2.7 um across the macro's
+M4 supply bars and joins them to the M6 straps. The V6 and V8 via arrays get cut
+pitches of 0.078 um and 0.114 um, because the default arrays place cuts closer
+than the deck allows.
+
+The M5 pitch was set by the drop. The placement stage estimates it at the slow
+corner (0.63 V) with the specification's macro power (2.0, 3.0 and 1.2 mW for the
+256x64, 256x128 and 256x32 macros, 87.6 mW in all) and a flat toggle rate of 20% on
+every net, fed from the M9 straps. With M5 straps every 5.4 um the worst cell of
+the trial netlist read 3.0%, in a cluster of clock gates in the spine. With straps
+every 2.7 um it read 1.7%, because the current along a rail between two straps
+grows with the square of their distance. The closer straps cost about 12% of the
+M5 tracks. The estimate does not propagate activity, because propagation through
+the CRC's XOR trees gives several toggles a cycle. Sign-off measures the drop with
+the testbench's workload.
+
+Scan
+----
+
+After the floorplan, every plain flop (``DFFHQNx1`` to ``x3``) becomes the scan
+flop of the same drive and Vt (``SDFHx1`` to ``x3``). The swap keeps each flop's
+name, nets and fence, and connects ``SE`` to ``scan_en``. The two flops of each
+reset synchronizer have an asynchronous reset, have no scan twin, and stay out of
+the chains.
+
+After a first global placement the flops are split into 16 regions of equal count
+by cutting the die in two, across its longer side, four times over. Each region
+becomes one chain, so the lengths differ by one flop at most. A chain runs down
+the west half of its region and back up the east half in bands, so that both of
+its ends lie at the top, near the scan pins. Where a region holds flops of both
+clocks, the chain takes the larger clock domain first, then a lockup latch
+(``DLLx1``, open while the launching clock is low) on the launching flop's clock,
+then the other domain. The kit's scan flop has only an inverted output, so the
+data inverts at every flop. The map is written to
+``build/rsq/reports/scan_chains.map``.
+
+Placement
+---------
+
+Placement is timing-driven global placement at a target density of 75%, then
+repair of slew, capacitance and fanout (which also buffers ``scan_en`` and the
+resets), detailed placement and a timing-driven pass of the detailed placer. The
+clocks are still ideal. The setup slack of the func and mbist modes, with
+5% derates and 30 ps of uncertainty, goes to ``build/rsq/reports/place_timing.txt``.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the floorplan and
+placed DEF files and on the settings in ``flow/common.tcl``. It holds them to the
+specification's targets.
+
+================  =============================================================
+item              rule
+================  =============================================================
+utilization       62% +- 1 point at the floorplan, at most 70% once placed
+outline           1.6:1 +- 0.05
+macros            36, 2 and 8 of the three masters, placed in the core, no overlap,
+                  orientation R0, MY or MX only
+keep-outs         a 2 um halo on every macro, and no row or cell inside one
+pin channels      at least 17.5 um of free core in front of every macro's pin edge
+pins              every port placed on its edge and layers, streams in the order
+                  above
+layers            signals up to M7, supply pins on M8 and M9 only, settings that
+                  agree with the limits file
+scan              16 chains traced from ``scan_in[n]`` to ``scan_out[n]``, every
+                  scan flop in one chain, a lockup latch at each change of clock,
+                  no chain ending on anything but a scan flop, only reset
+                  synchronizer flops left out, lengths within 2%
+================  =============================================================
+
+The check was seen to fail on two bad inputs made from the placed DEF of the trial
+netlist. With one next-expected macro turned to W (R90) it reported::
+
+    FAIL  macro orientation: 1 rotated ['u_egress.u_key_pipeline.u_next_expected.g_bank\\[0\\].u_bank.u_macro W']
+    FAIL  pin channels: 1 macros with less than 17.5 um before their pins [...]
+
+and with the ``SI`` pin of one flop taken off its net::
+
+    FAIL  scan chains: 16 traced from scan_in to scan_out; ['chain 8 after u_egress.u_merge.out_beat\\[0\\]$_DFF_P_ feeds 0 chain elements']
+    FAIL  scan flops in chains: 29262 of 30848, left out [...]
+    FAIL  scan chain lengths: 342 to 1928 flops, spread 82.26%, limit 2%
+
+Both runs ended with exit status 1.
