@@ -84,9 +84,9 @@ module rsq_ingress_state (
   always_comb begin
     lookup_source = 6'd0;
     if (lookup_hit[0])
-      lookup_source[{lookup_key[11], 1'b0}] = 1'b1;
+      lookup_source[{1'b0, lookup_key[11], 1'b0}] = 1'b1;
     else if (lookup_hit[1])
-      lookup_source[{lookup_key[11], 1'b1}] = 1'b1;
+      lookup_source[{1'b0, lookup_key[11], 1'b1}] = 1'b1;
     else
       lookup_source[4 + lookup_key[11]] = 1'b1;
   end
