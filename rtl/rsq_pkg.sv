@@ -9,7 +9,7 @@ package rsq_pkg;
     logic       we;
     logic [7:0] addr;
     logic       data;
-    logic       checker;
+    logic       checkerboard;
     logic       compare;
   } bist_bus_t;
 
