@@ -293,14 +293,16 @@ offset   name              type  reset       contents
 0x060    ``CUT_COUNT``     RO    0           closing beats inserted at the inputs
 0x064    ``ACTIVE_QUEUES`` RO    0           queues in use now
 0x068    ``FREE_CELLS``    RO    2048        free hold-buffer cells now
-0x080    ``BIST_CTRL``     RW    0           [0] start: write 1 to start a test
+0x080    ``BIST_CTRL``     RW    0           [0] start: write 1 to start a test;
+                                             reads back the last bit written
 0x084    ``BIST_STATUS``   RO    0           [9:0] done per controller,
                                              [25:16] fail per controller, [31] busy
 0x088    ``BIST_CYCLES``   RO    0           core cycles the last test took
 =======  ================  ====  ==========  ==========================================
 
 Counters are 32 bits, count in the core domain, wrap, and are cleared only by a core
-reset. The configuration registers are in the control domain and return to their
+reset. A counter shows an event within two core cycles of the port transfer or
+decision that caused it. The configuration registers are in the control domain and return to their
 reset values on a control reset. A value written outside its stated range is taken
 as written; the block's behaviour is then not specified.
 
@@ -364,6 +366,8 @@ while they run, then done and a fail bit for each controller. ``BIST_CYCLES`` gi
 the test's length, about 5,200 cycles. A start while ``mbist_mode`` is low is
 ignored.
 
-When ``mbist_mode`` falls, the block clears its state memories and rebuilds the free
-lists as after a core reset, so traffic can follow without one. Counters and the
-epoch are kept.
+``STATUS.init_done`` is low while ``mbist_mode`` is high. When ``mbist_mode`` falls,
+the block clears its state memories and rebuilds the free lists as after a core
+reset, so traffic can follow without one, and ``init_done`` rises when that is
+done. Counters and the epoch are kept. A write of 1 to ``BIST_CTRL.start`` while a
+test runs starts it again from the beginning.
