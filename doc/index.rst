@@ -11,6 +11,8 @@ BIST and full scan.
   modes as seen from outside. The testbench is written from it.
 * `Egress microarchitecture <egress_microarchitecture.rst>`_: the key pipeline,
   hold-queue table, hold buffer and release engine cycle by cycle.
+* `Floorplan and placement <floorplan.rst>`_: the columns, macros, pins, power
+  grid and scan chains as the layout flow builds them, with a picture.
 * `Design review <design_review.rst>`_: the faults found in the plan and its later
   changes, their fixes, and the runs that cover them.
 * `Integration notes <integration.rst>`_: clocks, resets, modes, budgets, pins,

@@ -49,7 +49,8 @@ reset                          effect when asserted alone
 both together                  as both of the above, and the reset epoch returns to 0
 =============================  ==============================================================
 
-After a core reset the block clears its state memories for about 260 cycles. The
+After a core reset, and when ``mbist_mode`` falls, the block clears its state
+memories for about 260 cycles. The
 stream inputs are not ready until ``STATUS.init_done`` rises. The neighbours on
 ``ae_tx``, ``sw_tx`` and ``tm`` must discard a packet that is cut by a reset, as the
 stream rules of the interface contract say. Packets stamped before a core reset that come
@@ -87,7 +88,8 @@ west   ``ae_tx`` (action engine), ``cls`` (classifier), ``sw_tx`` (software path
 east   ``ae_rx`` (action engine return), ``tm`` (traffic manager), ``sw_rx``
        (software return)
 north  west part: ``core_clk``, ``core_rst_n``, ``mbist_mode``, ``scan_mode``,
-       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+       ``scan_en``
+north  above the ends of their chains: ``scan_in[15:0]``, ``scan_out[15:0]``
 north  east part: ``axi_*``, ``ctl_clk``, ``ctl_rst_n``
 =====  ==============================================================================
 
@@ -116,8 +118,9 @@ are not timed against a clock.
 Power
 -----
 
-The block's supply pins are its power straps on M8 and M9, ``VDD`` and ``VSS``. The
-chip connects to them from above. Signals inside the block use M1 to M7 only, so M8
+The block's supply pins are its power straps on M8 and M9, ``VDD`` and ``VSS``.
+Both layers carry one ``VDD`` and one ``VSS`` strap, 1.6 um wide, every 21.6 um,
+M8 running east-west and M9 north-south. The chip connects to them from above. Signals inside the block use M1 to M7 only, so M8
 and M9 over the block carry nothing but these straps.
 
 The static IR-drop limit of 2.5% per rail is the block's own share, counted from

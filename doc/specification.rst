@@ -424,7 +424,8 @@ With about 51,700 other cells at an assumed 0.08 um2 each, the logic comes to ab
 
 Scan uses 16 chains, so each is ``flops / 16`` long, about 30,300 / 16 = 1,890 flops
 (estimate). An earlier figure of 1,250 a chain assumed 20,000 flops. The count
-from the scan-inserted netlist sets the real length. The chains must lie within 2% of
+from the scan-inserted netlist sets the real length. The trial netlist of the
+floorplan description had 30,848 scan flops, which gives chains of 1,928. The chains must lie within 2% of
 each other, which is 38 flops at this length, and balanced stitching keeps them
 within one flop. One load takes about 1,890 cycles, 9.5 us at 200 MHz.
 
@@ -456,7 +457,8 @@ macro                  size (um)      area (um2)  count  total (um2)
 total                                             46     30,898.6
 =====================  =============  ==========  =====  ===========
 
-With about 15,000 um2 of cells (estimate) at 62% utilization, the core needs
+With about 15,000 um2 of cells (estimate, and 15,448 um2 in the first trial
+synthesis) at 62% utilization, the core needs
 (30,899 + 15,000) / 0.62 = 74,030 um2. At 1.6:1, wide east-west, that is
 sqrt(74,030 x 1.6) = 344 um by 215 um. We take 345 x 215 um (74,175 um2), which
 puts the start at 61.9%. The macros cover 42% of the core. The outline is fixed at
@@ -470,38 +472,43 @@ edge and the egress at the east edge, and the hold buffer lies between them.
 
 ::
 
-                north: AXI, clocks, resets, test pins
-   +---------+-------------------------------------------+-------------+
-   | ingress | hold-buffer banks 0 to 3                  | next exp.   |
-   | state 0 | (two tiers of ten macros)                 | 0 and 1     |
-   |         +-------------------------------------------+             |
-   | tagger  | spine: write buses, free lists, release   | key pipe,   |  east:
-   |         | engine, bank mux, BIST                    | HQ table,   |  ae_rx
-   |         +-------------------------------------------+ merge,      |  tm
-   | ingress | hold-buffer banks 4 to 7                  | tm stage    |  sw_rx
-   | state 1 | (two tiers of ten macros)                 | next exp.   |
-   |         |                                           | 2 and 3     |
-   +---------+-------------------------------------------+-------------+
-    west: ae_tx (north), cls (middle), sw_tx (south)
+              north: core clock, resets, test pins (west), AXI (east)
+   +--------+-------+-------------------------------------+-------+----------+
+   | west   | ingr. | banks 0, 1 | links | banks 2, 3     | next  | east     |
+   | strip  | state | (two tiers | 0 - 3 | (two tiers     | exp.  | strip    |
+   |        | 0     |  of macros)|       |  of macros)    | 0, 1  |          |
+   | tagger +-------+-------------------------------------+-------+ key pipe,|
+   | slices | spine: write buses, free lists, release engine,     | HQ table,|
+   |        |        bank mux, BIST                               | merge,   |
+   |        +-------+-------------------------------------+-------+ tm stage |
+   |        | ingr. | banks 4, 5 | links | banks 6, 7     | next  |          |
+   |        | state |            | 4 - 7 |                | exp.  |          |
+   |        | 1     |            |       |                | 2, 3  |          |
+   +--------+-------+-------------------------------------+-------+----------+
+    west: ae_tx, cls, sw_tx                         east: ae_rx, tm, sw_rx
 
 Banks 3 and 7 sit nearest the merge. Each half of the hold buffer holds four banks,
-16 data macros and 4 link macros, in two tiers of ten. A tier is
+16 data macros and 4 link macros, in two tiers of ten. The link macros of a half
+share a column in the middle, next to the free-list logic in the spine. A tier is
 8 x 16.72 + 2 x 8.36 = 150.5 um wide and 42 um tall, so two tiers take 84 um and the
 spine gets 215 - 2 x 84 = 47 um less the halos.
 
 The macros have all their pins on one vertical edge (M4) and block M1 to M4 only,
 so M5 to M7 run over them. They are not rotated. Pairs face each other across a
 shared pin channel, one of the pair mirrored about its vertical axis, which gives
-five channels a tier. We give the hold buffer 250 um of the width and leave 95 um for
-the west and east columns. The channels then get (250 - 150.5) / 5 = 20 um each.
+five channels a tier. We give the hold buffer 250 um of the width and leave 95 um
+for the ingress and next-expected macros and the two logic strips. The channels
+then get (250 - 150.5) / 5 = 20 um each.
 That is above the 14 um below which rows beside a macro get no tap cells, and it
 leaves room for the hold buffers that the macro inputs need at the fast corner.
-Each BIST controller sits in a channel of its own group.
+Each BIST controller sits beside the pins of its own group.
 
-The east column is the densest part of the block. The hold-queue table alone is
-about 16,100 flops (5,900 um2) at 128 queues, so it takes the east end of the spine
-as well. The ingress macros and the next-expected macros keep a channel to the west
-and east edges, which their pins face, and through which the M4 pins enter.
+The east column is the densest part of the block, because the hold-queue table
+sits there with the key pipeline, so it takes the larger share of the remaining
+width. The ingress and next-expected macros face their pins to the west and east
+logic strips, which also keep room for the M4 pins to enter. The columns as built,
+with their widths from the trial synthesis, are in the floorplan description
+(`floorplan.rst <floorplan.rst>`_).
 
 Pins
 ~~~~
@@ -515,9 +522,9 @@ edge, ``ae`` to the north, ``cls`` or ``tm`` in the middle and ``sw`` to the sou
 so a 256-bit bus enters over about 65 um.
 
 The 145 north pins use the vertical layers M5 and M7 and need only a few microns of
-edge per interface. The core clock and reset and the test pins sit over the west
-column. The AXI port with ``ctl_clk`` and ``ctl_rst_n`` sits over the east column,
-next to the control registers.
+edge per interface. The core clock, core reset and mode pins sit over the west
+strip, and each scan pin above the end of its chain. The AXI port with ``ctl_clk``
+and ``ctl_rst_n`` sits over the east strip.
 
 Port budgets
 ~~~~~~~~~~~~
