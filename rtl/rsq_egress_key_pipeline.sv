@@ -64,6 +64,9 @@ module rsq_egress_key_pipeline #(
   input  logic                header_ok,
   input  logic [11:0]         spare_cells,
 
+  input  logic [9:0]          busy_valid,
+  input  logic [9:0][10:0]    busy_cell,
+  input  logic                packet_end,
   input  logic                commit_valid,
   input  logic [7:0]          commit_queue,
   input  logic [10:0]         commit_cells,
@@ -81,7 +84,7 @@ module rsq_egress_key_pipeline #(
 );
 
   localparam int TICKETS   = 16;
-  localparam int JOBS      = 6;
+  localparam int JOBS      = 8;
   localparam int NE_BUFFER = 12;
 
   localparam logic [1:0] TICKET_RELEASE = 2'd2;
@@ -242,6 +245,8 @@ module rsq_egress_key_pipeline #(
   logic [10:0] cells;
   logic [1:0]  single;
   logic [1:0]  continue_single;
+  logic [1:0][10:0] head_cell;
+  logic [1:0]  head_busy;
   logic [9:0]  expected;
   logic [9:0]  expected_next;
   logic [9:0]  distance;
@@ -436,7 +441,6 @@ module rsq_egress_key_pipeline #(
     .timeout_ticks    (timeout_ticks),
     .hint_valid       (e2_valid & e2.hint),
     .hint_index       (e2.index),
-    .hint_key         (e2.key),
     .event_valid      (event_valid),
     .event_resume     (event_resume),
     .event_index      (event_index),
@@ -522,6 +526,19 @@ module rsq_egress_key_pipeline #(
       furthest_seq = e1_seq;
   end
 
+  // A head still being written is not released yet: expected stays on it and
+  // the queue waits for the writer, which calls on the scanner when it is done.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      head_cell[c] = x.rest.chain[c].head;
+      if (e1_type == EVENT_CONTINUE && x.rest.pending && x.rest.release_chain == c[0])
+        head_cell[c] = link_result[10:0];
+      head_busy[c] = e2_valid & e2.dest_hold & (e2.dest_header == head_cell[c]);
+      for (int i = 0; i < 10; i++)
+        head_busy[c] = head_busy[c] | (busy_valid[i] & (busy_cell[i] == head_cell[c]));
+    end
+  end
+
   // one packet left in a chain; a continuation's new head comes from the link
   always_comb begin
     continue_single = single;
@@ -531,11 +548,11 @@ module rsq_egress_key_pipeline #(
 
   // buffer reserve: 289 free cells for this packet and for each one being written
   always_ff @(posedge clk) begin
-    reserve_ok <= {1'b0, spare_cells} >= ({9'd0, writing} + {12'd0, e2_valid & e2.held} + {12'd0, e1_valid} + 13'd1) * 13'd289;
+    reserve_ok <= {1'b0, spare_cells} >= ({9'd0, writing} + {12'd0, e2_valid & e2.held} + {12'd0, e1_valid & (e1_type == EVENT_ARRIVAL)} + 13'd1) * 13'd289;
   end
 
   // a release only starts while the engine and the merge have room for it
-  assign release_ok = ({1'b0, job_count} + {4'd0, e2_valid & e2.job.valid} <= 5'd2)
+  assign release_ok = ({1'b0, job_count} + {4'd0, e2_valid & e2.job.valid} <= 5'(JOBS - 4))
                     & ({1'b0, ticket_count} + {5'd0, e2_valid & e2.ticket_first.valid} + {5'd0, e2_valid & e2.ticket_second.valid} <= 6'(TICKETS - 8))
                     & ({1'b0, ne_count} + 6'd3 <= 6'(NE_BUFFER));
 
@@ -676,10 +693,11 @@ module rsq_egress_key_pipeline #(
 
       endcase
 
-      // release of one chain head; without room the queue waits for the scanner
+      // release of one chain head; without room, or while the head is being
+      // written, the queue waits for the scanner
       if (want_release) begin
         n.table_write = 1'b1;
-        if (release_ok) begin
+        if (release_ok && !head_busy[release_chain]) begin
           n.proceed              = 1'b1;
           n.job.valid            = 1'b1;
           n.job.queue_id         = index;
@@ -704,7 +722,7 @@ module rsq_egress_key_pipeline #(
         end else begin
           n.entry.releasing = 1'b0;
           n.entry.resume    = 1'b1;
-          n.hint            = 1'b1;
+          n.hint            = ~head_busy[release_chain];
         end
       end
 
@@ -806,14 +824,16 @@ module rsq_egress_key_pipeline #(
   assign timeout_event  = e2_valid & e2.timeout;
   assign overflow_event = e2_valid & e2.overflow;
 
-  // queues in use and packets being written
+  // Queues in use, and packets being written: a held packet counts until its
+  // last beat has left the stream FIFO, since the buffer's margin covers what
+  // the writer still holds.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       active_queues <= 8'd0;
       writing       <= 4'd0;
     end else begin
       active_queues <= active_queues + {7'd0, e2_valid & e2.queue_opened} - {7'd0, e2_valid & e2.queue_closed};
-      writing       <= writing + {3'd0, e2_valid & e2.held} - {3'd0, commit_valid};
+      writing       <= writing + {3'd0, e2_valid & e2.held} - {3'd0, packet_end};
     end
   end
 

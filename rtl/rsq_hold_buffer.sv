@@ -36,6 +36,7 @@ module rsq_hold_buffer (
   output logic                          header_ok,
   output logic [11:0]                   free_cells,
   output logic [11:0]                   spare_cells,
+  output logic                          packet_end,
   output logic                          commit_valid,
   output logic [7:0]                    commit_queue,
   output logic [10:0]                   commit_cells,
@@ -119,14 +120,22 @@ module rsq_hold_buffer (
   logic              splice_done;
   logic [2:0]        writer_bank;
   logic [2:0]        writer_target;
+  logic [1:0][2:0]   writer_next;
 
   // header cells for the decision pipeline
-  logic [2:0]        candidate_bank;
-  logic              candidate_valid;
-  logic [7:0]        candidate_ok;
-  logic [7:0]        candidate_mask;
-  logic [2:0]        candidate_next;
-  logic              candidate_found;
+  logic [1:0]        header_valid;
+  logic [1:0][10:0]  header_cell_q;
+  logic [1:0]        header_used;
+  logic              header_offer;
+  logic [7:0]        refill_ok;
+  logic [7:0]        refill_mask;
+  logic              refill_found;
+  logic [2:0]        refill_bank;
+  logic [2:0]        refill_last;
+  logic              refill_slot;
+  logic              refill;
+  logic              header_refill;
+  logic [2:0]        header_refill_bank;
 
   // engine hint and read result selects
   logic              engine_bank_valid;
@@ -158,7 +167,7 @@ module rsq_hold_buffer (
         bank_link_write_data[b]  = splice_data;
       end
       bank_free[b] = free_valid & (free_bank == b[2:0]) & ~bank_link_write[b] & ~bank_link_read[b];
-      bank_take[b] = writer_take[b] | (header_take & (header_take_cell[10:8] == b[2:0]));
+      bank_take[b] = writer_take[b] | (header_refill & (header_refill_bank == b[2:0]));
       roomy[b]     = ahead_count[b] >= 3'd2;
     end
   end
@@ -234,8 +243,8 @@ module rsq_hold_buffer (
     .can_take          (can_take),
     .roomy             (roomy),
     .free_head         (free_head),
-    .candidate_bank    (candidate_bank),
-    .candidate_next    (candidate_next),
+    .header_bank_valid (header_valid),
+    .header_bank       ({header_cell_q[1][10:8], header_cell_q[0][10:8]}),
     .engine_bank_valid (engine_bank_valid),
     .engine_bank       (engine_bank),
     .data_write        (data_write),
@@ -258,52 +267,70 @@ module rsq_hold_buffer (
     .pending_header    (pending_header),
     .bank              (writer_bank),
     .target            (writer_target),
+    .next_banks        (writer_next),
+    .packet_end        (packet_end),
     .commit_valid      (commit_valid),
     .commit_queue      (commit_queue),
     .commit_cells      (commit_cells)
   );
 
-  // Header cells come from a bank that neither the writer nor its next choice
-  // uses. The pipeline records the candidate one cycle before it takes it, so a
-  // take from the same bank in between moves the offer to the second cell. The
-  // bank must keep a cell to spare after a take in this cycle, whether or not it
-  // happens.
+  // Header cells are taken out of the free lists ahead of time into two
+  // registers, never from the bank the writer aims at in the same cycle, so a
+  // run that continues in its bank keeps its links. The pipeline records one
+  // in E1 and consumes it in E2; the other is offered while the first is being
+  // consumed.
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      candidate_ok[b] = can_take[b] & (ahead_count[b] >= 3'd3) & (free_count[b] >= 9'd4);
-    end
-    candidate_mask = candidate_ok;
-    candidate_mask[writer_bank] = 1'b0;
-    candidate_mask[writer_target] = 1'b0;
-    candidate_found = 1'b0;
-    candidate_next  = 3'd0;
+    for (int h = 0; h < 2; h++)
+      header_used[h] = header_take & header_valid[h] & (header_cell_q[h] == header_take_cell);
+    header_offer = header_valid[0] & ~header_used[0] ? 1'b0 : 1'b1;
+    header_ok    = (header_valid[0] & ~header_used[0]) | (header_valid[1] & ~header_used[1]);
+    header_candidate = header_cell_q[header_offer];
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++)
+      refill_ok[b] = can_take[b] & roomy[b] & (writer_target != b[2:0]);
+    refill_mask = refill_ok;
+    refill_mask[writer_bank] = 1'b0;
+    refill_mask[writer_next[0]] = 1'b0;
+    refill_mask[writer_next[1]] = 1'b0;
+    if (refill_mask == 8'd0)
+      refill_mask = refill_ok;
+    refill_found = 1'b0;
+    refill_bank  = 3'd0;
     for (int i = 8; i >= 1; i--) begin
-      if (candidate_mask[candidate_bank + i[2:0]]) begin
-        candidate_found = 1'b1;
-        candidate_next  = candidate_bank + i[2:0];
+      if (refill_mask[refill_last + i[2:0]]) begin
+        refill_found = 1'b1;
+        refill_bank  = refill_last + i[2:0];
       end
     end
+    refill_slot = header_valid[0] & ~header_used[0] ? 1'b1 : 1'b0;
+    refill      = refill_found & ~(header_valid[refill_slot] & ~header_used[refill_slot]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush || !init_done) begin
-      candidate_valid <= 1'b0;
-      candidate_bank  <= 3'd0;
+      header_valid <= 2'b00;
+      refill_last  <= 3'd0;
     end else begin
-      candidate_valid <= candidate_found;
-      candidate_bank  <= candidate_next;
+      for (int h = 0; h < 2; h++) begin
+        if (refill && refill_slot == h[0])
+          header_valid[h] <= 1'b1;
+        else if (header_used[h])
+          header_valid[h] <= 1'b0;
+      end
+      if (refill)
+        refill_last <= refill_bank;
     end
   end
 
-  always_comb begin
-    header_candidate[10:8] = candidate_bank;
-    if (header_take && header_take_cell[10:8] == candidate_bank)
-      header_candidate[7:0] = free_second[candidate_bank];
-    else
-      header_candidate[7:0] = free_head[candidate_bank];
+  always_ff @(posedge clk) begin
+    if (refill)
+      header_cell_q[refill_slot] <= {refill_bank, free_head[refill_bank]};
   end
 
-  assign header_ok = candidate_valid;
+  assign header_refill      = refill;
+  assign header_refill_bank = refill_bank;
 
   // gauges
   // summed a cycle after the banks' counts are registered
@@ -317,9 +344,12 @@ module rsq_hold_buffer (
       total = total + {3'd0, free_count_q[b]};
   end
 
+  // Cells waiting in the header registers still count as free. A bank keeps
+  // its last cell and shows one less while it may be taking, so two a bank
+  // are out of reach of the writer.
   always_ff @(posedge clk) begin
-    free_cells  <= total;
-    spare_cells <= total - 12'd8;
+    free_cells  <= total + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
+    spare_cells <= total + {11'd0, header_valid[0]} + {11'd0, header_valid[1]} - 12'd16;
   end
 
   // last bank the engine walked, for the writer to avoid

@@ -48,7 +48,6 @@ module rsq_hold_queue_table #(
   input  logic [11:0]       timeout_ticks,
   input  logic              hint_valid,
   input  logic [7:0]        hint_index,
-  input  logic [11:0]       hint_key,
   output logic              event_valid,
   output logic              event_resume,
   output logic [7:0]        event_index,
@@ -90,9 +89,7 @@ module rsq_hold_queue_table #(
   logic [INDEX_W-1:0] scan_index;
   logic        scan_due;
   logic [11:0] scan_age;
-  logic        hint_held;
-  logic [7:0]  hint_held_index;
-  logic [11:0] hint_held_key;
+  logic        commit_hint;
 
   // E0 compares the key with every entry. The entry that E1 or E2 writes in
   // the same cycle is left to the pipeline, which knows its new value, and the
@@ -255,41 +252,32 @@ module rsq_hold_queue_table #(
   assign scan_age = now - stamp[scan_index];
   assign scan_due = valid[scan_index] & ~releasing[scan_index] & (resume[scan_index] | (scan_age >= timeout_ticks));
 
+  // A queue that waits to release is visited next: at once when E2 defers it,
+  // or when the writer finishes one of its packets.
+  assign commit_hint = commit_valid & resume[commit_queue[INDEX_W-1:0]];
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       scan_index  <= '0;
       event_valid <= 1'b0;
-      hint_held   <= 1'b0;
     end else begin
-      scan_index <= (scan_index == INDEX_W'(ENTRIES - 1)) ? '0 : scan_index + 1'b1;
-
       if (hint_valid)
-        hint_held <= 1'b1;
-      else if (!event_valid || event_take)
-        hint_held <= 1'b0;
-
+        scan_index <= hint_index[INDEX_W-1:0];
+      else if (commit_hint)
+        scan_index <= commit_queue[INDEX_W-1:0];
+      else
+        scan_index <= (scan_index == INDEX_W'(ENTRIES - 1)) ? '0 : scan_index + 1'b1;
       if (!event_valid || event_take)
-        event_valid <= hint_held | scan_due;
+        event_valid <= scan_due;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hint_valid) begin
-      hint_held_index <= hint_index;
-      hint_held_key   <= hint_key;
-    end
     if (!event_valid || event_take) begin
-      if (hint_held) begin
-        event_resume <= 1'b1;
-        event_index  <= hint_held_index;
-        event_key    <= hint_held_key;
-        event_stamp  <= 12'd0;
-      end else begin
-        event_resume <= resume[scan_index];
-        event_index  <= 8'(scan_index);
-        event_key    <= key[scan_index];
-        event_stamp  <= stamp[scan_index];
-      end
+      event_resume <= resume[scan_index];
+      event_index  <= 8'(scan_index);
+      event_key    <= key[scan_index];
+      event_stamp  <= stamp[scan_index];
     end
   end
 

@@ -27,8 +27,8 @@ module rsq_hold_writer (
   input  logic [7:0]          can_take,
   input  logic [7:0]          roomy,
   input  logic [7:0][7:0]     free_head,
-  input  logic [2:0]          candidate_bank,
-  input  logic [2:0]          candidate_next,
+  input  logic [1:0]          header_bank_valid,
+  input  logic [1:0][2:0]     header_bank,
   input  logic                engine_bank_valid,
   input  logic [2:0]          engine_bank,
 
@@ -55,7 +55,9 @@ module rsq_hold_writer (
   output logic [10:0]         pending_header,
   output logic [2:0]          bank,
   output logic [2:0]          target,
+  output logic [1:0][2:0]     next_banks,
 
+  output logic                packet_end,
   output logic                commit_valid,
   output logic [7:0]          commit_queue,
   output logic [10:0]         commit_cells
@@ -139,22 +141,29 @@ module rsq_hold_writer (
   // bank choice: a new packet, a refused write or an empty bank moves the run
   assign switching = ~active | failed | ~can_take[bank];
 
-  // Two banks for the next move are chosen a cycle ahead, clear of the header
-  // cells' banks now and next, of this packet's header and of the current
-  // bank; the second stands in when the first holds the new packet's header.
+  // Two banks for the next move are chosen a cycle ahead, preferably clear of
+  // this packet's header, a header still to be written, the engine's last bank,
+  // the current bank and the header cells waiting for the next packets, which
+  // keeps a released packet's data away from its successor's header. The
+  // second stands in when the first holds the new packet's header or has run
+  // dry.
   always_comb begin
     exclude = '0;
-    exclude[candidate_bank] = 1'b1;
-    exclude[candidate_next] = 1'b1;
     exclude[job_header[10:8]] = 1'b1;
     exclude[bank] = 1'b1;
     exclude[target] = 1'b1;
     if (pending)
       exclude[pending_cell[10:8]] = 1'b1;
+    if (engine_bank_valid)
+      exclude[engine_bank] = 1'b1;
+    for (int h = 0; h < 2; h++) begin
+      if (header_bank_valid[h])
+        exclude[header_bank[h]] = 1'b1;
+    end
   end
 
-  assign eligible  = can_take & roomy & ~exclude;
-  assign preferred = eligible & ~(engine_bank_valid ? (8'd1 << engine_bank) : 8'd0);
+  assign eligible  = can_take & roomy;
+  assign preferred = eligible & ~exclude;
 
   always_comb begin
     logic [3:0] choice;
@@ -162,7 +171,7 @@ module rsq_hold_writer (
     choice = pick(preferred, bank);
     if (!choice[3])
       choice = pick(eligible, bank);
-    other = pick(eligible & ~(8'd1 << choice[2:0]), choice[2:0]);
+    other = pick(eligible & ~(8'd1 << choice[2:0]) & ~(8'd1 << target), choice[2:0]);
     pick_found  = choice[3];
     pick_bank   = choice[2:0];
     other_found = other[3] & choice[3];
@@ -183,16 +192,17 @@ module rsq_hold_writer (
     if (!switching) begin
       target    = bank;
       target_ok = 1'b1;
-    end else if (spare_valid[0] && spare_bank[0] != job_header[10:8] && can_take[spare_bank[0]]) begin
+    end else if (spare_valid[0] && can_take[spare_bank[0]] && !(spare_bank[0] == job_header[10:8] && spare_valid[1] && can_take[spare_bank[1]])) begin
       target    = spare_bank[0];
       target_ok = 1'b1;
     end else begin
       target    = spare_bank[1];
-      target_ok = spare_valid[1] & (spare_bank[1] != job_header[10:8]) & can_take[spare_bank[1]];
+      target_ok = spare_valid[1] & can_take[spare_bank[1]];
     end
   end
 
   assign write_cell = free_head[target];
+  assign next_banks = spare_bank;
 
   // one write attempt per cycle; a release read in the bank refuses it
   assign attempt = beat_ok & target_ok & ~(head_eop[sel] & pending) & ~(active & switching & splice_valid);
@@ -306,6 +316,7 @@ module rsq_hold_writer (
   assign header_write_cell = pending_cell;
   assign header_write_data = {39'd0, pending_word};
 
+  assign packet_end   = pending_load;
   assign commit_valid = header_write_done;
   assign commit_queue = pending_queue;
   assign commit_cells = {2'd0, pending_beats} + 11'd1;

@@ -6,7 +6,7 @@
 // the tm stage has room, and it gives back the cells of each packet as runs.
 
 module rsq_release_engine #(
-  parameter int JOBS = 6
+  parameter int JOBS = 8
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -129,15 +129,18 @@ module rsq_release_engine #(
   logic            issue_release;
   logic            issue_drain;
   logic            busy_release;
+  logic            header_clash;
   logic            busy_drain;
   logic [2:0]      drain_bank;
   logic            drain_blocked;
   packet_t         fresh;
   logic            fresh_last;
+  logic [1:0]      held_count;
   logic            held_valid;
-  packet_t         held;
+  packet_t         held [2];
   logic            held_load;
-  logic            held_clk;
+  logic [1:0]      held_clk;
+  logic            held_room;
 
   // walk stage
   logic            walk_active;
@@ -200,7 +203,10 @@ module rsq_release_engine #(
 
   // header stage
   assign busy_release  = is_busy(head_job.header, busy_valid, busy_cell);
-  assign issue_release = head_valid & ~head_job.drain & ~drain_active & ~inflight & ~held_valid & ~busy_release;
+  // The walk goes first in a bank that both want: a header is needed only
+  // when the packet before it has streamed out, the walk's beat right now.
+  assign header_clash   = read & (address_bank == head_job.header[10:8]);
+  assign issue_release = head_valid & ~head_job.drain & ~drain_active & held_room & ~busy_release & ~header_clash;
   assign drain_open    = (job_count != 4'd0) & head_job.drain & ~drain_active;
 
   assign distance_ae = chain_seq[0] - drain_base;
@@ -225,7 +231,8 @@ module rsq_release_engine #(
   assign drain_bank    = chain_cell[pick][10:8];
   assign busy_drain    = is_busy(chain_cell[pick], busy_valid, busy_cell);
   assign drain_blocked = (link_read & (link_read_bank == drain_bank)) | forced[drain_bank];
-  assign issue_drain   = drain_active & (|chain_valid) & ~drain_settle & ~inflight & ~held_valid & ~busy_drain & ~drain_blocked;
+  assign issue_drain   = drain_active & (|chain_valid) & ~drain_settle & ~inflight & held_room & ~busy_drain & ~drain_blocked
+                       & ~(read & (address_bank == drain_bank));
 
   assign header_read = issue_release | issue_drain;
   assign drain_read  = issue_drain;
@@ -314,32 +321,49 @@ module rsq_release_engine #(
     fresh.last    = fresh_last;
   end
 
-  // header waiting for the walk
-  assign held_load = inflight & walk_active;
+  // Up to two headers wait for the walk, so the header stage runs far enough
+  // ahead that a header read held back by the walk's own bank costs no beat.
+  // A read may issue while one slot is free after this cycle's load.
+  assign held_valid = held_count != 2'd0;
+  assign held_load  = inflight & (walk_active | held_valid);
+  assign held_room  = ({1'b0, held_count} + {2'd0, inflight} - {2'd0, loading & held_valid}) <= 3'd1;
 
-  rsq_clock_gate u_held_gate (
-    .clk         (clk),
-    .enable      (held_load),
-    .test_enable (scan_en),
-    .gated_clk   (held_clk)
-  );
+  for (genvar h = 0; h < 2; h++) begin : g_held
+    logic slot_load;
 
-  always_ff @(posedge held_clk) begin
-    held <= fresh;
+    // new results go behind the waiting one; a load from the front moves it up
+    assign slot_load = (h == 0) ? ((held_load & (held_count == 2'd0 | (held_count == 2'd1 & loading))) | (loading & held_count == 2'd2))
+                                : (held_load & ((held_count == 2'd1 & ~loading) | (held_count == 2'd2 & loading)));
+
+    rsq_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (slot_load),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk[h])
+    );
+
+    packet_t stored;
+
+    always_ff @(posedge held_clk[h]) begin
+      if (h == 0 && loading && held_count == 2'd2)
+        stored <= held[1];
+      else
+        stored <= fresh;
+    end
+
+    assign held[h] = stored;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush)
-      held_valid <= 1'b0;
-    else if (held_load)
-      held_valid <= 1'b1;
-    else if (loading)
-      held_valid <= 1'b0;
+      held_count <= 2'd0;
+    else
+      held_count <= held_count + {1'b0, held_load} - {1'b0, loading & held_valid};
   end
 
   // walk: the first cell comes from the header, the rest from the links
   assign loading     = ~walk_active & (held_valid | inflight);
-  assign load_packet = held_valid ? held : fresh;
+  assign load_packet = held_valid ? held[0] : fresh;
 
   assign current_first     = walk_active ? walk_first : 1'b1;
   assign current_remaining = walk_active ? walk_remaining : load_packet.beats;
@@ -353,7 +377,7 @@ module rsq_release_engine #(
   end
 
   assign address_bank = address[10:8];
-  assign conflict     = (header_read & (header_cell[10:8] == address_bank)) | (link_read & (link_read_bank == address_bank)) | forced[address_bank];
+  assign conflict     = (link_read & (link_read_bank == address_bank)) | forced[address_bank];
   assign read         = (walk_active | loading) & grant & room & free_room & ~conflict;
   assign last_beat    = current_remaining == 9'd1;
 
