@@ -4,6 +4,7 @@ VERILATOR ?= verilator
 THREADS ?= 4
 RTL ?= rtl/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS ?= $(sort $(wildcard tb/macros/*.v))
+LINT_CELLS ?= tools/lint_cells.sv
 
 BENCH_DIR := build/tb
 BENCH_BIN := $(BENCH_DIR)/obj/rsq_tb
@@ -19,25 +20,12 @@ BENCH_TABLE := $(shell python3 -c 'import json; runs = json.load(open("design.js
 BENCH_RUNS := $(foreach run,$(BENCH_TABLE),$(firstword $(subst |, ,$(run))))
 bench_args = $(subst ^, ,$(lastword $(subst |, ,$(filter $(1)|%,$(BENCH_TABLE)))))
 
-# The kit's clock-gating cell as a latch and an AND. Sign-off builds its own
-# cell models from the Liberty; this one serves the bench build alone.
-$(BENCH_DIR)/cells.v:
-	@mkdir -p $(@D)
-	@printf '%s\n' \
-	    'module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);' \
-	    '  reg enabled;' \
-	    '  always @(CLK or ENA or SE)' \
-	    '    if (!CLK)' \
-	    '      enabled = ENA | SE;' \
-	    '  assign GCLK = CLK & enabled;' \
-	    'endmodule' > $@
-
-$(BENCH_BIN): $(RTL) $(MACRO_MODELS) $(BENCH_SOURCES) $(BENCH_DIR)/cells.v
+$(BENCH_BIN): $(RTL) $(MACRO_MODELS) $(LINT_CELLS) $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    --x-initial unique --x-assign unique -Itb --top-module rsq_tb -Mdir $(BENCH_DIR)/obj -o rsq_tb \
 	    --build-jobs $(THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
-	    $(BENCH_DIR)/cells.v $(MACRO_MODELS) $(RTL) tb/rsq_tb.sv > $(BENCH_DIR)/build.log 2>&1 \
+	    $(LINT_CELLS) $(MACRO_MODELS) $(RTL) tb/rsq_tb.sv > $(BENCH_DIR)/build.log 2>&1 \
 	    || { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
 # One run: its log, and a line with its name, verdict and time

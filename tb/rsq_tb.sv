@@ -129,9 +129,11 @@ module rsq_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     $display("run %s seed %0d", test_name, seed);
     bench::check_reference_functions();
+    bench::start_block();
     case (test_name)
       "workload": bench::test_workload();
       "latency": bench::test_latency();
@@ -145,6 +147,7 @@ module rsq_tb;
       "soak": bench::test_soak();
       default: bench::fail($sformatf("no test named %s", test_name));
     endcase
+    bench::final_checks();
     bench::finish_run();
   end
 

@@ -248,7 +248,6 @@
     logic [31:0] data;
     logic [1:0]  resp;
     logic [11:0] unmapped [8] = '{12'h008, 12'h01c, 12'h03c, 12'h06c, 12'h07c, 12'h08c, 12'h100, 12'hffc};
-    start_block();
 
     // reset values
     reg_expect(REG_STATUS, 32'h7, 32'h1, "STATUS");
@@ -310,11 +309,14 @@
     same_cycle_write_read(REG_QUEUE_LIMIT, 32'h0000_0321);
     same_cycle_write_read(REG_TIMEOUT_TICKS, 32'h0000_0040);
 
-    // a memory test start with mbist_mode low is ignored
+    // a memory test start with mbist_mode low is ignored; the bit reads back
     reg_write(REG_BIST_CTRL, 32'h1);
+    reg_expect(REG_BIST_CTRL, 32'h1, 32'h1, "BIST_CTRL after a write of 1");
     cycles(200);
     reg_expect(REG_BIST_STATUS, '1, 0, "BIST_STATUS after a start with mbist_mode low");
     reg_expect(REG_STATUS, 32'h6, 32'h0, "STATUS after a start with mbist_mode low");
+    reg_write(REG_BIST_CTRL, 32'h0);
+    reg_expect(REG_BIST_CTRL, 32'h1, 32'h0, "BIST_CTRL after a write of 0");
 
     // a control reset returns every setting to its default
     set_resets(1'b1, 1'b0);
@@ -331,7 +333,6 @@
     make_flows(8, 2);
     for (int i = 0; i < 40; i++)
       void'(flow_packet(random_below(8), random_range(1, 4)));
-    final_checks();
   endtask
 
   static task automatic same_cycle_write_read(logic [11:0] addr, logic [31:0] value);
@@ -357,7 +358,6 @@
     int           keys [$];
     logic [103:0] flow_a;
     logic [103:0] flow_c;
-    start_block();
     set_timeout(255, 4095);
 
     // one key's sequence 0, 1, 2 through the ingress and back
@@ -541,7 +541,6 @@
     for (int i = 0; i < 200; i++)
       void'(flow_packet(random_below(30), random_size(2)));
     strict = 1'b0;
-    final_checks();
   endtask
 
   // ---------------------------------------------------------------- give-ups
@@ -557,7 +556,6 @@
     int first;
     int second;
     int far [4] = '{10, 100, 200, 383};
-    start_block();
     set_timeout(255, 4095);
 
     // a hold running past 384 ahead
@@ -655,7 +653,32 @@
     expect_log(keys[0], "0 1h 2h 3h", "release after the reserve cases");
     expect_log(keys[2], "0 1h", "release after the reserve cases");
 
+    // exactly 289 free cells and nothing being written: one more is held
+    for (int seq = 1; seq <= 3; seq++) begin
+      void'(rx_packet(AE, keys[6], seq, MAX_BEATS));
+      void'(rx_packet(AE, keys[7], seq, MAX_BEATS));
+    end
+    wait_quiet();
+    void'(rx_packet(AE, keys[8], 1, 24));
+    wait_quiet();
+    check_occupancy("with 289 cells free");
+    first = fresh_key();
+    second = fresh_key();
+    void'(rx_packet(SW, first, 1, 1));
+    wait_quiet();
+    void'(rx_packet(SW, second, 1, 1));
+    wait_quiet();
+    expect_log(first, "", "an early packet with 289 cells free");
+    expect_log(second, "1", "an early packet with 287 cells free");
+    void'(rx_packet(AE, keys[6], 0, 1));
+    void'(rx_packet(AE, keys[7], 0, 1));
+    void'(rx_packet(AE, keys[8], 0, 1));
+    void'(rx_packet(AE, first, 0, 1));
+    wait_quiet();
+    expect_log(first, "0 1h", "release after the reserve boundary");
+
     // table full: queues are taken one key at a time until the first give-up
+    reg_expect(REG_ACTIVE_QUEUES, '1, 0, "ACTIVE_QUEUES before the table-full case");
     table_size = 0;
     held_keys.delete();
     for (int i = 0; i <= 161 && table_size == 0; i++) begin
@@ -702,7 +725,6 @@
     wait_quiet();
     foreach (held_keys[i])
       expect_log(held_keys[i], "0 1h", "release after the table-full case");
-    final_checks();
   endtask
 
   // ---------------------------------------------------------------- timeouts
@@ -718,7 +740,7 @@
     logic [31:0] late_after;
     int raced;
     int gapped [3] = '{2, 3, 5};
-    start_block();
+    int next_key;
     set_timeout(0, 200);
 
     // packets 0 and 1 lost, 2 times out and leaves, then 0 and 1 are late
@@ -783,6 +805,36 @@
     wait_quiet();
     expect_log(key, "1h 0L", "timeout of a packet still arriving");
 
+    // a timeout while both return ports keep every decision slot busy
+    set_timeout(3, 120);
+    keys.delete();
+    for (int i = 0; i < 64; i++)
+      keys.push_back(fresh_crc_key());
+    key = fresh_key();
+    id = rx_packet(AE, key, 1, 2);
+    for (int i = 0; i < 1500; i++) begin
+      void'(in_order(AE, keys[random_below(32)], 1));
+      void'(in_order(SW, keys[32 + random_below(32)], 1));
+    end
+    wait_out(id, 4000);
+    if (packets[id].t_out - packets[id].t_first > 120 * 4 + 160 + 32)
+      fail($sformatf("under full load the timeout released %s %0d cycles after it was held, more than %0d",
+                     packet_name(id), packets[id].t_out - packets[id].t_first, 120 * 4 + 160 + 32));
+    wait_quiet();
+
+    // forty queues that expire within 400 cycles of each other, one beat each
+    ids.delete();
+    for (int i = 0; i < 40; i++) begin
+      ids.push_back(rx_packet(i % 2 ? AE : SW, fresh_key(), 1, 1));
+      cycles(10);
+    end
+    foreach (ids[i]) begin
+      wait_out(ids[i], 4000);
+      if (packets[ids[i]].t_out - packets[ids[i]].t_first > 120 * 4 + 160 + 48)
+        fail($sformatf("among forty queues the timeout released %s %0d cycles after it was held, more than %0d",
+                       packet_name(ids[i]), packets[ids[i]].t_out - packets[ids[i]].t_first, 120 * 4 + 160 + 48));
+    end
+
     // timeout racing the missing packet: P0 is offered across the expiry
     set_timeout(0, 100);
     reg_read(REG_TIMEOUT_COUNT, timeouts_before);
@@ -813,7 +865,6 @@
     note($sformatf("timeout race: the timeout came first for %0d of 24 keys", raced));
     if (raced == 0 || raced == 24)
       fail("timeout race: the sweep did not reach both outcomes");
-    final_checks();
   endtask
 
   // ---------------------------------------------------------------- resets
@@ -861,7 +912,6 @@
     logic [1:0]   resp;
     bit           lost;
     logic [103:0] tuple;
-    start_block();
     strict = 1'b0;
     decision_window = 48;
 
@@ -907,7 +957,7 @@
       fail("bench: epoch bookkeeping");
     random_traffic(60, 40, 0, 0);
     wait_quiet(800);
-    if (tm_log[key].size() != 6 || log_of(key).substr(0, 2) != "0 " || count_late_in_log(key) != 4)
+    if (tm_log[key].size() != 6 || log_of(key).substr(0, 1) != "0 " || count_late_in_log(key) != 4)
       fail($sformatf("packets of the epoch before a core reset: key %03h left tm as \"%s\"", key, log_of(key)));
     check_counters();
 
@@ -975,9 +1025,9 @@
     set_resets(1'b0, 1'b0);
     cycles(10);
     set_resets(1'b1, 1'b1);
+    check_init_after_reset();
     if (model_epoch != 0)
       fail("bench: epoch bookkeeping after both resets");
-    check_init_after_reset();
     set_timeout(1, 300);
     loop_hold = 1'b0;
     wait_quiet(800);
@@ -996,7 +1046,6 @@
     end
     if (model_epoch != 0)
       fail("bench: epoch did not wrap");
-    final_checks();
   endtask
 
   // ---------------------------------------------------------------- MBIST
@@ -1011,7 +1060,6 @@
     int          keys [$];
     int          offered [$];
     int          counted_in;
-    start_block();
 
     // step the epoch, then some traffic for the counters
     core_reset_alone(4);
@@ -1026,7 +1074,7 @@
     mbist_mode = 1'b1;
     counted_in = count_in;
     cycles(4);
-    reg_expect(REG_STATUS, 32'h2, 32'h2, "STATUS.mbist_mode");
+    reg_expect(REG_STATUS, 32'h3, 32'h2, "STATUS with mbist_mode high");
     offered.delete();
     keys.delete();
     keys.push_back(fresh_key());
@@ -1054,6 +1102,19 @@
     if (data == 0 || data > finished - started)
       fail($sformatf("BIST_CYCLES reads %0d, but the test took at most %0d cycles", data, finished - started));
     $display("FIGURE mbist_cycles %0d", data);
+
+    // a start while the test runs begins it again
+    reg_write(REG_BIST_CTRL, 32'h1);
+    cycles(1000);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    started = cycle;
+    do
+      reg_read(REG_BIST_STATUS, status);
+    while (status[31] !== 1'b0 && cycle - started < 30000);
+    if (status[9:0] !== 10'h3ff || status[25:16] !== 10'h0)
+      fail($sformatf("BIST_STATUS after a restarted test reads %08h", status));
+    if (cycle - started < data - 20)
+      fail($sformatf("a restarted test ended %0d cycles after the restart, sooner than a whole test (%0d)", cycle - started, data));
     foreach (offered[i])
       if (packets[offered[i]].state != QUEUED)
         fail("a packet entered during the memory test");
@@ -1063,20 +1124,23 @@
     // traffic after the test, without a core reset
     mbist_mode = 1'b0;
     model_clear_state();
+    first_accept_after_reset = -1;
     check_init_after_reset();
     wait_quiet(200);
     expect_log(keys[0], "0", "packet offered on ae_rx during the memory test");
     expect_log(keys[1], "0", "packet offered on sw_rx during the memory test");
+    keys.delete();
     for (int i = 0; i < 5; i++) begin
-      key = fresh_key();
+      keys.push_back(fresh_key());
       for (int seq = 1; seq <= 6; seq++)
-        void'(rx_packet(AE, key, seq, random_range(1, 40)));
-      void'(rx_packet(SW, key, 0, 1, -1, 0, 0, cycle + 200));
+        void'(rx_packet(AE, keys[i], seq, random_range(1, 40)));
     end
+    wait_quiet();
+    foreach (keys[i])
+      void'(rx_packet(SW, keys[i], 0, 1));
     for (int i = 0; i < 60; i++)
       void'(flow_packet(random_below(10), random_size(3)));
     wait_quiet(800);
-    final_checks();
   endtask
 
   // ---------------------------------------------------------------- latency
@@ -1091,7 +1155,6 @@
     int     held [$];
     int     latency;
     int     measured;
-    start_block();
     set_timeout(255, 4095);
 
     // fast path, both return ports, no contention
@@ -1142,7 +1205,6 @@
       end
     $display("FIGURE held_latency_cycles %0d", held_max);
     note($sformatf("held latency over %0d releases", measured));
-    final_checks();
   endtask
 
   // ---------------------------------------------------------------- workload
@@ -1157,8 +1219,15 @@
     longint start_beats;
     longint begin_count;
     begin_count = beat_count(which);
-    while (beat_count(which) - begin_count < warm_beats)
+    start_cycle = cycle;
+    while (beat_count(which) - begin_count < warm_beats) begin
       @(posedge core_clk);
+      if (cycle - start_cycle > 20000) begin
+        fail("no traffic to measure");
+        rate = 0.0;
+        return;
+      end
+    end
     start_cycle = cycle;
     start_beats = beat_count(which);
     cycles(window);
@@ -1177,7 +1246,8 @@
     int   ids [$];
     longint start_cycle;
     longint start_count;
-    start_block();
+    int     held_sizes [3] = '{0, 2, 3};
+    string  size_names [3] = '{"2 to 5 beats", "64 bytes", "65 bytes"};
     set_timeout(255, 4095);
     lowest = 1.0e9;
 
@@ -1224,25 +1294,33 @@
       wait_quiet();
     end
 
-    // held in at line rate, then released out at line rate
-    key = fresh_crc_key();
-    ids.delete();
-    for (int seq = 1; seq <= 120; seq++)
-      ids.push_back(rx_packet(AE, key, seq, random_range(2, 6)));
-    measure(AE, 50, 300, rate);
-    if (rate < lowest)
-      lowest = rate;
-    $display("rate ae_rx held in %.1f Gb/s", gbps(rate));
-    wait_quiet();
-    void'(rx_packet(SW, key, 0, 1));
-    wait_quiet();
-    beats = 0;
-    foreach (ids[i])
-      beats += packets[ids[i]].beats;
-    rate = real'(beats) / real'(packets[ids[$]].t_end - packets[ids[0]].t_out + 1);
-    if (rate < lowest)
-      lowest = rate;
-    $display("rate released to tm %.1f Gb/s", gbps(rate));
+    // held in at line rate, then released out at line rate: packets of 2 to 5
+    // beats, then of 64 bytes (2 beats) and of 65 bytes (3 beats)
+    set_queue_limit(2047);
+    foreach (held_sizes[size]) begin
+      key = fresh_crc_key();
+      ids.delete();
+      for (int seq = 1; seq <= 230; seq++)
+        ids.push_back(rx_packet(AE, key, seq, held_sizes[size] > 0 ? held_sizes[size] : random_range(2, 5)));
+      measure(AE, 50, 350, rate);
+      lowest = rate < lowest ? rate : lowest;
+      $display("rate ae_rx held in (%s) %.1f Gb/s", size_names[size], gbps(rate));
+      wait_quiet();
+      void'(rx_packet(SW, key, 0, 1));
+      measure(3 + TM, 50, 350, rate);
+      lowest = rate < lowest ? rate : lowest;
+      $display("rate released to tm (%s) %.1f Gb/s", size_names[size], gbps(rate));
+      wait_quiet();
+      if (verbose)
+        foreach (ids[i])
+          if (packets[ids[i]].t_end - packets[ids[i]].t_out + 1 != packets[ids[i]].beats)
+            note($sformatf("%s took %0d cycles for %0d beats on tm", packet_name(ids[i]),
+                           packets[ids[i]].t_end - packets[ids[i]].t_out + 1, packets[ids[i]].beats));
+          else if (i > 0 && packets[ids[i]].t_out != packets[ids[i - 1]].t_end + 1)
+            note($sformatf("release gap of %0d cycles before %s of %0d beats, after %0d beats", packets[ids[i]].t_out - packets[ids[i - 1]].t_end - 1,
+                           packet_name(ids[i]), packets[ids[i]].beats, packets[ids[i - 1]].beats));
+    end
+    set_queue_limit(1024);
     $display("FIGURE stream_gbps %.1f", gbps(lowest));
 
     // decisions: one-beat in-order packets on both return ports at once
@@ -1276,14 +1354,12 @@
     make_flows(40, 4);
     random_traffic(1500, 45, 1, 1);
     ready_percent = '{100, 100, 100};
-    final_checks();
   endtask
 
   // ---------------------------------------------------------------- random
 
   static task automatic test_pressure();
     int key;
-    start_block();
     strict = 1'b0;
     decision_window = 200;
     step_margin = 64;
@@ -1306,11 +1382,9 @@
     end
     random_traffic(200, 40, 2, 0);
     ready_percent = '{100, 100, 100};
-    final_checks();
   endtask
 
   static task automatic test_soak();
-    start_block();
     strict = 1'b0;
     decision_window = 64;
     step_margin = 48;
@@ -1325,5 +1399,6 @@
     make_flows(32, 6);
     random_traffic(1200, 60, 1, 1);
     ready_percent = '{100, 100, 100};
-    final_checks();
   endtask
+
+

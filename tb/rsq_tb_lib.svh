@@ -118,7 +118,7 @@
   static task automatic finish_run();
     if (errors == 0 && !checking)
       fail("the run ended before checking started");
-    $display("errors %0d", errors);
+    $display("cycles %0d, errors %0d", cycle, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -508,17 +508,10 @@
   endfunction
 
   static function automatic void timeout(int key);
-    int best;
-    int best_ahead;
-    best = -1;
-    best_ahead = 1024;
-    for (int port = 0; port < 2; port++)
-      if (chains[2 * key + port].size() > 0 && ahead(seq_of(chains[2 * key + port][0]), expected[key]) < best_ahead) begin
-        best = 2 * key + port;
-        best_ahead = ahead(seq_of(chains[2 * key + port][0]), expected[key]);
-      end
+    int head;
+    head = nearest_head(key);
     model_timeouts++;
-    expected[key] = seq_of(chains[best][0]);
+    expected[key] = head;
     releasing[key] = 1'b1;
     event_hi[key] = event_hi[key] + step_margin;
   endfunction
@@ -895,7 +888,7 @@
         if (!(jumping[key] && ahead(seq, jump_base[key]) < ahead(seen_expected[key], jump_base[key])))
           fail($sformatf("%s left behind expected %0d without the late flag", packet_name(id), seen_expected[key]));
       end else begin
-        if (d > 0 && !jumping[key])
+        if (d > 0)
           unsure_jumps += unsure[key];
         seen_expected[key] = (seq + 1) & 1023;
       end
@@ -909,8 +902,9 @@
     if (d > 0 && !jumping[key]) begin
       jump_base[key] = seen_expected[key];
       jumping[key] = 1'b1;
-      unsure_jumps += unsure[key];
     end
+    if (d > 0)
+      unsure_jumps += unsure[key];
     seen_expected[key] = (seq + 1) & 1023;
   endfunction
 
@@ -943,6 +937,7 @@
       fail($sformatf("%s left on tm (late %0d held %0d), but the model has nothing due for key %03h",
                      packet_name(id), late, held, key));
       race_allowed[key] = 1'b1;
+      unsure_jumps += 2;
       lose_track(key, "after a mismatch");
       return;
     end
@@ -951,6 +946,7 @@
       fail($sformatf("key %03h: tm sent %s late %0d held %0d, expected %s late %0d held %0d",
                      key, packet_name(id), late, held, packet_name(want / 4), want[1], want[0]));
       race_allowed[key] = 1'b1;
+      unsure_jumps += 2;
       lose_track(key, "after a mismatch");
       return;
     end
@@ -1146,6 +1142,8 @@
       packets[id].state = INSIDE;
       packets[id].t_first = cycle;
       packets[id].entered = 1;
+      if (verbose)
+        note($sformatf("%s in on %s, %0d beats", packet_name(id), port == AE ? "ae_rx" : "sw_rx", packets[id].beats));
       model_arrival(id);
       if (rx_eop[port]) begin
         packets[id].t_last = cycle;
@@ -1272,6 +1270,8 @@
       packets[id].t_out = cycle;
       packets[id].late = late;
       packets[id].held = held;
+      if (verbose)
+        note($sformatf("%s out on tm, late %0d held %0d", packet_name(id), late, held));
       count_tm++;
       count_late += late;
       count_held += held;
