@@ -51,3 +51,24 @@ bench: $(BENCH_BIN)
 
 $(BENCH_RUNS:%=bench-%): bench-%: $(BENCH_BIN)
 	$(call bench_run,$*)
+
+# The memory test must fail when one bit of one macro model is stuck at 1
+BENCH_STUCK_DIR := $(BENCH_DIR)/stuck
+
+$(BENCH_STUCK_DIR)/rsq_tb: $(RTL) $(MACRO_MODELS) $(LINT_CELLS) $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_STUCK_DIR)
+	sed 's/rd_out <= mem\[addr_in\];/rd_out <= mem[addr_in] | 64'"'"'h1;/' tb/macros/fakeram_256x64.v > $(BENCH_STUCK_DIR)/fakeram_256x64.v
+	grep -q "| 64'h1" $(BENCH_STUCK_DIR)/fakeram_256x64.v
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    --x-initial unique --x-assign unique -Itb --top-module rsq_tb -Mdir $(BENCH_STUCK_DIR)/obj -o ../rsq_tb \
+	    --build-jobs $(THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	    $(LINT_CELLS) $(BENCH_STUCK_DIR)/fakeram_256x64.v $(filter-out %/fakeram_256x64.v,$(MACRO_MODELS)) $(RTL) \
+	    tb/rsq_tb.sv > $(BENCH_STUCK_DIR)/build.log 2>&1 || { grep -m 5 '%Error' $(BENCH_STUCK_DIR)/build.log; exit 1; }
+
+.PHONY: bench-stuck-bit
+bench-stuck-bit: $(BENCH_STUCK_DIR)/rsq_tb
+	@$< +verilator+seed+1 +test=mbist +seed=1 +period_ns=$(BENCH_PERIOD) > $(BENCH_STUCK_DIR)/mbist.log 2>&1 || true
+	@grep -m 1 '^memory test: BIST_STATUS .\([1-3]..\|0[1-9a-f].\|00[1-9a-f]\)' $(BENCH_STUCK_DIR)/mbist.log \
+	    && grep -q '^BENCH FAIL' $(BENCH_STUCK_DIR)/mbist.log \
+	    && echo "stuck-bit: the memory test run fails, as it must" \
+	    || { echo "stuck-bit: the memory test run did not catch a stuck bit"; exit 1; }

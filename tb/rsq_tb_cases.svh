@@ -22,7 +22,7 @@
   static function automatic string log_of(int key);
     string text;
     text = "";
-    foreach (tm_log[key][i])
+    for (int i = 0; i < tm_log[key].size(); i++)
       text = {text, i > 0 ? " " : "", $sformatf("%0d", tm_log[key][i] / 4), tm_log[key][i][1] ? "L" : "",
               tm_log[key][i][0] ? "h" : ""};
     return text;
@@ -31,7 +31,7 @@
   static function automatic int count_late_in_log(int key);
     int late;
     late = 0;
-    foreach (tm_log[key][i])
+    for (int i = 0; i < tm_log[key].size(); i++)
       late += tm_log[key][i][1];
     return late;
   endfunction
@@ -172,6 +172,9 @@
   static task automatic final_checks();
     drain();
     check_counters();
+    foreach (late_ahead[key])
+      if (late_ahead[key].size() > 0)
+        fail($sformatf("%s is marked late, but expected never passed it", packet_name(late_ahead[key][0])));
     foreach (predicted[key])
       if (predicted[key].size() > 0)
         fail($sformatf("key %03h: %0d predicted packets never left, first %s", key, predicted[key].size(),
@@ -1102,6 +1105,7 @@
     if (data == 0 || data > finished - started)
       fail($sformatf("BIST_CYCLES reads %0d, but the test took at most %0d cycles", data, finished - started));
     $display("FIGURE mbist_cycles %0d", data);
+    $display("memory test: BIST_STATUS %08h", status);
 
     // a start while the test runs begins it again
     reg_write(REG_BIST_CTRL, 32'h1);
@@ -1371,7 +1375,7 @@
     loop_loss = 3;
     ready_percent = '{60, 40, 35};
     make_flows(24, 6);
-    random_traffic(400, 50, 3, 0);
+    random_traffic(700, 50, 3, 0);
 
     // long held chains released into a stalling tm
     for (int i = 0; i < 4; i++) begin
@@ -1380,7 +1384,7 @@
         void'(rx_packet(seq % 3 ? AE : SW, key, seq, random_size(10)));
       void'(rx_packet(SW, key, 0, 1, -1, 0, 0, cycle + 300));
     end
-    random_traffic(200, 40, 2, 0);
+    random_traffic(300, 40, 2, 0);
     ready_percent = '{100, 100, 100};
   endtask
 
@@ -1397,7 +1401,7 @@
     loop_swap = 3;
     ready_percent = '{85, 85, 75};
     make_flows(32, 6);
-    random_traffic(1200, 60, 1, 1);
+    random_traffic(2500, 60, 1, 1);
     ready_percent = '{100, 100, 100};
   endtask
 

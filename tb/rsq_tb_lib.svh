@@ -348,6 +348,8 @@
     chains[2 * key].delete();
     chains[2 * key + 1].delete();
     predicted[key].delete();
+    late_ahead[key].delete();
+    timeout_due[key] = -1;
     unsure[key] = 1'b0;
     race_allowed[key] = 1'b0;
     freed_until[key] = -1;
@@ -369,6 +371,7 @@
       clear_key(key);
     active_keys.delete();
     in_block.delete();
+    floating.delete();
     releases_pending.delete();
   endfunction
 
@@ -429,7 +432,7 @@
     else if (verbose)
       note($sformatf("key %03h left to the order checks: %s", key, reason));
     for (int port = 0; port < 2; port++) begin
-      foreach (chains[2 * key + port][i])
+      for (int i = 0; i < chains[2 * key + port].size(); i++)
         packets[chains[2 * key + port][i]].model_held = 1'b0;
       chains[2 * key + port].delete();
     end
@@ -519,11 +522,19 @@
   // Commit every event of the key that has surely happened before cycle t
   static function automatic void settle(int key, longint t);
     while (!unsure[key] && queue_on[key] && event_hi[key] < t) begin
-      if (releasing[key])
+      if (releasing[key]) begin
         release_step(key, event_lo[key], event_hi[key]);
-      else
+      end else begin
+        timeout_due[key] = event_hi[key] - step_margin;
         timeout(key);
+      end
     end
+  endfunction
+
+  static function automatic string due_note(int key);
+    if (timeout_due[key] < 0)
+      return "";
+    return $sformatf(" (the model's timeout of this key was due by cycle %0d)", timeout_due[key]);
   endfunction
 
   static function automatic void give_up(int key, int id);
@@ -531,7 +542,7 @@
     int furthest;
     int swap;
     held_ids = chains[2 * key];
-    foreach (chains[2 * key + 1][i])
+    for (int i = 0; i < chains[2 * key + 1].size(); i++)
       held_ids.push_back(chains[2 * key + 1][i]);
     for (int i = 1; i < held_ids.size(); i++)
       for (int j = i; j > 0 && ahead(seq_of(held_ids[j]), expected[key]) < ahead(seq_of(held_ids[j - 1]), expected[key]); j--) begin
@@ -567,7 +578,7 @@
     low = 0;
     high = 0;
     for (int port = 0; port < 2; port++)
-      foreach (chains[2 * key + port][i]) begin
+      for (int i = 0; i < chains[2 * key + port].size(); i++) begin
         id = chains[2 * key + port][i];
         high += packets[id].beats + 1;
         if (packets[id].t_last >= 0 && packets[id].t_last + 4 < lo)
@@ -729,8 +740,9 @@
     return 3;
   endfunction
 
-  // Expected after releasing every held packet in sequence from 'from'
-  static function automatic int run_end(int key, int from);
+  // Expected after releasing every held packet in sequence from 'from',
+  // leaving out the packet 'skip'
+  static function automatic int run_end(int key, int from, int skip = 0);
     int e;
     int i0;
     int i1;
@@ -740,6 +752,10 @@
     i1 = 0;
     do begin
       moved = 1'b0;
+      if (i0 < chains[2 * key].size() && chains[2 * key][i0] == skip)
+        i0++;
+      if (i1 < chains[2 * key + 1].size() && chains[2 * key + 1][i1] == skip)
+        i1++;
       if (i0 < chains[2 * key].size() && seq_of(chains[2 * key][i0]) == e) begin
         i0++;
         e = (e + 1) & 1023;
@@ -797,7 +813,9 @@
     if (window_class(seq, base) != window_class(seq, expected[key]))
       return 1'b1;
     moved_to = base;
-    if (window_class(seq, base) == 0 || window_class(seq, base) == 2)
+    if (window_class(seq, base) == 0)
+      moved_to = run_end(key, (seq + 1) & 1023, last_arrival_id[other]);
+    if (window_class(seq, base) == 2)
       moved_to = (seq + 1) & 1023;
     return window_class(first_seq, moved_to) != arrival_class[other];
   endfunction
@@ -818,17 +836,26 @@
     inside_count[key]++;
     last_in[key] = cycle;
     active_keys[key] = 1'b1;
-    if (!unsure[key] && !arrival_seen[other] && last_arrival[other] + decision_window >= lo
-        && order_of_ports_matters(key, id, other))
-      lose_track(key, "arrivals on both return streams within the decision window");
+    if (!unsure[key] && !arrival_seen[other] && last_arrival[other] + decision_window >= lo) begin
+      if (order_of_ports_matters(key, id, other)) begin
+        lose_track(key, "arrivals on both return streams within the decision window");
+      end else begin
+        floating[id] = 1'b1;
+        floating[last_arrival_id[other]] = 1'b1;
+      end
+    end
     last_arrival[slot] = cycle;
     arrival_seen[slot] = 1'b0;
     last_arrival_id[slot] = id;
     if (unsure[key])
       return;
     settle(key, lo);
-    if (queue_on[key] && event_lo[key] <= hi && meets_pending_event(key, id))
-      lose_track(key, releasing[key] ? "an arrival meets a release step" : "an arrival meets a timeout");
+    if (queue_on[key] && event_lo[key] <= hi) begin
+      if (meets_pending_event(key, id))
+        lose_track(key, releasing[key] ? "an arrival meets a release step" : "an arrival meets a timeout");
+      else
+        floating[id] = 1'b1;
+    end
     if (unsure[key])
       return;
     arrival_base[slot] = expected[key];
@@ -871,12 +898,21 @@
     int d;
     key = key_of_packet(id);
     seq = seq_of(id);
+    // A late packet that tm shows ahead of expected is right only if a timeout
+    // had already moved expected past it; the packet that the timeout released
+    // may leave later, and must then lie beyond it.
     if (late) begin
       if (held)
         fail($sformatf("%s left with both late and held", packet_name(id)));
       if (int'(packets[id].tag[23:22]) == model_epoch && ahead(seq, seen_expected[key]) < 512)
-        fail($sformatf("%s is marked late, but expected was %0d", packet_name(id), seen_expected[key]));
+        late_ahead[key].push_back(id);
       return;
+    end
+    while (late_ahead[key].size() > 0) begin
+      if (!(held && ahead(seq_of(late_ahead[key][0]), seen_expected[key]) < ahead(seq, seen_expected[key])))
+        fail($sformatf("%s is marked late, but expected was %0d and the next packet, %s, does not lie beyond it",
+                       packet_name(late_ahead[key][0]), seen_expected[key], packet_name(id)));
+      void'(late_ahead[key].pop_front());
     end
     if (int'(packets[id].tag[23:22]) != model_epoch) begin
       fail($sformatf("%s of epoch %0d is not marked late in epoch %0d", packet_name(id), packets[id].tag[23:22], model_epoch));
@@ -908,11 +944,19 @@
     seen_expected[key] = (seq + 1) & 1023;
   endfunction
 
+  static function automatic bit predicted_has(int key, int id);
+    for (int i = 0; i < predicted[key].size(); i++)
+      if (predicted[key][i] / 4 == id)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // First beat on tm
   static function automatic void model_departure(int id, bit late, bit held);
     int key;
     int slot;
     int want;
+    int place;
     key = key_of_packet(id);
     slot = 2 * key + packets[id].port;
     if (last_arrival_id[slot] == id)
@@ -921,7 +965,7 @@
     order_check(id, late, held);
     if (unsure[key])
       return;
-    while (predicted[key].size() == 0 && queue_on[key] && event_hi[key] != NEVER) begin
+    while (!predicted_has(key, id) && queue_on[key] && event_hi[key] != NEVER) begin
       if (event_lo[key] > cycle) begin
         fail($sformatf("%s left before its release or timeout could be decided (earliest cycle %0d)", packet_name(id), event_lo[key]));
         break;
@@ -934,23 +978,39 @@
         timeout(key);
     end
     if (predicted[key].size() == 0) begin
-      fail($sformatf("%s left on tm (late %0d held %0d), but the model has nothing due for key %03h",
-                     packet_name(id), late, held, key));
+      fail($sformatf("%s left on tm (late %0d held %0d), but the model has nothing due for key %03h%s",
+                     packet_name(id), late, held, key, due_note(key)));
       race_allowed[key] = 1'b1;
       unsure_jumps += 2;
       lose_track(key, "after a mismatch");
       return;
     end
-    want = predicted[key].pop_front();
+    // A packet whose decision could fall either side of another event of its
+    // key may leave before or after that event's packets.
+    place = 0;
+    if (predicted[key][0] / 4 != id) begin
+      for (int i = 1; i < predicted[key].size(); i++)
+        if (predicted[key][i] / 4 == id) begin
+          place = i;
+          break;
+        end
+      for (int i = 0; i < place && !floating.exists(id); i++)
+        if (!floating.exists(predicted[key][i] / 4))
+          place = 0;
+    end
+    want = predicted[key][place];
+    predicted[key].delete(place);
     if (want / 4 != id || want[1] != late || want[0] != held) begin
-      fail($sformatf("key %03h: tm sent %s late %0d held %0d, expected %s late %0d held %0d",
-                     key, packet_name(id), late, held, packet_name(want / 4), want[1], want[0]));
+      fail($sformatf("key %03h: tm sent %s late %0d held %0d, expected %s late %0d held %0d%s",
+                     key, packet_name(id), late, held, packet_name(want / 4), want[1], want[0], due_note(key)));
       race_allowed[key] = 1'b1;
       unsure_jumps += 2;
       lose_track(key, "after a mismatch");
       return;
     end
     predicted_packets++;
+    if (held)
+      timeout_due[key] = -1;
   endfunction
 
   // Stream drivers, sinks, monitors, the return paths and the reset windows

@@ -179,6 +179,9 @@
   int     arrival_class [8192];
 
   bit active_keys [int];
+  int late_ahead [4096][$];
+  longint timeout_due [4096];
+  bit floating [int];
   bit in_block [int];
   int releases_pending [$];
 
