@@ -1087,6 +1087,7 @@
     void'(cls_packet(random_tuple(), 1'b1, 2));
     reg_write(REG_BIST_CTRL, 32'h1);
     started = cycle;
+    reg_expect(REG_STATUS, 32'h7, 32'h6, "STATUS while the memory test runs");
     polls = 0;
     do begin
       reg_read(REG_BIST_STATUS, status);

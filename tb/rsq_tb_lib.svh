@@ -1030,7 +1030,7 @@
     packet_t packet;
     int      id;
     id = next_id++;
-    packet.tag = {23'(id), 1'(port == AE), 8'($urandom), 6'($urandom), 2'b00, 2'(epoch < 0 ? model_epoch : epoch),
+    packet.tag = {23'(id), 1'(port == AE), 8'($urandom), 6'($urandom), 2'($urandom), 2'(epoch < 0 ? model_epoch : epoch),
                   10'(seq), 12'(key)};
     packet.port = port;
     packet.beats = cut > 0 ? cut + 1 : beats;
@@ -1082,7 +1082,7 @@
     end
     delay = port == AE ? random_range(loop_ae_delay[0], loop_ae_delay[1]) : random_range(loop_sw_delay[0], loop_sw_delay[1]);
     packet.tag = sent.tag;
-    packet.tag[31:26] = 6'($urandom);
+    packet.tag[31:24] = 8'($urandom);
     packet.port = port;
     packet.beats = sent.beats;
     packet.empty = sent.empty;
