@@ -38,9 +38,9 @@ First review
      - high
      - Every simulation uses the project's behavioural macro models, in which a
        write replaces the word.
-     - every run; ``+test=order`` (key 0x123, 0, 1, 2); ``+test=mbist``, which
-       must also fail once on a model with a stuck bit; case
-       ``r1_one_key_sequence``
+     - every run; ``+test=order`` (key 0x123, 0, 1, 2); ``+test=mbist``, and
+       ``make bench-stuck-bit``, in which the same run must fail on a 256x64
+       model with a stuck bit; case ``r1_one_key_sequence``
    * - R2
      - Key 0x155 holds P1 and P2. P0 arrives in order and releases P1, but nothing
        moves expected past P1, so P2 waits behind itself until the timeout. A walk
@@ -141,8 +141,9 @@ First review
      - No design change. The bound can only hold with nothing ahead in the merge,
        so the held-packet latency is measured from the decision for a release
        with nothing ahead of it, from the farthest bank.
-     - ``+test=latency`` (timeout releases and released chains from the farthest
-       bank)
+     - ``+test=latency`` (61 releases by one-beat triggers that have left, with
+       more than seven banks of cells held, so that released packets start in
+       every bank)
 
 The first review also checked these figures and found them closing on its own hand
 estimates: 30,899 um2 of macros and a 345 x 215 um core at 62%, about 20 um for

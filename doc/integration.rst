@@ -211,3 +211,7 @@ target                    result
 ``make signoff``          the layout rebuilt and checked by the sign-off command
 ``make ci``               what CI runs on every landing
 ========================  ==============================================================
+
+The checks that the sign-off command leaves out (no unknown control output after
+reset, the SLVT share and a scan shift through every chain) are described in
+``scripts/README.rst``.

@@ -650,7 +650,8 @@ setup and hold in func, mbist and shift     no negative slack               sign
 port budgets                                as in Port budgets              sign-off constraint check
 port registers                              within 30 ps of the mean        sign-off clock check
                                             clock arrival
-SLVT share                                  at most 35% of cells            project script on the final netlist
+SLVT share                                  at most 35% of cells            ``scripts/check_vt.py`` on the final
+                                                                            netlist
 static IR drop                              at most 2.5% per rail           sign-off IR analysis
 stream throughput                           at least 268.8 Gb/s, each       testbench ``+test=workload``,
                                             stream                          ``FIGURE stream_gbps``
@@ -664,8 +665,9 @@ MBIST                                       every macro, under 20,000       test
                                             cycles                          ``FIGURE mbist_cycles``
 collars                                     no cycle added to a             the latency figures, and equivalence
                                             functional memory path          of the netlist with the RTL
-scan                                        16 chains within 2%             floorplan check script and the scan
-                                                                            shift simulation
+scan                                        16 chains within 2%             ``scripts/check_floorplan.py`` and the
+                                                                            scan shift simulation
+                                                                            (``scripts/scan_shift_sim.sh``)
 size                                        about 82,000 cells              synthesis, at the chosen ``HOLD_QUEUES``
 ==========================================  ==============================  ==========================================
 
