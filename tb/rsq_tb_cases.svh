@@ -1,4 +1,4 @@
-// Runs: helpers, directed cases, random traffic and figures
+// Runs: their helpers, the directed cases, random traffic and figures
 
   static function automatic int fresh_key();
     int key;
@@ -245,7 +245,7 @@
     end
   endtask
 
-  // ---------------------------------------------------------------- registers
+  // Registers run
 
   static task automatic test_registers();
     logic [31:0] data;
@@ -312,7 +312,7 @@
     same_cycle_write_read(REG_QUEUE_LIMIT, 32'h0000_0321);
     same_cycle_write_read(REG_TIMEOUT_TICKS, 32'h0000_0040);
 
-    // a memory test start with mbist_mode low is ignored; the bit reads back
+    // a memory test start with mbist_mode low is ignored, and the bit reads back
     reg_write(REG_BIST_CTRL, 32'h1);
     reg_expect(REG_BIST_CTRL, 32'h1, 32'h1, "BIST_CTRL after a write of 1");
     cycles(200);
@@ -351,7 +351,7 @@
                    addr == REG_QUEUE_LIMIT ? int'(value) : cfg_queue_limit);
   endtask
 
-  // ---------------------------------------------------------------- order
+  // Order run
 
   static task automatic test_order();
     int           key;
@@ -546,7 +546,7 @@
     strict = 1'b0;
   endtask
 
-  // ---------------------------------------------------------------- give-ups
+  // Give-up run
 
   static task automatic test_giveup();
     int key;
@@ -730,7 +730,7 @@
       expect_log(held_keys[i], "0 1h", "release after the table-full case");
   endtask
 
-  // ---------------------------------------------------------------- timeouts
+  // Timeout run
 
   static task automatic test_timeout();
     int key;
@@ -870,7 +870,7 @@
       fail("timeout race: the sweep did not reach both outcomes");
   endtask
 
-  // ---------------------------------------------------------------- resets
+  // Reset run
 
   // Inputs offered from the first cycle after a core reset must wait for
   // STATUS.init_done: no read that saw it low may follow the first accepted beat.
@@ -1017,7 +1017,7 @@
     wait_quiet(800);
     expect_log(key, "0 1 2h 3h", "packets in flight across a control reset");
 
-    // both resets together clear the epoch; older packets come back late
+    // both resets together clear the epoch, so older packets come back late
     ids.delete();
     loop_hold = 1'b1;
     key = fresh_key();
@@ -1051,7 +1051,7 @@
       fail("bench: epoch did not wrap");
   endtask
 
-  // ---------------------------------------------------------------- MBIST
+  // Memory test run
 
   static task automatic test_mbist();
     logic [31:0] status;
@@ -1148,7 +1148,7 @@
     wait_quiet(800);
   endtask
 
-  // ---------------------------------------------------------------- latency
+  // Latency run
 
   static task automatic test_latency();
     int     key;
@@ -1212,7 +1212,7 @@
     note($sformatf("held latency over %0d releases", measured));
   endtask
 
-  // ---------------------------------------------------------------- workload
+  // Workload run
 
   // Beat counters by number: 0 to 2 in (cls, ae_rx, sw_rx), 3 to 5 out (ae_tx, sw_tx, tm)
   static function automatic longint beat_count(int which);
@@ -1361,7 +1361,7 @@
     ready_percent = '{100, 100, 100};
   endtask
 
-  // ---------------------------------------------------------------- random
+  // Random runs
 
   static task automatic test_pressure();
     int key;

@@ -1,6 +1,6 @@
 // Helpers, AXI accesses, the reference model and the monitors
 
-  // Run state, packet records, payload and key functions
+  // Messages, random numbers, payload and keys
 
   static function automatic void fail(string message);
     errors++;
@@ -126,7 +126,7 @@
     $finish;
   endtask
 
-  // AXI4-Lite master, register map and control-domain checks
+  // AXI4-Lite accesses
 
   static task automatic axi_acquire();
     while (axi_busy)
@@ -303,7 +303,7 @@
       fail($sformatf("%s reads %0h, expected %0h", name, data & mask, value & mask));
   endtask
 
-  // Timeout and queue settings; the model follows them
+  // Settings that the model follows
   static task automatic set_timeout(int tick_div, int ticks);
     reg_write(REG_TICK_DIV, tick_div);
     reg_write(REG_TIMEOUT_TICKS, ticks);
@@ -446,7 +446,7 @@
   endfunction
 
   // A key that was left to the order checks is predicted again once nothing of
-  // it is inside the block; the next expected number is then the one that tm showed.
+  // it is inside the block. Its expected number is then the one that tm showed.
   static function automatic void try_resume(int key);
     if (!unsure[key] || inside_count[key] != 0)
       return;
@@ -899,7 +899,7 @@
     key = key_of_packet(id);
     seq = seq_of(id);
     // A late packet that tm shows ahead of expected is right only if a timeout
-    // had already moved expected past it; the packet that the timeout released
+    // had already moved expected past it. The packet that the timeout released
     // may leave later, and must then lie beyond it.
     if (late) begin
       if (held)
@@ -1013,7 +1013,7 @@
       timeout_due[key] = -1;
   endfunction
 
-  // Stream drivers, sinks, monitors, the return paths and the reset windows
+  // Streams, return paths and monitors
 
   static function automatic int cls_offered(cls_item_t item);
     return item.cut > 0 ? item.cut : item.beats;

@@ -281,11 +281,11 @@
 
   // Runs
 
-  bit key_used [4096];
+  bit key_used [4096] = '{default: 1'b0};
   int tm_log [4096][$];
 
   // Packets in sequence for a set of keys on one return port
-  int next_seq [4096];
+  int next_seq [4096] = '{default: 0};
 
   // Flows that miss a few times and then hit, through the whole loop
   logic [103:0] flow_tuple [$];
