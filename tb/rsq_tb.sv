@@ -131,7 +131,6 @@ module rsq_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
-    $display("run %s seed %0d", test_name, seed);
     bench::check_reference_functions();
     bench::start_block();
     case (test_name)

@@ -957,6 +957,12 @@
     int slot;
     int want;
     int place;
+    int low;
+    int high;
+    int used_low;
+    int used_high;
+    int writing_low;
+    int writing_high;
     key = key_of_packet(id);
     slot = 2 * key + packets[id].port;
     if (last_arrival_id[slot] == id)
@@ -965,6 +971,17 @@
     order_check(id, late, held);
     if (unsure[key])
       return;
+    if (packets[id].model_held && !late && !held) begin
+      queue_cells(key, cycle, low, high);
+      buffer_range(cycle, cycle, used_low, used_high, writing_low, writing_high);
+      fail($sformatf("%s left as a give-up, but it should be held: %0d to %0d cells were free, %0d to %0d packets being written, %0d cells in its queue",
+                     packet_name(id), CELLS - used_high + packets[id].beats + 1, CELLS - used_low + packets[id].beats + 1,
+                     writing_low, writing_high, high - packets[id].beats - 1));
+      race_allowed[key] = 1'b1;
+      unsure_jumps += 2;
+      lose_track(key, "after a mismatch");
+      return;
+    end
     while (!predicted_has(key, id) && queue_on[key] && event_hi[key] != NEVER) begin
       if (event_lo[key] > cycle) begin
         fail($sformatf("%s left before its release or timeout could be decided (earliest cycle %0d)", packet_name(id), event_lo[key]));
