@@ -47,7 +47,9 @@ space := $(empty) $(empty)
 
 # $(call EQUIV_RUN,NETLIST,FOLDER,HINTS)
 # The scan outputs are taken off both sides, since the RTL holds them low,
-# and cells with no pins (taps) are dropped from the netlist.
+# and cells with no pins (taps) are dropped from the netlist. The job takes
+# the keys that the hints ask for (clock gates as enables), and lets an x of
+# the RTL (a read past the end of an array) match any value of the netlist.
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below.
 define EQUIV_RUN
@@ -57,6 +59,8 @@ $(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(LIBS_SLOW)) --remove-port scan_ou
 perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?),\s*scan_out\b/$$1/s; s/\boutput\s+\[15:0\]\s+scan_out\s*;/wire [15:0] scan_out;/; s/^\s*\w+\s+\S+\s*\(\s*\)\s*;\n//mg' $(1) > $(2)/in/netlist.v
 cp -r $(3) $(2)/in/hints
 sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(LIBS_SLOW))))|" tools/eqcheck.job > $(2)/job.yaml
+sed -n 's/^# the job needs //p' $(3)/hints.lec >> $(2)/job.yaml
+if grep -q '^x ' $(2)/in/ref.findings; then echo 'golden_x: dont_care' >> $(2)/job.yaml; else echo 'golden_x: free' >> $(2)/job.yaml; fi
 cd "$$(realpath $(2))" && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1 || { tail -n 30 eqcheck.log; exit 1; }
 tail -n 3 $(2)/eqcheck.log | tee $(2)/passed
 endef
