@@ -9,6 +9,6 @@ set test_budget 380
 source constraints/rsq_block.sdc
 source constraints/rsq_resets.sdc
 
-# mbist_mode
-set_input_delay {*}$core -max $test_budget [get_ports mbist_mode]
+# mbist_mode is static while either side is in use, so it arrives with the clock edge and its whole period goes to the collar multiplexers behind it.
+set_input_delay {*}$core -max 0 [get_ports mbist_mode]
 set_input_delay {*}$core -min 0 [get_ports mbist_mode]
