@@ -97,6 +97,7 @@ module rsq_tb;
   class bench;
     `include "rsq_tb_lib.svh"
     `include "rsq_tb_cases.svh"
+    `include "rsq_tb_files.svh"
   endclass
 
   `include "rsq_tb_procs.svh"
@@ -144,6 +145,7 @@ module rsq_tb;
       "timeout": bench::test_timeout();
       "pressure": bench::test_pressure();
       "soak": bench::test_soak();
+      "cases": bench::test_cases();
       default: bench::fail($sformatf("no test named %s", test_name));
     endcase
     bench::final_checks();

@@ -414,8 +414,7 @@
         lo = event_lo[key];
         hi = event_hi[key];
         start_timer(key, cycle - 4, cycle + 4);
-        if (lo < event_lo[key])
-          event_lo[key] = lo;
+        event_lo[key] = lo < cycle ? lo : cycle;
         if (hi > event_hi[key])
           event_hi[key] = hi;
       end
@@ -1307,6 +1306,8 @@
         count_ae++;
       else
         count_sw++;
+      tx_order[port].push_back(current.id);
+      tx_done[current.id] = current;
       loop_back(port, current);
     end
   endfunction
@@ -1349,6 +1350,7 @@
       packets[id].held = held;
       if (verbose)
         note($sformatf("%s out on tm, late %0d held %0d", packet_name(id), late, held));
+      tm_order.push_back(id);
       count_tm++;
       count_late += late;
       count_held += held;

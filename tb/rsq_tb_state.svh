@@ -179,6 +179,12 @@
   int     arrival_class [8192];
 
   bit active_keys [int];
+
+  // Order of packets on the outputs, for the cases from files
+  typedef string words_t [$];
+  int         tm_order [$];
+  int         tx_order [2][$];
+  tx_expect_t tx_done [int];
   int late_ahead [4096][$];
   longint timeout_due [4096];
   bit floating [int];
