@@ -899,12 +899,20 @@
     reg_expect(REG_TM_PACKETS, '1, 0, "TM_PACKETS during a core reset");
     reg_expect(REG_STATUS, 32'h1, 32'h0, "STATUS.init_done during a core reset");
     cycles(length);
-    void'(cls_packet(random_tuple(), 1'b1, 2));
-    void'(rx_packet(AE, fresh_key(), 0, 2, (model_epoch + 1) & 3));
-    void'(rx_packet(SW, fresh_key(), 0, 2, (model_epoch + 1) & 3));
+    offer_everywhere((model_epoch + 1) & 3);
     set_resets(1'b1, 1'b1);
     check_init_after_reset();
   endtask
+
+  // A beat waiting on every input when a reset ends, stamped with the epoch
+  // that the block will have then
+  static function automatic void offer_everywhere(int epoch);
+    void'(cls_packet(random_tuple(), 1'b1, 2));
+    for (int port = 0; port < 2; port++) begin
+      void'(rx_packet(port, fresh_key(), 0, 2, epoch));
+      rx_items[port].push_front(rx_items[port].pop_back());
+    end
+  endfunction
 
   static task automatic test_resets();
     int           key;
@@ -1027,6 +1035,7 @@
     wait_ingress();
     set_resets(1'b0, 1'b0);
     cycles(10);
+    offer_everywhere(0);
     set_resets(1'b1, 1'b1);
     check_init_after_reset();
     if (model_epoch != 0)
