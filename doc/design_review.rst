@@ -13,8 +13,8 @@ review of the plan and the interface contract found the cases D1 to D6. D7 and D
 settle points that the plan had left open, and they are reviewed here the same way.
 
 The last column names the testbench run (``+test=NAME``) and, where there is one,
-the directed case of the reference model (in ``tests/cases``) or the protocol model
-that must show the fault is gone. The reference model's self-test repeats the
+the directed case of the reference model (in ``tests/cases``, all of which the run
+``+test=cases`` plays) or the protocol model that must show the fault is gone. The reference model's self-test repeats the
 ordering cases R1, R2, R5, R7 and R8, the window edges, the epochs and the give-up
 causes. Results are kept with the runs, not in this table.
 
