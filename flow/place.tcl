@@ -9,6 +9,11 @@ set_layout_rc
 set_dont_use $dont_use
 set started [clock seconds]
 
+# Before the tree is built each clock gate drives all its registers' clock
+# pins alone. Rows of gates side by side then drew one rail down by 3%, so
+# each gate keeps a few free sites on either side.
+set_placement_padding -masters [get_lib_cells ICG*] -left 4 -right 4
+
 # First placement, only to give the scan chains their order
 global_placement -density $place_density
 source flow/scan_stitch.tcl
