@@ -324,7 +324,7 @@ module rsq_egress_key_pipeline #(
   end
 
   assign continue_now   = e2_valid & e2.proceed;
-  assign table_event_ok = event_valid & enabled & tickets_ok & expected_ok & jobs_ok & (job_count <= 4'd1);
+  assign table_event_ok = event_valid & enabled & tickets_ok & expected_ok & jobs_ok & (~event_resume | (job_count <= 4'(JOBS - 5)));
 
   always_comb begin
     for (int s = 0; s < 2; s++)

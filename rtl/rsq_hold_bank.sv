@@ -1,8 +1,9 @@
 // One hold-buffer bank: four data macros, a link macro, its free list and its
 // queue of waiting link writes.
 // The free list is a FIFO threaded through the links. A few cells at its head are
-// read ahead into flops, freed runs are spliced at its tail, and the last free cell
-// is never handed out, so the tail always names a free cell that can take a splice.
+// read ahead into flops and freed runs are spliced at its tail. When the writer
+// has taken the last cell, a freed run starts the list afresh and the writer is
+// told, since the link of its last cell now leads nowhere.
 // Link writes wait in a short queue that forwards to reads; the queue drains when
 // the port is idle, or ahead of the engine once it is nearly full.
 
@@ -44,6 +45,7 @@ module rsq_hold_bank #(
   output logic [2:0]         ahead_count,
   output logic [8:0]         free_count,
   output logic               can_take,
+  output logic               fresh,
   input  logic               take,
   input  logic               free_valid,
   input  logic [7:0]         free_start,
@@ -71,6 +73,7 @@ module rsq_hold_bank #(
   logic [7:0] chain_head;
   logic       chain_from_link;
   logic [7:0] tail;
+  logic       lost_tail;
 
   // waiting link writes, oldest first
   logic [QUEUE-1:0] queue_valid;
@@ -101,6 +104,7 @@ module rsq_hold_bank #(
   logic       pushed;
   logic [8:0] chain_after;
   logic       splice;
+  logic       restart;
   logic [2:0] ahead_next;
   logic       enqueue;
   logic [7:0] enqueue_index;
@@ -238,6 +242,7 @@ module rsq_hold_bank #(
   assign pushed      = refill_read | push_last;
   assign chain_after = chain_count - {8'd0, pushed};
   assign splice      = free_valid;
+  assign restart     = free_valid & lost_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -251,6 +256,8 @@ module rsq_hold_bank #(
       chain_head      <= 8'd0;
       chain_from_link <= 1'b0;
       tail            <= 8'd255;
+      lost_tail       <= 1'b0;
+      fresh           <= 1'b0;
     end else if (init_start) begin
       init_busy       <= 1'b1;
       init_done       <= 1'b0;
@@ -262,7 +269,18 @@ module rsq_hold_bank #(
       chain_head      <= 8'd0;
       chain_from_link <= 1'b0;
       tail            <= 8'd255;
+      lost_tail       <= 1'b0;
+      fresh           <= 1'b0;
     end else begin
+      if (splice)
+        lost_tail <= 1'b0;
+      else if (ahead_next == 3'd0 && chain_after == 9'd0)
+        lost_tail <= 1'b1;
+      if (restart)
+        fresh <= 1'b1;
+      else if (take)
+        fresh <= 1'b0;
+
       if (init_busy) begin
         init_index <= init_index + 8'd1;
         if (init_index == 8'd255) begin
@@ -308,17 +326,10 @@ module rsq_hold_bank #(
 
   assign ahead_next = ahead_fill + {2'd0, pushed} - {2'd0, take};
 
-  // Counted as if a cell were taken this cycle, which keeps the late take
-  // signal off this flop at the cost of one cell of margin.
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush || init_start)
-      can_take <= 1'b0;
-    else
-      can_take <= ahead_fill + {2'd0, pushed} >= 3'd2 && free_count + (splice ? free_length : 9'd0) >= 9'd3;
-  end
+  assign can_take = ahead_fill != 3'd0;
 
   // link write queue; a write to a waiting index replaces its data
-  assign enqueue       = link_write | splice;
+  assign enqueue       = link_write | (splice & ~lost_tail);
   assign enqueue_index = link_write ? link_write_index : tail;
   assign enqueue_data  = link_write ? link_write_data : {10'd0, BANK, free_start};
   assign dequeue       = forced_write | plain_write;

@@ -84,6 +84,7 @@ module rsq_hold_buffer (
   logic [7:0][2:0]   ahead_count;
   logic [7:0][8:0]   free_count;
   logic [7:0]        can_take;
+  logic [7:0]        fresh;
   logic [7:0]        roomy;
   logic [7:0]        bank_take;
   logic [7:0]        writer_take;
@@ -211,6 +212,7 @@ module rsq_hold_buffer (
       .ahead_count        (ahead_count[b]),
       .free_count         (free_count[b]),
       .can_take           (can_take[b]),
+      .fresh              (fresh[b]),
       .take               (bank_take[b]),
       .free_valid         (bank_free[b]),
       .free_start         (free_start),
@@ -241,6 +243,7 @@ module rsq_hold_buffer (
     .dest_queue        (dest_queue),
     .pop               (pop),
     .can_take          (can_take),
+    .fresh             (fresh),
     .roomy             (roomy),
     .free_head         (free_head),
     .header_bank_valid (header_valid),
@@ -344,12 +347,10 @@ module rsq_hold_buffer (
       total = total + {3'd0, free_count_q[b]};
   end
 
-  // Cells waiting in the header registers still count as free. A bank keeps
-  // its last cell and shows one less while it may be taking, so two a bank
-  // are out of reach of the writer.
+  // Cells waiting in the header registers still count as free.
   always_ff @(posedge clk) begin
     free_cells  <= total + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
-    spare_cells <= total + {11'd0, header_valid[0]} + {11'd0, header_valid[1]} - 12'd16;
+    spare_cells <= total + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
   end
 
   // last bank the engine walked, for the writer to avoid

@@ -253,7 +253,8 @@ module rsq_hold_queue_table #(
   assign scan_due = valid[scan_index] & ~releasing[scan_index] & (resume[scan_index] | (scan_age >= timeout_ticks));
 
   // A queue that waits to release is visited next: at once when E2 defers it,
-  // or when the writer finishes one of its packets.
+  // or when the writer finishes one of its packets. The scanner waits on a due
+  // entry while its offer is still pending, so no due queue is passed over.
   assign commit_hint = commit_valid & resume[commit_queue[INDEX_W-1:0]];
 
   always_ff @(posedge clk) begin
@@ -265,6 +266,8 @@ module rsq_hold_queue_table #(
         scan_index <= hint_index[INDEX_W-1:0];
       else if (commit_hint)
         scan_index <= commit_queue[INDEX_W-1:0];
+      else if (event_valid && !event_take && scan_due)
+        scan_index <= scan_index;
       else
         scan_index <= (scan_index == INDEX_W'(ENTRIES - 1)) ? '0 : scan_index + 1'b1;
       if (!event_valid || event_take)

@@ -25,6 +25,7 @@ module rsq_hold_writer (
   output logic [1:0]          pop,
 
   input  logic [7:0]          can_take,
+  input  logic [7:0]          fresh,
   input  logic [7:0]          roomy,
   input  logic [7:0][7:0]     free_head,
   input  logic [1:0]          header_bank_valid,
@@ -205,7 +206,7 @@ module rsq_hold_writer (
   assign next_banks = spare_bank;
 
   // one write attempt per cycle; a release read in the bank refuses it
-  assign attempt = beat_ok & target_ok & ~(head_eop[sel] & pending) & ~(active & switching & splice_valid);
+  assign attempt = beat_ok & target_ok & ~(head_eop[sel] & pending) & ~(active & (switching | fresh[bank]) & splice_valid);
   assign done    = attempt & data_write_done;
   assign start   = done & ~active;
 
@@ -245,7 +246,7 @@ module rsq_hold_writer (
         end
       end
 
-      if (done && active && target != bank)
+      if (done && active && (target != bank || fresh[bank]))
         splice_valid <= 1'b1;
       else if (splice_done)
         splice_valid <= 1'b0;
@@ -268,7 +269,7 @@ module rsq_hold_writer (
     end
     if (done)
       previous <= write_cell;
-    if (done && active && target != bank) begin
+    if (done && active && (target != bank || fresh[bank])) begin
       splice_cell <= {bank, previous};
       splice_data <= {10'd0, target, write_cell};
     end
