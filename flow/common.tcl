@@ -77,6 +77,7 @@ set scan_port_in scan_in
 set scan_port_out scan_out
 set scan_enable scan_en
 set lockup_master DLLx1_ASAP7_75t_R
+
 # Plain flop to scan flop, keeping drive and Vt
 set scan_map {
     DFFHQNx1 SDFHx1
@@ -86,7 +87,9 @@ set scan_map {
     DFFLQNx2 SDFLx2
     DFFLQNx3 SDFLx3
 }
-set no_scan_pattern {*reset_sync*}
+
+# The reset synchronizers stay out of the chains
+set no_scan_pattern {^u_(core|ctl)_reset\.}
 
 # Libraries and design
 proc read_libraries {} {

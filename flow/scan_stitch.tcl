@@ -44,7 +44,7 @@ proc clock_root {net} {
 set flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match SDF* $master] || [string match $no_scan_pattern [$inst getName]]} {
+    if {![string match SDF* $master] || [regexp $no_scan_pattern [$inst getName]]} {
         continue
     }
     lassign [clock_root [[$inst findITerm CLK] getNet]] port inverted

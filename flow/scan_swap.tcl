@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    if {[string match $no_scan_pattern $name]} {
+    if {[regexp $no_scan_pattern $name]} {
         lappend kept $name
         continue
     }
