@@ -29,10 +29,10 @@ rectangle of 1.6:1, wide east-west. Rows are 0.27 um and sites 0.054 um, so the
 width and height are rounded to whole sites and rows, and a margin of 2.16 um on
 each side keeps the core on the placement grid.
 
-For example, the trial synthesis of the current RTL (with small stand-ins for the
-three control modules not yet written) gave 15,448 um2 of cells. With the
-30,899 um2 of macros that is a core of 345.8 x 216.3 um at 61.97%, close to the
-345 x 215 um of the specification's estimate.
+For example, the first synthesis of the complete RTL gave 95,464 cells with
+16,162 um2 of area. With the 30,899 um2 of macros that is a core of
+348.5 x 217.9 um at 61.97%, close to the 345 x 215 um of the specification's
+estimate.
 
 Macros
 ------
@@ -51,7 +51,7 @@ From west to east the core is made of these columns:
 =====================  ========  ==============================================
 column                 width     contents
 =====================  ========  ==============================================
-west strip             18.6 um   tagger, ``cls``, ``ae_tx`` and ``sw_tx`` slices
+west strip             19.4 um   tagger, ``cls``, ``ae_tx`` and ``sw_tx`` slices
 ingress state          16.72 um  one ``fakeram_256x128`` in each half, R0, pins
                                  facing the west strip
 bank 0 and 4           53.44 um  a facing pair in each tier, channel between
@@ -62,12 +62,12 @@ bank 2 and 6           53.44 um  a facing pair in each tier
 bank 3 and 7           53.44 um  the same
 next-expected          16.72 um  two ``fakeram_256x64`` in each half, MY, pins
                                  facing the east strip
-east strip             43.3 um   key pipeline, hold-queue table, merge, ``tm``
+east strip             45.2 um   key pipeline, hold-queue table, merge, ``tm``
                                  stage, ``ae_rx`` and ``sw_rx`` input stages
 =====================  ========  ==============================================
 
 A half holds two tiers of 42 um, so the macros take 2 x 84 um of the height and
-the spine gets the rest, 48.3 um in the example. In each bank column the outer
+the spine gets the rest, 49.9 um in the example. In each bank column the outer
 tier holds data macros 0 and 1 and the inner tier data macros 2 and 3. The link
 macros sit in a column of their own because a bank's fifth macro has no partner to
 face. The column lies in the middle of the hold buffer, next to the free-list and
@@ -76,10 +76,12 @@ release logic in the spine.
 The five pin channels of a tier are 20 um wide. With a 2 um halo on each macro
 the rows in a channel are 16 um long, above the 14 um below which a row beside a
 macro gets no tap cell, and they hold the collars and the hold buffers of the
-macro inputs. The 61.9 um of width left beside the macros and channels goes 30% to
+macro inputs. The 64.6 um of width left beside the macros and channels goes 30% to
 the west strip and 70% to the east strip, and neither gets less than 18 um. The
 east strip gets the larger share because the key pipeline is over half of the
-logic (9,500 um2 with scan, of which the hold-queue table alone is 7,400 um2).
+logic (9,800 um2 with scan flops, of which the hold-queue table alone is
+7,100 um2). That is more than the east strip holds, so the table also fills the
+east end of the spine and the channels of banks 2, 3, 6 and 7.
 
 Each memory test controller is held in a small fence beside the pins of its group
 (four times the controller's area): a bank's at the tier boundary of its channel,
@@ -136,12 +138,17 @@ The M5 pitch was set by the drop. The placement stage estimates it at the slow
 corner (0.63 V) with the specification's macro power (2.0, 3.0 and 1.2 mW for the
 256x64, 256x128 and 256x32 macros, 87.6 mW in all) and a flat toggle rate of 20% on
 every net, fed from the M9 straps. With M5 straps every 5.4 um the worst cell of
-the trial netlist read 3.0%, in a cluster of clock gates in the spine. With straps
+a trial netlist read 3.0%, in a cluster of clock gates in the spine. With straps
 every 2.7 um it read 1.7%, because the current along a rail between two straps
 grows with the square of their distance. The closer straps cost about 12% of the
 M5 tracks. The estimate does not propagate activity, because propagation through
 the CRC's XOR trees gives several toggles a cycle. Sign-off measures the drop with
 the testbench's workload.
+
+Until the clock tree is built, a clock gate drives all the clock pins of its
+registers by itself. Four gates side by side in one row of the west strip drew
+that row's rails down by 3.0%, so placement keeps four free sites on either side
+of every clock gate. The worst drop is then 1.5% on ``VDD`` and 1.7% on ``VSS``.
 
 Scan
 ----
@@ -198,7 +205,7 @@ scan              16 chains traced from ``scan_in[n]`` to ``scan_out[n]``, every
                   synchronizer flops left out, lengths within 2%
 ================  =============================================================
 
-The check was seen to fail on two bad inputs made from the placed DEF of the trial
+The check was seen to fail on two bad inputs made from the placed DEF of a trial
 netlist. With one next-expected macro turned to W (R90) it reported::
 
     FAIL  macro orientation: 1 rotated ['u_egress.u_key_pipeline.u_next_expected.g_bank\\[0\\].u_bank.u_macro W']
