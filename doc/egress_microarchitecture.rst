@@ -1,0 +1,325 @@
+Egress microarchitecture
+========================
+
+The egress takes packets from ``ae_rx`` and ``sw_rx``, decides one first beat per
+cycle against its key's next-expected number, and sends every packet to ``tm``
+exactly once. An in-order or late packet goes straight through. An early packet is
+written into the hold buffer and leaves later, when a release, a timeout or a
+give-up reaches it. The observable behaviour is in the interface contract, and the
+sizes are in the specification.
+
+==============================  =====================================================
+module                          job
+==============================  =====================================================
+``rsq_egress``                  netlist of the units below
+``rsq_egress_stream_fifo``      four-beat FIFO per return stream, with the decided
+                                destination of each packet in it
+``rsq_egress_key_pipeline``     E0, E1 and E2, with ``rsq_next_expected`` and
+                                ``rsq_hold_queue_table`` inside
+``rsq_hold_buffer``             eight ``rsq_hold_bank`` units, ``rsq_hold_writer``,
+                                the header cells and the read ports
+``rsq_release_engine``          job FIFO, header stage, walk and freed runs
+``rsq_egress_merge``            ticket FIFO and the ``tm`` output stage
+==============================  =====================================================
+
+Stream 0 is ``ae_rx`` and stream 1 is ``sw_rx`` everywhere, and the chain of a hold
+queue has the index of its stream.
+
+
+Decision pipeline
+-----------------
+
+=====  ============================================================================
+stage  work
+=====  ============================================================================
+E0     Picks an event, reads the next-expected word and compares the key with
+       every table entry. The match selects the entry's fields, which are
+       registered for E1.
+E1     Extracts expected from the word, decides, and builds everything E2 does.
+E2     Writes the table entry and the next-expected buffer, pushes tickets, a job
+       and the stream's destination, takes a header cell, queues an append, and
+       reads the link of a released header.
+=====  ============================================================================
+
+E0 takes, in this order, a continuation, a table event and a first beat. First
+beats of the two streams are taken in turn when both wait. A continuation is the
+event two cycles behind a release of the same queue, and E0 must take it because
+it carries the link that E2 has just read. Table events are timeouts and queues
+that wait to resume a release. An event is only taken when every FIFO it and the
+two events ahead of it could fill has room, so E1 and E2 never stall. These checks
+are computed a cycle early from flops.
+
+Back-to-back events of one key see each other through bypasses. The table still
+holds the old entry while E1 and E2 are deciding on it, so the register that E0
+loads for E1 takes the new entry from E1 (newest) or from E2 when the keys match.
+The next-expected read is forwarded the same way, from the write buffer and from
+E2's write of the same cycle in E0, and from E2's write again in E1.
+
+For example, single-beat packets 7 and 8 of key 0x123 arrive back to back:
+
+=====  ================  ================  ================
+cycle  E0                E1                E2
+=====  ================  ================  ================
+1      7 (reads word)
+2      8 (reads word)    7: expected 7,
+                         in order, new 8
+3                        8: sees 8 from    7 writes 8
+                         E2's write
+4                                          8 writes 9
+=====  ================  ================  ================
+
+The next-expected state sits in four 256x64 macros (bank ``key[1:0]``, word
+``key[9:2]``, lane ``key[11:10]``). E2 writes whole words into a 12-entry buffer. A
+write to a word that is already waiting replaces it, and every bank that E0 is
+not reading takes one waiting word per cycle. E0 keeps two words of the buffer
+free for the continuations that it cannot refuse. With keys spread by CRC-16 the
+buffer rarely holds more than three words.
+
+E1 needs expected only for the window and for equalities. Held packets and the
+arriving one all lie less than 512 ahead of expected, so "beyond the chain tail",
+"nearer head" and "furthest packet" come from the difference of the two sequence
+numbers alone, and the expected word can arrive late.
+
+
+Hold-queue table
+----------------
+
+Entries are flops, one clock gate each, written whole by E2. The key is compared
+in E0 and the fields are selected by the match there.
+
+==================  ====  ==========================================================
+field               bits  meaning
+==================  ====  ==========================================================
+valid               1     entry in use
+key                 12
+releasing           1     a continuation is on its way, the scanner skips the entry
+resume              1     a release waits for room or for a packet being written
+pending             1     the released chain's new head is the link just read
+release chain       1     chain of the last release
+stamp               12    timebase value when the timer started
+per chain           43    filled, head and tail header cells (11 each), head and
+                          tail sequence numbers (10 each)
+cell count          11    kept beside the entry, see below
+==================  ====  ==========================================================
+
+That is 126 bits an entry. The cell count grows by the packet's cells when its
+header is written and shrinks when the engine gives a released packet's cells
+back, through one adder for each. A give-up clears it. The count therefore sees a
+packet from the cycle after its last beat, which is the only place where it
+differs from the cells a queue holds.
+
+The table offers the lowest and the highest free entry. E1 takes the lowest unless
+E2 is allocating it in the same cycle, whatever key that is for.
+
+A timebase steps every ``TICK_DIV`` + 1 core cycles. The scanner visits one entry
+per cycle and offers a timeout when ``now - stamp`` has reached ``TIMEOUT_TICKS``,
+or a resume for an entry that waits. It stays on a due entry while its offer has
+not been taken, so a burst of timeouts is worked off in order rather than a round
+apart. When E2 defers a release, or the writer finishes a packet of a waiting
+queue, the scanner jumps to that entry. E1 drops a timeout whose stamp, releasing
+or resume bit no longer match.
+
+
+Decisions
+---------
+
+With ``d = (seq - expected) mod 1024``:
+
+=======================  ==========================================================
+event                    action
+=======================  ==========================================================
+older epoch, or d >= 512  late ticket
+d = 0                    ticket, expected + 1, and a release if a chain head is now
+                         expected and the queue is not releasing
+1 <= d <= 383            held behind its stream's tail, or a new entry, if every
+                         hold condition is met, else a give-up
+384 <= d <= 511          give-up
+timeout                  expected jumps to the nearer head, and a release
+resume                   a release of the head that equals expected
+continuation             the released chain's head from the link, then a release
+                         if a head equals expected, else the timer restarts, or
+                         the entry is freed when both chains are empty
+=======================  ==========================================================
+
+A release takes one chain head. It pushes a release ticket and a job, moves
+expected past the packet, marks the entry releasing and, unless the head was the
+chain's only packet, reads the head's link in E2. It is deferred, with the resume
+bit set, while the engine's job FIFO or the ticket FIFO is short of room, and
+while the head is still being written. In the second case expected stays on the
+head, so a packet that arrives meanwhile with the next number is held behind it.
+
+A give-up pushes a group ticket for the held packets and then the arriving
+packet's own ticket, and a drain job with both chains. Expected moves one past
+the furthest of them. An entry that is releasing stays valid with empty chains
+until its continuation frees it.
+
+
+Hold buffer
+-----------
+
+Each bank has four 256x64 data macros and one 256x32 link macro. A cell is
+``{bank, index}``, 11 bits.
+
+===================  ==============================================================
+word                 layout
+===================  ==============================================================
+header cell          macro 0 the 64-bit tag, macro 1 ``{first cell, beats, empty}``
+                     in bits [24:0]
+link word            ``{next sequence [20:11], next cell [10:0]}``
+===================  ==============================================================
+
+A header's link names the next packet of its chain, with that packet's sequence
+number, so a release learns the next head from one read. A data cell's link names
+the next cell of the run.
+
+Free lists
+~~~~~~~~~~
+
+Each bank's free list is a FIFO threaded through its links. Up to four cells at
+its head are read ahead into flops, one per cycle, by reading the link of the
+previous one. A freed run is spliced at the tail with one link write. When the
+writer has taken a bank's last cell, the tail is gone. A run freed into that bank
+then starts the list afresh without a link write, and the bank tells the writer,
+which splices from its last cell if it carries on there. Header cells never take
+a bank's last read-ahead cell. Every free cell is within the writer's reach, so
+E1 applies the reserve rule of the interface contract as it stands.
+
+Link writes wait in a four-entry queue per bank, which forwards to every read of
+the bank's link macro. A write to a waiting cell replaces its data. Once three
+writes wait, the queue drains ahead of the engine's reads.
+
+============================  ==========================================================
+port                          order of priority
+============================  ==========================================================
+data macros                   engine walk read, engine header read, header write, data
+                              write
+link macro                    E2's link read, a full queue, engine walk or give-up
+                              header read, read-ahead, queued write
+============================  ==========================================================
+
+Writer
+~~~~~~
+
+The writer takes whole held packets from the heads of the two stream FIFOs, in
+turn, and writes one beat per cycle into the read-ahead cell of its bank. The
+cells of a run come in free-list order, so their links are already in place. Two
+banks for the next move are chosen a cycle ahead, away from the engine's last
+bank and the waiting header cells. A release read in the bank refuses the write.
+The writer then moves to a spare bank and queues one splice link for the run.
+After the last beat, the header is written from registers once the splice has
+entered its queue, which is when the packet counts as written.
+
+Header cells
+~~~~~~~~~~~~
+
+Two header cells are taken out of the free lists ahead of time, never from the
+bank the writer aims at in that cycle. E1 records one and E2 consumes it, while
+the other is offered to the next event. They still count in ``FREE_CELLS``.
+
+
+Release engine
+--------------
+
+Jobs arrive from E2 in decision order. A release job may go straight to the
+header stage when the FIFO is empty. A drain always passes through the FIFO,
+because its first head may be written into it late (see Hazards).
+
+The header stage reads a header from the two low data macros, and for a drain
+also its link. Up to two read headers wait for the walk. The walk then reads one
+data cell and its link per cycle, and takes the next cell from the link that
+comes out of the macro. It reads only when the merge will take the beat in the
+next cycle and the ``tm`` stage has room for it. At the first beat it frees the
+header cell, and at each change of bank and at the last beat it frees a run.
+Freed runs wait in a FIFO of four and enter their bank's link queue one per
+cycle.
+
+A drain walks both chains and always takes the packet nearer expected. Its last
+packet closes the group ticket.
+
+A chain of two-beat packets keeps ``tm`` busy:
+
+=====  =======================  ====================  =========================
+cycle  E1                       E2 and header stage   walk
+=====  =======================  ====================  =========================
+0      release P1
+1                               link P1, header P1
+2      continuation: release P2                       P1 beat 0
+3                               link P2, header P2    P1 beat 1
+4      continuation: release P3                       P2 beat 0
+=====  =======================  ====================  =========================
+
+
+Merge and tm stage
+------------------
+
+E2 writes up to two tickets per cycle into a 16-entry FIFO. A stream ticket sends
+the packet at the head of that stream's FIFO, once its destination says merge. A
+release ticket sends one released packet, and a group ticket all packets of a
+give-up. The engine reads a beat one cycle before the merge takes it, so its
+grant looks at the ticket that will be current in the next cycle.
+
+The ``tm`` stage is an output register with a three-entry FIFO behind it. Every
+push is granted against the registered fill, so ``tm_ready`` only loads the
+output register, through its clock gate, and moves the FIFO pointers.
+
+
+Latency
+-------
+
+=====================  ===================================================  ======
+path                   cycles                                               bound
+=====================  ===================================================  ======
+fast path              accepted 0, E0 1, E1 2, E2 3, merge 4, on ``tm`` 5   6
+held packet            decision 0, header read 1, first data read 2,        5
+                       merge 3, on ``tm`` 4
+=====================  ===================================================  ======
+
+The decision is E1. For an in-order trigger that is the accept cycle plus 2, as
+the interface contract defines it. The held figure holds when nothing is ahead in
+the merge, from any bank.
+
+
+Hazards
+-------
+
+==================================================  ===========================================================
+hazard                                              handling
+==================================================  ===========================================================
+back-to-back events of one key                      E1 and E2 results bypassed into the E1 lookup register,
+                                                    next-expected forwarded in E0 and E1
+two keys allocating in consecutive cycles           E1 skips the entry E2 allocates, using the second free entry
+timeout meets an arrival or a release               the scanner skips releasing entries, E1 drops a stale stamp
+next chain head unknown after a release             E2 reads the head's link, the continuation brings it to E1
+give-up in the cycle after a release                the drain's pending chain is written with the continuation's
+                                                    link as E2 pushes the job
+release reaches a packet still being written        the release is deferred with expected on the packet, and the
+                                                    writer's completion sends the scanner to the queue
+drain reaches a packet still being written          the engine's header stage waits for it
+empty free list gets a freed run                    the list restarts and the writer splices over the gap
+append made while a walk runs                       link queue forwards to reads
+run split over banks                                one splice link, queued before the header is written
+header cell taken from the writer's bank            header cells leave the bank the writer aims at alone
+freeing while a run is taken                        runs spliced at the tail, cells taken at the head
+buffer exhausted while packets are written          289 cells reserved for each held packet still arriving
+link queue overflow                                 drain ahead of reads at three entries, no splice or free
+                                                    while E2 reads that bank's link
+tm back-pressure                                    reads granted against the stage's registered fill
+==================================================  ===========================================================
+
+
+Open points
+-----------
+
+These were measured with the project testbench (all eleven runs pass) and a trial
+synthesis at 128 hold queues.
+
+* A released chain of 2 to 5 beat packets leaves at 265.8 Gb/s against 268.8.
+  Chains of 64-byte and 65-byte packets leave at 268.9. The gaps come from E2's
+  link read meeting the walk in the same bank, since that read goes first. A
+  header cell kept apart from the previous packet's data bank would remove them.
+* The trial synthesis estimates the worst egress paths at about -55 ps, in E0
+  (choice of event, key compare over 128 entries, field select), and -50 ps from
+  a header read to the first data cell's address and its forwarding compare.
+* The block comes to about 99,400 cells at 128 hold queues, of which the table
+  is about 17,000 flops with their select logic, so ``HOLD_QUEUES`` must come
+  down to meet the block's size.
