@@ -202,7 +202,8 @@ Hold buffer
 A held packet takes one header cell and one data cell per beat. The header cell
 holds the tag, sequence number, beat count, empty count and first data cell, and it
 is written once, at the last beat, from registers. Its link word names the next
-packet's header in the same chain.
+packet's header in the same chain together with that packet's sequence number, so
+a release learns the next head from one read.
 
 The data cells of one packet are a run taken in order from one bank's free list, so
 the free list's links already form the run's chain. Each free list is a FIFO
@@ -238,8 +239,8 @@ beat already read, and the engine reads only against free entries in it. So
 =============  ==============================================================  ======
 latency        path, in cycles                                                 bound
 =============  ==============================================================  ======
-fast path      accepted on ``ae_rx`` or ``sw_rx`` 0, E0 1, E1 2, merge 3,      6
-               on ``tm`` 4
+fast path      accepted on ``ae_rx`` or ``sw_rx`` 0, E0 1, E1 2, E2 3,         6
+               merge 4, on ``tm`` 5
 held packet    decision 0, header read 1, first data read 2, merge 3,          5
                on ``tm`` 4
 =============  ==============================================================  ======
@@ -424,8 +425,9 @@ With about 51,700 other cells at an assumed 0.08 um2 each, the logic comes to ab
 
 Scan uses 16 chains, so each is ``flops / 16`` long, about 30,300 / 16 = 1,890 flops
 (estimate). An earlier figure of 1,250 a chain assumed 20,000 flops. The count
-from the scan-inserted netlist sets the real length. The trial netlist of the
-floorplan description had 30,848 scan flops, which gives chains of 1,928. The chains must lie within 2% of
+from the scan-inserted netlist sets the real length. The first placed layout of the
+complete RTL, at 128 queues, stitched 31,099 flops into chains of 1,943 and 1,944
+with three lockup latches. The chains must lie within 2% of
 each other, which is 38 flops at this length, and balanced stitching keeps them
 within one flop. One load takes about 1,890 cycles, 9.5 us at 200 MHz.
 
@@ -457,12 +459,12 @@ macro                  size (um)      area (um2)  count  total (um2)
 total                                             46     30,898.6
 =====================  =============  ==========  =====  ===========
 
-With about 15,000 um2 of cells (estimate, and 15,448 um2 in the first trial
-synthesis) at 62% utilization, the core needs
+With about 15,000 um2 of cells (estimate) at 62% utilization, the core needs
 (30,899 + 15,000) / 0.62 = 74,030 um2. At 1.6:1, wide east-west, that is
 sqrt(74,030 x 1.6) = 344 um by 215 um. We take 345 x 215 um (74,175 um2), which
 puts the start at 61.9%. The macros cover 42% of the core. The outline is fixed at
-RTL freeze from the synthesized area.
+RTL freeze from the synthesized area. The floorplan description gives the outline
+that the latest synthesis leads to.
 
 Arrangement
 ~~~~~~~~~~~
