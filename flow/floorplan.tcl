@@ -46,8 +46,12 @@ set ingress {}
 set expected {}
 array unset bank_data
 array unset bank_link
-foreach inst [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} [macro_instances]] {
-    set name [$inst getName]
+set named {}
+foreach inst [macro_instances] {
+    lappend named [list [$inst getName] $inst]
+}
+foreach pair [lsort -dictionary -index 0 $named] {
+    lassign $pair name inst
     set master [[$inst getMaster] getName]
     if {$master eq "fakeram_256x128"} {
         lappend ingress $inst

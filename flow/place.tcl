@@ -7,7 +7,6 @@ read_db $out/4_pdn.odb
 read_sdc $flow_sdc
 set_layout_rc
 set_dont_use $dont_use
-set started [clock seconds]
 
 # Before the tree is built each clock gate drives all its registers' clock
 # pins alone. Rows of gates side by side then drew one rail down by 3%, so
@@ -28,7 +27,9 @@ detailed_placement
 improve_placement
 check_placement -verbose -report_file_name [stage_log place_check.txt]
 
-# Placed timing in each at-speed mode, clocks still ideal
+# Placed timing in each at-speed mode, clocks still ideal. Each mode's SDC
+# is read over the one before; they differ only in case analysis, which each
+# sets in full.
 connect_supplies
 estimate_parasitics -placement
 set timing [stage_log place_timing.txt]
@@ -60,6 +61,5 @@ foreach net {VDD VSS} {
     analyze_power_grid -net $net -source_type STRAPS -voltage_file [stage_log ir_$net.csv]
 }
 
-puts "place: [expr {[clock seconds] - $started}] s"
 write_db $out/5_place.odb
 write_def $out/5_place.def
