@@ -84,6 +84,7 @@ module rsq_egress_merge #(
   beat_t       out_beat;
   logic        out_valid;
   beat_t       body [BODY];
+  beat_t       body_head;
   logic [1:0]  body_read;
   logic [1:0]  body_write;
   logic [2:0]  body_fill;
@@ -182,6 +183,8 @@ module rsq_egress_merge #(
     end
   end
 
+  assign body_head = (body_read < 2'(BODY)) ? body[body_read] : body[0];
+
   rsq_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (load),
@@ -190,7 +193,7 @@ module rsq_egress_merge #(
   );
 
   always_ff @(posedge out_clk) begin
-    out_beat <= (body_fill != 3'd0) ? body[body_read] : push_beat;
+    out_beat <= (body_fill != 3'd0) ? body_head : push_beat;
   end
 
   for (genvar i = 0; i < BODY; i++) begin : g_body

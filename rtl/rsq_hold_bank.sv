@@ -41,7 +41,6 @@ module rsq_hold_bank #(
   input  logic [20:0]        link_write_data,
 
   output logic [7:0]         free_head,
-  output logic [7:0]         free_second,
   output logic [2:0]         ahead_count,
   output logic [8:0]         free_count,
   output logic               can_take,
@@ -320,7 +319,6 @@ module rsq_hold_bank #(
   end
 
   assign free_head   = ahead[ahead_read];
-  assign free_second = ahead[ahead_read + 2'd1];
   assign ahead_count = ahead_fill;
   assign free_count  = {6'd0, ahead_fill} + chain_count;
 

@@ -80,7 +80,6 @@ module rsq_hold_buffer (
   // bank status
   logic [7:0]        bank_init_done;
   logic [7:0][7:0]   free_head;
-  logic [7:0][7:0]   free_second;
   logic [7:0][2:0]   ahead_count;
   logic [7:0][8:0]   free_count;
   logic [7:0]        can_take;
@@ -208,7 +207,6 @@ module rsq_hold_buffer (
       .link_write_index   (bank_link_write_index[b]),
       .link_write_data    (bank_link_write_data[b]),
       .free_head          (free_head[b]),
-      .free_second        (free_second[b]),
       .ahead_count        (ahead_count[b]),
       .free_count         (free_count[b]),
       .can_take           (can_take[b]),
