@@ -12,13 +12,13 @@ proc clock_root {net} {
     if {[info exists root_of_net($key)]} {
         return $root_of_net($key)
     }
-    set root unknown
+    set root {unknown 0}
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
             set root [list [$bterm getName] 0]
         }
     }
-    if {$root eq "unknown"} {
+    if {[lindex $root 0] eq "unknown"} {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} {
                 continue
