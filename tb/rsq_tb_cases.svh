@@ -1414,5 +1414,3 @@
     random_traffic(2500, 60, 1, 1);
     ready_percent = '{100, 100, 100};
   endtask
-
-

@@ -520,7 +520,9 @@
 
   // Commit every event of the key that has surely happened before cycle t
   static function automatic void settle(int key, longint t);
-    while (!unsure[key] && queue_on[key] && event_hi[key] < t) begin
+    longint slack;
+    slack = window_now() - decision_window;
+    while (!unsure[key] && queue_on[key] && event_hi[key] + slack < t) begin
       if (releasing[key]) begin
         release_step(key, event_lo[key], event_hi[key]);
       end else begin
@@ -779,8 +781,10 @@
   endfunction
 
   // Whether an arrival decided before or after the key's pending release step
-  // or timeout would end differently
-  static function automatic bit meets_pending_event(int key, int id);
+  // or timeout would end differently. A release that is about to stop restarts
+  // the timer, and the timeout that follows may still fall before the arrival
+  // when decisions are held up.
+  static function automatic bit meets_pending_event(int key, int id, longint hi);
     int seq;
     int after;
     if (int'(packets[id].tag[23:22]) != model_epoch)
@@ -788,8 +792,12 @@
     seq = seq_of(id);
     if (releasing[key]) begin
       after = run_end(key, expected[key]);
-      if (after == expected[key])
-        return 1'b0;
+      if (after == expected[key]) begin
+        if (chains[2 * key].size() + chains[2 * key + 1].size() == 0
+            || event_lo[key] + (cfg_timeout_ticks - 1) * (cfg_tick_div + 1) - 2 > hi)
+          return 1'b0;
+        after = run_end(key, nearest_head(key));
+      end
     end else begin
       after = run_end(key, nearest_head(key));
     end
@@ -819,6 +827,35 @@
     return window_class(first_seq, moved_to) != arrival_class[other];
   endfunction
 
+  // Decisions wait while a stalling tm backs up the merge. The window after a
+  // first beat is accepted then grows to the longest recent wait of a packet
+  // that went straight through, and to the time tm needs for the beats that are
+  // due before it. It is worked out once a cycle.
+  static function automatic int window_now();
+    int longest;
+    int owed;
+    if (ready_percent[TM] >= 100)
+      return decision_window;
+    if (window_cycle == cycle)
+      return window_cached;
+    longest = decision_window;
+    foreach (recent_waits[i])
+      if (recent_waits[i] + 16 > longest)
+        longest = recent_waits[i] + 16;
+    owed = 0;
+    foreach (active_keys[key]) begin
+      foreach (predicted[key][i])
+        owed += packets[predicted[key][i] / 4].beats;
+    end
+    foreach (in_block[id])
+      if (unsure[key_of_packet(id)])
+        owed += packets[id].beats;
+    owed = owed * 150 / (ready_percent[TM] > 0 ? ready_percent[TM] : 1);
+    window_cycle = cycle;
+    window_cached = owed + decision_window > longest ? owed + decision_window : longest;
+    return window_cached;
+  endfunction
+
   // First beat accepted on ae_rx or sw_rx
   static function automatic void model_arrival(int id);
     int     key;
@@ -830,12 +867,12 @@
     slot = 2 * key + packets[id].port;
     other = 2 * key + 1 - packets[id].port;
     lo = cycle + 1;
-    hi = cycle + decision_window;
+    hi = cycle + window_now();
     in_block[id] = 1'b1;
     inside_count[key]++;
     last_in[key] = cycle;
     active_keys[key] = 1'b1;
-    if (!unsure[key] && !arrival_seen[other] && last_arrival[other] + decision_window >= lo) begin
+    if (!unsure[key] && !arrival_seen[other] && last_arrival[other] + window_now() >= lo) begin
       if (order_of_ports_matters(key, id, other)) begin
         lose_track(key, "arrivals on both return streams within the decision window");
       end else begin
@@ -850,7 +887,7 @@
       return;
     settle(key, lo);
     if (queue_on[key] && event_lo[key] <= hi) begin
-      if (meets_pending_event(key, id))
+      if (meets_pending_event(key, id, hi))
         lose_track(key, releasing[key] ? "an arrival meets a release step" : "an arrival meets a timeout");
       else
         floating[id] = 1'b1;
@@ -968,6 +1005,11 @@
       arrival_seen[slot] = 1'b1;
     last_out[key] = cycle;
     order_check(id, late, held);
+    if (!held) begin
+      recent_waits.push_back(int'(cycle - packets[id].t_first));
+      if (recent_waits.size() > 64)
+        void'(recent_waits.pop_front());
+    end
     if (unsure[key])
       return;
     if (packets[id].model_held && !late && !held) begin

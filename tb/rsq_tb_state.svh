@@ -179,6 +179,9 @@
   int     arrival_class [8192];
 
   bit active_keys [int];
+  int recent_waits [$];
+  longint window_cycle = -1;
+  int window_cached = 0;
 
   // Order of packets on the outputs, for the cases from files
   typedef string words_t [$];
