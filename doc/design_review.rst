@@ -12,11 +12,12 @@ Later changes to the architecture went through the same kind of review. A second
 review of the plan and the interface contract found the cases D1 to D6. D7 and D8
 settle points that the plan had left open, and they are reviewed here the same way.
 
-The last column names the testbench run (``+test=NAME``) and, where there is one,
-the directed case of the reference model (in ``tests/cases``, all of which the run
-``+test=cases`` plays) or the protocol model that must show the fault is gone. The reference model's self-test repeats the
-ordering cases R1, R2, R5, R7 and R8, the window edges, the epochs and the give-up
-causes. Results are kept with the runs, not in this table.
+The last column names the testbench run (``+test=NAME``) that must show the fault
+is gone and, where there is one, the directed case of the reference model (in
+``tests/cases``, all of which the run ``+test=cases`` plays) or the protocol model.
+The reference model's self-test repeats the ordering cases R1, R2, R5, R7 and R8,
+the window edges, the epochs and the give-up causes. Results are kept with the
+runs, not in this table.
 
 First review
 ------------
