@@ -226,6 +226,16 @@ def limit_cases(hold_queues):
     case.idle()
     cases.append(case)
 
+    case = Case("reserve_give_up_behind",
+                "Key 0x0C0 holds 2 (from sw_rx), then seven 288-beat packets of other keys leave 23 free",
+                "cells. Packet 1 then gives up at the reserve, so tm carries 2 before 1, both with late = 0.")
+    case.rx("sw_rx", 2, 0x0C0, 2)
+    for key in range(7):
+        case.rx("ae_rx", f"k{key}", 0x180 + key, 1, beats=288)
+    case.rx("ae_rx", 1, 0x0C0, 1)
+    case.idle()
+    cases.append(case)
+
     case = Case("table_full",
                 f"Keys 0x200 to 0x{0x200 + hold_queues - 1:03x} hold one packet each and fill the table;",
                 "one more key gives up with only its own packet, and expected moves past it.")
@@ -247,6 +257,34 @@ def pipeline_cases():
     case.rx("ae_rx", 2, 0x321, 2, group="a")
     case.rx("sw_rx", 1, 0x321, 1, group="a")
     case.rx("sw_rx", 0, 0x321, 0)
+    cases.append(case)
+
+    case = Case("release_waits_for_writer",
+                "P1 (64 beats) and P0 offered together. If P1 is held first, P0 releases it while its",
+                "beats are still being written, and the release must wait for its last beat and header.")
+    case.rx("ae_rx", 1, 0x2C4, 1, beats=64, group="a")
+    case.rx("sw_rx", 0, 0x2C4, 0, beats=2, group="a")
+    cases.append(case)
+
+    case = Case("two_keys_release_together",
+                "Keys 0x111 and 0x222 each hold 1 and 2, then both packets 0 come in together, so two",
+                "release walks run at once and each continuation must wait its turn at E0.")
+    for key in (0x111, 0x222):
+        for seq in (1, 2):
+            case.rx("ae_rx", f"{key:03x}-{seq}", key, seq, beats=4)
+    case.rx("sw_rx", "111-0", 0x111, 0, group="a")
+    case.rx("ae_rx", "222-0", 0x222, 0, group="a")
+    cases.append(case)
+
+    case = Case("give_up_during_release",
+                "1 and 2 held with 0 lost, then the timeout and packet 386 meet. Before the walk 386 is at",
+                "d = 386, in the middle of it at d = 384, and after it at d = 383, so a give-up can meet a",
+                "walk under way. The order 1, 2, 386 holds in every outcome.")
+    case.rx("ae_rx", 1, 0x3A3, 1)
+    case.rx("ae_rx", 2, 0x3A3, 2)
+    case.timeout(0x3A3, group="race")
+    case.rx("sw_rx", 386, 0x3A3, 386, group="race")
+    case.idle()
     cases.append(case)
 
     case = Case("two_keys_allocate",

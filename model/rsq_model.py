@@ -128,6 +128,7 @@ class Queue:
     stamp: int
     chains: dict = field(default_factory=lambda: {stream: deque() for stream in RETURN_STREAMS})
     cells: int = 0
+    releasing: bool = False
 
     def empty(self) -> bool:
         return not any(self.chains.values())
@@ -145,6 +146,7 @@ class Block:
         self.tm: list[Sent] = []
         self.log: list[str] = []
         self.stamps = itertools.count(1)
+        self.stepwise = False
         self.clear_state()
 
     def clear_state(self):
@@ -184,6 +186,12 @@ class Block:
             self.counters["LATE_COUNT"] += 1
 
     def arrive(self, packet: Packet) -> str:
+        outcome = self.decide(packet)
+        if not self.stepwise:
+            self.settle()
+        return outcome
+
+    def decide(self, packet: Packet) -> str:
         key = packet.key
         if packet.epoch != self.epoch:
             self.send(packet, late=1)
@@ -193,7 +201,9 @@ class Block:
         if distance == 0:
             self.send(packet)
             self.expected[key] = (packet.seq + 1) % SEQ_SPACE
-            self.release(key)
+            queue = self.queues.get(key)
+            if queue is not None and not queue.releasing:
+                self.start_release(queue)
             return "in order"
         if distance >= LATE_WINDOW:
             self.send(packet, late=1)
@@ -232,35 +242,56 @@ class Block:
         self.free_cells -= packet.cells
         self.counters["HELD_PACKETS"] += 1
 
-    def release(self, key: int) -> int:
-        queue = self.queues.get(key)
-        if queue is None:
-            return 0
-        released = 0
-        while True:
-            expected = self.expected.get(key, 0)
-            heads = [chain for chain in queue.chains.values() if chain and chain[0].seq == expected]
-            if not heads:
-                break
-            packet = heads[0].popleft()
-            queue.cells -= packet.cells
-            self.free_cells += packet.cells
-            self.send(packet, held=1)
-            self.expected[key] = (expected + 1) % SEQ_SPACE
-            released += 1
+    # A release sends one packet per step. The step that starts it belongs to the
+    # trigger's decision, and each further step is a continuation that other events
+    # may come between.
+
+    def release_head(self, queue: Queue) -> bool:
+        expected = self.expected.get(queue.key, 0)
+        for chain in queue.chains.values():
+            if chain and chain[0].seq == expected:
+                packet = chain.popleft()
+                queue.cells -= packet.cells
+                self.free_cells += packet.cells
+                self.send(packet, held=1)
+                self.expected[queue.key] = (expected + 1) % SEQ_SPACE
+                return True
+        return False
+
+    def start_release(self, queue: Queue):
+        if self.release_head(queue):
+            queue.releasing = True
+
+    def continue_release(self, key: int):
+        queue = self.queues[key]
+        if self.release_head(queue):
+            return
+        queue.releasing = False
         if queue.empty():
             del self.queues[key]
-        elif released:
+        else:
             queue.stamp = next(self.stamps)
-        return released
+
+    def releasing(self) -> list[int]:
+        return [key for key, queue in self.queues.items() if queue.releasing]
+
+    def settle(self):
+        while self.releasing():
+            self.continue_release(self.releasing()[0])
 
     def give_up(self, packet: Packet):
         key = packet.key
-        queue = self.queues.pop(key, None)
+        queue = self.queues.get(key)
         held = []
         if queue is not None:
             held = sorted(queue.packets(), key=lambda item: self.distance(key, item.seq))
             self.free_cells += queue.cells
+            for chain in queue.chains.values():
+                chain.clear()
+            queue.cells = 0
+            # a walk under way keeps its entry until its continuation comes back
+            if not queue.releasing:
+                del self.queues[key]
         for item in held:
             self.send(item, held=1)
         self.send(packet)
@@ -274,20 +305,24 @@ class Block:
 
     def timeout(self, key: int, stamp=None) -> str:
         queue = self.queues.get(key)
-        if queue is None or (stamp is not None and stamp != queue.stamp):
+        if queue is None or queue.releasing or (stamp is not None and stamp != queue.stamp):
             return "stale timeout dropped"
         heads = [chain[0] for chain in queue.chains.values() if chain]
         nearest = min(heads, key=lambda item: self.distance(key, item.seq))
         self.expected[key] = nearest.seq
         self.counters["TIMEOUT_COUNT"] += 1
-        self.release(key)
+        self.start_release(queue)
+        if not self.stepwise:
+            self.settle()
         return "timeout"
 
     def idle(self):
         # every queue that exists now times out once, oldest timer first
+        self.settle()
         pending = sorted((queue.stamp, queue.key) for queue in self.queues.values())
         for stamp, key in pending:
             self.timeout(key, stamp)
+            self.settle()
 
     # resets, test mode and registers
 
@@ -439,60 +474,67 @@ def steps_of(events):
     return steps
 
 
-def orders(group):
-    """Decision orders of a group offered together: each stream keeps its own order."""
-    seen = set()
-    for order in itertools.permutations(range(len(group))):
-        streams = {}
-        legal = True
-        for index in order:
-            kind = group[index].kind
-            if kind in RETURN_STREAMS:
-                if streams.get(kind, -1) > index:
-                    legal = False
-                    break
-                streams[kind] = index
-        if legal and order not in seen:
-            seen.add(order)
-            yield [group[index] for index in order]
+def group_runs(block: Block, group, stamped: dict, stamping: list):
+    """Every decision order of a group offered together. Each stream keeps its own
+    order, and the continuations of a release may fall between the group's events."""
+    stamps = {}
+    for event in group:
+        if event.kind == "timeout":
+            stamps[id(event)] = block.timer_stamp(number(event.fields["key"]))
+            if stamps[id(event)] is None:
+                raise ValueError(f"line {event.line}: no queue to time out")
+    block = copy.deepcopy(block)
+    block.stepwise = True
+    pending = [(block, list(group), dict(stamped), list(stamping))]
+    while pending:
+        block, remaining, stamped, stamping = pending.pop()
+        if not remaining:
+            block.settle()
+            block.stepwise = False
+            yield block, stamped, stamping
+            continue
+        choices = []
+        for index, event in enumerate(remaining):
+            earlier = [other.kind for other in remaining[:index]]
+            if event.kind not in RETURN_STREAMS or event.kind not in earlier:
+                choices.append(("event", index))
+        choices += [("continue", key) for key in block.releasing()]
+        for choice, value in choices:
+            branch = copy.deepcopy(block)
+            branch_stamped = dict(stamped)
+            branch_stamping = list(stamping)
+            rest = list(remaining)
+            if choice == "event":
+                event = rest.pop(value)
+                result = apply(event, branch, branch_stamped, stamps)
+                if result[0] == "cls":
+                    branch_stamping.append(result[1:])
+            else:
+                branch.continue_release(value)
+            pending.append((branch, rest, branch_stamped, branch_stamping))
 
 
 def run_events(events, hold_queues=HOLD_QUEUES):
-    """Run a case and give every distinct outcome, one for each decision order of its groups."""
-    start = (Block(hold_queues), {}, [])
-    branches = [start]
+    """Run a case and give every distinct outcome."""
+    branches = [(Block(hold_queues), {}, [])]
     for step in steps_of(events):
         following = []
         for block, stamped, stamping in branches:
             if len(step) == 1:
-                apply_step = [step]
+                result = apply(step[0], block, stamped, {})
+                if result[0] == "cls":
+                    stamping.append(result[1:])
+                following.append((block, stamped, stamping))
             else:
-                apply_step = list(orders(step))
-            for order in apply_step:
-                if len(apply_step) == 1:
-                    new_block, new_stamped, new_stamping = block, stamped, stamping
-                else:
-                    new_block = copy.deepcopy(block)
-                    new_stamped = dict(stamped)
-                    new_stamping = list(stamping)
-                stamps = {}
-                for event in step:
-                    if event.kind == "timeout":
-                        stamps[id(event)] = new_block.timer_stamp(number(event.fields["key"]))
-                        if stamps[id(event)] is None and len(step) > 1:
-                            raise ValueError(f"line {event.line}: no queue to time out")
-                for event in order:
-                    result = apply(event, new_block, new_stamped, stamps)
-                    if result[0] == "cls":
-                        new_stamping.append(result[1:])
-                following.append((new_block, new_stamped, new_stamping))
+                following += list(group_runs(block, step, stamped, stamping))
         branches = following
-    outcomes = []
+    # outcomes that differ only in the order between keys count as one
+    outcomes = {}
     for block, stamped, stamping in branches:
         lines = outcome_lines(block, stamping, events)
-        if lines not in outcomes:
-            outcomes.append(lines)
-    return outcomes
+        per_key = sorted(lines, key=lambda line: line.split()[2] if line.startswith("tm ") else "")
+        outcomes.setdefault(tuple(per_key), lines)
+    return sorted(outcomes.values())
 
 
 def outcome_lines(block: Block, stamping, events):
