@@ -262,6 +262,12 @@ The ``tm`` stage is an output register with a three-entry FIFO behind it. Every
 push is granted against the registered fill, so ``tm_ready`` only loads the
 output register, through its clock gate, and moves the FIFO pointers.
 
+The payload of the output register has no reset, and it loads whatever the
+stream heads show while no beat is pushed. Its ``sop`` and ``eop`` flags are
+therefore separate flops with a reset, which load zero with the register when
+it takes no beat. ``tm_sop`` and ``tm_eop`` are then known from reset on, as the
+four-state check asks of every control output.
+
 
 Latency
 -------

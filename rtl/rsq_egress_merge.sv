@@ -81,8 +81,14 @@ module rsq_egress_merge #(
   logic        push;
 
   // tm stage
-  beat_t       out_beat;
+  beat_t       out_next;
+  logic        next_valid;
   logic        out_valid;
+  logic        out_sop;
+  logic        out_eop;
+  logic [255:0] out_data;
+  logic [4:0]  out_empty;
+  logic [63:0] out_tag;
   beat_t       body [BODY];
   beat_t       body_head;
   logic [1:0]  body_read;
@@ -174,7 +180,7 @@ module rsq_egress_merge #(
       body_fill  <= 3'd0;
     end else begin
       if (load)
-        out_valid <= (body_fill != 3'd0) | push;
+        out_valid <= next_valid;
       if (load && body_fill != 3'd0)
         body_read <= (body_read == 2'(BODY - 1)) ? 2'd0 : body_read + 2'd1;
       if (enter_body)
@@ -192,8 +198,25 @@ module rsq_egress_merge #(
     .gated_clk   (out_clk)
   );
 
+  assign next_valid = (body_fill != 3'd0) | push;
+  assign out_next   = (body_fill != 3'd0) ? body_head : push_beat;
+
   always_ff @(posedge out_clk) begin
-    out_beat <= (body_fill != 3'd0) ? body_head : push_beat;
+    out_data  <= out_next.data;
+    out_empty <= out_next.empty;
+    out_tag   <= out_next.tag;
+  end
+
+  // The payload register has no reset and loads whatever the stream heads show
+  // while idle, so the flags are kept apart, reset, and cleared without a beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_sop <= 1'b0;
+      out_eop <= 1'b0;
+    end else if (load) begin
+      out_sop <= next_valid & out_next.sop;
+      out_eop <= next_valid & out_next.eop;
+    end
   end
 
   for (genvar i = 0; i < BODY; i++) begin : g_body
@@ -219,16 +242,16 @@ module rsq_egress_merge #(
       sent_packet <= 1'b0;
       sent_late   <= 1'b0;
     end else begin
-      sent_packet <= out_valid & tm_ready & out_beat.sop;
-      sent_late   <= out_valid & tm_ready & out_beat.sop & out_beat.tag[24];
+      sent_packet <= out_valid & tm_ready & out_sop;
+      sent_late   <= out_valid & tm_ready & out_sop & out_tag[24];
     end
   end
 
   assign tm_valid = out_valid;
-  assign tm_data  = out_beat.data;
-  assign tm_sop   = out_beat.sop;
-  assign tm_eop   = out_beat.eop;
-  assign tm_empty = out_beat.empty;
-  assign tm_tag   = out_beat.tag;
+  assign tm_data  = out_data;
+  assign tm_sop   = out_sop;
+  assign tm_eop   = out_eop;
+  assign tm_empty = out_empty;
+  assign tm_tag   = out_tag;
 
 endmodule
