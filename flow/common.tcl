@@ -48,6 +48,10 @@ set min_spine_height 30.0
 set min_strip_width 18.0
 set west_share 0.3
 set bist_controller_pattern {(^|[./])u_m?bist}
+set stream_port_pattern(west) {^(cls|ae_tx|sw_tx)_}
+set stream_port_pattern(east) {^(ae_rx|sw_rx|tm)_}
+set port_band_density 0.5
+set min_port_band 3.0
 
 # Taps; the kit's rule is 30 um along each well, so 25 keeps a margin
 set tap_distance 25

@@ -111,6 +111,8 @@ set y_north_inner [expr {$core_ury - 2 * $tall}]
 set y_south_inner [expr {$core_lly + $tall}]
 set y_south_outer $core_lly
 
+set x_east_strip [expr {$x_expected + $wide + $macro_halo}]
+
 # Ingress state at the west, pins facing the tagger strip
 place_macro [lindex $ingress 0] $x_ingress $y_north_inner R0
 place_macro [lindex $ingress 1] $x_ingress $y_south_outer R0
@@ -151,15 +153,78 @@ foreach column {0 1 link 2 3} {
     set x [expr {$x_right + $width}]
 }
 
+# Stream port registers go in a narrow fence along their edge, as the plan
+# has every stream registered at the edge. The tm outputs have 302 ps of the
+# cycle left after their budget, and the placer otherwise leaves their
+# registers with the merge, a hundred microns and more from the pins. A
+# register belongs here when only buffers or inverters stand between it and
+# a stream port.
+proc port_registers {bterm} {
+    set outward [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set registers {}
+    set nets [list [$bterm getNet]]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        set net [lindex $nets $i]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {$outward != [$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master findMTerm CLK] ne "NULL" && ![$master isBlock]} {
+                lappend registers $inst
+            } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                lappend nets [[$inst findITerm [expr {$outward ? "A" : "Y"}]] getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+foreach edge {west east} {
+    set members {}
+    set area 0.0
+    foreach bterm [$block getBTerms] {
+        if {![regexp $stream_port_pattern($edge) [$bterm getName]]} {
+            continue
+        }
+        foreach inst [port_registers $bterm] {
+            if {[lsearch -exact $members $inst] < 0} {
+                lappend members $inst
+                set master [$inst getMaster]
+                set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+            }
+        }
+    }
+    set band($edge) [expr {ceil(max($min_port_band, $area / $port_band_density / $core_height) / $site_width) * $site_width}]
+    if {$edge eq "west"} {
+        set box [list $core_llx $core_lly [expr {$core_llx + $band(west)}] $core_ury]
+    } else {
+        set box [list [expr {$core_urx - $band(east)}] $core_lly $core_urx $core_ury]
+    }
+    set region [odb::dbRegion_create $block ports_$edge]
+    $region setRegionType INCLUSIVE
+    lassign $box llx lly urx ury
+    odb::dbBox_create $region [expr {round($llx * $dbu)}] [expr {round($lly * $dbu)}] \
+        [expr {round($urx * $dbu)}] [expr {round($ury * $dbu)}]
+    set group_object [odb::dbGroup_create $region ports_$edge]
+    foreach inst $members {
+        $group_object addInst $inst
+    }
+    puts [format "ports_%s: %d registers, %.1f um2, band of %.2f um" $edge [llength $members] $area $band($edge)]
+}
+
 # Memory test controllers sit in a small fence beside the pins of their
 # group: a bank's at the tier boundary of its channel, the ingress and
 # next-expected ones in their strips level with the spine. The placer treats
 # a region as a fence for every other cell, so the box is kept to four times
 # the controller's area to leave the channels to the collars and hold buffers.
-set x_east_strip [expr {$x_expected + $wide + $macro_halo}]
 set y_middle [expr {($core_lly + $core_ury) / 2}]
-set group_span(ingress) [list $core_llx [expr {$x_ingress - $macro_halo}] $y_middle]
-set group_span(expected) [list $x_east_strip $core_urx $y_middle]
+set group_span(ingress) [list [expr {$core_llx + $band(west)}] [expr {$x_ingress - $macro_halo}] $y_middle]
+set group_span(expected) [list $x_east_strip [expr {$core_urx - $band(east)}] $y_middle]
 foreach channel $channels {
     lassign $channel column x_left x_right
     if {$column ne "link"} {
