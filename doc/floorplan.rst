@@ -83,11 +83,17 @@ logic (9,800 um2 with scan flops, of which the hold-queue table alone is
 7,100 um2). That is more than the east strip holds, so the table also fills the
 east end of the spine and the channels of banks 2, 3, 6 and 7.
 
+Every register that reaches a stream port through buffers or inverters alone is
+held in a band 3 um wide along its edge (about 1,000 registers on each side), as
+the plan has every stream registered at the edge. The ``tm`` outputs leave only
+302 ps of the cycle after their 620 ps budget, and without the band the placer
+left the output registers beside the merge, more than 100 um from their pins.
+
 Each memory test controller is held in a small fence beside the pins of its group
 (four times the controller's area): a bank's at the tier boundary of its channel,
 the ingress controller in the west strip and the next-expected controller in the
 east strip, both level with the spine. The placer treats any region as a fence for
-all other cells, which is why these fences are kept small.
+all other cells, which is why all these fences are kept small.
 
 Pins
 ----
