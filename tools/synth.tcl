@@ -28,6 +28,11 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GA
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Case analysis here cuts paths at scan_mode but does not shut the reset
+# bypass of rsq_reset_sync, so a reset pin would reach the outputs through it
+# within its one-period bound. OpenSTA cuts that path under scan_mode 0.
+set_false_path -from [get_ports {core_rst_n ctl_rst_n}] -to [all_outputs]
+
 synthesize -stages $out/stages
 write_hints $out/hints
 write_netlist $out/rsq_top.v
