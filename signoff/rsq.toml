@@ -51,6 +51,22 @@ reason = "with scan_mode high the synchronizers pass the pins straight through, 
 [power]
 workload = "test=workload"
 
+# The scan pins, once the layout has stitched the chains, at the classifier's
+# budget in the at-speed modes.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 # In scan test the tester drives every pin at 200 MHz. The shift SDC keeps the
 # functional budgets, the tightest of which is the classifier's 380 ps, and
 # gives the scan and reset pins 2 ns.
