@@ -255,3 +255,41 @@ Changes after the plan
        counters and the epoch are kept.
      - ``+test=mbist`` (every input offered a beat during the test, traffic after
        it)
+
+Found by the protocol models
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Two packets wait and a timeout starts their release. A packet that cannot
+       be held arrives before the walk's continuation comes back. If the give-up
+       freed the entry, the continuation would reach a free entry, or one that
+       another key has taken since.
+     - high
+     - The entry stays valid and releasing with empty chains until the walk's
+       continuation frees it. A packet of the key that arrives meanwhile is held
+       in it.
+     - case ``give_up_during_release``; model ``rsq_protocol``
+   * - P2
+     - Two queues release at once and each walk posts a continuation. With one
+       continuation slot in front of E0, the second overwrites the first.
+     - high
+     - E0 takes a continuation before any other event, and a second walk waits
+       until the first continuation has been taken.
+     - case ``two_keys_release_together``; model ``rsq_pipeline``
+   * - P3
+     - Key K holds 2 from ``sw_rx``, other keys fill the buffer to its reserve,
+       and 1 arrives. It cannot be held, so ``tm`` carries 2 and then 1, both not
+       late, with no reordering in the return paths.
+     - low
+     - No design change. The interface contract allows a give-up packet to leave
+       after higher numbers, and the testbench must allow it too.
+     - case ``reserve_give_up_behind``; model ``rsq_pipeline``

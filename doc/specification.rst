@@ -630,15 +630,66 @@ and ``scan_in`` is not read. A scan shift simulation pushes a pattern through ev
 chain.
 
 Protocol models
-~~~~~~~~~~~~~~~
+---------------
 
-Keeping per-key order is the main job of this block, so the ordering rules are
-model-checked in Murphi before and beside the RTL. One model covers the messages
-(stamping, the two return paths with loss, timeouts, late packets, give-ups and
-core resets with epochs). The other follows the egress key pipeline cycle by cycle
-with its tables, stalls and bypasses. Both check order, ownership of cells, data
-and deadlock at the smallest size where requests collide. ``make model`` runs them
-outside CI. Their results have not yet been taken over into this document.
+Keeping per-key order is the main job of this block, so its ordering rules are
+model-checked in Murphi. ``make model`` runs both models outside CI. They use a
+sequence space of 8 with the window scaled down (``d`` = 0 in order, 1 and 2 held,
+3 a give-up, 4 to 7 late).
+
+================  ===============================================  =======  =====  ========
+model             scope                                            states   time   result
+================  ===============================================  =======  =====  ========
+``rsq_protocol``  two keys sharing a one-entry table, up to four   133,099  21 s   no error
+                  and two packets, return paths that may lose
+                  one, timeouts at any time, one core reset with
+                  epochs
+``rsq_pipeline``  E0, E1 and E2 cycle by cycle with the write      563,011  48 s   no error
+                  buffer, table, writers, FIFO free lists,
+                  release engine and merge, three packets of two
+                  keys
+================  ===============================================  =======  =====  ========
+
+Both check that the non-late packets of a key leave in increasing order, that no
+packet leaves twice, that a packet is late only when it is behind expected, that
+nothing is lost except what the model declares lost, and that the design cannot
+deadlock. The pipeline model also checks that every cell is free or owned by one
+packet. Each model was seen to fail on changed copies, and the changes are listed
+in ``model/README.rst``.
+
+The models leave out the full sizes of ``HOLD_QUEUES`` and ``QUEUE_LIMIT``, timer
+values, the control reset and the memory test. The pipeline model also leaves out
+resets and epochs, ``tm`` back-pressure, bank changes with their splice writes, the
+read-ahead cells, the header links and the full write-buffer stall.
+
+The models found the following, and these are the rules we settled on:
+
+* A give-up can meet a release walk of the same queue that is still under way.
+  The entry then stays valid and releasing with empty chains, and the walk's
+  continuation frees it. A packet of the key that arrives meanwhile is held in it.
+* A release does not change the timer stamp, so a stamp compare alone let a
+  timeout posted before the release start a second walk. E1 drops any timeout
+  whose queue is releasing.
+* Two queues can release at once, and each walk posts a continuation. E0 takes a
+  continuation before any other event, so the second walk waits until the first
+  continuation has been taken.
+* Other events of a key fall between the packets of one release. A packet that a
+  timeout skipped can therefore leave late between two released packets, which
+  changes no order of non-late packets.
+* A give-up packet can leave after a higher number with no reordering in the
+  return paths. For example, key K holds 2 from ``sw_rx``, other keys fill the
+  buffer to its reserve, and 1 arrives. ``tm`` carries 2 and then 1, both not late,
+  as the interface contract allows after a give-up.
+* Every bypass and wait of the pipeline is needed. Without the same-key bypass,
+  the exclusion of the entry that E2 allocates, the write-buffer forwarding, the
+  releasing check on timeouts or the wait for an unwritten header, a model fails.
+* After 512 or more lost packets of one key with nothing held, the next packets
+  look late until the numbers come round. This follows from judging lateness within
+  half the sequence space, and the models are too small to show it.
+
+Each counterexample is a directed case in ``tests/cases`` (``give_up_during_release``,
+``two_keys_release_together``, ``reserve_give_up_behind`` and the two
+``r8_timeout_race`` cases).
 
 
 Targets
