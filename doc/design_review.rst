@@ -11,6 +11,7 @@ to R12 are that first review.
 Later changes to the architecture went through the same kind of review. A second
 review of the plan and the interface contract found the cases D1 to D6. D7 and D8
 settle points that the plan had left open, and they are reviewed here the same way.
+Rows P1 to P3 are cases that the protocol models found.
 
 The last column names the testbench run (``+test=NAME``) that must show the fault
 is gone and, where there is one, the directed case of the reference model (in
@@ -279,8 +280,9 @@ Found by the protocol models
        in it.
      - case ``give_up_during_release``; model ``rsq_protocol``
    * - P2
-     - Two queues release at once and each walk posts a continuation. With one
-       continuation slot in front of E0, the second overwrites the first.
+     - Two queues release at once and each walk posts a continuation. There is
+       one continuation slot in front of E0, so the second continuation has
+       nowhere to go until E0 takes the first.
      - high
      - E0 takes a continuation before any other event, and a second walk waits
        until the first continuation has been taken.
