@@ -202,6 +202,7 @@ target                    result
 ``make lint``             RTL lint
 ``make bench``            the testbench runs on the RTL
 ``make model``            the Murphi protocol models
+``make cases``            the reference model's self-test and directed cases
 ``make synth``            synthesized netlist
 ``make floorplan``        floorplan with macros, pins and scan flops
 ``make place``            placed design
