@@ -500,10 +500,10 @@ so M5 to M7 run over them. They are not rotated. Pairs face each other across a
 shared pin channel, one of the pair mirrored about its vertical axis, which gives
 five channels a tier. We give the hold buffer 250 um of the width and leave 95 um
 for the ingress and next-expected macros and the two logic strips. The channels
-then get (250 - 150.5) / 5 = 20 um each.
-That is above the 14 um below which rows beside a macro get no tap cells, and it
-leaves room for the hold buffers that the macro inputs need at the fast corner.
-Each BIST controller sits beside the pins of its own group.
+then get (250 - 150.5) / 5 = 20 um each. That is above the 14 um below which rows
+beside a macro get no tap cells, and it leaves room for the hold buffers that the
+macro inputs need at the fast corner. Each BIST controller sits beside the pins of
+its own group.
 
 The east column is the densest part of the block, because the hold-queue table
 sits there with the key pipeline, so it takes the larger share of the remaining
