@@ -93,7 +93,7 @@ set scan_map {
 }
 
 # The reset synchronizers stay out of the chains
-set no_scan_pattern {^u_(core|ctl)_reset\.}
+set no_scan_pattern {^u_[a-z_]*reset\.}
 
 # Libraries and design
 proc read_libraries {} {

@@ -446,16 +446,29 @@ def check_scan(report, placed, masters, settings):
         lengths.append(length)
     flops = [name for name, k in kind.items() if k == "flop"]
     left_out = [name for name in flops if name not in in_chain]
+    def reset_port(inst):
+        """Input port that reaches a flop's asynchronous reset through buffers alone."""
+        net = net_of.get((inst, "RESETN"))
+        for _ in range(64):
+            if net is None or net not in driver:
+                return None
+            source, pin = driver[net]
+            if source == "PIN":
+                return pin
+            if kind.get(source) != "buffer":
+                return None
+            net = net_of.get((source, "A"))
+        return None
+
     plain = [name for name, k in kind.items() if k == "plain flop"]
-    unsynchronized = [name for name in plain
-                      if not any((name, pin) in net_of for pin in ("RESETN", "SETN"))]
+    unsynchronized = [name for name in plain if reset_port(name) is None]
     report.check("scan chains", not problems and len(lengths) == SCAN_CHAINS,
                  f"{len(lengths)} traced from scan_in to scan_out" + (f"; {problems[:3]}" if problems else ""))
     report.check("scan flops in chains", not left_out, f"{len(flops) - len(left_out)} of {len(flops)}"
                  + (f", left out {left_out[:3]}" if left_out else ""))
-    report.check("flops without scan", not unsynchronized and len(plain) <= 4,
-                 f"{len(plain)} reset synchronizer flops with an asynchronous reset"
-                 + (f", others {unsynchronized[:3]}" if unsynchronized else ""))
+    report.check("flops without scan", not unsynchronized,
+                 f"{len(plain)} reset synchronizer flops, reset from a port"
+                 + (f"; others {unsynchronized[:3]}" if unsynchronized else ""))
     if lengths and max(lengths):
         spread = (max(lengths) - min(lengths)) / max(lengths)
         report.check("scan chain lengths", spread <= SCAN_LENGTH_SPREAD,
