@@ -44,31 +44,31 @@ prefix     edge  direction  tag width   neighbour
 Control, clocks and test
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========================  =====  ===========================================
-port                       dir    meaning
-=========================  =====  ===========================================
-``core_clk``               in     datapath clock, 952 ps
-``ctl_clk``                in     control clock, 1904 ps, edge-aligned
-``core_rst_n``             in     core reset, active low, asynchronous assert
-``ctl_rst_n``              in     control reset, active low, asynchronous assert
-``axi_awvalid/awready``    in/out write address handshake
-``axi_awaddr[11:0]``       in     write byte address
-``axi_wvalid/wready``      in/out write data handshake
-``axi_wdata[31:0]``        in     write data
-``axi_wstrb[3:0]``         in     byte strobes
-``axi_bvalid/bready``      out/in write response handshake
-``axi_bresp[1:0]``         out    write response
-``axi_arvalid/arready``    in/out read address handshake
-``axi_araddr[11:0]``       in     read byte address
-``axi_rvalid/rready``      out/in read data handshake
-``axi_rdata[31:0]``        out    read data
-``axi_rresp[1:0]``         out    read response
-``mbist_mode``             in     memory test mode, static while in use
-``scan_mode``              in     scan test mode, 0 in functional use
-``scan_en``                in     scan shift enable, 0 in functional use
-``scan_in[15:0]``          in     scan chain inputs
-``scan_out[15:0]``         out    scan chain outputs
-=========================  =====  ===========================================
+=========================  ======  ==========================================
+port                       dir     meaning
+=========================  ======  ==========================================
+``core_clk``               in      datapath clock, 952 ps
+``ctl_clk``                in      control clock, 1904 ps, edge-aligned
+``core_rst_n``             in      core reset, active low, asynchronous assert
+``ctl_rst_n``              in      control reset, active low, asynchronous assert
+``axi_awvalid/awready``    in/out  write address handshake
+``axi_awaddr[11:0]``       in      write byte address
+``axi_wvalid/wready``      in/out  write data handshake
+``axi_wdata[31:0]``        in      write data
+``axi_wstrb[3:0]``         in      byte strobes
+``axi_bvalid/bready``      out/in  write response handshake
+``axi_bresp[1:0]``         out     write response
+``axi_arvalid/arready``    in/out  read address handshake
+``axi_araddr[11:0]``       in      read byte address
+``axi_rvalid/rready``      out/in  read data handshake
+``axi_rdata[31:0]``        out     read data
+``axi_rresp[1:0]``         out     read response
+``mbist_mode``             in      memory test mode, static while in use
+``scan_mode``              in      scan test mode, 0 in functional use
+``scan_en``                in      scan shift enable, 0 in functional use
+``scan_in[15:0]``          in      scan chain inputs
+``scan_out[15:0]``         out     scan chain outputs
+=========================  ======  ==========================================
 
 ``scan_in`` and ``scan_out`` are joined to the chains by the layout flow. In the
 RTL ``scan_out`` is held at zero and ``scan_in`` is not read.
@@ -251,6 +251,16 @@ the one before, even in consecutive cycles. A timeout and an arrival that meet o
 queue are decided in that order or the other, and the timeout is dropped if the
 queue has moved on since it was seen, so a packet is never released twice.
 
+Rates
+-----
+
+Every stream moves one beat per cycle (268.8 Gb/s) when its sink is ready. The
+egress decides one first beat per cycle across ``ae_rx`` and ``sw_rx`` together, so
+with one-beat packets on both, ``tm`` carries one packet per cycle. The ingress takes
+a first beat at least every other cycle, as stated above, which is line rate for
+packets of two beats (64 bytes) or more. A chain of held packets is released at one
+beat per cycle.
+
 Latency
 -------
 
@@ -266,6 +276,9 @@ Without contention:
   triggering first beat was accepted plus 2 for an in-order trigger, and the cycle in
   which the timeout was decided for a timeout.
 
+The reset epoch has two bits, so a packet that has been away through four core
+resets matches the current epoch again and is judged by its sequence number.
+
 Registers
 ---------
 
@@ -273,32 +286,32 @@ Byte addresses, 32-bit registers. Reads of unmapped addresses return 0 with
 ``DECERR`` (3); writes to them are ignored with ``DECERR``. Writes to read-only
 registers are ignored with ``OKAY``. ``axi_wstrb`` is applied by byte.
 
-=======  ================  ====  ==========  ==========================================
-offset   name              type  reset       contents
-=======  ================  ====  ==========  ==========================================
-0x000    ``ID``            RO    0x52535101  block identity and version
-0x004    ``STATUS``        RO    0           [0] init_done, [1] mbist_mode,
-                                             [2] BIST running
-0x010    ``TICK_DIV``      RW    255         [15:0] cycles per timebase step, less one
-0x014    ``TIMEOUT_TICKS`` RW    40          [11:0] steps to a timeout, 1 to 4095
-0x018    ``QUEUE_LIMIT``   RW    1024        [10:0] cells one queue may hold, 2 to 2047
-0x040    ``IN_PACKETS``    RO    0           packets taken on ``cls``
-0x044    ``AE_PACKETS``    RO    0           packets sent on ``ae_tx``
-0x048    ``SW_PACKETS``    RO    0           packets sent on ``sw_tx``
-0x04C    ``TM_PACKETS``    RO    0           packets sent on ``tm``
-0x050    ``LATE_COUNT``    RO    0           packets sent on ``tm`` with late = 1
-0x054    ``TIMEOUT_COUNT`` RO    0           timeouts
-0x058    ``OVERFLOW_COUNT`` RO   0           give-ups
-0x05C    ``HELD_PACKETS``  RO    0           packets placed in the hold buffer
-0x060    ``CUT_COUNT``     RO    0           closing beats inserted at the inputs
-0x064    ``ACTIVE_QUEUES`` RO    0           queues in use now
-0x068    ``FREE_CELLS``    RO    2048        free hold-buffer cells now
-0x080    ``BIST_CTRL``     RW    0           [0] start: write 1 to start a test;
-                                             reads back the last bit written
-0x084    ``BIST_STATUS``   RO    0           [9:0] done per controller,
-                                             [25:16] fail per controller, [31] busy
-0x088    ``BIST_CYCLES``   RO    0           core cycles the last test took
-=======  ================  ====  ==========  ==========================================
+=======  ==================  ====  ==========  ==========================================
+offset   name                type  reset       contents
+=======  ==================  ====  ==========  ==========================================
+0x000    ``ID``              RO    0x52535101  block identity and version
+0x004    ``STATUS``          RO    0           [0] init_done, [1] mbist_mode,
+                                               [2] BIST running
+0x010    ``TICK_DIV``        RW    255         [15:0] cycles per timebase step, less one
+0x014    ``TIMEOUT_TICKS``   RW    40          [11:0] steps to a timeout, 1 to 4095
+0x018    ``QUEUE_LIMIT``     RW    1024        [10:0] cells one queue may hold, 2 to 2047
+0x040    ``IN_PACKETS``      RO    0           packets taken on ``cls``
+0x044    ``AE_PACKETS``      RO    0           packets sent on ``ae_tx``
+0x048    ``SW_PACKETS``      RO    0           packets sent on ``sw_tx``
+0x04C    ``TM_PACKETS``      RO    0           packets sent on ``tm``
+0x050    ``LATE_COUNT``      RO    0           packets sent on ``tm`` with late = 1
+0x054    ``TIMEOUT_COUNT``   RO    0           timeouts
+0x058    ``OVERFLOW_COUNT``  RO    0           give-ups
+0x05C    ``HELD_PACKETS``    RO    0           packets placed in the hold buffer
+0x060    ``CUT_COUNT``       RO    0           closing beats inserted at the inputs
+0x064    ``ACTIVE_QUEUES``   RO    0           queues in use now
+0x068    ``FREE_CELLS``      RO    2048        free hold-buffer cells now
+0x080    ``BIST_CTRL``       RW    0           [0] start: write 1 to start a test;
+                                               reads back the last bit written
+0x084    ``BIST_STATUS``     RO    0           [9:0] done per controller,
+                                               [25:16] fail per controller, [31] busy
+0x088    ``BIST_CYCLES``     RO    0           core cycles the last test took
+=======  ==================  ====  ==========  ==========================================
 
 Counters are 32 bits, count in the core domain, wrap, and are cleared only by a core
 reset. A counter shows an event within two core cycles of the port transfer or
