@@ -365,7 +365,9 @@
               "r7_two_return_paths", "r8_timeout_race", "r8_timeout_race_restart", "same_key_back_to_back",
               "two_keys_allocate", "shared_key", "chain_order_give_up", "give_up_merge", "hold_383_then_384",
               "window_edges", "sequence_wrap_release", "buffer_reserve", "table_full", "epoch_core_reset",
-              "epoch_control_reset", "epoch_both_resets", "epoch_wrap", "mbist_restart", "ingress_wrap"};
+              "epoch_control_reset", "epoch_both_resets", "epoch_wrap", "mbist_restart", "ingress_wrap",
+              "give_up_during_release", "release_waits_for_writer", "reserve_give_up_behind",
+              "two_keys_release_together"};
     strict = 1'b0;
     decision_window = 48;
     foreach (names[i])
