@@ -25,6 +25,16 @@ module                          job
 Stream 0 is ``ae_rx`` and stream 1 is ``sw_rx`` everywhere, and the chain of a hold
 queue has the index of its stream.
 
+The two return ports enter through ``rsq_stream_slice`` with its input rules,
+like ``cls``. A port's ready is the AND of three flops: a copy of the slice's
+"second entry free" bit, ``init_done``, and a reset term from a synchronizer that
+serves only the port readies (``u_core_port_reset``, and ``u_ctl_port_reset`` for
+the AXI readies). That synchronizer releases on the same edge as the block's own,
+so a port still takes nothing while its logic is in reset, but its output drives
+three gates instead of the whole reset tree. It has no scan bypass, because the
+bypass multiplexer gave timing a path from the reset pin to the ready outputs. In
+scan mode the term still falls with the pin.
+
 
 Decision pipeline
 -----------------

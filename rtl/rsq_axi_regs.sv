@@ -7,6 +7,7 @@
 module rsq_axi_regs (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              axi_awvalid,
   output logic              axi_awready,
   input  logic [11:0]       axi_awaddr,
@@ -85,11 +86,13 @@ module rsq_axi_regs (
         || (index >= BIST_CTRL_INDEX && index <= BIST_CYCLES_INDEX);
   endfunction
 
-  // Reset is ANDed into the readies so that nothing is taken between the
-  // asynchronous assertion of the control reset and the next clock edge.
-  assign axi_awready = ~aw_held & ~axi_bvalid & rst_n;
-  assign axi_wready  = ~w_held & ~axi_bvalid & rst_n;
-  assign axi_arready = ~ar_held & rst_n;
+  // A reset is ANDed into the readies so that nothing is taken between the
+  // asynchronous assertion of the control reset and the next clock edge. It
+  // comes from a synchronizer that drives only these gates, to keep them off
+  // the control reset net.
+  assign axi_awready = ~aw_held & ~axi_bvalid & port_rst_n;
+  assign axi_wready  = ~w_held & ~axi_bvalid & port_rst_n;
+  assign axi_arready = ~ar_held & port_rst_n;
 
   assign write_now    = aw_held & w_held;
   assign read_now     = ar_held & ~axi_rvalid & ~write_now;

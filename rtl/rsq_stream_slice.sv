@@ -11,6 +11,7 @@ module rsq_stream_slice #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
   input  logic             enable,
   input  logic             in_valid,
@@ -123,13 +124,24 @@ module rsq_stream_slice #(
   if (INPUT_RULES) begin : g_rules
 
     logic in_packet;
+    logic room;
 
     assign keep       = in_sop | in_packet;
     assign close_next = in_sop & in_packet;
 
-    // Reset is ANDed in to keep the port from taking a beat in the cycle between
-    // the asynchronous reset assertion and the first clock edge.
-    assign in_ready = ~b_valid & enable & rst_n;
+    // The port sees a copy of ~b_valid, since b_valid itself selects the whole
+    // payload. The port reset is ANDed in so that no beat is taken between the
+    // asynchronous reset assertion and the first clock edge. It comes from a
+    // synchronizer of its own, because the core reset net reaches every flop of
+    // the block and arrives too late for the port budget.
+    assign in_ready = room & enable & port_rst_n;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        room <= 1'b1;
+      else
+        room <= ~b_load & ~(b_valid & ~a_free);
+    end
 
     // packet tracking and cut flags
     always_ff @(posedge clk) begin

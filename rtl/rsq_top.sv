@@ -84,6 +84,8 @@ module rsq_top #(
   // resets
   logic core_rst_sync_n;
   logic ctl_rst_sync_n;
+  logic core_port_rst_n;
+  logic ctl_port_rst_n;
 
   // control
   logic [1:0]        epoch;
@@ -171,30 +173,53 @@ module rsq_top #(
     .rst_n     (ctl_rst_sync_n)
   );
 
+  // The port readies take their reset term from synchronizers of their own,
+  // released on the same edge as the ones above, so that it does not wait for
+  // the large reset trees. They have no scan bypass, because timing would see
+  // a path from the reset pin through the bypass to the ready outputs.
+  rsq_reset_sync #(
+    .SCAN_BYPASS (1'b0)
+  ) u_core_port_reset (
+    .clk       (core_clk),
+    .rst_pin_n (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (core_port_rst_n)
+  );
+
+  rsq_reset_sync #(
+    .SCAN_BYPASS (1'b0)
+  ) u_ctl_port_reset (
+    .clk       (ctl_clk),
+    .rst_pin_n (ctl_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (ctl_port_rst_n)
+  );
+
   // ingress
   rsq_stream_slice #(
     .TAG_W       (128),
     .INPUT_RULES (1'b1)
   ) u_cls_slice (
-    .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
-    .enable    (ports_enable),
-    .in_valid  (cls_valid),
-    .in_ready  (cls_ready),
-    .in_data   (cls_data),
-    .in_sop    (cls_sop),
-    .in_eop    (cls_eop),
-    .in_empty  (cls_empty),
-    .in_tag    (cls_tag),
-    .out_valid (cls_in_valid),
-    .out_ready (cls_in_ready),
-    .out_data  (cls_in_data),
-    .out_sop   (cls_in_sop),
-    .out_eop   (cls_in_eop),
-    .out_empty (cls_in_empty),
-    .out_tag   (cls_in_tag),
-    .cut       (cut_event[0])
+    .clk        (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .port_rst_n (core_port_rst_n),
+    .scan_en    (scan_en),
+    .enable     (ports_enable),
+    .in_valid   (cls_valid),
+    .in_ready   (cls_ready),
+    .in_data    (cls_data),
+    .in_sop     (cls_sop),
+    .in_eop     (cls_eop),
+    .in_empty   (cls_empty),
+    .in_tag     (cls_tag),
+    .out_valid  (cls_in_valid),
+    .out_ready  (cls_in_ready),
+    .out_data   (cls_in_data),
+    .out_sop    (cls_in_sop),
+    .out_eop    (cls_in_eop),
+    .out_empty  (cls_in_empty),
+    .out_tag    (cls_in_tag),
+    .cut        (cut_event[0])
   );
 
   rsq_ingress_tagger u_tagger (
@@ -233,50 +258,52 @@ module rsq_top #(
     .TAG_W       (64),
     .INPUT_RULES (1'b0)
   ) u_ae_tx_slice (
-    .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
-    .enable    (1'b1),
-    .in_valid  (ae_out_valid),
-    .in_ready  (ae_out_ready),
-    .in_data   (ae_out_data),
-    .in_sop    (ae_out_sop),
-    .in_eop    (ae_out_eop),
-    .in_empty  (ae_out_empty),
-    .in_tag    (ae_out_tag),
-    .out_valid (ae_tx_valid),
-    .out_ready (ae_tx_ready),
-    .out_data  (ae_tx_data),
-    .out_sop   (ae_tx_sop),
-    .out_eop   (ae_tx_eop),
-    .out_empty (ae_tx_empty),
-    .out_tag   (ae_tx_tag),
-    .cut       ()
+    .clk        (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .port_rst_n (core_port_rst_n),
+    .scan_en    (scan_en),
+    .enable     (1'b1),
+    .in_valid   (ae_out_valid),
+    .in_ready   (ae_out_ready),
+    .in_data    (ae_out_data),
+    .in_sop     (ae_out_sop),
+    .in_eop     (ae_out_eop),
+    .in_empty   (ae_out_empty),
+    .in_tag     (ae_out_tag),
+    .out_valid  (ae_tx_valid),
+    .out_ready  (ae_tx_ready),
+    .out_data   (ae_tx_data),
+    .out_sop    (ae_tx_sop),
+    .out_eop    (ae_tx_eop),
+    .out_empty  (ae_tx_empty),
+    .out_tag    (ae_tx_tag),
+    .cut        ()
   );
 
   rsq_stream_slice #(
     .TAG_W       (64),
     .INPUT_RULES (1'b0)
   ) u_sw_tx_slice (
-    .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
-    .enable    (1'b1),
-    .in_valid  (sw_out_valid),
-    .in_ready  (sw_out_ready),
-    .in_data   (sw_out_data),
-    .in_sop    (sw_out_sop),
-    .in_eop    (sw_out_eop),
-    .in_empty  (sw_out_empty),
-    .in_tag    (sw_out_tag),
-    .out_valid (sw_tx_valid),
-    .out_ready (sw_tx_ready),
-    .out_data  (sw_tx_data),
-    .out_sop   (sw_tx_sop),
-    .out_eop   (sw_tx_eop),
-    .out_empty (sw_tx_empty),
-    .out_tag   (sw_tx_tag),
-    .cut       ()
+    .clk        (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .port_rst_n (core_port_rst_n),
+    .scan_en    (scan_en),
+    .enable     (1'b1),
+    .in_valid   (sw_out_valid),
+    .in_ready   (sw_out_ready),
+    .in_data    (sw_out_data),
+    .in_sop     (sw_out_sop),
+    .in_eop     (sw_out_eop),
+    .in_empty   (sw_out_empty),
+    .in_tag     (sw_out_tag),
+    .out_valid  (sw_tx_valid),
+    .out_ready  (sw_tx_ready),
+    .out_data   (sw_tx_data),
+    .out_sop    (sw_tx_sop),
+    .out_eop    (sw_tx_eop),
+    .out_empty  (sw_tx_empty),
+    .out_tag    (sw_tx_tag),
+    .cut        ()
   );
 
   // egress
@@ -284,50 +311,52 @@ module rsq_top #(
     .TAG_W       (64),
     .INPUT_RULES (1'b1)
   ) u_ae_rx_slice (
-    .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
-    .enable    (ports_enable),
-    .in_valid  (ae_rx_valid),
-    .in_ready  (ae_rx_ready),
-    .in_data   (ae_rx_data),
-    .in_sop    (ae_rx_sop),
-    .in_eop    (ae_rx_eop),
-    .in_empty  (ae_rx_empty),
-    .in_tag    (ae_rx_tag),
-    .out_valid (ae_in_valid),
-    .out_ready (ae_in_ready),
-    .out_data  (ae_in_data),
-    .out_sop   (ae_in_sop),
-    .out_eop   (ae_in_eop),
-    .out_empty (ae_in_empty),
-    .out_tag   (ae_in_tag),
-    .cut       (cut_event[1])
+    .clk        (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .port_rst_n (core_port_rst_n),
+    .scan_en    (scan_en),
+    .enable     (ports_enable),
+    .in_valid   (ae_rx_valid),
+    .in_ready   (ae_rx_ready),
+    .in_data    (ae_rx_data),
+    .in_sop     (ae_rx_sop),
+    .in_eop     (ae_rx_eop),
+    .in_empty   (ae_rx_empty),
+    .in_tag     (ae_rx_tag),
+    .out_valid  (ae_in_valid),
+    .out_ready  (ae_in_ready),
+    .out_data   (ae_in_data),
+    .out_sop    (ae_in_sop),
+    .out_eop    (ae_in_eop),
+    .out_empty  (ae_in_empty),
+    .out_tag    (ae_in_tag),
+    .cut        (cut_event[1])
   );
 
   rsq_stream_slice #(
     .TAG_W       (64),
     .INPUT_RULES (1'b1)
   ) u_sw_rx_slice (
-    .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
-    .enable    (ports_enable),
-    .in_valid  (sw_rx_valid),
-    .in_ready  (sw_rx_ready),
-    .in_data   (sw_rx_data),
-    .in_sop    (sw_rx_sop),
-    .in_eop    (sw_rx_eop),
-    .in_empty  (sw_rx_empty),
-    .in_tag    (sw_rx_tag),
-    .out_valid (sw_in_valid),
-    .out_ready (sw_in_ready),
-    .out_data  (sw_in_data),
-    .out_sop   (sw_in_sop),
-    .out_eop   (sw_in_eop),
-    .out_empty (sw_in_empty),
-    .out_tag   (sw_in_tag),
-    .cut       (cut_event[2])
+    .clk        (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .port_rst_n (core_port_rst_n),
+    .scan_en    (scan_en),
+    .enable     (ports_enable),
+    .in_valid   (sw_rx_valid),
+    .in_ready   (sw_rx_ready),
+    .in_data    (sw_rx_data),
+    .in_sop     (sw_rx_sop),
+    .in_eop     (sw_rx_eop),
+    .in_empty   (sw_rx_empty),
+    .in_tag     (sw_rx_tag),
+    .out_valid  (sw_in_valid),
+    .out_ready  (sw_in_ready),
+    .out_data   (sw_in_data),
+    .out_sop    (sw_in_sop),
+    .out_eop    (sw_in_eop),
+    .out_empty  (sw_in_empty),
+    .out_tag    (sw_in_tag),
+    .cut        (cut_event[2])
   );
 
   rsq_egress #(
@@ -413,6 +442,7 @@ module rsq_top #(
   rsq_axi_regs u_axi_regs (
     .clk                (ctl_clk),
     .rst_n              (ctl_rst_sync_n),
+    .port_rst_n         (ctl_port_rst_n),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
     .axi_awaddr         (axi_awaddr),
