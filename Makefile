@@ -115,7 +115,7 @@ ci:
 .PHONY: $(CI_STEPS:%=ci-%)
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
 
 ci-synth: synth
 
