@@ -306,7 +306,6 @@ end;
 
 -- These are written by Decide and picked up by the cycle.
 var
-  decided_expected: seq_t;
   decided_write: boolean;
   decided_entry: eref_t;
   decided_key: key_t;
@@ -427,7 +426,6 @@ begin
   decided_entry := -1;
   decided_allocating := false;
   undefine decided_value;
-  undefine decided_expected;
   if event.kind = NO_EVENT then
     return;
   endif;
@@ -545,7 +543,6 @@ begin
   if expected != word[key] then
     word[key] := expected;
     decided_write := true;
-    decided_expected := expected;
     buffer_word := word;
   endif;
   if event.kind = FIRST & index < 0 then
@@ -783,7 +780,6 @@ begin
     endif;
   endif;
 
-  undefine decided_expected;
   undefine decided_key;
   undefine decided_value;
   decided_write := false;
@@ -904,7 +900,6 @@ begin
   undefine engine_beat;
   tickets.count := 0;
   undefine tickets.ticket;
-  undefine decided_expected;
   decided_write := false;
   decided_entry := -1;
   undefine decided_key;
