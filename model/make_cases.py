@@ -111,6 +111,18 @@ def review_cases():
     case.rx("sw_rx", 3, 0x2A0, 3)
     cases.append(case)
 
+    case = Case("r7_late_inside_release",
+                "As r7_two_return_paths, but 3 comes back as the timeout is decided. If the timeout",
+                "wins, 3 is late and may leave between 4 and 5, which are decided one at a time.")
+    for seq in range(3):
+        case.rx("sw_rx", seq, 0x2A0, seq)
+    case.rx("ae_rx", 5, 0x2A0, 5)
+    case.rx("sw_rx", 4, 0x2A0, 4)
+    case.timeout(0x2A0, group="race")
+    case.rx("sw_rx", 3, 0x2A0, 3, group="race")
+    case.idle()
+    cases.append(case)
+
     case = Case("r8_timeout_race",
                 "P1 held, then its timeout and P0 meet: the testbench sweeps P0 across the expiry cycle.",
                 "P1 must leave exactly once in either order, and a stale timeout is not counted.")
