@@ -165,6 +165,13 @@ name, nets and fence, and connects ``SE`` to ``scan_en``. The two flops of each
 reset synchronizer have an asynchronous reset, have no scan twin, and stay out of
 the chains.
 
+Synthesis infers clock gates of its own (478 of the 640 in the current netlist)
+and ties their ``SE`` low. In shift mode the registers behind such a gate would
+then see no clock edge whenever the gate's enable is low, so the same stage moves
+every ``SE`` that is tied low onto ``scan_en``. It stops if a gate's ``SE`` is on
+any other net. The repair in placement then builds one buffer tree for
+``scan_en`` across all scan flops and clock gates.
+
 After a first global placement the flops are split into 16 regions of equal count
 by cutting the die in two, across its longer side, four times over. Each region
 becomes one chain, so the lengths differ by one flop at most. A chain runs down
@@ -173,7 +180,12 @@ its ends lie at the top, near the scan pins. Where a region holds flops of both
 clocks, the chain takes the larger clock domain first, then a lockup latch
 (``DLLx1``, open while the launching clock is low) on the launching flop's clock,
 then the other domain. The kit's scan flop has only an inverted output, so the
-data inverts at every flop. The map is written to
+data inverts at every flop.
+
+The last flop of a chain is often a datapath register without a reset, so its
+``QN`` is unknown after reset. Each chain therefore reaches its ``scan_out`` pin
+through an ``AND2x2`` whose other input is ``scan_mode``. The pin reads 0 outside
+scan test and follows the chain in it. The map is written to
 ``build/rsq/reports/scan_chains.map``.
 
 Placement
@@ -207,11 +219,12 @@ layers            signals up to M7, supply pins on M8 and M9 only, settings that
                   agree with the limits file
 scan              16 chains traced from ``scan_in[n]`` to ``scan_out[n]``, every
                   scan flop in one chain, a lockup latch at each change of clock,
-                  no chain ending on anything but a scan flop, only reset
-                  synchronizer flops left out, lengths within 2%
+                  no chain ending on anything but a scan flop, every chain
+                  reaching its pin through an AND gate on ``scan_mode``, only
+                  reset synchronizer flops left out, lengths within 2%
 ================  =============================================================
 
-The check was seen to fail on two bad inputs made from the placed DEF of a trial
+The check was seen to fail on three bad inputs made from the placed DEF of a trial
 netlist. With one next-expected macro turned to W (R90) it reported::
 
     FAIL  macro orientation: 1 rotated ['u_egress.u_key_pipeline.u_next_expected.g_bank\\[0\\].u_bank.u_macro W']
@@ -223,4 +236,9 @@ and with the ``SI`` pin of one flop taken off its net::
     FAIL  scan flops in chains: 29262 of 30848, left out [...]
     FAIL  scan chain lengths: 342 to 1928 flops, spread 82.26%, limit 2%
 
-Both runs ended with exit status 1.
+With ``scan_out[3]`` moved from its gate's output onto the gate's input it
+reported::
+
+    FAIL  scan outputs held low: 1 chains reach scan_out without an AND gate on scan_mode [3]
+
+All three runs ended with exit status 1.

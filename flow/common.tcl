@@ -80,7 +80,9 @@ set scan_length_tolerance 0.02
 set scan_port_in scan_in
 set scan_port_out scan_out
 set scan_enable scan_en
+set scan_mode_port scan_mode
 set lockup_master DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # Plain flop to scan flop, keeping drive and Vt
 set scan_map {

@@ -169,6 +169,11 @@ proc remove_dangling {net} {
 
 set regions [bisect $flops $scan_chains]
 set lockup_master_object [$db findMaster $lockup_master]
+set gate_master_object [$db findMaster $scan_out_gate]
+set scan_mode_net [[$block findBTerm $scan_mode_port] getNet]
+if {$scan_mode_net eq "NULL"} {
+    error "port $scan_mode_port has no net"
+}
 set map [open [stage_log scan_chains.map] w]
 set summary [open [stage_log scan_chains.txt] w]
 set lockups 0
@@ -218,6 +223,18 @@ foreach region $regions {
             incr position
         }
     }
+
+    # The last flop is often a datapath register without reset, which would
+    # leave scan_out unknown after reset. An AND with scan_mode holds the pin
+    # low outside scan test.
+    set gate [odb::dbInst_create $block $gate_master_object scan_out_gate_$chain]
+    lassign [$last_inst getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_mode_net
+    set previous [output_net $gate Y]
+
     set out_term [$block findBTerm "$scan_port_out\[$chain\]"]
     set old [$out_term getNet]
     $out_term disconnect

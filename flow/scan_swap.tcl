@@ -47,7 +47,45 @@ foreach inst [$block getInsts] {
     incr swapped($master)
 }
 
+# The clock gates that synthesis infers come with SE tied low, so in shift
+# the registers behind them would never see an edge. Their SE joins scan_en,
+# as on the gates that the RTL instantiates.
+proc tied_low {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set gates 0
+set gates_relinked 0
+set gates_odd {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net ne "NULL" && [$net getName] eq [$enable_net getName]} {
+        continue
+    }
+    if {$net eq "NULL" || ![tied_low $net]} {
+        lappend gates_odd "[$inst getName] SE on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
+        continue
+    }
+    $test_pin disconnect
+    $test_pin connect $enable_net
+    incr gates_relinked
+}
+if {[llength $gates_odd]} {
+    error "clock gates with SE neither on $scan_enable nor tied low: [lrange $gates_odd 0 4]"
+}
+
 set report [open [stage_log scan_swap.txt] w]
+puts $report "clock gates $gates, SE moved from tie-low to $scan_enable: $gates_relinked"
 set total 0
 foreach master [lsort [array names swapped]] {
     puts $report [format "%-24s %6d" $master $swapped($master)]
@@ -67,7 +105,7 @@ foreach line $other {
     puts $report "  $line"
 }
 close $report
-puts "swapped $total flops, [llength $other] left without scan"
+puts "swapped $total flops, [llength $other] left without scan, $gates_relinked of $gates clock gates moved to $scan_enable"
 
 write_db $out/3_scan.odb
 write_def $out/3_scan.def

@@ -17,6 +17,7 @@ ASPECT_RATIO = 1.6
 ASPECT_TOLERANCE = 0.05
 SCAN_CHAINS = 16
 SCAN_LENGTH_SPREAD = 0.02
+SCAN_MODE_PORT = "scan_mode"
 MACRO_COUNTS = {"fakeram_256x64": 36, "fakeram_256x128": 2, "fakeram7_256x32": 8}
 ALLOWED_ORIENTS = {"N", "FN", "FS"}
 EDGE_OF_PREFIX = [
@@ -337,6 +338,8 @@ def check_scan(report, placed, masters, settings):
             kind[name] = "buffer"
         elif master.startswith(("DFF", "ASYNC_DFF")):
             kind[name] = "plain flop"
+        elif master.startswith("AND2"):
+            kind[name] = "and"
     loads = defaultdict(list)
     driver = {}
     net_of = {}
@@ -355,26 +358,47 @@ def check_scan(report, placed, masters, settings):
             elif direction == "INPUT":
                 loads[net].append((inst, pin))
 
+    def source_port(net):
+        """Input port and inversion that drive a net through buffers and inverters."""
+        inverted = False
+        for _ in range(64):
+            if net is None or net not in driver:
+                return None
+            source, pin = driver[net]
+            if source == "PIN":
+                return pin, inverted
+            if kind.get(source) != "buffer":
+                return None
+            inverted ^= components[source]["master"].startswith(("INV", "CKINV"))
+            net = net_of.get((source, "A"))
+        return None
+
     def successors(net):
-        """Chain elements that a net feeds, through buffers and inverters."""
-        found, stack, seen = [], [net], set()
+        """Chain elements that a net feeds, through buffers, inverters and
+        AND gates held open by scan_mode, and whether such a gate was passed."""
+        found, stack, seen = [], [(net, False)], set()
         while stack:
-            current = stack.pop()
+            current, gated = stack.pop()
             if current in seen:
                 continue
             seen.add(current)
             for inst, pin in loads[current]:
                 if inst == "PIN":
                     if pin.startswith("scan_out"):
-                        found.append(("PIN", pin))
+                        found.append(("PIN", pin, gated))
                 elif kind.get(inst) == "flop" and pin == "SI":
-                    found.append((inst, pin))
+                    found.append((inst, pin, gated))
                 elif kind.get(inst) == "lockup" and pin == "D":
-                    found.append((inst, pin))
+                    found.append((inst, pin, gated))
                 elif kind.get(inst) == "buffer":
                     out = net_of.get((inst, "Y"))
                     if out:
-                        stack.append(out)
+                        stack.append((out, gated))
+                elif kind.get(inst) == "and" and pin in ("A", "B"):
+                    other = net_of.get((inst, "B" if pin == "A" else "A"))
+                    out = net_of.get((inst, "Y"))
+                    if out and source_port(other) == (SCAN_MODE_PORT, False):
+                        stack.append((out, True))
         return found
 
     def clock_of(inst):
@@ -403,6 +427,7 @@ def check_scan(report, placed, masters, settings):
     in_chain = {}
     lengths = []
     problems = []
+    ungated = []
     for chain in range(int(settings["scan_chains"])):
         port = f"scan_in[{chain}]"
         net = placed["pins"].get(port, {}).get("net")
@@ -417,12 +442,14 @@ def check_scan(report, placed, masters, settings):
             if len(found) != 1:
                 problems.append(f"chain {chain} after {element or port} feeds {len(found)} chain elements")
                 break
-            inst, pin = found[0]
+            inst, pin, gated = found[0]
             if inst == "PIN":
                 if pin != f"scan_out[{chain}]":
                     problems.append(f"chain {chain} ends on {pin}")
                 elif kind.get(element) != "flop":
                     problems.append(f"chain {chain} ends on {element}, not on a scan flop")
+                elif not gated:
+                    ungated.append(chain)
                 break
             if inst in in_chain:
                 problems.append(f"{inst} is in chain {in_chain[inst]} and chain {chain}")
@@ -464,6 +491,10 @@ def check_scan(report, placed, masters, settings):
     unsynchronized = [name for name in plain if reset_port(name) is None]
     report.check("scan chains", not problems and len(lengths) == SCAN_CHAINS,
                  f"{len(lengths)} traced from scan_in to scan_out" + (f"; {problems[:3]}" if problems else ""))
+    report.check("scan outputs held low", not ungated and not problems,
+                 f"{len(ungated)} chains reach scan_out without an AND gate on {SCAN_MODE_PORT} {ungated[:4]}" if ungated
+                 else "not judged, since the chains do not trace" if problems
+                 else f"every chain reaches scan_out through an AND gate on {SCAN_MODE_PORT}")
     report.check("scan flops in chains", not left_out, f"{len(flops) - len(left_out)} of {len(flops)}"
                  + (f", left out {left_out[:3]}" if left_out else ""))
     report.check("flops without scan", not unsynchronized,
