@@ -226,6 +226,25 @@ Two header cells are taken out of the free lists ahead of time, never from the
 bank the writer aims at in that cycle. E1 records one and E2 consumes it, while
 the other is offered to the next event. They still count in ``FREE_CELLS``.
 
+Where the header cell lies matters for a release. E2 reads a released header's
+link in the cycle it pushes the job, and that read goes first on the bank's link
+port. Releases of a long chain run up to five packets ahead of the walk, so the
+read meets the walk whenever the header shares a bank with one of the few data
+runs written just before it. The walk then loses a cycle, and ``tm`` a beat. To
+avoid this, the hold buffer keeps the banks of the writer's last four data runs.
+A header cell is taken from a bank outside them and outside the writer's next
+banks when one can take it, and of the two cells waiting, E1 is offered the one
+outside them. The writer already keeps new runs away from the banks of the
+waiting header cells, so a header and the runs written close to it end up in
+different banks.
+
+For example, a chain of 2 to 5 beat packets of one key was held at line rate.
+Before this rule each header lay in the bank of the data run four or five packets
+earlier, because headers and runs went round the eight banks at the same pace
+with a fixed lag, and that is just how far the releases ran ahead. The release
+lost a beat in about every hundred cycles (265.8 Gb/s). With the rule, the same
+chain and fifteen other random seeds of it leave at 268.9 Gb/s.
+
 
 Release engine
 --------------
@@ -329,10 +348,6 @@ Open points
 These were measured with the project testbench (all eleven runs pass) and a trial
 synthesis at 128 hold queues.
 
-* A released chain of 2 to 5 beat packets leaves at 265.8 Gb/s against 268.8.
-  Chains of 64-byte and 65-byte packets leave at 268.9. The gaps come from E2's
-  link read meeting the walk in the same bank, since that read goes first. A
-  header cell kept apart from the previous packet's data bank would remove them.
 * The trial synthesis estimates the worst egress paths at about -55 ps, in E0
   (choice of event, key compare over 128 entries, field select), and -50 ps from
   a header read to the first data cell's address and its forwarding compare.

@@ -126,9 +126,13 @@ module rsq_hold_buffer (
   logic [1:0]        header_valid;
   logic [1:0][10:0]  header_cell_q;
   logic [1:0]        header_used;
+  logic [1:0]        header_free;
   logic              header_offer;
   logic [7:0]        refill_ok;
   logic [7:0]        refill_mask;
+  logic [7:0]        refill_strict;
+  logic [3:0][2:0]   recent_bank;
+  logic [7:0]        recent;
   logic              refill_found;
   logic [2:0]        refill_bank;
   logic [2:0]        refill_last;
@@ -283,8 +287,15 @@ module rsq_hold_buffer (
   always_comb begin
     for (int h = 0; h < 2; h++)
       header_used[h] = header_take & header_valid[h] & (header_cell_q[h] == header_take_cell);
-    header_offer = header_valid[0] & ~header_used[0] ? 1'b0 : 1'b1;
-    header_ok    = (header_valid[0] & ~header_used[0]) | (header_valid[1] & ~header_used[1]);
+    header_free = header_valid & ~header_used;
+    // With both free, a cell outside the banks of the last few data runs is
+    // offered. A release of this packet reads its header's link while the walk
+    // may still stream one of those runs.
+    if (header_free == 2'b11)
+      header_offer = recent[header_cell_q[0][10:8]] & ~recent[header_cell_q[1][10:8]];
+    else
+      header_offer = ~header_free[0];
+    header_ok        = |header_free;
     header_candidate = header_cell_q[header_offer];
   end
 
@@ -295,7 +306,10 @@ module rsq_hold_buffer (
     refill_mask[writer_bank] = 1'b0;
     refill_mask[writer_next[0]] = 1'b0;
     refill_mask[writer_next[1]] = 1'b0;
-    if (refill_mask == 8'd0)
+    refill_strict = refill_mask & ~recent;
+    if (refill_strict != 8'd0)
+      refill_mask = refill_strict;
+    else if (refill_mask == 8'd0)
       refill_mask = refill_ok;
     refill_found = 1'b0;
     refill_bank  = 3'd0;
@@ -305,8 +319,8 @@ module rsq_hold_buffer (
         refill_bank  = refill_last + i[2:0];
       end
     end
-    refill_slot = header_valid[0] & ~header_used[0] ? 1'b1 : 1'b0;
-    refill      = refill_found & ~(header_valid[refill_slot] & ~header_used[refill_slot]);
+    refill_slot = header_free[0];
+    refill      = refill_found & ~header_free[refill_slot];
   end
 
   always_ff @(posedge clk) begin
@@ -328,6 +342,20 @@ module rsq_hold_buffer (
   always_ff @(posedge clk) begin
     if (refill)
       header_cell_q[refill_slot] <= {refill_bank, free_head[refill_bank]};
+  end
+
+  // banks of the writer's last four data runs, the newest being its current bank
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      recent_bank <= '0;
+    else if (writer_bank != recent_bank[0])
+      recent_bank <= {recent_bank[2:0], writer_bank};
+  end
+
+  always_comb begin
+    recent = '0;
+    for (int i = 0; i < 4; i++)
+      recent[recent_bank[i]] = 1'b1;
   end
 
   assign header_refill      = refill;
