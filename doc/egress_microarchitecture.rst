@@ -174,7 +174,8 @@ Each bank has four 256x64 data macros and one 256x32 link macro. A cell is
 word                 layout
 ===================  ==============================================================
 header cell          macro 0 the 64-bit tag, macro 1 ``{first cell, beats, empty}``
-                     in bits [24:0]
+                     in bits [24:0]; the rest of macro 1 is not defined, and
+                     macros 2 and 3 are not written
 link word            ``{next sequence [20:11], next cell [10:0]}``
 ===================  ==============================================================
 
@@ -287,9 +288,14 @@ release ticket sends one released packet, and a group ticket all packets of a
 give-up. The engine reads a beat one cycle before the merge takes it, so its
 grant looks at the ticket that will be current in the next cycle.
 
-The ``tm`` stage is an output register with a three-entry FIFO behind it. Every
+The ``tm`` stage is an output register with a two-entry FIFO behind it. Every
 push is granted against the registered fill, so ``tm_ready`` only loads the
-output register, through its clock gate, and moves the FIFO pointers.
+output register, through its clock gate, and moves the FIFO pointers. Three
+places are the least that keep one beat per cycle: with ``tm_ready`` high the
+output register holds one beat, the engine's read of the last cycle brings the
+next, and the grant must leave room for both. A fourth place only shortens the
+pause after ``tm_ready`` falls, which the traffic manager's own admission
+decides anyway.
 
 The payload of the output register has no reset, and it loads whatever the
 stream heads show while no beat is pushed. Its ``sop`` and ``eop`` flags are

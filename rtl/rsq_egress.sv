@@ -116,7 +116,6 @@ module rsq_egress #(
   logic [10:0]        header_take_cell;
   logic [10:0]        header_candidate;
   logic               header_ok;
-  logic [11:0]        spare_cells;
   logic               packet_end;
   logic               commit_valid;
   logic [7:0]         commit_queue;
@@ -262,7 +261,7 @@ module rsq_egress #(
     .header_take_cell    (header_take_cell),
     .header_candidate    (header_candidate),
     .header_ok           (header_ok),
-    .spare_cells         (spare_cells),
+    .free_cells          (free_cells),
     .busy_valid          ({pending_valid, active_valid, busy_valid[1], busy_valid[0]}),
     .busy_cell           ({pending_header, active_header, busy_cell[1], busy_cell[0]}),
     .packet_end          (packet_end),
@@ -309,7 +308,6 @@ module rsq_egress #(
     .header_candidate (header_candidate),
     .header_ok        (header_ok),
     .free_cells       (free_cells),
-    .spare_cells      (spare_cells),
     .packet_end       (packet_end),
     .commit_valid     (commit_valid),
     .commit_queue     (commit_queue),

@@ -62,7 +62,7 @@ module rsq_egress_key_pipeline #(
   output logic [10:0]         header_take_cell,
   input  logic [10:0]         header_candidate,
   input  logic                header_ok,
-  input  logic [11:0]         spare_cells,
+  input  logic [11:0]         free_cells,
 
   input  logic [9:0]          busy_valid,
   input  logic [9:0][10:0]    busy_cell,
@@ -124,21 +124,20 @@ module rsq_egress_key_pipeline #(
     logic       late;
   } ticket_t;
 
+  // A job's queue is the stage's index, and a give-up's chains are those of
+  // the stage's entry, whose give-up clears only the filled bits.
   typedef struct packed {
-    logic             valid;
-    logic             drain;
-    logic [7:0]       queue_id;
-    logic [10:0]      header;
-    logic [9:0]       base;
-    logic [1:0]       chain_valid;
-    logic [1:0][10:0] chain_head;
-    logic [1:0][9:0]  chain_seq;
-    logic [1:0][10:0] chain_tail;
-    logic             pending;
-    logic             pending_chain;
+    logic        valid;
+    logic        drain;
+    logic [10:0] header;
+    logic [9:0]  base;
+    logic [1:0]  chain_valid;
+    logic        pending;
+    logic        pending_chain;
   } job_t;
 
-  // everything E2 does, computed in E1
+  // everything E2 does, computed in E1; the header cell taken serves the
+  // destination and the append too, and the released header the link read
   typedef struct packed {
     logic        valid;
     logic        proceed;
@@ -154,18 +153,14 @@ module rsq_egress_key_pipeline #(
     logic        dest_push;
     logic        dest_stream;
     logic        dest_hold;
-    logic [10:0] dest_header;
     logic        ne_write;
-    logic [1:0]  ne_bank;
-    logic [7:0]  ne_word;
     logic [63:0] ne_data;
     logic        header_take;
     logic [10:0] header_cell;
     logic        append;
     logic [10:0] append_cell;
-    logic [20:0] append_data;
+    logic [9:0]  append_seq;
     logic        link_read;
-    logic [10:0] link_cell;
     logic        held;
     logic        timeout;
     logic        overflow;
@@ -273,7 +268,8 @@ module rsq_egress_key_pipeline #(
   // E2
   stage_t      e2;
   logic        e2_valid;
-  job_t        job_out;
+  logic [1:0][10:0] job_head;
+  logic [1:0][9:0]  job_seq;
 
   // a is 1 to 511 ahead of b
   function automatic logic ahead(input logic [9:0] a, input logic [9:0] b);
@@ -393,8 +389,8 @@ module rsq_egress_key_pipeline #(
     .read_key     (e0_key),
     .read_word    (e1_word),
     .write        (e2_valid & e2.ne_write),
-    .write_bank   (e2.ne_bank),
-    .write_word   (e2.ne_word),
+    .write_bank   (e2.key[1:0]),
+    .write_word   (e2.key[9:2]),
     .write_data   (e2.ne_data),
     .buffer_count (ne_count),
     .bist         (bist),
@@ -533,7 +529,7 @@ module rsq_egress_key_pipeline #(
       head_cell[c] = x.rest.chain[c].head;
       if (e1_type == EVENT_CONTINUE && x.rest.pending && x.rest.release_chain == c[0])
         head_cell[c] = link_result[10:0];
-      head_busy[c] = e2_valid & e2.dest_hold & (e2.dest_header == head_cell[c]);
+      head_busy[c] = e2_valid & e2.dest_hold & (e2.header_cell == head_cell[c]);
       for (int i = 0; i < 10; i++)
         head_busy[c] = head_busy[c] | (busy_valid[i] & (busy_cell[i] == head_cell[c]));
     end
@@ -548,7 +544,7 @@ module rsq_egress_key_pipeline #(
 
   // buffer reserve: 289 free cells for this packet and for each one being written
   always_ff @(posedge clk) begin
-    reserve_ok <= {1'b0, spare_cells} >= ({9'd0, writing} + {12'd0, e2_valid & e2.held} + {12'd0, e1_valid & (e1_type == EVENT_ARRIVAL)} + 13'd1) * 13'd289;
+    reserve_ok <= {1'b0, free_cells} >= ({9'd0, writing} + {12'd0, e2_valid & e2.held} + {12'd0, e1_valid & (e1_type == EVENT_ARRIVAL)} + 13'd1) * 13'd289;
   end
 
   // a release only starts while the engine and the merge have room for it
@@ -556,7 +552,7 @@ module rsq_egress_key_pipeline #(
                     & ({1'b0, ticket_count} + {5'd0, e2_valid & e2.ticket_first.valid} + {5'd0, e2_valid & e2.ticket_second.valid} <= 6'(TICKETS - 8))
                     & ({1'b0, ne_count} + 6'd3 <= 6'(NE_BUFFER));
 
-  assign continue_patch = e1_valid & (e1_type == EVENT_CONTINUE) & e2_valid & e2.job.valid & e2.job.drain & e2.job.pending & (e2.job.queue_id == e1_index);
+  assign continue_patch = e1_valid & (e1_type == EVENT_CONTINUE) & e2_valid & e2.job.valid & e2.job.drain & e2.job.pending & (e2.index == e1_index);
 
   always_comb begin
     n                = '0;
@@ -564,8 +560,6 @@ module rsq_egress_key_pipeline #(
     n.key            = e1_key;
     n.index          = index;
     n.entry          = x;
-    n.ne_bank        = e1_key[1:0];
-    n.ne_word        = e1_key[9:2];
     expected_next    = expected;
     release_expected = expected_plus_one;
     want_release     = 1'b0;
@@ -604,7 +598,6 @@ module rsq_egress_key_pipeline #(
               can_hold = free_found & reserve_ok & header_ok;
             if (can_hold) begin
               n.dest_hold   = 1'b1;
-              n.dest_header = header_candidate;
               n.header_take = 1'b1;
               n.header_cell = header_candidate;
               n.held        = 1'b1;
@@ -613,7 +606,7 @@ module rsq_egress_key_pipeline #(
                 if (x.rest.chain[e1_stream].filled) begin
                   n.append      = 1'b1;
                   n.append_cell = x.rest.chain[e1_stream].tail;
-                  n.append_data = {e1_seq, header_candidate};
+                  n.append_seq  = e1_seq;
                   n.entry.rest.chain[e1_stream].tail     = header_candidate;
                   n.entry.rest.chain[e1_stream].tail_seq = e1_seq;
                 end else begin
@@ -700,7 +693,6 @@ module rsq_egress_key_pipeline #(
         if (release_ok && !head_busy[release_chain]) begin
           n.proceed              = 1'b1;
           n.job.valid            = 1'b1;
-          n.job.queue_id         = index;
           n.job.header           = n.entry.rest.chain[release_chain].head;
           expected_next          = release_expected;
           n.ne_write             = 1'b1;
@@ -713,7 +705,6 @@ module rsq_egress_key_pipeline #(
           end else begin
             n.entry.rest.pending = 1'b1;
             n.link_read          = 1'b1;
-            n.link_cell          = n.entry.rest.chain[release_chain].head;
           end
           if (n.ticket_first.valid)
             n.ticket_second = '{valid: 1'b1, kind: TICKET_RELEASE, late: 1'b0};
@@ -736,15 +727,11 @@ module rsq_egress_key_pipeline #(
           n.ticket_second = '{valid: 1'b1, kind: {1'b0, e1_stream}, late: 1'b0};
           n.job.valid     = 1'b1;
           n.job.drain     = 1'b1;
-          n.job.queue_id  = index;
           n.job.base      = expected;
           n.job.pending   = x.rest.pending;
           n.job.pending_chain = x.rest.release_chain;
           for (int c = 0; c < 2; c++) begin
             n.job.chain_valid[c] = x.rest.chain[c].filled;
-            n.job.chain_head[c]  = x.rest.chain[c].head;
-            n.job.chain_seq[c]   = x.rest.chain[c].head_seq;
-            n.job.chain_tail[c]  = x.rest.chain[c].tail;
           end
         end else begin
           n.ticket_first = '{valid: 1'b1, kind: {1'b0, e1_stream}, late: 1'b0};
@@ -782,17 +769,20 @@ module rsq_egress_key_pipeline #(
   // next packet yet; the continuation behind it brings the link, and it is
   // written into the job on its way to the engine.
   always_comb begin
-    job_out = e2.job;
+    for (int c = 0; c < 2; c++) begin
+      job_head[c] = e2.entry.rest.chain[c].head;
+      job_seq[c]  = e2.entry.rest.chain[c].head_seq;
+    end
     if (continue_patch) begin
-      job_out.chain_head[e2.job.pending_chain] = link_result[10:0];
-      job_out.chain_seq[e2.job.pending_chain]  = link_result[20:11];
+      job_head[e2.job.pending_chain] = link_result[10:0];
+      job_seq[e2.job.pending_chain]  = link_result[20:11];
     end
   end
 
   assign dest_push[0] = e2_valid & e2.dest_push & (e2.dest_stream == 1'b0);
   assign dest_push[1] = e2_valid & e2.dest_push & (e2.dest_stream == 1'b1);
   assign dest_hold    = e2.dest_hold;
-  assign dest_header  = e2.dest_header;
+  assign dest_header  = e2.header_cell;
   assign dest_queue   = e2.index;
 
   assign ticket_first_valid  = e2_valid & e2.ticket_first.valid;
@@ -803,20 +793,20 @@ module rsq_egress_key_pipeline #(
   assign ticket_second_late  = e2.ticket_second.late;
 
   assign job_valid       = e2_valid & e2.job.valid;
-  assign job_drain       = job_out.drain;
-  assign job_queue       = job_out.queue_id;
-  assign job_header      = job_out.header;
-  assign job_base        = job_out.base;
-  assign job_chain_valid = job_out.chain_valid;
-  assign job_chain_head  = job_out.chain_head;
-  assign job_chain_seq   = job_out.chain_seq;
-  assign job_chain_tail  = job_out.chain_tail;
+  assign job_drain       = e2.job.drain;
+  assign job_queue       = e2.index;
+  assign job_header      = e2.job.header;
+  assign job_base        = e2.job.base;
+  assign job_chain_valid = e2.job.chain_valid;
+  assign job_chain_head  = job_head;
+  assign job_chain_seq   = job_seq;
+  assign job_chain_tail  = {e2.entry.rest.chain[1].tail, e2.entry.rest.chain[0].tail};
 
   assign link_read        = e2_valid & e2.link_read;
-  assign link_read_cell   = e2.link_cell;
+  assign link_read_cell   = e2.job.header;
   assign append           = e2_valid & e2.append;
   assign append_cell      = e2.append_cell;
-  assign append_data      = e2.append_data;
+  assign append_data      = {e2.append_seq, e2.header_cell};
   assign header_take      = e2_valid & e2.header_take;
   assign header_take_cell = e2.header_cell;
 

@@ -7,7 +7,7 @@
 
 module rsq_egress_merge #(
   parameter int TICKETS = 16,
-  parameter int STAGE   = 4
+  parameter int STAGE   = 3
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -53,7 +53,8 @@ module rsq_egress_merge #(
   output logic               sent_late
 );
 
-  localparam int BODY = STAGE - 1;
+  localparam int BODY    = STAGE - 1;
+  localparam int POINTER = (BODY > 1) ? $clog2(BODY) : 1;
 
   typedef struct packed {
     logic [255:0] data;
@@ -91,8 +92,8 @@ module rsq_egress_merge #(
   logic [63:0] out_tag;
   beat_t       body [BODY];
   beat_t       body_head;
-  logic [1:0]  body_read;
-  logic [1:0]  body_write;
+  logic [POINTER-1:0] body_read;
+  logic [POINTER-1:0] body_write;
   logic [2:0]  body_fill;
   logic [2:0]  fill;
   logic        load;
@@ -175,21 +176,21 @@ module rsq_egress_merge #(
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       out_valid  <= 1'b0;
-      body_read  <= 2'd0;
-      body_write <= 2'd0;
+      body_read  <= '0;
+      body_write <= '0;
       body_fill  <= 3'd0;
     end else begin
       if (load)
         out_valid <= next_valid;
       if (load && body_fill != 3'd0)
-        body_read <= (body_read == 2'(BODY - 1)) ? 2'd0 : body_read + 2'd1;
+        body_read <= (body_read == POINTER'(BODY - 1)) ? '0 : body_read + 1'b1;
       if (enter_body)
-        body_write <= (body_write == 2'(BODY - 1)) ? 2'd0 : body_write + 2'd1;
+        body_write <= (body_write == POINTER'(BODY - 1)) ? '0 : body_write + 1'b1;
       body_fill <= body_fill + {2'd0, enter_body} - {2'd0, load & (body_fill != 3'd0)};
     end
   end
 
-  assign body_head = (body_read < 2'(BODY)) ? body[body_read] : body[0];
+  assign body_head = body[body_read];
 
   rsq_clock_gate u_out_gate (
     .clk         (clk),
@@ -222,7 +223,7 @@ module rsq_egress_merge #(
   for (genvar i = 0; i < BODY; i++) begin : g_body
     rsq_clock_gate u_body_gate (
       .clk         (clk),
-      .enable      (push & (body_write == 2'(i))),
+      .enable      (push & (body_write == POINTER'(i))),
       .test_enable (scan_en),
       .gated_clk   (body_clk[i])
     );

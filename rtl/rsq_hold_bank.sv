@@ -22,7 +22,7 @@ module rsq_hold_bank #(
   input  logic [7:0]         walk_index,
   input  logic               header_write,
   input  logic [7:0]         header_write_index,
-  input  logic [127:0]       header_write_data,
+  input  logic [88:0]        header_write_data,
   output logic               header_write_done,
   input  logic               data_write,
   input  logic [7:0]         data_write_index,
@@ -148,10 +148,11 @@ module rsq_hold_bank #(
       data_addr = header_write_index;
     else
       data_addr = data_write_index;
+    // A header fills only the low 89 bits of macros 0 and 1, which alone are
+    // written, so the other bits carry the data bus unchanged.
+    data_wd = data_write_data;
     if (header_write)
-      data_wd = {128'd0, header_write_data};
-    else
-      data_wd = data_write_data;
+      data_wd[88:0] = header_write_data;
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_data

@@ -35,7 +35,6 @@ module rsq_hold_buffer (
   output logic [10:0]                   header_candidate,
   output logic                          header_ok,
   output logic [11:0]                   free_cells,
-  output logic [11:0]                   spare_cells,
   output logic                          packet_end,
   output logic                          commit_valid,
   output logic [7:0]                    commit_queue,
@@ -70,7 +69,6 @@ module rsq_hold_buffer (
 );
 
   typedef struct packed {
-    logic [38:0] zero;
     logic [10:0] first;
     logic [8:0]  beats;
     logic [4:0]  empty;
@@ -113,7 +111,7 @@ module rsq_hold_buffer (
   logic [255:0]      data_write_data;
   logic              header_write;
   logic [10:0]       header_write_cell;
-  logic [127:0]      header_write_data;
+  logic [88:0]       header_write_data;
   logic              splice_valid;
   logic [10:0]       splice_cell;
   logic [20:0]       splice_data;
@@ -375,8 +373,7 @@ module rsq_hold_buffer (
 
   // Cells waiting in the header registers still count as free.
   always_ff @(posedge clk) begin
-    free_cells  <= total + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
-    spare_cells <= total + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
+    free_cells <= total + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
   end
 
   // last bank the engine walked, for the writer to avoid
@@ -399,7 +396,7 @@ module rsq_hold_buffer (
   end
 
   assign link_result   = link_data[link_bank_q];
-  assign header_fields = header_fields_t'(read_data[header_bank_q][127:0]);
+  assign header_fields = header_fields_t'(read_data[header_bank_q][88:0]);
   assign header_tag    = header_fields.tag;
   assign header_first  = header_fields.first;
   assign header_beats  = header_fields.beats;

@@ -42,7 +42,7 @@ module rsq_hold_writer (
 
   output logic                header_write,
   output logic [10:0]         header_write_cell,
-  output logic [127:0]        header_write_data,
+  output logic [88:0]         header_write_data,
   input  logic                header_write_done,
 
   output logic                splice_valid,
@@ -315,7 +315,7 @@ module rsq_hold_writer (
   // finds the header complete also finds every link of the run.
   assign header_write      = pending & ~splice_valid;
   assign header_write_cell = pending_cell;
-  assign header_write_data = {39'd0, pending_word};
+  assign header_write_data = pending_word;
 
   assign packet_end   = pending_load;
   assign commit_valid = header_write_done;

@@ -51,6 +51,8 @@ module rsq_next_expected #(
   // drain and update
   logic [3:0]              drain;
   logic [3:0][3:0]         drain_index;
+  logic [3:0][7:0]         drain_word;
+  logic [3:0][63:0]        drain_data;
   logic [BUFFER-1:0]       drained;
   logic                    match;
   logic [3:0]              match_index;
@@ -102,12 +104,16 @@ module rsq_next_expected #(
   always_comb begin
     drain       = '0;
     drain_index = '0;
+    drain_word  = '0;
+    drain_data  = '0;
     drained     = '0;
     for (int b = 0; b < 4; b++) begin
       for (int i = BUFFER - 1; i >= 0; i--) begin
         if (entry_valid[i] && entry_bank[i] == b[1:0]) begin
           drain[b]       = 1'b1;
           drain_index[b] = 4'(i);
+          drain_word[b]  = entry_word[i];
+          drain_data[b]  = entry_data[i];
         end
       end
       if (init_busy || (read && read_bank == b[1:0]))
@@ -196,12 +202,12 @@ module rsq_next_expected #(
         macro_ce[b]   = 1'b1;
         macro_we[b]   = 1'b0;
         macro_addr[b] = read_address;
-        macro_wd[b]   = entry_data[drain_index[b]];
+        macro_wd[b]   = drain_data[b];
       end else begin
         macro_ce[b]   = drain[b];
         macro_we[b]   = drain[b];
-        macro_addr[b] = entry_word[drain_index[b]];
-        macro_wd[b]   = entry_data[drain_index[b]];
+        macro_addr[b] = drain_word[b];
+        macro_wd[b]   = drain_data[b];
       end
     end
   end
