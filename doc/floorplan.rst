@@ -46,6 +46,14 @@ state, a macro under ``hold_buffer`` belongs to the bank whose number follows
 ``bank`` in its path, and the other ``fakeram_256x64`` are the next-expected
 state. The script stops if a group does not have its expected number of macros.
 
+Each pin is a 24 nm square on M4 whose centre lies 12 nm above a multiple of
+48 nm, the M4 track pitch, and the M4 tracks start at 12 nm. The router reaches
+such a pin only when it lies on a track, so every tier is placed at a y that is a
+multiple of 48 nm: the south tiers at 2.16 um and 44.16 um as they fall, the north
+tiers moved down by the few nanometres that the rounding takes. With the north
+tiers 36 nm off that grid, the detailed router found no access point for any of
+their 3,069 pins.
+
 From west to east the core is made of these columns:
 
 =====================  ========  ==============================================
@@ -210,7 +218,7 @@ item              rule
 utilization       62% +- 1 point at the floorplan, at most 70% once placed
 outline           1.6:1 +- 0.05
 macros            36, 2 and 8 of the three masters, placed in the core, no overlap,
-                  orientation R0, MY or MX only
+                  orientation R0, MY or MX only, every pin on an M4 track
 keep-outs         a 2 um halo on every macro, and no row or cell inside one
 pin channels      at least 17.5 um of free core in front of every macro's pin edge
 pins              every port placed on its edge and layers, streams in the order
@@ -224,7 +232,7 @@ scan              16 chains traced from ``scan_in[n]`` to ``scan_out[n]``, every
                   reset synchronizer flops left out, lengths within 2%
 ================  =============================================================
 
-The check was seen to fail on three bad inputs made from the placed DEF of a trial
+The check was seen to fail on four bad inputs made from the placed DEF of a trial
 netlist. With one next-expected macro turned to W (R90) it reported::
 
     FAIL  macro orientation: 1 rotated ['u_egress.u_key_pipeline.u_next_expected.g_bank\\[0\\].u_bank.u_macro W']
@@ -241,4 +249,8 @@ reported::
 
     FAIL  scan outputs held low: 1 chains reach scan_out without an AND gate on scan_mode [3]
 
-All three runs ended with exit status 1.
+and on a placed DEF from before the north tiers were put on the track grid::
+
+    FAIL  macro pins on tracks: 23 macros with pins off the M4 tracks [...]
+
+All four runs ended with exit status 1.

@@ -44,6 +44,7 @@ set aspect_ratio 1.6
 # Macro arrangement (um)
 set channel_width 20.0
 set macro_halo 2.0
+set macro_y_grid 0.048
 set min_spine_height 30.0
 set min_strip_width 18.0
 set west_share 0.3

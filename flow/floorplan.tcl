@@ -97,7 +97,15 @@ set pair_width [expr {2 * $wide + $channel_width}]
 set link_width [expr {2 * $narrow + $channel_width}]
 set middle_width [expr {4 * $pair_width + $link_width}]
 set strips [expr {$core_width - 2 * $wide - $middle_width}]
-set spine [expr {$core_height - 4 * $tall}]
+
+# Tiers stand on the M4 track pitch. Every SRAM pin is an M4 square whose
+# centre sits 12 nm above a multiple of it, as the M4 tracks do, so the
+# router reaches the pins only with the macro's y on that grid.
+set y_south_outer [expr {ceil($core_lly / $macro_y_grid - 1e-6) * $macro_y_grid}]
+set y_south_inner [expr {$y_south_outer + $tall}]
+set y_north_outer [expr {floor(($core_ury - $tall) / $macro_y_grid + 1e-6) * $macro_y_grid}]
+set y_north_inner [expr {$y_north_outer - $tall}]
+set spine [expr {$y_north_inner - $y_south_inner - $tall}]
 if {$spine < $min_spine_height || $strips < 2 * $min_strip_width} {
     error [format "core %.1f x %.1f um leaves a spine of %.1f um and strips of %.1f um, too small for the macro arrangement" \
         $core_width $core_height $spine $strips]
@@ -106,10 +114,6 @@ set west_strip [expr {max($min_strip_width, $strips * $west_share)}]
 set x_ingress [snap [expr {$core_llx + $west_strip}] $site_width $core_llx]
 set x_middle [expr {$x_ingress + $wide}]
 set x_expected [expr {$x_middle + $middle_width}]
-set y_north_outer [expr {$core_ury - $tall}]
-set y_north_inner [expr {$core_ury - 2 * $tall}]
-set y_south_inner [expr {$core_lly + $tall}]
-set y_south_outer $core_lly
 
 set x_east_strip [expr {$x_expected + $wide + $macro_halo}]
 

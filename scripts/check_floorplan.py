@@ -18,6 +18,7 @@ ASPECT_TOLERANCE = 0.05
 SCAN_CHAINS = 16
 SCAN_LENGTH_SPREAD = 0.02
 SCAN_MODE_PORT = "scan_mode"
+MACRO_PIN_LAYER = "M4"
 MACRO_COUNTS = {"fakeram_256x64": 36, "fakeram_256x128": 2, "fakeram7_256x32": 8}
 ALLOWED_ORIENTS = {"N", "FN", "FS"}
 EDGE_OF_PREFIX = [
@@ -63,7 +64,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}, "pin_x": []}
+                masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}, "pin_x": [], "pin_y": []}
             elif name is None:
                 continue
             elif words[0] == "SIZE":
@@ -79,6 +80,7 @@ def read_lef(paths):
                 pin = None
             elif words[0] == "RECT" and pin and pin in masters[name]["pins"]:
                 masters[name]["pin_x"].append(float(words[1]))
+                masters[name]["pin_y"].append((float(words[2]) + float(words[4])) / 2)
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return masters
@@ -86,7 +88,7 @@ def read_lef(paths):
 
 def read_def(path):
     """Die, rows, components, pins, nets and supply layers of a DEF file."""
-    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(), "tracks": {}}
     section = None
     statement = []
     with open(path) as handle:
@@ -103,6 +105,8 @@ def read_def(path):
                 elif words[0] == "ROW":
                     x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
                     design["rows"].append((x, y, x + count * step, y))
+                elif words[0] == "TRACKS" and words[1] == "Y":
+                    design["tracks"][words[-2]] = (int(words[2]), int(words[6]))
                 elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                     section = words[0]
                 continue
@@ -211,6 +215,21 @@ def check_macros(report, placed, masters, settings):
     if unplaced:
         return
     boxes = {name: macro_box(entry, masters, dbu) for name, entry in macros.items()}
+
+    # The router reaches an SRAM pin, an M4 square, only when its centre is on an M4 track
+    start, step = placed["tracks"].get(MACRO_PIN_LAYER, (0, 1))
+    off_track = []
+    for name, entry in macros.items():
+        height = round(masters[entry["master"]]["size"][1] * dbu)
+        for offset in masters[entry["master"]]["pin_y"]:
+            y = round(offset * dbu)
+            y = entry["y"] + (height - y if entry["orient"] in ("FS", "S") else y)
+            if (y - start) % step:
+                off_track.append(name)
+                break
+    report.check("macro pins on tracks", MACRO_PIN_LAYER in placed["tracks"] and not off_track,
+                 f"{len(off_track)} macros with pins off the {MACRO_PIN_LAYER} tracks {sorted(off_track)[:3]}" if off_track
+                 else f"every macro pin on an {MACRO_PIN_LAYER} track")
 
     rotated = sorted(f"{name} {entry['orient']}" for name, entry in macros.items() if entry["orient"] not in ALLOWED_ORIENTS)
     report.check("macro orientation", not rotated,
