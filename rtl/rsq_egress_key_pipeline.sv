@@ -278,10 +278,16 @@ module rsq_egress_key_pipeline #(
     return (difference != 10'd0) && !difference[9];
   endfunction
 
+  // Each lane is written through a constant part-select. A variable-base write
+  // becomes a select at a negative offset in the flattened netlist, and simulators
+  // disagree on that, so keys of lanes 1 to 3 never advanced in one of them.
   function automatic logic [63:0] set_lane(input logic [63:0] word, input logic [1:0] lane, input logic [9:0] value);
     logic [63:0] result;
     result = word;
-    result[lane * 16 +: 16] = {6'd0, value};
+    for (int l = 0; l < 4; l++) begin
+      if (lane == l[1:0])
+        result[l * 16 +: 16] = {6'd0, value};
+    end
     return result;
   endfunction
 
