@@ -1076,11 +1076,15 @@
     // step the epoch, then some traffic for the counters
     core_reset_alone(4);
     loop_on = 1'b1;
+    // These flows miss and then hit, so a key can arrive on both return streams
+    // within the decision window. Such a key is left to the order checks.
+    strict = 1'b0;
     make_flows(10, 2);
     for (int i = 0; i < 30; i++)
       void'(flow_packet(random_below(10), random_range(1, 4)));
     wait_quiet(800);
     check_counters();
+    strict = 1'b1;
 
     // memory test, with every input offered a beat meanwhile
     mbist_mode = 1'b1;
