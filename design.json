@@ -38,7 +38,9 @@
       "tb/rsq_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -52,7 +54,8 @@
       "+test=timeout",
       "+test=pressure",
       "+test=soak +seed=1",
-      "+test=soak +seed=2"
+      "+test=soak +seed=2",
+      "+test=cases"
     ]
   },
   "spec": "doc/specification.rst",
