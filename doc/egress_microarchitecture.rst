@@ -12,9 +12,9 @@ sizes are in the specification.
 module                          job
 ==============================  =====================================================
 ``rsq_egress``                  netlist of the units below
-``rsq_egress_stream_fifo``      four-beat FIFO per return stream, with the decided
+``rsq_egress_stream_fifo``      five-beat FIFO per return stream, with the decided
                                 destination of each packet in it
-``rsq_egress_key_pipeline``     E0, E1 and E2, with ``rsq_next_expected`` and
+``rsq_egress_key_pipeline``     E0, EL, E1 and E2, with ``rsq_next_expected`` and
                                 ``rsq_hold_queue_table`` inside
 ``rsq_hold_buffer``             eight ``rsq_hold_bank`` units, ``rsq_hold_writer``,
                                 the header cells and the read ports
@@ -42,47 +42,63 @@ Decision pipeline
 =====  ============================================================================
 stage  work
 =====  ============================================================================
-E0     Picks an event, reads the next-expected word and compares the key with
-       every table entry. The match selects the entry's fields, which are
-       registered for E1.
-E1     Extracts expected from the word, decides, and builds everything E2 does.
+E0     Picks a table event or a first beat and reads its next-expected word. The
+       pick is registered.
+EL     Compares the picked key with every table entry. The match selects the
+       entry's fields, which are registered for E1 with the event's word and
+       its own lane of it.
+E1     Decides, from flops, and builds everything E2 does.
 E2     Writes the table entry and the next-expected buffer, pushes tickets, a job
        and the stream's destination, takes a header cell, queues an append, and
        reads the link of a released header.
 =====  ============================================================================
 
-E0 takes, in this order, a continuation, a table event and a first beat. First
-beats of the two streams are taken in turn when both wait. A continuation is the
-event two cycles behind a release of the same queue, and E0 must take it because
-it carries the link that E2 has just read. Table events are timeouts and queues
-that wait to resume a release. An event is only taken when every FIFO it and the
-two events ahead of it could fill has room, so E1 and E2 never stall. These checks
-are computed a cycle early from flops.
+E0 takes a table event before a first beat, and first beats of the two streams in
+turn when both wait. Table events are timeouts and queues that wait to resume a
+release. An event is only taken when every FIFO it and the events ahead of it
+could fill has room, so E1 and E2 never stall. These checks are computed a cycle
+early from flops.
+
+A continuation is the event two cycles behind a release of the same queue. It
+carries the link that E2 has just read, so it enters EL directly and takes it
+from the picked event, which waits in its register. E0 picks nothing while that
+register is full and a continuation is due. A continuation needs neither the
+compare nor a read: its entry and its word are the ones E2 writes in that cycle.
+
+EL was added in front of the decision to keep the choice of event out of the
+table compare and the next-expected macro out of E1. It costs one cycle on both
+latencies and one beat in each stream FIFO (see Latency).
 
 Back-to-back events of one key see each other through bypasses. The table still
-holds the old entry while E1 and E2 are deciding on it, so the register that E0
-loads for E1 takes the new entry from E1 (newest) or from E2 when the keys match.
-The next-expected read is forwarded the same way, from the write buffer and from
-E2's write of the same cycle in E0, and from E2's write again in E1.
+holds the old entry while E1 and E2 are deciding on it. EL takes E2's entry when
+E2 writes the same key. An entry that E1 writes reaches the next event at the
+start of its own E1: EL registers whether the keys match, and E1 then takes the
+entry from E2 instead of the lookup register, so no decision feeds EL. The
+next-expected word is forwarded from the write buffer and from E2's write in E0,
+from E2's writes while the picked event waits, and from E2's write again in E1.
+In E1 only the same key changes the event's own lane, so expected comes from a
+flop or from E2's new value, and the whole forwarded word matters only for the
+word that the event writes back.
 
 For example, single-beat packets 7 and 8 of key 0x123 arrive back to back:
 
-=====  ================  ================  ================
-cycle  E0                E1                E2
-=====  ================  ================  ================
+=====  ================  ================  ================  ================
+cycle  E0                EL                E1                E2
+=====  ================  ================  ================  ================
 1      7 (reads word)
-2      8 (reads word)    7: expected 7,
-                         in order, new 8
-3                        8: sees 8 from    7 writes 8
-                         E2's write
-4                                          8 writes 9
-=====  ================  ================  ================
+2      8 (reads word)    7
+3                        8: same key as    7: expected 7,
+                         E1                in order, new 8
+4                                          8: takes 8 from   7 writes 8
+                                           E2
+5                                                            8 writes 9
+=====  ================  ================  ================  ================
 
 The next-expected state sits in four 256x64 macros (bank ``key[1:0]``, word
 ``key[9:2]``, lane ``key[11:10]``). E2 writes whole words into a 12-entry buffer. A
 write to a word that is already waiting replaces it, and every bank that E0 is
 not reading takes one waiting word per cycle. E0 keeps two words of the buffer
-free for the continuations that it cannot refuse. With keys spread by CRC-16 the
+free for the continuations, which it cannot refuse. With keys spread by CRC-16 the
 buffer rarely holds more than three words.
 
 E1 needs expected only for the window and for equalities. Held packets and the
@@ -95,7 +111,7 @@ Hold-queue table
 ----------------
 
 Entries are flops, one clock gate each, written whole by E2. The key is compared
-in E0 and the fields are selected by the match there.
+in EL and the fields are selected by the match there.
 
 ==================  ====  ==========================================================
 field               bits  meaning
@@ -114,12 +130,15 @@ cell count          11    kept beside the entry, see below
 
 That is 126 bits an entry. The cell count grows by the packet's cells when its
 header is written and shrinks when the engine gives a released packet's cells
-back, through one adder for each. A give-up clears it. The count therefore sees a
-packet from the cycle after its last beat, which is the only place where it
-differs from the cells a queue holds.
+back, through one adder for each. A give-up clears it. The writer's report of a
+finished packet is registered before it reaches the adder, because it waits on
+the release walk's claim of the bank, which comes late from a link macro. The
+count therefore sees a packet from the second cycle after its header is written,
+which is the only place where it differs from the cells a queue holds.
 
-The table offers the lowest and the highest free entry. E1 takes the lowest unless
-E2 is allocating it in the same cycle, whatever key that is for.
+The table offers the lowest and the highest free entry, each found by a tree of
+pairs. E1 takes the lowest unless E2 is allocating it in the same cycle, whatever
+key that is for.
 
 A timebase steps every ``TICK_DIV`` + 1 core cycles. The scanner visits one entry
 per cycle and offers a timeout when ``now - stamp`` has reached ``TIMEOUT_TICKS``,
@@ -263,6 +282,13 @@ header cell, and at each change of bank and at the last beat it frees a run.
 Freed runs wait in a FIFO of four and enter their bank's link queue one per
 cycle.
 
+Whether the walk reads in a cycle is known late, from the link that has just
+come out of a macro, so it is kept out of register enables where it can be.
+The beat's fields, the released packet's queue and cell count, and the walk's
+address register load every cycle and count only with their valid bits, and a
+cycle's freed runs fill the next two places of their FIFO, the earlier one
+first, so only the data and the pointers wait on the read.
+
 A drain walks both chains and always takes the packet nearer expected. Its last
 packet closes the group ticket.
 
@@ -310,14 +336,23 @@ Latency
 =====================  ===================================================  ======
 path                   cycles                                               bound
 =====================  ===================================================  ======
-fast path              accepted 0, E0 1, E1 2, E2 3, merge 4, on ``tm`` 5   6
+fast path              accepted 0, E0 1, EL 2, E1 3, E2 4, merge 5,         6
+                       on ``tm`` 6
 held packet            decision 0, header read 1, first data read 2,        5
-                       merge 3, on ``tm`` 4
+                       merge 3, on ``tm`` 4, counted from the accept cycle
+                       plus 2, which is one before E1
 =====================  ===================================================  ======
 
-The decision is E1. For an in-order trigger that is the accept cycle plus 2, as
-the interface contract defines it. The held figure holds when nothing is ahead in
-the merge, from any bank.
+The decision is E1. The interface contract counts it, for an in-order trigger, as
+the accept cycle plus 2, which EL has moved one cycle before E1, so the held
+figure is 5 at the bound. It holds when nothing is ahead in the merge, from any
+bank. Both latencies are now at their bounds, so a further stage in front of E2,
+or between a header read and the first data read, does not fit.
+
+A first beat enters its stream FIFO when E0 picks it, and the merge can take it
+four cycles later, when E2 has pushed its destination. With one beat pushed and
+one popped each cycle the FIFO then holds four beats at the start of a cycle, so
+it needs a fifth place to take a beat in every cycle.
 
 
 Hazards
@@ -326,11 +361,13 @@ Hazards
 ==================================================  ===========================================================
 hazard                                              handling
 ==================================================  ===========================================================
-back-to-back events of one key                      E1 and E2 results bypassed into the E1 lookup register,
-                                                    next-expected forwarded in E0 and E1
+back-to-back events of one key                      E2's entry bypassed into the lookup register, E1's taken
+                                                    from E2 at the start of the next E1, next-expected
+                                                    forwarded in E0, while an event waits, and in E1
 two keys allocating in consecutive cycles           E1 skips the entry E2 allocates, using the second free entry
 timeout meets an arrival or a release               the scanner skips releasing entries, E1 drops a stale stamp
 next chain head unknown after a release             E2 reads the head's link, the continuation brings it to E1
+                                                    through EL, ahead of the picked event
 give-up in the cycle after a release                the drain's pending chain is written with the continuation's
                                                     link as E2 pushes the job
 release reaches a packet still being written        the release is deferred with expected on the packet, and the

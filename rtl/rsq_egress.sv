@@ -81,8 +81,8 @@ module rsq_egress #(
   logic [1:0][7:0]    dest_queue;
   logic [1:0]         merge_pop;
   logic [1:0]         writer_pop;
-  logic [1:0][3:0]    busy_valid;
-  logic [1:0][3:0][10:0] busy_cell;
+  logic [1:0][4:0]    busy_valid;
+  logic [1:0][4:0][10:0] busy_cell;
 
   // tickets
   logic               ticket_first_valid;

@@ -64,8 +64,8 @@ module rsq_egress_key_pipeline #(
   input  logic                header_ok,
   input  logic [11:0]         free_cells,
 
-  input  logic [9:0]          busy_valid,
-  input  logic [9:0][10:0]    busy_cell,
+  input  logic [11:0]         busy_valid,
+  input  logic [11:0][10:0]   busy_cell,
   input  logic                packet_end,
   input  logic                commit_valid,
   input  logic [7:0]          commit_queue,
@@ -146,6 +146,7 @@ module rsq_egress_key_pipeline #(
     logic        table_write;
     logic        allocate;
     logic        count_clear;
+    logic [10:0] cells;
     entry_t      entry;
     ticket_t     ticket_first;
     ticket_t     ticket_second;
@@ -154,6 +155,7 @@ module rsq_egress_key_pipeline #(
     logic        dest_stream;
     logic        dest_hold;
     logic        ne_write;
+    logic [9:0]  ne_value;
     logic [63:0] ne_data;
     logic        header_take;
     logic [10:0] header_cell;
@@ -176,6 +178,7 @@ module rsq_egress_key_pipeline #(
   // E0
   logic        continue_now;
   logic        table_event_ok;
+  logic        resume_ok;
   logic [1:0]  arrival_ok;
   logic        arrival_pick;
   logic        last_arrival;
@@ -188,6 +191,26 @@ module rsq_egress_key_pipeline #(
   logic [1:0]  e0_type;
   logic [11:0] e0_key;
   logic        event_take;
+
+  // the event E0 picked, waiting for its lookup, with its next-expected word
+  logic        pick_open;
+  logic        pick_valid;
+  logic        pick_fresh;
+  logic [1:0]  pick_type;
+  logic        pick_stream;
+  logic [11:0] pick_key;
+  logic [9:0]  pick_seq;
+  logic [1:0]  pick_epoch;
+  logic [7:0]  pick_index;
+  logic [11:0] pick_stamp;
+  logic [63:0] pick_word;
+  logic [63:0] pick_word_now;
+  logic [63:0] read_word;
+
+  // lookup
+  logic        look_valid;
+  logic [11:0] look_key;
+  logic        proceed;
 
   // table scanner events
   logic        event_valid;
@@ -206,6 +229,9 @@ module rsq_egress_key_pipeline #(
   logic [7:0]  e1_index;
   logic [11:0] e1_stamp;
   logic [63:0] e1_word;
+  logic [9:0]  e1_expected;
+  logic        word_follow;
+  logic [63:0] expected_word;
   logic [4:0]  ne_count;
 
   // table lookup in E0, and as registered for E1
@@ -214,6 +240,7 @@ module rsq_egress_key_pipeline #(
   logic        table_releasing;
   logic        table_resume;
   logic        follow;
+  logic        follow_hit;
   logic [11:0] table_stamp;
   rest_t       table_rest;
   logic [10:0] table_count;
@@ -309,28 +336,33 @@ module rsq_egress_key_pipeline #(
   // is still in the stream FIFO, which holds no more than that.
   // The checks are made a cycle early, counting the event chosen now as in
   // flight, so that E0 starts its choice from flops.
-  assign in_flight = {1'b0, e0_valid} + {1'b0, e1_valid};
+  assign in_flight = {1'b0, e0_valid} + {1'b0, pick_valid} + {1'b0, continue_now} + {1'b0, e1_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       tickets_ok  <= 1'b0;
       jobs_ok     <= 1'b0;
+      resume_ok   <= 1'b0;
       expected_ok <= 1'b0;
       enabled     <= 1'b0;
     end else begin
       tickets_ok  <= {1'b0, ticket_count} + {5'd0, e2_valid & e2.ticket_first.valid} + {5'd0, e2_valid & e2.ticket_second.valid} + {3'd0, in_flight, 1'b0} <= 6'(TICKETS - 2);
       jobs_ok     <= {1'b0, job_count} + {4'd0, e2_valid & e2.job.valid} + {3'd0, in_flight} <= 5'(JOBS - 1);
+      resume_ok   <= {1'b0, job_count} + {4'd0, e2_valid & e2.job.valid} <= 5'(JOBS - 5);
       expected_ok <= {1'b0, ne_count} + {5'd0, e2_valid & e2.ne_write} + {4'd0, in_flight} <= 6'(NE_BUFFER - 2);
       enabled <= ports_enable;
     end
   end
 
-  assign continue_now   = e2_valid & e2.proceed;
-  assign table_event_ok = event_valid & enabled & tickets_ok & expected_ok & jobs_ok & (~event_resume | (job_count <= 4'(JOBS - 5)));
+  // A continuation goes straight to the lookup, so E0 picks only while the
+  // pick register will be free.
+  assign continue_now   = proceed;
+  assign pick_open      = ~pick_valid | ~continue_now;
+  assign table_event_ok = event_valid & pick_open & enabled & tickets_ok & expected_ok & jobs_ok & (~event_resume | resume_ok);
 
   always_comb begin
     for (int s = 0; s < 2; s++)
-      arrival_ok[s] = first_valid[s] & stream_space[s] & enabled & tickets_ok & jobs_ok & expected_ok;
+      arrival_ok[s] = first_valid[s] & stream_space[s] & pick_open & enabled & tickets_ok & jobs_ok & expected_ok;
   end
 
   always_comb begin
@@ -346,11 +378,7 @@ module rsq_egress_key_pipeline #(
     e0_valid   = 1'b0;
     e0_type    = EVENT_ARRIVAL;
     e0_key     = first_tag[arrival_pick][11:0];
-    if (continue_now) begin
-      e0_valid = 1'b1;
-      e0_type  = EVENT_CONTINUE;
-      e0_key   = e2.key;
-    end else if (table_event_ok) begin
+    if (table_event_ok) begin
       e0_valid   = 1'b1;
       e0_type    = event_resume ? EVENT_RESUME : EVENT_TIMEOUT;
       e0_key     = event_key;
@@ -361,25 +389,86 @@ module rsq_egress_key_pipeline #(
     end
   end
 
+  // picked event
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      e1_valid     <= 1'b0;
+      pick_valid   <= 1'b0;
+      pick_fresh   <= 1'b0;
       last_arrival <= 1'b0;
     end else begin
-      e1_valid <= e0_valid;
+      if (pick_open)
+        pick_valid <= e0_valid;
+      pick_fresh <= pick_open & e0_valid;
       if (|take_first)
         last_arrival <= arrival_pick;
     end
   end
 
   always_ff @(posedge clk) begin
-    e1_type   <= e0_type;
-    e1_stream <= arrival_pick;
-    e1_key    <= e0_key;
-    e1_seq    <= first_tag[arrival_pick][21:12];
-    e1_epoch  <= first_tag[arrival_pick][23:22];
-    e1_index  <= continue_now ? e2.index : event_index;
-    e1_stamp  <= event_stamp;
+    if (pick_open) begin
+      pick_type   <= e0_type;
+      pick_stream <= arrival_pick;
+      pick_key    <= e0_key;
+      pick_seq    <= first_tag[arrival_pick][21:12];
+      pick_epoch  <= first_tag[arrival_pick][23:22];
+      pick_index  <= event_index;
+      pick_stamp  <= event_stamp;
+    end
+  end
+
+  // The next-expected word is read in E0 and kept with the picked event. Each
+  // cycle that the event waits, E2's write of the same word replaces it.
+  always_comb begin
+    if (pick_fresh)
+      pick_word_now = read_word;
+    else if (e2_valid && e2.ne_write && e2.key[9:0] == pick_key[9:0])
+      pick_word_now = e2.ne_data;
+    else
+      pick_word_now = pick_word;
+  end
+
+  always_ff @(posedge clk) begin
+    pick_word <= pick_word_now;
+  end
+
+  // Lookup: a continuation, else the picked event. A continuation's word is
+  // the one E2 writes in this cycle, for the release that sent it, and its
+  // entry is the one E2 writes, so only the picked key goes to the compare.
+  // A continuation has its own flop, because E2's valid bit reaches too far.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      proceed <= 1'b0;
+    else
+      proceed <= n.valid & n.proceed;
+  end
+
+  assign look_valid = continue_now | pick_valid;
+  assign look_key   = continue_now ? e2.key : pick_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      e1_valid <= 1'b0;
+    else
+      e1_valid <= look_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    e1_type   <= continue_now ? EVENT_CONTINUE : pick_type;
+    e1_stream <= pick_stream;
+    e1_key    <= look_key;
+    e1_seq    <= pick_seq;
+    e1_epoch  <= pick_epoch;
+    e1_index  <= continue_now ? e2.index : pick_index;
+    e1_stamp  <= pick_stamp;
+    e1_word   <= continue_now ? e2.ne_data : pick_word_now;
+  end
+
+  // The event's own lane is taken out here, so E1 starts from flops
+  always_ff @(posedge clk) begin
+    if (continue_now)
+      e1_expected <= e2.ne_value;
+    else
+      e1_expected <= pick_word_now[pick_key[11:10] * 16 +: 10];
   end
 
   // next-expected state
@@ -393,7 +482,7 @@ module rsq_egress_key_pipeline #(
     .init_done    (init_done),
     .read         (e0_valid),
     .read_key     (e0_key),
-    .read_word    (e1_word),
+    .read_word    (read_word),
     .write        (e2_valid & e2.ne_write),
     .write_bank   (e2.key[1:0]),
     .write_word   (e2.key[9:2]),
@@ -412,7 +501,7 @@ module rsq_egress_key_pipeline #(
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .flush            (flush),
-    .probe_key        (e0_key),
+    .probe_key        (pick_key),
     .lookup_hit       (table_hit),
     .lookup_index     (table_index),
     .lookup_releasing (table_releasing),
@@ -451,29 +540,29 @@ module rsq_egress_key_pipeline #(
     .event_take       (event_take)
   );
 
-  // The lookup is registered for E1. An entry that E1 or E2 writes in this
-  // cycle is taken from them, since the table still holds its old value; E1
-  // is newer.
-  assign probe_same = e2_valid & e2.table_write & (e2.entry.key == e0_key);
-  assign follow     = e1_valid & n.table_write & (e1_key == e0_key);
+  // The lookup is registered for E1. The table still holds the old value of an
+  // entry that E2 writes in this cycle, so E2's entry is taken instead. An
+  // entry that E1 writes reaches the next event at the start of its own E1,
+  // from E2, which keeps the decision out of this register's input.
+  assign probe_same = continue_now | (e2_valid & e2.table_write & (e2.entry.key == pick_key));
 
   always_ff @(posedge clk) begin
-    if (follow) begin
-      lookup_hit       <= n.entry.valid;
-      lookup_index     <= n.index;
-      lookup_releasing <= n.entry.releasing;
-      lookup_resume    <= n.entry.resume;
-      lookup_stamp     <= n.entry.stamp;
-      lookup_rest      <= n.entry.rest;
-      lookup_count     <= n.allocate ? 11'd0 : lookup_count;
-    end else if (probe_same) begin
+    follow      <= e1_valid & (e1_key == look_key);
+    word_follow <= e1_valid & (e1_key[9:0] == look_key[9:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_same) begin
       lookup_hit       <= e2.entry.valid;
       lookup_index     <= e2.index;
       lookup_releasing <= e2.entry.releasing;
       lookup_resume    <= e2.entry.resume;
       lookup_stamp     <= e2.entry.stamp;
       lookup_rest      <= e2.entry.rest;
-      lookup_count     <= e2.allocate ? 11'd0 : table_count;
+      if (continue_now)
+        lookup_count <= e2.cells;
+      else
+        lookup_count <= e2.allocate ? 11'd0 : table_count;
     end else begin
       lookup_hit       <= table_hit;
       lookup_index     <= table_index;
@@ -486,18 +575,26 @@ module rsq_egress_key_pipeline #(
   end
 
   // E1: the entry as the events ahead of it leave it, then the decision
+  assign follow_hit = follow & e2_valid & e2.table_write;
+
   always_comb begin
-    x.valid     = lookup_hit;
-    x.key       = e1_key;
-    x.releasing = lookup_releasing;
-    x.resume    = lookup_resume;
-    x.stamp     = lookup_stamp;
-    x.rest      = lookup_rest;
+    if (follow_hit) begin
+      x     = e2.entry;
+      index = e2.index;
+      cells = e2.allocate ? 11'd0 : e2.cells;
+    end else begin
+      x.valid     = lookup_hit;
+      x.key       = e1_key;
+      x.releasing = lookup_releasing;
+      x.resume    = lookup_resume;
+      x.stamp     = lookup_stamp;
+      x.rest      = lookup_rest;
+      index       = lookup_index;
+      cells       = lookup_count;
+    end
   end
 
-  assign hit   = lookup_hit;
-  assign index = lookup_index;
-  assign cells = lookup_count;
+  assign hit = x.valid;
 
   // E2 may be allocating the first free entry in this very cycle
   assign free_found = (e2_valid & e2.allocate & (e2.index == free_first)) ? free_second_found : free_first_found;
@@ -506,7 +603,12 @@ module rsq_egress_key_pipeline #(
   // Held packets and the arriving one all lie less than 512 ahead of expected,
   // so their order follows from their own difference and expected is needed
   // only for the window and the equalities.
-  assign expected = e1_word[e1_key[11:10] * 16 +: 10];
+  // E2 writes the word of the event just ahead in this cycle
+  // E2 writes the word of the event just ahead in this cycle. Only the same
+  // key changes this event's own lane, and the other lanes matter only for
+  // the word that this event writes back.
+  assign expected_word = (word_follow && e2_valid && e2.ne_write) ? e2.ne_data : e1_word;
+  assign expected      = (follow && e2_valid && e2.ne_write) ? e2.ne_value : e1_expected;
   assign distance = e1_seq - expected;
   assign seq_plus_one = e1_seq + 10'd1;
   assign seq_plus_two = e1_seq + 10'd2;
@@ -536,7 +638,7 @@ module rsq_egress_key_pipeline #(
       if (e1_type == EVENT_CONTINUE && x.rest.pending && x.rest.release_chain == c[0])
         head_cell[c] = link_result[10:0];
       head_busy[c] = e2_valid & e2.dest_hold & (e2.header_cell == head_cell[c]);
-      for (int i = 0; i < 10; i++)
+      for (int i = 0; i < 12; i++)
         head_busy[c] = head_busy[c] | (busy_valid[i] & (busy_cell[i] == head_cell[c]));
     end
   end
@@ -565,6 +667,7 @@ module rsq_egress_key_pipeline #(
     n.valid          = e1_valid;
     n.key            = e1_key;
     n.index          = index;
+    n.cells          = cells;
     n.entry          = x;
     expected_next    = expected;
     release_expected = expected_plus_one;
@@ -756,7 +859,8 @@ module rsq_egress_key_pipeline #(
       end
     end
 
-    n.ne_data = set_lane(e1_word, e1_key[11:10], expected_next);
+    n.ne_value = expected_next;
+    n.ne_data  = set_lane(expected_word, e1_key[11:10], expected_next);
   end
 
   // E2; only its valid bit is reset, everything else is qualified by it

@@ -1,8 +1,8 @@
 // Beat FIFO of one return stream, with the decided destination of each packet
 
 module rsq_egress_stream_fifo #(
-  parameter int DEPTH   = 4,
-  parameter int PACKETS = 4
+  parameter int DEPTH   = 5,
+  parameter int PACKETS = 5
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -50,9 +50,13 @@ module rsq_egress_stream_fifo #(
 
   // beats
   beat_t            beats [DEPTH];
-  logic [1:0]       beat_read;
-  logic [1:0]       beat_write;
-  logic [2:0]       beat_fill;
+  localparam int BEAT_W   = $clog2(DEPTH);
+  localparam int FILL_W   = $clog2(DEPTH + 1);
+  localparam int PACKET_W = $clog2(PACKETS);
+
+  logic [BEAT_W-1:0] beat_read;
+  logic [BEAT_W-1:0] beat_write;
+  logic [FILL_W-1:0] beat_fill;
   logic             push;
   logic [DEPTH-1:0] beat_clk;
   beat_t            in_beat;
@@ -63,11 +67,11 @@ module rsq_egress_stream_fifo #(
   logic [PACKETS-1:0]       packet_hold;
   logic [PACKETS-1:0][10:0] packet_header;
   logic [PACKETS-1:0][7:0]  packet_queue;
-  logic [1:0]               packet_read;
-  logic [1:0]               packet_write;
+  logic [PACKET_W-1:0]      packet_read;
+  logic [PACKET_W-1:0]      packet_write;
   logic                     packet_pop;
 
-  assign space    = beat_fill < 3'(DEPTH);
+  assign space    = beat_fill < FILL_W'(DEPTH);
   assign in_ready = space & (~in_sop | take_first);
   assign push     = in_valid & in_ready;
 
@@ -79,22 +83,22 @@ module rsq_egress_stream_fifo #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      beat_read  <= 2'd0;
-      beat_write <= 2'd0;
-      beat_fill  <= 3'd0;
+      beat_read  <= '0;
+      beat_write <= '0;
+      beat_fill  <= '0;
     end else begin
       if (push)
-        beat_write <= (beat_write == 2'(DEPTH - 1)) ? 2'd0 : beat_write + 2'd1;
+        beat_write <= (beat_write == BEAT_W'(DEPTH - 1)) ? '0 : beat_write + 1'b1;
       if (pop)
-        beat_read <= (beat_read == 2'(DEPTH - 1)) ? 2'd0 : beat_read + 2'd1;
-      beat_fill <= beat_fill + {2'd0, push} - {2'd0, pop};
+        beat_read <= (beat_read == BEAT_W'(DEPTH - 1)) ? '0 : beat_read + 1'b1;
+      beat_fill <= beat_fill + FILL_W'(push) - FILL_W'(pop);
     end
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_beat
     rsq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (beat_write == 2'(i))),
+      .enable      (push & (beat_write == BEAT_W'(i))),
       .test_enable (scan_en),
       .gated_clk   (beat_clk[i])
     );
@@ -108,8 +112,17 @@ module rsq_egress_stream_fifo #(
     assign beats[i] = stored;
   end
 
-  assign out_beat   = beats[beat_read];
-  assign head_valid = beat_fill != 3'd0;
+  // heads, as an OR of the entries that match the pointer, so that no read
+  // can pass the last entry and no entry waits on another
+  always_comb begin
+    out_beat = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (beat_read == BEAT_W'(i))
+        out_beat = out_beat | beats[i];
+    end
+  end
+
+  assign head_valid = beat_fill != '0;
   assign head_data  = out_beat.data;
   assign head_sop   = out_beat.sop;
   assign head_eop   = out_beat.eop;
@@ -122,16 +135,16 @@ module rsq_egress_stream_fifo #(
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       packet_valid <= '0;
-      packet_read  <= 2'd0;
-      packet_write <= 2'd0;
+      packet_read  <= '0;
+      packet_write <= '0;
     end else begin
       if (dest_push) begin
         packet_valid[packet_write] <= 1'b1;
-        packet_write <= (packet_write == 2'(PACKETS - 1)) ? 2'd0 : packet_write + 2'd1;
+        packet_write <= (packet_write == PACKET_W'(PACKETS - 1)) ? '0 : packet_write + 1'b1;
       end
       if (packet_pop) begin
         packet_valid[packet_read] <= 1'b0;
-        packet_read <= (packet_read == 2'(PACKETS - 1)) ? 2'd0 : packet_read + 2'd1;
+        packet_read <= (packet_read == PACKET_W'(PACKETS - 1)) ? '0 : packet_read + 1'b1;
       end
     end
   end
@@ -144,10 +157,20 @@ module rsq_egress_stream_fifo #(
     end
   end
 
-  assign dest_valid  = packet_valid[packet_read];
-  assign dest_hold   = packet_hold[packet_read];
-  assign dest_header = packet_header[packet_read];
-  assign dest_queue  = packet_queue[packet_read];
+  always_comb begin
+    dest_valid  = 1'b0;
+    dest_hold   = 1'b0;
+    dest_header = '0;
+    dest_queue  = '0;
+    for (int i = 0; i < PACKETS; i++) begin
+      if (packet_read == PACKET_W'(i)) begin
+        dest_valid  = dest_valid | packet_valid[i];
+        dest_hold   = dest_hold | packet_hold[i];
+        dest_header = dest_header | packet_header[i];
+        dest_queue  = dest_queue | packet_queue[i];
+      end
+    end
+  end
 
   // headers the writer still owns
   assign busy_valid = packet_valid & packet_hold;

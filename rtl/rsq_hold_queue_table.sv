@@ -75,6 +75,9 @@ module rsq_hold_queue_table #(
   logic [7:0]                     second_index;
 
   // cell counts
+  logic        counted_valid;
+  logic [7:0]  counted_queue;
+  logic [10:0] counted_cells;
   logic [10:0] commit_base;
   logic [10:0] release_base;
   logic [10:0] commit_sum;
@@ -123,25 +126,34 @@ module rsq_hold_queue_table #(
 
   // Two free entries are offered, the lowest and the highest, because E2 may be
   // allocating the first in the cycle that E1 needs one.
-  // lowest and highest free entry, both by priority from one end
+  // lowest and highest free entry, each by a tree of pairs
   always_comb begin
-    found_one    = 1'b0;
-    found_two    = 1'b0;
-    first_index  = 8'd0;
-    second_index = 8'd0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!valid_next[i]) begin
-        found_one   = 1'b1;
-        first_index = 8'(i);
-      end
-    end
+    logic [255:0]      low_found;
+    logic [255:0][7:0] low_index;
+    logic [255:0]      high_found;
+    logic [255:0][7:0] high_index;
+    low_found  = '0;
+    low_index  = '0;
+    high_found = '0;
+    high_index = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (!valid_next[i]) begin
-        found_two    = 1'b1;
-        second_index = 8'(i);
+      low_found[i]  = ~valid_next[i];
+      low_index[i]  = 8'(i);
+      high_found[i] = ~valid_next[i];
+      high_index[i] = 8'(i);
+    end
+    for (int width = 1; width < ENTRIES; width = width * 2) begin
+      for (int i = 0; i + width < ENTRIES; i = i + 2 * width) begin
+        low_index[i]  = low_found[i] ? low_index[i] : low_index[i + width];
+        low_found[i]  = low_found[i] | low_found[i + width];
+        high_index[i] = high_found[i + width] ? high_index[i + width] : high_index[i];
+        high_found[i] = high_found[i] | high_found[i + width];
       end
     end
-    found_two = free_pairs[1];
+    found_one    = low_found[0];
+    first_index  = low_index[0];
+    found_two    = free_pairs[1];
+    second_index = high_index[0];
   end
 
   // at least one and at least two free entries, by a tree of pairs
@@ -215,20 +227,31 @@ module rsq_hold_queue_table #(
     assign rest[i]      = stored_rest;
   end
 
-  // cell counts: one adder for the writer, one for the engine
+  // Cell counts: one adder for the writer, one for the engine. A finished
+  // packet is counted a cycle after the writer reports it, because the report
+  // waits on the release walk's late claim of the bank.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      counted_valid <= 1'b0;
+    else
+      counted_valid <= commit_valid;
+    counted_queue <= commit_queue;
+    counted_cells <= commit_cells;
+  end
+
   always_comb begin
     commit_base  = '0;
     release_base = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      commit_base  = commit_base | ((commit_queue == 8'(i)) ? count[i] : 11'd0);
+      commit_base  = commit_base | ((counted_queue == 8'(i)) ? count[i] : 11'd0);
       release_base = release_base | ((release_queue == 8'(i)) ? count[i] : 11'd0);
     end
   end
 
-  assign same_queue         = commit_valid & release_valid & (commit_queue == release_queue);
-  assign commit_sum         = commit_base + commit_cells;
+  assign same_queue         = counted_valid & release_valid & (counted_queue == release_queue);
+  assign commit_sum         = commit_base + counted_cells;
   assign release_difference = (release_base > release_cells) ? release_base - release_cells : 11'd0;
-  assign both_sum           = {1'b0, commit_base} + {1'b0, commit_cells};
+  assign both_sum           = {1'b0, commit_base} + {1'b0, counted_cells};
   assign both_result        = (both_sum > {1'b0, release_cells}) ? 11'(both_sum - {1'b0, release_cells}) : 11'd0;
 
   always_ff @(posedge clk) begin
@@ -238,9 +261,9 @@ module rsq_hold_queue_table #(
       for (int i = 0; i < ENTRIES; i++) begin
         if (count_clear && write_index == 8'(i))
           count[i] <= 11'd0;
-        else if (same_queue && commit_queue == 8'(i))
+        else if (same_queue && counted_queue == 8'(i))
           count[i] <= both_result;
-        else if (commit_valid && commit_queue == 8'(i))
+        else if (counted_valid && counted_queue == 8'(i))
           count[i] <= commit_sum;
         else if (release_valid && release_queue == 8'(i))
           count[i] <= release_difference;
@@ -255,7 +278,7 @@ module rsq_hold_queue_table #(
   // A queue that waits to release is visited next: at once when E2 defers it,
   // or when the writer finishes one of its packets. The scanner waits on a due
   // entry while its offer is still pending, so no due queue is passed over.
-  assign commit_hint = commit_valid & resume[commit_queue[INDEX_W-1:0]];
+  assign commit_hint = counted_valid & resume[counted_queue[INDEX_W-1:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -265,7 +288,7 @@ module rsq_hold_queue_table #(
       if (hint_valid)
         scan_index <= hint_index[INDEX_W-1:0];
       else if (commit_hint)
-        scan_index <= commit_queue[INDEX_W-1:0];
+        scan_index <= counted_queue[INDEX_W-1:0];
       else if (event_valid && !event_take && scan_due)
         scan_index <= scan_index;
       else

@@ -27,8 +27,8 @@ module rsq_release_engine #(
   input  logic                link_read,
   input  logic [2:0]          link_read_bank,
   input  logic [7:0]          forced,
-  input  logic [9:0]          busy_valid,
-  input  logic [9:0][10:0]    busy_cell,
+  input  logic [11:0]         busy_valid,
+  input  logic [11:0][10:0]   busy_cell,
 
   input  logic                grant,
   input  logic                room,
@@ -171,14 +171,15 @@ module rsq_release_engine #(
   logic [2:0]      free_fill;
   logic            free_room;
   logic            free_pop;
-  logic [1:0]      free_write_one;
   logic [1:0]      free_write_next;
+  logic [1:0]      free_write_after;
+  run_t            free_early;
   logic            beat_clk;
 
-  function automatic logic is_busy(input logic [10:0] probe, input logic [9:0] valid, input logic [9:0][10:0] cells);
+  function automatic logic is_busy(input logic [10:0] probe, input logic [11:0] valid, input logic [11:0][10:0] cells);
     logic result;
     result = 1'b0;
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 12; i++) begin
       if (valid[i] && cells[i] == probe)
         result = 1'b1;
     end
@@ -402,13 +403,14 @@ module rsq_release_engine #(
     end
   end
 
+  // After a read the next cell comes from the link, so the address register
+  // may load every cycle and keeps the late read out of its enable.
   always_ff @(posedge clk) begin
     if (read)
       walk_remaining <= current_remaining - 9'd1;
     else
       walk_remaining <= current_remaining;
-    if (!read)
-      walk_address <= address;
+    walk_address <= address;
   end
 
   rsq_clock_gate u_walk_gate (
@@ -422,24 +424,23 @@ module rsq_release_engine #(
     walk_packet <= load_packet;
   end
 
-  // beat to the merge, with the data one cycle behind from the macros
+  // Beat to the merge, with the data one cycle behind from the macros. The
+  // beat's fields count only with beat_valid, so they load without the read.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= read;
     end
-    if (read) begin
-      beat_sop   <= current_first;
-      beat_eop   <= last_beat;
-      beat_empty <= last_beat ? current_packet.empty : 5'd0;
-      beat_end   <= last_beat & current_packet.last;
-    end
+    beat_sop   <= current_first;
+    beat_eop   <= last_beat;
+    beat_empty <= last_beat ? current_packet.empty : 5'd0;
+    beat_end   <= last_beat & current_packet.last;
   end
 
   rsq_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (read & current_first),
+    .enable      ((walk_active | loading) & current_first),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
@@ -454,10 +455,8 @@ module rsq_release_engine #(
       release_valid <= 1'b0;
     else
       release_valid <= read & last_beat & current_packet.counted;
-    if (read && last_beat) begin
-      release_queue <= current_packet.queue_id;
-      release_cells <= {2'd0, current_packet.beats} + 11'd1;
-    end
+    release_queue <= current_packet.queue_id;
+    release_cells <= {2'd0, current_packet.beats} + 11'd1;
   end
 
   // freed runs: the header at the first beat, a run at each bank change and at
@@ -494,9 +493,10 @@ module rsq_release_engine #(
   // free FIFO, two in and one out
   assign free_room = free_fill <= 3'(FREES - 2);
 
-  assign free_pop        = free_valid & free_ready;
-  assign free_write_one  = free_write + {1'b0, free_first.valid};
-  assign free_write_next = free_write_one + {1'b0, free_second.valid};
+  assign free_pop         = free_valid & free_ready;
+  assign free_write_next  = free_write + {1'b0, free_first.valid} + {1'b0, free_second.valid};
+  assign free_write_after = free_write + 2'd1;
+  assign free_early       = free_first.valid ? free_first : free_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -511,11 +511,16 @@ module rsq_release_engine #(
     end
   end
 
+  // A cycle's frees fill the next two places, the earlier one first. Every
+  // empty place at the write pointer loads whatever is offered, so the late
+  // read decides only the data and the pointers, not the enables.
   always_ff @(posedge clk) begin
-    if (free_first.valid)
-      frees[free_write] <= free_first;
-    if (free_second.valid)
-      frees[free_write_one] <= free_second;
+    for (int i = 0; i < FREES; i++) begin
+      if (free_write == 2'(i) && free_fill < 3'(FREES))
+        frees[i] <= free_early;
+      if (free_write_after == 2'(i) && free_fill < 3'(FREES - 1))
+        frees[i] <= free_second;
+    end
   end
 
   assign free_valid  = free_fill != 3'd0;
