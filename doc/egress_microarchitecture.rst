@@ -388,12 +388,33 @@ tm back-pressure                                    reads granted against the st
 Open points
 -----------
 
-These were measured with the project testbench (all eleven runs pass) and a trial
-synthesis at 128 hold queues.
+These were measured with the project testbench (all twelve runs pass, and the
+other runs also at seeds 3 to 6) and with trial synthesis of the whole block.
 
-* The trial synthesis estimates the worst egress paths at about -55 ps, in E0
-  (choice of event, key compare over 128 entries, field select), and -50 ps from
-  a header read to the first data cell's address and its forwarding compare.
-* The block comes to about 99,400 cells at 128 hold queues, of which the table
-  is about 17,000 flops with their select logic, so ``HOLD_QUEUES`` must come
-  down to meet the block's size.
+* Timing. With the flow's constraints, synthesis finds the clock out of reach
+  and relaxes every path to its worst, so its figures for single paths swing by
+  some 70 ps between small changes of the RTL. With the clocks
+  alone and a free period, the register paths come to 778 ps by its estimate
+  (767 ps before EL was added). The longest are the writer's choice of spare
+  banks from the stream FIFO heads and a header read on to the first data
+  cell's bank controls. The placed design had shown the lookup in E0, E1 after
+  the next-expected macro and E0's admission at -370 to -390 ps. Those paths are
+  now restructured, and no placement of the new RTL has been seen yet.
+* Size. Synthesis with the flow's script gives these counts:
+
+  ===========  =======
+  queues       cells
+  ===========  =======
+  64           76,827
+  80           81,855
+  81           82,027
+  82           82,423
+  88           84,487
+  96           86,269
+  128          95,512
+  ===========  =======
+
+  81 hold queues come nearest the planned 82,000 cells. At a free period the
+  same RTL takes about 4% more cells (99,308 at 128), so the choice should be
+  made again once synthesis no longer relaxes the clock. The reference model's
+  ``table_full`` case is written for 128 queues.

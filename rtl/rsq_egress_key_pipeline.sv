@@ -1,11 +1,10 @@
 // Egress key pipeline: one sequencing decision per cycle over both return streams.
-// E0 picks an event (a continuation of a release, a table event, or a first beat
-// from ae_rx or sw_rx in turn) and reads the key's next-expected word. E1 compares
-// the sequence number with expected, looks the key up in the hold-queue table and
-// decides. E2 writes the entry and hands out tickets, jobs and destinations; it
-// also feeds the next E1 directly, so back-to-back events of one key see each other.
-// A release is followed two cycles later by a continuation of the same queue,
-// which E0 always takes, since it carries the link read that E2 has just made.
+// E0 picks a table event or a first beat from ae_rx or sw_rx in turn and reads
+// its next-expected word. EL looks the key up in the hold-queue table, E1 compares
+// the sequence number with expected and decides, and E2 writes the entry and hands
+// out tickets, jobs and destinations. A release is followed two cycles later by a
+// continuation of the same queue, which enters EL ahead of the picked event, since
+// it carries the link read that E2 has just made.
 
 module rsq_egress_key_pipeline #(
   parameter int HOLD_QUEUES = 128
@@ -234,7 +233,7 @@ module rsq_egress_key_pipeline #(
   logic [63:0] expected_word;
   logic [4:0]  ne_count;
 
-  // table lookup in E0, and as registered for E1
+  // table lookup in EL, and as registered for E1
   logic        table_hit;
   logic [7:0]  table_index;
   logic        table_releasing;

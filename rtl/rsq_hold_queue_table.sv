@@ -1,6 +1,6 @@
 // Hold-queue table: one entry per key with held packets, in flops.
-// E1 looks a key up in every entry at once and gets the free entry to allocate;
-// E2 writes whole entries. Cell counts change beside the entries, when the writer
+// The lookup stage compares a key with every entry at once, E1 gets the free entry
+// to allocate, and E2 writes whole entries. Cell counts change beside the entries, when the writer
 // finishes a packet and when the release engine gives one back. A scanner visits
 // one entry per cycle and offers a timeout, or a queue whose release waits for
 // room, to the decision pipeline.
@@ -94,9 +94,9 @@ module rsq_hold_queue_table #(
   logic [11:0] scan_age;
   logic        commit_hint;
 
-  // E0 compares the key with every entry. The entry that E1 or E2 writes in
-  // the same cycle is left to the pipeline, which knows its new value, and the
-  // free entries are picked from the valid bits as they will be.
+  // The lookup stage compares the key with every entry. The entry that E1 or
+  // E2 writes in the same cycle is left to the pipeline, which knows its new
+  // value, and the free entries are picked from the valid bits as they will be.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       match[i]      = valid[i] & (key[i] == probe_key);
