@@ -317,6 +317,17 @@ module rsq_egress_key_pipeline #(
     return result;
   endfunction
 
+  // lane reads, through constant part-selects as well
+  function automatic logic [9:0] get_lane(input logic [63:0] word, input logic [1:0] lane);
+    logic [9:0] result;
+    result = '0;
+    for (int l = 0; l < 4; l++) begin
+      if (lane == l[1:0])
+        result = word[l * 16 +: 10];
+    end
+    return result;
+  endfunction
+
   // timebase: one step every tick_div + 1 cycles
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -467,7 +478,7 @@ module rsq_egress_key_pipeline #(
     if (continue_now)
       e1_expected <= e2.ne_value;
     else
-      e1_expected <= pick_word_now[pick_key[11:10] * 16 +: 10];
+      e1_expected <= get_lane(pick_word_now, pick_key[11:10]);
   end
 
   // next-expected state
