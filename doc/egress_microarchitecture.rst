@@ -65,9 +65,9 @@ from the picked event, which waits in its register. E0 picks nothing while that
 register is full and a continuation is due. A continuation needs neither the
 compare nor a read: its entry and its word are the ones E2 writes in that cycle.
 
-EL was added in front of the decision to keep the choice of event out of the
-table compare and the next-expected macro out of E1. It costs one cycle on both
-latencies and one beat in each stream FIFO (see Latency).
+EL keeps the choice of event out of the table compare and the next-expected
+macro out of E1. It costs one cycle on both latencies and one beat in each
+stream FIFO (see Latency).
 
 Back-to-back events of one key see each other through bypasses. The table still
 holds the old entry while E1 and E2 are deciding on it. EL takes E2's entry when
@@ -104,7 +104,7 @@ buffer rarely holds more than three words.
 E1 needs expected only for the window and for equalities. Held packets and the
 arriving one all lie less than 512 ahead of expected, so "beyond the chain tail",
 "nearer head" and "furthest packet" come from the difference of the two sequence
-numbers alone, and the expected word can arrive late.
+numbers alone, and expected enters only the window test and a few equalities.
 
 
 Hold-queue table
