@@ -1,7 +1,7 @@
 // Pontefract-RSQ egress re-sequencer
 
 module rsq_top #(
-  parameter int HOLD_QUEUES = 128
+  parameter int HOLD_QUEUES = 81
 ) (
   input  logic          core_clk,
   input  logic          ctl_clk,
