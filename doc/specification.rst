@@ -16,11 +16,11 @@ The block is one flat level named ``rsq`` (top module ``rsq_top``) on ASAP7 at
 1.05 GHz, with about 82,000 cells and 46 SRAM macros, full scan and memory BIST.
 The chip has two instances, one for each 200GbE port.
 
-What the block shows at its ports and registers is defined in the interface
-contract, `interface.rst <interface.rst>`_. This document gives the design behind
-it, with the sizes and margins worked out. The egress pipeline is described cycle
-by cycle in `egress_microarchitecture.rst <egress_microarchitecture.rst>`_, and the
-notes for the chip team are in `integration.rst <integration.rst>`_.
+What the block shows at its ports and registers is defined in the
+`interface contract <interface.rst>`_. This document gives the design behind it,
+with the sizes and margins worked out. The egress pipeline is described cycle by
+cycle in the `egress microarchitecture <egress_microarchitecture.rst>`_, and the
+notes for the chip team are in the `integration notes <integration.rst>`_.
 
 
 Clocks, resets and modes
@@ -47,6 +47,16 @@ Every other flop uses the synchronized reset synchronously, because ASAP7's scan
 flops have no asynchronous reset. In scan mode the synchronizer passes the pin
 straight through. The reset synchronizers are the only flops left out of the scan
 chains.
+
+The port readies do not hang on that reset tree. A stream input's ready is the AND
+of three flops: a copy of its slice's free-entry bit, ``init_done`` and the output
+of a second synchronizer for its clock (``u_core_port_reset`` for the stream
+slices, ``u_ctl_port_reset`` for the AXI readies). These release on the same edge as
+the block's own synchronizers, so no port takes a transfer while its logic is in
+reset, yet no timing path runs from the reset tree or the reset pins to a ready
+output. They have no scan bypass, because the bypass multiplexer is itself such a
+path. In scan mode the readies therefore fall with the reset pin but come back two
+clocks after it is released, later than the rest of the logic.
 
 A core reset alone drops every packet inside the block. Packets that were already
 in the action engine or the software path still come back afterwards, and their
@@ -110,8 +120,9 @@ wrappers                    ``rsq_sram_*``, ``rsq_clock_gate``,           the on
 ==========================  ====================================  ======  ===============================================
 
 ``HOLD_QUEUES`` is the one sizing parameter. It sets how many keys can resequence at
-the same time, not the rate. It is planned at 128 and accepted from 48 to 160, and
-it is set once after the first synthesis to bring the block nearest 82,000 cells.
+the same time, not the rate. It was planned at 128 and is accepted from 48 to
+160. It is set to 81, the count that brings the synthesized block nearest 82,000
+cells (see Size below).
 
 Ingress
 ~~~~~~~
@@ -128,27 +139,46 @@ packet is at least 64 bytes, which is two beats, so this is line rate.
 Egress decision
 ~~~~~~~~~~~~~~~
 
-Each return stream feeds a beat FIFO of a few entries. The decision runs in three
-stages:
+Each return stream feeds a FIFO of five beats. The decision runs in four stages:
 
-* E0 picks one event per cycle: a first beat from ``ae_rx`` or ``sw_rx`` (taken in
-  turn when both wait), a release continuation, or a timeout. It issues the
-  next-expected read (bank = key[1:0], word = key[9:2], lane = key[11:10]) and
-  compares the key with every entry of the hold-queue table. The lookup is
-  registered for E1, and an entry that E1 or E2 writes in the same cycle is taken
-  from them, since the table still holds its old value.
-* E1 takes the word from the macro or from the write buffer, computes
-  ``d = (seq - expected) mod 1024`` and decides. It writes the new expected value
-  into the write buffer. E1 leaves out of its free-entry choice, and out of its
-  table-full test, the entry that E2 is allocating in the same cycle, whatever key
+* E0 picks one event per cycle and issues its next-expected read (bank = key[1:0],
+  word = key[9:2], lane = key[11:10]). Table events (timeouts and queues waiting to
+  resume a release) go first, then first beats from ``ae_rx`` and ``sw_rx`` in turn
+  when both wait. The pick is registered.
+* EL compares the picked key with every entry of the hold-queue table. The match
+  selects the entry's fields, which are registered for E1 together with the
+  next-expected word and the event's own lane of it.
+* E1 decides from those flops. It computes ``d = (seq - expected) mod 1024`` and
+  builds everything that E2 writes. For a new queue it takes the lowest free entry,
+  or the highest when E2 is allocating the lowest in the same cycle, whatever key
   that entry is for.
-* E2 writes the table entry, and it feeds the next E1 directly, so back-to-back
-  events of one key see each other.
+* E2 writes the table entry and the next-expected write buffer, pushes the merge
+  tickets and any release job, takes a header cell and reads the link of a released
+  header.
+
+A continuation, the next step of a release, is two cycles behind the release that
+posts it and carries the link that E2 has just read. It enters EL directly, ahead
+of the event that E0 picked, which waits in its register.
+
+The table still holds the old entry while E1 and E2 work on it, so back-to-back
+events of one key see each other through bypasses. EL takes the entry from E2 when
+E2 writes the same key. An entry that E1 writes reaches the next event at the
+start of its own E1, which takes it from E2 instead of the lookup register. The
+next-expected word is forwarded from the write buffer and from E2 in each stage.
+For example, packets 7 and 8 of key 0x123 accepted in consecutive cycles are
+decided in cycles 3 and 4, and packet 8 takes expected 8 from E2 at the start of
+its E1.
+
+EL was added after placement showed the compare and the decision in one stage
+about 370 ps over the clock at 128 entries. It keeps the choice of event out of the table compare
+and the next-expected macro out of E1. It costs one cycle on both latencies and
+one beat in each stream FIFO (see Latency below).
 
 The write buffer holds recent words, drains into any bank that E0 is not reading,
-and forwards to reads. It stalls E0 only when it is full, which needs many different
-keys of one bank in a row. Even then the pipeline makes one decision every two
-cycles.
+and forwards to reads. E0 takes an event only when every FIFO that it could fill
+has room, so E1 and E2 never stall. A full write buffer holds E0, which needs many
+different keys of one bank in a row. Even then the pipeline makes one decision
+every two cycles.
 
 The outcome for each value of ``d`` is in the interface contract, and the reasons
 for the bounds are under Sequence window below.
@@ -196,6 +226,14 @@ entry. A timeout event
 carries the stamp it saw, and E1 drops it when a release or an arrival has moved
 the queue on since. This way a packet is never released twice.
 
+One weakness is known and not fixed. The cell count of an entry follows the
+packets of its key by the writer's and the engine's reports. A packet that is
+still being written when its queue gives up, or one whose cells come back after a
+give-up, reports into the entry after it was cleared. If another key has taken the
+entry by then, that key's count is off by the packet's cells, and it can give up
+early at ``QUEUE_LIMIT``. The give-up keeps the order rules of the interface
+contract, but packets of the gaps that arrive later go out as late.
+
 Hold buffer
 ~~~~~~~~~~~
 
@@ -215,6 +253,13 @@ over a writer in the same bank. A writer that meets it, or runs out of cells,
 continues in another bank with one splice write. Link writes that must wait queue
 per bank and forward to reads, so a walk sees an append that was made while it
 runs.
+
+Header cells are taken from banks outside those of the writer's last four data
+runs. E2 reads a released header's link, and that read goes first on the bank's
+link port, while the walk of a long chain runs up to five packets behind the
+releases. A header in the bank of a run written just before it would therefore
+meet the walk and cost ``tm`` a beat. Before this rule a chain of 2 to 5 beat
+packets left at 265.8 Gb/s, and with it at 268.9 Gb/s.
 
 A packet is released only once its last beat and its header are written. The
 release engine never reads a header that a writer still owns. A release or a
@@ -239,11 +284,22 @@ beat already read, and the engine reads only against free entries in it. So
 =============  ==============================================================  ======
 latency        path, in cycles                                                 bound
 =============  ==============================================================  ======
-fast path      accepted on ``ae_rx`` or ``sw_rx`` 0, E0 1, E1 2, E2 3,         6
-               merge 4, on ``tm`` 5
-held packet    decision 0, header read 1, first data read 2, merge 3,          5
-               on ``tm`` 4
+fast path      accepted on ``ae_rx`` or ``sw_rx`` 0, E0 1, EL 2, E1 3, E2 4,   6
+               merge 5, on ``tm`` 6
+held packet    decision 0, E1 1, header read 2, first data read 3, merge 4,    5
+               on ``tm`` 5
 =============  ==============================================================  ======
+
+The interface contract puts the decision of an in-order trigger at its accept cycle
+plus 2, which is the trigger's EL cycle. The release itself is decided one cycle
+later in E1, and the engine reads the header in the next cycle, beside E2. Both
+paths are exactly at their bounds, so no stage can be added in front of E2 or
+between the header read and the first data read.
+
+A first beat enters its stream FIFO when E0 picks it, and the merge can take it
+four cycles later, once E2 has pushed its destination. With one beat in and one
+out every cycle the FIFO then holds four beats at the start of a cycle, so a fifth
+place keeps it taking a beat every cycle.
 
 The held-packet bound applies to a release with nothing ahead of it in the merge,
 from any bank. A timeout release qualifies, and so does a release whose trigger has
@@ -368,7 +424,7 @@ Timeout
 The timebase steps every ``TICK_DIV`` + 1 cycles, and a queue times out after
 ``TIMEOUT_TICKS`` steps. The defaults give 256 x 40 = 10,240 cycles, 9.75 us. The
 scanner checks one entry per cycle, so a timeout can come up to ``HOLD_QUEUES``
-cycles late, 128 cycles or 1.25% of the default. The longest setting is
+cycles late, 81 cycles or 0.8% of the default. The longest setting is
 65,536 x 4,095 cycles, about 0.26 s.
 
 Hold-queue table
@@ -389,16 +445,43 @@ releasing, resume, pending, release chain          4
 total                                              126
 =================================================  ====
 
-That is 16,128 flops at 128 entries, 6,048 at 48 and 20,160 at 160. The table is
+That is 10,206 flops at 81 entries, 6,048 at 48 and 20,160 at 160. The table is
 the largest block of logic and the one that ``HOLD_QUEUES`` moves. Every event
-compares its key against every entry, which is 128 comparisons of 12 bits in one
-cycle. The first review estimated about 1,130 ps for lookup, decision and entry
-write in one cycle, and that is why they now take a stage each.
+compares its key against every entry, which is 81 comparisons of 12 bits in EL.
+The first review estimated about 1,130 ps for lookup, decision and entry write in
+one cycle, so they were split over the stages, and the lookup later got a stage of
+its own (EL, under Egress decision).
+
+Size
+~~~~
+
+Synthesis at the slow corner with the flow's constraints gave these cell counts.
+The second round is the current RTL with EL. The first round is the RTL before it.
+
+=============  =============  ============
+hold queues    first round    second round
+=============  =============  ============
+48             73,673
+64             77,144         76,827
+80             82,155         81,855
+81                            82,027
+82                            82,423
+88             84,000         84,487
+96             86,181         86,269
+128            95,470         95,512
+160            about 105,500
+=============  =============  ============
+
+Each queue costs about 280 cells, most of them the 126 flops of its entry and their
+clock gate, compare and multiplexer. 81 queues give 82,027 cells, the count
+nearest 82,000, so ``HOLD_QUEUES`` is 81. Synthesis with these constraints relaxes
+every path to its worst, and at a free period the same RTL takes about 4% more
+cells, so the choice is made again once synthesis meets the clock.
 
 Flops and scan chains
 ~~~~~~~~~~~~~~~~~~~~~
 
-The flop count at 128 queues is estimated below, unit by unit.
+The flop count at 81 queues is estimated below, unit by unit.
 
 ====================================  ======  ===========================================
 unit                                  flops   basis
@@ -406,30 +489,35 @@ unit                                  flops   basis
 stream slices                         3,400   two entries of 391 bits on ``cls``, of 327
                                               bits on four other ports
 ingress tagger and state              1,100   two beat stages and the word write buffer
-egress beat FIFOs                     2,600   four entries of 327 bits on each return
+egress beat FIFOs                     3,300   five entries of 327 bits on each return
                                               stream
-key pipeline and next-expected        1,300   stage registers, a 12-word write buffer
-                                              and 16 merge tickets
-hold-queue table                      16,100  128 entries of 126 bits
+key pipeline and next-expected        1,500   stage registers with EL's lookup register,
+                                              a 12-word write buffer and 16 merge
+                                              tickets
+hold-queue table                      10,200  81 entries of 126 bits
 hold buffer                           2,600   free lists, read-ahead cells, link queues,
                                               two writers
 release engine and merge              800     header registers and the ticket FIFO
-``tm`` output stage                   1,300   four entries of 327 bits
+``tm`` output stage                   1,000   three places of 327 bits
 control, counters and MBIST           1,100   eleven 32-bit counters, ten controllers
-total                                 30,300
+total                                 25,000
 ====================================  ======  ===========================================
 
-At about 0.36 um2 for a scan flop (``SDFHx1``), the flops take about 11,000 um2.
-With about 51,700 other cells at an assumed 0.08 um2 each, the logic comes to about
-15,000 um2, which is the figure used for the core size below.
+Synthesis of the RTL before EL counted 25,553 flops at 80 queues, and one more
+entry, EL and the fifth FIFO place add about 1,000, so the current RTL should have
+about 26,500 flops (estimate). At about 0.36 um2 for a scan flop (``SDFHx1``) they
+take about 9,500 um2. With about 55,500 other cells at an assumed 0.08 um2 each,
+the logic comes to about 14,000 um2, which is the figure used for the core size
+below. The same synthesis at 80 queues gave 12,918 um2 of cells before the scan
+flops were put in.
 
-Scan uses 16 chains, so each is ``flops / 16`` long, about 30,300 / 16 = 1,890 flops
-(estimate). An earlier figure of 1,250 a chain assumed 20,000 flops. The count
-from the scan-inserted netlist sets the real length. The first placed layout of the
-complete RTL, at 128 queues, stitched 31,099 flops into chains of 1,943 and 1,944
-with three lockup latches. The chains must lie within 2% of
-each other, which is 38 flops at this length, and balanced stitching keeps them
-within one flop. One load takes about 1,890 cycles, 9.5 us at 200 MHz.
+Scan uses 16 chains, so each is about 26,500 / 16 = 1,660 flops long (estimate).
+The chains must lie within 2% of each other, which is 33 flops at this length, and
+balanced stitching keeps them within one flop. One load then takes about 1,660
+cycles, 8.3 us at 200 MHz. The layout flow measures the real lengths. Its last
+run, on a netlist of 128 queues synthesized before EL was added, stitched 31,593
+flops into chains of 1,974 and 1,975 with two lockup latches. The chains of the
+current RTL have not been measured yet.
 
 MBIST
 ~~~~~
@@ -459,10 +547,10 @@ macro                  size (um)      area (um2)  count  total (um2)
 total                                             46     30,898.6
 =====================  =============  ==========  =====  ===========
 
-With about 15,000 um2 of cells (estimate) at 62% utilization, the core needs
-(30,899 + 15,000) / 0.62 = 74,030 um2. At 1.6:1, wide east-west, that is
-sqrt(74,030 x 1.6) = 344 um by 215 um. We take 345 x 215 um (74,175 um2), which
-puts the start at 61.9%. The macros cover 42% of the core. The outline is fixed at
+With about 14,000 um2 of cells (estimate) at 62% utilization, the core needs
+(30,899 + 14,000) / 0.62 = 72,418 um2. At 1.6:1, wide east-west, that is
+sqrt(72,418 x 1.6) = 340 um by 213 um (72,420 um2), and the macros cover 43% of it.
+An earlier estimate of 345 x 215 um assumed 128 queues. The outline is fixed at
 RTL freeze from the synthesized area. The floorplan description gives the outline
 that the latest synthesis leads to.
 
@@ -493,12 +581,12 @@ Banks 3 and 7 sit nearest the merge. Each half of the hold buffer holds four ban
 16 data macros and 4 link macros, in two tiers of ten. The link macros of a half
 share a column in the middle, next to the free-list logic in the spine. A tier is
 8 x 16.72 + 2 x 8.36 = 150.5 um wide and 42 um tall, so two tiers take 84 um and the
-spine gets 215 - 2 x 84 = 47 um less the halos.
+spine gets 213 - 2 x 84 = 45 um less the halos.
 
 The macros have all their pins on one vertical edge (M4) and block M1 to M4 only,
 so M5 to M7 run over them. They are not rotated. Pairs face each other across a
 shared pin channel, one of the pair mirrored about its vertical axis, which gives
-five channels a tier. We give the hold buffer 250 um of the width and leave 95 um
+five channels a tier. We give the hold buffer 250 um of the width and leave 90 um
 for the ingress and next-expected macros and the two logic strips. The channels
 then get (250 - 150.5) / 5 = 20 um each. That is above the 14 um below which rows
 beside a macro get no tap cells, and it leaves room for the hold buffers that the
@@ -517,9 +605,9 @@ Pins
 
 Pins on the west and east edges use the horizontal layers M4 (0.048 um pitch) and
 M6 (0.064 um), half on each. The west edge carries 1,051 pins, so each layer takes
-526 along 215 um, one every 0.41 um. That is about one M4 track in eight and one M6
+526 along 213 um, one every 0.40 um. That is about one M4 track in eight and one M6
 track in six, and leaves room to route between them. The east edge, with 987 pins,
-gets one every 0.44 um. Each stream keeps its pins together in its third of the
+gets one every 0.43 um. Each stream keeps its pins together in its third of the
 edge, ``ae`` to the north, ``cls`` or ``tm`` in the middle and ``sw`` to the south,
 so a 256-bit bus enters over about 65 um.
 
@@ -591,9 +679,11 @@ The trees are balanced against each other, because paths between the domains are
 timed in one 952 ps cycle. The macros' clock arrival is kept close to that of the
 flops around them, since the tight read paths above start at a macro and the
 address and write paths end at one.
+
 Clock gates are ``rsq_clock_gate`` (the kit's ICG with its test enable on
 ``scan_en``) for the wide register groups, such as the 256-bit beat registers, and
-gates inferred by synthesis for the rest.
+gates inferred by synthesis for the rest. Synthesis ties the test enable of its own
+gates low, and the scan flow moves every one of them onto ``scan_en``.
 
 Power
 ~~~~~
@@ -621,13 +711,24 @@ read. The test runs at speed, 1.05 GHz.
 Scan
 ~~~~
 
-Full scan replaces every flop but those of the two reset synchronizers. The 16
+Full scan replaces every flop but those of the four reset synchronizers. The 16
 chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``. The layout flow swaps the
 flops after the floorplan and stitches the chains by location after a first global
 placement. A chain that changes clock domain gets a lockup latch at that point, and
 no chain ends on a synchronizer's first stage. In the RTL ``scan_out`` is tied low
-and ``scan_in`` is not read. A scan shift simulation pushes a pattern through every
-chain.
+and ``scan_in`` is not read. The scan flow gates every ``scan_out`` with
+``scan_mode``, so the outputs are 0 outside scan test and no unknown flop value
+reaches them after reset. A scan shift simulation pushes a pattern
+through every chain.
+
+Mutants
+~~~~~~~
+
+The mutants check simulates a flattened copy of the RTL. A next-expected lane
+written through a part-select with a variable base became a negative-offset select
+there, which that simulator read as zero, so keys in lanes 1 to 3 never advanced
+and every run failed. Lanes are therefore written and read through constant
+part-selects, one per lane.
 
 Protocol models
 ---------------
@@ -655,12 +756,15 @@ packet leaves twice, that a packet is late only when it is behind expected, that
 nothing is lost except what the model declares lost, and that the design cannot
 deadlock. The pipeline model also checks that every cell is free or owned by one
 packet. Each model was seen to fail on changed copies, and the changes are listed
-in ``model/README.rst``.
+in the models' README.
 
 The models leave out the full sizes of ``HOLD_QUEUES`` and ``QUEUE_LIMIT``, timer
 values, the control reset and the memory test. The pipeline model also leaves out
 resets and epochs, ``tm`` back-pressure, bank changes with their splice writes, the
-read-ahead cells, the header links and the full write-buffer stall.
+read-ahead cells, the header links and the full write-buffer stall. It has the
+three stages E0, E1 and E2 and leaves out EL. EL only puts a register between the
+choice of event and the decision, and the bypasses into E1, which the model does
+check, are what keeps back-to-back events of one key right.
 
 The models found the following, and these are the rules we settled on:
 
