@@ -11,7 +11,8 @@ to R12 are that first review.
 Later changes to the architecture went through the same kind of review. A second
 review of the plan and the interface contract found the cases D1 to D6. D7 and D8
 settle points that the plan had left open, and they are reviewed here the same way.
-Rows P1 to P3 are cases that the protocol models found.
+D9 and D10 are changes made after placement, and D11 is a weakness that is still
+open. Rows P1 to P3 are cases that the protocol models found.
 
 The last column names the testbench run (``+test=NAME``) that must show the fault
 is gone and, where there is one, the directed case of the reference model (in
@@ -134,6 +135,7 @@ First review
      - Lookup in E0, decision in E1 and entry write in E2. The entries that E1
        and E2 are writing are bypassed into the registered lookup, and E2 feeds
        the next E1, so events of one key in consecutive cycles see each other.
+       The lookup later moved to a stage of its own (D9).
      - placed timing at the slow corner with scan and clock gates; synthesis
        timing at ``HOLD_QUEUES`` = 160
    * - R12
@@ -220,7 +222,8 @@ Changes after the plan
      - No packet is released, by a release, a timeout or a give-up, before its
        last beat and header are written. The release engine waits for the writer.
      - ``+test=order``, ``+test=giveup`` and ``+test=timeout`` (a release, a
-       give-up and a timeout each reaching a packet still arriving, data checked)
+       give-up and a timeout each reaching a packet still arriving, data checked);
+       case ``release_waits_for_writer``
    * - D6
      - The action engine resets in the middle of a packet and starts again with a
        first beat on ``ae_rx``. The held packet that was being written never ends,
@@ -256,6 +259,40 @@ Changes after the plan
        counters and the epoch are kept.
      - ``+test=mbist`` (every input offered a beat during the test, traffic after
        it)
+   * - D9
+     - At 128 entries the key compare over the whole table and the decision in
+       one cycle missed the clock by about 370 ps after placement. The compare
+       started from E0's choice of event, and E1 started from the next-expected
+       macro.
+     - high
+     - A lookup stage EL between E0 and E1. The compare starts from the picked
+       key's register, and E1 decides from flops. Bypasses from E2 into EL and
+       into the start of E1 keep back-to-back events of one key right. Both
+       latencies grow by one cycle to their bounds (6 and 5), and the stream
+       FIFOs grow to five beats to keep one beat per cycle.
+     - placed timing at the slow corner; every bench run, with
+       ``+test=latency`` measuring 6 and 5 and ``+test=workload`` the rates;
+       case ``same_key_back_to_back``
+   * - D10
+     - The port readies were gated by the synchronized reset, so the reset tree,
+       and in scan mode the reset pin through the synchronizer's bypass, reached
+       the ready outputs. Placed timing showed -113 ps on ``sw_rx_ready``.
+     - high
+     - Each ready comes from flops, gated by a reset synchronizer of its own for
+       each clock (``u_core_port_reset``, ``u_ctl_port_reset``) that releases
+       with the block's own and has no scan bypass. In scan mode a ready returns
+       two clocks after the reset pin is released.
+     - placed timing of the ready outputs; ``+test=resets`` (a beat or an
+       access offered in the first cycle after each reset)
+   * - D11
+     - A packet that finishes after its queue gave up, or one released after a
+       give-up, reports its cells into the cleared entry. If another key has
+       taken the entry, its cell count is off by those cells, and it can give up
+       early at ``QUEUE_LIMIT``.
+     - medium
+     - Open, no fix yet. The early give-up keeps the order rules of the
+       interface contract, but packets of its gaps that arrive later leave late.
+     - none yet
 
 Found by the protocol models
 ----------------------------
