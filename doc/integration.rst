@@ -5,8 +5,8 @@ Pontefract-RSQ is delivered as one hardened block, ``rsq_top``, for a flat ASAP7
 chip at 1.05 GHz. The chip uses two instances, one per 200GbE port. The two are
 independent, and each has its own AXI4-Lite slave, counters, reset pins and test
 pins. Port behaviour and registers are in the
-interface contract (`interface.rst <interface.rst>`_), and the design and its
-margins are in the `specification <specification.rst>`_.
+`interface contract <interface.rst>`_, and the design and its margins are in the
+`specification <specification.rst>`_.
 
 Clocks
 ------
@@ -35,6 +35,10 @@ Both reset pins are active low, may be asserted asynchronously, and are released
 through two-stage synchronizers inside the block. The logic behind a pin leaves
 reset on the second rising edge of its clock after the pin rises. The chip does not
 need to synchronize them.
+
+Every ready output of the block is the AND of a few flops, and no timing path runs
+from a reset pin to a ready. In scan mode the rest of the logic follows the reset pins
+directly, but the readies still come back two clocks after a pin rises.
 
 =============================  ==============================================================
 reset                          effect when asserted alone
@@ -170,6 +174,7 @@ chain    input            output            length  domains     lockup latches
 =======  ===============  ================  ======  ==========  ===============
 
 The lengths lie within 2% of each other. The reset synchronizers are in no chain.
+Every ``scan_out`` is gated with ``scan_mode`` and is 0 outside scan test.
 
 BIST controllers
 ~~~~~~~~~~~~~~~~
