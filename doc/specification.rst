@@ -272,8 +272,8 @@ The release engine reads a header and its link in one cycle and the first data c
 in the next. In the third cycle the beat passes the bank mux and the merge into the
 ``tm`` output stage. While data streams out, the engine already reads the next
 packet's header, so a released chain leaves at one beat per cycle. For each
-further packet of a normal release it sends a continuation event to E0, which
-decides it like any other event. A give-up goes as one ticket.
+further packet of a normal release it sends a continuation event, which enters
+at EL and is decided like any other event. A give-up goes as one ticket.
 
 The merge sends whole packets in the order in which E1 decided them, from a FIFO of
 decision tickets. A key's released packets therefore never overtake the in-order
