@@ -52,7 +52,8 @@ bench: $(BENCH_BIN)
 $(BENCH_RUNS:%=bench-%): bench-%: $(BENCH_BIN)
 	$(call bench_run,$*)
 
-# The memory test must fail when one bit of one macro model is stuck at 1
+# The memory test must fail when one read bit of the 256x64 model is stuck at 1,
+# in exactly the nine controllers that test such macros (bits 1 to 9)
 BENCH_STUCK_DIR := $(BENCH_DIR)/stuck
 
 $(BENCH_STUCK_DIR)/rsq_tb: $(RTL) $(MACRO_MODELS) $(LINT_CELLS) $(BENCH_SOURCES)
@@ -68,7 +69,7 @@ $(BENCH_STUCK_DIR)/rsq_tb: $(RTL) $(MACRO_MODELS) $(LINT_CELLS) $(BENCH_SOURCES)
 .PHONY: bench-stuck-bit
 bench-stuck-bit: $(BENCH_STUCK_DIR)/rsq_tb
 	@$< +verilator+seed+1 +test=mbist +seed=1 +period_ns=$(BENCH_PERIOD) > $(BENCH_STUCK_DIR)/mbist.log 2>&1 || true
-	@grep -m 1 '^memory test: BIST_STATUS .\([1-3]..\|0[1-9a-f].\|00[1-9a-f]\)' $(BENCH_STUCK_DIR)/mbist.log \
+	@grep -q '^memory test: BIST_STATUS 03fe03ff$$' $(BENCH_STUCK_DIR)/mbist.log \
 	    && grep -q '^BENCH FAIL' $(BENCH_STUCK_DIR)/mbist.log \
 	    && echo "stuck-bit: the memory test run fails, as it must" \
 	    || { echo "stuck-bit: the memory test run did not catch a stuck bit"; exit 1; }

@@ -19,6 +19,21 @@
     return key;
   endfunction
 
+  // A key of one next-expected memory (key[1:0]) whose word (key[9:2]) no key
+  // of the list shares
+  static function automatic int fresh_bank_key(int bank, int taken [$]);
+    int  key;
+    bit  shared;
+    do begin
+      key = {random_below(1024), 2'(bank)};
+      shared = key_used[key];
+      foreach (taken[i])
+        shared = shared || taken[i][9:2] == key[9:2];
+    end while (shared);
+    key_used[key] = 1'b1;
+    return key;
+  endfunction
+
   static function automatic string log_of(int key);
     string text;
     text = "";
@@ -422,6 +437,21 @@
     if (log_of(key) != "0 1h 2h 3" && log_of(key) != "0 1h 2h 3h")
       fail($sformatf("append during a release: key %03h left tm as \"%s\"", key, log_of(key)));
 
+    // An append read back at once: P1 is held, then P2 and P0 come back to back
+    // on the same return port. The release of P1 reads its link in the cycle
+    // after P2 was appended to it, before the link write has reached the
+    // memory. The keys and sizes of P1 spread its header over the banks.
+    for (int i = 0; i < 32; i++) begin
+      key = fresh_key();
+      void'(rx_packet(i % 2 ? SW : AE, key, 1, 1 + i % 7));
+      wait_quiet();
+      id = rx_packet(i % 2 ? SW : AE, key, 2, 1, -1, 0, 0, cycle + 2);
+      void'(rx_packet(i % 2 ? SW : AE, key, 0, 1));
+      wait_out(id, 2000);
+      wait_quiet();
+      expect_log(key, "0 1h 2h", "release reading a link just appended");
+    end
+
     // two flows sharing one key: 0 = C miss, 1-10 = A hits, 11 = C miss, 12 = C hit
     loop_on = 1'b1;
     loop_ae_delay = '{4, 8};
@@ -511,6 +541,24 @@
     void'(rx_packet(SW, key, 5, 1));
     wait_quiet();
     expect_log(key, "0 1 2 3 4 5 3L 5L", "late packets");
+
+    // Keys of one next-expected memory in a row: that memory is read in every
+    // cycle, so its write buffer fills before it can drain. The second round
+    // goes one key at a time, and the third must see every word of it.
+    keys.delete();
+    for (int i = 0; i < 24; i++)
+      keys.push_back(fresh_bank_key(2, keys));
+    for (int seq = 0; seq < 3; seq++) begin
+      foreach (keys[i]) begin
+        key = keys[seq == 2 ? keys.size() - 1 - i : i];
+        void'(rx_packet(i % 2 ? SW : AE, key, seq, 1, -1, 0, 0, cycle + 4));
+        if (seq == 1)
+          wait_quiet(4);
+      end
+      wait_quiet();
+    end
+    foreach (keys[i])
+      expect_log(keys[i], "0 1 2", "keys of one next-expected memory in a row");
 
     // a release read meeting a writer: one key streams a chain out while another
     // key's long packet is written into the buffer
@@ -612,6 +660,25 @@
     void'(rx_packet(SW, key, 8, 4));
     wait_quiet();
     expect_log(key, "1h 2h 3h 4h 5h 6h 7h 8", "queue one cell below its limit");
+
+    // Eight queues filled to a limit of 10 cells by one-beat packets, four keys
+    // on each stream in turn, then one more packet each. The packets of a key
+    // pass through every destination place of its stream FIFO, and each queue
+    // must count its own cells alone.
+    set_queue_limit(10);
+    keys.delete();
+    for (int i = 0; i < 8; i++)
+      keys.push_back(fresh_key());
+    for (int seq = 1; seq <= 6; seq++) begin
+      foreach (keys[i])
+        void'(rx_packet(i < 4 ? AE : SW, keys[i], seq, 1, -1, 0, 0, cycle + 2 + 4 * (i % 4)));
+      wait_quiet(8);
+      if (seq == 5)
+        check_occupancy("with eight queues at a limit of 10 cells");
+    end
+    wait_quiet();
+    foreach (keys[i])
+      expect_log(keys[i], "1h 2h 3h 4h 5h 6", "queues filled by one-beat packets");
     set_queue_limit(1024);
 
     // a give-up that reaches a packet still arriving waits for it
@@ -1107,6 +1174,7 @@
       polls++;
       if (polls == 2 && status[31] !== 1'b1 && status[9:0] !== 10'h3ff)
         fail("BIST_STATUS.busy did not rise after the start");
+      check_bist_progress(status);
     end while (status[31] !== 1'b0 && polls < 30000);
     finished = cycle;
     if (status[31] !== 1'b0)
@@ -1126,9 +1194,10 @@
     cycles(1000);
     reg_write(REG_BIST_CTRL, 32'h1);
     started = cycle;
-    do
+    do begin
       reg_read(REG_BIST_STATUS, status);
-    while (status[31] !== 1'b0 && cycle - started < 30000);
+      check_bist_progress(status);
+    end while (status[31] !== 1'b0 && cycle - started < 30000);
     if (status[9:0] !== 10'h3ff || status[25:16] !== 10'h0)
       fail($sformatf("BIST_STATUS after a restarted test reads %08h", status));
     if (cycle - started < data - 20)
@@ -1159,7 +1228,27 @@
     for (int i = 0; i < 60; i++)
       void'(flow_packet(random_below(10), random_size(3)));
     wait_quiet(800);
+
+    // A core reset with mbist_mode high starts no test: BIST_STATUS keeps its
+    // reset value for longer than a whole test, until the next start.
+    mbist_mode = 1'b1;
+    cycles(4);
+    set_resets(1'b0, 1'b1);
+    cycles(8);
+    set_resets(1'b1, 1'b1);
+    cycles(data + 200);
+    reg_expect(REG_BIST_STATUS, '1, 0, "BIST_STATUS after a core reset with mbist_mode high and no start");
+    mbist_mode = 1'b0;
+    first_accept_after_reset = -1;
+    check_init_after_reset();
   endtask
+
+  // All ten controllers start together and test macros of 256 words, so they
+  // finish together: while the test runs, no done bit stands alone.
+  static function automatic void check_bist_progress(logic [31:0] status);
+    if (status[31] === 1'b1 && status[9:0] !== 10'h000 && status[9:0] !== 10'h3ff)
+      fail($sformatf("BIST_STATUS reads %08h: some controllers are done while the test runs", status));
+  endfunction
 
   // Latency run
 

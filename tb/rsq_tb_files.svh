@@ -362,7 +362,7 @@
   static task automatic test_cases();
     string names [$];
     names = '{"r1_one_key_sequence", "r2_release_chain", "r2_append_during_release", "r5_queue_limit",
-              "r7_two_return_paths", "r8_timeout_race", "r8_timeout_race_restart", "same_key_back_to_back",
+              "r7_two_return_paths", "r7_late_inside_release", "r8_timeout_race", "r8_timeout_race_restart", "same_key_back_to_back",
               "two_keys_allocate", "shared_key", "chain_order_give_up", "give_up_merge", "hold_383_then_384",
               "window_edges", "sequence_wrap_release", "buffer_reserve", "table_full", "epoch_core_reset",
               "epoch_control_reset", "epoch_both_resets", "epoch_wrap", "mbist_restart", "ingress_wrap",

@@ -358,6 +358,7 @@
     last_in[key] = -1000;
     for (int port = 0; port < 2; port++) begin
       last_arrival[2 * key + port] = -1000;
+      arrival_due[2 * key + port] = -1000;
       arrival_seen[2 * key + port] = 1'b1;
       last_arrival_id[2 * key + port] = 0;
       arrival_base[2 * key + port] = 0;
@@ -827,22 +828,23 @@
     return window_class(first_seq, moved_to) != arrival_class[other];
   endfunction
 
-  // Decisions wait while a stalling tm backs up the merge. The window after a
-  // first beat is accepted then grows to the longest recent wait of a packet
-  // that went straight through, and to the time tm needs for the beats that are
-  // due before it. It is worked out once a cycle.
+  // Decisions wait while the merge is backed up, by a stalling tm or by a long
+  // packet on it, because a first beat is decided only once its stream FIFO has
+  // room. The window after a first beat is accepted then grows to the time tm
+  // needs for the beats that are due before it and, with a stalling tm, to the
+  // longest recent wait of a packet that went straight through. It is worked
+  // out once a cycle.
   static function automatic int window_now();
     int longest;
     int owed;
-    if (ready_percent[TM] >= 100)
-      return decision_window;
     if (window_cycle == cycle)
       return window_cached;
     longest = decision_window;
-    foreach (recent_waits[i])
-      if (recent_waits[i] + 16 > longest)
-        longest = recent_waits[i] + 16;
-    owed = 0;
+    if (ready_percent[TM] < 100)
+      foreach (recent_waits[i])
+        if (recent_waits[i] + 16 > longest)
+          longest = recent_waits[i] + 16;
+    owed = tm_open ? packets[tm_id].beats - tm_beat : 0;
     foreach (active_keys[key]) begin
       foreach (predicted[key][i])
         owed += packets[predicted[key][i] / 4].beats;
@@ -850,7 +852,8 @@
     foreach (in_block[id])
       if (unsure[key_of_packet(id)])
         owed += packets[id].beats;
-    owed = owed * 150 / (ready_percent[TM] > 0 ? ready_percent[TM] : 1);
+    if (ready_percent[TM] < 100)
+      owed = owed * 150 / (ready_percent[TM] > 0 ? ready_percent[TM] : 1);
     window_cycle = cycle;
     window_cached = owed + decision_window > longest ? owed + decision_window : longest;
     return window_cached;
@@ -872,7 +875,7 @@
     inside_count[key]++;
     last_in[key] = cycle;
     active_keys[key] = 1'b1;
-    if (!unsure[key] && !arrival_seen[other] && last_arrival[other] + window_now() >= lo) begin
+    if (!unsure[key] && !arrival_seen[other] && (last_arrival[other] + window_now() >= lo || arrival_due[other] >= lo)) begin
       if (order_of_ports_matters(key, id, other)) begin
         lose_track(key, "arrivals on both return streams within the decision window");
       end else begin
@@ -881,6 +884,7 @@
       end
     end
     last_arrival[slot] = cycle;
+    arrival_due[slot] = hi;
     arrival_seen[slot] = 1'b0;
     last_arrival_id[slot] = id;
     if (unsure[key])

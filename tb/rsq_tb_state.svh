@@ -173,6 +173,7 @@
 
   // Per key and return port
   longint last_arrival [8192];
+  longint arrival_due [8192];
   bit     arrival_seen [8192];
   int     last_arrival_id [8192];
   int     arrival_base [8192];
