@@ -24,6 +24,14 @@ estimate_parasitics -placement
 # Slew, capacitance and fanout; this also builds the scan_en and reset trees
 repair_design
 detailed_placement
+
+# Setup repair against the placed wires. Without it the placed netlist kept
+# the synthesis sizes, which assume wires by fan-out alone, and missed by
+# 393 ps; with it, by 180 ps. A higher price on area (set_opt_config
+# -area_per_period 20) gained nothing further: the paths left are deep logic
+# behind the SRAMs' 240 ps read, which sizing cannot shorten.
+repair_timing -setup
+detailed_placement
 improve_placement
 check_placement -verbose -report_file_name [stage_log place_check.txt]
 
