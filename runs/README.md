@@ -1,0 +1,36 @@
+# Runs
+
+One row per run that decided something, failed ones too. Slack is setup at the
+slow corner with 30 ps uncertainty, in ps; hold is at the fast corner. Placement
+runs have ideal clocks. Figures on paths through an SRAM rest on the macros'
+typical-only views and are estimates. Records of the stages after placement are
+in `backend.md`, the RTL timing work in `placed_timing.md`.
+
+| run | commit | stage | WNS func / mbist | TNS func (ns) | failing endpoints | hold | overflow | DRC | cells | utilization |
+|---|---|---|---|---|---|---|---|---|---|---|
+| P1 | 71ba46d | placement, no setup repair | -392.9 / -322.9 | -195.9 | 3,324 | n/a | n/a | n/a | 82,295 (synthesis) | 62.0% at floorplan |
+| P2 | 57f5118 | placement with setup repair | -170.4 / -170.4 | -68.5 | 1,379 | n/a | n/a | n/a | 101,082 + 10,506 taps + 46 macros | |
+
+## P1: placement without setup repair (71ba46d, 2026-12-21)
+
+`make synth place` on a new machine, on the RTL with the lookup stage (EL) and
+`HOLD_QUEUES` = 81. Synthesis: 82,295 cells, 25,679 registers, area 43,858 um2;
+its own estimate of the layout missed the clock by 231 ps. Placement took 100 s
+on 4 threads. The placement stage ran repair_design only, so the netlist kept
+the sizes that synthesis chose from fan-out wire estimates. Worst path: a data
+macro's read of bank 3 through the release engine's read decision to the same
+bank's address pins, 1,265 ps against 872 ps required. Learned: the placed
+netlist needs a setup repair of its own before its slack means anything.
+
+## P2: placement with setup repair (57f5118, 2026-12-21)
+
+repair_timing -setup after repair_design (placement 146 s). WNS -170.4 ps in
+both at-speed modes, 1,379 failing endpoints in func. A second trial with
+set_opt_config -area_per_period 20 ended at -181.0 ps: sizing no longer helps.
+Worst groups (endpoint group, worst slack, endpoints): key pipeline E2 register
+from the link macro's read (-170, 76), the writer's pending word (-147, 84), the
+stream FIFO fill from its read pointer through the release engine's room check
+(-142, 6), the banks' free-list counters from a data macro's header read (-122,
+52), data macro address pins (-89, 212). SLVT is 16.7% of the placed cells;
+chains hold 1,604 or 1,605 flops. Learned: the rest is RTL structure (logic
+behind the SRAMs' 240 ps read), now worked on in the RTL.
