@@ -37,6 +37,8 @@ SIM_VERSION_CMD := poppy --version
 VERILATOR := verilator
 
 EQUIV_TOOL := eqcheck
+# Files whose change calls for a new equivalence run
+EQUIV_FILES := tools/tools.mk tools/eqcheck.job
 EQUIV_VERSION_CMD := $(EQUIV_TOOL) --version
 
 SIGNOFF := signoff
