@@ -62,9 +62,9 @@ FORCE:
 -include flow/synth.mk
 -include flow/layout.mk
 
-.PHONY: all lint bench model synth floorplan place eqcheck early check-floorplan signoff ci
+.PHONY: all lint bench model synth floorplan place equivalence early check-floorplan signoff ci
 
-all: synth place eqcheck early
+all: synth place equivalence early
 
 # Lint
 lint: $(RTL) $(MACRO_MODELS)
@@ -97,7 +97,7 @@ signoff: place
 # CI
 # Each step runs even when an earlier one failed, so that one landing shows
 # every failure. A step that cannot run counts as failed.
-CI_STEPS := function synth place early check-floorplan layout slack eqcheck
+CI_STEPS := function synth place early check-floorplan layout slack equivalence
 
 ci:
 	@passed=0; failed=0; \
@@ -132,7 +132,7 @@ ci-layout: $(BUILD)/5_place.def
 ci-slack: $(BUILD)/5_place.odb
 	$(MAKE) --no-print-directory placed-slack
 
-ci-eqcheck: eqcheck
+ci-equivalence: equivalence
 
 # Setup slack after placement in every mode. A miss fails unless
 # signoff/pending lists it under placed_slack_MODE.

@@ -211,7 +211,7 @@ target                    result
 ``make synth``            synthesized netlist
 ``make floorplan``        floorplan with macros, pins and scan flops
 ``make place``            placed design
-``make eqcheck``          equivalence of the last netlist with the RTL
+``make equivalence``      equivalence of the last netlist with the RTL
 ``make early``            the sign-off command's early checks on the placed layout
 ``make check-floorplan``  placed design held to the floorplan and scan targets
 ``make signoff``          the layout rebuilt and checked by the sign-off command

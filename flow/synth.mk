@@ -29,8 +29,8 @@ $(SYNTH_NETLIST) $(SYNTH_FLOW_SDC) &: $(STAMPS)/synth
 synth: $(SYNTH_NETLIST) $(SYNTH_FLOW_SDC)
 
 # Equivalence of a netlist with the RTL
-EQUIV := $(BUILD)/eqcheck
-EQUIV_INPUTS := tools/tools.mk tools/eqcheck.job $(RTL)
+EQUIV := $(BUILD)/equivalence
+EQUIV_INPUTS := $(EQUIV_FILES) $(RTL)
 
 $(EQUIV)/synth/passed: $(SYNTH_NETLIST) $(EQUIV_INPUTS)
 	$(call EQUIV_RUN,$(SYNTH_NETLIST),$(EQUIV)/synth,$(SYNTH_DIR)/hints)
@@ -44,12 +44,12 @@ $(BUILD)/5_place.v: $(BUILD)/5_place.odb
 $(EQUIV)/place/passed: $(BUILD)/5_place.v $(SYNTH_NETLIST) $(EQUIV_INPUTS)
 	$(call EQUIV_RUN,$(BUILD)/5_place.v,$(EQUIV)/place,$(SYNTH_DIR)/hints)
 
-.PHONY: eqcheck-synth eqcheck-place
-eqcheck-synth: $(EQUIV)/synth/passed
-eqcheck-place: $(EQUIV)/place/passed
+.PHONY: equivalence-synth equivalence-place
+equivalence-synth: $(EQUIV)/synth/passed
+equivalence-place: $(EQUIV)/place/passed
 
 ifneq ($(wildcard flow/layout.mk),)
-eqcheck: eqcheck-place
+equivalence: equivalence-place
 else
-eqcheck: eqcheck-synth
+equivalence: equivalence-synth
 endif
