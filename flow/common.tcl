@@ -1,11 +1,14 @@
 # Settings shared by the layout stages
 
+set stage_start [clock seconds]
+
 set design rsq_top
 set out [expr {[info exists ::env(LAYOUT_OUT)] ? $::env(LAYOUT_OUT) : "build/rsq"}]
 set netlist [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "$out/1_synth/rsq_top.v"}]
 set flow_sdc [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "$out/1_synth/rsq.sdc"}]
 set mode_sdc(func) constraints/rsq_func.sdc
 set mode_sdc(mbist) constraints/rsq_mbist.sdc
+set mode_sdc(shift) constraints/rsq_shift.sdc
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Kit
@@ -26,6 +29,9 @@ foreach vt $vt_flavours {
         lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${vt}] $group]
     }
 }
+
+# Fast corner for hold, from the clock tree on: FF, 0.77 V
+set fast_cell_libs [lmap lib $cell_libs {string map {_SS_ _FF_} $lib}]
 
 # Layers
 set signal_layers M2-M7
@@ -98,6 +104,42 @@ set scan_map {
 # The reset synchronizers stay out of the chains
 set no_scan_pattern {^u_[a-z_]*reset\.}
 
+# Clock tree. The platform prices clock wires at 51 ohm/um, M5 at 19, and
+# the tree is mostly routed on M5.
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set macro_clock_pin clk
+set macro_clock_tolerance 15
+
+# Port registers must switch within 30 ps of their clock's mean arrival (ps)
+set port_skew_limit 30
+
+# Timing repair (ps)
+set hold_margin 5
+set setup_margin 0
+
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. M2 and M3 reach the cell pins and keep the platform's quarter. Over
+# the macro tiers M6 is the only layer that runs east-west, and a quarter of
+# it held back there left thousands of gcell edges over capacity, each with
+# free tracks, so the upper layers keep a twentieth.
+set groute_adjustment(M2-M3) 0.25
+set groute_adjustment(M4-M7) 0.05
+
+# The detailed router's own limit on iterations
+set droute_iterations 64
+
+# Fill, one and two sites wide
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set physical_masters [concat $fill_masters $tap_master]
+
+# The routed design gets an ECO only for a miss that a few cells can mend:
+# setup within 5% of the period, and no more than 200 endpoints of either kind
+set eco_setup_reach -48
+set eco_endpoints 200
+
 # Libraries and design
 proc read_libraries {} {
     global tech_lef vt_flavours platform macro_masters cell_libs
@@ -121,6 +163,22 @@ proc read_timing_libraries {} {
     }
 }
 
+# Slow and fast corners; the SRAMs have one typical view, which serves both
+proc read_corner_libraries {} {
+    global cell_libs fast_cell_libs macro_masters platform
+    define_corners slow fast
+    foreach lib $cell_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_cell_libs {
+        read_liberty -corner fast $lib
+    }
+    foreach master $macro_masters {
+        read_liberty -corner slow $platform/lib/NLDM/$master.lib
+        read_liberty -corner fast $platform/lib/NLDM/$master.lib
+    }
+}
+
 proc set_layout_rc {} {
     global platform signal_layers clock_layers
     source $platform/setRC.tcl
@@ -141,6 +199,65 @@ proc macro_instances {} {
         }
     }
     return $macros
+}
+
+# Latency of each register clock pin of a clock at one corner, in ps, midway
+# between early and late. Macros and clock gates are no registers here.
+proc register_latencies {clock corner} {
+    set latencies {}
+    set pattern [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock]
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {[regexp {^(ICG|fakeram)} [get_property [$pin instance] ref_name]]} {
+            continue
+        }
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {[regexp $pattern $text -> early late]} {
+            dict set latencies [get_full_name $pin] [expr {($early + $late) / 2}]
+        }
+    }
+    return $latencies
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Cells, area and utilization of the loaded design. Fill cells count as free
+# room, taps and macros as used.
+proc design_figures {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set cell_area 0.0
+    set used_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
+        set used_area [expr {$used_area + $area}]
+        if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+    return [list cells $cells cell_area_um2 [format %.1f $cell_area] \
+        utilization_pct [format %.2f [expr {100 * $used_area / $core_area}]]]
+}
+
+# One stage's figures, a "name value" line each
+proc write_summary {stage figures} {
+    global stage_start
+    set report [open [stage_log ${stage}_summary.txt] w]
+    puts $report "stage $stage"
+    puts $report "runtime_s [expr {[clock seconds] - $stage_start}]"
+    foreach {name value} $figures {
+        puts $report "$name $value"
+    }
+    close $report
 }
 
 proc stage_log {name} {

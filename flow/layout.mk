@@ -4,6 +4,8 @@ ifndef PNR
 include tools/tools.mk
 endif
 THREADS ?= 4
+ROUTE_THREADS ?= 6
+KLAYOUT ?= klayout
 
 LAYOUT_OUT ?= build/rsq
 LAYOUT_NETLIST ?= $(LAYOUT_OUT)/1_synth/rsq_top.v
@@ -12,13 +14,20 @@ LAYOUT_ENV = LAYOUT_OUT=$(LAYOUT_OUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SD
 LAYOUT_LOGS = $(LAYOUT_OUT)/logs
 LAYOUT_TIMES = $(LAYOUT_OUT)/reports/stage_times.txt
 PICTURE = doc/layout.png
+FINAL_FILES = $(addprefix $(LAYOUT_OUT)/final.,odb def v spef gds)
 
-.PHONY: floorplan scan pdn place picture check-floorplan layout-force
+.PHONY: floorplan scan pdn place cts groute route fill eco final picture check-floorplan clock-report layout-force
 
 floorplan: $(LAYOUT_OUT)/2_floorplan.odb
 scan: $(LAYOUT_OUT)/3_scan.odb
 pdn: $(LAYOUT_OUT)/4_pdn.odb
 place: $(LAYOUT_OUT)/5_place.odb
+cts: $(LAYOUT_OUT)/6_cts.odb $(LAYOUT_OUT)/reports/6_cts_slack.txt
+groute: $(LAYOUT_OUT)/7_groute.odb $(LAYOUT_OUT)/reports/7_groute_slack.txt
+route: $(LAYOUT_OUT)/8_route.odb $(LAYOUT_OUT)/reports/8_route_slack.txt
+fill: $(LAYOUT_OUT)/9_fill.odb
+eco: $(LAYOUT_OUT)/10_eco.odb $(LAYOUT_OUT)/reports/10_eco_slack.txt
+final: $(FINAL_FILES)
 picture: $(PICTURE)
 
 # Each stage hangs on a .sum file holding the hash of its inputs' content.
@@ -30,11 +39,13 @@ define layout_sum
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
 endef
 
-# Run one stage script, logging it and its wall time
+# Run one stage script, logging it and its wall time; a third argument
+# gives the stage another thread count
 define layout_stage
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_OUT)/reports
 	@start=$$(date +%s); \
-	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_LOGS)/$(1).log flow/$(2) > /dev/null || { tail -20 $(LAYOUT_LOGS)/$(1).log; exit 1; }; \
+	$(LAYOUT_ENV) $(if $(3),THREADS=$(3)) $(PNR) -log $(LAYOUT_LOGS)/$(1).log flow/$(2) > /dev/null \
+	    || { tail -20 $(LAYOUT_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_TIMES); \
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
@@ -60,10 +71,63 @@ $(LAYOUT_OUT)/5_place.sum: flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $
 $(LAYOUT_OUT)/5_place.odb $(LAYOUT_OUT)/5_place.def &: $(LAYOUT_OUT)/5_place.sum
 	$(call layout_stage,5_place,place.tcl)
 
-# The picture is committed for the README, so it is drawn only on request
-$(PICTURE): flow/picture.tcl $(LAYOUT_OUT)/5_place.def
+$(LAYOUT_OUT)/6_cts.sum: flow/common.tcl flow/cts.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc) \
+		$(LAYOUT_OUT)/5_place.odb layout-force
+	$(layout_sum)
+$(LAYOUT_OUT)/6_cts.odb $(LAYOUT_OUT)/6_cts.def &: $(LAYOUT_OUT)/6_cts.sum
+	$(call layout_stage,6_cts,cts.tcl)
+
+$(LAYOUT_OUT)/7_groute.sum: flow/common.tcl flow/groute.tcl $(LAYOUT_OUT)/6_cts.odb layout-force
+	$(layout_sum)
+$(LAYOUT_OUT)/7_groute.odb: $(LAYOUT_OUT)/7_groute.sum
+	$(call layout_stage,7_groute,groute.tcl)
+
+# Detailed routing runs on its own thread count
+$(LAYOUT_OUT)/8_route.sum: flow/common.tcl flow/route.tcl $(LAYOUT_OUT)/7_groute.odb layout-force
+	$(layout_sum)
+$(LAYOUT_OUT)/8_route.odb $(LAYOUT_OUT)/8_route.def $(LAYOUT_OUT)/8_route.spef &: $(LAYOUT_OUT)/8_route.sum
+	$(call layout_stage,8_route,route.tcl,$(ROUTE_THREADS))
+
+$(LAYOUT_OUT)/9_fill.sum: flow/common.tcl flow/fill.tcl $(LAYOUT_OUT)/8_route.odb layout-force
+	$(layout_sum)
+$(LAYOUT_OUT)/9_fill.odb $(LAYOUT_OUT)/9_fill.def &: $(LAYOUT_OUT)/9_fill.sum
+	$(call layout_stage,9_fill,fill.tcl)
+
+$(LAYOUT_OUT)/10_eco.sum: flow/common.tcl flow/eco.tcl $(wildcard constraints/*.sdc) $(LAYOUT_OUT)/9_fill.odb layout-force
+	$(layout_sum)
+$(LAYOUT_OUT)/10_eco.odb $(LAYOUT_OUT)/10_eco.def $(LAYOUT_OUT)/10_eco.spef &: $(LAYOUT_OUT)/10_eco.sum
+	$(call layout_stage,10_eco,eco.tcl,$(ROUTE_THREADS))
+
+# Slack of a stage in every mode, one session each, since the modes differ
+# in more than case analysis
+$(LAYOUT_OUT)/reports/%_slack.txt: $(LAYOUT_OUT)/%.odb flow/mode_timing.tcl $(wildcard constraints/*.sdc)
+	@rm -f $@
+	@for mode in func mbist shift; do \
+	    TIMING_STAGE=$* TIMING_MODE=$$mode $(LAYOUT_ENV) $(PNR) -log $(LAYOUT_LOGS)/$*_$$mode.log flow/mode_timing.tcl > /dev/null \
+	        || { tail -20 $(LAYOUT_LOGS)/$*_$$mode.log; exit 1; }; \
+	done
+	@cat $@
+
+# Clock skew and insertion delay of the latest stage with a tree
+CLOCK_STAGE ?= 6_cts
+clock-report: $(LAYOUT_OUT)/$(CLOCK_STAGE).odb
 	@mkdir -p $(LAYOUT_LOGS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_OUT)/5_place.def PICTURE_PNG=$@ $(LAYOUT_ENV) \
+	CLOCK_STAGE=$(CLOCK_STAGE) $(LAYOUT_ENV) $(PNR) -log $(LAYOUT_LOGS)/clock_report.log flow/clock_report.tcl > /dev/null
+	@cat $(LAYOUT_OUT)/reports/clock_$(CLOCK_STAGE).txt
+
+# Hand-off views of the last stage
+$(FINAL_FILES) &: flow/common.tcl flow/final.tcl flow/gds_merge.py $(LAYOUT_OUT)/10_eco.odb
+	$(call layout_stage,final,final.tcl)
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd in_def=$(LAYOUT_OUT)/final.def -rd out_gds=$(LAYOUT_OUT)/final.gds \
+	    -rd platform=$(PLATFORM_DIR) -rd top=$(TOP) > $(LAYOUT_LOGS)/gds_merge.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/gds_merge.log; exit 1; }
+	@tail -2 $(LAYOUT_LOGS)/gds_merge.log
+
+# The picture is committed for the README, so it is drawn only on request
+PICTURE_DEF ?= $(firstword $(wildcard $(LAYOUT_OUT)/final.def $(LAYOUT_OUT)/8_route.def) $(LAYOUT_OUT)/5_place.def)
+$(PICTURE): flow/picture.tcl $(PICTURE_DEF)
+	@mkdir -p $(LAYOUT_LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$@ $(LAYOUT_ENV) \
 		$(OPENROAD) -log $(LAYOUT_LOGS)/picture.log flow/picture.tcl > /dev/null
 
 check-floorplan: $(LAYOUT_OUT)/2_floorplan.def $(LAYOUT_OUT)/5_place.def

@@ -1,0 +1,33 @@
+# Global routing, judged for overflow and timing
+
+source flow/common.tcl
+set_thread_count $threads
+read_corner_libraries
+read_db $out/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_layout_rc
+foreach layers [array names groute_adjustment] {
+    set_global_routing_layer_adjustment $layers $groute_adjustment($layers)
+}
+
+set congestion [stage_log 7_groute_congestion.rpt]
+file delete $congestion
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+
+# Each marker of the congestion report is one gcell edge over capacity
+set overflow 0
+if {[file exists $congestion]} {
+    set handle [open $congestion]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^violation type:} $line]} {
+            incr overflow
+        }
+    }
+    close $handle
+}
+
+# Estimates from the routes, one SPEF for each corner (7_groute_slow.spef and _fast)
+estimate_parasitics -global_routing -spef_file $out/7_groute.spef
+write_summary 7_groute [concat [design_figures] [list overflow $overflow]]
+write_db $out/7_groute.odb

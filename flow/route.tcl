@@ -1,0 +1,53 @@
+# Detailed routing, started only when global routing left no overflow
+
+source flow/common.tcl
+set_thread_count $threads
+
+set overflow {}
+set handle [open [stage_log 7_groute_summary.txt]]
+foreach line [split [read $handle] \n] {
+    regexp {^overflow (\d+)} $line -> overflow
+}
+close $handle
+if {$overflow eq {} || $overflow > 0} {
+    error "global routing left '$overflow' overflowed gcell edges, so detailed routing is not started"
+}
+
+read_corner_libraries
+read_db $out/7_groute.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_layout_rc
+set_propagated_clock [all_clocks]
+if {![grt::have_routes]} {
+    error "7_groute.odb holds no global routes"
+}
+
+# Every fifth iteration leaves its violations in 8_route_drc-N.rpt, to follow
+# convergence while the router runs
+set drc [stage_log 8_route_drc.rpt]
+detailed_route -output_drc $drc -drc_report_iter_step 5 -droute_end_iter $droute_iterations \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer -verbose 1
+
+# Each violation of the router's report starts with its type
+set violations 0
+if {[file exists $drc]} {
+    set handle [open $drc]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^violation type:} $line]} {
+            incr violations
+        }
+    }
+    close $handle
+}
+set antennas [check_antennas -report_file [stage_log 8_route_antennas.rpt]]
+
+connect_supplies
+write_db $out/8_route.odb
+write_def $out/8_route.def
+
+# Parasitics for the timing reports; the kit has one set of extraction rules,
+# which serves both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/8_route.spef
+write_summary 8_route [concat [design_figures] [list drc $violations antennas $antennas]]
