@@ -91,6 +91,8 @@ def read_def(path):
     design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(), "tracks": {}}
     section = None
     statement = []
+    declared = {}
+    ended = False
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -109,6 +111,9 @@ def read_def(path):
                     design["tracks"][words[-2]] = (int(words[2]), int(words[6]))
                 elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                     section = words[0]
+                    declared[section] = int(words[1])
+                elif words[:2] == ["END", "DESIGN"]:
+                    ended = True
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
@@ -144,6 +149,12 @@ def read_def(path):
                 for i, word in enumerate(text):
                     if word in ("ROUTED", "NEW", "FIXED") and i + 1 < len(text):
                         design["special_layers"].add((text[1], text[i + 1]))
+    # A file cut short would pass for a design with fewer cells and nets
+    if not ended:
+        raise ValueError(f"{path} has no END DESIGN")
+    for section, key in (("COMPONENTS", "components"), ("PINS", "pins"), ("NETS", "nets")):
+        if len(design[key]) != declared.get(section, 0):
+            raise ValueError(f"{path}: {len(design[key])} {key} where {declared.get(section, 0)} are declared")
     return design
 
 
@@ -532,13 +543,19 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
-    platform = settings["platform"]
-    lefs = [settings["tech_lef"]] + [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in settings["vt_flavours"].split()]
-    lefs += [f"{platform}/lef/{master}.lef" for master in settings["macro_masters"].split()]
-    masters = read_lef(lefs)
-    floorplan = read_def(args.floorplan)
-    placed = read_def(args.placed)
+    try:
+        settings = read_settings(args.settings)
+        platform = settings["platform"]
+        lefs = [settings["tech_lef"]] + [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef"
+                                         for vt in settings["vt_flavours"].split()]
+        lefs += [f"{platform}/lef/{master}.lef" for master in settings["macro_masters"].split()]
+        masters = read_lef(lefs)
+        floorplan = read_def(args.floorplan)
+        placed = read_def(args.placed)
+    except (OSError, ValueError, KeyError, IndexError, subprocess.CalledProcessError) as error:
+        print(f"check_floorplan: {error}")
+        print("floorplan and scan checks not run: an input could not be read")
+        return 2
 
     report = Report()
     check_utilization(report, floorplan, placed, masters, settings)
