@@ -1,0 +1,171 @@
+#!/usr/bin/env bash
+# Every check on inputs made bad on purpose:
+#   selftest.sh NETLIST CHAIN_MAP CHAIN_REPORT FLOORPLAN_DEF PLACED_DEF LEF...
+set -euo pipefail
+
+if [ $# -lt 6 ]; then
+    echo "usage: selftest.sh NETLIST CHAIN_MAP CHAIN_REPORT FLOORPLAN_DEF PLACED_DEF LEF..."
+    exit 2
+fi
+for input in "$@"; do
+    if [ ! -f "$input" ]; then
+        echo "selftest: $input not found"
+        echo "SELFTEST FAIL: missing input"
+        exit 2
+    fi
+done
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=$(realpath "$1")
+map=$(realpath "$2")
+report=$(realpath "$3")
+floorplan=$(realpath "$4")
+placed=$(realpath "$5")
+shift 5
+lefs=()
+for lef in "$@"; do
+    lefs+=("$(realpath "$lef")")
+done
+cd "$root"
+bad=build/checks/selftest
+rm -rf "$bad"
+mkdir -p "$bad/logs"
+
+# Netlists: RVT cells renamed SLVT, a copy cut in half, the scan outputs
+# no longer held low outside scan test, and one scan input tied low
+sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$netlist" > "$bad/rvt_as_slvt.v"
+head -n $(( $(wc -l < "$netlist") / 2 )) "$netlist" > "$bad/cut.v"
+awk '/ scan_out_gate_[0-9]+ / { gate = 1 }
+    gate && /\.B\(/ { sub(/\.B\([^)]*\)/, ".B(1'"'"'b1)"); gate = 0 }
+    { print }' "$netlist" > "$bad/scan_out_open.v"
+broken=$(awk '$1 == 3 && $2 == 1000 && $4 != "lockup" { gsub(/\\/, "", $3); print $3 }' "$map")
+awk -v name="$broken" '$1 ~ /^SDF/ && ($2 == name || $2 == "\\" name) { flop = 1 }
+    flop && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); flop = 0 }
+    { print }' "$netlist" > "$bad/si_tied.v"
+
+# Chain maps: chain 0 shorter by 40 flops, the last 10 flops of chain 3 on
+# another clock with no lockup latch, chain 5 ending on a reset synchronizer,
+# a line that is no element, and a map cut short
+awk 'FNR == NR { if ($1 == 0 && $4 != "lockup") last = $2; next }
+    !($1 == 0 && $2 > last - 40) { print }' "$map" "$map" > "$bad/chain0_short.map"
+awk 'FNR == NR { if ($1 == 3 && $4 != "lockup") last = $2; next }
+    $1 == 3 && $2 > last - 10 { $4 = "other_clk" } { print }' "$map" "$map" > "$bad/chain3_no_lockup.map"
+awk 'FNR == NR { if ($1 == 5 && $4 != "lockup") last = $2; next }
+    $1 == 5 && $2 == last && $4 != "lockup" { $3 = "u_core_reset.stage\\[1\\]$_DFF_PN0_" } { print }' \
+    "$map" "$map" > "$bad/chain5_reset_end.map"
+{ cat "$map"; echo "chain 3 link broken"; } > "$bad/bad_line.map"
+head -n $(( $(wc -l < "$map") / 2 )) "$map" > "$bad/cut.map"
+
+# The stitching summary of a changed map, in the form that placement writes
+for name in chain0_short chain3_no_lockup chain5_reset_end; do
+    python3 - "$bad/$name.map" "$bad/$name.txt" <<'EOF'
+import sys
+from collections import Counter
+
+chains = {}
+lockups = 0
+for line in open(sys.argv[1]):
+    chain, _, _, domain = line.split()
+    if domain == "lockup":
+        lockups += 1
+    else:
+        chains.setdefault(int(chain), Counter())[domain] += 1
+lengths = [sum(counter.values()) for counter in chains.values()]
+with open(sys.argv[2], "w") as out:
+    for chain in sorted(chains):
+        domains = ", ".join(f"{domain} {count}" for domain, count in chains[chain].items())
+        out.write(f"chain {chain:2d}: {sum(chains[chain].values()):5d} flops, domains {domains}\n")
+    out.write(f"{sum(lengths)} flops in {len(chains)} chains of {min(lengths)} to {max(lengths)}, "
+              f"{lockups} lockup latches\n")
+EOF
+done
+
+# Layouts: the top tenth of the rows taken out of the placed design and the
+# top twentieth out of the floorplan, so the same cells fill a smaller core;
+# a component of no known master, a placed DEF cut in half, and one
+# next-expected macro turned by 90 degrees
+drop_rows() {
+    awk -v share="$1" 'FNR == NR { if ($1 == "ROW" && $5 > top) top = $5; next }
+        !($1 == "ROW" && $5 > top * (1 - share)) { print }' "$2" "$2"
+}
+drop_rows 0.10 "$placed" > "$bad/placed_small_core.def"
+drop_rows 0.05 "$floorplan" > "$bad/floorplan_small_core.def"
+awk '!done && $1 == "-" && $3 ~ /^SDF/ { $3 = "NO_SUCH_CELL"; done = 1 } { print }' "$placed" > "$bad/unknown_master.def"
+head -n $(( $(wc -l < "$placed") / 2 )) "$placed" > "$bad/cut.def"
+awk '!done && /u_next_expected.*fakeram_256x64 \+ FIXED/ { sub(/\) F?N \+/, ") W +"); done = 1 } { print }' \
+    "$placed" > "$bad/macro_turned.def"
+
+# Each case: the exit status due, a name, a line that its output must hold
+# (so that it fails for the planted fault), and the command
+passed=0
+failed=0
+expect() {
+    local due=$1 name=$2 reason=$3
+    shift 3
+    local log="$bad/logs/$name.log" status=0
+    "$@" > "$log" 2>&1 || status=$?
+    if [ "$status" -eq "$due" ] && grep -qE -- "$reason" "$log"; then
+        passed=$((passed + 1))
+        printf 'ok     %-24s exit %d  %s\n' "$name" "$status" "$(grep -m 1 -E -- "$reason" "$log")"
+    else
+        failed=$((failed + 1))
+        printf 'WRONG  %-24s exit %d where %d was due, with "%s"; log %s\n' "$name" "$status" "$due" "$reason" "$log"
+    fi
+}
+export THREADS=${THREADS:-2}
+
+expect 1 vt_rvt_as_slvt 'VT CHECK FAIL: SLVT' \
+    scripts/check_vt.py "$bad/rvt_as_slvt.v"
+expect 2 vt_cut 'has no endmodule' \
+    scripts/check_vt.py "$bad/cut.v"
+expect 2 vt_missing 'No such file' \
+    scripts/check_vt.py "$bad/none.v"
+
+expect 1 xstate_scan_out_open '^scan_out unknown' \
+    scripts/check_xstate.sh "$bad/scan_out_open.v"
+expect 2 xstate_cut 'gave no verdict' \
+    scripts/check_xstate.sh "$bad/cut.v"
+expect 2 xstate_missing 'not found' \
+    scripts/check_xstate.sh "$bad/none.v"
+
+expect 1 scan_si_tied '^chain +3: .* [1-9][0-9]* wrong' \
+    scripts/scan_shift_sim.sh "$bad/si_tied.v" "$map"
+expect 1 scan_chain0_short 'differ by more than 2%' \
+    scripts/scan_shift_sim.sh "$netlist" "$bad/chain0_short.map"
+expect 2 scan_bad_line 'unparsed line' \
+    scripts/scan_shift_sim.sh "$netlist" "$bad/bad_line.map"
+expect 2 scan_missing 'not found' \
+    scripts/scan_shift_sim.sh "$bad/none.v" "$map"
+
+expect 1 chains_chain0_short 'short: chains \[0\]' \
+    scripts/check_scan_chains.py "$bad/chain0_short.map" "$bad/chain0_short.txt"
+expect 1 chains_no_lockup 'chain 3: no lockup latch' \
+    scripts/check_scan_chains.py "$bad/chain3_no_lockup.map" "$bad/chain3_no_lockup.txt"
+expect 1 chains_reset_end 'chain 5: its last flop .* is a reset synchronizer' \
+    scripts/check_scan_chains.py "$bad/chain5_reset_end.map" "$bad/chain5_reset_end.txt"
+expect 2 chains_bad_line 'unparsed line' \
+    scripts/check_scan_chains.py "$bad/bad_line.map" "$report"
+expect 2 chains_cut 'disagree' \
+    scripts/check_scan_chains.py "$bad/cut.map" "$report"
+expect 2 chains_missing 'No such file' \
+    scripts/check_scan_chains.py "$bad/none.map" "$report"
+
+expect 1 utilization_ceiling 'above the ceiling' \
+    scripts/check_utilization.py "$bad/placed_small_core.def" "${lefs[@]}"
+expect 1 utilization_start 'at the floorplan, target' \
+    scripts/check_utilization.py --start "$bad/floorplan_small_core.def" "${lefs[@]}"
+expect 2 utilization_unknown 'NO_SUCH_CELL is in no LEF' \
+    scripts/check_utilization.py "$bad/unknown_master.def" "${lefs[@]}"
+expect 2 utilization_cut 'cut short' \
+    scripts/check_utilization.py "$bad/cut.def" "${lefs[@]}"
+expect 2 utilization_no_lef 'no LEF file given' \
+    scripts/check_utilization.py "$placed"
+
+expect 1 floorplan_macro_turned 'FAIL  macro orientation: 1 rotated' \
+    scripts/check_floorplan.py --floorplan "$floorplan" --placed "$bad/macro_turned.def"
+expect 2 floorplan_cut 'no END DESIGN' \
+    scripts/check_floorplan.py --floorplan "$floorplan" --placed "$bad/cut.def"
+expect 2 floorplan_missing 'No such file' \
+    scripts/check_floorplan.py --floorplan "$floorplan" --placed "$bad/none.def"
+
+echo "selftest: $passed passed, $failed failed"
+test "$failed" -eq 0
