@@ -61,6 +61,7 @@ FORCE:
 -include model/model.mk
 -include flow/synth.mk
 -include flow/layout.mk
+-include scripts/checks.mk
 
 .PHONY: all lint bench model synth floorplan place equivalence early check-floorplan signoff ci
 
