@@ -163,7 +163,7 @@ def main():
     if len(failures) > 10:
         print(f"  and {len(failures) - 10} more")
     if failures:
-        print(f"CHAINS FAIL: {len(failures)} faults in the scan chains")
+        print(f"CHAINS FAIL: {len(failures)} {'fault' if len(failures) == 1 else 'faults'} in the scan chains")
         return 1
     print(f"CHAINS PASS: {CHAINS} chains within {SPREAD_LIMIT:.0%}, a lockup latch at every change of clock, "
           "no chain ending on a reset synchronizer")
