@@ -132,6 +132,7 @@ module rsq_egress #(
   logic [8:0]         header_beats;
   logic [4:0]         header_empty;
   logic [20:0]        header_link;
+  logic               walk_request;
   logic               walk_read;
   logic [10:0]        walk_cell;
   logic [255:0]       walk_data;
@@ -324,6 +325,7 @@ module rsq_egress #(
     .header_beats     (header_beats),
     .header_empty     (header_empty),
     .header_link      (header_link),
+    .walk_request     (walk_request),
     .walk_read        (walk_read),
     .walk_cell        (walk_cell),
     .walk_data        (walk_data),
@@ -369,6 +371,7 @@ module rsq_egress #(
     .header_beats    (header_beats),
     .header_empty    (header_empty),
     .header_link     (header_link),
+    .walk_request    (walk_request),
     .walk_read       (walk_read),
     .walk_cell       (walk_cell),
     .walk_next       (walk_next),

@@ -265,8 +265,23 @@ module rsq_egress_key_pipeline #(
   logic [7:0]  index;
   logic [10:0] cells;
   logic [1:0]  single;
-  logic [1:0]  continue_single;
   logic [1:0][10:0] head_cell;
+  logic        link_continue;
+  logic        link_chain;
+  logic [10:0] link_cell;
+  logic [9:0]  link_seq;
+  logic        link_at;
+  logic        link_busy;
+  logic        link_single;
+  logic        other_at;
+  logic        link_want;
+  logic        link_chosen;
+  logic        chosen_busy;
+  logic        chosen_single;
+  logic        link_go;
+  logic        link_close;
+  logic [63:0] ne_keep;
+  logic [63:0] ne_step;
   logic [1:0]  head_busy;
   logic [9:0]  expected;
   logic [9:0]  expected_next;
@@ -645,20 +660,41 @@ module rsq_egress_key_pipeline #(
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       head_cell[c] = x.rest.chain[c].head;
-      if (e1_type == EVENT_CONTINUE && x.rest.pending && x.rest.release_chain == c[0])
-        head_cell[c] = link_result[10:0];
       head_busy[c] = e2_valid & e2.dest_hold & (e2.header_cell == head_cell[c]);
       for (int i = 0; i < 12; i++)
         head_busy[c] = head_busy[c] | (busy_valid[i] & (busy_cell[i] == head_cell[c]));
     end
   end
 
-  // one packet left in a chain; a continuation's new head comes from the link
+  // A continuation whose released chain goes on takes its new head from the
+  // link that E2 read, which comes late from a link macro. Its decision is
+  // worked out here from three late tests on the link, and it replaces the
+  // general decision at the end of E1, so the link passes few gates.
+  assign link_continue = e1_valid & (e1_type == EVENT_CONTINUE) & hit & x.rest.pending;
+  assign link_chain    = x.rest.release_chain;
+  assign link_cell     = link_result[10:0];
+  assign link_seq      = link_result[20:11];
+
   always_comb begin
-    continue_single = single;
-    if (e1_type == EVENT_CONTINUE && x.rest.pending)
-      continue_single[x.rest.release_chain] = link_result[10:0] == x.rest.chain[x.rest.release_chain].tail;
+    link_at     = x.rest.chain[link_chain].filled & (link_seq == expected);
+    link_single = link_cell == x.rest.chain[link_chain].tail;
+    link_busy   = e2_valid & e2.dest_hold & (e2.header_cell == link_cell);
+    for (int i = 0; i < 12; i++)
+      link_busy = link_busy | (busy_valid[i] & (busy_cell[i] == link_cell));
   end
+
+  // The link's chain is released when its head is expected, except that the
+  // ae chain goes first when both are.
+  assign other_at      = x.rest.chain[~link_chain].filled & (x.rest.chain[~link_chain].head_seq == expected);
+  assign link_want     = link_at | other_at;
+  assign link_chosen   = link_chain ? ~other_at : link_at;
+  assign chosen_busy   = link_chosen ? link_busy : head_busy[~link_chain];
+  assign chosen_single = link_chosen ? link_single : single[~link_chain];
+  assign link_go       = link_want & release_ok & ~chosen_busy;
+  assign link_close    = ~link_want & ~x.rest.chain[0].filled & ~x.rest.chain[1].filled;
+
+  assign ne_keep = set_lane(expected_word, e1_key[11:10], expected);
+  assign ne_step = set_lane(expected_word, e1_key[11:10], expected_plus_one);
 
   // buffer reserve: 289 free cells for this packet and for each one being written
   always_ff @(posedge clk) begin
@@ -782,11 +818,6 @@ module rsq_egress_key_pipeline #(
         default: begin
           if (hit) begin
             n.table_write = 1'b1;
-            if (x.rest.pending) begin
-              n.entry.rest.chain[x.rest.release_chain].head     = link_result[10:0];
-              n.entry.rest.chain[x.rest.release_chain].head_seq = link_result[20:11];
-              n.entry.rest.pending = 1'b0;
-            end
             for (int c = 0; c < 2; c++)
               at_expected[c] = n.entry.rest.chain[c].filled & (n.entry.rest.chain[c].head_seq == expected);
             if (|at_expected) begin
@@ -818,7 +849,7 @@ module rsq_egress_key_pipeline #(
           n.entry.releasing      = 1'b1;
           n.entry.resume         = 1'b0;
           n.entry.rest.release_chain = release_chain;
-          if (continue_single[release_chain]) begin
+          if (single[release_chain]) begin
             n.entry.rest.chain[release_chain].filled = 1'b0;
             n.entry.rest.pending = 1'b0;
           end else begin
@@ -871,6 +902,31 @@ module rsq_egress_key_pipeline #(
 
     n.ne_value = expected_next;
     n.ne_data  = set_lane(expected_word, e1_key[11:10], expected_next);
+
+    // continuation with the link's head, as worked out above
+    if (link_continue) begin
+      n.table_write                                 = 1'b1;
+      n.entry.valid                                 = ~link_close;
+      n.queue_closed                                = link_close;
+      n.entry.releasing                             = link_go;
+      n.entry.resume                                = link_go ? 1'b0 : (link_want | x.resume);
+      n.entry.stamp                                 = (link_want | link_close) ? x.stamp : now;
+      n.entry.rest.release_chain                    = (link_go & ~link_chosen) ? ~link_chain : link_chain;
+      n.entry.rest.pending                          = link_go & ~chosen_single;
+      n.entry.rest.chain[link_chain].head           = link_cell;
+      n.entry.rest.chain[link_chain].head_seq       = link_seq;
+      n.entry.rest.chain[link_chain].filled         = x.rest.chain[link_chain].filled & ~(link_go & link_chosen & link_single);
+      n.entry.rest.chain[~link_chain].filled        = x.rest.chain[~link_chain].filled & ~(link_go & ~link_chosen & single[~link_chain]);
+      n.proceed                                     = link_go;
+      n.job.valid                                   = link_go;
+      n.job.header                                  = link_chosen ? link_cell : x.rest.chain[~link_chain].head;
+      n.link_read                                   = link_go & ~chosen_single;
+      n.ticket_first                                = '{valid: link_go, kind: TICKET_RELEASE, late: 1'b0};
+      n.hint                                        = link_want & ~link_go & ~chosen_busy;
+      n.ne_write                                    = link_go;
+      n.ne_value                                    = link_go ? expected_plus_one : expected;
+      n.ne_data                                     = link_go ? ne_step : ne_keep;
+    end
   end
 
   // E2; only its valid bit is reset, everything else is qualified by it

@@ -54,7 +54,7 @@ module rsq_egress_stream_fifo #(
   localparam int FILL_W   = $clog2(DEPTH + 1);
   localparam int PACKET_W = $clog2(PACKETS);
 
-  logic [BEAT_W-1:0] beat_read;
+  logic [DEPTH-1:0]  beat_read;
   logic [BEAT_W-1:0] beat_write;
   logic [FILL_W-1:0] beat_fill;
   logic             push;
@@ -67,7 +67,7 @@ module rsq_egress_stream_fifo #(
   logic [PACKETS-1:0]       packet_hold;
   logic [PACKETS-1:0][10:0] packet_header;
   logic [PACKETS-1:0][7:0]  packet_queue;
-  logic [PACKET_W-1:0]      packet_read;
+  logic [PACKETS-1:0]       packet_read;
   logic [PACKET_W-1:0]      packet_write;
   logic                     packet_pop;
 
@@ -83,14 +83,14 @@ module rsq_egress_stream_fifo #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      beat_read  <= '0;
+      beat_read  <= DEPTH'(1);
       beat_write <= '0;
       beat_fill  <= '0;
     end else begin
       if (push)
         beat_write <= (beat_write == BEAT_W'(DEPTH - 1)) ? '0 : beat_write + 1'b1;
       if (pop)
-        beat_read <= (beat_read == BEAT_W'(DEPTH - 1)) ? '0 : beat_read + 1'b1;
+        beat_read <= {beat_read[DEPTH-2:0], beat_read[DEPTH-1]};
       beat_fill <= beat_fill + FILL_W'(push) - FILL_W'(pop);
     end
   end
@@ -112,12 +112,14 @@ module rsq_egress_stream_fifo #(
     assign beats[i] = stored;
   end
 
-  // heads, as an OR of the entries that match the pointer, so that no read
-  // can pass the last entry and no entry waits on another
+  // Heads, as an OR of the entries that match the pointer, so that no read
+  // can pass the last entry and no entry waits on another. The read pointers
+  // are one-hot, because the heads feed the writer's and the merge's choices
+  // early in a long cycle.
   always_comb begin
     out_beat = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (beat_read == BEAT_W'(i))
+      if (beat_read[i])
         out_beat = out_beat | beats[i];
     end
   end
@@ -135,7 +137,7 @@ module rsq_egress_stream_fifo #(
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       packet_valid <= '0;
-      packet_read  <= '0;
+      packet_read  <= PACKETS'(1);
       packet_write <= '0;
     end else begin
       if (dest_push) begin
@@ -143,8 +145,11 @@ module rsq_egress_stream_fifo #(
         packet_write <= (packet_write == PACKET_W'(PACKETS - 1)) ? '0 : packet_write + 1'b1;
       end
       if (packet_pop) begin
-        packet_valid[packet_read] <= 1'b0;
-        packet_read <= (packet_read == PACKET_W'(PACKETS - 1)) ? '0 : packet_read + 1'b1;
+        for (int i = 0; i < PACKETS; i++) begin
+          if (packet_read[i])
+            packet_valid[i] <= 1'b0;
+        end
+        packet_read <= {packet_read[PACKETS-2:0], packet_read[PACKETS-1]};
       end
     end
   end
@@ -163,7 +168,7 @@ module rsq_egress_stream_fifo #(
     dest_header = '0;
     dest_queue  = '0;
     for (int i = 0; i < PACKETS; i++) begin
-      if (packet_read == PACKET_W'(i)) begin
+      if (packet_read[i]) begin
         dest_valid  = dest_valid | packet_valid[i];
         dest_hold   = dest_hold | packet_hold[i];
         dest_header = dest_header | packet_header[i];

@@ -218,16 +218,31 @@ module rsq_hold_bank #(
   );
 
   // Forwarding is decided in the read cycle, so the macro output passes only one
-  // late mux in the next cycle.
-  always_comb begin
-    forward_hit  = 1'b0;
-    forward_data = '0;
+  // late mux in the next cycle. Each index that may be read is looked up on
+  // its own, and the walk's late read only picks the result.
+  function automatic logic [21:0] lookup(input logic [7:0] probe, input logic [QUEUE-1:0] valid,
+                                         input logic [7:0] indices [QUEUE], input logic [20:0] data [QUEUE]);
+    logic [21:0] result;
+    result = '0;
     for (int i = 0; i < QUEUE; i++) begin
-      if (queue_valid[i] && queue_index[i] == read_index) begin
-        forward_hit  = 1'b1;
-        forward_data = queue_data[i];
-      end
+      if (valid[i] && indices[i] == probe)
+        result = {1'b1, data[i]};
     end
+    return result;
+  endfunction
+
+  always_comb begin
+    logic [21:0] other;
+    if (link_read)
+      other = lookup(link_read_index, queue_valid, queue_index, queue_data);
+    else if (drain_read)
+      other = lookup(header_index, queue_valid, queue_index, queue_data);
+    else
+      other = lookup(head_value, queue_valid, queue_index, queue_data);
+    if (walk_read && !link_read)
+      {forward_hit, forward_data} = lookup(walk_index, queue_valid, queue_index, queue_data);
+    else
+      {forward_hit, forward_data} = other;
   end
 
   always_ff @(posedge clk) begin

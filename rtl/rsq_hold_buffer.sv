@@ -52,6 +52,7 @@ module rsq_hold_buffer (
   output logic [8:0]                    header_beats,
   output logic [4:0]                    header_empty,
   output logic [20:0]                   header_link,
+  input  logic                          walk_request,
   input  logic                          walk_read,
   input  logic [10:0]                   walk_cell,
   output logic [255:0]                  walk_data,
@@ -145,16 +146,20 @@ module rsq_hold_buffer (
   logic [2:0]        link_bank_q;
   logic [2:0]        header_bank_q;
   logic [2:0]        walk_bank_q;
-  logic [11:0]       total;
-  logic [7:0][8:0]   free_count_q;
+  logic [1:0][10:0]  free_half;
+  logic [7:0]        link_blocked;
+  logic              writer_refused;
+  logic              header_refused;
   header_fields_t    header_fields;
 
-  // requests by bank
+  // Requests by bank. The walk's read is rebuilt per bank from its request and
+  // the bank's own link-port conflict, which are early, and its late address.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
+      link_blocked[b]      = (link_read & (link_read_cell[10:8] == b[2:0])) | forced[b];
       bank_header_read[b]  = header_read & (header_cell[10:8] == b[2:0]);
       bank_drain_read[b]   = drain_read & (header_cell[10:8] == b[2:0]);
-      bank_walk_read[b]    = walk_read & (walk_cell[10:8] == b[2:0]);
+      bank_walk_read[b]    = walk_request & ~link_blocked[b] & (walk_cell[10:8] == b[2:0]);
       bank_link_read[b]    = link_read & (link_read_cell[10:8] == b[2:0]);
       bank_header_write[b] = header_write & (header_write_cell[10:8] == b[2:0]);
       bank_data_write[b]   = data_write & (data_bank == b[2:0]);
@@ -225,6 +230,14 @@ module rsq_hold_buffer (
 
   assign init_done = &bank_init_done;
 
+  // The writer's answers, as the banks give them, with the engine's reads
+  // entering last
+  assign writer_refused = (header_read & (header_cell[10:8] == data_bank))
+                        | (header_write & (header_write_cell[10:8] == data_bank))
+                        | (walk_request & ~link_blocked[data_bank] & (walk_cell[10:8] == data_bank));
+  assign header_refused = (header_read & (header_cell[10:8] == header_write_cell[10:8]))
+                        | (walk_request & ~link_blocked[header_write_cell[10:8]] & (walk_cell[10:8] == header_write_cell[10:8]));
+
   // writer
   rsq_hold_writer u_writer (
     .clk               (clk),
@@ -254,12 +267,12 @@ module rsq_hold_buffer (
     .data_bank         (data_bank),
     .data_index        (data_index),
     .data_write_data   (data_write_data),
-    .data_write_done   (bank_data_write_done[data_bank]),
+    .data_write_done   (data_write & ~writer_refused),
     .take              (writer_take),
     .header_write      (header_write),
     .header_write_cell (header_write_cell),
     .header_write_data (header_write_data),
-    .header_write_done (bank_header_write_done[header_write_cell[10:8]]),
+    .header_write_done (header_write & ~header_refused),
     .splice_valid      (splice_valid),
     .splice_cell       (splice_cell),
     .splice_data       (splice_data),
@@ -359,21 +372,17 @@ module rsq_hold_buffer (
   assign header_refill      = refill;
   assign header_refill_bank = refill_bank;
 
-  // gauges
-  // summed a cycle after the banks' counts are registered
+  // Gauges. Each half of the banks is summed into a register, and the halves
+  // a cycle later, which is when the eight registered counts were summed
+  // before. Cells waiting in the header registers still count as free.
   always_ff @(posedge clk) begin
-    free_count_q <= free_count;
+    for (int h = 0; h < 2; h++)
+      free_half[h] <= {2'd0, free_count[4 * h]} + {2'd0, free_count[4 * h + 1]}
+                    + {2'd0, free_count[4 * h + 2]} + {2'd0, free_count[4 * h + 3]};
   end
 
-  always_comb begin
-    total = '0;
-    for (int b = 0; b < 8; b++)
-      total = total + {3'd0, free_count_q[b]};
-  end
-
-  // Cells waiting in the header registers still count as free.
   always_ff @(posedge clk) begin
-    free_cells <= total + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
+    free_cells <= {1'b0, free_half[0]} + {1'b0, free_half[1]} + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
   end
 
   // last bank the engine walked, for the writer to avoid

@@ -240,11 +240,11 @@ module rsq_hold_writer (
           active <= 1'b0;
         else if (start)
           active <= 1'b1;
-        if (start) begin
-          stream      <= sel;
+        if (start)
           last_stream <= sel;
-        end
       end
+      if (!active)
+        stream <= sel;
 
       if (done && active && (target != bank || fresh[bank]))
         splice_valid <= 1'b1;
@@ -258,8 +258,11 @@ module rsq_hold_writer (
     end
   end
 
+  // The packet's fields load in every idle cycle, so that the late answer of
+  // the bank reaches only the counters and flags. The splice registers load
+  // while no splice waits, which is the only time one can be set.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!active) begin
       header <= dest_header[sel];
       queue  <= dest_queue[sel];
       first  <= {target, write_cell};
@@ -269,7 +272,7 @@ module rsq_hold_writer (
     end
     if (done)
       previous <= write_cell;
-    if (done && active && (target != bank || fresh[bank])) begin
+    if (active && !splice_valid) begin
       splice_cell <= {bank, previous};
       splice_data <= {10'd0, target, write_cell};
     end
@@ -293,9 +296,9 @@ module rsq_hold_writer (
   // Header of the finished packet. Its register follows the current beat while
   // it is free and holds once the last beat is written.
   assign pending_load = done & head_eop[sel];
-  assign word_tag     = start ? head_tag[sel] : tag;
-  assign word_first   = start ? {target, write_cell} : first;
-  assign word_beats   = start ? 9'd1 : beats + 9'd1;
+  assign word_tag     = active ? tag : head_tag[sel];
+  assign word_first   = active ? first : {target, write_cell};
+  assign word_beats   = active ? beats + 9'd1 : 9'd1;
 
   rsq_clock_gate u_pending_gate (
     .clk         (clk),
@@ -306,7 +309,7 @@ module rsq_hold_writer (
 
   always_ff @(posedge pending_clk) begin
     pending_cell  <= job_header;
-    pending_queue <= start ? dest_queue[sel] : queue;
+    pending_queue <= active ? queue : dest_queue[sel];
     pending_beats <= word_beats;
     pending_word  <= {word_first, word_beats, head_empty[sel], word_tag};
   end

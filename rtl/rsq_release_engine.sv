@@ -41,6 +41,7 @@ module rsq_release_engine #(
   input  logic [8:0]          header_beats,
   input  logic [4:0]          header_empty,
   input  logic [20:0]         header_link,
+  output logic                walk_request,
   output logic                walk_read,
   output logic [10:0]         walk_cell,
   input  logic [10:0]         walk_next,
@@ -156,6 +157,7 @@ module rsq_release_engine #(
   packet_t         current_packet;
   logic [10:0]     address;
   logic [2:0]      address_bank;
+  logic [7:0]      blocked;
   logic            conflict;
   logic            read;
   logic            last_beat;
@@ -377,9 +379,17 @@ module rsq_release_engine #(
       address = load_packet.first;
   end
 
+  // The banks whose link port is taken are known early; the late address only
+  // picks one of them.
+  always_comb begin
+    for (int b = 0; b < 8; b++)
+      blocked[b] = (link_read & (link_read_bank == b[2:0])) | forced[b];
+  end
+
   assign address_bank = address[10:8];
-  assign conflict     = (link_read & (link_read_bank == address_bank)) | forced[address_bank];
-  assign read         = (walk_active | loading) & grant & room & free_room & ~conflict;
+  assign conflict     = blocked[address_bank];
+  assign walk_request = (walk_active | loading) & grant & room & free_room;
+  assign read         = walk_request & ~conflict;
   assign last_beat    = current_remaining == 9'd1;
 
   assign walk_read = read;
