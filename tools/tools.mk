@@ -7,7 +7,10 @@
 #   SYNTH_LINT     lint of the RTL by the synthesis reader: $(SYNTH_LINT) FILES
 #   EQUIV_RUN      equivalence check: $(call EQUIV_RUN,netlist,folder,log)
 #   PNR            place and route, one Tcl script: $(PNR) -log LOG SCRIPT
+#   LAYOUT_HOOKS   folder of Tcl files that give the layout stages options of
+#                  the place and route tool's own (hooks/STAGE.tcl)
 #   OPENROAD       OpenROAD itself (pictures, DEF hand-over): $(OPENROAD) SCRIPT
+#   KLAYOUT        KLayout, for the GDS merge: $(KLAYOUT) -zz -r SCRIPT
 #   STA            static timing alone
 #   SIM            four-state simulator: $(SIM) sim -f LIST --top TOP
 #   VERILATOR      Verilator
@@ -28,9 +31,11 @@ SYNTH_LINT = $(SYNTH_TOOL) lint --rules chip --top $(TOP) --ours $(LINT_CELLS) $
 
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 PNR_VERSION_CMD := laypnr --version
+LAYOUT_HOOKS := tools/hooks
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STA := sta -no_init -exit
+KLAYOUT := klayout
 
 SIM := poppy
 SIM_VERSION_CMD := poppy --version
