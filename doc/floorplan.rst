@@ -14,11 +14,27 @@ banks 4 to 7 in the south half, and a spine of logic between the halves carries 
 write buses, free lists, release engine and bank multiplexer. Banks 3 and 7 are
 nearest the merge.
 
-The layout flow is ``flow/floorplan.tcl``, ``scan_swap.tcl``, ``pdn.tcl`` and
-``place.tcl`` with ``scan_stitch.tcl``, all reading ``flow/common.tcl`` for their
-settings, and ``make floorplan``, ``scan``, ``pdn`` and ``place`` run them. Each stage
-is redone only when the content of one of its inputs changes. The tools behind
-each step are listed in ``tools/README.rst``.
+The layout flow is one Tcl script for each stage in ``flow/``, all reading
+``flow/common.tcl`` for their settings:
+
+=================  ==================================  ======================
+stage              script                              make target
+=================  ==================================  ======================
+``2_floorplan``    ``floorplan.tcl``                   ``floorplan``
+``3_scan``         ``scan_swap.tcl``                   ``scan``
+``4_pdn``          ``pdn.tcl``                         ``pdn``
+``5_place``        ``place.tcl``, ``scan_stitch.tcl``  ``place``
+``6_cts``          ``cts.tcl``                         ``cts``
+``7_groute``       ``groute.tcl``                      ``groute``
+``8_route``        ``route.tcl``                       ``route``
+``9_fill``         ``fill.tcl``                        ``fill``
+``10_eco``         ``eco.tcl``                         ``eco``
+hand-off views     ``final.tcl``, ``gds_merge.py``     ``final``
+=================  ==================================  ======================
+
+Each stage writes ``build/rsq/STAGE.odb`` and ``.def`` and is redone only when
+the content of one of its inputs changes. The tools behind each step are listed
+in ``tools/README.rst``.
 
 Outline
 -------
@@ -204,6 +220,152 @@ repair of slew, capacitance and fanout (which also buffers ``scan_en`` and the
 resets), detailed placement and a timing-driven pass of the detailed placer. The
 clocks are still ideal. The setup slack of the func and mbist modes, with
 5% derates and 30 ps of uncertainty, goes to ``build/rsq/reports/place_timing.txt``.
+
+Clock trees
+-----------
+
+``core_clk`` enters on the north edge over the west strip and reaches 25,555
+scan flops, 616 clock gates and the 46 SRAMs. ``ctl_clk`` enters over the east
+strip and reaches the 124 registers of the AXI slave and its reset
+synchronizer. The trees are built from ``BUFx12f`` cells with a ``BUFx16f`` at
+the root, all LVT, and the tree builder is held to 40 ps of skew, because
+unbounded it spends skew on timing and the port registers must stay within
+30 ps of the mean. ``core_clk`` comes out 9 to 11 levels deep with about 390 ps
+of insertion delay at the slow corner and 240 ps at the fast one.
+
+The tree builder puts macros on a tree of their own. Built that way, the SRAMs
+were clocked between 140 ps before and 8 ps after the mean of the registers
+that feed and capture them. Their clock pins are therefore taken off the clock
+before the tree is built. Afterwards each SRAM gets a buffer of the same size as
+the leaf buffer nearest its clock pin, fed from the same net as that leaf, so
+that it switches with the registers about it. An SRAM still more than 15 ps from
+the register mean tries its buffer one level up (when late) or on the leaf net
+itself (when early), and keeps whichever is closer.
+``build/rsq/reports/cts_macros.txt`` lists each SRAM before and after.
+
+The two clocks are synchronous and their paths are single-cycle paths of
+``core_clk``, so their registers must switch together. The ``ctl_clk`` tree has
+only three levels (about 100 ps), so ``BUFx4`` cells are put in behind the
+``ctl_clk`` pin, one at a time, until its register mean is within half a buffer
+of ``core_clk``'s. That takes 12 buffers. Once the tree is complete, its buffers
+and nets are marked to be left alone. Timing repair would otherwise size and
+move them as well, which in a trial doubled the spread of the register
+latencies and left some SRAMs 78 ps late.
+
+After the tree the constraints are read again with ``clock_tree_built`` set,
+because the port budgets count from the mean clock arrival once a tree exists.
+Setup is then repaired, and hold with a margin of 5 ps at both corners.
+
+Hold costs most of the cells that the layout adds. The input budgets have a
+least delay of 0, counted from the early arrival at the register nearest the
+mean, while the port register captures on its late arrival, so each stream
+input misses hold by the two 5% derates on a 240 ps tree plus the uncertainty:
+30 to 55 ps at the fast corner on about 2,000 inputs. Scan paths from one flop
+to the next miss by 5 to 15 ps. The repair may therefore use the kit's delay
+cells (``HB1xp67`` to ``HB4xp67``), which the placement's list of cells bars
+with the other weak cells. One ``HB4xp67`` gives about 40 ps at the fast corner
+against 17 ps for a ``BUFx2``. With them the tree stage puts in 13,557 hold
+cells. On the placement before the first setup repair, with plain buffers, it
+put in 21,357.
+
+Outside scan mode the reset pins reach only their synchronizers, and the
+flow's constraints give those paths no hold check. The shift constraints time
+them as inputs, and the removal check at a synchronizer then misses by up to
+87 ps, so the hold repair times the reset pins that way as well. A separate
+hold repair under the shift constraints was tried first. At 200 MHz every path
+has setup to spare there, so it padded the ends that the at-speed repair had
+left short to protect setup, and the worst setup slack fell by 62 ps.
+
+``make clock-report`` writes ``build/rsq/reports/clock_6_cts.txt`` (or
+``CLOCK_STAGE=7_groute`` or ``8_route`` for a later stage). For each clock and
+corner it gives the register count, the least, mean and largest latency, the
+spread, the port registers with their largest distance from the mean and the
+number beyond 30 ps, and the SRAM clock pins' offsets from the mean.
+
+Routing
+-------
+
+Signals and clocks route on M2 to M7. M8 and M9 carry the power straps and the
+supply pins only.
+
+The routed clock wires come out longer than the tree builder's estimate. On
+the placement of the first setup repair, global routing raised the mean
+``core_clk`` latency by 43 ps and its spread from 78 to 93 ps, while the short
+``ctl_clk`` tree kept its latency. The global routing stage therefore lines
+``ctl_clk`` up again on the routed wires (one more buffer) and repairs hold
+against them, before everything is routed afresh for the overflow count.
+
+Global routing keeps a share of each layer's tracks in reserve for the
+detailed router: a quarter on M2 and M3, where the cell pins are reached, and
+none on M4 to M7. With the platform's quarter on every layer it left about
+7,000 tracks of overflow, every one of them with free tracks, mostly over the
+macro tiers, where M6 is the only east-west layer. A twentieth on the upper
+layers still left 22 gcell edges over by one track each, at the east end of
+the spine and at the pin edges of the bank 2 and 6 macros. On the same
+database no reserve on M4 to M7 left 12, and a smaller share on M2 and M3
+gained nothing. What is left lies on M2 and M3 where the channels of banks 2
+and 6 open into the spine, and in the spine beside bank 3, where hold cells
+make up a quarter of the cells. The stage writes the overflow (gcell edges over
+capacity) and the slack in each mode to the reports, and detailed routing
+refuses to start while any overflow is left.
+
+The detailed router runs on 6 threads and writes its violations to
+``8_route_drc.rpt``, and every fifth iteration to ``8_route_drc-N.rpt``, so that
+a run whose count stops falling can be seen and stopped. The technology LEF
+holds no antenna rules, so the antenna check finds nothing to count. The routed
+design is extracted with the platform's rules, which are the only ones the kit
+has, so one SPEF serves both corners. It is read into each corner by name,
+because read once it left the fast corner's hold a few picoseconds off the
+sign-off figure.
+
+Fill, ECO and hand-off
+----------------------
+
+Every free site of the routed rows gets a ``FILLER`` or ``FILLERxp5`` cell. Decap
+cells are left out because, placed after routing, they can break spacing to the
+wires.
+
+``flow/eco.tcl`` (stage ``10_eco``) reads the filled database and its SPEF and
+repairs what is left: setup when the worst slack is within 5% of the period
+(48 ps), hold at any size, and either only when no more than 200 endpoints fail.
+A larger miss belongs to the RTL and the earlier stages, and the stage then
+passes the design through unchanged. When it repairs, it takes out the fill,
+repairs under an incremental global route, legalizes, removes the wires of every
+net on a new, resized or moved cell, routes those nets again and fills again.
+
+``make final`` writes the hand-off views of the last stage to ``build/rsq``:
+``final.odb`` and ``final.def``, ``final.v`` (no supply pins, taps or fill),
+``final.spef`` and ``final.gds``. The GDS is the DEF streamed through the
+platform's layer map with every LEF named by its full path, because the
+platform's technology file names them relative to the DEF's folder, and a DEF
+read from elsewhere loses its vias with no more than a warning. The kit's cell
+GDS files are then merged in. The kit has no layout for the SRAMs, so their
+cells stay empty and are taken as black boxes with their LEF pins.
+
+Stage reports
+-------------
+
+Each stage from the clock tree on writes its figures to
+``build/rsq/reports`` in a fixed form.
+
+===========================  ==================================================
+file                         contents
+===========================  ==================================================
+``STAGE_summary.txt``        one ``name value`` line each: stage, runtime_s,
+                             cells, cell_area_um2, utilization_pct, and the
+                             stage's own (overflow, drc, antennas, fillers)
+``STAGE_slack.txt``          one line for each mode: setup WNS, TNS and failing
+                             endpoints at the slow corner, hold WNS and TNS at
+                             the slow and fast corners, failing hold endpoints
+``STAGE_MODE.txt``           the worst paths of the mode and its slew,
+                             capacitance and fanout violations
+``clock_STAGE.txt``          the clock report above
+``stage_times.txt``          the wall time of every stage run, as make saw it
+===========================  ==================================================
+
+Each mode is timed in a session of its own, because the modes differ in more
+than case analysis, and constraints read over one another keep what the later
+file does not set again.
 
 Floorplan check
 ---------------

@@ -8,8 +8,14 @@ read_db $out/$stage.odb
 set ::clock_tree_built 1
 read_sdc $mode_sdc(func)
 set_layout_rc
-if {[file exists $out/$stage.spef]} {
-    read_spef $out/$stage.spef
+if {[file exists $out/${stage}_slow.spef]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/${stage}_$corner.spef
+    }
+} elseif {[file exists $out/$stage.spef]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/$stage.spef
+    }
 } else {
     estimate_parasitics -placement
 }

@@ -116,17 +116,28 @@ set macro_clock_tolerance 15
 # Port registers must switch within 30 ps of their clock's mean arrival (ps)
 set port_skew_limit 30
 
+# Bound on the skew of the trees (ps)
+set clock_max_skew 40
+
 # Timing repair (ps)
 set hold_margin 5
 set setup_margin 0
+
+# Hold repair may use the kit's delay cells, which the placement's list bars
+# with the other weak cells. At the fast corner one HB4xp67 gives about 40 ps
+# against 17 ps for a BUFx2, and the stream inputs need 40 to 55 ps each.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Share of each layer's tracks that global routing leaves to the detailed
 # router. M2 and M3 reach the cell pins and keep the platform's quarter. Over
 # the macro tiers M6 is the only layer that runs east-west, and a quarter of
 # it held back there left thousands of gcell edges over capacity, each with
-# free tracks, so the upper layers keep a twentieth.
+# free tracks. A twentieth still left 22 edges over by one track, all with
+# free tracks, at the east end of the spine and at the pin edges of the bank
+# 2 and 6 macros. On the same database no reserve on M4 to M7 left 12, and a
+# smaller M2 reserve gained nothing, so the upper layers keep none.
 set groute_adjustment(M2-M3) 0.25
-set groute_adjustment(M4-M7) 0.05
+set groute_adjustment(M4-M7) 0.0
 
 # The detailed router's own limit on iterations
 set droute_iterations 64
@@ -218,6 +229,59 @@ proc register_latencies {clock corner} {
     return $latencies
 }
 
+# Hold repair. Outside scan mode the reset pins reach only their
+# synchronizers, and the flow's constraints give those paths no hold check.
+# Scan test drives the pins as inputs timed from the mean clock arrival, and
+# the removal check at a synchronizer then misses by up to 87 ps, so the
+# repair times the pins that way too and one pass serves every mode. A
+# second pass under the shift constraints did the same, but at 200 MHz every
+# path has setup to spare: it padded the ends that the first pass had left
+# short to keep at-speed setup, with 5,090 buffers after global routing,
+# and the worst setup slack fell from -233 to -295 ps.
+proc repair_hold {} {
+    global hold_cells hold_margin
+    unset_dont_use [get_lib_cells $hold_cells]
+    foreach {port clock} {core_rst_n core_clk ctl_rst_n ctl_clk} {
+        unset_path_exceptions -hold -from [get_ports $port]
+        set_input_delay -min 0 {*}[at_mean_arrival $clock] [get_ports $port]
+    }
+    repair_timing -hold -hold_margin $hold_margin
+}
+
+# ctl_clk gets a tree of three levels against core_clk's ten or more. The two
+# are synchronous, so buffers go in at the ctl_clk pin until the mean latency
+# of its registers is within half a buffer of core_clk's, under the wire
+# estimate that the caller names.
+proc align_ctl_clock {parasitics} {
+    global clock_delay_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core_mean [mean [dict values [register_latencies core_clk slow]]]
+    set ctl_mean [mean [dict values [register_latencies ctl_clk slow]]]
+    set before $ctl_mean
+    set bterm [$block findBTerm ctl_clk]
+    set location [list [expr {[[$bterm getBBox] xCenter] / double($dbu)}] \
+        [expr {[[$bterm getBBox] yCenter] / double($dbu) - 2.0}]]
+    set step 0.0
+    set delays 0
+    while {$core_mean - $ctl_mean > $step / 2 && $delays < 40} {
+        set net [$bterm getNet]
+        $net setDoNotTouch false
+        insert_buffer -buffer_cell $clock_delay_buffer -net [$net getName] -location $location \
+            -buffer_name clkdelay_ctl -net_name clkdelay_ctl
+        foreach iterm [[$bterm getNet] getITerms] {
+            [$iterm getInst] setDoNotTouch true
+        }
+        incr delays
+        estimate_parasitics $parasitics
+        set previous $ctl_mean
+        set ctl_mean [mean [dict values [register_latencies ctl_clk slow]]]
+        set step [expr {$ctl_mean - $previous}]
+    }
+    return [format "core_clk mean %.1f ps, ctl_clk mean %.1f ps before, %d delay buffers, %.1f ps after" \
+        $core_mean $before $delays $ctl_mean]
+}
+
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -258,6 +322,14 @@ proc write_summary {stage figures} {
         puts $report "$name $value"
     }
     close $report
+}
+
+# Options that only one tool takes come from its hook folder, if the make
+# include names one
+proc tool_hook {name} {
+    if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(LAYOUT_HOOKS)/$name.tcl]
+    }
 }
 
 proc stage_log {name} {

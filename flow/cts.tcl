@@ -22,7 +22,9 @@ foreach inst [macro_instances] {
 
 # Trees
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels
+set clock_tree_options {}
+tool_hook cts
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
 # Nets below a clock net, through buffers and inverters but not through
 # clock gates, that drive register clock pins
@@ -157,27 +159,7 @@ foreach entry $macro_buffers {
 }
 close $report
 
-# ctl_clk gets a tree of three levels against core_clk's ten or more. The two
-# are synchronous, so buffers go in at the ctl_clk pin until the mean latency
-# of its registers is within half a buffer of core_clk's.
-set core_mean [mean [dict values [register_latencies core_clk slow]]]
-set ctl_mean [mean [dict values [register_latencies ctl_clk slow]]]
-set ctl_bterm [$block findBTerm ctl_clk]
-set ctl_location [list [expr {[[$ctl_bterm getBBox] xCenter] / double($dbu)}] \
-    [expr {[[$ctl_bterm getBBox] yCenter] / double($dbu) - 2.0}]]
-set step 0.0
-set delays 0
-set alignment [list [format "core_clk mean %.1f ps, ctl_clk mean %.1f ps before" $core_mean $ctl_mean]]
-while {$core_mean - $ctl_mean > $step / 2 && $delays < 40} {
-    insert_buffer -buffer_cell $clock_delay_buffer -net [[$ctl_bterm getNet] getName] -location $ctl_location \
-        -buffer_name clkdelay_ctl -net_name clkdelay_ctl
-    incr delays
-    estimate_parasitics -placement
-    set previous $ctl_mean
-    set ctl_mean [mean [dict values [register_latencies ctl_clk slow]]]
-    set step [expr {$ctl_mean - $previous}]
-}
-lappend alignment [format "%d delay buffers, ctl_clk mean %.1f ps after" $delays $ctl_mean]
+set alignment [list [align_ctl_clock -placement]]
 detailed_placement
 
 # Timing repair would otherwise size and move the tree's buffers as well,
@@ -212,14 +194,7 @@ lappend alignment "$held clock buffers held through repair"
 read_sdc $flow_sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# Only the shift constraints time the reset pins as inputs, with a removal
-# check at the synchronizers. Their hold is repaired last, against those
-# constraints read over the flow's, once the reset exceptions are taken off.
-unset_path_exceptions -from [get_ports {core_rst_n ctl_rst_n}]
-read_sdc $mode_sdc(shift)
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose -report_file_name [stage_log cts_check.txt]
 
@@ -229,3 +204,4 @@ puts $report [join $alignment \n]
 close $report
 write_db $out/6_cts.odb
 write_def $out/6_cts.def
+write_summary 6_cts [design_figures]

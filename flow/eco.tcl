@@ -8,7 +8,9 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_layout_rc
 set_propagated_clock [all_clocks]
-read_spef $out/8_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/8_route.spef
+}
 set block [ord::get_db_block]
 
 set setup_before [worst_slack -max]
@@ -78,7 +80,9 @@ write_def $out/10_eco.def
 if {$repair_setup || $repair_hold} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/10_eco.spef
-    read_spef $out/10_eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/10_eco.spef
+    }
     lappend notes [format "after: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 } else {
     file copy -force $out/8_route.spef $out/10_eco.spef

@@ -7,9 +7,24 @@ read_db $out/6_cts.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_layout_rc
+set_dont_use $dont_use
 foreach layers [array names groute_adjustment] {
     set_global_routing_layer_adjustment $layers $groute_adjustment($layers)
 }
+
+# The routed clock wires come out longer than the tree builder's estimate:
+# on one trial core_clk's register mean rose by 43 ps and its spread from 78
+# to 93 ps, while the short ctl_clk tree stayed as it was. ctl_clk is lined
+# up again and hold repaired against the routes, then everything is routed
+# afresh for the overflow count.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set report [open [stage_log groute_alignment.txt] w]
+puts $report [align_ctl_clock -global_routing]
+close $report
+repair_hold
+detailed_placement
+connect_supplies
 
 set congestion [stage_log 7_groute_congestion.rpt]
 file delete $congestion

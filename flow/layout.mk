@@ -1,16 +1,16 @@
-# Layout stages up to placement, included by the top Makefile
+# Layout stages, included by the top Makefile
 
 ifndef PNR
 include tools/tools.mk
 endif
 THREADS ?= 4
 ROUTE_THREADS ?= 6
-KLAYOUT ?= klayout
 
 LAYOUT_OUT ?= build/rsq
 LAYOUT_NETLIST ?= $(LAYOUT_OUT)/1_synth/rsq_top.v
 LAYOUT_SDC ?= $(LAYOUT_OUT)/1_synth/rsq.sdc
-LAYOUT_ENV = LAYOUT_OUT=$(LAYOUT_OUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) THREADS=$(THREADS)
+LAYOUT_ENV = LAYOUT_OUT=$(LAYOUT_OUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) THREADS=$(THREADS) \
+    LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 LAYOUT_LOGS = $(LAYOUT_OUT)/logs
 LAYOUT_TIMES = $(LAYOUT_OUT)/reports/stage_times.txt
 PICTURE = doc/layout.png
@@ -71,7 +71,7 @@ $(LAYOUT_OUT)/5_place.sum: flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $
 $(LAYOUT_OUT)/5_place.odb $(LAYOUT_OUT)/5_place.def &: $(LAYOUT_OUT)/5_place.sum
 	$(call layout_stage,5_place,place.tcl)
 
-$(LAYOUT_OUT)/6_cts.sum: flow/common.tcl flow/cts.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc) \
+$(LAYOUT_OUT)/6_cts.sum: flow/common.tcl flow/cts.tcl $(wildcard $(LAYOUT_HOOKS)/cts.tcl) $(LAYOUT_SDC) $(wildcard constraints/*.sdc) \
 		$(LAYOUT_OUT)/5_place.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/6_cts.odb $(LAYOUT_OUT)/6_cts.def &: $(LAYOUT_OUT)/6_cts.sum

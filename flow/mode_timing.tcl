@@ -11,13 +11,17 @@ read_sdc $mode_sdc($mode)
 set_layout_rc
 set_propagated_clock [all_clocks]
 # Parasitics as the stage wrote them: estimates for each corner after global
-# routing, one extraction for both after detailed routing
+# routing, one extraction for both after detailed routing. The extraction is
+# read into each corner by name: read once, the fast corner's hold came out a
+# few ps off the sign-off figure.
 if {[file exists $out/${stage}_slow.spef]} {
     foreach corner {slow fast} {
         read_spef -corner $corner $out/${stage}_$corner.spef
     }
 } elseif {[file exists $out/$stage.spef]} {
-    read_spef $out/$stage.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/$stage.spef
+    }
 } else {
     estimate_parasitics -placement
 }
