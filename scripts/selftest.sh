@@ -167,5 +167,33 @@ expect 2 floorplan_cut 'no END DESIGN' \
 expect 2 floorplan_missing 'No such file' \
     scripts/check_floorplan.py --floorplan "$floorplan" --placed "$bad/none.def"
 
+# Stage reports: a setup miss, a hold miss and router DRC violations that
+# no open item lists, a table without the shift row, a figure that is no
+# number, and a listed miss, which passes
+header='mode    setup_wns    setup_tns  failing  hold_slow   hold_tns  hold_fast   hold_tns  failing'
+printf '%s\nfunc -12.0 -40.0 5 0.0 0.0 0.0 0.0 0\nmbist 0.0 0.0 0 0.0 0.0 0.0 0.0 0\nshift 0.0 0.0 0 0.0 0.0 0.0 0.0 0\n' \
+    "$header" > "$bad/stage_setup.txt"
+printf '%s\nfunc 1.0 0.0 0 0.0 0.0 -3.5 -7.0 2\nmbist 0.0 0.0 0 0.0 0.0 0.0 0.0 0\nshift 0.0 0.0 0 0.0 0.0 0.0 0.0 0\n' \
+    "$header" > "$bad/stage_hold.txt"
+printf '%s\nfunc 1.0 0.0 0 0.0 0.0 0.0 0.0 0\nmbist 0.0 0.0 0 0.0 0.0 0.0 0.0 0\n' "$header" > "$bad/stage_no_shift.txt"
+printf '%s\nfunc x 0.0 0 0.0 0.0 0.0 0.0 0\nmbist 0.0 0.0 0 0.0 0.0 0.0 0.0 0\nshift 0.0 0.0 0 0.0 0.0 0.0 0.0 0\n' \
+    "$header" > "$bad/stage_not_number.txt"
+printf 'stage 8_route\ndrc 0\n' > "$bad/stage_clean.sum"
+printf 'stage 8_route\ndrc 3\n' > "$bad/stage_drc.sum"
+printf '# none\n' > "$bad/stage_pending_none"
+printf 'route_setup_func  -12 ps, the cause\n' > "$bad/stage_pending_setup"
+expect 1 stage_setup 'route_setup_func: NOT listed' \
+    scripts/check_stage.py route "$bad/stage_setup.txt" "$bad/stage_clean.sum" "$bad/stage_pending_none"
+expect 1 stage_hold 'route_hold_func: NOT listed' \
+    scripts/check_stage.py route "$bad/stage_hold.txt" "$bad/stage_clean.sum" "$bad/stage_pending_none"
+expect 1 stage_drc 'route_drc: NOT listed' \
+    scripts/check_stage.py route "$bad/stage_setup.txt" "$bad/stage_drc.sum" "$bad/stage_pending_setup"
+expect 2 stage_no_shift 'no row for mode shift' \
+    scripts/check_stage.py route "$bad/stage_no_shift.txt" "$bad/stage_clean.sum" "$bad/stage_pending_none"
+expect 2 stage_not_number 'not a number' \
+    scripts/check_stage.py route "$bad/stage_not_number.txt" "$bad/stage_clean.sum" "$bad/stage_pending_none"
+expect 0 stage_listed 'STAGE CHECK PASS: 1 miss' \
+    scripts/check_stage.py route "$bad/stage_setup.txt" "$bad/stage_clean.sum" "$bad/stage_pending_setup"
+
 echo "selftest: $passed passed, $failed failed"
 test "$failed" -eq 0
