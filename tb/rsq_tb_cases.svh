@@ -425,6 +425,25 @@
     wait_quiet();
     expect_log(key, "0 1h 2h 3h", "release waiting for a packet still arriving");
 
+    // The same wait, repeated on both return streams with first packets of 1
+    // to 7 beats, so that the packet still arriving lies in different places
+    // of its stream FIFO and in many header cells. P3 must be held, since
+    // expected stays at 2 until P2 is released.
+    for (int i = 0; i < 24; i++) begin
+      key = fresh_key();
+      void'(rx_packet(i % 2 ? SW : AE, key, 1, 1 + i % 7));
+      id = rx_packet(i % 2 ? SW : AE, key, 2, 64, -1, 0, 75);
+      wait_entered(id, 1);
+      cycles(40);
+      void'(rx_packet(i % 2 ? AE : SW, key, 0, 1));
+      cycles(80);
+      if (packets[id].t_last >= 0)
+        fail("bench: the slow packet finished before the release reached it");
+      void'(rx_packet(i % 2 ? AE : SW, key, 3, 2));
+      wait_quiet();
+      expect_log(key, "0 1h 2h 3h", "release reaching a packet still arriving");
+    end
+
     // P3 offered together with P0, so that it meets the release either way
     key = fresh_key();
     race_allowed[key] = 1'b1;
