@@ -309,6 +309,15 @@ make up a quarter of the cells. The stage writes the overflow (gcell edges over
 capacity) and the slack in each mode to the reports, and detailed routing
 refuses to start while any overflow is left.
 
+Each tier of macros sits on the one below it in both halves (at y = 44.16 and
+171.84 um on the current outline). The lowest pin of every macro,
+``rd_out[0]``, lies 48 nm above its bottom edge, and the neighbour's M4
+obstruction below it is wide metal, which must keep 72 nm from a wire. The
+router left 32 violations on those two lines, six of them shorts, and with the
+shorts the extraction refuses the layout. With the inner tiers moved 0.096 um
+away from the outer ones, two M4 pitches, the same netlist routed with no
+violation.
+
 The detailed router runs on 6 threads and writes its violations to
 ``8_route_drc.rpt``, and every fifth iteration to ``8_route_drc-N.rpt``, so that
 a run whose count stops falling can be seen and stopped. The technology LEF
@@ -321,17 +330,24 @@ sign-off figure.
 Fill, ECO and hand-off
 ----------------------
 
-Every free site of the routed rows gets a ``FILLER`` or ``FILLERxp5`` cell. Decap
-cells are left out because, placed after routing, they can break spacing to the
-wires.
+Every free site of the routed rows gets a ``FILLER`` or ``FILLERxp5`` cell, in
+each of the three Vt flavours, because a gap between cells of one implant is
+filled with that implant. Decap cells are left out because, placed after
+routing, they can break spacing to the wires.
 
 ``flow/eco.tcl`` (stage ``10_eco``) reads the filled database and its SPEF and
 repairs what is left: setup when the worst slack is within 5% of the period
 (48 ps), hold at any size, and either only when no more than 200 endpoints fail.
 A larger miss belongs to the RTL and the earlier stages, and the stage then
-passes the design through unchanged. When it repairs, it takes out the fill,
-repairs under an incremental global route, legalizes, removes the wires of every
-net on a new, resized or moved cell, routes those nets again and fills again.
+passes the design through unchanged. Hold is judged with the reset pins timed
+as inputs, as in the repairs before, and only the ends that miss are mended,
+to 2 ps. With the 5 ps margin of the earlier stages every end within 5 ps got
+a delay cell too, 5,168 cells for a single end that missed by 3.4 ps. When it
+repairs, it takes out the fill,
+repairs under an incremental global route, and legalizes with every cell that
+kept its place and size locked, so that only new and resized cells move. It
+then removes the wires of every net on a new, resized or moved cell, routes
+those nets again and fills again.
 
 ``make final`` writes the hand-off views of the last stage to ``build/rsq``:
 ``final.odb`` and ``final.def``, ``final.v`` (no supply pins, taps or fill),

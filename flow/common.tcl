@@ -142,14 +142,18 @@ set groute_adjustment(M4-M7) 0.0
 # The detailed router's own limit on iterations
 set droute_iterations 64
 
-# Fill, one and two sites wide
-set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill, one and two sites wide, in every Vt, since a gap between cells of one
+# implant must be filled with that implant
+set fill_masters [concat {*}[lmap vt $vt_flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 set physical_masters [concat $fill_masters $tap_master]
 
 # The routed design gets an ECO only for a miss that a few cells can mend:
 # setup within 5% of the period, and no more than 200 endpoints of either kind
 set eco_setup_reach -48
 set eco_endpoints 200
+
+# Hold slack that the ECO gives the ends it mends (ps)
+set eco_hold_margin 2
 
 # Libraries and design
 proc read_libraries {} {
@@ -238,13 +242,17 @@ proc register_latencies {clock corner} {
 # path has setup to spare: it padded the ends that the first pass had left
 # short to keep at-speed setup, with 5,090 buffers after global routing,
 # and the worst setup slack fell from -233 to -295 ps.
-proc repair_hold {} {
-    global hold_cells hold_margin
-    unset_dont_use [get_lib_cells $hold_cells]
+proc time_reset_pins {} {
     foreach {port clock} {core_rst_n core_clk ctl_rst_n ctl_clk} {
         unset_path_exceptions -hold -from [get_ports $port]
         set_input_delay -min 0 {*}[at_mean_arrival $clock] [get_ports $port]
     }
+}
+
+proc repair_hold {} {
+    global hold_cells hold_margin
+    unset_dont_use [get_lib_cells $hold_cells]
+    time_reset_pins
     repair_timing -hold -hold_margin $hold_margin
 }
 

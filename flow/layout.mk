@@ -93,7 +93,8 @@ $(LAYOUT_OUT)/9_fill.sum: flow/common.tcl flow/fill.tcl $(LAYOUT_OUT)/8_route.od
 $(LAYOUT_OUT)/9_fill.odb $(LAYOUT_OUT)/9_fill.def &: $(LAYOUT_OUT)/9_fill.sum
 	$(call layout_stage,9_fill,fill.tcl)
 
-$(LAYOUT_OUT)/10_eco.sum: flow/common.tcl flow/eco.tcl $(wildcard constraints/*.sdc) $(LAYOUT_OUT)/9_fill.odb layout-force
+$(LAYOUT_OUT)/10_eco.sum: flow/common.tcl flow/eco.tcl $(wildcard $(LAYOUT_HOOKS)/eco.tcl) $(wildcard constraints/*.sdc) \
+		$(LAYOUT_OUT)/9_fill.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/10_eco.odb $(LAYOUT_OUT)/10_eco.def $(LAYOUT_OUT)/10_eco.spef &: $(LAYOUT_OUT)/10_eco.sum
 	$(call layout_stage,10_eco,eco.tcl,$(ROUTE_THREADS))

@@ -45,9 +45,10 @@ set antennas [check_antennas -report_file [stage_log 8_route_antennas.rpt]]
 connect_supplies
 write_db $out/8_route.odb
 write_def $out/8_route.def
+write_summary 8_route [concat [design_figures] [list drc $violations antennas $antennas]]
 
 # Parasitics for the timing reports; the kit has one set of extraction rules,
-# which serves both corners
+# which serves both corners. Extraction refuses a layout with shorts, and the
+# stage then fails.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/8_route.spef
-write_summary 8_route [concat [design_figures] [list drc $violations antennas $antennas]]
