@@ -78,6 +78,7 @@ module rsq_egress #(
   logic [1:0]         dest_valid;
   logic [1:0]         dest_hold;
   logic [1:0][10:0]   dest_header;
+  logic [1:0][2:0]    dest_bank;
   logic [1:0][7:0]    dest_queue;
   logic [1:0]         merge_pop;
   logic [1:0]         writer_pop;
@@ -124,8 +125,8 @@ module rsq_egress #(
   logic [10:0]        active_header;
   logic               pending_valid;
   logic [10:0]        pending_header;
-  logic               header_read;
-  logic               drain_read;
+  logic               header_request;
+  logic               drain_request;
   logic [10:0]        header_cell;
   logic [63:0]        header_tag;
   logic [10:0]        header_first;
@@ -206,6 +207,7 @@ module rsq_egress #(
       .dest_valid       (dest_valid[s]),
       .dest_hold        (dest_hold[s]),
       .dest_header      (dest_header[s]),
+      .dest_bank        (dest_bank[s]),
       .dest_queue       (dest_queue[s]),
       .pop              (merge_pop[s] | writer_pop[s]),
       .busy_valid       (busy_valid[s]),
@@ -296,6 +298,7 @@ module rsq_egress #(
     .dest_valid       (dest_valid),
     .dest_hold        (dest_hold),
     .dest_header      (dest_header),
+    .dest_bank        (dest_bank),
     .dest_queue       (dest_queue),
     .pop              (writer_pop),
     .link_read        (link_read),
@@ -317,8 +320,8 @@ module rsq_egress #(
     .active_header    (active_header),
     .pending_valid    (pending_valid),
     .pending_header   (pending_header),
-    .header_read      (header_read),
-    .drain_read       (drain_read),
+    .header_request   (header_request),
+    .drain_request    (drain_request),
     .header_cell      (header_cell),
     .header_tag       (header_tag),
     .header_first     (header_first),
@@ -363,8 +366,8 @@ module rsq_egress #(
     .busy_cell       ({pending_header, active_header, busy_cell[1], busy_cell[0]}),
     .grant           (grant),
     .room            (room),
-    .header_read     (header_read),
-    .drain_read      (drain_read),
+    .header_request  (header_request),
+    .drain_request   (drain_request),
     .header_cell     (header_cell),
     .header_tag      (header_tag),
     .header_first    (header_first),

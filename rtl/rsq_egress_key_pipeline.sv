@@ -280,7 +280,6 @@ module rsq_egress_key_pipeline #(
   logic        chosen_single;
   logic        link_go;
   logic        link_close;
-  logic [63:0] ne_keep;
   logic [63:0] ne_step;
   logic [1:0]  head_busy;
   logic [9:0]  expected;
@@ -693,7 +692,8 @@ module rsq_egress_key_pipeline #(
   assign link_go       = link_want & release_ok & ~chosen_busy;
   assign link_close    = ~link_want & ~x.rest.chain[0].filled & ~x.rest.chain[1].filled;
 
-  assign ne_keep = set_lane(expected_word, e1_key[11:10], expected);
+  // E2's word and value count only with its write, so they can be the
+  // release's whatever the late tests give.
   assign ne_step = set_lane(expected_word, e1_key[11:10], expected_plus_one);
 
   // buffer reserve: 289 free cells for this packet and for each one being written
@@ -924,8 +924,8 @@ module rsq_egress_key_pipeline #(
       n.ticket_first                                = '{valid: link_go, kind: TICKET_RELEASE, late: 1'b0};
       n.hint                                        = link_want & ~link_go & ~chosen_busy;
       n.ne_write                                    = link_go;
-      n.ne_value                                    = link_go ? expected_plus_one : expected;
-      n.ne_data                                     = link_go ? ne_step : ne_keep;
+      n.ne_value                                    = expected_plus_one;
+      n.ne_data                                     = ne_step;
     end
   end
 

@@ -33,6 +33,7 @@ module rsq_egress_stream_fifo #(
   output logic                      dest_valid,
   output logic                      dest_hold,
   output logic [10:0]               dest_header,
+  output logic [2:0]                dest_bank,
   output logic [7:0]                dest_queue,
   input  logic                      pop,
 
@@ -70,6 +71,9 @@ module rsq_egress_stream_fifo #(
   logic [PACKETS-1:0]       packet_read;
   logic [PACKET_W-1:0]      packet_write;
   logic                     packet_pop;
+  logic [2:0]               bank_first;
+  logic [2:0]               bank_stay;
+  logic [2:0]               bank_move;
 
   assign space    = beat_fill < FILL_W'(DEPTH);
   assign in_ready = space & (~in_sop | take_first);
@@ -175,6 +179,35 @@ module rsq_egress_stream_fifo #(
         dest_queue  = dest_queue | packet_queue[i];
       end
     end
+  end
+
+  // The bank of the head packet's header cell is kept in a register of its
+  // own, since the writer's choice of banks starts from it. It is loaded with
+  // what the head place will hold in the next cycle, a push included, and the
+  // late pop only picks between staying and moving on.
+  always_comb begin
+    logic [PACKETS-1:0] moved;
+    moved      = {packet_read[PACKETS-2:0], packet_read[PACKETS-1]};
+    bank_first = (dest_push && packet_write == '0) ? dest_push_header[10:8] : packet_header[0][10:8];
+    bank_stay  = '0;
+    bank_move  = '0;
+    for (int i = 0; i < PACKETS; i++) begin
+      logic [2:0] next_bank;
+      next_bank = (dest_push && packet_write == PACKET_W'(i)) ? dest_push_header[10:8] : packet_header[i][10:8];
+      if (packet_read[i])
+        bank_stay = bank_stay | next_bank;
+      if (moved[i])
+        bank_move = bank_move | next_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      dest_bank <= bank_first;
+    else if (packet_pop)
+      dest_bank <= bank_move;
+    else
+      dest_bank <= bank_stay;
   end
 
   // headers the writer still owns

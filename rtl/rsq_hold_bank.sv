@@ -102,6 +102,10 @@ module rsq_hold_bank #(
   logic       push_last;
   logic       pushed;
   logic [8:0] chain_after;
+  logic       chain_empty;
+  logic [8:0] chain_less;
+  logic [8:0] chain_spliced;
+  logic [8:0] chain_less_spliced;
   logic       splice;
   logic       restart;
   logic [2:0] ahead_next;
@@ -232,17 +236,17 @@ module rsq_hold_bank #(
   endfunction
 
   always_comb begin
-    logic [21:0] other;
+    logic [7:0] other_index;
     if (link_read)
-      other = lookup(link_read_index, queue_valid, queue_index, queue_data);
+      other_index = link_read_index;
     else if (drain_read)
-      other = lookup(header_index, queue_valid, queue_index, queue_data);
+      other_index = header_index;
     else
-      other = lookup(head_value, queue_valid, queue_index, queue_data);
+      other_index = head_value;
     if (walk_read && !link_read)
       {forward_hit, forward_data} = lookup(walk_index, queue_valid, queue_index, queue_data);
     else
-      {forward_hit, forward_data} = other;
+      {forward_hit, forward_data} = lookup(other_index, queue_valid, queue_index, queue_data);
   end
 
   always_ff @(posedge clk) begin
@@ -255,7 +259,13 @@ module rsq_hold_bank #(
   // free list
   assign push_last   = ~init_busy & (chain_count == 9'd1) & (ahead_fill < 3'd4);
   assign pushed      = refill_read | push_last;
-  assign chain_after = chain_count - {8'd0, pushed};
+  // The refill read is decided late, by the engine's walk, so every count it
+  // can leave is prepared and the read picks one.
+  assign chain_less         = chain_count - 9'd1;
+  assign chain_spliced      = chain_count + free_length;
+  assign chain_less_spliced = chain_less + free_length;
+  assign chain_after        = pushed ? chain_less : chain_count;
+  assign chain_empty        = pushed ? (chain_count == 9'd1) : (chain_count == 9'd0);
   assign splice      = free_valid;
   assign restart     = free_valid & lost_tail;
 
@@ -289,7 +299,7 @@ module rsq_hold_bank #(
     end else begin
       if (splice)
         lost_tail <= 1'b0;
-      else if (ahead_next == 3'd0 && chain_after == 9'd0)
+      else if (ahead_next == 3'd0 && chain_empty)
         lost_tail <= 1'b1;
       if (restart)
         fresh <= 1'b1;
@@ -311,13 +321,13 @@ module rsq_hold_bank #(
       ahead_fill <= ahead_next;
 
       if (splice) begin
-        chain_count <= chain_after + free_length;
+        chain_count <= pushed ? chain_less_spliced : chain_spliced;
         tail        <= free_last;
       end else begin
         chain_count <= chain_after;
       end
 
-      if (splice && chain_after == 9'd0) begin
+      if (splice && chain_empty) begin
         chain_head      <= free_start;
         chain_from_link <= 1'b0;
       end else if (refill_read) begin

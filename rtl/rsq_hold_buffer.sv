@@ -21,6 +21,7 @@ module rsq_hold_buffer (
   input  logic [1:0]                    dest_valid,
   input  logic [1:0]                    dest_hold,
   input  logic [1:0][10:0]              dest_header,
+  input  logic [1:0][2:0]               dest_bank,
   input  logic [1:0][7:0]               dest_queue,
   output logic [1:0]                    pop,
 
@@ -44,8 +45,8 @@ module rsq_hold_buffer (
   output logic                          pending_valid,
   output logic [10:0]                   pending_header,
 
-  input  logic                          header_read,
-  input  logic                          drain_read,
+  input  logic                          header_request,
+  input  logic                          drain_request,
   input  logic [10:0]                   header_cell,
   output logic [63:0]                   header_tag,
   output logic [10:0]                   header_first,
@@ -143,10 +144,12 @@ module rsq_hold_buffer (
   // engine hint and read result selects
   logic              engine_bank_valid;
   logic [2:0]        engine_bank;
-  logic [2:0]        link_bank_q;
-  logic [2:0]        header_bank_q;
-  logic [2:0]        walk_bank_q;
-  logic [1:0][10:0]  free_half;
+  logic [7:0]        link_select;
+  logic [7:0]        header_select;
+  logic [7:0]        walk_select;
+  logic [11:0]       free_total;
+  logic [11:0]       free_total_q;
+  logic [11:0]       free_gained;
   logic [7:0]        link_blocked;
   logic              writer_refused;
   logic              header_refused;
@@ -157,8 +160,8 @@ module rsq_hold_buffer (
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       link_blocked[b]      = (link_read & (link_read_cell[10:8] == b[2:0])) | forced[b];
-      bank_header_read[b]  = header_read & (header_cell[10:8] == b[2:0]);
-      bank_drain_read[b]   = drain_read & (header_cell[10:8] == b[2:0]);
+      bank_header_read[b]  = header_request & (header_cell[10:8] == b[2:0]);
+      bank_drain_read[b]   = drain_request & (header_cell[10:8] == b[2:0]);
       bank_walk_read[b]    = walk_request & ~link_blocked[b] & (walk_cell[10:8] == b[2:0]);
       bank_link_read[b]    = link_read & (link_read_cell[10:8] == b[2:0]);
       bank_header_write[b] = header_write & (header_write_cell[10:8] == b[2:0]);
@@ -230,12 +233,13 @@ module rsq_hold_buffer (
 
   assign init_done = &bank_init_done;
 
-  // The writer's answers, as the banks give them, with the engine's reads
-  // entering last
-  assign writer_refused = (header_read & (header_cell[10:8] == data_bank))
+  // The writer's answers, as the banks give them, with the engine's walk
+  // read entering last. A header read that the walk holds back leaves the
+  // bank to the walk, so the writer is refused either way.
+  assign writer_refused = (header_request & (header_cell[10:8] == data_bank))
                         | (header_write & (header_write_cell[10:8] == data_bank))
                         | (walk_request & ~link_blocked[data_bank] & (walk_cell[10:8] == data_bank));
-  assign header_refused = (header_read & (header_cell[10:8] == header_write_cell[10:8]))
+  assign header_refused = (header_request & (header_cell[10:8] == header_write_cell[10:8]))
                         | (walk_request & ~link_blocked[header_write_cell[10:8]] & (walk_cell[10:8] == header_write_cell[10:8]));
 
   // writer
@@ -253,6 +257,7 @@ module rsq_hold_buffer (
     .dest_valid        (dest_valid),
     .dest_hold         (dest_hold),
     .dest_header       (dest_header),
+    .dest_bank         (dest_bank),
     .dest_queue        (dest_queue),
     .pop               (pop),
     .can_take          (can_take),
@@ -310,26 +315,48 @@ module rsq_hold_buffer (
     header_candidate = header_cell_q[header_offer];
   end
 
+  // The writer's target is its bank or one of its two next banks, and it comes
+  // late. Those three are left out first, so the target matters only when no
+  // other bank can give a cell; the choice for each of them is made apart,
+  // and the target picks one.
+  function automatic logic [3:0] pick_after(input logic [7:0] mask, input logic [2:0] after);
+    logic [15:0] doubled;
+    logic [7:0]  rotated;
+    logic [2:0]  offset;
+    doubled = {mask, mask};
+    rotated = doubled[{1'b0, after} + 4'd1 +: 8];
+    offset  = 3'd0;
+    for (int k = 7; k >= 0; k--) begin
+      if (rotated[k])
+        offset = k[2:0];
+    end
+    return (mask != 8'd0) ? {1'b1, after + 3'd1 + offset} : 4'd0;
+  endfunction
+
   always_comb begin
+    logic [3:0] primary;
+    logic [3:0] except_bank;
+    logic [3:0] except_first;
+    logic [3:0] except_second;
     for (int b = 0; b < 8; b++)
-      refill_ok[b] = can_take[b] & roomy[b] & (writer_target != b[2:0]);
+      refill_ok[b] = can_take[b] & roomy[b];
     refill_mask = refill_ok;
     refill_mask[writer_bank] = 1'b0;
     refill_mask[writer_next[0]] = 1'b0;
     refill_mask[writer_next[1]] = 1'b0;
     refill_strict = refill_mask & ~recent;
-    if (refill_strict != 8'd0)
-      refill_mask = refill_strict;
-    else if (refill_mask == 8'd0)
-      refill_mask = refill_ok;
-    refill_found = 1'b0;
-    refill_bank  = 3'd0;
-    for (int i = 8; i >= 1; i--) begin
-      if (refill_mask[refill_last + i[2:0]]) begin
-        refill_found = 1'b1;
-        refill_bank  = refill_last + i[2:0];
-      end
-    end
+    primary       = pick_after((refill_strict != 8'd0) ? refill_strict : refill_mask, refill_last);
+    except_bank   = pick_after(refill_ok & ~(8'd1 << writer_bank), refill_last);
+    except_first  = pick_after(refill_ok & ~(8'd1 << writer_next[0]), refill_last);
+    except_second = pick_after(refill_ok & ~(8'd1 << writer_next[1]), refill_last);
+    if (refill_mask != 8'd0)
+      {refill_found, refill_bank} = primary;
+    else if (writer_target == writer_bank)
+      {refill_found, refill_bank} = except_bank;
+    else if (writer_target == writer_next[0])
+      {refill_found, refill_bank} = except_first;
+    else
+      {refill_found, refill_bank} = except_second;
     refill_slot = header_free[0];
     refill      = refill_found & ~header_free[refill_slot];
   end
@@ -372,17 +399,23 @@ module rsq_hold_buffer (
   assign header_refill      = refill;
   assign header_refill_bank = refill_bank;
 
-  // Gauges. Each half of the banks is summed into a register, and the halves
-  // a cycle later, which is when the eight registered counts were summed
-  // before. Cells waiting in the header registers still count as free.
+  // Free cells. The banks' counts change only by the cells taken and the runs
+  // freed, so a running total follows their sum without adding eight counts
+  // across the die. It is registered once more and the header cells added, so
+  // FREE_CELLS is the banks' sum two cycles late, and it counts the cells
+  // waiting in the header registers as free. The writer's take comes last.
+  assign free_gained = free_total + (free_ready ? {3'd0, free_length} : 12'd0) - {11'd0, header_refill};
+
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++)
-      free_half[h] <= {2'd0, free_count[4 * h]} + {2'd0, free_count[4 * h + 1]}
-                    + {2'd0, free_count[4 * h + 2]} + {2'd0, free_count[4 * h + 3]};
+    if (!rst_n || flush || init_start)
+      free_total <= 12'd2048;
+    else
+      free_total <= free_gained - {11'd0, |writer_take};
   end
 
   always_ff @(posedge clk) begin
-    free_cells <= {1'b0, free_half[0]} + {1'b0, free_half[1]} + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
+    free_total_q <= free_total;
+    free_cells   <= free_total_q + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
   end
 
   // last bank the engine walked, for the writer to avoid
@@ -397,21 +430,34 @@ module rsq_hold_buffer (
     end
   end
 
-  // read results, one cycle after the read
+  // Read results, one cycle after the read. The banks are selected by one-hot
+  // registers, since each select drives a wide multiplexer across the die.
   always_ff @(posedge clk) begin
-    link_bank_q   <= link_read_cell[10:8];
-    header_bank_q <= header_cell[10:8];
-    walk_bank_q   <= walk_cell[10:8];
+    for (int b = 0; b < 8; b++) begin
+      link_select[b]   <= link_read_cell[10:8] == b[2:0];
+      header_select[b] <= header_cell[10:8] == b[2:0];
+      walk_select[b]   <= walk_cell[10:8] == b[2:0];
+    end
   end
 
-  assign link_result   = link_data[link_bank_q];
-  assign header_fields = header_fields_t'(read_data[header_bank_q][88:0]);
-  assign header_tag    = header_fields.tag;
-  assign header_first  = header_fields.first;
-  assign header_beats  = header_fields.beats;
-  assign header_empty  = header_fields.empty;
-  assign header_link   = link_data[header_bank_q];
-  assign walk_data     = read_data[walk_bank_q];
-  assign walk_next     = link_data[walk_bank_q][10:0];
+  always_comb begin
+    link_result   = '0;
+    header_fields = '0;
+    header_link   = '0;
+    walk_data     = '0;
+    walk_next     = '0;
+    for (int b = 0; b < 8; b++) begin
+      link_result   = link_result | (link_select[b] ? link_data[b] : 21'd0);
+      header_fields = header_fields | (header_select[b] ? header_fields_t'(read_data[b][88:0]) : '0);
+      header_link   = header_link | (header_select[b] ? link_data[b] : 21'd0);
+      walk_data     = walk_data | (walk_select[b] ? read_data[b] : 256'd0);
+      walk_next     = walk_next | (walk_select[b] ? link_data[b][10:0] : 11'd0);
+    end
+  end
+
+  assign header_tag   = header_fields.tag;
+  assign header_first = header_fields.first;
+  assign header_beats = header_fields.beats;
+  assign header_empty = header_fields.empty;
 
 endmodule

@@ -87,9 +87,13 @@ module rsq_hold_queue_table #(
   logic        same_queue;
 
   // scanner
-  localparam int INDEX_W = $clog2(ENTRIES);
-
-  logic [INDEX_W-1:0] scan_index;
+  logic [ENTRIES-1:0] scan_select;
+  logic        scan_valid;
+  logic        scan_releasing;
+  logic        scan_resume;
+  logic [11:0] scan_stamp;
+  logic [11:0] scan_key;
+  logic [7:0]  scan_index;
   logic        scan_due;
   logic [11:0] scan_age;
   logic        commit_hint;
@@ -271,28 +275,50 @@ module rsq_hold_queue_table #(
     end
   end
 
-  // timeout scanner
-  assign scan_age = now - stamp[scan_index];
-  assign scan_due = valid[scan_index] & ~releasing[scan_index] & (resume[scan_index] | (scan_age >= timeout_ticks));
+  // Timeout scanner. Its position is one-hot, so the visited entry comes out
+  // of an AND-OR tree and the age test starts early in the cycle.
+  always_comb begin
+    scan_valid     = 1'b0;
+    scan_releasing = 1'b0;
+    scan_resume    = 1'b0;
+    scan_stamp     = '0;
+    scan_key       = '0;
+    scan_index     = 8'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      scan_valid     = scan_valid | (scan_select[i] & valid[i]);
+      scan_releasing = scan_releasing | (scan_select[i] & releasing[i]);
+      scan_resume    = scan_resume | (scan_select[i] & resume[i]);
+      scan_stamp     = scan_stamp | (scan_select[i] ? stamp[i] : 12'd0);
+      scan_key       = scan_key | (scan_select[i] ? key[i] : 12'd0);
+      scan_index     = scan_index | (scan_select[i] ? 8'(i) : 8'd0);
+    end
+  end
+
+  assign scan_age = now - scan_stamp;
+  assign scan_due = scan_valid & ~scan_releasing & (scan_resume | (scan_age >= timeout_ticks));
 
   // A queue that waits to release is visited next: at once when E2 defers it,
   // or when the writer finishes one of its packets. The scanner waits on a due
   // entry while its offer is still pending, so no due queue is passed over.
-  assign commit_hint = counted_valid & resume[counted_queue[INDEX_W-1:0]];
+  always_comb begin
+    commit_hint = 1'b0;
+    for (int i = 0; i < ENTRIES; i++)
+      commit_hint = commit_hint | (counted_valid & (counted_queue == 8'(i)) & resume[i]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      scan_index  <= '0;
+      scan_select <= ENTRIES'(1);
       event_valid <= 1'b0;
     end else begin
       if (hint_valid)
-        scan_index <= hint_index[INDEX_W-1:0];
+        scan_select <= ENTRIES'(1) << hint_index;
       else if (commit_hint)
-        scan_index <= counted_queue[INDEX_W-1:0];
+        scan_select <= ENTRIES'(1) << counted_queue;
       else if (event_valid && !event_take && scan_due)
-        scan_index <= scan_index;
+        scan_select <= scan_select;
       else
-        scan_index <= (scan_index == INDEX_W'(ENTRIES - 1)) ? '0 : scan_index + 1'b1;
+        scan_select <= {scan_select[ENTRIES-2:0], scan_select[ENTRIES-1]};
       if (!event_valid || event_take)
         event_valid <= scan_due;
     end
@@ -300,10 +326,10 @@ module rsq_hold_queue_table #(
 
   always_ff @(posedge clk) begin
     if (!event_valid || event_take) begin
-      event_resume <= resume[scan_index];
-      event_index  <= 8'(scan_index);
-      event_key    <= key[scan_index];
-      event_stamp  <= stamp[scan_index];
+      event_resume <= scan_resume;
+      event_index  <= scan_index;
+      event_key    <= scan_key;
+      event_stamp  <= scan_stamp;
     end
   end
 

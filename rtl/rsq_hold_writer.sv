@@ -21,6 +21,7 @@ module rsq_hold_writer (
   input  logic [1:0]          dest_valid,
   input  logic [1:0]          dest_hold,
   input  logic [1:0][10:0]    dest_header,
+  input  logic [1:0][2:0]     dest_bank,
   input  logic [1:0][7:0]     dest_queue,
   output logic [1:0]          pop,
 
@@ -91,7 +92,7 @@ module rsq_hold_writer (
   logic        switching;
   logic [7:0]  exclude;
   logic [7:0]  eligible;
-  logic [7:0]  preferred;
+  logic [1:0][7:0] spare_choice;
   logic        pick_found;
   logic [2:0]  pick_bank;
   logic        other_found;
@@ -111,16 +112,29 @@ module rsq_hold_writer (
   logic [10:0] word_first;
   logic [8:0]  word_beats;
 
-  function automatic logic [3:0] pick(input logic [7:0] mask, input logic [2:0] after);
-    logic [3:0] result;
-    logic [2:0] b;
-    result = 4'd0;
-    for (int i = 8; i >= 1; i--) begin
-      b = after + i[2:0];
-      if (mask[b])
-        result = {1'b1, b};
+  // First bank of the mask after the given one, going round, as a one-hot
+  // vector. Each starting bank has its own fixed search, and the starting
+  // bank, which comes from a register, only picks the result.
+  function automatic logic [7:0] first_after(input logic [7:0] mask, input logic [2:0] after);
+    logic [7:0] result;
+    result = '0;
+    for (int a = 0; a < 8; a++) begin
+      logic [7:0] found;
+      logic       seen;
+      found = '0;
+      seen  = 1'b0;
+      for (int i = 1; i <= 8; i++) begin
+        found[(a + i) % 8] = mask[(a + i) % 8] & ~seen;
+        seen = seen | mask[(a + i) % 8];
+      end
+      if (after == a[2:0])
+        result = found;
     end
     return result;
+  endfunction
+
+  function automatic logic [2:0] bank_of(input logic [7:0] one_hot);
+    return {|(one_hot & 8'hF0), |(one_hot & 8'hCC), |(one_hot & 8'hAA)};
   endfunction
 
   // job choice, taking the streams in turn at packet boundaries
@@ -148,11 +162,14 @@ module rsq_hold_writer (
   // keeps a released packet's data away from its successor's header. The
   // second stands in when the first holds the new packet's header or has run
   // dry.
+  //
+  // The choice waits on the stream FIFO heads, through the packet's header and
+  // the target, so it is made for each stream's head and the stream that the
+  // writer serves picks one. The second bank is found after each possible
+  // first one at once, since those searches start from a fixed bank.
   always_comb begin
     exclude = '0;
-    exclude[job_header[10:8]] = 1'b1;
     exclude[bank] = 1'b1;
-    exclude[target] = 1'b1;
     if (pending)
       exclude[pending_cell[10:8]] = 1'b1;
     if (engine_bank_valid)
@@ -163,20 +180,38 @@ module rsq_hold_writer (
     end
   end
 
-  assign eligible  = can_take & roomy;
-  assign preferred = eligible & ~exclude;
+  assign eligible = can_take & roomy;
 
   always_comb begin
-    logic [3:0] choice;
-    logic [3:0] other;
-    choice = pick(preferred, bank);
-    if (!choice[3])
-      choice = pick(eligible, bank);
-    other = pick(eligible & ~(8'd1 << choice[2:0]) & ~(8'd1 << target), choice[2:0]);
-    pick_found  = choice[3];
-    pick_bank   = choice[2:0];
-    other_found = other[3] & choice[3];
-    other_bank  = other[2:0];
+    for (int s = 0; s < 2; s++) begin
+      logic [2:0] own_bank;
+      logic [2:0] aim;
+      logic [7:0] avoid;
+      logic [7:0] preferred;
+      logic [7:0] rest;
+      logic [7:0] choice;
+      logic [7:0] other;
+      own_bank = active ? header[10:8] : dest_bank[s];
+      if (!switching)
+        aim = bank;
+      else if (spare_valid[0] && can_take[spare_bank[0]] && !(spare_bank[0] == own_bank && spare_valid[1] && can_take[spare_bank[1]]))
+        aim = spare_bank[0];
+      else
+        aim = spare_bank[1];
+      avoid = exclude;
+      avoid[own_bank] = 1'b1;
+      avoid[aim] = 1'b1;
+      preferred = eligible & ~avoid;
+      choice = (preferred != 8'd0) ? first_after(preferred, bank) : first_after(eligible, bank);
+      rest = eligible & ~(8'd1 << aim);
+      other = '0;
+      for (int c = 0; c < 8; c++) begin
+        if (choice[c])
+          other = other | first_after(rest & ~(8'd1 << c), 3'(c));
+      end
+      spare_choice[s] = {|other, bank_of(other), |choice, bank_of(choice)};
+    end
+    {other_found, other_bank, pick_found, pick_bank} = spare_choice[sel];
   end
 
   always_ff @(posedge clk) begin

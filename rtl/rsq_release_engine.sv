@@ -33,8 +33,8 @@ module rsq_release_engine #(
   input  logic                grant,
   input  logic                room,
 
-  output logic                header_read,
-  output logic                drain_read,
+  output logic                header_request,
+  output logic                drain_request,
   output logic [10:0]         header_cell,
   input  logic [63:0]         header_tag,
   input  logic [10:0]         header_first,
@@ -129,6 +129,9 @@ module rsq_release_engine #(
   logic [7:0]      inflight_queue;
   logic            issue_release;
   logic            issue_drain;
+  logic            header_read;
+  logic            release_ready;
+  logic            drain_ready;
   logic            busy_release;
   logic            header_clash;
   logic            busy_drain;
@@ -209,7 +212,8 @@ module rsq_release_engine #(
   // The walk goes first in a bank that both want: a header is needed only
   // when the packet before it has streamed out, the walk's beat right now.
   assign header_clash   = read & (address_bank == head_job.header[10:8]);
-  assign issue_release = head_valid & ~head_job.drain & ~drain_active & held_room & ~busy_release & ~header_clash;
+  assign release_ready = head_valid & ~head_job.drain & ~drain_active & held_room & ~busy_release;
+  assign issue_release = release_ready & ~header_clash;
   assign drain_open    = (job_count != 4'd0) & head_job.drain & ~drain_active;
 
   assign distance_ae = chain_seq[0] - drain_base;
@@ -234,12 +238,16 @@ module rsq_release_engine #(
   assign drain_bank    = chain_cell[pick][10:8];
   assign busy_drain    = is_busy(chain_cell[pick], busy_valid, busy_cell);
   assign drain_blocked = (link_read & (link_read_bank == drain_bank)) | forced[drain_bank];
-  assign issue_drain   = drain_active & (|chain_valid) & ~drain_settle & ~inflight & held_room & ~busy_drain & ~drain_blocked
-                       & ~(read & (address_bank == drain_bank));
+  assign drain_ready   = drain_active & (|chain_valid) & ~drain_settle & ~inflight & held_room & ~busy_drain & ~drain_blocked;
+  assign issue_drain   = drain_ready & ~(read & (address_bank == drain_bank));
 
-  assign header_read = issue_release | issue_drain;
-  assign drain_read  = issue_drain;
-  assign header_cell = issue_drain ? chain_cell[pick] : head_job.header;
+  // The banks are asked before the walk's clash is known: a bank gives its
+  // walk read priority over a header read anyway. A header read goes to the
+  // give-up's chain while one is active and to the job at the head otherwise.
+  assign header_read    = issue_release | issue_drain;
+  assign header_request = release_ready | drain_ready;
+  assign drain_request  = drain_ready;
+  assign header_cell    = drain_active ? chain_cell[pick] : head_job.header;
 
   assign job_pop  = issue_release | drain_open;
   assign job_push = job_valid & ~(head_bypass & issue_release);
