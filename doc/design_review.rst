@@ -12,7 +12,9 @@ Later changes to the architecture went through the same kind of review. A second
 review of the plan and the interface contract found the cases D1 to D6. D7 and D8
 settle points that the plan had left open, and they are reviewed here the same way.
 D9 and D10 are changes made after placement, and D11 is a weakness that is still
-open. Rows P1 to P3 are cases that the protocol models found.
+open. D12 to D15 restructure the egress RTL for placed timing without changing
+what the ports show, so the testbench runs and the placed slack cover them. Rows
+P1 to P3 are cases that the protocol models found.
 
 The last column names the testbench run (``+test=NAME``) that must show the fault
 is gone and, where there is one, the directed case of the reference model (in
@@ -293,6 +295,66 @@ Changes after the plan
      - Open, no fix yet. The early give-up keeps the order rules of the
        interface contract, but packets of its gaps that arrive later leave late.
      - none yet
+   * - D12
+     - After placement with setup repair (57f5118) a continuation missed the
+       clock by 170 ps. The link came out of a bank's link macro and the bank
+       multiplexer at about 460 ps, then went through the chain-head compare,
+       the busy compare against 13 header cells and the whole E1 decision into
+       E2's register (76 endpoints).
+     - high
+     - E1 decides a continuation whose chain goes on from three tests on the
+       link (new head expected, still being written, last of its chain) and the
+       entry's flops. That result replaces the general decision at the end of
+       E1. E2's next-expected word and value are the release's whatever the
+       tests give, since they count only with the write.
+     - placed timing; every bench run, with ``+test=workload`` at 268.9 Gb/s
+       for chains of short packets; cases ``give_up_during_release``,
+       ``release_waits_for_writer``
+   * - D13
+     - The release engine's read is known late, from a header's first cell or
+       a link just read. It fanned out through the bank decode into the
+       writer's answer and every register behind it, the stream FIFO counts,
+       the banks' free-list counters and link-queue forwarding, and the data
+       macros' address pins: -89 to -163 ps at about 900 endpoints.
+     - high
+     - The engine hands the banks its walk and header requests. Each bank forms
+       its walk read from early per-bank link-port conflicts and the walk
+       cell's bank, takes the header request as it is (the walk has priority in
+       the bank anyway), and looks up the walk's cell in its link queue apart
+       from the other cells. The writer's answer is formed the same way. The
+       writer loads its packet fields while idle and its splice registers while
+       no splice waits, and each bank prepares its list count for both refill
+       outcomes.
+     - placed timing; every bench run, with ``+test=latency`` measuring 6 and 5
+       and ``+test=pressure`` and ``+test=soak`` checking every released beat
+   * - D14
+     - The writer's two next banks started from the stream FIFO read pointers,
+       went through the head packet's header bank and the target, and took two
+       round-robin searches in series (-119 ps at 57f5118). The header-cell
+       refill waited on the target the same way (-108 ps).
+     - high
+     - One-hot FIFO read pointers and a register that holds the head packet's
+       header bank. The next banks are worked out for the head of each stream
+       and the served stream picks one; each search is a fixed priority encoder
+       selected by the registered starting bank, and the second bank is
+       searched after every possible first one at once. The refill choice is
+       made without each of the writer's three possible targets, and the target
+       picks one.
+     - placed timing; ``+test=workload`` (held chains at 268.9 Gb/s, which
+       rests on the header-cell rule); ``+test=order``
+   * - D15
+     - Registers that drive the whole die: ``FREE_CELLS`` added eight bank
+       counts across the die in one cycle (-96 ps at 57f5118), and the timeout
+       scanner decoded its position into an 81-way multiplexer before the age
+       test (-32 ps). The bank selects of the walk, header and link read results
+       drove 256-, 89- and 21-bit multiplexers through decoders. Each of these
+       got worse as the other paths were shortened (placed timing record).
+     - medium
+     - A running total of free cells, changed by the cells taken and the runs
+       freed, replaces the sum with the same two-cycle lag. The scanner's
+       position and the three read-result selects are one-hot registers.
+     - placed timing; ``+test=soak`` (free cells back to 2,048 after the
+       drain); ``+test=timeout``; ``+test=registers``
 
 Found by the protocol models
 ----------------------------

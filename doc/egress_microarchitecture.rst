@@ -65,6 +65,15 @@ from the picked event, which waits in its register. E0 picks nothing while that
 register is full and a continuation is due. A continuation needs neither the
 compare nor a read: its entry and its word are the ones E2 writes in that cycle.
 
+The link comes out of a link macro and the bank multiplexer late in E1's cycle,
+so a continuation whose chain goes on is decided apart from the other events.
+Three tests on the link (is the new head expected, is it still being written,
+is it the chain's last packet) and the entry's own flops give whether the queue
+releases again and from which chain. That result replaces the general decision
+at the end of E1, and the link passes only a few gates. The next-expected word
+and value that E2 holds are the release's whatever the tests give, because E2
+writes them, and its bypasses read them, only together with the write.
+
 EL keeps the choice of event out of the table compare and the next-expected
 macro out of E1. It costs one cycle on both latencies and one beat in each
 stream FIFO (see Latency).
@@ -141,7 +150,8 @@ pairs. E1 takes the lowest unless E2 is allocating it in the same cycle, whateve
 key that is for.
 
 A timebase steps every ``TICK_DIV`` + 1 core cycles. The scanner visits one entry
-per cycle and offers a timeout when ``now - stamp`` has reached ``TIMEOUT_TICKS``,
+per cycle, from a one-hot position so that the entry comes out of an AND-OR
+tree, and offers a timeout when ``now - stamp`` has reached ``TIMEOUT_TICKS``,
 or a resume for an entry that waits. It stays on a due entry while its offer has
 not been taken, so a burst of timeouts is worked off in order rather than a round
 apart. When E2 defers a release, or the writer finishes a packet of a waiting
@@ -154,21 +164,21 @@ Decisions
 
 With ``d = (seq - expected) mod 1024``:
 
-=======================  ==========================================================
-event                    action
-=======================  ==========================================================
-older epoch, or d >= 512  late ticket
-d = 0                    ticket, expected + 1, and a release if a chain head is now
-                         expected and the queue is not releasing
-1 <= d <= 383            held behind its stream's tail, or a new entry, if every
-                         hold condition is met, else a give-up
-384 <= d <= 511          give-up
-timeout                  expected jumps to the nearer head, and a release
-resume                   a release of the head that equals expected
-continuation             the released chain's head from the link, then a release
-                         if a head equals expected, else the timer restarts, or
-                         the entry is freed when both chains are empty
-=======================  ==========================================================
+========================  ==========================================================
+event                     action
+========================  ==========================================================
+older epoch, or d >= 512   late ticket
+d = 0                     ticket, expected + 1, and a release if a chain head is now
+                          expected and the queue is not releasing
+1 <= d <= 383             held behind its stream's tail, or a new entry, if every
+                          hold condition is met, else a give-up
+384 <= d <= 511           give-up
+timeout                   expected jumps to the nearer head, and a release
+resume                    a release of the head that equals expected
+continuation              the released chain's head from the link, then a release
+                          if a head equals expected, else the timer restarts, or
+                          the entry is freed when both chains are empty
+========================  ==========================================================
 
 A release takes one chain head. It pushes a release ticket and a job, moves
 expected past the packet, marks the entry releasing and, unless the head was the
@@ -207,7 +217,9 @@ Free lists
 
 Each bank's free list is a FIFO threaded through its links. Up to four cells at
 its head are read ahead into flops, one per cycle, by reading the link of the
-previous one. A freed run is spliced at the tail with one link write. When the
+previous one. Whether the read-ahead gets the link port is known only once the
+walk has decided, so the bank prepares the list count for both outcomes and the
+read picks one. A freed run is spliced at the tail with one link write. When the
 writer has taken a bank's last cell, the tail is gone. A run freed into that bank
 then starts the list afresh without a link write, and the bank tells the writer,
 which splices from its last cell if it carries on there. Header cells never take
@@ -216,7 +228,15 @@ E1 applies the reserve rule of the interface contract as it stands.
 
 Link writes wait in a four-entry queue per bank, which forwards to every read of
 the bank's link macro. A write to a waiting cell replaces its data. Once three
-writes wait, the queue drains ahead of the engine's reads.
+writes wait, the queue drains ahead of the engine's reads. The walk's cell is
+looked up in the queue apart from the other cells a read may name, and the
+walk's late read only picks the result.
+
+``FREE_CELLS`` comes from a running total that the cells taken by the writer and
+the header registers lower and the freed runs raise, so it follows the sum of
+the banks' counts without an adder across the die. It is registered once more
+before the waiting header cells are added, so it lags the banks' counts by two
+cycles, as the registered sum of the eight counts did before.
 
 ============================  ==========================================================
 port                          order of priority
@@ -239,12 +259,27 @@ The writer then moves to a spare bank and queues one splice link for the run.
 After the last beat, the header is written from registers once the splice has
 entered its queue, which is when the packet counts as written.
 
+Whether a write goes in is known late, because a release read can take the
+bank in the same cycle. The packet's fields therefore load in every idle cycle,
+and the splice registers while no splice waits, so the bank's answer reaches
+only the writer's counters and flags. The two next banks depend on the stream
+FIFO heads through the packet's header bank and the target bank, so they are
+worked out for the head of each stream and the stream being served picks one.
+Each stream FIFO keeps the header bank of its head packet in a register for
+this. Each search for the next bank starts from a registered bank and is a
+fixed priority encoder that the starting bank selects, and the second bank is
+searched after every possible first one at the same time.
+
 Header cells
 ~~~~~~~~~~~~
 
 Two header cells are taken out of the free lists ahead of time, never from the
 bank the writer aims at in that cycle. E1 records one and E2 consumes it, while
 the other is offered to the next event. They still count in ``FREE_CELLS``.
+The writer's target comes late, but it is always the writer's bank or one of its
+two next banks, and those three are left out of the choice anyway unless no
+other bank can give a cell. The choice without each of the three is made at
+once, and the target picks one.
 
 Where the header cell lies matters for a release. E2 reads a released header's
 link in the cycle it pushes the job, and that read goes first on the bank's link
@@ -289,20 +324,31 @@ address register load every cycle and count only with their valid bits, and a
 cycle's freed runs fill the next two places of their FIFO, the earlier one
 first, so only the data and the pointers wait on the read.
 
+The engine hands the hold buffer requests rather than reads: the walk's request
+with its cell, and the header stage's request with its cell, which is the
+give-up's chain while a give-up is active and the job at the head otherwise.
+Each bank forms its own walk read from the request, its own link-port conflict
+and the walk cell's bank. A header read that the walk holds back in its bank
+leaves that bank to the walk, which the bank's priorities give anyway, so the
+banks take the header request as it is. The writer's answer is formed the same
+way, and the walk's late cell enters only the last gates. The read results come
+back through multiplexers selected by one-hot registers of the bank, one each
+for the walk, the header stage and E2's link read.
+
 A drain walks both chains and always takes the packet nearer expected. Its last
 packet closes the group ticket.
 
 A chain of two-beat packets keeps ``tm`` busy:
 
-=====  =======================  ====================  =========================
-cycle  E1                       E2 and header stage   walk
-=====  =======================  ====================  =========================
+=====  ========================  ====================  =========================
+cycle  E1                        E2 and header stage   walk
+=====  ========================  ====================  =========================
 0      release P1
-1                               link P1, header P1
-2      continuation: release P2                       P1 beat 0
-3                               link P2, header P2    P1 beat 1
-4      continuation: release P3                       P2 beat 0
-=====  =======================  ====================  =========================
+1                                link P1, header P1
+2      continuation: release P2                        P1 beat 0
+3                                link P2, header P2    P1 beat 1
+4      continuation: release P3                        P2 beat 0
+=====  ========================  ====================  =========================
 
 
 Merge and tm stage
@@ -352,7 +398,9 @@ or between a header read and the first data read, does not fit.
 A first beat enters its stream FIFO when E0 picks it, and the merge can take it
 four cycles later, when E2 has pushed its destination. With one beat pushed and
 one popped each cycle the FIFO then holds four beats at the start of a cycle, so
-it needs a fifth place to take a beat in every cycle.
+it needs a fifth place to take a beat in every cycle. The FIFOs read through
+one-hot pointers, because their heads feed the writer's and the merge's choices
+at the start of a long cycle.
 
 
 Hazards
@@ -393,13 +441,15 @@ other runs also at seeds 3 to 6) and with trial synthesis of the whole block.
 
 * Timing. With the flow's constraints, synthesis finds the clock out of reach
   and relaxes every path to its worst, so its figures for single paths swing by
-  some 70 ps between small changes of the RTL. With the clocks
-  alone and a free period, the register paths come to 778 ps by its estimate
-  (767 ps before EL was added). The longest are the writer's choice of spare
-  banks from the stream FIFO heads and a header read on to the first data
-  cell's bank controls. The placed design had shown the lookup in E0, E1 after
-  the next-expected macro and E0's admission at -370 to -390 ps. Those paths are
-  now restructured, and no placement of the new RTL has been seen yet.
+  some 70 ps between small changes of the RTL, and the placement moves single
+  groups by as much again. After placement with setup repair the RTL of 57f5118
+  missed the clock by 170 ps, on the continuation's link read into E2, the
+  release engine's read fanning out into the writer and the banks, the
+  writer's spare banks, the free-cell gauge and the scanner. With the changes
+  D12 to D15 of the design review, the RTL of 50315c0 has no failing setup
+  endpoint after placement in either at-speed mode (+17.7 ps, flow of
+  5ef7465). Clock trees and routing have not been run on it. The runs are
+  recorded in Placed timing of the egress RTL.
 * Size. Synthesis with the flow's script gives these counts:
 
   ===========  =======
@@ -414,7 +464,11 @@ other runs also at seeds 3 to 6) and with trial synthesis of the whole block.
   128          95,512
   ===========  =======
 
-  81 hold queues come nearest the planned 82,000 cells. At a free period the
+  These counts are for the RTL before the placed timing changes. The RTL of
+  50315c0 takes 85,698 cells at 81 queues, against 82,295 for 57f5118 with the
+  same script, and the sweep has not been repeated on it.
+
+  81 hold queues came nearest the planned 82,000 cells. At a free period the
   same RTL takes about 4% more cells (99,308 at 128), so the choice should be
   made again once synthesis no longer relaxes the clock. The reference model's
   ``table_full`` case is written for 128 queues.

@@ -158,7 +158,10 @@ Each return stream feeds a FIFO of five beats. The decision runs in four stages:
 
 A continuation, the next step of a release, is two cycles behind the release that
 posts it and carries the link that E2 has just read. It enters EL directly, ahead
-of the event that E0 picked, which waits in its register.
+of the event that E0 picked, which waits in its register. The link arrives late
+from a macro, so E1 decides such a continuation from three tests on the link and
+puts that result in place of the general decision at its end (egress
+microarchitecture, Decision pipeline).
 
 The table still holds the old entry while E1 and E2 work on it, so back-to-back
 events of one key see each other through bypasses. EL takes the entry from E2 when
@@ -477,6 +480,12 @@ clock gate, compare and multiplexer. 81 queues give 82,027 cells, the count
 nearest 82,000, so ``HOLD_QUEUES`` is 81. Synthesis with these constraints relaxes
 every path to its worst, and at a free period the same RTL takes about 4% more
 cells, so the choice is made again once synthesis meets the clock.
+
+The restructuring for placed timing (design review, D12 to D15) added 3,403
+cells: the RTL of 50315c0 takes 85,698 at 81 queues, against 82,295 for 57f5118
+with the same script. The sweep was not repeated. At about 280 cells a queue,
+some 68 queues would bring the block back near 82,000, so ``HOLD_QUEUES`` is
+to be chosen again with the next sweep.
 
 Flops and scan chains
 ~~~~~~~~~~~~~~~~~~~~~

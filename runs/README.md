@@ -10,6 +10,8 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 |---|---|---|---|---|---|---|---|---|---|---|
 | P1 | 71ba46d | placement, no setup repair | -392.9 / -322.9 | -195.9 | 3,324 | n/a | n/a | n/a | 82,295 (synthesis) | 62.0% at floorplan |
 | P2 | 57f5118 | placement with setup repair | -170.4 / -170.4 | -68.5 | 1,379 | n/a | n/a | n/a | 101,082 + 10,506 taps + 46 macros | |
+| P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
+| P4 | 50315c0 | placement with setup repair, flow of 5ef7465 | +17.7 / +17.7 | 0.0 | 0 | n/a | n/a | n/a | 85,698 (synthesis) | 66.9% placed |
 
 ## P1: placement without setup repair (71ba46d, 2026-12-21)
 

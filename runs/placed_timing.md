@@ -1,0 +1,100 @@
+# Placed timing of the egress RTL
+
+Work on the RTL paths that placement with setup repair (57f5118, run P2) left
+failing, against the target of a placed WNS no worse than -48 ps. Every run is
+`make place` (synthesis, floorplan, scan, power grid, placement with setup
+repair) at the slow corner with 30 ps of setup uncertainty and ideal clocks,
+on 4 threads, followed by a timing session on `5_place.odb` with parasitics
+estimated from the placement. Endpoints are grouped by register. Paths that
+start at an SRAM rest on the macros' typical-only views (240 ps read with the
+10% derate) and are estimates. Every run kept all 12 bench runs passing with
+268.9 Gb/s, 1.000 decisions per cycle, latencies 6 and 5.
+
+The placement is chaotic: a change of the netlist that no path depends on, or
+of the scan pin places, moves single groups by 50 to 90 ps. The flow itself
+also changed while these runs were made, so each run names the flow it used:
+the work tree as it stood (57f5118 with a scan pin placement change that was
+not yet committed), or a clean checkout of 501b1de or 5ef7465. Runs R7 and R10
+are the same RTL on the two clean checkouts and agree to the picosecond, so
+the flow commits between them do not touch placement.
+
+| run | RTL | flow | WNS func / mbist (ps) | TNS func / mbist (ns) | failing func | worst group (ps) | cells |
+|---|---|---|---|---|---|---|---|
+| P2 | 57f5118 | work tree | -170.4 / -170.4 | -68.5 / -56.9 | 1,379 | key pipeline `e2` -170 | 82,295 |
+| R1 | 3e0d3da | work tree | -60.6 / -63.9 | -10.2 / -9.7 | 494 | `e2` -61 | |
+| R2 | trial | work tree | -62.8 / -62.8 | -7.9 / -5.8 | 367 | writer `spare_bank` -63 | 84,174 |
+| R3 | trial | work tree | -99.5 / -107.1 | -6.7 / -6.9 | 179 | `spare_bank` -100, scanner -99, `e2` -93 | 83,421 |
+| R4 | trial | 501b1de | -10.0 / -10.0 | -0.01 / -0.01 | 1 | merge `body_fill` -10 | 83,907 |
+| R5 | R4's | work tree | -94.7 / -101.6 | -1.9 / -2.0 | 114 | `spare_bank` -95 | |
+| R6 | trial | work tree | -51.9 / -52.1 | -1.9 / -1.6 | 112 | `spare_bank` -52 | 84,019 |
+| R7 | trial | 501b1de | -15.5 / -15.6 | -0.02 / -0.02 | 3 | `spare_valid` -16 | 84,525 |
+| R9 | 3e0d3da | 5ef7465 | -68.1 / -72.5 | -11.2 / -10.9 | 469 | `e2` -68 | 84,025 |
+| R10 | R7's | 5ef7465 | -15.5 / -15.6 | -0.02 / -0.02 | 3 | `spare_valid` -16 | 84,525 |
+| R11 | trial | 5ef7465 | -104.3 / -104.3 | -1.8 / -2.0 | 106 | `free_half` -104, `spare_bank` -68 | 84,684 |
+| R12 | 50315c0 | 5ef7465 | +17.7 / +17.7 | 0 / 0 | 0 | bank `ahead_fill` +17.7 | 85,698 |
+
+## R1: the link and the walk's read out of wide logic (3e0d3da)
+
+At 57f5118 the worst path ran from a link macro (bank 5) through the bank
+multiplexer (460 ps) into the continuation's E1 decision, through the busy
+compare against 13 header cells, the chain-head compares and the whole
+decision, to E2's next-expected word (1,061 ps against 891 ps). The second
+cluster started at a data macro's header read: the first cell's bank reached
+the walk's read at about 600 ps, and that read fanned out through the bank
+decode into the writer's answer (820 ps), its pending header word, the stream
+FIFO fill and the banks' free-list counters.
+
+E1 now decides such a continuation from three tests on the link and puts the
+result in at the end, the writer loads its fields while idle, the banks build
+the walk's read from early per-bank conflicts, and the free-cell gauge sums two
+halves. WNS went to -60.6 ps, with the link path still worst: synthesis had
+folded the late release decision back into the 64-bit next-expected word.
+
+## R2 to R6: the writer's spare banks, and the flow's spread
+
+Making E2's next-expected word the release's whatever the link tests give took
+the `e2` group to -33 ps (R2). What was left were choices made from the stream
+FIFO heads: the writer's two spare banks, the header-cell refill, and the
+banks' counters. R3 to R6 moved the worst group between the spare banks, the
+table scanner and `e2` by up to 60 ps without a change to those paths. R4 and
+R5 are the same RTL, -10.0 ps on a clean 501b1de and -94.7 ps in the work tree,
+which differed from it by flow edits not yet committed, among them where the
+scan pins go.
+
+```
+u_egress.g_stream[0].u_fifo.packet_read[2] -> u_writer.spare_bank[3]   (R5)
+  packet_read 62 ... header bank 240 ... XNOR 276 ... AO331 623 ... 992.4   -94.7 slack
+```
+
+The spare choice was two round-robin searches in series behind the head
+packet's header bank, built as priority chains whose start came through an
+adder. Fixed-priority searches selected by the registered start bank, the
+second search made for every possible first bank at once, and one copy for
+each stream head brought R6 and R7 to -52 and -16 ps.
+
+## R11 and R12: what the flow had been covering (50315c0)
+
+R11 changed only a lint fix (the scanner's commit hint as an OR over the
+entries) and fell to -104.3 ps. Synthesis had built the half sums of the
+free-cell gauge from RVT full adders in ripple, and placement spread them:
+
+```
+u_hold_buffer.g_bank[2].u_bank.chain_count[0] -> u_hold_buffer.free_half[9]
+  77.6 ... FAx1 204 ... FAx1 462 ... FAx1 900 ... 974.9   -104.3 slack
+```
+
+The gauge is now a running total changed by the cells taken and the runs
+freed, which follows the banks' sum exactly with the same two-cycle lag (a
+probe compared the two on every cycle of all 12 bench runs). The bank selects
+of the read results are one-hot registers, and the head packet's header bank
+is a register in each stream FIFO, loaded with what the head place holds next
+(the same probe compared it with the multiplexer on every cycle). R12, on
+50315c0, has no failing endpoint: +17.7 ps in both at-speed modes, worst from
+the hold buffer's register of recent banks to a bank's read-ahead count.
+
+## Not checked
+
+Only placement was run; clock trees, routing and the sign-off timing were not.
+The cell count grew by 3,403 cells (4.1%) over 57f5118, and the `HOLD_QUEUES`
+sweep that chose 81 queues for 82,000 cells was not repeated. Equivalence of
+the netlists with the RTL was not run for these commits.
