@@ -288,12 +288,15 @@ Routing
 Signals and clocks route on M2 to M7. M8 and M9 carry the power straps and the
 supply pins only.
 
-The routed clock wires come out longer than the tree builder's estimate. On
-the placement of the first setup repair, global routing raised the mean
-``core_clk`` latency by 43 ps and its spread from 78 to 93 ps, while the short
-``ctl_clk`` tree kept its latency. The global routing stage therefore lines
-``ctl_clk`` up again on the routed wires (one more buffer) and repairs hold
-against them, before everything is routed afresh for the overflow count.
+The routed clock spreads wider than the tree builder's estimate. On the
+placement of the first setup repair the register latencies of ``core_clk``
+spread over 78 ps after the tree stage, 93 ps on the global routes and 98 ps
+once extracted, so the global routing stage repairs hold against the routes
+before everything is routed afresh for the overflow count. The estimate from
+the global routes also put the whole ``core_clk`` tree 32 ps later than
+extraction did, while the tree stage's estimate came within 0.3 ps of it. A
+``ctl_clk`` aligned again on the global routes ended 20.6 ps late, so
+``ctl_clk`` keeps the alignment of the tree stage.
 
 Global routing keeps a share of each layer's tracks in reserve for the
 detailed router: a quarter on M2 and M3, where the cell pins are reached, and
@@ -335,8 +338,17 @@ each of the three Vt flavours, because a gap between cells of one implant is
 filled with that implant. Decap cells are left out because, placed after
 routing, they can break spacing to the wires.
 
-``flow/eco.tcl`` (stage ``10_eco``) reads the filled database and its SPEF and
-repairs what is left: setup when the worst slack is within 5% of the period
+``flow/eco.tcl`` (stage ``10_eco``) reads the filled database and its SPEF.
+It first moves the clock pin of every port register more than 25 ps from the
+``core_clk`` mean to the leaf net within 30 um, under the same clock gate,
+whose registers switch nearest the mean, and routes the two nets again. On the
+trial with separated tiers that took ``u_sw_rx_slice.a_close`` from 41.4 to
+about 10 ps after the mean. The three ``body_fill`` registers of the merge,
+39 to 41 ps late, have no earlier leaf under their gate and stay. The SRAMs
+were judged the same way (a leaf nearby, or the net one level up), but no
+choice brought one closer than 5 ps to the mean, so they keep the offsets of
+the tree stage, up to 41.5 ps either way once routed. It then repairs what is
+left: setup when the worst slack is within 5% of the period
 (48 ps), hold at any size, and either only when no more than 200 endpoints fail.
 A larger miss belongs to the RTL and the earlier stages, and the stage then
 passes the design through unchanged. Hold is judged with the reset pins timed

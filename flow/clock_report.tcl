@@ -21,31 +21,7 @@ if {[file exists $out/${stage}_slow.spef]} {
 }
 set_propagated_clock [all_clocks]
 
-# Registers on port paths: those fed by an interface input or feeding an
-# interface output. Test pins reach every flop through SE and are left out.
-set interface_inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {![regexp {^(scan_|mbist_mode)} [get_full_name $port]]} {
-        lappend interface_inputs $port
-    }
-}
-set interface_outputs {}
-foreach port [all_outputs] {
-    if {![string match scan_out* [get_full_name $port]]} {
-        lappend interface_outputs $port
-    }
-}
-set port_instances {}
-foreach pin [get_fanout -from $interface_inputs -endpoints_only -flat] {
-    if {![sta::Pin_is_top_level_port $pin]} {
-        dict set port_instances [get_full_name [$pin instance]] 1
-    }
-}
-foreach pin [get_fanin -to $interface_outputs -startpoints_only -flat] {
-    if {![sta::Pin_is_top_level_port $pin]} {
-        dict set port_instances [get_full_name [$pin instance]] 1
-    }
-}
+set port_instances [port_registers]
 
 set report [open [stage_log clock_$stage.txt] w]
 puts $report "$stage, latency at register clock pins midway between early and late (ps)"

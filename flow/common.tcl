@@ -113,8 +113,13 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set macro_clock_pin clk
 set macro_clock_tolerance 15
 
-# Port registers must switch within 30 ps of their clock's mean arrival (ps)
+# Port registers must switch within 30 ps of their clock's mean arrival (ps).
+# On the routed design the ECO moves a port register further off than the
+# target, or an SRAM further than the macro tolerance, to a leaf net within
+# reach (um).
 set port_skew_limit 30
+set port_skew_target 25
+set clock_move_reach 30
 
 # Bound on the skew of the trees (ps)
 set clock_max_skew 40
@@ -256,38 +261,30 @@ proc repair_hold {} {
     repair_timing -hold -hold_margin $hold_margin
 }
 
-# ctl_clk gets a tree of three levels against core_clk's ten or more. The two
-# are synchronous, so buffers go in at the ctl_clk pin until the mean latency
-# of its registers is within half a buffer of core_clk's, under the wire
-# estimate that the caller names.
-proc align_ctl_clock {parasitics} {
-    global clock_delay_buffer
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set core_mean [mean [dict values [register_latencies core_clk slow]]]
-    set ctl_mean [mean [dict values [register_latencies ctl_clk slow]]]
-    set before $ctl_mean
-    set bterm [$block findBTerm ctl_clk]
-    set location [list [expr {[[$bterm getBBox] xCenter] / double($dbu)}] \
-        [expr {[[$bterm getBBox] yCenter] / double($dbu) - 2.0}]]
-    set step 0.0
-    set delays 0
-    while {$core_mean - $ctl_mean > $step / 2 && $delays < 40} {
-        set net [$bterm getNet]
-        $net setDoNotTouch false
-        insert_buffer -buffer_cell $clock_delay_buffer -net [$net getName] -location $location \
-            -buffer_name clkdelay_ctl -net_name clkdelay_ctl
-        foreach iterm [[$bterm getNet] getITerms] {
-            [$iterm getInst] setDoNotTouch true
+# Registers on port paths, as a dict of instance names: those fed by an
+# interface input or feeding an interface output. Test pins reach every flop
+# through SE and are left out.
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(scan_|mbist_mode)} [get_full_name $port]]} {
+            lappend inputs $port
         }
-        incr delays
-        estimate_parasitics $parasitics
-        set previous $ctl_mean
-        set ctl_mean [mean [dict values [register_latencies ctl_clk slow]]]
-        set step [expr {$ctl_mean - $previous}]
     }
-    return [format "core_clk mean %.1f ps, ctl_clk mean %.1f ps before, %d delay buffers, %.1f ps after" \
-        $core_mean $before $delays $ctl_mean]
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_out* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set found {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+            [get_fanin -to $outputs -startpoints_only -flat]] {
+        if {![sta::Pin_is_top_level_port $pin]} {
+            dict set found [get_full_name [$pin instance]] 1
+        }
+    }
+    return $found
 }
 
 proc mean {values} {

@@ -159,7 +159,27 @@ foreach entry $macro_buffers {
 }
 close $report
 
-set alignment [list [align_ctl_clock -placement]]
+# ctl_clk gets a tree of three levels against core_clk's ten or more. The two
+# are synchronous, so buffers go in at the ctl_clk pin until the mean latency
+# of its registers is within half a buffer of core_clk's.
+set core_mean [mean [dict values [register_latencies core_clk slow]]]
+set ctl_mean [mean [dict values [register_latencies ctl_clk slow]]]
+set ctl_bterm [$block findBTerm ctl_clk]
+set ctl_location [list [expr {[[$ctl_bterm getBBox] xCenter] / double($dbu)}] \
+    [expr {[[$ctl_bterm getBBox] yCenter] / double($dbu) - 2.0}]]
+set step 0.0
+set delays 0
+set alignment [list [format "core_clk mean %.1f ps, ctl_clk mean %.1f ps before" $core_mean $ctl_mean]]
+while {$core_mean - $ctl_mean > $step / 2 && $delays < 40} {
+    insert_buffer -buffer_cell $clock_delay_buffer -net [[$ctl_bterm getNet] getName] -location $ctl_location \
+        -buffer_name clkdelay_ctl -net_name clkdelay_ctl
+    incr delays
+    estimate_parasitics -placement
+    set previous $ctl_mean
+    set ctl_mean [mean [dict values [register_latencies ctl_clk slow]]]
+    set step [expr {$ctl_mean - $previous}]
+}
+lappend alignment [format "%d delay buffers, ctl_clk mean %.1f ps after" $delays $ctl_mean]
 detailed_placement
 
 # Timing repair would otherwise size and move the tree's buffers as well,

@@ -1,4 +1,5 @@
-# ECO on the routed design: the last setup and hold misses
+# ECO on the routed design: clock pins far from their clock's mean arrival,
+# then the last setup and hold misses
 
 source flow/common.tcl
 set_thread_count $threads
@@ -14,6 +15,196 @@ foreach corner {slow fast} {
 }
 time_reset_pins
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set notes {}
+set changed 0
+set drc [stage_log 10_eco_drc.rpt]
+file delete $drc
+
+# The nets given lose their wires and are routed again, the rest keep theirs;
+# the design is then extracted afresh
+proc reroute {nets} {
+    global drc droute_iterations signal_layers top_signal_layer platform out
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc -droute_end_iter $droute_iterations \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer -verbose 1
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/10_eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/10_eco.spef
+    }
+}
+
+proc arrival_at {pin_name} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+    regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+    return [expr {($early + $late) / 2}]
+}
+
+# Clock pins. The routed tree is not the one the tree builder estimated:
+# on a trial the extracted spread was 98 ps, four port registers switched
+# 39 to 41 ps after the mean and the SRAMs lay 41 ps either side of it. A port
+# register beyond the target moves to the leaf net nearby, under the same
+# clock gate, whose registers switch nearest the mean.
+remove_fillers
+global_route -start_incremental
+set latencies [register_latencies core_clk slow]
+set average [mean [dict values $latencies]]
+array unset leaf_latencies
+dict for {pin latency} $latencies {
+    set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+    set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
+    lappend leaf_latencies([$net getName]) $latency
+}
+
+# The clock gate above a clock net, or the clock pin, through the tree's
+# buffers. A clock pin may only move to a leaf under the same gate.
+proc gate_of {net} {
+    while 1 {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return [lmap bterm [$net getBTerms] {$bterm getName}]
+        }
+        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set leaves {}
+foreach name [array names leaf_latencies] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend leaves [list $net [mean $leaf_latencies($name)] $x $y [gate_of $net]]
+        }
+    }
+}
+
+# The leaf net under a gate and within reach of a point whose registers
+# switch nearest the target latency, with that latency
+proc nearest_leaf {x y gate target} {
+    global leaves clock_move_reach dbu
+    set best {}
+    foreach leaf $leaves {
+        lassign $leaf net latency lx ly leaf_gate
+        if {$leaf_gate ne $gate || abs($lx - $x) + abs($ly - $y) > $clock_move_reach * $dbu} {
+            continue
+        }
+        if {$best eq {} || abs($latency - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $net $latency]
+        }
+    }
+    return $best
+}
+
+# The tree is held from the tree stage on, so its nets are let go for the
+# move and held again
+proc move_clock_pin {iterm net} {
+    global clock_nets
+    set old [$iterm getNet]
+    dict set clock_nets [$old getName] $old
+    dict set clock_nets [$net getName] $net
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    foreach each [list $old $net $inst] {
+        $each setDoNotTouch false
+    }
+    $iterm disconnect
+    $iterm connect $net
+    foreach each [list $old $net] {
+        $each setDoNotTouch true
+    }
+    $inst setDoNotTouch $held
+}
+
+set moves {}
+set pin_moves {}
+set clock_nets {}
+set ports [port_registers]
+dict for {pin latency} $latencies {
+    set name [string range $pin 0 [string last / $pin]-1]
+    if {![dict exists $ports $name] || abs($latency - $average) <= $port_skew_target} {
+        continue
+    }
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm [string range $pin [string last / $pin]+1 end]]
+    lassign [$inst getLocation] x y
+    lassign [nearest_leaf $x $y [gate_of [$iterm getNet]] $average] net predicted
+    if {$net ne "" && abs($predicted - $average) < abs($latency - $average) - 5} {
+        lappend pin_moves [list $iterm $net]
+        lappend moves [format "%-60s %+6.1f -> %+6.1f ps" $name [expr {$latency - $average}] [expr {$predicted - $average}]]
+    }
+}
+# An SRAM's buffer may take its clock from a leaf nearby or from one level
+# up. Every choice, also a register's, is made on the arrivals as routed,
+# before anything moves:
+# an arrival read after a move comes from a net whose parasitics lack the
+# moved pin, and on a trial such readings sent SRAMs 70 ps the wrong way.
+foreach inst [macro_instances] {
+    set pin [$inst findITerm $macro_clock_pin]
+    set offset [expr {[arrival_at [$inst getName]/$macro_clock_pin] - $average}]
+    if {abs($offset) <= $macro_clock_tolerance} {
+        continue
+    }
+    set buffer NULL
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "NULL" || [$buffer findITerm A] eq "NULL"} {
+        continue
+    }
+    set input [$buffer findITerm A]
+    set feed [arrival_at [$buffer getName]/A]
+    set options {}
+    lassign [$buffer getLocation] x y
+    lassign [nearest_leaf $x $y [gate_of [$input getNet]] [expr {$feed - $offset}]] net latency
+    if {$net ne ""} {
+        lappend options [list [expr {$offset - $feed + $latency}] leaf $net]
+    }
+    foreach iterm [[$input getNet] getITerms] {
+        set upper [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[$upper getMaster] getName]]} {
+            lappend options [list [expr {$offset - $feed + [arrival_at [$upper getName]/A]}] up \
+                [[$upper findITerm A] getNet]]
+        }
+    }
+    if {![llength $options]} {
+        continue
+    }
+    lassign [lindex [lsort -real -index 0 [lmap option $options {
+        list [expr {abs([lindex $option 0])}] {*}$option}]] 0] size predicted action net
+    if {$size < abs($offset) - 5} {
+        lappend pin_moves [list $input $net]
+        lappend moves [format "%-60s %+6.1f -> %+6.1f ps (%s)" [$inst getName] $offset $predicted $action]
+    }
+}
+foreach move $pin_moves {
+    move_clock_pin {*}$move
+}
+lappend notes [format "core_clk register mean %.1f ps at the slow corner; %d clock pins moved" $average [llength $moves]]
+lappend notes {*}$moves
+if {[llength $moves]} {
+    reroute [dict values $clock_nets]
+    set changed 1
+} else {
+    global_route -end_incremental
+}
 
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
@@ -21,8 +212,8 @@ set setup_failing [sta::endpoint_violation_count max]
 set hold_failing [sta::endpoint_violation_count min]
 set repair_setup [expr {$setup_before < 0 && $setup_before >= $eco_setup_reach && $setup_failing <= $eco_endpoints}]
 set repair_hold [expr {$hold_before < 0 && $hold_failing <= $eco_endpoints}]
-set notes [list [format "before: setup %.1f ps at %d endpoints, hold %.1f ps at %d endpoints" \
-    $setup_before $setup_failing $hold_before $hold_failing]]
+lappend notes [format "before repair: setup %.1f ps at %d endpoints, hold %.1f ps at %d endpoints" \
+    $setup_before $setup_failing $hold_before $hold_failing]
 
 if {$repair_setup || $repair_hold} {
 
@@ -32,11 +223,11 @@ if {$repair_setup || $repair_hold} {
         set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
 
-    remove_fillers
     global_route -start_incremental
     if {$repair_setup} {
         repair_timing -setup -setup_margin $setup_margin
     }
+
     # Only the ends that miss are mended. With the margin of the earlier
     # stages, every end within 5 ps got a delay cell as well: 5,168 cells and
     # 10,258 nets routed again for one end that missed by 3.4 ps.
@@ -63,8 +254,7 @@ if {$repair_setup || $repair_hold} {
         $inst setPlacementStatus PLACED
     }
 
-    # Nets on new, resized or moved cells lose their wires and are routed
-    # again; the rest keep theirs
+    # Nets on new, resized or moved cells
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -79,18 +269,8 @@ if {$repair_setup || $repair_hold} {
             }
         }
     }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
-    set drc [stage_log 10_eco_drc.rpt]
-    detailed_route -output_drc $drc -droute_end_iter $droute_iterations \
-        -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer -verbose 1
-    filler_placement $fill_masters
-    connect_supplies
+    reroute [dict values $touched]
+    set changed 1
     lappend notes "rerouted [dict size $touched] nets"
 } else {
     if {$setup_before < $eco_setup_reach || $setup_failing > $eco_endpoints} {
@@ -99,12 +279,14 @@ if {$repair_setup || $repair_hold} {
     if {$hold_failing > $eco_endpoints} {
         lappend notes "hold left alone: the miss is beyond what an ECO should mend"
     }
-    lappend notes "nothing changed"
 }
+
+filler_placement $fill_masters
+connect_supplies
 
 # Each violation of the router's report starts with its type
 set violations 0
-if {[info exists drc] && [file exists $drc]} {
+if {[file exists $drc]} {
     set handle [open $drc]
     foreach line [split [read $handle] \n] {
         if {[regexp {^violation type:} $line]} {
@@ -116,19 +298,16 @@ if {[info exists drc] && [file exists $drc]} {
 
 write_db $out/10_eco.odb
 write_def $out/10_eco.def
-if {$repair_setup || $repair_hold} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/10_eco.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $out/10_eco.spef
-    }
+if {$changed} {
     lappend notes [format "after: setup %.1f ps at %d endpoints, hold %.1f ps at %d endpoints" \
         [worst_slack -max] [sta::endpoint_violation_count max] [worst_slack -min] [sta::endpoint_violation_count min]]
 } else {
     file copy -force $out/8_route.spef $out/10_eco.spef
+    lappend notes "nothing changed"
 }
 
 set report [open [stage_log 10_eco.txt] w]
 puts $report [join $notes \n]
 close $report
-write_summary 10_eco [concat [design_figures] [list setup_repaired $repair_setup hold_repaired $repair_hold drc $violations]]
+write_summary 10_eco [concat [design_figures] [list clock_moves [llength $moves] setup_repaired $repair_setup \
+    hold_repaired $repair_hold drc $violations]]

@@ -12,16 +12,13 @@ foreach layers [array names groute_adjustment] {
     set_global_routing_layer_adjustment $layers $groute_adjustment($layers)
 }
 
-# The routed clock wires come out longer than the tree builder's estimate:
-# on one trial core_clk's register mean rose by 43 ps and its spread from 78
-# to 93 ps, while the short ctl_clk tree stayed as it was. ctl_clk is lined
-# up again and hold repaired against the routes, then everything is routed
-# afresh for the overflow count.
+# Hold against the routed wires, then everything is routed afresh for the
+# overflow count. The routed clock spreads wider than the tree builder's
+# estimate (93 against 78 ps on one trial, 98 once extracted). The estimate
+# from the routes also puts the whole core_clk tree about 30 ps late, which
+# extraction does not, so ctl_clk keeps the alignment of the tree stage.
 global_route -allow_congestion
 estimate_parasitics -global_routing
-set report [open [stage_log groute_alignment.txt] w]
-puts $report [align_ctl_clock -global_routing]
-close $report
 repair_hold
 detailed_placement
 connect_supplies
