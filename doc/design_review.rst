@@ -11,8 +11,8 @@ to R12 are that first review.
 Later changes to the architecture went through the same kind of review. A second
 review of the plan and the interface contract found the cases D1 to D6. D7 and D8
 settle points that the plan had left open, and they are reviewed here the same way.
-D9 and D10 are changes made after placement, and D11 is a weakness that is still
-open. D12 to D15 restructure the egress RTL for placed timing without changing
+D9 and D10 are changes made after placement, and D11 is a weakness found later
+and fixed without a change at the ports. D12 to D15 restructure the egress RTL for placed timing without changing
 what the ports show, so the testbench runs and the placed slack cover them. Rows
 P1 to P3 are cases that the protocol models found.
 
@@ -292,9 +292,19 @@ Changes after the plan
        taken the entry, its cell count is off by those cells, and it can give up
        early at ``QUEUE_LIMIT``.
      - medium
-     - Open, no fix yet. The early give-up keeps the order rules of the
-       interface contract, but packets of its gaps that arrive later leave late.
-     - none yet
+     - A 5-bit generation per entry, stepped when E2 gives the queue up or
+       frees it. Held packets and release jobs carry the generation of their
+       entry, and the table drops a report whose generation is no longer the
+       entry's. The ticket FIFO bounds the steps a report can see to fewer
+       than 20, so five bits do not wrap.
+     - no bench run shows it yet. Wanted in ``+test=giveup``: ``QUEUE_LIMIT``
+       of 20 cells, key A holds a 288-beat packet that arrives slowly and
+       gives up while it is still being written, key B then takes the freed
+       entry with a 2-beat packet, and A's packet ends; B's next 2-beat packet
+       must still be held (``OVERFLOW_COUNT`` unchanged). Before the fix A's
+       289 cells land in B's count and B gives up. The mirror case: A's last released packet is
+       long and ``tm`` slow, B takes the entry after the close, and B must give
+       up exactly at the limit, which A's late report let it pass before.
    * - D12
      - After placement with setup repair (57f5118) a continuation missed the
        clock by 170 ps. The link came out of a bank's link macro and the bank

@@ -135,15 +135,23 @@ stamp               12    timebase value when the timer started
 per chain           43    filled, head and tail header cells (11 each), head and
                           tail sequence numbers (10 each)
 cell count          11    kept beside the entry, see below
+generation          5     kept beside the entry, see below
 ==================  ====  ==========================================================
 
-That is 126 bits an entry. The cell count grows by the packet's cells when its
+That is 131 bits an entry. The cell count grows by the packet's cells when its
 header is written and shrinks when the engine gives a released packet's cells
 back, through one adder for each. A give-up clears it. The writer's report of a
 finished packet is registered before it reaches the adder, because it waits on
 the release walk's claim of the bank, which comes late from a link macro. The
 count therefore sees a packet from the second cycle after its header is written,
 which is the only place where it differs from the cells a queue holds.
+
+The generation steps when E2 gives the queue up or frees it. E2 reads it, from a
+copy of its index register, for the entry it writes and stamps it on the held
+packet's destination and on the release job. The writer and the engine return
+it with their reports, and the adders take a report only while its generation
+is still the entry's. A packet that finishes after its queue gave up or closed
+therefore leaves the next owner's count alone.
 
 The table offers the lowest and the highest free entry, each found by a tree of
 pairs. E1 takes the lowest unless E2 is allocating it in the same cycle, whatever
@@ -421,6 +429,7 @@ give-up in the cycle after a release                the drain's pending chain is
 release reaches a packet still being written        the release is deferred with expected on the packet, and the
                                                     writer's completion sends the scanner to the queue
 drain reaches a packet still being written          the engine's header stage waits for it
+cell report after its queue gave up or closed       dropped, its generation is no longer the entry's
 empty free list gets a freed run                    the list restarts and the writer splices over the gap
 append made while a walk runs                       link queue forwards to reads
 run split over banks                                one splice link, queued before the header is written

@@ -229,13 +229,24 @@ entry. A timeout event
 carries the stamp it saw, and E1 drops it when a release or an arrival has moved
 the queue on since. This way a packet is never released twice.
 
-One weakness is known and not fixed. The cell count of an entry follows the
-packets of its key by the writer's and the engine's reports. A packet that is
-still being written when its queue gives up, or one whose cells come back after a
-give-up, reports into the entry after it was cleared. If another key has taken the
-entry by then, that key's count is off by the packet's cells, and it can give up
-early at ``QUEUE_LIMIT``. The give-up keeps the order rules of the interface
-contract, but packets of the gaps that arrive later go out as late.
+The cell count of an entry follows the packets of its key by the writer's and
+the engine's reports, which can come long after the decision. A packet may still
+be being written when its queue gives up, and a released packet may still be
+streaming when the queue closes. Its report must then not reach the entry,
+because the count was cleared, or another key has taken the entry since. Each
+entry therefore has a 5-bit generation, which steps when E2 gives the queue up
+or frees it. E2 stamps each held packet and each release job with the
+generation of its entry, the writer and the engine return it with their
+reports, and the table drops a report whose generation is no longer the
+entry's. An allocation keeps the generation the entry has.
+
+Five bits are enough. Every step costs a ticket, apart from one close that a
+release already under way can bring. A released packet reports within a cycle
+of its own ticket leaving the merge. A packet being written cannot lose its
+queue except by a give-up, and it then holds back that give-up's group ticket
+until it is written. Either way the ticket FIFO's 16 places bound the tickets
+pushed meanwhile, so the generation moves fewer than 20 steps before a report
+arrives and never comes back to the reported value.
 
 Hold buffer
 ~~~~~~~~~~~
@@ -433,7 +444,8 @@ cycles late, 81 cycles or 0.8% of the default. The longest setting is
 Hold-queue table
 ~~~~~~~~~~~~~~~~
 
-An entry holds 126 bits, 115 in the entry itself and the cell count beside it.
+An entry holds 131 bits, 115 in the entry itself and the cell count and the
+generation beside it.
 
 =================================================  ====
 field                                              bits
@@ -444,11 +456,12 @@ per chain: head and tail header cell (11 each),    2 x 43
 head and tail sequence (10 each), not empty (1)
 timer stamp                                        12
 cell count                                         11
+generation                                         5
 releasing, resume, pending, release chain          4
-total                                              126
+total                                              131
 =================================================  ====
 
-That is 10,206 flops at 81 entries, 6,048 at 48 and 20,160 at 160. The table is
+That is 10,611 flops at 81 entries, 6,288 at 48 and 20,960 at 160. The table is
 the largest block of logic and the one that ``HOLD_QUEUES`` moves. Every event
 compares its key against every entry, which is 81 comparisons of 12 bits in EL.
 The first review estimated about 1,130 ps for lookup, decision and entry write in
@@ -485,7 +498,9 @@ The restructuring for placed timing (design review, D12 to D15) added 3,403
 cells: the RTL of 50315c0 takes 85,698 at 81 queues, against 82,295 for 57f5118
 with the same script. The sweep was not repeated. At about 280 cells a queue,
 some 68 queues would bring the block back near 82,000, so ``HOLD_QUEUES`` is
-to be chosen again with the next sweep.
+to be chosen again with the next sweep. The queue generation that keeps late
+cell reports out of a cleared entry (Hold queues, above) adds 1,043 cells more,
+86,741 in all at 81 queues.
 
 Flops and scan chains
 ~~~~~~~~~~~~~~~~~~~~~
@@ -503,13 +518,13 @@ egress beat FIFOs                     3,300   five entries of 327 bits on each r
 key pipeline and next-expected        1,500   stage registers with EL's lookup register,
                                               a 12-word write buffer and 16 merge
                                               tickets
-hold-queue table                      10,200  81 entries of 126 bits
+hold-queue table                      10,600  81 entries of 131 bits
 hold buffer                           2,600   free lists, read-ahead cells, link queues,
                                               two writers
 release engine and merge              800     header registers and the ticket FIFO
 ``tm`` output stage                   1,000   three places of 327 bits
 control, counters and MBIST           1,100   eleven 32-bit counters, ten controllers
-total                                 25,000
+total                                 25,400
 ====================================  ======  ===========================================
 
 Synthesis of the RTL before EL counted 25,553 flops at 80 queues, and one more

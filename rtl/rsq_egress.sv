@@ -69,6 +69,7 @@ module rsq_egress #(
   logic               dest_push_hold;
   logic [10:0]        dest_push_header;
   logic [7:0]         dest_push_queue;
+  logic [rsq_pkg::GENERATION_W-1:0] dest_push_generation;
   logic [1:0]         head_valid;
   logic [1:0][255:0]  head_data;
   logic [1:0]         head_sop;
@@ -80,6 +81,7 @@ module rsq_egress #(
   logic [1:0][10:0]   dest_header;
   logic [1:0][2:0]    dest_bank;
   logic [1:0][7:0]    dest_queue;
+  logic [1:0][rsq_pkg::GENERATION_W-1:0] dest_generation;
   logic [1:0]         merge_pop;
   logic [1:0]         writer_pop;
   logic [1:0][4:0]    busy_valid;
@@ -98,6 +100,7 @@ module rsq_egress #(
   logic               job_valid;
   logic               job_drain;
   logic [7:0]         job_queue;
+  logic [rsq_pkg::GENERATION_W-1:0] job_generation;
   logic [10:0]        job_header;
   logic [9:0]         job_base;
   logic [1:0]         job_chain_valid;
@@ -120,6 +123,7 @@ module rsq_egress #(
   logic               packet_end;
   logic               commit_valid;
   logic [7:0]         commit_queue;
+  logic [rsq_pkg::GENERATION_W-1:0] commit_generation;
   logic [10:0]        commit_cells;
   logic               active_valid;
   logic [10:0]        active_header;
@@ -149,6 +153,7 @@ module rsq_egress #(
   // engine to merge
   logic               release_valid;
   logic [7:0]         release_queue;
+  logic [rsq_pkg::GENERATION_W-1:0] release_generation;
   logic [10:0]        release_cells;
   logic               beat_valid;
   logic               beat_sop;
@@ -198,6 +203,7 @@ module rsq_egress #(
       .dest_push_hold   (dest_push_hold),
       .dest_push_header (dest_push_header),
       .dest_push_queue  (dest_push_queue),
+      .dest_push_generation (dest_push_generation),
       .head_valid       (head_valid[s]),
       .head_data        (head_data[s]),
       .head_sop         (head_sop[s]),
@@ -209,6 +215,7 @@ module rsq_egress #(
       .dest_header      (dest_header[s]),
       .dest_bank        (dest_bank[s]),
       .dest_queue       (dest_queue[s]),
+      .dest_generation  (dest_generation[s]),
       .pop              (merge_pop[s] | writer_pop[s]),
       .busy_valid       (busy_valid[s]),
       .busy_cell        (busy_cell[s])
@@ -237,6 +244,7 @@ module rsq_egress #(
     .dest_hold           (dest_push_hold),
     .dest_header         (dest_push_header),
     .dest_queue          (dest_push_queue),
+    .dest_generation     (dest_push_generation),
     .ticket_first_valid  (ticket_first_valid),
     .ticket_first_kind   (ticket_first_kind),
     .ticket_first_late   (ticket_first_late),
@@ -247,6 +255,7 @@ module rsq_egress #(
     .job_valid           (job_valid),
     .job_drain           (job_drain),
     .job_queue           (job_queue),
+    .job_generation      (job_generation),
     .job_header          (job_header),
     .job_base            (job_base),
     .job_chain_valid     (job_chain_valid),
@@ -270,9 +279,11 @@ module rsq_egress #(
     .packet_end          (packet_end),
     .commit_valid        (commit_valid),
     .commit_queue        (commit_queue),
+    .commit_generation   (commit_generation),
     .commit_cells        (commit_cells),
     .release_valid       (release_valid),
     .release_queue       (release_queue),
+    .release_generation  (release_generation),
     .release_cells       (release_cells),
     .held_packet         (held_packet),
     .timeout_event       (timeout_event),
@@ -300,6 +311,7 @@ module rsq_egress #(
     .dest_header      (dest_header),
     .dest_bank        (dest_bank),
     .dest_queue       (dest_queue),
+    .dest_generation  (dest_generation),
     .pop              (writer_pop),
     .link_read        (link_read),
     .link_read_cell   (link_read_cell),
@@ -315,6 +327,7 @@ module rsq_egress #(
     .packet_end       (packet_end),
     .commit_valid     (commit_valid),
     .commit_queue     (commit_queue),
+    .commit_generation (commit_generation),
     .commit_cells     (commit_cells),
     .active_valid     (active_valid),
     .active_header    (active_header),
@@ -352,6 +365,7 @@ module rsq_egress #(
     .job_valid       (job_valid),
     .job_drain       (job_drain),
     .job_queue       (job_queue),
+    .job_generation  (job_generation),
     .job_header      (job_header),
     .job_base        (job_base),
     .job_chain_valid (job_chain_valid),
@@ -392,6 +406,7 @@ module rsq_egress #(
     .beat_end        (beat_end),
     .release_valid   (release_valid),
     .release_queue   (release_queue),
+    .release_generation (release_generation),
     .release_cells   (release_cells)
   );
 

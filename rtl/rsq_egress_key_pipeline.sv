@@ -31,6 +31,7 @@ module rsq_egress_key_pipeline #(
   output logic                dest_hold,
   output logic [10:0]         dest_header,
   output logic [7:0]          dest_queue,
+  output logic [rsq_pkg::GENERATION_W-1:0] dest_generation,
 
   output logic                ticket_first_valid,
   output logic [1:0]          ticket_first_kind,
@@ -43,6 +44,7 @@ module rsq_egress_key_pipeline #(
   output logic                job_valid,
   output logic                job_drain,
   output logic [7:0]          job_queue,
+  output logic [rsq_pkg::GENERATION_W-1:0] job_generation,
   output logic [10:0]         job_header,
   output logic [9:0]          job_base,
   output logic [1:0]          job_chain_valid,
@@ -69,9 +71,11 @@ module rsq_egress_key_pipeline #(
   input  logic                commit_valid,
   input  logic [7:0]          commit_queue,
   input  logic [10:0]         commit_cells,
+  input  logic [rsq_pkg::GENERATION_W-1:0] commit_generation,
   input  logic                release_valid,
   input  logic [7:0]          release_queue,
   input  logic [10:0]         release_cells,
+  input  logic [rsq_pkg::GENERATION_W-1:0] release_generation,
 
   output logic                held_packet,
   output logic                timeout_event,
@@ -145,6 +149,7 @@ module rsq_egress_key_pipeline #(
     logic        table_write;
     logic        allocate;
     logic        count_clear;
+    logic        retire;
     logic [10:0] cells;
     entry_t      entry;
     ticket_t     ticket_first;
@@ -307,6 +312,8 @@ module rsq_egress_key_pipeline #(
 
   // E2
   stage_t      e2;
+  logic [rsq_pkg::GENERATION_W-1:0] queue_generation;
+  logic [7:0]  generation_index;
   logic        e2_valid;
   logic [1:0][10:0] job_head;
   logic [1:0][9:0]  job_seq;
@@ -546,12 +553,17 @@ module rsq_egress_key_pipeline #(
     .write_stamp      (e2.entry.stamp),
     .write_rest       (e2.entry.rest),
     .count_clear      (e2_valid & e2.count_clear),
+    .retire           (e2.retire),
+    .generation_index (generation_index),
+    .write_generation (queue_generation),
     .commit_valid     (commit_valid),
     .commit_queue     (commit_queue),
     .commit_cells     (commit_cells),
+    .commit_generation(commit_generation),
     .release_valid    (release_valid),
     .release_queue    (release_queue),
     .release_cells    (release_cells),
+    .release_generation(release_generation),
     .now              (now),
     .timeout_ticks    (timeout_ticks),
     .hint_valid       (e2_valid & e2.hint),
@@ -927,6 +939,10 @@ module rsq_egress_key_pipeline #(
       n.ne_value                                    = expected_plus_one;
       n.ne_data                                     = ne_step;
     end
+
+    // a give-up or a close ends the queue's generation; an allocation takes
+    // the entry's generation as it stands
+    n.retire = (n.count_clear & ~n.allocate) | n.queue_closed;
   end
 
   // E2; only its valid bit is reset, everything else is qualified by it
@@ -939,6 +955,12 @@ module rsq_egress_key_pipeline #(
 
   always_ff @(posedge clk) begin
     e2 <= n;
+  end
+
+  // A copy of E2's index reads the entry's generation, so that this read
+  // adds no load to the index that the E1 bypasses compare against.
+  always_ff @(posedge clk) begin
+    generation_index <= n.index;
   end
 
   // A give-up in the cycle after a release does not know the released chain's
@@ -959,7 +981,8 @@ module rsq_egress_key_pipeline #(
   assign dest_push[1] = e2_valid & e2.dest_push & (e2.dest_stream == 1'b1);
   assign dest_hold    = e2.dest_hold;
   assign dest_header  = e2.header_cell;
-  assign dest_queue   = e2.index;
+  assign dest_queue      = e2.index;
+  assign dest_generation = queue_generation;
 
   assign ticket_first_valid  = e2_valid & e2.ticket_first.valid;
   assign ticket_first_kind   = e2.ticket_first.kind;
@@ -971,6 +994,7 @@ module rsq_egress_key_pipeline #(
   assign job_valid       = e2_valid & e2.job.valid;
   assign job_drain       = e2.job.drain;
   assign job_queue       = e2.index;
+  assign job_generation  = queue_generation;
   assign job_header      = e2.job.header;
   assign job_base        = e2.job.base;
   assign job_chain_valid = e2.job.chain_valid;

@@ -23,6 +23,7 @@ module rsq_egress_stream_fifo #(
   input  logic                      dest_push_hold,
   input  logic [10:0]               dest_push_header,
   input  logic [7:0]                dest_push_queue,
+  input  logic [rsq_pkg::GENERATION_W-1:0] dest_push_generation,
 
   output logic                      head_valid,
   output logic [255:0]              head_data,
@@ -35,6 +36,7 @@ module rsq_egress_stream_fifo #(
   output logic [10:0]               dest_header,
   output logic [2:0]                dest_bank,
   output logic [7:0]                dest_queue,
+  output logic [rsq_pkg::GENERATION_W-1:0] dest_generation,
   input  logic                      pop,
 
   output logic [PACKETS-1:0]        busy_valid,
@@ -68,6 +70,7 @@ module rsq_egress_stream_fifo #(
   logic [PACKETS-1:0]       packet_hold;
   logic [PACKETS-1:0][10:0] packet_header;
   logic [PACKETS-1:0][7:0]  packet_queue;
+  logic [PACKETS-1:0][rsq_pkg::GENERATION_W-1:0] packet_generation;
   logic [PACKETS-1:0]       packet_read;
   logic [PACKET_W-1:0]      packet_write;
   logic                     packet_pop;
@@ -163,6 +166,7 @@ module rsq_egress_stream_fifo #(
       packet_hold[packet_write]   <= dest_push_hold;
       packet_header[packet_write] <= dest_push_header;
       packet_queue[packet_write]  <= dest_push_queue;
+      packet_generation[packet_write] <= dest_push_generation;
     end
   end
 
@@ -171,12 +175,14 @@ module rsq_egress_stream_fifo #(
     dest_hold   = 1'b0;
     dest_header = '0;
     dest_queue  = '0;
+    dest_generation = '0;
     for (int i = 0; i < PACKETS; i++) begin
       if (packet_read[i]) begin
         dest_valid  = dest_valid | packet_valid[i];
         dest_hold   = dest_hold | packet_hold[i];
         dest_header = dest_header | packet_header[i];
         dest_queue  = dest_queue | packet_queue[i];
+        dest_generation = dest_generation | packet_generation[i];
       end
     end
   end

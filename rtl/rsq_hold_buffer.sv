@@ -23,6 +23,7 @@ module rsq_hold_buffer (
   input  logic [1:0][10:0]              dest_header,
   input  logic [1:0][2:0]               dest_bank,
   input  logic [1:0][7:0]               dest_queue,
+  input  logic [1:0][rsq_pkg::GENERATION_W-1:0] dest_generation,
   output logic [1:0]                    pop,
 
   input  logic                          link_read,
@@ -39,6 +40,7 @@ module rsq_hold_buffer (
   output logic                          packet_end,
   output logic                          commit_valid,
   output logic [7:0]                    commit_queue,
+  output logic [rsq_pkg::GENERATION_W-1:0] commit_generation,
   output logic [10:0]                   commit_cells,
   output logic                          active_valid,
   output logic [10:0]                   active_header,
@@ -259,6 +261,7 @@ module rsq_hold_buffer (
     .dest_header       (dest_header),
     .dest_bank         (dest_bank),
     .dest_queue        (dest_queue),
+    .dest_generation   (dest_generation),
     .pop               (pop),
     .can_take          (can_take),
     .fresh             (fresh),
@@ -292,6 +295,7 @@ module rsq_hold_buffer (
     .packet_end        (packet_end),
     .commit_valid      (commit_valid),
     .commit_queue      (commit_queue),
+    .commit_generation (commit_generation),
     .commit_cells      (commit_cells)
   );
 

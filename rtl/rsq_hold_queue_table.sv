@@ -36,13 +36,18 @@ module rsq_hold_queue_table #(
   input  logic [11:0]       write_stamp,
   input  logic [REST-1:0]   write_rest,
   input  logic              count_clear,
+  input  logic              retire,
+  input  logic [7:0]        generation_index,
+  output logic [rsq_pkg::GENERATION_W-1:0] write_generation,
 
   input  logic              commit_valid,
   input  logic [7:0]        commit_queue,
   input  logic [10:0]       commit_cells,
+  input  logic [rsq_pkg::GENERATION_W-1:0] commit_generation,
   input  logic              release_valid,
   input  logic [7:0]        release_queue,
   input  logic [10:0]       release_cells,
+  input  logic [rsq_pkg::GENERATION_W-1:0] release_generation,
 
   input  logic [11:0]       now,
   input  logic [11:0]       timeout_ticks,
@@ -75,9 +80,15 @@ module rsq_hold_queue_table #(
   logic [7:0]                     second_index;
 
   // cell counts
+  logic [ENTRIES-1:0][rsq_pkg::GENERATION_W-1:0] generation;
   logic        counted_valid;
   logic [7:0]  counted_queue;
   logic [10:0] counted_cells;
+  logic [rsq_pkg::GENERATION_W-1:0] counted_generation;
+  logic [rsq_pkg::GENERATION_W-1:0] commit_current;
+  logic [rsq_pkg::GENERATION_W-1:0] release_current;
+  logic        commit_live;
+  logic        release_live;
   logic [10:0] commit_base;
   logic [10:0] release_base;
   logic [10:0] commit_sum;
@@ -239,20 +250,50 @@ module rsq_hold_queue_table #(
       counted_valid <= 1'b0;
     else
       counted_valid <= commit_valid;
-    counted_queue <= commit_queue;
-    counted_cells <= commit_cells;
+    counted_queue      <= commit_queue;
+    counted_cells      <= commit_cells;
+    counted_generation <= commit_generation;
   end
 
+  // A queue steps its generation when E2 gives it up or frees it. Reports of
+  // packets held or released before then carry the old generation and are
+  // dropped, so the count starts clean for the next owner. Each step costs a
+  // ticket, apart from the one close that a release under way can bring, and
+  // a report never waits behind more than the ticket FIFO's 16 tickets, so
+  // five bits do not come round to a stale report.
   always_comb begin
-    commit_base  = '0;
-    release_base = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      commit_base  = commit_base | ((counted_queue == 8'(i)) ? count[i] : 11'd0);
-      release_base = release_base | ((release_queue == 8'(i)) ? count[i] : 11'd0);
+    write_generation = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      write_generation = write_generation | ((generation_index == 8'(i)) ? generation[i] : '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      generation <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (entry_write[i] && retire)
+          generation[i] <= write_generation + 1'b1;
+      end
     end
   end
 
-  assign same_queue         = counted_valid & release_valid & (counted_queue == release_queue);
+  always_comb begin
+    commit_base     = '0;
+    release_base    = '0;
+    commit_current  = '0;
+    release_current = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      commit_base     = commit_base | ((counted_queue == 8'(i)) ? count[i] : 11'd0);
+      release_base    = release_base | ((release_queue == 8'(i)) ? count[i] : 11'd0);
+      commit_current  = commit_current | ((counted_queue == 8'(i)) ? generation[i] : '0);
+      release_current = release_current | ((release_queue == 8'(i)) ? generation[i] : '0);
+    end
+  end
+
+  assign commit_live        = counted_valid & (commit_current == counted_generation);
+  assign release_live       = release_valid & (release_current == release_generation);
+  assign same_queue         = commit_live & release_live & (counted_queue == release_queue);
   assign commit_sum         = commit_base + counted_cells;
   assign release_difference = (release_base > release_cells) ? release_base - release_cells : 11'd0;
   assign both_sum           = {1'b0, commit_base} + {1'b0, counted_cells};
@@ -267,9 +308,9 @@ module rsq_hold_queue_table #(
           count[i] <= 11'd0;
         else if (same_queue && counted_queue == 8'(i))
           count[i] <= both_result;
-        else if (counted_valid && counted_queue == 8'(i))
+        else if (commit_live && counted_queue == 8'(i))
           count[i] <= commit_sum;
-        else if (release_valid && release_queue == 8'(i))
+        else if (release_live && release_queue == 8'(i))
           count[i] <= release_difference;
       end
     end

@@ -23,6 +23,7 @@ module rsq_hold_writer (
   input  logic [1:0][10:0]    dest_header,
   input  logic [1:0][2:0]     dest_bank,
   input  logic [1:0][7:0]     dest_queue,
+  input  logic [1:0][rsq_pkg::GENERATION_W-1:0] dest_generation,
   output logic [1:0]          pop,
 
   input  logic [7:0]          can_take,
@@ -62,6 +63,7 @@ module rsq_hold_writer (
   output logic                packet_end,
   output logic                commit_valid,
   output logic [7:0]          commit_queue,
+  output logic [rsq_pkg::GENERATION_W-1:0] commit_generation,
   output logic [10:0]         commit_cells
 );
 
@@ -71,6 +73,7 @@ module rsq_hold_writer (
   logic        last_stream;
   logic [10:0] header;
   logic [7:0]  queue;
+  logic [rsq_pkg::GENERATION_W-1:0] generation;
   logic [10:0] first;
   logic [7:0]  previous;
   logic [8:0]  beats;
@@ -81,6 +84,7 @@ module rsq_hold_writer (
   logic        pending;
   logic [10:0] pending_cell;
   logic [7:0]  pending_queue;
+  logic [rsq_pkg::GENERATION_W-1:0] pending_generation;
   logic [8:0]  pending_beats;
   logic [88:0] pending_word;
 
@@ -300,6 +304,7 @@ module rsq_hold_writer (
     if (!active) begin
       header <= dest_header[sel];
       queue  <= dest_queue[sel];
+      generation <= dest_generation[sel];
       first  <= {target, write_cell};
       beats  <= 9'd1;
     end else if (done) begin
@@ -345,6 +350,7 @@ module rsq_hold_writer (
   always_ff @(posedge pending_clk) begin
     pending_cell  <= job_header;
     pending_queue <= active ? queue : dest_queue[sel];
+    pending_generation <= active ? generation : dest_generation[sel];
     pending_beats <= word_beats;
     pending_word  <= {word_first, word_beats, head_empty[sel], word_tag};
   end
@@ -358,6 +364,7 @@ module rsq_hold_writer (
   assign packet_end   = pending_load;
   assign commit_valid = header_write_done;
   assign commit_queue = pending_queue;
+  assign commit_generation = pending_generation;
   assign commit_cells = {2'd0, pending_beats} + 11'd1;
 
   assign active_valid   = active;

@@ -13,4 +13,8 @@ package rsq_pkg;
     logic       compare;
   } bist_bus_t;
 
+  // Generation of a hold queue, carried by the packets it holds so that a late
+  // report of their cells is dropped once the queue has been cleared
+  localparam int GENERATION_W = 5;
+
 endpackage

@@ -16,6 +16,7 @@ module rsq_release_engine #(
   input  logic                job_valid,
   input  logic                job_drain,
   input  logic [7:0]          job_queue,
+  input  logic [rsq_pkg::GENERATION_W-1:0] job_generation,
   input  logic [10:0]         job_header,
   input  logic [9:0]          job_base,
   input  logic [1:0]          job_chain_valid,
@@ -61,12 +62,14 @@ module rsq_release_engine #(
 
   output logic                release_valid,
   output logic [7:0]          release_queue,
+  output logic [rsq_pkg::GENERATION_W-1:0] release_generation,
   output logic [10:0]         release_cells
 );
 
   typedef struct packed {
     logic            drain;
     logic [7:0]      queue_id;
+    logic [rsq_pkg::GENERATION_W-1:0] generation;
     logic [10:0]     header;
     logic [9:0]      base;
     logic [1:0]      chain_valid;
@@ -82,6 +85,7 @@ module rsq_release_engine #(
     logic [4:0]  empty;
     logic [10:0] header;
     logic [7:0]  queue_id;
+    logic [rsq_pkg::GENERATION_W-1:0] generation;
     logic        counted;
     logic        last;
   } packet_t;
@@ -127,6 +131,7 @@ module rsq_release_engine #(
   logic            inflight_chain;
   logic [10:0]     inflight_cell;
   logic [7:0]      inflight_queue;
+  logic [rsq_pkg::GENERATION_W-1:0] inflight_generation;
   logic            issue_release;
   logic            issue_drain;
   logic            header_read;
@@ -195,6 +200,7 @@ module rsq_release_engine #(
   always_comb begin
     incoming.drain       = job_drain;
     incoming.queue_id       = job_queue;
+    incoming.generation  = job_generation;
     incoming.header      = job_header;
     incoming.base        = job_base;
     incoming.chain_valid = job_chain_valid;
@@ -307,6 +313,7 @@ module rsq_release_engine #(
       inflight_chain <= pick;
       inflight_cell  <= header_cell;
       inflight_queue <= issue_drain ? drain_queue : head_job.queue_id;
+      inflight_generation <= head_job.generation;
     end
   end
 
@@ -328,6 +335,7 @@ module rsq_release_engine #(
     fresh.empty   = header_empty;
     fresh.header  = inflight_cell;
     fresh.queue_id   = inflight_queue;
+    fresh.generation = inflight_generation;
     fresh.counted = ~inflight_drain;
     fresh.last    = fresh_last;
   end
@@ -474,6 +482,7 @@ module rsq_release_engine #(
     else
       release_valid <= read & last_beat & current_packet.counted;
     release_queue <= current_packet.queue_id;
+    release_generation <= current_packet.generation;
     release_cells <= {2'd0, current_packet.beats} + 11'd1;
   end
 
