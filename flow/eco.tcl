@@ -41,6 +41,62 @@ proc reroute {nets} {
     }
 }
 
+# Every cell as it stands, to find what a repair changes
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# After a repair only new and resized cells move in legalization, and the
+# nets on new, resized or moved cells are routed again; the rest keep their
+# wires
+proc legalize_and_reroute {before} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+                && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name]
+                eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    reroute [dict values $touched]
+    return [dict size $touched]
+}
+
+# Only the ends that miss are mended. With the margin of the earlier
+# stages, every end within 5 ps got a delay cell as well: 5,168 cells and
+# 10,258 nets routed again for one end that missed by 3.4 ps.
+proc mend_hold {} {
+    global hold_cells eco_hold_options
+    unset_dont_use [get_lib_cells $hold_cells]
+    set eco_hold_options {}
+    tool_hook eco
+    repair_timing -hold -hold_margin 0 {*}$eco_hold_options
+}
+
 proc arrival_at {pin_name} {
     with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
     regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
@@ -214,64 +270,19 @@ set repair_setup [expr {$setup_before < 0 && $setup_before >= $eco_setup_reach &
 set repair_hold [expr {$hold_before < 0 && $hold_failing <= $eco_endpoints}]
 lappend notes [format "before repair: setup %.1f ps at %d endpoints, hold %.1f ps at %d endpoints" \
     $setup_before $setup_failing $hold_before $hold_failing]
-
 if {$repair_setup || $repair_hold} {
-
-    # Every cell as it stands, to find what the repair changes
-    array unset before
-    foreach inst [$block getInsts] {
-        set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-
+    set before [cell_states]
     global_route -start_incremental
     if {$repair_setup} {
         repair_timing -setup -setup_margin $setup_margin
     }
-
-    # Only the ends that miss are mended. With the margin of the earlier
-    # stages, every end within 5 ps got a delay cell as well: 5,168 cells and
-    # 10,258 nets routed again for one end that missed by 3.4 ps.
     if {$repair_hold} {
-        unset_dont_use [get_lib_cells $hold_cells]
-        set eco_hold_options {}
-        tool_hook eco
-        repair_timing -hold -hold_margin 0 {*}$eco_hold_options
+        mend_hold
     }
-
-    # Only new and resized cells move in legalization; the rest stay where
-    # they are routed
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED"
-                && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # Nets on new, resized or moved cells
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {[info exists before($name)] && $before($name) eq $now} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    reroute [dict values $touched]
+    lappend notes "rerouted [legalize_and_reroute $before] nets"
+    lappend notes [format "after repair: setup %.1f ps at %d endpoints, hold %.1f ps at %d endpoints" \
+        [worst_slack -max] [sta::endpoint_violation_count max] [worst_slack -min] [sta::endpoint_violation_count min]]
     set changed 1
-    lappend notes "rerouted [dict size $touched] nets"
 } else {
     if {$setup_before < $eco_setup_reach || $setup_failing > $eco_endpoints} {
         lappend notes "setup left alone: the miss is beyond what an ECO should mend"
@@ -279,6 +290,25 @@ if {$repair_setup || $repair_hold} {
     if {$hold_failing > $eco_endpoints} {
         lappend notes "hold left alone: the miss is beyond what an ECO should mend"
     }
+}
+
+# Scan shift. The at-speed constraints hold scan_mode low, which leaves the
+# scan outputs constant: on a trial the output of chain 15 missed hold by
+# 2.2 ps in shift mode alone. Its constraints are read over the flow's, and
+# with setup at 200 MHz only the ends that miss hold are mended.
+read_sdc $mode_sdc(shift)
+set shift_hold [worst_slack -min]
+set shift_failing [sta::endpoint_violation_count min]
+lappend notes [format "shift mode: hold %.1f ps at %d endpoints" $shift_hold $shift_failing]
+set repair_shift [expr {$shift_hold < 0 && $shift_failing <= $eco_endpoints}]
+if {$repair_shift} {
+    set before [cell_states]
+    global_route -start_incremental
+    mend_hold
+    lappend notes "rerouted [legalize_and_reroute $before] nets"
+    lappend notes [format "shift mode after repair: hold %.1f ps at %d endpoints" \
+        [worst_slack -min] [sta::endpoint_violation_count min]]
+    set changed 1
 }
 
 filler_placement $fill_masters
@@ -298,10 +328,7 @@ if {[file exists $drc]} {
 
 write_db $out/10_eco.odb
 write_def $out/10_eco.def
-if {$changed} {
-    lappend notes [format "after: setup %.1f ps at %d endpoints, hold %.1f ps at %d endpoints" \
-        [worst_slack -max] [sta::endpoint_violation_count max] [worst_slack -min] [sta::endpoint_violation_count min]]
-} else {
+if {!$changed} {
     file copy -force $out/8_route.spef $out/10_eco.spef
     lappend notes "nothing changed"
 }
@@ -310,4 +337,4 @@ set report [open [stage_log 10_eco.txt] w]
 puts $report [join $notes \n]
 close $report
 write_summary 10_eco [concat [design_figures] [list clock_moves [llength $moves] setup_repaired $repair_setup \
-    hold_repaired $repair_hold drc $violations]]
+    hold_repaired $repair_hold shift_repaired $repair_shift drc $violations]]
