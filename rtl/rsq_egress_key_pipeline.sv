@@ -314,6 +314,7 @@ module rsq_egress_key_pipeline #(
   stage_t      e2;
   logic [rsq_pkg::GENERATION_W-1:0] queue_generation;
   logic [7:0]  generation_index;
+  logic [7:0]  decision_index;
   logic        e2_valid;
   logic [1:0][10:0] job_head;
   logic [1:0][9:0]  job_seq;
@@ -616,7 +617,7 @@ module rsq_egress_key_pipeline #(
   always_comb begin
     if (follow_hit) begin
       x     = e2.entry;
-      index = e2.index;
+      index = decision_index;
       cells = e2.allocate ? 11'd0 : e2.cells;
     end else begin
       x.valid     = lookup_hit;
@@ -633,8 +634,8 @@ module rsq_egress_key_pipeline #(
   assign hit = x.valid;
 
   // E2 may be allocating the first free entry in this very cycle
-  assign free_found = (e2_valid & e2.allocate & (e2.index == free_first)) ? free_second_found : free_first_found;
-  assign free_index = (e2_valid & e2.allocate & (e2.index == free_first)) ? free_second : free_first;
+  assign free_found = (e2_valid & e2.allocate & (decision_index == free_first)) ? free_second_found : free_first_found;
+  assign free_index = (e2_valid & e2.allocate & (decision_index == free_first)) ? free_second : free_first;
 
   // Held packets and the arriving one all lie less than 512 ahead of expected,
   // so their order follows from their own difference and expected is needed
@@ -957,9 +958,11 @@ module rsq_egress_key_pipeline #(
     e2 <= n;
   end
 
-  // A copy of E2's index reads the entry's generation, so that this read
-  // adds no load to the index that the E1 bypasses compare against.
+  // Copies of E2's index serve E1's bypass and free-entry compare and the read
+  // of the entry's generation, so that neither waits behind the table's
+  // decoders on the index itself.
   always_ff @(posedge clk) begin
+    decision_index   <= n.index;
     generation_index <= n.index;
   end
 

@@ -98,6 +98,8 @@ module rsq_egress_merge #(
   logic [2:0]  fill;
   logic        load;
   logic        enter_body;
+  logic [2:0]  fill_loaded;
+  logic [2:0]  fill_held;
   logic        out_clk;
   logic [BODY-1:0] body_clk;
 
@@ -173,6 +175,12 @@ module rsq_egress_merge #(
   assign enter_body = push & ~(load & (body_fill == 3'd0));
   assign fill       = {2'd0, out_valid} + body_fill;
 
+  // tm_ready comes late from the traffic manager's admission check, so the
+  // fill is prepared for a loading and a holding output register, and the
+  // ready only picks one.
+  assign fill_loaded = (body_fill == 3'd0) ? 3'd0 : body_fill + {2'd0, push} - 3'd1;
+  assign fill_held   = body_fill + {2'd0, push};
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       out_valid  <= 1'b0;
@@ -186,7 +194,7 @@ module rsq_egress_merge #(
         body_read <= (body_read == POINTER'(BODY - 1)) ? '0 : body_read + 1'b1;
       if (enter_body)
         body_write <= (body_write == POINTER'(BODY - 1)) ? '0 : body_write + 1'b1;
-      body_fill <= body_fill + {2'd0, enter_body} - {2'd0, load & (body_fill != 3'd0)};
+      body_fill <= load ? fill_loaded : fill_held;
     end
   end
 
