@@ -370,7 +370,8 @@ grant looks at the ticket that will be current in the next cycle.
 
 The ``tm`` stage is an output register with a two-entry FIFO behind it. Every
 push is granted against the registered fill, so ``tm_ready`` only loads the
-output register, through its clock gate, and moves the FIFO pointers. Three
+output register, through its clock gate, moves the FIFO pointers and picks the
+fill prepared for each of its answers. Three
 places are the least that keep one beat per cycle: with ``tm_ready`` high the
 output register holds one beat, the engine's read of the last cycle brings the
 next, and the grant must leave room for both. A fourth place only shortens the
@@ -457,8 +458,9 @@ other runs also at seeds 3 to 6) and with trial synthesis of the whole block.
   writer's spare banks, the free-cell gauge and the scanner. With the changes
   D12 to D15 of the design review, the RTL of 50315c0 has no failing setup
   endpoint after placement in either at-speed mode (+17.7 ps, flow of
-  5ef7465). Clock trees and routing have not been run on it. The runs are
-  recorded in Placed timing of the egress RTL.
+  5ef7465). With the queue generation (D11), c5412fa misses by 1.1 ps at one
+  endpoint in each mode. Clock trees and routing have not been run on either.
+  The runs are recorded in Placed timing of the egress RTL.
 * Size. Synthesis with the flow's script gives these counts:
 
   ===========  =======

@@ -499,8 +499,8 @@ cells: the RTL of 50315c0 takes 85,698 at 81 queues, against 82,295 for 57f5118
 with the same script. The sweep was not repeated. At about 280 cells a queue,
 some 68 queues would bring the block back near 82,000, so ``HOLD_QUEUES`` is
 to be chosen again with the next sweep. The queue generation that keeps late
-cell reports out of a cleared entry (Hold queues, above) adds 1,043 cells more,
-86,741 in all at 81 queues.
+cell reports out of a cleared entry (Hold queues, above) adds about 1,000 cells
+more, and the RTL of c5412fa takes 87,233 at 81 queues.
 
 Flops and scan chains
 ~~~~~~~~~~~~~~~~~~~~~

@@ -12,6 +12,8 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | P2 | 57f5118 | placement with setup repair | -170.4 / -170.4 | -68.5 | 1,379 | n/a | n/a | n/a | 101,082 + 10,506 taps + 46 macros | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
 | P4 | 50315c0 | placement with setup repair, flow of 5ef7465 | +17.7 / +17.7 | 0.0 | 0 | n/a | n/a | n/a | 85,698 (synthesis) | 66.9% placed |
+| P5 | 985d598 | placement with setup repair, flow of 5ef7465 | -15.9 / -15.9 | -0.06 | 10 | n/a | n/a | n/a | 86,741 (synthesis) | 67.0% placed |
+| P6 | c5412fa | placement with setup repair, flow of 5ef7465 | -1.1 / -1.1 | -0.001 | 1 | n/a | n/a | n/a | 87,233 (synthesis) | 67.3% placed |
 
 ## P1: placement without setup repair (71ba46d, 2026-12-21)
 

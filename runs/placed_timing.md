@@ -32,6 +32,10 @@ the flow commits between them do not touch placement.
 | R10 | R7's | 5ef7465 | -15.5 / -15.6 | -0.02 / -0.02 | 3 | `spare_valid` -16 | 84,525 |
 | R11 | trial | 5ef7465 | -104.3 / -104.3 | -1.8 / -2.0 | 106 | `free_half` -104, `spare_bank` -68 | 84,684 |
 | R12 | 50315c0 | 5ef7465 | +17.7 / +17.7 | 0 / 0 | 0 | bank `ahead_fill` +17.7 | 85,698 |
+| R13 | trial | 5ef7465 | -16.1 / -16.1 | -0.08 / -0.08 | 14 | `e2` -16 | 87,067 |
+| R14 | 985d598 | 5ef7465 | -15.9 / -15.9 | -0.06 / -0.06 | 10 | merge `body_fill` -16, `e2` -10 | 86,741 |
+| R15 | trial | 5ef7465 | -51.2 / -51.2 | -1.7 / -1.7 | 54 | `e2` -51 | 86,770 |
+| R16 | c5412fa | 5ef7465 | -1.1 / -1.1 | -0.001 / -0.001 | 1 | `e2` -1 | 87,233 |
 
 ## R1: the link and the walk's read out of wide logic (3e0d3da)
 
@@ -92,9 +96,32 @@ is a register in each stream FIFO, loaded with what the head place holds next
 50315c0, has no failing endpoint: +17.7 ps in both at-speed modes, worst from
 the hold buffer's register of recent banks to a bank's read-ahead count.
 
+## R13 to R15: the queue generation (985d598)
+
+The generation that keeps late cell reports out of a cleared entry (design
+review D11) read the entry's generation with E2's index, which already fans
+out to the table's decoders and E1's bypass compares. R13 put the `e2` group at
+-16.1 ps behind that index; reading through a copy of the index register gave
+R14, -15.9 ps, whose worst paths are the `tm` stage fill from `tm_ready` (620
+ps input delay) and `e2` at -10 ps. The generation costs 1,043 cells.
+
+R15 prepared the `tm` stage fill for both answers of `tm_ready`, which removed
+that path, but the placement moved and `e2` fell to -51.2 ps, from E2's index
+through the timeout's index compare into the next-expected word:
+
+```
+u_key_pipeline.e2[283] (index) -> u_key_pipeline.e2[66] (next-expected word)
+  77.7 ... fan-out 23 and 14 at 215.6 ... XOR 338.6 ... AND3 577.9 ... 940.5   -51.2 slack
+```
+
+That change was not committed on its own. With a second copy of E2's index
+for E1's bypass and free-entry compare, R16 (c5412fa) misses by 1.1 ps at one
+endpoint in each at-speed mode.
+
 ## Not checked
 
 Only placement was run; clock trees, routing and the sign-off timing were not.
-The cell count grew by 3,403 cells (4.1%) over 57f5118, and the `HOLD_QUEUES`
-sweep that chose 81 queues for 82,000 cells was not repeated. Equivalence of
+The cell count grew by 3,403 cells (4.1%) over 57f5118 for timing and 1,043
+more for the generation, and the `HOLD_QUEUES` sweep that chose 81 queues for
+82,000 cells was not repeated. Equivalence of
 the netlists with the RTL was not run for these commits.
