@@ -44,11 +44,24 @@ $(BUILD)/5_place.v: $(BUILD)/5_place.odb
 $(EQUIV)/place/passed: $(BUILD)/5_place.v $(SYNTH_NETLIST) $(EQUIV_INPUTS)
 	$(call EQUIV_RUN,$(BUILD)/5_place.v,$(EQUIV)/place,$(SYNTH_DIR)/hints)
 
-.PHONY: equivalence-synth equivalence-place
+# The routed netlist, with its clock trees and repair buffers
+$(BUILD)/8_route.v: $(BUILD)/8_route.odb
+	mkdir -p $(EQUIV)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(EQUIV)/write_route_netlist.tcl
+	$(PNR) -log $(EQUIV)/write_route_netlist.log $(EQUIV)/write_route_netlist.tcl
+
+$(EQUIV)/route/passed: $(BUILD)/8_route.v $(SYNTH_NETLIST) $(EQUIV_INPUTS)
+	$(call EQUIV_RUN,$(BUILD)/8_route.v,$(EQUIV)/route,$(SYNTH_DIR)/hints)
+
+.PHONY: equivalence-synth equivalence-place equivalence-route
 equivalence-synth: $(EQUIV)/synth/passed
 equivalence-place: $(EQUIV)/place/passed
+equivalence-route: $(EQUIV)/route/passed
 
-ifneq ($(wildcard flow/layout.mk),)
+# The last netlist that the flow makes
+ifneq ($(wildcard flow/route.tcl),)
+equivalence: equivalence-route
+else ifneq ($(wildcard flow/layout.mk),)
 equivalence: equivalence-place
 else
 equivalence: equivalence-synth
