@@ -1,10 +1,16 @@
 include = "signoff/rsq.limits.toml"
 design = "design.json"
 
+# The layout folder and the stage whose DEF is judged; a trial in another
+# folder, or an earlier stage, is judged with -D layout=FOLDER -D stage=NAME
+[vars]
+layout = "build/rsq"
+stage = "final"
+
 [files]
-synth = "build/rsq/1_synth/rsq_top.v"
-def = "build/rsq/5_place.def"
-gds = "build/rsq/6_final.gds"
+synth = "$layout/1_synth/rsq_top.v"
+def = "$layout/$stage.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
