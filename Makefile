@@ -61,6 +61,7 @@ FORCE:
 -include model/model.mk
 -include flow/synth.mk
 -include flow/layout.mk
+-include flow/views.mk
 -include scripts/checks.mk
 
 .PHONY: all lint bench model synth floorplan place equivalence early check-floorplan signoff ci
@@ -92,13 +93,18 @@ SIGNOFF_OUT := build/signoff
 early: $(BUILD)/5_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/early
 
-signoff: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/rsq
+# The whole sign-off of the final layout, then the project's own checks on the
+# final netlist and DEF; both run, and either failing fails the target
+signoff: final views
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/rsq || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_NETLIST=$(BUILD)/final.v CHECKS_DEF=$(BUILD)/final.def || status=1; \
+	exit $$status
 
 # CI
 # Each step runs even when an earlier one failed, so that one landing shows
 # every failure. A step that cannot run counts as failed.
-CI_STEPS := function synth place early check-floorplan layout slack equivalence
+CI_STEPS := function synth place early check-floorplan layout slack route equivalence
 
 ci:
 	@passed=0; failed=0; \
@@ -116,7 +122,7 @@ ci:
 .PHONY: $(CI_STEPS:%=ci-%)
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function
 
 ci-synth: synth
 
@@ -128,10 +134,16 @@ ci-check-floorplan: check-floorplan
 
 # Macro legality and supply connections of the placed layout
 ci-layout: $(BUILD)/5_place.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only placement,macros,grid --out $(SIGNOFF_OUT)/ci-layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only placement,macros,grid -D stage=5_place --out $(SIGNOFF_OUT)/ci-layout
 
 ci-slack: $(BUILD)/5_place.odb
 	$(MAKE) --no-print-directory placed-slack
+
+# Clock trees, global and detailed routing; a router DRC violation, overflow
+# or negative slack in any mode fails unless signoff/pending lists it
+ci-route:
+	$(MAKE) --no-print-directory route
+	scripts/check_stage.py route $(BUILD)/reports/8_route_slack.txt $(BUILD)/reports/8_route_summary.txt
 
 ci-equivalence: equivalence
 
