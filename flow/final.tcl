@@ -12,3 +12,6 @@ write_verilog -remove_cells $physical_masters $out/final.v
 
 # One set of extraction rules serves both corners, so one SPEF does
 file copy -force $out/10_eco.spef $out/final.spef
+# A copy keeps the source's date, which is older than the database; date it
+# now, or make finds the hand-off views out of date at every call
+file mtime $out/final.spef [clock seconds]
