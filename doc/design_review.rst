@@ -358,7 +358,8 @@ Changes after the plan
        scanner decoded its position into an 81-way multiplexer before the age
        test (-32 ps). The bank selects of the walk, header and link read results
        drove 256-, 89- and 21-bit multiplexers through decoders. Each of these
-       got worse as the other paths were shortened (placed timing record).
+       got worse as the other paths were shortened (Placed timing of the egress
+       RTL).
      - medium
      - A running total of free cells, changed by the cells taken and the runs
        freed, replaces the sum with the same two-cycle lag. The scanner's
