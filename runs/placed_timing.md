@@ -36,6 +36,7 @@ the flow commits between them do not touch placement.
 | R14 | 985d598 | 5ef7465 | -15.9 / -15.9 | -0.06 / -0.06 | 10 | merge `body_fill` -16, `e2` -10 | 86,741 |
 | R15 | trial | 5ef7465 | -51.2 / -51.2 | -1.7 / -1.7 | 54 | `e2` -51 | 86,770 |
 | R16 | c5412fa | 5ef7465 | -1.1 / -1.1 | -0.001 / -0.001 | 1 | `e2` -1 | 87,233 |
+| R17 | c5412fa | work tree | -20.5 / -20.5 | -0.12 / -0.12 | 12 | `e2` -21 | 87,233 |
 
 ## R1: the link and the walk's read out of wide logic (3e0d3da)
 
@@ -116,7 +117,18 @@ u_key_pipeline.e2[283] (index) -> u_key_pipeline.e2[66] (next-expected word)
 
 That change was not committed on its own. With a second copy of E2's index
 for E1's bypass and free-entry compare, R16 (c5412fa) misses by 1.1 ps at one
-endpoint in each at-speed mode.
+endpoint in each at-speed mode. The same RTL in the work tree, whose flow still
+held uncommitted edits of the scan stitching and the common settings, gave
+-20.5 ps at 12 endpoints of `e2` (R17), inside the target as well.
+
+## Left out for latency
+
+Two registers would have cut the worst paths outright, and neither fits the
+requirements. A register on the link before the continuation's E1 makes the
+release of one chain take three cycles a packet, so a chain of two-beat
+packets leaves at 2/3 of 268.8, 179 Gb/s. A register on a header's first cell
+before the walk's first read adds a cycle to the held-packet latency, which is
+at its bound of 5.
 
 ## Not checked
 
