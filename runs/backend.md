@@ -14,8 +14,13 @@ rest on the macros' typical-only views and are estimates.
 | B2 | eed0c83 + trial | P2 (57f5118) | clock trees | -232.6 / -232.6 | -108.9 | 1,800 | 0 | | | 113,707 | 68.94% | 174 s |
 | B2 | eed0c83 + trial | P2 | global route | -355.9 / -355.9 | -268.1 | 4,205 | 0 | 22 | | | | 57 s |
 | B3 | eed0c83 + trial | P2 | global route | -294.8 / -294.8 | -287.3 | 4,322 | 0 | 5 | | 125,080 | 69.89% | 78 s |
-| B4 | see B4 | P2 | clock trees | -232.6 / -232.6 | -107.0 | 1,792 | 0 | | | 112,962 | 68.88% | 180 s |
-| B4 | see B4 | P2 | global route | -266.9 / -267.6 | -216.7 | 3,718 | -1.9 (2) | 16 | | 119,704 | 69.46% | 63 s |
+| B4 | ccfba0d | P2 | clock trees | -232.6 / -232.6 | -107.0 | 1,792 | 0 | | | 112,962 | 68.88% | 180 s |
+| B4 | ccfba0d | P2 | global route | -266.9 / -267.6 | -216.7 | 3,718 | -1.9 (2) | 16 | | 119,704 | 69.46% | 63 s |
+| B4 | ccfba0d | P2 | detailed route, started by hand | | | | | | 32 | 119,704 | 69.46% | 286 s |
+| B6 | f3221f6 | P2, tiers 0.096 um apart | detailed route, started by hand | -240.0 / -240.0 | -163.4 | 2,959 | -1.0 (1) | | 0 | 120,575 | 69.58% | 255 s |
+| B6 | f3221f6 | P2, tiers 0.096 um apart | ECO | -239.9 / -239.9 | -163.5 | 2,961 | 0 | | 0 | 120,576 | 69.58% | 74 s |
+| B7 | f3221f6 | P2 | clock trees | -232.6 / -232.6 | -107.0 | 1,792 | 0 | | | 112,962 | 68.88% | 180 s |
+| B7 | f3221f6 | P2 | global route | -264.8 / -265.5 | -209.4 | 3,665 | -10.1 (1, shift) | 18 | | 119,701 | 69.46% | 58 s |
 
 ## B1: the scripts as they stood, on the first placement
 
@@ -259,3 +264,20 @@ more than the wire-heavy `core_clk` tree does. Open: the three `body_fill`
 registers at 36 ps after the mean at the slow corner, and SRAMs up to 39.4 ps
 early and 44.8 ps late (the late ones hang on leaf nets, so their own buffer
 comes on top of a leaf's latency).
+
+The final netlist of B6 (`build/be_fp/final.v`) was checked against the RTL
+it was synthesized from (71ba46d) with the project's equivalence job: EQUIVALENT,
+46 SRAMs compared at their pins, in about a minute. The setup repair's rebuilt
+logic, the hold cells and the moved clock pin are all covered by it.
+
+## B7: the committed flow on the committed floorplan
+
+`make final` in `build/be` with scripts f3221f6. The tree stage gave -232.6 ps
+with hold met in all modes (112,962 cells, 68.88%). Global routing left 18
+edges over the reserve, all with free tracks, and the routing stage refused to
+start, as it should. On the same database a global route alone gave 7 edges
+with the M2 and M3 reserve at 0.25, 4 at 0.20 and 5 at 0.15, so the count
+moves by ten from one route to the next and no reserve setting takes it to
+zero. What remains open on this floorplan is the overflow at the channel
+mouths of banks 2 and 6 and in the spine beside bank 3, and the 32 router
+violations where the tiers meet (B4).
