@@ -345,10 +345,13 @@ whose registers switch nearest the mean, and routes the two nets again. On the
 trial with separated tiers that took ``u_sw_rx_slice.a_close`` from 41.4 to
 about 10 ps after the mean. The three ``body_fill`` registers of the merge,
 39 to 41 ps late, have no earlier leaf under their gate and stay. The SRAMs
-were judged the same way (a leaf nearby, or the net one level up), but no
-choice brought one closer than 5 ps to the mean, so they keep the offsets of
-the tree stage, up to 41.5 ps either way once routed. It then repairs what is
-left: setup when the worst slack is within 5% of the period
+are judged the same way (a leaf nearby, or the net one level up), but on that
+trial no choice brought one 5 ps nearer the mean. Where no move serves, the
+buffer that drives the pin (a port register's leaf driver, or an SRAM's own
+buffer) is sized instead, each size timed on the routed wires, whose
+parasitics it leaves valid. That brought the earliest SRAM from 39.4 ps before
+the mean to 7.3 ps. The SRAMs of banks 1 to 3 whose buffers hang on one long
+leaf net stay up to 40 ps late. It then repairs what is left: setup when the worst slack is within 5% of the period
 (48 ps), hold at any size, and either only when no more than 200 endpoints fail.
 A larger miss belongs to the RTL and the earlier stages, and the stage then
 passes the design through unchanged. Hold is judged with the reset pins timed

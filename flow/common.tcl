@@ -121,6 +121,10 @@ set port_skew_limit 30
 set port_skew_target 25
 set clock_move_reach 30
 
+# Sizes the ECO may give a clock buffer that drives such a pin
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx24_ASAP7_75t_L}
+
 # Bound on the skew of the trees (ps)
 set clock_max_skew 40
 

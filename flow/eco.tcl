@@ -53,7 +53,7 @@ proc cell_states {} {
 # After a repair only new and resized cells move in legalization, and the
 # nets on new, resized or moved cells are routed again; the rest keep their
 # wires
-proc legalize_and_reroute {before} {
+proc legalize_and_reroute {before {nets {}}} {
     set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
@@ -69,6 +69,9 @@ proc legalize_and_reroute {before} {
         $inst setPlacementStatus PLACED
     }
     set touched {}
+    foreach net $nets {
+        dict set touched [$net getName] $net
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name]
@@ -187,8 +190,10 @@ proc move_clock_pin {iterm net} {
     $inst setDoNotTouch $held
 }
 
+set before [cell_states]
 set moves {}
 set pin_moves {}
+set unmoved {}
 set clock_nets {}
 set ports [port_registers]
 dict for {pin latency} $latencies {
@@ -203,6 +208,8 @@ dict for {pin latency} $latencies {
     if {$net ne "" && abs($predicted - $average) < abs($latency - $average) - 5} {
         lappend pin_moves [list $iterm $net]
         lappend moves [format "%-60s %+6.1f -> %+6.1f ps" $name [expr {$latency - $average}] [expr {$predicted - $average}]]
+    } else {
+        lappend unmoved [$iterm getNet]
     }
 }
 # An SRAM's buffer may take its clock from a leaf nearby or from one level
@@ -241,6 +248,7 @@ foreach inst [macro_instances] {
         }
     }
     if {![llength $options]} {
+        lappend unmoved [$pin getNet]
         continue
     }
     lassign [lindex [lsort -real -index 0 [lmap option $options {
@@ -248,15 +256,72 @@ foreach inst [macro_instances] {
     if {$size < abs($offset) - 5} {
         lappend pin_moves [list $input $net]
         lappend moves [format "%-60s %+6.1f -> %+6.1f ps (%s)" [$inst getName] $offset $predicted $action]
+    } else {
+        lappend unmoved [$pin getNet]
     }
 }
+# Where no move serves, the buffer that drives the pin is sized instead: a
+# port register's leaf driver, or an SRAM's own buffer. A size leaves the
+# routed parasitics valid, so each is timed as it stands, and the one that
+# brings the worst clock pin of that net nearest the mean is kept.
+proc worst_offset {pins} {
+    global average
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, abs([arrival_at $pin] - $average))}]
+    }
+    return $worst
+}
+
+set sized {}
+foreach net [lsort -unique $unmoved] {
+    if {[dict exists $clock_nets [$net getName]]} {
+        continue
+    }
+    set buffer NULL
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] in {CLK clk}
+                && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    if {$buffer eq "NULL" || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+        continue
+    }
+    set original [[$buffer getMaster] getName]
+    set held [$buffer isDoNotTouch]
+    $buffer setDoNotTouch false
+    set best $original
+    set best_worst [worst_offset $pins]
+    set start $best_worst
+    foreach size $clock_sizes {
+        if {$size ne $original} {
+            replace_cell [$buffer getName] $size
+            set worst [worst_offset $pins]
+            if {$worst < $best_worst - 1} {
+                set best $size
+                set best_worst $worst
+            }
+        }
+    }
+    replace_cell [$buffer getName] $best
+    $buffer setDoNotTouch $held
+    if {$best ne $original} {
+        lappend sized [format "%-60s %s -> %s, worst pin %.1f -> %.1f ps" [$buffer getName] $original $best $start $best_worst]
+    }
+}
+
 foreach move $pin_moves {
     move_clock_pin {*}$move
 }
-lappend notes [format "core_clk register mean %.1f ps at the slow corner; %d clock pins moved" $average [llength $moves]]
-lappend notes {*}$moves
-if {[llength $moves]} {
-    reroute [dict values $clock_nets]
+lappend notes [format "core_clk register mean %.1f ps at the slow corner; %d clock pins moved, %d clock buffers sized" \
+    $average [llength $moves] [llength $sized]]
+lappend notes {*}$moves {*}$sized
+if {[llength $moves] || [llength $sized]} {
+    legalize_and_reroute $before [dict values $clock_nets]
     set changed 1
 } else {
     global_route -end_incremental
