@@ -37,6 +37,7 @@ the flow commits between them do not touch placement.
 | R15 | trial | 5ef7465 | -51.2 / -51.2 | -1.7 / -1.7 | 54 | `e2` -51 | 86,770 |
 | R16 | c5412fa | 5ef7465 | -1.1 / -1.1 | -0.001 / -0.001 | 1 | `e2` -1 | 87,233 |
 | R17 | c5412fa | work tree | -20.5 / -20.5 | -0.12 / -0.12 | 12 | `e2` -21 | 87,233 |
+| R18 | trial | 5ef7465 | -21.2 / -21.2 | -0.08 / -0.08 | 8 | `e2` -21 | 87,575 |
 
 ## R1: the link and the walk's read out of wide logic (3e0d3da)
 
@@ -119,7 +120,10 @@ That change was not committed on its own. With a second copy of E2's index
 for E1's bypass and free-entry compare, R16 (c5412fa) misses by 1.1 ps at one
 endpoint in each at-speed mode. The same RTL in the work tree, whose flow still
 held uncommitted edits of the scan stitching and the common settings, gave
--20.5 ps at 12 endpoints of `e2` (R17), inside the target as well.
+-20.5 ps at 12 endpoints of `e2` (R17), inside the target as well. Copies of
+E2's write flags for E1's bypasses (R18) moved the worst `e2` path to start at
+the lookup's key-match flag and gave -21.2 ps, so they were dropped: below
+about 20 ps the placement's spread decides, not the RTL.
 
 ## Left out for latency
 
