@@ -19,6 +19,7 @@ rest on the macros' typical-only views and are estimates.
 | B4 | ccfba0d | P2 | detailed route, started by hand | | | | | | 32 | 119,704 | 69.46% | 286 s |
 | B6 | f3221f6 | P2, tiers 0.096 um apart | detailed route, started by hand | -240.0 / -240.0 | -163.4 | 2,959 | -1.0 (1) | | 0 | 120,575 | 69.58% | 255 s |
 | B6 | f3221f6 | P2, tiers 0.096 um apart | ECO | -239.9 / -239.9 | -163.5 | 2,961 | 0 | | 0 | 120,576 | 69.58% | 74 s |
+| B6 | f13adda | P2, tiers 0.096 um apart | ECO with clock sizing | -243.0 / -243.0 | -163.8 | 2,968 | 0 | | 0 | 120,576 | 69.58% | 207 s |
 | B7 | f3221f6 | P2 | clock trees | -232.6 / -232.6 | -107.0 | 1,792 | 0 | | | 112,962 | 68.88% | 180 s |
 | B7 | f3221f6 | P2 | global route | -264.8 / -265.5 | -209.4 | 3,665 | -10.1 (1, shift) | 18 | | 119,701 | 69.46% | 58 s |
 
@@ -264,6 +265,24 @@ more than the wire-heavy `core_clk` tree does. Open: the three `body_fill`
 registers at 36 ps after the mean at the slow corner, and SRAMs up to 39.4 ps
 early and 44.8 ps late (the late ones hang on leaf nets, so their own buffer
 comes on top of a leaf's latency).
+
+With the clock buffers sized where no move served (scripts f13adda), the ECO
+on the same routed design sized four SRAM buffers (`clkbuf_macro_45`, the
+ingress state's, from `BUFx12f` to `BUFx4`, 39.4 to 7.3 ps early), and
+the clock report after it reads:
+
+```
+clock     corner   regs     min    mean     max spread | ports  port_off beyond | macros macro_lo macro_hi
+core_clk  slow   25555   353.7   376.6   447.7   94.0 |  3126      37.6      3 |     46    -16.8    +40.3
+core_clk  fast   25555   216.7   234.8   295.9   79.2 |  3126      29.1      0 |     46     -9.7    +46.9
+```
+
+Setup after it: -243.0 ps, 3.1 ps below the ECO without sizing; hold met in
+all three modes; no router violation. The SRAMs still late are those of banks
+1 to 3 whose buffers hang on `clknet_leaf_20_core_clk`, one leaf net that runs
+some 80 um along the top of the north tier; their buffer inputs switch late,
+so no size of the buffer helps, and the net one level up is 50 to 70 ps too
+early.
 
 The final netlist of B6 (`build/be_fp/final.v`) was checked against the RTL
 it was synthesized from (71ba46d) with the project's equivalence job: EQUIVALENT,
