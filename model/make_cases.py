@@ -257,6 +257,45 @@ def limit_cases(hold_queues):
     case.rx("sw_rx", "late", 0x200 + hold_queues, 0)
     case.idle()
     cases.append(case)
+
+    # The table hands out its lowest free entry, so with an empty table key A
+    # takes entry 0 and B takes it again once A has let it go. The sw_rx FIFO
+    # holds five beats and a1 blocks what lies behind a400, so only three
+    # one-beat packets fit between a400 and b1 to let the freed entry settle.
+    case = Case("d11_give_up_while_writing",
+                "QUEUE_LIMIT 20. Key 0x311 holds a1 (288 beats) from ae_rx and gives up at d = 400 while a1 is",
+                "still being written. Key 0x322 then takes the entry that 0x311 had, and a1 ends. Filled to",
+                "exactly 20 cells by b1 to b4, queue 0x322 still holds b4 at 18 cells and gives up at b5.")
+    case.write("QUEUE_LIMIT", 20)
+    case.rx("ae_rx", "a1", 0x311, 1, beats=288, group="a")
+    case.rx("sw_rx", "c0", 0x333, 0, beats=8, group="a")
+    case.rx("sw_rx", "a400", 0x311, 400, group="a")
+    case.rx("sw_rx", "c1", 0x333, 1, group="a")
+    case.rx("sw_rx", "c2", 0x333, 2, group="a")
+    case.rx("sw_rx", "b1", 0x322, 1, beats=2, group="a")
+    for ident, seq, beats in (("b2", 2, 7), ("b3", 3, 6), ("b4", 4, 1), ("b5", 5, 1)):
+        case.rx("ae_rx", ident, 0x322, seq, beats=beats)
+    case.rx("sw_rx", "b0", 0x322, 0)
+    cases.append(case)
+
+    # Key E holds a packet in entry 1 first, so that its packets can hold sw_rx
+    # back while a1's walk closes entry 0 without taking an entry themselves.
+    case = Case("d11_close_while_releasing",
+                "QUEUE_LIMIT 20. Key 0x311 holds a1 (288 beats) in entry 0 and key 0x344 holds e1. a0 releases a1,",
+                "the queue closes while a1 streams on tm, and key 0x322 takes entry 0 with b1 and b2 (10 cells).",
+                "a1 then gives its cells back. b3 and b4 fill the queue to exactly 20 cells and b5 gives up.")
+    case.write("QUEUE_LIMIT", 20)
+    case.rx("ae_rx", "a1", 0x311, 1, beats=288)
+    case.rx("ae_rx", "e1", 0x344, 1)
+    case.rx("sw_rx", "a0", 0x311, 0, group="a")
+    case.rx("sw_rx", "e2", 0x344, 2, beats=16, group="a")
+    case.rx("sw_rx", "b1", 0x322, 1, beats=4, group="a")
+    case.rx("sw_rx", "b2", 0x322, 2, beats=4, group="a")
+    for ident, seq, beats in (("b3", 3, 7), ("b4", 4, 1), ("b5", 5, 1)):
+        case.rx("ae_rx", ident, 0x322, seq, beats=beats)
+    case.rx("sw_rx", "b0", 0x322, 0)
+    case.rx("sw_rx", "e0", 0x344, 0)
+    cases.append(case)
     return cases
 
 
