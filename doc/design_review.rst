@@ -297,14 +297,13 @@ Changes after the plan
        entry, and the table drops a report whose generation is no longer the
        entry's. The ticket FIFO bounds the steps a report can see to fewer
        than 20, so five bits do not wrap.
-     - no bench run shows it yet. Wanted in ``+test=giveup``: ``QUEUE_LIMIT``
-       of 20 cells, key A holds a 288-beat packet that arrives slowly and
-       gives up while it is still being written, key B then takes the freed
-       entry with a 2-beat packet, and A's packet ends; B's next 2-beat packet
-       must still be held (``OVERFLOW_COUNT`` unchanged). Before the fix A's
-       289 cells land in B's count and B gives up. The mirror case: A's last released packet is
-       long and ``tm`` slow, B takes the entry after the close, and B must give
-       up exactly at the limit, which A's late report let it pass before.
+     - ``+test=cases`` with a ``QUEUE_LIMIT`` of 20 cells. In case
+       ``d11_give_up_while_writing`` key A gives up while its 288-beat packet
+       is still being written, key B takes the freed entry, and A's packet
+       ends. B must still hold at 18 cells and give up at exactly 20. In case
+       ``d11_close_while_releasing`` A's queue closes while its 288-beat
+       packet streams on ``tm``, and B takes the entry before that packet
+       gives its cells back. B must give up at exactly 20 cells.
    * - D12
      - After placement with setup repair (57f5118) a continuation missed the
        clock by 170 ps. The link came out of a bank's link macro and the bank
