@@ -394,7 +394,10 @@ if {[file exists $drc]} {
 write_db $out/10_eco.odb
 write_def $out/10_eco.def
 if {!$changed} {
+    # A copy keeps the source's date, older than the stage's sum, and make
+    # would then redo the stage at every call
     file copy -force $out/8_route.spef $out/10_eco.spef
+    file mtime $out/10_eco.spef [clock seconds]
     lappend notes "nothing changed"
 }
 
