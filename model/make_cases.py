@@ -258,6 +258,18 @@ def limit_cases(hold_queues):
     case.idle()
     cases.append(case)
 
+    case = Case("limit_after_partial_release",
+                "QUEUE_LIMIT 20. Key 0x355 holds 1, 2 and 4 (19 cells). 0 releases 1 and 2 and the queue keeps 4",
+                "(9 cells), so 5 and 6 are held up to exactly 20 cells and 7 gives up.")
+    case.write("QUEUE_LIMIT", 20)
+    for seq, beats in ((1, 4), (2, 4), (4, 8)):
+        case.rx("ae_rx", seq, 0x355, seq, beats=beats)
+    case.rx("sw_rx", 0, 0x355, 0)
+    for seq, beats in ((5, 8), (6, 1), (7, 1)):
+        case.rx("ae_rx", seq, 0x355, seq, beats=beats)
+    case.rx("sw_rx", 3, 0x355, 3)
+    cases.append(case)
+
     # The table hands out its lowest free entry, so with an empty table key A
     # takes entry 0 and B takes it again once A has let it go. The sw_rx FIFO
     # holds five beats and a1 blocks what lies behind a400, so only three

@@ -367,7 +367,8 @@
               "window_edges", "sequence_wrap_release", "buffer_reserve", "table_full", "epoch_core_reset",
               "epoch_control_reset", "epoch_both_resets", "epoch_wrap", "mbist_restart", "ingress_wrap",
               "give_up_during_release", "release_waits_for_writer", "reserve_give_up_behind",
-              "two_keys_release_together", "d11_give_up_while_writing", "d11_close_while_releasing"};
+              "two_keys_release_together", "limit_after_partial_release", "d11_give_up_while_writing",
+              "d11_close_while_releasing"};
     strict = 1'b0;
     decision_window = 48;
     foreach (names[i])
