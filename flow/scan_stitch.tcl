@@ -255,13 +255,35 @@ close $map
 puts [format "scan: %d flops in %d chains of %d to %d, %d lockup latches" \
     [llength $flops] $chain [lindex $lengths 0] [lindex $lengths end] $lockups]
 
-# Scan pins on the north edge above the ends of their chains
+# Scan pins on the north edge above the ends of their chains. A chain that
+# ends under the AXI pins would land on one of them, so each scan pin takes
+# the nearest free track of its layer.
 set dbu [$block getDbUnitsPerMicron]
-set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set die_top [[$block getDieArea] yMax]
+set scan_layer [lindex $pin_layers(north) 0]
+lassign [[$block findTrackGrid [[$db getTech] findLayer $scan_layer]] getGridPatternX 0] track_origin track_count track_step
+set taken {}
+foreach bterm [$block getBTerms] {
+    if {[string match "$scan_port_in*" [$bterm getName]] || [string match "$scan_port_out*" [$bterm getName]]} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq $scan_layer && [$box yMax] == $die_top} {
+                dict set taken [expr {round(([$box xCenter] - $track_origin) / double($track_step))}] 1
+            }
+        }
+    }
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach port [list $scan_port_in $scan_port_out] inst $chain_ends($chain) {
-        set x [expr {[[$inst getBBox] xCenter] / double($dbu)}]
-        place_pin -pin_name "$port\[$chain\]" -layer [lindex $pin_layers(north) 0] -location [list $x $die_top] \
+        set track [expr {round(([[$inst getBBox] xCenter] - $track_origin) / double($track_step))}]
+        for {set step 1} {[dict exists $taken $track]} {incr step} {
+            set track [expr {$track + ($step % 2 ? $step : -$step)}]
+        }
+        dict set taken $track 1
+        set x [expr {($track_origin + $track * $track_step) / double($dbu)}]
+        place_pin -pin_name "$port\[$chain\]" -layer $scan_layer -location [list $x [expr {$die_top / double($dbu)}]] \
             -force_to_die_boundary
     }
 }
