@@ -21,11 +21,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# The outline was derived from the synthesized area at the specification's
+# starting utilization and aspect, and is frozen with the RTL (c5412fa):
+# 14,256.8 um2 of cells and 30,898.6 um2 of macros at 62% and 1.6:1 gave
+# 6,322 sites by 790 rows, a core of 341.388 x 213.300 um. From the freeze on
+# it no longer follows the netlist; the area that it would give is still
+# reported, so that a drift shows.
 set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {sqrt($core_target * $aspect_ratio)}]
-set core_height [expr {$core_target / $core_width}]
-set sites [expr {int(round($core_width / $site_width))}]
-set rows [expr {int(round($core_height / $row_height))}]
+set derived_width [expr {sqrt($core_target * $aspect_ratio)}]
+set derived_sites [expr {int(round($derived_width / $site_width))}]
+set derived_rows [expr {int(round($core_target / $derived_width / $row_height))}]
+set sites 6322
+set rows 790
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
@@ -312,6 +319,8 @@ place_pins -hor_layers $pin_layers(west) -ver_layers $pin_layers(north) -corner_
 # Report
 set report [open [stage_log floorplan.txt] w]
 puts $report [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts $report [format "frozen outline %d sites x %d rows; the netlist's area would give %d x %d" \
+    $sites $rows $derived_sites $derived_rows]
 puts $report [format "cells %.1f um2, macros %.1f um2, utilization %.4f" $cell_area $macro_area \
     [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "west strip %.2f um, east strip %.2f um, spine %.2f um, channel %.2f um" \
