@@ -300,3 +300,12 @@ moves by ten from one route to the next and no reserve setting takes it to
 zero. What remains open on this floorplan is the overflow at the channel
 mouths of banks 2 and 6 and in the spine beside bank 3, and the 32 router
 violations where the tiers meet (B4).
+
+## Not run
+
+No `signoff` check was run on these layouts: a whole sign-off run held the
+machine's memory for the rest of the session. Timing figures here are the
+flow's own (`STAGE_slack.txt`, each mode in a session of its own with the
+extracted SPEF read into each corner), and the DRC counts are the router's.
+KLayout's DRC deck was not run on `build/be_fp/final.gds`, and neither was
+LVS.
