@@ -39,9 +39,12 @@ in ``tools/README.rst``.
 Outline
 -------
 
-The core is sized from the synthesized netlist. The floorplan script adds up the
-cell and macro areas, divides by the starting utilization of 62%, and makes a
-rectangle of 1.6:1, wide east-west. Rows are 0.27 um and sites 0.054 um, so the
+The core was sized from the synthesized netlist until RTL freeze: the floorplan
+script added up the cell and macro areas, divided by the starting utilization of
+62%, and made a rectangle of 1.6:1, wide east-west. At freeze (RTL of c5412fa)
+that gave 6,322 sites by 790 rows, a core of 341.388 x 213.300 um in a die of
+345.708 x 217.620 um, and the script now keeps those figures; it still reports
+the size that the netlist's area would give. Rows are 0.27 um and sites 0.054 um, so the
 width and height are rounded to whole sites and rows, and a margin of 2.16 um on
 each side keeps the core on the placement grid.
 
@@ -65,10 +68,14 @@ state. The script stops if a group does not have its expected number of macros.
 Each pin is a 24 nm square on M4 whose centre lies 12 nm above a multiple of
 48 nm, the M4 track pitch, and the M4 tracks start at 12 nm. The router reaches
 such a pin only when it lies on a track, so every tier is placed at a y that is a
-multiple of 48 nm: the south tiers at 2.16 um and 44.16 um as they fall, the north
-tiers moved down by the few nanometres that the rounding takes. With the north
+multiple of 48 nm: the outer south tier at 2.16 um as it falls, the outer north
+tier moved down by the few nanometres that the rounding takes. With the north
 tiers 36 nm off that grid, the detailed router found no access point for any of
-their 3,069 pins.
+their 3,069 pins. Each inner tier stands 96 nm (two M4 pitches) off its outer
+tier. Abutted, the lowest pin of an inner macro lay 48 nm from the wide M4
+obstruction of the macro below it, which needs 72 nm from a wire, and detailed
+routing left 22 to 32 spacing faults and shorts along the two lines where the
+tiers met.
 
 From west to east the core is made of these columns:
 

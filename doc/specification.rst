@@ -574,9 +574,14 @@ total                                             46     30,898.6
 With about 14,000 um2 of cells (estimate) at 62% utilization, the core needs
 (30,899 + 14,000) / 0.62 = 72,418 um2. At 1.6:1, wide east-west, that is
 sqrt(72,418 x 1.6) = 340 um by 213 um (72,420 um2), and the macros cover 43% of it.
-An earlier estimate of 345 x 215 um assumed 128 queues. The outline is fixed at
-RTL freeze from the synthesized area. The floorplan description gives the outline
-that the latest synthesis leads to.
+An earlier estimate of 345 x 215 um assumed 128 queues.
+
+The RTL is frozen at commit c5412fa. Its synthesized netlist has 87,233 cells
+with 14,256.8 um2 of area, which with the macros at 62% and 1.6:1 gives the
+frozen outline: a core of 341.388 x 213.300 um (6,322 sites by 790 rows) in a
+die of 345.708 x 217.620 um. The floorplan no longer follows the netlist's area.
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, written in its commit and in the run records.
 
 Arrangement
 ~~~~~~~~~~~

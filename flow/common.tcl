@@ -151,6 +151,10 @@ set groute_adjustment(M4-M7) 0.0
 # The detailed router's own limit on iterations
 set droute_iterations 64
 
+# Most gcell edges over the reserve that global routing may leave for the
+# detailed router (route.tcl gives the reason)
+set groute_overflow_limit 20
+
 # Fill, one and two sites wide, in every Vt, since a gap between cells of one
 # implant must be filled with that implant
 set fill_masters [concat {*}[lmap vt $vt_flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

@@ -108,10 +108,15 @@ set strips [expr {$core_width - 2 * $wide - $middle_width}]
 # Tiers stand on the M4 track pitch. Every SRAM pin is an M4 square whose
 # centre sits 12 nm above a multiple of it, as the M4 tracks do, so the
 # router reaches the pins only with the macro's y on that grid.
+# An inner tier stands two M4 pitches off its outer tier. Abutted, the lowest
+# pin of each inner macro (rd_out[0], 48 nm above its edge) lay 48 nm from the
+# wide M4 obstruction of the macro below, which needs 72 nm from a wire, and
+# detailed routing left 22 to 32 spacing faults and shorts along those lines.
+set tier_gap [expr {2 * $macro_y_grid}]
 set y_south_outer [expr {ceil($core_lly / $macro_y_grid - 1e-6) * $macro_y_grid}]
-set y_south_inner [expr {$y_south_outer + $tall}]
+set y_south_inner [expr {$y_south_outer + $tall + $tier_gap}]
 set y_north_outer [expr {floor(($core_ury - $tall) / $macro_y_grid + 1e-6) * $macro_y_grid}]
-set y_north_inner [expr {$y_north_outer - $tall}]
+set y_north_inner [expr {$y_north_outer - $tall - $tier_gap}]
 set spine [expr {$y_north_inner - $y_south_inner - $tall}]
 if {$spine < $min_spine_height || $strips < 2 * $min_strip_width} {
     error [format "core %.1f x %.1f um leaves a spine of %.1f um and strips of %.1f um, too small for the macro arrangement" \

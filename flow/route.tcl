@@ -1,16 +1,27 @@
-# Detailed routing, started only when global routing left no overflow
+# Detailed routing, started only when global routing left at most a few
+# gcell edges over the reserve
 
 source flow/common.tcl
 set_thread_count $threads
 
+# Global routing leaves 2 to 18 edges over the reserve on M2 and M3 where the
+# bank channels open into the spine, each with free tracks, and the count
+# moves by about ten between routes of one database; the detailed router has
+# cleared them with no violation. Up to groute_overflow_limit such edges
+# detailed routing starts, and the count goes into this stage's summary,
+# where the stage check holds it to the open items. More means a placement
+# that the router should not be asked to mend.
 set overflow {}
 set handle [open [stage_log 7_groute_summary.txt]]
 foreach line [split [read $handle] \n] {
     regexp {^overflow (\d+)} $line -> overflow
 }
 close $handle
-if {$overflow eq {} || $overflow > 0} {
-    error "global routing left '$overflow' overflowed gcell edges, so detailed routing is not started"
+if {$overflow eq {}} {
+    error "the global-route summary gives no overflow, so detailed routing is not started"
+}
+if {$overflow > $groute_overflow_limit} {
+    error "global routing left $overflow overflowed gcell edges, more than $groute_overflow_limit, so detailed routing is not started"
 }
 
 read_corner_libraries
@@ -45,7 +56,7 @@ set antennas [check_antennas -report_file [stage_log 8_route_antennas.rpt]]
 connect_supplies
 write_db $out/8_route.odb
 write_def $out/8_route.def
-write_summary 8_route [concat [design_figures] [list drc $violations antennas $antennas]]
+write_summary 8_route [concat [design_figures] [list overflow $overflow drc $violations antennas $antennas]]
 
 # Parasitics for the timing reports; the kit has one set of extraction rules,
 # which serves both corners. Extraction refuses a layout with shorts, and the

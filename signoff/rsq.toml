@@ -1,6 +1,11 @@
 include = "signoff/rsq.limits.toml"
 design = "design.json"
 
+# ctl_clk is divided outside the block from core_clk's source, and each of
+# its rising edges falls on one of core_clk's: paths between them are timed
+# as single-cycle paths of core_clk and need no synchronizer
+related_clocks = [["core_clk", "ctl_clk"]]
+
 # The layout folder and the stage whose DEF is judged; a trial in another
 # folder, or an earlier stage, is judged with -D layout=FOLDER -D stage=NAME
 [vars]
