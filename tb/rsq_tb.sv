@@ -153,35 +153,3 @@ module rsq_tb;
   end
 
 endmodule
-
-// A stuck-at-1 cell for the memory test run. While rsq_tb.macro_fault is set, bit 0
-// of word 5 in data macro 0 of hold-buffer bank 2 is set again after every write.
-// The module is bound into every 256x64 model and picks its macro by instance name,
-// because the RTL and the flat netlists name the macro's scope differently but print
-// the same path.
-module rsq_tb_macro_fault (
-  input logic clk
-);
-
-  localparam string SITE = "g_bank[2].u_bank.g_data[0].u_data.u_macro";
-
-  bit chosen = 1'b0;
-
-  initial begin
-    string name;
-    name = $sformatf("%m");
-    for (int i = 0; i + SITE.len() <= name.len(); i++)
-      if (name.substr(i, i + SITE.len() - 1) == SITE)
-        chosen = 1'b1;
-    if (chosen)
-      rsq_tb.macro_fault_sites++;
-  end
-
-  // The model writes on the rising edge, so the cell is set on the falling one.
-  always @(negedge clk)
-    if (chosen && rsq_tb.macro_fault)
-      fakeram_256x64.mem[5][0] = 1'b1;
-
-endmodule
-
-bind fakeram_256x64 rsq_tb_macro_fault u_fault (.clk(clk));

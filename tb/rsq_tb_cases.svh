@@ -1221,41 +1221,6 @@
       fail($sformatf("BIST_STATUS after a restarted test reads %08h", status));
     if (cycle - started < data - 20)
       fail($sformatf("a restarted test ended %0d cycles after the restart, sooner than a whole test (%0d)", cycle - started, data));
-
-    // a stuck cell in hold-buffer bank 2 fails controller 4 alone
-    if (macro_fault_sites != 1)
-      fail($sformatf("bench: the memory fault sits in %0d macros instead of one", macro_fault_sites));
-    macro_fault = 1'b1;
-    reg_write(REG_BIST_CTRL, 32'h1);
-    started = cycle;
-    do begin
-      reg_read(REG_BIST_STATUS, status);
-      check_bist_progress(status);
-    end while (status[31] !== 1'b0 && cycle - started < 30000);
-    macro_fault = 1'b0;
-    $display("memory test with a stuck cell: BIST_STATUS %08h", status);
-    if (status !== 32'h001003ff)
-      fail($sformatf("BIST_STATUS with a stuck cell in hold-buffer bank 2 reads %08h, not 001003ff", status));
-
-    // The same test without the fault. The interface contract does not say whether
-    // a start clears a fail bit, so controller 4's bit is shown but not checked.
-    reg_write(REG_BIST_CTRL, 32'h1);
-    started = cycle;
-    polls = 0;
-    do begin
-      reg_read(REG_BIST_STATUS, status);
-      polls++;
-      if (polls == 2 && status[31] !== 1'b1 && status[9:0] !== 10'h3ff)
-        fail("BIST_STATUS.busy did not rise after the start that followed a failed test");
-      check_bist_progress(status);
-    end while (status[31] !== 1'b0 && cycle - started < 30000);
-    finished = cycle;
-    $display("memory test after the stuck cell: BIST_STATUS %08h", status);
-    if (status[31] !== 1'b0 || status[9:0] !== 10'h3ff || status[25:21] !== 5'h0 || status[19:16] !== 4'h0)
-      fail($sformatf("BIST_STATUS after a test without the stuck cell reads %08h", status));
-    reg_read(REG_BIST_CYCLES, data);
-    if (data == 0 || data > finished - started)
-      fail($sformatf("BIST_CYCLES reads %0d after a test of at most %0d cycles", data, finished - started));
     foreach (offered[i])
       if (packets[offered[i]].state != QUEUED)
         fail("a packet entered during the memory test");

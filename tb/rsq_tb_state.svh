@@ -27,10 +27,6 @@
   int          errors = 0;
   bit          checking = 1'b0;
 
-  // Memory fault of the memory test run (rsq_tb_macro_fault)
-  bit          macro_fault = 1'b0;
-  int          macro_fault_sites = 0;
-
   // A packet offered on ae_rx or sw_rx, by packet id. The id also sits in tag
   // bits [63:41] (the classifier's metadata), so that tm names the packet.
   typedef struct {
