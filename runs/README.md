@@ -10,6 +10,10 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 |---|---|---|---|---|---|---|---|---|---|---|
 | P1 | 71ba46d | placement, no setup repair | -392.9 / -322.9 | -195.9 | 3,324 | n/a | n/a | n/a | 82,295 (synthesis) | 62.0% at floorplan |
 | P2 | 57f5118 | placement with setup repair | -170.4 / -170.4 | -68.5 | 1,379 | n/a | n/a | n/a | 101,082 + 10,506 taps + 46 macros | |
+| F1 | d6f4916 (RTL 50315c0) | detailed route | -18.8 / -18.8 | | | met | 0 | 22 | 124,309 | 69.46% |
+| S1 | d6f4916 (RTL 50315c0) | full sign-off | see S1 | | | | | | | |
+| P3 | c178764 (RTL c5412fa) | placement with setup repair | -8.0 / -8.0 | -0.035 | | n/a | n/a | n/a | 87,233 (synthesis) | 62.0% at floorplan |
+| R3 | c178764 (RTL c5412fa) | detailed route, before the ECO | -53.6 / -53.6 | -1.48 | 180 | met | 2 | 0 | 126,676 + 10,564 taps + 46 macros | 69.55% |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
 | P4 | 50315c0 | placement with setup repair, flow of 5ef7465 | +17.7 / +17.7 | 0.0 | 0 | n/a | n/a | n/a | 85,698 (synthesis) | 66.9% placed |
 | P5 | 985d598 | placement with setup repair, flow of 5ef7465 | -15.9 / -15.9 | -0.06 | 10 | n/a | n/a | n/a | 86,741 (synthesis) | 67.0% placed |
@@ -38,3 +42,37 @@ stream FIFO fill from its read pointer through the release engine's room check
 52), data macro address pins (-89, 212). SLVT is 16.7% of the placed cells;
 chains hold 1,604 or 1,605 flops. Learned: the rest is RTL structure (logic
 behind the SRAMs' 240 ps read), now worked on in the RTL.
+
+## F1: the whole flow to GDS on the timing-fixed RTL (d6f4916, 2026-12-21)
+
+`make final views` on a clean export of d6f4916 (RTL of 50315c0, placed
+setup +17.7 ps by the RTL record), 4 threads, 6 for detailed routing: 14.4
+minutes from RTL to GDS and the hand-off views. Global routing left no
+overflow; detailed routing took 151 s and left 22 violations, all on M4 where
+the inner macro tiers sat on the outer ones (see `backend.md`, B4). Setup
+after routing -18.8 ps in func and mbist, hold met at both corners; the routed
+netlist was proved equivalent to the RTL. The GDS merge found no layout in the
+kit for the three SRAMs (abstract views only). Learned: the flow runs end to
+end in a quarter of an hour; the tier spacing and the router faults are
+floorplan work.
+
+## S1: the first whole sign-off (d6f4916, 2026-12-21)
+
+`make signoff` on the layout of F1. Results in the section of the README on
+sign-off; the run took about 90 minutes on 4 threads, most of it in the
+checks after timing.
+
+## P3 and R3: the frozen RTL on the floorplan with the tiers apart (c178764)
+
+RTL of c5412fa (placed timing fixes and the hold-queue generation of D11),
+floorplan with the inner tiers 96 nm off the outer ones. Synthesis 87,233
+cells (26,286 registers, 44,528 um2). Placement with setup repair: -8.0 ps in
+func and mbist, TNS -35 ps, inside the target of -48 ps. Clock trees and
+global routing: 2 edges over the M2/M3 reserve, each with free tracks.
+Detailed routing (229 s): no violation, no antenna violation. Setup after
+routing -53.6 ps (180 endpoints, func), from the hold-queue table's valid bits
+through the lookup, launched from registers 36 ps late on the tree; hold met
+in all modes at both corners. 126,676 cells, SLVT 13.8%, 16 chains of 1,642
+and 1,643 flops with 2 lockup latches. Learned: the routed design loses about
+45 ps against placement on the table lookup, which no stage after the tree
+repairs yet.
