@@ -14,6 +14,9 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | S1 | d6f4916 (RTL 50315c0) | full sign-off | see S1 | | | | | | | |
 | P3 | c178764 (RTL c5412fa) | placement with setup repair | -8.0 / -8.0 | -0.035 | | n/a | n/a | n/a | 87,233 (synthesis) | 62.0% at floorplan |
 | R3 | c178764 (RTL c5412fa) | detailed route, before the ECO | -53.6 / -53.6 | -1.48 | 180 | met | 2 | 0 | 126,676 + 10,564 taps + 46 macros | 69.55% |
+| R3 | c178764 (RTL c5412fa) | fill and ECO, final | -54.2 / -54.2 | -2.00 | 269 | met | | 0 | 126,699 + taps + macros | 69.55% |
+| C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
+| C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
 | P4 | 50315c0 | placement with setup repair, flow of 5ef7465 | +17.7 / +17.7 | 0.0 | 0 | n/a | n/a | n/a | 85,698 (synthesis) | 66.9% placed |
 | P5 | 985d598 | placement with setup repair, flow of 5ef7465 | -15.9 / -15.9 | -0.06 | 10 | n/a | n/a | n/a | 86,741 (synthesis) | 67.0% placed |
@@ -76,3 +79,26 @@ in all modes at both corners. 126,676 cells, SLVT 13.8%, 16 chains of 1,642
 and 1,643 flops with 2 lockup latches. Learned: the routed design loses about
 45 ps against placement on the table lookup, which no stage after the tree
 repairs yet.
+
+## R3 after the ECO (c178764)
+
+`make final` on R3: fill (10 s), the ECO (184 s; 389 clock pins of port
+registers moved to nearer leaf nets, 1 hold end mended, no setup repair, since
+the ECO takes on setup only within 48 ps), GDS merge and views. Setup -54.2 ps
+in func and mbist (269 endpoints), hold met in all modes at both corners, router
+DRC 0. A sign-off run of slack, clocks, electrical, routing and antenna on this
+layout was started and stopped after 25 minutes, when three sign-off runs at
+once left the machine 11 GB of free memory.
+
+## C1 and C3: CI rehearsals
+
+`.ci/run` in a fresh clone with `HOME` empty and only `PATH`, `FLOW_HOME`,
+`PDK_ROOT` and `PYTHON_EXE` set, `../shared` linked for the lock check. C1
+(501b1de, 37.6 minutes, before routing joined CI): every step passed but the
+function step, which failed because the open items still listed the mutants
+check after it had passed (the row was removed in 84ca2b1). C3 (dcc1804, 53.9
+minutes): all nine steps passed; the function step's mutants miss (25 of 30)
+and the placed (-8.0 ps) and routed (-53.6 ps, 2 overflowed edges, 0 DRC)
+misses were each listed in `signoff/pending`; the routed netlist was proved
+equivalent to the RTL. The early sign-off on the placed DEF took 22 minutes of
+the 54.
