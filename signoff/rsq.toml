@@ -47,6 +47,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are swapped in and stitched by the layout flow; the RTL leaves scan_in unread and scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the layout's scan stitching puts where a chain passes from one clock to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "the register map is word-aligned, so address bits 1:0 are not decoded, and no register uses every bit of the write data, nor the strobes of its upper two bytes (register widths in the interface contract, register map)"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ctl_rst_n"]
