@@ -6,6 +6,11 @@ design = "design.json"
 # as single-cycle paths of core_clk and need no synchronizer
 related_clocks = [["core_clk", "ctl_clk"]]
 
+# The timing audit of the routed layout, one thread a mode and corner, had not
+# ended after the default 60 minutes in the first whole run (S1); three times
+# the time-outs
+patience = 3
+
 # The layout folder and the stage whose DEF is judged; a trial in another
 # folder, or an earlier stage, is judged with -D layout=FOLDER -D stage=NAME
 [vars]

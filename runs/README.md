@@ -11,7 +11,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | P1 | 71ba46d | placement, no setup repair | -392.9 / -322.9 | -195.9 | 3,324 | n/a | n/a | n/a | 82,295 (synthesis) | 62.0% at floorplan |
 | P2 | 57f5118 | placement with setup repair | -170.4 / -170.4 | -68.5 | 1,379 | n/a | n/a | n/a | 101,082 + 10,506 taps + 46 macros | |
 | F1 | d6f4916 (RTL 50315c0) | detailed route | -18.8 / -18.8 | | | met | 0 | 22 | 124,309 | 69.46% |
-| S1 | d6f4916 (RTL 50315c0) | full sign-off, not ended after 3 h | setup met, hold -0.1 | | | -0.1 ps (1) | | 22 (M4 spacing) | | |
+| S1 | d6f4916 (RTL 50315c0) | full sign-off, SIGNOFF FAIL (18 passed) | setup met | | | -0.1 ps (1) | | 22 (M4 spacing) | | |
 | P3 | c178764 (RTL c5412fa) | placement with setup repair | -8.0 / -8.0 | -0.035 | | n/a | n/a | n/a | 87,233 (synthesis) | 62.0% at floorplan |
 | R3 | c178764 (RTL c5412fa) | detailed route, before the ECO | -53.6 / -53.6 | -1.48 | 180 | met | 2 | 0 | 126,676 + 10,564 taps + 46 macros | 69.55% |
 | R3 | c178764 (RTL c5412fa) | fill and ECO, final | -54.2 / -54.2 | -2.00 | 269 | met | | 0 | 126,699 + taps + macros | 69.55% |
@@ -68,11 +68,15 @@ gatesim, macros, drc. Failed: structure (a lockup latch and 22 unread AXI
 inputs, since listed), crossings (core_clk and ctl_clk not declared related,
 since declared), electrical (3 slews, 504 unbuffered ports), slack (hold -0.1
 ps at one scan input), routing (22 M4 spacing faults where the macro tiers
-abutted, since separated), mutants (25 of 30). The single-threaded timing audit
-of the shift mode was still running after three hours, so the run printed no
-verdict before the session's runs had to end. Learned: a whole sign-off of this
-block takes longer than three hours on 4 threads beside other runs; the
-audits, the DRC windows (154, at about a minute each) and the mutants are most
+abutted, since separated), mutants (25 of 30). Errors: clocks, sdc,
+constrained and exceptions, whose timing audit of func at the slow corner had
+not ended after the default 60 minutes, and record, since no run has recorded
+figures yet. Not applicable: frozen, antenna, rebuilt, levels, faults. Verdict
+SIGNOFF FAIL after 3 hours 20 minutes. Structure and crossings were run again
+alone on the same layout with the configuration mended and passed. Learned: a
+whole sign-off of this block takes over three hours on 4 threads beside other
+runs, and the single-threaded timing audits need more than the default
+time-out (the configuration now sets patience = 3); the audits, the DRC windows (154, at about a minute each) and the mutants are most
 of it.
 
 ## P3 and R3: the frozen RTL on the floorplan with the tiers apart (c178764)
