@@ -94,10 +94,13 @@ early: $(BUILD)/5_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/early
 
 # The whole sign-off of the final layout, then the project's own checks on the
-# final netlist and DEF; both run, and either failing fails the target
+# final netlist and DEF; both run, and either failing fails the target.
+# 'make signoff RECORD=1' also writes the run's main figures to
+# runs/signoff.csv, to be committed after a change that moves them.
+SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
 signoff: final views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/rsq || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rsq || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_NETLIST=$(BUILD)/final.v CHECKS_DEF=$(BUILD)/final.def || status=1; \
 	exit $$status
 

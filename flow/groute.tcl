@@ -12,13 +12,18 @@ foreach layers [array names groute_adjustment] {
     set_global_routing_layer_adjustment $layers $groute_adjustment($layers)
 }
 
-# Hold against the routed wires, then everything is routed afresh for the
-# overflow count. The routed clock spreads wider than the tree builder's
-# estimate (93 against 78 ps on one trial, 98 once extracted). The estimate
-# from the routes also puts the whole core_clk tree about 30 ps late, which
-# extraction does not, so ctl_clk keeps the alignment of the tree stage.
+# Setup, then hold, against the routed wires; everything is then routed
+# afresh for the overflow count. The routed clock spreads wider than the tree
+# builder's estimate (93 against 78 ps on one trial, 98 once extracted). The
+# estimate from the routes also puts the whole core_clk tree about 30 ps late,
+# which extraction does not, so ctl_clk keeps the alignment of the tree stage.
+# With repair on placement estimates alone, setup stood at -2.7 ps after the
+# tree, -89.6 ps on these routes and -53.6 ps once routed (run R3): the
+# wires of the hold-queue table's lookup came out longer than estimated, and
+# nothing repaired setup against them.
 global_route -allow_congestion
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement
 connect_supplies
