@@ -372,6 +372,8 @@
     int           key;
     int           other;
     int           id;
+    int           front;
+    int           third;
     int           ids [$];
     int           keys [$];
     logic [103:0] flow_a;
@@ -442,6 +444,46 @@
       void'(rx_packet(i % 2 ? AE : SW, key, 3, 2));
       wait_quiet();
       expect_log(key, "0 1h 2h 3h", "release reaching a packet still arriving");
+    end
+
+    // The same wait while P2 is still queued behind another packet on its
+    // return stream. With tm stopped, a 5-beat packet of another key cannot
+    // leave, and P2 behind it stops after its first beats, so the hold buffer
+    // has not started on P2 when the release reaches it. P0 and P3 come on the
+    // other return stream, and P3 must be held. Twenty rounds on each stream,
+    // with three packets a round on it, put P2 four times in each of the five
+    // packet places of its stream FIFO, in many header cells. The stopped tm
+    // widens the model's decision window, so the keys are marked as races and
+    // their logs compared exactly.
+    for (int i = 0; i < 40; i++) begin
+      int slow;
+      int fast;
+      slow = i < 20 ? AE : SW;
+      fast = i < 20 ? SW : AE;
+      key = fresh_key();
+      other = fresh_key();
+      race_allowed[key] = 1'b1;
+      race_allowed[other] = 1'b1;
+      void'(rx_packet(slow, key, 1, 1 + i % 7));
+      wait_quiet();
+      ready_percent[TM] = 0;
+      cycles(2);
+      front = rx_packet(slow, other, 0, 5);
+      id = rx_packet(slow, key, 2, 8);
+      wait_entered(id, 1);
+      packets[id].gap = 100;
+      cycles(8);
+      void'(rx_packet(fast, key, 0, 1));
+      cycles(20);
+      third = rx_packet(fast, key, 3, 2);
+      cycles(20);
+      if (packets[id].t_last >= 0 || packets[front].t_out >= 0 || packets[third].t_first < 0)
+        fail("bench: P2 finished, tm took the packet ahead of it, or P3 was not taken while P2 waited");
+      packets[id].gap = 0;
+      ready_percent[TM] = 100;
+      wait_quiet();
+      expect_log(other, "0", "packet ahead of a held packet in its stream FIFO");
+      expect_log(key, "0 1h 2h 3h", "release reaching a packet behind another in its stream FIFO");
     end
 
     // P3 offered together with P0, so that it meets the release either way
