@@ -128,6 +128,9 @@ set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_
 # Bound on the skew of the trees (ps)
 set clock_max_skew 40
 
+# Buffer that the ECO puts between a port and its logic where repair left none
+set port_buffer BUFx4_ASAP7_75t_L
+
 # Timing repair (ps)
 set hold_margin 5
 set setup_margin 0
@@ -164,6 +167,9 @@ set physical_masters [concat $fill_masters $tap_master]
 # setup within 5% of the period, and no more than 200 endpoints of either kind
 set eco_setup_reach -48
 set eco_endpoints 200
+
+# Share of each slew limit that the ECO's design repair keeps in hand (%)
+set eco_slew_margin 20
 
 # Hold slack that the ECO gives the ends it mends (ps)
 set eco_hold_margin 2
