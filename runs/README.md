@@ -15,6 +15,9 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | P3 | c178764 (RTL c5412fa) | placement with setup repair | -8.0 / -8.0 | -0.035 | | n/a | n/a | n/a | 87,233 (synthesis) | 62.0% at floorplan |
 | R3 | c178764 (RTL c5412fa) | detailed route, before the ECO | -53.6 / -53.6 | -1.48 | 180 | met | 2 | 0 | 126,676 + 10,564 taps + 46 macros | 69.55% |
 | R3 | c178764 (RTL c5412fa) | fill and ECO, final | -54.2 / -54.2 | -2.00 | 269 | met | | 0 | 126,699 + taps + macros | 69.55% |
+| R4 | dbd0d2f (RTL c5412fa) | global route with setup repair, detailed route, on the placement and trees of R3 | -13.3 / -13.3 | -0.039 | 6 | met | 1 | 0 | 126,981 | 69.79% |
+| T1 | dbd0d2f + trial | port buffers and a slew margin at placement, to detailed route (not kept) | -61.0 / -47.1 | -3.09 | 156 | met | 2 | 0 | 129,646 | 69.88% |
+| R5 | cecd8d7 (RTL c5412fa) | ECO with port buffers and slew repair, on R4 | +0.4 / +0.4 | 0.0 | 0 | met | | 0 | 128,361 + 10,564 taps + 46 macros | 69.98% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -103,6 +106,51 @@ in func and mbist (269 endpoints), hold met in all modes at both corners, router
 DRC 0. A sign-off run of slack, clocks, electrical, routing and antenna on this
 layout was started and stopped after 25 minutes, when three sign-off runs at
 once left the machine 11 GB of free memory.
+
+## R4: setup repair on the global routes (dbd0d2f)
+
+The placement and clock trees of R3 (6_cts of c178764, the same scripts up to
+that stage), then global routing with `repair_timing -setup` on the routes'
+parasitics ahead of hold repair. Setup at global route -28.4 ps in func (76
+endpoints; was -89.6 ps at 376), the repair taking 188 s of a 232 s stage.
+Detailed routing (122 s): 0 violations, 0 antenna violations, 1 gcell edge
+over the reserve left by global routing. Setup after routing -13.3 ps at 6
+endpoints (was -53.6 ps at 180): port paths such as tm_ready into the merge
+stage, whose registers switch 54 ps before the tree's mean and carry hold
+buffers. The ECO as it stood (211 clock pins moved, setup and hold repair on
+44 nets) ended at -0.0 ps at 1 endpoint, hold met in all modes, DRC 0.
+Learned: the wires of the routed design cost about 45 ps on the hold-queue
+lookup over the placement estimate, and a repair against the global routes
+wins it back before detailed routing.
+
+## T1: port buffers at placement (trial on dbd0d2f, not kept)
+
+`buffer_ports -inputs -outputs` after the timing-driven placement, a buffer on
+scan_mode (under case analysis, so left out by that command), and design repair
+keeping 10% of each slew limit in hand, then the flow of R4 to the ECO (17
+minutes). 2,141 port buffers; placed setup -4.7 ps (was -8.0 ps); global route
+overflow 2; setup after routing -61.0 ps in func (156 endpoints), on a path from
+bank 4's link SRAM to bank 2's through four hold buffers, the launching SRAM
+clocked 69 ps after the capturing one, against 7 ps apart in the tree stage's
+estimate. The ECO found 982 port-register clock pins beyond the target (211
+on R4) and left setup (-69.2 ps at 831 endpoints) and hold (-108.4 ps at 338)
+alone, beyond its reach. Learned: the buffers changed placement and the trees
+that followed, and this draw's routed macro clocks spread far wider; the port
+buffers went into the ECO instead, on a routed design whose timing is known.
+
+## R5: port buffers and slew repair in the ECO (cecd8d7)
+
+The ECO on the routing of R4, now first putting a BUFx4 between each port and
+its logic where repair had left none (1,372 ports: an input whose net reaches
+any cell other than a buffer, an output driven by one), then design repair
+with a fifth of each slew limit in hand (4 nets, 3 cells sized, 4 buffers), all
+legalized with the other cells locked and 2,753 nets routed again. A run with
+the port buffers alone stood at -44.0 ps at 173 endpoints before the ECO's
+timing repair and -0.0 ps at 1 endpoint after it. With both: setup -44.0 ps at
+175 endpoints before repair, +0.4 ps after it in func and mbist, hold met in
+every mode at both corners, router DRC 0, utilization 69.98% against the 70%
+ceiling. On the layout with the port buffers alone, the flow's timing read one
+pin over 288 ps (310 ps) and six over 260 ps, none over the 320 ps limit.
 
 ## C1 and C3: CI rehearsals
 
