@@ -298,8 +298,11 @@ supply pins only.
 The routed clock spreads wider than the tree builder's estimate. On the
 placement of the first setup repair the register latencies of ``core_clk``
 spread over 78 ps after the tree stage, 93 ps on the global routes and 98 ps
-once extracted, so the global routing stage repairs hold against the routes
-before everything is routed afresh for the overflow count. The estimate from
+once extracted, so the global routing stage repairs setup and then hold
+against the routes before everything is routed afresh for the overflow count.
+Without the setup repair there, setup went from -2.7 ps after the tree stage
+to -89.6 ps on the global routes and -53.6 ps once routed (run R3); with it,
+-28.4 ps on the global routes and -13.3 ps once routed (run R4). The estimate from
 the global routes also put the whole ``core_clk`` tree 32 ps later than
 extraction did, while the tree stage's estimate came within 0.3 ps of it. A
 ``ctl_clk`` aligned again on the global routes ended 20.6 ps late, so
@@ -345,8 +348,19 @@ each of the three Vt flavours, because a gap between cells of one implant is
 filled with that implant. Decap cells are left out because, placed after
 routing, they can break spacing to the wires.
 
-``flow/eco.tcl`` (stage ``10_eco``) reads the filled database and its SPEF.
-It first moves the clock pin of every port register more than 25 ps from the
+``flow/eco.tcl`` (stage ``10_eco``) reads the filled database and its SPEF
+and takes out the fill. It first gives each port that switches a buffer of its
+own where repair left none: an input whose net reaches any cell other than a
+buffer gets a ``BUFx4`` that takes over all its loads, and an output driven by
+any other cell gets one between that cell and the pin. Each stands beside its
+pin, 2 um inside the core, and legalization finds it the nearest free sites.
+Design repair then keeps a fifth of each slew limit in hand on the routed
+wires, since sign-off read slews up to 340 ps where the flow read none over the
+320 ps limit (run S1). Both are legalized with every other cell locked, and
+the nets of the new and changed cells are routed again (run R5: 1,372 ports and
+4 nets, 2,753 nets routed again). Port buffers put in at placement instead
+changed the placement and the trees and left the routed design far worse (run
+T1). It then moves the clock pin of every port register more than 25 ps from the
 ``core_clk`` mean to the leaf net within 30 um, under the same clock gate,
 whose registers switch nearest the mean, and routes the two nets again. On the
 trial with separated tiers that took ``u_sw_rx_slice.a_close`` from 41.4 to
