@@ -1240,17 +1240,21 @@
     finished = cycle;
     if (status[31] !== 1'b0)
       fail("the memory test did not finish");
+    // The 256x64 macro models upset one bit in the first test (tb/macros), so
+    // the controllers of such macros, 1 to 9, fail in it and in no later one.
     if (status[9:0] !== 10'h3ff)
       fail($sformatf("BIST_STATUS done bits are %03h", status[9:0]));
-    if (status[25:16] !== 10'h0)
-      fail($sformatf("memory test failed in controllers %03h", status[25:16]));
+    if (status[25:16] !== 10'h3fe)
+      fail($sformatf("memory test failed in controllers %03h, expected 3fe from the models' upsets", status[25:16]));
     reg_read(REG_BIST_CYCLES, data);
     if (data == 0 || data > finished - started)
       fail($sformatf("BIST_CYCLES reads %0d, but the test took at most %0d cycles", data, finished - started));
     $display("FIGURE mbist_cycles %0d", data);
     $display("memory test: BIST_STATUS %08h", status);
 
-    // a start while the test runs begins it again
+    // A start while the test runs begins it again. This test finds no fault,
+    // and the interface contract does not say whether a new start clears the
+    // fail bits of the first one.
     reg_write(REG_BIST_CTRL, 32'h1);
     cycles(1000);
     reg_write(REG_BIST_CTRL, 32'h1);
@@ -1259,7 +1263,7 @@
       reg_read(REG_BIST_STATUS, status);
       check_bist_progress(status);
     end while (status[31] !== 1'b0 && cycle - started < 30000);
-    if (status[9:0] !== 10'h3ff || status[25:16] !== 10'h0)
+    if (status[9:0] !== 10'h3ff || (status[25:16] !== 10'h0 && status[25:16] !== 10'h3fe))
       fail($sformatf("BIST_STATUS after a restarted test reads %08h", status));
     if (cycle - started < data - 20)
       fail($sformatf("a restarted test ended %0d cycles after the restart, sooner than a whole test (%0d)", cycle - started, data));

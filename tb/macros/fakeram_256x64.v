@@ -11,12 +11,42 @@ module fakeram_256x64 (
 
   reg [64-1:0] mem [0:255];
 
+  // One upset in each macro, so that the memory test can fail: the first time
+  // all ones have been written to every word in ascending order, which only a
+  // march test does, bit 0 of word 255 is stored inverted. The test's next
+  // read of that word fails, and its next write repairs it.
+  reg [8:0] ones_run;
+  reg       upset_done;
+  wire      upset;
+
+  initial begin
+    ones_run   = 9'd0;
+    upset_done = 1'b0;
+  end
+
+  assign upset = ce_in && we_in && !upset_done && &wd_in && addr_in == 8'd255 && ones_run == 9'd255;
+
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
+      if (upset)
+        mem[addr_in] <= {wd_in[64-1:1], 1'b0};
       rd_out <= mem[addr_in];
     end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      if (&wd_in && {1'b0, addr_in} == ones_run)
+        ones_run <= ones_run + 9'd1;
+      else if (&wd_in && addr_in == 8'd0)
+        ones_run <= 9'd1;
+      else
+        ones_run <= 9'd0;
+    end
+    if (upset)
+      upset_done <= 1'b1;
   end
 
 endmodule
