@@ -182,11 +182,19 @@ proc buffer_bare_ports {} {
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $inner
         } else {
-            # the port moves to the buffer's output
-            $bterm disconnect
-            $bterm connect $inner
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $inner
+            # The port keeps its net, which bears its name; the driver and any
+            # other loads move to the buffer's input. Moving the port instead
+            # left a net of the port's name on the driver's side, which the
+            # written netlist joins to the port: every such buffer then stood
+            # in a loop, with two drivers on the port.
+            $driver disconnect
+            $driver connect $inner
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
         }
         lappend added $name
     }
