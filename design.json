@@ -46,7 +46,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=mbist",
+      "+test=mbist +macro_upset=1",
       "+test=resets",
       "+test=registers",
       "+test=order",

@@ -1200,6 +1200,9 @@
     int          keys [$];
     int          offered [$];
     int          counted_in;
+    logic [9:0]  expected_fails;
+
+    expected_fails = $test$plusargs("macro_upset=1") ? 10'h3fe : 10'h000;
 
     // step the epoch, then some traffic for the counters
     core_reset_alone(4);
@@ -1240,12 +1243,13 @@
     finished = cycle;
     if (status[31] !== 1'b0)
       fail("the memory test did not finish");
-    // The 256x64 macro models upset one bit in the first test (tb/macros), so
-    // the controllers of such macros, 1 to 9, fail in it and in no later one.
+    // With +macro_upset=1 the 256x64 macro models upset one bit in the first
+    // test (tb/macros), so the controllers of such macros, 1 to 9, fail in it
+    // and in no later one; without it no controller fails.
     if (status[9:0] !== 10'h3ff)
       fail($sformatf("BIST_STATUS done bits are %03h", status[9:0]));
-    if (status[25:16] !== 10'h3fe)
-      fail($sformatf("memory test failed in controllers %03h, expected 3fe from the models' upsets", status[25:16]));
+    if (status[25:16] !== expected_fails)
+      fail($sformatf("memory test failed in controllers %03h, expected %03h", status[25:16], expected_fails));
     reg_read(REG_BIST_CYCLES, data);
     if (data == 0 || data > finished - started)
       fail($sformatf("BIST_CYCLES reads %0d, but the test took at most %0d cycles", data, finished - started));
@@ -1263,7 +1267,7 @@
       reg_read(REG_BIST_STATUS, status);
       check_bist_progress(status);
     end while (status[31] !== 1'b0 && cycle - started < 30000);
-    if (status[9:0] !== 10'h3ff || (status[25:16] !== 10'h0 && status[25:16] !== 10'h3fe))
+    if (status[9:0] !== 10'h3ff || (status[25:16] !== 10'h0 && status[25:16] !== expected_fails))
       fail($sformatf("BIST_STATUS after a restarted test reads %08h", status));
     if (cycle - started < data - 20)
       fail($sformatf("a restarted test ended %0d cycles after the restart, sooner than a whole test (%0d)", cycle - started, data));

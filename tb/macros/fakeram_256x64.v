@@ -11,20 +11,24 @@ module fakeram_256x64 (
 
   reg [64-1:0] mem [0:255];
 
-  // One upset in each macro, so that the memory test can fail: the first time
-  // all ones have been written to every word in ascending order, which only a
-  // march test does, bit 0 of word 255 is stored inverted. The test's next
-  // read of that word fails, and its next write repairs it.
+  // Fault injection for the memory test, off unless the run gives the plusarg
+  // +macro_upset=1: then, the first time all ones have been written to every
+  // word in ascending order, which only a march test does, bit 0 of word 255
+  // is stored inverted. The test's next read of that word fails, and its next
+  // write repairs it. Without the plusarg the model stores every bit as
+  // written.
   reg [8:0] ones_run;
   reg       upset_done;
+  reg       upset_enabled;
   wire      upset;
 
   initial begin
-    ones_run   = 9'd0;
-    upset_done = 1'b0;
+    ones_run      = 9'd0;
+    upset_done    = 1'b0;
+    upset_enabled = $test$plusargs("macro_upset=1");
   end
 
-  assign upset = ce_in && we_in && !upset_done && &wd_in && addr_in == 8'd255 && ones_run == 9'd255;
+  assign upset = upset_enabled && ce_in && we_in && !upset_done && &wd_in && addr_in == 8'd255 && ones_run == 9'd255;
 
   always @(posedge clk) begin
     if (ce_in) begin
