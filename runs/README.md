@@ -18,6 +18,10 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | R4 | dbd0d2f (RTL c5412fa) | global route with setup repair, detailed route, on the placement and trees of R3 | -13.3 / -13.3 | -0.039 | 6 | met | 1 | 0 | 126,981 | 69.79% |
 | T1 | dbd0d2f + trial | port buffers and a slew margin at placement, to detailed route (not kept) | -61.0 / -47.1 | -3.09 | 156 | met | 2 | 0 | 129,646 | 69.88% |
 | R5 | cecd8d7 (RTL c5412fa) | ECO with port buffers and slew repair, on R4 | +0.4 / +0.4 | 0.0 | 0 | met | | 0 | 128,361 + 10,564 taps + 46 macros | 69.98% |
+| S2 | cecd8d7 (RTL c5412fa) | whole sign-off, stopped after 6 checks | | | | | | | | |
+| R6 | 76f3be1 (RTL c5412fa) | clean clone, `make final views`: route, then the ECO | -13.3 before the ECO, +0.4 after | 0.0 | 0 | met | 1 | 0 | 128,361 + 10,564 taps + 46 macros | 69.98% |
+| Q1 | 76f3be1 (RTL c5412fa) | sign-off structure, electrical, slack on R6 | +0.7 (sign-off) | | 0 | +1.0 ps | | | | |
+| C5 | 76f3be1 | CI rehearsal, clean clone, empty HOME | 8 of 9 steps, 36.1 min | | | | | | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -164,3 +168,42 @@ and the placed (-8.0 ps) and routed (-53.6 ps, 2 overflowed edges, 0 DRC)
 misses were each listed in `signoff/pending`; the routed netlist was proved
 equivalent to the RTL. The early sign-off on the placed DEF took 22 minutes of
 the 54.
+
+## S2: a whole sign-off on the layout of R5 (cecd8d7), stopped
+
+`make signoff` in a clean clone of cecd8d7. Passed before it was stopped: lock,
+size, design, bench, placement, coverage. Failed: structure, with 876
+combinational loops and 876 nets with two drivers, one of each at every output
+port that the ECO had buffered. The ECO had moved the output port onto the
+buffer's output net and left the driver's net with the port's name, which the
+written netlist joins to the port. Frozen, rebuilt and antenna had nothing to
+judge. The run was stopped there, and the machine was then replaced, so nothing
+else of it is left. Learned: the ECO must leave each output port on the net of
+its own name; 45eeb59 has the buffer drive that net and moves the driver and
+the other loads to a new inner net.
+
+## R6 and Q1: the flow of 76f3be1 from a clean clone, and a first sign-off of slack
+
+`make final views` in a clean clone of 76f3be1 (the ECO fix of 45eeb59): 13.4
+minutes from synthesis to the views. Every stage's figures equal those of R4
+and R5 (the flow is deterministic at its pinned thread counts): setup -13.3 ps
+at 6 endpoints after detailed routing, 1 gcell edge over the reserve, router DRC
+0 and 0 antenna faults; the ECO buffered 1,372 ports, moved 211 clock pins,
+routed 2,753 nets again and ended at +0.4 ps setup, hold met in every mode,
+DRC 0, 128,361 cells, utilization 69.98%. Q1 is `signoff run signoff/rsq.toml
+--only structure,electrical,slack -j 4` on that layout (25 minutes): structure
+passes (no loop, no second driver; 2 listed latches, 22 listed unread inputs);
+electrical and slack pass every item, setup +0.7 ps and hold +1.0 ps over func,
+mbist and shift at the three corners, and fail only because `signoff/pending`
+still listed them (rows removed in 3e7b805). Paths through the SRAMs rest on
+their typical-only views, so those figures are estimates.
+
+## C5: CI rehearsal on 76f3be1
+
+As C3, in a fresh clone of 76f3be1: 36.1 minutes, 8 of 9 steps passed. The
+function step failed only because `signoff/pending` still listed the mutants
+check, which met its bars (27 of 30 over all modules against 26, 17 of 20 in
+control logic against 14; coverage 99.4% of lines and 98.5% of branches); the
+row was removed in 9304e4c. Placed setup -8.0 ps and routed setup -13.3 ps at 6
+endpoints with 1 overflowed edge, each listed; router DRC 0; the routed netlist
+proved equivalent to the RTL.
