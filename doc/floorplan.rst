@@ -352,13 +352,17 @@ routing, they can break spacing to the wires.
 and takes out the fill. It first gives each port that switches a buffer of its
 own where repair left none: an input whose net reaches any cell other than a
 buffer gets a ``BUFx4`` that takes over all its loads, and an output driven by
-any other cell gets one between that cell and the pin. Each stands beside its
+any other cell gets one between that cell and the pin. The output's port stays
+on the net that bears its name, which the buffer drives, and the old driver and
+any other loads move to a new inner net; moving the port to a new net instead
+left two nets of one name, which the written netlist joined into a loop with
+two drivers at every such port (run S2). Each stands beside its
 pin, 2 um inside the core, and legalization finds it the nearest free sites.
 Design repair then keeps a fifth of each slew limit in hand on the routed
 wires, since sign-off read slews up to 340 ps where the flow read none over the
 320 ps limit (run S1). Both are legalized with every other cell locked, and
-the nets of the new and changed cells are routed again (run R5: 1,372 ports and
-4 nets, 2,753 nets routed again). Port buffers put in at placement instead
+the nets of the new and changed cells are routed again (runs R5 and R6: 1,372
+ports and 4 nets, 2,753 nets routed again). Port buffers put in at placement instead
 changed the placement and the trees and left the routed design far worse (run
 T1). It then moves the clock pin of every port register more than 25 ps from the
 ``core_clk`` mean to the leaf net within 30 um, under the same clock gate,
