@@ -167,7 +167,15 @@ M9     vertical    1.6 um    21.6 um   block supply pins
 =====  ==========  ========  ========  ===========================================
 
 Over each macro a grid of its own puts M5 straps every 2.7 um across the macro's
-M4 supply bars and joins them to the M6 straps. The V6 and V8 via arrays get cut
+M4 supply bars and joins them to the M6 straps. The core grid keeps its straps
+out of the 2 um halo beside each macro, but runs its M5 straps down to the
+macro's top and bottom edges. Cut back by the halo there as well, they started
+above the first VDD rail over the south tier, which the cells of the halo's last
+row share: over a macro pair that rail was fed only from its ends, 45 um apart,
+and sign-off read 2.66% of drop at a clock buffer on it, against about 0.6% on
+the rails beside it (run S4). The M5 to M6 vias at the straps' new ends, on the
+macro edge, are ripped up by the grid builder (78 in the failed-via report),
+which leaves each strap joined to the M6 straps above. The V6 and V8 via arrays get cut
 pitches of 0.078 um and 0.114 um, because the default arrays place cuts closer
 than the deck allows.
 
@@ -388,6 +396,20 @@ repairs under an incremental global route, and legalizes with every cell that
 kept its place and size locked, so that only new and resized cells move. It
 then removes the wires of every net on a new, resized or moved cell, routes
 those nets again and fills again.
+
+Last, before the fill, the ECO reads each gate that a reset pin reaches through
+buffers and inverters. Synthesis mapped the scan bypass of ``u_core_reset``
+(``scan_mode ? pin : stage[1]``) together with the logic behind it into one
+``OA222`` that keeps the consensus term of the mux, ``(~pin | ~stage[1])``
+beside ``(~scan_mode | ~pin) & (scan_mode | ~stage[1])``. The term changes no
+value, but with ``scan_mode`` held low the pin still reached the 2,757
+registers behind the gate, and sign-off's crossings check took each for a raw
+reset crossing (run S4). The stage evaluates each such gate's Liberty function
+over the signals that its inputs come from through buffers and inverters, and
+moves a pin on the reset to the net of another input only where the gate's
+truth table stays the same; here the term's reset pin joins the ``scan_mode``
+net of the mux's other term, which repeats that term. The netlist's function
+is unchanged, and only the two nets are routed again (run Q2: one pin moved).
 
 ``make final`` writes the hand-off views of the last stage to ``build/rsq``:
 ``final.odb`` and ``final.def``, ``final.v`` (no supply pins, taps or fill),

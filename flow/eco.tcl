@@ -429,6 +429,11 @@ if {[llength $moves] || [llength $sized]} {
     global_route -end_incremental
 }
 
+# The ECO's setup repair is the last, so it aims a little above zero: with no
+# margin it left -0.2 ps at one endpoint on one layout (run Q3), where the
+# sign-off timing of the same layouts read up to 0.3 ps apart from the flow's
+# (runs R6 and Q1).
+set eco_setup_margin 5.0
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set setup_failing [sta::endpoint_violation_count max]
@@ -441,7 +446,7 @@ if {$repair_setup || $repair_hold} {
     set before [cell_states]
     global_route -start_incremental
     if {$repair_setup} {
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $eco_setup_margin
     }
     if {$repair_hold} {
         mend_hold
@@ -478,6 +483,216 @@ if {$repair_shift} {
     set changed 1
 }
 
+# Reset pins. In func and mbist, with scan_mode low, a raw reset pin may reach
+# only its synchronizer and the bypass mux, whose other arm is the
+# synchronizer's output. Synthesis may map that mux together with the logic
+# behind it and keep a consensus term, which repeats the pin beside the
+# synchronizer's output: (~sm | ~pin) & (sm | ~st) & (~pin | ~st). The term
+# changes no value, but with scan_mode held low the pin then still reaches
+# every register behind it, and sign-off's crossings check takes those for
+# crossings of the raw reset (run S4: 2,757 registers behind core_rst_n).
+# Each gate that a reset pin reaches through buffers and inverters is read
+# from its Liberty function, over the signals that its inputs come from; a
+# pin on the reset moves to another input's net only where the gate's truth
+# table stays the same, so the netlist's function does not change.
+proc liberty_function {master pin} {
+    # one pin for each corner's library, all with the same function
+    set lib_pin [lindex [get_lib_pins -quiet [$master getName]/$pin] 0]
+    if {$lib_pin eq ""} {
+        return ""
+    }
+    return [get_property $lib_pin function]
+}
+
+# The function of a cell's one output, as a Tcl expression over v(PIN), with
+# the names of its input pins; empty for a cell with a clock, or with more
+# or fewer than one output
+proc cell_expression {inst} {
+    set master [$inst getMaster]
+    set inputs {}
+    set outputs {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        switch [$mterm getIoType] {
+            INPUT {lappend inputs [$mterm getName]}
+            OUTPUT {lappend outputs [$mterm getName]}
+        }
+    }
+    if {[llength $outputs] != 1 || "CLK" in $inputs} {
+        return {}
+    }
+    set function [liberty_function $master [lindex $outputs 0]]
+    if {$function eq ""} {
+        return {}
+    }
+    # a function of state, such as a latch's, is not a gate's
+    foreach name [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function] {
+        if {$name ni $inputs} {
+            return {}
+        }
+    }
+    set expression [string map {* { && } & { && } + { || } | { || }} $function]
+    regsub -all {\m([A-Za-z_][A-Za-z0-9_]*)\M} $expression {$v(\1)} expression
+    return [list $expression $inputs [lindex $outputs 0]]
+}
+
+# A net's source through buffers and inverters: the net that drives it (or
+# the port) and whether it arrives inverted
+proc net_source {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        lassign [cell_expression [$driver getInst]] expression inputs
+        if {[llength $inputs] != 1} {
+            break
+        }
+        set pin [lindex $inputs 0]
+        if {$expression eq "\$v($pin)"} {
+        } elseif {[regexp {^\s*!\s*\(?\s*\$v\([A-Za-z0-9_]+\)\s*\)?\s*$} $expression]} {
+            set inverted [expr {!$inverted}]
+        } else {
+            break
+        }
+        set net [[[$driver getInst] findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    return [list [$net getName] $inverted]
+}
+
+# The truth table of a gate over its inputs' sources, for the given net of
+# each input pin
+proc gate_table {expression pins nets} {
+    set sources {}
+    set polarity {}
+    foreach pin $pins {
+        lassign [net_source [dict get $nets $pin]] source inverted
+        if {$source ni $sources} {
+            lappend sources $source
+        }
+        dict set polarity $pin [list [lsearch $sources $source] $inverted]
+    }
+    set table {}
+    for {set row 0} {$row < (1 << [llength $sources])} {incr row} {
+        foreach pin $pins {
+            lassign [dict get $polarity $pin] index inverted
+            set v($pin) [expr {(($row >> $index) & 1) ^ $inverted}]
+        }
+        lappend table [expr [subst -nocommands $expression] ? 1 : 0]
+    }
+    return [list $sources $table]
+}
+
+proc clean_reset_terms {ports} {
+    set block [ord::get_db_block]
+    set moved {}
+    set nets {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+            error "reset terms: no port $port"
+        }
+        set port_net [[$bterm getNet] getName]
+        # the port's net and every net that buffers and inverters carry it to
+        set raw [list [$bterm getNet]]
+        set gates {}
+        for {set i 0} {$i < [llength $raw]} {incr i} {
+            foreach iterm [[lindex $raw $i] getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                lassign [cell_expression $inst] expression inputs output
+                if {$expression eq ""} {
+                    continue
+                }
+                if {[llength $inputs] == 1} {
+                    set out [[$inst findITerm $output] getNet]
+                    if {$out ne "NULL" && $out ni $raw} {
+                        lappend raw $out
+                    }
+                } elseif {[$inst getName] ni $gates} {
+                    lappend gates [$inst getName]
+                }
+            }
+        }
+        foreach name $gates {
+            set inst [$block findInst $name]
+            lassign [cell_expression $inst] expression inputs
+            set pin_nets {}
+            foreach pin $inputs {
+                dict set pin_nets $pin [[$inst findITerm $pin] getNet]
+            }
+            if {[llength [lsort -unique [lmap pin $inputs {lindex [net_source [dict get $pin_nets $pin]] 0}]]] > 10} {
+                continue
+            }
+            foreach pin $inputs {
+                if {[lindex [net_source [dict get $pin_nets $pin]] 0] ne $port_net} {
+                    continue
+                }
+                lassign [gate_table $expression $inputs $pin_nets] sources table
+                foreach other $inputs {
+                    set other_net [dict get $pin_nets $other]
+                    if {$other eq $pin || [lindex [net_source $other_net] 0] eq $port_net} {
+                        continue
+                    }
+                    set trial [dict replace $pin_nets $pin $other_net]
+                    lassign [gate_table $expression $inputs $trial] trial_sources trial_table
+                    # the trial's sources are those of the gate less the pin's
+                    # when the pin was the reset's only way in; compare over
+                    # the gate's sources either way
+                    set same 1
+                    for {set row 0} {$row < (1 << [llength $sources])} {incr row} {
+                        set trial_row 0
+                        foreach source $trial_sources {
+                            set index [lsearch $sources $source]
+                            set trial_row [expr {$trial_row | ((($row >> $index) & 1) << [lsearch $trial_sources $source])}]
+                        }
+                        if {[lindex $table $row] != [lindex $trial_table $trial_row]} {
+                            set same 0
+                            break
+                        }
+                    }
+                    if {$same} {
+                        set iterm [$inst findITerm $pin]
+                        set old_net [$iterm getNet]
+                        $iterm disconnect
+                        $iterm connect $other_net
+                        lappend moved "$name/$pin from [$old_net getName] to [$other_net getName] (as $other)"
+                        lappend nets $old_net $other_net
+                        set pin_nets $trial
+                        break
+                    }
+                }
+            }
+        }
+    }
+    return [list $moved $nets]
+}
+
+# The reset pins, each released through a synchronizer of its clock
+set reset_ports {core_rst_n ctl_rst_n}
+global_route -start_incremental
+lassign [clean_reset_terms $reset_ports] reset_moves reset_nets
+lappend notes "reset pins: [llength $reset_moves] gate inputs moved off a repeated reset term[expr {[llength $reset_moves] ? ": [join $reset_moves {; }]" : ""}]"
+if {[llength $reset_moves] > 0} {
+    reroute [lsort -unique $reset_nets]
+    set changed 1
+} else {
+    global_route -end_incremental
+}
+
 filler_placement $fill_masters
 connect_supplies
 
@@ -507,4 +722,4 @@ set report [open [stage_log 10_eco.txt] w]
 puts $report [join $notes \n]
 close $report
 write_summary 10_eco [concat [design_figures] [list clock_moves [llength $moves] setup_repaired $repair_setup \
-    hold_repaired $repair_hold shift_repaired $repair_shift drc $violations]]
+    hold_repaired $repair_hold shift_repaired $repair_shift reset_terms [llength $reset_moves] drc $violations]]
