@@ -28,8 +28,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros: their supply pins are M4 bars across the whole width, reached
-# from M5 straps of their own that join the core grid on M6
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# from M5 straps of their own that join the core grid on M6. The core grid
+# keeps the halo clear beside a macro, but runs its M5 straps down to the
+# macro's top and bottom edges: cut back by the halo there, they missed the
+# first row rail above a macro, which cells in the halo's last row share, and
+# that rail was fed only from its ends, 45 um apart above a macro pair (run S4:
+# 2.66% drop on VDD at a clock buffer on it, against 0.6% on the rails beside).
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo [list $macro_halo 0 $macro_halo 0]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
