@@ -22,6 +22,11 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | R6 | 76f3be1 (RTL c5412fa) | clean clone, `make final views`: route, then the ECO | -13.3 before the ECO, +0.4 after | 0.0 | 0 | met | 1 | 0 | 128,361 + 10,564 taps + 46 macros | 69.98% |
 | Q1 | 76f3be1 (RTL c5412fa) | sign-off structure, electrical, slack on R6 | +0.7 (sign-off) | | 0 | +1.0 ps | | | | |
 | C5 | 76f3be1 | CI rehearsal, clean clone, empty HOME | 8 of 9 steps, 36.1 min | | | | | | | |
+| S4 | 3e7b805 (RTL c5412fa) | whole sign-off on R6's flow, stopped after 25 checks | setup met (sign-off) | | | met | | 0 (drc passed) | | |
+| Q2 | 76f3be1 + ECO reset-term step | sign-off crossings, structure, equiv, slack, electrical | met | | | met | | | | |
+| R7 | 4e42000 (RTL c5412fa) | core grid to the macro edges, route, ECO with a 5 ps setup aim | -26.9 before the ECO's repair, +5.3 after | | 0 | +4.8 ps | 0 | 0 | 125,257 + taps + 46 macros | 69.59% |
+| Q3 | 4e42000 (RTL c5412fa) | sign-off power, ir, slack, electrical, crossings, structure on R7 | +9.2 (sign-off) | | 0 | +2.4 ps | | | | |
+| C6 | 3e7b805 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 33.1 min | | | | | | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -207,3 +212,61 @@ control logic against 14; coverage 99.4% of lines and 98.5% of branches); the
 row was removed in 9304e4c. Placed setup -8.0 ps and routed setup -13.3 ps at 6
 endpoints with 1 overflowed edge, each listed; router DRC 0; the routed netlist
 proved equivalent to the RTL.
+
+## S4: a whole sign-off on the layout of R6, stopped
+
+`make signoff RECORD=1` in a clean clone of 3e7b805, on 4 threads (the same
+layout as R6, rebuilt). Stopped after 1 hour 40 minutes of sign-off, once the
+two misses below had fixes ready, so that a whole run of the fixed design could
+still finish; nothing was recorded. Passed: lock, size, structure, bench,
+placement, design, coverage, equiv, grid, lvs, rtl, electrical, parasitics,
+slack, corners, power, macros, gatesim, drc, mutants. N/A: rebuilt, frozen,
+antenna. Failed:
+
+* crossings: `core_rst_n` reached 2,757 registers in func (2,834 in mbist) past
+  its synchronizer. Synthesis had mapped the scan bypass of `u_core_reset`
+  (`scan_mode ? pin : stage[1]`) with the logic behind it into one OA222 that
+  keeps the mux's consensus term `(~pin | ~stage[1])`, which repeats the pin
+  where case analysis holds `scan_mode` low. The ECO step of 99a67f0 removes
+  such a term (run Q2).
+* ir: 2.66% on VDD (18.6 mV) at `clkbuf_leaf_90_core_clk` (225.9, 88.3 um),
+  against 2.5%. The drop along the rail at y = 88.29 um rose from 0.6% at
+  x = 213 um to 2.7% at 226 um and fell again by 260 um, while the rails beside
+  it read 0.4 to 0.8%: the rail had no M5 strap over a macro pair of the south
+  tier, because the core grid's straps began at 88.8 um, above the macro halo.
+  4e42000 runs them down to the macro edges (run Q3).
+
+Not finished when stopped: routing, clocks, sdc, constrained, exceptions (the
+func and mbist timing audits had finished after 65 minutes each, single
+threaded; shift's had just started), levels, goals, faults, record, and the
+project's own checks. The run name S3 went to no run.
+
+## Q2: the reset-term step on R6
+
+The ECO of R6 again with the step that removes a repeated reset term (99a67f0
+without its setup aim): one pin moved, `_094964_/C1` from the inverted pin's net
+to the `scan_mode` net of the gate's other term. `signoff run --only
+crossings,structure,equiv,slack,electrical,routing -j 3`: crossings 8 of 8,
+structure and equiv pass; slack and electrical pass every item (they failed
+only on the stale rows of that clone's `signoff/pending`). The routing check
+was stopped unfinished to free memory for Q3.
+
+## R7 and Q3: the core grid to the macro edges
+
+The flow of 4e42000 in a clone: the grid change moved placement and the trees.
+123,638 cells after routing (126,981 in R6), no overflowed gcell edge, router
+DRC 0, no antenna fault; 16 chains of 1,642 and 1,643 flops with 2 lockup
+latches. The ECO buffered 1,613 ports, moved 17 clock pins and found setup at
+-26.9 ps at 13 endpoints and hold met (+4.8 ps). Its repair with no setup
+margin left -0.2 ps at one endpoint; with the 5 ps aim of 99a67f0 it ended at
++5.3 ps, hold +4.8 ps, 125,257 cells, utilization 69.59%. The grid builder
+ripped up 78 M5 to M6 vias at the straps' new ends on the macro edges. Q3 is
+`signoff run --only power,ir,slack,electrical,crossings,structure -j 3` on that
+layout (33 minutes): all six pass. Power 251.1 mW on the workload at TT; IR drop
+1.97% on VDD and 2.04% on VSS (limit 2.5%), both at bank 0's link SRAM; setup
++9.2 ps and hold +2.4 ps over every mode and corner, with paths through the
+SRAMs estimated on their typical-only views.
+
+## C6: CI rehearsal on 3e7b805
+
+As C3: 33.1 minutes, 9 of 9 steps passed, with the routed misses of R6 listed.
