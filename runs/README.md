@@ -27,6 +27,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | R7 | 4e42000 (RTL c5412fa) | core grid to the macro edges, route, ECO with a 5 ps setup aim | -26.9 before the ECO's repair, +5.3 after | | 0 | +4.8 ps | 0 | 0 | 125,257 + taps + 46 macros | 69.59% |
 | Q3 | 4e42000 (RTL c5412fa) | sign-off power, ir, slack, electrical, crossings, structure on R7 | +9.2 (sign-off) | | 0 | +2.4 ps | | | | |
 | C6 | 3e7b805 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 33.1 min | | | | | | | |
+| C7 | 319fc83 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 32.2 min; placed -62.2 / -60.6, routed met | | | met | 0 | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -270,3 +271,14 @@ SRAMs estimated on their typical-only views.
 ## C6: CI rehearsal on 3e7b805
 
 As C3: 33.1 minutes, 9 of 9 steps passed, with the routed misses of R6 listed.
+
+## C7: CI rehearsal on 319fc83
+
+As C3: 32.2 minutes, 9 of 9 steps passed. With the core grid of 4e42000 the
+placed setup slack fell to -62.2 ps in func and -60.6 ps in mbist (6 endpoints,
+TNS -6.66 ns in func), beyond the -48 ps target: the fill count of stream 0's
+FIFO and the hold buffer's free total into the addresses of bank 3's SRAMs.
+Both stay listed in `signoff/pending`. After the trees and routing every mode
+met setup and hold (WNS 0.0 ps), with router DRC 0 and no overflowed edge, so
+the routed rows were removed from `signoff/pending`; the routed netlist proved
+equivalent to the RTL.
