@@ -175,7 +175,8 @@ row share: over a macro pair that rail was fed only from its ends, 45 um apart,
 and sign-off read 2.66% of drop at a clock buffer on it, against about 0.6% on
 the rails beside it (run S4). The M5 to M6 vias at the straps' new ends, on the
 macro edge, are ripped up by the grid builder (78 in the failed-via report),
-which leaves each strap joined to the M6 straps above. The V6 and V8 via arrays get cut
+which leaves each strap joined to the M6 straps above. Sign-off then read 1.97%
+on ``VDD`` and 2.04% on ``VSS``, both at bank 0's link SRAM (run Q3). The V6 and V8 via arrays get cut
 pitches of 0.078 um and 0.114 um, because the default arrays place cuts closer
 than the deck allows.
 
