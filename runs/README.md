@@ -28,6 +28,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | Q3 | 4e42000 (RTL c5412fa) | sign-off power, ir, slack, electrical, crossings, structure on R7 | +9.2 (sign-off) | | 0 | +2.4 ps | | | | |
 | C6 | 3e7b805 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 33.1 min | | | | | | | |
 | C7 | 319fc83 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 32.2 min; placed -62.2 / -60.6, routed met | | | met | 0 | 0 | | |
+| S5 | 319fc83 (RTL c5412fa) | whole sign-off, SIGNOFF PASS (28 passed, 6 n/a), own checks 6 of 6 | +9.2 (sign-off) | | 0 | +2.4 ps | 0 | 0 (drc passed) | 125,257 + taps + 46 macros | 69.59% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -282,3 +283,29 @@ Both stay listed in `signoff/pending`. After the trees and routing every mode
 met setup and hold (WNS 0.0 ps), with router DRC 0 and no overflowed edge, so
 the routed rows were removed from `signoff/pending`; the routed netlist proved
 equivalent to the RTL.
+
+## S5: the whole sign-off of 319fc83, SIGNOFF PASS
+
+`make signoff RECORD=1 SIGNOFF_JOBS=6` in a clean clone of 319fc83, started at
+20:00 beside CI rehearsal C7 for its first half hour: 139 minutes in all. The
+layout equals R7's. Sign-off passed 28 checks (lock, size, design, structure,
+bench, placement, coverage, crossings, equiv, grid, gatesim, lvs, power, rtl,
+macros, ir, parasitics, electrical, slack, corners, drc, mutants, routing,
+exceptions, constrained, clocks, sdc, goals); frozen, rebuilt, levels, faults,
+antenna and record had nothing to judge, the last because the run wrote its
+figures to `runs/signoff.csv` (`--record`). The timing audits took 43 to 65
+minutes each, single threaded, and set the run's length.
+
+| figure | S4 (R6 layout) | S5 |
+|---|---|---|
+| crossings | failed, 2,757 registers past `core_rst_n`'s synchronizer | 8 of 8 |
+| IR drop, VDD / VSS | 2.66% (failed) / not read | 1.97% / 2.04% |
+| setup, hold | met | +9.2 ps, +2.4 ps |
+| power, workload at TT | | 251.1 mW |
+| cells (sign-off's count) | | 87,041 |
+
+The project's own checks then passed 6 of 6 on the final netlist and DEF:
+X-state after reset, SLVT 15.3%, scan shift through all 16 chains, chains within
+0.06% with 2 lockup latches, utilization 69.59%, floorplan and scan settings.
+`make checks-selftest` passed its 30 bad inputs on the same layout. Paths
+through the SRAMs rest on their typical-only views and are estimates.
