@@ -29,6 +29,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C6 | 3e7b805 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 33.1 min | | | | | | | |
 | C7 | 319fc83 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 32.2 min; placed -62.2 / -60.6, routed met | | | met | 0 | 0 | | |
 | S5 | 319fc83 (RTL c5412fa) | whole sign-off, SIGNOFF PASS (28 passed, 6 n/a), own checks 6 of 6 | +9.2 (sign-off) | | 0 | +2.4 ps | 0 | 0 (drc passed) | 125,257 + taps + 46 macros | 69.59% |
+| C8 | c654551 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 21.9 min; placed -62.2 / -60.6 (listed), routed met | | | met | 0 | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -309,3 +310,8 @@ X-state after reset, SLVT 15.3%, scan shift through all 16 chains, chains within
 0.06% with 2 lockup latches, utilization 69.59%, floorplan and scan settings.
 `make checks-selftest` passed its 30 bad inputs on the same layout. Paths
 through the SRAMs rest on their typical-only views and are estimates.
+
+## C8: CI rehearsal on c654551
+
+As C3, on the commit that records S5: 21.9 minutes, 9 of 9 steps passed, with
+placed setup at -62.2 and -60.6 ps listed and every routed mode met.
