@@ -105,3 +105,9 @@ max = 5
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 19999
+
+# outline frozen with the RTL: 62% starting utilization at 1.6:1 gives a
+# die of 345.708 x 217.620 um
+[[goal]]
+figure = "die_area_um2"
+max = 75233.0
