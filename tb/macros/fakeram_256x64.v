@@ -25,7 +25,12 @@ module fakeram_256x64 (
   initial begin
     ones_run      = 9'd0;
     upset_done    = 1'b0;
+`ifdef SYNTHESIS
+    // Synthesis readers, such as the RTL lint's, build no plusarg.
+    upset_enabled = 1'b0;
+`else
     upset_enabled = $test$plusargs("macro_upset=1");
+`endif
   end
 
   assign upset = upset_enabled && ce_in && we_in && !upset_done && &wd_in && addr_in == 8'd255 && ones_run == 9'd255;
