@@ -20,7 +20,24 @@ module rsq_reset_sync #(
 
   if (SCAN_BYPASS) begin : g_bypass
     // In scan mode the pin drives the reset, so the tester controls it directly.
-    assign rst_n = scan_mode ? rst_pin_n : stage[1];
+    // The bypass is built from kit cells, as the clock gate is, because
+    // synthesis merged a plain mux with the logic behind it and kept a
+    // consensus term that repeats the pin, which then reached every register
+    // behind the reset with scan_mode low.
+    logic scan_mode_n;
+
+    INVx2_ASAP7_75t_R u_mode_inv (
+      .A (scan_mode),
+      .Y (scan_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass (
+      .A1 (scan_mode),
+      .A2 (rst_pin_n),
+      .B1 (scan_mode_n),
+      .B2 (stage[1]),
+      .Y  (rst_n)
+    );
   end else begin : g_direct
     // Without the bypass no combinational path runs from the pin to the output,
     // which the port readies need. The output still falls with the pin.
