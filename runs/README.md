@@ -30,6 +30,10 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C7 | 319fc83 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 32.2 min; placed -62.2 / -60.6, routed met | | | met | 0 | 0 | | |
 | S5 | 319fc83 (RTL c5412fa) | whole sign-off, SIGNOFF PASS (28 passed, 6 n/a), own checks 6 of 6 | +9.2 (sign-off) | | 0 | +2.4 ps | 0 | 0 (drc passed) | 125,257 + taps + 46 macros | 69.59% |
 | C8 | c654551 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 21.9 min; placed -62.2 / -60.6 (listed), routed met | | | met | 0 | 0 | | |
+| P7 | 3c4c66c and 99a67f0 (RTL c5412fa) | placement with setup repair, both flows again, four more draws of 3c4c66c | -62.2 / -60.6 (99a67f0 -8.0 / -8.0, other draws -47.8 to -61.4) | -6.66 | 277 | n/a | n/a | n/a | 87,233 (synthesis) | 67.0% at placement |
+| P8 | 3c4c66c + trial (RTL c5412fa) | placement with the writer's registers fenced, five draws (not kept) | -57.5 / -57.5 (other draws +5.3 to -73.2) | -2.33 | 125 | n/a | n/a | n/a | | |
+| R8 | 3c4c66c + trial (RTL c5412fa) | P8's default draw through trees, routing and the ECO (not kept) | -82.7 / -82.7 after the ECO, no setup repair | -9.67 | 409 | met | 4 | 0 | 126,635 | 69.88% |
+| R9 | 3c4c66c (RTL c5412fa) | `make eco` in a clone, 4 threads throughout | -26.9 before the ECO's repair, +5.3 after | 0.0 | 0 | +4.8 ps | 0 | 0 | 125,257 + taps + 46 macros | 69.59% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -315,3 +319,41 @@ through the SRAMs rest on their typical-only views and are estimates.
 
 As C3, on the commit that records S5: 21.9 minutes, 9 of 9 steps passed, with
 placed setup at -62.2 and -60.6 ps listed and every routed mode met.
+
+## P7 and P8: placed setup after the core grid change
+
+`make place placed-slack` at 4 threads on 3c4c66c, and on 99a67f0 (the parent
+of 4e42000) in a second clone, then four more placements of 3c4c66c with the
+seeds of both global placements set to 2 to 5 in a scratch copy of the
+placement script. 3c4c66c gives -62.2 ps in func and -60.6 ps in mbist, as in
+C7, and 99a67f0 gives -8.0 ps in both. The grid change adds only via stacks in
+the macros' top and bottom halo bands, which the placer sees through its
+routing estimate, and the two placements part at iteration 120 of the first
+global placement. The failing paths, from stream 0's FIFO fill through the
+writer's cell choice in the west spine to bank 3's SRAM addresses, run through
+the same places in both, and the other draws range from -47.8 to -61.4 ps. P8
+fenced the writer's registers and the banks' read-ahead registers under the link
+column. That lifted the bank addresses to +3.7 ps or better in all five draws,
+but the writer's spare search and `e2` still missed in four of them. The record
+is in `placed_timing.md`. Learned: the parent's -8.0 ps was a good draw of a
+spread of about 55 ps, and the miss is listed again with its cause.
+
+## R8: the writer's fence through routing (not kept)
+
+`make eco` on the default draw of P8. Global routing left 4 gcell edges over the
+reserve and detailed routing no violation. The ECO buffered 1,615 ports and moved
+562 clock pins, then found setup at -82.7 ps on 423 endpoints, worst on `e2`
+paths from `e2[115]` into the next-expected word, and did no setup repair,
+since that lies beyond its reach. Hold met in every mode, router DRC 0,
+utilization 69.88%. Learned: the fence sat where `e2` reaches the link SRAMs, so
+it was dropped.
+
+## R9: the current flow through the ECO
+
+`make place` and `make eco` in a clone of 3c4c66c, 4 threads for every
+stage. Every figure equals R7's: no gcell edge over the reserve, router DRC 0,
+1,613 port buffers, 17 clock pins moved, setup -26.9 ps at 13 endpoints before
+the ECO's repair and +5.3 ps after it, hold +4.8 ps, met in func, mbist and
+shift at both corners, 125,257 cells and utilization 69.59%. Sign-off was not
+run again, and the IR drop stands as measured in Q3, since the grid did not
+change.

@@ -125,6 +125,107 @@ E2's write flags for E1's bypasses (R18) moved the worst `e2` path to start at
 the lookup's key-match flag and gave -21.2 ps, so they were dropped: below
 about 20 ps the placement's spread decides, not the RTL.
 
+## P7 and P8: the core grid of 4e42000
+
+Once the core grid's M5 straps ran down to the macros' top and bottom edges
+(4e42000), placed setup fell from -8.0 ps to -62.2 ps in func and -60.6 ps in
+mbist (run C7). In run P7 we placed the current flow (3c4c66c) and its parent
+(99a67f0) again, each in a clone of its own, and drew four more placements of
+the current flow with other seeds for its two global placements
+(`global_placement -random_seed 2` to `5` in a scratch copy of the script).
+Every figure here comes from `.ci/placed_slack.tcl` on the placed database.
+
+The new grid gives the placer nothing new to avoid. Both databases have the same
+4,624 rows and no placement blockage or obstruction, and the halos beside the
+macros still keep the straps out of the pin channels, so the access to bank 3's
+pins is as before. The change adds the M2 to M5 via stacks of the rails in the
+halo bands over and under each macro (984 more vias on `VDD` and 678 on `VSS`,
+89 and 72 of them over bank 3). The placer sees them only through its routing
+estimate. The first global placement runs alike up to iteration 120, where that
+estimate reads 1.192 against 1.195 for the worst 1% of the gcells, and the two
+placements part from there.
+
+The failing paths did not move. The 17 endpoints beyond the target in func (of
+277 that fail) start at stream 0's FIFO fill count, at x = 216 um. The path runs
+west to the writer's choice of a cell, which the placer puts in the west spine
+(x = 74 to 98 um) among the read-ahead registers of all eight banks, and then
+east again to bank 3's address pins at x = 250.6 and 270.6 um. These cells stand
+within about 12 um of the same places in both placements, and bank 3's address drivers
+sit in its channel at (253, 170) um in both. The repair differs:
+
+| path from `beat_fill[0]` to bank 3's `g_data[3]` `addr_in[1]` | 99a67f0 | 3c4c66c |
+|---|---|---|
+| slack (ps) | +112.2 | -62.2 |
+| wire along the path (um) | 386 | 522 |
+| arrival at the choice logic (ps) | 262 | 395 |
+| arrival at the SRAM pin (ps) | 760 | 934 |
+
+In the current flow the setup repair rebuilt the first gates behind the fill
+count as a NAND2x1 and an OAI21x1 40 um apart, with a detour west and back,
+which costs 133 of the 174 ps. The placement had started the repair from much
+further off:
+
+| step | 99a67f0 | 3c4c66c |
+|---|---|---|
+| before setup repair | -245.1 ps, 2,465 endpoints | -341.2 ps, 11,367 endpoints |
+| setup repair | -10.3 ps | -33.8 ps |
+| annealing by the detailed placer | -8.0 ps | -62.2 ps |
+
+The other draws of the current flow show how wide the spread is. In each seeded
+draw mbist equals func.
+
+| draw | WNS func / mbist (ps) | TNS func (ns) | worst group | worst bank address (ps) |
+|---|---|---|---|---|
+| 99a67f0 | -8.0 / -8.0 | -0.04 | link SRAM to `e2` | +27.8, bank 7 |
+| 3c4c66c | -62.2 / -60.6 | -6.66 | FIFO fill to bank 3's addresses | -62.2, bank 3 |
+| seed 2 | -47.8 | -1.09 | writer `spare_valid` | -2.2, bank 3 |
+| seed 3 | -61.4 | -0.79 | writer `spare_valid` | +18.9, bank 7 |
+| seed 4 | -56.1 | -16.36 | free total | -41.4, bank 3 |
+| seed 5 | -57.5 | -0.89 | `e2` | +15.4, bank 7 |
+
+The parent's -8.0 ps was a good draw, and the grid change moved the draw rather
+than the paths. Four of the five draws of the current flow miss the target, each
+at one of three groups: the bank addresses behind the writer's choice, the
+writer's search for spare banks (24 to 29 gates within 150 um, so its slack
+rests on the repair's sizes and Vt), and `e2`. Bank 3 and bank 7, the farthest
+from the west spine, are always the worst of the banks.
+
+In run P8 the writer's registers and the read-ahead registers of the eight banks
+(601 registers, 175.2 um2) were fenced in the spine under the link column, which
+stands midway between the banks, in a box of four times their area (143.7 to
+180.5 um by 99.3 to 118.4 um). The bank addresses then met in all five draws,
+but the writer's search and `e2` did not:
+
+| draw | WNS without the fence (ps) | WNS with it (ps) | TNS with it (ns) | worst bank address with it (ps) |
+|---|---|---|---|---|
+| default | -62.2 | -57.5 | -2.33 | +16.9 |
+| seed 2 | -47.8 | +5.3 | 0 | +32.2 |
+| seed 3 | -61.4 | -34.3 | -0.42 | +45.5 |
+| seed 4 | -56.1 | -62.7 | -1.82 | +18.6 |
+| seed 5 | -57.5 | -73.2 | -2.18 | +3.7 |
+
+The default draw of P8 then went through the trees, routing and the ECO (run R8
+in the run table). The ECO found setup at -82.7 ps on 423 endpoints, worst on
+the `e2` paths from `e2[115]` into the next-expected word, and left it alone,
+beyond its reach of 48 ps and 200 endpoints. `e2` reads the link SRAMs as well,
+and at placement its logic ran along the fence's corner. The fence was not kept.
+
+Four other changes were tried on the placement and dropped:
+
+| change | default draw (ps) | other draws (ps) |
+|---|---|---|
+| annealing before the setup repair, not after | -14.4 | -61.3 and -49.9 (seeds 2 and 3), -28.2 on 99a67f0 |
+| a second setup repair after the annealing | -20.6 | |
+| the writer's registers fenced alone | -13.9 | -86.0 and -35.9 |
+| the read-ahead registers fenced alone | -42.2 | -35.3 and -126.6 |
+
+The annealing after the repair moved the worst slack by -28.4 ps in the default
+draw and by -6.7 to +9.1 ps in the five others, so its place in the script is
+not the cause either. The miss stays in `signoff/pending`. The grid keeps its
+reach, because the drop it mended (2.66% to 1.97%, runs S4 and Q3) is held to
+the specification's limit at sign-off, and the old grid's only gain here was a
+draw. Trees, routing and the ECO still close on the current placement (run R9).
+
 ## Left out for latency
 
 Two registers would have cut the worst paths outright, and neither fits the
