@@ -345,8 +345,11 @@ reserve and detailed routing no violation. The ECO buffered 1,615 ports and move
 562 clock pins, then found setup at -82.7 ps on 423 endpoints, worst on `e2`
 paths from `e2[115]` into the next-expected word, and did no setup repair,
 since that lies beyond its reach. Hold met in every mode, router DRC 0,
-utilization 69.88%. Learned: the fence sat where `e2` reaches the link SRAMs, so
-it was dropped.
+utilization 69.88%. This draw's `e2` group had placed at -54.1 ps and lost 29 ps
+more through the trees and routing. Over the five draws of P8 the `e2` group
+averaged -32 ps against -38 ps without the fence, so the fence does not explain
+the loss, but it did not lift the worst slack either. Learned: the fence mends the bank addresses, not
+the miss, and it was dropped.
 
 ## R9: the current flow through the ECO
 

@@ -207,8 +207,10 @@ but the writer's search and `e2` did not:
 The default draw of P8 then went through the trees, routing and the ECO (run R8
 in the run table). The ECO found setup at -82.7 ps on 423 endpoints, worst on
 the `e2` paths from `e2[115]` into the next-expected word, and left it alone,
-beyond its reach of 48 ps and 200 endpoints. `e2` reads the link SRAMs as well,
-and at placement its logic ran along the fence's corner. The fence was not kept.
+beyond its reach of 48 ps and 200 endpoints. In that draw the `e2` group had
+placed at -54.1 ps, with its logic along the fence's corner, but over the five
+draws it averaged -32 ps with the fence and -38 ps without. The fence mends the
+bank addresses and leaves the worst slack to the draw, so it was not kept.
 
 Four other changes were tried on the placement and dropped:
 
