@@ -109,12 +109,17 @@ $(LAYOUT_OUT)/reports/%_slack.txt: $(LAYOUT_OUT)/%.odb flow/mode_timing.tcl $(wi
 	done
 	@cat $@
 
-# Clock skew and insertion delay of the latest stage with a tree
-CLOCK_STAGE ?= 6_cts
-clock-report: $(LAYOUT_OUT)/$(CLOCK_STAGE).odb
+# Clock skew and insertion delay at the tree stage and once routed, with
+# the two compared group by group
+CLOCK_STAGES ?= 6_cts 8_route
+clock-report: $(foreach stage,$(CLOCK_STAGES),$(LAYOUT_OUT)/$(stage).odb)
 	@mkdir -p $(LAYOUT_LOGS)
-	CLOCK_STAGE=$(CLOCK_STAGE) $(LAYOUT_ENV) $(PNR) -log $(LAYOUT_LOGS)/clock_report.log flow/clock_report.tcl > /dev/null
-	@cat $(LAYOUT_OUT)/reports/clock_$(CLOCK_STAGE).txt
+	@for stage in $(CLOCK_STAGES); do \
+	    CLOCK_STAGE=$$stage $(LAYOUT_ENV) $(PNR) -log $(LAYOUT_LOGS)/clock_report_$$stage.log flow/clock_report.tcl > /dev/null \
+	        || { tail -20 $(LAYOUT_LOGS)/clock_report_$$stage.log; exit 1; }; \
+	    cat $(LAYOUT_OUT)/reports/clock_$$stage.txt; \
+	done
+	@cat $(LAYOUT_OUT)/reports/clock_groups.txt
 
 # Hand-off views of the last stage
 $(FINAL_FILES) &: flow/common.tcl flow/final.tcl flow/gds_merge.py $(LAYOUT_OUT)/10_eco.odb
