@@ -104,11 +104,14 @@ set scan_map {
 # The reset synchronizers stay out of the chains
 set no_scan_pattern {^u_[a-z_]*reset\.}
 
-# Clock tree. The platform prices clock wires at 51 ohm/um, M5 at 19, and
-# the tree is mostly routed on M5.
+# Clock tree. The platform prices clock wires at 51 ohm/um, M5 at 19, so
+# the tree is estimated on M5 unless the layout tool reads the kit's
+# extraction rules for its estimates. The nets above the leaves route on M6
+# and M7 alone (groute.tcl gives the reason).
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
+set clock_trunk_layers M6-M7
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set macro_clock_pin clk
 set macro_clock_tolerance 15
@@ -125,8 +128,10 @@ set clock_move_reach 30
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
     BUFx24_ASAP7_75t_L}
 
-# Bound on the skew of the trees (ps)
-set clock_max_skew 40
+# Bound on the skew of the trees (ps). At 40 the tree builder left 35 ps and
+# one SRAM came out 17.5 ps after the routed mean (run H5), past the macro
+# tolerance; at 30 it left 33 ps and the routed SRAMs lay within 12 ps (run H6).
+set clock_max_skew 30
 
 # Buffer that the ECO puts between a port and its logic where repair left none
 set port_buffer BUFx4_ASAP7_75t_L

@@ -106,11 +106,11 @@ proc arrival_at {pin_name} {
     return [expr {($early + $late) / 2}]
 }
 
-# Clock pins. The routed tree is not the one the tree builder estimated:
-# on a trial the extracted spread was 98 ps, four port registers switched
-# 39 to 41 ps after the mean and the SRAMs lay 41 ps either side of it. A port
-# register beyond the target moves to the leaf net nearby, under the same
-# clock gate, whose registers switch nearest the mean.
+# Clock pins. A port register beyond the target moves to the leaf net
+# nearby, under the same clock gate, whose registers switch nearest the mean.
+# Once the tree stage's estimate fits the routed tree this is a check that
+# finds nothing (run H6), where trees that departed from it had 17 to 982
+# pins moved (runs S5 and T1).
 remove_fillers
 
 # Ports. Each port that switches must meet a buffer of its own before any
@@ -314,58 +314,30 @@ dict for {pin latency} $latencies {
         lappend unmoved [$iterm getNet]
     }
 }
-# An SRAM's buffer may take its clock from a leaf nearby or from one level
-# up. Every choice, also a register's, is made on the arrivals as routed,
-# before anything moves:
-# an arrival read after a move comes from a net whose parasitics lack the
-# moved pin, and on a trial such readings sent SRAMs 70 ps the wrong way.
+# An SRAM clock pin beyond the macro tolerance moves to a leaf net nearby in
+# the same way. Every choice, also a register's, is made on the arrivals as
+# routed, before anything moves: an arrival read after a move comes from a
+# net whose parasitics lack the moved pin, and on a trial such readings sent
+# SRAMs 70 ps the wrong way.
 foreach inst [macro_instances] {
     set pin [$inst findITerm $macro_clock_pin]
     set offset [expr {[arrival_at [$inst getName]/$macro_clock_pin] - $average}]
     if {abs($offset) <= $macro_clock_tolerance} {
         continue
     }
-    set buffer NULL
-    foreach iterm [[$pin getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set buffer [$iterm getInst]
-        }
-    }
-    if {$buffer eq "NULL" || [$buffer findITerm A] eq "NULL"} {
-        continue
-    }
-    set input [$buffer findITerm A]
-    set feed [arrival_at [$buffer getName]/A]
-    set options {}
-    lassign [$buffer getLocation] x y
-    lassign [nearest_leaf $x $y [gate_of [$input getNet]] [expr {$feed - $offset}]] net latency
-    if {$net ne ""} {
-        lappend options [list [expr {$offset - $feed + $latency}] leaf $net]
-    }
-    foreach iterm [[$input getNet] getITerms] {
-        set upper [$iterm getInst]
-        if {[$iterm isOutputSignal] && [regexp {^BUF} [[$upper getMaster] getName]]} {
-            lappend options [list [expr {$offset - $feed + [arrival_at [$upper getName]/A]}] up \
-                [[$upper findITerm A] getNet]]
-        }
-    }
-    if {![llength $options]} {
-        lappend unmoved [$pin getNet]
-        continue
-    }
-    lassign [lindex [lsort -real -index 0 [lmap option $options {
-        list [expr {abs([lindex $option 0])}] {*}$option}]] 0] size predicted action net
-    if {$size < abs($offset) - 5} {
-        lappend pin_moves [list $input $net]
-        lappend moves [format "%-60s %+6.1f -> %+6.1f ps (%s)" [$inst getName] $offset $predicted $action]
+    set box [$pin getBBox]
+    lassign [nearest_leaf [$box xCenter] [$box yCenter] [gate_of [$pin getNet]] $average] net predicted
+    if {$net ne "" && abs($predicted - $average) < abs($offset) - 5} {
+        lappend pin_moves [list $pin $net]
+        lappend moves [format "%-60s %+6.1f -> %+6.1f ps" [$inst getName] $offset [expr {$predicted - $average}]]
     } else {
         lappend unmoved [$pin getNet]
     }
 }
-# Where no move serves, the buffer that drives the pin is sized instead: a
-# port register's leaf driver, or an SRAM's own buffer. A size leaves the
-# routed parasitics valid, so each is timed as it stands, and the one that
-# brings the worst clock pin of that net nearest the mean is kept.
+# Where no move serves, the leaf buffer that drives the pin is sized instead.
+# A size leaves the routed parasitics valid, so each is timed as it stands,
+# and the one that brings the worst clock pin of that net nearest the mean is
+# kept.
 proc worst_offset {pins} {
     global average
     set worst 0.0

@@ -8,6 +8,13 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_layout_rc
 set_dont_use $dont_use
+
+# Clock nets above the leaves route on M6 and M7 alone. Left free on M4 to
+# M7, a stage of the tree whose net ran half on M4 and M5 came out 3 ps later
+# against its estimate than one on M6 and M7 (run H2). Placement reads the
+# layers of set_layout_rc too and placed differently with these, so they are
+# set here and in route.tcl only.
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 foreach layers [array names groute_adjustment] {
     set_global_routing_layer_adjustment $layers $groute_adjustment($layers)
 }

@@ -71,8 +71,8 @@ $(LAYOUT_OUT)/5_place.sum: flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $
 $(LAYOUT_OUT)/5_place.odb $(LAYOUT_OUT)/5_place.def &: $(LAYOUT_OUT)/5_place.sum
 	$(call layout_stage,5_place,place.tcl)
 
-$(LAYOUT_OUT)/6_cts.sum: flow/common.tcl flow/cts.tcl $(wildcard $(LAYOUT_HOOKS)/cts.tcl) $(LAYOUT_SDC) $(wildcard constraints/*.sdc) \
-		$(LAYOUT_OUT)/5_place.odb layout-force
+$(LAYOUT_OUT)/6_cts.sum: flow/common.tcl flow/cts.tcl $(wildcard $(LAYOUT_HOOKS)/cts.tcl $(LAYOUT_HOOKS)/estimates.tcl) $(LAYOUT_SDC) \
+		$(wildcard constraints/*.sdc) $(LAYOUT_OUT)/5_place.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/6_cts.odb $(LAYOUT_OUT)/6_cts.def &: $(LAYOUT_OUT)/6_cts.sum
 	$(call layout_stage,6_cts,cts.tcl)

@@ -29,6 +29,7 @@ read_db $out/7_groute.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_layout_rc
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_propagated_clock [all_clocks]
 if {![grt::have_routes]} {
     error "7_groute.odb holds no global routes"
