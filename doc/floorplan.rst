@@ -244,20 +244,42 @@ Clock trees
 scan flops, 616 clock gates and the 46 SRAMs. ``ctl_clk`` enters over the east
 strip and reaches the 124 registers of the AXI slave and its reset
 synchronizer. The trees are built from ``BUFx12f`` cells with a ``BUFx16f`` at
-the root, all LVT, and the tree builder is held to 40 ps of skew, because
-unbounded it spends skew on timing and the port registers must stay within
-30 ps of the mean. ``core_clk`` comes out 9 to 11 levels deep with about 390 ps
-of insertion delay at the slow corner and 240 ps at the fast one.
+the root, all LVT. The tree builder balances the clock pins without looking at
+the data paths and is held to 30 ps of skew, because the port registers must
+stay within 30 ps of the mean and the SRAMs within the ECO's 15 ps. Left to
+spend skew on timing, it clocked the SRAMs of banks 0 and 1 up to 14.7 ps
+before the mean, and once routed up to 19.2 ps (run H4). ``core_clk`` comes
+out 8 to 11 levels deep with about 365 ps of insertion delay at the slow corner
+and 224 ps at the fast one (run H6).
 
-The tree builder puts macros on a tree of their own. Built that way, the SRAMs
-were clocked between 140 ps before and 8 ps after the mean of the registers
-that feed and capture them. Their clock pins are therefore taken off the clock
-before the tree is built. Afterwards each SRAM gets a buffer of the same size as
-the leaf buffer nearest its clock pin, fed from the same net as that leaf, so
-that it switches with the registers about it. An SRAM still more than 15 ps from
-the register mean tries its buffer one level up (when late) or on the leaf net
-itself (when early), and keeps whichever is closer.
-``build/rsq/reports/cts_macros.txt`` lists each SRAM before and after.
+The SRAM clock pins stay on ``core_clk`` while the tree is built, and the
+tree builder balances them with the registers about them: each SRAM gets a
+leaf of its own, between 3.4 ps before and 15.3 ps after the register mean at
+the slow corner, and between 5.2 ps before and 11.7 ps after it once routed
+(run H6). An earlier flow took the SRAMs off the clock and hung
+each on a copy of the nearest leaf buffer after the tree. They then lay 20 ps
+either side of the mean, and the extra loads widened the register spread from
+30.5 to 44.0 ps (run S5). ``build/rsq/reports/cts_macros.txt`` lists each SRAM's
+offset and its leaf net.
+
+The tree stage's estimates of the wires are read from the kit's extraction
+rules, layers and vias included (``tools/hooks/estimates.tcl``). With one
+resistance and capacitance per length, taken from M5, the long trunks on M6 and
+M7 came out faster once routed than the short nets near the clock gates, and
+the routed register latencies ranged from 37 ps earlier to 5 ps later than
+estimated, leaf by leaf (run H3). With the rules that range was 4 ps earlier to
+11 ps later (run H4). The clock report described below compares the two
+stages.
+
+The routed design less the tree stage, at the slow corner (ps):
+
+===============  =======  =======  =======  =======
+group            S5 skew  S5 mean  H6 skew  H6 mean
+===============  =======  =======  =======  =======
+SRAM clock pins  +2.8     -14.8    -1.8     -4.7
+port registers   +18.7    -15.1    -2.2     -3.0
+other registers  +19.6    -12.8    +3.9     -1.2
+===============  =======  =======  =======  =======
 
 The two clocks are synchronous and their paths are single-cycle paths of
 ``core_clk``, so their registers must switch together. The ``ctl_clk`` tree has
@@ -292,19 +314,29 @@ hold repair under the shift constraints was tried first. At 200 MHz every path
 has setup to spare there, so it padded the ends that the at-speed repair had
 left short to protect setup, and the worst setup slack fell by 62 ps.
 
-``make clock-report`` writes ``build/rsq/reports/clock_6_cts.txt`` (or
-``CLOCK_STAGE=7_groute`` or ``8_route`` for a later stage). For each clock and
-corner it gives the register count, the least, mean and largest latency, the
-spread, the port registers with their largest distance from the mean and the
-number beyond 30 ps, and the SRAM clock pins' offsets from the mean.
+``make clock-report`` times the tree stage (``6_cts``, on the placement
+estimates) and the routed design (``8_route``, extracted) and writes
+``build/rsq/reports/clock_STAGE.txt`` for each. For each clock and corner it
+gives the register count, the least, mean and largest latency, the spread, the
+port registers with their largest distance from the mean and the number beyond
+30 ps, and the SRAM clock pins' offsets from the mean.
+``build/rsq/reports/clock_groups.txt`` then sets the two stages side by side
+for three groups (the SRAM clock pins, the port registers and the other
+registers): each group's mean latency, its spread and its offset from the mean
+of all registers of its clock. This is the table to read when the routed tree
+departs from the tree stage's.
 
 Routing
 -------
 
 Signals and clocks route on M2 to M7. M8 and M9 carry the power straps and the
-supply pins only.
+supply pins only. The clock nets above the leaves route on M6 and M7 alone. On
+M4 to M7, a stage of the tree whose net ran half on M4 and M5 came out 3 ps
+later against its estimate than one on M6 and M7 (run H2). The leaf nets reach
+the register pins and take the signal layers.
 
-The routed clock spreads wider than the tree builder's estimate. On the
+Before the tree stage's estimates came from the extraction rules, the routed
+clock spread wider than the tree builder's estimate. On the
 placement of the first setup repair the register latencies of ``core_clk``
 spread over 78 ps after the tree stage, 93 ps on the global routes and 98 ps
 once extracted, so the global routing stage repairs setup and then hold
@@ -378,14 +410,14 @@ T1). It then moves the clock pin of every port register more than 25 ps from the
 whose registers switch nearest the mean, and routes the two nets again. On the
 trial with separated tiers that took ``u_sw_rx_slice.a_close`` from 41.4 to
 about 10 ps after the mean. The three ``body_fill`` registers of the merge,
-39 to 41 ps late, have no earlier leaf under their gate and stay. The SRAMs
-are judged the same way (a leaf nearby, or the net one level up), but on that
-trial no choice brought one 5 ps nearer the mean. Where no move serves, the
-buffer that drives the pin (a port register's leaf driver, or an SRAM's own
-buffer) is sized instead, each size timed on the routed wires, whose
-parasitics it leaves valid. That brought the earliest SRAM from 39.4 ps before
-the mean to 7.3 ps. The SRAMs of banks 1 to 3 whose buffers hang on one long
-leaf net stay up to 40 ps late. It then repairs what is left: setup when the worst slack is within 5% of the period
+39 to 41 ps late, have no earlier leaf under their gate and stay. An SRAM
+more than 15 ps from the mean is judged the same way. Where no move serves,
+the leaf buffer that drives the pin is sized instead, each size timed on the
+routed wires, whose parasitics it leaves valid. Since the tree stage's estimate
+fits the routed tree, this step is a check: the stage summary counts the moves
+(``clock_moves``), and on run H6 it moved and sized nothing, where it had
+moved 17 pins and sized 9 buffers on the layout of run S5. It then repairs
+what is left: setup when the worst slack is within 5% of the period
 (48 ps), hold at any size, and either only when no more than 200 endpoints fail.
 A larger miss belongs to the RTL and the earlier stages, and the stage then
 passes the design through unchanged. Hold is judged with the reset pins timed
@@ -439,6 +471,8 @@ file                         contents
 ``STAGE_MODE.txt``           the worst paths of the mode and its slew,
                              capacitance and fanout violations
 ``clock_STAGE.txt``          the clock report above
+``clock_groups.txt``         the tree stage against the routed design, for the
+                             SRAM pins, the port registers and the others
 ``stage_times.txt``          the wall time of every stage run, as make saw it
 ===========================  ==================================================
 

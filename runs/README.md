@@ -34,6 +34,12 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | P8 | 3c4c66c + trial (RTL c5412fa) | placement with the writer's registers fenced, five draws (not kept) | -57.5 / -57.5 (other draws +5.3 to -73.2) | -2.33 | 125 | n/a | n/a | n/a | | |
 | R8 | 3c4c66c + trial (RTL c5412fa) | P8's default draw through trees, routing and the ECO (not kept) | -82.7 / -82.7 after the ECO, no setup repair | -9.67 | 409 | met | 4 | 0 | 126,635 | 69.88% |
 | R9 | 3c4c66c (RTL c5412fa) | `make eco` in a clone, 4 threads throughout | -26.9 before the ECO's repair, +5.3 after | 0.0 | 0 | +4.8 ps | 0 | 0 | 125,257 + taps + 46 macros | 69.59% |
+| H1 | 3c4c66c | clock report on the layout of S5, tree stage against routed | | | | | | | | |
+| H2 | 3c4c66c + trial | SRAMs on the tree, non-default rule on all levels above the leaves, to the ECO | -48.9 / -49.2 before the ECO, left alone | -0.19 | 17 | met | 8 | 0 | 126,690 | 69.88% |
+| H3 | 3c4c66c + trial | SRAMs on the tree, trunks on M6 and M7, M5 estimates, to the ECO | -8.6 before the ECO's repair, +5.7 after | | 0 | +3.3 ps | 0 | 0 | 124,258 | 69.49% |
+| H4 | 3c4c66c + trial | as H3 with the tree stage's estimates from the extraction rules | -3.2 before, +7.5 after | | 0 | +5.1 ps | 0 | 0 | 125,668 | 69.78% |
+| H5 | 3c4c66c + trial | as H4, tree built without the data paths | -20.8 before, +6.1 after | | 0 | +4.9 ps | 1 | 0 | 125,546 | 69.55% |
+| H6 | 9bfbf98 | as H5 with the tree bounded to 30 ps; `make final` | -33.0 before, +5.0 after | | 0 | +4.4 ps | 0 | 0 | 127,143 | 69.79% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -360,3 +366,59 @@ the ECO's repair and +5.3 ps after it, hold +4.8 ps, met in func, mbist and
 shift at both corners, 125,257 cells and utilization 69.59%. Sign-off was not
 run again, and the IR drop stands as measured in Q3, since the grid did not
 change.
+## H1 to H6: the routed clock tree against the tree stage's estimate
+
+H1 is `make clock-report` on the layout of S5, which now compares the tree
+stage (placement estimates) with the routed design (extracted) for three
+groups. The routed skew of `core_clk` was 19.6 ps wider than the tree stage's
+for the registers off the ports and 18.7 ps wider for the port registers,
+and the whole tree 13 to 15 ps earlier. Each SRAM hung on a copy of a leaf
+buffer after the tree, and the trim moved some of those buffers up to trunk
+nets 100 um away, so the SRAMs lay 20 ps either side of the mean at the tree
+stage and the register spread grew from the tree builder's 30.5 ps to 44.0 ps.
+Stage by stage, the routed wire and cell delays differed from the estimate by
+about 1 ps, but nets behind the clock gates in the hold-queue table ran
+through dense signal wiring and came out up to 6.5 ps later per stage. One
+of them (186 um) carried 12.9 fF of coupling capacitance, against 2.0 fF on
+an ungated trunk net of 191 um.
+
+H2 kept the SRAM pins on the clock. The tree builder gave them offsets of
+-5.7 to +13.7 ps at once, and the register spread at the tree stage fell to
+30.4 ps. The non-default rule of double spacing on every level above the
+leaves evened out the coupling (its spread fell from 0.031 to 0.013 fF/um)
+but not the routed spread, which still grew by 16 to 23 ps. It also pushed
+signal wires down: an SRAM read net had 10.1 kohm against 4.9 in S5, setup
+stood at -48.9 ps, just past the ECO's reach, and the run was dropped. Sorted
+by the share of their wire on M2 to M5, stages with half of it there came out
+3.0 ps later against their estimate than those on M6 and M7, so H3 routed the
+trunks on M6 and M7 alone, without the rule. The spread then grew more (21 to
+35 ps): the long trunks on M6 and M7 were faster than their M5 estimate and
+the short nets near the gates slower, and the routed leaf latencies ranged
+from 37 ps earlier to 5 ps later than estimated.
+
+Timing the tree of H3 with the extraction rules read gave leaf latencies
+within -6.7 and +14.9 ps of the routed ones, against -36.6 and +4.7 ps for the
+M5 estimate. H4 built the tree on those estimates. The groups then stayed
+within 5 ps of the tree stage, but the tree builder had clocked the SRAMs of
+banks 0 and 1 early for timing, and two of them ended 15.9 and 19.2 ps before
+the mean. H5 built the tree without the data paths (one SRAM 17.5 ps late),
+and H6 bounded it to 30 ps:
+
+| slow corner, ps | S5 tree | S5 routed | H6 tree | H6 routed |
+|---|---|---|---|---|
+| SRAM pins: mean, skew | 376.1, 39.4 | 361.3, 42.2 | 370.8, 18.7 | 366.1, 16.9 |
+| port registers: mean, skew | 377.6, 39.8 | 362.5, 58.5 | 364.5, 25.0 | 361.5, 22.8 |
+| other registers: mean, skew | 373.3, 44.0 | 360.5, 63.6 | 365.0, 34.2 | 363.8, 38.1 |
+| port registers, largest offset from the mean | 30.9 | 43.6 | 13.8 | 11.8 |
+| SRAM pins, offsets from the mean | -19.9 to +19.4 | -20.0 to +22.2 | -3.4 to +15.3 | -5.2 to +11.7 |
+| ECO: clock pins moved, leaf buffers sized | | 17, 9 | | 0, 0 |
+
+At the fast corner the H6 skews moved by +1.2 (SRAMs), +1.2 (ports) and
++5.0 ps (others). The ECO of H6 found setup at -33.0 ps at 14 endpoints and
+hold at -0.9 ps at one, and ended at +5.0 and +4.4 ps in func, mbist and shift,
+with router DRC 0 and no overflowed gcell edge. The H6 layout came from the
+scripts of 9bfbf98 before its comment edits; 9bfbf98 itself, run again from
+the floorplan in a second build folder, gave the same routed DEF and the same
+ECO figures. Synthesis was not run again, and no CI rehearsal was made. Paths
+through the SRAMs rest on their typical-only views and are estimates.
+
