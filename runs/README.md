@@ -419,6 +419,10 @@ hold at -0.9 ps at one, and ended at +5.0 and +4.4 ps in func, mbist and shift,
 with router DRC 0 and no overflowed gcell edge. The H6 layout came from the
 scripts of 9bfbf98 before its comment edits; 9bfbf98 itself, run again from
 the floorplan in a second build folder, gave the same routed DEF and the same
-ECO figures. Synthesis was not run again, and no CI rehearsal was made. Paths
-through the SRAMs rest on their typical-only views and are estimates.
+ECO figures. Synthesis was not run again, and no CI rehearsal was made. After
+`make final`, `signoff run --only clocks,slack` on the H6 layout passed slack
+(66 of 66 items, 958 s). The clocks check did not finish: the run was stopped
+after 50 minutes, in the timing audits, so clock-pin slew and port-register
+skew at sign-off remain unchecked for this layout. Paths through the SRAMs rest
+on their typical-only views and are estimates.
 
