@@ -133,8 +133,13 @@ set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_
 # tolerance; at 30 it left 33 ps and the routed SRAMs lay within 12 ps (run H6).
 set clock_max_skew 30
 
-# Buffer that the ECO puts between a port and its logic where repair left none
-set port_buffer BUFx4_ASAP7_75t_L
+# Buffer between each port and its logic, placed this far inside the core
+# from its pin (um). Repair keeps its hands off these, so they are given the
+# size and Vt that repair chose for the tightest ports when it could: a
+# BUFx4 in LVT left tm_ready 17 ps short into the merge's output clock gate,
+# whose clock arrives 200 ps ahead of the registers' mean.
+set port_buffer BUFx6f_ASAP7_75t_SL
+set port_buffer_inset 2.0
 
 # Timing repair (ps)
 set hold_margin 5
@@ -304,6 +309,41 @@ proc port_registers {} {
         }
     }
     return $found
+}
+
+# Ports that a clock is defined on
+proc clock_ports {} {
+    set ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend ports [get_full_name $source]
+        }
+    }
+    return $ports
+}
+
+# Every signal port must meet a buffer before any logic, and the stage
+# fails where a repair has taken one out
+proc check_port_buffers {} {
+    set clock_ports [clock_ports]
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+                || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set facing [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+            if {$facing && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                lappend bare [$bterm getName]
+                break
+            }
+        }
+    }
+    if {[llength $bare]} {
+        error "[llength $bare] ports meet logic with no buffer: [lrange $bare 0 9]"
+    }
 }
 
 proc mean {values} {

@@ -113,94 +113,8 @@ proc arrival_at {pin_name} {
 # pins moved (runs S5 and T1).
 remove_fillers
 
-# Ports. Each port that switches must meet a buffer of its own before any
-# logic: an input's net may drive buffers only, and an output's net must be
-# driven by one. Repair left buffers on most ports, but on a routed trial
-# 504 met logic directly. Each of those gets a buffer beside its pin, and only
-# their nets are routed again.
-proc port_side_location {bterm} {
-    global dbu
-    set core [[ord::get_db_block] getCoreArea]
-    set box [$bterm getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
-    set inset [expr {2 * $dbu}]
-    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
-    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
-    return [list $x $y]
-}
-
-proc is_buffer {inst} {
-    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc buffer_bare_ports {} {
-    global port_buffer
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $port_buffer]
-    set added {}
-    set count 0
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
-            continue
-        }
-        set loads {}
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {[$bterm getIoType] eq "INPUT"} {
-            set bare 0
-            foreach iterm $loads {
-                if {![is_buffer [$iterm getInst]]} {
-                    set bare 1
-                }
-            }
-        } else {
-            set bare [expr {$driver ne "NULL" && ![is_buffer [$driver getInst]]}]
-        }
-        if {!$bare} {
-            continue
-        }
-        set name [$bterm getName]
-        set buffer [odb::dbInst_create $block $master port_buffer_$count]
-        set inner [odb::dbNet_create $block port_net_$count]
-        incr count
-        $buffer setLocation {*}[port_side_location $bterm]
-        $buffer setPlacementStatus PLACED
-        if {[$bterm getIoType] eq "INPUT"} {
-            # the buffer takes the port's net and drives every load
-            foreach iterm $loads {
-                $iterm disconnect
-                $iterm connect $inner
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $inner
-        } else {
-            # The port keeps its net, which bears its name; the driver and any
-            # other loads move to the buffer's input. Moving the port instead
-            # left a net of the port's name on the driver's side, which the
-            # written netlist joins to the port: every such buffer then stood
-            # in a loop, with two drivers on the port.
-            $driver disconnect
-            $driver connect $inner
-            foreach iterm $loads {
-                $iterm disconnect
-                $iterm connect $inner
-            }
-            [$buffer findITerm A] connect $inner
-            [$buffer findITerm Y] connect $net
-        }
-        lappend added $name
-    }
-    connect_supplies
-    return $added
-}
+# Ports. Placement gives each signal port a buffer beside its pin.
+check_port_buffers
 
 # Slew. Sign-off reads slews on the routed wires a little higher than the
 # flow does: on run S1 three pins stood at up to 340 ps against the 320 ps
@@ -208,10 +122,8 @@ proc buffer_bare_ports {} {
 # limit in hand on the routed design.
 global_route -start_incremental
 set before [cell_states]
-set buffered [buffer_bare_ports]
-lappend notes "[llength $buffered] ports met logic with no buffer and got one: [lrange $buffered 0 9][expr {[llength $buffered] > 10 ? { ...} : {}}]"
 repair_design -slew_margin $eco_slew_margin
-lappend notes "rerouted [legalize_and_reroute $before] nets for the port buffers and design repair"
+lappend notes "rerouted [legalize_and_reroute $before] nets for design repair"
 set changed 1
 
 global_route -start_incremental

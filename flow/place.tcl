@@ -17,8 +17,87 @@ set_placement_padding -masters [get_lib_cells ICG*] -left 4 -right 4
 global_placement -density $place_density
 source flow/scan_stitch.tcl
 
-# Timing-driven placement of the stitched netlist
+# Port buffers. Every signal port meets a buffer of its own beside its pin
+# before any logic, so that placement, the trees and every repair time the
+# ports as they will stand. The pins are final once the scan pins have moved
+# to their chains' ends. An input's buffer takes the port's net and drives
+# every load; an output keeps the net of its name, which the buffer drives.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set inset [expr {round($port_buffer_inset * $dbu)}]
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set clock_ports [clock_ports]
+set port_buffers {}
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+            || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    if {($input && ![llength $loads]) || (!$input && $driver eq "NULL")} {
+        continue
+    }
+    set index [llength $port_buffers]
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$index]
+    set inner [odb::dbNet_create $block port_net_$index]
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}] \
+        [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
+    $buffer setPlacementStatus PLACED
+    if {$input} {
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $driver disconnect
+        $driver connect $inner
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    lappend port_buffers $buffer
+    lappend port_nets $net
+}
+connect_supplies
+puts "port buffers: [llength $port_buffers]"
+
+# The buffers are legalized where they stand and held there through the
+# timing-driven placement. Repair may not touch them or the port's own net:
+# set free, it took 220 of them out or into rebuilt logic, and hold repair
+# put delay cells between pin and buffer.
+detailed_placement
+foreach buffer $port_buffers {
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch true
+}
+foreach net $port_nets {
+    $net setDoNotTouch true
+}
+
+# Timing-driven placement of the stitched netlist; the port buffers may then
+# move a little in legalization
 global_placement -timing_driven -incremental -density $place_density
+foreach buffer $port_buffers {
+    $buffer setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout; this also builds the scan_en and reset trees
@@ -34,6 +113,7 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name [stage_log place_check.txt]
+check_port_buffers
 
 # Placed timing in each at-speed mode, clocks still ideal. Each mode's SDC
 # is read over the one before; they differ only in case analysis, which each

@@ -54,6 +54,7 @@ if {[file exists $drc]} {
 }
 set antennas [check_antennas -report_file [stage_log 8_route_antennas.rpt]]
 
+check_port_buffers
 connect_supplies
 write_db $out/8_route.odb
 write_def $out/8_route.def
