@@ -30,6 +30,12 @@ foreach layers [array names groute_adjustment] {
 # nothing repaired setup against them.
 global_route -allow_congestion
 estimate_parasitics -global_routing
+
+# Slew against the routes, with the share of each limit that the ECO keeps in
+# hand. Left to the ECO, 101 nets from the port buffers and the hold cells
+# behind them broke that margin, and the ECO's buffers then cost 50 ps of
+# setup on the stream inputs.
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement
