@@ -89,15 +89,19 @@ proc legalize_and_reroute {before {nets {}}} {
     return [dict size $touched]
 }
 
-# Only the ends that miss are mended. With the margin of the earlier
+# Only the ends under the floor are mended. With the margin of the earlier
 # stages, every end within 5 ps got a delay cell as well: 5,168 cells and
-# 10,258 nets routed again for one end that missed by 3.4 ps.
+# 10,258 nets routed again for one end that missed by 3.4 ps. Sign-off read
+# hold 2.4 ps below the flow on the layout of run S5 (+2.4 against +4.8 ps),
+# so the floor stands a little above that.
+set eco_hold_floor 3.0
+
 proc mend_hold {} {
-    global hold_cells eco_hold_options
+    global hold_cells eco_hold_options eco_hold_floor
     unset_dont_use [get_lib_cells $hold_cells]
     set eco_hold_options {}
     tool_hook eco
-    repair_timing -hold -hold_margin 0 {*}$eco_hold_options
+    repair_timing -hold -hold_margin $eco_hold_floor {*}$eco_hold_options
 }
 
 proc arrival_at {pin_name} {
@@ -323,7 +327,7 @@ set hold_before [worst_slack -min]
 set setup_failing [sta::endpoint_violation_count max]
 set hold_failing [sta::endpoint_violation_count min]
 set repair_setup [expr {$setup_before < 0 && $setup_before >= $eco_setup_reach && $setup_failing <= $eco_endpoints}]
-set repair_hold [expr {$hold_before < 0 && $hold_failing <= $eco_endpoints}]
+set repair_hold [expr {$hold_before < $eco_hold_floor && $hold_failing <= $eco_endpoints}]
 lappend notes [format "before repair: setup %.1f ps at %d endpoints, hold %.1f ps at %d endpoints" \
     $setup_before $setup_failing $hold_before $hold_failing]
 if {$repair_setup || $repair_hold} {
@@ -356,7 +360,7 @@ read_sdc $mode_sdc(shift)
 set shift_hold [worst_slack -min]
 set shift_failing [sta::endpoint_violation_count min]
 lappend notes [format "shift mode: hold %.1f ps at %d endpoints" $shift_hold $shift_failing]
-set repair_shift [expr {$shift_hold < 0 && $shift_failing <= $eco_endpoints}]
+set repair_shift [expr {$shift_hold < $eco_hold_floor && $shift_failing <= $eco_endpoints}]
 if {$repair_shift} {
     set before [cell_states]
     global_route -start_incremental
