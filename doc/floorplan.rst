@@ -237,6 +237,25 @@ resets), detailed placement and a timing-driven pass of the detailed placer. The
 clocks are still ideal. The setup slack of the func and mbist modes, with
 5% derates and 30 ps of uncertainty, goes to ``build/rsq/reports/place_timing.txt``.
 
+Every signal port gets a buffer of its own beside its pin, 2 um inside the
+core, once the scan chains are stitched and the scan pins have moved to their
+chains' ends (2,159 buffers). An input's buffer takes the port's net and drives
+all its loads. An output keeps the net that bears its name, which the buffer
+drives, and the old driver moves to a new inner net. The buffers are legalized
+where they stand, held there through the timing-driven placement, and kept
+from repair together with the ports' own nets. Left free, repair took 220 of
+them out or into rebuilt logic, and hold repair put delay cells between pin
+and buffer (run T3). Since repair cannot size them, they are ``BUFx6f`` in
+SLVT, the size and Vt that repair had chosen for the tightest port on run S5.
+A ``BUFx4`` in LVT left ``tm_ready`` 17 ps short into the merge's output clock
+gate, whose clock arrives 200 ps ahead of the register mean (run T3). The
+clock ports are left to the tree builder. Placement, routing and the ECO fail
+on any signal port that meets logic with no buffer.
+
+Placed setup varies by about 55 ps from one draw of the placement to the next
+(run P7), and the worst group changes with the draw. On run I1 it stands at
+-12.3 ps in func and -17.5 ps in mbist, against the target of -48 ps.
+
 Clock trees
 -----------
 
@@ -361,7 +380,12 @@ gained nothing. What is left lies on M2 and M3 where the channels of banks 2
 and 6 open into the spine, and in the spine beside bank 3, where hold cells
 make up a quarter of the cells. The stage writes the overflow (gcell edges over
 capacity) and the slack in each mode to the reports, and detailed routing
-refuses to start while any overflow is left.
+refuses to start with more than 20 such edges.
+
+Against the global routes the stage first repairs slew with a fifth of each
+limit in hand, the ECO's margin. Left to the ECO, 101 nets from the port
+buffers and the hold cells behind them broke that margin, and the buffers it
+added cost the stream inputs 50 ps of setup (run T3).
 
 Each tier of macros sits on the one below it in both halves (at y = 44.16 and
 171.84 um on the current outline). The lowest pin of every macro,
@@ -390,59 +414,43 @@ filled with that implant. Decap cells are left out because, placed after
 routing, they can break spacing to the wires.
 
 ``flow/eco.tcl`` (stage ``10_eco``) reads the filled database and its SPEF
-and takes out the fill. It first gives each port that switches a buffer of its
-own where repair left none: an input whose net reaches any cell other than a
-buffer gets a ``BUFx4`` that takes over all its loads, and an output driven by
-any other cell gets one between that cell and the pin. The output's port stays
-on the net that bears its name, which the buffer drives, and the old driver and
-any other loads move to a new inner net; moving the port to a new net instead
-left two nets of one name, which the written netlist joined into a loop with
-two drivers at every such port (run S2). Each stands beside its
-pin, 2 um inside the core, and legalization finds it the nearest free sites.
-Design repair then keeps a fifth of each slew limit in hand on the routed
-wires, since sign-off read slews up to 340 ps where the flow read none over the
-320 ps limit (run S1). Both are legalized with every other cell locked, and
-the nets of the new and changed cells are routed again (runs R5 and R6: 1,372
-ports and 4 nets, 2,753 nets routed again). Port buffers put in at placement instead
-changed the placement and the trees and left the routed design far worse (run
-T1). It then moves the clock pin of every port register more than 25 ps from the
-``core_clk`` mean to the leaf net within 30 um, under the same clock gate,
-whose registers switch nearest the mean, and routes the two nets again. On the
-trial with separated tiers that took ``u_sw_rx_slice.a_close`` from 41.4 to
-about 10 ps after the mean. The three ``body_fill`` registers of the merge,
-39 to 41 ps late, have no earlier leaf under their gate and stay. An SRAM
-more than 15 ps from the mean is judged the same way. Where no move serves,
-the leaf buffer that drives the pin is sized instead, each size timed on the
-routed wires, whose parasitics it leaves valid. Since the tree stage's estimate
-fits the routed tree, this step is a check: the stage summary counts the moves
-(``clock_moves``), and on run H6 it moved and sized nothing, where it had
-moved 17 pins and sized 9 buffers on the layout of run S5. It then repairs
-what is left: setup when the worst slack is within 5% of the period
-(48 ps), hold at any size, and either only when no more than 200 endpoints fail.
-A larger miss belongs to the RTL and the earlier stages, and the stage then
-passes the design through unchanged. Hold is judged with the reset pins timed
-as inputs, as in the repairs before, and only the ends that miss are mended,
-to 2 ps. With the 5 ps margin of the earlier stages every end within 5 ps got
-a delay cell too, 5,168 cells for a single end that missed by 3.4 ps. When it
-repairs, it takes out the fill,
-repairs under an incremental global route, and legalizes with every cell that
-kept its place and size locked, so that only new and resized cells move. It
-then removes the wires of every net on a new, resized or moved cell, routes
-those nets again and fills again.
+and takes out the fill. It first checks that every signal port still meets
+its port buffer before any logic, and fails otherwise. Design repair then
+keeps a fifth of each slew limit in hand on the routed wires, since sign-off
+read slews up to 340 ps where the flow read none over the 320 ps limit (run
+S1). The global routing stage keeps the same margin, so here it mends only
+the few nets that detailed routing made longer (6 nets on run I1).
 
-Last, before the fill, the ECO reads each gate that a reset pin reaches through
-buffers and inverters. Synthesis mapped the scan bypass of ``u_core_reset``
-(``scan_mode ? pin : stage[1]``) together with the logic behind it into one
-``OA222`` that keeps the consensus term of the mux, ``(~pin | ~stage[1])``
-beside ``(~scan_mode | ~pin) & (scan_mode | ~stage[1])``. The term changes no
-value, but with ``scan_mode`` held low the pin still reached the 2,757
-registers behind the gate, and sign-off's crossings check took each for a raw
-reset crossing (run S4). The stage evaluates each such gate's Liberty function
-over the signals that its inputs come from through buffers and inverters, and
-moves a pin on the reset to the net of another input only where the gate's
-truth table stays the same; here the term's reset pin joins the ``scan_mode``
-net of the mux's other term, which repeats that term. The netlist's function
-is unchanged, and only the two nets are routed again (run Q2: one pin moved).
+It then moves the clock pin of every port register more than 25 ps from the
+``core_clk`` mean to the leaf net within 30 um, under the same clock gate,
+whose registers switch nearest the mean, and routes the two nets again. An
+SRAM more than 15 ps from the mean is judged the same way. Where no move
+serves, the leaf buffer that drives the pin is sized instead, each size timed
+on the routed wires, whose parasitics it leaves valid. Since the tree stage's
+estimate fits the routed tree, this step is a check: the stage summary counts
+the moves (``clock_moves``), and on runs H6 and I1 it moved and sized nothing,
+where it had moved 17 pins and sized 9 buffers on the layout of run S5.
+
+It then repairs what is left: setup when the worst slack is within 5% of the
+period (48 ps), hold at any size, and either only when no more than 200
+endpoints fail. A larger miss belongs to the RTL and the earlier stages, and
+the stage then passes the design through unchanged. Hold is judged with the
+reset pins timed as inputs, as in the repairs before. Only the ends under 3 ps
+are mended, to 5 ps, since sign-off read hold 2.4 ps below the flow on the
+layout of run S5. With the 5 ps margin of the earlier stages every end within
+5 ps got a delay cell too, 5,168 cells for a single end that missed by 3.4 ps.
+When it repairs, it takes out the fill, repairs under an incremental global
+route, and legalizes with every cell that kept its place and size locked, so
+that only new and resized cells move. It then removes the wires of every net
+on a new, resized or moved cell, routes those nets again and fills again.
+
+The ECO used to give each bare port its buffer on the routed design (1,613
+ports on run S5), and to rewire the gates behind a reset pin where synthesis
+had merged the scan bypass of ``u_core_reset`` with the logic behind it and
+kept a consensus term that repeats the pin (run S4: 2,757 registers past the
+synchronizer in sign-off's crossings check). Both are now built before the
+layout: the port buffers at placement, and the bypass from kit cells in the
+RTL, which synthesis keeps whole.
 
 ``make final`` writes the hand-off views of the last stage to ``build/rsq``:
 ``final.odb`` and ``final.def``, ``final.v`` (no supply pins, taps or fill),

@@ -40,6 +40,11 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | H4 | 3c4c66c + trial | as H3 with the tree stage's estimates from the extraction rules | -3.2 before, +7.5 after | | 0 | +5.1 ps | 0 | 0 | 125,668 | 69.78% |
 | H5 | 3c4c66c + trial | as H4, tree built without the data paths | -20.8 before, +6.1 after | | 0 | +4.9 ps | 1 | 0 | 125,546 | 69.55% |
 | H6 | 9bfbf98 | as H5 with the tree bounded to 30 ps; `make final` | -33.0 before, +5.0 after | | 0 | +4.4 ps | 0 | 0 | 127,143 | 69.79% |
+| U1 | 925cde1 | reset bypass from kit cells, `make final` | -13.3 before the ECO's repair, +5.2 after | | 0 | -0.1 ps (1) | | 0 | | |
+| Q4 | 925cde1 | sign-off crossings, structure, equiv on U1 | | | | | | | | |
+| T2 | 925cde1 + trial | port buffers (BUFx4) at placement, old clock trees, to the ECO (not kept) | -37.6 / -37.6 placed; -33.6 after the ECO | -0.05 | 3 | met | | 0 | | |
+| T3 | 925cde1 + trials | T2 on the clock trees of a616dfb, with BUFx4 and then BUFx6f port buffers, to the ECO (not kept) | -16.7, then -73.0 after the ECO | | 4, then 9 | met | | 0 | | |
+| I1 | 36593f1 without the hold floor | T3 with the port nets kept from repair and slew repaired at global route, to the ECO | -12.3 / -17.5 placed; +11.5 routed | 0.0 | 0 | +1.4 ps, +3.3 with 32c2438 | 5 | 0 | 123,654 + taps + 46 macros | 69.70% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -426,3 +431,89 @@ after 50 minutes, in the timing audits, so clock-pin slew and port-register
 skew at sign-off remain unchecked for this layout. Paths through the SRAMs rest
 on their typical-only views and are estimates.
 
+## U1 and Q4: the reset bypass as kit cells (925cde1)
+
+Run S4's crossings check failed on 2,757 registers behind `core_rst_n`.
+Synthesis had mapped the scan bypass of `rsq_reset_sync`
+(`scan_mode ? rst_pin_n : stage[1]`) together with the logic behind it and
+kept a consensus term that repeats the pin, so with `scan_mode` held low the
+raw pin still reached every register behind the synchronizer. Until now the
+ECO mended that by moving gate inputs off the repeated term, read from their
+Liberty functions (99a67f0), which is a functional edit of a routed netlist.
+
+The bypass is now an `INVx2` and an `AO22x1` of the kit, instanced in the
+synchronizer as the clock gate is, so synthesis keeps it whole, and the ECO's
+reset-term step is gone. Lint and the 12 bench runs pass, as do sign-off's
+lock, design and bench checks. Synthesis gives 86,908 cells (87,233 at the
+freeze). `make final` on 925cde1 (U1) and then `signoff run --only
+crossings,structure,equiv` on its final netlist (Q4): crossings, structure and
+equiv pass, with no reset-term step in the ECO. Repair resized the core
+bypass to an `AO22x2` in SLVT, which keeps it one cell. U1's ECO ended at hold
+-0.1 ps at one endpoint, a draw of the layout that was not kept, since the
+clock and port-buffer changes followed.
+
+## T2 and T3: port buffers at placement (trials, not kept)
+
+T2 is the flow of 925cde1 with a buffer on every signal port after scan
+stitching, beside its pin and 2 um inside the core, held in place through the
+timing-driven placement, and the ECO's port-buffer step turned into a check.
+Left free for repair, 220 of the 2,161 buffers were gone after placement,
+taken out or folded into rebuilt logic, and the new check stopped the stage.
+Kept from repair, they gave placed setup -37.6 ps. After routing with the old
+trees the ECO moved 52 clock pins of port registers, 25 to 40 ps late, and
+ended at -33.6 ps on 3 endpoints.
+
+T3 is T2 on the clock trees of a616dfb, in two runs. With `BUFx4` buffers in
+LVT the ECO moved 2 SRAM clock pins and ended at -16.7 ps, worst from
+`tm_ready` into the merge's output clock gate:
+
+```
+  620.0 1109.3 ^ input external delay
+   28.7 1140.5 ^ port_buffer_2094/Y (BUFx4_ASAP7_75t_L)
+   21.0 1161.5 ^ _094531_/Y (OR2x6_ASAP7_75t_SL)
+  289.3 1241.3   clock network delay (propagated)      at the clock gate
+  -65.9 1145.5   library setup time
+  -16.7   slack (VIOLATED)
+```
+
+The gate's clock arrives 200 ps ahead of the register mean (175 ps on S5,
+where repair had sized the ECO's buffer on this port to a `BUFx6f` in SLVT,
+17.2 ps). Since repair may not size a port buffer, they became `BUFx6f` in
+SLVT. The second run placed at -25.4 ps (func) and -27.3 ps (mbist) and
+routed at -23.0 ps, but the ECO's design repair then found 101 nets over its
+slew margin, from port buffers to registers up to 100 um away and from the
+delay cells behind them, and its buffers took setup to -73.0 ps on 9 stream
+inputs, beyond its reach. Hold repair had also put a delay cell on the port's
+own net, between pin and buffer. Both runs also put buffers on the two clock
+ports, which the tree builder should drive.
+
+## I1: port buffers, clock trees and the reset bypass together
+
+The flow of 36593f1 (a616dfb's trees, the port buffers of 890fb5c and the
+slew repair at global route of 36593f1) from synthesis, at 4 threads for
+every stage. The ports' own nets are kept from repair, and the clock ports
+get no buffer.
+
+| figure | S5 | I1 |
+|---|---|---|
+| placed setup, func / mbist | -62.2 / -60.6 ps (C7) | -12.3 / -17.5 ps |
+| port buffers | 1,613, in the ECO | 2,159, at placement |
+| detailed route, setup / hold | -26.9 ps / met | met / met |
+| gcell edges over the reserve, router DRC | 0, 0 | 5, 0 |
+| ECO clock pins moved, clock buffers sized | 17, 9 | 0, 0 |
+| ECO setup, hold | +5.3, +4.8 ps | +11.5, +1.4 ps |
+| utilization | 69.59% | 69.70% |
+
+Clock groups, tree stage against routed, slow corner (ps):
+
+| group | tree insertion | tree skew | routed insertion | routed skew |
+|---|---|---|---|---|
+| SRAM clock pins (46) | 383.7 | 18.7 | 384.0 | 21.5 |
+| port registers (3,126) | 382.9 | 29.4 | 385.7 | 35.3 |
+| other registers (23,036) | 380.1 | 32.2 | 382.3 | 38.1 |
+
+With nothing to repair, the ECO left hold at +1.4 ps, which sign-off read
+2.4 ps lower on S5. With the 3 ps floor of 32c2438 it mended the ends under it
+(8 nets routed again), to +3.3 ps with setup unchanged. `make check-floorplan`
+passed on I1. I1 ran detailed routing and the ECO on 4 threads, where the flow
+pins 6, so its routed figures are not those of a clean build.
