@@ -45,7 +45,8 @@ Each domain has its own reset pin (``core_rst_n``, ``ctl_rst_n``), asserted
 asynchronously and released through a two-stage synchronizer (``rsq_reset_sync``).
 Every other flop uses the synchronized reset synchronously, because ASAP7's scan
 flops have no asynchronous reset. In scan mode the synchronizer passes the pin
-straight through. The reset synchronizers are the only flops left out of the scan
+straight through, by a bypass built from kit cells so that synthesis keeps it
+apart from the logic behind it. The reset synchronizers are the only flops left out of the scan
 chains.
 
 The port readies do not hang on that reset tree. A stream input's ready is the AND
@@ -581,7 +582,11 @@ with 14,256.8 um2 of area, which with the macros at 62% and 1.6:1 gives the
 frozen outline: a core of 341.388 x 213.300 um (6,322 sites by 790 rows) in a
 die of 345.708 x 217.620 um. The floorplan no longer follows the netlist's area.
 From the freeze on, an RTL change needs a reason from a report, a review or a
-failing test, written in its commit and in the run records.
+failing test, written in its commit and in the run records. One change has
+been made since (925cde1): the scan bypass of the reset synchronizer is built
+from kit cells, an ``INVx2`` and an ``AO22x1``, because sign-off's crossings
+check found the raw reset pin past the synchronizer in run S4, where synthesis
+had merged the bypass with the logic behind it. The outline stays frozen.
 
 Arrangement
 ~~~~~~~~~~~
