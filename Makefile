@@ -153,10 +153,13 @@ ci-route:
 
 ci-equivalence: equivalence
 
-# Setup slack after placement in every mode. A miss fails unless
-# signoff/pending lists it under placed_slack_MODE.
+# Setup slack after placement in every mode, clocks still ideal. A slack
+# below the placement target of -48 ps (5% of the period) fails unless
+# signoff/pending lists it under placed_slack_MODE; the trees, the repair at
+# global route and the ECO close the rest.
 SLACK := $(BUILD)/slack
 SLACK_MODES := func mbist shift
+PLACED_SLACK_TARGET := -48
 
 .PHONY: placed-slack
 placed-slack: $(BUILD)/5_place.odb
@@ -168,14 +171,14 @@ placed-slack: $(BUILD)/5_place.odb
 	    slack=$$(sed -n 's/^placed setup slack \([-0-9.]*\) ps.*/\1/p' $(SLACK)/$$mode.log); \
 	    if [ -z "$$slack" ]; then \
 	        echo "$$mode: no slack in $(SLACK)/$$mode.log"; status=1; \
-	    elif awk "BEGIN { exit !($$slack < 0) }"; then \
+	    elif awk "BEGIN { exit !($$slack < $(PLACED_SLACK_TARGET)) }"; then \
 	        if grep -q "^placed_slack_$$mode[[:space:]]" signoff/pending 2>/dev/null; then \
-	            echo "$$mode: setup slack $$slack ps, listed in signoff/pending"; \
+	            echo "$$mode: setup slack $$slack ps, beyond the $(PLACED_SLACK_TARGET) ps target, listed in signoff/pending"; \
 	        else \
-	            echo "$$mode: setup slack $$slack ps, not listed in signoff/pending"; status=1; \
+	            echo "$$mode: setup slack $$slack ps, beyond the $(PLACED_SLACK_TARGET) ps target, not listed in signoff/pending"; status=1; \
 	        fi; \
 	    else \
-	        echo "$$mode: setup slack $$slack ps"; \
+	        echo "$$mode: setup slack $$slack ps, target $(PLACED_SLACK_TARGET) ps"; \
 	    fi; \
 	done; \
 	exit $$status
