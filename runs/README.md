@@ -45,6 +45,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | T2 | 925cde1 + trial | port buffers (BUFx4) at placement, old clock trees, to the ECO (not kept) | -37.6 / -37.6 placed; -33.6 after the ECO | -0.05 | 3 | met | | 0 | | |
 | T3 | 925cde1 + trials | T2 on the clock trees of a616dfb, with BUFx4 and then BUFx6f port buffers, to the ECO (not kept) | -16.7, then -73.0 after the ECO | | 4, then 9 | met | | 0 | | |
 | I1 | 36593f1 without the hold floor | T3 with the port nets kept from repair and slew repaired at global route, to the ECO | -12.3 / -17.5 placed; +11.5 routed | 0.0 | 0 | +1.4 ps, +3.3 with 32c2438 | 5 | 0 | 123,654 + taps + 46 macros | 69.70% |
+| S7 | 5dbd4a8 (RTL 925cde1) | whole sign-off, SIGNOFF PASS (28 passed, 6 n/a), own checks 6 of 6 | +12.1 (sign-off) | | 0 | +2.3 ps | 5 (listed) | 0 (drc passed) | 123,654 + taps + 46 macros | 69.70% |
 | C9 | 5dbd4a8 | CI rehearsal, clean clone, empty HOME | 7 of 9 steps, 21.0 min; placed -12.3 / -17.5 and 5 overflowed edges, neither listed | | | met | 5 | 0 | | |
 | C10 | cc05e73 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 20.1 min; placed held to -48 ps, overflow listed, routed met | | | met | 5 | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
@@ -533,4 +534,35 @@ one track, which detailed routing had cleared with no violation. The placed
 step now holds setup to the target (a run with `PLACED_SLACK_TARGET=-10` on
 I1's layout failed both modes), and the overflow stands in
 `signoff/pending`. C10 on cc05e73 then passed 9 of 9 steps in 20.1 minutes.
+
+## S7: the whole sign-off of 5dbd4a8, SIGNOFF PASS
+
+`make signoff RECORD=1 SIGNOFF_JOBS=6` in a clean clone of 5dbd4a8, started
+beside CI rehearsal C9: 120 minutes in all. Its routed and final DEF equal
+I1's byte for byte, though I1 routed on 4 threads and S7 on 6. Sign-off passed
+28 checks (lock, size, structure, bench, design, crossings, coverage, equiv,
+grid, lvs, placement, gatesim, rtl, parasitics, electrical, slack, corners,
+macros, power, ir, drc, mutants, routing, exceptions, clocks, constrained,
+sdc, goals); frozen, rebuilt, antenna, levels, faults and record had nothing to
+judge, the last because the run wrote its figures to `runs/signoff.csv`. The
+func and mbist timing audits ended within 23 minutes and shift's after 113.
+
+| figure | S5 (319fc83) | S7 (5dbd4a8) |
+|---|---|---|
+| setup, hold | +9.2, +2.4 ps | +12.1, +2.3 ps |
+| port register skew, core_clk SS | 22.7 ps | 29.1 ps (limit 47.6) |
+| clock slew at typical | | 35.5 ps (limit 60) |
+| IR drop, VDD / VSS | 1.97% / 2.04% | 1.97% / 2.04% |
+| power, workload at TT | 251.1 mW | 251.4 mW |
+| crossings | 8 of 8 | 8 of 8 |
+| electrical | pass, with the ECO's 1,613 port buffers | pass, with 2,159 port buffers from placement |
+| cells (sign-off's count) | 87,041 | 86,698 |
+| utilization | 69.59% | 69.70% |
+
+The project's own checks then passed 6 of 6 on the final netlist and DEF:
+X-state after reset on the RTL and the netlist, SLVT 16.8%, scan shift through
+all 16 chains, chains within 0.06% with 2 lockup latches, utilization 69.70%,
+floorplan and scan settings. `make checks-selftest` passed its 30 bad inputs
+on the same layout. Paths through the SRAMs rest on their typical-only views,
+and power and IR drop on the assumed SRAM power, so those are estimates.
 
