@@ -544,8 +544,10 @@ I1's byte for byte, though I1 routed on 4 threads and S7 on 6. Sign-off passed
 grid, lvs, placement, gatesim, rtl, parasitics, electrical, slack, corners,
 macros, power, ir, drc, mutants, routing, exceptions, clocks, constrained,
 sdc, goals); frozen, rebuilt, antenna, levels, faults and record had nothing to
-judge, the last because the run wrote its figures to `runs/signoff.csv`. The
-func and mbist timing audits ended within 23 minutes and shift's after 113.
+judge, the last because the run wrote its figures to `runs/signoff.csv`. Slack,
+electrical and corners passed after 23 minutes; exceptions, clocks,
+constrained and sdc waited for a single-threaded timing session of the shift
+mode, which ended after 113.
 
 | figure | S5 (319fc83) | S7 (5dbd4a8) |
 |---|---|---|
