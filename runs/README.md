@@ -48,6 +48,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | S7 | 5dbd4a8 (RTL 925cde1) | whole sign-off, SIGNOFF PASS (28 passed, 6 n/a), own checks 6 of 6 | +12.1 (sign-off) | | 0 | +2.3 ps | 5 (listed) | 0 (drc passed) | 123,654 + taps + 46 macros | 69.70% |
 | C9 | 5dbd4a8 | CI rehearsal, clean clone, empty HOME | 7 of 9 steps, 21.0 min; placed -12.3 / -17.5 and 5 overflowed edges, neither listed | | | met | 5 | 0 | | |
 | C10 | cc05e73 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 20.1 min; placed held to -48 ps, overflow listed, routed met | | | met | 5 | 0 | | |
+| C11 | 8fbaaaa | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 21.0 min | | | met | 5 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -567,4 +568,10 @@ all 16 chains, chains within 0.06% with 2 lockup latches, utilization 69.70%,
 floorplan and scan settings. `make checks-selftest` passed its 30 bad inputs
 on the same layout. Paths through the SRAMs rest on their typical-only views,
 and power and IR drop on the assumed SRAM power, so those are estimates.
+
+## C11: CI rehearsal on 8fbaaaa
+
+As C10, on the commit that records S7: 9 of 9 steps passed in 21.0 minutes,
+with placed setup at -12.3 and -17.5 ps against the target and the 5
+overflowed gcell edges listed.
 
