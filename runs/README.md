@@ -186,7 +186,8 @@ pin over 288 ps (310 ps) and six over 260 ps, none over the 320 ps limit.
 ## C1 and C3: CI rehearsals
 
 `.ci/run` in a fresh clone with `HOME` empty and only `PATH`, `FLOW_HOME`,
-`PDK_ROOT` and `PYTHON_EXE` set, `../shared` linked for the lock check. C1
+`PDK_ROOT` and `PYTHON_EXE` set, and the specification's locked limits in
+place for the lock check. C1
 (501b1de, 37.6 minutes, before routing joined CI): every step passed but the
 function step, which failed because the open items still listed the mutants
 check after it had passed (the row was removed in 84ca2b1). C3 (dcc1804, 53.9
