@@ -97,13 +97,16 @@ early: $(BUILD)/5_place.def
 # final netlist and DEF; both run, and either failing fails the target.
 # 'make signoff RECORD=1' also writes the run's main figures to
 # runs/signoff.csv, to be committed after a change that moves them.
-# SIGNOFF_JOBS sets the sign-off's parallel jobs apart from the layout's pinned
-# thread count: its three timing audits run one thread each for about an hour.
+# 'make signoff RELEASE=1' judges at the release bars, where nothing may be
+# open. SIGNOFF_JOBS sets the sign-off's parallel jobs apart from the
+# layout's pinned thread count: its three timing audits run one thread each
+# for about an hour.
 SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_RELEASE := $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_JOBS ?= $(THREADS)
 signoff: final views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rsq || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/rsq || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_NETLIST=$(BUILD)/final.v CHECKS_DEF=$(BUILD)/final.def || status=1; \
 	exit $$status
 
