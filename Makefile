@@ -63,6 +63,7 @@ FORCE:
 -include flow/layout.mk
 -include flow/views.mk
 -include scripts/checks.mk
+-include scripts/maps.mk
 
 .PHONY: all lint bench model synth floorplan place equivalence early check-floorplan signoff ci
 
