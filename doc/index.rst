@@ -17,3 +17,6 @@ BIST and full scan.
   changes, their fixes, and the runs that cover them.
 * `Integration notes <integration.rst>`_: clocks, resets, modes, budgets, pins,
   power and the delivered views for the chip team.
+* `Scan chains <scan_chains.rst>`_ and `BIST controllers <bist_map.rst>`_: the
+  chains and the controllers with their macros, generated from the final netlist
+  and DEF.
