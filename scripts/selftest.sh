@@ -42,6 +42,36 @@ awk -v name="$broken" '$1 ~ /^SDF/ && ($2 == name || $2 == "\\" name) { flop = 1
     flop && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); flop = 0 }
     { print }' "$netlist" > "$bad/si_tied.v"
 
+# Netlists for the maps: the scan inputs of chain 3, positions 1000 and 1200,
+# swapped, which closes a loop of 200 flops; one link macro's enables tied
+# low, and tied to the enables of the next bank's link macro
+first=$(awk '$1 == 3 && $2 == 1000 && $4 != "lockup" { gsub(/\\/, "", $3); print $3 }' "$map")
+second=$(awk '$1 == 3 && $2 == 1200 && $4 != "lockup" { gsub(/\\/, "", $3); print $3 }' "$map")
+awk -v first="$first" -v second="$second" '
+    function flop_of(name) { return name == first || name == "\\" first ? 1 : name == second || name == "\\" second ? 2 : 0 }
+    FNR == NR { if ($1 ~ /^SDF/) flop = flop_of($2)
+        if (flop && match($0, /\.SI\([^)]*\)/)) { scan_input[flop] = substr($0, RSTART, RLENGTH); flop = 0 }
+        next }
+    $1 ~ /^SDF/ { flop = flop_of($2) }
+    flop && /\.SI\(/ { sub(/\.SI\([^)]*\)/, scan_input[3 - flop]); flop = 0 }
+    { print }' "$netlist" "$netlist" > "$bad/si_swapped.v"
+link='\\u_egress.u_hold_buffer.g_bank[2].u_bank.u_link.u_macro'
+next_link='\\u_egress.u_hold_buffer.g_bank[3].u_bank.u_link.u_macro'
+tie=$(awk '$1 ~ /^TIELO/ && match($0, /\.L\([^)]*\)/) { print substr($0, RSTART + 3, RLENGTH - 4); exit }' "$netlist")
+awk -v link="$link" -v tie="$tie" '$2 == link { macro = 1 }
+    macro { sub(/\.ce_in\([^)]*\)/, ".ce_in(" tie ")"); sub(/\.we_in\([^)]*\)/, ".we_in(" tie ")") }
+    macro && /;$/ { macro = 0 }
+    { print }' "$netlist" > "$bad/macro_no_controller.v"
+awk -v link="$link" -v next_link="$next_link" '
+    FNR == NR { if ($2 == next_link) macro = 1
+        if (macro && match($0, /\.we_in\([^)]*\)/)) enable = substr($0, RSTART, RLENGTH)
+        if (macro && /;$/) macro = 0
+        next }
+    $2 == link { macro = 1 }
+    macro { sub(/\.we_in\([^)]*\)/, enable) }
+    macro && /;$/ { macro = 0 }
+    { print }' "$netlist" "$netlist" > "$bad/macro_two_controllers.v"
+
 # Chain maps: chain 0 shorter by 40 flops, the last 10 flops of chain 3 on
 # another clock with no lockup latch, chain 5 ending on a reset synchronizer,
 # a line that is no element, and a map cut short
@@ -148,6 +178,15 @@ expect 2 chains_cut 'disagree' \
     scripts/check_scan_chains.py "$bad/cut.map" "$report"
 expect 2 chains_missing 'No such file' \
     scripts/check_scan_chains.py "$bad/none.map" "$report"
+
+expect 1 scan_map_si_swapped 'chain 3: element 1000 is ' \
+    scripts/scan_map.py --netlist "$bad/si_swapped.v" --def "$placed" --map "$map" --report "$report" --lef "${lefs[@]}"
+expect 2 scan_map_cut 'no endmodule' \
+    scripts/scan_map.py --netlist "$bad/cut.v" --def "$placed" --map "$map" --report "$report" --lef "${lefs[@]}"
+expect 1 bist_map_no_controller 'g_bank\[2\]\.u_bank\.u_link\.u_macro maps to no controller' \
+    scripts/bist_map.py --netlist "$bad/macro_no_controller.v" --def "$placed" --lef "${lefs[@]}"
+expect 1 bist_map_two_controllers 'g_bank\[2\]\.u_bank\.u_link\.u_macro maps to 2 controllers' \
+    scripts/bist_map.py --netlist "$bad/macro_two_controllers.v" --def "$placed" --lef "${lefs[@]}"
 
 expect 1 utilization_ceiling 'above the ceiling' \
     scripts/check_utilization.py "$bad/placed_small_core.def" "${lefs[@]}"
