@@ -49,6 +49,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C9 | 5dbd4a8 | CI rehearsal, clean clone, empty HOME | 7 of 9 steps, 21.0 min; placed -12.3 / -17.5 and 5 overflowed edges, neither listed | | | met | 5 | 0 | | |
 | C10 | cc05e73 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 20.1 min; placed held to -48 ps, overflow listed, routed met | | | met | 5 | 0 | | |
 | C11 | 8fbaaaa | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 21.0 min | | | met | 5 (listed) | 0 | | |
+| M1 | ee85165 on S7's layout (5dbd4a8) | scan and BIST maps from the final netlist and DEF, and the checks' self-test | 16 chains and 10 controllers traced, equal to the placement map; self-test 34 of 34 | | | | | | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -575,3 +576,37 @@ As C10, on the commit that records S7: 9 of 9 steps passed in 21.0 minutes,
 with placed setup at -12.3 and -17.5 ps against the target and the 5
 overflowed gcell edges listed.
 
+## M1: scan and BIST maps of the S7 layout
+
+The map scripts of ee85165 were run on the final netlist and DEF of S7
+(5dbd4a8), copied with the placement map and summary into a clone's build
+folder. The layout was not rebuilt: make was told to take those files as up to
+date (`make maps doc-maps LAYOUT_COMMIT=5dbd4a8 -o build/rsq/final.v -o ...`).
+Each script ran in about 5 s.
+
+```
+16 chains traced, 26278 flops, lengths 1642 to 1643, 2 lockup latches
+SCAN MAP PASS: 16 chains traced from scan_in to scan_out, the same order, lengths and domains as the placement map
+BIST MAP PASS: 10 controllers, every one of 46 macros driven by exactly one, done in bits 0 to 9 and fail 16 higher
+```
+
+The chains traced in the netlist equal the map written at placement element
+by element, so the trees, repair and the ECO changed no chain. Chains 13 and
+15 cross from `core_clk` to `ctl_clk` over `scan_lockup_13_0` and
+`scan_lockup_15_1`. The chains of odd length (0, 2, 4, 8, 10, 12) return the
+pattern inverted, as the scan shift check expects. Every macro's chip enable
+reaches the `running` register of exactly one controller, and its write
+enable that controller's `element` and `second` registers. The done and
+failed registers of controller n reach bits n and 16 + n of the read data
+register and no other bit.
+
+| figure | before | M1 |
+|---|---|---|
+| scan map | placement map only | 16 chains traced in the final netlist, equal to it |
+| BIST map | groups by name in "Integration notes" | 46 macros on 10 controllers by connectivity, bits by fan-out |
+| self-test cases | 30 | 34, all failing as due |
+
+`make checks-selftest THREADS=2` ran on the placed netlist and DEF of the S7
+build folder and ended on `selftest: 34 passed, 0 failed`. The new cases swap
+two flops' scan inputs, cut the netlist, and give one link macro no controller
+or two. No other check and no part of the layout flow was run.
