@@ -13,9 +13,20 @@ CHECKS_FLOORPLAN_DEF ?= $(BUILD)/2_floorplan.def
 CHECKS_DEF ?= $(BUILD)/5_place.def
 CHECKS_LEFS ?= $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-CHECKS := check-xstate check-vt check-scan check-chains check-utilization check-floorplan
+# The hand-off views, their SDC files and the netlist whose ports they must
+# carry. VIEWS_LIB_CORNER and VIEWS_SDC_CORNER name one corner's files.
+VIEWS_DIR ?= $(BUILD)/handoff
+VIEWS_LEF ?= $(VIEWS_DIR)/rsq_top.lef
+VIEWS_NETLIST ?= $(BUILD)/final.v
+VIEWS_CORNERS ?= slow typical fast
+VIEWS_WORK ?= $(BUILD)/checks/views
+VIEWS_REPORT ?= $(BUILD)/reports/views_readback.txt
+views_lib = $(or $(VIEWS_LIB_$(1)),$(VIEWS_DIR)/rsq_top_$(1).lib)
+views_sdc = $(or $(VIEWS_SDC_$(1)),$(VIEWS_DIR)/rsq_top_func_$(1).sdc)
 
-.PHONY: checks checks-selftest check-xstate check-vt check-scan check-chains check-utilization
+CHECKS := check-xstate check-vt check-scan check-chains check-utilization check-floorplan check-views
+
+.PHONY: checks checks-selftest check-xstate check-vt check-scan check-chains check-utilization check-views
 
 $(CHECKS_CHAIN_MAP) $(CHECKS_CHAIN_REPORT): $(BUILD)/5_place.odb ;
 
@@ -47,6 +58,20 @@ check-utilization: $(CHECKS_FLOORPLAN_DEF) $(CHECKS_DEF)
 	@status=0; \
 	scripts/check_utilization.py --start $(CHECKS_FLOORPLAN_DEF) $(CHECKS_LEFS) || status=1; \
 	scripts/check_utilization.py $(CHECKS_DEF) $(CHECKS_LEFS) || status=1; \
+	exit $$status
+
+# One run of the layout tool a corner, since with several corners loaded the
+# fast corner would take the slow one's delays; then the table of all of them
+check-views:
+	@rm -rf $(VIEWS_WORK)
+	@mkdir -p $(VIEWS_WORK)
+	@status=0; \
+	$(foreach corner,$(VIEWS_CORNERS),\
+	VIEWS_CORNER=$(corner) VIEWS_LEF=$(VIEWS_LEF) VIEWS_LIB=$(call views_lib,$(corner)) \
+	    VIEWS_SDC=$(call views_sdc,$(corner)) VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_WORK=$(VIEWS_WORK) \
+	    $(PNR) -log $(VIEWS_WORK)/$(corner).log scripts/check_views.tcl > /dev/null || status=1;) \
+	VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_WORK=$(VIEWS_WORK) VIEWS_REPORT=$(VIEWS_REPORT) \
+	    $(PNR) -log $(VIEWS_WORK)/table.log scripts/check_views.tcl 2> /dev/null | grep -v '^generated-by:' || status=1; \
 	exit $$status
 
 # Every check on inputs made bad on purpose, each of which it must fail
