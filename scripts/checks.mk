@@ -76,5 +76,6 @@ check-views:
 
 # Every check on inputs made bad on purpose, each of which it must fail
 checks-selftest: $(CHECKS_NETLIST) $(CHECKS_CHAIN_MAP) $(CHECKS_CHAIN_REPORT) $(CHECKS_FLOORPLAN_DEF) $(CHECKS_DEF)
+	VIEWS_LEF=$(VIEWS_LEF) VIEWS_LIB=$(call views_lib,slow) VIEWS_SDC=$(call views_sdc,slow) \
 	scripts/selftest.sh $(CHECKS_NETLIST) $(CHECKS_CHAIN_MAP) $(CHECKS_CHAIN_REPORT) \
 	    $(CHECKS_FLOORPLAN_DEF) $(CHECKS_DEF) $(CHECKS_LEFS)

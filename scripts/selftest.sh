@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # Every check on inputs made bad on purpose:
 #   selftest.sh NETLIST CHAIN_MAP CHAIN_REPORT FLOORPLAN_DEF PLACED_DEF LEF...
+# The hand-off views come from VIEWS_LEF, VIEWS_LIB and VIEWS_SDC (slow corner).
 set -euo pipefail
 
 if [ $# -lt 6 ]; then
     echo "usage: selftest.sh NETLIST CHAIN_MAP CHAIN_REPORT FLOORPLAN_DEF PLACED_DEF LEF..."
     exit 2
 fi
-for input in "$@"; do
+for input in "$@" "${VIEWS_LEF:?}" "${VIEWS_LIB:?}" "${VIEWS_SDC:?}"; do
     if [ ! -f "$input" ]; then
         echo "selftest: $input not found"
         echo "SELFTEST FAIL: missing input"
@@ -94,6 +95,37 @@ head -n $(( $(wc -l < "$placed") / 2 )) "$placed" > "$bad/cut.def"
 awk '!done && /u_next_expected.*fakeram_256x64 \+ FIXED/ { sub(/\) F?N \+/, ") W +"); done = 1 } { print }' \
     "$placed" > "$bad/macro_turned.def"
 
+# Hand-off views: one pin group gone from the Liberty, one pin from the LEF,
+# the setup arcs of the software-return inputs 500 ps longer, and a Liberty
+# cut short
+awk '/^ *pin\("sw_rx_data\[17\]"\) *\{/ { skip = 1; depth = 0 }
+    skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next }
+    { print }' "$VIEWS_LIB" > "$bad/views_no_pin.lib"
+awk '$1 == "PIN" && $2 == "ae_tx_data[5]" { skip = 1 }
+    skip { if ($1 == "END" && $2 == "ae_tx_data[5]") skip = 0; next }
+    { print }' "$VIEWS_LEF" > "$bad/views_no_pin.lef"
+python3 - "$VIEWS_LIB" "$bad/views_slow_sw_rx.lib" <<'EOF'
+import re
+import sys
+
+pin = kind = None
+with open(sys.argv[1]) as source, open(sys.argv[2], "w") as out:
+    for line in source:
+        found = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if found:
+            pin = found.group(1)
+        if re.match(r"\s*timing\(\)", line):
+            kind = None
+        found = re.match(r"\s*timing_type : (\w+);", line)
+        if found:
+            kind = found.group(1)
+        if pin and pin.startswith("sw_rx_") and pin != "sw_rx_ready" and kind == "setup_rising" \
+                and re.match(r'\s*(values\()?"', line):
+            line = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group()) + 500:g}", line)
+        out.write(line)
+EOF
+head -n $(( $(wc -l < "$VIEWS_LIB") / 2 )) "$VIEWS_LIB" > "$bad/views_cut.lib"
+
 # Each case: the exit status due, a name, a line that its output must hold
 # (so that it fails for the planted fault), and the command
 passed=0
@@ -166,6 +198,23 @@ expect 2 floorplan_cut 'no END DESIGN' \
     scripts/check_floorplan.py --floorplan "$floorplan" --placed "$bad/cut.def"
 expect 2 floorplan_missing 'No such file' \
     scripts/check_floorplan.py --floorplan "$floorplan" --placed "$bad/none.def"
+
+views() {
+    local name=$1
+    shift
+    make --no-print-directory check-views VIEWS_CORNERS=slow VIEWS_LEF="$VIEWS_LEF" VIEWS_LIB_slow="$VIEWS_LIB" \
+        VIEWS_SDC_slow="$VIEWS_SDC" VIEWS_WORK="$bad/$name" VIEWS_REPORT="$bad/$name.txt" "$@"
+}
+expect 2 views_lib_no_pin 'port sw_rx_data\[17\] is missing from the Liberty' \
+    views views_lib_no_pin VIEWS_LIB_slow="$bad/views_no_pin.lib"
+expect 2 views_lef_no_pin 'port ae_tx_data\[5\] is missing from the LEF' \
+    views views_lef_no_pin VIEWS_LEF="$bad/views_no_pin.lef"
+expect 2 views_sw_rx_late 'sw_rx in leaves its budget of 475 ps: setup slack -' \
+    views views_sw_rx_late VIEWS_LIB_slow="$bad/views_slow_sw_rx.lib"
+expect 2 views_lib_cut 'Liberty .* did not load' \
+    views views_lib_cut VIEWS_LIB_slow="$bad/views_cut.lib"
+expect 2 views_missing 'lef .*none.lef not found' \
+    views views_missing VIEWS_LEF="$bad/none.lef"
 
 # Stage reports: a setup miss, a hold miss and router DRC violations that
 # no open item lists, a table without the shift row, a figure that is no
