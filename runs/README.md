@@ -49,6 +49,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C9 | 5dbd4a8 | CI rehearsal, clean clone, empty HOME | 7 of 9 steps, 21.0 min; placed -12.3 / -17.5 and 5 overflowed edges, neither listed | | | met | 5 | 0 | | |
 | C10 | cc05e73 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 20.1 min; placed held to -48 ps, overflow listed, routed met | | | met | 5 | 0 | | |
 | C11 | 8fbaaaa | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 21.0 min | | | met | 5 (listed) | 0 | | |
+| V1 | da524e2 + `check-views` (layout of S7) | hand-off views read back under a chip wrapper, three corners | +37.4 at the ports (views, SS) | | 0 | +19.9 ps at the ports (views, FF) | | | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -575,3 +576,65 @@ As C10, on the commit that records S7: 9 of 9 steps passed in 21.0 minutes,
 with placed setup at -12.3 and -17.5 ps against the target and the 5
 overflowed gcell edges listed.
 
+## V1: the hand-off views read back at the chip level
+
+`make check-views` on the LEF abstract and the three Liberty models of run S7
+(`make views` on 5dbd4a8, the same layout as da524e2) and on the hand-off SDC
+files of the func mode, whose header names the mean clock arrivals of
+`final.odb`: core_clk 382.7 ps and ctl_clk 389.3 ps at SS, 285.9 and 287.5 at
+TT, 232.2 and 227.3 at FF. All 2,183 ports of the final netlist are in both
+views with their directions. No interface leaves its budget: the worst setup
+slack is +37.4 ps at SS (cls inputs) and the worst hold slack +19.9 ps at FF
+(tm outputs). The check takes a few seconds, and the self-test passed its 35 bad
+inputs, the 5 new ones among them.
+
+The first run stopped at the SDC, since its driving cell (BUFx4) is in no
+library that the views bring. The check now also reads the kit's Liberty files of
+the same corner.
+
+We then timed the final database flat in the layout tool, one corner at a time
+with the extracted parasitics, once with the same hand-off SDC and once with the
+block's own func constraints. Slack in ps:
+
+| interface | setup SS, views | flat, hand-off SDC | flat, func SDC | hold FF, views | flat, hand-off SDC | flat, func SDC |
+|---|---|---|---|---|---|---|
+| cls in | 37.4 | 36.6 | 7.3 | 30.2 | 31.7 | 10.8 |
+| cls out | 125.6 | 127.7 | 117.2 | 100.4 | 99.4 | 99.1 |
+| ae_tx in | 45.8 | 44.9 | 15.6 | 50.8 | 52.4 | 31.4 |
+| ae_tx out | 76.2 | 78.3 | 72.9 | 36.1 | 35.2 | 34.9 |
+| ae_rx in | 51.0 | 50.1 | 20.8 | 37.4 | 38.9 | 17.9 |
+| ae_rx out | 156.3 | 158.2 | 147.7 | 92.3 | 91.3 | 94.2 |
+| sw_tx in | 78.8 | 78.0 | 48.7 | 37.1 | 38.7 | 17.7 |
+| sw_tx out | 43.4 | 45.1 | 46.1 | 39.6 | 38.7 | 38.5 |
+| sw_rx in | 46.1 | 45.3 | 16.0 | 33.8 | 35.3 | 14.4 |
+| sw_rx out | 94.9 | 96.5 | 86.0 | 48.7 | 47.7 | 53.3 |
+| tm in | 47.1 | 46.1 | 16.8 | 23.7 | 25.3 | 4.3 |
+| tm out | 59.9 | 62.1 | 46.7 | 19.9 | 18.8 | 24.5 |
+| axi in | 723.2 | 723.3 | 695.5 | 21.4 | 21.3 | 9.8 |
+| axi out | 606.2 | 606.5 | 623.1 | 38.3 | 38.6 | 46.7 |
+
+With the same constraints the models agree with the flat layout to within 2.2
+ps at SS and 1.6 ps at FF. Against the block's own constraints, the inputs read
+about 30 ps better at SS and 19 ps better at FF, and the outputs between 17 ps
+worse and 13 ps better. The whole gap comes from where the budgets are counted
+from. The hand-off SDC counts them from the mean arrival. The block's
+constraints count them from one register near the mean, whose arrival is taken
+late (412.0 ps at SS) when it launches an input and early when it captures,
+under the 5% derate. So the chip may use each budget in full from the mean, and
+the block's sign-off holds it to about 30 ps less at its inputs.
+
+The models carry no derate on their clock-to-output arcs, and they rely on the
+hand-off SDC for it. A slow model that we wrote from the same database with the
+derates at 1 had the same output arcs (cls_ready 733.3 ps into the smallest load)
+but shorter setup arcs, and the flat cls_ready path without derate or driving
+cell came to 737.1 ps against the model's 737.9. The chip must therefore keep
+the SDC's set_timing_derate, or every output path reads about 5% short. The setup
+and hold arcs hold their derate already, and the derate does not touch them
+again. The views script also keeps set_driving_cell in its copy of the
+constraints (Tcl reads `\b` as a backspace, not a word boundary), but a model
+written without it came out byte for byte the same.
+
+Not checked: the mbist and shift modes, whose hand-off SDC files also exist, and
+paths through the SRAMs, which rest on their typical-only views and are
+estimates. `make signoff` runs `check-views` with the other checks, and it fails
+until the views stand in `build/rsq/handoff`.
