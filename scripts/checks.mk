@@ -24,9 +24,9 @@ VIEWS_REPORT ?= $(BUILD)/reports/views_readback.txt
 views_lib = $(or $(VIEWS_LIB_$(1)),$(VIEWS_DIR)/rsq_top_$(1).lib)
 views_sdc = $(or $(VIEWS_SDC_$(1)),$(VIEWS_DIR)/rsq_top_func_$(1).sdc)
 
-CHECKS := check-xstate check-vt check-scan check-chains check-utilization check-floorplan check-views
+CHECKS := check-xstate check-vt check-scan check-chains check-utilization check-floorplan check-views check-maps
 
-.PHONY: checks checks-selftest check-xstate check-vt check-scan check-chains check-utilization check-views
+.PHONY: checks checks-selftest check-xstate check-vt check-scan check-chains check-utilization check-views check-maps
 
 $(CHECKS_CHAIN_MAP) $(CHECKS_CHAIN_REPORT): $(BUILD)/5_place.odb ;
 
@@ -79,3 +79,12 @@ checks-selftest: $(CHECKS_NETLIST) $(CHECKS_CHAIN_MAP) $(CHECKS_CHAIN_REPORT) $(
 	VIEWS_LEF=$(VIEWS_LEF) VIEWS_LIB=$(call views_lib,slow) VIEWS_SDC=$(call views_sdc,slow) \
 	scripts/selftest.sh $(CHECKS_NETLIST) $(CHECKS_CHAIN_MAP) $(CHECKS_CHAIN_REPORT) \
 	    $(CHECKS_FLOORPLAN_DEF) $(CHECKS_DEF) $(CHECKS_LEFS)
+
+# Scan chains and BIST controllers traced in the final netlist, held to the
+# placement map and to the register map
+check-maps: $(SCAN_MAP_INPUTS) $(BIST_MAP_INPUTS)
+	@mkdir -p $(BUILD)/checks/maps
+	@status=0; \
+	$(SCAN_MAP) --chains-csv $(BUILD)/checks/maps/scan_chains.csv --flops-csv $(BUILD)/checks/maps/scan_flops.csv || status=1; \
+	$(BIST_MAP) --csv $(BUILD)/checks/maps/bist_map.csv || status=1; \
+	exit $$status
