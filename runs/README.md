@@ -49,6 +49,8 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C9 | 5dbd4a8 | CI rehearsal, clean clone, empty HOME | 7 of 9 steps, 21.0 min; placed -12.3 / -17.5 and 5 overflowed edges, neither listed | | | met | 5 | 0 | | |
 | C10 | cc05e73 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 20.1 min; placed held to -48 ps, overflow listed, routed met | | | met | 5 | 0 | | |
 | C11 | 8fbaaaa | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 21.0 min | | | met | 5 (listed) | 0 | | |
+| O1 | da524e2 + trial | clock leaves on M3 to M7 at global routing, to the ECO (not kept) | +7.3 after the ECO | 0.0 | 0 | +3.1 ps | 1 | 0 | 123,687 + taps + 46 macros | 69.64% |
+| O2 | da524e2 + trial | O1 with a length bound on the clock trunks, global route only (not kept) | | | | | 1, guides as O1 | | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -575,3 +577,73 @@ As C10, on the commit that records S7: 9 of 9 steps passed in 21.0 minutes,
 with placed setup at -12.3 and -17.5 ps against the target and the 5
 overflowed gcell edges listed.
 
+## O1 and O2: the gcell edges over the reserve after global routing
+
+The flow of da524e2, run again in a clone at 4 threads, gave the layout of I1
+to the digit: 5 gcell edges over the reserve, router DRC 0, and setup +11.5 ps
+and hold +3.3 ps after the ECO. The global router's own summary puts all five
+on M2, each one track over the 25% reserve with raw tracks free, and none on
+M6:
+
+```
+Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Congestion
+M2      1022002    246999   24.17%       1 /  0 /  5
+M6      1745985    677285   38.79%       0 /  0 /  0
+```
+
+We counted the nets across each edge from the route guides:
+
+| edge (um) | nets across on M2, M4, M6 | place |
+|---|---|---|
+| x 341.4, y 76.4 | 2, 7, 5 | port registers between the port buffers and the east pins |
+| x 217.2, y 86.1 to 87.8 (three edges) | 8 to 12, 6 to 10, 3 to 7 | top left corner of bank 6's `data[3]` SRAM, where the channel opens into the spine |
+| x 314.6, y 87.2 | 2, 4, 4 | east strip |
+
+At the east edge the port registers (`SDFHx1`, the merge's `out_data` and the
+`sw_rx` slice) are placed in their band between the port buffers (x 339 to
+340.5 um) and the core edge. The scan flop uses M2 for its SE, SI and D pins
+and blocks four more M2 tracks, so only about one M2 track crosses a column of
+them. In the spine, the lowest of the three gcells lies one third over the
+SRAM, where M2 to M4 are blocked, and under an M6 strap pair (y 85.9 to
+86.5 um). The M2 wires there are enables and data between the hold-queue
+table's clock gates and registers, which are placed in bank 6's channel, and
+their logic in the spine. The enables of entries 0, 44 and 45, for example,
+run from (247, 117) to (199 to 208, 61 to 66). The clock trunks on M6 and M7
+were within capacity at all five edges.
+
+Every edge had a clock leaf on M2. Leaves (nets that reach a register clock
+pin) route on the signal layers, and they ran 11.3% of their wire on M2,
+against 9.2% for signal nets. O1 gave them M3 to M7 by the router's per-net
+layer range, set at global routing. Their M2 share fell to 0.5% and four edges
+cleared, but the lowest edge at the SRAM corner stayed one track over, with
+eight signal nets on M2. Every mode met setup and hold after the ECO, but the
+skew of the other registers grew from 38.1 to 43.9 ps:
+
+| figure | I1, run again | O1 |
+|---|---|---|
+| gcell edges over the reserve | 5 | 1 |
+| router DRC | 0 | 0 |
+| ECO setup, hold | +11.5, +3.3 ps | +7.3, +3.1 ps |
+| routed skew at the slow corner: SRAMs, ports, others | 21.5, 35.3, 38.1 ps | 21.6, 35.0, 43.9 ps |
+| routed skew at the fast corner: SRAMs, ports, others | 18.3, 23.5, 33.3 ps | 18.3, 22.4, 37.1 ps |
+| cells, utilization | 123,654, 69.70% | 123,687, 69.64% |
+
+The leaf wires did not cause the wider skew. Register by register, their delay
+changed by +0.05 ps on average, while the arrival at the leaf buffers moved by
+-7.1 to +12.7 ps, all in the gated trees of the hold-queue table. Their trunks
+cross the lower macro tier on M6 and M7 and follow any change of the signal
+routes there (`clknet_0__029134_` came out 19 um longer on M7 and 4.6 ps
+slower). O2 gave each trunk a length bound, which should have the router take
+it first. Its guides were identical to O1's, so the bound did nothing.
+
+We then routed the two saved global-route databases once more, unchanged.
+I1's gave 4 edges and O1's gave 7, so routes of one placement differ by more
+than O1 gained, as runs B4 and B7 found (Back end: clock trees to hand-off). Region
+adjustments on M2 were no way round the reserve either: in a trial, one of 0
+over a small box lowered the M2 capacity. No routing setting was kept. What
+would remove the overflow for good is less wiring at the two places, which
+placement decides (the port register band at the east pins, and the table
+logic in bank 6's channel), and neither was tried. The overflow stays in
+`signoff/pending`, and sign-off was not run again, since the layout did not
+change. Paths through the SRAMs rest on their typical-only views and are
+estimates.
