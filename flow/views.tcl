@@ -48,6 +48,75 @@ set_propagated_clock [all_clocks]
 read_spef $out/final.spef
 
 write_timing_model -library_name rsq_top_$corner -cell_name rsq_top $views/rsq_top_$corner.lib
+
+# Abstract. The chip routes over the block on M8 and M9 and joins the
+# supply straps there, so the obstructions keep to M1 to M7 and the implant
+# layers are left out.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/rsq_top.lef
+    set lef $views/rsq_top.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+
+    set kept {}
+    set pin ""
+    set layer ""
+    set in_obstruction 0
+    set pin_shapes {}
+    foreach line [split $text \n] {
+        if {[regexp {^  SIZE (\S+) BY (\S+) ;} $line -> width height]} {
+        } elseif {[regexp {^  PIN (\S+)$} $line -> pin]} {
+        } elseif {[regexp {^  END (\S+)$} $line]} {
+            set pin ""
+        } elseif {[regexp {^  OBS$} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^  END$} $line]} {
+            set in_obstruction 0
+        } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+        } elseif {$pin ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+            dict lappend pin_shapes $pin [list $layer $x1 $y1 $x2 $y2]
+        }
+        if {$in_obstruction && $layer ni {M1 M2 M3 M4 M5 M6 M7} && ![regexp {^  OBS$} $line]} {
+            continue
+        }
+        lappend kept $line
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $kept \n]
+    close $handle
+
+    # Pins by edge and layer
+    foreach supply {VDD VSS} {
+        set layers [lsort -unique [lmap shape [dict get $pin_shapes $supply] {lindex $shape 0}]]
+        if {$layers ne $supply_pin_layers} {
+            error "$supply has pins on [join $layers] in the abstract, not on [join $supply_pin_layers]"
+        }
+    }
+    set counts {}
+    set misplaced {}
+    dict for {pin shapes} $pin_shapes {
+        if {$pin in {VDD VSS}} {
+            continue
+        }
+        lassign [lindex $shapes 0] layer x1 y1 x2 y2
+        set edge [expr {$x1 == 0 ? "west" : $x2 == $width ? "east" : $y2 == $height ? "north" : $y1 == 0 ? "south" : "inside"}]
+        if {$edge eq "south" || $edge eq "inside" || $layer ni $pin_layers($edge)} {
+            lappend misplaced "$pin ($edge, $layer)"
+        }
+        dict incr counts "$edge $layer"
+    }
+    if {[llength $misplaced]} {
+        error "[llength $misplaced] pins off their edge or layer in the abstract: [lrange $misplaced 0 9]"
+    }
+    set report [open [stage_log views_lef_pins.txt] w]
+    foreach key [lsort [dict keys $counts]] {
+        puts $report "$key [dict get $counts $key]"
+    }
+    foreach supply {VDD VSS} {
+        foreach layer $supply_pin_layers {
+            puts $report "$supply $layer [llength [lsearch -all -index 0 [dict get $pin_shapes $supply] $layer]]"
+        }
+    }
+    close $report
 }
