@@ -49,6 +49,8 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C9 | 5dbd4a8 | CI rehearsal, clean clone, empty HOME | 7 of 9 steps, 21.0 min; placed -12.3 / -17.5 and 5 overflowed edges, neither listed | | | met | 5 | 0 | | |
 | C10 | cc05e73 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 20.1 min; placed held to -48 ps, overflow listed, routed met | | | met | 5 | 0 | | |
 | C11 | 8fbaaaa | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 21.0 min | | | met | 5 (listed) | 0 | | |
+| V1 | 8f0969b | `make handoff` on the layout of S7, rebuilt; files read back | +20.4 / +20.4 with the hand-off SDC, +7.3 with the mode's own | | 0 | +3.3 ps (hand-off SDC) | | | | |
+| V2 | 8f0969b | clean clone, `make handoff` | 6.5 min from synthesis; all files as V1 but the GDS dates | | | | | | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -575,3 +577,67 @@ As C10, on the commit that records S7: 9 of 9 steps passed in 21.0 minutes,
 with placed setup at -12.3 and -17.5 ps against the target and the 5
 overflowed gcell edges listed.
 
+## V1 and V2: the hand-off folder (8f0969b)
+
+V1 ran `make handoff` in a clone whose final layout was rebuilt from the
+committed flow. Its final DEF, netlist, database and SPEF are byte-identical to
+those of S7. From the final files the step took 90 s on 4 threads: three
+Liberty sessions, nine constraint sessions, the GDS read and the copies. A
+second call with only file dates changed took 4 s and redid nothing. V2 ran
+`make handoff` in a clean clone and took 6.5 minutes from synthesis. Every file
+came out identical to V1's except the GDS, whose structures carry the merge's
+dates (1,176 bytes differ).
+
+The constraints take the mean clock arrival at the rising-edge registers (in
+ps). It is the same in all three modes, with 26,208 registers on core_clk and
+124 on ctl_clk.
+
+| corner | core_clk | core_clk spread | ctl_clk | ctl_clk spread |
+|---|---|---|---|---|
+| slow | 382.7 | 368.5 to 406.9 | 389.3 | 385.8 to 391.3 |
+| typical | 285.9 | 273.3 to 308.0 | 287.5 | 283.7 to 290.2 |
+| fast | 232.2 | 219.8 to 253.1 | 227.3 | 222.0 to 230.4 |
+
+We read every file back in the router's timer. The nine SDC files load on the
+final database with their corner's libraries and the SPEF. check_setup reports
+only the two reset pins without an input delay, as it does for the modes' own
+files, since these pins have a max delay instead. The abstract and the three
+Liberty models load beside the technology LEF. The abstract has VDD and VSS
+on M8 (10 straps each) and M9 (16 each), obstructions on M1 to M7, and its
+2,183 signal pins on their edges and layers:
+
+| edge | M4 | M5 | M6 | M7 |
+|---|---|---|---|---|
+| west | 617 | | 434 | |
+| east | 590 | | 397 | |
+| north | | 95 | | 50 |
+
+The models give scan_out no arc, because they are written from the functional
+constraints, in which scan is held off. The chip gets no shift-mode model yet.
+
+At each of the 46 SRAMs the GDS holds an empty cell of the macro's name. Inside
+the outlines the block has M4 only on the macros' own pins, and routes signals
+and its grid on M5 to M9 with vias V4 to V8. The chip must put the SRAM layout
+in those cells, with pins as in the kit's LEF and nothing above M4.
+
+Port slack in func at the slow corner, by report_checks in the router's timer
+(ps):
+
+| path | mode's SDC, reference pin | hand-off SDC |
+|---|---|---|
+| input setup, cls_sop to u_cls_slice.a_close | 7.3 | 36.6 |
+| output setup, sw_tx_tag[42] | 46.1 | 45.1 |
+| input hold, to u_egress.u_merge.out_eop | 30.1 | 61.5 |
+| output hold, tm_data[218] | 31.7 | 45.0 |
+
+The outputs' setup agrees within 1.0 ps, but the inputs' differs by 29.3 ps.
+The timer takes an input's -max from the reference register's late arrival
+(412.0 ps with the 5% derate) and its -min from the early one (351.3 ps). The
+hand-off numbers take the midway mean of all registers, 382.7 ps, and the
+reference register's own midway lies within 1.0 ps of it. The gap is half the
+early-to-late spread on that register's clock path, so no midway figure can
+close it. For an output the timer also credits the clock path that the
+reference shares with the launching register, which a number from the port
+can't carry (15.3 ps on tm_data). This stays open.
+
+The views were not run through sign-off.
