@@ -61,9 +61,9 @@ FORCE:
 -include model/model.mk
 -include flow/synth.mk
 -include flow/layout.mk
+-include scripts/maps.mk
 -include flow/views.mk
 -include scripts/checks.mk
--include scripts/maps.mk
 
 .PHONY: all lint bench model synth floorplan place equivalence early check-floorplan signoff ci
 

@@ -32,7 +32,7 @@ proc inline_sdc {path} {
     foreach line [split [read $handle] \n] {
         if {[regexp {^\s*source\s+(constraints/\S+)} $line -> inner]} {
             append text [inline_sdc $inner]
-        } elseif {![regexp {^\s*set_driving_cell\b} $line]} {
+        } elseif {![regexp {^\s*set_driving_cell\y} $line]} {
             append text $line \n
         }
     }
