@@ -105,7 +105,7 @@ early: $(BUILD)/5_place.def
 SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_RELEASE := $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_JOBS ?= $(THREADS)
-signoff: final views
+signoff: handoff
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/rsq || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_NETLIST=$(BUILD)/final.v CHECKS_DEF=$(BUILD)/final.def || status=1; \
