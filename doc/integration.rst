@@ -6,7 +6,72 @@ chip at 1.05 GHz. The chip uses two instances, one per 200GbE port. The two are
 independent, and each has its own AXI4-Lite slave, counters, reset pins and test
 pins. Port behaviour and registers are in the
 `interface contract <interface.rst>`_, and the design and its margins are in the
-`specification <specification.rst>`_.
+`specification <specification.rst>`_. These notes cover what the chip team needs
+to place, connect, time and test the block.
+
+The block is 345.708 um wide and 217.62 um tall, and everything in it, the 46
+SRAM macros included, lies inside that outline. It uses M1 to M7 for signals and
+M8 and M9 for its supply straps only.
+
+Hand-off files
+--------------
+
+``make handoff`` builds every view from the final database into
+``build/rsq/handoff/``, with a ``MANIFEST`` that gives each file's SHA-256 and the
+commit it was built from.
+
+=============================  ==================================================
+file                           content
+=============================  ==================================================
+``rsq_top.gds``                the routed block merged with the kit's cell layouts
+                               (the SRAMs are described below)
+``rsq_top.lef``                abstract: signal pins, ``VDD`` and ``VSS`` pins on
+                               M8 and M9, obstructions over M1 to M7
+``rsq_top_slow.lib``,          timing model at the slow, typical and fast corners
+``rsq_top_typical.lib``,
+``rsq_top_fast.lib``
+``rsq_top.v``                  final netlist, scan inserted, SRAMs as instances,
+                               no supply pins, taps or fill
+``rsq_top.spef``               parasitics of the routed block, from the kit's
+                               one set of extraction rules, which serves every
+                               corner
+``rsq_top_MODE_CORNER.sdc``    constraints for ``func``, ``mbist`` and ``shift`` at
+                               each corner, standing alone
+``clock_arrival.csv``          the mean clock arrivals that the SDC files use
+``scan_chains.csv``,           scan chain map, one row a chain, and every flop
+``scan_flops.csv``             with its chain, position, domain and placement
+``bist_map.csv``               memory test controllers and their macros
+``sram_gds.txt``               what the GDS holds at each SRAM
+=============================  ==================================================
+
+The sign-off results are in the README (targets against measured figures, with
+the run and commit of each) and in ``runs/signoff.csv``, which the release run
+writes.
+
+Pins
+----
+
+Pins are grouped by interface along the edges, in the order below (west and east
+edges from north to south). The pin placer orders the pins inside each group by
+wire length, so the LEF is the reference for each pin's position.
+
+======  ==================================================  ==============  =====
+edge    interfaces                                          layers          pins
+======  ==================================================  ==============  =====
+west    ``ae_tx`` (action engine), ``cls`` (classifier),    M4 617, M6 434  1,051
+        ``sw_tx`` (software path)
+east    ``ae_rx`` (action engine return), ``tm`` (traffic   M4 590, M6 397  987
+        manager), ``sw_rx`` (software return)
+north   ``core_clk``, ``core_rst_n``, ``mbist_mode``,       M5 95, M7 50    145
+        ``scan_mode`` and ``scan_en`` over the west strip,
+        ``scan_in[15:0]`` and ``scan_out[15:0]`` above the
+        ends of their chains, then ``axi_*``, ``ctl_clk``
+        and ``ctl_rst_n`` over the east strip
+south   none
+======  ==================================================  ==============  =====
+
+Every signal pin has a ``BUFx6f_ASAP7_75t_SL`` of its own 2 um inside the edge,
+and the clock pins go straight to the root of their trees.
 
 Clocks
 ------
@@ -21,88 +86,78 @@ pin            period     requirement at the block's pins
 
 The block has no synchronizer between the two domains. Paths between them are
 timed inside the block in one 952 ps cycle, with the two pins taken as aligned.
-Any offset that the chip's clock network adds between the two pins of one instance
-comes out of the slack of those paths. The chip must hold that offset below the
-worst cross-domain slack of the signed-off block, which the sign-off timing report
-gives. ``ctl_clk`` must reach the block as a clock pin. It is not generated inside.
+Any offset that the chip's clock network adds between the two pins of one
+instance comes out of the slack of those paths, so the chip must keep it below the
+worst cross-domain slack of the signed-off block. ``ctl_clk`` must reach the
+block as a clock pin, since it is not generated inside. Uncertainty is 30 ps for
+setup and 8 ps for hold in every mode. In shift mode both clock pins run at
+200 MHz (5 ns) with aligned edges.
 
-In shift mode both clock pins run at 200 MHz (5 ns).
+The mean clock arrival at the block's registers, from each clock pin, is given
+for each mode and corner in ``clock_arrival.csv`` and in the header of each SDC
+file. The chip's tree must deliver the clocks of the flops that face the block
+with that insertion delay in mind, because the port budgets count from it.
 
 Resets
 ------
 
 Both reset pins are active low, may be asserted asynchronously, and are released
 through two-stage synchronizers inside the block. The logic behind a pin leaves
-reset on the second rising edge of its clock after the pin rises. The chip does not
-need to synchronize them.
+reset on the second rising edge of its clock after the pin rises. The chip does
+not need to synchronize them.
 
-Every ready output of the block is the AND of a few flops, and no timing path runs
-from a reset pin to a ready. In scan mode the rest of the logic follows the reset pins
-directly, but the readies still come back two clocks after a pin rises.
+Every ready output of the block is the AND of a few flops, and no timing path
+runs from a reset pin to a ready. No port accepts a transfer while the logic
+behind it is in reset.
 
 =============================  ==============================================================
-reset                          effect when asserted alone
+reset                          effect while it is asserted alone
 =============================  ==============================================================
 ``core_rst_n``                 drops every packet inside the block, clears the counters, the
-                               hold queues and the hold buffer, and steps the reset epoch. The
-                               AXI port and the configuration registers keep working. An output
-                               cut in mid-packet starts again with a first beat.
-``ctl_rst_n``                  returns the configuration registers to their reset values while
-                               traffic goes on. The AXI port takes nothing until it is released,
-                               and a transfer in progress is lost. Counters and epoch are kept.
+                               hold queues and the hold buffer, and steps the reset epoch. No
+                               stream input is ready. The AXI port and the configuration
+                               registers keep working. An output cut in mid-packet starts
+                               again with a first beat.
+``ctl_rst_n``                  returns the configuration registers to their reset values
+                               while traffic goes on. The AXI port takes nothing until it is
+                               released, and a transfer in progress is lost. Counters and
+                               epoch are kept.
 both together                  as both of the above, and the reset epoch returns to 0
 =============================  ==============================================================
 
 After a core reset, and when ``mbist_mode`` falls, the block clears its state
-memories for about 260 cycles. The
-stream inputs are not ready until ``STATUS.init_done`` rises. The neighbours on
-``ae_tx``, ``sw_tx`` and ``tm`` must discard a packet that is cut by a reset, as the
-stream rules of the interface contract say. Packets stamped before a core reset that come
-back on ``ae_rx`` or ``sw_rx`` afterwards are sent on with the late flag.
+memories for about 260 cycles. The stream inputs are not ready until
+``STATUS.init_done`` rises. The neighbours on ``ae_tx``, ``sw_tx`` and ``tm``
+must discard a packet that is cut by a reset, as the stream rules of the
+interface contract say. Packets stamped before a core reset that come back on
+``ae_rx`` or ``sw_rx`` afterwards are sent on with the late flag.
+
+In scan mode the synchronizers pass the reset pins straight through, and the
+tester drives them as timed inputs of the scan clocks. The readies still come
+back two clocks after a pin rises.
 
 Modes
 -----
 
-=====  =============  ===========  ==============  ================  ============================
-mode   ``scan_mode``  ``scan_en``  ``mbist_mode``  clocks            constraints
-=====  =============  ===========  ==============  ================  ============================
-func   0              0            0               952 and 1904 ps   ``constraints/rsq_func.sdc``
-mbist  0              0            1               952 and 1904 ps   ``constraints/rsq_mbist.sdc``
-shift  1              free         0               5 ns on both      ``constraints/rsq_shift.sdc``
-=====  =============  ===========  ==============  ================  ============================
+=====  =============  ===========  ==============  ================  ==================
+mode   ``scan_mode``  ``scan_en``  ``mbist_mode``  clocks            hand-off SDC
+=====  =============  ===========  ==============  ================  ==================
+func   0              0            0               952 and 1904 ps   ``rsq_top_func_*``
+mbist  0              0            1               952 and 1904 ps   ``rsq_top_mbist_*``
+shift  1              free         0               5 ns on both      ``rsq_top_shift_*``
+=====  =============  ===========  ==============  ================  ==================
 
-``scan_mode`` and ``mbist_mode`` are static and must be held for the whole of a mode.
-``mbist_mode`` should be raised with no traffic in the block, since packets inside are
-lost, and the test is then started and read over AXI. When it falls, the block
-clears its state memories again and traffic can follow without a reset. In shift
-mode ``scan_en`` stays free in the constraints so that capture at 200 MHz is timed
-too.
+``scan_mode`` and ``mbist_mode`` are static and must be held for the whole of a
+mode. In shift mode ``scan_en`` stays free in the constraints so that capture at
+200 MHz is timed too.
 
-Pins
-----
-
-Pins are grouped by interface along the edges, in the order below (west and east
-edges from north to south). West and east pins are on M4 and M6, north pins on M5
-and M7.
-
-=====  ==============================================================================
-edge   interfaces
-=====  ==============================================================================
-west   ``ae_tx`` (action engine), ``cls`` (classifier), ``sw_tx`` (software path)
-east   ``ae_rx`` (action engine return), ``tm`` (traffic manager), ``sw_rx``
-       (software return)
-north  west part: ``core_clk``, ``core_rst_n``, ``mbist_mode``, ``scan_mode``,
-       ``scan_en``
-north  above the ends of their chains: ``scan_in[15:0]``, ``scan_out[15:0]``
-north  east part: ``axi_*``, ``ctl_clk``, ``ctl_rst_n``
-=====  ==============================================================================
-
-Port budgets
-------------
+Port budgets and the timing model
+---------------------------------
 
 Each budget is the part of the cycle that the chip may use outside the block, for
-inputs and for outputs alike. It counts from the mean clock arrival at the block's
-port registers, which sit within 30 ps of that mean.
+inputs and for outputs alike. It counts from the mean clock arrival at the
+block's registers of that clock, and the port registers sit within 30 ps of that
+mean.
 
 ==============================  =====================  ========  ================
 ports                           clock                  budget    load assumed
@@ -112,76 +167,160 @@ ports                           clock                  budget    load assumed
 ``sw_tx_*``, ``sw_rx_*``        ``core_clk``           475 ps    5 fF
 ``tm_*``                        ``core_clk``           620 ps    10 fF
 ``axi_*``                       ``ctl_clk``            950 ps    5 fF
+``scan_in*``, ``scan_out*``,    ``core_clk``           380 ps    5 fF
+``scan_en``                                            (2 ns in
+                                                       shift)
 ==============================  =====================  ========  ================
 
 Inputs are timed as driven by a ``BUFx4_ASAP7_75t_L``. The traffic manager's
 ``tm_ready`` may come combinationally from its admission check within its 620 ps.
-Inside the block it reaches only the ``tm`` output stage. The reset and mode pins
-are not timed against a clock.
+Inside the block it reaches only the ``tm`` output stage. The reset pins get a
+952 ps bound in the at-speed modes and are not checked for hold, because they
+reach only the synchronizers. ``scan_mode`` and ``mbist_mode`` are held by case
+analysis.
+
+The sign-off timing keeps each budget against the clock arrival of the register
+nearest the mean. The hand-off SDC files write the same budgets as plain numbers
+relative to the clock pin, for tools that read a block on its own:
+
+=========  =================================  =================================
+direction  ``-max``                           ``-min``
+=========  =================================  =================================
+input      budget + mean arrival              mean arrival
+output     budget - mean arrival              minus the mean arrival
+=========  =================================  =================================
+
+The mean arrivals on the final database, with its extracted parasitics, are the
+same in all three modes:
+
+=========  =============  ================  =============  ================
+corner     ``core_clk``   spread            ``ctl_clk``    spread
+=========  =============  ================  =============  ================
+slow       382.7 ps       368.5 to 406.9    389.3 ps       385.8 to 391.3
+typical    285.9 ps       273.3 to 308.0    287.5 ps       283.7 to 290.2
+fast       232.2 ps       219.8 to 253.1    227.3 ps       222.0 to 230.4
+=========  =============  ================  =============  ================
+
+Each figure is the mean, over the rising-edge registers of that clock (26,208 on
+``core_clk`` and 124 on ``ctl_clk``, macros and clock gates left out), of the
+clock arrival midway between its early and late value. For example, the slow
+``func`` file gives the ``cls`` inputs ``-max`` 762.7 ps (380 + 382.7) and
+``-min`` 382.7 ps, and ``cls_ready`` ``-max`` -2.7 ps (380 - 382.7) and ``-min``
+-382.7 ps.
+
+The sign-off's own constraints take the arrival at one reference register,
+derated like every other clock path, and are stricter by about 29 ps on the
+inputs at the slow corner (412.0 ps late arrival against the 382.7 ps mean). At
+the outputs the two agree within about 1 ps for setup. The block meets both
+(run S7 and the read-back below).
+
+The timing models were written by the router's timing engine from the routed
+database and its parasitics, one corner in a session of its own, with the
+functional constraints less their driving cells. A session with several corners
+loaded gives the fast model the slow corner's clock-to-output, which would hide
+hold misses at the chip level. The chip's own drivers are then counted once. The
+arcs are relative to the clock pin and contain the block's clock insertion delay.
+
+The project's read-back (``make check-views``) loads the LEF and one corner's
+model beside the kit's LEFs under a wrapper ``rsq_chip`` that holds one
+``rsq_top``, checks all 2,183 signal ports by name and direction, and times the
+wrapper with that corner's hand-off ``func`` SDC, one corner a session. Slack in
+ps and the model's arc on the worst path (setup arc for inputs,
+clock-to-output for outputs), run V4 on commit 36b1141, the layout of S7:
+
+=========  =========  ======  ==========  ======  =============  ============  =========  =====
+interface  direction  budget  slow setup  arc     typical setup  typical hold  fast hold  arc
+=========  =========  ======  ==========  ======  =============  ============  =========  =====
+cls        in         380     37.4        129.6   201.2          46.1          30.2       188.1
+cls        out        380     125.6       799.1   227.8          142.1         100.4      340.6
+ae_tx      in         430     45.8        72.7    186.7          77.5          50.8       167.4
+ae_tx      out        430     76.2        798.5   202.5          53.9          36.1       276.3
+ae_rx      in         430     51.0        67.4    186.0          58.6          37.4       180.6
+ae_rx      out        430     156.3       718.4   245.2          130.3         92.3       332.5
+sw_tx      in         475     78.8        -5.7    183.5          54.3          37.1       181.4
+sw_tx      out        475     43.4        786.3   169.4          58.8          39.6       279.8
+sw_rx      in         475     46.1        26.8    172.3          50.9          33.8       184.5
+sw_rx      out        475     94.9        734.8   190.1          64.4          48.7       288.9
+tm         in         620     47.1        -119.0  120.7          37.9          23.7       194.7
+tm         out        620     59.9        624.8   132.7          30.1          19.9       260.1
+axi        in         950     723.2       -190.2  782.0          30.1          21.4       198.3
+axi        out        950     606.2       707.1   711.3          55.3          38.3       273.6
+=========  =========  ======  ==========  ======  =============  ============  =========  =====
+
+No arc leaves its budget. The models carry no OCV derate of their own on the
+clock-to-output arcs, so the chip's constraints must keep the 5% derate that the
+hand-off SDC sets. The models have no arc on ``scan_out``, because they are
+written from the functional constraints, in which scan is held off, so the
+chip has no shift-mode timing model of the block.
 
 Power
 -----
 
-The block's supply pins are its power straps on M8 and M9, ``VDD`` and ``VSS``.
-Both layers carry one ``VDD`` and one ``VSS`` strap, 1.6 um wide, every 21.6 um,
-M8 running east-west and M9 north-south. The chip connects to them from above. Signals inside the block use M1 to M7 only, so M8
-and M9 over the block carry nothing but these straps.
+The block's supply pins are its straps on M8 and M9, ``VDD`` and ``VSS``. Each of
+the two layers carries one ``VDD`` and one ``VSS`` strap, 1.6 um wide, every
+21.6 um, M8 running east-west and M9 north-south. The chip connects to them from
+above. Signals inside the block use M1 to M7 only, so M8 and M9 over the block
+carry nothing but these straps.
 
 The static IR-drop limit of 2.5% per rail is the block's own share, counted from
-its M8 and M9 straps down to the cells. The drop of the chip's grid from its bumps
-to those straps adds to it. The chip's budget per rail must therefore hold both its
-own drop and the block's 2.5%. The block's figure assumes 87.6 mW for its 46 macros
-(no SRAM power model exists), and its logic power comes from the sign-off power run
-on the workload's activity.
+its M8 and M9 straps down to the cells, and the block's last sign-off read
+1.97% on ``VDD`` and 2.04% on ``VSS`` (run S7). The drop of the chip's grid from its bumps to those straps adds to
+it, so the chip's budget per rail must hold both its own drop and the block's
+2.5%. The block's figure assumes 87.6 mW for its 46 macros (2.0, 3.0 and 1.2 mW
+for each 256x64, 256x128 and 256x32 macro at 1.05 GHz), because no SRAM power
+model exists. Its logic power comes from the sign-off power run on the
+testbench's workload, 251.4 mW at the typical corner (run S7, an estimate) in all.
 
-Delivered views
----------------
+Scan test
+---------
 
-=============  ================================================================
-view           content
-=============  ================================================================
-GDS            the routed block merged with the macros' layouts
-LEF            abstract with the signal pins, the M8 and M9 supply pins, and
-               obstructions over M1 to M7
-Liberty        timing model at the slow, typical and fast corners, each written
-               in a session with only that corner loaded
-netlist        the final scan-inserted netlist, macros as instances
-SPEF           parasitics of the routed block for each corner
-SDC            one file for each mode (func, mbist, shift)
-scan map       chains, their ports, lengths, domains and lockup latches
-BIST map       controllers, their status bits and their macros
-=============  ================================================================
+=================  ==============================================================
+item               value
+=================  ==============================================================
+pins               ``scan_mode`` (static 1), ``scan_en`` (1 shift, 0 capture),
+                   ``scan_in[15:0]``, ``scan_out[15:0]``, both clocks, both resets
+chains             16, 1,642 or 1,643 flops each, 26,278 flops in all
+shift rate         200 MHz on ``core_clk`` and ``ctl_clk`` together, edges aligned
+lockup latches     2, where a chain passes from ``core_clk`` to ``ctl_clk``
+inversion          each scan flop passes its bit on inverted (the kit's scan flop
+                   has only ``QN``), the lockup latches do not
+outside scan test  every ``scan_out`` reads 0 (AND with ``scan_mode``)
+left out           the eight flops of the four reset synchronizers
+=================  ==============================================================
 
-The timing views are written at the port budgets above and from constraints without
-the driving-cell lines, so that the chip's own drivers are counted once. The flow
-reaches placement so far. The routed views (GDS, LEF, Liberty, SPEF and the final
-netlist) are not built yet, and the SDC files are the ones in ``constraints/``.
+A pattern is loaded with ``scan_mode`` and ``scan_en`` high, ``mbist_mode`` low,
+the resets held high and both clocks pulsed together, 1,643 shifts for the
+longest chain. Capture is one pulse with ``scan_en`` low. The bit that leaves a
+chain after ``n`` flops is inverted when ``n`` is odd, so the tester's chain
+description must follow the map. The per-chain table, with each chain's pins,
+domains and lockup latches, is in `scan chain map <scan_chains.rst>`_, and every
+flop's chain and position is in ``scan_flops.csv``. The project's own shift
+simulation of the final netlist passes a pattern through all 16 chains.
 
-Scan chains
-~~~~~~~~~~~
+Memory test
+-----------
 
-The layout flow stitches 16 chains by location after a first global placement. It
-writes the full map to ``build/rsq/reports/scan_chains.map``, one line for each
-flop or lockup latch with its chain, position, instance and clock domain, and a
-line per chain to ``scan_chains.txt`` beside it. The chains invert, because the
-kit's scan flop has only an inverted output. The hand-off map has this form, one
-row per chain:
+Ten controllers run March C- over their macros at 1.05 GHz, each on all of its
+macros at once, first with a solid background and then with a checkerboard. The
+test is started and read over AXI4-Lite:
 
-=======  ===============  ================  ======  ==========  ===============
-chain    input            output            length  domains     lockup latches
-=======  ===============  ================  ======  ==========  ===============
-0 to 15  ``scan_in[n]``   ``scan_out[n]``   flops   core, ctl   count and place
-=======  ===============  ================  ======  ==========  ===============
+#. Stop traffic into the block and raise ``mbist_mode``. No stream input is
+   ready from then on and the outputs stay idle. ``STATUS`` reads 0x2.
+#. Write 1 to ``BIST_CTRL`` (0x080). All ten controllers start together, and
+   ``STATUS.bist_running`` (bit 2) rises.
+#. Poll ``BIST_STATUS`` (0x084) until bit 31 (busy) is 0. The test takes 5,123
+   core cycles, about 4.9 us, so a poll every few microseconds is enough.
+#. Read the result. Bits 9:0 of ``BIST_STATUS`` are each controller's done bit
+   and must all be 1 (0x3FF). Bit 16 + ``n`` is controller ``n``'s fail bit, and
+   a controller that fails has at least one failing macro in its group.
+   ``BIST_CYCLES`` (0x088) gives the cycles that the test took.
+#. Lower ``mbist_mode``. The block clears its state memories and rebuilds the
+   free lists, which takes about 260 cycles, and traffic can follow once
+   ``STATUS.init_done`` is 1. Counters and the epoch are kept, and no reset is
+   needed.
 
-The lengths lie within 2% of each other. The reset synchronizers are in no chain.
-Every ``scan_out`` is gated with ``scan_mode`` and is 0 outside scan test.
-
-BIST controllers
-~~~~~~~~~~~~~~~~
-
-Every controller runs March C- with a solid and a checkerboard background on all of
-its macros at once. Bit ``n`` of ``BIST_STATUS`` is done for controller ``n``, and
-bit 16 + ``n`` is its fail bit.
+A write of 1 to ``BIST_CTRL`` while the test runs starts it again from the
+beginning. A start with ``mbist_mode`` low is ignored.
 
 ==========  ====  =====  =======================  ==========================================
 controller  done  fail   group                    macros
@@ -192,8 +331,41 @@ controller  done  fail   group                    macros
                                                   1 x ``fakeram7_256x32`` each
 ==========  ====  =====  =======================  ==========================================
 
-For the hand-off, the table is completed with the instance path of each controller
-and each macro from the final netlist.
+Each controller's instance path, and the instance path and placement of each of
+its macros, are in the `BIST controller map <bist_map.rst>`_.
+
+SRAMs in the GDS
+----------------
+
+The kit has abstract views only for its SRAMs, so at each of the 46 SRAM
+instances (36 ``fakeram_256x64``, 2 ``fakeram_256x128`` and 8
+``fakeram7_256x32``) the GDS holds an empty cell of the macro's name, with no
+shape in it. Inside each outline the block's own M4 lies only on the macro's
+pins from the kit's LEF (signal wires and via pads on the M4 supply bars), and
+nothing of the block lies on M1 to M3 or V0 to V3. Over every SRAM the block
+routes signals and its power grid on M5 to M9, with vias V4 to V8.
+
+Before tape-out the chip team must put each SRAM's real layout under those cell
+names, with exactly the origin, size and pins of the kit's LEF, using M1 to M4
+only. ``sram_gds.txt`` lists, for each instance, its placement and the block's
+shapes inside its outline by layer. The sign-off DRC and LVS took the SRAMs as
+black boxes with their LEF pins.
+
+What rests on estimates
+-----------------------
+
+=====================  ==========================================================
+item                   why it is an estimate
+=====================  ==========================================================
+SRAM timing            the kit ships one typical Liberty view for each SRAM. It
+                       serves every corner, with 10% derates on the macros' own
+                       delays either way, so every path into or out of an SRAM
+                       and the block's models on those paths are estimates.
+SRAM layout            the kit has abstract views only, so the GDS has no layout
+                       inside the SRAMs (see above) and the decks did not check it.
+SRAM power             no SRAM power model exists. The assumed 87.6 mW enters the
+                       power figure and the IR-drop analysis.
+=====================  ==========================================================
 
 Building
 --------
@@ -209,15 +381,16 @@ target                    result
 ``make model``            the Murphi protocol models
 ``make cases``            the reference model's self-test and directed cases
 ``make synth``            synthesized netlist
-``make floorplan``        floorplan with macros, pins and scan flops
 ``make place``            placed design
+``make route``            clock trees, global and detailed routing
+``make final``            the ECO and the final database, netlist, SPEF and GDS
+``make handoff``          every hand-off view, in ``build/rsq/handoff/``
 ``make equivalence``      equivalence of the last netlist with the RTL
-``make early``            the sign-off command's early checks on the placed layout
-``make check-floorplan``  placed design held to the floorplan and scan targets
-``make signoff``          the layout rebuilt and checked by the sign-off command
+``make checks``           the project's own checks on the final layout and views
+``make signoff``          the layout rebuilt and judged by the sign-off command
 ``make ci``               what CI runs on every landing
 ========================  ==============================================================
 
 The checks that the sign-off command leaves out (no unknown control output after
-reset, the SLVT share and a scan shift through every chain) are described in
-``scripts/README.rst``.
+reset, the SLVT share, a scan shift through every chain, the chain map and the
+read-back of the views) are described in ``scripts/README.rst``.
