@@ -49,4 +49,7 @@ print(f"gds_merge: empty cells {empty}")
 unexpected = [name for name in empty if not name.startswith("fakeram")]
 if unexpected or stray:
     sys.exit(f"gds_merge: cells without layout {unexpected}, cells outside the design {stray}")
-result.write(out_gds)
+# Without the dates each build of one layout gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(out_gds, save)
