@@ -270,6 +270,23 @@ def limit_cases(hold_queues):
     case.rx("sw_rx", 3, 0x355, 3)
     cases.append(case)
 
+    # The count is kept per entry, and an empty table hands out entries from 0,
+    # so 54 one-packet keys put 0x355 in entry 54.
+    case = Case("partial_release_entry_54",
+                "QUEUE_LIMIT 20. Keys 0x200 to 0x235 hold one packet each in entries 0 to 53, so key 0x355",
+                "takes entry 54 and repeats limit_after_partial_release there. The fillers time out at the end.")
+    case.write("QUEUE_LIMIT", 20)
+    for index in range(54):
+        case.rx("ae_rx", f"k{index}", 0x200 + index, 1)
+    for seq, beats in ((1, 4), (2, 4), (4, 8)):
+        case.rx("ae_rx", seq, 0x355, seq, beats=beats)
+    case.rx("sw_rx", 0, 0x355, 0)
+    for seq, beats in ((5, 8), (6, 1), (7, 1)):
+        case.rx("ae_rx", seq, 0x355, seq, beats=beats)
+    case.rx("sw_rx", 3, 0x355, 3)
+    case.idle()
+    cases.append(case)
+
     # The table hands out its lowest free entry, so with an empty table key A
     # takes entry 0 and B takes it again once A has let it go. The sw_rx FIFO
     # holds five beats and a1 blocks what lies behind a400, so only three

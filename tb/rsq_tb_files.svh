@@ -368,7 +368,7 @@
               "epoch_control_reset", "epoch_both_resets", "epoch_wrap", "mbist_restart", "ingress_wrap",
               "give_up_during_release", "release_waits_for_writer", "reserve_give_up_behind",
               "two_keys_release_together", "limit_after_partial_release", "d11_give_up_while_writing",
-              "d11_close_while_releasing"};
+              "d11_close_while_releasing", "partial_release_entry_54"};
     strict = 1'b0;
     decision_window = 48;
     foreach (names[i])
