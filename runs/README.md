@@ -55,6 +55,8 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | O2 | da524e2 + trial | O1 with a length bound on the clock trunks, global route only (not kept) | | | | | 1, guides as O1 | | | |
 | V2 | 8f0969b | `make handoff` on the layout of S7, rebuilt; files read back | +20.4 / +20.4 with the hand-off SDC, +7.3 with the mode's own | | 0 | +3.3 ps (hand-off SDC) | | | | |
 | V3 | 8f0969b | clean clone, `make handoff` | 6.5 min from synthesis; all files as V2 but the GDS dates | | | | | | | |
+| K1 | 038e430 (RTL 925cde1) | sign-off lock, design, bench, coverage with the case of entry 54 | | | | | | | | |
+| K2 | 038e430 on S7's netlists | sign-off gatesim, synthesized and final netlist | | | | | | | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -815,3 +817,42 @@ reference shares with the launching register, which a number from the port
 can't carry (15.3 ps on tm_data). This stays open.
 
 The views were not run through sign-off.
+
+## K1 and K2: the bench with the case of hold-queue entry 54
+
+Mutant 93 of the sign-off draw keeps the release engine's report from the cell
+count of hold-queue entry 54, and no run reached that entry. The case
+`partial_release_entry_54` (038e430) fills entries 0 to 53 with one held packet
+each and then runs the partial release of `limit_after_partial_release` on key
+0x355 in entry 54. On a copy of the RTL with the mutation made by hand, the
+`cases` run failed:
+
+```
+ERROR cycle 76300: case partial_release_entry_54: the block's outcome matches none of the 1 in the case file
+cycle 76300: key 355 on tm: 0/0 1/1h 2/2h 4/4h 5/5h 6/6 7/7 3/3L, the case has 0/0 1/1h 2/2h 4/4h 5/5h 6/6h 7/7 3/3L
+cycle 76300: HELD_PACKETS reads 58, the case has 59
+```
+
+On the RTL all twelve runs pass. Mutant 13 was shown equivalent at the ports
+instead (the testbench's notes, Mutants), so it needed no case.
+
+K1 is `signoff run --only lock,design,bench,coverage -j 3` on 038e430, K2 is
+`--only gatesim -j 3` on the synthesized and final netlists of S7, copied into
+the clone's build folder (the RTL is unchanged since S7, and both netlists
+compare equal to S7's). Both passed.
+
+| figure | before (S7, 5dbd4a8) | after (K1, K2) |
+|---|---|---|
+| lock, design, bench, coverage | passed | passed (2, 14, 16 and 3 items) |
+| `cases` run, RTL cycles | 74,704 | 76,384 |
+| twelve runs, RTL cycles | 262,438 | 264,118 (+0.6%) |
+| `cases` run, gate-level cycles | 75,658 | 77,370 |
+| gatesim | 24 of 24, 818 s | 24 of 24, 384 s |
+| gate-level CPU time, final and synthesized netlists | 285.3 s and 207.8 s | 271.1 s and 199.2 s |
+| line and branch coverage | 99.38% and 98.61% | 99.38% and 98.61% |
+
+The RTL cycle counts before are of 36b1141 in the same build. The CPU times
+depend on the machine's load, and the added cycles are within their spread.
+The first two attempts at K2 stopped, on a full disk and then on a missing final DEF.
+The layout was not rebuilt, and the mutants check was not part of these runs.
+
