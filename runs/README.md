@@ -57,6 +57,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | V3 | 8f0969b | clean clone, `make handoff` | 6.5 min from synthesis; all files as V2 but the GDS dates | | | | | | | |
 | K1 | 038e430 (RTL 925cde1) | sign-off lock, design, bench, coverage with the case of entry 54 | | | | | | | | |
 | K2 | 038e430 on S7's netlists | sign-off gatesim, synthesized and final netlist | | | | | | | | |
+| K3 | 3369a2f | sign-off mutants, the draw of C5 | | | | | | | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -854,5 +855,22 @@ compare equal to S7's). Both passed.
 The RTL cycle counts before are of 36b1141 in the same build. The CPU times
 depend on the machine's load, and the added cycles are within their spread.
 The first two attempts at K2 stopped, on a full disk and then on a missing final DEF.
-The layout was not rebuilt, and the mutants check was not part of these runs.
+The layout was not rebuilt.
+
+## K3: the mutants check with the case of entry 54
+
+`signoff run --only mutants -j 3` on 3369a2f passed in 474 s on the same draw
+as C5. Mutant 93 is now caught by the `cases` run:
+
+```
+93,control,caught,test=cases,"rtl/rsq_hold_queue_table.sv:313: 'release_queue == 8'(i)' stuck at 0 ...
+```
+
+| draw | C5 (76f3be1) | K3 (3369a2f) |
+|---|---|---|
+| all modules | 27 of 30 | 27 of 30 |
+| control logic | 17 of 20 | 18 of 20 |
+
+Mutants 12, 13, 17, 106 and 107 survive. Mutant 13 is equivalent at the ports
+(the testbench's notes, Mutants), which the check cannot see.
 
