@@ -58,6 +58,8 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | K1 | 038e430 (RTL 925cde1) | sign-off lock, design, bench, coverage with the case of entry 54 | | | | | | | | |
 | K2 | 038e430 on S7's netlists | sign-off gatesim, synthesized and final netlist | | | | | | | | |
 | K3 | 3369a2f | sign-off mutants, the draw of C5 | | | | | | | | |
+| V4 | 36b1141 (layout of S7) | `make handoff` and `make checks` on the final layout in the main build | views read back: +37.4 at the ports (SS); 8 of 8 checks | | 0 | +19.9 ps at the ports (FF) | | | | |
+| C12 | 31f9038 | CI rehearsal, clean clone, empty HOME | 8 of 9 steps, 18.4 min; the mutants check stopped on a full disk | | | met | 5 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -874,3 +876,24 @@ as C5. Mutant 93 is now caught by the `cases` run:
 Mutants 12, 13, 17, 106 and 107 survive. Mutant 13 is equivalent at the ports
 (the testbench's notes, Mutants), which the check cannot see.
 
+
+## V4: the hand-off folder and the checks in the main build
+
+`make handoff THREADS=4` on 36b1141 rebuilt the views of the final layout in
+the main build folder (its final DEF is byte-identical to S7's) in 93 s, and
+`make checks` with the final netlist and DEF, as `make signoff` runs it, passed
+all eight checks. The read-back table is the one of V1 (worst setup +37.4 ps at
+SS on the `cls` inputs, worst hold +19.9 ps at FF on the `tm` outputs), and is
+quoted in "Integration notes", section Port budgets and the timing model. Both
+map scripts passed (16 chains, 10 controllers). `make checks-selftest` then
+passed its 39 bad inputs. After c733d08 the merged GDS carries no dates, and
+two merges of one DEF gave byte-identical files.
+
+## C12: CI rehearsal on 31f9038
+
+Eight of nine steps passed in 18.4 minutes. The function step stopped in the
+mutants check on a full disk (`OSError(28, 'No space left on device')`), which
+old scratch clones beside it had filled; they were deleted and the disk had
+85 GB free afterwards. Lock, design, bench and coverage passed in that step,
+and synthesis, placement, the early sign-off, the floorplan check, the placed
+layout, placed slack, routing and equivalence passed as in C11.
