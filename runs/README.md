@@ -60,6 +60,8 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | K3 | 3369a2f | sign-off mutants, the draw of C5 | | | | | | | | |
 | V4 | 36b1141 (layout of S7) | `make handoff` and `make checks` on the final layout in the main build | views read back: +37.4 at the ports (SS); 8 of 8 checks | | 0 | +19.9 ps at the ports (FF) | | | | |
 | C12 | 31f9038 | CI rehearsal, clean clone, empty HOME | 8 of 9 steps, 18.4 min; the mutants check stopped on a full disk | | | met | 5 (listed) | 0 | | |
+| L1 | 5dbd4a8 (layout of S7) | whole sign-off at the release bars, on S7's build | +12.1 (sign-off) | | 0 | +2.3 ps | | 0 | 123,654 + taps + 46 macros | 69.70% |
+| C13 | cf32a36 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 19.4 min | | | met | 5 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -897,3 +899,25 @@ old scratch clones beside it had filled; they were deleted and the disk had
 85 GB free afterwards. Lock, design, bench and coverage passed in that step,
 and synthesis, placement, the early sign-off, the floorplan check, the placed
 layout, placed slack, routing and equivalence passed as in C11.
+
+## L1: the release bars on the layout of S7
+
+`signoff run signoff/rsq.toml --release -j 6` in the clean clone of S7
+(5dbd4a8), on its build folder, took 110 minutes beside other runs and ended in
+
+```
+PASS  record       20 of 20 items passed, 0 s
+SIGNOFF PASS rsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+At the release bars, the checks with nothing to judge (no frozen list, no
+antenna rules in the kit, no committed view, no hardened block, no planted
+fault) stay not applicable, and the `record` check compares the figures with
+`runs/signoff.csv` (20 of 20 within 2%). A first try of the release run on
+cf32a36 with `RECORD=1` stopped at once with `SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own`, so a release
+is run without it.
+
+## C13: CI rehearsal on cf32a36
+
+All nine steps passed in 19.4 minutes, on the commit of the release run S8.
