@@ -20,3 +20,5 @@ BIST and full scan.
 * `Scan chains <scan_chains.rst>`_ and `BIST controllers <bist_map.rst>`_: the
   chains and the controllers with their macros, generated from the final netlist
   and DEF.
+* `Release 1.0 <release.rst>`_: what the release holds, its sign-off run and
+  figures, and what rests on estimates.

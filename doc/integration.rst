@@ -212,7 +212,7 @@ The sign-off's own constraints take the arrival at one reference register,
 derated like every other clock path, and are stricter by about 29 ps on the
 inputs at the slow corner (412.0 ps late arrival against the 382.7 ps mean). At
 the outputs the two agree within about 1 ps for setup. The block meets both
-(run S7 and the read-back below).
+(run S8 and the read-back below).
 
 The timing models were written by the router's timing engine from the routed
 database and its parasitics, one corner in a session of its own, with the
@@ -226,7 +226,8 @@ model beside the kit's LEFs under a wrapper ``rsq_chip`` that holds one
 ``rsq_top``, checks all 2,183 signal ports by name and direction, and times the
 wrapper with that corner's hand-off ``func`` SDC, one corner a session. Slack in
 ps and the model's arc on the worst path (setup arc for inputs,
-clock-to-output for outputs), run V4 on commit 36b1141, the layout of S7:
+clock-to-output for outputs), from the project's checks of the release run S8
+(commit cf32a36):
 
 =========  =========  ======  ==========  ======  =============  ============  =========  =====
 interface  direction  budget  slow setup  arc     typical setup  typical hold  fast hold  arc
@@ -263,13 +264,14 @@ above. Signals inside the block use M1 to M7 only, so M8 and M9 over the block
 carry nothing but these straps.
 
 The static IR-drop limit of 2.5% per rail is the block's own share, counted from
-its M8 and M9 straps down to the cells, and the block's last sign-off read
-1.97% on ``VDD`` and 2.04% on ``VSS`` (run S7). The drop of the chip's grid from its bumps to those straps adds to
-it, so the chip's budget per rail must hold both its own drop and the block's
-2.5%. The block's figure assumes 87.6 mW for its 46 macros (2.0, 3.0 and 1.2 mW
-for each 256x64, 256x128 and 256x32 macro at 1.05 GHz), because no SRAM power
-model exists. Its logic power comes from the sign-off power run on the
-testbench's workload, 251.4 mW at the typical corner (run S7, an estimate) in all.
+its M8 and M9 straps down to the cells. The release sign-off read 1.97% on
+``VDD`` and 2.04% on ``VSS`` (run S8), both at bank 0's link SRAM. The drop of
+the chip's grid from its bumps to those straps adds to it, so the chip's budget
+per rail must hold both its own drop and the block's 2.5%. The block's figure
+assumes 87.6 mW for its 46 macros (2.0, 3.0 and 1.2 mW for each 256x64, 256x128
+and 256x32 macro at 1.05 GHz), because no SRAM power model exists. The logic's
+power comes from the sign-off power run on the testbench's workload, and the
+block draws 251.4 mW in all at the typical corner (run S8, an estimate).
 
 Scan test
 ---------

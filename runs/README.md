@@ -62,6 +62,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C12 | 31f9038 | CI rehearsal, clean clone, empty HOME | 8 of 9 steps, 18.4 min; the mutants check stopped on a full disk | | | met | 5 (listed) | 0 | | |
 | L1 | 5dbd4a8 (layout of S7) | whole sign-off at the release bars, on S7's build | +12.1 (sign-off) | | 0 | +2.3 ps | | 0 | 123,654 + taps + 46 macros | 69.70% |
 | C13 | cf32a36 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 19.4 min | | | met | 5 (listed) | 0 | | |
+| S8 | cf32a36 (RTL 925cde1) | release 1.0: whole sign-off at the release bars, SIGNOFF PASS (29 passed, 5 n/a), own checks 8 of 8 | +12.1 (sign-off) | | 0 | +2.3 ps | 5 (listed) | 0 (drc passed) | 123,654 + taps + 46 macros | 69.70% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -921,3 +922,84 @@ is run without it.
 ## C13: CI rehearsal on cf32a36
 
 All nine steps passed in 19.4 minutes, on the commit of the release run S8.
+
+## S8: release 1.0, the whole sign-off of cf32a36 at the release bars
+
+`make signoff RELEASE=1 SIGNOFF_JOBS=6` in a clean clone of cf32a36 rebuilt
+the block from the RTL to GDS and the hand-off folder, ran
+`signoff run signoff/rsq.toml -j 6 --release` and then `make checks` on the
+final netlist, DEF and views. It took 112 minutes. A first try with `RECORD=1`
+as well stopped at once (see L1), so the figures were compared with the record
+of S7 instead, all 20 within 2%. The final DEF is byte-identical to S7's
+(md5 2705bb06...). The verdict lines, with the notes left out:
+
+```
+N/A   frozen       the configuration freezes nothing
+PASS  lock         2 of 2 items passed, 0 s
+N/A   rebuilt      no [[rebuilt]] view is listed
+PASS  size         2 of 2 items passed, 34 s
+N/A   antenna      the kit has no antenna rules
+PASS  structure    7 of 7 items passed, 62 s
+PASS  bench        16 of 16 items passed, 76 s
+PASS  placement    4 of 4 items passed, 103 s
+PASS  design       14 of 14 items passed, 159 s
+PASS  coverage     3 of 3 items passed, 184 s
+PASS  equiv        6 of 6 items passed, 274 s
+PASS  lvs          7 of 7 items passed, 485 s
+PASS  crossings    8 of 8 items passed, 593 s
+PASS  grid         7 of 7 items passed, 681 s
+PASS  rtl          7 of 7 items passed, 839 s
+PASS  gatesim      24 of 24 items passed, 927 s
+PASS  macros       15 of 15 items passed, 1237 s
+PASS  power        4 of 4 items passed, 1286 s
+PASS  parasitics   3 of 3 items passed, 1393 s
+PASS  electrical   19 of 19 items passed, 1393 s
+PASS  slack        66 of 66 items passed, 1398 s
+PASS  corners      14 of 14 items passed, 1398 s
+PASS  ir           2 of 2 items passed, 1553 s
+PASS  drc          3 of 3 items passed, 1800 s
+PASS  mutants      2 of 2 items passed, 1903 s
+PASS  routing      6 of 6 items passed, 4372 s
+PASS  exceptions   3 of 3 items passed, 6663 s
+PASS  clocks       24 of 24 items passed, 6665 s
+PASS  constrained  26 of 26 items passed, 6665 s
+PASS  sdc          30 of 30 items passed, 6668 s
+N/A   levels       no macro is a hardened block with a gds and no netlist
+PASS  goals        6 of 6 items passed, 0 s
+N/A   faults       no [[fault]] is listed for this run
+PASS  record       20 of 20 items passed, 0 s
+SIGNOFF PASS rsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+The project's checks that followed:
+
+```
+XSTATE PASS: 318 cycles after reset, no unknown control output
+XSTATE PASS: 318 cycles after reset, no unknown control output
+VT CHECK PASS: SLVT 16.8% of cells, limit 35%
+SCAN PASS: 16 chains shift through in exactly their lengths
+CHAINS PASS: 16 chains within 2%, a lockup latch at every change of clock, no chain ending on a reset synchronizer
+UTILIZATION PASS: 62.35% of the core, target 62% +- 1 point, ceiling 70%
+UTILIZATION PASS: 69.70% of the core, ceiling 70%
+floorplan and scan checks passed
+VIEWS CHECK PASS
+SCAN MAP PASS: 16 chains traced from scan_in to scan_out, the same order, lengths and domains as the placement map
+BIST MAP PASS: 10 controllers, every one of 46 macros driven by exactly one, done in bits 0 to 9 and fail 16 higher
+8 checks, 0 failed
+```
+
+| figure | S7 (5dbd4a8) | S8 (cf32a36, release bars) |
+|---|---|---|
+| verdict | PASS, 28 passed, 6 n/a | PASS, 29 passed, 5 n/a |
+| setup / hold | +12.1 / +2.3 ps | +12.1 / +2.3 ps |
+| port register skew, core_clk SS | 29.1 ps | 29.1 ps |
+| IR drop VDD / VSS | 1.97% / 2.04% | 1.97% / 2.04% |
+| power (estimate) | 251.4 mW | 251.4 mW |
+| mutants, all / control | 27 of 30 / 17 of 20 | 27 of 30 / 18 of 20 |
+| own checks | 6 of 6 | 8 of 8 (read-back and maps added) |
+| run time | 120 min | 112 min |
+
+The record check, not applicable in S7 because that run wrote the record, is
+judged here, which makes 29. Not judged, with the reason the sign-off gives: frozen (nothing frozen), antenna
+(the kit has no antenna rules), rebuilt (no committed view), levels (no
+hardened block) and faults (no planted fault listed).
