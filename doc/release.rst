@@ -6,7 +6,8 @@ Release 1.0 of Pontefract-RSQ is the block ``rsq_top`` at commit cf32a36, tagged
 the freeze (the reset synchronizer's scan bypass from kit cells, 925cde1), the
 layout flow from synthesis through the ECO to GDS, and ``make handoff``, which
 builds the views that the chip team takes. The commits after cf32a36 up to the
-tag change only documents and run records.
+tag change only documents, run records and one row of the open items
+(``lock_cells``).
 
 Sign-off
 --------
@@ -75,6 +76,11 @@ Known estimates and open items
   no routing setting removed them without costing clock skew (runs O1, O2).
 * Placed setup depends on the draw of the placement (about 55 ps between seeds,
   run P7). Hold has 2.3 ps of sign-off margin and setup 12.1 ps.
+* The locked limits give ``cells = 164000``, which sign-off reads as the
+  planned size (a size bar of 246,000 cells), while the specification plans
+  about 82,000. The block's 86,698 cells meet both. It is listed in
+  ``signoff/pending`` as ``lock_cells``, added after run S8 together with these
+  notes. Sign-off does not judge the project's own rows.
 * Five mutants of the sign-off's draw survive (12, 13 and 17 of 30, 106 and 107
   of 20), each with a written reason in the testbench notes, section Mutants.
   Mutant 13 is shown equivalent at the ports.
