@@ -29,6 +29,12 @@ that of S7 (5dbd4a8). The project's own checks on the final netlist, DEF and
 hand-off views passed 8 of 8, and CI passed 9 of 9 steps on cf32a36 in
 19.4 minutes (run C13).
 
+The tag ``v1.0`` stands on commit fbd410c. ``make signoff RELEASE=1
+SIGNOFF_JOBS=6`` on a clean clone of that commit, on a new machine with no build
+cache (run S9), ended in the same verdict in 124 minutes, with every figure of
+the report equal to S8's, the same final DEF and the project's own checks 8 of
+8. CI passed 9 of 9 steps on fbd410c in 23.8 minutes (run C16).
+
 =====================================  ==========================  =============
 figure                                 specification               run S8
 =====================================  ==========================  =============

@@ -63,6 +63,10 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | L1 | 5dbd4a8 (layout of S7) | whole sign-off at the release bars, on S7's build | +12.1 (sign-off) | | 0 | +2.3 ps | | 0 | 123,654 + taps + 46 macros | 69.70% |
 | C13 | cf32a36 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 19.4 min | | | met | 5 (listed) | 0 | | |
 | S8 | cf32a36 (RTL 925cde1) | release 1.0: whole sign-off at the release bars, SIGNOFF PASS (29 passed, 5 n/a), own checks 8 of 8 | +12.1 (sign-off) | | 0 | +2.3 ps | 5 (listed) | 0 (drc passed) | 123,654 + taps + 46 macros | 69.70% |
+| C14 | d886d19 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 18.4 min | | | met | 5 (listed) | 0 | | |
+| C15 | fbd410c | CI rehearsal, clean clone, empty HOME | cut off at the route step when its machine was shut down; no verdict | | | | | | | |
+| C16 | fbd410c | CI rehearsal on a new machine, clean clone, empty HOME | 9 of 9 steps, 23.8 min; placed -12.3 / -17.5 | | | met | 5 (listed) | 0 | | |
+| S9 | fbd410c (tag v1.0) | whole sign-off at the release bars on a new machine, SIGNOFF PASS (29 passed, 5 n/a), own checks 8 of 8 | +12.1 (sign-off) | | 0 | +2.3 ps | 5 (listed) | 0 (drc passed) | 123,654 + taps + 46 macros | 69.70% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1003,3 +1007,41 @@ The record check, not applicable in S7 because that run wrote the record, is
 judged here, which makes 29. Not judged, with the reason the sign-off gives: frozen (nothing frozen), antenna
 (the kit has no antenna rules), rebuilt (no committed view), levels (no
 hardened block) and faults (no planted fault listed).
+
+## C14: CI rehearsal on d886d19
+
+All nine steps passed in 18.4 minutes, on the commit that adds the release
+notes.
+
+## C15: CI rehearsal on fbd410c, cut off
+
+The machine was shut down while the route step ran, and the run left no
+verdict. C16 repeats it.
+
+## C16: CI rehearsal on fbd410c, on a new machine
+
+`.ci/run` in a clean clone of fbd410c with an empty HOME, on a machine with an
+empty build cache, passed all nine steps in 23.8 minutes. Placed setup was
+-12.3 ps (func) and -17.5 ps (mbist), as in C13.
+
+## S9: the release bars on the tagged commit, on a new machine
+
+`make signoff RELEASE=1 SIGNOFF_JOBS=6` in a clean clone of fbd410c, on a new
+machine with no build cache, rebuilt the block from the RTL to GDS and the
+hand-off folder and ran the sign-off with `--release` and then `make checks`.
+It took 124 minutes and ended in
+
+```
+PASS  record       20 of 20 items passed, 0 s
+SIGNOFF PASS rsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+8 checks, 0 failed
+```
+
+The checks passed and were not applicable as in S8, and every figure of its
+report equals S8's: setup +12.1 ps and hold +2.3 ps over every mode and corner,
+port register skew 29.1 ps, clock slew 35.5 ps, IR drop 2.04% at worst, power
+251.4 mW, mutants 90% of both draws, 86,698 cells, utilization 69.70%. Its
+final DEF has the md5 2705bb06... of S7 and S8, and the read-back table equals
+V1's (worst setup +37.4 ps at SS on the `cls` inputs, worst hold +19.9 ps at FF
+on the `tm` outputs). The tag `v1.0` stands on this commit.
+
