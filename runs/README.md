@@ -67,6 +67,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C15 | fbd410c | CI rehearsal, clean clone, empty HOME | cut off at the route step when its machine was shut down; no verdict | | | | | | | |
 | C16 | fbd410c | CI rehearsal on a new machine, clean clone, empty HOME | 9 of 9 steps, 23.8 min; placed -12.3 / -17.5 | | | met | 5 (listed) | 0 | | |
 | S9 | fbd410c (tag v1.0) | whole sign-off at the release bars on a new machine, SIGNOFF PASS (29 passed, 5 n/a), own checks 8 of 8 | +12.1 (sign-off) | | 0 | +2.3 ps | 5 (listed) | 0 (drc passed) | 123,654 + taps + 46 macros | 69.70% |
+| C17 | 367eb13 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 20.6 min | | | met | 5 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1045,3 +1046,8 @@ final DEF has the md5 2705bb06... of S7 and S8, and the read-back table equals
 V1's (worst setup +37.4 ps at SS on the `cls` inputs, worst hold +19.9 ps at FF
 on the `tm` outputs). The tag `v1.0` stands on this commit.
 
+## C17: CI rehearsal on 367eb13
+
+All nine steps passed in 20.6 minutes, on the commit after the tag that adds
+the records of C14 to C16 and S9 and names S9 in the README and the release
+notes.
