@@ -3,11 +3,14 @@
 kind = "block"
 kit = "asap7"
 
-# about 82,000 cells planned; ceiling at twice that
+# about 82,000 cells planned, and all cell figures are estimates: the
+# ceiling is twice that, 164,000 (size_ratio 1.0 below makes this figure the
+# size check's bar itself)
 cells = 164000
 
 [limits]
 ir_drop_pct = 2.5
+size_ratio = 1.0
 
 [routing]
 top_layer = "M7"
