@@ -15,3 +15,11 @@ endmodule
 module AO22x1_ASAP7_75t_R (input logic A1, input logic A2, input logic B1, input logic B2, output logic Y);
   assign Y = (A1 & A2) | (B1 & B2);
 endmodule
+
+module TIEHIx1_ASAP7_75t_R (output logic H);
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_R (output logic L);
+  assign L = 1'b0;
+endmodule
