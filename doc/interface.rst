@@ -289,7 +289,9 @@ registers are ignored with ``OKAY``. ``axi_wstrb`` is applied by byte.
 =======  ==================  ====  ==========  ==========================================
 offset   name                type  reset       contents
 =======  ==================  ====  ==========  ==========================================
-0x000    ``ID``              RO    0x52535101  block identity and version
+0x000    ``ID``              RO    0x52535110  [31:8] block identity (0x525351),
+                                               [7:4] base revision, [3:0] metal
+                                               revision
 0x004    ``STATUS``          RO    0           [0] init_done, [1] mbist_mode,
                                                [2] BIST running
 0x010    ``TICK_DIV``        RW    255         [15:0] cycles per timebase step, less one
@@ -318,6 +320,14 @@ reset. A counter shows an event within two core cycles of the port transfer or
 decision that caused it. The configuration registers are in the control domain and return to their
 reset values on a control reset. A value written outside its stated range is taken
 as written; the block's behaviour is then not specified.
+
+The base revision counts the sets of base layers (transistor to contact) that the
+block has been built with, and the metal revision counts metal-only changes on
+one base. Release 1.1 reads 0x52535110: base revision 1, metal revision 0. Each
+bit of the metal revision is driven from one of two tie cells, one high and one
+low, that stand side by side in the layout, so a metal-only change can give it
+any value from 0 to 15. Release 1.0 read 0x52535101, before the fields were
+defined.
 
 BIST controllers, by bit: 0 ingress state, 1 next-expected state, 2 to 9 hold-buffer
 banks 0 to 7.

@@ -829,6 +829,28 @@ Each counterexample is a directed case in ``tests/cases`` (``give_up_during_rele
 ``two_keys_release_together``, ``reserve_give_up_behind`` and the two
 ``r8_timeout_race`` cases).
 
+Revisions and metal changes
+---------------------------
+
+A late fault found at chip level should be fixable in metal alone, so the base
+layers carry spare cells and the ``ID`` register tells one metal revision from
+another.
+
+``ID`` reads the block identity 0x525351 in bits [31:8], the base revision in
+[7:4] and the metal revision in [3:0]. The base revision is a constant of the
+RTL (``rsq_pkg::BASE_REVISION``) and steps whenever the base layers change. The
+metal revision (``rsq_pkg::METAL_REVISION``) comes from ``rsq_metal_revision``,
+which instantiates a ``TIEHIx1`` and a ``TIELOx1`` for each bit and connects the
+bit to one of them. Both cells of a pair are kept by synthesis and stand side by
+side in the layout, so a metal-only change moves a bit by rewiring it to the
+other cell. Release 1.1 is base revision 1, metal revision 0 (0x52535110).
+
+The spare cells are clusters of gates and flops with every input tied and every
+output open. Their mix, count and places are set in the floorplan document,
+section Spare cells. They are not in the scan chains. A metal-only change maps
+new logic onto them and onto the tie pairs, and changes no cell, place or base
+layer.
+
 
 Targets
 -------

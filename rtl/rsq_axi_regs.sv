@@ -38,7 +38,7 @@ module rsq_axi_regs (
   input  logic [10:0][31:0] counter_values
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h52535101;
+  localparam logic [23:0] BLOCK_NAME = 24'h525351;
   localparam logic [1:0]  OKAY     = 2'd0;
   localparam logic [1:0]  DECERR   = 2'd3;
 
@@ -53,6 +53,7 @@ module rsq_axi_regs (
   localparam logic [9:0] BIST_STATUS_INDEX   = 10'h021;
   localparam logic [9:0] BIST_CYCLES_INDEX   = 10'h022;
 
+  logic [3:0]  metal_revision;
   logic        aw_held;
   logic [9:0]  aw_index;
   logic        w_held;
@@ -169,11 +170,17 @@ module rsq_axi_regs (
     end
   end
 
+  rsq_metal_revision #(
+    .VALUE (rsq_pkg::METAL_REVISION)
+  ) u_metal_revision (
+    .revision (metal_revision)
+  );
+
   // read data
   always_comb begin
     read_value = 32'd0;
     case (ar_index)
-      ID_INDEX:            read_value = BLOCK_ID;
+      ID_INDEX:            read_value = {BLOCK_NAME, rsq_pkg::BASE_REVISION, metal_revision};
       STATUS_INDEX:        read_value = {29'd0, bist_busy, mbist_mode, init_done};
       TICK_DIV_INDEX:      read_value = {16'd0, tick_div};
       TIMEOUT_TICKS_INDEX: read_value = {20'd0, timeout_ticks};

@@ -17,4 +17,10 @@ package rsq_pkg;
   // report of their cells is dropped once the queue has been cleared
   localparam int GENERATION_W = 5;
 
+  // Revision fields of the ID register. The base revision counts sets of
+  // base layers; the metal revision is set by tie cells, so a metal-only
+  // change can move it (1.0 read 0x01 before the fields were defined).
+  localparam logic [3:0] BASE_REVISION  = 4'h1;
+  localparam logic [3:0] METAL_REVISION = 4'h0;
+
 endpackage

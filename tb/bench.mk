@@ -11,6 +11,9 @@ BENCH_BIN := $(BENCH_DIR)/obj/rsq_tb
 BENCH_SOURCES := tb/rsq_tb.sv $(wildcard tb/rsq_tb_*.svh)
 BENCH_PERIOD := 0.952
 
+# Added to every run, for a trial build (+metal_revision=1)
+BENCH_PLUSARGS ?=
+
 # Runs are named by test and seed (soak-2 for +test=soak +seed=2). Spaces
 # inside one entry travel as ^ through make's word lists.
 BENCH_TABLE := $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
@@ -30,7 +33,7 @@ $(BENCH_BIN): $(RTL) $(MACRO_MODELS) $(LINT_CELLS) $(BENCH_SOURCES)
 
 # One run: its log, and a line with its name, verdict and time
 define bench_run
-	@$(BENCH_BIN) +verilator+seed+1 $(call bench_args,$(1)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(1).log 2>&1; \
+	@$(BENCH_BIN) +verilator+seed+1 $(call bench_args,$(1)) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(1).log 2>&1; \
 	verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $(BENCH_DIR)/$(1).log | tail -n 1); \
 	seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(BENCH_DIR)/$(1).log); \
 	grep '^FIGURE ' $(BENCH_DIR)/$(1).log | sed 's/^/    /' || true; \

@@ -130,6 +130,7 @@ module rsq_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("metal_revision=%d", metal_revision));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     bench::check_reference_functions();

@@ -208,7 +208,7 @@
     while (!checking)
       @(posedge core_clk);
     wait_init_done();
-    reg_expect(REG_ID, '1, 32'h5253_5101, "ID");
+    check_id("after reset");
   endtask
 
   static function automatic real gbps(real beats_per_cycle);
@@ -306,7 +306,7 @@
     axi_write(REG_ID, 32'h0, 4'hf, resp);
     if (resp !== OKAY)
       fail($sformatf("write to ID answered %0d", resp));
-    reg_expect(REG_ID, '1, 32'h5253_5101, "ID after a write");
+    check_id("after a write");
     axi_write(REG_FREE_CELLS, 32'h0, 4'hf, resp);
     if (resp !== OKAY)
       fail($sformatf("write to FREE_CELLS answered %0d", resp));
@@ -1023,7 +1023,7 @@
     set_resets(1'b0, 1'b1);
 
     // AXI keeps working while the core is in reset
-    reg_expect(REG_ID, '1, 32'h5253_5101, "ID during a core reset");
+    check_id("during a core reset");
     reg_expect(REG_TM_PACKETS, '1, 0, "TM_PACKETS during a core reset");
     reg_expect(REG_STATUS, 32'h1, 32'h0, "STATUS.init_done during a core reset");
     cycles(length);

@@ -303,6 +303,23 @@
       fail($sformatf("%s reads %0h, expected %0h", name, data & mask, value & mask));
   endtask
 
+  // ID register
+  // A trial metal ECO moves only the metal revision, so a run for it gives
+  // +metal_revision=N and every other field must stay as released.
+  static task automatic check_id(input string when);
+    logic [31:0] data;
+    logic [31:0] expected;
+    if (metal_revision < 0 || metal_revision > 15) begin
+      fail($sformatf("+metal_revision=%0d does not fit the 4-bit field", metal_revision));
+      return;
+    end
+    expected = {BLOCK_IDENTITY, BASE_REVISION, 4'(metal_revision)};
+    reg_read(REG_ID, data);
+    if (data !== expected)
+      fail($sformatf("ID %s reads %08h (identity %06h, base revision %0d, metal revision %0d), expected %08h",
+                     when, data, data[31:8], data[7:4], data[3:0], expected));
+  endtask
+
   // Settings that the model follows
   static task automatic set_timeout(int tick_div, int ticks);
     reg_write(REG_TICK_DIV, tick_div);

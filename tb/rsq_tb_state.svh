@@ -95,6 +95,11 @@
   localparam logic [11:0] REG_BIST_STATUS = 12'h084;
   localparam logic [11:0] REG_BIST_CYCLES = 12'h088;
 
+  // ID fields
+  localparam logic [23:0] BLOCK_IDENTITY = 24'h525351;
+  localparam logic [3:0] BASE_REVISION = 4'd1;
+  int metal_revision = 0;
+
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] DECERR = 2'd3;
 
