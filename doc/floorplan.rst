@@ -228,6 +228,78 @@ through an ``AND2x2`` whose other input is ``scan_mode``. The pin reads 0 outsid
 scan test and follows the chain in it. The map is written to
 ``build/rsq/reports/scan_chains.map``.
 
+Spare cells
+-----------
+
+A fault found after tape-out should be mended in metal alone, so the base
+layers carry spare cells that a metal-only change can wire into the logic.
+They are placed by ``flow/spares.tcl`` at the end of the floorplan stage,
+after the taps and before the scan swap and the timing-driven placement, with
+status ``FIXED``, so that every later stage places the logic around them.
+
+A cluster holds the gates that small fixes are made of, and two flops:
+
+===============  =====  =============================================
+cell             count  use
+===============  =====  =============================================
+``INVx2``        2      inversion, and a buffer with the other one
+``NAND2x1``      2      any two-input function, with the inverters
+``NOR2x1``       2
+``AOI21x1``      1      an enable or a set term on a register's input
+``OAI21x1``      1
+``XOR2x1``       1      a compare or parity bit
+``BUFx2``        1      a repeater on a longer new wire
+``SDFHx1``       1      a scan flop, as the design's own; a synchronous
+                        reset or enable takes a spare gate
+``DFFASRHQNx1``  1      a flop with asynchronous set and reset, for a
+                        bit that a reset pin must clear
+``TIELOx1``      1      ties every spare input but set and reset
+``TIEHIx1``      1      ties ``SETN`` and ``RESETN``
+===============  =====  =============================================
+
+The kit has no scan flop with an asynchronous reset, and the design's own
+registers reset synchronously, so ``SDFHx1`` with a spare gate in front of it
+serves most new bits. Every cell is of the regular Vt, like most of the logic.
+A cluster is 14 cells and 1.78 um2, in two rows of at most 4 um. The names are
+``spare_NNN_KIND`` (``spare_017_nand2_0``), the tie nets ``spare_NNN_low`` and
+``spare_NNN_high``. Every input is tied and every output left open, so a spare
+draws only leakage. The spare flops have their clock tied low: they are out of
+the clock trees and out of the scan chains, since a flop with no clock cannot
+shift. A fix that uses one connects its ``CLK`` to the leaf net of its
+neighbours, which is a metal change.
+
+There are 86 clusters, 1,204 cells and 153.0 um2, which is 1.1% of the
+synthesized cell area and 0.8% of the standard-cell area after routing, where
+hold cells, the clock trees and repair have been added. They go where the
+logic is:
+
+* the spine, three rows at y = 99, 109 and 119 um, every 15 um from x = 44 to
+  299 um (54 clusters): the release engine, the hold writer and the ends of the
+  hold-queue table;
+* the east strip, two columns at x = 307.5 and 316.5 um, every 19.5 um from
+  y = 8 um (21 clusters): the key pipeline and the hold-queue table;
+* the west port-register band, one cluster every 19.5 um (11 clusters), each in
+  several rows of the 3 um band: the stream slices' port registers.
+
+None go into the east port band or the mouth of bank 6's channel, where global
+routing already stood at its reserve on release 1.0, nor within 12 um of the
+spine's edges, where the bank channels open into it. A first grid of 124
+clusters with a single row each, including a row 6 um from the spine's south
+edge and a third column in the east strip, left 21 gcell edges over the reserve
+at the spine's mouths and in the east strip (five on release 1.0). A second grid
+with a column in the west strip as well left 597 edges, almost all in the west
+strip, where the tagger's logic moved east into the strip. Without that column
+global routing leaves 2 edges, fewer than release 1.0's 5. The total stays at the
+low end of the usual 1 to 2% also because of the utilization ceiling: 1.0 stood at
+69.70% after the ECO, and every 0.1% of the synthesized area in spares adds
+about 0.02 points.
+
+Synthesis keeps the metal revision's tie pairs (``u_axi_regs.u_metal_revision``)
+as instantiated cells. The same script places each pair side by side, low cell
+then high cell, in rows from (307, 207) um in the east strip, beside the AXI read
+registers, and fixes them. The tie cells of the spares and of the revision are
+marked ``dont_touch``, so that repair neither buffers nor shares them.
+
 Placement
 ---------
 
@@ -280,6 +352,21 @@ each on a copy of the nearest leaf buffer after the tree. They then lay 20 ps
 either side of the mean, and the extra loads widened the register spread from
 30.5 to 44.0 ps (run S5). ``build/rsq/reports/cts_macros.txt`` lists each SRAM's
 offset and its leaf net.
+
+With the spare cells in place the SRAMs of banks 1, 2 and 5 came out up to
+16.5 ps after the mean at the tree stage, and bank 5's link macro 17.2 ps after
+it once routed (run E2). The tree stage therefore aims each SRAM at 10 ps, 5 ps
+inside the ECO's tolerance. An SRAM beyond the aim is moved, one candidate at a
+time, to the leaf nets within 30 um under the same gate whose registers switch
+nearest the mean, and a move is kept only where the SRAM's own arrival, timed on
+the placement's estimates, comes nearer the mean. A register mean does not
+foretell the arrival of an SRAM pin further out on the leaf: taken on that
+alone, half the moves left the SRAM later than before (run E5). Of 17 SRAMs
+beyond the aim one moved (bank 7, from 11.8 ps before the mean to 7.8 ps
+after it). A tighter bound on the tree (25 and 20 ps) built the same tree, and
+a larger or smaller leaf buffer moved no SRAM nearer the mean, because their
+delay lies above the leaf (runs E3 and E4). Bank 5's link macro stays 16.8 ps
+after the mean once routed, listed in the open items (``eco_clock_pins``).
 
 The tree stage's estimates of the wires are read from the kit's extraction
 rules, layers and vias included (``tools/hooks/estimates.tcl``). With one
@@ -421,15 +508,15 @@ read slews up to 340 ps where the flow read none over the 320 ps limit (run
 S1). The global routing stage keeps the same margin, so here it mends only
 the few nets that detailed routing made longer (6 nets on run I1).
 
-It then moves the clock pin of every port register more than 25 ps from the
-``core_clk`` mean to the leaf net within 30 um, under the same clock gate,
-whose registers switch nearest the mean, and routes the two nets again. An
-SRAM more than 15 ps from the mean is judged the same way. Where no move
-serves, the leaf buffer that drives the pin is sized instead, each size timed
-on the routed wires, whose parasitics it leaves valid. Since the tree stage's
-estimate fits the routed tree, this step is a check: the stage summary counts
-the moves (``clock_moves``), and on runs H6 and I1 it moved and sized nothing,
-where it had moved 17 pins and sized 9 buffers on the layout of run S5.
+It then checks the clock pins: every port register must switch within 25 ps of
+the ``core_clk`` mean at the slow corner, and every SRAM within 15 ps. A pin
+beyond its bound is a fault of the tree, so the stage writes each such pin with
+its offset to ``10_eco.txt`` and fails, and the fix goes back to the tree stage.
+It used to move such pins to a nearby leaf net or size their leaf buffer (17
+pins moved and 9 buffers sized on the layout of run S5, none on H6 and I1), but
+a repair there would hide a tree that no longer fits its estimate. The check was
+seen to fail once, with the bound set to 1 ps on the routed design of release
+1.0, naming the port registers of the stream slices.
 
 It then repairs what is left: setup when the worst slack is within 5% of the
 period (48 ps), hold at any size, and either only when no more than 200
@@ -513,6 +600,8 @@ scan              16 chains traced from ``scan_in[n]`` to ``scan_out[n]``, every
                   no chain ending on anything but a scan flop, every chain
                   reaching its pin through an AND gate on ``scan_mode``, only
                   reset synchronizer flops left out, lengths within 2%
+spare flops       every flop named ``spare_*`` out of the chains, its clock on
+                  its cluster's low tie net
 ================  =============================================================
 
 The check was seen to fail on four bad inputs made from the placed DEF of a trial

@@ -101,8 +101,9 @@ set scan_map {
     DFFLQNx3 SDFLx3
 }
 
-# The reset synchronizers stay out of the chains
-set no_scan_pattern {^u_[a-z_]*reset\.}
+# The reset synchronizers stay out of the chains, and so do the spare flops,
+# whose clocks are tied off until a metal change uses them
+set no_scan_pattern {^(u_[a-z_]*reset\.|spare_)}
 
 # Clock tree. The platform prices clock wires at 51 ohm/um, M5 at 19, so
 # the tree is estimated on M5 unless the layout tool reads the kit's
@@ -116,17 +117,14 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set macro_clock_pin clk
 set macro_clock_tolerance 15
 
-# Port registers must switch within 30 ps of their clock's mean arrival (ps).
-# On the routed design the ECO moves a port register further off than the
-# target, or an SRAM further than the macro tolerance, to a leaf net within
-# reach (um).
-set port_skew_limit 30
-set port_skew_target 25
+# The tree stage moves an SRAM's clock pin to a leaf net within this reach (um)
 set clock_move_reach 30
 
-# Sizes the ECO may give a clock buffer that drives such a pin
-set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-    BUFx24_ASAP7_75t_L}
+# Port registers must switch within 30 ps of their clock's mean arrival (ps).
+# The ECO stage fails on a port register further off than the target, or an
+# SRAM further than the macro tolerance, on the routed design.
+set port_skew_limit 30
+set port_skew_target 25
 
 # Bound on the skew of the trees (ps). At 40 the tree builder left 35 ps and
 # one SRAM came out 17.5 ps after the routed mean (run H5), past the macro

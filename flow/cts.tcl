@@ -20,18 +20,115 @@ set clock_tree_options {}
 tool_hook cts
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
-# Macro clock pins against the register mean
+# Macro clock pins against the register mean. An SRAM further off than the
+# tree's aim moves to the leaf net within reach, under the same gate, whose
+# registers switch nearest the mean. The aim stands 5 ps inside the ECO's
+# tolerance, which judges the routed tree: routed offsets came out up to
+# 1.1 ps beyond the tree stage's (16.5 ps here, 17.2 ps routed). Sizing the
+# SRAM's own leaf buffer moved none of them, since their delay lies above it.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-set average [mean [dict values [register_latencies core_clk slow]]]
+set latencies [register_latencies core_clk slow]
+set average [mean [dict values $latencies]]
+
+proc arrival_offset {pin_name} {
+    global average
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+    regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+    return [expr {($early + $late) / 2 - $average}]
+}
+
+# The clock gate above a clock net, or the clock port, through the tree's
+# buffers
+proc gate_of {net} {
+    while 1 {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return [lmap bterm [$net getBTerms] {$bterm getName}]
+        }
+        if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+array unset leaf_latencies
+dict for {pin latency} $latencies {
+    set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+    set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
+    lappend leaf_latencies([$net getName]) $latency
+}
+set leaves {}
+foreach name [array names leaf_latencies] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend leaves [list $net [mean $leaf_latencies($name)] $x $y [gate_of $net]]
+        }
+    }
+}
+
+# Each move is timed on the placement's estimates and kept only where it
+# brings the pin nearer the mean: the registers' mean on a leaf does not
+# foretell an SRAM's arrival there, since the pin lies further out, and taken
+# on that alone half the moves left the SRAM later than before.
+set moves {}
+foreach inst [macro_instances] {
+    set name [$inst getName]
+    set pin [$inst findITerm $macro_clock_pin]
+    set offset [arrival_offset $name/$macro_clock_pin]
+    if {abs($offset) <= $macro_clock_tolerance - 5} {
+        continue
+    }
+    set box [$pin getBBox]
+    set original [$pin getNet]
+    set gate [gate_of $original]
+    set candidates {}
+    foreach leaf $leaves {
+        lassign $leaf net latency x y leaf_gate
+        if {$leaf_gate eq $gate && $net ne $original
+                && abs($x - [$box xCenter]) + abs($y - [$box yCenter]) <= $clock_move_reach * $dbu} {
+            lappend candidates [list $net [expr {abs($latency - $average)}]]
+        }
+    }
+    set best [list $original $offset]
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 3] {
+        $pin disconnect
+        $pin connect [lindex $candidate 0]
+        estimate_parasitics -placement
+        set tried [arrival_offset $name/$macro_clock_pin]
+        if {abs($tried) < abs([lindex $best 1]) - 2} {
+            set best [list [lindex $candidate 0] $tried]
+        }
+    }
+    $pin disconnect
+    $pin connect [lindex $best 0]
+    estimate_parasitics -placement
+    if {[lindex $best 0] eq $original} {
+        lappend moves [format "%-60s %+6.1f ps, none of %d leaves within reach serves" $name $offset \
+            [llength $candidates]]
+    } else {
+        lappend moves [format "%-60s %+6.1f -> %+6.1f ps, %s -> %s" $name $offset [lindex $best 1] \
+            [$original getName] [[lindex $best 0] getName]]
+    }
+}
+
 set report [open [stage_log cts_macros.txt] w]
 puts $report "offset of each macro clock pin from the core_clk register mean of [format %.1f $average] ps at the slow corner"
 foreach inst [macro_instances] {
     set pin [$inst findITerm $macro_clock_pin]
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins [$inst getName]/$macro_clock_pin]]
-    regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-    puts $report [format "%-70s %+7.1f  on %s" [$inst getName] [expr {($early + $late) / 2 - $average}] [[$pin getNet] getName]]
+    puts $report [format "%-70s %+7.1f  on %s" [$inst getName] [arrival_offset [$inst getName]/$macro_clock_pin] \
+        [[$pin getNet] getName]]
 }
+puts $report "\nSRAM clock pins beyond the aim of [expr {$macro_clock_tolerance - 5}] ps:"
+puts $report [join $moves \n]
 close $report
 
 # ctl_clk gets a tree of three levels against core_clk's ten or more. The two

@@ -1,5 +1,5 @@
-# ECO on the routed design: clock pins far from their clock's mean arrival,
-# then the last setup and hold misses
+# ECO on the routed design: a check of the clock pins against their clock's
+# mean arrival, then the last setup and hold misses
 
 source flow/common.tcl
 set_thread_count $threads
@@ -110,11 +110,6 @@ proc arrival_at {pin_name} {
     return [expr {($early + $late) / 2}]
 }
 
-# Clock pins. A port register beyond the target moves to the leaf net
-# nearby, under the same clock gate, whose registers switch nearest the mean.
-# Once the tree stage's estimate fits the routed tree this is a check that
-# finds nothing (run H6), where trees that departed from it had 17 to 982
-# pins moved (runs S5 and T1).
 remove_fillers
 
 # Ports. Placement gives each signal port a buffer beside its pin.
@@ -130,191 +125,45 @@ repair_design -slew_margin $eco_slew_margin
 lappend notes "rerouted [legalize_and_reroute $before] nets for design repair"
 set changed 1
 
-global_route -start_incremental
+# Clock pins. A port register beyond the skew target, or an SRAM beyond the
+# macro tolerance, is a fault of the tree and goes back to the tree stage:
+# the ECO names it and stops, and mends nothing in the tree.
 set latencies [register_latencies core_clk slow]
 set average [mean [dict values $latencies]]
-array unset leaf_latencies
-dict for {pin latency} $latencies {
-    set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
-    set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
-    lappend leaf_latencies([$net getName]) $latency
-}
-
-# The clock gate above a clock net, or the clock pin, through the tree's
-# buffers. A clock pin may only move to a leaf under the same gate.
-proc gate_of {net} {
-    while 1 {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL"} {
-            return [lmap bterm [$net getBTerms] {$bterm getName}]
-        }
-        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-            return [$driver getName]
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-}
-
-set leaves {}
-foreach name [array names leaf_latencies] {
-    set net [$block findNet $name]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend leaves [list $net [mean $leaf_latencies($name)] $x $y [gate_of $net]]
-        }
-    }
-}
-
-# The leaf net under a gate and within reach of a point whose registers
-# switch nearest the target latency, with that latency
-proc nearest_leaf {x y gate target} {
-    global leaves clock_move_reach dbu
-    set best {}
-    foreach leaf $leaves {
-        lassign $leaf net latency lx ly leaf_gate
-        if {$leaf_gate ne $gate || abs($lx - $x) + abs($ly - $y) > $clock_move_reach * $dbu} {
-            continue
-        }
-        if {$best eq {} || abs($latency - $target) < abs([lindex $best 1] - $target)} {
-            set best [list $net $latency]
-        }
-    }
-    return $best
-}
-
-# The tree is held from the tree stage on, so its nets are let go for the
-# move and held again
-proc move_clock_pin {iterm net} {
-    global clock_nets
-    set old [$iterm getNet]
-    dict set clock_nets [$old getName] $old
-    dict set clock_nets [$net getName] $net
-    set inst [$iterm getInst]
-    set held [$inst isDoNotTouch]
-    foreach each [list $old $net $inst] {
-        $each setDoNotTouch false
-    }
-    $iterm disconnect
-    $iterm connect $net
-    foreach each [list $old $net] {
-        $each setDoNotTouch true
-    }
-    $inst setDoNotTouch $held
-}
-
-set before [cell_states]
-set moves {}
-set pin_moves {}
-set unmoved {}
-set clock_nets {}
 set ports [port_registers]
+set far {}
 dict for {pin latency} $latencies {
     set name [string range $pin 0 [string last / $pin]-1]
-    if {![dict exists $ports $name] || abs($latency - $average) <= $port_skew_target} {
-        continue
-    }
-    set inst [$block findInst $name]
-    set iterm [$inst findITerm [string range $pin [string last / $pin]+1 end]]
-    lassign [$inst getLocation] x y
-    lassign [nearest_leaf $x $y [gate_of [$iterm getNet]] $average] net predicted
-    if {$net ne "" && abs($predicted - $average) < abs($latency - $average) - 5} {
-        lappend pin_moves [list $iterm $net]
-        lappend moves [format "%-60s %+6.1f -> %+6.1f ps" $name [expr {$latency - $average}] [expr {$predicted - $average}]]
-    } else {
-        lappend unmoved [$iterm getNet]
+    if {[dict exists $ports $name] && abs($latency - $average) > $port_skew_target} {
+        lappend far [format "%-60s %+6.1f ps, target %d" $pin [expr {$latency - $average}] $port_skew_target]
     }
 }
-# An SRAM clock pin beyond the macro tolerance moves to a leaf net nearby in
-# the same way. Every choice, also a register's, is made on the arrivals as
-# routed, before anything moves: an arrival read after a move comes from a
-# net whose parasitics lack the moved pin, and on a trial such readings sent
-# SRAMs 70 ps the wrong way.
 foreach inst [macro_instances] {
-    set pin [$inst findITerm $macro_clock_pin]
     set offset [expr {[arrival_at [$inst getName]/$macro_clock_pin] - $average}]
-    if {abs($offset) <= $macro_clock_tolerance} {
-        continue
-    }
-    set box [$pin getBBox]
-    lassign [nearest_leaf [$box xCenter] [$box yCenter] [gate_of [$pin getNet]] $average] net predicted
-    if {$net ne "" && abs($predicted - $average) < abs($offset) - 5} {
-        lappend pin_moves [list $pin $net]
-        lappend moves [format "%-60s %+6.1f -> %+6.1f ps" [$inst getName] $offset [expr {$predicted - $average}]]
-    } else {
-        lappend unmoved [$pin getNet]
+    if {abs($offset) > $macro_clock_tolerance} {
+        lappend far [format "%-60s %+6.1f ps, tolerance %d" [$inst getName]/$macro_clock_pin $offset $macro_clock_tolerance]
     }
 }
-# Where no move serves, the leaf buffer that drives the pin is sized instead.
-# A size leaves the routed parasitics valid, so each is timed as it stands,
-# and the one that brings the worst clock pin of that net nearest the mean is
-# kept.
-proc worst_offset {pins} {
-    global average
-    set worst 0.0
-    foreach pin $pins {
-        set worst [expr {max($worst, abs([arrival_at $pin] - $average))}]
-    }
-    return $worst
-}
-
-set sized {}
-foreach net [lsort -unique $unmoved] {
-    if {[dict exists $clock_nets [$net getName]]} {
-        continue
-    }
-    set buffer NULL
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set buffer [$iterm getInst]
-        } elseif {[[$iterm getMTerm] getName] in {CLK clk}
-                && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+lappend notes [format "core_clk register mean %.1f ps at the slow corner; %d clock pins beyond their bound" \
+    $average [llength $far]]
+# A miss may stand only while the open items list it, with the count of pins
+set listed -1
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^eco_clock_pins\s+([0-9]+)\s} $line -> count]} {
+            set listed $count
         }
     }
-    if {$buffer eq "NULL" || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
-        continue
-    }
-    set original [[$buffer getMaster] getName]
-    set held [$buffer isDoNotTouch]
-    $buffer setDoNotTouch false
-    set best $original
-    set best_worst [worst_offset $pins]
-    set start $best_worst
-    foreach size $clock_sizes {
-        if {$size ne $original} {
-            replace_cell [$buffer getName] $size
-            set worst [worst_offset $pins]
-            if {$worst < $best_worst - 1} {
-                set best $size
-                set best_worst $worst
-            }
-        }
-    }
-    replace_cell [$buffer getName] $best
-    $buffer setDoNotTouch $held
-    if {$best ne $original} {
-        lappend sized [format "%-60s %s -> %s, worst pin %.1f -> %.1f ps" [$buffer getName] $original $best $start $best_worst]
-    }
+    close $handle
 }
-
-foreach move $pin_moves {
-    move_clock_pin {*}$move
-}
-lappend notes [format "core_clk register mean %.1f ps at the slow corner; %d clock pins moved, %d clock buffers sized" \
-    $average [llength $moves] [llength $sized]]
-lappend notes {*}$moves {*}$sized
-if {[llength $moves] || [llength $sized]} {
-    legalize_and_reroute $before [dict values $clock_nets]
-    set changed 1
-} else {
-    global_route -end_incremental
+if {[llength $far] && [llength $far] <= $listed} {
+    lappend notes "listed in signoff/pending (eco_clock_pins, $listed pins):" {*}$far
+} elseif {[llength $far]} {
+    set report [open [stage_log 10_eco.txt] w]
+    puts $report [join [concat $notes $far] \n]
+    close $report
+    error "clock pins off the mean, to be mended at the tree stage:\n[join $far \n]"
 }
 
 # The ECO's setup repair is the last, so it aims a little above zero: with no
@@ -399,5 +248,5 @@ if {!$changed} {
 set report [open [stage_log 10_eco.txt] w]
 puts $report [join $notes \n]
 close $report
-write_summary 10_eco [concat [design_figures] [list clock_moves [llength $moves] setup_repaired $repair_setup \
+write_summary 10_eco [concat [design_figures] [list clock_pins_far [llength $far] setup_repaired $repair_setup \
     hold_repaired $repair_hold shift_repaired $repair_shift drc $violations]]

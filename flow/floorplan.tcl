@@ -290,6 +290,8 @@ foreach group [lsort [array names group_span]] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+source flow/spares.tcl
+
 # Pins by edge and interface
 set die_width [expr {$core_urx + $margin_x}]
 set die_height [expr {$core_ury + $margin_y}]

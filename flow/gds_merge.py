@@ -3,7 +3,6 @@
 
 import glob
 import os
-import sys
 
 import pya
 
@@ -25,7 +24,7 @@ layout = pya.Layout()
 layout.read(in_def, options)
 design = layout.cell(top)
 if design is None:
-    sys.exit(f"gds_merge: {in_def} has no cell {top}")
+    raise RuntimeError(f"gds_merge: {in_def} has no cell {top}")
 
 # Cells come in from the DEF as their LEF abstracts. These are emptied and
 # filled from the kit's GDS. The SRAMs have no layout in the kit and stay
@@ -48,7 +47,7 @@ print(f"gds_merge: {len(list(result.each_cell()))} cells, merged from {len(cell_
 print(f"gds_merge: empty cells {empty}")
 unexpected = [name for name in empty if not name.startswith("fakeram")]
 if unexpected or stray:
-    sys.exit(f"gds_merge: cells without layout {unexpected}, cells outside the design {stray}")
+    raise RuntimeError(f"gds_merge: cells without layout {unexpected}, cells outside the design {stray}")
 # Without the dates each build of one layout gives the same file
 save = pya.SaveLayoutOptions()
 save.gds2_write_timestamps = False

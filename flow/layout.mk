@@ -16,7 +16,7 @@ LAYOUT_TIMES = $(LAYOUT_OUT)/reports/stage_times.txt
 PICTURE = doc/layout.png
 FINAL_FILES = $(addprefix $(LAYOUT_OUT)/final.,odb def v spef gds)
 
-.PHONY: floorplan scan pdn place cts groute route fill eco final picture check-floorplan clock-report layout-force
+.PHONY: floorplan scan pdn place cts groute route fill eco final picture floorplan-picture check-floorplan clock-report layout-force
 
 floorplan: $(LAYOUT_OUT)/2_floorplan.odb
 scan: $(LAYOUT_OUT)/3_scan.odb
@@ -50,7 +50,7 @@ define layout_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-$(LAYOUT_OUT)/2_floorplan.sum: flow/common.tcl flow/floorplan.tcl $(LAYOUT_NETLIST) layout-force
+$(LAYOUT_OUT)/2_floorplan.sum: flow/common.tcl flow/floorplan.tcl flow/spares.tcl $(LAYOUT_NETLIST) layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/2_floorplan.odb $(LAYOUT_OUT)/2_floorplan.def &: $(LAYOUT_OUT)/2_floorplan.sum
 	$(call layout_stage,2_floorplan,floorplan.tcl)
@@ -93,7 +93,7 @@ $(LAYOUT_OUT)/9_fill.sum: flow/common.tcl flow/fill.tcl $(LAYOUT_OUT)/8_route.od
 $(LAYOUT_OUT)/9_fill.odb $(LAYOUT_OUT)/9_fill.def &: $(LAYOUT_OUT)/9_fill.sum
 	$(call layout_stage,9_fill,fill.tcl)
 
-$(LAYOUT_OUT)/10_eco.sum: flow/common.tcl flow/eco.tcl $(wildcard $(LAYOUT_HOOKS)/eco.tcl) $(wildcard constraints/*.sdc) \
+$(LAYOUT_OUT)/10_eco.sum: flow/common.tcl flow/eco.tcl signoff/pending $(wildcard $(LAYOUT_HOOKS)/eco.tcl) $(wildcard constraints/*.sdc) \
 		$(LAYOUT_OUT)/9_fill.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/10_eco.odb $(LAYOUT_OUT)/10_eco.def $(LAYOUT_OUT)/10_eco.spef &: $(LAYOUT_OUT)/10_eco.sum
@@ -135,6 +135,20 @@ $(PICTURE): flow/picture.tcl $(PICTURE_DEF)
 	@mkdir -p $(LAYOUT_LOGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$@ $(LAYOUT_ENV) \
 		$(OPENROAD) -log $(LAYOUT_LOGS)/picture.log flow/picture.tcl > /dev/null
+
+FLOORPLAN_PICTURE = doc/floorplan.png
+
+floorplan-picture: $(FLOORPLAN_PICTURE)
+
+# The labelled floorplan is committed for the documents and drawn only on
+# request. KLayout runs the script for its Qt painter and fonts, which its
+# Python module lacks.
+$(FLOORPLAN_PICTURE): scripts/floorplan_picture.py $(LAYOUT_OUT)/final.def
+	@mkdir -p $(LAYOUT_LOGS)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -r scripts/floorplan_picture.py -rd in_def=$(LAYOUT_OUT)/final.def \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd out_png=$@ > $(LAYOUT_LOGS)/floorplan_picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/floorplan_picture.log; exit 1; }
+	@tail -1 $(LAYOUT_LOGS)/floorplan_picture.log
 
 check-floorplan: $(LAYOUT_OUT)/2_floorplan.def $(LAYOUT_OUT)/5_place.def
 	python3 scripts/check_floorplan.py --settings flow/common.tcl \

@@ -360,7 +360,9 @@ def check_scan(report, placed, masters, settings):
     kind = {}
     for name, entry in components.items():
         master = entry["master"]
-        if master.startswith("SDF"):
+        if name.startswith("spare_") and master.startswith(("SDF", "DFF")):
+            kind[name] = "spare flop"
+        elif master.startswith("SDF"):
             kind[name] = "flop"
         elif master.startswith("DLL"):
             kind[name] = "lockup"
@@ -530,6 +532,13 @@ def check_scan(report, placed, masters, settings):
     report.check("flops without scan", not unsynchronized,
                  f"{len(plain)} reset synchronizer flops, reset from a port"
                  + (f"; others {unsynchronized[:3]}" if unsynchronized else ""))
+    spares = [name for name, k in kind.items() if k == "spare flop"]
+    clocked = [name for name in spares
+               if name in in_chain or not driver.get(net_of.get((name, "CLK")), ("", ""))[0].startswith("spare_")
+               or not components[driver[net_of[(name, "CLK")]][0]]["master"].startswith("TIELO")]
+    report.check("spare flops", not clocked,
+                 f"{len(spares)} out of the chains, clocks tied low in their clusters"
+                 + (f"; clocked or chained {clocked[:3]}" if clocked else ""))
     if lengths and max(lengths):
         spread = (max(lengths) - min(lengths)) / max(lengths)
         report.check("scan chain lengths", spread <= SCAN_LENGTH_SPREAD,

@@ -112,8 +112,9 @@ done
 
 # Layouts: the top tenth of the rows taken out of the placed design and the
 # top twentieth out of the floorplan, so the same cells fill a smaller core;
-# a component of no known master, a placed DEF cut in half, and one
-# next-expected macro turned by 90 degrees
+# a component of no known master, a placed DEF cut in half, a spare flop's
+# clock pin taken off its tie net, and one next-expected macro turned by 90
+# degrees
 drop_rows() {
     awk -v share="$1" 'FNR == NR { if ($1 == "ROW" && $5 > top) top = $5; next }
         !($1 == "ROW" && $5 > top * (1 - share)) { print }' "$2" "$2"
@@ -122,6 +123,7 @@ drop_rows 0.10 "$placed" > "$bad/placed_small_core.def"
 drop_rows 0.05 "$floorplan" > "$bad/floorplan_small_core.def"
 awk '!done && $1 == "-" && $3 ~ /^SDF/ { $3 = "NO_SUCH_CELL"; done = 1 } { print }' "$placed" > "$bad/unknown_master.def"
 head -n $(( $(wc -l < "$placed") / 2 )) "$placed" > "$bad/cut.def"
+sed 's/( spare_000_sdff CLK )//' "$placed" > "$bad/spare_clock_open.def"
 awk '!done && /u_next_expected.*fakeram_256x64 \+ FIXED/ { sub(/\) F?N \+/, ") W +"); done = 1 } { print }' \
     "$placed" > "$bad/macro_turned.def"
 
@@ -233,6 +235,8 @@ expect 2 utilization_no_lef 'no LEF file given' \
 
 expect 1 floorplan_macro_turned 'FAIL  macro orientation: 1 rotated' \
     scripts/check_floorplan.py --floorplan "$floorplan" --placed "$bad/macro_turned.def"
+expect 1 floorplan_spare_clock 'FAIL  spare flops' \
+    scripts/check_floorplan.py --floorplan "$floorplan" --placed "$bad/spare_clock_open.def"
 expect 2 floorplan_cut 'no END DESIGN' \
     scripts/check_floorplan.py --floorplan "$floorplan" --placed "$bad/cut.def"
 expect 2 floorplan_missing 'No such file' \

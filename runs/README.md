@@ -66,7 +66,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C14 | d886d19 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 18.4 min | | | met | 5 (listed) | 0 | | |
 | C15 | fbd410c | CI rehearsal, clean clone, empty HOME | cut off at the route step when its machine was shut down; no verdict | | | | | | | |
 | C16 | fbd410c | CI rehearsal on a new machine, clean clone, empty HOME | 9 of 9 steps, 23.8 min; placed -12.3 / -17.5 | | | met | 5 (listed) | 0 | | |
-| S9 | fbd410c (tag v1.0) | whole sign-off at the release bars on a new machine, SIGNOFF PASS (29 passed, 5 n/a), own checks 8 of 8 | +12.1 (sign-off) | | 0 | +2.3 ps | 5 (listed) | 0 (drc passed) | 123,654 + taps + 46 macros | 69.70% |
+| S9 | fbd410c | whole sign-off at the release bars on a new machine, SIGNOFF PASS (29 passed, 5 n/a), own checks 8 of 8 | +12.1 (sign-off) | | 0 | +2.3 ps | 5 (listed) | 0 (drc passed) | 123,654 + taps + 46 macros | 69.70% |
 | C17 | 367eb13 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 20.6 min | | | met | 5 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
@@ -1025,7 +1025,7 @@ verdict. C16 repeats it.
 empty build cache, passed all nine steps in 23.8 minutes. Placed setup was
 -12.3 ps (func) and -17.5 ps (mbist), as in C13.
 
-## S9: the release bars on the tagged commit, on a new machine
+## S9: the release bars on fbd410c, on a new machine
 
 `make signoff RELEASE=1 SIGNOFF_JOBS=6` in a clean clone of fbd410c, on a new
 machine with no build cache, rebuilt the block from the RTL to GDS and the
@@ -1044,10 +1044,12 @@ port register skew 29.1 ps, clock slew 35.5 ps, IR drop 2.04% at worst, power
 251.4 mW, mutants 90% of both draws, 86,698 cells, utilization 69.70%. Its
 final DEF has the md5 2705bb06... of S7 and S8, and the read-back table equals
 V1's (worst setup +37.4 ps at SS on the `cls` inputs, worst hold +19.9 ps at FF
-on the `tm` outputs). The tag `v1.0` stands on this commit.
+on the `tm` outputs). A tag `v1.0` was made on this commit in the working
+copy of that session, but it is not in the repository as it landed, so no
+release is named by a tag.
 
 ## C17: CI rehearsal on 367eb13
 
-All nine steps passed in 20.6 minutes, on the commit after the tag that adds
+All nine steps passed in 20.6 minutes, on the commit after fbd410c that adds
 the records of C14 to C16 and S9 and names S9 in the README and the release
 notes.
