@@ -41,8 +41,26 @@ file                           content
 ``scan_chains.csv``,           scan chain map, one row a chain, and every flop
 ``scan_flops.csv``             with its chain, position, domain and placement
 ``bist_map.csv``               memory test controllers and their macros
+``spare_cells.csv``            spare cells: name, cluster, type, place, state
+                               and the nets on their pins, and the metal
+                               revision's tie pairs with the cell that drives
+                               each bit
 ``sram_gds.txt``               what the GDS holds at each SRAM
 =============================  ==================================================
+
+Metal-only changes
+------------------
+
+The base layers carry 86 clusters of spare cells (inverters, NAND2, NOR2,
+AOI21, OAI21, XOR2, a buffer, a scan flop and a flop with asynchronous set and
+reset, each cluster with a tie-low and a tie-high cell), placed in the spine,
+the east strip and the west port-register band. Their inputs are tied and
+their outputs open, and ``spare_cells.csv`` gives each cell's place and tie
+net. The metal revision in ``ID[3:0]`` comes from four pairs of tie cells
+(``u_axi_regs.u_metal_revision``), one pair a bit, side by side. A metal-only
+fix rewires a bit to the other cell of its pair and steps the revision, so
+software can tell the revisions apart. ``make trial`` shows the project's
+metal-only ECO stage on a trial change.
 
 The sign-off results are in the README (targets against measured figures, with
 the run and commit of each) and in ``runs/signoff.csv``, which the release run

@@ -80,11 +80,12 @@ checks-selftest: $(CHECKS_NETLIST) $(CHECKS_CHAIN_MAP) $(CHECKS_CHAIN_REPORT) $(
 	scripts/selftest.sh $(CHECKS_NETLIST) $(CHECKS_CHAIN_MAP) $(CHECKS_CHAIN_REPORT) \
 	    $(CHECKS_FLOORPLAN_DEF) $(CHECKS_DEF) $(CHECKS_LEFS)
 
-# Scan chains and BIST controllers traced in the final netlist, held to the
-# placement map and to the register map
-check-maps: $(SCAN_MAP_INPUTS) $(BIST_MAP_INPUTS)
+# Scan chains, BIST controllers and spare cells traced in the final netlist,
+# held to the placement map, the register map and the spare clusters
+check-maps: $(SCAN_MAP_INPUTS) $(BIST_MAP_INPUTS) $(SPARE_MAP_INPUTS)
 	@mkdir -p $(BUILD)/checks/maps
 	@status=0; \
 	$(SCAN_MAP) --chains-csv $(BUILD)/checks/maps/scan_chains.csv --flops-csv $(BUILD)/checks/maps/scan_flops.csv || status=1; \
 	$(BIST_MAP) --csv $(BUILD)/checks/maps/bist_map.csv || status=1; \
+	$(SPARE_MAP) --csv $(BUILD)/checks/maps/spare_cells.csv || status=1; \
 	exit $$status

@@ -56,6 +56,9 @@ awk -v first="$first" -v second="$second" '
     $1 ~ /^SDF/ { flop = flop_of($2) }
     flop && /\.SI\(/ { sub(/\.SI\([^)]*\)/, scan_input[3 - flop]); flop = 0 }
     { print }' "$netlist" "$netlist" > "$bad/si_swapped.v"
+# A spare buffer's input moved to the tie net of the next cluster
+awk '/ spare_000_buf /{ spare = 1 } spare && /\.A\(/{ sub(/spare_000_low/, "spare_001_low"); spare = 0 } { print }' \
+    "$netlist" > "$bad/spare_foreign_tie.v"
 link='\\u_egress.u_hold_buffer.g_bank[2].u_bank.u_link.u_macro'
 next_link='\\u_egress.u_hold_buffer.g_bank[3].u_bank.u_link.u_macro'
 tie=$(awk '$1 ~ /^TIELO/ && match($0, /\.L\([^)]*\)/) { print substr($0, RSTART + 3, RLENGTH - 4); exit }' "$netlist")
@@ -219,6 +222,8 @@ expect 2 scan_map_cut 'no endmodule' \
     scripts/scan_map.py --netlist "$bad/cut.v" --def "$placed" --map "$map" --report "$report" --lef "${lefs[@]}"
 expect 1 bist_map_no_controller 'g_bank\[2\]\.u_bank\.u_link\.u_macro maps to no controller' \
     scripts/bist_map.py --netlist "$bad/macro_no_controller.v" --def "$placed" --lef "${lefs[@]}"
+expect 1 spare_map_foreign_tie "spare_000_buf/A is on spare_001_low, not on its cluster's tie net" \
+    scripts/spare_map.py --netlist "$bad/spare_foreign_tie.v" --def "$placed" --lef "${lefs[@]}"
 expect 1 bist_map_two_controllers 'g_bank\[2\]\.u_bank\.u_link\.u_macro maps to 2 controllers' \
     scripts/bist_map.py --netlist "$bad/macro_two_controllers.v" --def "$placed" --lef "${lefs[@]}"
 
