@@ -15,6 +15,9 @@ SCAN_OUT = "scan_out"
 SCAN_MODE = "scan_mode"
 CLOCK_PORTS = ("core_clk", "ctl_clk")
 SCAN_FLOP = re.compile(r"^SDF")
+# Spare flops have their clock and scan input tied until a metal change uses
+# them, so they are in no chain; the spare map judges them
+SPARE = re.compile(r"^spare_")
 LOCKUP = re.compile(r"^DLL")
 FALLING_FLOP = re.compile(r"^SDFL")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
@@ -138,7 +141,7 @@ def trace_chains(netlist):
     # Each scan input back to its source, then the lockup latches found on the way
     pending = []
     for instance, (master, _) in netlist.instances.items():
-        if SCAN_FLOP.match(master):
+        if SCAN_FLOP.match(master) and not SPARE.match(instance):
             flops.append(instance)
             pending.append((instance, "SI"))
     while pending:

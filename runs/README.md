@@ -68,6 +68,17 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C16 | fbd410c | CI rehearsal on a new machine, clean clone, empty HOME | 9 of 9 steps, 23.8 min; placed -12.3 / -17.5 | | | met | 5 (listed) | 0 | | |
 | S9 | fbd410c | whole sign-off at the release bars on a new machine, SIGNOFF PASS (29 passed, 5 n/a), own checks 8 of 8 | +12.1 (sign-off) | | 0 | +2.3 ps | 5 (listed) | 0 (drc passed) | 123,654 + taps + 46 macros | 69.70% |
 | C17 | 367eb13 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 20.6 min | | | met | 5 (listed) | 0 | | |
+| A1 | 94d0d9d | RTL change after the freeze: `ID` gets base and metal revision fields from tie pairs; lint, all 12 bench runs | | | | | | | | |
+| B1 | cb1ea5d (layout of 1.0, rebuilt on a new machine) | sign-off slack alone, the five worst paths of each kind | +12.1 (sign-off) | | 0 | +2.3 ps | | | 123,654 + taps + 46 macros | 69.70% |
+| G1 | 94d0d9d + trial | 124 spare clusters in one row each, to global route (not kept) | | | | | 21 | | 126,746 | 69.96% at global route |
+| G2 | 94d0d9d + trial | 97 clusters in two rows, with a column in the west strip, to global route (not kept) | | | | | 597 | | 125,928 | 69.82% at global route |
+| G3 | 94d0d9d + trials | 86, 75 and 65 clusters (west strip column out; west band out too; one east column), to global route | -41.0 / -17.6 (86 clusters) | -0.093 | 8 | | 2, 4 and 567 | | 125,641 (86 clusters) | 69.91% at global route |
+| E1 | layout of B1 + 10c0bd1's ECO with a 1 ps bound | the ECO's clock-pin check on a bad bound: fails, naming the port registers | | | | | | | | |
+| E2 | G3 with 86 clusters, to the ECO | the clock-pin check stops the ECO: two SRAMs of bank 5 at +16.1 and +17.2 ps | | | | | 2 | 0 | 125,641 | 69.91% |
+| E3 | E2 with the tree bound at 25 and at 20 ps | tree stage: the same tree, SRAMs up to +16.5 ps | | | | | | | | |
+| E4 | E2 with leaf buffers sized at the tree stage | no size brought an SRAM nearer the mean | | | | | | | | |
+| E5 | E2 with timed moves to other leaves at the tree stage | 1 of 17 SRAMs moved; bank 5's link macro +16.8 ps routed | | | | | | | | |
+| E6 | 10c0bd1 | `make final` with the link macro listed; ECO | +7.3 before and after the ECO | 0.0 | 0 | +4.8 ps | 2 | 0 | 126,591 + 10,564 taps + 46 macros | 70.00% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1053,3 +1064,103 @@ release is named by a tag.
 All nine steps passed in 20.6 minutes, on the commit after fbd410c that adds
 the records of C14 to C16 and S9 and names S9 in the README and the release
 notes.
+
+## B1: slack of the 1.0 layout, rebuilt on a new machine
+
+`make final` on cb1ea5d gave a final DEF with the md5 2705bb06... of S7, S8 and
+S9. `signoff run --only slack -j 4` on it took 35 minutes and passed 66 of 66
+items: setup +12.1 ps and hold +2.3 ps. The five worst paths of each kind, as
+the sign-off's timing reports list them (ps):
+
+| kind | mode, corner | start | end | slack |
+|---|---|---|---|---|
+| setup | func and mbist, SS | `cls_sop` | `u_cls_slice.a_close` | +12.1 |
+| setup | func and mbist, SS | `sw_rx_sop` | `u_sw_rx_slice.b_empty[0]` | +15.1 |
+| setup | func and mbist, SS | `tm_ready` | `u_egress.u_merge.u_out_gate.u_cell` (ENA) | +15.5 |
+| setup | func and mbist, SS | `sw_rx_sop` | `u_sw_rx_slice.b_empty[3]` | +16.9 |
+| setup | func and mbist, SS | `sw_rx_sop` | `u_sw_rx_slice.b_empty[1]` | +17.0 |
+| hold | func, mbist and shift, FF | `u_table.g_entry[76].stored_rest[13]` | `g_entry[77].stored_rest[57]` (SI) | +2.3 |
+| hold | same | `g_entry[38].stored_rest[30]` | `g_entry[41].stored_rest[30]` (SI) | +2.5 |
+| hold | same | `g_entry[38].stored_rest[68]` | `g_entry[39].stored_rest[68]` (SI) | +2.8 |
+| hold | same | `g_entry[45].stored_rest[16]` | `g_entry[44].stored_rest[16]` (SI) | +3.4 |
+| hold | same | `g_entry[76].stored_rest[60]` | `g_entry[77].stored_rest[21]` (SI) | +3.7 |
+
+The setup paths start at an input port 380 ps (`cls`), 475 ps (`sw_rx`) or
+620 ps (`tm`) after the reference register's clock, pass the port buffer and
+then up to four delay cells that hold repair put in, because the budgets'
+least delay is 0 while the port register captures on its late arrival. On
+`cls_sop` the delay cells take 180 ps of the 835 ps path. The hold paths are
+scan links between two entries of the hold-queue table, each under its own
+clock gate, whose capture clock arrives 42 ps after the launch: the bare wire
+from `QN` to `SI` meets by 2.3 ps. The ECO mends only ends under 3 ps as the
+flow times them, and sign-off reads about 1 ps lower.
+
+## G1 to G3: where the spare cells go
+
+The first grid put 124 clusters of 14 cells, each in one row about 7 um long,
+in four rows of the spine (the lowest 6 um from its south edge), three columns
+of the east strip, a column of the west strip and the west port band (220.6
+um2, 1.56% of the synthesized cell area). Global routing left 21 gcell edges
+over the reserve, at the mouths of the bank channels into the spine (x = 208 to
+259 um, y = 87 to 96 um) and in the east strip beside its third column (x = 331
+to 334 um). The second grid put each cluster in two rows of at most 4 um, kept
+the spine's rows 12 um from its edges and the east strip to two columns (97
+clusters): 597 edges, almost all in the west strip at y = 70 to 140 um, in
+front of the `cls` pins, where the tagger and the stream slices had moved east
+into the strip (1,368 synthesized cells and 514 repair buffers in x = 12 to 20
+um against 666 and 56 on 1.0). Three variants of it went to global routing side
+by side: without the west strip's column (86 clusters) 2 edges, without the
+west band as well (75) 4, and with one east column (65) 567. The overflow does
+not fall with the count of spares, so the placement's draw decides it as much
+as the spares do; the grid of 86 clusters was kept, as the one that routed.
+
+## E1: the ECO's clock-pin check on a bad bound
+
+The ECO stage of 10c0bd1, with the port register bound set to 1 ps in a copy
+of the script, on the routed layout of B1: the stage stopped with exit 1 and
+named every port register more than 1 ps from the mean, for instance
+
+```
+u_sw_tx_slice.a_tag[9]$_DFF_P_/CLK                            +13.9 ps, target 1
+u_sw_tx_slice.b_empty[0]$_SDFFE_PP0P_/CLK                      -2.1 ps, target 1
+```
+
+## E2 to E6: SRAM clock pins with the spare cells in place
+
+On the 86-cluster layout the ECO's check stopped the stage (E2):
+
+```
+Error: eco.tcl, 154 clock pins off the mean, to be mended at the tree stage:
+u_egress.u_hold_buffer.g_bank\[5\].u_bank.g_data\[1\].u_data.u_macro/clk  +16.1 ps, tolerance 15
+u_egress.u_hold_buffer.g_bank\[5\].u_bank.u_link.u_macro/clk  +17.2 ps, tolerance 15
+```
+
+At the tree stage the SRAMs stood up to 16.5 ps after the register mean.
+Bounding the tree to 25 or 20 ps instead of 30 built the same tree (E3).
+Sizing each late SRAM's leaf buffer through BUFx4 to BUFx24 moved none of them
+by more than half a picosecond, since their delay lies above the leaf (E4).
+Moving a late SRAM to the leaf net within 30 um whose registers switch nearest
+the mean, as the ECO used to on the routed design, left half of them later than
+before (+10.3 to +29.1 ps for one), because a register mean does not foretell
+the arrival of a pin further out on the leaf. Timed on the estimates and kept
+only where it helps, one move of 17 stood: bank 7's data macro 2 from -11.8 to
++7.8 ps (E5). Routed, bank 5's link macro stays at +16.8 ps (E6), listed in
+`signoff/pending` as `eco_clock_pins`; the ECO then ran on and met setup by
+7.3 ps and hold by 4.8 ps in the flow's timing, with 2 edges over the reserve
+after global routing and no router violation. Utilization after the ECO is
+70.00% (69.996%), at the floorplan document's ceiling.
+
+## A1: the ID register's revision fields (94d0d9d)
+
+Reason: a review of release 1.0 for metal-only fixes found no way to tell one
+metal revision from another. `ID` was one constant, 0x52535101, so a fix made
+in metal alone could not be seen by software. The change gives `ID` the block
+identity in [31:8], a base revision in [7:4] and a metal revision in [3:0].
+Each metal revision bit comes from `rsq_metal_revision`, which keeps a
+`TIEHIx1` and a `TIELOx1` per bit under `dont_touch` and connects the bit to one
+of them. Synthesis kept all eight cells (the unused one of each pair has an
+open output), and the floorplan stage fixes each pair side by side beside the
+AXI read registers. Release 1.1 reads 0x52535110. Lint passed; the testbench
+checks all 32 bits in every run and passed 12 of 12, and failed as it should
+with the expected metal revision set to 5 (`+metal_revision=5`: "ID after
+reset reads 52535110 ..., expected 52535115"). No other RTL changed.
