@@ -214,21 +214,21 @@ same in all three modes:
 =========  =============  ================  =============  ================
 corner     ``core_clk``   spread            ``ctl_clk``    spread
 =========  =============  ================  =============  ================
-slow       382.7 ps       368.5 to 406.9    389.3 ps       385.8 to 391.3
-typical    285.9 ps       273.3 to 308.0    287.5 ps       283.7 to 290.2
-fast       232.2 ps       219.8 to 253.1    227.3 ps       222.0 to 230.4
+slow       376.6 ps       361.4 to 396.1    381.0 ps       378.8 to 385.4
+typical    281.0 ps       266.1 to 298.5    281.0 ps       279.9 to 282.3
+fast       228.1 ps       212.6 to 246.1    221.8 ps       219.7 to 222.9
 =========  =============  ================  =============  ================
 
 Each figure is the mean, over the rising-edge registers of that clock (26,208 on
 ``core_clk`` and 124 on ``ctl_clk``, macros and clock gates left out), of the
 clock arrival midway between its early and late value. For example, the slow
-``func`` file gives the ``cls`` inputs ``-max`` 762.7 ps (380 + 382.7) and
-``-min`` 382.7 ps, and ``cls_ready`` ``-max`` -2.7 ps (380 - 382.7) and ``-min``
--382.7 ps.
+``func`` file gives the ``cls`` inputs ``-max`` 756.6 ps (380 + 376.6) and
+``-min`` 376.6 ps, and ``cls_ready`` ``-max`` 3.4 ps (380 - 376.6) and ``-min``
+-376.6 ps (release 1.1, run V5).
 
 The sign-off's own constraints take the arrival at one reference register,
 derated like every other clock path, and are stricter by about 29 ps on the
-inputs at the slow corner (412.0 ps late arrival against the 382.7 ps mean). At
+inputs at the slow corner (on release 1.0, 412.0 ps late arrival against the 382.7 ps mean, run V1). At
 the outputs the two agree within about 1 ps for setup. The block meets both
 (run S8 and the read-back below).
 
@@ -244,26 +244,26 @@ model beside the kit's LEFs under a wrapper ``rsq_chip`` that holds one
 ``rsq_top``, checks all 2,183 signal ports by name and direction, and times the
 wrapper with that corner's hand-off ``func`` SDC, one corner a session. Slack in
 ps and the model's arc on the worst path (setup arc for inputs,
-clock-to-output for outputs), from the project's checks of the release run S8
-(commit cf32a36):
+clock-to-output for outputs), from the project's checks on the layout of
+release 1.1 (run V5):
 
 =========  =========  ======  ==========  ======  =============  ============  =========  =====
 interface  direction  budget  slow setup  arc     typical setup  typical hold  fast hold  arc
 =========  =========  ======  ==========  ======  =============  ============  =========  =====
-cls        in         380     37.4        129.6   201.2          46.1          30.2       188.1
-cls        out        380     125.6       799.1   227.8          142.1         100.4      340.6
-ae_tx      in         430     45.8        72.7    186.7          77.5          50.8       167.4
-ae_tx      out        430     76.2        798.5   202.5          53.9          36.1       276.3
-ae_rx      in         430     51.0        67.4    186.0          58.6          37.4       180.6
-ae_rx      out        430     156.3       718.4   245.2          130.3         92.3       332.5
-sw_tx      in         475     78.8        -5.7    183.5          54.3          37.1       181.4
-sw_tx      out        475     43.4        786.3   169.4          58.8          39.6       279.8
-sw_rx      in         475     46.1        26.8    172.3          50.9          33.8       184.5
-sw_rx      out        475     94.9        734.8   190.1          64.4          48.7       288.9
-tm         in         620     47.1        -119.0  120.7          37.9          23.7       194.7
-tm         out        620     59.9        624.8   132.7          30.1          19.9       260.1
-axi        in         950     723.2       -190.2  782.0          30.1          21.4       198.3
-axi        out        950     606.2       707.1   711.3          55.3          38.3       273.6
+cls        in         380     43.0        132.0   206.9          51.7          31.1       182.8
+cls        out        380     143.4       775.2   254.3          167.1         131.3      367.4
+ae_tx      in         430     63.5        61.8    194.0          64.2          39.9       174.0
+ae_tx      out        430     72.2        796.4   194.6          46.2          29.9       266.0
+ae_rx      in         430     53.1        72.1    196.0          57.7          37.0       176.5
+ae_rx      out        430     80.3        788.3   194.8          83.4          61.2       297.3
+sw_tx      in         475     51.5        28.3    165.5          61.1          37.0       176.9
+sw_tx      out        475     58.2        765.4   166.1          48.1          30.0       266.1
+sw_rx      in         475     48.3        32.1    176.4          59.8          36.6       176.9
+sw_rx      out        475     66.2        757.4   172.1          52.5          40.9       277.0
+tm         in         620     45.6        -109.8  126.7          44.7          28.9       184.7
+tm         out        620     51.2        627.4   118.2          34.0          23.9       260.0
+axi        in         950     721.3       -180.2  785.1          30.3          21.4       193.6
+axi        out        950     700.0       605.0   773.4          56.4          39.3       269.1
 =========  =========  ======  ==========  ======  =============  ============  =========  =====
 
 No arc leaves its budget. The models carry no OCV derate of their own on the

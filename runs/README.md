@@ -79,6 +79,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | E4 | E2 with leaf buffers sized at the tree stage | no size brought an SRAM nearer the mean | | | | | | | | |
 | E5 | E2 with timed moves to other leaves at the tree stage | 1 of 17 SRAMs moved; bank 5's link macro +16.8 ps routed | | | | | | | | |
 | E6 | 10c0bd1 | `make final` with the link macro listed; ECO | +7.3 before and after the ECO | 0.0 | 0 | +4.8 ps | 2 | 0 | 126,591 + 10,564 taps + 46 macros | 70.00% |
+| V5 | 7c61bd5 on the layout of E6 | `make handoff`, `make checks` and `make checks-selftest` in the main build | views read back: +43.0 at the ports (SS); 8 of 8 checks; self-test 41 of 41 | | 0 | +23.9 ps at the ports (FF) | | | | 70.00% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1164,3 +1165,30 @@ AXI read registers. Release 1.1 reads 0x52535110. Lint passed; the testbench
 checks all 32 bits in every run and passed 12 of 12, and failed as it should
 with the expected metal revision set to 5 (`+metal_revision=5`: "ID after
 reset reads 52535110 ..., expected 52535115"). No other RTL changed.
+
+## V5: hand-off and own checks on the 1.1 layout
+
+`make handoff` (4.8 minutes) and then `make checks` and `make checks-selftest`
+on the layout of E6 in the main build, with the scripts of 7c61bd5. The
+hand-off folder now holds `spare_cells.csv`. The checks passed 8 of 8: no
+unknown control output after reset (318 cycles), SLVT 18.4% of cells, a scan
+shift through all 16 chains in exactly their lengths, chain lengths 1,642 to
+1,643 (0.06%) with one lockup latch at the one change of clock, utilization
+62.53% at the floorplan and 67.65% placed, the floorplan and scan settings with
+172 spare flops out of the chains, the read-back of the views and the three
+maps (`SPARE MAP PASS`: 86 clusters, 1,032 spare cells, none in use, metal
+revision 0). The self-test passed 41 of 41 bad inputs, two of them new: a spare
+flop's clock off its tie net fails the floorplan check, and a spare input on
+the next cluster's tie net fails the spare map.
+
+Read-back of the views, worst slack per interface (ps):
+
+| interface | direction | budget | slow setup | fast hold |
+|---|---|---|---|---|
+| cls | in | 380 | 43.0 | 31.1 |
+| cls | out | 380 | 143.4 | 131.3 |
+| ae_tx | in / out | 430 | 63.5 / 72.2 | 39.9 / 29.9 |
+| ae_rx | in / out | 430 | 53.1 / 80.3 | 37.0 / 61.2 |
+| sw_tx | in / out | 475 | 51.5 / 58.2 | 37.0 / 30.0 |
+| sw_rx | in / out | 475 | 48.3 / 66.2 | 36.6 / 40.9 |
+| tm | in / out | 620 | 45.6 / 51.2 | 28.9 / 23.9 |
