@@ -64,6 +64,7 @@ FORCE:
 -include scripts/maps.mk
 -include flow/views.mk
 -include scripts/checks.mk
+-include flow/metal_eco.mk
 
 .PHONY: all lint bench model synth floorplan place equivalence early check-floorplan signoff ci
 
