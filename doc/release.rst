@@ -1,39 +1,94 @@
+Releases
+========
+
+Each release of Pontefract-RSQ is the block ``rsq_top`` at one commit, with the
+hand-off views that ``make handoff`` builds from it. A release is named by its
+commit and by the sign-off runs that judged it. The repository holds no tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 56 20
+
+   * - release
+     - commit
+     - sign-off runs
+     - ``ID`` reads
+   * - 1.0
+     - cf32a36
+     - S8, ``make signoff RELEASE=1``: SIGNOFF PASS
+     - 0x52535101
+   * - 1.0
+     - fbd410c
+     - S9, the same on a new machine: SIGNOFF PASS; the commits after cf32a36
+       change only documents and run records
+     - 0x52535101
+   * - 1.1
+     - 7c61bd5 (layout), the commits after it add records and documents
+     - S10, ``make signoff RECORD=1``: not ended when these notes were written (22 checks passed, none failed); no run at the release bars yet
+     - 0x52535110
+
+To build a release, check out its commit and run ``make handoff``, or ``make
+signoff RELEASE=1`` to judge it again. A commit builds with the tools and kit
+named in ``tools/README.rst`` and in the README, and two builds of one commit
+give the same files. Release 1.0 is built from cf32a36 or fbd410c in that way:
+its final DEF has the md5 2705bb06... on both, on two machines (runs S8, S9) and
+again on a third (run B1).
+
+Release 1.1
+-----------
+
+Release 1.1 makes the block ready for metal-only changes. Its RTL differs from
+1.0 in one place, the ``ID`` register, and its layout carries spare cells in the
+base layers.
+
+* ``ID`` reads the block identity, a base revision and a metal revision
+  (``0x52535110``: base 1, metal 0). Each bit of the metal revision comes from a
+  pair of kit tie cells that stand side by side, so a metal-only change can set
+  any value from 0 to 15 (interface contract, section Registers; specification,
+  section Revisions and metal changes).
+* 86 clusters of spare cells, 1,204 cells and 153.0 um2, with every input tied
+  and every output open, fixed before placement in the spine, the east strip
+  and the west port-register band (floorplan document, section Spare cells).
+  The hand-off folder has a map of them (``spare_cells.csv``).
+* A metal-only ECO stage, ``make trial``, shown on a trial change that is never
+  released (``tests/metal_eco_trial``, run X1).
+* The routed ECO no longer moves clock pins: a pin off its bound fails it.
+* The labelled floorplan picture (``doc/floorplan.png``).
+
+Its layout was built from a clean clone of 7c61bd5 in run S10, with a final DEF
+equal to that of the main build (E6, md5 f035280a...). The sign-off of S10 had
+passed 22 checks and failed none when these notes were written, with routing,
+clocks, sdc, constrained, exceptions, goals and record still running, so 1.1 is
+not yet signed off. Its figures so far, and 1.0's:
+
+=====================================  ==========================  =============  =============
+figure                                 specification               1.1, run S10   1.0, run S8
+=====================================  ==========================  =============  =============
+setup slack, every mode and corner     not negative                +18.3 ps       +12.1 ps
+hold slack, every mode and corner      not negative                +3.8 ps        +2.3 ps
+static IR drop, ``VDD`` / ``VSS``      at most 2.5%                1.98% / 2.05%  1.97% / 2.04%
+power on the workload, TT              (none)                      251.8 mW       251.4 mW
+stream rate, lowest of six             at least 268.8 Gb/s         268.9 Gb/s     268.9 Gb/s
+fast-path / held-packet latency        at most 6 / 5 cycles        6 / 5          6 / 5
+memory test                            under 20,000 cycles         5,123          5,123
+utilization after the ECO              at most 70%                 70.00%         69.70%
+=====================================  ==========================  =============  =============
+
+Setup and hold margins are larger than 1.0's. The own checks passed 8 of 8 on
+the same layout (V5), and CI passed 9 of 9 on e33ee24 (C19). Utilization
+stands at the floorplan document's ceiling with the spares counted.
+
 Release 1.0
-===========
+-----------
 
-Release 1.0 of Pontefract-RSQ is the block ``rsq_top`` at commit cf32a36, tagged
-``v1.0``, with its hand-off views. It holds the frozen RTL with one change since
-the freeze (the reset synchronizer's scan bypass from kit cells, 925cde1), the
-layout flow from synthesis through the ECO to GDS, and ``make handoff``, which
-builds the views that the chip team takes. The commits after cf32a36 up to the
-tag change only documents, run records and one row of the open items
-(``lock_cells``).
-
-Sign-off
---------
-
-``make signoff RELEASE=1 SIGNOFF_JOBS=6`` on a clean clone of cf32a36 (run S8)
-rebuilt the block from the RTL and judged it at the release bars, where nothing
-may be open:
-
-.. code-block:: text
-
-   PASS  record       20 of 20 items passed, 0 s
-   SIGNOFF PASS rsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   8 checks, 0 failed
-
-The sign-off compares a release's figures with ``runs/signoff.csv`` and refuses
-to write them in the same run, so that file keeps the figures of S7, which the
-``record`` check of S8 found within 2%. The layout of S8 is byte-identical to
-that of S7 (5dbd4a8). The project's own checks on the final netlist, DEF and
-hand-off views passed 8 of 8, and CI passed 9 of 9 steps on cf32a36 in
-19.4 minutes (run C13).
-
-The tag ``v1.0`` stands on commit fbd410c. ``make signoff RELEASE=1
-SIGNOFF_JOBS=6`` on a clean clone of that commit, on a new machine with no build
-cache (run S9), ended in the same verdict in 124 minutes, with every figure of
-the report equal to S8's, the same final DEF and the project's own checks 8 of
-8. CI passed 9 of 9 steps on fbd410c in 23.8 minutes (run C16).
+Release 1.0 is the frozen RTL with one change since the freeze (the reset
+synchronizer's scan bypass from kit cells, 925cde1), the layout flow from
+synthesis through the ECO to GDS, and ``make handoff``. ``make signoff RELEASE=1
+SIGNOFF_JOBS=6`` on a clean clone of cf32a36 (run S8) judged it at the release
+bars and ended in ``SIGNOFF PASS rsq: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, with the project's own checks 8 of 8 and CI
+9 of 9 (C13). The same run on fbd410c on a new machine (S9) gave the same
+verdict, figures and final DEF; CI passed there too (C16).
 
 =====================================  ==========================  =============
 figure                                 specification               run S8
@@ -52,17 +107,20 @@ cells by sign-off's count              about 82,000                86,698
 die area (frozen outline)              at most 75,233.0 um2        75,233.0 um2
 =====================================  ==========================  =============
 
-Timing through the SRAMs, power and the IR drop are estimates, for the reasons
-below. The README's targets table gives every target with its run.
+The 251.4 mW of 1.0 is an estimate made of three parts. Sign-off adds the
+specification's assumed SRAM power (``power.macro_mw``, 87.6 mW for the 46
+macros) on top of the power that the SRAMs' own Liberty views give, and those
+views carry placeholder tables, which gave 136.0 mW on the workload in run S10
+of release 1.1. Taking both off leaves 27.8 mW for the standard cells of 1.0,
+against 28.2 mW in the table per instance of S10; the table of S8 was not read.
 
-Hand-off
+Size bar
 --------
 
-``make handoff`` writes ``build/rsq/handoff/``, listed with what each file
-holds in the `integration notes <integration.rst>`_. It contains no committed
-netlist, GDS, SPEF or model: each is rebuilt from the repository and the
-installed tools, and the ``MANIFEST`` gives the SHA-256 of each file and the
-commit. Two builds of one commit give identical files.
+The locked limits give ``cells = 164000`` with ``size_ratio = 1.0``, so the
+size check's bar is 164,000 cells, twice the specification's plan of about
+82,000. Release 1.0 had 86,698 cells by sign-off's count, and 1.1 has 86,526
+at synthesis; both pass the size check.
 
 Known estimates and open items
 ------------------------------
@@ -73,23 +131,19 @@ Known estimates and open items
 * The GDS has empty cells at the 46 SRAMs, since the kit has abstract views
   only. The chip must put the SRAM layouts there, and DRC and LVS took them as
   black boxes.
-* Power (251.4 mW) and the IR drop take the SRAMs at the specification's
-  assumed figures (87.6 mW in all).
+* Power and the IR drop take the SRAMs at the specification's assumed figures
+  on top of their views' placeholder tables, as above.
 * The timing models have no arc on ``scan_out``, so there is no shift-mode
   model of the block.
-* Global routing leaves 5 gcell edges one M2 track over its reserve, listed in
-  ``signoff/pending``. The detailed router clears them with no violation, and
-  no routing setting removed them without costing clock skew (runs O1, O2).
-* Placed setup depends on the draw of the placement (about 55 ps between seeds,
-  run P7). Hold has 2.3 ps of sign-off margin and setup 12.1 ps.
-* The locked limits give ``cells = 164000``, which sign-off reads as the
-  planned size (a size bar of 246,000 cells), while the specification plans
-  about 82,000. The block's 86,698 cells meet both. It is listed in
-  ``signoff/pending`` as ``lock_cells``, added after run S8 together with these
-  notes. Sign-off does not judge the project's own rows.
-* Five mutants of the sign-off's draw survive (12, 13 and 17 of 30, 106 and 107
-  of 20), each with a written reason in the testbench notes, section Mutants.
-  Mutant 13 is shown equivalent at the ports.
+* Release 1.1's sign-off S10 had not ended when these notes were written, and
+  no run at the release bars has been made of it.
+* Placed setup of 1.1's draw is -97.5 ps against the -48 ps target (listed;
+  routed setup met), global routing leaves 2 edges over the reserve (listed),
+  and bank 5's link SRAM is clocked 16.8 ps late against the ECO's 15 ps
+  tolerance (listed).
 * The hand-off SDC counts the budgets from the mean clock arrival, and the
   sign-off's own constraints from a derated reference register, which is about
   29 ps stricter on the inputs at the slow corner. The block meets both.
+* Five mutants of the sign-off's draw survive (12, 13 and 17 of 30, 106 and 107
+  of 20), each with a written reason in the testbench notes, section Mutants.
+  Mutant 13 is shown equivalent at the ports.
