@@ -82,7 +82,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | V5 | 7c61bd5 on the layout of E6 | `make handoff`, `make checks` and `make checks-selftest` in the main build | views read back: +43.0 at the ports (SS); 8 of 8 checks; self-test 41 of 41 | | 0 | +23.9 ps at the ports (FF) | | | | 70.00% |
 | S10 | 7c61bd5 (RTL 94d0d9d) | release 1.1: `make signoff RECORD=1 SIGNOFF_JOBS=6` on a clean clone; not ended when recorded (22 passed, 0 failed) | +18.3 (sign-off) | | 0 | +3.8 ps | 2 (listed) | 0 (drc passed) | 126,591 + taps + 46 macros | 70.00% |
 | C18 | 7c61bd5 | CI rehearsal, clean clone, empty HOME, beside S10 and X1 | 8 of 9 steps, 42.7 min; placed -97.5 / -97.5 not listed | | | met | 2 (listed) | 0 | | |
-| X1 | e33ee24 (trial on the layout of E6) | `make trial` and its sign-off (frozen, lvs, equiv, rtl, slack, then routing, drc) | +7.3 (flow), sign-off slack 66 of 66 | | 0 | +4.8 ps (flow) | | 0 | 0 added, 0 moved, 0 resized; 9 spares used | |
+| X1 | e33ee24 (trial on the layout of E6) | `make trial` and its sign-off: frozen, lvs, equiv, rtl, slack, routing and drc pass (two runs) | +7.3 (flow), sign-off slack 66 of 66 | | 0 | +4.8 ps (flow) | | 0 | 0 added, 0 moved, 0 resized; 9 spares used | |
 | C19 | e33ee24 | CI rehearsal, clean clone, empty HOME, beside S10 | 9 of 9 steps, 44.7 min; placed -97.5 / -97.5 (listed) | | | met | 2 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
@@ -1251,7 +1251,7 @@ The frozen check keeps base layers, pins and outline, and holds V7 to M9; its
 figures were read from its own dumps as the run was stopped before its report:
 cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted
 22. The run was stopped with routing and DRC unfinished, so those two were run
-again by themselves: routing passed 6 of 6 items in 2,096 s, and DRC was still running when this record was written. The project's own equivalence job on the
+again by themselves: routing passed 6 of 6 items in 2,096 s and DRC 3 of 3 in 5,457 s (`--only routing,drc`, 3 jobs), so every check that the trial's sign-off was asked for passed, over the two runs. The project's own equivalence job on the
 patched netlist against the trial RTL gave no answer (exit 2) and stands apart
 as `make trial-equivalence`; the same job on the release layout passed. The
 patch's proof therefore rests on sign-off's equiv and rtl checks above.
