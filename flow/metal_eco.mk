@@ -16,7 +16,7 @@ SPARE_GATES := INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_
     XOR2x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 SPARE_LIBS := $(filter %_RVT_SS_nldm_211120.lib.gz %INVBUF_RVT_SS_nldm_220122.lib.gz,$(LIBS_SLOW))
 
-.PHONY: trial trial-synth trial-layout trial-views trial-equivalence
+.PHONY: trial trial-synth trial-layout trial-views trial-equivalence trial-signoff
 
 # The layout waits for synthesis in a make of its own, so that it sees the
 # netlist only once synthesis has decided whether to write it anew
@@ -100,3 +100,10 @@ $(TRIAL_OUT)/equivalence/passed: $(TRIAL_OUT)/final_logic.v $(TRIAL_OUT)/1_synth
 	$(call EQUIV_RUN,$<,$(TRIAL_OUT)/equivalence,$(RELEASE_OUT)/1_synth/hints)
 
 endif
+
+# The trial's metal-only sign-off in one run of its own: the frozen check
+# against the release's final layout, equivalence and RTL against the trial's
+# RTL, and routing, DRC, LVS and slack in every mode
+TRIAL_SIGNOFF_CHECKS := frozen,equiv,rtl,routing,drc,lvs,slack
+trial-signoff: trial
+	$(SIGNOFF) run signoff/rsq_trial.toml -j $(SIGNOFF_JOBS) --only $(TRIAL_SIGNOFF_CHECKS) --out $(SIGNOFF_OUT)/trial
