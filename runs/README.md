@@ -84,6 +84,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C18 | 7c61bd5 | CI rehearsal, clean clone, empty HOME, beside S10 and X1 | 8 of 9 steps, 42.7 min; placed -97.5 / -97.5 not listed | | | met | 2 (listed) | 0 | | |
 | X1 | e33ee24 (trial on the layout of E6) | `make trial` and its sign-off: frozen, lvs, equiv, rtl, slack, routing and drc pass (two runs) | +7.3 (flow), sign-off slack 66 of 66 | | 0 | +4.8 ps (flow) | | 0 | 0 added, 0 moved, 0 resized; 9 spares used | |
 | C19 | e33ee24 | CI rehearsal, clean clone, empty HOME, beside S10 | 9 of 9 steps, 44.7 min; placed -97.5 / -97.5 (listed) | | | met | 2 (listed) | 0 | | |
+| X2 | 1de8257 (trial on the release layout rebuilt in the same clone) | `make final` and `make trial-signoff` on a clean clone: the trial's sign-off in one run, 7 of 7 checks (frozen, equiv, rtl, routing, drc, lvs, slack) | +18.3 (sign-off) | | 0 | +3.8 ps (sign-off) | | 0 | 0 added, 0 removed, 0 moved, 0 resized; 22 nets routed again | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1306,3 +1307,39 @@ per instance gives 136.0 mW for the SRAMs' Liberty views and 28.2 mW for the
 standard cells (the 1,204 spares 0.14 uW), and sign-off adds 87.6 mW of
 assumed SRAM power: 251.8 mW in all, an estimate. Without a verdict, 1.1 is not
 signed off, and `runs/signoff.csv` still holds S7's figures.
+
+## X2: the trial's metal-only sign-off in one run (1de8257)
+
+1de8257 adds `make trial-signoff`, which runs the trial's sign-off
+(`signoff/rsq_trial.toml`, `--only frozen,equiv,rtl,routing,drc,lvs,slack`,
+`-j 4`) into `build/signoff/trial` once `make trial` has built the trial. In a
+clean clone of 1de8257, beside S11, `make final` rebuilt the release layout in
+12.7 minutes (final DEF md5 f035280a..., that of E6, S10 and S11), and `make
+trial-signoff` then built the trial (final DEF md5 e5b1d3d8..., that of X1) and
+judged it, in 103 minutes in all:
+
+```
+PASS  frozen       7 of 7 items passed, 816 s
+PASS  equiv        6 of 6 items passed, 1164 s
+PASS  lvs          7 of 7 items passed, 1327 s
+PASS  rtl          7 of 7 items passed, 2890 s
+        note: not a full proof: 12 of 83212 compare points rest on 20000 random cycles (u_tagger.p1_key[0], ...)
+PASS  slack        66 of 66 items passed, 3146 s
+PASS  routing      6 of 6 items passed, 4503 s
+PASS  drc          3 of 3 items passed, 5693 s
+SIGNOFF PARTIAL rsq_trial (not signed off): 7 passed; not run: lock, design, bench, coverage, mutants, ...
+```
+
+The verdict is PARTIAL because `--only` leaves the other checks out, as the
+trial asks for these seven alone. Figures from its `report.json`: cells_added
+0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 22;
+router_violations 0, drc_violations 0; setup +18.3 ps (`func` and `mbist`, SS)
+and hold +3.8 ps (FF), the release's own margins; the patch put one register
+on `spare_083_sdff` and eight gates on spares of clusters 83 and 84, and moved
+one load of the metal revision's bit 0 from its low to its high tie cell. The
+equiv and rtl checks compared with `scan_en = 0` and `scan_mode = 0`, and the
+rtl check rests 12 of 83,212 compare points (tagger key bits; the release's
+own rtl check in S11 rests the same 12 of 83,209) on 20,000 random cycles, as
+its note says. This replaces X1's two
+runs: every check the trial asks for passed in one run, with its report.
+
