@@ -51,9 +51,10 @@ base layers.
   and the west port-register band (floorplan document, section Spare cells).
   The hand-off folder has a map of them (``spare_cells.csv``).
 * A metal-only ECO stage, ``make trial``, shown on a trial change that is never
-  released (``tests/metal_eco_trial``, run X1): 9 spares used, no cell added,
-  moved or resized, and its sign-off with ``[frozen]`` passed frozen, lvs, equiv,
-  rtl, slack, routing and drc.
+  released (``tests/metal_eco_trial``, runs X1 and X2): 9 spares used, no cell
+  added, removed, moved or resized, 22 nets routed again, and its sign-off with
+  ``[frozen]`` (``make trial-signoff``) passed frozen, equiv, rtl, routing,
+  drc, lvs and slack in one run from a clean clone of 1de8257 (X2).
 * The routed ECO no longer moves clock pins: a pin off its bound fails it.
 * The labelled floorplan picture (``doc/floorplan.png``).
 
