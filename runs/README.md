@@ -85,6 +85,8 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | X1 | e33ee24 (trial on the layout of E6) | `make trial` and its sign-off: frozen, lvs, equiv, rtl, slack, routing and drc pass (two runs) | +7.3 (flow), sign-off slack 66 of 66 | | 0 | +4.8 ps (flow) | | 0 | 0 added, 0 moved, 0 resized; 9 spares used | |
 | C19 | e33ee24 | CI rehearsal, clean clone, empty HOME, beside S10 | 9 of 9 steps, 44.7 min; placed -97.5 / -97.5 (listed) | | | met | 2 (listed) | 0 | | |
 | X2 | 1de8257 (trial on the release layout rebuilt in the same clone) | `make final` and `make trial-signoff` on a clean clone: the trial's sign-off in one run, 7 of 7 checks (frozen, equiv, rtl, routing, drc, lvs, slack) | +18.3 (sign-off) | | 0 | +3.8 ps (sign-off) | | 0 | 0 added, 0 removed, 0 moved, 0 resized; 22 nets routed again | |
+| S11 | bb5a80e (RTL 94d0d9d) | release 1.1: `make signoff RECORD=1 SIGNOFF_JOBS=6` on a clean clone, SIGNOFF PASS (28 passed, 6 not applicable), own checks 8 of 8, 279 min | +18.3 (sign-off) | | 0 | +3.8 ps | 2 (listed) | 0 (drc passed) | 126,591 + taps + 46 macros | 70.00% |
+| C20 | 6e60de2 | CI rehearsal, clean clone, empty HOME, beside S11 | 9 of 9 steps, 42.9 min; placed -97.5 / -97.5 (listed) | | | met | 2 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1342,4 +1344,79 @@ rtl check rests 12 of 83,212 compare points (tagger key bits; the release's
 own rtl check in S11 rests the same 12 of 83,209) on 20,000 random cycles, as
 its note says. This replaces X1's two
 runs: every check the trial asks for passed in one run, with its report.
+
+## S11: release 1.1, the whole sign-off of bb5a80e, SIGNOFF PASS
+
+`make signoff RECORD=1 SIGNOFF_JOBS=6` in a clean clone of bb5a80e, with an
+empty HOME, beside the trial's sign-off (X2) for its first two hours and a CI
+rehearsal (C20) later. The build from the RTL to the hand-off folder took about
+15 minutes and gave the final DEF of E6 and S10 (md5 f035280a...). The
+sign-off took 259 minutes (279 with the build and the own checks). The verdict
+lines, with the notes left out:
+
+```
+PASS  lock         2 of 2 items passed, 0 s
+N/A   frozen       the configuration freezes nothing
+N/A   rebuilt      no [[rebuilt]] view is listed
+PASS  size         2 of 2 items passed, 82 s
+PASS  design       14 of 14 items passed, 84 s
+PASS  structure    7 of 7 items passed, 110 s
+N/A   antenna      the kit has no antenna rules
+PASS  bench        16 of 16 items passed, 149 s
+PASS  coverage     3 of 3 items passed, 360 s
+PASS  equiv        6 of 6 items passed, 890 s
+PASS  placement    4 of 4 items passed, 959 s
+PASS  crossings    8 of 8 items passed, 1276 s
+PASS  gatesim      24 of 24 items passed, 2147 s
+PASS  rtl          7 of 7 items passed, 2395 s
+PASS  lvs          7 of 7 items passed, 3178 s
+PASS  parasitics   3 of 3 items passed, 3228 s
+PASS  electrical   19 of 19 items passed, 3231 s
+PASS  slack        66 of 66 items passed, 3261 s
+PASS  corners      14 of 14 items passed, 3264 s
+PASS  grid         7 of 7 items passed, 3328 s
+PASS  power        4 of 4 items passed, 3374 s
+PASS  ir           2 of 2 items passed, 3967 s
+PASS  macros       15 of 15 items passed, 4226 s
+PASS  mutants      2 of 2 items passed, 4558 s
+PASS  drc          3 of 3 items passed, 4654 s
+PASS  routing      6 of 6 items passed, 10095 s
+PASS  exceptions   3 of 3 items passed, 15554 s
+PASS  constrained  26 of 26 items passed, 15557 s
+PASS  clocks       24 of 24 items passed, 15557 s
+PASS  sdc          30 of 30 items passed, 15561 s
+N/A   levels       no macro is a hardened block with a gds and no netlist
+PASS  goals        6 of 6 items passed, 0 s
+N/A   faults       no [[fault]] is listed for this run
+N/A   record       18 figures were written to runs/signoff.csv, not compared
+SIGNOFF PASS rsq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+The project's own checks that followed passed 8 of 8 (`8 checks, 0 failed`);
+the same checks on the same layout in a second clone took 2.8 minutes.
+
+Figures from its `report.json`: setup +18.3 ps and hold +3.8 ps over every
+mode and corner (the paths of S10, in the README's table); port register skew
+20.8 ps (limit 47.6; 1.0: 29.1), clock skew 38.0 ps, clock slew 41.3 ps; IR
+drop 2.05% at worst (14.3 mV); power 251.8 mW, an estimate (223.6 mW of it on
+the macros: 136.0 mW from their views and 87.6 mW assumed; the cells 28.2 mW by
+the table per instance); lines 99.4% and branches 98.6%; mutants 90% of all
+and 90% of control (27 of 30, 18 of 20); 86,480 cells at synthesis by
+sign-off's count, 126,591 placed, utilization 69.995%; cell area 19,762.7 um2;
+wire length 1.567 m. `--record` wrote 18 of them to `runs/signoff.csv`,
+committed after this run, which a run at the release bars compares with.
+
+Most of the time went to the three timing audits at the slow corner, which
+run one thread each. Those of `func` and `mbist` ran from 02:35 to 04:10 and
+04:04. That of `shift` took 2 hours 20 minutes; its timing run had ended at
+02:22, but with six jobs it started only at 04:06, when the `mbist` audit gave
+up its job, and the routing check's tiles waited in the same way. A run with
+more jobs would let the three audits run side by side; that was not tried.
+Release 1.0's run S8 took 112 minutes with six jobs.
+
+## C20: CI rehearsal on 6e60de2
+
+`.ci/run` in a clean clone with an empty HOME, on the commit after X2, passed
+all nine steps in 42.9 minutes, beside the last two hours of S11. The landing
+of bb5a80e (the commit of S11) passed CI in 2,454 s.
 
