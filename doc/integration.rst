@@ -284,13 +284,13 @@ carry nothing but these straps.
 The static IR-drop limit of 2.5% per rail is the block's own share, counted from
 its M8 and M9 straps down to the cells. The release sign-off read 1.97% on
 ``VDD`` and 2.04% on ``VSS`` on release 1.0 (run S8), both at bank 0's link SRAM,
-and 1.98% and 2.05% on release 1.1 (run S10). The drop of
+and 1.98% and 2.05% on release 1.1 (runs S10 and S11). The drop of
 the chip's grid from its bumps to those straps adds to it, so the chip's budget
 per rail must hold both its own drop and the block's 2.5%. The block's figure
 assumes 87.6 mW for its 46 macros (2.0, 3.0 and 1.2 mW for each 256x64, 256x128
 and 256x32 macro at 1.05 GHz), because no SRAM power model exists. The logic's
 power comes from the sign-off power run on the testbench's workload, and the
-block draws 251.8 mW in all at the typical corner on release 1.1 (run S10, an
+block draws 251.8 mW in all at the typical corner on release 1.1 (runs S10 and S11, an
 estimate): 136.0 mW that the SRAMs' own Liberty views give from their
 placeholder tables, the 87.6 mW assumed for them on top, and 28.2 mW of
 standard cells. Release 1.0 drew 251.4 mW by the same count (run S8).

@@ -23,8 +23,8 @@ commit and by the sign-off runs that judged it. The repository holds no tags.
        change only documents and run records
      - 0x52535101
    * - 1.1
-     - 7c61bd5 (layout), the commits after it add records and documents
-     - S10, ``make signoff RECORD=1``: not ended when these notes were written (22 checks passed, none failed); no run at the release bars yet
+     - 31cabb2 (release commit: the record of S11); bb5a80e (S11's commit); the layout is that of 7c61bd5, and the commits after it add records, documents and the trial's targets
+     - S11, ``make signoff RECORD=1`` on bb5a80e: SIGNOFF PASS (28 passed); S10 on 7c61bd5 was stopped after 22 checks had passed; ``make signoff RELEASE=1`` on 31cabb2 not run yet
      - 0x52535110
 
 To build a release, check out its commit and run ``make handoff``, or ``make
@@ -58,27 +58,33 @@ base layers.
 * The routed ECO no longer moves clock pins: a pin off its bound fails it.
 * The labelled floorplan picture (``doc/floorplan.png``).
 
-Its layout was built from a clean clone of 7c61bd5 in run S10, with a final DEF
-equal to that of the main build (E6, md5 f035280a...). The sign-off of S10 had
-passed 22 checks and failed none when these notes were written, with routing,
-clocks, sdc, constrained, exceptions, goals and record still running, so 1.1 is
-not yet signed off. Its figures so far, and 1.0's:
+Its layout was built from clean clones of 7c61bd5 (S10) and bb5a80e (S11),
+with a final DEF equal to that of the main build (E6, md5 f035280a...). The
+whole sign-off of bb5a80e, ``make signoff RECORD=1 SIGNOFF_JOBS=6`` (run S11),
+ended in ``SIGNOFF PASS rsq: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, and the project's own checks passed 8 of 8.
+Its record is committed as 31cabb2, the release commit. The run at the release
+bars on a clean clone of 31cabb2, which compares with that record, has not
+been made yet. Its figures, and 1.0's:
 
 =====================================  ==========================  =============  =============
-figure                                 specification               1.1, run S10   1.0, run S8
+figure                                 specification               1.1, run S11   1.0, run S8
 =====================================  ==========================  =============  =============
 setup slack, every mode and corner     not negative                +18.3 ps       +12.1 ps
 hold slack, every mode and corner      not negative                +3.8 ps        +2.3 ps
+port register skew, ``core_clk`` SS    at most 47.6 ps             20.8 ps        29.1 ps
 static IR drop, ``VDD`` / ``VSS``      at most 2.5%                1.98% / 2.05%  1.97% / 2.04%
 power on the workload, TT              (none)                      251.8 mW       251.4 mW
 stream rate, lowest of six             at least 268.8 Gb/s         268.9 Gb/s     268.9 Gb/s
 fast-path / held-packet latency        at most 6 / 5 cycles        6 / 5          6 / 5
 memory test                            under 20,000 cycles         5,123          5,123
 utilization after the ECO              at most 70%                 70.00%         69.70%
+cells by sign-off's count              about 82,000                86,305         86,698
 =====================================  ==========================  =============  =============
 
-Setup and hold margins are larger than 1.0's. The own checks passed 8 of 8 on
-the same layout (V5), and CI passed 9 of 9 on e33ee24 (C19). Utilization
+Setup and hold margins are larger than 1.0's. The own checks passed 8 of 8 in
+S11 (and on the same layout in V5), and CI passed on bb5a80e (the landing's
+CI) and 9 of 9 on 6e60de2 (C20). Utilization
 stands at the floorplan document's ceiling with the spares counted.
 
 Release 1.0
@@ -122,8 +128,9 @@ Size bar
 
 The locked limits give ``cells = 164000`` with ``size_ratio = 1.0``, so the
 size check's bar is 164,000 cells, twice the specification's plan of about
-82,000. Release 1.0 had 86,698 cells by sign-off's count, and 1.1 has 86,526
-at synthesis; both pass the size check.
+82,000. The size check counts cells with buffers and ties aside: release 1.0
+had 86,698 (S8), and 1.1 has 86,305 (S11, 86,480 synthesized); both pass the
+size check.
 
 Known estimates and open items
 ------------------------------
@@ -138,8 +145,8 @@ Known estimates and open items
   on top of their views' placeholder tables, as above.
 * The timing models have no arc on ``scan_out``, so there is no shift-mode
   model of the block.
-* Release 1.1's sign-off S10 had not ended when these notes were written, and
-  no run at the release bars has been made of it.
+* Release 1.1 has passed the whole sign-off (S11), but ``make signoff
+  RELEASE=1`` on a clean clone of its release commit 31cabb2 has not been run.
 * Placed setup of 1.1's draw is -97.5 ps against the -48 ps target (listed;
   routed setup met), global routing leaves 2 edges over the reserve (listed),
   and bank 5's link SRAM is clocked 16.8 ps late against the ECO's 15 ps

@@ -1398,11 +1398,11 @@ the same checks on the same layout in a second clone took 2.8 minutes.
 Figures from its `report.json`: setup +18.3 ps and hold +3.8 ps over every
 mode and corner (the paths of S10, in the README's table); port register skew
 20.8 ps (limit 47.6; 1.0: 29.1), clock skew 38.0 ps, clock slew 41.3 ps; IR
-drop 2.05% at worst (14.3 mV); power 251.8 mW, an estimate (223.6 mW of it on
+drop 1.98% on `VDD` and 2.05% on `VSS` (13.8 and 14.3 mV, at bank 0's link SRAM); power 251.8 mW, an estimate (223.6 mW of it on
 the macros: 136.0 mW from their views and 87.6 mW assumed; the cells 28.2 mW by
 the table per instance); lines 99.4% and branches 98.6%; mutants 90% of all
 and 90% of control (27 of 30, 18 of 20); 86,480 cells at synthesis by
-sign-off's count, 126,591 placed, utilization 69.995%; cell area 19,762.7 um2;
+sign-off's count (86,305 by the size check, buffers and ties aside), 126,591 placed, utilization 69.995%; cell area 19,762.7 um2;
 wire length 1.567 m. `--record` wrote 18 of them to `runs/signoff.csv`,
 committed after this run, which a run at the release bars compares with.
 
