@@ -80,7 +80,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | E5 | E2 with timed moves to other leaves at the tree stage | 1 of 17 SRAMs moved; bank 5's link macro +16.8 ps routed | | | | | | | | |
 | E6 | 10c0bd1 | `make final` with the link macro listed; ECO | +7.3 before and after the ECO | 0.0 | 0 | +4.8 ps | 2 | 0 | 126,591 + 10,564 taps + 46 macros | 70.00% |
 | V5 | 7c61bd5 on the layout of E6 | `make handoff`, `make checks` and `make checks-selftest` in the main build | views read back: +43.0 at the ports (SS); 8 of 8 checks; self-test 41 of 41 | | 0 | +23.9 ps at the ports (FF) | | | | 70.00% |
-| S10 | 7c61bd5 (RTL 94d0d9d) | release 1.1: `make signoff RECORD=1 SIGNOFF_JOBS=6` on a clean clone; not ended when recorded (22 passed, 0 failed) | +18.3 (sign-off) | | 0 | +3.8 ps | 2 (listed) | 0 (drc passed) | 126,591 + taps + 46 macros | 70.00% |
+| S10 | 7c61bd5 (RTL 94d0d9d) | release 1.1: `make signoff RECORD=1 SIGNOFF_JOBS=6` on a clean clone; stopped with its session after 22 checks had passed and none failed, repeated whole as S11 | +18.3 (sign-off) | | 0 | +3.8 ps | 2 (listed) | 0 (drc passed) | 126,591 + taps + 46 macros | 70.00% |
 | C18 | 7c61bd5 | CI rehearsal, clean clone, empty HOME, beside S10 and X1 | 8 of 9 steps, 42.7 min; placed -97.5 / -97.5 not listed | | | met | 2 (listed) | 0 | | |
 | X1 | e33ee24 (trial on the layout of E6) | `make trial` and its sign-off: frozen, lvs, equiv, rtl, slack, routing and drc pass (two runs) | +7.3 (flow), sign-off slack 66 of 66 | | 0 | +4.8 ps (flow) | | 0 | 0 added, 0 moved, 0 resized; 9 spares used | |
 | C19 | e33ee24 | CI rehearsal, clean clone, empty HOME, beside S10 | 9 of 9 steps, 44.7 min; placed -97.5 / -97.5 (listed) | | | met | 2 (listed) | 0 | | |
@@ -1308,7 +1308,9 @@ and held latency 6 and 5 cycles, memory test 5,123 cycles; mutants 27 of 30 and
 per instance gives 136.0 mW for the SRAMs' Liberty views and 28.2 mW for the
 standard cells (the 1,204 spares 0.14 uW), and sign-off adds 87.6 mW of
 assumed SRAM power: 251.8 mW in all, an estimate. Without a verdict, 1.1 is not
-signed off, and `runs/signoff.csv` still holds S7's figures.
+signed off, and `runs/signoff.csv` still holds S7's figures. The run was stopped when its
+session ended, with no verdict; S11 on bb5a80e, with the same layout, repeats
+it whole.
 
 ## X2: the trial's metal-only sign-off in one run (1de8257)
 
