@@ -87,6 +87,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | X2 | 1de8257 (trial on the release layout rebuilt in the same clone) | `make final` and `make trial-signoff` on a clean clone: the trial's sign-off in one run, 7 of 7 checks (frozen, equiv, rtl, routing, drc, lvs, slack) | +18.3 (sign-off) | | 0 | +3.8 ps (sign-off) | | 0 | 0 added, 0 removed, 0 moved, 0 resized; 22 nets routed again | |
 | S11 | bb5a80e (RTL 94d0d9d) | release 1.1: `make signoff RECORD=1 SIGNOFF_JOBS=6` on a clean clone, SIGNOFF PASS (28 passed, 6 not applicable), own checks 8 of 8, 279 min | +18.3 (sign-off) | | 0 | +3.8 ps | 2 (listed) | 0 (drc passed) | 126,591 + taps + 46 macros | 70.00% |
 | C20 | 6e60de2 | CI rehearsal, clean clone, empty HOME, beside S11 | 9 of 9 steps, 42.9 min; placed -97.5 / -97.5 (listed) | | | met | 2 (listed) | 0 | | |
+| C21 | a4600f1 | CI rehearsal, clean clone, empty HOME, on the commit after the release record | 9 of 9 steps, 44.8 min | | | met | 2 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1421,4 +1422,10 @@ Release 1.0's run S8 took 112 minutes with six jobs.
 `.ci/run` in a clean clone with an empty HOME, on the commit after X2, passed
 all nine steps in 42.9 minutes, beside the last two hours of S11. The landing
 of bb5a80e (the commit of S11) passed CI in 2,454 s.
+
+## C21: CI rehearsal on a4600f1
+
+`.ci/run` in a clean clone with an empty HOME, on the commit after the release
+record 31cabb2 (documents only), passed all nine steps in 44.8 minutes, alone
+on the machine.
 
