@@ -42,7 +42,7 @@ First review
        after w1.
      - high
      - Every simulation uses the project's behavioural macro models, in which a
-       write replaces the word.
+       write replaces the word and the read port is undefined in a write cycle.
      - every run; ``+test=order`` (key 0x123, 0, 1, 2); ``+test=mbist``, and
        ``make bench-stuck-bit``, in which the same run must fail on a 256x64
        model with a stuck bit; case ``r1_one_key_sequence``

@@ -154,6 +154,8 @@ Known estimates and open items
 * The hand-off SDC counts the budgets from the mean clock arrival, and the
   sign-off's own constraints from a derated reference register, which is about
   29 ps stricter on the inputs at the slow corner. The block meets both.
-* Five mutants of the sign-off's draw survive (12, 13 and 17 of 30, 106 and 107
-  of 20), each with a written reason in the testbench notes, section Mutants.
+* Five mutants of the sign-off's draw survive in 1.1's sign-off (12, 13 and 17
+  of 30, 106 and 107 of 20), each with a written reason in the testbench notes,
+  section Mutants. The bench after the release leaves the macros' read data
+  undefined in a write cycle, which catches mutant 107 (run K4).
   Mutant 13 is shown equivalent at the ports.

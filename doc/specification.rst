@@ -344,7 +344,9 @@ a read with ``ce`` high, so the logic registers it or uses it in that cycle.
 The kit's simulation models OR each write into the stored word and start unknown.
 With them, one key's sequence 0, 1, 2 stores 3 at the second update, and March C-
 fails its first ``w0`` after ``w1``. Every simulation of this project therefore uses
-the behavioural models in ``tb/macros``, in which a write replaces the word.
+the behavioural models in ``tb/macros``, in which a write replaces the word and
+the read port gives an undefined word in a write cycle, since the views define
+no read data then.
 
 The macros' timing views are typical-only abstracts (218 ps clock to read data,
 50 ps setup). We time them with a 10% derate, so the read is 240 ps. Every figure

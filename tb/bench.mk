@@ -61,7 +61,7 @@ BENCH_STUCK_DIR := $(BENCH_DIR)/stuck
 
 $(BENCH_STUCK_DIR)/rsq_tb: $(RTL) $(MACRO_MODELS) $(LINT_CELLS) $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_STUCK_DIR)
-	sed 's/rd_out <= mem\[addr_in\];/rd_out <= mem[addr_in] | 64'"'"'h1;/' tb/macros/fakeram_256x64.v > $(BENCH_STUCK_DIR)/fakeram_256x64.v
+	sed 's/: mem\[addr_in\];/: mem[addr_in] | 64'"'"'h1;/' tb/macros/fakeram_256x64.v > $(BENCH_STUCK_DIR)/fakeram_256x64.v
 	grep -q "| 64'h1" $(BENCH_STUCK_DIR)/fakeram_256x64.v
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    --x-initial unique --x-assign unique -Itb --top-module rsq_tb -Mdir $(BENCH_STUCK_DIR)/obj -o ../rsq_tb \

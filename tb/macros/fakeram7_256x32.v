@@ -15,7 +15,8 @@ module fakeram7_256x32 (
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
-      rd_out <= mem[addr_in];
+      // Read data is 'x in a write cycle, since the macro's views leave it undefined
+      rd_out <= we_in ? 'x : mem[addr_in];
     end
   end
 

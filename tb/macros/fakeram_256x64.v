@@ -41,7 +41,8 @@ module fakeram_256x64 (
         mem[addr_in] <= wd_in;
       if (upset)
         mem[addr_in] <= {wd_in[64-1:1], 1'b0};
-      rd_out <= mem[addr_in];
+      // Read data is 'x in a write cycle, since the macro's views leave it undefined
+      rd_out <= we_in ? 'x : mem[addr_in];
     end
   end
 

@@ -88,6 +88,8 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | S11 | bb5a80e (RTL 94d0d9d) | release 1.1: `make signoff RECORD=1 SIGNOFF_JOBS=6` on a clean clone, SIGNOFF PASS (28 passed, 6 not applicable), own checks 8 of 8, 279 min | +18.3 (sign-off) | | 0 | +3.8 ps | 2 (listed) | 0 (drc passed) | 126,591 + taps + 46 macros | 70.00% |
 | C20 | 6e60de2 | CI rehearsal, clean clone, empty HOME, beside S11 | 9 of 9 steps, 42.9 min; placed -97.5 / -97.5 (listed) | | | met | 2 (listed) | 0 | | |
 | C21 | a4600f1 | CI rehearsal, clean clone, empty HOME, on the commit after the release record | 9 of 9 steps, 44.8 min | | | met | 2 (listed) | 0 | | |
+| K4 | f5752fc + the undefined-read models (the content of their commit) | sign-off mutants, the draw of C5; lock, design, bench, coverage | mutants 27 of 30 / 19 of 20 (107 caught) | | | | | | | |
+| K5 | the same models on S11's netlists (bb5a80e) | sign-off gatesim; own check-xstate and check-scan | gatesim 24 of 24; XSTATE PASS, SCAN PASS | | | | | | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1429,3 +1431,41 @@ of bb5a80e (the commit of S11) passed CI in 2,454 s.
 record 31cabb2 (documents only), passed all nine steps in 44.8 minutes, alone
 on the machine.
 
+## K4 and K5: macro models with undefined read data in a write cycle
+
+Mutant 107 holds the write enable of data macro 0 of hold-buffer bank 1 at 1.
+It survived because the bench's macro models put the stored word on the read
+port in a write cycle, so every read still saw the right data, although the
+macros' views define no read data then. The three models now drive 'x in a
+write cycle (Verilator's `--x-assign unique` gives each macro one random word
+for the run; the four-state simulator keeps it unknown). The RTL is unchanged.
+
+A probe of models that also drive 'x after a cycle with `ce` low, as the kit's
+own model does, passed all twelve runs as well (seeds 1 to 4), so no read
+relies on a macro holding its output. That probe was not kept.
+
+K4 is `signoff run signoff/rsq.toml -j 3 --only mutants` and `--only
+lock,design,bench,coverage` on a clone of f5752fc with the new models, which is
+the content of their commit. K5 is `signoff run -j 3 --only gatesim` and `make
+check-xstate check-scan` in S11's clone (bb5a80e, the release layout) with the
+same models. On a copy of the RTL with mutant 107 made by hand, all twelve runs
+fail, and they pass there with the old models:
+
+```
+ERROR cycle 9330: tm sent a packet that never entered (tag 8a74c7cdfa81cb76)
+107,control,caught,test=registers,rtl/rsq_hold_bank.sv:144: u_egress.u_hold_buffer.g_bank[1].u_bank.data_we[0] stuck at 1
+```
+
+| figure | S11 (bb5a80e, old models) | K4 and K5 (new models) |
+|---|---|---|
+| mutants, all modules | 27 of 30 | 27 of 30 |
+| mutants, control logic | 18 of 20 | 19 of 20 |
+| survivors | 12, 13, 17, 106, 107 | 12, 13, 17, 106 |
+| bench goals | 268.9 Gb/s, 1.000, 6, 5, 5,123 | the same |
+| lines / branches | 99.4% / 98.6% | 99.4% / 98.6% |
+| gatesim, synthesized and final netlists | 24 of 24 | 24 of 24 (858 s) |
+| own X-state and scan shift checks | pass | pass |
+
+`make bench-stuck-bit` needed its pattern changed to match the new read line;
+it still fails the memory test run, as it must (`BIST_STATUS` 03fe03ff).
+Release 1.1 was signed off with the old models (S11 on bb5a80e).
