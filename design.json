@@ -54,7 +54,7 @@
       "+test=timeout",
       "+test=pressure",
       "+test=soak +seed=1",
-      "+test=soak +seed=2",
+      "+test=soak +seed=2 +then=count",
       "+test=cases"
     ]
   },

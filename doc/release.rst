@@ -157,5 +157,6 @@ Known estimates and open items
 * Five mutants of the sign-off's draw survive in 1.1's sign-off (12, 13 and 17
   of 30, 106 and 107 of 20), each with a written reason in the testbench notes,
   section Mutants. The bench after the release leaves the macros' read data
-  undefined in a write cycle, which catches mutant 107 (run K4).
+  undefined in a write cycle, which catches mutant 107 (run K4), and takes two
+  counters past 2^18, which catches mutant 17 (run K6).
   Mutant 13 is shown equivalent at the ports.

@@ -14,11 +14,12 @@ BENCH_PERIOD := 0.952
 # Added to every run, for a trial build (+metal_revision=1)
 BENCH_PLUSARGS ?=
 
-# Runs are named by test and seed (soak-2 for +test=soak +seed=2). Spaces
-# inside one entry travel as ^ through make's word lists.
+# Runs are named by test, seed and the phase that follows (soak-2-count for
+# +test=soak +seed=2 +then=count). Spaces inside one entry travel as ^ through
+# make's word lists.
 BENCH_TABLE := $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
     words = [dict(w.lstrip("+").split("=", 1) for w in r.split()) for r in runs]; \
-    print(" ".join(w.get("test", "run") + ("-" + w["seed"] if "seed" in w else "") + "|" + r.replace(" ", "^") \
+    print(" ".join("-".join([w.get("test", "run")] + [w[k] for k in ("seed", "then") if k in w]) + "|" + r.replace(" ", "^") \
     for w, r in zip(words, runs)))' 2>/dev/null)
 BENCH_RUNS := $(foreach run,$(BENCH_TABLE),$(firstword $(subst |, ,$(run))))
 bench_args = $(subst ^, ,$(lastword $(subst |, ,$(filter $(1)|%,$(BENCH_TABLE)))))

@@ -130,6 +130,7 @@ module rsq_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("metal_revision=%d", metal_revision));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
@@ -148,6 +149,11 @@ module rsq_tb;
       "soak": bench::test_soak();
       "cases": bench::test_cases();
       default: bench::fail($sformatf("no test named %s", test_name));
+    endcase
+    case (then_name)
+      "": ;
+      "count": bench::count_phase();
+      default: bench::fail($sformatf("no phase named %s", then_name));
     endcase
     bench::final_checks();
     bench::finish_run();

@@ -1576,3 +1576,84 @@
     random_traffic(2500, 60, 1, 1);
     ready_percent = '{100, 100, 100};
   endtask
+
+  // Counters phase
+
+  // One-beat packets at one a cycle on cls, hits and misses in turn, looped
+  // back through both return streams, carry IN_PACKETS and TM_PACKETS past
+  // 2^18. Hits have key bit 11 low and misses high, because the ingress takes
+  // a first beat every cycle only while that bit alternates. A key keeps to one
+  // stream and no earlier flow shares it, so every packet takes the fast path.
+  static task automatic count_phase();
+    int           total;
+    int           flows;
+    int           sent;
+    int           key;
+    logic [103:0] tuple;
+    logic [103:0] hits [$];
+    logic [103:0] misses [$];
+    int           ids [$];
+
+    // The test before ends as a run without this phase would
+    drain();
+    check_counters();
+    note($sformatf("counters phase starts after %0d packets in and %0d on tm", count_in, count_tm));
+
+    // Settings for the fast path at full rate
+    strict = 1'b1;
+    decision_window = 24;
+    step_margin = 32;
+    release_slowdown = 1;
+    set_timeout(255, 40);
+    ready_percent = '{100, 100, 100};
+    rx_gap = '{0, 0};
+    cls_gap = 0;
+    loop_on = 1'b1;
+    loop_hold = 1'b0;
+    loop_ae_delay = '{4, 8};
+    loop_sw_delay = '{20, 40};
+    loop_loss = 0;
+    loop_swap = 0;
+    foreach (flow_tuple[i])
+      key_used[key_of(flow_tuple[i])] = 1'b1;
+
+    flows = 64;
+    while (hits.size() < flows || misses.size() < flows) begin
+      tuple = random_tuple();
+      key = int'(key_of(tuple));
+      if (key_used[key] || (key[11] ? misses.size() : hits.size()) == flows)
+        continue;
+      key_used[key] = 1'b1;
+      if (key[11])
+        misses.push_back(tuple);
+      else
+        hits.push_back(tuple);
+    end
+
+    // Enough packets that the run's tm count ends 1,000 past 2^18. Records of
+    // packets that have left tm are dropped as the phase goes. With every
+    // record kept, it took half as long again.
+    total = 32'h4_0000 + 1000 - count_tm;
+    sent = 0;
+    while (sent < total) begin
+      while (cls_items.size() < 8 && sent < total) begin
+        if (sent % 2 == 0)
+          ids.push_back(cls_packet(hits[random_below(flows)], 1'b1, 1));
+        else
+          ids.push_back(cls_packet(misses[random_below(flows)], 1'b0, 1));
+        sent++;
+      end
+      @(posedge core_clk);
+      while (ids.size() > 0 && packets.exists(ids[0]) && packets[ids[0]].state == DONE) begin
+        packets.delete(ids[0]);
+        cls_db.delete(ids[0]);
+        tx_done.delete(ids[0]);
+        void'(ids.pop_front());
+      end
+    end
+
+    // Counts since the core reset at the start of the run, as the counters keep them
+    drain();
+    if (count_in < 32'h4_0000 || count_tm < 32'h4_0000)
+      fail($sformatf("the run took %0d packets on cls and sent %0d on tm, fewer than 2^18", count_in, count_tm));
+  endtask

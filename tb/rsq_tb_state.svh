@@ -19,6 +19,7 @@
   localparam int DROPPED = 3;
 
   string       test_name = "order";
+  string       then_name = "";
   int unsigned seed = 1;
   real         period_ns = 0.952;
   longint      cycle = 0;

@@ -90,6 +90,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C21 | a4600f1 | CI rehearsal, clean clone, empty HOME, on the commit after the release record | 9 of 9 steps, 44.8 min | | | met | 2 (listed) | 0 | | |
 | K4 | f5752fc + the undefined-read models (the content of their commit) | sign-off mutants, the draw of C5; lock, design, bench, coverage | mutants 27 of 30 / 19 of 20 (107 caught) | | | | | | | |
 | K5 | the same models on S11's netlists (bb5a80e) | sign-off gatesim; own check-xstate and check-scan | gatesim 24 of 24; XSTATE PASS, SCAN PASS | | | | | | | |
+| K6 | b33aa92 + the counters phase (the content of its commit) | sign-off lock, design, bench, coverage, mutants (the draw of C5); gatesim on the release layout (final DEF f035280a...) | mutants 28 of 30 / 19 of 20 (17 caught); gatesim 24 of 24 | | | | | | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1469,3 +1470,40 @@ ERROR cycle 9330: tm sent a packet that never entered (tag 8a74c7cdfa81cb76)
 `make bench-stuck-bit` needed its pattern changed to match the new read line;
 it still fails the memory test run, as it must (`BIST_STATUS` 03fe03ff).
 Release 1.1 was signed off with the old models (S11 on bb5a80e).
+
+## K6: a counters phase after seed 2 of soak
+
+Mutant 17 holds bit 18 of `IN_PACKETS` at 0. It survived because no run
+counted 2^18 events. Seed 2 of `soak` now goes on into a counters phase
+(`+test=soak +seed=2 +then=count`, run `soak-2-count`): one-beat packets at one
+a cycle, hits and misses in turn, all on the fast path, until `tm` has carried
+1,000 packets past 2^18. Sign-off allows twelve runs at most, so the phase
+takes no run of its own. The RTL is unchanged.
+
+K6 ran on a clean clone of b33aa92 with the change, which is the content of its
+commit, beside S12: `make bench`, then `signoff run signoff/rsq.toml -j 3
+--only lock,design,bench,coverage` and `--only mutants`, each with its own
+`--out`. For gatesim, the clone took S12's layout folder once S12 had built it
+(final DEF md5 f035280a..., the release layout) and ran `signoff run -j 3
+--only gatesim`. On a copy of the RTL with bit 18 of `IN_PACKETS` held at 0 by
+hand (not kept), `make bench-soak-2-count` fails, and it passes on the RTL:
+
+```
+ERROR cycle 280664: IN_PACKETS reads 3ec, expected 403ec
+17,all,caught,"test=soak,seed=2,then=count","rtl/rsq_core_ctrl.sv:90: u_core_ctrl.count[18] stuck at 0 (Yosys's $dff, pin Q, bit 18 of 32)"
+```
+
+| figure | K4 and K5 | K6 |
+|---|---|---|
+| bench runs | 12 of 12 | 12 of 12 (`soak-2-count` 14.5 s of CPU time) |
+| `rtl_simulation_s` (budget 40 s) | | 24.2 |
+| mutants, all modules | 27 of 30 | 28 of 30 (93.3%), 771 s |
+| mutants, control logic | 19 of 20 | 19 of 20 (95.0%) |
+| survivors | 12, 13, 17, 106 | 12, 13, 106 |
+| bench goals | 268.9 Gb/s, 1.000, 6, 5, 5,123 | the same |
+| lines / branches | 99.4% / 98.6% | 99.4% / 98.6% |
+| gatesim, synthesized and final netlists | 24 of 24 (858 s) | 24 of 24 (960 s, beside S12) |
+
+`AE_PACKETS` and `SW_PACKETS` each count about half of the run's packets and do
+not pass 2^18, and no counter passes 2^19 or wraps; these stay open.
+
