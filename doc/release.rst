@@ -24,7 +24,7 @@ commit and by the sign-off runs that judged it. The repository holds no tags.
      - 0x52535101
    * - 1.1
      - 31cabb2 (release commit: the record of S11); bb5a80e (S11's commit); the layout is that of 7c61bd5, and the commits after it add records, documents and the trial's targets
-     - S11, ``make signoff RECORD=1`` on bb5a80e: SIGNOFF PASS (28 passed); S10 on 7c61bd5 was stopped after 22 checks had passed; ``make signoff RELEASE=1`` on 31cabb2 not run yet
+     - S11, ``make signoff RECORD=1`` on bb5a80e: SIGNOFF PASS (28 passed); S12, ``make signoff RELEASE=1`` on 31cabb2: SIGNOFF PASS (29 passed); S10 on 7c61bd5 was stopped after 22 checks had passed
      - 0x52535110
 
 To build a release, check out its commit and run ``make handoff``, or ``make
@@ -63,12 +63,14 @@ with a final DEF equal to that of the main build (E6, md5 f035280a...). The
 whole sign-off of bb5a80e, ``make signoff RECORD=1 SIGNOFF_JOBS=6`` (run S11),
 ended in ``SIGNOFF PASS rsq: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record``, and the project's own checks passed 8 of 8.
-Its record is committed as 31cabb2, the release commit. The run at the release
-bars on a clean clone of 31cabb2, which compares with that record, has not
-been made yet. Its figures, and 1.0's:
+Its record is committed as 31cabb2, the release commit. ``make signoff
+RELEASE=1 SIGNOFF_JOBS=10`` on a clean clone of 31cabb2 (run S12) compared
+with that record and ended in ``SIGNOFF PASS rsq: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``, with the own checks 8 of 8, the
+same final DEF and the same figures. Its figures, and 1.0's:
 
 =====================================  ==========================  =============  =============
-figure                                 specification               1.1, run S11   1.0, run S8
+figure                                 specification               1.1, S11, S12  1.0, run S8
 =====================================  ==========================  =============  =============
 setup slack, every mode and corner     not negative                +18.3 ps       +12.1 ps
 hold slack, every mode and corner      not negative                +3.8 ps        +2.3 ps
@@ -83,8 +85,8 @@ cells by sign-off's count              about 82,000                86,305       
 =====================================  ==========================  =============  =============
 
 Setup and hold margins are larger than 1.0's. The own checks passed 8 of 8 in
-S11 (and on the same layout in V5), and CI passed on bb5a80e (the landing's
-CI) and 9 of 9 on 6e60de2 (C20). Utilization
+S11 and S12 (and on the same layout in V5), and CI passed on bb5a80e (the
+landing's CI) and 9 of 9 on 6e60de2 (C20). Utilization
 stands at the floorplan document's ceiling with the spares counted.
 
 Release 1.0
@@ -145,8 +147,6 @@ Known estimates and open items
   on top of their views' placeholder tables, as above.
 * The timing models have no arc on ``scan_out``, so there is no shift-mode
   model of the block.
-* Release 1.1 has passed the whole sign-off (S11), but ``make signoff
-  RELEASE=1`` on a clean clone of its release commit 31cabb2 has not been run.
 * Placed setup of 1.1's draw is -97.5 ps against the -48 ps target (listed;
   routed setup met), global routing leaves 2 edges over the reserve (listed),
   and bank 5's link SRAM is clocked 16.8 ps late against the ECO's 15 ps

@@ -91,6 +91,8 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | K4 | f5752fc + the undefined-read models (the content of their commit) | sign-off mutants, the draw of C5; lock, design, bench, coverage | mutants 27 of 30 / 19 of 20 (107 caught) | | | | | | | |
 | K5 | the same models on S11's netlists (bb5a80e) | sign-off gatesim; own check-xstate and check-scan | gatesim 24 of 24; XSTATE PASS, SCAN PASS | | | | | | | |
 | K6 | b33aa92 + the counters phase (the content of its commit) | sign-off lock, design, bench, coverage, mutants (the draw of C5); gatesim on the release layout (final DEF f035280a...) | mutants 28 of 30 / 19 of 20 (17 caught); gatesim 24 of 24 | | | | | | | |
+| S12 | 31cabb2 (release commit; RTL 94d0d9d) | release 1.1 at the release bars: `make signoff RELEASE=1 SIGNOFF_JOBS=10` on a clean clone, SIGNOFF PASS (29 passed, 5 not applicable; record 20 of 20), own checks 8 of 8, 152 min | +18.3 (sign-off) | | 0 | +3.8 ps | 2 (listed) | 0 (drc passed) | 126,591 + taps + 46 macros | 70.00% |
+| C22 | 84320e1 | CI rehearsal, clean clone, empty HOME, beside S12 | 9 of 9 steps, 34.6 min | | | met | 2 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1469,7 +1471,8 @@ ERROR cycle 9330: tm sent a packet that never entered (tag 8a74c7cdfa81cb76)
 
 `make bench-stuck-bit` needed its pattern changed to match the new read line;
 it still fails the memory test run, as it must (`BIST_STATUS` 03fe03ff).
-Release 1.1 was signed off with the old models (S11 on bb5a80e).
+Release 1.1 was signed off with the old models (S11 on bb5a80e, S12 on
+31cabb2).
 
 ## K6: a counters phase after seed 2 of soak
 
@@ -1507,3 +1510,67 @@ ERROR cycle 280664: IN_PACKETS reads 3ec, expected 403ec
 `AE_PACKETS` and `SW_PACKETS` each count about half of the run's packets and do
 not pass 2^18, and no counter passes 2^19 or wraps; these stay open.
 
+## S12: release 1.1 at the release bars, 31cabb2, SIGNOFF PASS
+
+`make signoff RELEASE=1 SIGNOFF_JOBS=10` in a clean clone of the release
+commit 31cabb2, with an empty HOME, from 10:33 to 13:05 on 2026-12-23: 152
+minutes with the build and the own checks. The build from the RTL to the
+hand-off folder gave the final DEF of E6, S10 and S11 (md5 f035280a...). With
+ten jobs the three timing audits at the slow corner ran side by side, and the
+sign-off's checks ended 8,072 s after its start (routing last), against
+15,561 s in S11 with six jobs. K6 and C22 ran beside it. The
+verdict lines, with the notes left out:
+
+```
+N/A   frozen       the configuration freezes nothing
+PASS  lock         2 of 2 items passed, 0 s
+N/A   rebuilt      no [[rebuilt]] view is listed
+PASS  size         2 of 2 items passed, 82 s
+PASS  design       14 of 14 items passed, 93 s
+N/A   antenna      the kit has no antenna rules
+PASS  bench        16 of 16 items passed, 124 s
+PASS  structure    7 of 7 items passed, 129 s
+PASS  coverage     3 of 3 items passed, 395 s
+PASS  crossings    8 of 8 items passed, 476 s
+PASS  equiv        6 of 6 items passed, 885 s
+PASS  placement    4 of 4 items passed, 953 s
+PASS  gatesim      24 of 24 items passed, 1316 s
+PASS  grid         7 of 7 items passed, 1758 s
+PASS  power        4 of 4 items passed, 1994 s
+PASS  rtl          7 of 7 items passed, 2157 s
+PASS  mutants      2 of 2 items passed, 2180 s
+PASS  drc          3 of 3 items passed, 2309 s
+PASS  lvs          7 of 7 items passed, 2315 s
+PASS  macros       15 of 15 items passed, 2501 s
+PASS  ir           2 of 2 items passed, 2740 s
+PASS  parasitics   3 of 3 items passed, 2798 s
+PASS  electrical   19 of 19 items passed, 2798 s
+PASS  slack        66 of 66 items passed, 2812 s
+PASS  corners      14 of 14 items passed, 2813 s
+PASS  exceptions   3 of 3 items passed, 7742 s
+PASS  constrained  26 of 26 items passed, 7746 s
+PASS  clocks       24 of 24 items passed, 7747 s
+PASS  sdc          30 of 30 items passed, 7764 s
+PASS  routing      6 of 6 items passed, 8072 s
+N/A   levels       no macro is a hardened block with a gds and no netlist
+PASS  goals        6 of 6 items passed, 0 s
+N/A   faults       no [[fault]] is listed for this run
+PASS  record       20 of 20 items passed, 0 s
+SIGNOFF PASS rsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+The project's own checks that followed passed 8 of 8 (`8 checks, 0 failed`).
+The record check compared the run's figures with `runs/signoff.csv`, written by
+S11, and passed 20 of 20. Figures from its `report.json` equal S11's: setup
++18.3 ps (func and mbist, SS) and hold +3.8 ps (FF) over every mode and
+corner, port register skew 20.8 ps, clock skew 38.0 ps, clock slew 41.3 ps, IR
+drop 2.05% (14.3 mV), power 251.8 mW (an estimate: 223.6 mW on the macros),
+lines 99.4% and branches 98.6%, mutants 90% and 90% (27 of 30, 18 of 20, with
+the bench of 31cabb2), 86,305 cells by the size check, 126,591 placed,
+utilization 69.995%, 0 router violations. `rtl_simulation_s` was 10.8 s.
+
+## C22: CI rehearsal on 84320e1
+
+`.ci/run` in a clean clone with an empty HOME, on the commit of the counters
+phase (84320e1), passed all nine steps in 34.6 minutes, beside S12's timing
+audits.
