@@ -93,6 +93,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | K6 | b33aa92 + the counters phase (the content of its commit) | sign-off lock, design, bench, coverage, mutants (the draw of C5); gatesim on the release layout (final DEF f035280a...) | mutants 28 of 30 / 19 of 20 (17 caught); gatesim 24 of 24 | | | | | | | |
 | S12 | 31cabb2 (release commit; RTL 94d0d9d) | release 1.1 at the release bars: `make signoff RELEASE=1 SIGNOFF_JOBS=10` on a clean clone, SIGNOFF PASS (29 passed, 5 not applicable; record 20 of 20), own checks 8 of 8, 152 min | +18.3 (sign-off) | | 0 | +3.8 ps | 2 (listed) | 0 (drc passed) | 126,591 + taps + 46 macros | 70.00% |
 | C22 | 84320e1 | CI rehearsal, clean clone, empty HOME, beside S12 | 9 of 9 steps, 34.6 min | | | met | 2 (listed) | 0 | | |
+| C23 | 51d78c4 | CI rehearsal, clean clone, empty HOME, on the commit of the S12 record (documents only since 84320e1), alone | 9 of 9 steps, 35.1 min | | | met | 2 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1574,3 +1575,9 @@ utilization 69.995%, 0 router violations. `rtl_simulation_s` was 10.8 s.
 `.ci/run` in a clean clone with an empty HOME, on the commit of the counters
 phase (84320e1), passed all nine steps in 34.6 minutes, beside S12's timing
 audits.
+
+## C23: CI rehearsal on 51d78c4
+
+`.ci/run` in a clean clone with an empty HOME, on the commit of the S12 record
+(documents only since 84320e1), passed all nine steps in 35.1 minutes, alone on
+the machine.
