@@ -140,7 +140,7 @@ reset                          effect while it is asserted alone
                                while traffic goes on. The AXI port takes nothing until it is
                                released, and a transfer in progress is lost. Counters and
                                epoch are kept.
-both together                  as both of the above, and the reset epoch returns to 0
+both, with any overlap         as both of the above, and the reset epoch returns to 0
 =============================  ==============================================================
 
 After a core reset, and when ``mbist_mode`` falls, the block clears its state

@@ -154,7 +154,8 @@ For every packet on ``cls`` the block computes the key and stamps a sequence num
 * The epoch field is the block's current reset epoch.
 * The packet leaves on ``ae_tx`` when ``cls_tag[104]`` is 1 and on ``sw_tx`` when it
   is 0, whole and in arrival order. Packets on the two outputs keep the order in
-  which they arrived.
+  which they arrived. Both outputs are fed by one pipeline, so a packet that waits
+  for a stalled output holds up the packets behind it on ``cls``.
 * The ingress takes a first beat at least every other cycle, and every cycle while
   consecutive packets' keys fall in different halves of the key space (key bit 11).
   Continuation beats move every cycle.
@@ -203,9 +204,11 @@ Release
 
 A queue releases its packets one at a time, in sequence order. A packet whose
 sequence number equals expected is released, and expected steps past it. The queue
-then looks at both chain heads again. Release stops when neither head is expected,
-and the queue restarts its timer. A queue with no packets left becomes free.
-Each released packet leaves on ``tm`` with held = 1 and late = 0.
+then looks at both chain heads again. Release stops when neither head is expected.
+The decision that finds this restarts the queue's timer, and it can come before the
+released packets have left ``tm``. An in-order packet that releases nothing leaves
+the timer as it is. A queue with no packets left becomes free. Each released
+packet leaves on ``tm`` with held = 1 and late = 0.
 
 A packet is released only once its last beat has been written. A release that
 reaches a packet still arriving waits for it.
@@ -227,14 +230,19 @@ A timebase steps every ``TICK_DIV`` + 1 cycles. A queue whose timer has run
 jumps to the nearest chain head and the queue releases as above. ``TIMEOUT_COUNT``
 counts the event. A queue is checked about every ``HOLD_QUEUES`` cycles, so a timeout
 may come up to that many cycles late. The packets that were skipped arrive later
-as late packets.
+as late packets. A new ``TICK_DIV`` or ``TIMEOUT_TICKS`` applies at once, also to
+queues that are already waiting.
 
 Order at ``tm``
 ~~~~~~~~~~~~~~~
 
 Packets leave on ``tm`` whole, one beat per cycle at most, in the order in which
 their first beats were decided. A released packet counts as decided when the release
-reaches it. Decisions take first beats from ``ae_rx`` and ``sw_rx`` in turn when
+reaches it. The in-order packet or timeout that starts a release also releases its
+first packet in the same decision, unless the release has to wait for room in the
+pipeline's buffers or for that packet to be written. The release is then decided
+later, and packets decided in between can leave before it, late packets of the same
+key among them. Decisions take first beats from ``ae_rx`` and ``sw_rx`` in turn when
 both are waiting. The order between the two streams is otherwise free.
 Where a packet and the release of a queue come from one decision, the packet leaves
 first.
@@ -255,11 +263,13 @@ Rates
 -----
 
 Every stream moves one beat per cycle (268.8 Gb/s) when its sink is ready. The
-egress decides one first beat per cycle across ``ae_rx`` and ``sw_rx`` together, so
-with one-beat packets on both, ``tm`` carries one packet per cycle. The ingress takes
-a first beat at least every other cycle, as stated above, which is line rate for
-packets of two beats (64 bytes) or more. A chain of held packets is released at one
-beat per cycle.
+egress decides one first beat per cycle across ``ae_rx`` and ``sw_rx`` together,
+except that many different keys of one next-expected bank (key bits [1:0]) in a row
+give one decision every two cycles. With one-beat packets on both, ``tm`` therefore
+carries one packet per cycle, or one every two cycles for such keys. The ingress
+takes a first beat at least every other cycle, as stated above, which is line rate
+for packets of two beats (64 bytes) or more. A chain of held packets is released at
+one beat per cycle.
 
 Latency
 -------
@@ -282,7 +292,8 @@ resets matches the current epoch again and is judged by its sequence number.
 Registers
 ---------
 
-Byte addresses, 32-bit registers. Reads of unmapped addresses return 0 with
+Byte addresses, 32-bit registers. Address bits [1:0] are ignored. Bits outside a
+register's fields read 0 and ignore writes. Reads of unmapped addresses return 0 with
 ``DECERR`` (3); writes to them are ignored with ``DECERR``. Writes to read-only
 registers are ignored with ``OKAY``. ``axi_wstrb`` is applied by byte.
 
@@ -317,9 +328,10 @@ offset   name                type  reset       contents
 
 Counters are 32 bits, count in the core domain, wrap, and are cleared only by a core
 reset. A counter shows an event within two core cycles of the port transfer or
-decision that caused it. The configuration registers are in the control domain and return to their
-reset values on a control reset. A value written outside its stated range is taken
-as written; the block's behaviour is then not specified.
+decision that caused it. For a packet, that transfer is its first beat, which is
+where every packet counter counts. The configuration registers are in the control
+domain and return to their reset values on a control reset. A value written outside
+its stated range is taken as written; the block's behaviour is then not specified.
 
 The base revision counts the sets of base layers (transistor to contact) that the
 block has been built with, and the metal revision counts metal-only changes on
@@ -336,9 +348,11 @@ AXI behaviour
 ~~~~~~~~~~~~~
 
 The write address and data may come in either order, and the block waits for both.
-It takes one write and one read at a time. When a write and a read are both waiting
-in one cycle, the write is done first, so a read of the same register returns the
-written value. Responses are always ``OKAY`` (0) or ``DECERR`` (3).
+It takes one write at a time. A second read address is taken while the first read's
+data waits for ``axi_rready``, and the two reads are answered in order, as AXI4-Lite
+allows. When a write and a read are both waiting in one cycle, the write is done
+first, so a read of the same register returns the written value. Responses are
+always ``OKAY`` (0) or ``DECERR`` (3).
 
 Resets
 ------
@@ -358,13 +372,17 @@ A core reset alone:
 After the core leaves reset, the block clears every word of its state memories and
 rebuilds the hold-buffer free lists. That takes about 260 cycles, and
 ``STATUS.init_done`` then rises. Only then do the stream inputs become ready.
+A core reset sets ``FREE_CELLS`` to 2048 and ``ACTIVE_QUEUES`` to 0 within two core
+cycles of the first ``core_clk`` edge after ``core_rst_n`` falls, and both keep
+these values until ``init_done`` rises.
 
 A control reset alone returns the configuration registers to their reset values at
 once, while traffic goes on with those values. The AXI port takes nothing while the
 control domain is in reset, and a transfer in progress is lost. The reset epoch and
 the counters are kept.
 
-The reset epoch is cleared to 0 only while both resets are asserted together.
+The reset epoch is cleared to 0 only while both resets are asserted together. Any
+overlap of the two resets, however short, leaves it at 0.
 
 Modes
 -----
@@ -385,7 +403,9 @@ it should be done with no traffic in the block, since packets inside are lost.
 Writing 1 to ``BIST_CTRL.start`` starts all ten controllers together. Each runs
 March C- over all its macros, first with a solid background and then with a
 checkerboard, reading every word back and comparing it. ``BIST_STATUS`` shows busy
-while they run, then done and a fail bit for each controller. ``BIST_CYCLES`` gives
+while they run, then done and a fail bit for each controller. A start clears every
+done and fail bit, and so does a core reset. When ``mbist_mode`` falls, both keep
+their values, so a test stopped that way reads done 0. ``BIST_CYCLES`` gives
 the test's length, about 5,200 cycles. A start while ``mbist_mode`` is low is
 ignored.
 
