@@ -3,7 +3,7 @@ Interface of Pontefract-RSQ
 
 This is what the block shows at its ports and registers. It is written so that a
 testbench can be built from it alone. Sizes and the reasons behind them are in the
-specification (``doc/specification.rst``).
+specification.
 
 The block is one instance of ``rsq_top``. Two clocks drive it: ``core_clk`` at
 1.05 GHz (952 ps) and ``ctl_clk`` at 525 MHz (1904 ps). Both come from one source,
