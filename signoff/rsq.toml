@@ -59,8 +59,10 @@ reason = "lockup latches that the layout's scan stitching puts where a chain pas
 
 [[allow]]
 what = "unread_input"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata", "axi_wstrb[2]", "axi_wstrb[3]"]
-reason = "the register map is word-aligned, so address bits 1:0 are not decoded, and no register uses every bit of the write data, nor the strobes of its upper two bytes (register widths in the interface contract, register map)"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
+         "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+         "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "the register map is word-aligned, so address bits 1:0 are not decoded, and no writable field reaches above bit 15, so write data bits 31:16 and the strobes of the upper two bytes are not read (interface contract, Registers)"
 
 [[crossing]]
 scheme = "reset"

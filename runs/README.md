@@ -94,6 +94,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | S12 | 31cabb2 (release commit; RTL 94d0d9d) | release 1.1 at the release bars: `make signoff RELEASE=1 SIGNOFF_JOBS=10` on a clean clone, SIGNOFF PASS (29 passed, 5 not applicable; record 20 of 20), own checks 8 of 8, 152 min | +18.3 (sign-off) | | 0 | +3.8 ps | 2 (listed) | 0 (drc passed) | 126,591 + taps + 46 macros | 70.00% |
 | C22 | 84320e1 | CI rehearsal, clean clone, empty HOME, beside S12 | 9 of 9 steps, 34.6 min | | | met | 2 (listed) | 0 | | |
 | C23 | 51d78c4 | CI rehearsal, clean clone, empty HOME, on the commit of the S12 record (documents only since 84320e1), alone | 9 of 9 steps, 35.1 min | | | met | 2 (listed) | 0 | | |
+| Q5 | a361e4f + the allowance of its commit, on the release layout rebuilt (final DEF f035280a...) | sign-off structure with only `axi_wdata[31:16]` listed as unread write data | 7 of 7 items passed | | | | | | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1581,3 +1582,21 @@ audits.
 `.ci/run` in a clean clone with an empty HOME, on the commit of the S12 record
 (documents only since 84320e1), passed all nine steps in 35.1 minutes, alone on
 the machine.
+
+## Q5: the unread-input allowance names only write-data bits 31:16
+
+The structure check's `unread_input` allowance listed the whole `axi_wdata` bus,
+so a netlist that had lost any of the bits that `TICK_DIV` (15:0) or
+`BIST_CTRL` (bit 0) take would also have passed. It now names the sixteen bits
+31:16 one by one, beside address bits 1:0 and strobes 3:2 as before. `make
+final` rebuilt the release layout from the RTL in 6.6 minutes with four threads
+(final DEF md5 f035280a..., as S11 and S12), and
+
+```
+signoff run signoff/rsq.toml --only structure -j 2 --out build/signoff/structure
+PASS  structure    7 of 7 items passed, 63 s
+        note: latches that are listed: 1
+        note: unread inputs that are listed: 22
+```
+
+No other check was run.
