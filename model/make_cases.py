@@ -441,13 +441,15 @@ def epoch_cases():
     cases.append(case)
 
     case = Case("mbist_restart",
-                "Key 0x4E1 reaches expected 3, then a memory test clears the state memories.",
-                "The epoch and counters are kept, and sequence 0 is in order again.")
+                "Key 0x4E1 reaches expected 3, then a memory test clears the state memories and",
+                "steps the epoch. The counters are kept, sequence 0 of epoch 1 is in order again,",
+                "and a packet of epoch 0 is late.")
     for seq in range(3):
         case.rx("ae_rx", seq, 0x4E1, seq)
     case.mbist()
-    case.rx("ae_rx", "again", 0x4E1, 0)
-    case.rx("ae_rx", "one", 0x4E1, 1)
+    case.rx("ae_rx", "again", 0x4E1, 0, epoch=1)
+    case.rx("ae_rx", "one", 0x4E1, 1, epoch=1)
+    case.rx("ae_rx", "old", 0x4E1, 3, epoch=0)
     cases.append(case)
     return cases
 

@@ -341,6 +341,7 @@ class Block:
 
     def mbist(self):
         self.clear_state()
+        self.epoch = (self.epoch + 1) % 4
 
     def write(self, register: str, value: int):
         if register not in self.config:

@@ -62,6 +62,10 @@ module rsq_axi_regs (
   logic        ar_held;
   logic [9:0]  ar_index;
   logic        bist_ctrl;
+  logic        sync_rst_n;
+  logic        write_valid;
+  logic        read_valid;
+  logic        port_open;
 
   logic        write_now;
   logic        read_now;
@@ -87,22 +91,32 @@ module rsq_axi_regs (
         || (index >= BIST_CTRL_INDEX && index <= BIST_CYCLES_INDEX);
   endfunction
 
-  // A reset is ANDed into the readies so that nothing is taken between the
-  // asynchronous assertion of the control reset and the next clock edge. It
-  // comes from a synchronizer that drives only these gates, to keep them off
-  // the control reset net.
-  assign axi_awready = ~aw_held & ~axi_bvalid & port_rst_n;
-  assign axi_wready  = ~w_held & ~axi_bvalid & port_rst_n;
-  assign axi_arready = ~ar_held & port_rst_n;
+  // The control reset asserts asynchronously, so the registers here take it
+  // from one synchronizer and all change on the same edge. The readies and
+  // valids fall with the pin through port_rst_n, which the reset synchronizer
+  // clears at once, and rise with the registers on the edge that sync_rst_n
+  // releases them.
+  rsq_sync u_reset_sync (
+    .clk (clk),
+    .in  (rst_n),
+    .out (sync_rst_n)
+  );
+
+  assign port_open   = port_rst_n & sync_rst_n;
+  assign axi_awready = ~aw_held & ~write_valid & port_open;
+  assign axi_wready  = ~w_held & ~write_valid & port_open;
+  assign axi_arready = ~ar_held & port_open;
+  assign axi_bvalid  = write_valid & port_open;
+  assign axi_rvalid  = read_valid & port_open;
 
   assign write_now    = aw_held & w_held;
-  assign read_now     = ar_held & ~axi_rvalid & ~write_now;
+  assign read_now     = ar_held & ~read_valid & ~write_now;
   assign write_mapped = is_mapped(aw_index);
   assign read_mapped  = is_mapped(ar_index);
 
   // address and data holding
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       aw_held <= 1'b0;
       w_held  <= 1'b0;
       ar_held <= 1'b0;
@@ -137,35 +151,40 @@ module rsq_axi_regs (
   assign timeout_ticks_written = merge_bytes({20'd0, timeout_ticks}, w_data, w_strb);
   assign queue_limit_written   = merge_bytes({21'd0, queue_limit}, w_data, w_strb);
 
-  // configuration registers and write response
+  // settings
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tick_div           <= 16'd255;
-      timeout_ticks      <= 12'd40;
-      queue_limit        <= 11'd1024;
-      bist_ctrl          <= 1'b0;
+    if (!sync_rst_n) begin
+      tick_div      <= 16'd255;
+      timeout_ticks <= 12'd40;
+      queue_limit   <= 11'd1024;
+      bist_ctrl     <= 1'b0;
+    end else if (write_now) begin
+      case (aw_index)
+        TICK_DIV_INDEX:      tick_div      <= tick_div_written[15:0];
+        TIMEOUT_TICKS_INDEX: timeout_ticks <= timeout_ticks_written[11:0];
+        QUEUE_LIMIT_INDEX:   queue_limit   <= queue_limit_written[10:0];
+        BIST_CTRL_INDEX: begin
+          if (w_strb[0])
+            bist_ctrl <= w_data[0];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // write response and start request
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       bist_start_request <= 1'b0;
-      axi_bvalid         <= 1'b0;
+      write_valid        <= 1'b0;
       axi_bresp          <= OKAY;
     end else begin
-      bist_start_request <= 1'b0;
+      bist_start_request <= write_now & (aw_index == BIST_CTRL_INDEX) & w_strb[0] & w_data[0];
       if (write_now) begin
-        case (aw_index)
-          TICK_DIV_INDEX:      tick_div      <= tick_div_written[15:0];
-          TIMEOUT_TICKS_INDEX: timeout_ticks <= timeout_ticks_written[11:0];
-          QUEUE_LIMIT_INDEX:   queue_limit   <= queue_limit_written[10:0];
-          BIST_CTRL_INDEX: begin
-            if (w_strb[0]) begin
-              bist_ctrl          <= w_data[0];
-              bist_start_request <= w_data[0];
-            end
-          end
-          default: ;
-        endcase
-        axi_bvalid <= 1'b1;
-        axi_bresp  <= write_mapped ? OKAY : DECERR;
+        write_valid <= 1'b1;
+        axi_bresp   <= write_mapped ? OKAY : DECERR;
       end else if (axi_bready) begin
-        axi_bvalid <= 1'b0;
+        write_valid <= 1'b0;
       end
     end
   end
@@ -198,16 +217,16 @@ module rsq_axi_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      axi_rvalid <= 1'b0;
+    if (!sync_rst_n) begin
+      read_valid <= 1'b0;
       axi_rresp  <= OKAY;
       axi_rdata  <= 32'd0;
     end else if (read_now) begin
-      axi_rvalid <= 1'b1;
+      read_valid <= 1'b1;
       axi_rresp  <= read_mapped ? OKAY : DECERR;
       axi_rdata  <= read_mapped ? read_value : 32'd0;
     end else if (axi_rready) begin
-      axi_rvalid <= 1'b0;
+      read_valid <= 1'b0;
     end
   end
 

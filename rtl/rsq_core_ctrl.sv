@@ -1,8 +1,9 @@
 // Core control: reset epoch, clear-walk start, event counters and the memory-test
 // start, busy flag and cycle count. The epoch register has no reset of its own. It
-// steps once when a core reset begins and clears only while both resets are held,
-// which lets it survive a core reset. The BIST request comes from the control domain,
-// whose edges fall on core edges, and is taken directly as a two-cycle level.
+// steps once when a core reset begins and once when a memory test ends, and clears
+// only while both resets are held, which lets it survive a core reset. The BIST
+// request comes from the control domain, whose edges fall on core edges, and is
+// taken directly as a two-cycle level.
 
 module rsq_core_ctrl (
   input  logic              clk,
@@ -34,7 +35,10 @@ module rsq_core_ctrl (
   output logic [31:0]       bist_cycles
 );
 
+  logic             core_reset;
+  logic             ctl_reset;
   logic             core_reset_seen;
+  logic             test_end;
   logic             init_pending;
   logic             mbist_seen;
   logic [1:0]       init_wait;
@@ -43,12 +47,29 @@ module rsq_core_ctrl (
   logic [8:0][1:0]  step_seen;
   logic [8:0][31:0] count;
 
+  // Both resets assert asynchronously, so each reaches the epoch through a
+  // synchronizer of its own. A reset lasts at least two edges after its pin
+  // rises, so an overlap of the pins always gives one cycle with both high.
+  rsq_sync u_core_reset_sync (
+    .clk (clk),
+    .in  (~rst_n),
+    .out (core_reset)
+  );
+
+  rsq_sync u_ctl_reset_sync (
+    .clk (clk),
+    .in  (~ctl_rst_n),
+    .out (ctl_reset)
+  );
+
   // reset epoch
+  assign test_end = mbist_seen & ~mbist_mode;
+
   always_ff @(posedge clk) begin
-    core_reset_seen <= ~rst_n;
-    if (!rst_n && !ctl_rst_n)
+    core_reset_seen <= core_reset;
+    if (core_reset && ctl_reset)
       epoch <= 2'd0;
-    else if (!rst_n && !core_reset_seen)
+    else if ((core_reset && !core_reset_seen) || test_end)
       epoch <= epoch + 2'd1;
   end
 
@@ -63,7 +84,7 @@ module rsq_core_ctrl (
       init_wait    <= 2'd0;
       init_done    <= 1'b0;
     end else begin
-      init_start   <= init_pending | (mbist_seen & ~mbist_mode);
+      init_start   <= init_pending | test_end;
       init_pending <= 1'b0;
       mbist_seen   <= mbist_mode;
       init_wait    <= {init_wait[0], init_start};

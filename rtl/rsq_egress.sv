@@ -164,8 +164,8 @@ module rsq_egress #(
   logic               grant;
   logic               room;
 
-  // mbist_mode is a static pin and ports_enable only opens after a clear, so one
-  // flop each keeps them off the decision paths
+  // mbist_mode comes synchronized and ports_enable only opens after a clear, so
+  // one flop each keeps them off the decision paths
   logic flush;
   logic enable;
 

@@ -117,7 +117,7 @@ module rsq_egress_key_pipeline #(
     logic [11:0] key;
     logic        releasing;
     logic        resume;
-    logic [11:0] stamp;
+    logic [12:0] stamp;
     rest_t       rest;
   } entry_t;
 
@@ -177,7 +177,7 @@ module rsq_egress_key_pipeline #(
 
   // timebase
   logic [15:0] tick_count;
-  logic [11:0] now;
+  logic [12:0] now;
 
   // E0
   logic        continue_now;
@@ -206,7 +206,7 @@ module rsq_egress_key_pipeline #(
   logic [9:0]  pick_seq;
   logic [1:0]  pick_epoch;
   logic [7:0]  pick_index;
-  logic [11:0] pick_stamp;
+  logic [12:0] pick_stamp;
   logic [63:0] pick_word;
   logic [63:0] pick_word_now;
   logic [63:0] read_word;
@@ -221,7 +221,7 @@ module rsq_egress_key_pipeline #(
   logic        event_resume;
   logic [7:0]  event_index;
   logic [11:0] event_key;
-  logic [11:0] event_stamp;
+  logic [12:0] event_stamp;
 
   // E1
   logic        e1_valid;
@@ -231,7 +231,7 @@ module rsq_egress_key_pipeline #(
   logic [9:0]  e1_seq;
   logic [1:0]  e1_epoch;
   logic [7:0]  e1_index;
-  logic [11:0] e1_stamp;
+  logic [12:0] e1_stamp;
   logic [63:0] e1_word;
   logic [9:0]  e1_expected;
   logic        word_follow;
@@ -245,7 +245,7 @@ module rsq_egress_key_pipeline #(
   logic        table_resume;
   logic        follow;
   logic        follow_hit;
-  logic [11:0] table_stamp;
+  logic [12:0] table_stamp;
   rest_t       table_rest;
   logic [10:0] table_count;
   logic        probe_same;
@@ -253,7 +253,7 @@ module rsq_egress_key_pipeline #(
   logic [7:0]  lookup_index;
   logic        lookup_releasing;
   logic        lookup_resume;
-  logic [11:0] lookup_stamp;
+  logic [12:0] lookup_stamp;
   rest_t       lookup_rest;
   logic [10:0] lookup_count;
   logic        free_first_found;
@@ -354,10 +354,10 @@ module rsq_egress_key_pipeline #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_count <= 16'd0;
-      now        <= 12'd0;
+      now        <= 13'd0;
     end else if (tick_count >= tick_div) begin
       tick_count <= 16'd0;
-      now        <= now + 12'd1;
+      now        <= now + 13'd1;
     end else begin
       tick_count <= tick_count + 16'd1;
     end

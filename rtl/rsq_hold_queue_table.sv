@@ -19,7 +19,7 @@ module rsq_hold_queue_table #(
   output logic [7:0]        lookup_index,
   output logic              lookup_releasing,
   output logic              lookup_resume,
-  output logic [11:0]       lookup_stamp,
+  output logic [12:0]       lookup_stamp,
   output logic [REST-1:0]   lookup_rest,
   output logic [10:0]       lookup_count,
   output logic              free_first_found,
@@ -33,7 +33,7 @@ module rsq_hold_queue_table #(
   input  logic [11:0]       write_key,
   input  logic              write_releasing,
   input  logic              write_resume,
-  input  logic [11:0]       write_stamp,
+  input  logic [12:0]       write_stamp,
   input  logic [REST-1:0]   write_rest,
   input  logic              count_clear,
   input  logic              retire,
@@ -49,7 +49,7 @@ module rsq_hold_queue_table #(
   input  logic [10:0]       release_cells,
   input  logic [rsq_pkg::GENERATION_W-1:0] release_generation,
 
-  input  logic [11:0]       now,
+  input  logic [12:0]       now,
   input  logic [11:0]       timeout_ticks,
   input  logic              hint_valid,
   input  logic [7:0]        hint_index,
@@ -57,7 +57,7 @@ module rsq_hold_queue_table #(
   output logic              event_resume,
   output logic [7:0]        event_index,
   output logic [11:0]       event_key,
-  output logic [11:0]       event_stamp,
+  output logic [12:0]       event_stamp,
   input  logic              event_take
 );
 
@@ -66,7 +66,7 @@ module rsq_hold_queue_table #(
   logic [ENTRIES-1:0][11:0]       key;
   logic [ENTRIES-1:0]             releasing;
   logic [ENTRIES-1:0]             resume;
-  logic [ENTRIES-1:0][11:0]       stamp;
+  logic [ENTRIES-1:0][12:0]       stamp;
   logic [ENTRIES-1:0][REST-1:0]   rest;
   logic [ENTRIES-1:0][10:0]       count;
   logic [ENTRIES-1:0]             entry_write;
@@ -102,11 +102,11 @@ module rsq_hold_queue_table #(
   logic        scan_valid;
   logic        scan_releasing;
   logic        scan_resume;
-  logic [11:0] scan_stamp;
+  logic [12:0] scan_stamp;
   logic [11:0] scan_key;
   logic [7:0]  scan_index;
   logic        scan_due;
-  logic [11:0] scan_age;
+  logic [12:0] scan_age;
   logic        commit_hint;
 
   // The lookup stage compares the key with every entry. The entry that E1 or
@@ -133,7 +133,7 @@ module rsq_hold_queue_table #(
       lookup_index     = lookup_index | (match[i] ? 8'(i) : 8'd0);
       lookup_releasing = lookup_releasing | (match[i] & releasing[i]);
       lookup_resume    = lookup_resume | (match[i] & resume[i]);
-      lookup_stamp     = lookup_stamp | (match[i] ? stamp[i] : 12'd0);
+      lookup_stamp     = lookup_stamp | (match[i] ? stamp[i] : 13'd0);
       lookup_rest      = lookup_rest | (match[i] ? rest[i] : '0);
       lookup_count     = lookup_count | (match[i] ? count[i] : 11'd0);
     end
@@ -224,7 +224,7 @@ module rsq_hold_queue_table #(
     logic [11:0]     stored_key;
     logic            stored_releasing;
     logic            stored_resume;
-    logic [11:0]     stored_stamp;
+    logic [12:0]     stored_stamp;
     logic [REST-1:0] stored_rest;
 
     always_ff @(posedge entry_clk[i]) begin
@@ -329,14 +329,18 @@ module rsq_hold_queue_table #(
       scan_valid     = scan_valid | (scan_select[i] & valid[i]);
       scan_releasing = scan_releasing | (scan_select[i] & releasing[i]);
       scan_resume    = scan_resume | (scan_select[i] & resume[i]);
-      scan_stamp     = scan_stamp | (scan_select[i] ? stamp[i] : 12'd0);
+      scan_stamp     = scan_stamp | (scan_select[i] ? stamp[i] : 13'd0);
       scan_key       = scan_key | (scan_select[i] ? key[i] : 12'd0);
       scan_index     = scan_index | (scan_select[i] ? 8'(i) : 8'd0);
     end
   end
 
+  // Ages are counted in 13 bits against a limit of at most 4095, so an entry
+  // stays due for at least 4097 steps before its age wraps, far longer than the
+  // scanner takes to come round. With 12 bits the due window could be shorter
+  // than one round and be missed again and again.
   assign scan_age = now - scan_stamp;
-  assign scan_due = scan_valid & ~scan_releasing & (scan_resume | (scan_age >= timeout_ticks));
+  assign scan_due = scan_valid & ~scan_releasing & (scan_resume | (scan_age >= {1'b0, timeout_ticks}));
 
   // A queue that waits to release is visited next: at once when E2 defers it,
   // or when the writer finishes one of its packets. The scanner waits on a due

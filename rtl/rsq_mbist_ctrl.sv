@@ -10,6 +10,7 @@ module rsq_mbist_ctrl #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               mbist_mode,
+  input  logic               collar_select,
   input  logic               start,
   output rsq_pkg::bist_bus_t bist,
   input  logic [MACROS-1:0]  fail,
@@ -102,7 +103,7 @@ module rsq_mbist_ctrl #(
   end
 
   // bus to the collars
-  assign bist.active       = mbist_mode;
+  assign bist.active       = collar_select;
   assign bist.ce           = running;
   assign bist.we           = write;
   assign bist.addr         = address;

@@ -86,6 +86,7 @@ module rsq_top #(
   logic ctl_rst_sync_n;
   logic core_port_rst_n;
   logic ctl_port_rst_n;
+  logic mbist_mode_sync;
 
   // control
   logic [1:0]        epoch;
@@ -160,39 +161,27 @@ module rsq_top #(
   assign scan_out = 16'd0;
 
   rsq_reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_pin_n (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (core_rst_sync_n)
+    .clk        (core_clk),
+    .rst_pin_n  (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (core_rst_sync_n),
+    .port_rst_n (core_port_rst_n)
   );
 
   rsq_reset_sync u_ctl_reset (
-    .clk       (ctl_clk),
-    .rst_pin_n (ctl_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (ctl_rst_sync_n)
+    .clk        (ctl_clk),
+    .rst_pin_n  (ctl_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (ctl_rst_sync_n),
+    .port_rst_n (ctl_port_rst_n)
   );
 
-  // The port readies take their reset term from synchronizers of their own,
-  // released on the same edge as the ones above, so that it does not wait for
-  // the large reset trees. They have no scan bypass, because timing would see
-  // a path from the reset pin through the bypass to the ready outputs.
-  rsq_reset_sync #(
-    .SCAN_BYPASS (1'b0)
-  ) u_core_port_reset (
-    .clk       (core_clk),
-    .rst_pin_n (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (core_port_rst_n)
-  );
-
-  rsq_reset_sync #(
-    .SCAN_BYPASS (1'b0)
-  ) u_ctl_port_reset (
-    .clk       (ctl_clk),
-    .rst_pin_n (ctl_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (ctl_port_rst_n)
+  // Every register that acts on the memory test takes this one copy, so they
+  // all see mbist_mode change on the same edge. The collars' select is the pin.
+  rsq_sync u_mbist_sync (
+    .clk (core_clk),
+    .in  (mbist_mode),
+    .out (mbist_mode_sync)
   );
 
   // ingress
@@ -365,7 +354,7 @@ module rsq_top #(
     .clk                     (core_clk),
     .rst_n                   (core_rst_sync_n),
     .scan_en                 (scan_en),
-    .mbist_mode              (mbist_mode),
+    .mbist_mode              (mbist_mode_sync),
     .init_start              (init_start),
     .next_expected_init_done (unit_init_done[1]),
     .hold_buffer_init_done   (unit_init_done[2]),
@@ -413,7 +402,7 @@ module rsq_top #(
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
     .ctl_rst_n          (ctl_rst_sync_n),
-    .mbist_mode         (mbist_mode),
+    .mbist_mode         (mbist_mode_sync),
     .epoch              (epoch),
     .init_start         (init_start),
     .unit_init_done     (unit_init_done),
@@ -465,7 +454,7 @@ module rsq_top #(
     .queue_limit        (queue_limit),
     .bist_start_request (bist_start_request),
     .init_done          (init_done),
-    .mbist_mode         (mbist_mode),
+    .mbist_mode         (mbist_mode_sync),
     .bist_busy          (bist_busy),
     .bist_done          (bist_done),
     .bist_fail          (bist_failed),
@@ -477,41 +466,44 @@ module rsq_top #(
   rsq_mbist_ctrl #(
     .MACROS (2)
   ) u_bist_ingress (
-    .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .mbist_mode (mbist_mode),
-    .start      (bist_start),
-    .bist       (bist_bus[0]),
-    .fail       (bist_fail_ingress),
-    .done       (bist_done[0]),
-    .failed     (bist_failed[0])
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .mbist_mode    (mbist_mode_sync),
+    .collar_select (mbist_mode),
+    .start         (bist_start),
+    .bist          (bist_bus[0]),
+    .fail          (bist_fail_ingress),
+    .done          (bist_done[0]),
+    .failed        (bist_failed[0])
   );
 
   rsq_mbist_ctrl #(
     .MACROS (4)
   ) u_bist_expected (
-    .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .mbist_mode (mbist_mode),
-    .start      (bist_start),
-    .bist       (bist_bus[1]),
-    .fail       (bist_fail_expected),
-    .done       (bist_done[1]),
-    .failed     (bist_failed[1])
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .mbist_mode    (mbist_mode_sync),
+    .collar_select (mbist_mode),
+    .start         (bist_start),
+    .bist          (bist_bus[1]),
+    .fail          (bist_fail_expected),
+    .done          (bist_done[1]),
+    .failed        (bist_failed[1])
   );
 
   for (genvar b = 0; b < 8; b++) begin : g_bist_bank
     rsq_mbist_ctrl #(
       .MACROS (5)
     ) u_bist_bank (
-      .clk        (core_clk),
-      .rst_n      (core_rst_sync_n),
-      .mbist_mode (mbist_mode),
-      .start      (bist_start),
-      .bist       (bist_bus[b + 2]),
-      .fail       (bist_fail_bank[b]),
-      .done       (bist_done[b + 2]),
-      .failed     (bist_failed[b + 2])
+      .clk           (core_clk),
+      .rst_n         (core_rst_sync_n),
+      .mbist_mode    (mbist_mode_sync),
+      .collar_select (mbist_mode),
+      .start         (bist_start),
+      .bist          (bist_bus[b + 2]),
+      .fail          (bist_fail_bank[b]),
+      .done          (bist_done[b + 2]),
+      .failed        (bist_failed[b + 2])
     );
   end
 

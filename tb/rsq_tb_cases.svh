@@ -1226,8 +1226,8 @@
     keys.delete();
     keys.push_back(fresh_key());
     keys.push_back(fresh_key());
-    offered.push_back(rx_packet(AE, keys[0], 0, 2));
-    offered.push_back(rx_packet(SW, keys[1], 0, 2));
+    offered.push_back(rx_packet(AE, keys[0], 0, 2, (model_epoch + 1) & 3));
+    offered.push_back(rx_packet(SW, keys[1], 0, 2, (model_epoch + 1) & 3));
     void'(cls_packet(random_tuple(), 1'b1, 2));
     reg_write(REG_BIST_CTRL, 32'h1);
     started = cycle;
@@ -1277,9 +1277,10 @@
     if (count_in != counted_in)
       fail("a packet entered the ingress during the memory test");
 
-    // traffic after the test, without a core reset
+    // traffic after the test, without a core reset, in the next epoch
     mbist_mode = 1'b0;
     model_clear_state();
+    model_epoch = (model_epoch + 1) & 3;
     first_accept_after_reset = -1;
     check_init_after_reset();
     wait_quiet(200);

@@ -249,6 +249,7 @@
             while (value[31] !== 1'b0);
             mbist_mode = 1'b0;
             model_clear_state();
+            model_epoch = (model_epoch + 1) & 3;
             first_accept_after_reset = -1;
             check_init_after_reset();
           end
