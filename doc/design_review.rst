@@ -280,10 +280,10 @@ Changes after the plan
        and in scan mode the reset pin through the synchronizer's bypass, reached
        the ready outputs. Placed timing showed -113 ps on ``sw_rx_ready``.
      - high
-     - Each ready comes from flops, gated by a reset synchronizer of its own for
-       each clock (``u_core_port_reset``, ``u_ctl_port_reset``) that releases
-       with the block's own and has no scan bypass. In scan mode a ready returns
-       two clocks after the reset pin is released.
+     - Each ready comes from flops, gated by the last stage of its clock's reset
+       synchronizer, taken before the scan bypass, which releases the logic
+       behind the port on the same edge. In scan mode a ready returns two clocks
+       after the reset pin is released.
      - placed timing of the ready outputs; ``+test=resets`` (a beat or an
        access offered in the first cycle after each reset)
    * - D11

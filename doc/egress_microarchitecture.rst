@@ -27,13 +27,12 @@ queue has the index of its stream.
 
 The two return ports enter through ``rsq_stream_slice`` with its input rules,
 like ``cls``. A port's ready is the AND of three flops: a copy of the slice's
-"second entry free" bit, ``init_done``, and a reset term from a synchronizer that
-serves only the port readies (``u_core_port_reset``, and ``u_ctl_port_reset`` for
-the AXI readies). That synchronizer releases on the same edge as the block's own,
-so a port still takes nothing while its logic is in reset, but its output drives
-three gates instead of the whole reset tree. It has no scan bypass, because the
-bypass multiplexer gave timing a path from the reset pin to the ready outputs. In
-scan mode the term still falls with the pin.
+"second entry free" bit, ``init_done``, and the last stage of the core reset
+synchronizer, taken before its scan bypass. That flop also releases the reset tree,
+so a port leaves reset on the same edge as its logic, but the term drives a few
+gates instead of waiting for the whole tree. Taking it after the bypass would give
+timing a path from the reset pin to the ready outputs. In scan mode the term still
+falls with the pin.
 
 
 Decision pipeline
@@ -131,14 +130,14 @@ releasing           1     a continuation is on its way, the scanner skips the en
 resume              1     a release waits for room or for a packet being written
 pending             1     the released chain's new head is the link just read
 release chain       1     chain of the last release
-stamp               12    timebase value when the timer started
+stamp               13    timebase value when the timer started
 per chain           43    filled, head and tail header cells (11 each), head and
                           tail sequence numbers (10 each)
 cell count          11    kept beside the entry, see below
 generation          5     kept beside the entry, see below
 ==================  ====  ==========================================================
 
-That is 131 bits an entry. The cell count grows by the packet's cells when its
+That is 132 bits an entry. The cell count grows by the packet's cells when its
 header is written and shrinks when the engine gives a released packet's cells
 back, through one adder for each. A give-up clears it. The writer's report of a
 finished packet is registered before it reaches the adder, because it waits on
@@ -160,7 +159,9 @@ key that is for.
 A timebase steps every ``TICK_DIV`` + 1 core cycles. The scanner visits one entry
 per cycle, from a one-hot position so that the entry comes out of an AND-OR
 tree, and offers a timeout when ``now - stamp`` has reached ``TIMEOUT_TICKS``,
-or a resume for an entry that waits. It stays on a due entry while its offer has
+or a resume for an entry that waits. ``now`` and the stamps have 13 bits, so the
+age is right for 8,191 steps and the scanner always comes round while an entry is
+due (see the specification, Timeout). It stays on a due entry while its offer has
 not been taken, so a burst of timeouts is worked off in order rather than a round
 apart. When E2 defers a release, or the writer finishes a packet of a waiting
 queue, the scanner jumps to that entry. E1 drops a timeout whose stamp, releasing

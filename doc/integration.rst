@@ -120,13 +120,16 @@ Resets
 ------
 
 Both reset pins are active low, may be asserted asynchronously, and are released
-through two-stage synchronizers inside the block. The logic behind a pin leaves
-reset on the second rising edge of its clock after the pin rises. The chip does
-not need to synchronize them.
+through two-stage synchronizers inside the block. The chip does not need to
+synchronize them, but must hold each low for the time that the interface contract
+gives under Resets, which also gives the edges on which each part leaves reset.
 
-Every ready output of the block is the AND of a few flops, and no timing path
-runs from a reset pin to a ready. No port accepts a transfer while the logic
-behind it is in reset.
+Every ready output of the block is the AND of a few flops. One of them is the last
+stage of the reset synchronizer, which its pin clears directly, so a ready falls
+with its reset pin through that flop's asynchronous clear. That is the only path
+from a reset pin to a ready, and it has no timing requirement at the chip. No port
+accepts a transfer while the logic behind it is in reset, and ``axi_rvalid`` and
+``axi_bvalid`` are low while ``ctl_rst_n`` is low.
 
 =============================  ==============================================================
 reset                          effect while it is asserted alone
@@ -140,7 +143,7 @@ reset                          effect while it is asserted alone
                                while traffic goes on. The AXI port takes nothing until it is
                                released, and a transfer in progress is lost. Counters and
                                epoch are kept.
-both together                  as both of the above, and the reset epoch returns to 0
+any overlap of the two         as both of the above, and the reset epoch returns to 0
 =============================  ==============================================================
 
 After a core reset, and when ``mbist_mode`` falls, the block clears its state
@@ -166,7 +169,8 @@ shift  1              free         0               5 ns on both      ``rsq_top_s
 =====  =============  ===========  ==============  ================  ==================
 
 ``scan_mode`` and ``mbist_mode`` are static and must be held for the whole of a
-mode. In shift mode ``scan_en`` stays free in the constraints so that capture at
+mode. ``mbist_mode`` may rise and fall at any point of the cycle, because the block
+synchronizes it. In shift mode ``scan_en`` stays free in the constraints so that capture at
 200 MHz is timed too.
 
 Port budgets and the timing model
@@ -309,7 +313,7 @@ lockup latches     2, where a chain passes from ``core_clk`` to ``ctl_clk``
 inversion          each scan flop passes its bit on inverted (the kit's scan flop
                    has only ``QN``), the lockup latches do not
 outside scan test  every ``scan_out`` reads 0 (AND with ``scan_mode``)
-left out           the eight flops of the four reset synchronizers
+left out           the four flops of the two reset synchronizers
 =================  ==============================================================
 
 A pattern is loaded with ``scan_mode`` and ``scan_en`` high, ``mbist_mode`` low,
@@ -328,8 +332,9 @@ Ten controllers run March C- over their macros at 1.05 GHz, each on all of its
 macros at once, first with a solid background and then with a checkerboard. The
 test is started and read over AXI4-Lite:
 
-#. Stop traffic into the block and raise ``mbist_mode``. No stream input is
-   ready from then on and the outputs stay idle. ``STATUS`` reads 0x2.
+#. Stop traffic into the block and raise ``mbist_mode``. Within the cycles that
+   the interface contract gives under Memory test, no stream input is ready and
+   the outputs are idle. ``STATUS`` reads 0x2.
 #. Write 1 to ``BIST_CTRL`` (0x080). All ten controllers start together, and
    ``STATUS.bist_running`` (bit 2) rises.
 #. Poll ``BIST_STATUS`` (0x084) until bit 31 (busy) is 0. The test takes 5,123
@@ -340,8 +345,9 @@ test is started and read over AXI4-Lite:
    ``BIST_CYCLES`` (0x088) gives the cycles that the test took.
 #. Lower ``mbist_mode``. The block clears its state memories and rebuilds the
    free lists, which takes about 260 cycles, and traffic can follow once
-   ``STATUS.init_done`` is 1. Counters and the epoch are kept, and no reset is
-   needed.
+   ``STATUS.init_done`` is 1. No reset is needed. The counters are kept, and the
+   reset epoch steps as after a core reset, so packets that the action engine or
+   the software path held through the test come back late.
 
 A write of 1 to ``BIST_CTRL`` while the test runs starts it again from the
 beginning. A start with ``mbist_mode`` low is ignored.

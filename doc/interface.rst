@@ -63,7 +63,7 @@ port                       dir     meaning
 ``axi_rvalid/rready``      out/in  read data handshake
 ``axi_rdata[31:0]``        out     read data
 ``axi_rresp[1:0]``         out     read response
-``mbist_mode``             in      memory test mode, static while in use
+``mbist_mode``             in      memory test mode, asynchronous
 ``scan_mode``              in      scan test mode, 0 in functional use
 ``scan_en``                in      scan shift enable, 0 in functional use
 ``scan_in[15:0]``          in      scan chain inputs
@@ -225,9 +225,10 @@ Timeout
 A timebase steps every ``TICK_DIV`` + 1 cycles. A queue whose timer has run
 ``TIMEOUT_TICKS`` steps since it was started or last restarted times out: expected
 jumps to the nearest chain head and the queue releases as above. ``TIMEOUT_COUNT``
-counts the event. A queue is checked about every ``HOLD_QUEUES`` cycles, so a timeout
-may come up to that many cycles late. The packets that were skipped arrive later
-as late packets.
+counts the event. A queue is checked once every ``HOLD_QUEUES`` cycles, so its
+timeout is decided at most ``HOLD_QUEUES`` cycles after the step that completes
+``TIMEOUT_TICKS``, for every value of ``TICK_DIV`` and ``TIMEOUT_TICKS``. The packets
+that were skipped arrive later as late packets.
 
 Order at ``tm``
 ~~~~~~~~~~~~~~~
@@ -344,8 +345,12 @@ Resets
 ------
 
 ``core_rst_n`` and ``ctl_rst_n`` are asserted asynchronously and released through
-two-stage synchronizers, so the logic behind each leaves reset on the second rising
-edge of its clock after the pin rises.
+two-stage synchronizers. The core logic and the stream readies leave reset on the
+second rising edge of ``core_clk`` after ``core_rst_n`` rises. The AXI port and the
+configuration registers take the control reset through two more flops, so they
+enter reset together on the third or fourth rising edge of ``ctl_clk`` after
+``ctl_rst_n`` falls, and leave it together on the fourth rising edge after it rises.
+A reset pin must stay low for at least two cycles of its clock.
 
 A core reset alone:
 
@@ -359,12 +364,13 @@ After the core leaves reset, the block clears every word of its state memories a
 rebuilds the hold-buffer free lists. That takes about 260 cycles, and
 ``STATUS.init_done`` then rises. Only then do the stream inputs become ready.
 
-A control reset alone returns the configuration registers to their reset values at
-once, while traffic goes on with those values. The AXI port takes nothing while the
-control domain is in reset, and a transfer in progress is lost. The reset epoch and
-the counters are kept.
+A control reset alone returns the configuration registers to their reset values,
+all on the same edge, while traffic goes on with those values. From the fall of
+``ctl_rst_n`` until the AXI port leaves reset, the AXI readies, ``axi_rvalid`` and
+``axi_bvalid`` are low, and a transfer in progress is lost. The reset epoch and the
+counters are kept.
 
-The reset epoch is cleared to 0 only while both resets are asserted together.
+Any overlap of the two resets, however short, leaves the reset epoch at 0.
 
 Modes
 -----
@@ -380,8 +386,14 @@ shift      ``scan_mode`` = 1, both clocks at 200 MHz
 Memory test
 ~~~~~~~~~~~
 
-With ``mbist_mode`` high, no stream input is ready and the outputs are idle. Raising
-it should be done with no traffic in the block, since packets inside are lost.
+With ``mbist_mode`` high, no stream input is ready and the outputs are idle. The
+block synchronizes the pin, so it may change at any time. No stream input takes a
+beat after the fourth rising edge of ``core_clk`` after ``mbist_mode`` rises, and
+``tm`` is idle from the fifth. A packet that ``tm`` has begun by then is cut, and it
+ends as after a core reset: the next beat on ``tm`` is a first beat. ``ae_tx`` and
+``sw_tx`` send on only the beats of packets that the block took earlier. Raising
+``mbist_mode`` should be done with no traffic in the block, since packets inside
+are lost.
 Writing 1 to ``BIST_CTRL.start`` starts all ten controllers together. Each runs
 March C- over all its macros, first with a solid background and then with a
 checkerboard, reading every word back and comparing it. ``BIST_STATUS`` shows busy
@@ -392,5 +404,6 @@ ignored.
 ``STATUS.init_done`` is low while ``mbist_mode`` is high. When ``mbist_mode`` falls,
 the block clears its state memories and rebuilds the free lists as after a core
 reset, so traffic can follow without one, and ``init_done`` rises when that is
-done. Counters and the epoch are kept. A write of 1 to ``BIST_CTRL.start`` while a
+done. The reset epoch steps by one (mod 4), so packets stamped before the test come
+back late, and the counters are kept. A write of 1 to ``BIST_CTRL.start`` while a
 test runs starts it again from the beginning.

@@ -50,14 +50,30 @@ apart from the logic behind it. The reset synchronizers are the only flops left 
 chains.
 
 The port readies do not hang on that reset tree. A stream input's ready is the AND
-of three flops: a copy of its slice's free-entry bit, ``init_done`` and the output
-of a second synchronizer for its clock (``u_core_port_reset`` for the stream
-slices, ``u_ctl_port_reset`` for the AXI readies). These release on the same edge as
-the block's own synchronizers, so no port takes a transfer while its logic is in
-reset, yet no timing path runs from the reset tree or the reset pins to a ready
-output. They have no scan bypass, because the bypass multiplexer is itself such a
-path. In scan mode the readies therefore fall with the reset pin but come back two
-clocks after it is released, later than the rest of the logic.
+of three flops: a copy of its slice's free-entry bit, ``init_done`` and the last
+stage of the core reset synchronizer, taken before the scan bypass. Since that is
+the flop that also releases the reset tree, a port leaves reset on the same edge as
+the logic behind it and takes nothing that is not recorded. The pin clears that
+flop directly, so the ready falls with the pin. The only path from a reset pin to a
+ready runs through that clear, which timing treats as an asynchronous arc and does
+not time. The bypass would add a timed path from the pin, so the readies do not
+use it, and in scan mode they fall with the pin but come back two clocks after it
+is released, later than the rest of the logic.
+
+Several registers must not see the asynchronous assertion of a reset at different
+edges, so they take it from a two-flop synchronizer (``rsq_sync``) instead. The
+AXI slave takes the control reset through ``u_axi_regs.u_reset_sync``. Its
+registers, the configuration registers among them, then change together on one
+edge, and its readies and valids are also ANDed with the reset synchronizer's
+last stage so that they fall with the pin. The epoch logic takes each reset through
+a synchronizer of its own in the core domain (``u_core_ctrl.u_core_reset_sync``,
+``u_core_ctrl.u_ctl_reset_sync``). Each reset synchronizer holds its reset low for
+at least two edges after the pin rises, so an overlap of the two pins always gives
+at least one core edge at which both synchronizers' inputs are clean and low.
+``mbist_mode`` is synchronized once into ``core_clk`` (``u_mbist_sync``), and every
+register that acts on it takes that copy. The collars' select alone comes from the
+pin, since it is a multiplexer and not a register and must be held by case
+analysis in timing.
 
 A core reset alone drops every packet inside the block. Packets that were already
 in the action engine or the software path still come back afterwards, and their
@@ -65,8 +81,7 @@ sequence numbers belong to the state we just lost. We tell them apart with a two
 reset epoch carried in every block tag. A core reset alone steps the epoch, and the
 egress sends any packet of another epoch straight on as late, without holding it.
 A control reset alone keeps the epoch, since the core state that the epoch guards
-has not changed. The epoch returns to zero only while both resets are asserted
-together. After a core reset the block walks all 256 words of every state memory to
+has not changed. Any overlap of the two resets returns the epoch to zero. After a core reset the block walks all 256 words of every state memory to
 zero and rebuilds the hold-buffer free lists, and no stream input is ready until
 ``STATUS.init_done`` rises. The counters live in the core domain and only a core
 reset clears them. The configuration registers live in the control domain and only
@@ -84,7 +99,11 @@ shift      5 ns on both clock pins         scan shift. ``scan_en`` is left free 
 While ``mbist_mode`` is high, no stream input is ready and the collars own the
 macros. When it falls, the clear walk and the free-list rebuild run again as after a
 core reset, because the test leaves its last background in every macro, the link
-memories included. The counters and the epoch are kept.
+memories included. The clear walk loses the sequence state just as a core reset
+does, so it steps the epoch too. Without that, a flow whose packets were away in the
+action engine during the test would come back with old sequence numbers in the
+current epoch, and old and new packets of one sequence number would mix. The
+counters are kept.
 
 
 Units and pipeline
@@ -116,8 +135,8 @@ core control                ``rsq_core_ctrl``                     core    epoch,
 control registers           ``rsq_axi_regs``                      ctl     AXI4-Lite slave, configuration and status
 MBIST                       ``rsq_mbist_ctrl``,                   core    ten March C- controllers and one collar per
                             ``rsq_mbist_collar``                          macro
-wrappers                    ``rsq_sram_*``, ``rsq_clock_gate``,           the only modules that name kit cells or macros
-                            ``rsq_reset_sync``
+wrappers                    ``rsq_sram_*``, ``rsq_clock_gate``,           the only modules that name kit cells or macros,
+                            ``rsq_reset_sync``, ``rsq_sync``              and the synchronizers
 ==========================  ====================================  ======  ===============================================
 
 ``HOLD_QUEUES`` is the one sizing parameter. It sets how many keys can resequence at
@@ -444,10 +463,17 @@ scanner checks one entry per cycle, so a timeout can come up to ``HOLD_QUEUES``
 cycles late, 81 cycles or 0.8% of the default. The longest setting is
 65,536 x 4,095 cycles, about 0.26 s.
 
+The timebase and the stamps have 13 bits, one more than ``TIMEOUT_TICKS``. An entry
+is due from the age ``TIMEOUT_TICKS`` until its age wraps at 8,192 steps, which is
+at least 4,097 steps and so always longer than one round of the scanner. With 12
+bits the due window would be only 4,096 - ``TIMEOUT_TICKS`` steps. At
+``TIMEOUT_TICKS`` 4,095 and ``TICK_DIV`` 0 that is one cycle, and a scanner that
+comes round every 160 cycles can miss it on every lap.
+
 Hold-queue table
 ~~~~~~~~~~~~~~~~
 
-An entry holds 131 bits, 115 in the entry itself and the cell count and the
+An entry holds 132 bits, 116 in the entry itself and the cell count and the
 generation beside it.
 
 =================================================  ====
@@ -457,14 +483,14 @@ valid                                              1
 key                                                12
 per chain: head and tail header cell (11 each),    2 x 43
 head and tail sequence (10 each), not empty (1)
-timer stamp                                        12
+timer stamp                                        13
 cell count                                         11
 generation                                         5
 releasing, resume, pending, release chain          4
-total                                              131
+total                                              132
 =================================================  ====
 
-That is 10,611 flops at 81 entries, 6,288 at 48 and 20,960 at 160. The table is
+That is 10,692 flops at 81 entries, 6,336 at 48 and 21,120 at 160. The table is
 the largest block of logic and the one that ``HOLD_QUEUES`` moves. Every event
 compares its key against every entry, which is 81 comparisons of 12 bits in EL.
 The first review estimated about 1,130 ps for lookup, decision and entry write in
@@ -747,7 +773,7 @@ read. The test runs at speed, 1.05 GHz.
 Scan
 ~~~~
 
-Full scan replaces every flop but those of the four reset synchronizers. The 16
+Full scan replaces every flop but those of the two reset synchronizers. The 16
 chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``. The layout flow swaps the
 flops after the floorplan and stitches the chains by location after a first global
 placement. A chain that changes clock domain gets a lockup latch at that point, and
