@@ -389,8 +389,8 @@ Memory test
 With ``mbist_mode`` high, no stream input is ready and the outputs are idle. The
 block synchronizes the pin, so it may change at any time. No stream input takes a
 beat after the fourth rising edge of ``core_clk`` after ``mbist_mode`` rises, and
-``tm`` is idle from the fifth. A packet that ``tm`` has begun by then is cut, and it
-ends as after a core reset: the next beat on ``tm`` is a first beat. ``ae_tx`` and
+``tm`` sends none after the fifth. A packet that ``tm`` has begun by then is cut,
+and it ends as after a core reset: the next beat on ``tm`` is a first beat. ``ae_tx`` and
 ``sw_tx`` send on only the beats of packets that the block took earlier. Raising
 ``mbist_mode`` should be done with no traffic in the block, since packets inside
 are lost.
