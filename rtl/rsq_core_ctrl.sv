@@ -1,9 +1,9 @@
 // Core control: reset epoch, clear-walk start, event counters and the memory-test
 // start, busy flag and cycle count. The epoch register has no reset of its own. It
 // steps once when a core reset begins and once when a memory test ends, and clears
-// only while both resets are held, which lets it survive a core reset. The BIST
-// request comes from the control domain, whose edges fall on core edges, and is
-// taken directly as a two-cycle level.
+// when the two resets overlap, which lets it survive a core reset. The BIST request
+// comes from the control domain, whose edges fall on core edges, and is taken
+// directly as a two-cycle level.
 
 module rsq_core_ctrl (
   input  logic              clk,
