@@ -102,7 +102,8 @@ pin            period     requirement at the block's pins
                           aligned with a rising edge of ``core_clk``
 =============  =========  ================================================
 
-The block has no synchronizer between the two domains. Paths between them are
+The only synchronizer between the two domains takes the control reset's
+asynchronous assertion into the core's epoch logic. Paths between them are
 timed inside the block in one 952 ps cycle, with the two pins taken as aligned.
 Any offset that the chip's clock network adds between the two pins of one
 instance comes out of the slack of those paths, so the chip must keep it below the
