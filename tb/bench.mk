@@ -77,3 +77,23 @@ bench-stuck-bit: $(BENCH_STUCK_DIR)/rsq_tb
 	    && grep -q '^BENCH FAIL' $(BENCH_STUCK_DIR)/mbist.log \
 	    && echo "stuck-bit: the memory test run fails, as it must" \
 	    || { echo "stuck-bit: the memory test run did not catch a stuck bit"; exit 1; }
+
+# Cases in which registers take an asynchronous edge one clock apart. The bench
+# forces registers inside the design, so it is not one of design.json's runs.
+BENCH_SPLIT_DIR := $(BENCH_DIR)/split
+
+$(BENCH_SPLIT_DIR)/rsq_split_tb: $(RTL) $(MACRO_MODELS) $(LINT_CELLS) tb/rsq_split_tb.sv
+	@mkdir -p $(BENCH_SPLIT_DIR)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    --x-initial unique --x-assign unique --top-module rsq_split_tb -Mdir $(BENCH_SPLIT_DIR)/obj -o ../rsq_split_tb \
+	    --build-jobs $(THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	    $(LINT_CELLS) $(MACRO_MODELS) $(RTL) tb/rsq_split_tb.sv > $(BENCH_SPLIT_DIR)/build.log 2>&1 \
+	    || { grep -m 5 '%Error' $(BENCH_SPLIT_DIR)/build.log; exit 1; }
+
+.PHONY: bench-split
+bench-split: $(BENCH_SPLIT_DIR)/rsq_split_tb
+	@$< +verilator+seed+1 +period_ns=$(BENCH_PERIOD) > $(BENCH_SPLIT_DIR)/split.log 2>&1; \
+	verdict=$$(grep -v -e '^- ' -e '^ *$$' $(BENCH_SPLIT_DIR)/split.log | tail -n 1); \
+	seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(BENCH_SPLIT_DIR)/split.log); \
+	echo "split: $$verdict ($${seconds:-?} s)"; \
+	test "$$verdict" = "BENCH PASS" || { grep '^ERROR' $(BENCH_SPLIT_DIR)/split.log | sed 's/^/    /'; exit 1; }

@@ -346,11 +346,80 @@
     reg_expect(REG_QUEUE_LIMIT, 32'h7ff, 1024, "QUEUE_LIMIT after a control reset");
     config_changed(255, 40, 1024);
 
+    responses_in_control_reset();
+
     // a little traffic so that the counters are not all zero
     loop_on = 1'b1;
     make_flows(8, 2);
     for (int i = 0; i < 40; i++)
       void'(flow_packet(random_below(8), random_range(1, 4)));
+  endtask
+
+  // A write response and read data wait for their readies when ctl_rst_n
+  // falls between two edges of ctl_clk. BVALID and RVALID must fall with the
+  // pin, not at the next edge.
+  static task automatic responses_in_control_reset();
+    int     waited;
+    longint fell;
+    int     shown;
+    axi_acquire();
+
+    // write of TICK_DIV's present value, then a read of ID, neither answer taken
+    @(posedge ctl_clk);
+    axi_awaddr <= REG_TICK_DIV;
+    axi_wdata <= 32'(cfg_tick_div);
+    axi_wstrb <= 4'hf;
+    axi_awvalid <= 1'b1;
+    axi_wvalid <= 1'b1;
+    axi_bready <= 1'b0;
+    waited = 0;
+    while ((axi_awvalid || axi_wvalid) && waited < 50) begin
+      @(posedge ctl_clk);
+      waited++;
+      if (axi_awvalid && axi_awready)
+        axi_awvalid <= 1'b0;
+      if (axi_wvalid && axi_wready)
+        axi_wvalid <= 1'b0;
+    end
+    axi_araddr <= REG_ID;
+    axi_arvalid <= 1'b1;
+    axi_rready <= 1'b0;
+    do begin
+      @(posedge ctl_clk);
+      waited++;
+    end while (!(axi_arvalid && axi_arready) && waited < 100);
+    axi_arvalid <= 1'b0;
+    while (!(axi_bvalid && axi_rvalid) && waited < 150) begin
+      @(posedge ctl_clk);
+      waited++;
+    end
+    if (!(axi_bvalid && axi_rvalid))
+      fail($sformatf("responses before a control reset: BVALID %b RVALID %b after %0d ctl_clk cycles", axi_bvalid,
+                     axi_rvalid, waited));
+
+    // the pin falls 476 ps after an edge of ctl_clk, 1,428 ps before the next
+    @(posedge ctl_clk);
+    #(period_ns / 2.0);
+    ctl_rst_n = 1'b0;
+    fell = cycle;
+    #0.005;
+    if (axi_rvalid !== 1'b0 || axi_bvalid !== 1'b0)
+      fail($sformatf("RVALID %b and BVALID %b 5 ps after ctl_rst_n fell in cycle %0d, %0.3f ns before the next ctl_clk edge, with RREADY and BREADY low",
+                     axi_rvalid, axi_bvalid, fell, 1.5 * period_ns - 0.005));
+    shown = 0;
+    repeat (8) begin
+      @(posedge core_clk);
+      #0.005;
+      if ((axi_rvalid !== 1'b0 || axi_bvalid !== 1'b0) && shown == 0) begin
+        fail($sformatf("RVALID %b and BVALID %b at core edge %0d after ctl_rst_n fell in cycle %0d, the pin still low",
+                       axi_rvalid, axi_bvalid, cycle - fell, fell));
+        shown = 1;
+      end
+    end
+    set_resets(1'b1, 1'b1);
+    cycles(6);
+    axi_release();
+    check_id("after a control reset with both responses waiting");
   endtask
 
   static task automatic same_cycle_write_read(logic [11:0] addr, logic [31:0] value);
@@ -1201,6 +1270,10 @@
     int          offered [$];
     int          counted_in;
     logic [9:0]  expected_fails;
+    int          flow_key;
+    logic [103:0] flow;
+    int          returned [$];
+    int          fresh [$];
 
     expected_fails = $test$plusargs("macro_upset=1") ? 10'h3fe : 10'h000;
 
@@ -1217,6 +1290,16 @@
     check_counters();
     strict = 1'b1;
 
+    // Flow F sends 0 to 9 on cls, and the action engine returns 0 to 4 before
+    // the memory test and keeps 5 to 9 until after it
+    flow_key = fresh_key();
+    flow = tuple_for_key(12'(flow_key), random_tuple());
+    loop_held_back(flow, 10, returned);
+    for (int i = 0; i < 5; i++)
+      return_now(returned.pop_front());
+    wait_quiet();
+    expect_log(flow_key, "0 1 2 3 4", "flow F before the memory test");
+
     // memory test, with every input offered a beat meanwhile
     mbist_mode = 1'b1;
     counted_in = count_in;
@@ -1226,8 +1309,8 @@
     keys.delete();
     keys.push_back(fresh_key());
     keys.push_back(fresh_key());
-    offered.push_back(rx_packet(AE, keys[0], 0, 2));
-    offered.push_back(rx_packet(SW, keys[1], 0, 2));
+    offered.push_back(rx_packet(AE, keys[0], 0, 2, (model_epoch + 1) & 3));
+    offered.push_back(rx_packet(SW, keys[1], 0, 2, (model_epoch + 1) & 3));
     void'(cls_packet(random_tuple(), 1'b1, 2));
     reg_write(REG_BIST_CTRL, 32'h1);
     started = cycle;
@@ -1278,13 +1361,21 @@
       fail("a packet entered the ingress during the memory test");
 
     // traffic after the test, without a core reset
-    mbist_mode = 1'b0;
-    model_clear_state();
-    first_accept_after_reset = -1;
-    check_init_after_reset();
+    end_memory_test();
     wait_quiet(200);
     expect_log(keys[0], "0", "packet offered on ae_rx during the memory test");
     expect_log(keys[1], "0", "packet offered on sw_rx during the memory test");
+
+    // F sends 10 more, which are stamped 0 to 9 again. The action engine
+    // returns the old 5 to 9 and then the new 0 to 9. The old ones are of the
+    // epoch before the test, so they leave late, and the new ones in order.
+    loop_held_back(flow, 10, fresh);
+    foreach (returned[i])
+      return_now(returned[i]);
+    foreach (fresh[i])
+      return_now(fresh[i]);
+    wait_quiet();
+    expect_log(flow_key, "0 1 2 3 4 5L 6L 7L 8L 9L 0 1 2 3 4 5 6 7 8 9", "flow F across the memory test");
     keys.delete();
     for (int i = 0; i < 5; i++) begin
       keys.push_back(fresh_key());
@@ -1307,10 +1398,44 @@
     set_resets(1'b1, 1'b1);
     cycles(data + 200);
     reg_expect(REG_BIST_STATUS, '1, 0, "BIST_STATUS after a core reset with mbist_mode high and no start");
+    end_memory_test();
+  endtask
+
+  // mbist_mode falls: the state memories are cleared and the epoch steps by
+  // one, so packets stamped before the test come back late
+  static task automatic end_memory_test();
     mbist_mode = 1'b0;
+    model_clear_state();
+    model_epoch = (model_epoch + 1) & 3;
     first_accept_after_reset = -1;
     check_init_after_reset();
   endtask
+
+  // Packets of one flow on cls, taken off the loop once they have left ae_tx,
+  // by packet id
+  static task automatic loop_held_back(input logic [103:0] tuple, input int count, output int ids [$]);
+    int kept [$];
+    ids.delete();
+    loop_hold = 1'b1;
+    for (int i = 0; i < count; i++)
+      ids.push_back(cls_packet(tuple, 1'b1, 1));
+    wait_ingress();
+    foreach (rx_items[AE][i])
+      if (!(rx_items[AE][i] inside {ids}))
+        kept.push_back(rx_items[AE][i]);
+    rx_items[AE] = kept;
+    kept.delete();
+    foreach (held_back[i])
+      if (!(held_back[i] inside {ids}))
+        kept.push_back(held_back[i]);
+    held_back = kept;
+    loop_hold = 1'b0;
+  endtask
+
+  static function automatic void return_now(int id);
+    packets[id].not_before = cycle;
+    rx_items[AE].push_back(id);
+  endfunction
 
   // All ten controllers start together and test macros of 256 words, so they
   // finish together: while the test runs, no done bit stands alone.

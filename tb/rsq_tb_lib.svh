@@ -1356,6 +1356,8 @@
       if (out_tag[port] !== tx_current[port].tag)
         fail($sformatf("%s tag of packet %0d is %016h, expected %016h", out_name(port), tx_current[port].id,
                        out_tag[port], tx_current[port].tag));
+      // the return path gives back the key, sequence and epoch as the block stamped them
+      tx_current[port].tag[23:0] = out_tag[port][23:0];
     end else if (!tx_open[port]) begin
       fail($sformatf("%s sent a beat outside a packet", out_name(port)));
       return;
