@@ -152,8 +152,7 @@ module rsq_split_tb;
   function automatic void core_reset_points(input int point, input int action, output string name);
     name = "";
     case (point)
-      `SPLIT_POINT(0, dut.u_core_ctrl.core_reset_seen)
-      `SPLIT_POINT(1, dut.u_core_ctrl.epoch)
+      `SPLIT_POINT(0, dut.u_core_ctrl.u_core_reset_sync.stage)
       default: ;
     endcase
   endfunction
@@ -162,9 +161,7 @@ module rsq_split_tb;
   function automatic void control_reset_points(input int point, input int action, output string name);
     name = "";
     case (point)
-      `SPLIT_POINT(0, dut.u_axi_regs.tick_div)
-      `SPLIT_POINT(1, dut.u_axi_regs.timeout_ticks)
-      `SPLIT_POINT(2, dut.u_axi_regs.queue_limit)
+      `SPLIT_POINT(0, dut.u_axi_regs.u_reset_sync.stage)
       default: ;
     endcase
   endfunction
@@ -174,7 +171,6 @@ module rsq_split_tb;
     name = "";
     case (point)
       `SPLIT_POINT(0, dut.u_ctl_reset.stage)
-      `SPLIT_POINT(1, dut.u_ctl_port_reset.stage)
       default: ;
     endcase
   endfunction
@@ -183,9 +179,7 @@ module rsq_split_tb;
   function automatic void memory_test_end_points(input int point, input int action, output string name);
     name = "";
     case (point)
-      `SPLIT_POINT(0, dut.u_core_ctrl.mbist_seen)
-      `SPLIT_POINT(1, dut.u_core_ctrl.init_start)
-      `SPLIT_POINT(2, dut.u_egress.flush)
+      `SPLIT_POINT(0, dut.u_mbist_sync.stage)
       default: ;
     endcase
   endfunction
