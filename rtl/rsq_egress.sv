@@ -120,15 +120,13 @@ module rsq_egress #(
   logic [10:0]        header_take_cell;
   logic [10:0]        header_candidate;
   logic               header_ok;
-  logic               packet_end;
+  logic [1:0]         packet_end;
   logic               commit_valid;
   logic [7:0]         commit_queue;
   logic [rsq_pkg::GENERATION_W-1:0] commit_generation;
   logic [10:0]        commit_cells;
-  logic               active_valid;
-  logic [10:0]        active_header;
-  logic               pending_valid;
-  logic [10:0]        pending_header;
+  logic [1:0]         pending_valid;
+  logic [1:0][10:0]   pending_header;
   logic               header_request;
   logic               drain_request;
   logic [10:0]        header_cell;
@@ -274,8 +272,8 @@ module rsq_egress #(
     .header_candidate    (header_candidate),
     .header_ok           (header_ok),
     .free_cells          (free_cells),
-    .busy_valid          ({pending_valid, active_valid, busy_valid[1], busy_valid[0]}),
-    .busy_cell           ({pending_header, active_header, busy_cell[1], busy_cell[0]}),
+    .busy_valid          ({pending_valid, busy_valid[1], busy_valid[0]}),
+    .busy_cell           ({pending_header, busy_cell[1], busy_cell[0]}),
     .packet_end          (packet_end),
     .commit_valid        (commit_valid),
     .commit_queue        (commit_queue),
@@ -329,8 +327,6 @@ module rsq_egress #(
     .commit_queue     (commit_queue),
     .commit_generation (commit_generation),
     .commit_cells     (commit_cells),
-    .active_valid     (active_valid),
-    .active_header    (active_header),
     .pending_valid    (pending_valid),
     .pending_header   (pending_header),
     .header_request   (header_request),
@@ -376,8 +372,8 @@ module rsq_egress #(
     .link_read       (link_read),
     .link_read_bank  (link_read_cell[10:8]),
     .forced          (forced),
-    .busy_valid      ({pending_valid, active_valid, busy_valid[1], busy_valid[0]}),
-    .busy_cell       ({pending_header, active_header, busy_cell[1], busy_cell[0]}),
+    .busy_valid      ({pending_valid, busy_valid[1], busy_valid[0]}),
+    .busy_cell       ({pending_header, busy_cell[1], busy_cell[0]}),
     .grant           (grant),
     .room            (room),
     .header_request  (header_request),

@@ -67,7 +67,7 @@ module rsq_egress_key_pipeline #(
 
   input  logic [11:0]         busy_valid,
   input  logic [11:0][10:0]   busy_cell,
-  input  logic                packet_end,
+  input  logic [1:0]          packet_end,
   input  logic                commit_valid,
   input  logic [7:0]          commit_queue,
   input  logic [10:0]         commit_cells,
@@ -301,7 +301,10 @@ module rsq_egress_key_pipeline #(
   logic [9:0]  release_expected;
   logic        reserve_ok;
   logic        release_ok;
-  logic [3:0]  writing;
+  logic [1:0][3:0] writing;
+  logic [1:0][3:0] writing_soon;
+  logic [1:0]  stream_writing;
+  logic [1:0]  stream_queued;
   logic        want_release;
   logic        release_chain;
   logic        give_up;
@@ -709,9 +712,21 @@ module rsq_egress_key_pipeline #(
   // release's whatever the late tests give.
   assign ne_step = set_lane(expected_word, e1_key[11:10], expected_plus_one);
 
-  // buffer reserve: 289 free cells for this packet and for each one being written
+  // Buffer reserve: 289 free cells for this packet, and 289 for each stream
+  // that still writes held packets, or 292 if it has more than one. The newer
+  // ones wait in the stream FIFO behind the first, so only one can be long.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      writing_soon[s]   = writing[s] + {3'd0, e2_valid & e2.held & (e2.dest_stream == s[0])}
+                        + {3'd0, e1_valid & (e1_type == EVENT_ARRIVAL) & (e1_stream == s[0])};
+      stream_writing[s] = writing_soon[s] != 4'd0;
+      stream_queued[s]  = writing_soon[s] > 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    reserve_ok <= {1'b0, free_cells} >= ({9'd0, writing} + {12'd0, e2_valid & e2.held} + {12'd0, e1_valid & (e1_type == EVENT_ARRIVAL)} + 13'd1) * 13'd289;
+    reserve_ok <= {1'b0, free_cells} >= 13'd289 + 13'(stream_writing[0]) * 13'd289 + 13'(stream_writing[1]) * 13'd289
+                                        + 13'(stream_queued[0]) * 13'd3 + 13'(stream_queued[1]) * 13'd3;
   end
 
   // a release only starts while the engine and the merge have room for it
@@ -1017,16 +1032,16 @@ module rsq_egress_key_pipeline #(
   assign timeout_event  = e2_valid & e2.timeout;
   assign overflow_event = e2_valid & e2.overflow;
 
-  // Queues in use, and packets being written: a held packet counts until its
-  // last beat has left the stream FIFO, since the buffer's margin covers what
-  // the writer still holds.
+  // Queues in use, and held packets of each stream still to be written
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       active_queues <= 8'd0;
-      writing       <= 4'd0;
+      writing       <= '0;
     end else begin
       active_queues <= active_queues + {7'd0, e2_valid & e2.queue_opened} - {7'd0, e2_valid & e2.queue_closed};
-      writing       <= writing + {3'd0, e2_valid & e2.held} - {3'd0, packet_end};
+      for (int s = 0; s < 2; s++) begin
+        writing[s] <= writing[s] + {3'd0, e2_valid & e2.held & (e2.dest_stream == s[0])} - {3'd0, packet_end[s]};
+      end
     end
   end
 

@@ -1,8 +1,9 @@
-// Hold buffer: eight banks with their free lists, the writer, the header cells
-// handed to the decision pipeline, and the read ports of the release engine.
-// Release reads win over the writer in a bank. Link writes from the decision
-// pipeline (appends), from the writer (splices) and from the engine (freed runs)
-// enter a bank's queue one per cycle, appends first.
+// Hold buffer: eight banks with their free lists, a writer for each return
+// stream, the header cells handed to the decision pipeline, and the read ports of
+// the release engine. Release reads win over the writers in a bank, and the ae
+// writer wins over the sw writer. Link writes from the decision pipeline
+// (appends), from the writers (splices) and from the engine (freed runs) enter a
+// bank's queue one per cycle, appends first.
 
 module rsq_hold_buffer (
   input  logic                          clk,
@@ -37,15 +38,13 @@ module rsq_hold_buffer (
   output logic [10:0]                   header_candidate,
   output logic                          header_ok,
   output logic [11:0]                   free_cells,
-  output logic                          packet_end,
+  output logic [1:0]                    packet_end,
   output logic                          commit_valid,
   output logic [7:0]                    commit_queue,
   output logic [rsq_pkg::GENERATION_W-1:0] commit_generation,
   output logic [10:0]                   commit_cells,
-  output logic                          active_valid,
-  output logic [10:0]                   active_header,
-  output logic                          pending_valid,
-  output logic [10:0]                   pending_header,
+  output logic [1:0]                    pending_valid,
+  output logic [1:0][10:0]              pending_header,
 
   input  logic                          header_request,
   input  logic                          drain_request,
@@ -88,7 +87,7 @@ module rsq_hold_buffer (
   logic [7:0]        fresh;
   logic [7:0]        roomy;
   logic [7:0]        bank_take;
-  logic [7:0]        writer_take;
+  logic [1:0][7:0]   writer_take;
   logic [7:0][255:0] read_data;
   logic [7:0][20:0]  link_data;
 
@@ -108,21 +107,34 @@ module rsq_hold_buffer (
   logic [7:0][20:0]  bank_link_write_data;
   logic [7:0]        bank_free;
 
-  // writer
-  logic              data_write;
-  logic [2:0]        data_bank;
-  logic [7:0]        data_index;
-  logic [255:0]      data_write_data;
+  logic [7:0][7:0]   bank_data_index;
+  logic [7:0][255:0] bank_data_write_data;
+
+  // writers, index 0 ae_rx and 1 sw_rx
+  logic [1:0]        data_write;
+  logic [1:0][2:0]   data_bank;
+  logic [1:0][7:0]   data_index;
+  logic [1:0][255:0] data_write_data;
+  logic [1:0]        writer_header_write;
+  logic [1:0][10:0]  writer_header_cell;
+  logic [1:0][88:0]  writer_header_data;
+  logic [1:0]        writer_header_done;
   logic              header_write;
   logic [10:0]       header_write_cell;
   logic [88:0]       header_write_data;
-  logic              splice_valid;
-  logic [10:0]       splice_cell;
-  logic [20:0]       splice_data;
-  logic              splice_done;
-  logic [2:0]        writer_bank;
-  logic [2:0]        writer_target;
-  logic [1:0][2:0]   writer_next;
+  logic [1:0]        splice_valid;
+  logic [1:0][10:0]  splice_cell;
+  logic [1:0][20:0]  splice_data;
+  logic [1:0]        splice_done;
+  logic [7:0]        bank_splice_second;
+  logic [1:0][2:0]   writer_bank;
+  logic [1:0][2:0]   writer_target;
+  logic [1:0][1:0][2:0] writer_next;
+  logic [1:0][7:0]   other_banks;
+  logic [1:0][7:0]   taken_elsewhere;
+  logic [1:0][7:0]   commit_queue_each;
+  logic [1:0][rsq_pkg::GENERATION_W-1:0] commit_generation_each;
+  logic [1:0][10:0]  commit_cells_each;
 
   // header cells for the decision pipeline
   logic [1:0]        header_valid;
@@ -134,6 +146,8 @@ module rsq_hold_buffer (
   logic [7:0]        refill_mask;
   logic [7:0]        refill_strict;
   logic [3:0][2:0]   recent_bank;
+  logic [1:0][2:0]   recent_last;
+  logic [1:0]        recent_moved;
   logic [7:0]        recent;
   logic              refill_found;
   logic [2:0]        refill_bank;
@@ -153,8 +167,9 @@ module rsq_hold_buffer (
   logic [11:0]       free_total_q;
   logic [11:0]       free_gained;
   logic [7:0]        link_blocked;
-  logic              writer_refused;
+  logic [1:0]        writer_refused;
   logic              header_refused;
+  logic [7:0]        header_refill_take;
   header_fields_t    header_fields;
 
   // Requests by bank. The walk's read is rebuilt per bank from its request and
@@ -167,24 +182,37 @@ module rsq_hold_buffer (
       bank_walk_read[b]    = walk_request & ~link_blocked[b] & (walk_cell[10:8] == b[2:0]);
       bank_link_read[b]    = link_read & (link_read_cell[10:8] == b[2:0]);
       bank_header_write[b] = header_write & (header_write_cell[10:8] == b[2:0]);
-      bank_data_write[b]   = data_write & (data_bank == b[2:0]);
-      bank_append[b]       = append & (append_cell[10:8] == b[2:0]);
-      bank_splice[b]       = splice_valid & (splice_cell[10:8] == b[2:0]) & ~bank_append[b] & ~bank_link_read[b];
-      bank_link_write[b]   = bank_append[b] | bank_splice[b];
+      bank_data_write[b]   = (data_write[0] & (data_bank[0] == b[2:0])) | (data_write[1] & (data_bank[1] == b[2:0]));
+      if (data_write[0] && data_bank[0] == b[2:0]) begin
+        bank_data_index[b]      = data_index[0];
+        bank_data_write_data[b] = data_write_data[0];
+      end else begin
+        bank_data_index[b]      = data_index[1];
+        bank_data_write_data[b] = data_write_data[1];
+      end
+      bank_append[b]        = append & (append_cell[10:8] == b[2:0]);
+      bank_splice[b]        = splice_valid[0] & (splice_cell[0][10:8] == b[2:0]) & ~bank_append[b] & ~bank_link_read[b];
+      bank_splice_second[b] = splice_valid[1] & (splice_cell[1][10:8] == b[2:0]) & ~bank_append[b] & ~bank_link_read[b]
+                            & ~(splice_valid[0] & (splice_cell[0][10:8] == b[2:0]));
+      bank_link_write[b]    = bank_append[b] | bank_splice[b] | bank_splice_second[b];
       if (bank_append[b]) begin
         bank_link_write_index[b] = append_cell[7:0];
         bank_link_write_data[b]  = append_data;
+      end else if (bank_splice[b]) begin
+        bank_link_write_index[b] = splice_cell[0][7:0];
+        bank_link_write_data[b]  = splice_data[0];
       end else begin
-        bank_link_write_index[b] = splice_cell[7:0];
-        bank_link_write_data[b]  = splice_data;
+        bank_link_write_index[b] = splice_cell[1][7:0];
+        bank_link_write_data[b]  = splice_data[1];
       end
       bank_free[b] = free_valid & (free_bank == b[2:0]) & ~bank_link_write[b] & ~bank_link_read[b];
-      bank_take[b] = writer_take[b] | (header_refill & (header_refill_bank == b[2:0]));
+      header_refill_take[b] = header_refill & (header_refill_bank == b[2:0]);
+      bank_take[b] = writer_take[0][b] | writer_take[1][b] | header_refill_take[b];
       roomy[b]     = ahead_count[b] >= 3'd2;
     end
   end
 
-  assign splice_done = |bank_splice;
+  assign splice_done = {|bank_splice_second, |bank_splice};
   assign free_ready  = |bank_free;
 
   // banks
@@ -206,8 +234,8 @@ module rsq_hold_buffer (
       .header_write_data  (header_write_data),
       .header_write_done  (bank_header_write_done[b]),
       .data_write         (bank_data_write[b]),
-      .data_write_index   (data_index),
-      .data_write_data    (data_write_data),
+      .data_write_index   (bank_data_index[b]),
+      .data_write_data    (bank_data_write_data[b]),
       .data_write_done    (bank_data_write_done[b]),
       .read_data          (read_data[b]),
       .link_read          (bank_link_read[b]),
@@ -235,72 +263,101 @@ module rsq_hold_buffer (
 
   assign init_done = &bank_init_done;
 
-  // The writer's answers, as the banks give them, with the engine's walk
+  // The writers' answers, as the banks give them, with the engine's walk
   // read entering last. A header read that the walk holds back leaves the
-  // bank to the walk, so the writer is refused either way.
-  assign writer_refused = (header_request & (header_cell[10:8] == data_bank))
-                        | (header_write & (header_write_cell[10:8] == data_bank))
-                        | (walk_request & ~link_blocked[data_bank] & (walk_cell[10:8] == data_bank));
+  // bank to the walk, so a writer is refused either way. The sw writer also
+  // yields a bank to the ae writer's data and a header write to its header.
+  assign header_write      = writer_header_write[0] | writer_header_write[1];
+  assign header_write_cell = writer_header_write[0] ? writer_header_cell[0] : writer_header_cell[1];
+  assign header_write_data = writer_header_write[0] ? writer_header_data[0] : writer_header_data[1];
+
+  always_comb begin
+    for (int w = 0; w < 2; w++)
+      writer_refused[w] = (header_request & (header_cell[10:8] == data_bank[w]))
+                        | (header_write & (header_write_cell[10:8] == data_bank[w]))
+                        | (walk_request & ~link_blocked[data_bank[w]] & (walk_cell[10:8] == data_bank[w]));
+    writer_refused[1] = writer_refused[1] | (data_write[0] & (data_bank[0] == data_bank[1]));
+  end
+
   assign header_refused = (header_request & (header_cell[10:8] == header_write_cell[10:8]))
                         | (walk_request & ~link_blocked[header_write_cell[10:8]] & (walk_cell[10:8] == header_write_cell[10:8]));
+  assign writer_header_done[0] = writer_header_write[0] & ~header_refused;
+  assign writer_header_done[1] = writer_header_write[1] & ~writer_header_write[0] & ~header_refused;
 
-  // writer
-  rsq_hold_writer u_writer (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .flush             (flush | ~init_done),
-    .head_valid        (head_valid),
-    .head_data         (head_data),
-    .head_sop          (head_sop),
-    .head_eop          (head_eop),
-    .head_empty        (head_empty),
-    .head_tag          (head_tag),
-    .dest_valid        (dest_valid),
-    .dest_hold         (dest_hold),
-    .dest_header       (dest_header),
-    .dest_bank         (dest_bank),
-    .dest_queue        (dest_queue),
-    .dest_generation   (dest_generation),
-    .pop               (pop),
-    .can_take          (can_take),
-    .fresh             (fresh),
-    .roomy             (roomy),
-    .free_head         (free_head),
-    .header_bank_valid (header_valid),
-    .header_bank       ({header_cell_q[1][10:8], header_cell_q[0][10:8]}),
-    .engine_bank_valid (engine_bank_valid),
-    .engine_bank       (engine_bank),
-    .data_write        (data_write),
-    .data_bank         (data_bank),
-    .data_index        (data_index),
-    .data_write_data   (data_write_data),
-    .data_write_done   (data_write & ~writer_refused),
-    .take              (writer_take),
-    .header_write      (header_write),
-    .header_write_cell (header_write_cell),
-    .header_write_data (header_write_data),
-    .header_write_done (header_write & ~header_refused),
-    .splice_valid      (splice_valid),
-    .splice_cell       (splice_cell),
-    .splice_data       (splice_data),
-    .splice_done       (splice_done),
-    .active_valid      (active_valid),
-    .active_header     (active_header),
-    .pending_valid     (pending_valid),
-    .pending_header    (pending_header),
-    .bank              (writer_bank),
-    .target            (writer_target),
-    .next_banks        (writer_next),
-    .packet_end        (packet_end),
-    .commit_valid      (commit_valid),
-    .commit_queue      (commit_queue),
-    .commit_generation (commit_generation),
-    .commit_cells      (commit_cells)
-  );
+  // Each writer keeps clear of the other's run and waiting header, and learns
+  // of every cell taken from a bank by someone else.
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      other_banks[w] = 8'd1 << writer_bank[1 - w];
+      if (pending_valid[1 - w])
+        other_banks[w] = other_banks[w] | (8'd1 << pending_header[1 - w][10:8]);
+      taken_elsewhere[w] = writer_take[1 - w] | header_refill_take;
+    end
+  end
+
+  for (genvar w = 0; w < 2; w++) begin : g_writer
+    rsq_hold_writer u_writer (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .scan_en           (scan_en),
+      .flush             (flush | ~init_done),
+      .head_valid        (head_valid[w]),
+      .head_data         (head_data[w]),
+      .head_sop          (head_sop[w]),
+      .head_eop          (head_eop[w]),
+      .head_empty        (head_empty[w]),
+      .head_tag          (head_tag[w]),
+      .dest_valid        (dest_valid[w]),
+      .dest_hold         (dest_hold[w]),
+      .dest_header       (dest_header[w]),
+      .dest_bank         (dest_bank[w]),
+      .dest_queue        (dest_queue[w]),
+      .dest_generation   (dest_generation[w]),
+      .pop               (pop[w]),
+      .can_take          (can_take),
+      .fresh             (fresh),
+      .roomy             (roomy),
+      .free_head         (free_head),
+      .taken_elsewhere   (taken_elsewhere[w]),
+      .other_banks       (other_banks[w]),
+      .header_bank_valid (header_valid),
+      .header_bank       ({header_cell_q[1][10:8], header_cell_q[0][10:8]}),
+      .engine_bank_valid (engine_bank_valid),
+      .engine_bank       (engine_bank),
+      .data_write        (data_write[w]),
+      .data_bank         (data_bank[w]),
+      .data_index        (data_index[w]),
+      .data_write_data   (data_write_data[w]),
+      .data_write_done   (data_write[w] & ~writer_refused[w]),
+      .take              (writer_take[w]),
+      .header_write      (writer_header_write[w]),
+      .header_write_cell (writer_header_cell[w]),
+      .header_write_data (writer_header_data[w]),
+      .header_write_done (writer_header_done[w]),
+      .splice_valid      (splice_valid[w]),
+      .splice_cell       (splice_cell[w]),
+      .splice_data       (splice_data[w]),
+      .splice_done       (splice_done[w]),
+      .pending_valid     (pending_valid[w]),
+      .pending_header    (pending_header[w]),
+      .bank              (writer_bank[w]),
+      .target            (writer_target[w]),
+      .next_banks        (writer_next[w]),
+      .packet_end        (packet_end[w]),
+      .commit_queue      (commit_queue_each[w]),
+      .commit_generation (commit_generation_each[w]),
+      .commit_cells      (commit_cells_each[w])
+    );
+  end
+
+  // one header write per cycle, so one report
+  assign commit_valid      = |writer_header_done;
+  assign commit_queue      = writer_header_write[0] ? commit_queue_each[0] : commit_queue_each[1];
+  assign commit_generation = writer_header_write[0] ? commit_generation_each[0] : commit_generation_each[1];
+  assign commit_cells      = writer_header_write[0] ? commit_cells_each[0] : commit_cells_each[1];
 
   // Header cells are taken out of the free lists ahead of time into two
-  // registers, never from the bank the writer aims at in the same cycle, so a
+  // registers, never from a bank that a writer aims at in the same cycle, so a
   // run that continues in its bank keeps its links. The pipeline records one
   // in E1 and consumes it in E2; the other is offered while the first is being
   // consumed.
@@ -319,10 +376,10 @@ module rsq_hold_buffer (
     header_candidate = header_cell_q[header_offer];
   end
 
-  // The writer's target is its bank or one of its two next banks, and it comes
-  // late. Those three are left out first, so the target matters only when no
-  // other bank can give a cell; the choice for each of them is made apart,
-  // and the target picks one.
+  // A writer's target is its bank or one of its two next banks, and it comes
+  // late. Those six are left out first, so the targets matter only when no
+  // other bank can give a cell. Then a bank outside the writers' runs is
+  // taken, or else any bank, and the targets only veto the choice.
   function automatic logic [3:0] pick_after(input logic [7:0] mask, input logic [2:0] after);
     logic [15:0] doubled;
     logic [7:0]  rotated;
@@ -339,28 +396,30 @@ module rsq_hold_buffer (
 
   always_comb begin
     logic [3:0] primary;
-    logic [3:0] except_bank;
-    logic [3:0] except_first;
-    logic [3:0] except_second;
+    logic [3:0] outside;
+    logic [3:0] anywhere;
+    logic       outside_ok;
+    logic       anywhere_ok;
     for (int b = 0; b < 8; b++)
       refill_ok[b] = can_take[b] & roomy[b];
     refill_mask = refill_ok;
-    refill_mask[writer_bank] = 1'b0;
-    refill_mask[writer_next[0]] = 1'b0;
-    refill_mask[writer_next[1]] = 1'b0;
+    for (int w = 0; w < 2; w++) begin
+      refill_mask[writer_bank[w]] = 1'b0;
+      refill_mask[writer_next[w][0]] = 1'b0;
+      refill_mask[writer_next[w][1]] = 1'b0;
+    end
     refill_strict = refill_mask & ~recent;
     primary       = pick_after((refill_strict != 8'd0) ? refill_strict : refill_mask, refill_last);
-    except_bank   = pick_after(refill_ok & ~(8'd1 << writer_bank), refill_last);
-    except_first  = pick_after(refill_ok & ~(8'd1 << writer_next[0]), refill_last);
-    except_second = pick_after(refill_ok & ~(8'd1 << writer_next[1]), refill_last);
+    outside       = pick_after(refill_ok & ~(8'd1 << writer_bank[0]) & ~(8'd1 << writer_bank[1]), refill_last);
+    anywhere      = pick_after(refill_ok, refill_last);
+    outside_ok    = outside[3] & (outside[2:0] != writer_target[0]) & (outside[2:0] != writer_target[1]);
+    anywhere_ok   = anywhere[3] & (anywhere[2:0] != writer_target[0]) & (anywhere[2:0] != writer_target[1]);
     if (refill_mask != 8'd0)
       {refill_found, refill_bank} = primary;
-    else if (writer_target == writer_bank)
-      {refill_found, refill_bank} = except_bank;
-    else if (writer_target == writer_next[0])
-      {refill_found, refill_bank} = except_first;
+    else if (outside_ok)
+      {refill_found, refill_bank} = outside;
     else
-      {refill_found, refill_bank} = except_second;
+      {refill_found, refill_bank} = {anywhere_ok, anywhere[2:0]};
     refill_slot = header_free[0];
     refill      = refill_found & ~header_free[refill_slot];
   end
@@ -386,12 +445,23 @@ module rsq_hold_buffer (
       header_cell_q[refill_slot] <= {refill_bank, free_head[refill_bank]};
   end
 
-  // banks of the writer's last four data runs, the newest being its current bank
+  // banks of the writers' last four data runs
+  assign recent_moved[0] = writer_bank[0] != recent_last[0];
+  assign recent_moved[1] = writer_bank[1] != recent_last[1];
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       recent_bank <= '0;
-    else if (writer_bank != recent_bank[0])
-      recent_bank <= {recent_bank[2:0], writer_bank};
+      recent_last <= '0;
+    end else begin
+      recent_last <= writer_bank;
+      if (recent_moved == 2'b11)
+        recent_bank <= {recent_bank[1:0], writer_bank[1], writer_bank[0]};
+      else if (recent_moved[0])
+        recent_bank <= {recent_bank[2:0], writer_bank[0]};
+      else if (recent_moved[1])
+        recent_bank <= {recent_bank[2:0], writer_bank[1]};
+    end
   end
 
   always_comb begin
@@ -407,14 +477,14 @@ module rsq_hold_buffer (
   // freed, so a running total follows their sum without adding eight counts
   // across the die. It is registered once more and the header cells added, so
   // FREE_CELLS is the banks' sum two cycles late, and it counts the cells
-  // waiting in the header registers as free. The writer's take comes last.
+  // waiting in the header registers as free. The writers' takes come last.
   assign free_gained = free_total + (free_ready ? {3'd0, free_length} : 12'd0) - {11'd0, header_refill};
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush || init_start)
       free_total <= 12'd2048;
     else
-      free_total <= free_gained - {11'd0, |writer_take};
+      free_total <= free_gained - {11'd0, |writer_take[0]} - {11'd0, |writer_take[1]};
   end
 
   always_ff @(posedge clk) begin

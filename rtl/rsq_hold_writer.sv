@@ -1,10 +1,10 @@
-// Hold-buffer writer: takes held packets from the heads of the two return streams,
-// one packet at a time, and writes one beat per cycle into read-ahead free cells.
-// A packet's data cells are a run from one bank's free list, so their links are
-// already in place. When a release read takes the bank, or the bank runs short,
-// the writer moves to another bank and queues one splice link for the run. The
-// header cell is written from registers after the last beat, once the splice is
-// queued, and only then is the packet complete.
+// Hold-buffer writer of one return stream: takes the held packets at the head of
+// its stream FIFO and writes one beat per cycle into read-ahead free cells. A
+// packet's data cells are a run from one bank's free list, so their links are
+// already in place. When a release read or the other writer takes the bank, or
+// the bank runs short, the writer moves to another bank and queues one splice
+// link for the run. The header cell is written from registers after the last
+// beat, once the splice is queued, and only then is the packet complete.
 
 module rsq_hold_writer (
   input  logic                clk,
@@ -12,24 +12,26 @@ module rsq_hold_writer (
   input  logic                scan_en,
   input  logic                flush,
 
-  input  logic [1:0]          head_valid,
-  input  logic [1:0][255:0]   head_data,
-  input  logic [1:0]          head_sop,
-  input  logic [1:0]          head_eop,
-  input  logic [1:0][4:0]     head_empty,
-  input  logic [1:0][63:0]    head_tag,
-  input  logic [1:0]          dest_valid,
-  input  logic [1:0]          dest_hold,
-  input  logic [1:0][10:0]    dest_header,
-  input  logic [1:0][2:0]     dest_bank,
-  input  logic [1:0][7:0]     dest_queue,
-  input  logic [1:0][rsq_pkg::GENERATION_W-1:0] dest_generation,
-  output logic [1:0]          pop,
+  input  logic                head_valid,
+  input  logic [255:0]        head_data,
+  input  logic                head_sop,
+  input  logic                head_eop,
+  input  logic [4:0]          head_empty,
+  input  logic [63:0]         head_tag,
+  input  logic                dest_valid,
+  input  logic                dest_hold,
+  input  logic [10:0]         dest_header,
+  input  logic [2:0]          dest_bank,
+  input  logic [7:0]          dest_queue,
+  input  logic [rsq_pkg::GENERATION_W-1:0] dest_generation,
+  output logic                pop,
 
   input  logic [7:0]          can_take,
   input  logic [7:0]          fresh,
   input  logic [7:0]          roomy,
   input  logic [7:0][7:0]     free_head,
+  input  logic [7:0]          taken_elsewhere,
+  input  logic [7:0]          other_banks,
   input  logic [1:0]          header_bank_valid,
   input  logic [1:0][2:0]     header_bank,
   input  logic                engine_bank_valid,
@@ -52,8 +54,6 @@ module rsq_hold_writer (
   output logic [20:0]         splice_data,
   input  logic                splice_done,
 
-  output logic                active_valid,
-  output logic [10:0]         active_header,
   output logic                pending_valid,
   output logic [10:0]         pending_header,
   output logic [2:0]          bank,
@@ -61,7 +61,6 @@ module rsq_hold_writer (
   output logic [1:0][2:0]     next_banks,
 
   output logic                packet_end,
-  output logic                commit_valid,
   output logic [7:0]          commit_queue,
   output logic [rsq_pkg::GENERATION_W-1:0] commit_generation,
   output logic [10:0]         commit_cells
@@ -69,8 +68,6 @@ module rsq_hold_writer (
 
   // packet in progress
   logic        active;
-  logic        stream;
-  logic        last_stream;
   logic [10:0] header;
   logic [7:0]  queue;
   logic [rsq_pkg::GENERATION_W-1:0] generation;
@@ -79,6 +76,7 @@ module rsq_hold_writer (
   logic [8:0]  beats;
   logic [63:0] tag;
   logic        failed;
+  logic        intruded;
 
   // header waiting to be written
   logic        pending;
@@ -89,14 +87,13 @@ module rsq_hold_writer (
   logic [88:0] pending_word;
 
   // choices of this cycle
-  logic [1:0]  first_ready;
-  logic        sel;
+  logic        first_ready;
   logic        beat_ok;
   logic [10:0] job_header;
   logic        switching;
+  logic        broken;
   logic [7:0]  exclude;
   logic [7:0]  eligible;
-  logic [1:0][7:0] spare_choice;
   logic        pick_found;
   logic [2:0]  pick_bank;
   logic        other_found;
@@ -141,38 +138,28 @@ module rsq_hold_writer (
     return {|(one_hot & 8'hF0), |(one_hot & 8'hCC), |(one_hot & 8'hAA)};
   endfunction
 
-  // job choice, taking the streams in turn at packet boundaries
-  assign first_ready[0] = head_valid[0] & head_sop[0] & dest_valid[0] & dest_hold[0];
-  assign first_ready[1] = head_valid[1] & head_sop[1] & dest_valid[1] & dest_hold[1];
-
-  always_comb begin
-    if (active)
-      sel = stream;
-    else if (first_ready[~last_stream])
-      sel = ~last_stream;
-    else
-      sel = last_stream;
-  end
-
-  assign beat_ok    = active ? head_valid[stream] : first_ready[sel];
-  assign job_header = active ? header : dest_header[sel];
+  // next job
+  assign first_ready = head_valid & head_sop & dest_valid & dest_hold;
+  assign beat_ok     = active ? head_valid : first_ready;
+  assign job_header  = active ? header : dest_header;
 
   // bank choice: a new packet, a refused write or an empty bank moves the run
   assign switching = ~active | failed | ~can_take[bank];
 
+  // The run's last link no longer leads to the bank's next free cell once the
+  // list restarted or someone else took a cell there, so carrying on needs a
+  // splice as well.
+  assign broken = fresh[bank] | intruded;
+
   // Two banks for the next move are chosen a cycle ahead, preferably clear of
   // this packet's header, a header still to be written, the engine's last bank,
-  // the current bank and the header cells waiting for the next packets, which
-  // keeps a released packet's data away from its successor's header. The
-  // second stands in when the first holds the new packet's header or has run
-  // dry.
-  //
-  // The choice waits on the stream FIFO heads, through the packet's header and
-  // the target, so it is made for each stream's head and the stream that the
-  // writer serves picks one. The second bank is found after each possible
-  // first one at once, since those searches start from a fixed bank.
+  // the current bank, the other writer's banks and the header cells waiting for
+  // the next packets, which keeps a released packet's data away from its
+  // successor's header. The second stands in when the first holds the new
+  // packet's header or has run dry. The second bank is found after each
+  // possible first one at once, since those searches start from a fixed bank.
   always_comb begin
-    exclude = '0;
+    exclude = other_banks;
     exclude[bank] = 1'b1;
     if (pending)
       exclude[pending_cell[10:8]] = 1'b1;
@@ -187,35 +174,32 @@ module rsq_hold_writer (
   assign eligible = can_take & roomy;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      logic [2:0] own_bank;
-      logic [2:0] aim;
-      logic [7:0] avoid;
-      logic [7:0] preferred;
-      logic [7:0] rest;
-      logic [7:0] choice;
-      logic [7:0] other;
-      own_bank = active ? header[10:8] : dest_bank[s];
-      if (!switching)
-        aim = bank;
-      else if (spare_valid[0] && can_take[spare_bank[0]] && !(spare_bank[0] == own_bank && spare_valid[1] && can_take[spare_bank[1]]))
-        aim = spare_bank[0];
-      else
-        aim = spare_bank[1];
-      avoid = exclude;
-      avoid[own_bank] = 1'b1;
-      avoid[aim] = 1'b1;
-      preferred = eligible & ~avoid;
-      choice = (preferred != 8'd0) ? first_after(preferred, bank) : first_after(eligible, bank);
-      rest = eligible & ~(8'd1 << aim);
-      other = '0;
-      for (int c = 0; c < 8; c++) begin
-        if (choice[c])
-          other = other | first_after(rest & ~(8'd1 << c), 3'(c));
-      end
-      spare_choice[s] = {|other, bank_of(other), |choice, bank_of(choice)};
+    logic [2:0] own_bank;
+    logic [2:0] aim;
+    logic [7:0] avoid;
+    logic [7:0] preferred;
+    logic [7:0] rest;
+    logic [7:0] choice;
+    logic [7:0] other;
+    own_bank = active ? header[10:8] : dest_bank;
+    if (!switching)
+      aim = bank;
+    else if (spare_valid[0] && can_take[spare_bank[0]] && !(spare_bank[0] == own_bank && spare_valid[1] && can_take[spare_bank[1]]))
+      aim = spare_bank[0];
+    else
+      aim = spare_bank[1];
+    avoid = exclude;
+    avoid[own_bank] = 1'b1;
+    avoid[aim] = 1'b1;
+    preferred = eligible & ~avoid;
+    choice = (preferred != 8'd0) ? first_after(preferred, bank) : first_after(eligible, bank);
+    rest = eligible & ~(8'd1 << aim);
+    other = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (choice[c])
+        other = other | first_after(rest & ~(8'd1 << c), 3'(c));
     end
-    {other_found, other_bank, pick_found, pick_bank} = spare_choice[sel];
+    {other_found, other_bank, pick_found, pick_bank} = {|other, bank_of(other), |choice, bank_of(choice)};
   end
 
   always_ff @(posedge clk) begin
@@ -245,47 +229,47 @@ module rsq_hold_writer (
   assign next_banks = spare_bank;
 
   // one write attempt per cycle; a release read in the bank refuses it
-  assign attempt = beat_ok & target_ok & ~(head_eop[sel] & pending) & ~(active & (switching | fresh[bank]) & splice_valid);
+  assign attempt = beat_ok & target_ok & ~(head_eop & pending) & ~(active & (switching | broken) & splice_valid);
   assign done    = attempt & data_write_done;
   assign start   = done & ~active;
 
   assign data_write      = attempt;
   assign data_bank       = target;
   assign data_index      = write_cell;
-  assign data_write_data = head_data[sel];
+  assign data_write_data = head_data;
 
   always_comb begin
     take = '0;
     take[target] = done;
-    pop = '0;
-    pop[sel] = done;
   end
+
+  assign pop = done;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       active       <= 1'b0;
-      stream       <= 1'b0;
-      last_stream  <= 1'b0;
       failed       <= 1'b0;
+      intruded     <= 1'b0;
       bank         <= 3'd0;
       splice_valid <= 1'b0;
       pending      <= 1'b0;
     end else begin
       failed <= attempt & ~data_write_done;
 
+      if (done)
+        intruded <= 1'b0;
+      else if (taken_elsewhere[bank])
+        intruded <= 1'b1;
+
       if (done) begin
         bank <= target;
-        if (head_eop[sel])
+        if (head_eop)
           active <= 1'b0;
         else if (start)
           active <= 1'b1;
-        if (start)
-          last_stream <= sel;
       end
-      if (!active)
-        stream <= sel;
 
-      if (done && active && (target != bank || fresh[bank]))
+      if (done && active && (target != bank || broken))
         splice_valid <= 1'b1;
       else if (splice_done)
         splice_valid <= 1'b0;
@@ -302,9 +286,9 @@ module rsq_hold_writer (
   // while no splice waits, which is the only time one can be set.
   always_ff @(posedge clk) begin
     if (!active) begin
-      header <= dest_header[sel];
-      queue  <= dest_queue[sel];
-      generation <= dest_generation[sel];
+      header <= dest_header;
+      queue  <= dest_queue;
+      generation <= dest_generation;
       first  <= {target, write_cell};
       beats  <= 9'd1;
     end else if (done) begin
@@ -320,7 +304,7 @@ module rsq_hold_writer (
 
   // Tag of the packet in progress, loaded while its first beat waits at the
   // stream head, so the gate enable does not wait for the bank's answer.
-  assign tag_load = ~active & first_ready[sel];
+  assign tag_load = ~active & first_ready;
 
   rsq_clock_gate u_tag_gate (
     .clk         (clk),
@@ -330,13 +314,13 @@ module rsq_hold_writer (
   );
 
   always_ff @(posedge tag_clk) begin
-    tag <= head_tag[sel];
+    tag <= head_tag;
   end
 
   // Header of the finished packet. Its register follows the current beat while
   // it is free and holds once the last beat is written.
-  assign pending_load = done & head_eop[sel];
-  assign word_tag     = active ? tag : head_tag[sel];
+  assign pending_load = done & head_eop;
+  assign word_tag     = active ? tag : head_tag;
   assign word_first   = active ? first : {target, write_cell};
   assign word_beats   = active ? beats + 9'd1 : 9'd1;
 
@@ -349,10 +333,10 @@ module rsq_hold_writer (
 
   always_ff @(posedge pending_clk) begin
     pending_cell  <= job_header;
-    pending_queue <= active ? queue : dest_queue[sel];
-    pending_generation <= active ? generation : dest_generation[sel];
+    pending_queue <= active ? queue : dest_queue;
+    pending_generation <= active ? generation : dest_generation;
     pending_beats <= word_beats;
-    pending_word  <= {word_first, word_beats, head_empty[sel], word_tag};
+    pending_word  <= {word_first, word_beats, head_empty, word_tag};
   end
 
   // The header goes out only after the run's splice is queued, so a release that
@@ -361,14 +345,11 @@ module rsq_hold_writer (
   assign header_write_cell = pending_cell;
   assign header_write_data = pending_word;
 
-  assign packet_end   = pending_load;
-  assign commit_valid = header_write_done;
-  assign commit_queue = pending_queue;
+  assign packet_end        = pending_load;
+  assign commit_queue      = pending_queue;
   assign commit_generation = pending_generation;
-  assign commit_cells = {2'd0, pending_beats} + 11'd1;
+  assign commit_cells      = {2'd0, pending_beats} + 11'd1;
 
-  assign active_valid   = active;
-  assign active_header  = header;
   assign pending_valid  = pending;
   assign pending_header = pending_cell;
 
