@@ -16,8 +16,9 @@ module                          job
                                 destination of each packet in it
 ``rsq_egress_key_pipeline``     E0, EL, E1 and E2, with ``rsq_next_expected`` and
                                 ``rsq_hold_queue_table`` inside
-``rsq_hold_buffer``             eight ``rsq_hold_bank`` units, ``rsq_hold_writer``,
-                                the header cells and the read ports
+``rsq_hold_buffer``             eight ``rsq_hold_bank`` units, two
+                                ``rsq_hold_writer``, the header cells and the read
+                                ports
 ``rsq_release_engine``          job FIFO, header stage, walk and freed runs
 ``rsq_egress_merge``            ticket FIFO and the ``tm`` output stage
 ==============================  =====================================================
@@ -140,15 +141,16 @@ generation          5     kept beside the entry, see below
 
 That is 131 bits an entry. The cell count grows by the packet's cells when its
 header is written and shrinks when the engine gives a released packet's cells
-back, through one adder for each. A give-up clears it. The writer's report of a
-finished packet is registered before it reaches the adder, because it waits on
+back, through one adder for each. A give-up clears it. The two writers share one
+header write per cycle, so one adder serves both. A writer's report of a finished
+packet is registered before it reaches the adder, because it waits on
 the release walk's claim of the bank, which comes late from a link macro. The
 count therefore sees a packet from the second cycle after its header is written,
 which is the only place where it differs from the cells a queue holds.
 
 The generation steps when E2 gives the queue up or frees it. E2 reads it, from a
 copy of its index register, for the entry it writes and stamps it on the held
-packet's destination and on the release job. The writer and the engine return
+packet's destination and on the release job. The writers and the engine return
 it with their reports, and the adders take a report only while its generation
 is still the entry's. A packet that finishes after its queue gave up or closed
 therefore leaves the next owner's count alone.
@@ -162,7 +164,7 @@ per cycle, from a one-hot position so that the entry comes out of an AND-OR
 tree, and offers a timeout when ``now - stamp`` has reached ``TIMEOUT_TICKS``,
 or a resume for an entry that waits. It stays on a due entry while its offer has
 not been taken, so a burst of timeouts is worked off in order rather than a round
-apart. When E2 defers a release, or the writer finishes a packet of a waiting
+apart. When E2 defers a release, or a writer finishes a packet of a waiting
 queue, the scanner jumps to that entry. E1 drops a timeout whose stamp, releasing
 or resume bit no longer match.
 
@@ -227,12 +229,18 @@ Each bank's free list is a FIFO threaded through its links. Up to four cells at
 its head are read ahead into flops, one per cycle, by reading the link of the
 previous one. Whether the read-ahead gets the link port is known only once the
 walk has decided, so the bank prepares the list count for both outcomes and the
-read picks one. A freed run is spliced at the tail with one link write. When the
+read picks one. A freed run is spliced at the tail with one link write. When a
 writer has taken a bank's last cell, the tail is gone. A run freed into that bank
-then starts the list afresh without a link write, and the bank tells the writer,
-which splices from its last cell if it carries on there. Header cells never take
-a bank's last read-ahead cell. Every free cell is within the writer's reach, so
+then starts the list afresh without a link write, and the bank tells the writers,
+and one that carries on there splices from its last cell. Header cells never take
+a bank's last read-ahead cell. Every free cell is within each writer's reach, so
 E1 applies the reserve rule of the interface contract as it stands.
+
+E1 takes the reserve from a registered compare of ``FREE_CELLS`` with the
+reserves of the two streams. A stream's count of held packets being written rises
+with E2's hold and falls with its writer's last beat. The compare is made a cycle
+ahead, so it also counts the held packet in E2 and the arrival in E1 on their
+streams, which the counts do not show yet.
 
 Link writes wait in a four-entry queue per bank, which forwards to every read of
 the bank's link macro. A write to a waiting cell replaces its data. Once three
@@ -240,7 +248,7 @@ writes wait, the queue drains ahead of the engine's reads. The walk's cell is
 looked up in the queue apart from the other cells a read may name, and the
 walk's late read only picks the result.
 
-``FREE_CELLS`` comes from a running total that the cells taken by the writer and
+``FREE_CELLS`` comes from a running total that the cells taken by the writers and
 the header registers lower and the freed runs raise, so it follows the sum of
 the banks' counts without an adder across the die. It is registered once more
 before the waiting header cells are added, so it lags the banks' counts by two
@@ -249,55 +257,74 @@ cycles, as the registered sum of the eight counts did before.
 ============================  ==========================================================
 port                          order of priority
 ============================  ==========================================================
-data macros                   engine walk read, engine header read, header write, data
-                              write
+data macros                   engine walk read, engine header read, header write, ae
+                              writer's data write, sw writer's data write
+header write                  ae writer, sw writer
+link queue entry              append, ae writer's splice, sw writer's splice, freed run
 link macro                    E2's link read, a full queue, engine walk or give-up
                               header read, read-ahead, queued write
 ============================  ==========================================================
 
-Writer
-~~~~~~
+Writers
+~~~~~~~
 
-The writer takes whole held packets from the heads of the two stream FIFOs, in
-turn, and writes one beat per cycle into the read-ahead cell of its bank. The
-cells of a run come in free-list order, so their links are already in place. Two
-banks for the next move are chosen a cycle ahead, away from the engine's last
-bank and the waiting header cells. A release read in the bank refuses the write.
-The writer then moves to a spare bank and queues one splice link for the run.
-After the last beat, the header is written from registers once the splice has
-entered its queue, which is when the packet counts as written.
+Each return stream has a writer, which takes the held packets at the head of its
+stream FIFO and writes one beat per cycle into the read-ahead cell of its bank.
+The cells of a run come in free-list order, so their links are already in place.
+Two banks for the next move are chosen a cycle ahead, away from the engine's last
+bank, the waiting header cells, and the other writer's bank and waiting header. A
+release read in the bank refuses the write, and so does a header write or, for the
+``sw_rx`` writer, a data write of the ``ae_rx`` writer. The writer then moves to a
+spare bank and queues one splice link for the run. After the last beat, the header
+is written from registers once the splice has entered its queue, which is when the
+packet counts as written. Both writers share one header write, the ``ae_rx``
+writer first. A writer has a header ready at most every other cycle, because its
+next last beat waits while its header waits, so the ``ae_rx`` writer never keeps
+the other's header back for more than a cycle. That wait is also why one-beat
+held packets of one stream go at one every other cycle.
+
+The two writers choose their banks apart, from registers, so both can aim at the
+same bank. The refusal sorts that out, and the bank's read-ahead never gives a
+cell twice. What a writer must notice is a cell taken from its bank by the other
+writer or a header refill between two of its beats, since its last cell's link
+then names that cell. The writer keeps a flag for this and splices when it
+carries on in that bank, just as after a restarted list.
 
 Whether a write goes in is known late, because a release read can take the
 bank in the same cycle. The packet's fields therefore load in every idle cycle,
 and the splice registers while no splice waits, so the bank's answer reaches
 only the writer's counters and flags. The two next banks depend on the stream
-FIFO heads through the packet's header bank and the target bank, so they are
-worked out for the head of each stream and the stream being served picks one.
-Each stream FIFO keeps the header bank of its head packet in a register for
-this. Each search for the next bank starts from a registered bank and is a
-fixed priority encoder that the starting bank selects, and the second bank is
-searched after every possible first one at the same time.
+FIFO head through the packet's header bank and the target bank. Each stream FIFO
+keeps the header bank of its head packet in a register for this. Each search for
+the next bank starts from a registered bank and is a fixed priority encoder that
+the starting bank selects, and the second bank is searched after every possible
+first one at the same time.
+
+Each bank takes its write data from one writer or the other, by that writer's
+target. This 256-bit multiplexer in front of every bank is most of the area the
+second writer costs.
 
 Header cells
 ~~~~~~~~~~~~
 
-Two header cells are taken out of the free lists ahead of time, never from the
-bank the writer aims at in that cycle. E1 records one and E2 consumes it, while
+Two header cells are taken out of the free lists ahead of time, never from a
+bank that a writer aims at in that cycle. E1 records one and E2 consumes it, while
 the other is offered to the next event. They still count in ``FREE_CELLS``.
-The writer's target comes late, but it is always the writer's bank or one of its
-two next banks, and those three are left out of the choice anyway unless no
-other bank can give a cell. The choice without each of the three is made at
-once, and the target picks one.
+A writer's target comes late, but it is always the writer's bank or one of its
+two next banks, and those six are left out of the choice anyway unless no other
+bank can give a cell. Only then is a bank chosen without them, outside the
+writers' banks if possible, and the targets can only veto that choice for the
+cycle.
 
 Where the header cell lies matters for a release. E2 reads a released header's
 link in the cycle it pushes the job, and that read goes first on the bank's link
 port. Releases of a long chain run up to five packets ahead of the walk, so the
 read meets the walk whenever the header shares a bank with one of the few data
 runs written just before it. The walk then loses a cycle, and ``tm`` a beat. To
-avoid this, the hold buffer keeps the banks of the writer's last four data runs.
-A header cell is taken from a bank outside them and outside the writer's next
+avoid this, the hold buffer keeps the banks of the writers' last four data runs.
+A header cell is taken from a bank outside them and outside the writers' next
 banks when one can take it, and of the two cells waiting, E1 is offered the one
-outside them. The writer already keeps new runs away from the banks of the
+outside them. The writers already keep new runs away from the banks of the
 waiting header cells, so a header and the runs written close to it end up in
 different banks.
 
@@ -338,7 +365,7 @@ give-up's chain while a give-up is active and the job at the head otherwise.
 Each bank forms its own walk read from the request, its own link-port conflict
 and the walk cell's bank. A header read that the walk holds back in its bank
 leaves that bank to the walk, which the bank's priorities give anyway, so the
-banks take the header request as it is. The writer's answer is formed the same
+banks take the header request as it is. The writers' answers are formed the same
 way, and the walk's late cell enters only the last gates. The read results come
 back through multiplexers selected by one-hot registers of the bank, one each
 for the walk, the header stage and E2's link read.
@@ -408,8 +435,14 @@ A first beat enters its stream FIFO when E0 picks it, and the merge can take it
 four cycles later, when E2 has pushed its destination. With one beat pushed and
 one popped each cycle the FIFO then holds four beats at the start of a cycle, so
 it needs a fifth place to take a beat in every cycle. The FIFOs read through
-one-hot pointers, because their heads feed the writer's and the merge's choices
+one-hot pointers, because their heads feed the writers' and the merge's choices
 at the start of a long cycle.
+
+A held packet ahead of an in-order one in the same FIFO has its destination a
+cycle or more earlier, and its writer pops it at one beat per cycle. A one-beat
+held packet decided just before is popped in the in-order packet's E2 cycle, so the
+fast path keeps its 6 cycles, and each further beat ahead adds one. Held packets
+in the other stream's FIFO have their own writer and cost nothing.
 
 
 Hazards
@@ -428,15 +461,19 @@ next chain head unknown after a release             E2 reads the head's link, th
 give-up in the cycle after a release                the drain's pending chain is written with the continuation's
                                                     link as E2 pushes the job
 release reaches a packet still being written        the release is deferred with expected on the packet, and the
-                                                    writer's completion sends the scanner to the queue
+                                                    writer's report sends the scanner to the queue
 drain reaches a packet still being written          the engine's header stage waits for it
 cell report after its queue gave up or closed       dropped, its generation is no longer the entry's
-empty free list gets a freed run                    the list restarts and the writer splices over the gap
+empty free list gets a freed run                    the list restarts and a writer that carries on there
+                                                    splices over the gap
 append made while a walk runs                       link queue forwards to reads
 run split over banks                                one splice link, queued before the header is written
-header cell taken from the writer's bank            header cells leave the bank the writer aims at alone
+header cell taken from a writer's bank              header cells leave the banks the writers aim at alone
+both writers aim at one bank                        the ``sw_rx`` writer is refused and moves on
+cell taken from a writer's bank between its beats   the writer splices when it carries on in that bank
 freeing while a run is taken                        runs spliced at the tail, cells taken at the head
-buffer exhausted while packets are written          289 cells reserved for each held packet still arriving
+buffer exhausted while packets are written          289 cells reserved for each stream writing held packets, 292
+                                                    for one writing more than one
 link queue overflow                                 drain ahead of reads at three entries, no splice or free
                                                     while E2 reads that bank's link
 tm back-pressure                                    reads granted against the stage's registered fill
@@ -477,7 +514,9 @@ other runs also at seeds 3 to 6) and with trial synthesis of the whole block.
 
   These counts are for the RTL before the placed timing changes. The RTL of
   50315c0 takes 85,698 cells at 81 queues, against 82,295 for 57f5118 with the
-  same script, and the sweep has not been repeated on it.
+  same script, and the sweep has not been repeated on it. Release 1.1 took
+  86,480, and the second writer brings that to 89,274 (+3.2%), most of it the
+  data multiplexers in front of the banks. Its timing has not been placed.
 
   81 hold queues came nearest the planned 82,000 cells. At a free period the
   same RTL takes about 4% more cells (99,308 at 128), so the choice should be

@@ -192,11 +192,18 @@ An early packet is held only if all of these hold:
 * its sequence number lies beyond the last one in its stream's chain
   (measured from expected);
 * its queue holds fewer than ``QUEUE_LIMIT`` cells;
-* the free cells of the hold buffer, less 289 for each packet being written, are at
-  least 289 (one packet of 9,216 bytes with its header cell).
+* the free cells of the hold buffer are at least its own reserve of 289 (one packet
+  of 9,216 bytes with its header cell) plus the reserve of each return stream that
+  is writing.
 
 A held packet takes one cell for each beat and one header cell. Otherwise the event
 is a give-up.
+
+A held packet is being written from the decision to hold it until its last beat is
+in the buffer. A return stream with one held packet being written reserves 289
+cells, and one with more reserves 292. A stream with none reserves nothing. For
+example, while ``sw_rx`` writes one held packet and ``ae_rx`` none, an early packet
+on either stream is held with 578 free cells and given up with 577.
 
 Release
 ~~~~~~~
@@ -261,6 +268,12 @@ a first beat at least every other cycle, as stated above, which is line rate for
 packets of two beats (64 bytes) or more. A chain of held packets is released at one
 beat per cycle.
 
+The held packets of ``ae_rx`` and ``sw_rx`` are written into the hold buffer side by
+side, so a held packet never slows the other stream. A held packet of one beat that
+follows another held packet of its stream waits one cycle, so held packets on a
+return stream keep line rate at two beats or more, and one-beat held packets alone
+move at one every other cycle.
+
 Latency
 -------
 
@@ -269,7 +282,11 @@ Without contention:
 * Fast path: the first beat of an in-order packet appears on ``tm`` at most 6 cycles
   after it was accepted on ``ae_rx`` or ``sw_rx``. Accepted in cycle 0 means it moved
   in cycle 0, and appearing in cycle n means ``tm_valid`` and ``tm_sop`` are high in
-  cycle n.
+  cycle n. Without contention means that ``tm_ready`` is high and that no packet
+  decided before it is still waiting to leave on ``tm``. Held packets do not count,
+  on either return stream, but one that is ahead of it on its own stream adds the
+  cycles of its write beyond the first (one for each further beat, and one for a
+  one-beat packet that follows another held packet, as stated in Rates).
 * Held packet: the first beat of a released packet appears on ``tm`` at most 5
   cycles after the decision that releases it, when nothing is ahead of it in the
   merge and ``tm_ready`` is high. The decision cycle is the cycle in which the

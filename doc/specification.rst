@@ -213,8 +213,7 @@ An early packet that cannot be held causes a give-up. The causes are:
 
 * the key has no queue and the table is full
 * the queue already holds ``QUEUE_LIMIT`` cells
-* the buffer reserve is reached (free cells, less 289 for each packet being written,
-  are below 289)
+* the buffer reserve is reached (see Hold buffer below)
 * the sequence number is not beyond the tail of its stream's chain
 * ``d`` is in 384 to 511
 
@@ -258,18 +257,27 @@ is written once, at the last beat, from registers. Its link word names the next
 packet's header in the same chain together with that packet's sequence number, so
 a release learns the next head from one read.
 
+Each return stream has its own writer, which takes the held packets from its
+stream FIFO in arrival order and writes one beat per cycle. The two writers work
+side by side in different banks, so a long held packet on ``sw_rx`` does not stop
+``ae_rx``, and an in-order packet behind a held one on its own stream waits only
+for that packet's write. They share one header write per cycle, which is enough
+because a writer writes a header at most every other cycle.
+
 The data cells of one packet are a run taken in order from one bank's free list, so
 the free list's links already form the run's chain. Each free list is a FIFO
 threaded through its bank's links. Cells are taken at the head, and released runs
 are spliced at the tail with one link write, so freeing never disturbs a run that a
 writer is still taking. A header comes from a different bank than its data run. A
 few free cells of each bank are read ahead into flops. A release read has priority
-over a writer in the same bank. A writer that meets it, or runs out of cells,
-continues in another bank with one splice write. Link writes that must wait queue
-per bank and forward to reads, so a walk sees an append that was made while it
-runs.
+over a writer in the same bank, and the ``ae_rx`` writer over the ``sw_rx`` writer.
+A writer that is refused, or runs out of cells, continues in another bank with one
+splice write. It also splices when someone else has taken a cell of its bank since
+its last beat, because its last cell's link then names a cell it does not own.
+Link writes that must wait queue per bank and forward to reads, so a walk sees an
+append that was made while it runs.
 
-Header cells are taken from banks outside those of the writer's last four data
+Header cells are taken from banks outside those of the writers' last four data
 runs. E2 reads a released header's link, and that read goes first on the bank's
 link port, while the walk of a long chain runs up to five packets behind the
 releases. A header in the bank of a run written just before it would therefore
@@ -411,10 +419,19 @@ Hold buffer
 The buffer has 2,048 cells of 32 bytes (64 KiB), 256 cells in each of the eight
 banks. The largest packet is 9,216 bytes, 288 beats, and with its header it takes
 289 cells. We do not know a packet's length at its first beat, when we decide to
-hold it, so we reserve 289 cells for every packet that is being written. A packet
-is held only while the free cells less those reserves still cover 289. While the
-other return stream is writing a packet, a new one is held only with at least
-2 x 289 = 578 free cells.
+hold it, so a new packet needs 289 free cells of its own. On top of that we reserve
+what the packets already being written may still take. Those of one return stream
+are written in arrival order, and every one but the newest has all its unwritten
+beats in the five-place stream FIFO, ahead of the newest one's first beat. The
+older ones therefore have at most four beats left, and only the newest can be long. Its header
+cell is already taken, so it needs at most 288 more. A stream with one held packet
+being written thus reserves 289 cells, and one with more reserves 288 + 4 = 292.
+While the other return stream is writing a packet, a new one is held only with at
+least 2 x 289 = 578 free cells.
+
+Counting 289 for every held packet that is still being written would be simpler,
+but at line rate several packets of each stream are between their decision and the
+end of their write, so the buffer would give up with most of its cells free.
 
 For scale, 64-byte packets take three cells each, so the buffer holds 682 of them.
 At the full port rate it fills in 65,536 x 8 / 200 Gb/s = 2.6 us. The default
