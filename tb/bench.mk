@@ -77,3 +77,26 @@ bench-stuck-bit: $(BENCH_STUCK_DIR)/rsq_tb
 	    && grep -q '^BENCH FAIL' $(BENCH_STUCK_DIR)/mbist.log \
 	    && echo "stuck-bit: the memory test run fails, as it must" \
 	    || { echo "stuck-bit: the memory test run did not catch a stuck bit"; exit 1; }
+
+# The traffic phase on a build with 160 hold queues, the top of the accepted
+# range. The parameter is set in a copy of the bench, because the bench that
+# sign-off runs must not override one.
+BENCH_WIDE_DIR := $(BENCH_DIR)/queues160
+
+$(BENCH_WIDE_DIR)/rsq_tb: $(RTL) $(MACRO_MODELS) $(LINT_CELLS) $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_WIDE_DIR)
+	sed 's/^  rsq_top dut (\.\*);/  rsq_top #(.HOLD_QUEUES(160)) dut (.*);/' tb/rsq_tb.sv > $(BENCH_WIDE_DIR)/rsq_tb.sv
+	grep -q 'HOLD_QUEUES(160)' $(BENCH_WIDE_DIR)/rsq_tb.sv
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    --x-initial unique --x-assign unique -Itb --top-module rsq_tb -Mdir $(BENCH_WIDE_DIR)/obj -o ../rsq_tb \
+	    --build-jobs $(THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	    $(LINT_CELLS) $(MACRO_MODELS) $(RTL) $(BENCH_WIDE_DIR)/rsq_tb.sv > $(BENCH_WIDE_DIR)/build.log 2>&1 \
+	    || { grep -m 5 '%Error' $(BENCH_WIDE_DIR)/build.log; exit 1; }
+
+.PHONY: bench-queues-160
+bench-queues-160: $(BENCH_WIDE_DIR)/rsq_tb
+	@$< +verilator+seed+1 +test=traffic +hold_queues=160 $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_WIDE_DIR)/traffic.log 2>&1; \
+	verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $(BENCH_WIDE_DIR)/traffic.log | tail -n 1); \
+	seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(BENCH_WIDE_DIR)/traffic.log); \
+	echo "queues-160: $$verdict ($${seconds:-?} s)"; \
+	test "$$verdict" = "BENCH PASS" || { grep -m 30 '^ERROR' $(BENCH_WIDE_DIR)/traffic.log | sed 's/^/    /'; exit 1; }

@@ -98,6 +98,7 @@ module rsq_tb;
     `include "rsq_tb_lib.svh"
     `include "rsq_tb_cases.svh"
     `include "rsq_tb_files.svh"
+    `include "rsq_tb_traffic.svh"
   endclass
 
   `include "rsq_tb_procs.svh"
@@ -132,6 +133,7 @@ module rsq_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("metal_revision=%d", metal_revision));
+    void'($value$plusargs("hold_queues=%d", queue_count));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     bench::check_reference_functions();
@@ -148,11 +150,13 @@ module rsq_tb;
       "pressure": bench::test_pressure();
       "soak": bench::test_soak();
       "cases": bench::test_cases();
+      "traffic": bench::traffic_phase();
       default: bench::fail($sformatf("no test named %s", test_name));
     endcase
     case (then_name)
       "": ;
       "count": bench::count_phase();
+      "traffic": bench::traffic_phase();
       default: bench::fail($sformatf("no phase named %s", then_name));
     endcase
     bench::final_checks();

@@ -465,7 +465,7 @@
   // A key that was left to the order checks is predicted again once nothing of
   // it is inside the block. Its expected number is then the one that tm showed.
   static function automatic void try_resume(int key);
-    if (!unsure[key] || inside_count[key] != 0)
+    if (!unsure[key] || inside_count[key] != 0 || order_only[key])
       return;
     if (cycle < last_out[key] + 64 || cycle < last_in[key] + 64)
       return;
@@ -892,6 +892,8 @@
     inside_count[key]++;
     last_in[key] = cycle;
     active_keys[key] = 1'b1;
+    if (order_only[key])
+      lose_track(key, "the case checks this key itself");
     if (!unsure[key] && !arrival_seen[other] && (last_arrival[other] + window_now() >= lo || arrival_due[other] >= lo)) begin
       if (order_of_ports_matters(key, id, other)) begin
         lose_track(key, "arrivals on both return streams within the decision window");

@@ -172,6 +172,7 @@
   int     predicted [4096][$];
   bit     unsure [4096];
   bit     race_allowed [4096];
+  bit     order_only [4096];
   longint freed_until [4096];
   int     inside_count [4096];
   longint last_out [4096];
@@ -306,3 +307,12 @@
   // Flows that miss a few times and then hit, through the whole loop
   logic [103:0] flow_tuple [$];
   int           flow_misses [$];
+
+  // Hold queues of the build under test, for the timeout bound
+  int queue_count = 81;
+
+  // FREE_CELLS and ACTIVE_QUEUES read while traffic runs
+  bit     polling = 1'b0;
+  longint reading_cycle [$];
+  int     reading_free [$];
+  int     reading_active [$];

@@ -1,0 +1,504 @@
+// Traffic phase: buffer reserve, both return streams writing, released chains
+// and timeouts near the longest setting
+
+  // The reference model cannot always tell a hold from a give-up under this
+  // load, so these keys are left to the order checks and the checks below.
+  static function automatic int traffic_key();
+    int key;
+    key = fresh_key();
+    race_allowed[key] = 1'b1;
+    order_only[key] = 1'b1;
+    return key;
+  endfunction
+
+  static function automatic string entry_text(int entry);
+    string text;
+    text = $sformatf("%0d", entry / 4);
+    if (entry[1])
+      text = {text, "L"};
+    if (entry[0])
+      text = {text, "h"};
+    return text;
+  endfunction
+
+  static task automatic poll_occupancy();
+    logic [31:0] free;
+    logic [31:0] active;
+    reading_cycle.delete();
+    reading_free.delete();
+    reading_active.delete();
+    while (polling) begin
+      reg_read(REG_FREE_CELLS, free);
+      reg_read(REG_ACTIVE_QUEUES, active);
+      reading_cycle.push_back(cycle);
+      reading_free.push_back(int'(free));
+      reading_active.push_back(int'(active));
+    end
+  endtask
+
+  static function automatic string occupancy_at(longint when);
+    for (int i = reading_cycle.size() - 1; i >= 0; i--)
+      if (reading_cycle[i] <= when)
+        return $sformatf("FREE_CELLS %0d and ACTIVE_QUEUES %0d read by cycle %0d", reading_free[i],
+                         reading_active[i], reading_cycle[i]);
+    return "no FREE_CELLS read before it";
+  endfunction
+
+  // Offer what is queued and read the occupancy until the block is quiet
+  static task automatic offer_and_poll();
+    polling = 1'b1;
+    fork
+      poll_occupancy();
+      begin
+        wait_quiet();
+        polling = 1'b0;
+      end
+    join
+  endtask
+
+  static function automatic int cells_of(int ids [$]);
+    int cells;
+    cells = 0;
+    foreach (ids[i])
+      cells += packets[ids[i]].beats + 1;
+    return cells;
+  endfunction
+
+  // Every packet of the list held: none on tm, no give-up, and the buffer and
+  // the table filled by exactly these packets
+  static task automatic expect_all_held(int keys [$], int ids [$], int cells_before, int queues_before,
+                                        logic [31:0] overflows_before, string what);
+    int          early_keys;
+    int          first;
+    int          given;
+    logic [31:0] overflows;
+    early_keys = 0;
+    foreach (keys[i])
+      early_keys += tm_log[keys[i]].size() > 0;
+    first = 0;
+    given = 0;
+    foreach (ids[i])
+      if (packets[ids[i]].t_out >= 0) begin
+        if (first == 0 || packets[ids[i]].t_out < packets[first].t_out)
+          first = ids[i];
+        if (!packets[ids[i]].held && (given == 0 || packets[ids[i]].t_out < packets[given].t_out))
+          given = ids[i];
+      end
+    if (first != 0)
+      fail($sformatf("%s: %0d of %0d keys sent packets on tm before their sequence 0, the first %s in cycle %0d (late %0d held %0d), the first given up %s in cycle %0d, with %s",
+                     what, early_keys, keys.size(), packet_name(first), packets[first].t_out, packets[first].late,
+                     packets[first].held, given > 0 ? packet_name(given) : "none", given > 0 ? packets[given].t_out : 0,
+                     occupancy_at(packets[first].t_out)));
+    reg_read(REG_OVERFLOW_COUNT, overflows);
+    if (overflows != overflows_before)
+      fail($sformatf("%s: OVERFLOW_COUNT rose by %0d, expected 0 with %0d cells held", what, overflows - overflows_before,
+                     cells_before + cells_of(ids)));
+    if (first == 0) begin
+      reg_expect(REG_FREE_CELLS, '1, CELLS - cells_before - cells_of(ids), {"FREE_CELLS ", what});
+      reg_expect(REG_ACTIVE_QUEUES, '1, queues_before + keys.size(), {"ACTIVE_QUEUES ", what});
+    end
+  endtask
+
+  static function automatic string held_run(int last);
+    string text;
+    text = "0";
+    for (int seq = 1; seq <= last; seq++)
+      text = {text, $sformatf(" %0dh", seq)};
+    return text;
+  endfunction
+
+  // Until every key has sent packets 0 to last on tm. A release that stops
+  // with its packets written is a fault in itself, so the wait is bounded.
+  static task automatic wait_released(int keys [$], int last [$], string what, int limit = 3000);
+    longint start;
+    int     waiting;
+    int     first;
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      waiting = 0;
+      foreach (keys[i])
+        if (tm_log[keys[i]].size() <= last[i]) begin
+          if (waiting == 0)
+            first = i;
+          waiting++;
+        end
+    end while (waiting > 0 && cycle - start < limit);
+    if (waiting > 0)
+      fail($sformatf("%s: %0d keys still had packets inside %0d cycles after their sequence 0, key %03h with %0d of its %0d on tm, the last in cycle %0d",
+                     what, waiting, limit, keys[first], tm_log[keys[first]].size(), last[first] + 1, last_out[keys[first]]));
+    wait_quiet();
+  endtask
+
+  // Sequence 0 of each key, then the key's packets 0 to last in order on tm.
+  // Only the first key that differs is shown, with the first place that
+  // differs, to keep long chains readable.
+  static task automatic release_keys(int keys [$], int last [$], string what);
+    int wrong;
+    int first;
+    int place;
+    int want;
+    foreach (keys[i])
+      void'(rx_packet(i % 2 ? SW : AE, keys[i], 0, 1));
+    wait_released(keys, last, what);
+    wrong = 0;
+    foreach (keys[i])
+      if (log_of(keys[i]) != held_run(last[i])) begin
+        if (wrong == 0)
+          first = i;
+        wrong++;
+      end
+    if (wrong == 0)
+      return;
+    for (place = 0; place < tm_log[keys[first]].size(); place++)
+      if (tm_log[keys[first]][place] != place * 4 + (place > 0))
+        break;
+    want = place * 4 + (place > 0);
+    fail($sformatf("%s: %0d of %0d keys left tm out of order after sequence 0, first key %03h with %0d packets, where place %0d holds %s and the release gives %s",
+                   what, wrong, keys.size(), keys[first], tm_log[keys[first]].size(), place,
+                   place < tm_log[keys[first]].size() ? entry_text(tm_log[keys[first]][place]) : "nothing",
+                   place <= last[first] ? entry_text(want) : "nothing"));
+  endtask
+
+  // The buffer and the table empty before a case starts
+  static task automatic expect_empty(string what);
+    reg_expect(REG_ACTIVE_QUEUES, '1, 0, {"ACTIVE_QUEUES before ", what});
+    reg_expect(REG_FREE_CELLS, '1, CELLS, {"FREE_CELLS before ", what});
+  endtask
+
+  // Cases
+
+  // Two-beat packets of one key on each return stream, back to back from the
+  // same cycle
+  static task automatic reserve_two_streams(int count);
+    int          keys [$];
+    int          ids [$];
+    int          last [$];
+    logic [31:0] overflows;
+    expect_empty("the reserve cases");
+    reg_read(REG_OVERFLOW_COUNT, overflows);
+    keys.push_back(traffic_key());
+    keys.push_back(traffic_key());
+    for (int seq = 1; seq <= count; seq++) begin
+      ids.push_back(rx_packet(AE, keys[0], seq, 2, -1, 0, 0, cycle + 4));
+      ids.push_back(rx_packet(SW, keys[1], seq, 2, -1, 0, 0, cycle + 4));
+    end
+    offer_and_poll();
+    expect_all_held(keys, ids, 0, 0, overflows, "reserve, 64-byte packets on both streams");
+    last.push_back(count);
+    last.push_back(count);
+    release_keys(keys, last, "reserve, 64-byte packets on both streams");
+  endtask
+
+  // One-beat packets of new keys, one a cycle, on the two streams in turn
+  static task automatic reserve_one_beat_keys(int count);
+    int          keys [$];
+    int          ids [$];
+    int          last [$];
+    longint      start;
+    logic [31:0] overflows;
+    expect_empty($sformatf("%0d keys of one-beat packets", count));
+    reg_read(REG_OVERFLOW_COUNT, overflows);
+    start = cycle + 4;
+    for (int i = 0; i < count; i++) begin
+      keys.push_back(traffic_key());
+      ids.push_back(rx_packet(i % 2 ? SW : AE, keys[i], 1, 1, -1, 0, 0, start + i));
+      last.push_back(1);
+    end
+    offer_and_poll();
+    expect_all_held(keys, ids, 0, 0, overflows, $sformatf("reserve, %0d keys of one-beat packets", count));
+    release_keys(keys, last, $sformatf("reserve, %0d keys of one-beat packets", count));
+  endtask
+
+  // New keys with one two-beat packet each, on the two streams in turn, so each
+  // stream starts one every other cycle. From an empty buffer, or beside one
+  // queue of 600 cells.
+  static task automatic reserve_new_keys(int count, bit filled);
+    int          keys [$];
+    int          ids [$];
+    int          last [$];
+    int          filler [$];
+    int          filler_key;
+    longint      start;
+    logic [31:0] overflows;
+    string       what;
+    what = $sformatf("reserve, %0d new keys", count);
+    if (filled)
+      what = {what, " beside 600 cells held"};
+    expect_empty(what);
+    filler_key = 0;
+    if (filled) begin
+      filler_key = traffic_key();
+      for (int seq = 1; seq <= 50; seq++)
+        filler.push_back(rx_packet(AE, filler_key, seq, 11));
+      wait_quiet();
+    end
+    reg_read(REG_OVERFLOW_COUNT, overflows);
+    start = cycle + 4;
+    for (int i = 0; i < count; i++) begin
+      keys.push_back(traffic_key());
+      ids.push_back(rx_packet(i % 2 ? SW : AE, keys[i], 1, 2, -1, 0, 0, start + i));
+      last.push_back(1);
+    end
+    offer_and_poll();
+    expect_all_held(keys, ids, cells_of(filler), filled, overflows, what);
+    if (filled) begin
+      keys.push_front(filler_key);
+      last.push_front(50);
+    end
+    release_keys(keys, last, what);
+  endtask
+
+  // A 288-beat held packet from sw_rx, then a held packet and in-order packets
+  // of two other keys from ae_rx while it is written
+  static task automatic both_streams_writing();
+    int     long_key;
+    int     held_key;
+    int     fast_key;
+    int     long_id;
+    int     ids [$];
+    int     last [$];
+    int     keys [$];
+    int     stalls;
+    int     first_stall;
+    int     slow;
+    int     first_slow;
+    int     longest;
+    longint start;
+    string  what;
+    what = "held packets written from both streams";
+    expect_empty(what);
+    long_key = traffic_key();
+    held_key = traffic_key();
+    fast_key = traffic_key();
+    start = cycle + 4;
+    long_id = rx_packet(SW, long_key, 1, MAX_BEATS, -1, 0, 0, start);
+    ids.push_back(rx_packet(AE, held_key, 1, 1, -1, 0, 0, start + 20));
+    for (int seq = 0; seq < 40; seq++)
+      ids.push_back(rx_packet(AE, fast_key, seq, 1, -1, 0, 0, start + 20));
+    wait_quiet();
+
+    // ae_rx takes a beat every cycle
+    stalls = 0;
+    first_stall = 0;
+    for (int i = 1; i < ids.size(); i++)
+      if (packets[ids[i]].t_first != packets[ids[i - 1]].t_first + 1) begin
+        stalls += int'(packets[ids[i]].t_first - packets[ids[i - 1]].t_first - 1);
+        if (first_stall == 0)
+          first_stall = ids[i];
+      end
+    if (stalls > 0)
+      fail($sformatf("%s: ae_rx stood still for %0d cycles over 41 one-beat packets, first before %s, taken in cycle %0d, while %s was written from sw_rx in cycles %0d to %0d",
+                     what, stalls, packet_name(first_stall), packets[first_stall].t_first, packet_name(long_id),
+                     packets[long_id].t_first, packets[long_id].t_last));
+    if (packets[long_id].t_last - packets[long_id].t_first != MAX_BEATS - 1)
+      fail($sformatf("%s: sw_rx took the 288 beats of %s in %0d cycles", what, packet_name(long_id),
+                     packets[long_id].t_last - packets[long_id].t_first + 1));
+
+    // the in-order key within the fast-path bound
+    slow = 0;
+    first_slow = 0;
+    longest = 0;
+    for (int i = 1; i < ids.size(); i++) begin
+      if (packets[ids[i]].t_out - packets[ids[i]].t_first > 6) begin
+        slow++;
+        if (first_slow == 0)
+          first_slow = ids[i];
+      end
+      if (packets[ids[i]].t_out - packets[ids[i]].t_first > longest)
+        longest = int'(packets[ids[i]].t_out - packets[ids[i]].t_first);
+    end
+    if (slow > 0)
+      fail($sformatf("%s: %0d of 40 in-order packets left tm more than 6 cycles after they were accepted, the first %s (accepted in cycle %0d, on tm in cycle %0d), the longest after %0d cycles",
+                     what, slow, packet_name(first_slow), packets[first_slow].t_first, packets[first_slow].t_out, longest));
+    keys.push_back(long_key);
+    keys.push_back(held_key);
+    last.push_back(1);
+    last.push_back(1);
+    release_keys(keys, last, what);
+  endtask
+
+  // Two-beat held packets on both streams at once, each stream at one beat a cycle
+  static task automatic held_streams_rate(int count);
+    int  keys [$];
+    int  ids [2][$];
+    int  last [$];
+    longint span;
+    expect_empty("held packets on both streams");
+    keys.push_back(traffic_key());
+    keys.push_back(traffic_key());
+    for (int seq = 1; seq <= count; seq++)
+      for (int port = 0; port < 2; port++)
+        ids[port].push_back(rx_packet(port, keys[port], seq, 2, -1, 0, 0, cycle + 4));
+    wait_quiet();
+    for (int port = 0; port < 2; port++) begin
+      span = packets[ids[port][count - 1]].t_last - packets[ids[port][0]].t_first + 1;
+      if (span != 2 * count)
+        fail($sformatf("held packets on both streams: %s took %0d beats of two-beat held packets in %0d cycles (cycles %0d to %0d), %.2f beats per cycle",
+                       port == AE ? "ae_rx" : "sw_rx", 2 * count, span, packets[ids[port][0]].t_first,
+                       packets[ids[port][count - 1]].t_last, real'(2 * count) / real'(span)));
+    end
+    last.push_back(count);
+    last.push_back(count);
+    release_keys(keys, last, "held packets on both streams");
+  endtask
+
+  // A chain of held packets 1 to n, then a one-beat packet 0 30 cycles later.
+  // gap is set when tm stood idle between the trigger's first beat and the last
+  // released beat.
+  static task automatic chain_release(input int sizes [$], input int ports [$], input int trigger_port, output bit gap);
+    int    key;
+    int    ids [$];
+    int    place;
+    string shape;
+    key = traffic_key();
+    shape = "";
+    foreach (sizes[i]) begin
+      ids.push_back(rx_packet(ports[i], key, i + 1, sizes[i]));
+      shape = {shape, i > 0 ? " " : "", $sformatf("%0d%s", sizes[i], ports[i] == AE ? "a" : "s")};
+    end
+    wait_quiet(30);
+    ids.push_front(rx_packet(trigger_port, key, 0, 1));
+    wait_quiet();
+    expect_log(key, held_run(sizes.size()), "released chain");
+    gap = 1'b0;
+    for (int i = 0; i < ids.size() && !gap; i++) begin
+      if (packets[ids[i]].t_out < 0 || packets[ids[i]].t_end < 0)
+        return;
+      if (packets[ids[i]].t_end - packets[ids[i]].t_out + 1 != packets[ids[i]].beats) begin
+        gap = 1'b1;
+        place = i;
+      end else if (i > 0 && packets[ids[i]].t_out != packets[ids[i - 1]].t_end + 1) begin
+        gap = 1'b1;
+        place = i;
+      end
+    end
+    if (gap)
+      note($sformatf("key %03h: chain of %s (beats, a for ae_rx, s for sw_rx), trigger on tm in cycle %0d: %s on tm in cycles %0d to %0d after the one before ended in cycle %0d",
+                     key, shape, packets[ids[0]].t_out, packet_name(ids[place]), packets[ids[place]].t_out,
+                     packets[ids[place]].t_end, place > 0 ? packets[ids[place - 1]].t_end : packets[ids[0]].t_out - 1));
+  endtask
+
+  // Packets of 1, 2, 4 and 6 beats on ae_rx and sw_rx in turn
+  static task automatic fixed_chain();
+    int sizes [$];
+    int ports [$];
+    bit gap;
+    for (int i = 0; i < 4; i++) begin
+      sizes.push_back(i == 0 ? 1 : 2 * i);
+      ports.push_back(i % 2 ? SW : AE);
+    end
+    chain_release(sizes, ports, AE, gap);
+    if (gap)
+      fail("a chain of 1, 2, 4 and 6 beats from both streams: tm stood idle inside the release (shown above)");
+  endtask
+
+  static task automatic chain_group(int chains, int smallest, string what);
+    int  sizes [$];
+    int  ports [$];
+    int  gaps;
+    bit  gap;
+    gaps = 0;
+    for (int n = 0; n < chains; n++) begin
+      sizes.delete();
+      ports.delete();
+      for (int i = random_range(2, 8); i > 0; i--) begin
+        sizes.push_back(random_range(smallest, 6));
+        ports.push_back(random_below(2));
+      end
+      chain_release(sizes, ports, random_below(2), gap);
+      gaps += gap;
+    end
+    if (gaps > 0)
+      fail($sformatf("%s: tm stood idle inside %0d of %0d released chains (each shown above)", what, gaps, chains));
+  endtask
+
+  // One early packet on each stream, held a few cycles apart, must time out
+  // within TIMEOUT_TICKS steps and HOLD_QUEUES cycles. The 10 cycles on top
+  // are the hold decision in E2, one step for the phase of the timebase, and
+  // the 5 cycles of a release.
+  static task automatic long_timeout(int ticks);
+    int     ids [$];
+    int     bound;
+    bit     missed;
+    longint start;
+    string  what;
+    what = $sformatf("timeout with TICK_DIV 0 and TIMEOUT_TICKS %0d", ticks);
+    set_timeout(0, ticks);
+    bound = ticks + queue_count + 10;
+    ids.push_back(rx_packet(AE, traffic_key(), 1, 1));
+    ids.push_back(rx_packet(SW, traffic_key(), 1, 1, -1, 0, 0, cycle + random_range(5, 60)));
+    foreach (ids[i])
+      wait_entered(ids[i], 1);
+    start = packets[ids[1]].t_first;
+    while (cycle <= start + bound + 40 && (packets[ids[0]].t_out < 0 || packets[ids[1]].t_out < 0))
+      @(posedge core_clk);
+    missed = 1'b0;
+    foreach (ids[i]) begin
+      if (packets[ids[i]].t_out < 0) begin
+        missed = 1'b1;
+        fail($sformatf("%s: %s was held in cycle %0d and has not left tm by cycle %0d, where the timeout is due by cycle %0d (%0d steps, %0d queues and 10 cycles)",
+                       what, packet_name(ids[i]), packets[ids[i]].t_first, cycle, packets[ids[i]].t_first + bound, ticks,
+                       queue_count));
+      end else if (packets[ids[i]].t_out - packets[ids[i]].t_first > bound) begin
+        fail($sformatf("%s: %s was held in cycle %0d and timed out on tm in cycle %0d, %0d cycles later, more than %0d",
+                       what, packet_name(ids[i]), packets[ids[i]].t_first, packets[ids[i]].t_out,
+                       packets[ids[i]].t_out - packets[ids[i]].t_first, bound));
+      end
+    end
+
+    // A short timeout reaches a queue that the scanner has passed by
+    if (missed) begin
+      set_timeout(0, 100);
+      foreach (ids[i])
+        wait_out(ids[i], 2000);
+    end
+    wait_quiet();
+    foreach (ids[i])
+      expect_log(key_of_packet(ids[i]), "1h", what);
+  endtask
+
+  // The phase
+
+  static task automatic traffic_phase();
+    // The test before ends as a run without this phase would
+    drain();
+    check_counters();
+    note("traffic phase starts");
+
+    strict = 1'b1;
+    decision_window = 24;
+    step_margin = 32;
+    release_slowdown = 1;
+    ready_percent = '{100, 100, 100};
+    rx_gap = '{0, 0};
+    loop_on = 1'b0;
+    foreach (flow_tuple[i])
+      key_used[key_of(flow_tuple[i])] = 1'b1;
+    hold_queues = queue_count;
+    set_queue_limit(1024);
+    set_timeout(255, 4000);
+
+    // Buffer reserve
+    reserve_two_streams(150);
+    reserve_one_beat_keys(60);
+    reserve_new_keys(60, 1'b1);
+    reserve_new_keys(queue_count, 1'b0);
+
+    // Both return streams writing
+    both_streams_writing();
+    held_streams_rate(100);
+
+    // Released chains
+    expect_empty("the released chains");
+    fixed_chain();
+    chain_group(40, 2, "random chains of 2 to 6 beats");
+    chain_group(40, 1, "random chains of 1 to 6 beats");
+
+    // Timeouts near the longest setting
+    expect_empty("the timeouts");
+    long_timeout(4095);
+    long_timeout(4094);
+    long_timeout(4000);
+    set_timeout(255, 40);
+  endtask
