@@ -14,7 +14,8 @@ settle points that the plan had left open, and they are reviewed here the same w
 D9 and D10 are changes made after placement, and D11 is a weakness found later
 and fixed without a change at the ports. D12 to D15 restructure the egress RTL for placed timing without changing
 what the ports show, so the testbench runs and the placed slack cover them. Rows
-P1 to P3 are cases that the protocol models found.
+P1 to P3 are cases that the protocol models found, and F1 to F9 faults found at
+the ports of release 1.1.
 
 The last column names the testbench run (``+test=NAME``) that must show the fault
 is gone and, where there is one, the directed case of the reference model (in
@@ -365,6 +366,117 @@ Changes after the plan
        position and the three read-result selects are one-hot registers.
      - placed timing; ``+test=soak`` (free cells back to 2,048 after the
        drain); ``+test=timeout``; ``+test=registers``
+
+Found at the ports of release 1.1
+---------------------------------
+
+Driving the ports of release 1.1 against the requirements, the interface
+contract and the specification found the cases F1 to F9. Each has a check in the
+testbench that failed on the RTL of release 1.1 and passes on the mended RTL. F6
+to F8 depend on where in a cycle an asynchronous edge lands, which an RTL
+simulation does not show by itself. Each is covered by a directed case with the
+split forced (``make bench-split``): the case holds one register at its old value
+through the next clock edge, so that it takes the edge one cycle after the rest,
+and checks the outcome. On release 1.1 the cases forced the registers that sampled
+the input apart. On the mended RTL each input has one first sampling register,
+and the case forces it late and also runs it unforced. No structural check stands
+in for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Two unused keys send sequence 1 to 150 of 64-byte packets back to back,
+       one on each return stream. The reserve counted every held packet from its
+       decision until the writer had taken its last beat, and the single writer
+       let up to seven wait, which asked for 2,023 free cells. One key gave up
+       at its packet 56 with about 1,700 cells free.
+     - high
+     - A held packet counts 289 cells against the reserve only while it is being
+       written, and the rule is stated in the interface contract (Hold queues)
+       and the specification (Hold buffer).
+     - ``+test=registers +then=traffic`` (reserve cases A, B and C, no give-up);
+       ``make bench-queues-160``
+   * - F2
+     - A 288-beat held packet on ``sw_rx`` stopped ``ae_rx`` for its whole write,
+       because one writer served both streams in turn, and the in-order packets
+       behind a held one on ``ae_rx`` reached ``tm`` 275 cycles after they were
+       taken.
+     - medium
+     - A writer for each return stream, in different banks. The interface
+       contract defines the fast path's contention (Latency) and the rate of
+       one-beat held packets (Rates).
+     - ``+test=registers +then=traffic`` (in-order packets within 6 cycles
+       beside held ones, held packets on both streams at one beat per cycle)
+   * - F3
+     - A released chain of short packets left ``tm`` idle for a cycle now and
+       then: a one-beat packet was followed by an empty cycle while the next
+       release waited for its continuation, and E2's link read of a released
+       header took the bank's link port ahead of the walk.
+     - medium
+     - See the egress microarchitecture (Release engine, Header cells).
+     - ``+test=registers +then=traffic`` (the report's chain and 80 random
+       chains, no idle cycle inside a release)
+   * - F4
+     - ``TICK_DIV`` 0 and ``TIMEOUT_TICKS`` 4095: the 12-bit age wrapped, so an
+       entry was due only for one step in each 4,096, and the scanner, coming by
+       every ``HOLD_QUEUES`` cycles, could miss it for ever (no timeout in
+       400,000 cycles at 160 queues).
+     - high
+     - The timebase and the stamps are 13 bits, so an entry stays due for at
+       least 4,097 steps.
+     - ``+test=registers +then=traffic`` (4095 and 4094, 4000 as a control);
+       ``make bench-queues-160``
+   * - F5
+     - The clear walk after a memory test reset the sequence state but kept the
+       epoch, so packets stamped before the test and returned after it were
+       judged against the new numbers, and a flow left out of order.
+     - high
+     - The end of a memory test steps the epoch, as a core reset does.
+     - ``+test=mbist`` (flow F across the memory test: old packets late, new
+       ones in order)
+   * - F6
+     - A core reset alone reached two registers of the epoch step as data
+       through different logic, so the step could be lost or made twice. A
+       control reset alone reset the settings synchronously from a reset whose
+       assertion is asynchronous, so their bits could change an edge apart.
+     - high
+     - Each reset reaches the epoch through one synchronizer, and the control
+       registers take the control reset through one synchronizer and change on
+       one edge.
+     - ``make bench-split`` (core reset alone: epoch steps once; control reset
+       alone: no mix of old and default settings)
+   * - F7
+     - ``ctl_rst_n`` fed two synchronizers, one for the AXI readies and one for
+       the request registers. If the readies' released an edge first, a waiting
+       read and write were taken and lost, and the master hung.
+     - high
+     - One synchronizer per reset pin. The readies take its last stage and the
+       request registers' reset, so both leave reset on the same edge.
+     - ``make bench-split`` (control reset released late: the read and the write
+       are answered, ``TICK_DIV`` reads 7)
+   * - F8
+     - ``mbist_mode`` was sampled unsynchronized by three registers. If they took
+       its fall on different edges, the start of the clear walk was lost, and
+       the block stayed closed until a core reset.
+     - high
+     - One synchronizer; every register that acts on the memory test takes its
+       output. The collars' select stays on the pin, held by case analysis.
+     - ``make bench-split`` (memory test end: ``init_done`` rises and
+       ``cls_ready`` returns)
+   * - F9
+     - ``axi_rvalid`` and ``axi_bvalid`` stayed high after ``ctl_rst_n`` fell,
+       until the next ``ctl_clk`` edge.
+     - low
+     - Both are gated by the reset synchronizer's last stage, which the pin
+       clears at once.
+     - ``+test=registers`` (both low 5 ps after the fall)
 
 Found by the protocol models
 ----------------------------
