@@ -214,9 +214,23 @@ any other net. The repair in placement then builds one buffer tree for
 
 After a first global placement the flops are split into 16 regions of equal count
 by cutting the die in two, across its longer side, four times over. Each region
-becomes one chain, so the lengths differ by one flop at most. A chain runs down
-the west half of its region and back up the east half in bands, so that both of
-its ends lie at the top, near the scan pins. Where a region holds flops of both
+becomes one chain, so the lengths differ by one flop at most.
+
+Within a region the chain follows the clock gates. The flops are grouped by the
+net at their clock pin, which is a clock gate's output or, for the ungated flops,
+the clock itself, and each group's flops follow one another in the chain. The
+tree builder clocks the branches of two gates up to about 40 ps apart, and a scan
+link from one branch to the other then needs hold cells in every mode, because
+the ``SI`` pins are timed in ``func`` and ``mbist`` as well. Ordered by location
+alone, 18,087 of the 26,652 links changed clock net. Ordered by clock net, 1,413
+do, about one for each group, and the scan links carry a fourteenth of the hold
+cells that they did (see Clock trees for the counts).
+
+The chain walks the groups by their centres, down the west half of the region and
+back up the east half in bands, and each group's flops in bands of their own. Both
+ends of the chain therefore lie in the top half of the region, near the scan pins.
+The ungated flops form one group in location order, since the tree builder
+clusters the root's leaves by location as well. Where a region holds flops of both
 clocks, the chain takes the larger clock domain first, then a lockup latch
 (``DLLx1``, open while the launching clock is low) on the launching flop's clock,
 then the other domain. The kit's scan flop has only an inverted output, so the
@@ -404,13 +418,24 @@ Hold costs most of the cells that the layout adds. The input budgets have a
 least delay of 0, counted from the early arrival at the register nearest the
 mean, while the port register captures on its late arrival, so each stream
 input misses hold by the two 5% derates on a 240 ps tree plus the uncertainty:
-30 to 55 ps at the fast corner on about 2,000 inputs. Scan paths from one flop
-to the next miss by 5 to 15 ps. The repair may therefore use the kit's delay
-cells (``HB1xp67`` to ``HB4xp67``), which the placement's list of cells bars
-with the other weak cells. One ``HB4xp67`` gives about 40 ps at the fast corner
-against 17 ps for a ``BUFx2``. With them the tree stage puts in 13,557 hold
-cells. On the placement before the first setup repair, with plain buffers, it
-put in 21,357.
+30 to 55 ps at the fast corner on about 2,000 inputs. A scan path from one
+clock gate's flops to the next gate's misses by 5 to 15 ps. The repair may
+therefore use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the
+placement's list of cells bars with the other weak cells. One ``HB4xp67`` gives
+about 40 ps at the fast corner against 17 ps for a ``BUFx2``.
+
+=========================  ==============  ===============  ====================
+scan chain order           after the tree  after global     of these, on scan
+                                           routing          links
+=========================  ==============  ===============  ====================
+by location                13,375          19,031           14,573
+by clock net               4,904           8,280            1,045
+=========================  ==============  ===============  ====================
+
+Both rows come from the same netlist. Most of the hold cells left are on the
+stream inputs and their port registers. On the placement before the first setup
+repair, with plain buffers and the chains by location, the tree stage put in
+21,357.
 
 Outside scan mode the reset pins reach only their synchronizers, and the
 flow's constraints give those paths no hold check. The shift constraints time

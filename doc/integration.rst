@@ -309,6 +309,8 @@ item               value
 pins               ``scan_mode`` (static 1), ``scan_en`` (1 shift, 0 capture),
                    ``scan_in[15:0]``, ``scan_out[15:0]``, both clocks, both resets
 chains             16, 1,642 or 1,643 flops each, 26,278 flops in all
+order              one chain for each of 16 regions of the core, the flops of each
+                   clock gate together within it
 shift rate         200 MHz on ``core_clk`` and ``ctl_clk`` together, edges aligned
 lockup latches     2, where a chain passes from ``core_clk`` to ``ctl_clk``
 inversion          each scan flop passes its bit on inverted (the kit's scan flop
@@ -321,7 +323,10 @@ A pattern is loaded with ``scan_mode`` and ``scan_en`` high, ``mbist_mode`` low,
 the resets held high and both clocks pulsed together, 1,643 shifts for the
 longest chain. Capture is one pulse with ``scan_en`` low. The bit that leaves a
 chain after ``n`` flops is inverted when ``n`` is odd, so the tester's chain
-description must follow the map. The per-chain table, with each chain's pins,
+description must follow the map. Within a chain the flops under one clock gate
+follow one another, which keeps hold cells off the scan links, and the order
+matches neither the RTL nor a plain sweep across the region. Patterns must
+therefore be built from the map. The per-chain table, with each chain's pins,
 domains and lockup latches, is in `scan chain map <scan_chains.rst>`_, and every
 flop's chain and position is in ``scan_flops.csv``. The project's own shift
 simulation of the final netlist passes a pattern through all 16 chains.

@@ -1,4 +1,4 @@
-# Scan chains stitched by location, sourced by place.tcl after a first global placement
+# Scan chains stitched by location and clock net, sourced by place.tcl after a first global placement
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
         error "scan flop [$inst getName] has a clock $port"
     }
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y "$port[expr {$falling ? {/fall} : {}}]"]
+    lappend flops [list $inst $x $y "$port[expr {$falling ? {/fall} : {}}]" [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # Sixteen regions of equal flop count by recursive bisection across the
@@ -75,7 +75,8 @@ proc bisect {flops count} {
 }
 
 # Serpentine through a set of flops in horizontal bands, from the top down
-# or from the bottom up
+# or from the bottom up. There are two bands at least, so that a walk over a
+# few clock nets still begins and ends in the top half.
 proc serpentine {flops downward} {
     set count [llength $flops]
     if {$count < 2} {
@@ -85,7 +86,7 @@ proc serpentine {flops downward} {
     set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
     set width [expr {max(1, [lindex $xs end] - [lindex $xs 0])}]
     set height [expr {max(1, [lindex $ys end] - [lindex $ys 0])}]
-    set bands [expr {max(1, int(round(sqrt($count * double($height) / (3.0 * $width)))))}]
+    set bands [expr {max(2, int(round(sqrt($count * double($height) / (3.0 * $width)))))}]
     set band_height [expr {double($height) / $bands + 1}]
     set y0 [lindex $ys 0]
     array unset band_members
@@ -113,6 +114,34 @@ proc chain_order {flops} {
     set sorted [lsort -integer -index 1 $flops]
     set half [expr {[llength $sorted] / 2}]
     return [concat [serpentine [lrange $sorted 0 [expr {$half - 1}]] 1] [serpentine [lrange $sorted $half end] 0]]
+}
+
+# Order by clock net. A scan link between two gates' branches, which the
+# tree builder clocks up to 40 ps apart, needed hold cells in every mode, so
+# the flops of each net follow each other. The nets are walked by the centre
+# of their flops, and each net's flops in a serpentine of their own. The
+# ungated flops make one group in location order, as the tree builder also
+# clusters the root's leaves by location.
+proc clock_net_order {flops} {
+    array unset groups
+    foreach flop $flops {
+        lappend groups([lindex $flop 4]) $flop
+    }
+    set centres {}
+    foreach net [lsort [array names groups]] {
+        set xs [lmap flop $groups($net) {lindex $flop 1}]
+        set ys [lmap flop $groups($net) {lindex $flop 2}]
+        lappend centres [list $net [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+    }
+    set walk [chain_order $centres]
+    set half [expr {[llength $walk] / 2}]
+    set order {}
+    set step 0
+    foreach centre $walk {
+        lappend order {*}[serpentine $groups([lindex $centre 0]) [expr {$step < $half}]]
+        incr step
+    }
+    return $order
 }
 
 proc output_net {inst name} {
@@ -211,7 +240,7 @@ foreach region $regions {
             puts $map "$chain $position [$latch getName] lockup"
             incr lockups
         }
-        foreach flop [chain_order $members($domain)] {
+        foreach flop [clock_net_order $members($domain)] {
             set inst [lindex $flop 0]
             [$inst findITerm SI] connect $previous
             set previous [output_net $inst QN]
