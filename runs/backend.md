@@ -22,6 +22,12 @@ rest on the macros' typical-only views and are estimates.
 | B6 | f13adda | P2, tiers 0.096 um apart | ECO with clock sizing | -243.0 / -243.0 | -163.8 | 2,968 | 0 | | 0 | 120,576 | 69.58% | 207 s |
 | B7 | f3221f6 | P2 | clock trees | -232.6 / -232.6 | -107.0 | 1,792 | 0 | | | 112,962 | 68.88% | 180 s |
 | B7 | f3221f6 | P2 | global route | -264.8 / -265.5 | -209.4 | 3,665 | -10.1 (1, shift) | 18 | | 119,701 | 69.46% | 58 s |
+| B8 | d794e44 | its own, chains by location | clock trees | | | | | | | 126,076 | 70.31% | 152 s |
+| B8 | d794e44 | its own, chains by location | global route | | | | | 290 | | 135,373 | 71.40% | 174 s |
+| B9 | 0f3ffc6 | its own, chains by clock net | clock trees | | | | | | | 117,646 | 69.53% | 124 s |
+| B9 | 0f3ffc6 | its own, chains by clock net | global route | | | | | 0 | | 123,534 | 70.24% | 134 s |
+| B9 | 0f3ffc6 | its own, chains by clock net | detailed route | -4.6 / -4.6 | -0.017 | 10 | 0 | 0 | 0 | 123,534 | 70.24% | 339 s |
+| B9 | 0f3ffc6 | its own, chains by clock net | ECO | -143.4 / -111.0 | -0.908 | 27 | 0 | | 0 | 123,590 | 70.24% | 68 s |
 
 ## B1: the scripts as they stood, on the first placement
 
@@ -300,6 +306,57 @@ moves by ten from one route to the next and no reserve setting takes it to
 zero. What remains open on this floorplan is the overflow at the channel
 mouths of banks 2 and 6 and in the spine beside bank 3, and the 32 router
 violations where the tiers meet (B4).
+
+## B8 and B9: scan chains ordered by clock net
+
+`make final THREADS=4 ROUTE_THREADS=4` from the RTL of d794e44, in
+`build/rsq`, first with the chains in location order (B8) and then with each
+chain's flops grouped by the net at their clock pin (B9, the flow of 0f3ffc6
+but for the first comment line of `scan_stitch.tcl`). Every hold cell was
+traced back through the delay cells and buffers to the register or port that
+drives it, and forward to its loads.
+
+In location order, 18,087 of the 26,652 scan links joined flops on two
+different clock nets. After the tree 10,434 of the 13,375 hold cells sat on
+scan links, nearly all (9,648) between two clock gates, and after global
+routing 14,573 of 19,031. The hold-queue table's entries alone took 9,157. At
+71.40% global routing left 290 gcell edges over the reserve, and the routing
+stage refused to start:
+
+```
+Error: route.tcl, 25 global routing left 290 overflowed gcell edges, more than 20, so detailed routing is not started
+```
+
+Ordered by clock net, 1,413 links change net and the same netlist routed:
+
+| figure | B8, by location | B9, by clock net |
+|---|---|---|
+| hold cells after the tree | 13,375 | 4,904 |
+| hold cells after global routing (on scan links) | 19,031 (14,573) | 8,280 (1,045) |
+| hold cells in `final.def` | | 8,279 |
+| utilization at the tree, global route, route, ECO | 70.31%, 71.40% | 69.53%, 70.24%, 70.24%, 70.24% |
+| gcell edges over the reserve | 290 | 0 |
+| router DRC | | 0 |
+| routed setup `func` / `mbist` | | -4.6 / -4.6 ps, 10 endpoints |
+| ECO before its repair (`10_eco.txt`) | | setup -143.4 ps at 27 endpoints, hold +3.9 ps |
+| shift-mode hold | | +3.9 ps, 0 endpoints |
+| chain lengths | 1,666 to 1,667 | 1,666 to 1,667 |
+| `make check-floorplan` | passed, 68.42% placed | passed, 68.43% placed |
+| `core_clk` tree | 3,016 buffers, 108.3 mm | 2,799 buffers, 98.3 mm |
+
+Of the 8,279 hold cells left, about 5,400 sit on the stream inputs and
+their port registers, 1,045 on scan links (673 between entries of the
+hold-queue table) and much of the rest on functional paths into the table
+entries and the `tm_*` outputs. The scan shift simulation and the chain check
+of the final netlist passed all 16 chains.
+
+Two misses are left. Utilization after the ECO is 70.24%, and
+`check_utilization.py` fails it against the 70% ceiling. The ECO's slew repair
+found 62 slews over its margin after routing and put in 56 buffers. One of
+them, a `BUFx2` driving 56 fF into write data of hold-buffer bank 0, left a
+464 ps slew there and took setup from -4.6 ps routed to -143.4 ps, beyond the
+ECO's reach, so the ECO repaired nothing. No baseline route exists to say
+whether that slew repair behaves the same with the chains in location order.
 
 ## Not run
 
