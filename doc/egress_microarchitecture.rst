@@ -140,12 +140,15 @@ generation          5     kept beside the entry, see below
 
 That is 132 bits an entry. The cell count grows by the packet's cells when its
 header is written and shrinks when the engine gives a released packet's cells
-back, through one adder for each. A give-up clears it. The two writers share one
-header write per cycle, so one adder serves both. A writer's report of a finished
-packet is registered before it reaches the adder, because it waits on
-the release walk's claim of the bank, which comes late from a link macro. The
-count therefore sees a packet from the second cycle after its header is written,
-which is the only place where it differs from the cells a queue holds.
+back, through one adder for each. A give-up clears it. The hold buffer passes
+one writer's report per cycle, so one adder serves both writers. When both
+headers go in together, the ``sw_rx`` report waits a cycle in a register, and
+while that register is full the ``sw_rx`` header is not offered in a cycle with an
+``ae_rx`` header. A report is registered once more before it reaches the adder,
+because it waits on the release walk's claim of the bank, which comes late from a
+link macro. The count therefore sees a packet from the second cycle after its
+header is written, or the third for a ``sw_rx`` report that waited, which is the
+only place where it differs from the cells a queue holds.
 
 The generation steps when E2 gives the queue up or frees it. E2 reads it, from a
 copy of its index register, for the entry it writes and stamps it on the held
@@ -258,9 +261,9 @@ cycles, as the registered sum of the eight counts did before.
 ============================  ==========================================================
 port                          order of priority
 ============================  ==========================================================
-data macros                   engine walk read, engine header read, header write, ae
-                              writer's data write, sw writer's data write
-header write                  ae writer, sw writer
+data macros                   engine walk read, engine header read, ae writer's header
+                              write, sw writer's header write, ae writer's data write,
+                              sw writer's data write
 link queue entry              append, ae writer's splice, sw writer's splice, freed run
 link macro                    E2's link read, a full queue, engine walk or give-up
                               header read, read-ahead, queued write
@@ -272,24 +275,49 @@ Writers
 Each return stream has a writer, which takes the held packets at the head of its
 stream FIFO and writes one beat per cycle into the read-ahead cell of its bank.
 The cells of a run come in free-list order, so their links are already in place.
-Two banks for the next move are chosen a cycle ahead, away from the engine's last
-bank, the waiting header cells, and the other writer's bank and waiting header. A
-release read in the bank refuses the write, and so does a header write or, for the
-``sw_rx`` writer, a data write of the ``ae_rx`` writer. The writer then moves to a
-spare bank and queues one splice link for the run. After the last beat, the header
-is written from registers once the splice has entered its queue, which is when the
-packet counts as written. Both writers share one header write, the ``ae_rx``
-writer first. A writer has a header ready at most every other cycle, because its
-next last beat waits while its header waits, so the ``ae_rx`` writer never keeps
-the other's header back for more than a cycle. That wait is also why one-beat
-held packets of one stream go at one every other cycle.
+A release read in the bank refuses the write, and so does a header write or, for
+the ``sw_rx`` writer, a data write of the ``ae_rx`` writer. The writer then moves to
+a spare bank and queues one splice link for the run. After the last beat, the
+header is written from registers once the splice has entered its queue, which is
+when the packet counts as written.
 
-The two writers choose their banks apart, from registers, so both can aim at the
-same bank. The refusal sorts that out, and the bank's read-ahead never gives a
-cell twice. What a writer must notice is a cell taken from its bank by the other
-writer or a header refill between two of its beats, since its last cell's link
-then names that cell. The writer keeps a flag for this and splices when it
-carries on in that bank, just as after a restarted list.
+Each writer has its own header write and two header registers, which it fills and
+empties in turn. A last beat waits only while both hold a header. With two-beat
+packets on both streams the two writers finish a packet every other cycle each,
+so a single shared header write would be busy in every cycle and any refused
+header would cost a beat for good. Two headers in one bank in one cycle go in
+``ae_rx`` first. A writer's headers count as packets being written for the
+release, so the release checks 14 header cells: five packets in each stream FIFO
+and two headers waiting in each writer.
+
+Two banks for the next move are chosen a cycle ahead, in three grades. A bank that
+would refuse the write is avoided first: the other writer's bank and its target,
+the header of the other writer's packet in progress or at its FIFO head, and the
+waiting headers of both writers. Where banks are left, the engine's last bank,
+the writer's own bank and the waiting header cells are avoided too, which keeps a
+released packet's data away from its successor's header. Failing both, any bank
+that can take a cell is chosen. The second bank is searched after each possible
+first one at the same time, within the first two grades if it can be.
+
+The two searches run side by side, from registers. The ``sw_rx`` writer compares
+its first bank with the one the ``ae_rx`` writer has just chosen and swaps its two
+banks when they are equal. At the write itself, a writer also takes its second
+bank when the first holds the new packet's header, is the ``ae_rx`` writer's
+target, or takes a header write in that cycle. These compares use registered
+banks only. The bank's read-ahead never gives a cell twice, and a refusal still
+sorts out what gets through. What a writer must notice is a cell taken from its
+bank by the other writer or a header refill between two of its beats, since its
+last cell's link then names that cell. The writer keeps a flag for this and
+splices when it carries on in that bank, just as after a restarted list.
+
+For example, two-beat held packets start on both streams in one cycle. Both
+writers write from their first cycle, so the ``ae_rx`` and ``sw_rx`` writers each
+finish a packet every other cycle, and both headers often go in together. With one
+shared header write, and the bank choices made without the other writer's next
+bank, ``ae_rx`` took 200 beats in 203 cycles and ``sw_rx`` in 208. The writers now
+lose no cycle. The first beats of the two streams still meet in E0, which decides
+one of them a cycle later, so one stream takes 200 beats in 201 cycles, because
+its port slice holds the waiting beat for that cycle.
 
 Whether a write goes in is known late, because a release read can take the
 bank in the same cycle. The packet's fields therefore load in every idle cycle,
@@ -302,8 +330,8 @@ the starting bank selects, and the second bank is searched after every possible
 first one at the same time.
 
 Each bank takes its write data from one writer or the other, by that writer's
-target. This 256-bit multiplexer in front of every bank is most of the area the
-second writer costs.
+target, and its header word in the same way. The 256-bit multiplexer in front of
+every bank is most of the area the second writer costs.
 
 Header cells
 ~~~~~~~~~~~~
@@ -470,7 +498,10 @@ empty free list gets a freed run                    the list restarts and a writ
 append made while a walk runs                       link queue forwards to reads
 run split over banks                                one splice link, queued before the header is written
 header cell taken from a writer's bank              header cells leave the banks the writers aim at alone
-both writers aim at one bank                        the ``sw_rx`` writer is refused and moves on
+both writers aim at one bank                        the ``sw_rx`` writer avoids the ``ae_rx`` writer's choice,
+                                                    else it is refused and moves on
+two headers ready in one cycle                      each writer has its own header write and two header
+                                                    registers, the ``sw_rx`` report waits a cycle
 cell taken from a writer's bank between its beats   the writer splices when it carries on in that bank
 freeing while a run is taken                        runs spliced at the tail, cells taken at the head
 buffer exhausted while packets are written          289 cells reserved for each stream writing held packets, 292

@@ -280,8 +280,8 @@ Each return stream has its own writer, which takes the held packets from its
 stream FIFO in arrival order and writes one beat per cycle. The two writers work
 side by side in different banks, so a long held packet on ``sw_rx`` does not stop
 ``ae_rx``, and an in-order packet behind a held one on its own stream waits only
-for that packet's write. They share one header write per cycle, which is enough
-because a writer writes a header at most every other cycle.
+for that packet's write. Each writer has its own header write and can hold two
+finished headers, so the two streams do not wait for each other's headers.
 
 The data cells of one packet are a run taken in order from one bank's free list, so
 the free list's links already form the run's chain. Each free list is a FIFO

@@ -125,8 +125,8 @@ module rsq_egress #(
   logic [7:0]         commit_queue;
   logic [rsq_pkg::GENERATION_W-1:0] commit_generation;
   logic [10:0]        commit_cells;
-  logic [1:0]         pending_valid;
-  logic [1:0][10:0]   pending_header;
+  logic [3:0]         pending_valid;
+  logic [3:0][10:0]   pending_header;
   logic               header_request;
   logic               drain_request;
   logic [10:0]        header_cell;

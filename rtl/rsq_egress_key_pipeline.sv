@@ -65,8 +65,8 @@ module rsq_egress_key_pipeline #(
   input  logic                header_ok,
   input  logic [11:0]         free_cells,
 
-  input  logic [11:0]         busy_valid,
-  input  logic [11:0][10:0]   busy_cell,
+  input  logic [13:0]         busy_valid,
+  input  logic [13:0][10:0]   busy_cell,
   input  logic [1:0]          packet_end,
   input  logic                commit_valid,
   input  logic [7:0]          commit_queue,
@@ -676,7 +676,7 @@ module rsq_egress_key_pipeline #(
     for (int c = 0; c < 2; c++) begin
       head_cell[c] = x.rest.chain[c].head;
       head_busy[c] = e2_valid & e2.dest_hold & (e2.header_cell == head_cell[c]);
-      for (int i = 0; i < 12; i++)
+      for (int i = 0; i < 14; i++)
         head_busy[c] = head_busy[c] | (busy_valid[i] & (busy_cell[i] == head_cell[c]));
     end
   end
@@ -694,7 +694,7 @@ module rsq_egress_key_pipeline #(
     link_at     = x.rest.chain[link_chain].filled & (link_seq == expected);
     link_single = link_cell == x.rest.chain[link_chain].tail;
     link_busy   = e2_valid & e2.dest_hold & (e2.header_cell == link_cell);
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 14; i++)
       link_busy = link_busy | (busy_valid[i] & (busy_cell[i] == link_cell));
   end
 

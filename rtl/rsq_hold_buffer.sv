@@ -43,8 +43,8 @@ module rsq_hold_buffer (
   output logic [7:0]                    commit_queue,
   output logic [rsq_pkg::GENERATION_W-1:0] commit_generation,
   output logic [10:0]                   commit_cells,
-  output logic [1:0]                    pending_valid,
-  output logic [1:0][10:0]              pending_header,
+  output logic [3:0]                    pending_valid,
+  output logic [3:0][10:0]              pending_header,
 
   input  logic                          header_request,
   input  logic                          drain_request,
@@ -119,9 +119,14 @@ module rsq_hold_buffer (
   logic [1:0][10:0]  writer_header_cell;
   logic [1:0][88:0]  writer_header_data;
   logic [1:0]        writer_header_done;
-  logic              header_write;
-  logic [10:0]       header_write_cell;
-  logic [88:0]       header_write_data;
+  logic [1:0]        writer_header_go;
+  logic [7:0][7:0]   bank_header_index;
+  logic [7:0][88:0]  bank_header_data;
+  logic [1:0]        header_refused;
+  logic              commit_held;
+  logic [7:0]        held_queue;
+  logic [rsq_pkg::GENERATION_W-1:0] held_generation;
+  logic [10:0]       held_cells;
   logic [1:0]        splice_valid;
   logic [1:0][10:0]  splice_cell;
   logic [1:0][20:0]  splice_data;
@@ -131,6 +136,10 @@ module rsq_hold_buffer (
   logic [1:0][2:0]   writer_target;
   logic [1:0][1:0][2:0] writer_next;
   logic [1:0][7:0]   other_banks;
+  logic [1:0]        writer_job_valid;
+  logic [1:0][2:0]   writer_job_bank;
+  logic [1:0]        writer_choice_valid;
+  logic [1:0][2:0]   writer_choice_bank;
   logic [1:0][7:0]   taken_elsewhere;
   logic [1:0][7:0]   commit_queue_each;
   logic [1:0][rsq_pkg::GENERATION_W-1:0] commit_generation_each;
@@ -168,7 +177,6 @@ module rsq_hold_buffer (
   logic [11:0]       free_gained;
   logic [7:0]        link_blocked;
   logic [1:0]        writer_refused;
-  logic              header_refused;
   logic [7:0]        header_refill_take;
   header_fields_t    header_fields;
 
@@ -181,7 +189,15 @@ module rsq_hold_buffer (
       bank_drain_read[b]   = drain_request & (header_cell[10:8] == b[2:0]);
       bank_walk_read[b]    = walk_request & ~link_blocked[b] & (walk_cell[10:8] == b[2:0]);
       bank_link_read[b]    = link_read & (link_read_cell[10:8] == b[2:0]);
-      bank_header_write[b] = header_write & (header_write_cell[10:8] == b[2:0]);
+      bank_header_write[b] = (writer_header_go[0] & (writer_header_cell[0][10:8] == b[2:0]))
+                           | (writer_header_go[1] & (writer_header_cell[1][10:8] == b[2:0]));
+      if (writer_header_go[0] && writer_header_cell[0][10:8] == b[2:0]) begin
+        bank_header_index[b] = writer_header_cell[0][7:0];
+        bank_header_data[b]  = writer_header_data[0];
+      end else begin
+        bank_header_index[b] = writer_header_cell[1][7:0];
+        bank_header_data[b]  = writer_header_data[1];
+      end
       bank_data_write[b]   = (data_write[0] & (data_bank[0] == b[2:0])) | (data_write[1] & (data_bank[1] == b[2:0]));
       if (data_write[0] && data_bank[0] == b[2:0]) begin
         bank_data_index[b]      = data_index[0];
@@ -230,8 +246,8 @@ module rsq_hold_buffer (
       .walk_read          (bank_walk_read[b]),
       .walk_index         (walk_cell[7:0]),
       .header_write       (bank_header_write[b]),
-      .header_write_index (header_write_cell[7:0]),
-      .header_write_data  (header_write_data),
+      .header_write_index (bank_header_index[b]),
+      .header_write_data  (bank_header_data[b]),
       .header_write_done  (bank_header_write_done[b]),
       .data_write         (bank_data_write[b]),
       .data_write_index   (bank_data_index[b]),
@@ -265,32 +281,41 @@ module rsq_hold_buffer (
 
   // The writers' answers, as the banks give them, with the engine's walk
   // read entering last. A header read that the walk holds back leaves the
-  // bank to the walk, so a writer is refused either way. The sw writer also
-  // yields a bank to the ae writer's data and a header write to its header.
-  assign header_write      = writer_header_write[0] | writer_header_write[1];
-  assign header_write_cell = writer_header_write[0] ? writer_header_cell[0] : writer_header_cell[1];
-  assign header_write_data = writer_header_write[0] ? writer_header_data[0] : writer_header_data[1];
+  // bank to the walk, so a writer is refused either way. Each writer has its
+  // own header write, and the sw writer yields a bank to the ae writer's data
+  // and header. The sw header also waits while its report would find the
+  // report register full, which is known from flops.
+  assign writer_header_go[0] = writer_header_write[0];
+  assign writer_header_go[1] = writer_header_write[1] & ~(commit_held & writer_header_write[0]);
 
   always_comb begin
     for (int w = 0; w < 2; w++)
       writer_refused[w] = (header_request & (header_cell[10:8] == data_bank[w]))
-                        | (header_write & (header_write_cell[10:8] == data_bank[w]))
+                        | (writer_header_go[0] & (writer_header_cell[0][10:8] == data_bank[w]))
+                        | (writer_header_go[1] & (writer_header_cell[1][10:8] == data_bank[w]))
                         | (walk_request & ~link_blocked[data_bank[w]] & (walk_cell[10:8] == data_bank[w]));
     writer_refused[1] = writer_refused[1] | (data_write[0] & (data_bank[0] == data_bank[1]));
+    for (int w = 0; w < 2; w++)
+      header_refused[w] = (header_request & (header_cell[10:8] == writer_header_cell[w][10:8]))
+                        | (walk_request & ~link_blocked[writer_header_cell[w][10:8]]
+                           & (walk_cell[10:8] == writer_header_cell[w][10:8]));
+    header_refused[1] = header_refused[1] | (writer_header_go[0] & (writer_header_cell[0][10:8] == writer_header_cell[1][10:8]));
   end
 
-  assign header_refused = (header_request & (header_cell[10:8] == header_write_cell[10:8]))
-                        | (walk_request & ~link_blocked[header_write_cell[10:8]] & (walk_cell[10:8] == header_write_cell[10:8]));
-  assign writer_header_done[0] = writer_header_write[0] & ~header_refused;
-  assign writer_header_done[1] = writer_header_write[1] & ~writer_header_write[0] & ~header_refused;
+  assign writer_header_done = writer_header_go & ~header_refused;
 
-  // Each writer keeps clear of the other's run and waiting header, and learns
-  // of every cell taken from a bank by someone else.
+  // Each writer keeps clear of the other's run, its waiting headers and the
+  // header of its packet in progress, and learns of every cell taken from a
+  // bank by someone else.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      other_banks[w] = 8'd1 << writer_bank[1 - w];
-      if (pending_valid[1 - w])
-        other_banks[w] = other_banks[w] | (8'd1 << pending_header[1 - w][10:8]);
+      other_banks[w] = (8'd1 << writer_bank[1 - w]) | (8'd1 << writer_target[1 - w]);
+      for (int p = 0; p < 2; p++) begin
+        if (pending_valid[2 * (1 - w) + p])
+          other_banks[w] = other_banks[w] | (8'd1 << pending_header[2 * (1 - w) + p][10:8]);
+      end
+      if (writer_job_valid[1 - w])
+        other_banks[w] = other_banks[w] | (8'd1 << writer_job_bank[1 - w]);
       taken_elsewhere[w] = writer_take[1 - w] | header_refill_take;
     end
   end
@@ -324,6 +349,14 @@ module rsq_hold_buffer (
       .header_bank       ({header_cell_q[1][10:8], header_cell_q[0][10:8]}),
       .engine_bank_valid (engine_bank_valid),
       .engine_bank       (engine_bank),
+      .yield_valid       ((w == 1) & writer_choice_valid[0]),
+      .yield_bank        (writer_choice_bank[0]),
+      .yield_target_valid((w == 1) & data_write[0]),
+      .yield_target      (data_bank[0]),
+      .yield_header_valid(writer_header_write[1 - w]),
+      .yield_header      (writer_header_cell[1 - w][10:8]),
+      .choice_valid      (writer_choice_valid[w]),
+      .choice_bank       (writer_choice_bank[w]),
       .data_write        (data_write[w]),
       .data_bank         (data_bank[w]),
       .data_index        (data_index[w]),
@@ -338,8 +371,10 @@ module rsq_hold_buffer (
       .splice_cell       (splice_cell[w]),
       .splice_data       (splice_data[w]),
       .splice_done       (splice_done[w]),
-      .pending_valid     (pending_valid[w]),
-      .pending_header    (pending_header[w]),
+      .pending_valid     (pending_valid[2 * w +: 2]),
+      .pending_header    (pending_header[2 * w +: 2]),
+      .job_valid         (writer_job_valid[w]),
+      .job_bank          (writer_job_bank[w]),
       .bank              (writer_bank[w]),
       .target            (writer_target[w]),
       .next_banks        (writer_next[w]),
@@ -350,11 +385,39 @@ module rsq_hold_buffer (
     );
   end
 
-  // one header write per cycle, so one report
-  assign commit_valid      = |writer_header_done;
-  assign commit_queue      = writer_header_write[0] ? commit_queue_each[0] : commit_queue_each[1];
-  assign commit_generation = writer_header_write[0] ? commit_generation_each[0] : commit_generation_each[1];
-  assign commit_cells      = writer_header_write[0] ? commit_cells_each[0] : commit_cells_each[1];
+  // One report per cycle. The ae writer's goes out at once, and a sw report
+  // that meets it, or one held before, waits a cycle in a register.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      commit_held <= 1'b0;
+    else
+      commit_held <= writer_header_done[1] & (writer_header_done[0] | commit_held)
+                   | commit_held & writer_header_done[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!(commit_held && writer_header_write[0])) begin
+      held_queue      <= commit_queue_each[1];
+      held_generation <= commit_generation_each[1];
+      held_cells      <= commit_cells_each[1];
+    end
+  end
+
+  always_comb begin
+    commit_valid      = |writer_header_done | commit_held;
+    commit_queue      = commit_queue_each[1];
+    commit_generation = commit_generation_each[1];
+    commit_cells      = commit_cells_each[1];
+    if (writer_header_done[0]) begin
+      commit_queue      = commit_queue_each[0];
+      commit_generation = commit_generation_each[0];
+      commit_cells      = commit_cells_each[0];
+    end else if (commit_held) begin
+      commit_queue      = held_queue;
+      commit_generation = held_generation;
+      commit_cells      = held_cells;
+    end
+  end
 
   // Header cells are taken out of the free lists ahead of time into two
   // registers, never from a bank that a writer aims at in the same cycle, so a

@@ -3,8 +3,9 @@
 // packet's data cells are a run from one bank's free list, so their links are
 // already in place. When a release read or the other writer takes the bank, or
 // the bank runs short, the writer moves to another bank and queues one splice
-// link for the run. The header cell is written from registers after the last
-// beat, once the splice is queued, and only then is the packet complete.
+// link for the run. The header cell is written from one of two registers after
+// the last beat, once the splice is queued, and only then is the packet
+// complete.
 
 module rsq_hold_writer (
   input  logic                clk,
@@ -36,6 +37,14 @@ module rsq_hold_writer (
   input  logic [1:0][2:0]     header_bank,
   input  logic                engine_bank_valid,
   input  logic [2:0]          engine_bank,
+  input  logic                yield_valid,
+  input  logic [2:0]          yield_bank,
+  input  logic                yield_target_valid,
+  input  logic [2:0]          yield_target,
+  input  logic                yield_header_valid,
+  input  logic [2:0]          yield_header,
+  output logic                choice_valid,
+  output logic [2:0]          choice_bank,
 
   output logic                data_write,
   output logic [2:0]          data_bank,
@@ -54,8 +63,10 @@ module rsq_hold_writer (
   output logic [20:0]         splice_data,
   input  logic                splice_done,
 
-  output logic                pending_valid,
-  output logic [10:0]         pending_header,
+  output logic [1:0]          pending_valid,
+  output logic [1:0][10:0]    pending_header,
+  output logic                job_valid,
+  output logic [2:0]          job_bank,
   output logic [2:0]          bank,
   output logic [2:0]          target,
   output logic [1:0][2:0]     next_banks,
@@ -78,13 +89,15 @@ module rsq_hold_writer (
   logic        failed;
   logic        intruded;
 
-  // header waiting to be written
-  logic        pending;
-  logic [10:0] pending_cell;
-  logic [7:0]  pending_queue;
-  logic [rsq_pkg::GENERATION_W-1:0] pending_generation;
-  logic [8:0]  pending_beats;
-  logic [88:0] pending_word;
+  // headers waiting to be written, two places used in turn
+  logic [1:0]       pending;
+  logic             fill;
+  logic             drain;
+  logic [10:0]      pending_cell [2];
+  logic [7:0]       pending_queue [2];
+  logic [rsq_pkg::GENERATION_W-1:0] pending_generation [2];
+  logic [8:0]       pending_beats [2];
+  logic [88:0]      pending_word [2];
 
   // choices of this cycle
   logic        first_ready;
@@ -92,7 +105,9 @@ module rsq_hold_writer (
   logic [10:0] job_header;
   logic        switching;
   logic        broken;
-  logic [7:0]  exclude;
+  logic [7:0]  clash;
+  logic [7:0]  spacing;
+  logic        swap;
   logic [7:0]  eligible;
   logic        pick_found;
   logic [2:0]  pick_bank;
@@ -108,7 +123,7 @@ module rsq_hold_writer (
   logic        tag_load;
   logic        pending_load;
   logic        tag_clk;
-  logic        pending_clk;
+  logic [1:0]  pending_clk;
   logic [63:0] word_tag;
   logic [10:0] word_first;
   logic [8:0]  word_beats;
@@ -151,23 +166,27 @@ module rsq_hold_writer (
   // splice as well.
   assign broken = fresh[bank] | intruded;
 
-  // Two banks for the next move are chosen a cycle ahead, preferably clear of
-  // this packet's header, a header still to be written, the engine's last bank,
-  // the current bank, the other writer's banks and the header cells waiting for
-  // the next packets, which keeps a released packet's data away from its
-  // successor's header. The second stands in when the first holds the new
-  // packet's header or has run dry. The second bank is found after each
-  // possible first one at once, since those searches start from a fixed bank.
+  // Two banks for the next move are chosen a cycle ahead. A bank that would
+  // refuse a write is avoided first: the other writer's bank, and the banks of
+  // headers that either writer will write soon. The engine's last bank, the
+  // current bank and the header cells waiting for the next packets are avoided
+  // as well where a bank is left, which keeps a released packet's data away
+  // from its successor's header. The second bank stands in when the first holds
+  // the new packet's header or has run dry. It is found after each possible
+  // first one at once, since those searches start from a fixed bank.
   always_comb begin
-    exclude = other_banks;
-    exclude[bank] = 1'b1;
-    if (pending)
-      exclude[pending_cell[10:8]] = 1'b1;
+    clash = other_banks;
+    for (int p = 0; p < 2; p++) begin
+      if (pending[p])
+        clash[pending_cell[p][10:8]] = 1'b1;
+    end
+    spacing = '0;
+    spacing[bank] = 1'b1;
     if (engine_bank_valid)
-      exclude[engine_bank] = 1'b1;
+      spacing[engine_bank] = 1'b1;
     for (int h = 0; h < 2; h++) begin
       if (header_bank_valid[h])
-        exclude[header_bank[h]] = 1'b1;
+        spacing[header_bank[h]] = 1'b1;
     end
   end
 
@@ -178,6 +197,7 @@ module rsq_hold_writer (
     logic [2:0] aim;
     logic [7:0] avoid;
     logic [7:0] preferred;
+    logic [7:0] clear;
     logic [7:0] rest;
     logic [7:0] choice;
     logic [7:0] other;
@@ -188,19 +208,31 @@ module rsq_hold_writer (
       aim = spare_bank[0];
     else
       aim = spare_bank[1];
-    avoid = exclude;
+    avoid = clash;
     avoid[own_bank] = 1'b1;
     avoid[aim] = 1'b1;
-    preferred = eligible & ~avoid;
-    choice = (preferred != 8'd0) ? first_after(preferred, bank) : first_after(eligible, bank);
+    clear = eligible & ~avoid;
+    preferred = clear & ~spacing;
+    if (preferred != 8'd0)
+      choice = first_after(preferred, bank);
+    else if (clear != 8'd0)
+      choice = first_after(clear, bank);
+    else
+      choice = first_after(eligible, bank);
     rest = eligible & ~(8'd1 << aim);
     other = '0;
     for (int c = 0; c < 8; c++) begin
       if (choice[c])
-        other = other | first_after(rest & ~(8'd1 << c), 3'(c));
+        other = other | first_after(((clear & ~choice) != 8'd0) ? clear & ~choice : rest & ~choice, 3'(c));
     end
     {other_found, other_bank, pick_found, pick_bank} = {|other, bank_of(other), |choice, bank_of(choice)};
   end
+
+  // The sw writer yields a bank that the ae writer picks in the same cycle, by
+  // swapping its two spares, because the ae writer wins a bank that both aim at.
+  assign choice_valid = pick_found;
+  assign choice_bank  = pick_bank;
+  assign swap         = yield_valid & pick_found & other_found & (pick_bank == yield_bank);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -208,15 +240,19 @@ module rsq_hold_writer (
     end else begin
       spare_valid <= {other_found, pick_found};
     end
-    spare_bank[0] <= pick_bank;
-    spare_bank[1] <= other_bank;
+    spare_bank[0] <= swap ? other_bank : pick_bank;
+    spare_bank[1] <= swap ? pick_bank : other_bank;
   end
 
   always_comb begin
     if (!switching) begin
       target    = bank;
       target_ok = 1'b1;
-    end else if (spare_valid[0] && can_take[spare_bank[0]] && !(spare_bank[0] == job_header[10:8] && spare_valid[1] && can_take[spare_bank[1]])) begin
+    end else if (spare_valid[0] && can_take[spare_bank[0]]
+                 && !((spare_bank[0] == job_header[10:8] || (yield_target_valid && spare_bank[0] == yield_target)
+                       || (header_write && spare_bank[0] == header_write_cell[10:8])
+                       || (yield_header_valid && spare_bank[0] == yield_header))
+                      && spare_valid[1] && can_take[spare_bank[1]])) begin
       target    = spare_bank[0];
       target_ok = 1'b1;
     end else begin
@@ -229,7 +265,7 @@ module rsq_hold_writer (
   assign next_banks = spare_bank;
 
   // one write attempt per cycle; a release read in the bank refuses it
-  assign attempt = beat_ok & target_ok & ~(head_eop & pending) & ~(active & (switching | broken) & splice_valid);
+  assign attempt = beat_ok & target_ok & ~(head_eop & pending[fill]) & ~(active & (switching | broken) & splice_valid);
   assign done    = attempt & data_write_done;
   assign start   = done & ~active;
 
@@ -252,7 +288,9 @@ module rsq_hold_writer (
       intruded     <= 1'b0;
       bank         <= 3'd0;
       splice_valid <= 1'b0;
-      pending      <= 1'b0;
+      pending      <= 2'b00;
+      fill         <= 1'b0;
+      drain        <= 1'b0;
     end else begin
       failed <= attempt & ~data_write_done;
 
@@ -274,10 +312,16 @@ module rsq_hold_writer (
       else if (splice_done)
         splice_valid <= 1'b0;
 
+      for (int p = 0; p < 2; p++) begin
+        if (pending_load && fill == p[0])
+          pending[p] <= 1'b1;
+        else if (header_write_done && drain == p[0])
+          pending[p] <= 1'b0;
+      end
       if (pending_load)
-        pending <= 1'b1;
-      else if (header_write_done)
-        pending <= 1'b0;
+        fill <= ~fill;
+      if (header_write_done)
+        drain <= ~drain;
     end
   end
 
@@ -317,40 +361,59 @@ module rsq_hold_writer (
     tag <= head_tag;
   end
 
-  // Header of the finished packet. Its register follows the current beat while
-  // it is free and holds once the last beat is written.
+  // Header of the finished packet. The place to fill follows the current beat
+  // while it is free and holds once the last beat is written. A second place
+  // lets the next last beat go in while the header before still waits for the
+  // shared header write, which both writers need every other cycle with
+  // two-beat packets.
   assign pending_load = done & head_eop;
   assign word_tag     = active ? tag : head_tag;
   assign word_first   = active ? first : {target, write_cell};
   assign word_beats   = active ? beats + 9'd1 : 9'd1;
 
-  rsq_clock_gate u_pending_gate (
-    .clk         (clk),
-    .enable      (~pending),
-    .test_enable (scan_en),
-    .gated_clk   (pending_clk)
-  );
+  for (genvar p = 0; p < 2; p++) begin : g_pending
+    rsq_clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (~pending[p] & (fill == p[0])),
+      .test_enable (scan_en),
+      .gated_clk   (pending_clk[p])
+    );
 
-  always_ff @(posedge pending_clk) begin
-    pending_cell  <= job_header;
-    pending_queue <= active ? queue : dest_queue;
-    pending_generation <= active ? generation : dest_generation;
-    pending_beats <= word_beats;
-    pending_word  <= {word_first, word_beats, head_empty, word_tag};
+    logic [10:0] header_cell;
+    logic [7:0]  cell_queue;
+    logic [rsq_pkg::GENERATION_W-1:0] cell_generation;
+    logic [8:0]  cell_beats;
+    logic [88:0] word;
+
+    always_ff @(posedge pending_clk[p]) begin
+      header_cell     <= job_header;
+      cell_queue      <= active ? queue : dest_queue;
+      cell_generation <= active ? generation : dest_generation;
+      cell_beats      <= word_beats;
+      word            <= {word_first, word_beats, head_empty, word_tag};
+    end
+
+    assign pending_cell[p]       = header_cell;
+    assign pending_queue[p]      = cell_queue;
+    assign pending_generation[p] = cell_generation;
+    assign pending_beats[p]      = cell_beats;
+    assign pending_word[p]       = word;
   end
 
   // The header goes out only after the run's splice is queued, so a release that
   // finds the header complete also finds every link of the run.
-  assign header_write      = pending & ~splice_valid;
-  assign header_write_cell = pending_cell;
-  assign header_write_data = pending_word;
+  assign header_write      = pending[drain] & ~splice_valid;
+  assign header_write_cell = pending_cell[drain];
+  assign header_write_data = pending_word[drain];
 
   assign packet_end        = pending_load;
-  assign commit_queue      = pending_queue;
-  assign commit_generation = pending_generation;
-  assign commit_cells      = {2'd0, pending_beats} + 11'd1;
+  assign commit_queue      = pending_queue[drain];
+  assign commit_generation = pending_generation[drain];
+  assign commit_cells      = {2'd0, pending_beats[drain]} + 11'd1;
 
   assign pending_valid  = pending;
-  assign pending_header = pending_cell;
+  assign pending_header = {pending_cell[1], pending_cell[0]};
+  assign job_valid      = active | first_ready;
+  assign job_bank       = active ? header[10:8] : dest_bank;
 
 endmodule

@@ -28,8 +28,8 @@ module rsq_release_engine #(
   input  logic                link_read,
   input  logic [2:0]          link_read_bank,
   input  logic [7:0]          forced,
-  input  logic [11:0]         busy_valid,
-  input  logic [11:0][10:0]   busy_cell,
+  input  logic [13:0]         busy_valid,
+  input  logic [13:0][10:0]   busy_cell,
 
   input  logic                grant,
   input  logic                room,
@@ -186,10 +186,10 @@ module rsq_release_engine #(
   run_t            free_early;
   logic            beat_clk;
 
-  function automatic logic is_busy(input logic [10:0] probe, input logic [11:0] valid, input logic [11:0][10:0] cells);
+  function automatic logic is_busy(input logic [10:0] probe, input logic [13:0] valid, input logic [13:0][10:0] cells);
     logic result;
     result = 1'b0;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 14; i++) begin
       if (valid[i] && cells[i] == probe)
         result = 1'b1;
     end
