@@ -107,6 +107,9 @@ module rsq_egress #(
   logic [1:0][10:0]   job_chain_head;
   logic [1:0][9:0]    job_chain_seq;
   logic [1:0][10:0]   job_chain_tail;
+  logic [1:0]         job_filled;
+  logic               job_chain;
+  logic [9:0]         job_expected;
   logic [3:0]         job_count;
 
   // hold buffer
@@ -138,6 +141,7 @@ module rsq_egress #(
   logic [4:0]         header_empty;
   logic [20:0]        header_link;
   logic               walk_request;
+  logic               walk_link;
   logic               walk_read;
   logic [10:0]        walk_cell;
   logic [255:0]       walk_data;
@@ -262,6 +266,9 @@ module rsq_egress #(
     .job_chain_head      (job_chain_head),
     .job_chain_seq       (job_chain_seq),
     .job_chain_tail      (job_chain_tail),
+    .job_filled          (job_filled),
+    .job_chain           (job_chain),
+    .job_expected        (job_expected),
     .job_count           (job_count),
     .link_read           (link_read),
     .link_read_cell      (link_read_cell),
@@ -342,6 +349,7 @@ module rsq_egress #(
     .header_empty     (header_empty),
     .header_link      (header_link),
     .walk_request     (walk_request),
+    .walk_link        (walk_link),
     .walk_read        (walk_read),
     .walk_cell        (walk_cell),
     .walk_data        (walk_data),
@@ -372,9 +380,13 @@ module rsq_egress #(
     .job_chain_head  (job_chain_head),
     .job_chain_seq   (job_chain_seq),
     .job_chain_tail  (job_chain_tail),
+    .job_filled      (job_filled),
+    .job_chain       (job_chain),
+    .job_expected    (job_expected),
     .job_count       (job_count),
     .link_read       (link_read),
     .link_read_bank  (link_read_cell[10:8]),
+    .link_result     (link_result),
     .forced          (forced),
     .busy_valid      ({pending_valid, active_valid, busy_valid[1], busy_valid[0]}),
     .busy_cell       ({pending_header, active_header, busy_cell[1], busy_cell[0]}),
@@ -389,6 +401,7 @@ module rsq_egress #(
     .header_empty    (header_empty),
     .header_link     (header_link),
     .walk_request    (walk_request),
+    .walk_link       (walk_link),
     .walk_read       (walk_read),
     .walk_cell       (walk_cell),
     .walk_next       (walk_next),

@@ -51,6 +51,9 @@ module rsq_egress_key_pipeline #(
   output logic [1:0][10:0]    job_chain_head,
   output logic [1:0][9:0]     job_chain_seq,
   output logic [1:0][10:0]    job_chain_tail,
+  output logic [1:0]          job_filled,
+  output logic                job_chain,
+  output logic [9:0]          job_expected,
   input  logic [3:0]          job_count,
 
   output logic                link_read,
@@ -1004,6 +1007,9 @@ module rsq_egress_key_pipeline #(
   assign job_chain_head  = job_head;
   assign job_chain_seq   = job_seq;
   assign job_chain_tail  = {e2.entry.rest.chain[1].tail, e2.entry.rest.chain[0].tail};
+  assign job_filled      = {e2.entry.rest.chain[1].filled, e2.entry.rest.chain[0].filled};
+  assign job_chain       = e2.entry.rest.release_chain;
+  assign job_expected    = e2.ne_value;
 
   assign link_read        = e2_valid & e2.link_read;
   assign link_read_cell   = e2.job.header;

@@ -138,12 +138,14 @@ module rsq_egress_merge #(
   assign current_pop = (bypass & head_eop[current_stream]) | (beat_valid & beat_end);
 
   // The engine reads a beat one cycle before the merge takes it, so it asks
-  // about the ticket that will be current next cycle.
+  // about the ticket that will be current next cycle. That can be the ticket
+  // written in this cycle, when the engine has read the next packet of a
+  // chain ahead of its decision.
   always_comb begin
     if (current_pop)
-      next_release = second_valid & second[2];
+      next_release = second_valid ? second[2] : (ticket_first_valid & ticket_first_kind[1]);
     else
-      next_release = current_valid & current[2];
+      next_release = current_valid ? current[2] : (ticket_first_valid & ticket_first_kind[1]);
   end
 
   assign grant = next_release;

@@ -56,6 +56,7 @@ module rsq_hold_buffer (
   output logic [4:0]                    header_empty,
   output logic [20:0]                   header_link,
   input  logic                          walk_request,
+  input  logic                          walk_link,
   input  logic                          walk_read,
   input  logic [10:0]                   walk_cell,
   output logic [255:0]                  walk_data,
@@ -134,6 +135,8 @@ module rsq_hold_buffer (
   logic [7:0]        refill_mask;
   logic [7:0]        refill_strict;
   logic [3:0][2:0]   recent_bank;
+  logic [1:0][3:0]   taken_bank;
+  logic [7:0]        taken_banks;
   logic [7:0]        recent;
   logic              refill_found;
   logic [2:0]        refill_bank;
@@ -164,7 +167,7 @@ module rsq_hold_buffer (
       link_blocked[b]      = (link_read & (link_read_cell[10:8] == b[2:0])) | forced[b];
       bank_header_read[b]  = header_request & (header_cell[10:8] == b[2:0]);
       bank_drain_read[b]   = drain_request & (header_cell[10:8] == b[2:0]);
-      bank_walk_read[b]    = walk_request & ~link_blocked[b] & (walk_cell[10:8] == b[2:0]);
+      bank_walk_read[b]    = walk_request & ~(link_blocked[b] & walk_link) & (walk_cell[10:8] == b[2:0]);
       bank_link_read[b]    = link_read & (link_read_cell[10:8] == b[2:0]);
       bank_header_write[b] = header_write & (header_write_cell[10:8] == b[2:0]);
       bank_data_write[b]   = data_write & (data_bank == b[2:0]);
@@ -240,9 +243,9 @@ module rsq_hold_buffer (
   // bank to the walk, so the writer is refused either way.
   assign writer_refused = (header_request & (header_cell[10:8] == data_bank))
                         | (header_write & (header_write_cell[10:8] == data_bank))
-                        | (walk_request & ~link_blocked[data_bank] & (walk_cell[10:8] == data_bank));
+                        | (walk_request & ~(link_blocked[data_bank] & walk_link) & (walk_cell[10:8] == data_bank));
   assign header_refused = (header_request & (header_cell[10:8] == header_write_cell[10:8]))
-                        | (walk_request & ~link_blocked[header_write_cell[10:8]] & (walk_cell[10:8] == header_write_cell[10:8]));
+                        | (walk_request & ~(link_blocked[header_write_cell[10:8]] & walk_link) & (walk_cell[10:8] == header_write_cell[10:8]));
 
   // writer
   rsq_hold_writer u_writer (
@@ -269,6 +272,7 @@ module rsq_hold_buffer (
     .free_head         (free_head),
     .header_bank_valid (header_valid),
     .header_bank       ({header_cell_q[1][10:8], header_cell_q[0][10:8]}),
+    .taken_banks       (taken_banks),
     .engine_bank_valid (engine_bank_valid),
     .engine_bank       (engine_bank),
     .data_write        (data_write),
@@ -398,6 +402,23 @@ module rsq_hold_buffer (
     recent = '0;
     for (int i = 0; i < 4; i++)
       recent[recent_bank[i]] = 1'b1;
+  end
+
+  // Banks of the last two header cells that E2 took. Packets decided before
+  // them may still wait to be written, and their runs are kept out of these
+  // banks, since a release reads such a header while the walk streams them.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      taken_bank <= '0;
+    else if (header_take)
+      taken_bank <= {taken_bank[0], 1'b1, header_take_cell[10:8]};
+  end
+
+  always_comb begin
+    taken_banks = '0;
+    for (int i = 0; i < 2; i++)
+      if (taken_bank[i][3])
+        taken_banks[taken_bank[i][2:0]] = 1'b1;
   end
 
   assign header_refill      = refill;

@@ -32,6 +32,7 @@ module rsq_hold_writer (
   input  logic [7:0][7:0]     free_head,
   input  logic [1:0]          header_bank_valid,
   input  logic [1:0][2:0]     header_bank,
+  input  logic [7:0]          taken_banks,
   input  logic                engine_bank_valid,
   input  logic [2:0]          engine_bank,
 
@@ -172,7 +173,7 @@ module rsq_hold_writer (
   // writer serves picks one. The second bank is found after each possible
   // first one at once, since those searches start from a fixed bank.
   always_comb begin
-    exclude = '0;
+    exclude = taken_banks;
     exclude[bank] = 1'b1;
     if (pending)
       exclude[pending_cell[10:8]] = 1'b1;

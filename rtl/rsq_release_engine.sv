@@ -23,10 +23,14 @@ module rsq_release_engine #(
   input  logic [1:0][10:0]    job_chain_head,
   input  logic [1:0][9:0]     job_chain_seq,
   input  logic [1:0][10:0]    job_chain_tail,
+  input  logic [1:0]          job_filled,
+  input  logic                job_chain,
+  input  logic [9:0]          job_expected,
   output logic [3:0]          job_count,
 
   input  logic                link_read,
   input  logic [2:0]          link_read_bank,
+  input  logic [20:0]         link_result,
   input  logic [7:0]          forced,
   input  logic [11:0]         busy_valid,
   input  logic [11:0][10:0]   busy_cell,
@@ -43,6 +47,7 @@ module rsq_release_engine #(
   input  logic [4:0]          header_empty,
   input  logic [20:0]         header_link,
   output logic                walk_request,
+  output logic                walk_link,
   output logic                walk_read,
   output logic [10:0]         walk_cell,
   input  logic [10:0]         walk_next,
@@ -129,11 +134,21 @@ module rsq_release_engine #(
   logic            inflight;
   logic            inflight_drain;
   logic            inflight_chain;
+  logic            inflight_early;
+  logic            inflight_ok;
   logic [10:0]     inflight_cell;
   logic [7:0]      inflight_queue;
   logic [rsq_pkg::GENERATION_W-1:0] inflight_generation;
   logic            issue_release;
   logic            issue_drain;
+  logic            early_armed;
+  logic            next_other;
+  logic            early_other;
+  logic [10:0]     early_other_cell;
+  logic [10:0]     early_cell;
+  logic            early_ready;
+  logic            issue_early;
+  logic            confirm;
   logic            header_read;
   logic            release_ready;
   logic            drain_ready;
@@ -209,7 +224,7 @@ module rsq_release_engine #(
     incoming.chain_tail  = job_chain_tail;
   end
 
-  assign head_bypass = (job_count == 4'd0) & job_valid & ~job_drain;
+  assign head_bypass = (job_count == 4'd0) & job_valid & ~job_drain & ~confirm;
   assign head_valid  = (job_count != 4'd0) | head_bypass;
   assign head_job    = (job_count != 4'd0) ? jobs[job_read] : incoming;
 
@@ -247,16 +262,49 @@ module rsq_release_engine #(
   assign drain_ready   = drain_active & (|chain_valid) & ~drain_settle & ~inflight & held_room & ~busy_drain & ~drain_blocked;
   assign issue_drain   = drain_ready & ~(read & (address_bank == drain_bank));
 
+  // Next packet of a queue's release. When a release's header has just been
+  // read and no other job waits, the next one is read in the following cycle,
+  // before the continuation has decided on it. That is the other chain's head
+  // when it is expected next, else the header that E2's link read names, which
+  // comes late from a link macro, as the walk's next cell does. The job that
+  // E2 pushes a cycle later confirms the read when it names the same cell, and
+  // otherwise the result is dropped.
+  assign next_other = job_filled[~job_chain] & (job_chain_seq[~job_chain] == job_expected);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      early_armed <= 1'b0;
+    else
+      early_armed <= job_valid & ~job_drain & (link_read | next_other) & ((head_bypass & issue_release) | confirm);
+    early_other      <= next_other;
+    early_other_cell <= job_chain_head[~job_chain];
+  end
+
+  assign early_cell  = early_other ? early_other_cell : link_result[10:0];
+  assign early_ready = early_armed & (job_count == 4'd0) & ~job_valid & ~drain_active & held_room;
+  assign issue_early = early_ready & ~(read & (address_bank == early_cell[10:8]));
+  assign confirm    = inflight & inflight_early & job_valid & ~job_drain & (job_header == inflight_cell);
+  assign inflight_ok = inflight & (~inflight_early | confirm);
+
   // The banks are asked before the walk's clash is known: a bank gives its
   // walk read priority over a header read anyway. A header read goes to the
-  // give-up's chain while one is active and to the job at the head otherwise.
-  assign header_read    = issue_release | issue_drain;
-  assign header_request = release_ready | drain_ready;
+  // early read, to the give-up's chain while one is active, and to the job at
+  // the head otherwise.
+  assign header_read    = issue_release | issue_drain | issue_early;
+  assign header_request = release_ready | drain_ready | early_ready;
   assign drain_request  = drain_ready;
-  assign header_cell    = drain_active ? chain_cell[pick] : head_job.header;
+
+  always_comb begin
+    if (early_ready)
+      header_cell = early_cell;
+    else if (drain_active)
+      header_cell = chain_cell[pick];
+    else
+      header_cell = head_job.header;
+  end
 
   assign job_pop  = issue_release | drain_open;
-  assign job_push = job_valid & ~(head_bypass & issue_release);
+  assign job_push = job_valid & ~(head_bypass & issue_release) & ~confirm;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -310,6 +358,7 @@ module rsq_release_engine #(
     end
     if (header_read) begin
       inflight_drain <= issue_drain;
+      inflight_early  <= issue_early;
       inflight_chain <= pick;
       inflight_cell  <= header_cell;
       inflight_queue <= issue_drain ? drain_queue : head_job.queue_id;
@@ -334,8 +383,8 @@ module rsq_release_engine #(
     fresh.beats   = header_beats;
     fresh.empty   = header_empty;
     fresh.header  = inflight_cell;
-    fresh.queue_id   = inflight_queue;
-    fresh.generation = inflight_generation;
+    fresh.queue_id   = inflight_early ? job_queue : inflight_queue;
+    fresh.generation = inflight_early ? job_generation : inflight_generation;
     fresh.counted = ~inflight_drain;
     fresh.last    = fresh_last;
   end
@@ -344,8 +393,8 @@ module rsq_release_engine #(
   // ahead that a header read held back by the walk's own bank costs no beat.
   // A read may issue while one slot is free after this cycle's load.
   assign held_valid = held_count != 2'd0;
-  assign held_load  = inflight & (walk_active | held_valid);
-  assign held_room  = ({1'b0, held_count} + {2'd0, inflight} - {2'd0, loading & held_valid}) <= 3'd1;
+  assign held_load  = inflight_ok & (walk_active | held_valid);
+  assign held_room  = ({1'b0, held_count} + {2'd0, inflight_ok} - {2'd0, loading & held_valid}) <= 3'd1;
 
   for (genvar h = 0; h < 2; h++) begin : g_held
     logic slot_load;
@@ -381,7 +430,7 @@ module rsq_release_engine #(
   end
 
   // walk: the first cell comes from the header, the rest from the links
-  assign loading     = ~walk_active & (held_valid | inflight);
+  assign loading     = ~walk_active & (held_valid | inflight_ok);
   assign load_packet = held_valid ? held[0] : fresh;
 
   assign current_first     = walk_active ? walk_first : 1'b1;
@@ -402,12 +451,15 @@ module rsq_release_engine #(
       blocked[b] = (link_read & (link_read_bank == b[2:0])) | forced[b];
   end
 
+  // A packet's last beat needs no link, so its read takes the data macros
+  // alone and goes ahead while E2 or a full write queue holds the link port.
   assign address_bank = address[10:8];
-  assign conflict     = blocked[address_bank];
+  assign last_beat    = current_remaining == 9'd1;
+  assign conflict     = blocked[address_bank] & ~last_beat;
   assign walk_request = (walk_active | loading) & grant & room & free_room;
   assign read         = walk_request & ~conflict;
-  assign last_beat    = current_remaining == 9'd1;
 
+  assign walk_link = ~last_beat;
   assign walk_read = read;
   assign walk_cell = address;
 
