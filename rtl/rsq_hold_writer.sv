@@ -105,6 +105,7 @@ module rsq_hold_writer (
   logic [1:0]  spare_valid;
   logic [1:0][2:0] spare_bank;
   logic        target_ok;
+  logic        first_clash;
   logic        attempt;
   logic        done;
   logic [7:0]  write_cell;
@@ -199,7 +200,7 @@ module rsq_hold_writer (
       own_bank = active ? header[10:8] : dest_bank[s];
       if (!switching)
         aim = bank;
-      else if (spare_valid[0] && can_take[spare_bank[0]] && !(spare_bank[0] == own_bank && spare_valid[1] && can_take[spare_bank[1]]))
+      else if (spare_valid[0] && can_take[spare_bank[0]] && !((spare_bank[0] == own_bank || first_clash) && spare_valid[1] && can_take[spare_bank[1]]))
         aim = spare_bank[0];
       else
         aim = spare_bank[1];
@@ -219,6 +220,12 @@ module rsq_hold_writer (
     {other_found, other_bank, pick_found, pick_bank} = spare_choice[sel];
   end
 
+  // A header cell taken in the cycle the first spare was chosen can lie in
+  // its bank, so the second one stands in then as well.
+  assign first_clash = taken_banks[spare_bank[0]]
+                     | (header_bank_valid[0] & (header_bank[0] == spare_bank[0]))
+                     | (header_bank_valid[1] & (header_bank[1] == spare_bank[0]));
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       spare_valid <= 2'b00;
@@ -233,7 +240,7 @@ module rsq_hold_writer (
     if (!switching) begin
       target    = bank;
       target_ok = 1'b1;
-    end else if (spare_valid[0] && can_take[spare_bank[0]] && !(spare_bank[0] == job_header[10:8] && spare_valid[1] && can_take[spare_bank[1]])) begin
+    end else if (spare_valid[0] && can_take[spare_bank[0]] && !((spare_bank[0] == job_header[10:8] || first_clash) && spare_valid[1] && can_take[spare_bank[1]])) begin
       target    = spare_bank[0];
       target_ok = 1'b1;
     end else begin

@@ -103,7 +103,7 @@ module rsq_release_engine #(
     logic [8:0] length;
   } run_t;
 
-  localparam int FREES = 4;
+  localparam int FREES = 8;
 
   // job FIFO
   job_entry_t      jobs [JOBS];
@@ -191,13 +191,13 @@ module rsq_release_engine #(
   run_t            free_first;
   run_t            free_second;
   run_t            frees [FREES];
-  logic [1:0]      free_read;
-  logic [1:0]      free_write;
-  logic [2:0]      free_fill;
+  logic [2:0]      free_read;
+  logic [2:0]      free_write;
+  logic [3:0]      free_fill;
   logic            free_room;
   logic            free_pop;
-  logic [1:0]      free_write_next;
-  logic [1:0]      free_write_after;
+  logic [2:0]      free_write_next;
+  logic [2:0]      free_write_after;
   run_t            free_early;
   logic            beat_clk;
 
@@ -570,23 +570,23 @@ module rsq_release_engine #(
   end
 
   // free FIFO, two in and one out
-  assign free_room = free_fill <= 3'(FREES - 2);
+  assign free_room = free_fill <= 4'(FREES - 2);
 
   assign free_pop         = free_valid & free_ready;
-  assign free_write_next  = free_write + {1'b0, free_first.valid} + {1'b0, free_second.valid};
-  assign free_write_after = free_write + 2'd1;
+  assign free_write_next  = free_write + {2'd0, free_first.valid} + {2'd0, free_second.valid};
+  assign free_write_after = free_write + 3'd1;
   assign free_early       = free_first.valid ? free_first : free_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      free_read  <= 2'd0;
-      free_write <= 2'd0;
-      free_fill  <= 3'd0;
+      free_read  <= 3'd0;
+      free_write <= 3'd0;
+      free_fill  <= 4'd0;
     end else begin
       if (free_pop)
-        free_read <= free_read + 2'd1;
+        free_read <= free_read + 3'd1;
       free_write <= free_write_next;
-      free_fill  <= free_fill + {2'd0, free_first.valid} + {2'd0, free_second.valid} - {2'd0, free_pop};
+      free_fill  <= free_fill + {3'd0, free_first.valid} + {3'd0, free_second.valid} - {3'd0, free_pop};
     end
   end
 
@@ -595,14 +595,14 @@ module rsq_release_engine #(
   // read decides only the data and the pointers, not the enables.
   always_ff @(posedge clk) begin
     for (int i = 0; i < FREES; i++) begin
-      if (free_write == 2'(i) && free_fill < 3'(FREES))
+      if (free_write == 3'(i) && free_fill < 4'(FREES))
         frees[i] <= free_early;
-      if (free_write_after == 2'(i) && free_fill < 3'(FREES - 1))
+      if (free_write_after == 3'(i) && free_fill < 4'(FREES - 1))
         frees[i] <= free_second;
     end
   end
 
-  assign free_valid  = free_fill != 3'd0;
+  assign free_valid  = free_fill != 4'd0;
   assign free_bank   = frees[free_read].bank;
   assign free_start  = frees[free_read].start;
   assign free_last   = frees[free_read].last;
