@@ -255,6 +255,10 @@ link macro                    E2's link read, a full queue, engine walk or give-
                               header read, read-ahead, queued write
 ============================  ==========================================================
 
+The walk needs no link at a packet's last beat, so that read takes the data
+macros alone and goes ahead while E2's link read or a full queue holds the link
+port. Only a walk that goes on in the bank waits for the port.
+
 Writer
 ~~~~~~
 
@@ -262,7 +266,8 @@ The writer takes whole held packets from the heads of the two stream FIFOs, in
 turn, and writes one beat per cycle into the read-ahead cell of its bank. The
 cells of a run come in free-list order, so their links are already in place. Two
 banks for the next move are chosen a cycle ahead, away from the engine's last
-bank and the waiting header cells. A release read in the bank refuses the write.
+bank, the waiting header cells and the banks of the last two header cells that E2
+took (see Header cells). A release read in the bank refuses the write.
 The writer then moves to a spare bank and queues one splice link for the run.
 After the last beat, the header is written from registers once the splice has
 entered its queue, which is when the packet counts as written.
@@ -291,22 +296,34 @@ once, and the target picks one.
 
 Where the header cell lies matters for a release. E2 reads a released header's
 link in the cycle it pushes the job, and that read goes first on the bank's link
-port. Releases of a long chain run up to five packets ahead of the walk, so the
-read meets the walk whenever the header shares a bank with one of the few data
-runs written just before it. The walk then loses a cycle, and ``tm`` a beat. To
-avoid this, the hold buffer keeps the banks of the writer's last four data runs.
-A header cell is taken from a bank outside them and outside the writer's next
-banks when one can take it, and of the two cells waiting, E1 is offered the one
-outside them. The writer already keeps new runs away from the banks of the
-waiting header cells, so a header and the runs written close to it end up in
-different banks.
+port. The engine then reads the header on the data port, where the walk goes
+first. Releases of a long chain run up to five packets ahead of the walk, so
+either read can meet the walk whenever the header shares a bank with a data run
+of one of the packets just before it in the chain. The walk loses a cycle, or
+the header read waits for the walk to leave the bank, and ``tm`` loses a beat.
+
+Three rules keep headers and the runs of their chain apart:
+
+* A header cell is taken from a bank outside the banks of the writer's last four
+  data runs and outside its next banks when one can take it, and of the two
+  cells waiting, E1 is offered the one outside the last four runs.
+* The writer keeps new runs away from the banks of the waiting header cells and
+  of the last two header cells that E2 took. The held packets of both streams
+  queue in the stream FIFOs, so a packet decided before a header is often
+  written after it, and this rule keeps its run out of that header's bank.
+* A header cell can be refilled in the same cycle as the writer picks its next
+  bank, from a register that did not yet see it. The writer then takes its
+  second spare bank when the first holds a waiting or just taken header cell.
 
 For example, a chain of 2 to 5 beat packets of one key was held at line rate.
-Before this rule each header lay in the bank of the data run four or five packets
-earlier, because headers and runs went round the eight banks at the same pace
-with a fixed lag, and that is just how far the releases ran ahead. The release
-lost a beat in about every hundred cycles (265.8 Gb/s). With the rule, the same
-chain and fifteen other random seeds of it leave at 268.9 Gb/s.
+With the first rule alone, headers and runs went round the eight banks at the
+same pace with a fixed lag of four or five packets, and the release lost a beat
+in about every hundred cycles (265.8 Gb/s). With it, the same chain and fifteen
+other random seeds of it leave at 268.9 Gb/s. Chains of 2 to 8 packets of 2 to 6
+beats, each packet on a random return stream, still had a gap in 75 chains of
+600, because a packet decided before a header could be written after it. With
+all three rules, the early header read and the last beat's read without the
+link port, one chain in 600 kept a gap of one cycle.
 
 
 Release engine
@@ -322,8 +339,23 @@ data cell and its link per cycle, and takes the next cell from the link that
 comes out of the macro. It reads only when the merge will take the beat in the
 next cycle and the ``tm`` stage has room for it. At the first beat it frees the
 header cell, and at each change of bank and at the last beat it frees a run.
-Freed runs wait in a FIFO of four and enter their bank's link queue one per
-cycle.
+Freed runs wait in a FIFO of eight and enter their bank's link queue one per
+cycle. A one-beat packet frees two runs, and a free also waits while E2 reads its
+bank's link, so a FIFO of four stopped the walk behind a few one-beat packets.
+
+A queue's next release is decided by its continuation, two cycles after the
+release before it, so the engine would see the next job only after a one-beat
+packet had left the walk idle for a cycle. The header stage therefore reads the
+next header early, in the cycle after it read a release's header straight from
+E2 (or confirmed an early read), while no other job waits. E2 tells it which
+header comes next: the other chain's head when its sequence number is the new
+expected value, else the cell that E2's link read names. The link comes late
+from a macro, as the walk's next cell does, and goes to the data macros'
+address by the same kind of path. In the next cycle the continuation's job
+confirms the read when it names the same cell, and it then takes the place of a
+header read. Any other job, or none, drops the result. The merge grants the
+walk against the release ticket that E2 writes in that cycle (see Merge and tm
+stage), so the walk can start the packet right after a one-beat packet.
 
 Whether the walk reads in a cycle is known late, from the link that has just
 come out of a macro, so it is kept out of register enables where it can be.
@@ -333,8 +365,9 @@ cycle's freed runs fill the next two places of their FIFO, the earlier one
 first, so only the data and the pointers wait on the read.
 
 The engine hands the hold buffer requests rather than reads: the walk's request
-with its cell, and the header stage's request with its cell, which is the
-give-up's chain while a give-up is active and the job at the head otherwise.
+with its cell and whether it needs the link, and the header stage's request with
+its cell, which is the early read's cell, the give-up's chain while a give-up is
+active, or the job at the head.
 Each bank forms its own walk read from the request, its own link-port conflict
 and the walk cell's bank. A header read that the walk holds back in its bank
 leaves that bank to the walk, which the bank's priorities give anyway, so the
@@ -346,17 +379,24 @@ for the walk, the header stage and E2's link read.
 A drain walks both chains and always takes the packet nearer expected. Its last
 packet closes the group ticket.
 
-A chain of two-beat packets keeps ``tm`` busy:
+A chain of a one-beat packet P1 and two-beat packets P2 and P3 keeps ``tm`` busy:
 
-=====  ========================  ====================  =========================
-cycle  E1                        E2 and header stage   walk
-=====  ========================  ====================  =========================
+=====  ========================  =========================  ===================
+cycle  E1                        E2 and header stage        walk
+=====  ========================  =========================  ===================
 0      release P1
 1                                link P1, header P1
-2      continuation: release P2                        P1 beat 0
-3                                link P2, header P2    P1 beat 1
-4      continuation: release P3                        P2 beat 0
-=====  ========================  ====================  =========================
+2      continuation: release P2  early header P2            P1 beat 0
+3                                link P2, job P2 confirms   P2 beat 0
+4      continuation: release P3  early header P3            P2 beat 1
+5                                link P3, job P3 confirms   P3 beat 0
+=====  ========================  =========================  ===================
+
+The continuations still give a queue one release every two cycles. With the
+early read, the walk can start the k-th packet of a release (k of 2 or more) in
+cycle 2k - 1 at the earliest, so it keeps one beat per cycle while the packets
+before the k-th hold at least 2k - 3 beats. Once the releases run ahead of the
+walk they keep up to five packets in hand.
 
 
 Merge and tm stage
@@ -366,7 +406,9 @@ E2 writes up to two tickets per cycle into a 16-entry FIFO. A stream ticket send
 the packet at the head of that stream's FIFO, once its destination says merge. A
 release ticket sends one released packet, and a group ticket all packets of a
 give-up. The engine reads a beat one cycle before the merge takes it, so its
-grant looks at the ticket that will be current in the next cycle.
+grant looks at the ticket that will be current in the next cycle. When the FIFO
+holds no further ticket, that is E2's first ticket of the cycle, which the grant
+takes from E2's registers.
 
 The ``tm`` stage is an output register with a two-entry FIFO behind it. Every
 push is granted against the registered fill, so ``tm_ready`` only loads the
@@ -435,6 +477,12 @@ empty free list gets a freed run                    the list restarts and the wr
 append made while a walk runs                       link queue forwards to reads
 run split over banks                                one splice link, queued before the header is written
 header cell taken from the writer's bank            header cells leave the bank the writer aims at alone
+header read or link read in the walk's bank         headers kept out of the banks of the runs around them,
+                                                    a last beat reads without the link port
+early header read that the decision does not take   dropped unless E2's next job names its cell, taken only
+                                                    while no other job waits
+early read walked before its ticket is in the FIFO  the grant looks at E2's ticket when the FIFO is empty
+                                                    behind the current one
 freeing while a run is taken                        runs spliced at the tail, cells taken at the head
 buffer exhausted while packets are written          289 cells reserved for each held packet still arriving
 link queue overflow                                 drain ahead of reads at three entries, no splice or free
@@ -460,7 +508,11 @@ other runs also at seeds 3 to 6) and with trial synthesis of the whole block.
   endpoint after placement in either at-speed mode (+17.7 ps, flow of
   5ef7465). With the queue generation (D11), c5412fa misses by 1.1 ps at one
   endpoint in each mode. Clock trees and routing have not been run on either.
-  The runs are recorded in Placed timing of the egress RTL.
+  The runs are recorded in Placed timing of the egress RTL. The early header
+  read of the release engine adds a path from a link macro through the bank
+  multiplexer to the data macros' address and to the writer's answer, like the
+  walk's next cell, and the merge's grant a multiplexer from E2's registers.
+  Neither has been placed.
 * Size. Synthesis with the flow's script gives these counts:
 
   ===========  =======
@@ -478,6 +530,10 @@ other runs also at seeds 3 to 6) and with trial synthesis of the whole block.
   These counts are for the RTL before the placed timing changes. The RTL of
   50315c0 takes 85,698 cells at 81 queues, against 82,295 for 57f5118 with the
   same script, and the sweep has not been repeated on it.
+
+  With the same script at 81 queues, the early header read, the freed-run FIFO
+  of eight and the writer's header rules take the block from 86,526 to 88,486
+  cells (137 more registers) and from 44,446 to 44,643 um2 (0.4%).
 
   81 hold queues came nearest the planned 82,000 cells. At a free period the
   same RTL takes about 4% more cells (99,308 at 128), so the choice should be

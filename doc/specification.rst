@@ -269,12 +269,14 @@ continues in another bank with one splice write. Link writes that must wait queu
 per bank and forward to reads, so a walk sees an append that was made while it
 runs.
 
-Header cells are taken from banks outside those of the writer's last four data
-runs. E2 reads a released header's link, and that read goes first on the bank's
-link port, while the walk of a long chain runs up to five packets behind the
-releases. A header in the bank of a run written just before it would therefore
-meet the walk and cost ``tm`` a beat. Before this rule a chain of 2 to 5 beat
-packets left at 265.8 Gb/s, and with it at 268.9 Gb/s.
+E2 reads a released header's link, and that read goes first on the bank's link
+port, while the walk of a long chain runs up to five packets behind the
+releases. A header in the bank of a run of the packets just before it would
+therefore meet the walk and cost ``tm`` a beat. Header cells are taken from banks
+outside those of the writer's last four data runs, and the writer keeps new runs
+out of the banks of the header cells that wait or were just taken (egress
+microarchitecture, Header cells). A walk read of a packet's last beat needs no
+link and does not wait for the link port.
 
 A packet is released only once its last beat and its header are written. The
 release engine never reads a header that a writer still owns. A release or a
@@ -286,9 +288,14 @@ Release and merge
 The release engine reads a header and its link in one cycle and the first data cell
 in the next. In the third cycle the beat passes the bank mux and the merge into the
 ``tm`` output stage. While data streams out, the engine already reads the next
-packet's header, so a released chain leaves at one beat per cycle. For each
-further packet of a normal release it sends a continuation event, which enters
-at EL and is decided like any other event. A give-up goes as one ticket.
+packet's header. For each further packet of a normal release E2 sends a
+continuation event, which enters at EL and is decided like any other event, so a
+queue is released at one packet every two cycles. The engine reads the header of
+the next packet a cycle before its continuation decides, and drops it unless the
+decision names it (egress microarchitecture, Release engine). A released chain
+therefore leaves at one beat per cycle while its packets average two beats or
+more, and a run of one-beat packets at its front leaves one packet every two
+cycles after the first two. A give-up goes as one ticket.
 
 The merge sends whole packets in the order in which E1 decided them, from a FIFO of
 decision tickets. A key's released packets therefore never overtake the in-order

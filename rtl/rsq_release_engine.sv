@@ -4,6 +4,8 @@
 // link) while the walk stage streams the previous packet, one cell per cycle,
 // following the links. The walk reads only when the merge will take the beat and
 // the tm stage has room, and it gives back the cells of each packet as runs.
+// The next header of a release is read before its continuation is decided, and
+// the result is dropped unless the job that follows names it.
 
 module rsq_release_engine #(
   parameter int JOBS = 8
