@@ -164,9 +164,10 @@ module rsq_hold_writer (
 
   // Two banks for the next move are chosen a cycle ahead, preferably clear of
   // this packet's header, a header still to be written, the engine's last bank,
-  // the current bank and the header cells waiting for the next packets, which
-  // keeps a released packet's data away from its successor's header. The
-  // second stands in when the first holds the new packet's header or has run
+  // the current bank, the header cells waiting for the next packets and the
+  // last two that E2 took, which keeps a released packet's data away from its
+  // successors' headers. The second stands in when the first holds the new
+  // packet's header or a waiting or just taken header cell, or has run
   // dry.
   //
   // The choice waits on the stream FIFO heads, through the packet's header and
@@ -220,8 +221,8 @@ module rsq_hold_writer (
     {other_found, other_bank, pick_found, pick_bank} = spare_choice[sel];
   end
 
-  // A header cell taken in the cycle the first spare was chosen can lie in
-  // its bank, so the second one stands in then as well.
+  // A header cell refilled in the cycle the first spare was chosen was not
+  // yet excluded from that choice.
   assign first_clash = taken_banks[spare_bank[0]]
                      | (header_bank_valid[0] & (header_bank[0] == spare_bank[0]))
                      | (header_bank_valid[1] & (header_bank[1] == spare_bank[0]));
