@@ -35,6 +35,7 @@ module rsq_hold_writer (
   input  logic [7:0]          other_banks,
   input  logic [1:0]          header_bank_valid,
   input  logic [1:0][2:0]     header_bank,
+  input  logic [7:0]          taken_banks,
   input  logic                engine_bank_valid,
   input  logic [2:0]          engine_bank,
   input  logic                yield_valid,
@@ -116,6 +117,7 @@ module rsq_hold_writer (
   logic [1:0]  spare_valid;
   logic [1:0][2:0] spare_bank;
   logic        target_ok;
+  logic        first_clash;
   logic        attempt;
   logic        done;
   logic [7:0]  write_cell;
@@ -169,9 +171,9 @@ module rsq_hold_writer (
   // Two banks for the next move are chosen a cycle ahead. A bank that would
   // refuse a write is avoided first: the other writer's bank, and the banks of
   // headers that either writer will write soon. The engine's last bank, the
-  // current bank and the header cells waiting for the next packets are avoided
-  // as well where a bank is left, which keeps a released packet's data away
-  // from its successor's header. The second bank stands in when the first holds
+  // current bank, the header cells waiting for the next packets and the last
+  // two that E2 took are avoided as well where a bank is left, which keeps a
+  // released packet's data away from its successors' headers. The second bank stands in when the first holds
   // the new packet's header or has run dry. It is found after each possible
   // first one at once, since those searches start from a fixed bank.
   always_comb begin
@@ -180,7 +182,7 @@ module rsq_hold_writer (
       if (pending[p])
         clash[pending_cell[p][10:8]] = 1'b1;
     end
-    spacing = '0;
+    spacing = taken_banks;
     spacing[bank] = 1'b1;
     if (engine_bank_valid)
       spacing[engine_bank] = 1'b1;
@@ -204,7 +206,7 @@ module rsq_hold_writer (
     own_bank = active ? header[10:8] : dest_bank;
     if (!switching)
       aim = bank;
-    else if (spare_valid[0] && can_take[spare_bank[0]] && !(spare_bank[0] == own_bank && spare_valid[1] && can_take[spare_bank[1]]))
+    else if (spare_valid[0] && can_take[spare_bank[0]] && !((spare_bank[0] == own_bank || first_clash) && spare_valid[1] && can_take[spare_bank[1]]))
       aim = spare_bank[0];
     else
       aim = spare_bank[1];
@@ -234,6 +236,12 @@ module rsq_hold_writer (
   assign choice_bank  = pick_bank;
   assign swap         = yield_valid & pick_found & other_found & (pick_bank == yield_bank);
 
+  // A header cell refilled in the cycle the first spare was chosen was not
+  // yet excluded from that choice.
+  assign first_clash = taken_banks[spare_bank[0]]
+                     | (header_bank_valid[0] & (header_bank[0] == spare_bank[0]))
+                     | (header_bank_valid[1] & (header_bank[1] == spare_bank[0]));
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       spare_valid <= 2'b00;
@@ -249,7 +257,7 @@ module rsq_hold_writer (
       target    = bank;
       target_ok = 1'b1;
     end else if (spare_valid[0] && can_take[spare_bank[0]]
-                 && !((spare_bank[0] == job_header[10:8] || (yield_target_valid && spare_bank[0] == yield_target)
+                 && !((spare_bank[0] == job_header[10:8] || first_clash || (yield_target_valid && spare_bank[0] == yield_target)
                        || (header_write && spare_bank[0] == header_write_cell[10:8])
                        || (yield_header_valid && spare_bank[0] == yield_header))
                       && spare_valid[1] && can_take[spare_bank[1]])) begin
