@@ -108,6 +108,10 @@ module rsq_hold_writer (
   logic        broken;
   logic [7:0]  clash;
   logic [7:0]  spacing;
+  logic [7:0]  headers;
+  logic [7:0]  preferred;
+  logic [7:0]  clear;
+  logic [7:0]  apart;
   logic        swap;
   logic [7:0]  eligible;
   logic        pick_found;
@@ -117,7 +121,10 @@ module rsq_hold_writer (
   logic [1:0]  spare_valid;
   logic [1:0][2:0] spare_bank;
   logic        target_ok;
-  logic        first_clash;
+  logic [1:0]  spare_ok;
+  logic [1:0]  spare_refused;
+  logic [1:0]  spare_near;
+  logic        use_second;
   logic        attempt;
   logic        done;
   logic [7:0]  write_cell;
@@ -182,7 +189,12 @@ module rsq_hold_writer (
       if (pending[p])
         clash[pending_cell[p][10:8]] = 1'b1;
     end
-    spacing = taken_banks;
+    headers = taken_banks;
+    for (int h = 0; h < 2; h++) begin
+      if (header_bank_valid[h])
+        headers[header_bank[h]] = 1'b1;
+    end
+    spacing = headers;
     spacing[bank] = 1'b1;
     if (engine_bank_valid)
       spacing[engine_bank] = 1'b1;
@@ -198,25 +210,24 @@ module rsq_hold_writer (
     logic [2:0] own_bank;
     logic [2:0] aim;
     logic [7:0] avoid;
-    logic [7:0] preferred;
-    logic [7:0] clear;
     logic [7:0] rest;
     logic [7:0] choice;
     logic [7:0] other;
     own_bank = active ? header[10:8] : dest_bank;
     if (!switching)
       aim = bank;
-    else if (spare_valid[0] && can_take[spare_bank[0]] && !((spare_bank[0] == own_bank || first_clash) && spare_valid[1] && can_take[spare_bank[1]]))
-      aim = spare_bank[0];
     else
-      aim = spare_bank[1];
+      aim = spare_bank[use_second];
     avoid = clash;
     avoid[own_bank] = 1'b1;
     avoid[aim] = 1'b1;
     clear = eligible & ~avoid;
     preferred = clear & ~spacing;
+    apart = clear & ~headers;
     if (preferred != 8'd0)
       choice = first_after(preferred, bank);
+    else if (apart != 8'd0)
+      choice = first_after(apart, bank);
     else if (clear != 8'd0)
       choice = first_after(clear, bank);
     else
@@ -225,7 +236,8 @@ module rsq_hold_writer (
     other = '0;
     for (int c = 0; c < 8; c++) begin
       if (choice[c])
-        other = other | first_after(((clear & ~choice) != 8'd0) ? clear & ~choice : rest & ~choice, 3'(c));
+        other = other | first_after(((apart & ~choice) != 8'd0) ? apart & ~choice
+                                    : ((clear & ~choice) != 8'd0) ? clear & ~choice : rest & ~choice, 3'(c));
     end
     {other_found, other_bank, pick_found, pick_bank} = {|other, bank_of(other), |choice, bank_of(choice)};
   end
@@ -236,11 +248,27 @@ module rsq_hold_writer (
   assign choice_bank  = pick_bank;
   assign swap         = yield_valid & pick_found & other_found & (pick_bank == yield_bank);
 
-  // A header cell refilled in the cycle the first spare was chosen was not
-  // yet excluded from that choice.
-  assign first_clash = taken_banks[spare_bank[0]]
-                     | (header_bank_valid[0] & (header_bank[0] == spare_bank[0]))
-                     | (header_bank_valid[1] & (header_bank[1] == spare_bank[0]));
+  // A spare that holds the new packet's header, the ae writer's target or a
+  // header write of this cycle would refuse the write or break the rule that a
+  // header and its run lie apart. A spare that holds a waiting or just taken
+  // header cell only brings a header near a run, which a header cell refilled
+  // in the cycle the spares were chosen can do. The second spare stands in
+  // when it is the better of the two.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      spare_ok[i]      = spare_valid[i] & can_take[spare_bank[i]];
+      spare_refused[i] = (spare_bank[i] == job_header[10:8])
+                       | (yield_target_valid & (spare_bank[i] == yield_target))
+                       | (header_write & (spare_bank[i] == header_write_cell[10:8]))
+                       | (yield_header_valid & (spare_bank[i] == yield_header));
+      spare_near[i]    = taken_banks[spare_bank[i]]
+                       | (header_bank_valid[0] & (header_bank[0] == spare_bank[i]))
+                       | (header_bank_valid[1] & (header_bank[1] == spare_bank[i]));
+    end
+  end
+
+  assign use_second = spare_ok[1] & (~spare_ok[0] | (spare_refused[0] & ~spare_refused[1])
+                                     | (spare_near[0] & ~spare_refused[0] & ~spare_refused[1] & ~spare_near[1]));
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -256,16 +284,9 @@ module rsq_hold_writer (
     if (!switching) begin
       target    = bank;
       target_ok = 1'b1;
-    end else if (spare_valid[0] && can_take[spare_bank[0]]
-                 && !((spare_bank[0] == job_header[10:8] || first_clash || (yield_target_valid && spare_bank[0] == yield_target)
-                       || (header_write && spare_bank[0] == header_write_cell[10:8])
-                       || (yield_header_valid && spare_bank[0] == yield_header))
-                      && spare_valid[1] && can_take[spare_bank[1]])) begin
-      target    = spare_bank[0];
-      target_ok = 1'b1;
     end else begin
-      target    = spare_bank[1];
-      target_ok = spare_valid[1] & can_take[spare_bank[1]];
+      target    = spare_bank[use_second];
+      target_ok = spare_ok[use_second];
     end
   end
 
