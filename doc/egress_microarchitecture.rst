@@ -294,21 +294,29 @@ header would cost a beat for good. Two headers in one bank in one cycle go in
 release, so the release checks 14 header cells: five packets in each stream FIFO
 and two headers waiting in each writer.
 
-Two banks for the next move are chosen a cycle ahead, in three grades. A bank that
-would refuse the write is avoided first: the other writer's bank and its target,
-the header of the other writer's packet in progress or at its FIFO head, and the
-waiting headers of both writers. Where banks are left, the engine's last bank,
-the writer's own bank, the waiting header cells and the banks of the last two
-header cells that E2 took are avoided too (see Header cells). Failing both, any bank
-that can take a cell is chosen. The second bank is searched after each possible
-first one at the same time, within the first two grades if it can be.
+Two banks for the next move are chosen a cycle ahead. Among the banks that can
+take a cell, the first bank comes from the first of these sets that is not empty:
+
+#. banks clear of refusals, of header cells and of the rest,
+#. banks clear of refusals and of header cells,
+#. banks clear of refusals,
+#. any bank.
+
+A write is refused in the other writer's bank and target, in the bank of the
+header of the other writer's packet in progress or at its FIFO head, and in the
+banks of both writers' waiting headers. The header cells are the two waiting
+cells and the last two that E2 took (see Header cells), and the rest is the
+engine's last bank and the writer's own bank. The second bank is searched after
+each possible first one at the same time, from sets 2, 3 and 4 in that order.
 
 The two searches run side by side, from registers. The ``sw_rx`` writer compares
 its first bank with the one the ``ae_rx`` writer has just chosen and swaps its two
-banks when they are equal. At the write itself, a writer also takes its second
-bank when the first holds the new packet's header, a waiting or just taken header
-cell, is the ``ae_rx`` writer's target, or takes a header write in that cycle.
-These compares use registered
+banks when they are equal. At the write, the writer weighs its two banks again. A
+bank is refused there when it holds the new packet's header, the ``ae_rx`` writer's
+target or a header write of that cycle, and it is near a header when it holds a
+waiting or just taken header cell, which a refill in the cycle of the choice can
+bring. The second bank is taken when only the first is refused, or when neither
+is refused and only the first is near a header. These compares use registered
 banks only. The bank's read-ahead never gives a cell twice, and a refusal still
 sorts out what gets through. What a writer must notice is a cell taken from its
 bank by the other writer or a header refill between two of its beats, since its
@@ -322,7 +330,9 @@ shared header write, and the bank choices made without the other writer's next
 bank, ``ae_rx`` took 200 beats in 203 cycles and ``sw_rx`` in 208. The writers now
 lose no cycle. The first beats of the two streams still meet in E0, which decides
 one of them a cycle later, so one stream takes 200 beats in 201 cycles, because
-its port slice holds the waiting beat for that cycle.
+its port slice holds the waiting beat for that cycle. One-beat held packets on one
+stream alone go at one per cycle, since the two header registers of its writer
+take a header in every cycle.
 
 Whether a write goes in is known late, because a release read can take the
 bank in the same cycle. The packet's fields therefore load in every idle cycle,
@@ -369,7 +379,8 @@ Three rules keep headers and the runs of their chain apart:
   often written after it, and this rule keeps its run out of that header's bank.
 * A header cell can be refilled in the same cycle as a writer picks its next
   bank, from a register that did not yet see it. The writer then takes its
-  second spare bank when the first holds a waiting or just taken header cell.
+  second spare bank when the first holds a waiting or just taken header cell
+  and the second does not (see Writers).
 
 For example, a chain of 2 to 5 beat packets of one key was held at line rate.
 With the first rule alone, headers and runs went round the eight banks at the
@@ -563,9 +574,18 @@ tm back-pressure                                    reads granted against the st
 Open points
 -----------
 
-These were measured with the project testbench (all twelve runs pass, and the
-other runs also at seeds 3 to 6) and with trial synthesis of the whole block.
+These were measured with the project testbench and with trial synthesis of the
+whole block.
 
+* Released chains. A queue gets one release decision every two cycles, so a
+  chain whose first packets have one beat each still leaves ``tm`` idle for a
+  cycle (see Release engine). The placement rules leave a few chains in which a
+  released header shares a bank with the run before it, and E2's link read of
+  that header then holds the walk for a cycle. In a longer run of the
+  testbench's released-chain checks, one of 300 random chains of 2 to 6 beats
+  had an idle cycle from the link read, and seven of 300 chains of 1 to 6 beats
+  had one from the release rate. Both fall short of the interface contract's
+  rate for a released chain.
 * Timing. With the flow's constraints, synthesis finds the clock out of reach
   and relaxes every path to its worst, so its figures for single paths swing by
   some 70 ps between small changes of the RTL, and the placement moves single
@@ -581,7 +601,10 @@ other runs also at seeds 3 to 6) and with trial synthesis of the whole block.
   read of the release engine adds a path from a link macro through the bank
   multiplexer to the data macros' address and to the writer's answer, like the
   walk's next cell, and the merge's grant a multiplexer from E2's registers.
-  Neither has been placed.
+  Neither has been placed. Synthesis puts the worst path of the current RTL
+  on E2's own registers through the key pipeline (-747 ps before any repair,
+  against -479 ps for the single header write), and the writers add compares of
+  registered banks in front of their targets.
 * Size. Synthesis with the flow's script gives these counts:
 
   ===========  =======
@@ -599,12 +622,12 @@ other runs also at seeds 3 to 6) and with trial synthesis of the whole block.
   These counts are for the RTL before the placed timing changes. The RTL of
   50315c0 takes 85,698 cells at 81 queues, against 82,295 for 57f5118 with the
   same script, and the sweep has not been repeated on it. Release 1.1 took
-  86,480, and the second writer brings that to 89,274 (+3.2%), most of it the
-  data multiplexers in front of the banks. Its timing has not been placed.
-
-  With the same script at 81 queues, the early header read, the freed-run FIFO
-  of eight and the writer's header rules take the block from 86,526 to 88,486
-  cells (137 more registers) and from 44,446 to 44,643 um2 (0.4%).
+  86,480. At 81 queues the RTL now takes 91,247 cells (27,084 registers,
+  45,131 um2). Of these, the second writer costs about 2,700, most of it the
+  data multiplexers in front of the banks, and the writers' own header writes,
+  their second header registers and their graded bank choice about 850. The
+  early header read, the freed-run FIFO of eight and the header placement rules
+  cost about 1,200. None of this has been placed.
 
   81 hold queues came nearest the planned 82,000 cells. At a free period the
   same RTL takes about 4% more cells (99,308 at 128), so the choice should be

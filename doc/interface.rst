@@ -280,10 +280,10 @@ for packets of two beats (64 bytes) or more. A chain of held packets is released
 one beat per cycle.
 
 The held packets of ``ae_rx`` and ``sw_rx`` are written into the hold buffer side by
-side, so a held packet never slows the other stream. A held packet of one beat that
-follows another held packet of its stream waits one cycle, so held packets on a
-return stream keep line rate at two beats or more, and one-beat held packets alone
-move at one every other cycle.
+side, so a held packet never slows the other stream, and held packets of any length
+keep line rate on their stream while the buffer has cells and no release reads the
+bank that a writer needs. A held packet needs a decision like any other, so
+one-beat held packets on both streams together move at the decision rate above.
 
 Latency
 -------
@@ -296,8 +296,7 @@ Without contention:
   cycle n. Without contention means that ``tm_ready`` is high and that no packet
   decided before it is still waiting to leave on ``tm``. Held packets do not count,
   on either return stream, but one that is ahead of it on its own stream adds the
-  cycles of its write beyond the first (one for each further beat, and one for a
-  one-beat packet that follows another held packet, as stated in Rates).
+  cycles of its write beyond the first (one for each further beat).
 * Held packet: the first beat of a released packet appears on ``tm`` at most 5
   cycles after the decision that releases it, when nothing is ahead of it in the
   merge and ``tm_ready`` is high. The decision cycle is the cycle in which the
