@@ -169,8 +169,14 @@ age is right for 8,191 steps and the scanner always comes round while an entry i
 due (see the specification, Timeout). It stays on a due entry while its offer has
 not been taken, so a burst of timeouts is worked off in order rather than a round
 apart. When E2 defers a release, or a writer finishes a packet of a waiting
-queue, the scanner jumps to that entry. E1 drops a timeout whose stamp, releasing
-or resume bit no longer match.
+queue, the scanner jumps to that entry. A queue named while the scanner waits
+on a due entry, or a second one in the same cycle, goes into a list of four,
+unless it is there already, and the scanner visits the list in order before it
+moves on. Several chains released together defer many releases for lack of
+job room, so several queues are often named within a few cycles, and a queue
+that fell out would wait up to ``HOLD_QUEUES`` cycles with ``tm`` idle. A
+queue named while the list is full still waits for the scanner's round. E1
+drops a timeout whose stamp, releasing or resume bit no longer match.
 
 
 Decisions

@@ -99,6 +99,16 @@ module rsq_hold_queue_table #(
 
   // scanner
   logic [ENTRIES-1:0] scan_select;
+  logic [3:0]         waiting_valid;
+  logic [3:0][7:0]    waiting_index;
+  logic [3:0]         waiting_valid_next;
+  logic [3:0][7:0]    waiting_index_next;
+  logic               scan_hold;
+  logic               scan_jump;
+  logic               hint_queued;
+  logic               commit_queued;
+  logic               hint_listed;
+  logic               commit_listed;
   logic        scan_valid;
   logic        scan_releasing;
   logic        scan_resume;
@@ -342,31 +352,83 @@ module rsq_hold_queue_table #(
   assign scan_age = now - scan_stamp;
   assign scan_due = scan_valid & ~scan_releasing & (scan_resume | (scan_age >= {1'b0, timeout_ticks}));
 
-  // A queue that waits to release is visited next: at once when E2 defers it,
-  // or when the writer finishes one of its packets. The scanner waits on a due
-  // entry while its offer is still pending, so no due queue is passed over.
+  // A queue that waits to release is visited next: when E2 defers it, or when
+  // the writer finishes one of its packets. The scanner waits on a due entry
+  // while its offer is still pending, so no due queue is passed over. Queues
+  // named while it waits, or two in one cycle, wait in a list of four and are
+  // visited in turn. Without the list, a release deferred while several chains
+  // release together waited for the scanner to come round.
   always_comb begin
     commit_hint = 1'b0;
     for (int i = 0; i < ENTRIES; i++)
       commit_hint = commit_hint | (counted_valid & (counted_queue == 8'(i)) & resume[i]);
   end
 
+  assign scan_hold     = event_valid & ~event_take & scan_due;
+  assign scan_jump     = ~scan_hold & waiting_valid[0];
+  // a queue already in the list, or the one the scanner waits on, is not added
+  always_comb begin
+    hint_listed   = scan_hold & (scan_index == hint_index);
+    commit_listed = (scan_hold & (scan_index == counted_queue)) | (hint_valid & (hint_index == counted_queue));
+    for (int w = 0; w < 4; w++) begin
+      hint_listed   = hint_listed | (waiting_valid[w] & (waiting_index[w] == hint_index));
+      commit_listed = commit_listed | (waiting_valid[w] & (waiting_index[w] == counted_queue));
+    end
+  end
+
+  assign hint_queued   = hint_valid & (scan_hold | waiting_valid[0]) & ~hint_listed;
+  assign commit_queued = commit_hint & (scan_hold | waiting_valid[0] | hint_valid) & ~commit_listed;
+
+  always_comb begin
+    logic placed;
+    waiting_valid_next = waiting_valid;
+    waiting_index_next = waiting_index;
+    if (scan_jump) begin
+      waiting_valid_next = {1'b0, waiting_valid[3:1]};
+      waiting_index_next = {8'd0, waiting_index[3:1]};
+    end
+    placed = 1'b0;
+    for (int w = 0; w < 4; w++) begin
+      if (hint_queued && !placed && !waiting_valid_next[w]) begin
+        waiting_valid_next[w] = 1'b1;
+        waiting_index_next[w] = hint_index;
+        placed = 1'b1;
+      end
+    end
+    placed = 1'b0;
+    for (int w = 0; w < 4; w++) begin
+      if (commit_queued && !placed && !waiting_valid_next[w]) begin
+        waiting_valid_next[w] = 1'b1;
+        waiting_index_next[w] = counted_queue;
+        placed = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      scan_select <= ENTRIES'(1);
-      event_valid <= 1'b0;
+      scan_select   <= ENTRIES'(1);
+      event_valid   <= 1'b0;
+      waiting_valid <= '0;
     end else begin
-      if (hint_valid)
+      if (scan_hold)
+        scan_select <= scan_select;
+      else if (waiting_valid[0])
+        scan_select <= ENTRIES'(1) << waiting_index[0];
+      else if (hint_valid)
         scan_select <= ENTRIES'(1) << hint_index;
       else if (commit_hint)
         scan_select <= ENTRIES'(1) << counted_queue;
-      else if (event_valid && !event_take && scan_due)
-        scan_select <= scan_select;
       else
         scan_select <= {scan_select[ENTRIES-2:0], scan_select[ENTRIES-1]};
       if (!event_valid || event_take)
         event_valid <= scan_due;
+      waiting_valid <= waiting_valid_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    waiting_index <= waiting_index_next;
   end
 
   always_ff @(posedge clk) begin
