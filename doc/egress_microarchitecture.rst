@@ -608,7 +608,7 @@ whole block.
   multiplexer to the data macros' address and to the writer's answer, like the
   walk's next cell, and the merge's grant a multiplexer from E2's registers.
   Neither has been placed. Synthesis puts the worst path of the current RTL
-  on E2's own registers through the key pipeline (-747 ps before any repair,
+  on E2's own registers through the key pipeline (-750 ps before any repair,
   against -479 ps for the single header write), and the writers add compares of
   registered banks in front of their targets.
 * Size. Synthesis with the flow's script gives these counts:
@@ -628,8 +628,8 @@ whole block.
   These counts are for the RTL before the placed timing changes. The RTL of
   50315c0 takes 85,698 cells at 81 queues, against 82,295 for 57f5118 with the
   same script, and the sweep has not been repeated on it. Release 1.1 took
-  86,480. At 81 queues the RTL now takes 91,247 cells (27,084 registers,
-  45,131 um2). Of these, the second writer costs about 2,700, most of it the
+  86,480. At 81 queues the RTL now takes 91,057 cells (27,120 registers,
+  45,144 um2). Of these, the second writer costs about 2,700, most of it the
   data multiplexers in front of the banks, and the writers' own header writes,
   their second header registers and their graded bank choice about 850. The
   early header read, the freed-run FIFO of eight and the header placement rules
