@@ -140,12 +140,15 @@ generation          5     kept beside the entry, see below
 
 That is 132 bits an entry. The cell count grows by the packet's cells when its
 header is written and shrinks when the engine gives a released packet's cells
-back, through one adder for each. A give-up clears it. The two writers share one
-header write per cycle, so one adder serves both. A writer's report of a finished
-packet is registered before it reaches the adder, because it waits on
-the release walk's claim of the bank, which comes late from a link macro. The
-count therefore sees a packet from the second cycle after its header is written,
-which is the only place where it differs from the cells a queue holds.
+back, through one adder for each. A give-up clears it. The hold buffer passes
+one writer's report per cycle, so one adder serves both writers. When both
+headers go in together, the ``sw_rx`` report waits a cycle in a register, and
+while that register is full the ``sw_rx`` header is not offered in a cycle with an
+``ae_rx`` header. A report is registered once more before it reaches the adder,
+because it waits on the release walk's claim of the bank, which comes late from a
+link macro. The count therefore sees a packet from the second cycle after its
+header is written, or the third for a ``sw_rx`` report that waited, which is the
+only place where it differs from the cells a queue holds.
 
 The generation steps when E2 gives the queue up or frees it. E2 reads it, from a
 copy of its index register, for the entry it writes and stamps it on the held
@@ -166,8 +169,14 @@ age is right for 8,191 steps and the scanner always comes round while an entry i
 due (see the specification, Timeout). It stays on a due entry while its offer has
 not been taken, so a burst of timeouts is worked off in order rather than a round
 apart. When E2 defers a release, or a writer finishes a packet of a waiting
-queue, the scanner jumps to that entry. E1 drops a timeout whose stamp, releasing
-or resume bit no longer match.
+queue, the scanner jumps to that entry. A queue named while the scanner waits
+on a due entry, or a second one in the same cycle, goes into a list of four,
+unless it is there already, and the scanner visits the list in order before it
+moves on. Several chains released together defer many releases for lack of
+job room, so several queues are often named within a few cycles, and a queue
+that fell out would wait up to ``HOLD_QUEUES`` cycles with ``tm`` idle. A
+queue named while the list is full still waits for the scanner's round. E1
+drops a timeout whose stamp, releasing or resume bit no longer match.
 
 
 Decisions
@@ -258,13 +267,17 @@ cycles, as the registered sum of the eight counts did before.
 ============================  ==========================================================
 port                          order of priority
 ============================  ==========================================================
-data macros                   engine walk read, engine header read, header write, ae
-                              writer's data write, sw writer's data write
-header write                  ae writer, sw writer
+data macros                   engine walk read, engine header read, ae writer's header
+                              write, sw writer's header write, ae writer's data write,
+                              sw writer's data write
 link queue entry              append, ae writer's splice, sw writer's splice, freed run
 link macro                    E2's link read, a full queue, engine walk or give-up
                               header read, read-ahead, queued write
 ============================  ==========================================================
+
+The walk needs no link at a packet's last beat, so that read takes the data
+macros alone and goes ahead while E2's link read or a full queue holds the link
+port. Only a walk that goes on in the bank waits for the port.
 
 Writers
 ~~~~~~~
@@ -272,24 +285,60 @@ Writers
 Each return stream has a writer, which takes the held packets at the head of its
 stream FIFO and writes one beat per cycle into the read-ahead cell of its bank.
 The cells of a run come in free-list order, so their links are already in place.
-Two banks for the next move are chosen a cycle ahead, away from the engine's last
-bank, the waiting header cells, and the other writer's bank and waiting header. A
-release read in the bank refuses the write, and so does a header write or, for the
-``sw_rx`` writer, a data write of the ``ae_rx`` writer. The writer then moves to a
-spare bank and queues one splice link for the run. After the last beat, the header
-is written from registers once the splice has entered its queue, which is when the
-packet counts as written. Both writers share one header write, the ``ae_rx``
-writer first. A writer has a header ready at most every other cycle, because its
-next last beat waits while its header waits, so the ``ae_rx`` writer never keeps
-the other's header back for more than a cycle. That wait is also why one-beat
-held packets of one stream go at one every other cycle.
+A release read in the bank refuses the write, and so does a header write or, for
+the ``sw_rx`` writer, a data write of the ``ae_rx`` writer. The writer then moves to
+a spare bank and queues one splice link for the run. After the last beat, the
+header is written from registers once the splice has entered its queue, which is
+when the packet counts as written.
 
-The two writers choose their banks apart, from registers, so both can aim at the
-same bank. The refusal sorts that out, and the bank's read-ahead never gives a
-cell twice. What a writer must notice is a cell taken from its bank by the other
-writer or a header refill between two of its beats, since its last cell's link
-then names that cell. The writer keeps a flag for this and splices when it
-carries on in that bank, just as after a restarted list.
+Each writer has its own header write and two header registers, which it fills and
+empties in turn. A last beat waits only while both hold a header. With two-beat
+packets on both streams the two writers finish a packet every other cycle each,
+so a single shared header write would be busy in every cycle and any refused
+header would cost a beat for good. Two headers in one bank in one cycle go in
+``ae_rx`` first. A writer's headers count as packets being written for the
+release, so the release checks 14 header cells: five packets in each stream FIFO
+and two headers waiting in each writer.
+
+Two banks for the next move are chosen a cycle ahead. Among the banks that can
+take a cell, the first bank comes from the first of these sets that is not empty:
+
+#. banks clear of refusals, of header cells and of the rest,
+#. banks clear of refusals and of header cells,
+#. banks clear of refusals,
+#. any bank.
+
+A write is refused in the other writer's bank and target, in the bank of the
+header of the other writer's packet in progress or at its FIFO head, and in the
+banks of both writers' waiting headers. The header cells are the two waiting
+cells and the last two that E2 took (see Header cells), and the rest is the
+engine's last bank and the writer's own bank. The second bank is searched after
+each possible first one at the same time, from sets 2, 3 and 4 in that order.
+
+The two searches run side by side, from registers. The ``sw_rx`` writer compares
+its first bank with the one the ``ae_rx`` writer has just chosen and swaps its two
+banks when they are equal. At the write, the writer weighs its two banks again. A
+bank is refused there when it holds the new packet's header, the ``ae_rx`` writer's
+target or a header write of that cycle, and it is near a header when it holds a
+waiting or just taken header cell, which a refill in the cycle of the choice can
+bring. The second bank is taken when only the first is refused, or when neither
+is refused and only the first is near a header. These compares use registered
+banks only. The bank's read-ahead never gives a cell twice, and a refusal still
+sorts out what gets through. What a writer must notice is a cell taken from its
+bank by the other writer or a header refill between two of its beats, since its
+last cell's link then names that cell. The writer keeps a flag for this and
+splices when it carries on in that bank, just as after a restarted list.
+
+For example, two-beat held packets start on both streams in one cycle. Both
+writers write from their first cycle, so the ``ae_rx`` and ``sw_rx`` writers each
+finish a packet every other cycle, and both headers often go in together. With one
+shared header write, and the bank choices made without the other writer's next
+bank, ``ae_rx`` took 200 beats in 203 cycles and ``sw_rx`` in 208. The writers now
+lose no cycle. The first beats of the two streams still meet in E0, which decides
+one of them a cycle later, so one stream takes 200 beats in 201 cycles, because
+its port slice holds the waiting beat for that cycle. One-beat held packets on one
+stream alone go at one per cycle, since the two header registers of its writer
+take a header in every cycle.
 
 Whether a write goes in is known late, because a release read can take the
 bank in the same cycle. The packet's fields therefore load in every idle cycle,
@@ -302,8 +351,8 @@ the starting bank selects, and the second bank is searched after every possible
 first one at the same time.
 
 Each bank takes its write data from one writer or the other, by that writer's
-target. This 256-bit multiplexer in front of every bank is most of the area the
-second writer costs.
+target, and its header word in the same way. The 256-bit multiplexer in front of
+every bank is most of the area the second writer costs.
 
 Header cells
 ~~~~~~~~~~~~
@@ -319,22 +368,35 @@ cycle.
 
 Where the header cell lies matters for a release. E2 reads a released header's
 link in the cycle it pushes the job, and that read goes first on the bank's link
-port. Releases of a long chain run up to five packets ahead of the walk, so the
-read meets the walk whenever the header shares a bank with one of the few data
-runs written just before it. The walk then loses a cycle, and ``tm`` a beat. To
-avoid this, the hold buffer keeps the banks of the writers' last four data runs.
-A header cell is taken from a bank outside them and outside the writers' next
-banks when one can take it, and of the two cells waiting, E1 is offered the one
-outside them. The writers already keep new runs away from the banks of the
-waiting header cells, so a header and the runs written close to it end up in
-different banks.
+port. The engine then reads the header on the data port, where the walk goes
+first. Releases of a long chain run up to five packets ahead of the walk, so
+either read can meet the walk whenever the header shares a bank with a data run
+of one of the packets just before it in the chain. The walk loses a cycle, or
+the header read waits for the walk to leave the bank, and ``tm`` loses a beat.
+
+Three rules keep headers and the runs of their chain apart:
+
+* A header cell is taken from a bank outside the banks of the writers' last four
+  data runs and outside their next banks when one can take it, and of the two
+  cells waiting, E1 is offered the one outside the last four runs.
+* The writers keep new runs away from the banks of the waiting header cells and
+  of the last two header cells that E2 took. A held packet waits in its stream
+  FIFO behind the packets before it, so a packet decided before a header is
+  often written after it, and this rule keeps its run out of that header's bank.
+* A header cell can be refilled in the same cycle as a writer picks its next
+  bank, from a register that did not yet see it. The writer then takes its
+  second spare bank when the first holds a waiting or just taken header cell
+  and the second does not (see Writers).
 
 For example, a chain of 2 to 5 beat packets of one key was held at line rate.
-Before this rule each header lay in the bank of the data run four or five packets
-earlier, because headers and runs went round the eight banks at the same pace
-with a fixed lag, and that is just how far the releases ran ahead. The release
-lost a beat in about every hundred cycles (265.8 Gb/s). With the rule, the same
-chain and fifteen other random seeds of it leave at 268.9 Gb/s.
+With the first rule alone, headers and runs went round the eight banks at the
+same pace with a fixed lag of four or five packets, and the release lost a beat
+in about every hundred cycles (265.8 Gb/s). With it, the same chain and fifteen
+other random seeds of it leave at 268.9 Gb/s. Chains of 2 to 8 packets of 2 to 6
+beats, each packet on a random return stream, still had a gap in 75 chains of
+600, because a packet decided before a header could be written after it. With
+all three rules, the early header read and the last beat's read without the
+link port, one chain in 600 kept a gap of one cycle.
 
 
 Release engine
@@ -350,8 +412,23 @@ data cell and its link per cycle, and takes the next cell from the link that
 comes out of the macro. It reads only when the merge will take the beat in the
 next cycle and the ``tm`` stage has room for it. At the first beat it frees the
 header cell, and at each change of bank and at the last beat it frees a run.
-Freed runs wait in a FIFO of four and enter their bank's link queue one per
-cycle.
+Freed runs wait in a FIFO of eight and enter their bank's link queue one per
+cycle. A one-beat packet frees two runs, and a free also waits while E2 reads its
+bank's link, so a FIFO of four stopped the walk behind a few one-beat packets.
+
+A queue's next release is decided by its continuation, two cycles after the
+release before it, so the engine would see the next job only after a one-beat
+packet had left the walk idle for a cycle. The header stage therefore reads the
+next header early, in the cycle after it read a release's header straight from
+E2 (or confirmed an early read), while no other job waits. E2 tells it which
+header comes next: the other chain's head when its sequence number is the new
+expected value, else the cell that E2's link read names. The link comes late
+from a macro, as the walk's next cell does, and goes to the data macros'
+address by the same kind of path. In the next cycle the continuation's job
+confirms the read when it names the same cell, and it then takes the place of a
+header read. Any other job, or none, drops the result. The merge grants the
+walk against the release ticket that E2 writes in that cycle (see Merge and tm
+stage), so the walk can start the packet right after a one-beat packet.
 
 Whether the walk reads in a cycle is known late, from the link that has just
 come out of a macro, so it is kept out of register enables where it can be.
@@ -361,8 +438,9 @@ cycle's freed runs fill the next two places of their FIFO, the earlier one
 first, so only the data and the pointers wait on the read.
 
 The engine hands the hold buffer requests rather than reads: the walk's request
-with its cell, and the header stage's request with its cell, which is the
-give-up's chain while a give-up is active and the job at the head otherwise.
+with its cell and whether it needs the link, and the header stage's request with
+its cell, which is the early read's cell, the give-up's chain while a give-up is
+active, or the job at the head.
 Each bank forms its own walk read from the request, its own link-port conflict
 and the walk cell's bank. A header read that the walk holds back in its bank
 leaves that bank to the walk, which the bank's priorities give anyway, so the
@@ -374,17 +452,24 @@ for the walk, the header stage and E2's link read.
 A drain walks both chains and always takes the packet nearer expected. Its last
 packet closes the group ticket.
 
-A chain of two-beat packets keeps ``tm`` busy:
+A chain of a one-beat packet P1 and two-beat packets P2 and P3 keeps ``tm`` busy:
 
-=====  ========================  ====================  =========================
-cycle  E1                        E2 and header stage   walk
-=====  ========================  ====================  =========================
+=====  ========================  =========================  ===================
+cycle  E1                        E2 and header stage        walk
+=====  ========================  =========================  ===================
 0      release P1
 1                                link P1, header P1
-2      continuation: release P2                        P1 beat 0
-3                                link P2, header P2    P1 beat 1
-4      continuation: release P3                        P2 beat 0
-=====  ========================  ====================  =========================
+2      continuation: release P2  early header P2            P1 beat 0
+3                                link P2, job P2 confirms   P2 beat 0
+4      continuation: release P3  early header P3            P2 beat 1
+5                                link P3, job P3 confirms   P3 beat 0
+=====  ========================  =========================  ===================
+
+The continuations still give a queue one release every two cycles. With the
+early read, the walk can start the k-th packet of a release (k of 2 or more) in
+cycle 2k - 1 at the earliest, so it keeps one beat per cycle while the packets
+before the k-th hold at least 2k - 3 beats. Once the releases run ahead of the
+walk they keep up to five packets in hand.
 
 
 Merge and tm stage
@@ -394,7 +479,9 @@ E2 writes up to two tickets per cycle into a 16-entry FIFO. A stream ticket send
 the packet at the head of that stream's FIFO, once its destination says merge. A
 release ticket sends one released packet, and a group ticket all packets of a
 give-up. The engine reads a beat one cycle before the merge takes it, so its
-grant looks at the ticket that will be current in the next cycle.
+grant looks at the ticket that will be current in the next cycle. When the FIFO
+holds no further ticket, that is E2's first ticket of the cycle, which the grant
+takes from E2's registers.
 
 The ``tm`` stage is an output register with a two-entry FIFO behind it. Every
 push is granted against the registered fill, so ``tm_ready`` only loads the
@@ -470,8 +557,17 @@ empty free list gets a freed run                    the list restarts and a writ
 append made while a walk runs                       link queue forwards to reads
 run split over banks                                one splice link, queued before the header is written
 header cell taken from a writer's bank              header cells leave the banks the writers aim at alone
-both writers aim at one bank                        the ``sw_rx`` writer is refused and moves on
+both writers aim at one bank                        the ``sw_rx`` writer avoids the ``ae_rx`` writer's choice,
+                                                    else it is refused and moves on
+two headers ready in one cycle                      each writer has its own header write and two header
+                                                    registers, the ``sw_rx`` report waits a cycle
 cell taken from a writer's bank between its beats   the writer splices when it carries on in that bank
+header read or link read in the walk's bank         headers kept out of the banks of the runs around them,
+                                                    a last beat reads without the link port
+early header read that the decision does not take   dropped unless E2's next job names its cell, taken only
+                                                    while no other job waits
+early read walked before its ticket is in the FIFO  the grant looks at E2's ticket when the FIFO is empty
+                                                    behind the current one
 freeing while a run is taken                        runs spliced at the tail, cells taken at the head
 buffer exhausted while packets are written          289 cells reserved for each stream writing held packets, 292
                                                     for one writing more than one
@@ -484,9 +580,18 @@ tm back-pressure                                    reads granted against the st
 Open points
 -----------
 
-These were measured with the project testbench (all twelve runs pass, and the
-other runs also at seeds 3 to 6) and with trial synthesis of the whole block.
+These were measured with the project testbench and with trial synthesis of the
+whole block.
 
+* Released chains. A queue gets one release decision every two cycles, so a
+  chain whose first packets have one beat each still leaves ``tm`` idle for a
+  cycle (see Release engine). The placement rules leave a few chains in which a
+  released header shares a bank with the run before it, and E2's link read of
+  that header then holds the walk for a cycle. In a longer run of the
+  testbench's released-chain checks, one of 300 random chains of 2 to 6 beats
+  had an idle cycle from the link read, and seven of 300 chains of 1 to 6 beats
+  had one from the release rate. Both fall short of the interface contract's
+  rate for a released chain.
 * Timing. With the flow's constraints, synthesis finds the clock out of reach
   and relaxes every path to its worst, so its figures for single paths swing by
   some 70 ps between small changes of the RTL, and the placement moves single
@@ -498,7 +603,14 @@ other runs also at seeds 3 to 6) and with trial synthesis of the whole block.
   endpoint after placement in either at-speed mode (+17.7 ps, flow of
   5ef7465). With the queue generation (D11), c5412fa misses by 1.1 ps at one
   endpoint in each mode. Clock trees and routing have not been run on either.
-  The runs are recorded in Placed timing of the egress RTL.
+  The runs are recorded in Placed timing of the egress RTL. The early header
+  read of the release engine adds a path from a link macro through the bank
+  multiplexer to the data macros' address and to the writer's answer, like the
+  walk's next cell, and the merge's grant a multiplexer from E2's registers.
+  Neither has been placed. Synthesis puts the worst path of the current RTL
+  on E2's own registers through the key pipeline (-750 ps before any repair,
+  against -479 ps for the single header write), and the writers add compares of
+  registered banks in front of their targets.
 * Size. Synthesis with the flow's script gives these counts:
 
   ===========  =======
@@ -516,8 +628,12 @@ other runs also at seeds 3 to 6) and with trial synthesis of the whole block.
   These counts are for the RTL before the placed timing changes. The RTL of
   50315c0 takes 85,698 cells at 81 queues, against 82,295 for 57f5118 with the
   same script, and the sweep has not been repeated on it. Release 1.1 took
-  86,480, and the second writer brings that to 89,274 (+3.2%), most of it the
-  data multiplexers in front of the banks. Its timing has not been placed.
+  86,480. At 81 queues the RTL now takes 91,057 cells (27,120 registers,
+  45,144 um2). Of these, the second writer costs about 2,700, most of it the
+  data multiplexers in front of the banks, and the writers' own header writes,
+  their second header registers and their graded bank choice about 850. The
+  early header read, the freed-run FIFO of eight and the header placement rules
+  cost about 1,200. None of this has been placed.
 
   81 hold queues came nearest the planned 82,000 cells. At a free period the
   same RTL takes about 4% more cells (99,308 at 128), so the choice should be

@@ -51,6 +51,9 @@ module rsq_egress_key_pipeline #(
   output logic [1:0][10:0]    job_chain_head,
   output logic [1:0][9:0]     job_chain_seq,
   output logic [1:0][10:0]    job_chain_tail,
+  output logic [1:0]          job_filled,
+  output logic                job_chain,
+  output logic [9:0]          job_expected,
   input  logic [3:0]          job_count,
 
   output logic                link_read,
@@ -65,8 +68,8 @@ module rsq_egress_key_pipeline #(
   input  logic                header_ok,
   input  logic [11:0]         free_cells,
 
-  input  logic [11:0]         busy_valid,
-  input  logic [11:0][10:0]   busy_cell,
+  input  logic [13:0]         busy_valid,
+  input  logic [13:0][10:0]   busy_cell,
   input  logic [1:0]          packet_end,
   input  logic                commit_valid,
   input  logic [7:0]          commit_queue,
@@ -676,7 +679,7 @@ module rsq_egress_key_pipeline #(
     for (int c = 0; c < 2; c++) begin
       head_cell[c] = x.rest.chain[c].head;
       head_busy[c] = e2_valid & e2.dest_hold & (e2.header_cell == head_cell[c]);
-      for (int i = 0; i < 12; i++)
+      for (int i = 0; i < 14; i++)
         head_busy[c] = head_busy[c] | (busy_valid[i] & (busy_cell[i] == head_cell[c]));
     end
   end
@@ -694,7 +697,7 @@ module rsq_egress_key_pipeline #(
     link_at     = x.rest.chain[link_chain].filled & (link_seq == expected);
     link_single = link_cell == x.rest.chain[link_chain].tail;
     link_busy   = e2_valid & e2.dest_hold & (e2.header_cell == link_cell);
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 14; i++)
       link_busy = link_busy | (busy_valid[i] & (busy_cell[i] == link_cell));
   end
 
@@ -1019,6 +1022,9 @@ module rsq_egress_key_pipeline #(
   assign job_chain_head  = job_head;
   assign job_chain_seq   = job_seq;
   assign job_chain_tail  = {e2.entry.rest.chain[1].tail, e2.entry.rest.chain[0].tail};
+  assign job_filled      = {e2.entry.rest.chain[1].filled, e2.entry.rest.chain[0].filled};
+  assign job_chain       = e2.entry.rest.release_chain;
+  assign job_expected    = e2.ne_value;
 
   assign link_read        = e2_valid & e2.link_read;
   assign link_read_cell   = e2.job.header;
