@@ -9,6 +9,15 @@
     return key;
   endfunction
 
+  static function automatic logic [103:0] fresh_tuple();
+    logic [103:0] tuple;
+    do
+      tuple = random_tuple();
+    while (key_used[key_of(tuple)]);
+    key_used[key_of(tuple)] = 1'b1;
+    return tuple;
+  endfunction
+
   // Keys as CRC16 spreads them over random 5-tuples
   static function automatic int fresh_crc_key();
     int key;
@@ -222,13 +231,21 @@
     return id;
   endfunction
 
+  // Flows of one set can share a key, as CRC16 gives them, but never take a
+  // key that an earlier case or flow has used.
   static task automatic make_flows(int count, int misses_max);
+    logic [103:0] tuple;
     flow_tuple.delete();
     flow_misses.delete();
     for (int i = 0; i < count; i++) begin
-      flow_tuple.push_back(random_tuple());
+      do
+        tuple = random_tuple();
+      while (key_used[key_of(tuple)]);
+      flow_tuple.push_back(tuple);
       flow_misses.push_back(random_below(misses_max + 1));
     end
+    foreach (flow_tuple[i])
+      key_used[key_of(flow_tuple[i])] = 1'b1;
   endtask
 
   static function automatic int flow_packet(int flow, int beats, int cut = 0);
@@ -453,6 +470,7 @@
     loop_on = 1'b1;
     loop_ae_delay = '{4, 8};
     key_used[12'h123] = 1'b1;
+    key_used[12'h155] = 1'b1;
     flow_a = tuple_for_key(12'h123, random_tuple());
     for (int i = 0; i < 3; i++)
       void'(cls_packet(flow_a, 1'b1, random_range(1, 4)));
@@ -474,7 +492,6 @@
     expect_log(key, "0 1 2 3 4 5 6 7 8 9h 10h 11h 12h 13h 14h 15h", "back-to-back packets of one key");
 
     // two held packets, then the missing one
-    key_used[12'h155] = 1'b1;
     void'(rx_packet(AE, 12'h155, 1, 4));
     void'(rx_packet(AE, 12'h155, 2, 4));
     wait_quiet();
@@ -1104,7 +1121,7 @@
   // A beat waiting on every input when a reset ends, stamped with the epoch
   // that the block will have then
   static function automatic void offer_everywhere(int epoch);
-    void'(cls_packet(random_tuple(), 1'b1, 2));
+    void'(cls_packet(fresh_tuple(), 1'b1, 2));
     for (int port = 0; port < 2; port++) begin
       void'(rx_packet(port, fresh_key(), 0, 2, epoch));
       rx_items[port].push_front(rx_items[port].pop_back());
@@ -1133,7 +1150,7 @@
     wait_quiet();
     expect_log(key, "0 1 2 3", "packets cut at ae_rx and sw_rx");
     loop_on = 1'b1;
-    tuple = random_tuple();
+    tuple = fresh_tuple();
     void'(cls_packet(tuple, 1'b1, 5, 2));
     void'(cls_packet(tuple, 1'b0, 3));
     wait_quiet(600);
@@ -1311,7 +1328,7 @@
     keys.push_back(fresh_key());
     offered.push_back(rx_packet(AE, keys[0], 0, 2, (model_epoch + 1) & 3));
     offered.push_back(rx_packet(SW, keys[1], 0, 2, (model_epoch + 1) & 3));
-    void'(cls_packet(random_tuple(), 1'b1, 2));
+    void'(cls_packet(fresh_tuple(), 1'b1, 2));
     reg_write(REG_BIST_CTRL, 32'h1);
     started = cycle;
     reg_expect(REG_STATUS, 32'h7, 32'h6, "STATUS while the memory test runs");
@@ -1555,7 +1572,7 @@
     // ingress: hits to ae_tx, then misses to sw_tx
     for (int hit = 1; hit >= 0; hit--) begin
       for (int i = 0; i < 500; i++)
-        void'(cls_packet(random_tuple(), hit[0], random_range(2, 6)));
+        void'(cls_packet(fresh_tuple(), hit[0], random_range(2, 6)));
       fork
         measure(CLS, 200, 1000, rate);
         begin
@@ -1739,8 +1756,6 @@
     loop_sw_delay = '{20, 40};
     loop_loss = 0;
     loop_swap = 0;
-    foreach (flow_tuple[i])
-      key_used[key_of(flow_tuple[i])] = 1'b1;
 
     flows = 64;
     while (hits.size() < flows || misses.size() < flows) begin

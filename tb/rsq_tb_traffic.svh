@@ -318,12 +318,15 @@
     release_keys(keys, last, what);
   endtask
 
-  // Two-beat held packets on both streams at once, each stream at one beat a cycle
+  // Two-beat held packets on both streams at once, each stream at one beat a
+  // cycle. The two first beats offered in the same cycle need two decisions, so
+  // one stream can lose a cycle at the start. No other cycle may be lost.
   static task automatic held_streams_rate(int count);
-    int  keys [$];
-    int  ids [2][$];
-    int  last [$];
-    longint span;
+    int     keys [$];
+    int     ids [2][$];
+    int     last [$];
+    longint start;
+    longint span [2];
     expect_empty("held packets on both streams");
     keys.push_back(traffic_key());
     keys.push_back(traffic_key());
@@ -331,13 +334,15 @@
       for (int port = 0; port < 2; port++)
         ids[port].push_back(rx_packet(port, keys[port], seq, 2, -1, 0, 0, cycle + 4));
     wait_quiet();
-    for (int port = 0; port < 2; port++) begin
-      span = packets[ids[port][count - 1]].t_last - packets[ids[port][0]].t_first + 1;
-      if (span != 2 * count)
-        fail($sformatf("held packets on both streams: %s took %0d beats of two-beat held packets in %0d cycles (cycles %0d to %0d), %.2f beats per cycle",
-                       port == AE ? "ae_rx" : "sw_rx", 2 * count, span, packets[ids[port][0]].t_first,
-                       packets[ids[port][count - 1]].t_last, real'(2 * count) / real'(span)));
-    end
+    start = packets[ids[AE][0]].t_first < packets[ids[SW][0]].t_first ? packets[ids[AE][0]].t_first
+                                                                       : packets[ids[SW][0]].t_first;
+    for (int port = 0; port < 2; port++)
+      span[port] = packets[ids[port][count - 1]].t_last - start + 1;
+    if (span[AE] + span[SW] > 4 * count + 1)
+      for (int port = 0; port < 2; port++)
+        fail($sformatf("held packets on both streams: %s took %0d beats of two-beat held packets in %0d cycles (cycles %0d to %0d, its first beat in cycle %0d), where the two streams may take %0d together",
+                       port == AE ? "ae_rx" : "sw_rx", 2 * count, span[port], start, packets[ids[port][count - 1]].t_last,
+                       packets[ids[port][0]].t_first, 4 * count + 1));
     last.push_back(count);
     last.push_back(count);
     release_keys(keys, last, "held packets on both streams");
@@ -473,8 +478,6 @@
     ready_percent = '{100, 100, 100};
     rx_gap = '{0, 0};
     loop_on = 1'b0;
-    foreach (flow_tuple[i])
-      key_used[key_of(flow_tuple[i])] = 1'b1;
     hold_queues = queue_count;
     set_queue_limit(1024);
     set_timeout(255, 4000);
