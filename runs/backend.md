@@ -307,6 +307,15 @@ zero. What remains open on this floorplan is the overflow at the channel
 mouths of banks 2 and 6 and in the spine beside bank 3, and the 32 router
 violations where the tiers meet (B4).
 
+## Not run
+
+No `signoff` check was run on these layouts: a whole sign-off run held the
+machine's memory for the rest of the session. Timing figures here are the
+flow's own (`STAGE_slack.txt`, each mode in a session of its own with the
+extracted SPEF read into each corner), and the DRC counts are the router's.
+KLayout's DRC deck was not run on `build/be_fp/final.gds`, and neither was
+LVS.
+
 ## B8 and B9: scan chains ordered by clock net
 
 `make final THREADS=4 ROUTE_THREADS=4` from the RTL of d794e44, in
@@ -358,11 +367,4 @@ them, a `BUFx2` driving 56 fF into write data of hold-buffer bank 0, left a
 ECO's reach, so the ECO repaired nothing. No baseline route exists to say
 whether that slew repair behaves the same with the chains in location order.
 
-## Not run
-
-No `signoff` check was run on these layouts: a whole sign-off run held the
-machine's memory for the rest of the session. Timing figures here are the
-flow's own (`STAGE_slack.txt`, each mode in a session of its own with the
-extracted SPEF read into each corner), and the DRC counts are the router's.
-KLayout's DRC deck was not run on `build/be_fp/final.gds`, and neither was
-LVS.
+No `signoff` check was run on B8 or B9.
