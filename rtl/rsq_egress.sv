@@ -107,9 +107,10 @@ module rsq_egress #(
   logic [1:0][10:0]   job_chain_head;
   logic [1:0][9:0]    job_chain_seq;
   logic [1:0][10:0]   job_chain_tail;
-  logic [1:0]         job_filled;
-  logic               job_chain;
-  logic [9:0]         job_expected;
+  logic               early_request;
+  logic [10:0]        early_cell;
+  logic               fast_read;
+  logic [10:0]        fast_cell;
   logic [3:0]         job_count;
 
   // hold buffer
@@ -151,6 +152,12 @@ module rsq_egress #(
   logic [7:0]         free_last;
   logic [8:0]         free_length;
   logic               free_ready;
+  logic               free_next_valid;
+  logic [2:0]         free_next_bank;
+  logic [7:0]         free_next_start;
+  logic [7:0]         free_next_last;
+  logic [8:0]         free_next_length;
+  logic               free_next_ready;
 
   // engine to merge
   logic               release_valid;
@@ -264,13 +271,18 @@ module rsq_egress #(
     .job_chain_head      (job_chain_head),
     .job_chain_seq       (job_chain_seq),
     .job_chain_tail      (job_chain_tail),
-    .job_filled          (job_filled),
-    .job_chain           (job_chain),
-    .job_expected        (job_expected),
     .job_count           (job_count),
+    .early_request       (early_request),
+    .early_cell          (early_cell),
     .link_read           (link_read),
     .link_read_cell      (link_read_cell),
+    .fast_read           (fast_read),
+    .fast_cell           (fast_cell),
     .link_result         (link_result),
+    .walk_request        (walk_request),
+    .walk_link           (walk_link),
+    .drain_request       (drain_request),
+    .forced              (forced),
     .append              (append),
     .append_cell         (append_cell),
     .append_data         (append_data),
@@ -320,6 +332,8 @@ module rsq_egress #(
     .pop              (writer_pop),
     .link_read        (link_read),
     .link_read_cell   (link_read_cell),
+    .fast_read        (fast_read),
+    .fast_cell        (fast_cell),
     .link_result      (link_result),
     .append           (append),
     .append_cell      (append_cell),
@@ -357,6 +371,12 @@ module rsq_egress #(
     .free_last        (free_last),
     .free_length      (free_length),
     .free_ready       (free_ready),
+    .free_next_valid  (free_next_valid),
+    .free_next_bank   (free_next_bank),
+    .free_next_start  (free_next_start),
+    .free_next_last   (free_next_last),
+    .free_next_length (free_next_length),
+    .free_next_ready  (free_next_ready),
     .bist             (bist_bank),
     .bist_fail        (bist_bank_fail)
   );
@@ -376,13 +396,11 @@ module rsq_egress #(
     .job_chain_head  (job_chain_head),
     .job_chain_seq   (job_chain_seq),
     .job_chain_tail  (job_chain_tail),
-    .job_filled      (job_filled),
-    .job_chain       (job_chain),
-    .job_expected    (job_expected),
     .job_count       (job_count),
+    .early_request   (early_request),
+    .early_cell      (early_cell),
     .link_read       (link_read),
     .link_read_bank  (link_read_cell[10:8]),
-    .link_result     (link_result),
     .forced          (forced),
     .busy_valid      ({pending_valid, busy_valid[1], busy_valid[0]}),
     .busy_cell       ({pending_header, busy_cell[1], busy_cell[0]}),
@@ -407,6 +425,12 @@ module rsq_egress #(
     .free_last       (free_last),
     .free_length     (free_length),
     .free_ready      (free_ready),
+    .free_next_valid (free_next_valid),
+    .free_next_bank  (free_next_bank),
+    .free_next_start (free_next_start),
+    .free_next_last  (free_next_last),
+    .free_next_length(free_next_length),
+    .free_next_ready (free_next_ready),
     .beat_valid      (beat_valid),
     .beat_sop        (beat_sop),
     .beat_eop        (beat_eop),

@@ -2,9 +2,9 @@
 // E0 picks a table event or a first beat from ae_rx or sw_rx in turn and reads
 // its next-expected word. EL looks the key up in the hold-queue table, E1 compares
 // the sequence number with expected and decides, and E2 writes the entry and hands
-// out tickets, jobs and destinations. A release is followed two cycles later by a
-// continuation of the same queue, which enters EL ahead of the picked event, since
-// it carries the link read that E2 has just made.
+// out tickets, jobs and destinations. A continuation of a released queue follows
+// in the next cycle when E1 could read the released head's link itself, and two
+// cycles later through EL otherwise, carrying the link that E2 read.
 
 module rsq_egress_key_pipeline #(
   parameter int HOLD_QUEUES = 128
@@ -51,14 +51,19 @@ module rsq_egress_key_pipeline #(
   output logic [1:0][10:0]    job_chain_head,
   output logic [1:0][9:0]     job_chain_seq,
   output logic [1:0][10:0]    job_chain_tail,
-  output logic [1:0]          job_filled,
-  output logic                job_chain,
-  output logic [9:0]          job_expected,
   input  logic [3:0]          job_count,
+  output logic                early_request,
+  output logic [10:0]         early_cell,
 
   output logic                link_read,
   output logic [10:0]         link_read_cell,
+  output logic                fast_read,
+  output logic [10:0]         fast_cell,
   input  logic [20:0]         link_result,
+  input  logic                walk_request,
+  input  logic                walk_link,
+  input  logic                drain_request,
+  input  logic [7:0]          forced,
   output logic                append,
   output logic [10:0]         append_cell,
   output logic [20:0]         append_data,
@@ -170,6 +175,7 @@ module rsq_egress_key_pipeline #(
     logic [10:0] append_cell;
     logic [9:0]  append_seq;
     logic        link_read;
+    logic        fast;
     logic        held;
     logic        timeout;
     logic        overflow;
@@ -227,7 +233,10 @@ module rsq_egress_key_pipeline #(
   logic [12:0] event_stamp;
 
   // E1
+  logic        e1_loaded;
+  logic        e1_fast;
   logic        e1_valid;
+  logic        slot;
   logic [1:0]  e1_type;
   logic        e1_stream;
   logic [11:0] e1_key;
@@ -315,6 +324,8 @@ module rsq_egress_key_pipeline #(
   logic        nearest;
   logic [1:0]  at_expected;
   logic        continue_patch;
+  logic        fast_free;
+  logic        fast_go;
 
   // E2
   stage_t      e2;
@@ -395,7 +406,7 @@ module rsq_egress_key_pipeline #(
   // A continuation goes straight to the lookup, so E0 picks only while the
   // pick register will be free.
   assign continue_now   = proceed;
-  assign pick_open      = ~pick_valid | ~continue_now;
+  assign pick_open      = ~pick_valid | ~(continue_now | slot);
   assign table_event_ok = event_valid & pick_open & enabled & tickets_ok & expected_ok & jobs_ok & (~event_resume | resume_ok);
 
   always_comb begin
@@ -477,26 +488,35 @@ module rsq_egress_key_pipeline #(
     if (!rst_n || flush)
       proceed <= 1'b0;
     else
-      proceed <= n.valid & n.proceed;
+      proceed <= n.valid & n.proceed & ~fast_go;
   end
 
-  assign look_valid = continue_now | pick_valid;
-  assign look_key   = continue_now ? e2.key : pick_key;
+  // A continuation in E1 keeps the next cycle of E1 for the one after it, which
+  // is void unless E2 shows that the release went ahead with E1's link read.
+  // Both come from flops, so E0 sees the slot at the start of its cycle.
+  assign e1_valid = e1_loaded & (~e1_fast | (e2_valid & e2.fast));
+  assign slot     = e1_valid & (e1_type == EVENT_CONTINUE) & ~continue_now;
+
+  assign look_valid = continue_now | slot | pick_valid;
+  assign look_key   = continue_now ? e2.key : (slot ? e1_key : pick_key);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush)
-      e1_valid <= 1'b0;
-    else
-      e1_valid <= look_valid;
+    if (!rst_n || flush) begin
+      e1_loaded <= 1'b0;
+      e1_fast   <= 1'b0;
+    end else begin
+      e1_loaded <= look_valid;
+      e1_fast   <= slot;
+    end
   end
 
   always_ff @(posedge clk) begin
-    e1_type   <= continue_now ? EVENT_CONTINUE : pick_type;
+    e1_type   <= (continue_now | slot) ? EVENT_CONTINUE : pick_type;
     e1_stream <= pick_stream;
     e1_key    <= look_key;
     e1_seq    <= pick_seq;
     e1_epoch  <= pick_epoch;
-    e1_index  <= continue_now ? e2.index : pick_index;
+    e1_index  <= continue_now ? e2.index : (slot ? index : pick_index);
     e1_stamp  <= pick_stamp;
     e1_word   <= continue_now ? e2.ne_data : pick_word_now;
   end
@@ -964,6 +984,36 @@ module rsq_egress_key_pipeline #(
     n.retire = (n.count_clear & ~n.allocate) | n.queue_closed;
   end
 
+  // E1's link read. The head is the link's unless the other chain's head is
+  // expected, which flops give, so the late link passes one multiplexer to
+  // the link macros. The read stays off the link ports that E2, the walk, a
+  // give-up's header read or a full write queue use in this cycle, so it needs
+  // no place in their priorities. An append by E2 to the same queue enters the
+  // write queue only in this cycle, too late to be forwarded, so E2 reads the
+  // link in the next cycle instead.
+  always_comb begin
+    if (!link_continue)
+      fast_cell = x.rest.chain[release_chain].head;
+    else if (other_at)
+      fast_cell = x.rest.chain[~link_chain].head;
+    else
+      fast_cell = link_cell;
+  end
+
+  assign fast_free = ~(e2_valid & e2.link_read) & ~(follow & e2_valid & e2.append) & ~(walk_request & walk_link)
+                   & ~drain_request & ~forced[fast_cell[10:8]];
+  assign fast_read = slot & fast_free;
+
+  // A release from a slot goes on in the next cycle when E1 reads its head's
+  // link now, or needs none. Otherwise E2 reads the link as before.
+  assign fast_go = slot & n.proceed & (fast_free | ~n.link_read);
+
+  // The engine reads the continuation's head early, and the job that E2 pushes
+  // in the next cycle confirms it.
+  assign early_request = e1_valid & (e1_type == EVENT_CONTINUE) & hit
+                       & (x.rest.pending | x.rest.chain[0].filled | x.rest.chain[1].filled);
+  assign early_cell    = fast_cell;
+
   // E2; only its valid bit is reset, everything else is qualified by it
   always_ff @(posedge clk) begin
     if (!rst_n || flush)
@@ -973,7 +1023,9 @@ module rsq_egress_key_pipeline #(
   end
 
   always_ff @(posedge clk) begin
-    e2 <= n;
+    e2           <= n;
+    e2.fast      <= fast_go;
+    e2.link_read <= n.link_read & ~fast_go;
   end
 
   // Copies of E2's index serve E1's bypass and free-entry compare and the read
@@ -1022,9 +1074,6 @@ module rsq_egress_key_pipeline #(
   assign job_chain_head  = job_head;
   assign job_chain_seq   = job_seq;
   assign job_chain_tail  = {e2.entry.rest.chain[1].tail, e2.entry.rest.chain[0].tail};
-  assign job_filled      = {e2.entry.rest.chain[1].filled, e2.entry.rest.chain[0].filled};
-  assign job_chain       = e2.entry.rest.release_chain;
-  assign job_expected    = e2.ne_value;
 
   assign link_read        = e2_valid & e2.link_read;
   assign link_read_cell   = e2.job.header;

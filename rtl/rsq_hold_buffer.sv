@@ -29,6 +29,8 @@ module rsq_hold_buffer (
 
   input  logic                          link_read,
   input  logic [10:0]                   link_read_cell,
+  input  logic                          fast_read,
+  input  logic [10:0]                   fast_cell,
   output logic [20:0]                   link_result,
   input  logic                          append,
   input  logic [10:0]                   append_cell,
@@ -67,6 +69,12 @@ module rsq_hold_buffer (
   input  logic [7:0]                    free_last,
   input  logic [8:0]                    free_length,
   output logic                          free_ready,
+  input  logic                          free_next_valid,
+  input  logic [2:0]                    free_next_bank,
+  input  logic [7:0]                    free_next_start,
+  input  logic [7:0]                    free_next_last,
+  input  logic [8:0]                    free_next_length,
+  output logic                          free_next_ready,
 
   input  rsq_pkg::bist_bus_t [7:0]      bist,
   output logic [7:0][4:0]               bist_fail
@@ -97,6 +105,7 @@ module rsq_hold_buffer (
   logic [7:0]        bank_drain_read;
   logic [7:0]        bank_walk_read;
   logic [7:0]        bank_link_read;
+  logic [7:0]        bank_fast_read;
   logic [7:0]        bank_header_write;
   logic [7:0]        bank_header_write_done;
   logic [7:0]        bank_data_write;
@@ -107,6 +116,7 @@ module rsq_hold_buffer (
   logic [7:0][7:0]   bank_link_write_index;
   logic [7:0][20:0]  bank_link_write_data;
   logic [7:0]        bank_free;
+  logic [7:0]        bank_free_next;
 
   logic [7:0][7:0]   bank_data_index;
   logic [7:0][255:0] bank_data_write_data;
@@ -192,6 +202,7 @@ module rsq_hold_buffer (
       bank_drain_read[b]   = drain_request & (header_cell[10:8] == b[2:0]);
       bank_walk_read[b]    = walk_request & ~(link_blocked[b] & walk_link) & (walk_cell[10:8] == b[2:0]);
       bank_link_read[b]    = link_read & (link_read_cell[10:8] == b[2:0]);
+      bank_fast_read[b]    = fast_read & (fast_cell[10:8] == b[2:0]);
       bank_header_write[b] = (writer_header_go[0] & (writer_header_cell[0][10:8] == b[2:0]))
                            | (writer_header_go[1] & (writer_header_cell[1][10:8] == b[2:0]));
       if (writer_header_go[0] && writer_header_cell[0][10:8] == b[2:0]) begin
@@ -225,6 +236,8 @@ module rsq_hold_buffer (
         bank_link_write_data[b]  = splice_data[1];
       end
       bank_free[b] = free_valid & (free_bank == b[2:0]) & ~bank_link_write[b] & ~bank_link_read[b];
+      bank_free_next[b] = free_next_valid & (free_next_bank == b[2:0]) & (free_bank != b[2:0])
+                        & ~bank_link_write[b] & ~bank_link_read[b];
       header_refill_take[b] = header_refill & (header_refill_bank == b[2:0]);
       bank_take[b] = writer_take[0][b] | writer_take[1][b] | header_refill_take[b];
       roomy[b]     = ahead_count[b] >= 3'd2;
@@ -232,7 +245,8 @@ module rsq_hold_buffer (
   end
 
   assign splice_done = {|bank_splice_second, |bank_splice};
-  assign free_ready  = |bank_free;
+  assign free_ready      = |bank_free;
+  assign free_next_ready = |bank_free_next & free_ready;
 
   // banks
   for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -257,8 +271,8 @@ module rsq_hold_buffer (
       .data_write_data    (bank_data_write_data[b]),
       .data_write_done    (bank_data_write_done[b]),
       .read_data          (read_data[b]),
-      .link_read          (bank_link_read[b]),
-      .link_read_index    (link_read_cell[7:0]),
+      .link_read          (bank_link_read[b] | bank_fast_read[b]),
+      .link_read_index    (link_read ? link_read_cell[7:0] : fast_cell[7:0]),
       .drain_read         (bank_drain_read[b]),
       .link_data          (link_data[b]),
       .forced             (forced[b]),
@@ -271,10 +285,10 @@ module rsq_hold_buffer (
       .can_take           (can_take[b]),
       .fresh              (fresh[b]),
       .take               (bank_take[b]),
-      .free_valid         (bank_free[b]),
-      .free_start         (free_start),
-      .free_last          (free_last),
-      .free_length        (free_length),
+      .free_valid         (bank_free[b] | (bank_free_next[b] & free_ready)),
+      .free_start         (bank_free[b] ? free_start : free_next_start),
+      .free_last          (bank_free[b] ? free_last : free_next_last),
+      .free_length        (bank_free[b] ? free_length : free_next_length),
       .bist               (bist[b]),
       .bist_fail          (bist_fail[b])
     );
@@ -562,7 +576,8 @@ module rsq_hold_buffer (
   // across the die. It is registered once more and the header cells added, so
   // FREE_CELLS is the banks' sum two cycles late, and it counts the cells
   // waiting in the header registers as free. The writers' takes come last.
-  assign free_gained = free_total + (free_ready ? {3'd0, free_length} : 12'd0) - {11'd0, header_refill};
+  assign free_gained = free_total + (free_ready ? {3'd0, free_length} : 12'd0)
+                     + (free_next_ready ? {3'd0, free_next_length} : 12'd0) - {11'd0, header_refill};
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush || init_start)
@@ -592,7 +607,7 @@ module rsq_hold_buffer (
   // registers, since each select drives a wide multiplexer across the die.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      link_select[b]   <= link_read_cell[10:8] == b[2:0];
+      link_select[b]   <= (link_read ? link_read_cell[10:8] : fast_cell[10:8]) == b[2:0];
       header_select[b] <= header_cell[10:8] == b[2:0];
       walk_select[b]   <= walk_cell[10:8] == b[2:0];
     end

@@ -4,8 +4,8 @@
 // link) while the walk stage streams the previous packet, one cell per cycle,
 // following the links. The walk reads only when the merge will take the beat and
 // the tm stage has room, and it gives back the cells of each packet as runs.
-// The next header of a release is read before its continuation is decided, and
-// the result is dropped unless the job that follows names it.
+// The head that a continuation decides on is read in the continuation's cycle,
+// and the result is dropped unless the job that follows names it.
 
 module rsq_release_engine #(
   parameter int JOBS = 8
@@ -25,14 +25,12 @@ module rsq_release_engine #(
   input  logic [1:0][10:0]    job_chain_head,
   input  logic [1:0][9:0]     job_chain_seq,
   input  logic [1:0][10:0]    job_chain_tail,
-  input  logic [1:0]          job_filled,
-  input  logic                job_chain,
-  input  logic [9:0]          job_expected,
   output logic [3:0]          job_count,
+  input  logic                early_request,
+  input  logic [10:0]         early_cell,
 
   input  logic                link_read,
   input  logic [2:0]          link_read_bank,
-  input  logic [20:0]         link_result,
   input  logic [7:0]          forced,
   input  logic [13:0]         busy_valid,
   input  logic [13:0][10:0]   busy_cell,
@@ -59,6 +57,12 @@ module rsq_release_engine #(
   output logic [7:0]          free_last,
   output logic [8:0]          free_length,
   input  logic                free_ready,
+  output logic                free_next_valid,
+  output logic [2:0]          free_next_bank,
+  output logic [7:0]          free_next_start,
+  output logic [7:0]          free_next_last,
+  output logic [8:0]          free_next_length,
+  input  logic                free_next_ready,
 
   output logic                beat_valid,
   output logic                beat_sop,
@@ -143,11 +147,6 @@ module rsq_release_engine #(
   logic [rsq_pkg::GENERATION_W-1:0] inflight_generation;
   logic            issue_release;
   logic            issue_drain;
-  logic            early_armed;
-  logic            next_other;
-  logic            early_other;
-  logic [10:0]     early_other_cell;
-  logic [10:0]     early_cell;
   logic            early_ready;
   logic            issue_early;
   logic            confirm;
@@ -194,10 +193,12 @@ module rsq_release_engine #(
   run_t            free_second;
   run_t            frees [FREES];
   logic [2:0]      free_read;
+  logic [2:0]      free_read_next;
   logic [2:0]      free_write;
   logic [3:0]      free_fill;
   logic            free_room;
   logic            free_pop;
+  logic            free_next_pop;
   logic [2:0]      free_write_next;
   logic [2:0]      free_write_after;
   run_t            free_early;
@@ -264,26 +265,13 @@ module rsq_release_engine #(
   assign drain_ready   = drain_active & (|chain_valid) & ~drain_settle & ~inflight & held_room & ~busy_drain & ~drain_blocked;
   assign issue_drain   = drain_ready & ~(read & (address_bank == drain_bank));
 
-  // Next packet of a queue's release. When a release's header has just been
-  // read and no other job waits, the next one is read in the following cycle,
-  // before the continuation has decided on it. That is the other chain's head
-  // when it is expected next, else the header that E2's link read names, which
+  // Next packet of a queue's release. While no other job waits, the head that
+  // the continuation in E1 decides on is read in the same cycle. It often
   // comes late from a link macro, as the walk's next cell does. The job that
   // E2 pushes a cycle later confirms the read when it names the same cell, and
-  // otherwise the result is dropped.
-  assign next_other = job_filled[~job_chain] & (job_chain_seq[~job_chain] == job_expected);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush)
-      early_armed <= 1'b0;
-    else
-      early_armed <= job_valid & ~job_drain & (link_read | next_other) & ((head_bypass & issue_release) | confirm);
-    early_other      <= next_other;
-    early_other_cell <= job_chain_head[~job_chain];
-  end
-
-  assign early_cell  = early_other ? early_other_cell : link_result[10:0];
-  assign early_ready = early_armed & (job_count == 4'd0) & ~job_valid & ~drain_active & held_room;
+  // otherwise the result is dropped. A job that confirms the read before
+  // takes no header read, so the next early read can go with it.
+  assign early_ready = early_request & (job_count == 4'd0) & (~job_valid | confirm) & ~drain_active & held_room;
   assign issue_early = early_ready & ~(read & (address_bank == early_cell[10:8]));
   assign confirm    = inflight & inflight_early & job_valid & ~job_drain & (job_header == inflight_cell);
   assign inflight_ok = inflight & (~inflight_early | confirm);
@@ -571,10 +559,13 @@ module rsq_release_engine #(
     end
   end
 
-  // free FIFO, two in and one out
+  // free FIFO, two in and two out. A one-beat packet frees two runs, so a
+  // chain of them needs both places of the head to leave in one cycle.
   assign free_room = free_fill <= 4'(FREES - 2);
 
   assign free_pop         = free_valid & free_ready;
+  assign free_next_pop    = free_pop & free_next_valid & free_next_ready;
+  assign free_read_next   = free_read + 3'd1;
   assign free_write_next  = free_write + {2'd0, free_first.valid} + {2'd0, free_second.valid};
   assign free_write_after = free_write + 3'd1;
   assign free_early       = free_first.valid ? free_first : free_second;
@@ -585,10 +576,9 @@ module rsq_release_engine #(
       free_write <= 3'd0;
       free_fill  <= 4'd0;
     end else begin
-      if (free_pop)
-        free_read <= free_read + 3'd1;
+      free_read  <= free_read + {2'd0, free_pop} + {2'd0, free_next_pop};
       free_write <= free_write_next;
-      free_fill  <= free_fill + {3'd0, free_first.valid} + {3'd0, free_second.valid} - {3'd0, free_pop};
+      free_fill  <= free_fill + {3'd0, free_first.valid} + {3'd0, free_second.valid} - {3'd0, free_pop} - {3'd0, free_next_pop};
     end
   end
 
@@ -609,5 +599,11 @@ module rsq_release_engine #(
   assign free_start  = frees[free_read].start;
   assign free_last   = frees[free_read].last;
   assign free_length = frees[free_read].length;
+
+  assign free_next_valid  = free_fill >= 4'd2;
+  assign free_next_bank   = frees[free_read_next].bank;
+  assign free_next_start  = frees[free_read_next].start;
+  assign free_next_last   = frees[free_read_next].last;
+  assign free_next_length = frees[free_read_next].length;
 
 endmodule
