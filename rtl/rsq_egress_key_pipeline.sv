@@ -991,9 +991,12 @@ module rsq_egress_key_pipeline #(
   // no place in their priorities. An append by E2 to the same queue enters the
   // write queue only in this cycle, too late to be forwarded, so E2 reads the
   // link in the next cycle instead.
+  // Without a pending link the head is the expected one of the entry's two,
+  // taken from the entry and expected alone to keep the decision out of the
+  // read's address.
   always_comb begin
     if (!link_continue)
-      fast_cell = x.rest.chain[release_chain].head;
+      fast_cell = (x.rest.chain[0].filled && x.rest.chain[0].head_seq == expected) ? x.rest.chain[0].head : x.rest.chain[1].head;
     else if (other_at)
       fast_cell = x.rest.chain[~link_chain].head;
     else
