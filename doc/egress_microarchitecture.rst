@@ -47,10 +47,11 @@ E0     Picks a table event or a first beat and reads its next-expected word. The
 EL     Compares the picked key with every table entry. The match selects the
        entry's fields, which are registered for E1 with the event's word and
        its own lane of it.
-E1     Decides, from flops, and builds everything E2 does.
+E1     Decides, from flops, and builds everything E2 does. A continuation also
+       reads the link of the head it releases.
 E2     Writes the table entry and the next-expected buffer, pushes tickets, a job
        and the stream's destination, takes a header cell, queues an append, and
-       reads the link of a released header.
+       reads the link of a released header that E1 did not read.
 =====  ============================================================================
 
 E0 takes a table event before a first beat, and first beats of the two streams in
@@ -59,11 +60,22 @@ release. An event is only taken when every FIFO it and the events ahead of it
 could fill has room, so E1 and E2 never stall. These checks are computed a cycle
 early from flops.
 
-A continuation is the event two cycles behind a release of the same queue. It
-carries the link that E2 has just read, so it enters EL directly and takes it
-from the picked event, which waits in its register. E0 picks nothing while that
-register is full and a continuation is due. A continuation needs neither the
-compare nor a read: its entry and its word are the ones E2 writes in that cycle.
+A continuation is the event that follows a release of the same queue and learns
+the released chain's new head from the released header's link. A continuation in
+E1 keeps the next E1 cycle for the continuation after it, and reads the link of
+the head it releases in its own cycle, so a queue can release a packet in every
+cycle. The kept cycle is void unless E2 shows that the release went ahead with
+that read, and both facts come from flops, so E0 sees the kept cycle at the
+start of its own. E1 reads the link only on a port that no other reader takes
+in that cycle (see Hold buffer), and not while E2 appends to the same queue,
+because that append enters the write queue too late to be forwarded.
+
+After a release by any other event, or when E1 could not read the link, E2 reads
+it and the continuation comes two cycles after the release. It enters EL
+directly and takes the place of the picked event, which waits in its register.
+E0 picks nothing while that register is full and a continuation of either kind
+is due. A continuation needs neither the compare nor a read: its entry and its
+word are the ones E2 writes in that cycle.
 
 The link comes out of a link macro and the bank multiplexer late in E1's cycle,
 so a continuation whose chain goes on is decided apart from the other events.
@@ -72,7 +84,10 @@ is it the chain's last packet) and the entry's own flops give whether the queue
 releases again and from which chain. That result replaces the general decision
 at the end of E1, and the link passes only a few gates. The next-expected word
 and value that E2 holds are the release's whatever the tests give, because E2
-writes them, and its bypasses read them, only together with the write.
+writes them, and its bypasses read them, only together with the write. The head
+whose link E1 reads is the other chain's head when that is expected, which flops
+give, and the link's cell otherwise, so the late link passes one multiplexer on
+its way to the link macros' address, as the walk's next cell does.
 
 EL keeps the choice of event out of the table compare and the next-expected
 macro out of E1. It costs one cycle on both latencies and one beat in each
@@ -272,12 +287,16 @@ data macros                   engine walk read, engine header read, ae writer's 
                               sw writer's data write
 link queue entry              append, ae writer's splice, sw writer's splice, freed run
 link macro                    E2's link read, a full queue, engine walk or give-up
-                              header read, read-ahead, queued write
+                              header read, E1's link read, read-ahead, queued
+                              write
 ============================  ==========================================================
 
 The walk needs no link at a packet's last beat, so that read takes the data
 macros alone and goes ahead while E2's link read or a full queue holds the link
-port. Only a walk that goes on in the bank waits for the port.
+port. Only a walk that goes on in the bank waits for the port. E1's link read
+goes only while E2, the walk and a give-up read no link anywhere and the bank's
+queue holds fewer than three writes, so it never meets them and needs no place
+in the early part of their priorities.
 
 Writers
 ~~~~~~~
@@ -366,9 +385,9 @@ bank can give a cell. Only then is a bank chosen without them, outside the
 writers' banks if possible, and the targets can only veto that choice for the
 cycle.
 
-Where the header cell lies matters for a release. E2 reads a released header's
-link in the cycle it pushes the job, and that read goes first on the bank's link
-port. The engine then reads the header on the data port, where the walk goes
+Where the header cell lies matters for a release. When E2 reads a released
+header's link, in the cycle it pushes the job, that read goes first on the bank's
+link port. The engine reads the header on the data port, where the walk goes
 first. Releases of a long chain run up to five packets ahead of the walk, so
 either read can meet the walk whenever the header shares a bank with a data run
 of one of the packets just before it in the chain. The walk loses a cycle, or
@@ -412,23 +431,21 @@ data cell and its link per cycle, and takes the next cell from the link that
 comes out of the macro. It reads only when the merge will take the beat in the
 next cycle and the ``tm`` stage has room for it. At the first beat it frees the
 header cell, and at each change of bank and at the last beat it frees a run.
-Freed runs wait in a FIFO of eight and enter their bank's link queue one per
-cycle. A one-beat packet frees two runs, and a free also waits while E2 reads its
-bank's link, so a FIFO of four stopped the walk behind a few one-beat packets.
+Freed runs wait in a FIFO of eight. Its two oldest runs enter their banks' link
+queues in one cycle when their banks differ, because a one-beat packet frees two
+runs in its cycle and a chain of them would otherwise fill the FIFO and stop the
+walk. A free also waits while E2 reads its bank's link.
 
-A queue's next release is decided by its continuation, two cycles after the
-release before it, so the engine would see the next job only after a one-beat
-packet had left the walk idle for a cycle. The header stage therefore reads the
-next header early, in the cycle after it read a release's header straight from
-E2 (or confirmed an early read), while no other job waits. E2 tells it which
-header comes next: the other chain's head when its sequence number is the new
-expected value, else the cell that E2's link read names. The link comes late
-from a macro, as the walk's next cell does, and goes to the data macros'
-address by the same kind of path. In the next cycle the continuation's job
-confirms the read when it names the same cell, and it then takes the place of a
-header read. Any other job, or none, drops the result. The merge grants the
-walk against the release ticket that E2 writes in that cycle (see Merge and tm
-stage), so the walk can start the packet right after a one-beat packet.
+A released packet's job reaches the engine from E2, a cycle after its decision,
+so the header stage reads the head that a continuation in E1 decides on in the
+same cycle, while no other job waits. The cell is the one that E1 sends to its
+own link read. It comes late from a macro, as the walk's next cell does, and goes
+to the data macros' address by the same kind of path. In the next cycle the
+continuation's job confirms the read when it names the same cell, and it then
+takes the place of a header read, so the next early read can go in that cycle.
+Any other job, or none, drops the result. The merge grants the walk against the
+release ticket that E2 writes in that cycle (see Merge and tm stage), so the
+walk can start the packet right after a one-beat packet.
 
 Whether the walk reads in a cycle is known late, from the link that has just
 come out of a macro, so it is kept out of register enables where it can be.
@@ -447,29 +464,33 @@ leaves that bank to the walk, which the bank's priorities give anyway, so the
 banks take the header request as it is. The writers' answers are formed the same
 way, and the walk's late cell enters only the last gates. The read results come
 back through multiplexers selected by one-hot registers of the bank, one each
-for the walk, the header stage and E2's link read.
+for the walk, the header stage and the link read of E1 or E2.
 
 A drain walks both chains and always takes the packet nearer expected. Its last
 packet closes the group ticket.
 
-A chain of a one-beat packet P1 and two-beat packets P2 and P3 keeps ``tm`` busy:
+For example, an in-order packet releases a chain of one-beat packets P1 to P4,
+and ``tm`` stays busy:
 
-=====  ========================  =========================  ===================
-cycle  E1                        E2 and header stage        walk
-=====  ========================  =========================  ===================
+=====  ==========================  =======================  ==========
+cycle  E1                          E2 and header stage      walk
+=====  ==========================  =======================  ==========
 0      release P1
-1                                link P1, header P1
-2      continuation: release P2  early header P2            P1 beat 0
-3                                link P2, job P2 confirms   P2 beat 0
-4      continuation: release P3  early header P3            P2 beat 1
-5                                link P3, job P3 confirms   P3 beat 0
-=====  ========================  =========================  ===================
+1                                  link P1, header P1
+2      continuation: release P2,   early header P2          P1
+       link P2
+3      continuation: release P3,   job P2 confirms, early   P2
+       link P3                     header P3
+4      continuation: release P4    job P3 confirms, early   P3
+                                   header P4
+5      continuation: closes queue  job P4 confirms          P4
+=====  ==========================  =======================  ==========
 
-The continuations still give a queue one release every two cycles. With the
-early read, the walk can start the k-th packet of a release (k of 2 or more) in
-cycle 2k - 1 at the earliest, so it keeps one beat per cycle while the packets
-before the k-th hold at least 2k - 3 beats. Once the releases run ahead of the
-walk they keep up to five packets in hand.
+P4 is the chain's last packet, so no link is read for it. The walk's beats inside
+a packet of two or more beats take the link port, and a continuation in such a
+cycle falls back to E2's link read and comes two cycles after its release, which
+the longer packet covers. Once the releases run ahead of the walk they keep up
+to five packets in hand.
 
 
 Merge and tm stage
@@ -544,8 +565,15 @@ back-to-back events of one key                      E2's entry bypassed into the
                                                     forwarded in E0, while an event waits, and in E1
 two keys allocating in consecutive cycles           E1 skips the entry E2 allocates, using the second free entry
 timeout meets an arrival or a release               the scanner skips releasing entries, E1 drops a stale stamp
-next chain head unknown after a release             E2 reads the head's link, the continuation brings it to E1
+next chain head unknown after a release             E1 reads the released head's link for a continuation in the
+                                                    next cycle, else E2 reads it and the continuation comes
                                                     through EL, ahead of the picked event
+E1's link read on a port that another reader takes  read only while E2, the walk and a give-up read no link and
+                                                    the bank's queue holds fewer than three writes, else E2
+                                                    reads the link
+E1's link read of a cell that E2 appends to         not made while E2 appends to the same queue, E2 reads the
+                                                    link in the next cycle
+cycle kept for a continuation that does not come    void, E2's flop shows whether the release used E1's read
 give-up in the cycle after a release                the drain's pending chain is written with the continuation's
                                                     link as E2 pushes the job
 release reaches a packet still being written        the release is deferred with expected on the packet, and the
@@ -565,7 +593,9 @@ cell taken from a writer's bank between its beats   the writer splices when it c
 header read or link read in the walk's bank         headers kept out of the banks of the runs around them,
                                                     a last beat reads without the link port
 early header read that the decision does not take   dropped unless E2's next job names its cell, taken only
-                                                    while no other job waits
+                                                    while no other job waits or the job confirms the last one
+one-beat packets freeing two runs per cycle         two freed runs of different banks enter their link queues
+                                                    in one cycle
 early read walked before its ticket is in the FIFO  the grant looks at E2's ticket when the FIFO is empty
                                                     behind the current one
 freeing while a run is taken                        runs spliced at the tail, cells taken at the head
@@ -583,15 +613,14 @@ Open points
 These were measured with the project testbench and with trial synthesis of the
 whole block.
 
-* Released chains. A queue gets one release decision every two cycles, so a
-  chain whose first packets have one beat each still leaves ``tm`` idle for a
-  cycle (see Release engine). The placement rules leave a few chains in which a
-  released header shares a bank with the run before it, and E2's link read of
-  that header then holds the walk for a cycle. In a longer run of the
-  testbench's released-chain checks, one of 300 random chains of 2 to 6 beats
-  had an idle cycle from the link read, and seven of 300 chains of 1 to 6 beats
-  had one from the release rate. Both fall short of the interface contract's
-  rate for a released chain.
+* Released chains. The placement rules leave a few chains in which a released
+  header shares a bank with the data cell of the packet before it. The early
+  header read then meets the walk in that bank and waits a cycle, and so does
+  the walk when E2's link read of such a header holds the link port. In a run
+  of the testbench's released-chain checks with 100 chains of each kind, 4 of
+  the chains of 2 to 8 one-beat packets had an idle cycle on ``tm`` from the
+  early header read, and none of the chains of 1 to 6 or of 2 to 6 beats had
+  one. This falls short of the interface contract's rate for a released chain.
 * Timing. With the flow's constraints, synthesis finds the clock out of reach
   and relaxes every path to its worst, so its figures for single paths swing by
   some 70 ps between small changes of the RTL, and the placement moves single
@@ -603,11 +632,13 @@ whole block.
   endpoint after placement in either at-speed mode (+17.7 ps, flow of
   5ef7465). With the queue generation (D11), c5412fa misses by 1.1 ps at one
   endpoint in each mode. Clock trees and routing have not been run on either.
-  The runs are recorded in Placed timing of the egress RTL. The early header
-  read of the release engine adds a path from a link macro through the bank
-  multiplexer to the data macros' address and to the writer's answer, like the
-  walk's next cell, and the merge's grant a multiplexer from E2's registers.
-  Neither has been placed. Synthesis puts the worst path of the current RTL
+  The runs are recorded in Placed timing of the egress RTL. The continuation's
+  link read in E1 adds paths from a link macro through the bank multiplexer and
+  one multiplexer to the link macros' address and, for the early header read,
+  to the data macros' address and the writer's answer, like the walk's next
+  cell. Whether E1's read went ahead reaches E2's registers from the link as
+  well. The merge's grant adds a multiplexer from E2's registers. None of these
+  has been placed. Synthesis puts the worst path of the current RTL
   on E2's own registers through the key pipeline (-750 ps before any repair,
   against -479 ps for the single header write), and the writers add compares of
   registered banks in front of their targets.

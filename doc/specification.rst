@@ -174,11 +174,12 @@ Each return stream feeds a FIFO of five beats. The decision runs in four stages:
   that entry is for.
 * E2 writes the table entry and the next-expected write buffer, pushes the merge
   tickets and any release job, takes a header cell and reads the link of a released
-  header.
+  header that E1 did not read.
 
-A continuation, the next step of a release, is two cycles behind the release that
-posts it and carries the link that E2 has just read. It enters EL directly, ahead
-of the event that E0 picked, which waits in its register. The link arrives late
+A continuation, the next step of a release, follows it in the next cycle when E1
+could read the released head's link itself. Otherwise it comes two cycles after
+the release, carrying the link that E2 has just read, and enters EL directly,
+ahead of the event that E0 picked, which waits in its register. The link arrives late
 from a macro, so E1 decides such a continuation from three tests on the link and
 puts that result in place of the general decision at its end (egress
 microarchitecture, Decision pipeline).
@@ -315,14 +316,14 @@ Release and merge
 The release engine reads a header and its link in one cycle and the first data cell
 in the next. In the third cycle the beat passes the bank mux and the merge into the
 ``tm`` output stage. While data streams out, the engine already reads the next
-packet's header. For each further packet of a normal release E2 sends a
-continuation event, which enters at EL and is decided like any other event, so a
-queue is released at one packet every two cycles. The engine reads the header of
-the next packet a cycle before its continuation decides, and drops it unless the
-decision names it (egress microarchitecture, Release engine). A released chain
-therefore leaves at one beat per cycle while its packets average two beats or
-more, and a run of one-beat packets at its front leaves one packet every two
-cycles after the first two. A give-up goes as one ticket.
+packet's header. Each further packet of a normal release is decided by a
+continuation event in the cycle after the release before it, so a queue is
+released at one packet per cycle. The engine reads the header of that packet in
+the continuation's cycle, and drops it unless the decision names it (egress
+microarchitecture, Release engine). A released chain therefore leaves at one beat
+per cycle whatever the length of its packets, apart from the bank clashes of
+headers that the egress microarchitecture lists (Open points). A give-up goes as
+one ticket.
 
 The merge sends whole packets in the order in which E1 decided them, from a FIFO of
 decision tickets. A key's released packets therefore never overtake the in-order
