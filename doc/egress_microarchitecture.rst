@@ -638,10 +638,12 @@ whole block.
   to the data macros' address and the writer's answer, like the walk's next
   cell. Whether E1's read went ahead reaches E2's registers from the link as
   well. The merge's grant adds a multiplexer from E2's registers. None of these
-  has been placed. Synthesis puts the worst path of the current RTL
-  on E2's own registers through the key pipeline (-750 ps before any repair,
-  against -479 ps for the single header write), and the writers add compares of
-  registered banks in front of their targets.
+  has been placed. Synthesis puts the worst path of the current RTL from E2's
+  entry through E1's link read into the banks' link-write queues (-788 ps
+  before any repair, against -750 ps on E2's own registers while E2 alone read
+  links), and the writers add compares of registered banks in front of their
+  targets. The entry's fanout of 83 to the table, which synthesis leaves
+  unbuffered for the layout, takes 528 ps of that path.
 * Size. Synthesis with the flow's script gives these counts:
 
   ===========  =======
@@ -659,12 +661,13 @@ whole block.
   These counts are for the RTL before the placed timing changes. The RTL of
   50315c0 takes 85,698 cells at 81 queues, against 82,295 for 57f5118 with the
   same script, and the sweep has not been repeated on it. Release 1.1 took
-  86,480. At 81 queues the RTL now takes 91,057 cells (27,120 registers,
-  45,144 um2). Of these, the second writer costs about 2,700, most of it the
+  86,480. At 81 queues the RTL now takes 91,864 cells (27,109 registers,
+  45,250 um2). Of these, the second writer costs about 2,700, most of it the
   data multiplexers in front of the banks, and the writers' own header writes,
   their second header registers and their graded bank choice about 850. The
   early header read, the freed-run FIFO of eight and the header placement rules
-  cost about 1,200. None of this has been placed.
+  cost about 1,200, and E1's link read with the second output of the freed-run
+  FIFO about 800. None of this has been placed.
 
   81 hold queues came nearest the planned 82,000 cells. At a free period the
   same RTL takes about 4% more cells (99,308 at 128), so the choice should be
