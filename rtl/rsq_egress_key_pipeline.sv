@@ -168,7 +168,7 @@ module rsq_egress_key_pipeline #(
     logic        dest_hold;
     logic        ne_write;
     logic [9:0]  ne_value;
-    logic [63:0] ne_data;
+    logic [63:0] ne_word;
     logic        header_take;
     logic [10:0] header_cell;
     logic        append;
@@ -256,7 +256,9 @@ module rsq_egress_key_pipeline #(
   logic        table_releasing;
   logic        table_resume;
   logic        follow;
+  logic        follow_rest;
   logic        follow_hit;
+  logic        follow_rest_hit;
   logic [12:0] table_stamp;
   rest_t       table_rest;
   logic [10:0] table_count;
@@ -297,12 +299,14 @@ module rsq_egress_key_pipeline #(
   logic        chosen_single;
   logic        link_go;
   logic        link_close;
-  logic [63:0] ne_step;
   logic [1:0]  head_busy;
+  logic [1:0][6:0] stream_busy_valid;
+  logic [1:0][6:0][10:0] stream_busy_cell;
   logic [9:0]  expected;
   logic [9:0]  expected_next;
   logic [9:0]  distance;
-  logic [9:0]  furthest_seq;
+  logic [9:0]  furthest_next;
+  logic [1:0][9:0] tail_plus_one;
   logic [1:0]  beyond_tail;
   logic [1:0]  tail_beyond;
   logic        tail_one_beyond_zero;
@@ -329,6 +333,8 @@ module rsq_egress_key_pipeline #(
 
   // E2
   stage_t      e2;
+  entry_t      e2_entry;
+  logic [63:0] e2_ne_data;
   logic [rsq_pkg::GENERATION_W-1:0] queue_generation;
   logic [7:0]  generation_index;
   logic [7:0]  decision_index;
@@ -471,7 +477,7 @@ module rsq_egress_key_pipeline #(
     if (pick_fresh)
       pick_word_now = read_word;
     else if (e2_valid && e2.ne_write && e2.key[9:0] == pick_key[9:0])
-      pick_word_now = e2.ne_data;
+      pick_word_now = e2_ne_data;
     else
       pick_word_now = pick_word;
   end
@@ -518,7 +524,7 @@ module rsq_egress_key_pipeline #(
     e1_epoch  <= pick_epoch;
     e1_index  <= continue_now ? e2.index : (slot ? index : pick_index);
     e1_stamp  <= pick_stamp;
-    e1_word   <= continue_now ? e2.ne_data : pick_word_now;
+    e1_word   <= continue_now ? e2_ne_data : pick_word_now;
   end
 
   // The event's own lane is taken out here, so E1 starts from flops
@@ -544,7 +550,7 @@ module rsq_egress_key_pipeline #(
     .write        (e2_valid & e2.ne_write),
     .write_bank   (e2.key[1:0]),
     .write_word   (e2.key[9:2]),
-    .write_data   (e2.ne_data),
+    .write_data   (e2_ne_data),
     .buffer_count (ne_count),
     .bist         (bist),
     .bist_fail    (bist_fail)
@@ -607,21 +613,22 @@ module rsq_egress_key_pipeline #(
   // entry that E2 writes in this cycle, so E2's entry is taken instead. An
   // entry that E1 writes reaches the next event at the start of its own E1,
   // from E2, which keeps the decision out of this register's input.
-  assign probe_same = continue_now | (e2_valid & e2.table_write & (e2.entry.key == pick_key));
+  assign probe_same = continue_now | (e2_valid & e2.table_write & (e2_entry.key == pick_key));
 
   always_ff @(posedge clk) begin
     follow      <= e1_valid & (e1_key == look_key);
+    follow_rest <= e1_valid & (e1_key == look_key);
     word_follow <= e1_valid & (e1_key[9:0] == look_key[9:0]);
   end
 
   always_ff @(posedge clk) begin
     if (probe_same) begin
-      lookup_hit       <= e2.entry.valid;
+      lookup_hit       <= e2_entry.valid;
       lookup_index     <= e2.index;
-      lookup_releasing <= e2.entry.releasing;
-      lookup_resume    <= e2.entry.resume;
-      lookup_stamp     <= e2.entry.stamp;
-      lookup_rest      <= e2.entry.rest;
+      lookup_releasing <= e2_entry.releasing;
+      lookup_resume    <= e2_entry.resume;
+      lookup_stamp     <= e2_entry.stamp;
+      lookup_rest      <= e2_entry.rest;
       if (continue_now)
         lookup_count <= e2.cells;
       else
@@ -638,23 +645,30 @@ module rsq_egress_key_pipeline #(
   end
 
   // E1: the entry as the events ahead of it leave it, then the decision
-  assign follow_hit = follow & e2_valid & e2.table_write;
+  assign follow_hit      = follow & e2_valid & e2.table_write;
+  assign follow_rest_hit = follow_rest & e2_valid & e2.table_write;
 
+  // The chains take their select from a copy of follow, since they alone
+  // load it with some ninety multiplexers.
   always_comb begin
     if (follow_hit) begin
-      x     = e2.entry;
-      index = decision_index;
-      cells = e2.allocate ? 11'd0 : e2.cells;
+      x.valid     = e2_entry.valid;
+      x.key       = e2_entry.key;
+      x.releasing = e2_entry.releasing;
+      x.resume    = e2_entry.resume;
+      x.stamp     = e2_entry.stamp;
+      index       = decision_index;
+      cells       = e2.allocate ? 11'd0 : e2.cells;
     end else begin
       x.valid     = lookup_hit;
       x.key       = e1_key;
       x.releasing = lookup_releasing;
       x.resume    = lookup_resume;
       x.stamp     = lookup_stamp;
-      x.rest      = lookup_rest;
       index       = lookup_index;
       cells       = lookup_count;
     end
+    x.rest = follow_rest_hit ? e2_entry.rest : lookup_rest;
   end
 
   assign hit = x.valid;
@@ -666,11 +680,10 @@ module rsq_egress_key_pipeline #(
   // Held packets and the arriving one all lie less than 512 ahead of expected,
   // so their order follows from their own difference and expected is needed
   // only for the window and the equalities.
-  // E2 writes the word of the event just ahead in this cycle
   // E2 writes the word of the event just ahead in this cycle. Only the same
   // key changes this event's own lane, and the other lanes matter only for
   // the word that this event writes back.
-  assign expected_word = (word_follow && e2_valid && e2.ne_write) ? e2.ne_data : e1_word;
+  assign expected_word = (word_follow && e2_valid && e2.ne_write) ? e2_ne_data : e1_word;
   assign expected      = (follow && e2_valid && e2.ne_write) ? e2.ne_value : e1_expected;
   assign distance = e1_seq - expected;
   assign seq_plus_one = e1_seq + 10'd1;
@@ -682,15 +695,33 @@ module rsq_egress_key_pipeline #(
       beyond_tail[c]   = ahead(e1_seq, x.rest.chain[c].tail_seq);
       tail_beyond[c]   = hit & x.rest.chain[c].filled & ahead(x.rest.chain[c].tail_seq, e1_seq);
       head_plus_one[c] = x.rest.chain[c].head_seq + 10'd1;
+      tail_plus_one[c] = x.rest.chain[c].tail_seq + 10'd1;
       single[c]        = x.rest.chain[c].head == x.rest.chain[c].tail;
     end
     tail_one_beyond_zero = ahead(x.rest.chain[1].tail_seq, x.rest.chain[0].tail_seq);
     if (tail_beyond[0] && !(tail_beyond[1] && tail_one_beyond_zero))
-      furthest_seq = x.rest.chain[0].tail_seq;
+      furthest_next = tail_plus_one[0];
     else if (tail_beyond[1])
-      furthest_seq = x.rest.chain[1].tail_seq;
+      furthest_next = tail_plus_one[1];
     else
-      furthest_seq = e1_seq;
+      furthest_next = seq_plus_one;
+  end
+
+  // Cells of held packets still to be written, by stream: five in the stream
+  // FIFO and two in the writer. A chain holds packets of its own stream only,
+  // and a cell belongs to one packet, so a chain head is looked up in its
+  // stream's seven alone.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int i = 0; i < 5; i++) begin
+        stream_busy_valid[s][i] = busy_valid[5 * s + i];
+        stream_busy_cell[s][i]  = busy_cell[5 * s + i];
+      end
+      for (int i = 0; i < 2; i++) begin
+        stream_busy_valid[s][5 + i] = busy_valid[10 + 2 * s + i];
+        stream_busy_cell[s][5 + i]  = busy_cell[10 + 2 * s + i];
+      end
+    end
   end
 
   // A head still being written is not released yet: expected stays on it and
@@ -699,8 +730,8 @@ module rsq_egress_key_pipeline #(
     for (int c = 0; c < 2; c++) begin
       head_cell[c] = x.rest.chain[c].head;
       head_busy[c] = e2_valid & e2.dest_hold & (e2.header_cell == head_cell[c]);
-      for (int i = 0; i < 14; i++)
-        head_busy[c] = head_busy[c] | (busy_valid[i] & (busy_cell[i] == head_cell[c]));
+      for (int i = 0; i < 7; i++)
+        head_busy[c] = head_busy[c] | (stream_busy_valid[c][i] & (stream_busy_cell[c][i] == head_cell[c]));
     end
   end
 
@@ -717,8 +748,8 @@ module rsq_egress_key_pipeline #(
     link_at     = x.rest.chain[link_chain].filled & (link_seq == expected);
     link_single = link_cell == x.rest.chain[link_chain].tail;
     link_busy   = e2_valid & e2.dest_hold & (e2.header_cell == link_cell);
-    for (int i = 0; i < 14; i++)
-      link_busy = link_busy | (busy_valid[i] & (busy_cell[i] == link_cell));
+    for (int i = 0; i < 7; i++)
+      link_busy = link_busy | (stream_busy_valid[link_chain][i] & (stream_busy_cell[link_chain][i] == link_cell));
   end
 
   // The link's chain is released when its head is expected, except that the
@@ -730,10 +761,6 @@ module rsq_egress_key_pipeline #(
   assign chosen_single = link_chosen ? link_single : single[~link_chain];
   assign link_go       = link_want & release_ok & ~chosen_busy;
   assign link_close    = ~link_want & ~x.rest.chain[0].filled & ~x.rest.chain[1].filled;
-
-  // E2's word and value count only with its write, so they can be the
-  // release's whatever the late tests give.
-  assign ne_step = set_lane(expected_word, e1_key[11:10], expected_plus_one);
 
   // Buffer reserve: 289 free cells for this packet, and 289 for each stream
   // that still writes held packets, or 292 if it has more than one. The newer
@@ -920,7 +947,7 @@ module rsq_egress_key_pipeline #(
 
       // give-up: held packets of both chains in sequence order, then this one
       if (give_up) begin
-        expected_next = furthest_seq + 10'd1;
+        expected_next = furthest_next;
         n.ne_write    = 1'b1;
         n.overflow    = 1'b1;
         if (hit && (x.rest.chain[0].filled || x.rest.chain[1].filled)) begin
@@ -952,7 +979,7 @@ module rsq_egress_key_pipeline #(
     end
 
     n.ne_value = expected_next;
-    n.ne_data  = set_lane(expected_word, e1_key[11:10], expected_next);
+    n.ne_word  = expected_word;
 
     // continuation with the link's head, as worked out above
     if (link_continue) begin
@@ -976,7 +1003,6 @@ module rsq_egress_key_pipeline #(
       n.hint                                        = link_want & ~link_go & ~chosen_busy;
       n.ne_write                                    = link_go;
       n.ne_value                                    = expected_plus_one;
-      n.ne_data                                     = ne_step;
     end
 
     // a give-up or a close ends the queue's generation; an allocation takes
@@ -1030,6 +1056,16 @@ module rsq_egress_key_pipeline #(
     e2.fast      <= fast_go;
     e2.link_read <= n.link_read & ~fast_go;
   end
+
+  // A copy of E2's entry serves the bypasses into EL and E1, so that the
+  // table's write data, which loads every entry, stays off the decision.
+  always_ff @(posedge clk) begin
+    e2_entry <= n.entry;
+  end
+
+  // E2 keeps the word as E1 found it and sets the event's lane itself, so the
+  // decided value reaches one register per bit instead of every lane.
+  assign e2_ne_data = set_lane(e2.ne_word, e2.key[11:10], e2.ne_value);
 
   // Copies of E2's index serve E1's bypass and free-entry compare and the read
   // of the entry's generation, so that neither waits behind the table's
