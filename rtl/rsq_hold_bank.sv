@@ -32,6 +32,8 @@ module rsq_hold_bank #(
 
   input  logic               link_read,
   input  logic [7:0]         link_read_index,
+  input  logic               fast_read,
+  input  logic [7:0]         fast_index,
   input  logic               drain_read,
   output logic [20:0]        link_data,
   output logic               forced,
@@ -49,7 +51,9 @@ module rsq_hold_bank #(
   input  logic               free_valid,
   input  logic [7:0]         free_start,
   input  logic [7:0]         free_last,
+  input  logic               free_first,
   input  logic [8:0]         free_length,
+  input  logic [8:0]         free_next_length,
 
   input  rsq_pkg::bist_bus_t bist,
   output logic [4:0]         bist_fail
@@ -81,6 +85,8 @@ module rsq_hold_bank #(
   logic [2:0]       queue_fill;
 
   // link port
+  logic        port_read;
+  logic [7:0]  port_read_index;
   logic        forced_write;
   logic        engine_read;
   logic        refill_want;
@@ -92,6 +98,10 @@ module rsq_hold_bank #(
   logic [31:0] link_wd;
   logic [31:0] link_rd;
   logic [7:0]  read_index;
+  logic [QUEUE-1:0] match_walk;
+  logic [QUEUE-1:0] match_fast;
+  logic [QUEUE-1:0] match_other;
+  logic [QUEUE-1:0] match;
   logic        forward_hit;
   logic [20:0] forward_data;
   logic        forward_hit_q;
@@ -104,11 +114,13 @@ module rsq_hold_bank #(
   logic [8:0] chain_after;
   logic       chain_empty;
   logic [8:0] chain_less;
-  logic [8:0] chain_spliced;
-  logic [8:0] chain_less_spliced;
+  logic [1:0][8:0] chain_spliced;
+  logic [1:0][8:0] chain_less_spliced;
   logic       splice;
   logic       restart;
   logic [2:0] ahead_next;
+  logic [1:0][1:0][2:0] fill_after;
+  logic       lost_set;
   logic       enqueue;
   logic [7:0] enqueue_index;
   logic [20:0] enqueue_data;
@@ -173,19 +185,22 @@ module rsq_hold_bank #(
     );
   end
 
-  // link port, in order of priority
+  // link port, in order of priority; E2's read and E1's read never meet
+  assign port_read       = link_read | fast_read;
+  assign port_read_index = link_read ? link_read_index : fast_index;
+
   assign forced        = queue_fill >= 3'd3;
-  assign forced_write  = forced & ~link_read;
-  assign engine_read   = (walk_read | drain_read) & ~link_read & ~forced;
+  assign forced_write  = forced & ~port_read;
+  assign engine_read   = (walk_read | drain_read) & ~port_read & ~forced;
   assign refill_want   = ~init_busy & (chain_count >= 9'd2) & (ahead_fill < 3'd4);
-  assign refill_read   = refill_want & ~link_read & ~forced & ~walk_read & ~drain_read;
-  assign plain_write   = (queue_fill != 3'd0) & ~forced & ~link_read & ~walk_read & ~drain_read & ~refill_want;
+  assign refill_read   = refill_want & ~port_read & ~forced & ~walk_read & ~drain_read;
+  assign plain_write   = (queue_fill != 3'd0) & ~forced & ~port_read & ~walk_read & ~drain_read & ~refill_want;
 
   assign head_value = chain_from_link ? link_data[7:0] : chain_head;
 
   always_comb begin
-    if (link_read)
-      read_index = link_read_index;
+    if (port_read)
+      read_index = port_read_index;
     else if (walk_read)
       read_index = walk_index;
     else if (drain_read)
@@ -195,7 +210,7 @@ module rsq_hold_bank #(
   end
 
   always_comb begin
-    link_ce = init_busy | link_read | forced_write | engine_read | refill_read | plain_write;
+    link_ce = init_busy | port_read | forced_write | engine_read | refill_read | plain_write;
     link_we = init_busy | forced_write | plain_write;
     if (init_busy) begin
       link_addr = init_index;
@@ -222,16 +237,15 @@ module rsq_hold_bank #(
   );
 
   // Forwarding is decided in the read cycle, so the macro output passes only one
-  // late mux in the next cycle. Each index that may be read is looked up on
-  // its own, and the walk's late read only picks the result.
-  function automatic logic [21:0] lookup(input logic [7:0] probe, input logic [QUEUE-1:0] valid,
-                                         input logic [7:0] indices [QUEUE], input logic [20:0] data [QUEUE]);
-    logic [21:0] result;
-    result = '0;
-    for (int i = 0; i < QUEUE; i++) begin
-      if (valid[i] && indices[i] == probe)
-        result = {1'b1, data[i]};
-    end
+  // late mux in the next cycle. The walk's cell, E1's cell and the other
+  // reads' cell are each looked up on their own, and the late reads only pick
+  // the result. A waiting index is never queued twice, so at most one entry
+  // matches.
+  function automatic logic [QUEUE-1:0] lookup(input logic [7:0] probe, input logic [QUEUE-1:0] valid,
+                                              input logic [7:0] indices [QUEUE]);
+    logic [QUEUE-1:0] result;
+    for (int i = 0; i < QUEUE; i++)
+      result[i] = valid[i] & (indices[i] == probe);
     return result;
   endfunction
 
@@ -243,10 +257,19 @@ module rsq_hold_bank #(
       other_index = header_index;
     else
       other_index = head_value;
-    if (walk_read && !link_read)
-      {forward_hit, forward_data} = lookup(walk_index, queue_valid, queue_index, queue_data);
+    match_walk  = lookup(walk_index, queue_valid, queue_index);
+    match_fast  = lookup(fast_index, queue_valid, queue_index);
+    match_other = lookup(other_index, queue_valid, queue_index);
+    if (walk_read && !port_read)
+      match = match_walk;
+    else if (fast_read)
+      match = match_fast;
     else
-      {forward_hit, forward_data} = lookup(other_index, queue_valid, queue_index, queue_data);
+      match = match_other;
+    forward_hit  = |match;
+    forward_data = '0;
+    for (int i = 0; i < QUEUE; i++)
+      forward_data = forward_data | (match[i] ? queue_data[i] : 21'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -262,8 +285,12 @@ module rsq_hold_bank #(
   // The refill read is decided late, by the engine's walk, so every count it
   // can leave is prepared and the read picks one.
   assign chain_less         = chain_count - 9'd1;
-  assign chain_spliced      = chain_count + free_length;
-  assign chain_less_spliced = chain_less + free_length;
+  // A freed run is the first or the second of the engine's FIFO, which its
+  // bank picks late, so both sums are prepared.
+  assign chain_spliced[0]      = chain_count + free_next_length;
+  assign chain_spliced[1]      = chain_count + free_length;
+  assign chain_less_spliced[0] = chain_less + free_next_length;
+  assign chain_less_spliced[1] = chain_less + free_length;
   assign chain_after        = pushed ? chain_less : chain_count;
   assign chain_empty        = pushed ? (chain_count == 9'd1) : (chain_count == 9'd0);
   assign splice      = free_valid;
@@ -299,7 +326,7 @@ module rsq_hold_bank #(
     end else begin
       if (splice)
         lost_tail <= 1'b0;
-      else if (ahead_next == 3'd0 && chain_empty)
+      else if (lost_set)
         lost_tail <= 1'b1;
       if (restart)
         fresh <= 1'b1;
@@ -321,7 +348,7 @@ module rsq_hold_bank #(
       ahead_fill <= ahead_next;
 
       if (splice) begin
-        chain_count <= pushed ? chain_less_spliced : chain_spliced;
+        chain_count <= pushed ? chain_less_spliced[free_first] : chain_spliced[free_first];
         tail        <= free_last;
       end else begin
         chain_count <= chain_after;
@@ -348,7 +375,17 @@ module rsq_hold_bank #(
   assign ahead_count = ahead_fill;
   assign free_count  = {6'd0, ahead_fill} + chain_count;
 
-  assign ahead_next = ahead_fill + {2'd0, pushed} - {2'd0, take};
+  // A writer's take and the refill read both come late, so the fill after
+  // each pair is prepared from flops and they only pick one.
+  always_comb begin
+    for (int p = 0; p < 2; p++)
+      for (int t = 0; t < 2; t++)
+        fill_after[p][t] = ahead_fill + 3'(p) - 3'(t);
+  end
+
+  assign ahead_next = fill_after[pushed][take];
+  assign lost_set   = pushed ? (fill_after[1][take] == 3'd0) & (chain_count == 9'd1)
+                             : (fill_after[0][take] == 3'd0) & (chain_count == 9'd0);
 
   assign can_take = ahead_fill != 3'd0;
 

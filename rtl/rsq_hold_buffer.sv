@@ -118,7 +118,6 @@ module rsq_hold_buffer (
   logic [7:0]        bank_free;
   logic [7:0]        bank_free_next;
 
-  logic [7:0][7:0]   bank_data_index;
   logic [7:0][255:0] bank_data_write_data;
 
   // writers, index 0 ae_rx and 1 sw_rx
@@ -212,14 +211,13 @@ module rsq_hold_buffer (
         bank_header_index[b] = writer_header_cell[1][7:0];
         bank_header_data[b]  = writer_header_data[1];
       end
+      // A writer writes the read-ahead cell of the bank it aims at, so the
+      // bank takes the index from its own list and not through the late target.
       bank_data_write[b]   = (data_write[0] & (data_bank[0] == b[2:0])) | (data_write[1] & (data_bank[1] == b[2:0]));
-      if (data_write[0] && data_bank[0] == b[2:0]) begin
-        bank_data_index[b]      = data_index[0];
+      if (data_write[0] && data_bank[0] == b[2:0])
         bank_data_write_data[b] = data_write_data[0];
-      end else begin
-        bank_data_index[b]      = data_index[1];
+      else
         bank_data_write_data[b] = data_write_data[1];
-      end
       bank_append[b]        = append & (append_cell[10:8] == b[2:0]);
       bank_splice[b]        = splice_valid[0] & (splice_cell[0][10:8] == b[2:0]) & ~bank_append[b] & ~bank_link_read[b];
       bank_splice_second[b] = splice_valid[1] & (splice_cell[1][10:8] == b[2:0]) & ~bank_append[b] & ~bank_link_read[b]
@@ -267,12 +265,14 @@ module rsq_hold_buffer (
       .header_write_data  (bank_header_data[b]),
       .header_write_done  (bank_header_write_done[b]),
       .data_write         (bank_data_write[b]),
-      .data_write_index   (bank_data_index[b]),
+      .data_write_index   (free_head[b]),
       .data_write_data    (bank_data_write_data[b]),
       .data_write_done    (bank_data_write_done[b]),
       .read_data          (read_data[b]),
-      .link_read          (bank_link_read[b] | bank_fast_read[b]),
-      .link_read_index    (link_read ? link_read_cell[7:0] : fast_cell[7:0]),
+      .link_read          (bank_link_read[b]),
+      .link_read_index    (link_read_cell[7:0]),
+      .fast_read          (bank_fast_read[b]),
+      .fast_index         (fast_cell[7:0]),
       .drain_read         (bank_drain_read[b]),
       .link_data          (link_data[b]),
       .forced             (forced[b]),
@@ -286,9 +286,11 @@ module rsq_hold_buffer (
       .fresh              (fresh[b]),
       .take               (bank_take[b]),
       .free_valid         (bank_free[b] | (bank_free_next[b] & free_ready)),
-      .free_start         (bank_free[b] ? free_start : free_next_start),
-      .free_last          (bank_free[b] ? free_last : free_next_last),
-      .free_length        (bank_free[b] ? free_length : free_next_length),
+      .free_start         ((free_bank == b[2:0]) ? free_start : free_next_start),
+      .free_last          ((free_bank == b[2:0]) ? free_last : free_next_last),
+      .free_first         (free_bank == b[2:0]),
+      .free_length        (free_length),
+      .free_next_length   (free_next_length),
       .bist               (bist[b]),
       .bist_fail          (bist_fail[b])
     );
