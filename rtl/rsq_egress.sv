@@ -117,6 +117,7 @@ module rsq_egress #(
   logic               link_read;
   logic [10:0]        link_read_cell;
   logic [20:0]        link_result;
+  logic [10:0]        link_copy_cell;
   logic               append;
   logic [10:0]        append_cell;
   logic [20:0]        append_data;
@@ -279,6 +280,7 @@ module rsq_egress #(
     .fast_read           (fast_read),
     .fast_cell           (fast_cell),
     .link_result         (link_result),
+    .link_copy_cell      (link_copy_cell),
     .walk_request        (walk_request),
     .walk_link           (walk_link),
     .drain_request       (drain_request),
@@ -335,6 +337,7 @@ module rsq_egress #(
     .fast_read        (fast_read),
     .fast_cell        (fast_cell),
     .link_result      (link_result),
+    .link_copy_cell   (link_copy_cell),
     .append           (append),
     .append_cell      (append_cell),
     .append_data      (append_data),

@@ -60,6 +60,7 @@ module rsq_egress_key_pipeline #(
   output logic                fast_read,
   output logic [10:0]         fast_cell,
   input  logic [20:0]         link_result,
+  input  logic [10:0]         link_copy_cell,
   input  logic                walk_request,
   input  logic                walk_link,
   input  logic                drain_request,
@@ -329,6 +330,9 @@ module rsq_egress_key_pipeline #(
   logic [1:0]  at_expected;
   logic        continue_patch;
   logic        fast_free;
+  logic        fast_port_free;
+  logic        fast_from_link;
+  logic [10:0] fast_entry_cell;
   logic        fast_go;
 
   // E2
@@ -1020,18 +1024,24 @@ module rsq_egress_key_pipeline #(
   // Without a pending link the head is the expected one of the entry's two,
   // taken from the entry and expected alone to keep the decision out of the
   // read's address.
+  // The bank of the cell adds its own full-queue test to the request, so the
+  // late link does not pick a bank's flag on its way to the port. The link's
+  // cell comes from a second copy of the bank multiplexer, which loads the
+  // banks and the engine's header read, while the first feeds the tests.
   always_comb begin
     if (!link_continue)
-      fast_cell = (x.rest.chain[0].filled && x.rest.chain[0].head_seq == expected) ? x.rest.chain[0].head : x.rest.chain[1].head;
-    else if (other_at)
-      fast_cell = x.rest.chain[~link_chain].head;
+      fast_entry_cell = (x.rest.chain[0].filled && x.rest.chain[0].head_seq == expected) ? x.rest.chain[0].head : x.rest.chain[1].head;
     else
-      fast_cell = link_cell;
+      fast_entry_cell = x.rest.chain[~link_chain].head;
   end
 
-  assign fast_free = ~(e2_valid & e2.link_read) & ~(follow & e2_valid & e2.append) & ~(walk_request & walk_link)
-                   & ~drain_request & ~forced[fast_cell[10:8]];
-  assign fast_read = slot & fast_free;
+  assign fast_from_link = link_continue & ~other_at;
+  assign fast_cell      = fast_from_link ? link_copy_cell : fast_entry_cell;
+
+  assign fast_port_free = ~(e2_valid & e2.link_read) & ~(follow & e2_valid & e2.append) & ~(walk_request & walk_link)
+                        & ~drain_request;
+  assign fast_free      = fast_port_free & ~forced[fast_cell[10:8]];
+  assign fast_read      = slot & fast_port_free;
 
   // A release from a slot goes on in the next cycle when E1 reads its head's
   // link now, or needs none. Otherwise E2 reads the link as before.

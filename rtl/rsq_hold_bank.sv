@@ -111,7 +111,8 @@ module rsq_hold_bank #(
   logic [7:0] head_value;
   logic       push_last;
   logic       pushed;
-  logic [8:0] chain_after;
+  logic [8:0] chain_if_pushed;
+  logic [8:0] chain_if_kept;
   logic       chain_empty;
   logic [8:0] chain_less;
   logic [1:0][8:0] chain_spliced;
@@ -291,7 +292,8 @@ module rsq_hold_bank #(
   assign chain_spliced[1]      = chain_count + free_length;
   assign chain_less_spliced[0] = chain_less + free_next_length;
   assign chain_less_spliced[1] = chain_less + free_length;
-  assign chain_after        = pushed ? chain_less : chain_count;
+  assign chain_if_pushed    = splice ? chain_less_spliced[free_first] : chain_less;
+  assign chain_if_kept      = splice ? chain_spliced[free_first] : chain_count;
   assign chain_empty        = pushed ? (chain_count == 9'd1) : (chain_count == 9'd0);
   assign splice      = free_valid;
   assign restart     = free_valid & lost_tail;
@@ -347,12 +349,9 @@ module rsq_hold_bank #(
         ahead_read <= ahead_read + 2'd1;
       ahead_fill <= ahead_next;
 
-      if (splice) begin
-        chain_count <= pushed ? chain_less_spliced[free_first] : chain_spliced[free_first];
-        tail        <= free_last;
-      end else begin
-        chain_count <= chain_after;
-      end
+      chain_count <= pushed ? chain_if_pushed : chain_if_kept;
+      if (splice)
+        tail <= free_last;
 
       if (splice && chain_empty) begin
         chain_head      <= free_start;

@@ -32,6 +32,7 @@ module rsq_hold_buffer (
   input  logic                          fast_read,
   input  logic [10:0]                   fast_cell,
   output logic [20:0]                   link_result,
+  output logic [10:0]                   link_copy_cell,
   input  logic                          append,
   input  logic [10:0]                   append_cell,
   input  logic [20:0]                   append_data,
@@ -182,6 +183,7 @@ module rsq_hold_buffer (
   logic              engine_bank_valid;
   logic [2:0]        engine_bank;
   logic [7:0]        link_select;
+  logic [7:0]        link_copy_select;
   logic [7:0]        header_select;
   logic [7:0]        walk_select;
   logic [11:0]       free_total;
@@ -201,7 +203,7 @@ module rsq_hold_buffer (
       bank_drain_read[b]   = drain_request & (header_cell[10:8] == b[2:0]);
       bank_walk_read[b]    = walk_request & ~(link_blocked[b] & walk_link) & (walk_cell[10:8] == b[2:0]);
       bank_link_read[b]    = link_read & (link_read_cell[10:8] == b[2:0]);
-      bank_fast_read[b]    = fast_read & (fast_cell[10:8] == b[2:0]);
+      bank_fast_read[b]    = fast_read & ~forced[b] & (fast_cell[10:8] == b[2:0]);
       bank_header_write[b] = (writer_header_go[0] & (writer_header_cell[0][10:8] == b[2:0]))
                            | (writer_header_go[1] & (writer_header_cell[1][10:8] == b[2:0]));
       if (writer_header_go[0] && writer_header_cell[0][10:8] == b[2:0]) begin
@@ -609,7 +611,8 @@ module rsq_hold_buffer (
   // registers, since each select drives a wide multiplexer across the die.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      link_select[b]   <= (link_read ? link_read_cell[10:8] : fast_cell[10:8]) == b[2:0];
+      link_select[b]      <= (link_read ? link_read_cell[10:8] : fast_cell[10:8]) == b[2:0];
+      link_copy_select[b] <= (link_read ? link_read_cell[10:8] : fast_cell[10:8]) == b[2:0];
       header_select[b] <= header_cell[10:8] == b[2:0];
       walk_select[b]   <= walk_cell[10:8] == b[2:0];
     end
@@ -617,12 +620,14 @@ module rsq_hold_buffer (
 
   always_comb begin
     link_result   = '0;
+    link_copy_cell = '0;
     header_fields = '0;
     header_link   = '0;
     walk_data     = '0;
     walk_next     = '0;
     for (int b = 0; b < 8; b++) begin
       link_result   = link_result | (link_select[b] ? link_data[b] : 21'd0);
+      link_copy_cell = link_copy_cell | (link_copy_select[b] ? link_data[b][10:0] : 11'd0);
       header_fields = header_fields | (header_select[b] ? header_fields_t'(read_data[b][88:0]) : '0);
       header_link   = header_link | (header_select[b] ? link_data[b] : 21'd0);
       walk_data     = walk_data | (walk_select[b] ? read_data[b] : 256'd0);
