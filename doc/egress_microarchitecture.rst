@@ -82,9 +82,11 @@ so a continuation whose chain goes on is decided apart from the other events.
 Three tests on the link (is the new head expected, is it still being written,
 is it the chain's last packet) and the entry's own flops give whether the queue
 releases again and from which chain. That result replaces the general decision
-at the end of E1, and the link passes only a few gates. The next-expected word
-and value that E2 holds are the release's whatever the tests give, because E2
-writes them, and its bypasses read them, only together with the write. The head
+at the end of E1, and the link passes only a few gates. E2 holds the
+next-expected word as E1 found it and the new value apart, and sets the event's
+lane itself, so a decided value loads one register per bit. The value is the
+release's whatever the tests give, because E2 writes it, and its bypasses read
+it, only together with the write. The head
 whose link E1 reads is the other chain's head when that is expected, which flops
 give, and the link's cell otherwise, so the late link passes one multiplexer on
 its way to the link macros' address, as the walk's next cell does.
@@ -102,7 +104,9 @@ next-expected word is forwarded from the write buffer and from E2's write in E0,
 from E2's writes while the picked event waits, and from E2's write again in E1.
 In E1 only the same key changes the event's own lane, so expected comes from a
 flop or from E2's new value, and the whole forwarded word matters only for the
-word that the event writes back.
+word that the event writes back. E2's entry reaches EL and E1 from a copy of its
+register, because the register itself drives the write data of every table
+entry, and E1 selects the chain fields with a copy of the match flop.
 
 For example, single-beat packets 7 and 8 of key 0x123 arrive back to back:
 
@@ -254,7 +258,9 @@ Each bank's free list is a FIFO threaded through its links. Up to four cells at
 its head are read ahead into flops, one per cycle, by reading the link of the
 previous one. Whether the read-ahead gets the link port is known only once the
 walk has decided, so the bank prepares the list count for both outcomes and the
-read picks one. A freed run is spliced at the tail with one link write. When a
+read picks one. The fill of the read-ahead cells is prepared in the same way for
+a writer's take, which comes late from the writer's bank choice, and the count
+for a freed run that is the first or the second of the engine's FIFO. A freed run is spliced at the tail with one link write. When a
 writer has taken a bank's last cell, the tail is gone. A run freed into that bank
 then starts the list afresh without a link write, and the bank tells the writers,
 and one that carries on there splices from its last cell. Header cells never take
@@ -270,8 +276,9 @@ streams, which the counts do not show yet.
 Link writes wait in a four-entry queue per bank, which forwards to every read of
 the bank's link macro. A write to a waiting cell replaces its data. Once three
 writes wait, the queue drains ahead of the engine's reads. The walk's cell is
-looked up in the queue apart from the other cells a read may name, and the
-walk's late read only picks the result.
+looked up in the queue apart from E1's cell and from the cell of the other
+reads, and the late reads only pick the result. A cell waits in the queue at
+most once, so at most one entry matches.
 
 ``FREE_CELLS`` comes from a running total that the cells taken by the writers and
 the header registers lower and the freed runs raise, so it follows the sum of
@@ -317,7 +324,9 @@ so a single shared header write would be busy in every cycle and any refused
 header would cost a beat for good. Two headers in one bank in one cycle go in
 ``ae_rx`` first. A writer's headers count as packets being written for the
 release, so the release checks 14 header cells: five packets in each stream FIFO
-and two headers waiting in each writer.
+and two headers waiting in each writer. A chain holds packets of its own stream
+only, so E1 looks a chain head up among the seven cells of that stream and E2's
+held packet.
 
 Two banks for the next move are chosen a cycle ahead. Among the banks that can
 take a cell, the first bank comes from the first of these sets that is not empty:
@@ -371,7 +380,9 @@ first one at the same time.
 
 Each bank takes its write data from one writer or the other, by that writer's
 target, and its header word in the same way. The 256-bit multiplexer in front of
-every bank is most of the area the second writer costs.
+every bank is most of the area the second writer costs. A writer always writes
+the read-ahead cell of its target, so the bank takes the data address from its
+own list, and the late target reaches only the macros' enables and the data.
 
 Header cells
 ~~~~~~~~~~~~
@@ -457,7 +468,9 @@ first, so only the data and the pointers wait on the read.
 The engine hands the hold buffer requests rather than reads: the walk's request
 with its cell and whether it needs the link, and the header stage's request with
 its cell, which is the early read's cell, the give-up's chain while a give-up is
-active, or the job at the head.
+active, or the job at the head. A give-up's link read and its lookup in the link
+queue take the chain's cell straight from the engine's registers, so the early
+read's late cell reaches only the data macros.
 Each bank forms its own walk read from the request, its own link-port conflict
 and the walk cell's bank. A header read that the walk holds back in its bank
 leaves that bank to the walk, which the bank's priorities give anyway, so the

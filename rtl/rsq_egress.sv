@@ -135,6 +135,7 @@ module rsq_egress #(
   logic               header_request;
   logic               drain_request;
   logic [10:0]        header_cell;
+  logic [10:0]        drain_cell;
   logic [63:0]        header_tag;
   logic [10:0]        header_first;
   logic [8:0]         header_beats;
@@ -356,6 +357,7 @@ module rsq_egress #(
     .header_request   (header_request),
     .drain_request    (drain_request),
     .header_cell      (header_cell),
+    .drain_cell       (drain_cell),
     .header_tag       (header_tag),
     .header_first     (header_first),
     .header_beats     (header_beats),
@@ -412,6 +414,7 @@ module rsq_egress #(
     .header_request  (header_request),
     .drain_request   (drain_request),
     .header_cell     (header_cell),
+    .drain_cell      (drain_cell),
     .header_tag      (header_tag),
     .header_first    (header_first),
     .header_beats    (header_beats),

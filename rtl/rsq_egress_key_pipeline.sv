@@ -304,6 +304,7 @@ module rsq_egress_key_pipeline #(
   logic [1:0][6:0] stream_busy_valid;
   logic [1:0][6:0][10:0] stream_busy_cell;
   logic [9:0]  expected;
+  logic        expected_follow;
   logic [9:0]  expected_next;
   logic [9:0]  distance;
   logic [9:0]  furthest_next;
@@ -686,18 +687,24 @@ module rsq_egress_key_pipeline #(
   // only for the window and the equalities.
   // E2 writes the word of the event just ahead in this cycle. Only the same
   // key changes this event's own lane, and the other lanes matter only for
-  // the word that this event writes back.
-  assign expected_word = (word_follow && e2_valid && e2.ne_write) ? e2_ne_data : e1_word;
-  assign expected      = (follow && e2_valid && e2.ne_write) ? e2.ne_value : e1_expected;
-  assign distance = e1_seq - expected;
+  // the word that this event writes back. The differences are taken from
+  // both sources of a bypass and then picked, which keeps the bypass select
+  // off the subtractors.
+  assign expected_word   = (word_follow && e2_valid && e2.ne_write) ? e2_ne_data : e1_word;
+  assign expected_follow = follow & e2_valid & e2.ne_write;
+  assign expected        = expected_follow ? e2.ne_value : e1_expected;
+  assign distance        = expected_follow ? e1_seq - e2.ne_value : e1_seq - e1_expected;
   assign seq_plus_one = e1_seq + 10'd1;
   assign seq_plus_two = e1_seq + 10'd2;
   assign expected_plus_one = expected + 10'd1;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      beyond_tail[c]   = ahead(e1_seq, x.rest.chain[c].tail_seq);
-      tail_beyond[c]   = hit & x.rest.chain[c].filled & ahead(x.rest.chain[c].tail_seq, e1_seq);
+      beyond_tail[c]   = follow_rest_hit ? ahead(e1_seq, e2_entry.rest.chain[c].tail_seq)
+                                         : ahead(e1_seq, lookup_rest.chain[c].tail_seq);
+      tail_beyond[c]   = hit & x.rest.chain[c].filled
+                       & (follow_rest_hit ? ahead(e2_entry.rest.chain[c].tail_seq, e1_seq)
+                                          : ahead(lookup_rest.chain[c].tail_seq, e1_seq));
       head_plus_one[c] = x.rest.chain[c].head_seq + 10'd1;
       tail_plus_one[c] = x.rest.chain[c].tail_seq + 10'd1;
       single[c]        = x.rest.chain[c].head == x.rest.chain[c].tail;

@@ -35,6 +35,7 @@ module rsq_hold_bank #(
   input  logic               fast_read,
   input  logic [7:0]         fast_index,
   input  logic               drain_read,
+  input  logic [7:0]         drain_index,
   output logic [20:0]        link_data,
   output logic               forced,
 
@@ -122,6 +123,7 @@ module rsq_hold_bank #(
   logic [2:0] ahead_next;
   logic [1:0][1:0][2:0] fill_after;
   logic       lost_set;
+  logic [1:0] lost_after;
   logic       enqueue;
   logic [7:0] enqueue_index;
   logic [20:0] enqueue_data;
@@ -205,7 +207,7 @@ module rsq_hold_bank #(
     else if (walk_read)
       read_index = walk_index;
     else if (drain_read)
-      read_index = header_index;
+      read_index = drain_index;
     else
       read_index = head_value;
   end
@@ -255,7 +257,7 @@ module rsq_hold_bank #(
     if (link_read)
       other_index = link_read_index;
     else if (drain_read)
-      other_index = header_index;
+      other_index = drain_index;
     else
       other_index = head_value;
     match_walk  = lookup(walk_index, queue_valid, queue_index);
@@ -382,9 +384,14 @@ module rsq_hold_bank #(
         fill_after[p][t] = ahead_fill + 3'(p) - 3'(t);
   end
 
-  assign ahead_next = fill_after[pushed][take];
-  assign lost_set   = pushed ? (fill_after[1][take] == 3'd0) & (chain_count == 9'd1)
-                             : (fill_after[0][take] == 3'd0) & (chain_count == 9'd0);
+  always_comb begin
+    for (int t = 0; t < 2; t++)
+      lost_after[t] = pushed ? (fill_after[1][t] == 3'd0) & (chain_count == 9'd1)
+                             : (fill_after[0][t] == 3'd0) & (chain_count == 9'd0);
+  end
+
+  assign ahead_next = take ? fill_after[pushed][1] : fill_after[pushed][0];
+  assign lost_set   = take ? lost_after[1] : lost_after[0];
 
   assign can_take = ahead_fill != 3'd0;
 

@@ -52,6 +52,7 @@ module rsq_hold_buffer (
   input  logic                          header_request,
   input  logic                          drain_request,
   input  logic [10:0]                   header_cell,
+  input  logic [10:0]                   drain_cell,
   output logic [63:0]                   header_tag,
   output logic [10:0]                   header_first,
   output logic [8:0]                    header_beats,
@@ -200,7 +201,7 @@ module rsq_hold_buffer (
     for (int b = 0; b < 8; b++) begin
       link_blocked[b]      = (link_read & (link_read_cell[10:8] == b[2:0])) | forced[b];
       bank_header_read[b]  = header_request & (header_cell[10:8] == b[2:0]);
-      bank_drain_read[b]   = drain_request & (header_cell[10:8] == b[2:0]);
+      bank_drain_read[b]   = drain_request & (drain_cell[10:8] == b[2:0]);
       bank_walk_read[b]    = walk_request & ~(link_blocked[b] & walk_link) & (walk_cell[10:8] == b[2:0]);
       bank_link_read[b]    = link_read & (link_read_cell[10:8] == b[2:0]);
       bank_fast_read[b]    = fast_read & ~forced[b] & (fast_cell[10:8] == b[2:0]);
@@ -276,6 +277,7 @@ module rsq_hold_buffer (
       .fast_read          (bank_fast_read[b]),
       .fast_index         (fast_cell[7:0]),
       .drain_read         (bank_drain_read[b]),
+      .drain_index        (drain_cell[7:0]),
       .link_data          (link_data[b]),
       .forced             (forced[b]),
       .link_write         (bank_link_write[b]),

@@ -41,6 +41,7 @@ module rsq_release_engine #(
   output logic                header_request,
   output logic                drain_request,
   output logic [10:0]         header_cell,
+  output logic [10:0]         drain_cell,
   input  logic [63:0]         header_tag,
   input  logic [10:0]         header_first,
   input  logic [8:0]          header_beats,
@@ -259,7 +260,8 @@ module rsq_release_engine #(
       drain_settle <= drain_open | (inflight & inflight_drain);
   end
 
-  assign drain_bank    = chain_cell[pick][10:8];
+  assign drain_cell    = chain_cell[pick];
+  assign drain_bank    = drain_cell[10:8];
   assign busy_drain    = is_busy(chain_cell[pick], busy_valid, busy_cell);
   assign drain_blocked = (link_read & (link_read_bank == drain_bank)) | forced[drain_bank];
   assign drain_ready   = drain_active & (|chain_valid) & ~drain_settle & ~inflight & held_room & ~busy_drain & ~drain_blocked;
