@@ -645,18 +645,16 @@ whole block.
   endpoint after placement in either at-speed mode (+17.7 ps, flow of
   5ef7465). With the queue generation (D11), c5412fa misses by 1.1 ps at one
   endpoint in each mode. Clock trees and routing have not been run on either.
-  The runs are recorded in Placed timing of the egress RTL. The continuation's
-  link read in E1 adds paths from a link macro through the bank multiplexer and
-  one multiplexer to the link macros' address and, for the early header read,
-  to the data macros' address and the writer's answer, like the walk's next
-  cell. Whether E1's read went ahead reaches E2's registers from the link as
-  well. The merge's grant adds a multiplexer from E2's registers. None of these
-  has been placed. Synthesis puts the worst path of the current RTL from E2's
-  entry through E1's link read into the banks' link-write queues (-788 ps
-  before any repair, against -750 ps on E2's own registers while E2 alone read
-  links), and the writers add compares of registered banks in front of their
-  targets. The entry's fanout of 83 to the table, which synthesis leaves
-  unbuffered for the layout, takes 528 ps of that path.
+  The runs are recorded in Placed timing of the egress RTL. E1's link read
+  adds paths from a link macro through the bank multiplexer to the link and
+  data ports and into the banks' port control, which the copies, lookups and
+  prepared updates described above keep short. After placement the RTL of
+  8e024c6 misses by 97.9 ps in func, on the writers' spare banks, and E2, the
+  banks and the link macros are within 29 ps. After the clock trees and routing
+  it misses by 126.9 ps at 886 endpoints. The clock then reaches the SRAMs about
+  75 ps later than the registers, so every path out of a macro loses some 60 ps
+  against placement, and E2, the banks' list counts and their read-ahead fill
+  miss by 94 to 109 ps.
 * Size. Synthesis with the flow's script gives these counts:
 
   ===========  =======
@@ -674,13 +672,14 @@ whole block.
   These counts are for the RTL before the placed timing changes. The RTL of
   50315c0 takes 85,698 cells at 81 queues, against 82,295 for 57f5118 with the
   same script, and the sweep has not been repeated on it. Release 1.1 took
-  86,480. At 81 queues the RTL now takes 91,864 cells (27,109 registers,
-  45,250 um2). Of these, the second writer costs about 2,700, most of it the
+  86,480. At 81 queues the RTL now takes 92,552 cells (27,234 registers,
+  45,293 um2). Of these, the second writer costs about 2,700, most of it the
   data multiplexers in front of the banks, and the writers' own header writes,
   their second header registers and their graded bank choice about 850. The
   early header read, the freed-run FIFO of eight and the header placement rules
-  cost about 1,200, and E1's link read with the second output of the freed-run
-  FIFO about 800. None of this has been placed.
+  cost about 1,200, E1's link read with the second output of the freed-run
+  FIFO about 800, and the copies and prepared paths that keep E1's link read
+  in the cycle about 700.
 
   81 hold queues came nearest the planned 82,000 cells. At a free period the
   same RTL takes about 4% more cells (99,308 at 128), so the choice should be
