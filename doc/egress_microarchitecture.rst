@@ -651,10 +651,11 @@ whole block.
   prepared updates described above keep short. After placement the RTL of
   8e024c6 misses by 97.9 ps in func, on the writers' spare banks, and E2, the
   banks and the link macros are within 29 ps. After the clock trees and routing
-  it misses by 126.9 ps at 886 endpoints. The clock then reaches the SRAMs about
-  75 ps later than the registers, so every path out of a macro loses some 60 ps
-  against placement, and E2, the banks' list counts and their read-ahead fill
-  miss by 94 to 109 ps.
+  it misses by 126.9 ps at 886 endpoints. The routed tree is some 400 ps deep,
+  and its derate, with the SRAMs' clock pins up to 16 ps behind the registers'
+  mean, costs a path out of a macro 50 to 60 ps against the ideal clocks of
+  placement. E2, the banks' list counts and their read-ahead fill then miss by
+  94 to 109 ps.
 * Size. Synthesis with the flow's script gives these counts:
 
   ===========  =======

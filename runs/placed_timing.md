@@ -228,6 +228,88 @@ reach, because the drop it mended (2.66% to 1.97%, runs S4 and Q3) is held to
 the specification's limit at sign-off, and the old grid's only gain here was a
 draw. Trees, routing and the ECO still close on the current placement (run R9).
 
+## W1 to W6: E1's link read (ced2981 to 8e024c6)
+
+E1's link read put new paths from a link macro, through the bank multiplexer,
+into E2, the banks' link-port control and their link-queue lookup, and the
+writers' late target reached the data macros' address. These runs use the flow
+of ced2981 on the work tree, with `make place THREADS=4` and, for W5 and W6,
+`make route THREADS=4 ROUTE_THREADS=4`. Groups are taken from a timing session
+on the stage's database with the flow's func constraints. A rerun of W1's RTL
+gave W1's placement to the tenth of a picosecond.
+
+| run | RTL | stage | WNS / TNS func (ps / ns) | failing func | cells (synthesis) |
+|---|---|---|---|---|---|
+| W1 | ced2981 | placement | -81.0 / -5.50 | 342 | 91,864 |
+| W2 | trial | placement | -118.8 / -21.04 | 623 | 92,550 |
+| W3 | d618b18 | placement | -129.3 / -6.92 | 273 | 92,359 |
+| W4 | 1c913c5 | placement | -76.1 / -4.08 | 185 | 92,057 |
+| W4 | 1c913c5 | global route | 102 edges over the reserve, detailed routing not started | | |
+| W5 | 8e024c6 | placement | -97.9 / -1.82 | 101 | 92,552 |
+| W5 | 8e024c6 | detailed route | -126.9 / -26.72 | 886 | 129,457 after global routing, 71.19% |
+| W6 | ced2981 | global route | 174 edges over the reserve at 71.59%, detailed routing not started | | 91,864 |
+
+W2 lost most of its placement's repair: the repair took its target for out of
+reach after five steps and stopped, so every group, this work's and the others,
+fell by 30 to 60 ps. The groups of this work, worst slack in ps and failing
+endpoints. The RTL before these changes did not reach detailed routing, so its
+global route (W6, with the parasitics that global routing estimates) stands
+beside that of W5:
+
+| group | W1 placed | W5 placed | W6 global route | W5 global route | W5 routed |
+|---|---|---|---|---|---|
+| key pipeline `e2` and its copy `e2_entry` | -55.8 (47) | -28.7 (5) | -120.2 (57) | -111.2 (137) | -93.7 (147) |
+| key pipeline `proceed` | -31.4 | -3.9 | -73.7 | -66.0 | -50.1 |
+| bank `forward_data_q` | -31.0 (161) | met | -104.3 (168) | -84.4 (168) | -73.9 (166) |
+| data macros' pins | -21.4 (67) | met | -91.8 (181) | -84.8 (159) | -68.5 (101) |
+| link macros' pins | +21.8 | -22.8 (4) | -41.0 (26) | -85.9 (62) | -24.9 (15) |
+| bank `chain_count` | -44.3 (6) | -21.8 (16) | -37.0 (10) | -114.2 (50) | -109.2 (46) |
+| bank `lost_tail` | -29.6 (7) | -19.2 (5) | -75.0 (8) | -114.3 (8) | -102.5 (8) |
+| bank `ahead_fill`, `ahead_read` | -29.5 (7) | met | -85.2 (37) | -96.3 (40) | -98.1 (40) |
+
+The changes, in the order of the commits:
+
+* E2 keeps the next-expected word as E1 found it and sets the lane itself, so
+  the decided value loads ten registers instead of fifty. The `e2` endpoints
+  in the word (40 of the 47 in W1) went.
+* A bank takes the data address from its own read-ahead cell, where a writer
+  always writes. The 67 data-macro endpoints behind the writers' target went.
+* E1's cell has its own port and its own lookup in each bank's link queue, and
+  the forwarded word is an AND-OR of the one matching entry.
+* Copies of E2's entry and of the match flop for the bypasses, the busy test of
+  a chain head among its own stream's seven cells, and the list count prepared
+  for a freed run in either place of the engine's FIFO.
+* A second copy of the link multiplexer for E1's cell, the bank's own
+  full-queue test on E1's request, the refill read as the last select.
+* A give-up's link read from the engine's chain register, E1's tail tests on
+  both bypass sources, and a writer's take as the last select of the fill.
+
+After routing, the tree is about 400 ps deep (core_clk at the slow corner:
+registers 384 to 429 ps, mean 402, the 46 SRAM clock pins -4 to +16 ps from
+that mean). With the 5% derate a macro launches late and the capture register
+is taken early, so a path out of a macro gives up 50 to 60 ps, net of the
+reconvergence credit, against its placed figure with ideal clocks:
+
+```
+u_hold_buffer.g_bank[0].u_bank.u_link.u_macro -> u_key_pipeline.e2[257]
+  clock 438.8, read 678.6, bank multiplexer 866.6, busy compare 1092.6, 1348.7
+  capture clock 368.7 + 19.3 reconvergence, -93.7 slack
+```
+
+The groups of this work start at a macro, except `lost_tail` and the read-ahead
+fill, which wait on the writers' take, so after routing they miss by 50 to 110
+ps while they were within 29 ps at placement. At global routing W5 is ahead of
+W6 on E2, the link-queue lookup and the data macros, and behind it on the
+list counts, the read-ahead fill and the link macros, whose paths now pass
+E1's read and the writers' take. The repair in global routing took W4 to
+70.9% and left 102 gcell edges over the reserve near the spine (x 216.6,
+y 86.6), W5 to 71.2% with 14, and W6 to 71.6% with 174.
+
+Not run: the ECO stage, the sign-off timing, equivalence of the netlists, and
+the `HOLD_QUEUES` sweep. The routed setup misses the target, and the list
+counts, the read-ahead fill and E2's decision are the groups of this work
+that remain furthest from it.
+
 ## Left out for latency
 
 Two registers would have cut the worst paths outright, and neither fits the
