@@ -117,6 +117,7 @@ module rsq_egress #(
   logic               link_read;
   logic [10:0]        link_read_cell;
   logic [20:0]        link_result;
+  logic [10:0]        link_copy_cell;
   logic               append;
   logic [10:0]        append_cell;
   logic [20:0]        append_data;
@@ -134,6 +135,7 @@ module rsq_egress #(
   logic               header_request;
   logic               drain_request;
   logic [10:0]        header_cell;
+  logic [10:0]        drain_cell;
   logic [63:0]        header_tag;
   logic [10:0]        header_first;
   logic [8:0]         header_beats;
@@ -279,6 +281,7 @@ module rsq_egress #(
     .fast_read           (fast_read),
     .fast_cell           (fast_cell),
     .link_result         (link_result),
+    .link_copy_cell      (link_copy_cell),
     .walk_request        (walk_request),
     .walk_link           (walk_link),
     .drain_request       (drain_request),
@@ -335,6 +338,7 @@ module rsq_egress #(
     .fast_read        (fast_read),
     .fast_cell        (fast_cell),
     .link_result      (link_result),
+    .link_copy_cell   (link_copy_cell),
     .append           (append),
     .append_cell      (append_cell),
     .append_data      (append_data),
@@ -353,6 +357,7 @@ module rsq_egress #(
     .header_request   (header_request),
     .drain_request    (drain_request),
     .header_cell      (header_cell),
+    .drain_cell       (drain_cell),
     .header_tag       (header_tag),
     .header_first     (header_first),
     .header_beats     (header_beats),
@@ -409,6 +414,7 @@ module rsq_egress #(
     .header_request  (header_request),
     .drain_request   (drain_request),
     .header_cell     (header_cell),
+    .drain_cell      (drain_cell),
     .header_tag      (header_tag),
     .header_first    (header_first),
     .header_beats    (header_beats),

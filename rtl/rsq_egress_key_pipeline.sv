@@ -60,6 +60,7 @@ module rsq_egress_key_pipeline #(
   output logic                fast_read,
   output logic [10:0]         fast_cell,
   input  logic [20:0]         link_result,
+  input  logic [10:0]         link_copy_cell,
   input  logic                walk_request,
   input  logic                walk_link,
   input  logic                drain_request,
@@ -168,7 +169,7 @@ module rsq_egress_key_pipeline #(
     logic        dest_hold;
     logic        ne_write;
     logic [9:0]  ne_value;
-    logic [63:0] ne_data;
+    logic [63:0] ne_word;
     logic        header_take;
     logic [10:0] header_cell;
     logic        append;
@@ -256,7 +257,9 @@ module rsq_egress_key_pipeline #(
   logic        table_releasing;
   logic        table_resume;
   logic        follow;
+  logic        follow_rest;
   logic        follow_hit;
+  logic        follow_rest_hit;
   logic [12:0] table_stamp;
   rest_t       table_rest;
   logic [10:0] table_count;
@@ -297,12 +300,15 @@ module rsq_egress_key_pipeline #(
   logic        chosen_single;
   logic        link_go;
   logic        link_close;
-  logic [63:0] ne_step;
   logic [1:0]  head_busy;
+  logic [1:0][6:0] stream_busy_valid;
+  logic [1:0][6:0][10:0] stream_busy_cell;
   logic [9:0]  expected;
+  logic        expected_follow;
   logic [9:0]  expected_next;
   logic [9:0]  distance;
-  logic [9:0]  furthest_seq;
+  logic [9:0]  furthest_next;
+  logic [1:0][9:0] tail_plus_one;
   logic [1:0]  beyond_tail;
   logic [1:0]  tail_beyond;
   logic        tail_one_beyond_zero;
@@ -325,10 +331,15 @@ module rsq_egress_key_pipeline #(
   logic [1:0]  at_expected;
   logic        continue_patch;
   logic        fast_free;
+  logic        fast_port_free;
+  logic        fast_from_link;
+  logic [10:0] fast_entry_cell;
   logic        fast_go;
 
   // E2
   stage_t      e2;
+  entry_t      e2_entry;
+  logic [63:0] e2_ne_data;
   logic [rsq_pkg::GENERATION_W-1:0] queue_generation;
   logic [7:0]  generation_index;
   logic [7:0]  decision_index;
@@ -471,7 +482,7 @@ module rsq_egress_key_pipeline #(
     if (pick_fresh)
       pick_word_now = read_word;
     else if (e2_valid && e2.ne_write && e2.key[9:0] == pick_key[9:0])
-      pick_word_now = e2.ne_data;
+      pick_word_now = e2_ne_data;
     else
       pick_word_now = pick_word;
   end
@@ -518,7 +529,7 @@ module rsq_egress_key_pipeline #(
     e1_epoch  <= pick_epoch;
     e1_index  <= continue_now ? e2.index : (slot ? index : pick_index);
     e1_stamp  <= pick_stamp;
-    e1_word   <= continue_now ? e2.ne_data : pick_word_now;
+    e1_word   <= continue_now ? e2_ne_data : pick_word_now;
   end
 
   // The event's own lane is taken out here, so E1 starts from flops
@@ -544,7 +555,7 @@ module rsq_egress_key_pipeline #(
     .write        (e2_valid & e2.ne_write),
     .write_bank   (e2.key[1:0]),
     .write_word   (e2.key[9:2]),
-    .write_data   (e2.ne_data),
+    .write_data   (e2_ne_data),
     .buffer_count (ne_count),
     .bist         (bist),
     .bist_fail    (bist_fail)
@@ -607,21 +618,22 @@ module rsq_egress_key_pipeline #(
   // entry that E2 writes in this cycle, so E2's entry is taken instead. An
   // entry that E1 writes reaches the next event at the start of its own E1,
   // from E2, which keeps the decision out of this register's input.
-  assign probe_same = continue_now | (e2_valid & e2.table_write & (e2.entry.key == pick_key));
+  assign probe_same = continue_now | (e2_valid & e2.table_write & (e2_entry.key == pick_key));
 
   always_ff @(posedge clk) begin
     follow      <= e1_valid & (e1_key == look_key);
+    follow_rest <= e1_valid & (e1_key == look_key);
     word_follow <= e1_valid & (e1_key[9:0] == look_key[9:0]);
   end
 
   always_ff @(posedge clk) begin
     if (probe_same) begin
-      lookup_hit       <= e2.entry.valid;
+      lookup_hit       <= e2_entry.valid;
       lookup_index     <= e2.index;
-      lookup_releasing <= e2.entry.releasing;
-      lookup_resume    <= e2.entry.resume;
-      lookup_stamp     <= e2.entry.stamp;
-      lookup_rest      <= e2.entry.rest;
+      lookup_releasing <= e2_entry.releasing;
+      lookup_resume    <= e2_entry.resume;
+      lookup_stamp     <= e2_entry.stamp;
+      lookup_rest      <= e2_entry.rest;
       if (continue_now)
         lookup_count <= e2.cells;
       else
@@ -638,23 +650,30 @@ module rsq_egress_key_pipeline #(
   end
 
   // E1: the entry as the events ahead of it leave it, then the decision
-  assign follow_hit = follow & e2_valid & e2.table_write;
+  assign follow_hit      = follow & e2_valid & e2.table_write;
+  assign follow_rest_hit = follow_rest & e2_valid & e2.table_write;
 
+  // The chains take their select from a copy of follow, since they alone
+  // load it with some ninety multiplexers.
   always_comb begin
     if (follow_hit) begin
-      x     = e2.entry;
-      index = decision_index;
-      cells = e2.allocate ? 11'd0 : e2.cells;
+      x.valid     = e2_entry.valid;
+      x.key       = e2_entry.key;
+      x.releasing = e2_entry.releasing;
+      x.resume    = e2_entry.resume;
+      x.stamp     = e2_entry.stamp;
+      index       = decision_index;
+      cells       = e2.allocate ? 11'd0 : e2.cells;
     end else begin
       x.valid     = lookup_hit;
       x.key       = e1_key;
       x.releasing = lookup_releasing;
       x.resume    = lookup_resume;
       x.stamp     = lookup_stamp;
-      x.rest      = lookup_rest;
       index       = lookup_index;
       cells       = lookup_count;
     end
+    x.rest = follow_rest_hit ? e2_entry.rest : lookup_rest;
   end
 
   assign hit = x.valid;
@@ -666,31 +685,54 @@ module rsq_egress_key_pipeline #(
   // Held packets and the arriving one all lie less than 512 ahead of expected,
   // so their order follows from their own difference and expected is needed
   // only for the window and the equalities.
-  // E2 writes the word of the event just ahead in this cycle
   // E2 writes the word of the event just ahead in this cycle. Only the same
   // key changes this event's own lane, and the other lanes matter only for
-  // the word that this event writes back.
-  assign expected_word = (word_follow && e2_valid && e2.ne_write) ? e2.ne_data : e1_word;
-  assign expected      = (follow && e2_valid && e2.ne_write) ? e2.ne_value : e1_expected;
-  assign distance = e1_seq - expected;
+  // the word that this event writes back. The differences are taken from
+  // both sources of a bypass and then picked, which keeps the bypass select
+  // off the subtractors.
+  assign expected_word   = (word_follow && e2_valid && e2.ne_write) ? e2_ne_data : e1_word;
+  assign expected_follow = follow & e2_valid & e2.ne_write;
+  assign expected        = expected_follow ? e2.ne_value : e1_expected;
+  assign distance        = expected_follow ? e1_seq - e2.ne_value : e1_seq - e1_expected;
   assign seq_plus_one = e1_seq + 10'd1;
   assign seq_plus_two = e1_seq + 10'd2;
   assign expected_plus_one = expected + 10'd1;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      beyond_tail[c]   = ahead(e1_seq, x.rest.chain[c].tail_seq);
-      tail_beyond[c]   = hit & x.rest.chain[c].filled & ahead(x.rest.chain[c].tail_seq, e1_seq);
+      beyond_tail[c]   = follow_rest_hit ? ahead(e1_seq, e2_entry.rest.chain[c].tail_seq)
+                                         : ahead(e1_seq, lookup_rest.chain[c].tail_seq);
+      tail_beyond[c]   = hit & x.rest.chain[c].filled
+                       & (follow_rest_hit ? ahead(e2_entry.rest.chain[c].tail_seq, e1_seq)
+                                          : ahead(lookup_rest.chain[c].tail_seq, e1_seq));
       head_plus_one[c] = x.rest.chain[c].head_seq + 10'd1;
+      tail_plus_one[c] = x.rest.chain[c].tail_seq + 10'd1;
       single[c]        = x.rest.chain[c].head == x.rest.chain[c].tail;
     end
     tail_one_beyond_zero = ahead(x.rest.chain[1].tail_seq, x.rest.chain[0].tail_seq);
     if (tail_beyond[0] && !(tail_beyond[1] && tail_one_beyond_zero))
-      furthest_seq = x.rest.chain[0].tail_seq;
+      furthest_next = tail_plus_one[0];
     else if (tail_beyond[1])
-      furthest_seq = x.rest.chain[1].tail_seq;
+      furthest_next = tail_plus_one[1];
     else
-      furthest_seq = e1_seq;
+      furthest_next = seq_plus_one;
+  end
+
+  // Cells of held packets still to be written, by stream: five in the stream
+  // FIFO and two in the writer. A chain holds packets of its own stream only,
+  // and a cell belongs to one packet, so a chain head is looked up in its
+  // stream's seven alone.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int i = 0; i < 5; i++) begin
+        stream_busy_valid[s][i] = busy_valid[5 * s + i];
+        stream_busy_cell[s][i]  = busy_cell[5 * s + i];
+      end
+      for (int i = 0; i < 2; i++) begin
+        stream_busy_valid[s][5 + i] = busy_valid[10 + 2 * s + i];
+        stream_busy_cell[s][5 + i]  = busy_cell[10 + 2 * s + i];
+      end
+    end
   end
 
   // A head still being written is not released yet: expected stays on it and
@@ -699,8 +741,8 @@ module rsq_egress_key_pipeline #(
     for (int c = 0; c < 2; c++) begin
       head_cell[c] = x.rest.chain[c].head;
       head_busy[c] = e2_valid & e2.dest_hold & (e2.header_cell == head_cell[c]);
-      for (int i = 0; i < 14; i++)
-        head_busy[c] = head_busy[c] | (busy_valid[i] & (busy_cell[i] == head_cell[c]));
+      for (int i = 0; i < 7; i++)
+        head_busy[c] = head_busy[c] | (stream_busy_valid[c][i] & (stream_busy_cell[c][i] == head_cell[c]));
     end
   end
 
@@ -717,8 +759,8 @@ module rsq_egress_key_pipeline #(
     link_at     = x.rest.chain[link_chain].filled & (link_seq == expected);
     link_single = link_cell == x.rest.chain[link_chain].tail;
     link_busy   = e2_valid & e2.dest_hold & (e2.header_cell == link_cell);
-    for (int i = 0; i < 14; i++)
-      link_busy = link_busy | (busy_valid[i] & (busy_cell[i] == link_cell));
+    for (int i = 0; i < 7; i++)
+      link_busy = link_busy | (stream_busy_valid[link_chain][i] & (stream_busy_cell[link_chain][i] == link_cell));
   end
 
   // The link's chain is released when its head is expected, except that the
@@ -730,10 +772,6 @@ module rsq_egress_key_pipeline #(
   assign chosen_single = link_chosen ? link_single : single[~link_chain];
   assign link_go       = link_want & release_ok & ~chosen_busy;
   assign link_close    = ~link_want & ~x.rest.chain[0].filled & ~x.rest.chain[1].filled;
-
-  // E2's word and value count only with its write, so they can be the
-  // release's whatever the late tests give.
-  assign ne_step = set_lane(expected_word, e1_key[11:10], expected_plus_one);
 
   // Buffer reserve: 289 free cells for this packet, and 289 for each stream
   // that still writes held packets, or 292 if it has more than one. The newer
@@ -920,7 +958,7 @@ module rsq_egress_key_pipeline #(
 
       // give-up: held packets of both chains in sequence order, then this one
       if (give_up) begin
-        expected_next = furthest_seq + 10'd1;
+        expected_next = furthest_next;
         n.ne_write    = 1'b1;
         n.overflow    = 1'b1;
         if (hit && (x.rest.chain[0].filled || x.rest.chain[1].filled)) begin
@@ -952,7 +990,7 @@ module rsq_egress_key_pipeline #(
     end
 
     n.ne_value = expected_next;
-    n.ne_data  = set_lane(expected_word, e1_key[11:10], expected_next);
+    n.ne_word  = expected_word;
 
     // continuation with the link's head, as worked out above
     if (link_continue) begin
@@ -976,7 +1014,6 @@ module rsq_egress_key_pipeline #(
       n.hint                                        = link_want & ~link_go & ~chosen_busy;
       n.ne_write                                    = link_go;
       n.ne_value                                    = expected_plus_one;
-      n.ne_data                                     = ne_step;
     end
 
     // a give-up or a close ends the queue's generation; an allocation takes
@@ -994,18 +1031,24 @@ module rsq_egress_key_pipeline #(
   // Without a pending link the head is the expected one of the entry's two,
   // taken from the entry and expected alone to keep the decision out of the
   // read's address.
+  // The bank of the cell adds its own full-queue test to the request, so the
+  // late link does not pick a bank's flag on its way to the port. The link's
+  // cell comes from a second copy of the bank multiplexer, which loads the
+  // banks and the engine's header read, while the first feeds the tests.
   always_comb begin
     if (!link_continue)
-      fast_cell = (x.rest.chain[0].filled && x.rest.chain[0].head_seq == expected) ? x.rest.chain[0].head : x.rest.chain[1].head;
-    else if (other_at)
-      fast_cell = x.rest.chain[~link_chain].head;
+      fast_entry_cell = (x.rest.chain[0].filled && x.rest.chain[0].head_seq == expected) ? x.rest.chain[0].head : x.rest.chain[1].head;
     else
-      fast_cell = link_cell;
+      fast_entry_cell = x.rest.chain[~link_chain].head;
   end
 
-  assign fast_free = ~(e2_valid & e2.link_read) & ~(follow & e2_valid & e2.append) & ~(walk_request & walk_link)
-                   & ~drain_request & ~forced[fast_cell[10:8]];
-  assign fast_read = slot & fast_free;
+  assign fast_from_link = link_continue & ~other_at;
+  assign fast_cell      = fast_from_link ? link_copy_cell : fast_entry_cell;
+
+  assign fast_port_free = ~(e2_valid & e2.link_read) & ~(follow & e2_valid & e2.append) & ~(walk_request & walk_link)
+                        & ~drain_request;
+  assign fast_free      = fast_port_free & ~forced[fast_cell[10:8]];
+  assign fast_read      = slot & fast_port_free;
 
   // A release from a slot goes on in the next cycle when E1 reads its head's
   // link now, or needs none. Otherwise E2 reads the link as before.
@@ -1030,6 +1073,16 @@ module rsq_egress_key_pipeline #(
     e2.fast      <= fast_go;
     e2.link_read <= n.link_read & ~fast_go;
   end
+
+  // A copy of E2's entry serves the bypasses into EL and E1, so that the
+  // table's write data, which loads every entry, stays off the decision.
+  always_ff @(posedge clk) begin
+    e2_entry <= n.entry;
+  end
+
+  // E2 keeps the word as E1 found it and sets the event's lane itself, so the
+  // decided value reaches one register per bit instead of every lane.
+  assign e2_ne_data = set_lane(e2.ne_word, e2.key[11:10], e2.ne_value);
 
   // Copies of E2's index serve E1's bypass and free-entry compare and the read
   // of the entry's generation, so that neither waits behind the table's

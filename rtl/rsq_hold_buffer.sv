@@ -32,6 +32,7 @@ module rsq_hold_buffer (
   input  logic                          fast_read,
   input  logic [10:0]                   fast_cell,
   output logic [20:0]                   link_result,
+  output logic [10:0]                   link_copy_cell,
   input  logic                          append,
   input  logic [10:0]                   append_cell,
   input  logic [20:0]                   append_data,
@@ -51,6 +52,7 @@ module rsq_hold_buffer (
   input  logic                          header_request,
   input  logic                          drain_request,
   input  logic [10:0]                   header_cell,
+  input  logic [10:0]                   drain_cell,
   output logic [63:0]                   header_tag,
   output logic [10:0]                   header_first,
   output logic [8:0]                    header_beats,
@@ -118,7 +120,6 @@ module rsq_hold_buffer (
   logic [7:0]        bank_free;
   logic [7:0]        bank_free_next;
 
-  logic [7:0][7:0]   bank_data_index;
   logic [7:0][255:0] bank_data_write_data;
 
   // writers, index 0 ae_rx and 1 sw_rx
@@ -183,6 +184,7 @@ module rsq_hold_buffer (
   logic              engine_bank_valid;
   logic [2:0]        engine_bank;
   logic [7:0]        link_select;
+  logic [7:0]        link_copy_select;
   logic [7:0]        header_select;
   logic [7:0]        walk_select;
   logic [11:0]       free_total;
@@ -199,10 +201,10 @@ module rsq_hold_buffer (
     for (int b = 0; b < 8; b++) begin
       link_blocked[b]      = (link_read & (link_read_cell[10:8] == b[2:0])) | forced[b];
       bank_header_read[b]  = header_request & (header_cell[10:8] == b[2:0]);
-      bank_drain_read[b]   = drain_request & (header_cell[10:8] == b[2:0]);
+      bank_drain_read[b]   = drain_request & (drain_cell[10:8] == b[2:0]);
       bank_walk_read[b]    = walk_request & ~(link_blocked[b] & walk_link) & (walk_cell[10:8] == b[2:0]);
       bank_link_read[b]    = link_read & (link_read_cell[10:8] == b[2:0]);
-      bank_fast_read[b]    = fast_read & (fast_cell[10:8] == b[2:0]);
+      bank_fast_read[b]    = fast_read & ~forced[b] & (fast_cell[10:8] == b[2:0]);
       bank_header_write[b] = (writer_header_go[0] & (writer_header_cell[0][10:8] == b[2:0]))
                            | (writer_header_go[1] & (writer_header_cell[1][10:8] == b[2:0]));
       if (writer_header_go[0] && writer_header_cell[0][10:8] == b[2:0]) begin
@@ -212,14 +214,13 @@ module rsq_hold_buffer (
         bank_header_index[b] = writer_header_cell[1][7:0];
         bank_header_data[b]  = writer_header_data[1];
       end
+      // A writer writes the read-ahead cell of the bank it aims at, so the
+      // bank takes the index from its own list and not through the late target.
       bank_data_write[b]   = (data_write[0] & (data_bank[0] == b[2:0])) | (data_write[1] & (data_bank[1] == b[2:0]));
-      if (data_write[0] && data_bank[0] == b[2:0]) begin
-        bank_data_index[b]      = data_index[0];
+      if (data_write[0] && data_bank[0] == b[2:0])
         bank_data_write_data[b] = data_write_data[0];
-      end else begin
-        bank_data_index[b]      = data_index[1];
+      else
         bank_data_write_data[b] = data_write_data[1];
-      end
       bank_append[b]        = append & (append_cell[10:8] == b[2:0]);
       bank_splice[b]        = splice_valid[0] & (splice_cell[0][10:8] == b[2:0]) & ~bank_append[b] & ~bank_link_read[b];
       bank_splice_second[b] = splice_valid[1] & (splice_cell[1][10:8] == b[2:0]) & ~bank_append[b] & ~bank_link_read[b]
@@ -267,13 +268,16 @@ module rsq_hold_buffer (
       .header_write_data  (bank_header_data[b]),
       .header_write_done  (bank_header_write_done[b]),
       .data_write         (bank_data_write[b]),
-      .data_write_index   (bank_data_index[b]),
+      .data_write_index   (free_head[b]),
       .data_write_data    (bank_data_write_data[b]),
       .data_write_done    (bank_data_write_done[b]),
       .read_data          (read_data[b]),
-      .link_read          (bank_link_read[b] | bank_fast_read[b]),
-      .link_read_index    (link_read ? link_read_cell[7:0] : fast_cell[7:0]),
+      .link_read          (bank_link_read[b]),
+      .link_read_index    (link_read_cell[7:0]),
+      .fast_read          (bank_fast_read[b]),
+      .fast_index         (fast_cell[7:0]),
       .drain_read         (bank_drain_read[b]),
+      .drain_index        (drain_cell[7:0]),
       .link_data          (link_data[b]),
       .forced             (forced[b]),
       .link_write         (bank_link_write[b]),
@@ -286,9 +290,11 @@ module rsq_hold_buffer (
       .fresh              (fresh[b]),
       .take               (bank_take[b]),
       .free_valid         (bank_free[b] | (bank_free_next[b] & free_ready)),
-      .free_start         (bank_free[b] ? free_start : free_next_start),
-      .free_last          (bank_free[b] ? free_last : free_next_last),
-      .free_length        (bank_free[b] ? free_length : free_next_length),
+      .free_start         ((free_bank == b[2:0]) ? free_start : free_next_start),
+      .free_last          ((free_bank == b[2:0]) ? free_last : free_next_last),
+      .free_first         (free_bank == b[2:0]),
+      .free_length        (free_length),
+      .free_next_length   (free_next_length),
       .bist               (bist[b]),
       .bist_fail          (bist_fail[b])
     );
@@ -607,7 +613,8 @@ module rsq_hold_buffer (
   // registers, since each select drives a wide multiplexer across the die.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      link_select[b]   <= (link_read ? link_read_cell[10:8] : fast_cell[10:8]) == b[2:0];
+      link_select[b]      <= (link_read ? link_read_cell[10:8] : fast_cell[10:8]) == b[2:0];
+      link_copy_select[b] <= (link_read ? link_read_cell[10:8] : fast_cell[10:8]) == b[2:0];
       header_select[b] <= header_cell[10:8] == b[2:0];
       walk_select[b]   <= walk_cell[10:8] == b[2:0];
     end
@@ -615,12 +622,14 @@ module rsq_hold_buffer (
 
   always_comb begin
     link_result   = '0;
+    link_copy_cell = '0;
     header_fields = '0;
     header_link   = '0;
     walk_data     = '0;
     walk_next     = '0;
     for (int b = 0; b < 8; b++) begin
       link_result   = link_result | (link_select[b] ? link_data[b] : 21'd0);
+      link_copy_cell = link_copy_cell | (link_copy_select[b] ? link_data[b][10:0] : 11'd0);
       header_fields = header_fields | (header_select[b] ? header_fields_t'(read_data[b][88:0]) : '0);
       header_link   = header_link | (header_select[b] ? link_data[b] : 21'd0);
       walk_data     = walk_data | (walk_select[b] ? read_data[b] : 256'd0);
