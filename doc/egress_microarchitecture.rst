@@ -308,26 +308,31 @@ take a cell, the first bank comes from the first of these sets that is not empty
 #. banks clear of refusals,
 #. any bank.
 
-A write is refused in the other writer's bank and target, in the bank of the
-header of the other writer's packet in progress or at its FIFO head, and in the
-banks of both writers' waiting headers. The header cells are the two waiting
-cells and the last two that E2 took (see Header cells), and the rest is the
-engine's last bank and the writer's own bank. The second bank is searched after
-each possible first one at the same time, from sets 2, 3 and 4 in that order.
+A write is refused in the other writer's bank, in the bank of the header of either
+writer's packet in progress or at its FIFO head, and in the banks of both writers'
+waiting headers. It is refused as well where a writer goes next. The other writer
+is expected in its own bank, or in its first spare bank when its run moves, and a
+writer whose run moves keeps clear of both its own spare banks, or else of its own
+bank. The header cells are the two waiting cells and the last two that E2 took
+(see Header cells), and the rest is the engine's last bank and the writer's own
+bank. The second bank is searched after each possible first one at the same time,
+from sets 2, 3 and 4 in that order.
 
-The two searches run side by side, from registers. The ``sw_rx`` writer compares
-its first bank with the one the ``ae_rx`` writer has just chosen and swaps its two
-banks when they are equal. At the write, the writer weighs its two banks again. A
-bank is refused there when it holds the new packet's header, the ``ae_rx`` writer's
-target or a header write of that cycle, and it is near a header when it holds a
-waiting or just taken header cell, which a refill in the cycle of the choice can
-bring. The second bank is taken when only the first is refused, or when neither
-is refused and only the first is near a header. These compares use registered
-banks only. The bank's read-ahead never gives a cell twice, and a refusal still
-sorts out what gets through. What a writer must notice is a cell taken from its
-bank by the other writer or a header refill between two of its beats, since its
-last cell's link then names that cell. The writer keeps a flag for this and
-splices when it carries on in that bank, just as after a restarted list.
+The two searches run side by side from registers, and neither waits for the other
+writer's choice or for the weighing below, which decides the target. A writer that
+moves to its second spare bank is therefore seen there by the other writer a cycle
+late. At the write, the writer weighs its two banks. A bank is refused there when
+it holds the new packet's header, the ``ae_rx`` writer's target or a header write
+of that cycle, so the ``sw_rx`` writer leaves a bank that both writers chose to
+the ``ae_rx`` writer. A bank is near a header when it holds a waiting or just
+taken header cell, which a refill in the cycle of the choice can bring. The second
+bank is taken when only the first is refused, or when neither is refused and only
+the first is near a header. These compares use registered banks only. The bank's
+read-ahead never gives a cell twice, and a refusal still sorts out what gets
+through. What a writer must notice is a cell taken from its bank by the other
+writer or a header refill between two of its beats, since its last cell's link
+then names that cell. The writer keeps a flag for this and splices when it carries
+on in that bank, just as after a restarted list.
 
 For example, two-beat held packets start on both streams in one cycle. Both
 writers write from their first cycle, so the ``ae_rx`` and ``sw_rx`` writers each
@@ -344,11 +349,11 @@ Whether a write goes in is known late, because a release read can take the
 bank in the same cycle. The packet's fields therefore load in every idle cycle,
 and the splice registers while no splice waits, so the bank's answer reaches
 only the writer's counters and flags. The two next banks depend on the stream
-FIFO head through the packet's header bank and the target bank. Each stream FIFO
-keeps the header bank of its head packet in a register for this. Each search for
-the next bank starts from a registered bank and is a fixed priority encoder that
-the starting bank selects, and the second bank is searched after every possible
-first one at the same time.
+FIFO head through the packet's header bank, but not on the target. Each stream
+FIFO keeps the header bank of its head packet in a register for this. The search
+for the first bank finds the lowest bank above the registered starting bank and
+the lowest bank of all at once, and the second bank is searched after every
+possible first one at the same time.
 
 Each bank takes its write data from one writer or the other, by that writer's
 target, and its header word in the same way. The 256-bit multiplexer in front of
@@ -557,8 +562,9 @@ empty free list gets a freed run                    the list restarts and a writ
 append made while a walk runs                       link queue forwards to reads
 run split over banks                                one splice link, queued before the header is written
 header cell taken from a writer's bank              header cells leave the banks the writers aim at alone
-both writers aim at one bank                        the ``sw_rx`` writer avoids the ``ae_rx`` writer's choice,
-                                                    else it is refused and moves on
+both writers aim at one bank                        the ``sw_rx`` writer takes its other spare bank when the
+                                                    first holds the ``ae_rx`` writer's target, else it is
+                                                    refused and moves on
 two headers ready in one cycle                      each writer has its own header write and two header
                                                     registers, the ``sw_rx`` report waits a cycle
 cell taken from a writer's bank between its beats   the writer splices when it carries on in that bank

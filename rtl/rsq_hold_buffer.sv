@@ -134,13 +134,12 @@ module rsq_hold_buffer (
   logic [1:0]        splice_done;
   logic [7:0]        bank_splice_second;
   logic [1:0][2:0]   writer_bank;
+  logic [1:0][2:0]   writer_aim;
   logic [1:0][2:0]   writer_target;
   logic [1:0][1:0][2:0] writer_next;
   logic [1:0][7:0]   other_banks;
   logic [1:0]        writer_job_valid;
   logic [1:0][2:0]   writer_job_bank;
-  logic [1:0]        writer_choice_valid;
-  logic [1:0][2:0]   writer_choice_bank;
   logic [1:0][7:0]   taken_elsewhere;
   logic [1:0][7:0]   commit_queue_each;
   logic [1:0][rsq_pkg::GENERATION_W-1:0] commit_generation_each;
@@ -312,7 +311,7 @@ module rsq_hold_buffer (
   // bank by someone else.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      other_banks[w] = (8'd1 << writer_bank[1 - w]) | (8'd1 << writer_target[1 - w]);
+      other_banks[w] = 8'd1 << writer_bank[1 - w];
       for (int p = 0; p < 2; p++) begin
         if (pending_valid[2 * (1 - w) + p])
           other_banks[w] = other_banks[w] | (8'd1 << pending_header[2 * (1 - w) + p][10:8]);
@@ -348,19 +347,16 @@ module rsq_hold_buffer (
       .free_head         (free_head),
       .taken_elsewhere   (taken_elsewhere[w]),
       .other_banks       (other_banks[w]),
+      .other_aim         (writer_aim[1 - w]),
       .header_bank_valid (header_valid),
       .header_bank       ({header_cell_q[1][10:8], header_cell_q[0][10:8]}),
       .taken_banks       (taken_banks),
       .engine_bank_valid (engine_bank_valid),
       .engine_bank       (engine_bank),
-      .yield_valid       ((w == 1) & writer_choice_valid[0]),
-      .yield_bank        (writer_choice_bank[0]),
       .yield_target_valid((w == 1) & data_write[0]),
       .yield_target      (data_bank[0]),
       .yield_header_valid(writer_header_write[1 - w]),
       .yield_header      (writer_header_cell[1 - w][10:8]),
-      .choice_valid      (writer_choice_valid[w]),
-      .choice_bank       (writer_choice_bank[w]),
       .data_write        (data_write[w]),
       .data_bank         (data_bank[w]),
       .data_index        (data_index[w]),
@@ -380,6 +376,7 @@ module rsq_hold_buffer (
       .job_valid         (writer_job_valid[w]),
       .job_bank          (writer_job_bank[w]),
       .bank              (writer_bank[w]),
+      .aim               (writer_aim[w]),
       .target            (writer_target[w]),
       .next_banks        (writer_next[w]),
       .packet_end        (packet_end[w]),

@@ -33,19 +33,16 @@ module rsq_hold_writer (
   input  logic [7:0][7:0]     free_head,
   input  logic [7:0]          taken_elsewhere,
   input  logic [7:0]          other_banks,
+  input  logic [2:0]          other_aim,
   input  logic [1:0]          header_bank_valid,
   input  logic [1:0][2:0]     header_bank,
   input  logic [7:0]          taken_banks,
   input  logic                engine_bank_valid,
   input  logic [2:0]          engine_bank,
-  input  logic                yield_valid,
-  input  logic [2:0]          yield_bank,
   input  logic                yield_target_valid,
   input  logic [2:0]          yield_target,
   input  logic                yield_header_valid,
   input  logic [2:0]          yield_header,
-  output logic                choice_valid,
-  output logic [2:0]          choice_bank,
 
   output logic                data_write,
   output logic [2:0]          data_bank,
@@ -69,6 +66,7 @@ module rsq_hold_writer (
   output logic                job_valid,
   output logic [2:0]          job_bank,
   output logic [2:0]          bank,
+  output logic [2:0]          aim,
   output logic [2:0]          target,
   output logic [1:0][2:0]     next_banks,
 
@@ -112,7 +110,6 @@ module rsq_hold_writer (
   logic [7:0]  preferred;
   logic [7:0]  clear;
   logic [7:0]  apart;
-  logic        swap;
   logic [7:0]  eligible;
   logic        pick_found;
   logic [2:0]  pick_bank;
@@ -137,25 +134,39 @@ module rsq_hold_writer (
   logic [10:0] word_first;
   logic [8:0]  word_beats;
 
-  // First bank of the mask after the given one, going round, as a one-hot
-  // vector. Each starting bank has its own fixed search, and the starting
-  // bank, which comes from a register, only picks the result.
-  function automatic logic [7:0] first_after(input logic [7:0] mask, input logic [2:0] after);
-    logic [7:0] result;
-    result = '0;
-    for (int a = 0; a < 8; a++) begin
-      logic [7:0] found;
-      logic       seen;
-      found = '0;
-      seen  = 1'b0;
-      for (int i = 1; i <= 8; i++) begin
-        found[(a + i) % 8] = mask[(a + i) % 8] & ~seen;
-        seen = seen | mask[(a + i) % 8];
+  // Lowest bank of the mask, as a one-hot vector, through a prefix OR of three
+  // levels rather than a chain.
+  function automatic logic [7:0] lowest(input logic [7:0] mask);
+    logic [7:0] seen;
+    seen = mask;
+    for (int span = 1; span < 8; span = span * 2) begin
+      for (int k = 0; k < 8; k++) begin
+        if ((k / span) % 2 == 1)
+          seen[k] = seen[k] | seen[(k / span) * span - 1];
       end
-      if (after == a[2:0])
-        result = found;
     end
-    return result;
+    return mask & ~{seen[6:0], 1'b0};
+  endfunction
+
+  // First bank of the mask after the given one, going round, as a one-hot
+  // vector: the lowest bank above it, or else the lowest bank of all. Both
+  // searches run at once, and the bank above it only picks one.
+  function automatic logic [7:0] first_after(input logic [7:0] mask, input logic [2:0] after);
+    logic [7:0] later;
+    later = mask & ~((8'd2 << after) - 8'd1);
+    return (later != 8'd0) ? lowest(later) : lowest(mask);
+  endfunction
+
+  // The same search from a fixed bank, for the second spare
+  function automatic logic [7:0] first_from(input logic [7:0] mask, input int after);
+    logic [7:0] window;
+    logic [7:0] found;
+    for (int k = 0; k < 8; k++)
+      window[k] = mask[(after + 1 + k) % 8];
+    found = lowest(window);
+    first_from = '0;
+    for (int k = 0; k < 8; k++)
+      first_from[(after + 1 + k) % 8] = found[k];
   endfunction
 
   function automatic logic [2:0] bank_of(input logic [7:0] one_hot);
@@ -176,11 +187,12 @@ module rsq_hold_writer (
   assign broken = fresh[bank] | intruded;
 
   // Two banks for the next move are chosen a cycle ahead. A bank that would
-  // refuse a write is avoided first: the other writer's bank, and the banks of
-  // headers that either writer will write soon. The engine's last bank, the
-  // current bank, the header cells waiting for the next packets and the last
-  // two that E2 took are avoided as well where a bank is left, which keeps a
-  // released packet's data away from its successors' headers. The second bank stands in when the first holds
+  // refuse a write is avoided first: the banks that the two writers aim at,
+  // the other writer's bank, and the banks of headers that either writer will
+  // write soon. The engine's last bank, the current bank, the header cells
+  // waiting for the next packets and the last two that E2 took are avoided as
+  // well where a bank is left, which keeps a released packet's data away from
+  // its successors' headers. The second bank stands in when the first holds
   // the new packet's header or has run dry. It is found after each possible
   // first one at once, since those searches start from a fixed bank.
   always_comb begin
@@ -206,24 +218,28 @@ module rsq_hold_writer (
 
   assign eligible = can_take & roomy;
 
+  // A writer aims at its own bank, or at its first spare when the run moves,
+  // and the other writer keeps clear of that bank. The writer itself keeps
+  // clear of both its spares when the run moves. Neither waits for the
+  // weighing of the two spares below, which would put the whole target path
+  // in front of the search.
+  assign aim = switching ? spare_bank[0] : bank;
+
   always_comb begin
-    logic [2:0] own_bank;
-    logic [2:0] aim;
     logic [7:0] avoid;
     logic [7:0] rest;
     logic [7:0] choice;
     logic [7:0] other;
-    own_bank = active ? header[10:8] : dest_bank;
-    if (!switching)
-      aim = bank;
-    else
-      aim = spare_bank[use_second];
     avoid = clash;
-    avoid[own_bank] = 1'b1;
+    avoid[active ? header[10:8] : dest_bank] = 1'b1;
     avoid[aim] = 1'b1;
-    clear = eligible & ~avoid;
+    if (switching)
+      avoid[spare_bank[1]] = 1'b1;
+    avoid[other_aim] = 1'b1;
+    clear     = eligible & ~avoid;
     preferred = clear & ~spacing;
-    apart = clear & ~headers;
+    apart     = clear & ~headers;
+    rest      = eligible & ~(8'd1 << aim);
     if (preferred != 8'd0)
       choice = first_after(preferred, bank);
     else if (apart != 8'd0)
@@ -232,21 +248,19 @@ module rsq_hold_writer (
       choice = first_after(clear, bank);
     else
       choice = first_after(eligible, bank);
-    rest = eligible & ~(8'd1 << aim);
     other = '0;
     for (int c = 0; c < 8; c++) begin
+      logic [7:0] apart_rest;
+      logic [7:0] clear_rest;
+      logic [7:0] any_rest;
+      apart_rest = apart & ~(8'd1 << c);
+      clear_rest = clear & ~(8'd1 << c);
+      any_rest   = rest & ~(8'd1 << c);
       if (choice[c])
-        other = other | first_after(((apart & ~choice) != 8'd0) ? apart & ~choice
-                                    : ((clear & ~choice) != 8'd0) ? clear & ~choice : rest & ~choice, 3'(c));
+        other = other | first_from((apart_rest != 8'd0) ? apart_rest : (clear_rest != 8'd0) ? clear_rest : any_rest, c);
     end
     {other_found, other_bank, pick_found, pick_bank} = {|other, bank_of(other), |choice, bank_of(choice)};
   end
-
-  // The sw writer yields a bank that the ae writer picks in the same cycle, by
-  // swapping its two spares, because the ae writer wins a bank that both aim at.
-  assign choice_valid = pick_found;
-  assign choice_bank  = pick_bank;
-  assign swap         = yield_valid & pick_found & other_found & (pick_bank == yield_bank);
 
   // A spare that holds the new packet's header, the ae writer's target or a
   // header write of this cycle would refuse the write or break the rule that a
@@ -276,8 +290,8 @@ module rsq_hold_writer (
     end else begin
       spare_valid <= {other_found, pick_found};
     end
-    spare_bank[0] <= swap ? other_bank : pick_bank;
-    spare_bank[1] <= swap ? pick_bank : other_bank;
+    spare_bank[0] <= pick_bank;
+    spare_bank[1] <= other_bank;
   end
 
   always_comb begin
