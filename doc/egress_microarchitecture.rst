@@ -259,10 +259,12 @@ looked up in the queue apart from the other cells a read may name, and the
 walk's late read only picks the result.
 
 ``FREE_CELLS`` comes from a running total that the cells taken by the writers and
-the header registers lower and the freed runs raise, so it follows the sum of
-the banks' counts without an adder across the die. It is registered once more
-before the waiting header cells are added, so it lags the banks' counts by two
-cycles, as the registered sum of the eight counts did before.
+the header registers lower and the freed runs raise, so it follows the sum of the
+banks' counts without an adder across the die. The takes and the freed run of a
+cycle are known late, so they are registered before the total adds them, through a
+prefix adder. The waiting header cells are added on the way into the
+``FREE_CELLS`` register, which therefore lags the banks' counts by two cycles, as
+the registered sum of the eight counts did before.
 
 ============================  ==========================================================
 port                          order of priority

@@ -174,9 +174,11 @@ module rsq_hold_buffer (
   logic [7:0]        link_select;
   logic [7:0]        header_select;
   logic [7:0]        walk_select;
+  logic              free_restart;
+  logic [8:0]        freed_cells;
+  logic [2:0]        taken_cells;
   logic [11:0]       free_total;
-  logic [11:0]       free_total_q;
-  logic [11:0]       free_gained;
+  logic [11:0]       free_next;
   logic [7:0]        link_blocked;
   logic [1:0]        writer_refused;
   logic [7:0]        header_refill_take;
@@ -556,21 +558,49 @@ module rsq_hold_buffer (
 
   // Free cells. The banks' counts change only by the cells taken and the runs
   // freed, so a running total follows their sum without adding eight counts
-  // across the die. It is registered once more and the header cells added, so
-  // FREE_CELLS is the banks' sum two cycles late, and it counts the cells
-  // waiting in the header registers as free. The writers' takes come last.
-  assign free_gained = free_total + (free_ready ? {3'd0, free_length} : 12'd0) - {11'd0, header_refill};
-
+  // across the die. The takes and the freed run are known late in the cycle,
+  // so they are registered before the total takes them in. The total is then
+  // the banks' sum a cycle late, and FREE_CELLS, which counts the cells
+  // waiting in the header registers as free, two cycles late.
   always_ff @(posedge clk) begin
-    if (!rst_n || flush || init_start)
-      free_total <= 12'd2048;
-    else
-      free_total <= free_gained - {11'd0, |writer_take[0]} - {11'd0, |writer_take[1]};
+    free_restart <= !rst_n || flush || init_start;
+    freed_cells  <= free_ready ? free_length : 9'd0;
+    taken_cells  <= {header_refill, pop};
+  end
+
+  // The total's three terms are added with carries saved and then through a
+  // prefix adder, since a rippled sum from the registers alone fills the
+  // cycle. The taken cells enter inverted, with the carry in of bit 0.
+  always_comb begin
+    logic [11:0] taken;
+    logic [11:0] sum;
+    logic [11:0] carry;
+    logic [11:0] generate_bits;
+    logic [11:0] propagate_bits;
+    taken          = ~{10'd0, 2'(taken_cells[0]) + 2'(taken_cells[1]) + 2'(taken_cells[2])};
+    sum            = free_total ^ {3'd0, freed_cells} ^ taken;
+    carry          = {(free_total[10:0] & {2'd0, freed_cells}) | (free_total[10:0] & taken[10:0])
+                      | ({2'd0, freed_cells} & taken[10:0]), 1'b1};
+    generate_bits  = sum & carry;
+    propagate_bits = sum ^ carry;
+    for (int span = 1; span < 12; span = span * 2) begin
+      for (int i = 11; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    free_next = sum ^ carry ^ {generate_bits[10:0], 1'b0};
   end
 
   always_ff @(posedge clk) begin
-    free_total_q <= free_total;
-    free_cells   <= free_total_q + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
+    if (!rst_n || free_restart)
+      free_total <= 12'd2048;
+    else
+      free_total <= free_next;
+  end
+
+  always_ff @(posedge clk) begin
+    free_cells <= free_total + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
   end
 
   // last bank the engine walked, for the writer to avoid
