@@ -162,21 +162,28 @@ pairs. E1 takes the lowest unless E2 is allocating it in the same cycle, whateve
 key that is for.
 
 A timebase steps every ``TICK_DIV`` + 1 core cycles. The scanner visits one entry
-per cycle, from a one-hot position so that the entry comes out of an AND-OR
-tree, and offers a timeout when ``now - stamp`` has reached ``TIMEOUT_TICKS``,
-or a resume for an entry that waits. ``now`` and the stamps have 13 bits, so the
-age is right for 8,191 steps and the scanner always comes round while an entry is
-due (see the specification, Timeout). It stays on a due entry while its offer has
-not been taken, so a burst of timeouts is worked off in order rather than a round
-apart. When E2 defers a release, or a writer finishes a packet of a waiting
-queue, the scanner jumps to that entry. A queue named while the scanner waits
-on a due entry, or a second one in the same cycle, goes into a list of four,
-unless it is there already, and the scanner visits the list in order before it
-moves on. Several chains released together defer many releases for lack of
-job room, so several queues are often named within a few cycles, and a queue
-that fell out would wait up to ``HOLD_QUEUES`` cycles with ``tm`` idle. A
-queue named while the list is full still waits for the scanner's round. E1
-drops a timeout whose stamp, releasing or resume bit no longer match.
+per cycle, from a one-hot position so that the entry comes out of an AND-OR tree,
+and offers a timeout when ``now - stamp`` has reached ``TIMEOUT_TICKS``, or a
+resume for an entry that waits. ``now`` and the stamps have 13 bits, so the age is
+right for 8,191 steps and the scanner always comes round while an entry is due
+(see the specification, Timeout). The stamp comes out of the tree late in the
+cycle, so the age is never formed. The stamp is compared with ``now`` and with
+``now - TIMEOUT_TICKS`` instead, by comparators built as trees. That difference is
+registered for the timebase as it stands and one step on, and the low bit of
+``now`` picks one, so a write of ``TIMEOUT_TICKS`` takes effect a cycle late in the
+table. The scanner stays on a due entry while its offer has not been taken, so
+a burst of timeouts is worked off in order rather than a round apart. When E2
+defers a release, or a writer finishes a packet of a waiting queue, the scanner
+jumps to that entry. A queue named while the scanner waits on a due entry, or a
+second one in the same cycle, goes into a list of four, unless it is there
+already, and the scanner visits the list in order before it moves on. Whether the
+scanner waits is known late, from the age test and E0's take, so each place of the
+list has its next source chosen both ways and the wait picks one. Several chains
+released together defer many releases for lack of job room, so several queues are
+often named within a few cycles, and a queue that fell out would wait up to
+``HOLD_QUEUES`` cycles with ``tm`` idle. A queue named while the list is full
+still waits for the scanner's round. E1 drops a timeout whose stamp, releasing or
+resume bit no longer match.
 
 
 Decisions

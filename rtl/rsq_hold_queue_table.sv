@@ -101,14 +101,16 @@ module rsq_hold_queue_table #(
   logic [ENTRIES-1:0] scan_select;
   logic [3:0]         waiting_valid;
   logic [3:0][7:0]    waiting_index;
-  logic [3:0]         waiting_valid_next;
+  logic [1:0][3:0]    waiting_valid_next;
   logic [3:0][7:0]    waiting_index_next;
+  logic [1:0][3:0]    take_hint;
+  logic [1:0][3:0]    take_commit;
+  logic [1:0]         move_up;
   logic               scan_hold;
-  logic               scan_jump;
-  logic               hint_queued;
-  logic               commit_queued;
   logic               hint_listed;
   logic               commit_listed;
+  logic               hint_held;
+  logic               commit_held;
   logic        scan_valid;
   logic        scan_releasing;
   logic        scan_resume;
@@ -116,7 +118,12 @@ module rsq_hold_queue_table #(
   logic [11:0] scan_key;
   logic [7:0]  scan_index;
   logic        scan_due;
-  logic [12:0] scan_age;
+  logic [13:0] limit;
+  logic [13:0] limit_stay;
+  logic [13:0] limit_step;
+  logic        now_low;
+  logic        stamp_past;
+  logic        stamp_old;
   logic        commit_hint;
 
   // The lookup stage compares the key with every entry. The entry that E1 or
@@ -349,8 +356,43 @@ module rsq_hold_queue_table #(
   // stays due for at least 4097 steps before its age wraps, far longer than the
   // scanner takes to come round. With 12 bits the due window could be shorter
   // than one round and be missed again and again.
-  assign scan_age = now - scan_stamp;
-  assign scan_due = scan_valid & ~scan_releasing & (scan_resume | (scan_age >= {1'b0, timeout_ticks}));
+  //
+  // The stamp comes late out of the AND-OR tree, so the age is not formed.
+  // The stamp is compared instead with now and with now - TIMEOUT_TICKS,
+  // through two comparators built as trees, and a stamp after now is one from
+  // before the wrap. The difference is registered for the timebase as it is
+  // and one step on, and now's low bit tells which of the two holds, because
+  // the timebase moves at most one step a cycle. A new TIMEOUT_TICKS
+  // therefore counts from the cycle after it reaches the table.
+  function automatic logic at_most(input logic [12:0] a, input logic [12:0] b);
+    logic [15:0] below;
+    logic [15:0] equal;
+    below = '0;
+    equal = '1;
+    for (int i = 0; i < 13; i++) begin
+      below[i] = ~a[i] & b[i];
+      equal[i] = a[i] ~^ b[i];
+    end
+    for (int width = 1; width < 16; width = width * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * width) begin
+        below[i] = below[i + width] | (equal[i + width] & below[i]);
+        equal[i] = equal[i + width] & equal[i];
+      end
+    end
+    return below[0] | equal[0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    limit_stay <= {1'b0, now} - {2'b00, timeout_ticks};
+    limit_step <= {1'b0, now + 13'd1} - {2'b00, timeout_ticks};
+    now_low    <= now[0];
+  end
+
+  assign limit      = (now[0] != now_low) ? limit_step : limit_stay;
+  assign stamp_past = at_most(scan_stamp, now);
+  assign stamp_old  = at_most(scan_stamp, limit[12:0]);
+  assign scan_due   = scan_valid & ~scan_releasing
+                    & (scan_resume | (stamp_past ? ~limit[13] & stamp_old : ~limit[13] | stamp_old));
 
   // A queue that waits to release is visited next: when E2 defers it, or when
   // the writer finishes one of its packets. The scanner waits on a due entry
@@ -364,44 +406,58 @@ module rsq_hold_queue_table #(
       commit_hint = commit_hint | (counted_valid & (counted_queue == 8'(i)) & resume[i]);
   end
 
-  assign scan_hold     = event_valid & ~event_take & scan_due;
-  assign scan_jump     = ~scan_hold & waiting_valid[0];
+  assign scan_hold = event_valid & ~event_take & scan_due;
+
   // a queue already in the list, or the one the scanner waits on, is not added
   always_comb begin
-    hint_listed   = scan_hold & (scan_index == hint_index);
-    commit_listed = (scan_hold & (scan_index == counted_queue)) | (hint_valid & (hint_index == counted_queue));
+    hint_held     = scan_index == hint_index;
+    commit_held   = scan_index == counted_queue;
+    hint_listed   = 1'b0;
+    commit_listed = hint_valid & (hint_index == counted_queue);
     for (int w = 0; w < 4; w++) begin
       hint_listed   = hint_listed | (waiting_valid[w] & (waiting_index[w] == hint_index));
       commit_listed = commit_listed | (waiting_valid[w] & (waiting_index[w] == counted_queue));
     end
   end
 
-  assign hint_queued   = hint_valid & (scan_hold | waiting_valid[0]) & ~hint_listed;
-  assign commit_queued = commit_hint & (scan_hold | waiting_valid[0] | hint_valid) & ~commit_listed;
+  // Each place of the list takes the hint, the writer's queue, the place
+  // behind it or its own entry. That choice is formed for a scanner that moves
+  // on (0) and one that waits (1), and the wait, which comes late from the age
+  // test and E0's take, only picks one.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic       hint_queued;
+      logic       commit_queued;
+      logic [3:0] kept;
+      logic       hint_placed;
+      logic       commit_placed;
+      hint_queued   = hint_valid & ((h == 1) | waiting_valid[0]) & ~hint_listed & ~((h == 1) & hint_held);
+      commit_queued = commit_hint & ((h == 1) | waiting_valid[0] | hint_valid) & ~commit_listed
+                    & ~((h == 1) & commit_held);
+      move_up[h] = (h == 0) & waiting_valid[0];
+      kept = move_up[h] ? {1'b0, waiting_valid[3:1]} : waiting_valid;
+      hint_placed   = 1'b0;
+      commit_placed = 1'b0;
+      for (int w = 0; w < 4; w++) begin
+        take_hint[h][w]   = hint_queued & ~hint_placed & ~kept[w];
+        hint_placed       = hint_placed | take_hint[h][w];
+        take_commit[h][w] = commit_queued & ~commit_placed & ~kept[w] & ~take_hint[h][w];
+        commit_placed     = commit_placed | take_commit[h][w];
+      end
+      waiting_valid_next[h] = kept | take_hint[h] | take_commit[h];
+    end
+  end
 
   always_comb begin
-    logic placed;
-    waiting_valid_next = waiting_valid;
-    waiting_index_next = waiting_index;
-    if (scan_jump) begin
-      waiting_valid_next = {1'b0, waiting_valid[3:1]};
-      waiting_index_next = {8'd0, waiting_index[3:1]};
-    end
-    placed = 1'b0;
     for (int w = 0; w < 4; w++) begin
-      if (hint_queued && !placed && !waiting_valid_next[w]) begin
-        waiting_valid_next[w] = 1'b1;
+      if (take_hint[scan_hold][w])
         waiting_index_next[w] = hint_index;
-        placed = 1'b1;
-      end
-    end
-    placed = 1'b0;
-    for (int w = 0; w < 4; w++) begin
-      if (commit_queued && !placed && !waiting_valid_next[w]) begin
-        waiting_valid_next[w] = 1'b1;
+      else if (take_commit[scan_hold][w])
         waiting_index_next[w] = counted_queue;
-        placed = 1'b1;
-      end
+      else if (move_up[scan_hold])
+        waiting_index_next[w] = (w == 3) ? 8'd0 : waiting_index[(w + 1) % 4];
+      else
+        waiting_index_next[w] = waiting_index[w];
     end
   end
 
@@ -423,7 +479,7 @@ module rsq_hold_queue_table #(
         scan_select <= {scan_select[ENTRIES-2:0], scan_select[ENTRIES-1]};
       if (!event_valid || event_take)
         event_valid <= scan_due;
-      waiting_valid <= waiting_valid_next;
+      waiting_valid <= waiting_valid_next[scan_hold];
     end
   end
 
