@@ -622,10 +622,32 @@ whole block.
   read of the release engine adds a path from a link macro through the bank
   multiplexer to the data macros' address and to the writer's answer, like the
   walk's next cell, and the merge's grant a multiplexer from E2's registers.
-  Neither has been placed. Synthesis puts the worst path of the current RTL
-  on E2's own registers through the key pipeline (-750 ps before any repair,
-  against -479 ps for the single header write), and the writers add compares of
-  registered banks in front of their targets.
+
+  With the second writer and the list of waiting queues, the writers' spare
+  banks, the free-cell total and the scanner's list missed by 60 to 120 ps
+  after clock trees and routing. Their searches now start from registers (see
+  Writers, Free lists and Hold-queue table), and the table below gives the
+  worst slack of each group in func, with ideal clocks after placement and
+  with propagated clocks and the global router's parasitics after global
+  routing. The func WNS after placement went from -76.0 to -43.0 ps. Global
+  routing of the new placement left 206 overflowed gcell edges at 70.8%
+  utilization, mostly on M2 near the west edge, where the RTL before the
+  change left none (71.1%), so detailed routing has not been run on it. The
+  west edge's port paths then miss by up to 212 ps after global routing.
+
+  ===========================  ==========  ==========  ==========  ==========
+  endpoints                    placed,     placed,     routed      routed
+                               before      after       globally,   globally,
+                                                       before      after
+  ===========================  ==========  ==========  ==========  ==========
+  writers' ``spare_bank``      -65.0       -11.6       -118.1      +7.3
+  writers' ``spare_valid``     -76.0       -32.8       -116.8      +9.2
+  ``free_total``               -63.0       +28.6       -72.9       above +40
+  table ``waiting_index``      -68.8       +37.4       -73.7       +11.9
+  table ``waiting_valid``      -29.9       above +40   -25.8       above +40
+  table ``scan_select``        -7.7        +36.6       -30.2       +17.1
+  ===========================  ==========  ==========  ==========  ==========
+
 * Size. Synthesis with the flow's script gives these counts:
 
   ===========  =======
@@ -643,12 +665,12 @@ whole block.
   These counts are for the RTL before the placed timing changes. The RTL of
   50315c0 takes 85,698 cells at 81 queues, against 82,295 for 57f5118 with the
   same script, and the sweep has not been repeated on it. Release 1.1 took
-  86,480. At 81 queues the RTL now takes 91,057 cells (27,120 registers,
-  45,144 um2). Of these, the second writer costs about 2,700, most of it the
+  86,480. At 81 queues the RTL now takes 90,654 cells (27,150 registers,
+  45,133 um2). Of these, the second writer costs about 2,700, most of it the
   data multiplexers in front of the banks, and the writers' own header writes,
   their second header registers and their graded bank choice about 850. The
   early header read, the freed-run FIFO of eight and the header placement rules
-  cost about 1,200. None of this has been placed.
+  cost about 1,200.
 
   81 hold queues came nearest the planned 82,000 cells. At a free period the
   same RTL takes about 4% more cells (99,308 at 128), so the choice should be
