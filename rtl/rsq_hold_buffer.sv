@@ -145,13 +145,12 @@ module rsq_hold_buffer (
   logic [1:0]        splice_done;
   logic [7:0]        bank_splice_second;
   logic [1:0][2:0]   writer_bank;
+  logic [1:0][2:0]   writer_aim;
   logic [1:0][2:0]   writer_target;
   logic [1:0][1:0][2:0] writer_next;
   logic [1:0][7:0]   other_banks;
   logic [1:0]        writer_job_valid;
   logic [1:0][2:0]   writer_job_bank;
-  logic [1:0]        writer_choice_valid;
-  logic [1:0][2:0]   writer_choice_bank;
   logic [1:0][7:0]   taken_elsewhere;
   logic [1:0][7:0]   commit_queue_each;
   logic [1:0][rsq_pkg::GENERATION_W-1:0] commit_generation_each;
@@ -187,9 +186,11 @@ module rsq_hold_buffer (
   logic [7:0]        link_copy_select;
   logic [7:0]        header_select;
   logic [7:0]        walk_select;
+  logic              free_restart;
+  logic [9:0]        freed_cells;
+  logic [2:0]        taken_cells;
   logic [11:0]       free_total;
-  logic [11:0]       free_total_q;
-  logic [11:0]       free_gained;
+  logic [11:0]       free_next;
   logic [7:0]        link_blocked;
   logic [1:0]        writer_refused;
   logic [7:0]        header_refill_take;
@@ -332,7 +333,7 @@ module rsq_hold_buffer (
   // bank by someone else.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      other_banks[w] = (8'd1 << writer_bank[1 - w]) | (8'd1 << writer_target[1 - w]);
+      other_banks[w] = 8'd1 << writer_bank[1 - w];
       for (int p = 0; p < 2; p++) begin
         if (pending_valid[2 * (1 - w) + p])
           other_banks[w] = other_banks[w] | (8'd1 << pending_header[2 * (1 - w) + p][10:8]);
@@ -368,19 +369,16 @@ module rsq_hold_buffer (
       .free_head         (free_head),
       .taken_elsewhere   (taken_elsewhere[w]),
       .other_banks       (other_banks[w]),
+      .other_aim         (writer_aim[1 - w]),
       .header_bank_valid (header_valid),
       .header_bank       ({header_cell_q[1][10:8], header_cell_q[0][10:8]}),
       .taken_banks       (taken_banks),
       .engine_bank_valid (engine_bank_valid),
       .engine_bank       (engine_bank),
-      .yield_valid       ((w == 1) & writer_choice_valid[0]),
-      .yield_bank        (writer_choice_bank[0]),
       .yield_target_valid((w == 1) & data_write[0]),
       .yield_target      (data_bank[0]),
       .yield_header_valid(writer_header_write[1 - w]),
       .yield_header      (writer_header_cell[1 - w][10:8]),
-      .choice_valid      (writer_choice_valid[w]),
-      .choice_bank       (writer_choice_bank[w]),
       .data_write        (data_write[w]),
       .data_bank         (data_bank[w]),
       .data_index        (data_index[w]),
@@ -400,6 +398,7 @@ module rsq_hold_buffer (
       .job_valid         (writer_job_valid[w]),
       .job_bank          (writer_job_bank[w]),
       .bank              (writer_bank[w]),
+      .aim               (writer_aim[w]),
       .target            (writer_target[w]),
       .next_banks        (writer_next[w]),
       .packet_end        (packet_end[w]),
@@ -579,22 +578,50 @@ module rsq_hold_buffer (
 
   // Free cells. The banks' counts change only by the cells taken and the runs
   // freed, so a running total follows their sum without adding eight counts
-  // across the die. It is registered once more and the header cells added, so
-  // FREE_CELLS is the banks' sum two cycles late, and it counts the cells
-  // waiting in the header registers as free. The writers' takes come last.
-  assign free_gained = free_total + (free_ready ? {3'd0, free_length} : 12'd0)
-                     + (free_next_ready ? {3'd0, free_next_length} : 12'd0) - {11'd0, header_refill};
-
+  // across the die. The takes and the freed run are known late in the cycle,
+  // so they are registered before the total takes them in, the two runs that the
+  // engine can free in one cycle already added. The total is then
+  // the banks' sum a cycle late, and FREE_CELLS, which counts the cells
+  // waiting in the header registers as free, two cycles late.
   always_ff @(posedge clk) begin
-    if (!rst_n || flush || init_start)
-      free_total <= 12'd2048;
-    else
-      free_total <= free_gained - {11'd0, |writer_take[0]} - {11'd0, |writer_take[1]};
+    free_restart <= !rst_n || flush || init_start;
+    freed_cells  <= (free_ready ? {1'b0, free_length} : 10'd0) + (free_next_ready ? {1'b0, free_next_length} : 10'd0);
+    taken_cells  <= {header_refill, pop};
+  end
+
+  // The total's three terms are added with carries saved and then through a
+  // prefix adder, since a rippled sum from the registers alone fills the
+  // cycle. The taken cells enter inverted, with the carry in of bit 0.
+  always_comb begin
+    logic [11:0] taken;
+    logic [11:0] sum;
+    logic [11:0] carry;
+    logic [11:0] generate_bits;
+    logic [11:0] propagate_bits;
+    taken          = ~{10'd0, 2'(taken_cells[0]) + 2'(taken_cells[1]) + 2'(taken_cells[2])};
+    sum            = free_total ^ {2'd0, freed_cells} ^ taken;
+    carry          = {(free_total[10:0] & {1'd0, freed_cells}) | (free_total[10:0] & taken[10:0])
+                      | ({1'd0, freed_cells} & taken[10:0]), 1'b1};
+    generate_bits  = sum & carry;
+    propagate_bits = sum ^ carry;
+    for (int span = 1; span < 12; span = span * 2) begin
+      for (int i = 11; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    free_next = sum ^ carry ^ {generate_bits[10:0], 1'b0};
   end
 
   always_ff @(posedge clk) begin
-    free_total_q <= free_total;
-    free_cells   <= free_total_q + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
+    if (!rst_n || free_restart)
+      free_total <= 12'd2048;
+    else
+      free_total <= free_next;
+  end
+
+  always_ff @(posedge clk) begin
+    free_cells <= free_total + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
   end
 
   // last bank the engine walked, for the writer to avoid
