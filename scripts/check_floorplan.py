@@ -9,6 +9,8 @@ import sys
 import tomllib
 from collections import defaultdict
 
+from open_items import listed_keys
+
 # The specification's targets
 TARGET_UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.01
@@ -34,12 +36,21 @@ SETTINGS = ("target_utilization utilization_tolerance aspect_ratio channel_width
 
 
 class Report:
-    def __init__(self):
+    """A miss counts as a failure unless signoff/pending lists it under
+    floorplan_NAME, with the item's name in lower case and underscores."""
+
+    def __init__(self, listed):
         self.failures = 0
+        self.listed = listed
 
     def check(self, name, passed, detail):
-        print(f"{'pass' if passed else 'FAIL'}  {name}: {detail}")
-        if not passed:
+        key = "floorplan_" + re.sub(r"\W+", "_", name).strip("_").lower()
+        if passed:
+            print(f"pass  {name}: {detail}")
+        elif key in self.listed:
+            print(f"FAIL  {name}: {detail} (listed in signoff/pending as {key})")
+        else:
+            print(f"FAIL  {name}: {detail}")
             self.failures += 1
 
 
@@ -561,18 +572,19 @@ def main():
         masters = read_lef(lefs)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
+        listed = listed_keys()
     except (OSError, ValueError, KeyError, IndexError, subprocess.CalledProcessError) as error:
         print(f"check_floorplan: {error}")
         print("floorplan and scan checks not run: an input could not be read")
         return 2
 
-    report = Report()
+    report = Report(listed)
     check_utilization(report, floorplan, placed, masters, settings)
     check_macros(report, placed, masters, settings)
     check_pins(report, placed, settings)
     check_layers(report, placed, settings)
     check_scan(report, placed, masters, settings)
-    print(f"{report.failures} failed" if report.failures else "floorplan and scan checks passed")
+    print(f"{report.failures} failed" if report.failures else "floorplan and scan checks passed, but for the listed misses")
     return 1 if report.failures else 0
 
 

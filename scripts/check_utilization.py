@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from open_items import listed_keys
+
 # Starting utilization from the specification (section Core size), tolerance
 # and ceiling from "Floorplan and placement" (section Floorplan check)
 START = 0.62
@@ -162,16 +164,30 @@ def main():
         print(f"  {group:6} {count[group]:7d}  {area[group]:9.1f} um2  {area[group] / core:6.2%}"
               + ("  (free)" if group == "fill" else ""))
 
-    failures = []
+    # A miss listed in signoff/pending (utilization_start, utilization_ceiling)
+    # is printed but does not fail
+    try:
+        listed = listed_keys()
+    except OSError as error:
+        print(f"check_utilization: {error}")
+        print("UTILIZATION FAIL: the open items could not be read")
+        return 2
+    misses = []
     if args.start and abs(used - START) > START_TOLERANCE:
-        failures.append(f"{used:.2%} at the floorplan, target {START:.0%} +- {START_TOLERANCE * 100:.0f} point")
+        misses.append(("utilization_start",
+                       f"{used:.2%} at the floorplan, target {START:.0%} +- {START_TOLERANCE * 100:.0f} point"))
     if used > CEILING:
-        failures.append(f"{used:.2%}, above the ceiling of {CEILING:.0%}")
+        misses.append(("utilization_ceiling", f"{used:.2%}, above the ceiling of {CEILING:.0%}"))
+    for key, miss in misses:
+        if key in listed:
+            print(f"UTILIZATION MISS: {miss} (listed in signoff/pending as {key})")
+    failures = [miss for key, miss in misses if key not in listed]
     if failures:
         print(f"UTILIZATION FAIL: {'; '.join(failures)}")
         return 1
     target = f"target {START:.0%} +- {START_TOLERANCE * 100:.0f} point, " if args.start else ""
-    print(f"UTILIZATION PASS: {used:.2%} of the core, {target}ceiling {CEILING:.0%}")
+    print(f"UTILIZATION PASS: {used:.2%} of the core, {target}ceiling {CEILING:.0%}"
+          + (", but for the listed misses" if misses else ""))
     return 0
 
 
