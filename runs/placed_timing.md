@@ -228,6 +228,23 @@ reach, because the drop it mended (2.66% to 1.97%, runs S4 and Q3) is held to
 the specification's limit at sign-off, and the old grid's only gain here was a
 draw. Trees, routing and the ECO still close on the current placement (run R9).
 
+## Left out for latency
+
+Two registers would have cut the worst paths outright, and neither fits the
+requirements. A register on the link before the continuation's E1 makes the
+release of one chain take three cycles a packet, so a chain of two-beat
+packets leaves at 2/3 of 268.8, 179 Gb/s. A register on a header's first cell
+before the walk's first read adds a cycle to the held-packet latency, which is
+at its bound of 5.
+
+## Not checked
+
+Only placement was run; clock trees, routing and the sign-off timing were not.
+The cell count grew by 3,403 cells (4.1%) over 57f5118 for timing and 1,043
+more for the generation, and the `HOLD_QUEUES` sweep that chose 81 queues for
+82,000 cells was not repeated. Equivalence of
+the netlists with the RTL was not run for these commits.
+
 ## W1 to W6: E1's link read (ced2981 to 8e024c6)
 
 E1's link read put new paths from a link macro, through the bank multiplexer,
@@ -310,19 +327,33 @@ the `HOLD_QUEUES` sweep. The routed setup misses the target, and the list
 counts, the read-ahead fill and E2's decision are the groups of this work
 that remain furthest from it.
 
-## Left out for latency
+## W7: the writers' spare banks, the free-cell total and the scanner's list (f1937bb to 8859e33)
 
-Two registers would have cut the worst paths outright, and neither fits the
-requirements. A register on the link before the continuation's E1 makes the
-release of one chain take three cycles a packet, so a chain of two-beat
-packets leaves at 2/3 of 268.8, 179 Gb/s. A register on a header's first cell
-before the walk's first read adds a cycle to the held-packet latency, which is
-at its bound of 5.
+With the second writer and the list of waiting queues, the writers' spare
+banks, the free-cell total and the scanner's list missed by 60 to 120 ps
+after clock trees and routing (R11). Their searches now start from registers:
+each writer avoids the bank it is expected to write next, taken from its own
+registers, the free-cell total adds registered takes and freed runs through a
+carry-save step and a prefix adder, and the scanner's due test compares the
+stamp with `now` and with `now - TIMEOUT_TICKS` prepared a step ahead. Worst
+slack of each group in func, in ps, with ideal clocks after placement and
+with propagated clocks and the global router's parasitics after global
+routing, one run each on the RTL before (f1937bb) and after (8859e33):
 
-## Not checked
+| endpoints | placed, before | placed, after | global route, before | global route, after |
+|---|---|---|---|---|
+| writers' `spare_bank` | -65.0 | -11.6 | -118.1 | +7.3 |
+| writers' `spare_valid` | -76.0 | -32.8 | -116.8 | +9.2 |
+| `free_total` | -63.0 | +28.6 | -72.9 | above +40 |
+| table `waiting_index` | -68.8 | +37.4 | -73.7 | +11.9 |
+| table `waiting_valid` | -29.9 | above +40 | -25.8 | above +40 |
+| table `scan_select` | -7.7 | +36.6 | -30.2 | +17.1 |
 
-Only placement was run; clock trees, routing and the sign-off timing were not.
-The cell count grew by 3,403 cells (4.1%) over 57f5118 for timing and 1,043
-more for the generation, and the `HOLD_QUEUES` sweep that chose 81 queues for
-82,000 cells was not repeated. Equivalence of
-the netlists with the RTL was not run for these commits.
+The func WNS after placement went from -76.0 to -43.0 ps (TNS -20.9 to -6.8
+ns), and synthesis from 91,057 to 90,654 cells. Global routing of the new
+placement left 206 gcell edges over the reserve at 70.8%, mostly on M2 near
+the west edge, where the RTL before the change had left none at 71.1%, so
+detailed routing was not run; the west edge's port paths missed by up to
+212 ps there. Placement alone moved these groups by up to about 100 ps
+between trial runs. Not run: detailed routing, the ECO, sign-off timing and
+equivalence.
