@@ -652,25 +652,15 @@ whole block.
 * Timing. With the flow's constraints, synthesis finds the clock out of reach
   and relaxes every path to its worst, so its figures for single paths swing by
   some 70 ps between small changes of the RTL, and the placement moves single
-  groups by as much again. After placement with setup repair the RTL of 57f5118
-  missed the clock by 170 ps, on the continuation's link read into E2, the
-  release engine's read fanning out into the writer and the banks, the
-  writer's spare banks, the free-cell gauge and the scanner. With the changes
-  D12 to D15 of the design review, the RTL of 50315c0 has no failing setup
-  endpoint after placement in either at-speed mode (+17.7 ps, flow of
-  5ef7465). With the queue generation (D11), c5412fa misses by 1.1 ps at one
-  endpoint in each mode. Clock trees and routing have not been run on either.
-  The runs are recorded in Placed timing of the egress RTL. E1's link read
-  adds paths from a link macro through the bank multiplexer to the link and
-  data ports and into the banks' port control, which the copies, lookups and
-  prepared updates described above keep short. After placement the RTL of
-  8e024c6 misses by 97.9 ps in func, on the writers' spare banks, and E2, the
-  banks and the link macros are within 29 ps. After the clock trees and routing
-  it misses by 126.9 ps at 886 endpoints. The routed tree is some 400 ps deep,
-  and its derate, with the SRAMs' clock pins up to 16 ps behind the registers'
-  mean, costs a path out of a macro 50 to 60 ps against the ideal clocks of
-  placement. E2, the banks' list counts and their read-ahead fill then miss by
-  94 to 109 ps.
+  groups by as much again. Release 1.1 closed after routing with 18 ps to
+  spare. The writers, the early header read and E1's link read add paths out
+  of the link macros into the banks' port control and the writers' take, and
+  the second writer and the scanner's list add searches. After the restructuring
+  described above, the current RTL misses setup by 54 ps after placement and by
+  182 ps after routing, where the routed clock tree, some 400 ps deep, costs a
+  path out of a macro 50 to 60 ps against the ideal clocks of placement, and
+  the ``tm_ready`` paths into the merge take hold delay for registers clocked
+  up to 80 ps apart. The runs are recorded in Placed timing of the egress RTL.
 * Size. Synthesis with the flow's script gives these counts:
 
   ===========  =======
@@ -688,14 +678,13 @@ whole block.
   These counts are for the RTL before the placed timing changes. The RTL of
   50315c0 takes 85,698 cells at 81 queues, against 82,295 for 57f5118 with the
   same script, and the sweep has not been repeated on it. Release 1.1 took
-  86,480. At 81 queues the RTL now takes 92,552 cells (27,234 registers,
-  45,293 um2). Of these, the second writer costs about 2,700, most of it the
-  data multiplexers in front of the banks, and the writers' own header writes,
-  their second header registers and their graded bank choice about 850. The
-  early header read, the freed-run FIFO of eight and the header placement rules
-  cost about 1,200, E1's link read with the second output of the freed-run
-  FIFO about 800, and the copies and prepared paths that keep E1's link read
-  in the cycle about 700.
+  86,480. At 81 queues the current RTL takes 91,683 cells. Of the growth, the
+  second writer costs about 2,700, most of it the data multiplexers in front of
+  the banks, and the writers' own header writes, their second header registers
+  and their bank choice about 850. The early header read, the freed-run FIFO of
+  eight and the header placement rules cost about 1,200, E1's link read with
+  the second output of the freed-run FIFO about 800, and the copies and
+  prepared paths that keep the new paths short about 300.
 
   81 hold queues came nearest the planned 82,000 cells. At a free period the
   same RTL takes about 4% more cells (99,308 at 128), so the choice should be
