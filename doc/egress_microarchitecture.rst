@@ -348,39 +348,28 @@ take a cell, the first bank comes from the first of these sets that is not empty
 A write is refused in the other writer's bank, in the bank of the header of either
 writer's packet in progress or at its FIFO head, and in the banks of both writers'
 waiting headers. It is refused as well where a writer goes next. The other writer
-is expected in its own bank, or in its first spare bank when its run moves. A
+is expected in its own bank, or in its first spare bank when its run moves, and a
 writer whose run moves keeps clear of both its own spare banks, or else of its own
-bank, and the ``sw_rx`` writer also keeps clear of both spare banks of an
-``ae_rx`` writer whose run moves, because that writer can take its second one (see
-below). The header cells are the two waiting cells and the last two that E2 took
+bank. The header cells are the two waiting cells and the last two that E2 took
 (see Header cells), and the rest is the engine's last bank and the writer's own
 bank. The second bank is searched after each possible first one at the same time,
 from sets 2, 3 and 4 in that order.
 
 The two searches run side by side from registers, and neither waits for the other
-writer's choice or for the weighing below, which decides the target. A ``sw_rx``
-writer that moves to its second spare bank is therefore seen there by the
-``ae_rx`` writer's search a cycle late. At the write, the writer weighs its two
-banks. A bank is refused there when it holds the new packet's header or a header
-write of that cycle. The ``sw_rx`` writer also refuses the bank of the ``ae_rx``
-writer's target, so it leaves a bank that both writers chose to the ``ae_rx``
-writer. The ``ae_rx`` writer refuses the bank of the ``sw_rx`` writer's run in
-progress, taken from the registers of that writer's bank, active packet and last
-refusal, which catches the late move. For example, the ``sw_rx`` run moves to its
-second spare bank 0 in the cycle in which the ``ae_rx`` search picks bank 0 as its
-first spare. In the next cycle the ``ae_rx`` writer takes its second spare bank,
-where a write to bank 0 would have refused the ``sw_rx`` beat and cost that stream
-a cycle.
-
-A bank is near a header when it holds a waiting or just taken header cell, which a
-refill in the cycle of the choice can bring. The second bank is taken when only
-the first is refused, or when neither is refused and only the first is near a
-header. Apart from the ``ae_rx`` writer's target, these compares use registered
-banks only. The bank's read-ahead never gives a cell twice, and a refusal still
-sorts out what gets through. What a writer must notice is a cell taken from its
-bank by the other writer or a header refill between two of its beats, since its
-last cell's link then names that cell. The writer keeps a flag for this and
-splices when it carries on in that bank, just as after a restarted list.
+writer's choice or for the weighing below, which decides the target. A writer that
+moves to its second spare bank is therefore seen there by the other writer a cycle
+late. At the write, the writer weighs its two banks. A bank is refused there when
+it holds the new packet's header, the ``ae_rx`` writer's target or a header write
+of that cycle, so the ``sw_rx`` writer leaves a bank that both writers chose to
+the ``ae_rx`` writer. A bank is near a header when it holds a waiting or just
+taken header cell, which a refill in the cycle of the choice can bring. The second
+bank is taken when only the first is refused, or when neither is refused and only
+the first is near a header. These compares use registered banks only. The bank's
+read-ahead never gives a cell twice, and a refusal still sorts out what gets
+through. What a writer must notice is a cell taken from its bank by the other
+writer or a header refill between two of its beats, since its last cell's link
+then names that cell. The writer keeps a flag for this and splices when it carries
+on in that bank, just as after a restarted list.
 
 For example, two-beat held packets start on both streams in one cycle. Both
 writers write from their first cycle, so the ``ae_rx`` and ``sw_rx`` writers each
@@ -625,8 +614,7 @@ run split over banks                                one splice link, queued befo
 header cell taken from a writer's bank              header cells leave the banks the writers aim at alone
 both writers aim at one bank                        the ``sw_rx`` writer takes its other spare bank when the
                                                     first holds the ``ae_rx`` writer's target, else it is
-                                                    refused and moves on, and the ``ae_rx`` writer takes its
-                                                    other spare bank when the first holds the ``sw_rx`` run
+                                                    refused and moves on
 two headers ready in one cycle                      each writer has its own header write and two header
                                                     registers, the ``sw_rx`` report waits a cycle
 cell taken from a writer's bank between its beats   the writer splices when it carries on in that bank

@@ -146,9 +146,6 @@ module rsq_hold_buffer (
   logic [7:0]        bank_splice_second;
   logic [1:0][2:0]   writer_bank;
   logic [1:0][2:0]   writer_aim;
-  logic [1:0]        writer_running;
-  logic [1:0]        writer_moving;
-  logic [1:0][2:0]   writer_second_spare;
   logic [1:0][2:0]   writer_target;
   logic [1:0][1:0][2:0] writer_next;
   logic [1:0][7:0]   other_banks;
@@ -373,10 +370,6 @@ module rsq_hold_buffer (
       .taken_elsewhere   (taken_elsewhere[w]),
       .other_banks       (other_banks[w]),
       .other_aim         (writer_aim[1 - w]),
-      .other_moving      ((w == 1) & writer_moving[0]),
-      .other_second_spare(writer_second_spare[0]),
-      .other_running     ((w == 0) & writer_running[1]),
-      .other_run_bank    (writer_bank[1]),
       .header_bank_valid (header_valid),
       .header_bank       ({header_cell_q[1][10:8], header_cell_q[0][10:8]}),
       .taken_banks       (taken_banks),
@@ -406,9 +399,6 @@ module rsq_hold_buffer (
       .job_bank          (writer_job_bank[w]),
       .bank              (writer_bank[w]),
       .aim               (writer_aim[w]),
-      .moving            (writer_moving[w]),
-      .second_spare      (writer_second_spare[w]),
-      .running           (writer_running[w]),
       .target            (writer_target[w]),
       .next_banks        (writer_next[w]),
       .packet_end        (packet_end[w]),

@@ -34,10 +34,6 @@ module rsq_hold_writer (
   input  logic [7:0]          taken_elsewhere,
   input  logic [7:0]          other_banks,
   input  logic [2:0]          other_aim,
-  input  logic                other_moving,
-  input  logic [2:0]          other_second_spare,
-  input  logic                other_running,
-  input  logic [2:0]          other_run_bank,
   input  logic [1:0]          header_bank_valid,
   input  logic [1:0][2:0]     header_bank,
   input  logic [7:0]          taken_banks,
@@ -71,9 +67,6 @@ module rsq_hold_writer (
   output logic [2:0]          job_bank,
   output logic [2:0]          bank,
   output logic [2:0]          aim,
-  output logic                moving,
-  output logic [2:0]          second_spare,
-  output logic                running,
   output logic [2:0]          target,
   output logic [1:0][2:0]     next_banks,
 
@@ -227,13 +220,10 @@ module rsq_hold_writer (
 
   // A writer aims at its own bank, or at its first spare when the run moves,
   // and the other writer keeps clear of that bank. The writer itself keeps
-  // clear of both its spares when the run moves, and so does the sw writer of
-  // the ae writer's, which the ae writer takes when the sw run holds the first
-  // (see below). Neither waits for the weighing of the two spares below, which
-  // would put the whole target path in front of the search.
-  assign aim          = switching ? spare_bank[0] : bank;
-  assign moving       = switching;
-  assign second_spare = spare_bank[1];
+  // clear of both its spares when the run moves. Neither waits for the
+  // weighing of the two spares below, which would put the whole target path
+  // in front of the search.
+  assign aim = switching ? spare_bank[0] : bank;
 
   always_comb begin
     logic [7:0] avoid;
@@ -246,8 +236,6 @@ module rsq_hold_writer (
     if (switching)
       avoid[spare_bank[1]] = 1'b1;
     avoid[other_aim] = 1'b1;
-    if (other_moving)
-      avoid[other_second_spare] = 1'b1;
     clear     = eligible & ~avoid;
     preferred = clear & ~spacing;
     apart     = clear & ~headers;
@@ -280,19 +268,13 @@ module rsq_hold_writer (
   // header cell only brings a header near a run, which a header cell refilled
   // in the cycle the spares were chosen can do. The second spare stands in
   // when it is the better of the two.
-  //
-  // The ae writer also counts the bank of the sw writer's run as refused. When
-  // the sw run moved to its second spare in the cycle before, the search did
-  // not see it there, and the ae write would take the bank and refuse the sw
-  // beat. Both banks come from flops.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       spare_ok[i]      = spare_valid[i] & can_take[spare_bank[i]];
       spare_refused[i] = (spare_bank[i] == job_header[10:8])
                        | (yield_target_valid & (spare_bank[i] == yield_target))
                        | (header_write & (spare_bank[i] == header_write_cell[10:8]))
-                       | (yield_header_valid & (spare_bank[i] == yield_header))
-                       | (other_running & (spare_bank[i] == other_run_bank));
+                       | (yield_header_valid & (spare_bank[i] == yield_header));
       spare_near[i]    = taken_banks[spare_bank[i]]
                        | (header_bank_valid[0] & (header_bank[0] == spare_bank[i]))
                        | (header_bank_valid[1] & (header_bank[1] == spare_bank[i]));
@@ -475,7 +457,6 @@ module rsq_hold_writer (
   assign pending_valid  = pending;
   assign pending_header = {pending_cell[1], pending_cell[0]};
   assign job_valid      = active | first_ready;
-  assign running        = active & ~failed;
   assign job_bank       = active ? header[10:8] : dest_bank;
 
 endmodule
