@@ -95,6 +95,13 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C22 | 84320e1 | CI rehearsal, clean clone, empty HOME, beside S12 | 9 of 9 steps, 34.6 min | | | met | 2 (listed) | 0 | | |
 | C23 | 51d78c4 | CI rehearsal, clean clone, empty HOME, on the commit of the S12 record (documents only since 84320e1), alone | 9 of 9 steps, 35.1 min | | | met | 2 (listed) | 0 | | |
 | Q5 | a361e4f + the allowance of its commit, on the release layout rebuilt (final DEF f035280a...) | sign-off structure with only `axi_wdata[31:16]` listed as unread write data | 7 of 7 items passed | | | | | | | |
+| N1 | ac15cff (RTL of the control mends F4 to F9) | `make final`, chains by location | +12.4 / hold +5.2 before the ECO's repair | | 0 | +5.2 ps | 4 | 0 | 126,294 | 70.09% |
+| N2 | 59ef78d (F1 to F9 but E1's link read; chains by clock net) | to the ECO | -118.3 / -118.5 routed, left by the ECO | -14.07 | 473 | met | 0 | 0 | 126,401 | 71.10% |
+| N3 | ced2981 (with E1's link read) | to global route | -81.0 placed | -5.50 | | | 174, detailed routing not started | | 134,107 | 71.59% |
+| N4 | ced2981 + trials (not kept) | routability-driven placement; density 0.70; 72 hold queues, each to global route | identical to N3; -273.5 at global route; -132.0 at global route | | | | 174; 94; 48 | | | 71.59%; 71.31%; 69.93% |
+| N5 | 743ff59 (F1 to F9 with W1 to W7) | to detailed route | -54.4 placed; -182.4 / -182.4 routed | -29.62 | 994 | -12.2 ps (2, FF, before the ECO) | 10 | 0 | 126,229 | 70.93% |
+| N6 | 319f069 (N5 with the writers' held-rate change 8a0c638) | to global route | -118.9 placed | -18.01 | | | 121, detailed routing not started | | 129,306 | 71.20% |
+| K7 | 1786ad5 (the RTL of N5) | `make bench`, `bench-split`, `bench-queues-160`, soak seeds 3 to 8 | 12 of 12, split passes, 160 queues fails (held rate 202 and 201, listed), soaks pass; lowest stream 268.1 Gb/s (listed) | | | | | | 91,683 (synthesis) | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1600,3 +1607,55 @@ PASS  structure    7 of 7 items passed, 63 s
 ```
 
 No other check was run.
+
+## F1 to F9: the faults found at the ports of release 1.1
+
+The tests of the nine faults (design review, Found at the ports of release
+1.1) were written from the interface contract and the specification and run on
+the RTL of release 1.1 first. Every one failed there, with the lines kept in the
+testbench notes (Faults found): the reserve cases gave up at about 1,700 free
+cells, `ae_rx` stood still for 269 cycles behind a held packet on `sw_rx`, two
+of 40 released chains of 2 to 6 beats and 9 of 40 of 1 to 6 beats had an idle
+cycle on `tm`, no timeout came with `TIMEOUT_TICKS` 4095 or 4094 within 4,095
++ 81 + 10 cycles, flow F left out of order across a memory test, and
+`RVALID` and `BVALID` stayed high for 1.4 ns after `ctl_rst_n` fell. The
+forced-split cases lost the epoch step, mixed old and default settings, lost a
+waiting read and write, and left `init_done` at 0 after a memory test.
+
+## N1 to N6: layouts of the mended RTL
+
+N1, with only the control mends (F4 to F9), closed like release 1.1: +12.4 ps
+setup and +5.2 ps hold before the ECO's repair, no clock pin beyond its bound,
+but 70.09% after routing. With the second writer the chains in location order
+refused routing (B8), and ordering them by clock net took 13,500 hold cells off
+the scan links (B9). N2 routed with no overflow at 71.10%, but missed setup by
+118 ps after routing on the writers' spare banks, E2, the scanner's list, the
+free-cell total and the banks' forwarding (W7 and W1 to W6 restructured them).
+E1's link read (N3) took the layout to 71.59% and 174 gcell edges over the
+reserve, all horizontal and within 20 um of the west edge, where the west strip's port paths
+and their repair buffers lay packed at the placement's density target. Three
+trials on N3's netlist were not kept (N4): routability-driven placement changed
+nothing (the placer never reached its routability stage), a density target of
+0.70 left 94 edges and -273.5 ps at global routing, and 72 hold queues in place
+of 81 gave 69.93% but 48 edges in the spine and -132 ps.
+
+N5, with the restructured RTL, routed with 10 edges over the reserve and no
+router DRC, at 70.93%:
+
+```
+func       -182.4     -29618.5      994        0.0        0.0      -12.2      -17.2        2
+mbist      -182.4     -18813.3      853        0.0        0.0      -12.2      -17.2        2
+shift         0.0          0.0        0        0.0        0.0      -12.2      -17.2        2
+```
+
+Its worst path runs from `tm_ready` (620 ps budget) through five hold buffers
+into the merge's `body_fill`, clocked 79 ps before the register mean, and the
+failing ends gather on the next-expected macros' write data and address (-161
+ps), the writers' spare banks and pending headers (-123 ps), the stream FIFOs'
+fill, the link macros and E2. The starting utilization is 63.21% against 62% +-
+1 point, and `make check-floorplan` fails on it unless it is listed. N6 added
+the writers' change that mends the 160-queue held rate (8a0c638, 121 cells),
+and its draw placed at -118.9 ps and left 121 edges over the reserve, so the
+change was taken out again. Each miss of N5 is listed in `signoff/pending`.
+Not run on any of these layouts: the ECO on N2 to N6 (N2 reached it and mended
+nothing), sign-off, equivalence, the hand-off views.
