@@ -398,9 +398,10 @@ in for any of them.
        let up to seven wait, which asked for 2,023 free cells. One key gave up
        at its packet 56 with about 1,700 cells free.
      - high
-     - A held packet counts 289 cells against the reserve only while it is being
-       written, and the rule is stated in the interface contract (Hold queues)
-       and the specification (Hold buffer).
+     - A new packet needs its own 289 cells plus a reserve for each return
+       stream that is writing held packets, 289 for one and 292 for more, as the
+       interface contract (Hold queues) and the specification (Hold buffer)
+       state.
      - ``+test=registers +then=traffic`` (reserve cases A, B and C, no give-up);
        ``make bench-queues-160``
    * - F2
