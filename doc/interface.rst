@@ -239,7 +239,8 @@ counts the event. A queue is checked once every ``HOLD_QUEUES`` cycles, so its
 timeout is decided at most ``HOLD_QUEUES`` cycles after the step that completes
 ``TIMEOUT_TICKS``, for every value of ``TICK_DIV`` and ``TIMEOUT_TICKS``. The packets
 that were skipped arrive later as late packets. A new ``TICK_DIV`` or
-``TIMEOUT_TICKS`` applies at once, also to queues that are already waiting.
+``TIMEOUT_TICKS`` applies within one core cycle of the write, also to queues
+that are already waiting.
 
 Order at ``tm``
 ~~~~~~~~~~~~~~~
