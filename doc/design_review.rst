@@ -402,7 +402,7 @@ in for any of them.
        stream that is writing held packets, 289 for one and 292 for more, as the
        interface contract (Hold queues) and the specification (Hold buffer)
        state.
-     - ``+test=registers +then=traffic`` (reserve cases A, B and C, no give-up);
+     - ``make bench-traffic`` (reserve cases A, B and C, no give-up);
        ``make bench-queues-160``
    * - F2
      - A 288-beat held packet on ``sw_rx`` stopped ``ae_rx`` for its whole write,
@@ -413,7 +413,7 @@ in for any of them.
      - A writer for each return stream, in different banks. The interface
        contract defines the fast path's contention (Latency) and the rate of
        one-beat held packets (Rates).
-     - ``+test=registers +then=traffic`` (in-order packets within 6 cycles
+     - ``make bench-traffic`` (in-order packets within 6 cycles
        beside held ones, held packets on both streams at one beat per cycle)
    * - F3
      - A released chain of short packets left ``tm`` idle for a cycle now and
@@ -422,7 +422,7 @@ in for any of them.
        header took the bank's link port ahead of the walk.
      - medium
      - See the egress microarchitecture (Release engine, Header cells).
-     - ``+test=registers +then=traffic`` (the report's chain and 80 random
+     - ``make bench-traffic`` (the report's chain and 80 random
        chains, no idle cycle inside a release)
    * - F4
      - ``TICK_DIV`` 0 and ``TIMEOUT_TICKS`` 4095: the 12-bit age wrapped, so an
@@ -432,7 +432,7 @@ in for any of them.
      - high
      - The timebase and the stamps are 13 bits, so an entry stays due for at
        least 4,097 steps.
-     - ``+test=registers +then=traffic`` (4095 and 4094, 4000 as a control);
+     - ``make bench-traffic`` (4095 and 4094, 4000 as a control);
        ``make bench-queues-160``
    * - F5
      - The clear walk after a memory test reset the sequence state but kept the
