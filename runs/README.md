@@ -102,6 +102,8 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | N5 | 743ff59 (F1 to F9 with W1 to W7) | to detailed route | -54.4 placed; -182.4 / -182.4 routed | -29.62 | 994 | -12.2 ps (2, FF, before the ECO) | 10 | 0 | 126,229 | 70.93% |
 | N6 | 319f069 (N5 with the writers' held-rate change 8a0c638) | to global route | -118.9 placed | -18.01 | | | 121, detailed routing not started | | 129,306 | 71.20% |
 | K7 | 1786ad5 (the RTL of N5) | `make bench`, `bench-split`, `bench-queues-160`, soak seeds 3 to 8 | 12 of 12, split passes, 160 queues fails (held rate 202 and 201, listed), soaks pass; lowest stream 268.1 Gb/s (listed) | | | | | | 91,683 (synthesis) | |
+| C24 | da808de | CI rehearsal, clean clone, empty HOME | 8 of 9 steps, 23.7 min: function failed (coverage and mutants could not run: the traffic phase failed in their builds); layout steps passed, placed and routed misses listed | | | | 10 (listed) | 0 | | |
+| C25 | f8467e7 | CI rehearsal, clean clone, empty HOME, with the traffic phase in its own target | FILL_C25; coverage 99.4% / 98.5%, mutants 27 of 30 / 17 of 20 | | | | 10 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1659,3 +1661,25 @@ and its draw placed at -118.9 ps and left 121 edges over the reserve, so the
 change was taken out again. Each miss of N5 is listed in `signoff/pending`.
 Not run on any of these layouts: the ECO on N2 to N6 (N2 reached it and mended
 nothing), sign-off, equivalence, the hand-off views.
+
+## C24 and C25: CI rehearsals on the mended RTL
+
+`.ci/run` in a clean clone with an empty HOME. On da808de (C24) every layout
+step passed with the misses of N5 listed, and the RTL netlist after routing was
+proved equal to the RTL, but the function step failed: with the traffic phase
+as part of the `registers` run, sign-off's coverage build met an idle cycle
+inside one released chain of 1 to 6 beats, and its mutants check, with no
+mutant on, met ae_rx's 200 held beats in 202 cycles. Both are the residual
+misses of F2 and F3 (listed as `bench_queues_160` and `goals`) that the bench's
+own build does not meet at seed 1, and a check that cannot run cannot be
+listed. With the writers' held-rate change 8a0c638 both runs passed (bench,
+coverage, mutants 2 of 2 on a trial commit), but that RTL's layout did not
+route (N6; a detailed route started on it anyway stood at 300,627 violations
+after its second iteration and was stopped). So the traffic phase now runs in
+its own target in CI (`make bench-traffic`), and sign-off's runs are those of
+release 1.1's bench with the new cases of `mbist` and `registers`.
+
+On f8467e7 (C25) the function step passed: lock, design, bench (16 of 16),
+coverage (99.4% of lines, 98.5% of branches) and mutants (27 of 30 and 17 of
+20; survivors 12, 13, 26, 91, 108, 109), then the traffic phase, the
+forced-split cases, and the 160-queue traffic phase on its listed miss.
