@@ -103,7 +103,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | N6 | 319f069 (N5 with the writers' held-rate change 8a0c638) | to global route | -118.9 placed | -18.01 | | | 121, detailed routing not started | | 129,306 | 71.20% |
 | K7 | 1786ad5 (the RTL of N5) | `make bench`, `bench-split`, `bench-queues-160`, soak seeds 3 to 8 | 12 of 12, split passes, 160 queues fails (held rate 202 and 201, listed), soaks pass; lowest stream 268.1 Gb/s (listed) | | | | | | 91,683 (synthesis) | |
 | C24 | da808de | CI rehearsal, clean clone, empty HOME | 8 of 9 steps, 23.7 min: function failed (coverage and mutants could not run: the traffic phase failed in their builds); layout steps passed, placed and routed misses listed | | | | 10 (listed) | 0 | | |
-| C25 | f8467e7 | CI rehearsal, clean clone, empty HOME, with the traffic phase in its own target | FILL_C25; coverage 99.4% / 98.5%, mutants 27 of 30 / 17 of 20 | | | | 10 (listed) | 0 | | |
+| C25 | f8467e7 | CI rehearsal, clean clone, empty HOME, with the traffic phase in its own target | 9 of 9 steps, 32.7 min; coverage 99.4% / 98.5%, mutants 27 of 30 / 17 of 20 | | | | 10 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1679,7 +1679,8 @@ after its second iteration and was stopped). So the traffic phase now runs in
 its own target in CI (`make bench-traffic`), and sign-off's runs are those of
 release 1.1's bench with the new cases of `mbist` and `registers`.
 
-On f8467e7 (C25) the function step passed: lock, design, bench (16 of 16),
+On f8467e7 (C25) all nine steps passed in 32.7 minutes, the layout with the
+misses of N5 listed. The function step ran lock, design, bench (16 of 16),
 coverage (99.4% of lines, 98.5% of branches) and mutants (27 of 30 and 17 of
 20; survivors 12, 13, 26, 91, 108, 109), then the traffic phase, the
 forced-split cases, and the 160-queue traffic phase on its listed miss.
