@@ -463,6 +463,63 @@
       expect_log(key_of_packet(ids[i]), "1h", what);
   endtask
 
+  // Buffer filled to its last cells, each packet decided with nothing else
+  // being written, the last one leaving two cells free
+  static task automatic last_cells(int most);
+    int          keys [2];
+    int          seqs [2];
+    int          n;
+    int          beats;
+    int          last;
+    int          behind;
+    logic [31:0] free;
+    string       what;
+    what = $sformatf("buffer filled to its last cells by packets of 1 to %0d beats", most);
+    foreach (keys[i]) begin
+      keys[i] = fresh_key();
+      seqs[i] = 1;
+    end
+    set_queue_limit(2047);
+    reg_read(REG_FREE_CELLS, free);
+    n = 0;
+    forever begin
+      beats = random_range(1, most);
+      if (int'(free) - (beats + 1) < BIG_CELLS)
+        break;
+      void'(rx_packet(n % 2, keys[n % 2], seqs[n % 2]++, beats));
+      free -= beats + 1;
+      n++;
+      wait_quiet(4);
+    end
+    wait_quiet();
+    beats = int'(free) - 3;
+    last = rx_packet(AE, keys[0], seqs[0]++, beats);
+    wait_quiet();
+    check_occupancy(what);
+
+    // an in-order packet behind it on its stream waits only for its write
+    behind = rx_packet(AE, fresh_key(), 0, 1);
+    for (int wait_cycles = 0; wait_cycles < 300 && packets[behind].t_out < 0; wait_cycles++)
+      @(posedge core_clk);
+    if (packets[behind].t_out < 0) begin
+      reg_read(REG_FREE_CELLS, free);
+      fail($sformatf("%s: %s, in order on ae_rx behind %s of %0d beats held with %0d cells free, has not left tm after 300 cycles, with FREE_CELLS %0d",
+                     what, packet_name(behind), packet_name(last), beats, beats + 3, free));
+
+      // Nothing can be released while the merge waits on that packet, so a
+      // core reset ends the case and the phase goes on from there.
+      core_reset_alone(8);
+      set_queue_limit(1024);
+      return;
+    end
+    void'(rx_packet(SW, keys[0], 0, 1));
+    wait_quiet();
+    void'(rx_packet(SW, keys[1], 0, 1));
+    wait_quiet();
+    set_queue_limit(1024);
+    check_occupancy({"after the release of the ", what});
+  endtask
+
   // The phase
 
   static task automatic traffic_phase();
@@ -504,4 +561,7 @@
     long_timeout(4094);
     long_timeout(4000);
     set_timeout(255, 40);
+
+    // Buffer filled to its last cells
+    last_cells(4);
   endtask
