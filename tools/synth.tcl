@@ -33,7 +33,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # within its one-period bound. OpenSTA cuts that path under scan_mode 0.
 set_false_path -from [get_ports {core_rst_n ctl_rst_n}] -to [all_outputs]
 
-synthesize -stages $out/stages
+# High effort: the RTL misses the clock by about 9% at synthesis, where the
+# tool gives some 4% more after layout for five times its time (under five
+# minutes here).
+synthesize -effort high -stages $out/stages
 write_hints $out/hints
 write_netlist $out/rsq_top.v
 
