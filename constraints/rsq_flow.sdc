@@ -1,11 +1,16 @@
-# Synthesis and layout: func and mbist paths together, with shift paths at speed
+# Synthesis and layout: func and mbist paths together, with the scan flops' shift paths at speed
 
 source constraints/rsq_clocks.sdc
 
-# Scan mode is the only pin held here. mbist_mode and scan_en are timed as inputs, so the collar test side and the scan paths are built and repaired at full speed along with the functional paths.
+# Scan mode is the only pin held here. mbist_mode and scan_en are timed as inputs, so the collar test side and the scan paths are built and repaired along with the functional paths: the collar at full speed and the scan pins with no outside budget.
 set_case_analysis 0 [get_ports scan_mode]
 
-set test_budget 380
+# Scan pins carry no budget outside here. Shift and capture run at 200 MHz,
+# where the shift mode times them, and at 952 ps with a 380 ps budget
+# scan_en's paths into the clock gates' test enables, clocked 200 ps ahead
+# of the registers, stood 150 ps short and the repair took the whole clock
+# for out of reach.
+set test_budget 0
 source constraints/rsq_block.sdc
 source constraints/rsq_resets.sdc
 
