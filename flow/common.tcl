@@ -143,6 +143,9 @@ set port_buffer_inset 2.0
 set hold_margin 5
 set setup_margin 0
 
+# Options of the hold repair that only one tool takes (its hook 'common')
+set hold_options {}
+
 # Hold repair may use the kit's delay cells, which the placement's list bars
 # with the other weak cells. At the fast corner one HB4xp67 gives about 40 ps
 # against 17 ps for a BUFx2, and the stream inputs need 40 to 55 ps each.
@@ -277,10 +280,10 @@ proc time_reset_pins {} {
 }
 
 proc repair_hold {} {
-    global hold_cells hold_margin
+    global hold_cells hold_margin hold_options
     unset_dont_use [get_lib_cells $hold_cells]
     time_reset_pins
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 }
 
 # Registers on port paths, as a dict of instance names: those fed by an
@@ -399,3 +402,6 @@ proc stage_log {name} {
     file mkdir $out/reports
     return $out/reports/$name
 }
+
+# Settings of the tool's own for every stage
+tool_hook common

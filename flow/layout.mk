@@ -12,6 +12,8 @@ LAYOUT_SDC ?= $(LAYOUT_OUT)/1_synth/rsq.sdc
 LAYOUT_ENV = LAYOUT_OUT=$(LAYOUT_OUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) THREADS=$(THREADS) \
     LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 LAYOUT_LOGS = $(LAYOUT_OUT)/logs
+# The shared settings, and the tool's own options for every stage, if any
+LAYOUT_COMMON = flow/common.tcl $(wildcard $(LAYOUT_HOOKS)/common.tcl)
 LAYOUT_TIMES = $(LAYOUT_OUT)/reports/stage_times.txt
 PICTURE = doc/layout.png
 FINAL_FILES = $(addprefix $(LAYOUT_OUT)/final.,odb def v spef gds)
@@ -50,50 +52,50 @@ define layout_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-$(LAYOUT_OUT)/2_floorplan.sum: flow/common.tcl flow/floorplan.tcl flow/spares.tcl $(LAYOUT_NETLIST) layout-force
+$(LAYOUT_OUT)/2_floorplan.sum: $(LAYOUT_COMMON) flow/floorplan.tcl flow/spares.tcl $(LAYOUT_NETLIST) layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/2_floorplan.odb $(LAYOUT_OUT)/2_floorplan.def &: $(LAYOUT_OUT)/2_floorplan.sum
 	$(call layout_stage,2_floorplan,floorplan.tcl)
 
-$(LAYOUT_OUT)/3_scan.sum: flow/common.tcl flow/scan_swap.tcl $(LAYOUT_OUT)/2_floorplan.odb layout-force
+$(LAYOUT_OUT)/3_scan.sum: $(LAYOUT_COMMON) flow/scan_swap.tcl $(LAYOUT_OUT)/2_floorplan.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/3_scan.odb $(LAYOUT_OUT)/3_scan.def &: $(LAYOUT_OUT)/3_scan.sum
 	$(call layout_stage,3_scan,scan_swap.tcl)
 
-$(LAYOUT_OUT)/4_pdn.sum: flow/common.tcl flow/pdn.tcl $(LAYOUT_OUT)/3_scan.odb layout-force
+$(LAYOUT_OUT)/4_pdn.sum: $(LAYOUT_COMMON) flow/pdn.tcl $(LAYOUT_OUT)/3_scan.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/4_pdn.odb $(LAYOUT_OUT)/4_pdn.def &: $(LAYOUT_OUT)/4_pdn.sum
 	$(call layout_stage,4_pdn,pdn.tcl)
 
-$(LAYOUT_OUT)/5_place.sum: flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SDC) \
+$(LAYOUT_OUT)/5_place.sum: $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SDC) \
 		$(wildcard constraints/*.sdc) $(LAYOUT_OUT)/4_pdn.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/5_place.odb $(LAYOUT_OUT)/5_place.def &: $(LAYOUT_OUT)/5_place.sum
 	$(call layout_stage,5_place,place.tcl)
 
-$(LAYOUT_OUT)/6_cts.sum: flow/common.tcl flow/cts.tcl $(wildcard $(LAYOUT_HOOKS)/cts.tcl $(LAYOUT_HOOKS)/estimates.tcl) $(LAYOUT_SDC) \
+$(LAYOUT_OUT)/6_cts.sum: $(LAYOUT_COMMON) flow/cts.tcl $(wildcard $(LAYOUT_HOOKS)/cts.tcl $(LAYOUT_HOOKS)/estimates.tcl) $(LAYOUT_SDC) \
 		$(wildcard constraints/*.sdc) $(LAYOUT_OUT)/5_place.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/6_cts.odb $(LAYOUT_OUT)/6_cts.def &: $(LAYOUT_OUT)/6_cts.sum
 	$(call layout_stage,6_cts,cts.tcl)
 
-$(LAYOUT_OUT)/7_groute.sum: flow/common.tcl flow/groute.tcl $(LAYOUT_OUT)/6_cts.odb layout-force
+$(LAYOUT_OUT)/7_groute.sum: $(LAYOUT_COMMON) flow/groute.tcl $(LAYOUT_OUT)/6_cts.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/7_groute.odb: $(LAYOUT_OUT)/7_groute.sum
 	$(call layout_stage,7_groute,groute.tcl)
 
 # Detailed routing runs on its own thread count
-$(LAYOUT_OUT)/8_route.sum: flow/common.tcl flow/route.tcl $(LAYOUT_OUT)/7_groute.odb layout-force
+$(LAYOUT_OUT)/8_route.sum: $(LAYOUT_COMMON) flow/route.tcl $(LAYOUT_OUT)/7_groute.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/8_route.odb $(LAYOUT_OUT)/8_route.def $(LAYOUT_OUT)/8_route.spef &: $(LAYOUT_OUT)/8_route.sum
 	$(call layout_stage,8_route,route.tcl,$(ROUTE_THREADS))
 
-$(LAYOUT_OUT)/9_fill.sum: flow/common.tcl flow/fill.tcl $(LAYOUT_OUT)/8_route.odb layout-force
+$(LAYOUT_OUT)/9_fill.sum: $(LAYOUT_COMMON) flow/fill.tcl $(LAYOUT_OUT)/8_route.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/9_fill.odb $(LAYOUT_OUT)/9_fill.def &: $(LAYOUT_OUT)/9_fill.sum
 	$(call layout_stage,9_fill,fill.tcl)
 
-$(LAYOUT_OUT)/10_eco.sum: flow/common.tcl flow/eco.tcl signoff/pending $(wildcard $(LAYOUT_HOOKS)/eco.tcl) $(wildcard constraints/*.sdc) \
+$(LAYOUT_OUT)/10_eco.sum: $(LAYOUT_COMMON) flow/eco.tcl signoff/pending $(wildcard $(LAYOUT_HOOKS)/eco.tcl) $(wildcard constraints/*.sdc) \
 		$(LAYOUT_OUT)/9_fill.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/10_eco.odb $(LAYOUT_OUT)/10_eco.def $(LAYOUT_OUT)/10_eco.spef &: $(LAYOUT_OUT)/10_eco.sum
@@ -122,7 +124,7 @@ clock-report: $(foreach stage,$(CLOCK_STAGES),$(LAYOUT_OUT)/$(stage).odb)
 	@cat $(LAYOUT_OUT)/reports/clock_groups.txt
 
 # Hand-off views of the last stage
-$(FINAL_FILES) &: flow/common.tcl flow/final.tcl flow/gds_merge.py $(LAYOUT_OUT)/10_eco.odb
+$(FINAL_FILES) &: $(LAYOUT_COMMON) flow/final.tcl flow/gds_merge.py $(LAYOUT_OUT)/10_eco.odb
 	$(call layout_stage,final,final.tcl)
 	$(KLAYOUT) -zz -r flow/gds_merge.py -rd in_def=$(LAYOUT_OUT)/final.def -rd out_gds=$(LAYOUT_OUT)/final.gds \
 	    -rd platform=$(PLATFORM_DIR) -rd top=$(TOP) > $(LAYOUT_LOGS)/gds_merge.log 2>&1 \
@@ -133,7 +135,7 @@ $(FINAL_FILES) &: flow/common.tcl flow/final.tcl flow/gds_merge.py $(LAYOUT_OUT)
 PICTURE_DEF ?= $(firstword $(wildcard $(LAYOUT_OUT)/final.def $(LAYOUT_OUT)/8_route.def) $(LAYOUT_OUT)/5_place.def)
 $(PICTURE): flow/picture.tcl $(PICTURE_DEF)
 	@mkdir -p $(LAYOUT_LOGS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$@ $(LAYOUT_ENV) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$@ $(LAYOUT_ENV) LAYOUT_HOOKS= \
 		$(OPENROAD) -log $(LAYOUT_LOGS)/picture.log flow/picture.tcl > /dev/null
 
 FLOORPLAN_PICTURE = doc/floorplan.png

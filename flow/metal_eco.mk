@@ -59,7 +59,7 @@ $(TRIAL_ECO)/patch.tcl: $(TRIAL_ECO)/cone_mapped.v $(TRIAL_ECO)/plan.json flow/e
 	    --spare-master $(SPARE_GATES) --tcl $@
 
 # The edits, routing and extraction, then the GDS by the release's merge
-$(TRIAL_FINAL) &: flow/common.tcl flow/metal_eco.tcl flow/gds_merge.py $(TRIAL_ECO)/patch.tcl $(RELEASE_OUT)/final.odb
+$(TRIAL_FINAL) &: $(LAYOUT_COMMON) flow/metal_eco.tcl flow/gds_merge.py $(TRIAL_ECO)/patch.tcl $(RELEASE_OUT)/final.odb
 	@mkdir -p $(TRIAL_LOGS) $(TRIAL_OUT)/reports
 	ECO_START=$(RELEASE_OUT)/final.odb ECO_PATCH=$(TRIAL_ECO)/patch.tcl $(LAYOUT_ENV) LAYOUT_OUT=$(TRIAL_OUT) \
 	    LAYOUT_SDC=$(TRIAL_OUT)/1_synth/rsq.sdc $(PNR) -log $(TRIAL_LOGS)/metal_eco.log flow/metal_eco.tcl > /dev/null \

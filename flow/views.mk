@@ -7,7 +7,7 @@ VIEW_FILES := $(VIEW_CORNERS:%=$(LAYOUT_OUT)/views/rsq_top_%.lib) $(LAYOUT_OUT)/
 .PHONY: views handoff
 views: $(VIEW_FILES)
 
-$(LAYOUT_OUT)/views.sum: flow/common.tcl flow/views.tcl $(sort $(wildcard constraints/*.sdc)) \
+$(LAYOUT_OUT)/views.sum: $(LAYOUT_COMMON) flow/views.tcl $(sort $(wildcard constraints/*.sdc)) \
 		$(LAYOUT_OUT)/final.odb $(LAYOUT_OUT)/final.spef layout-force
 	$(layout_sum)
 $(VIEW_FILES) &: $(LAYOUT_OUT)/views.sum
@@ -32,7 +32,7 @@ endif
 # from the clocks' mean arrival there, one session each
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(VIEW_CORNERS:%=$(HANDOFF)/$(TOP)_$(mode)_%.sdc))
 
-$(LAYOUT_OUT)/handoff_sdc.sum: flow/common.tcl flow/handoff_sdc.tcl $(sort $(wildcard constraints/*.sdc)) \
+$(LAYOUT_OUT)/handoff_sdc.sum: $(LAYOUT_COMMON) flow/handoff_sdc.tcl $(sort $(wildcard constraints/*.sdc)) \
 		/opt/signoff/sdc.tcl $(LAYOUT_OUT)/final.odb $(LAYOUT_OUT)/final.spef layout-force
 	$(layout_sum)
 $(HANDOFF_SDC) $(HANDOFF)/clock_arrival.csv &: $(LAYOUT_OUT)/handoff_sdc.sum
