@@ -63,8 +63,10 @@ set min_port_band 3.0
 # Taps; the kit's rule is 30 um along each well, so 25 keeps a margin
 set tap_distance 25
 
-# Placement
-set place_density 0.75
+# Placement. With timing closing, 0.75 packed the west strip and global
+# routing left 166 to 467 gcell edges over the reserve there, 0.65 spread
+# the long nets and left 1,660, and 0.70 left 22 (runs N8 to N15).
+set place_density 0.70
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # Power grid (um)

@@ -13,6 +13,18 @@ set_dont_use $dont_use
 # each gate keeps a few free sites on either side.
 set_placement_padding -masters [get_lib_cells ICG*] -left 4 -right 4
 
+# The west strip holds the classifier's input slice, the tagger and the two
+# output slices between the pins and the ingress SRAMs, and global routing
+# ran short of horizontal tracks there. Their cells get a site of room on
+# either side, so that the strip's logic spreads along the SRAMs' faces.
+set west_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_(tagger|cls_slice|ae_tx_slice|sw_tx_slice)\.} [$inst getName]]} {
+        lappend west_cells [$inst getName]
+    }
+}
+set_placement_padding -instances [get_cells $west_cells] -left 1 -right 1
+
 # First placement, only to give the scan chains their order
 global_placement -density $place_density
 source flow/scan_stitch.tcl
