@@ -317,10 +317,16 @@ marked ``dont_touch``, so that repair neither buffers nor shares them.
 Placement
 ---------
 
-Placement is timing-driven global placement at a target density of 75%, then
+Placement is timing-driven global placement at a target density of 70%, then
 repair of slew, capacitance and fanout (which also buffers ``scan_en`` and the
 resets), detailed placement and a timing-driven pass of the detailed placer. The
-clocks are still ideal. The setup slack of the func and mbist modes, with
+clocks are still ideal. The cells of the classifier's input slice, the tagger
+and the two output slices are placed with a site of room on either side. The
+west strip holds them between the pins and the ingress SRAMs, and without that
+room the strip ran out of horizontal tracks. At 75% global routing left 166 to
+467 gcell edges over the reserve there, at 70% alone 22, and with the room 4,
+none of them in the strip. At 65% the long nets spread further and 1,660 were
+left (runs N8 to N16). The setup slack of the func and mbist modes, with
 5% derates and 30 ps of uncertainty, goes to ``build/rsq/reports/place_timing.txt``.
 
 Every signal port gets a buffer of its own beside its pin, 2 um inside the
@@ -412,7 +418,18 @@ latencies and left some SRAMs 78 ps late.
 
 After the tree the constraints are read again with ``clock_tree_built`` set,
 because the port budgets count from the mean clock arrival once a tree exists.
-Setup is then repaired, and hold with a margin of 5 ps at both corners.
+Setup is then repaired, and hold with a margin of 5 ps at both corners. The
+hold repair keeps nothing in hand at ends that already meet the margin. Padded,
+such ends took five and six buffers on paths that then missed setup by 160 to
+180 ps after routing, while routing left them 95 to 120 ps of hold (run N5).
+The ends that routing pushes under the margin go to the ECO.
+
+The flow's constraints time the scan pins with no outside budget, against the
+classifier's 380 ps in the at-speed modes. Shift and capture run at 200 MHz,
+where the shift mode times these pins. With 380 ps, ``scan_en``'s paths into the
+clock gates' test enables, which are clocked about 200 ps ahead of the
+registers, missed by 150 ps, and the repair stopped early on a clock that it
+took for out of reach (run N5).
 
 Hold costs most of the cells that the layout adds. The input budgets have a
 least delay of 0, counted from the early arrival at the register nearest the

@@ -104,6 +104,18 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | K7 | 1786ad5 (the RTL of N5) | `make bench`, `bench-split`, `bench-queues-160`, soak seeds 3 to 8 | 12 of 12, split passes, 160 queues fails (held rate 202 and 201, listed), soaks pass; lowest stream 268.1 Gb/s (listed) | | | | | | 91,683 (synthesis) | |
 | C24 | da808de | CI rehearsal, clean clone, empty HOME | 8 of 9 steps, 23.7 min: function failed (coverage and mutants could not run: the traffic phase failed in their builds); layout steps passed, placed and routed misses listed | | | | 10 (listed) | 0 | | |
 | C25 | f8467e7 | CI rehearsal, clean clone, empty HOME, with the traffic phase in its own target | 9 of 9 steps, 32.7 min; coverage 99.4% / 98.5%, mutants 27 of 30 / 17 of 20 | | | | 10 (listed) | 0 | | |
+| N7 | trial on 069de47 (RTL of N5) | scan pins with a budget of -2048 ps in the flow constraints, hold repair without padding, synthesis at high effort; to global route | hold -2.1 ns on the scan enables (the negative budget read as the hold budget too) | | | -2,124 ps | 5,653 | | | |
+| N8 | trial, as N7 with a scan budget of 0 | to global route | met placed; -7.0 at the tree (repair's own figure) | | | met | 467, west strip | | 88,229 (synthesis) | 70.37% |
+| N9 | trial, N8 at high layout effort | to global route | as N8 placed | | | | 378 | | | 70.80% |
+| N10 | trial, N8 with the writers' held-rate change 8a0c638 | to global route | met placed | | | | 2,747, spine and west strip | | 91,804 (synthesis) | 70.77% |
+| N11 | trial, N8 with synthesis at its default effort | to global route | met placed | | | | 189 | | 91,683 (synthesis) | 70.87% |
+| N12 | trial, N8 with timing weights of placement capped at 2 | to global route | met placed; -210.9 at global route | | 253 | -19.2 ps | 166, west strip | | | 70.27% |
+| N13 | trial, N12 without register spreading | placement | the same placement as N12 | | | | | | | |
+| N14 | trial, N8 at a density of 0.65 | to global route | met placed; -317.0 at global route | | 277 | -103.6 ps | 1,660 | | | 70.84% |
+| N15 | trial, N8 at a density of 0.70 | to global route | met placed; -172.7 at global route | | 183 | -23.3 ps | 22, west strip | | | 70.03% |
+| N16 | trial, N15 with a site of room around the west strip's cells (the flow of 26a720b) | `make final` | met placed; -7.1 at global route; -11.1 / -11.1 routed; +8.5 after the ECO | -0.02 routed | 3 routed, 0 after the ECO | -6.2 ps routed, +3.1 after the ECO (shift +3.1) | 4 | 0 | 115,433 after the ECO | 69.95% |
+| N17 | trial, N15 with timing weights capped at 2 | to global route | -275.9 at global route | | 177 | -27.2 ps | 23 | | | 70.14% |
+| N18 | trial, N16's flow with the writers' held-rate change | to global route | -204.6 at global route | | 2,463 | -72.7 ps | 188, spine | | | 70.50% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1684,3 +1696,56 @@ misses of N5 listed. The function step ran lock, design, bench (16 of 16),
 coverage (99.4% of lines, 98.5% of branches) and mutants (27 of 30 and 17 of
 20; survivors 12, 13, 26, 91, 108, 109), then the traffic phase, the
 forced-split cases, and the 160-queue traffic phase on its listed miss.
+
+## N7 to N18: closing the layout of the mended RTL
+
+N5 missed setup by 182 ps after routing for two reasons that the paths show.
+First, the flow constraints timed `scan_en` at 952 ps with the classifier's
+380 ps budget, and its paths into the clock gates' test enables, which are
+clocked about 200 ps ahead of the registers, missed by 150 ps. The repair after
+the tree and after global routing then judged the whole clock out of reach and
+took fewer steps, so the functional paths were left 100 to 180 ps short.
+Second, the hold repair padded ends that met hold narrowly. After global
+routing it put five and six buffers on paths that then missed setup:
+
+```
+tm_ready -> u_egress.u_merge.body_fill[1]         5 hold buffers, setup -182.4, hold +95.7 routed
+e1_type[0] -> next-expected bank 1 addr_in[3]     6 hold buffers, setup -161.2, hold +122.0 routed
+```
+
+Shift and capture run at 200 MHz, where the shift mode times the scan pins, so
+the flow constraints now give them no outside budget. A negative budget, meant
+to give them the shift mode's 3 ns, was read as the hold budget as well and left
+2 ns hold misses (N7). The hold repair now keeps nothing in hand at ends that
+meet its margin, and synthesis runs at high effort (88,229 cells against
+91,683). With these, placement met setup and the tree stage came within 7 ps
+(N8), but global routing left 467 edges over the reserve in the west strip.
+
+The timing-driven placement caused it. Once the functional paths were the
+worst, the placement's wire length rose from 1.67 to 1.85 m (N5 against N8),
+because before that the scan enables had taken most of its timing weight. A
+weight cap of 2 and placement without register spreading changed little (N12,
+N13). A density of 0.65 spread the long nets further and left 1,660 edges (N14).
+0.70 left 22 (N15), but the detours around the west strip still took setup to
+-172.7 ps at global routing, on the output slices' paths to `ae_tx` and
+`sw_tx` and on the merge. A site of room either side of the cells of the
+classifier slice, the tagger and the two output slices spread the strip's logic
+along the ingress SRAMs. The wire length then fell to 1.52 m, and 4 edges were
+left, none of them in the west strip (N16):
+
+| figure | N5 | N16 |
+|---|---|---|
+| synthesized cells | 91,683 | 88,229 |
+| starting utilization | 63.21% | 62.68% |
+| placed setup, func | -54.4 | met |
+| global route: edges over the reserve; setup after its repair, by the repair | 10; -150.5 | 4; +2.9 (-7.1 on the rerouted wires, func constraints) |
+| routed setup / hold, func, before the ECO | -182.4 (994) / -12.2 | -11.1 (3) / -6.2 (4) |
+| after the ECO: setup / hold / shift hold | not run | +8.5 / +3.1 / +3.1, 0 clock pins off their bound |
+| cells after the ECO, utilization | 126,229 routed, 70.93% | 115,433, 69.95% |
+| router DRC, antennas | 0, 0 | 0, 0 |
+
+With N16's flow, the writers' held-rate change (8a0c638) still crowds the spine.
+It left 188 edges there at global routing (N18), so it stays out and
+`bench_queues_160` stays listed. Layout effort at high changed nothing that
+mattered (N9). Synthesis at its default effort placed with longer wires than at
+high (N11).
