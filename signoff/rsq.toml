@@ -76,10 +76,10 @@ from = ["core_rst_n", "ctl_rst_n"]
 modes = ["shift"]
 reason = "with scan_mode high the synchronizers pass the pins straight through, and the tester drives them as timed inputs on the scan clocks"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["mbist_mode"]
-reason = "the memory-test pin may change at any point of the cycle; every register that acts on it takes it through the two-flop rsq_sync u_mbist_sync, and the collars' select, a multiplexer, is held by case analysis in every mode"
+# mbist_mode has no entry: every mode holds it by case analysis, so the check
+# finds no crossing from it. Every register that acts on it takes it through
+# the two-flop rsq_sync u_mbist_sync, which the forced-split case of make
+# bench-split covers.
 
 [power]
 workload = "test=workload"

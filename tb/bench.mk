@@ -111,6 +111,29 @@ bench-traffic: $(BENCH_BIN)
 	test "$$verdict" = "BENCH PASS" || { grep -m 30 '^ERROR' $(BENCH_DIR)/registers-traffic.log | sed 's/^/    /'; \
 	    if grep -q '^bench_traffic ' signoff/pending; then echo "registers-traffic: the miss is listed in signoff/pending"; else exit 1; fi; }
 
+# Every run of design.json again from random power-up states (seeds 1 to 8),
+# as sign-off's gate-level runs start. After reset the design must not depend
+# on them. A failure fails the target unless signoff/pending lists it under
+# bench_power_up.
+POWER_UP_SEEDS := 1 2 3 4 5 6 7 8
+
+.PHONY: bench-power-up
+bench-power-up: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/power_up; failed=0; \
+	for seed in $(POWER_UP_SEEDS); do \
+	    for run in $(BENCH_RUNS); do \
+	        log=$(BENCH_DIR)/power_up/$$run.seed$$seed.log; \
+	        $< +verilator+seed+1 $$(echo '$(BENCH_TABLE)' | tr ' ' '\n' | sed -n "s/^$$run|//p" | tr '^' ' ') \
+	            +period_ns=$(BENCH_PERIOD) +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; \
+	        verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $$log | tail -n 1); \
+	        if [ "$$verdict" != "BENCH PASS" ]; then \
+	            failed=$$((failed + 1)); echo "power-up: $$run seed $$seed: $$verdict"; grep -m 2 '^ERROR' $$log | sed 's/^/    /'; \
+	        fi; \
+	    done; \
+	done; \
+	echo "power-up: $$failed of $$(( $(words $(POWER_UP_SEEDS)) * $(words $(BENCH_RUNS)) )) runs failed"; \
+	test $$failed -eq 0 || { if grep -q '^bench_power_up ' signoff/pending; then echo "power-up: the miss is listed in signoff/pending"; else exit 1; fi; }
+
 # The traffic phase on a build with 160 hold queues, the top of the accepted
 # range. The parameter is set in a copy of the bench, because the bench that
 # sign-off runs must not override one. A failure fails the target unless
