@@ -116,6 +116,12 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | N16 | trial, N15 with a site of room around the west strip's cells (the flow of 26a720b) | `make final` | met placed; -7.1 at global route; -11.1 / -11.1 routed; +8.5 after the ECO | -0.02 routed | 3 routed, 0 after the ECO | -6.2 ps routed, +3.1 after the ECO (shift +3.1) | 4 | 0 | 115,433 after the ECO | 69.95% |
 | N17 | trial, N15 with timing weights capped at 2 | to global route | -275.9 at global route | | 177 | -27.2 ps | 23 | | | 70.14% |
 | N18 | trial, N16's flow with the writers' held-rate change | to global route | -204.6 at global route | | 2,463 | -72.7 ps | 188, spine | | | 70.50% |
+| Q6 | N16's layout (final DEF md5 9d29bbcb...) | sign-off slack and electrical | +11.8 ps setup, 66 of 66; electrical 19 of 19 | | 0 | +0.5 ps | | | | |
+| C26 | 299a45d | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 37.3 min; the layout steps on N16's flow | | | | 4 (listed) | 0 | | |
+| K8 | 819adb5 (the RTL of N16) | the bench's runs from random power-up states (make bench-power-up, and a probe of states 1 to 32) | seeds 1 to 8: 1 of 96 failed (latency, state 6); states 1 to 32: latency failed from 11, giveup from 3 | | | | | | | |
+| Q7 | 819adb5 on N16's layout | sign-off crossings, without the mbist_mode entry | 8 of 8 | | | | | | | |
+| N19 | trial on 819adb5: the header refill also searches a bank apart from both writers' targets | synthesis, then to global route | synthesis missed the clock by 254 ps by its estimate and aimed at what was in reach; -121.6 at global route (repair's figure) | -32.18 | 1,496 | | 20 | | 91,169 (synthesis) | 70.20% |
+| N20 | trial: the second and third banks after the last refill found from the early signals, the targets choosing among them | synthesis | estimate 136 ps short (82 ps on 819adb5); bench 12 of 12, power-up 0 of 96 failed | | | | | | 92,530 (synthesis) | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1749,3 +1755,43 @@ It left 188 edges there at global routing (N18), so it stays out and
 `bench_queues_160` stays listed. Layout effort at high changed nothing that
 mattered (N9). Synthesis at its default effort placed with longer wires than at
 high (N11).
+
+## Q6, Q7, K8 and N19 to N20: sign-off timing, crossings and the power-up states
+
+On N16's layout, sign-off's slack and electrical checks passed (Q6): setup
++11.8 ps and hold +0.5 ps over every mode and corner, 66 of 66 and 19 of 19
+items. The flow had read +8.5 and +3.1 ps after the ECO.
+
+The whole sign-off S13 then failed two checks that CI does not run. Its
+crossings check found no crossing from `mbist_mode`, because every mode holds
+the pin by case analysis, and an entry that matches nothing fails. Without the
+entry the check passed 8 of 8 (Q7). The synchronizer of `mbist_mode` stays
+covered by the forced-split case of `make bench-split`.
+
+Its gate-level runs of `latency` failed from random register states, on the
+synthesized netlist from state 2 and on the final one from states 1 and 3:
+
+```
+ERROR cycle 3033: packet 66 (key 03c seq 1) left before its release or timeout could be decided (earliest cycle 1049294)
+```
+
+The testbench's own runs start from zeros. From random states (`make
+bench-power-up`, K8) the RTL fails the same way from state 6. A print of the
+key pipeline and the hold buffer showed the cause. Key 03c's queue, with 14
+packets held, was given up at its fifteenth with 395 cells free, because no
+header cell was ready. Free cells were left in only three banks, both writers
+were idle and aimed at their spare banks, and their targets vetoed every bank
+that the header refill found. The banks fill in that order only from some
+power-up states, because the writers choose their spare banks from registers
+that are not reset. Resetting those registers alone still left the first
+difference a cycle after the clear walk.
+
+Searching a bank apart from both targets mended every run (bench 12 of 12,
+power-up 0 of 96 failed), but it put the late targets in front of the
+refill's search. Synthesis then estimated the clock 254 ps short and aimed at
+what was in reach, and global routing left 1,496 ends failing (N19). A second
+form, with the second and third banks after the last refill found from the
+early signals and the targets choosing among them, also passed both, but
+synthesis drew a netlist of 92,530 cells and 136 ps short by its estimate (N20),
+where the RTL of N16 gave 88,229 and 82 ps. Neither was laid out further, and
+the fault is listed (`bench_power_up`, and the two gate-level runs).
