@@ -121,7 +121,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | K8 | 819adb5 (the RTL of N16) | the bench's runs from random power-up states (make bench-power-up, and a probe of states 1 to 32) | seeds 1 to 8: 1 of 96 failed (latency, state 6); states 1 to 32: latency failed from 11, giveup from 3 | | | | | | | |
 | Q7 | 819adb5 on N16's layout | sign-off crossings, without the mbist_mode entry | 8 of 8 | | | | | | | |
 | N19 | trial on 819adb5: the header refill also searches a bank apart from both writers' targets | synthesis, then to global route | synthesis missed the clock by 254 ps by its estimate and aimed at what was in reach; -121.6 at global route (repair's figure) | -32.18 | 1,496 | | 20 | | 91,169 (synthesis) | 70.20% |
-| N20 | trial: the second and third banks after the last refill found from the early signals, the targets choosing among them | synthesis | estimate 136 ps short (82 ps on 819adb5); bench 12 of 12, power-up 0 of 96 failed | | | | | | 92,530 (synthesis) | |
+| N20 | trial: the second and third banks after the last refill found from the early signals, the targets choosing among them | synthesis, then to global route | estimate 136 ps short (82 ps on 819adb5); bench 12 of 12, power-up 0 of 96 failed | | | | 79, detailed routing not started | | 92,530 (synthesis) | 70.92% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1793,5 +1793,7 @@ what was in reach, and global routing left 1,496 ends failing (N19). A second
 form, with the second and third banks after the last refill found from the
 early signals and the targets choosing among them, also passed both, but
 synthesis drew a netlist of 92,530 cells and 136 ps short by its estimate (N20),
-where the RTL of N16 gave 88,229 and 82 ps. Neither was laid out further, and
-the fault is listed (`bench_power_up`, and the two gate-level runs).
+where the RTL of N16 gave 88,229 and 82 ps, and its global routing left 79
+edges over the reserve at 70.92%. Synthesis at its default effort gave the same
+netlist. Neither was taken further, and the fault is listed (`bench_power_up`,
+and the two gate-level runs).
