@@ -479,6 +479,37 @@ in for any of them.
        clears at once.
      - ``+test=registers`` (both low 5 ps after the fall)
 
+Found by the power-up runs
+--------------------------
+
+Sign-off's gate-level runs start from random register states, where the
+testbench's own runs start from zeros. ``make bench-power-up`` repeats every run
+of the testbench from random states (seeds 1 to 8), and found the case G1. It
+is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - From some power-up states the hold-buffer banks fill in another order.
+       With cells left in three banks, the writers, idle, aimed at their spare
+       banks, and their targets vetoed every bank that the header refill found.
+       The header cells stayed empty, and a queue of 14 held packets was given
+       up at its fifteenth with 395 cells free (``latency`` from state 6). From
+       other states a packet was given up with 289 free cells (``giveup``).
+     - high
+     - None in the RTL yet. Searching a bank apart from both targets mended
+       every run, but put the late targets in front of the refill's search and
+       missed the clock in synthesis (runs N19, N20).
+     - ``make bench-power-up`` (fails, listed); sign-off's gate-level runs
+       (fail, listed)
+
 Found by the protocol models
 ----------------------------
 
