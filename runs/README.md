@@ -122,6 +122,9 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | Q7 | 819adb5 on N16's layout | sign-off crossings, without the mbist_mode entry | 8 of 8 | | | | | | | |
 | N19 | trial on 819adb5: the header refill also searches a bank apart from both writers' targets | synthesis, then to global route | synthesis missed the clock by 254 ps by its estimate and aimed at what was in reach; -121.6 at global route (repair's figure) | -32.18 | 1,496 | | 20 | | 91,169 (synthesis) | 70.20% |
 | N20 | trial: the second and third banks after the last refill found from the early signals, the targets choosing among them | synthesis, then to global route | estimate 136 ps short (82 ps on 819adb5); bench 12 of 12, power-up 0 of 96 failed | | | | 79, detailed routing not started | | 92,530 (synthesis) | 70.92% |
+| S13 | 299a45d, clean clone | whole sign-off, `make signoff RECORD=1 SIGNOFF_JOBS=10`, 118 min | SIGNOFF FAIL: 25 passed; failed gatesim, crossings; open goals; setup +11.8, hold +0.5 | | 0 | +0.5 ps | | 0 (drc passed) | 88,006 (size check), 115,433 placed | 69.95% |
+| Q8 | 45eda24 on N16's layout | sign-off bench, crossings, gatesim, goals with the open items of 45eda24 | bench 16 of 16, crossings 8 of 8, gatesim open (the two listed runs), goals open on the stream rate; the goals check also errors on die_area_um2, a figure that only a whole run measures | | | | | | | |
+| C27 | 45eda24 | CI rehearsal, clean clone, empty HOME, with `make bench-power-up` | 9 of 9 steps, 31.2 min | | | | 4 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1797,3 +1800,29 @@ where the RTL of N16 gave 88,229 and 82 ps, and its global routing left 79
 edges over the reserve at 70.92%. Synthesis at its default effort gave the same
 netlist. Neither was taken further, and the fault is listed (`bench_power_up`,
 and the two gate-level runs).
+
+## S13: the whole sign-off of the mended RTL
+
+`make signoff RECORD=1 SIGNOFF_JOBS=10` in a clean clone of 299a45d, from 05:57
+to 07:55 on 2026-12-24, C26 and C27 beside it. The build gave N16's final DEF
+(md5 9d29bbcb...). The verdict lines, with the notes left out:
+
+```
+PASS  lock 2/2, size 2/2, design 14/14, structure 7/7, bench 16/16, coverage 3/3
+FAIL  crossings    8 of 9 items passed, 321 s
+PASS  equiv 6/6, lvs 7/7
+FAIL  gatesim      22 of 24 items passed, 998 s
+PASS  placement 4/4, rtl 7/7, grid 7/7, power 4/4, drc 3/3, macros 15/15, mutants 2/2, ir 2/2
+PASS  parasitics 3/3, electrical 19/19, slack 66/66, corners 14/14
+PASS  exceptions 3/3, constrained 26/26, clocks 24/24, sdc 30/30, routing 6/6
+SIGNOFF FAIL rsq (not signed off): 25 passed; failed: gatesim, crossings; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+The figures: coverage 99.4% of lines and 98.5% of branches, mutants 27 of 30 and
+17 of 20 (survivors 12, 13, 26, 91, 108, 109), port skew 27.6 ps, clock skew
+45.9 ps, IR drop 1.96% and 2.03%, power 252.0 mW on the workload at TT (223.7
+mW of it the SRAMs, an estimate). The own checks passed 7 of 8: X state, Vt
+share (SLVT 21.8%), scan shift through all 16 chains, chain map, the
+utilization ceiling (69.95%), views, scan and BIST maps and spares, while the
+starting utilization read 63.31% with the taps against 62% +- 1 point, which is
+listed since. `runs/signoff.csv` as `--record` wrote it is not committed.
