@@ -154,8 +154,10 @@ For every packet on ``cls`` the block computes the key and stamps a sequence num
 * The epoch field is the block's current reset epoch.
 * The packet leaves on ``ae_tx`` when ``cls_tag[104]`` is 1 and on ``sw_tx`` when it
   is 0, whole and in arrival order. Packets on the two outputs keep the order in
-  which they arrived. Both outputs are fed by one pipeline, so a packet that waits
-  for a stalled output holds up the packets behind it on ``cls``.
+  which they arrived. Each of ``ae_tx`` and ``sw_tx`` takes two beats before its
+  sink is ready. Both outputs are fed by one pipeline, so a packet with beats beyond
+  those two waits for its stalled output and holds up the packets behind it on
+  ``cls``.
 * The ingress takes a first beat at least every other cycle, and every cycle while
   consecutive packets' keys fall in different halves of the key space (key bit 11).
   Continuation beats move every cycle.
@@ -274,11 +276,14 @@ Rates
 Every stream moves one beat per cycle (268.8 Gb/s) when its sink is ready. The
 egress decides one first beat per cycle across ``ae_rx`` and ``sw_rx`` together,
 except that many different keys of one next-expected bank (key bits [1:0]) in a row
-give one decision every two cycles. With one-beat packets on both, ``tm`` therefore
-carries one packet per cycle, or one every two cycles for such keys. The ingress
-takes a first beat at least every other cycle, as stated above, which is line rate
-for packets of two beats (64 bytes) or more. A chain of held packets is released at
-one beat per cycle.
+give one decision every two cycles, and that each release takes decision cycles in
+which no first beat is taken: one for each packet it releases after the first, and
+two that end it (the continuation that finds no further packet and the cycle kept
+for one). With one-beat packets on both, ``tm`` therefore carries one packet per
+cycle less two cycles for each release of one packet, or one every two cycles for
+such keys. The ingress takes a first beat at least every other cycle, as stated
+above, which is line rate for packets of two beats (64 bytes) or more. A chain of
+held packets is released at one beat per cycle.
 
 The held packets of ``ae_rx`` and ``sw_rx`` are written into the hold buffer side by
 side, so a held packet never slows the other stream, and held packets of any length

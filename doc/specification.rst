@@ -220,8 +220,9 @@ fast-path packets.
 For example, let flows A and C share a key. Packet 0 is a miss of C, 1 to 10 are
 hits of A, 11 is a miss of C and 12 is a hit of C. The fast path returns 1 to 10 and
 12 first, and they go on the ae chain. Software then returns 0, which is in order
-and releases 1 to 10, and 11, which goes on the sw chain while that release is still
-walking. Expected reaches 11, the sw head is released, and then 12 from the ae chain.
+and releases 1 to 10, and 11 right behind it. A release takes every decision cycle
+while it walks, so 11 waits in its stream FIFO until the walk stops at 10. It then
+leaves in order behind 10 and releases 12 from the ae chain.
 ``tm`` carries 0 to 12 in order, with nothing late and no give-up.
 
 A release takes whichever chain head equals expected, moves expected one past it,
