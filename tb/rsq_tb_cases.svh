@@ -365,6 +365,10 @@
 
     responses_in_control_reset();
 
+    // Held packets at line rate before any other traffic, so that the run
+    // starts them from the power-up state
+    held_streams_rate(100, "after power-up");
+
     // a little traffic so that the counters are not all zero
     loop_on = 1'b1;
     make_flows(8, 2);
@@ -1272,6 +1276,9 @@
     end
     if (model_epoch != 0)
       fail("bench: epoch did not wrap");
+
+    // FREE_CELLS around the end of the state clear
+    free_cells_after_reset();
   endtask
 
   // Memory test run

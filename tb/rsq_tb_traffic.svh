@@ -321,13 +321,14 @@
   // Two-beat held packets on both streams at once, each stream at one beat a
   // cycle. The two first beats offered in the same cycle need two decisions, so
   // one stream can lose a cycle at the start. No other cycle may be lost.
-  static task automatic held_streams_rate(int count);
+  static task automatic held_streams_rate(int count, string what);
     int     keys [$];
     int     ids [2][$];
     int     last [$];
     longint start;
     longint span [2];
-    expect_empty("held packets on both streams");
+    what = {"held packets on both streams ", what};
+    expect_empty(what);
     keys.push_back(traffic_key());
     keys.push_back(traffic_key());
     for (int seq = 1; seq <= count; seq++)
@@ -340,12 +341,12 @@
       span[port] = packets[ids[port][count - 1]].t_last - start + 1;
     if (span[AE] + span[SW] > 4 * count + 1)
       for (int port = 0; port < 2; port++)
-        fail($sformatf("held packets on both streams: %s took %0d beats of two-beat held packets in %0d cycles (cycles %0d to %0d, its first beat in cycle %0d), where the two streams may take %0d together",
-                       port == AE ? "ae_rx" : "sw_rx", 2 * count, span[port], start, packets[ids[port][count - 1]].t_last,
+        fail($sformatf("%s: %s took %0d beats of two-beat held packets in %0d cycles (cycles %0d to %0d, its first beat in cycle %0d), where held packets keep line rate on their stream and the two streams may take %0d together, one cycle for a start shared with the other stream",
+                       what, port == AE ? "ae_rx" : "sw_rx", 2 * count, span[port], start, packets[ids[port][count - 1]].t_last,
                        packets[ids[port][0]].t_first, 4 * count + 1));
     last.push_back(count);
     last.push_back(count);
-    release_keys(keys, last, "held packets on both streams");
+    release_keys(keys, last, what);
   endtask
 
   // A chain of held packets 1 to n, then a one-beat packet 0 30 cycles later.
@@ -463,48 +464,64 @@
       expect_log(key_of_packet(ids[i]), "1h", what);
   endtask
 
-  // Buffer filled to its last cells, each packet decided with nothing else
-  // being written, the last one leaving two cells free
-  static task automatic last_cells(int most);
-    int          keys [2];
-    int          seqs [2];
-    int          n;
-    int          beats;
-    int          last;
+  // Packets of one key on one stream, each offered 12 cycles after the one
+  // before was taken, so that each is decided with nothing being written.
+  // Packets of 11 beats, then one of whatever size leaves free_cells.
+  static task automatic fill_buffer(int port, int key, int free_cells, output int last_seq);
+    int id;
+    int free;
+    int beats;
+    free = CELLS;
+    last_seq = 0;
+    while (free > free_cells) begin
+      beats = (free - free_cells) % 12 == 0 || free - free_cells >= 14 ? 11 : free - free_cells - 1;
+      id = rx_packet(port, key, ++last_seq, beats);
+      wait_entered(id, beats);
+      cycles(11);
+      free -= beats + 1;
+    end
+    wait_quiet(8);
+  endtask
+
+  // A held packet that takes the buffer's last reserve, with an in-order
+  // packet behind it on its stream, from the state that a core reset leaves.
+  // Key A fills the buffer from sw_rx to free_cells, then ae_rx sends key B's
+  // 288-beat packet, held, and key C's in-order packet back to back. Sequence
+  // 0 of A and of B follow on sw_rx 20 cycles after C has left, so that C
+  // meets no contention on tm.
+  static task automatic last_cells(int free_cells);
+    int          keys [3];
+    int          last [3];
+    int          long_id;
     int          behind;
+    int          held_keys [$];
+    int          held_last [$];
+    longint      start;
     logic [31:0] free;
     string       what;
-    what = $sformatf("buffer filled to its last cells by packets of 1 to %0d beats", most);
-    foreach (keys[i]) begin
-      keys[i] = fresh_key();
-      seqs[i] = 1;
-    end
+    what = $sformatf("last cells, a 288-beat packet held with %0d free cells", free_cells);
+    core_reset_alone(4);
+    wait_quiet();
+    expect_empty(what);
     set_queue_limit(2047);
-    reg_read(REG_FREE_CELLS, free);
-    n = 0;
-    forever begin
-      beats = random_range(1, most);
-      if (int'(free) - (beats + 1) < BIG_CELLS)
-        break;
-      void'(rx_packet(n % 2, keys[n % 2], seqs[n % 2]++, beats));
-      free -= beats + 1;
-      n++;
-      wait_quiet(4);
-    end
-    wait_quiet();
-    beats = int'(free) - 3;
-    last = rx_packet(AE, keys[0], seqs[0]++, beats);
-    wait_quiet();
-    check_occupancy(what);
+    foreach (keys[i])
+      keys[i] = traffic_key();
+    fill_buffer(SW, keys[0], free_cells, last[0]);
+    reg_expect(REG_FREE_CELLS, '1, free_cells, {"FREE_CELLS before ", what});
+    last[1] = 1;
+    last[2] = 0;
 
-    // an in-order packet behind it on its stream waits only for its write
-    behind = rx_packet(AE, fresh_key(), 0, 1);
-    for (int wait_cycles = 0; wait_cycles < 300 && packets[behind].t_out < 0; wait_cycles++)
+    start = cycle + 4;
+    long_id = rx_packet(AE, keys[1], 1, MAX_BEATS, -1, 0, 0, start);
+    behind = rx_packet(AE, keys[2], 0, 1, -1, 0, 0, start);
+    while (packets[behind].t_out < 0 && cycle < start + MAX_BEATS + 600)
       @(posedge core_clk);
     if (packets[behind].t_out < 0) begin
       reg_read(REG_FREE_CELLS, free);
-      fail($sformatf("%s: %s, in order on ae_rx behind %s of %0d beats held with %0d cells free, has not left tm after 300 cycles, with FREE_CELLS %0d",
-                     what, packet_name(behind), packet_name(last), beats, beats + 3, free));
+      fail($sformatf("%s: %s, in order on ae_rx behind %s, has not left tm by cycle %0d (%s, %0d of the held packet's 288 beats taken, FREE_CELLS %0d), where a packet held under the reserve is written whole and every packet that enters leaves on tm",
+                     what, packet_name(behind), packet_name(long_id), cycle,
+                     packets[behind].t_first >= 0 ? $sformatf("accepted in cycle %0d", packets[behind].t_first) : "not accepted",
+                     packets[long_id].entered, free));
 
       // Nothing can be released while the merge waits on that packet, so a
       // core reset ends the case and the phase goes on from there.
@@ -512,12 +529,199 @@
       set_queue_limit(1024);
       return;
     end
-    void'(rx_packet(SW, keys[0], 0, 1));
-    wait_quiet();
-    void'(rx_packet(SW, keys[1], 0, 1));
-    wait_quiet();
+    if (packets[behind].t_out - packets[behind].t_first > 6)
+      fail($sformatf("%s: %s, in order on ae_rx behind %s, was accepted in cycle %0d and left tm in cycle %0d, more than the 6 cycles of the fast path",
+                     what, packet_name(behind), packet_name(long_id), packets[behind].t_first, packets[behind].t_out));
+
+    // A's and B's packets after their triggers
+    void'(rx_packet(SW, keys[0], 0, 1, -1, 0, 0, packets[behind].t_out + 20));
+    void'(rx_packet(SW, keys[1], 0, 1, -1, 0, 0, packets[behind].t_out + 20));
+    held_keys.push_back(keys[0]);
+    held_keys.push_back(keys[1]);
+    held_last.push_back(last[0]);
+    held_last.push_back(last[1]);
+    wait_released(held_keys, held_last, what);
+    for (int i = 0; i < 2; i++)
+      expect_log(keys[i], held_run(last[i]), what);
+    expect_log(keys[2], "0", what);
     set_queue_limit(1024);
-    check_occupancy({"after the release of the ", what});
+    check_occupancy({"after ", what});
+  endtask
+
+  // An early packet decided just after in-order arrivals on the other stream,
+  // with 500 free cells and nothing being written, must be held: its reserve
+  // is 289 and an in-order packet is not written to the buffer.
+  static task automatic reserve_after_arrivals();
+    int          filler;
+    int          filler_last;
+    int          early [$];
+    int          early_keys [$];
+    bit          given_up [$];
+    int          filler_keys [$];
+    int          filler_lasts [$];
+    int          given;
+    int          first;
+    longint      start;
+    logic [31:0] overflows;
+    logic [31:0] overflows_after;
+    string       what;
+    what = "reserve beside in-order arrivals, 500 free cells";
+    core_reset_alone(4);
+    wait_quiet();
+    expect_empty(what);
+    set_queue_limit(2047);
+    filler = traffic_key();
+    fill_buffer(SW, filler, 500, filler_last);
+    reg_expect(REG_FREE_CELLS, '1, 500, {"FREE_CELLS before ", what});
+    reg_read(REG_OVERFLOW_COUNT, overflows);
+
+    // eight in-order keys on ae_rx, and the early packet 1 to 5 cycles after the first
+    given = 0;
+    first = 0;
+    for (int delay = 1; delay <= 5; delay++) begin
+      start = cycle + 4;
+      for (int i = 0; i < 8; i++)
+        void'(rx_packet(AE, traffic_key(), 0, 1, -1, 0, 0, start));
+      early_keys.push_back(traffic_key());
+      early.push_back(rx_packet(SW, early_keys[$], 1, 1, -1, 0, 0, start + delay));
+      wait_quiet();
+      given_up.push_back(packets[early[$]].t_out >= 0);
+      if (given_up[$]) begin
+        given++;
+        if (first == 0)
+          first = delay;
+      end
+      void'(rx_packet(AE, early_keys[$], 0, 1));
+      wait_quiet();
+    end
+    reg_read(REG_OVERFLOW_COUNT, overflows_after);
+    if (given > 0 || overflows_after != overflows)
+      fail($sformatf("%s: %0d of 5 early one-beat packets on sw_rx were given up (OVERFLOW_COUNT rose by %0d), the first %0d cycles after eight in-order packets began on ae_rx, where an early packet is held when the free cells are at least its own reserve of 289 plus 289 for each stream writing a held packet, and none was",
+                     what, given, overflows_after - overflows, first));
+    foreach (early_keys[i])
+      if (!given_up[i] && log_of(early_keys[i]) != "0 1h")
+        fail($sformatf("%s: key %03h left tm as \"%s\", expected \"0 1h\"", what, early_keys[i], log_of(early_keys[i])));
+    void'(rx_packet(SW, filler, 0, 1));
+    filler_keys.push_back(filler);
+    filler_lasts.push_back(filler_last);
+    wait_released(filler_keys, filler_lasts, what);
+    expect_log(filler, held_run(filler_last), what);
+    set_queue_limit(1024);
+  endtask
+
+  // Chains of several keys released back to back. A key's chain is released
+  // at one beat per cycle, and a queue triggered while others release must not
+  // wait for the timeout scanner, so tm stands idle at most the 5 cycles of the
+  // held-packet latency until every released packet has left.
+  static task automatic deferred_releases(int key_count);
+    int     keys [$];
+    int     last [$];
+    int     ids [$];
+    int     free;
+    int     beats;
+    int     key;
+    int     id;
+    int     waiting;
+    int     idle;
+    int     longest;
+    longint longest_end;
+    longint seen;
+    longint start;
+    bit     started;
+    string  what;
+    what = $sformatf("deferred releases of %0d keys", key_count);
+    expect_empty(what);
+    set_queue_limit(2047);
+    set_timeout(255, 4095);
+    for (int i = 0; i < key_count; i++) begin
+      keys.push_back(traffic_key());
+      last.push_back(0);
+    end
+
+    // one packet at a time, each offered 12 cycles after the one before was
+    // taken, to about 300 free cells
+    free = CELLS;
+    forever begin
+      key = random_below(key_count);
+      beats = random_range(1, 11);
+      if (free - (beats + 1) < 290)
+        break;
+      id = rx_packet(random_below(2), keys[key], ++last[key], beats);
+      ids.push_back(id);
+      wait_entered(id, beats);
+      cycles(11);
+      free -= beats + 1;
+    end
+    wait_quiet(8);
+
+    // sequence 0 of every key, back to back on random streams
+    start = cycle + 4;
+    foreach (keys[i])
+      if (last[i] > 0)
+        void'(rx_packet(random_below(2), keys[i], 0, 1, -1, 0, 0, start));
+
+    // tm idle cycles from the first released beat until every key is out
+    started = 1'b0;
+    idle = 0;
+    longest = 0;
+    longest_end = 0;
+    seen = beats_out[TM];
+    do begin
+      @(negedge core_clk);
+      if (beats_out[TM] != seen) begin
+        if (started && idle > longest) begin
+          longest = idle;
+          longest_end = cycle;
+        end
+        idle = 0;
+        seen = beats_out[TM];
+      end else if (started) begin
+        idle++;
+      end
+      if (!started)
+        foreach (ids[i])
+          started = started || packets[ids[i]].t_out >= 0;
+      waiting = 0;
+      foreach (keys[i])
+        waiting += tm_log[keys[i]].size() <= last[i];
+    end while (waiting > 0 && cycle < start + 3 * (CELLS - free) + 3000);
+    if (longest > 5)
+      fail($sformatf("%s: tm stood idle for %0d cycles in a row, until cycle %0d, while released packets waited, where a chain is released at one beat per cycle and a release reaches tm within the 5 cycles of the held-packet latency",
+                     what, longest, longest_end));
+    wait_released(keys, last, what);
+    foreach (keys[i])
+      expect_log(keys[i], held_run(last[i]), what);
+    set_timeout(255, 4000);
+    set_queue_limit(1024);
+  endtask
+
+  // FREE_CELLS read around the end of the state clear after core resets of 2
+  // to 6 cycles. A read takes about 8 cycles, so each length is repeated with
+  // the first read 0, 2, 4 and 6 cycles later, to answer in every ctl_clk
+  // cycle from 236 to 272 cycles after core_rst_n rises. The first read above
+  // 2048 fails the case and ends it.
+  static task automatic free_cells_after_reset();
+    logic [31:0] free;
+    longint      risen;
+    for (int length = 2; length <= 6; length++)
+      for (int phase = 0; phase < 8; phase += 2) begin
+        set_resets(1'b0, 1'b1);
+        cycles(length - 1);
+        set_resets(1'b1, 1'b1);
+        risen = cycle;
+        while (cycle < risen + 228 + phase)
+          @(posedge core_clk);
+        while (cycle < risen + 272) begin
+          reg_read(REG_FREE_CELLS, free);
+          if (free > CELLS) begin
+            fail($sformatf("FREE_CELLS read %0d, answered %0d cycles after a core reset of %0d cycles ended, where it gives the free cells of the 2,048 in the hold buffer",
+                           free, cycle - risen, length));
+            wait_init_done();
+            return;
+          end
+        end
+        wait_init_done();
+      end
   endtask
 
   // The phase
@@ -539,29 +743,37 @@
     set_queue_limit(1024);
     set_timeout(255, 4000);
 
+    // Held rate first, so that a run of the phase alone starts from the
+    // power-up state
+    held_streams_rate(100, "at the start of the phase");
+
     // Buffer reserve
     reserve_two_streams(150);
     reserve_one_beat_keys(60);
     reserve_new_keys(60, 1'b1);
     reserve_new_keys(queue_count, 1'b0);
+    reserve_after_arrivals();
 
     // Both return streams writing
     both_streams_writing();
-    held_streams_rate(100);
 
     // Released chains
     expect_empty("the released chains");
     fixed_chain();
     chain_group(40, 2, "random chains of 2 to 6 beats");
     chain_group(40, 1, "random chains of 1 to 6 beats");
+    for (int key_count = 9; key_count <= 12; key_count++)
+      deferred_releases(key_count);
 
     // Timeouts near the longest setting
     expect_empty("the timeouts");
     long_timeout(4095);
     long_timeout(4094);
     long_timeout(4000);
-    set_timeout(255, 40);
 
     // Buffer filled to its last cells
-    last_cells(4);
+    set_timeout(255, 4000);
+    for (int free_cells = 289; free_cells <= 292; free_cells++)
+      last_cells(free_cells);
+    set_timeout(255, 40);
   endtask
