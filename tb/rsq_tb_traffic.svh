@@ -743,19 +743,15 @@
     set_queue_limit(1024);
     set_timeout(255, 4000);
 
-    // Held rate first, so that a run of the phase alone starts from the
-    // power-up state
-    held_streams_rate(100, "at the start of the phase");
-
     // Buffer reserve
     reserve_two_streams(150);
     reserve_one_beat_keys(60);
     reserve_new_keys(60, 1'b1);
     reserve_new_keys(queue_count, 1'b0);
-    reserve_after_arrivals();
 
     // Both return streams writing
     both_streams_writing();
+    held_streams_rate(100, "after the buffer has been in use");
 
     // Released chains
     expect_empty("the released chains");
@@ -771,8 +767,9 @@
     long_timeout(4094);
     long_timeout(4000);
 
-    // Buffer filled to its last cells
+    // Reserve beside in-order arrivals, and the buffer filled to its last cells
     set_timeout(255, 4000);
+    reserve_after_arrivals();
     for (int free_cells = 289; free_cells <= 292; free_cells++)
       last_cells(free_cells);
     set_timeout(255, 40);
