@@ -133,13 +133,11 @@ ci:
 .PHONY: $(CI_STEPS:%=ci-%)
 
 # The forced-split cases reach inside the design, the 160-queue build sets a
-# parameter, the traffic phase fails in sign-off's coverage and mutants
-# builds, and the power-up runs repeat the bench from random states, so all
-# four run apart from the bench that sign-off runs
+# parameter, and the power-up runs repeat the bench from random states, so all
+# three run apart from the bench that sign-off runs
 ci-function:
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function || status=1; \
-	$(MAKE) --no-print-directory bench-traffic || status=1; \
 	$(MAKE) --no-print-directory bench-split || status=1; \
 	$(MAKE) --no-print-directory bench-queues-160 || status=1; \
 	$(MAKE) --no-print-directory bench-power-up || status=1; \

@@ -48,7 +48,7 @@
       "+test=latency",
       "+test=mbist +macro_upset=1",
       "+test=resets",
-      "+test=registers",
+      "+test=registers +then=traffic",
       "+test=order",
       "+test=giveup",
       "+test=timeout",

@@ -98,19 +98,6 @@ bench-split: $(BENCH_SPLIT_DIR)/rsq_split_tb
 	echo "split: $$verdict ($${seconds:-?} s)"; \
 	test "$$verdict" = "BENCH PASS" || { grep '^ERROR' $(BENCH_SPLIT_DIR)/split.log | sed 's/^/    /'; exit 1; }
 
-# The traffic phase after the registers run, on the bench's own build. It
-# stands apart from design.json's runs because the coverage and mutants builds
-# of sign-off meet the listed misses of the hold writers and the released
-# chains in it (signoff/pending, bench_traffic), where this build does not.
-.PHONY: bench-traffic
-bench-traffic: $(BENCH_BIN)
-	@$< +verilator+seed+1 +test=registers +then=traffic $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/registers-traffic.log 2>&1; \
-	verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $(BENCH_DIR)/registers-traffic.log | tail -n 1); \
-	seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(BENCH_DIR)/registers-traffic.log); \
-	echo "registers-traffic: $$verdict ($${seconds:-?} s)"; \
-	test "$$verdict" = "BENCH PASS" || { grep -m 30 '^ERROR' $(BENCH_DIR)/registers-traffic.log | sed 's/^/    /'; \
-	    if grep -q '^bench_traffic ' signoff/pending; then echo "registers-traffic: the miss is listed in signoff/pending"; else exit 1; fi; }
-
 # Every run of design.json again from random power-up states (seeds 1 to 8),
 # as sign-off's gate-level runs start. After reset the design must not depend
 # on them. A failure fails the target unless signoff/pending lists it under
