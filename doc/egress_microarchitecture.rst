@@ -277,8 +277,10 @@ E1 applies the reserve rule of the interface contract as it stands.
 E1 takes the reserve from a registered compare of ``FREE_CELLS`` with the
 reserves of the two streams. A stream's count of held packets being written rises
 with E2's hold and falls with its writer's last beat. The compare is made a cycle
-ahead, so it also counts the held packet in E2 and the arrival in E1 on their
-streams, which the counts do not show yet.
+ahead, so it also counts the held packet in E2, which the counts do not show yet.
+It is made twice, without the arrival in E1 and with it on its stream, and in the
+next cycle a copy of E2's hold bit picks one. E2 takes whatever E1 decided in the
+cycle before, so the test counts an arrival only once it is held.
 
 Link writes wait in a four-entry queue per bank, which forwards to every read of
 the bank's link macro. A write to a waiting cell replaces its data. Once three

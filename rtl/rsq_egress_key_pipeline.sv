@@ -321,8 +321,14 @@ module rsq_egress_key_pipeline #(
   logic        release_ok;
   logic [1:0][3:0] writing;
   logic [1:0][3:0] writing_soon;
+  logic [1:0][3:0] writing_more;
   logic [1:0]  stream_writing;
   logic [1:0]  stream_queued;
+  logic [1:0]  more_writing;
+  logic [1:0]  more_queued;
+  logic        reserve_without;
+  logic        reserve_with;
+  logic        arrival_held;
   logic        want_release;
   logic        release_chain;
   logic        give_up;
@@ -776,19 +782,36 @@ module rsq_egress_key_pipeline #(
   // Buffer reserve: 289 free cells for this packet, and 289 for each stream
   // that still writes held packets, or 292 if it has more than one. The newer
   // ones wait in the stream FIFO behind the first, so only one can be long.
+  // The test is registered a cycle ahead for the counts that E2's hold brings,
+  // once without E1's arrival and once with it on its stream. E2 always takes
+  // what E1 decided, so its copy of the hold bit then picks the test that
+  // counts exactly the packets being written.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      writing_soon[s]   = writing[s] + {3'd0, e2_valid & e2.held & (e2.dest_stream == s[0])}
-                        + {3'd0, e1_valid & (e1_type == EVENT_ARRIVAL) & (e1_stream == s[0])};
+      writing_soon[s]   = writing[s] + {3'd0, e2_valid & e2.held & (e2.dest_stream == s[0])};
+      writing_more[s]   = writing_soon[s] + {3'd0, e1_stream == s[0]};
       stream_writing[s] = writing_soon[s] != 4'd0;
       stream_queued[s]  = writing_soon[s] > 4'd1;
+      more_writing[s]   = writing_more[s] != 4'd0;
+      more_queued[s]    = writing_more[s] > 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    reserve_ok <= {1'b0, free_cells} >= 13'd289 + 13'(stream_writing[0]) * 13'd289 + 13'(stream_writing[1]) * 13'd289
-                                        + 13'(stream_queued[0]) * 13'd3 + 13'(stream_queued[1]) * 13'd3;
+    reserve_without <= {1'b0, free_cells} >= 13'd289 + 13'(stream_writing[0]) * 13'd289 + 13'(stream_writing[1]) * 13'd289
+                                             + 13'(stream_queued[0]) * 13'd3 + 13'(stream_queued[1]) * 13'd3;
+    reserve_with    <= {1'b0, free_cells} >= 13'd289 + 13'(more_writing[0]) * 13'd289 + 13'(more_writing[1]) * 13'd289
+                                             + 13'(more_queued[0]) * 13'd3 + 13'(more_queued[1]) * 13'd3;
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      arrival_held <= 1'b0;
+    else
+      arrival_held <= n.valid & n.held;
+  end
+
+  assign reserve_ok = arrival_held ? reserve_with : reserve_without;
 
   // a release only starts while the engine and the merge have room for it
   assign release_ok = ({1'b0, job_count} + {4'd0, e2_valid & e2.job.valid} <= 5'(JOBS - 4))
