@@ -193,16 +193,18 @@ registered for the timebase as it stands and one step on, and the low bit of
 table. The scanner stays on a due entry while its offer has not been taken, so
 a burst of timeouts is worked off in order rather than a round apart. When E2
 defers a release, or a writer finishes a packet of a waiting queue, the scanner
-jumps to that entry. A queue named while the scanner waits on a due entry, or a
-second one in the same cycle, goes into a list of four, unless it is there
-already, and the scanner visits the list in order before it moves on. Whether the
-scanner waits is known late, from the age test and E0's take, so each place of the
-list has its next source chosen both ways and the wait picks one. Several chains
-released together defer many releases for lack of job room, so several queues are
-often named within a few cycles, and a queue that fell out would wait up to
-``HOLD_QUEUES`` cycles with ``tm`` idle. A queue named while the list is full
-still waits for the scanner's round. E1 drops a timeout whose stamp, releasing or
-resume bit no longer match.
+jumps to that entry. Several chains released together defer many releases for
+lack of job room, so several queues are often named within a few cycles. A queue
+named while another is waiting for the scanner sets a flag of its own, one per
+entry, so no queue is lost and none waits for the scanner's round, whatever
+``HOLD_QUEUES`` is. A search over the flags, round from the last queue chosen, is
+registered as the chosen queue, which the scanner visits next, so the search
+feeds no late logic. Whether the scanner waits is known late, from the age test
+and E0's take, so it only decides whether the chosen queue is kept, and whether a
+queue named with none waiting goes to the scanner at once or to the chosen place.
+A writer's report can come in the cycle in which E2 writes the deferral that waits
+for it, so E2's resume bit counts for that entry as well. E1 drops a timeout whose
+stamp, releasing or resume bit no longer match.
 
 
 Decisions
@@ -657,7 +659,7 @@ whole block.
   groups by as much again. Release 1.1 closed after routing with 18 ps to
   spare. The writers, the early header read and E1's link read add paths out
   of the link macros into the banks' port control and the writers' take, and
-  the second writer and the scanner's list add searches. After the restructuring
+  the second writer and the scanner's flags add searches. After the restructuring
   described above, the current RTL misses setup by 54 ps after placement and by
   182 ps after routing, where the routed clock tree, some 400 ps deep, costs a
   path out of a macro 50 to 60 ps against the ideal clocks of placement, and

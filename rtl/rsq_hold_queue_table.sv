@@ -99,18 +99,19 @@ module rsq_hold_queue_table #(
 
   // scanner
   logic [ENTRIES-1:0] scan_select;
-  logic [3:0]         waiting_valid;
-  logic [3:0][7:0]    waiting_index;
-  logic [1:0][3:0]    waiting_valid_next;
-  logic [3:0][7:0]    waiting_index_next;
-  logic [1:0][3:0]    take_hint;
-  logic [1:0][3:0]    take_commit;
-  logic [1:0]         move_up;
   logic               scan_hold;
-  logic               hint_listed;
-  logic               commit_listed;
-  logic               hint_held;
-  logic               commit_held;
+  logic [ENTRIES-1:0] called;
+  logic [ENTRIES-1:0] called_after;
+  logic [ENTRIES-1:0] commit_named;
+  logic               commit_deferred;
+  logic               called_found;
+  logic [7:0]         called_index;
+  logic               after_found;
+  logic [7:0]         after_index;
+  logic               chosen_valid;
+  logic [7:0]         chosen_index;
+  logic               chosen_called;
+  logic [7:0]         chosen_next;
   logic        scan_valid;
   logic        scan_releasing;
   logic        scan_resume;
@@ -396,95 +397,120 @@ module rsq_hold_queue_table #(
 
   // A queue that waits to release is visited next: when E2 defers it, or when
   // the writer finishes one of its packets. The scanner waits on a due entry
-  // while its offer is still pending, so no due queue is passed over. Queues
-  // named while it waits, or two in one cycle, wait in a list of four and are
-  // visited in turn. Without the list, a release deferred while several chains
-  // release together waited for the scanner to come round.
+  // while its offer is still pending, so no due queue is passed over. A queue
+  // named while another waits for the scanner sets a flag of its own, so none
+  // is dropped whatever the number of queues. The flags are searched round
+  // from the last queue chosen, and the search is registered as the chosen
+  // queue, which the scanner visits next. Whether the scanner waits is known
+  // late, from the age test and E0's take, so it only decides whether the
+  // chosen queue is kept and whether a name with nothing ahead of it goes to
+  // the scanner at once or to the chosen place.
+  //
+  // A release deferred for a head still being written waits for the writer's
+  // report. The report can come while E2 writes the deferral, so E2's resume
+  // bit counts for its entry as well.
+  assign commit_deferred = write & write_resume & (write_index == counted_queue);
+
   always_comb begin
     commit_hint = 1'b0;
-    for (int i = 0; i < ENTRIES; i++)
-      commit_hint = commit_hint | (counted_valid & (counted_queue == 8'(i)) & resume[i]);
-  end
-
-  assign scan_hold = event_valid & ~event_take & scan_due;
-
-  // a queue already in the list, or the one the scanner waits on, is not added
-  always_comb begin
-    hint_held     = scan_index == hint_index;
-    commit_held   = scan_index == counted_queue;
-    hint_listed   = 1'b0;
-    commit_listed = hint_valid & (hint_index == counted_queue);
-    for (int w = 0; w < 4; w++) begin
-      hint_listed   = hint_listed | (waiting_valid[w] & (waiting_index[w] == hint_index));
-      commit_listed = commit_listed | (waiting_valid[w] & (waiting_index[w] == counted_queue));
+    for (int i = 0; i < ENTRIES; i++) begin
+      commit_named[i] = counted_valid & (counted_queue == 8'(i)) & (resume[i] | commit_deferred);
+      commit_hint     = commit_hint | commit_named[i];
     end
   end
 
-  // Each place of the list takes the hint, the writer's queue, the place
-  // behind it or its own entry. That choice is formed for a scanner that moves
-  // on (0) and one that waits (1), and the wait, which comes late from the age
-  // test and E0's take, only picks one.
+  // lowest flag above the last choice, and lowest of all, each by a tree of pairs
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      logic       hint_queued;
-      logic       commit_queued;
-      logic [3:0] kept;
-      logic       hint_placed;
-      logic       commit_placed;
-      hint_queued   = hint_valid & ((h == 1) | waiting_valid[0]) & ~hint_listed & ~((h == 1) & hint_held);
-      commit_queued = commit_hint & ((h == 1) | waiting_valid[0] | hint_valid) & ~commit_listed
-                    & ~((h == 1) & commit_held);
-      move_up[h] = (h == 0) & waiting_valid[0];
-      kept = move_up[h] ? {1'b0, waiting_valid[3:1]} : waiting_valid;
-      hint_placed   = 1'b0;
-      commit_placed = 1'b0;
-      for (int w = 0; w < 4; w++) begin
-        take_hint[h][w]   = hint_queued & ~hint_placed & ~kept[w];
-        hint_placed       = hint_placed | take_hint[h][w];
-        take_commit[h][w] = commit_queued & ~commit_placed & ~kept[w] & ~take_hint[h][w];
-        commit_placed     = commit_placed | take_commit[h][w];
+    logic [255:0]      after_bits;
+    logic [255:0][7:0] after_at;
+    logic [255:0]      any_bits;
+    logic [255:0][7:0] any_at;
+    after_bits = '0;
+    after_at   = '0;
+    any_bits   = '0;
+    any_at     = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      called_after[i] = called[i] & (8'(i) > chosen_index);
+      after_bits[i]   = called_after[i];
+      after_at[i]     = 8'(i);
+      any_bits[i]     = called[i];
+      any_at[i]       = 8'(i);
+    end
+    for (int width = 1; width < ENTRIES; width = width * 2) begin
+      for (int i = 0; i + width < ENTRIES; i = i + 2 * width) begin
+        after_at[i]   = after_bits[i] ? after_at[i] : after_at[i + width];
+        after_bits[i] = after_bits[i] | after_bits[i + width];
+        any_at[i]     = any_bits[i] ? any_at[i] : any_at[i + width];
+        any_bits[i]   = any_bits[i] | any_bits[i + width];
       end
-      waiting_valid_next[h] = kept | take_hint[h] | take_commit[h];
     end
+    after_found  = after_bits[0];
+    after_index  = after_at[0];
+    called_found = any_bits[0];
+    called_index = after_found ? after_index : any_at[0];
   end
 
+  // An empty chosen place takes a flagged queue first, then the hint, then the
+  // writer's queue. A queue named while one is chosen or flagged sets its flag.
   always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      if (take_hint[scan_hold][w])
-        waiting_index_next[w] = hint_index;
-      else if (take_commit[scan_hold][w])
-        waiting_index_next[w] = counted_queue;
-      else if (move_up[scan_hold])
-        waiting_index_next[w] = (w == 3) ? 8'd0 : waiting_index[(w + 1) % 4];
-      else
-        waiting_index_next[w] = waiting_index[w];
-    end
+    if (called_found)
+      chosen_next = called_index;
+    else if (hint_valid)
+      chosen_next = hint_index;
+    else
+      chosen_next = counted_queue;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      scan_select   <= ENTRIES'(1);
-      event_valid   <= 1'b0;
-      waiting_valid <= '0;
+      called        <= '0;
+      chosen_valid  <= 1'b0;
+      chosen_called <= 1'b0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if ((hint_valid && hint_index == 8'(i) && (chosen_valid || called_found))
+            || (commit_named[i] && (chosen_valid || called_found || hint_valid)))
+          called[i] <= 1'b1;
+        else if (chosen_called && chosen_index == 8'(i))
+          called[i] <= 1'b0;
+      end
+      if (chosen_valid)
+        chosen_valid <= scan_hold;
+      else
+        chosen_valid <= called_found | (scan_hold & (hint_valid | commit_hint));
+      chosen_called <= ~chosen_valid & called_found;
+    end
+  end
+
+  // The search starts from the last choice, so that is reset as well, to keep
+  // the order of visits apart from the power-up state.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      chosen_index <= 8'd0;
+    else if (!chosen_valid && (called_found || hint_valid || commit_hint))
+      chosen_index <= chosen_next;
+  end
+
+  assign scan_hold = event_valid & ~event_take & scan_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      scan_select <= ENTRIES'(1);
+      event_valid <= 1'b0;
     end else begin
       if (scan_hold)
         scan_select <= scan_select;
-      else if (waiting_valid[0])
-        scan_select <= ENTRIES'(1) << waiting_index[0];
-      else if (hint_valid)
+      else if (chosen_valid)
+        scan_select <= ENTRIES'(1) << chosen_index;
+      else if (hint_valid && !called_found)
         scan_select <= ENTRIES'(1) << hint_index;
-      else if (commit_hint)
+      else if (commit_hint && !called_found)
         scan_select <= ENTRIES'(1) << counted_queue;
       else
         scan_select <= {scan_select[ENTRIES-2:0], scan_select[ENTRIES-1]};
       if (!event_valid || event_take)
         event_valid <= scan_due;
-      waiting_valid <= waiting_valid_next[scan_hold];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    waiting_index <= waiting_index_next;
   end
 
   always_ff @(posedge clk) begin
