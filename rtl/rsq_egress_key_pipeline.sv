@@ -321,7 +321,6 @@ module rsq_egress_key_pipeline #(
   logic        release_ok;
   logic [1:0][3:0] writing;
   logic [1:0][3:0] writing_soon;
-  logic [1:0][3:0] writing_more;
   logic [1:0]  stream_writing;
   logic [1:0]  stream_queued;
   logic [1:0]  more_writing;
@@ -789,11 +788,10 @@ module rsq_egress_key_pipeline #(
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       writing_soon[s]   = writing[s] + {3'd0, e2_valid & e2.held & (e2.dest_stream == s[0])};
-      writing_more[s]   = writing_soon[s] + {3'd0, e1_stream == s[0]};
       stream_writing[s] = writing_soon[s] != 4'd0;
       stream_queued[s]  = writing_soon[s] > 4'd1;
-      more_writing[s]   = writing_more[s] != 4'd0;
-      more_queued[s]    = writing_more[s] > 4'd1;
+      more_writing[s]   = stream_writing[s] | (e1_stream == s[0]);
+      more_queued[s]    = stream_queued[s] | (stream_writing[s] & (e1_stream == s[0]));
     end
   end
 
@@ -808,7 +806,7 @@ module rsq_egress_key_pipeline #(
     if (!rst_n || flush)
       arrival_held <= 1'b0;
     else
-      arrival_held <= n.valid & n.held;
+      arrival_held <= n.held;
   end
 
   assign reserve_ok = arrival_held ? reserve_with : reserve_without;
