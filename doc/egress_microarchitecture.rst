@@ -197,14 +197,16 @@ jumps to that entry. Several chains released together defer many releases for
 lack of job room, so several queues are often named within a few cycles. A queue
 named while another is waiting for the scanner sets a flag of its own, one per
 entry, so no queue is lost and none waits for the scanner's round, whatever
-``HOLD_QUEUES`` is. A search over the flags, round from the last queue chosen, is
+``HOLD_QUEUES`` is. The lowest flagged queue, found by a tree of pairs, is
 registered as the chosen queue, which the scanner visits next, so the search
-feeds no late logic. Whether the scanner waits is known late, from the age test
-and E0's take, so it only decides whether the chosen queue is kept, and whether a
-queue named with none waiting goes to the scanner at once or to the chosen place.
-A writer's report can come in the cycle in which E2 writes the deferral that waits
-for it, so E2's resume bit counts for that entry as well. E1 drops a timeout whose
-stamp, releasing or resume bit no longer match.
+feeds no late logic. A queue is named again soon only while its release finds no
+room, that is while other chains release, so the fixed order does not leave
+``tm`` idle. Whether the scanner waits is known late, from the age test and E0's
+take, so it only decides whether the chosen queue is kept, and whether a queue
+named with none waiting goes to the scanner at once or to the chosen place. A
+writer's report can come in the cycle in which E2 writes the deferral that waits
+for it. The report then sets the queue's flag, which keeps E2 off the scanner's
+own jump. E1 drops a timeout whose stamp, releasing or resume bit no longer match.
 
 
 Decisions

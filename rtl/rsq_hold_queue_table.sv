@@ -101,13 +101,10 @@ module rsq_hold_queue_table #(
   logic [ENTRIES-1:0] scan_select;
   logic               scan_hold;
   logic [ENTRIES-1:0] called;
-  logic [ENTRIES-1:0] called_after;
   logic [ENTRIES-1:0] commit_named;
   logic               commit_deferred;
   logic               called_found;
   logic [7:0]         called_index;
-  logic               after_found;
-  logic [7:0]         after_index;
   logic               chosen_valid;
   logic [7:0]         chosen_index;
   logic               chosen_called;
@@ -399,55 +396,45 @@ module rsq_hold_queue_table #(
   // the writer finishes one of its packets. The scanner waits on a due entry
   // while its offer is still pending, so no due queue is passed over. A queue
   // named while another waits for the scanner sets a flag of its own, so none
-  // is dropped whatever the number of queues. The flags are searched round
-  // from the last queue chosen, and the search is registered as the chosen
-  // queue, which the scanner visits next. Whether the scanner waits is known
-  // late, from the age test and E0's take, so it only decides whether the
-  // chosen queue is kept and whether a name with nothing ahead of it goes to
-  // the scanner at once or to the chosen place.
+  // is dropped whatever the number of queues. The lowest flagged queue is
+  // registered as the chosen queue, which the scanner visits next. A queue is
+  // named again soon only while its release still finds no room, that is while
+  // others release, so the fixed order does not leave tm idle. Whether the scanner
+  // waits is known late, from the age test and E0's take, so it only decides
+  // whether the chosen queue is kept and whether a name with nothing ahead of
+  // it goes to the scanner at once or to the chosen place.
   //
   // A release deferred for a head still being written waits for the writer's
-  // report. The report can come while E2 writes the deferral, so E2's resume
-  // bit counts for its entry as well.
-  assign commit_deferred = write & write_resume & (write_index == counted_queue);
+  // report. The report can come while E2 writes the deferral, and then it sets
+  // the queue's flag, which keeps E2 off the scanner's own jump.
+  assign commit_deferred = counted_valid & write & write_resume & (write_index == counted_queue);
 
   always_comb begin
     commit_hint = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      commit_named[i] = counted_valid & (counted_queue == 8'(i)) & (resume[i] | commit_deferred);
+      commit_named[i] = counted_valid & (counted_queue == 8'(i)) & resume[i];
       commit_hint     = commit_hint | commit_named[i];
     end
   end
 
-  // lowest flag above the last choice, and lowest of all, each by a tree of pairs
+  // lowest flagged queue, by a tree of pairs
   always_comb begin
-    logic [255:0]      after_bits;
-    logic [255:0][7:0] after_at;
-    logic [255:0]      any_bits;
-    logic [255:0][7:0] any_at;
-    after_bits = '0;
-    after_at   = '0;
-    any_bits   = '0;
-    any_at     = '0;
+    logic [255:0]      found;
+    logic [255:0][7:0] at;
+    found = '0;
+    at    = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      called_after[i] = called[i] & (8'(i) > chosen_index);
-      after_bits[i]   = called_after[i];
-      after_at[i]     = 8'(i);
-      any_bits[i]     = called[i];
-      any_at[i]       = 8'(i);
+      found[i] = called[i];
+      at[i]    = 8'(i);
     end
     for (int width = 1; width < ENTRIES; width = width * 2) begin
       for (int i = 0; i + width < ENTRIES; i = i + 2 * width) begin
-        after_at[i]   = after_bits[i] ? after_at[i] : after_at[i + width];
-        after_bits[i] = after_bits[i] | after_bits[i + width];
-        any_at[i]     = any_bits[i] ? any_at[i] : any_at[i + width];
-        any_bits[i]   = any_bits[i] | any_bits[i + width];
+        at[i]    = found[i] ? at[i] : at[i + width];
+        found[i] = found[i] | found[i + width];
       end
     end
-    after_found  = after_bits[0];
-    after_index  = after_at[0];
-    called_found = any_bits[0];
-    called_index = after_found ? after_index : any_at[0];
+    called_found = found[0];
+    called_index = at[0];
   end
 
   // An empty chosen place takes a flagged queue first, then the hint, then the
@@ -469,7 +456,8 @@ module rsq_hold_queue_table #(
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if ((hint_valid && hint_index == 8'(i) && (chosen_valid || called_found))
-            || (commit_named[i] && (chosen_valid || called_found || hint_valid)))
+            || (commit_named[i] && (chosen_valid || called_found || hint_valid))
+            || (commit_deferred && counted_queue == 8'(i)))
           called[i] <= 1'b1;
         else if (chosen_called && chosen_index == 8'(i))
           called[i] <= 1'b0;
@@ -482,12 +470,8 @@ module rsq_hold_queue_table #(
     end
   end
 
-  // The search starts from the last choice, so that is reset as well, to keep
-  // the order of visits apart from the power-up state.
   always_ff @(posedge clk) begin
-    if (!rst_n || flush)
-      chosen_index <= 8'd0;
-    else if (!chosen_valid && (called_found || hint_valid || commit_hint))
+    if (!chosen_valid)
       chosen_index <= chosen_next;
   end
 
