@@ -193,16 +193,20 @@ registered for the timebase as it stands and one step on, and the low bit of
 table. The scanner stays on a due entry while its offer has not been taken, so
 a burst of timeouts is worked off in order rather than a round apart. When E2
 defers a release, or a writer finishes a packet of a waiting queue, the scanner
-jumps to that entry. A queue named while the scanner waits on a due entry, or a
-second one in the same cycle, goes into a list of four, unless it is there
-already, and the scanner visits the list in order before it moves on. Whether the
-scanner waits is known late, from the age test and E0's take, so each place of the
-list has its next source chosen both ways and the wait picks one. Several chains
-released together defer many releases for lack of job room, so several queues are
-often named within a few cycles, and a queue that fell out would wait up to
-``HOLD_QUEUES`` cycles with ``tm`` idle. A queue named while the list is full
-still waits for the scanner's round. E1 drops a timeout whose stamp, releasing or
-resume bit no longer match.
+jumps to that entry. Several chains released together defer many releases for
+lack of job room, so several queues are often named within a few cycles. A queue
+named while another is waiting for the scanner sets a flag of its own, one per
+entry, so no queue is lost and none waits for the scanner's round, whatever
+``HOLD_QUEUES`` is. The lowest flagged queue, found by a tree of pairs, is
+registered as the chosen queue, which the scanner visits next, so the search
+feeds no late logic. A queue is named again soon only while its release finds no
+room, that is while other chains release, so the fixed order does not leave
+``tm`` idle. Whether the scanner waits is known late, from the age test and E0's
+take, so it only decides whether the chosen queue is kept, and whether a queue
+named with none waiting goes to the scanner at once or to the chosen place. A
+writer's report can come in the cycle in which E2 writes the deferral that waits
+for it. The report then sets the queue's flag, which keeps E2 off the scanner's
+own jump. E1 drops a timeout whose stamp, releasing or resume bit no longer match.
 
 
 Decisions
@@ -277,8 +281,10 @@ E1 applies the reserve rule of the interface contract as it stands.
 E1 takes the reserve from a registered compare of ``FREE_CELLS`` with the
 reserves of the two streams. A stream's count of held packets being written rises
 with E2's hold and falls with its writer's last beat. The compare is made a cycle
-ahead, so it also counts the held packet in E2 and the arrival in E1 on their
-streams, which the counts do not show yet.
+ahead, so it also counts the held packet in E2, which the counts do not show yet.
+It is made twice, without the arrival in E1 and with it on its stream, and in the
+next cycle a copy of E2's hold bit picks one. E2 takes whatever E1 decided in the
+cycle before, so the test counts an arrival only once it is held.
 
 Link writes wait in a four-entry queue per bank, which forwards to every read of
 the bank's link macro. A write to a waiting cell replaces its data. Once three
@@ -655,7 +661,7 @@ whole block.
   groups by as much again. Release 1.1 closed after routing with 18 ps to
   spare. The writers, the early header read and E1's link read add paths out
   of the link macros into the banks' port control and the writers' take, and
-  the second writer and the scanner's list add searches. After the restructuring
+  the second writer and the scanner's flags add searches. After the restructuring
   described above, the current RTL misses setup by 54 ps after placement and by
   182 ps after routing, where the routed clock tree, some 400 ps deep, costs a
   path out of a macro 50 to 60 ps against the ideal clocks of placement, and
