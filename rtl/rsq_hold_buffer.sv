@@ -158,6 +158,8 @@ module rsq_hold_buffer (
 
   // header cells for the decision pipeline
   logic [1:0]        header_valid;
+  logic [1:0]        header_fresh;
+  logic [1:0]        header_counted;
   logic [1:0][10:0]  header_cell_q;
   logic [1:0]        header_used;
   logic [1:0]        header_free;
@@ -589,6 +591,17 @@ module rsq_hold_buffer (
     taken_cells  <= {header_refill, pop};
   end
 
+  // A header cell refilled in the last cycle is still in the total, whose take
+  // is one cycle behind, so it is left out of the header count until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || !init_done)
+      header_fresh <= 2'b00;
+    else
+      header_fresh <= {refill & refill_slot, refill & ~refill_slot};
+  end
+
+  assign header_counted = header_valid & ~header_fresh;
+
   // The total's three terms are added with carries saved and then through a
   // prefix adder, since a rippled sum from the registers alone fills the
   // cycle. The taken cells enter inverted, with the carry in of bit 0.
@@ -621,7 +634,7 @@ module rsq_hold_buffer (
   end
 
   always_ff @(posedge clk) begin
-    free_cells <= free_total + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
+    free_cells <= free_total + {11'd0, header_counted[0]} + {11'd0, header_counted[1]};
   end
 
   // last bank the engine walked, for the writer to avoid
