@@ -193,18 +193,21 @@ An early packet is held only if all of these hold:
 * its sequence number lies beyond the last one in its stream's chain
   (measured from expected);
 * its queue holds fewer than ``QUEUE_LIMIT`` cells;
-* the free cells of the hold buffer are at least its own reserve of 289 (one packet
-  of 9,216 bytes with its header cell) plus the reserve of each return stream that
-  is writing.
+* the free cells of the hold buffer, less 14, are at least its own reserve of 289
+  (one packet of 9,216 bytes with its header cell) plus the reserve of each return
+  stream that is writing.
 
 A held packet takes one cell for each beat and one header cell. Otherwise the event
 is a give-up.
 
 A held packet is being written from the decision to hold it until its last beat is
 in the buffer. A return stream with one held packet being written reserves 289
-cells, and one with more reserves 292. A stream with none reserves nothing. For
-example, while ``sw_rx`` writes one held packet and ``ae_rx`` none, an early packet
-on either stream is held with 578 free cells and given up with 577.
+cells, and one with more reserves 292. A stream with none reserves nothing. The 14
+cells are those that a writer may not reach: one cell in each of the eight banks,
+the two header cells taken ahead, and the last two beats of each stream, which the
+count shows two cycles late. For example, while ``sw_rx`` writes one held packet
+and ``ae_rx`` none, an early packet on either stream is held with 592 free cells
+and given up with 591.
 
 Release
 ~~~~~~~

@@ -453,8 +453,14 @@ beats in the five-place stream FIFO, ahead of the newest one's first beat. The
 older ones therefore have at most four beats left, and only the newest can be long. Its header
 cell is already taken, so it needs at most 288 more. A stream with one held packet
 being written thus reserves 289 cells, and one with more reserves 288 + 4 = 292.
-While the other return stream is writing a packet, a new one is held only with at
-least 2 x 289 = 578 free cells.
+
+Not every free cell can take a beat. A writer moves only to a bank with two cells
+read ahead, so each bank can keep one cell that no writer reaches, and the two
+header registers hold cells that no beat takes. The count that the test reads is
+also two cycles behind the writers, so a stream that has just finished a packet
+can have two beats that it does not show yet. The test therefore leaves
+8 + 2 + 2 x 2 = 14 cells out of the count. While the other return stream is writing
+a packet, a new one is held only with at least 14 + 2 x 289 = 592 free cells.
 
 Counting 289 for every held packet that is still being written would be simpler,
 but at line rate several packets of each stream are between their decision and the

@@ -125,6 +125,7 @@ module rsq_egress #(
   logic [10:0]        header_take_cell;
   logic [10:0]        header_candidate;
   logic               header_ok;
+  logic [11:0]        usable_cells;
   logic [1:0]         packet_end;
   logic               commit_valid;
   logic [7:0]         commit_queue;
@@ -293,7 +294,7 @@ module rsq_egress #(
     .header_take_cell    (header_take_cell),
     .header_candidate    (header_candidate),
     .header_ok           (header_ok),
-    .free_cells          (free_cells),
+    .free_cells          (usable_cells),
     .busy_valid          ({pending_valid, busy_valid[1], busy_valid[0]}),
     .busy_cell           ({pending_header, busy_cell[1], busy_cell[0]}),
     .packet_end          (packet_end),
@@ -347,6 +348,7 @@ module rsq_egress #(
     .header_candidate (header_candidate),
     .header_ok        (header_ok),
     .free_cells       (free_cells),
+    .usable_cells     (usable_cells),
     .packet_end       (packet_end),
     .commit_valid     (commit_valid),
     .commit_queue     (commit_queue),

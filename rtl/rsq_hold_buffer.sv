@@ -41,6 +41,7 @@ module rsq_hold_buffer (
   output logic [10:0]                   header_candidate,
   output logic                          header_ok,
   output logic [11:0]                   free_cells,
+  output logic [11:0]                   usable_cells,
   output logic [1:0]                    packet_end,
   output logic                          commit_valid,
   output logic [7:0]                    commit_queue,
@@ -193,6 +194,7 @@ module rsq_hold_buffer (
   logic [2:0]        taken_cells;
   logic [11:0]       free_total;
   logic [11:0]       free_next;
+  logic [12:0]       usable_next;
   logic [7:0]        link_blocked;
   logic [1:0]        writer_refused;
   logic [7:0]        header_refill_take;
@@ -635,6 +637,16 @@ module rsq_hold_buffer (
 
   always_ff @(posedge clk) begin
     free_cells <= free_total + {11'd0, header_counted[0]} + {11'd0, header_counted[1]};
+  end
+
+  // Cells that a held packet can surely use, for the reserve test. A writer
+  // moves only to a bank with two cells read ahead, so each bank can keep one
+  // cell out of reach, the two header registers hold cells that no data beat
+  // takes, and the count is two beats behind each writer. That is 8 + 2 + 4.
+  assign usable_next = {1'b0, free_total} + {12'd0, header_counted[0]} + {12'd0, header_counted[1]} - 13'd14;
+
+  always_ff @(posedge clk) begin
+    usable_cells <= usable_next[12] ? 12'd0 : usable_next[11:0];
   end
 
   // last bank the engine walked, for the writer to avoid
