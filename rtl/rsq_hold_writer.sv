@@ -102,6 +102,7 @@ module rsq_hold_writer (
   logic        first_ready;
   logic        beat_ok;
   logic [10:0] job_header;
+  logic        job_known;
   logic        switching;
   logic        broken;
   logic [7:0]  clash;
@@ -178,6 +179,11 @@ module rsq_hold_writer (
   assign beat_ok     = active ? head_valid : first_ready;
   assign job_header  = active ? header : dest_header;
 
+  // The stream FIFO's destination fields are not reset, so with no packet at
+  // its head they hold whatever the power-up left. The bank choice ignores
+  // the header bank then, which keeps it the same from every power-up state.
+  assign job_known   = active | dest_valid;
+
   // bank choice: a new packet, a refused write or an empty bank moves the run
   assign switching = ~active | failed | ~can_take[bank];
 
@@ -231,7 +237,8 @@ module rsq_hold_writer (
     logic [7:0] choice;
     logic [7:0] other;
     avoid = clash;
-    avoid[active ? header[10:8] : dest_bank] = 1'b1;
+    if (job_known)
+      avoid[active ? header[10:8] : dest_bank] = 1'b1;
     avoid[aim] = 1'b1;
     if (switching)
       avoid[spare_bank[1]] = 1'b1;
@@ -271,7 +278,7 @@ module rsq_hold_writer (
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       spare_ok[i]      = spare_valid[i] & can_take[spare_bank[i]];
-      spare_refused[i] = (spare_bank[i] == job_header[10:8])
+      spare_refused[i] = (job_known & (spare_bank[i] == job_header[10:8]))
                        | (yield_target_valid & (spare_bank[i] == yield_target))
                        | (header_write & (spare_bank[i] == header_write_cell[10:8]))
                        | (yield_header_valid & (spare_bank[i] == yield_header));
@@ -287,11 +294,12 @@ module rsq_hold_writer (
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       spare_valid <= 2'b00;
+      spare_bank  <= '0;
     end else begin
-      spare_valid <= {other_found, pick_found};
+      spare_valid   <= {other_found, pick_found};
+      spare_bank[0] <= pick_bank;
+      spare_bank[1] <= other_bank;
     end
-    spare_bank[0] <= pick_bank;
-    spare_bank[1] <= other_bank;
   end
 
   always_comb begin
