@@ -34,6 +34,7 @@ module rsq_hold_writer (
   input  logic [7:0]          taken_elsewhere,
   input  logic [7:0]          other_banks,
   input  logic [2:0]          other_aim,
+  input  logic [2:0]          other_aim_second,
   input  logic [1:0]          header_bank_valid,
   input  logic [1:0][2:0]     header_bank,
   input  logic [7:0]          taken_banks,
@@ -67,6 +68,7 @@ module rsq_hold_writer (
   output logic [2:0]          job_bank,
   output logic [2:0]          bank,
   output logic [2:0]          aim,
+  output logic [2:0]          aim_second,
   output logic [2:0]          target,
   output logic [1:0][2:0]     next_banks,
 
@@ -225,11 +227,13 @@ module rsq_hold_writer (
   assign eligible = can_take & roomy;
 
   // A writer aims at its own bank, or at its first spare when the run moves,
-  // and the other writer keeps clear of that bank. The writer itself keeps
-  // clear of both its spares when the run moves. Neither waits for the
-  // weighing of the two spares below, which would put the whole target path
-  // in front of the search.
-  assign aim = switching ? spare_bank[0] : bank;
+  // and the other writer keeps clear of that bank. The ae writer also keeps
+  // clear of the sw writer's second spare, given as other_aim_second. The
+  // writer itself keeps clear of both its spares when the run moves. Neither
+  // waits for the weighing of the two spares below, which would put the whole
+  // target path in front of the search.
+  assign aim        = switching ? spare_bank[0] : bank;
+  assign aim_second = switching ? spare_bank[1] : bank;
 
   always_comb begin
     logic [7:0] avoid;
@@ -243,6 +247,7 @@ module rsq_hold_writer (
     if (switching)
       avoid[spare_bank[1]] = 1'b1;
     avoid[other_aim] = 1'b1;
+    avoid[other_aim_second] = 1'b1;
     clear     = eligible & ~avoid;
     preferred = clear & ~spacing;
     apart     = clear & ~headers;
