@@ -297,14 +297,14 @@ module rsq_hold_writer (
                                      | (spare_near[0] & ~spare_refused[0] & ~spare_refused[1] & ~spare_near[1]));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || flush)
       spare_valid <= 2'b00;
-      spare_bank  <= '0;
-    end else begin
-      spare_valid   <= {other_found, pick_found};
-      spare_bank[0] <= pick_bank;
-      spare_bank[1] <= other_bank;
-    end
+    else
+      spare_valid <= {other_found, pick_found};
+    if (!rst_n)
+      spare_bank <= '0;
+    else
+      spare_bank <= {other_bank, pick_bank};
   end
 
   always_comb begin
