@@ -41,6 +41,7 @@ module rsq_hold_buffer (
   output logic [10:0]                   header_candidate,
   output logic                          header_ok,
   output logic [11:0]                   free_cells,
+  output logic [11:0]                   usable_cells,
   output logic [1:0]                    packet_end,
   output logic                          commit_valid,
   output logic [7:0]                    commit_queue,
@@ -146,6 +147,7 @@ module rsq_hold_buffer (
   logic [7:0]        bank_splice_second;
   logic [1:0][2:0]   writer_bank;
   logic [1:0][2:0]   writer_aim;
+  logic [1:0][2:0]   writer_aim_second;
   logic [1:0][2:0]   writer_target;
   logic [1:0][1:0][2:0] writer_next;
   logic [1:0][7:0]   other_banks;
@@ -158,6 +160,8 @@ module rsq_hold_buffer (
 
   // header cells for the decision pipeline
   logic [1:0]        header_valid;
+  logic [1:0]        header_fresh;
+  logic [1:0]        header_counted;
   logic [1:0][10:0]  header_cell_q;
   logic [1:0]        header_used;
   logic [1:0]        header_free;
@@ -191,6 +195,7 @@ module rsq_hold_buffer (
   logic [2:0]        taken_cells;
   logic [11:0]       free_total;
   logic [11:0]       free_next;
+  logic [12:0]       usable_next;
   logic [7:0]        link_blocked;
   logic [1:0]        writer_refused;
   logic [7:0]        header_refill_take;
@@ -330,7 +335,10 @@ module rsq_hold_buffer (
 
   // Each writer keeps clear of the other's run, its waiting headers and the
   // header of its packet in progress, and learns of every cell taken from a
-  // bank by someone else.
+  // bank by someone else. The ae writer also keeps clear of the sw writer's
+  // second spare, since the sw writer, refused in a bank that both take, loses
+  // a beat there. The sw writer yields to the ae target when it weighs its
+  // spares, so it needs only the ae writer's first.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       other_banks[w] = 8'd1 << writer_bank[1 - w];
@@ -370,6 +378,7 @@ module rsq_hold_buffer (
       .taken_elsewhere   (taken_elsewhere[w]),
       .other_banks       (other_banks[w]),
       .other_aim         (writer_aim[1 - w]),
+      .other_aim_second  ((w == 0) ? writer_aim_second[1] : writer_aim[0]),
       .header_bank_valid (header_valid),
       .header_bank       ({header_cell_q[1][10:8], header_cell_q[0][10:8]}),
       .taken_banks       (taken_banks),
@@ -399,6 +408,7 @@ module rsq_hold_buffer (
       .job_bank          (writer_job_bank[w]),
       .bank              (writer_bank[w]),
       .aim               (writer_aim[w]),
+      .aim_second        (writer_aim_second[w]),
       .target            (writer_target[w]),
       .next_banks        (writer_next[w]),
       .packet_end        (packet_end[w]),
@@ -589,6 +599,17 @@ module rsq_hold_buffer (
     taken_cells  <= {header_refill, pop};
   end
 
+  // A header cell refilled in the last cycle is still in the total, whose take
+  // is one cycle behind, so it is left out of the header count until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || !init_done)
+      header_fresh <= 2'b00;
+    else
+      header_fresh <= {refill & refill_slot, refill & ~refill_slot};
+  end
+
+  assign header_counted = header_valid & ~header_fresh;
+
   // The total's three terms are added with carries saved and then through a
   // prefix adder, since a rippled sum from the registers alone fills the
   // cycle. The taken cells enter inverted, with the carry in of bit 0.
@@ -621,7 +642,17 @@ module rsq_hold_buffer (
   end
 
   always_ff @(posedge clk) begin
-    free_cells <= free_total + {11'd0, header_valid[0]} + {11'd0, header_valid[1]};
+    free_cells <= free_total + {11'd0, header_counted[0]} + {11'd0, header_counted[1]};
+  end
+
+  // Cells that a held packet can surely use, for the reserve test. A writer
+  // moves only to a bank with two cells read ahead, so each bank can keep one
+  // cell out of reach, the two header registers hold cells that no data beat
+  // takes, and the count is two beats behind each writer. That is 8 + 2 + 4.
+  assign usable_next = {1'b0, free_total} + {12'd0, header_counted[0]} + {12'd0, header_counted[1]} - 13'd14;
+
+  always_ff @(posedge clk) begin
+    usable_cells <= usable_next[12] ? 12'd0 : usable_next[11:0];
   end
 
   // last bank the engine walked, for the writer to avoid

@@ -34,6 +34,7 @@ module rsq_hold_writer (
   input  logic [7:0]          taken_elsewhere,
   input  logic [7:0]          other_banks,
   input  logic [2:0]          other_aim,
+  input  logic [2:0]          other_aim_second,
   input  logic [1:0]          header_bank_valid,
   input  logic [1:0][2:0]     header_bank,
   input  logic [7:0]          taken_banks,
@@ -67,6 +68,7 @@ module rsq_hold_writer (
   output logic [2:0]          job_bank,
   output logic [2:0]          bank,
   output logic [2:0]          aim,
+  output logic [2:0]          aim_second,
   output logic [2:0]          target,
   output logic [1:0][2:0]     next_banks,
 
@@ -102,6 +104,7 @@ module rsq_hold_writer (
   logic        first_ready;
   logic        beat_ok;
   logic [10:0] job_header;
+  logic        job_known;
   logic        switching;
   logic        broken;
   logic [7:0]  clash;
@@ -178,6 +181,11 @@ module rsq_hold_writer (
   assign beat_ok     = active ? head_valid : first_ready;
   assign job_header  = active ? header : dest_header;
 
+  // The stream FIFO's destination fields are not reset, so with no packet at
+  // its head they hold whatever the power-up left. The bank choice ignores
+  // the header bank then, which keeps it the same from every power-up state.
+  assign job_known   = active | dest_valid;
+
   // bank choice: a new packet, a refused write or an empty bank moves the run
   assign switching = ~active | failed | ~can_take[bank];
 
@@ -219,11 +227,13 @@ module rsq_hold_writer (
   assign eligible = can_take & roomy;
 
   // A writer aims at its own bank, or at its first spare when the run moves,
-  // and the other writer keeps clear of that bank. The writer itself keeps
-  // clear of both its spares when the run moves. Neither waits for the
-  // weighing of the two spares below, which would put the whole target path
-  // in front of the search.
-  assign aim = switching ? spare_bank[0] : bank;
+  // and the other writer keeps clear of that bank. The ae writer also keeps
+  // clear of the sw writer's second spare, given as other_aim_second. The
+  // writer itself keeps clear of both its spares when the run moves. Neither
+  // waits for the weighing of the two spares below, which would put the whole
+  // target path in front of the search.
+  assign aim        = switching ? spare_bank[0] : bank;
+  assign aim_second = switching ? spare_bank[1] : bank;
 
   always_comb begin
     logic [7:0] avoid;
@@ -231,11 +241,13 @@ module rsq_hold_writer (
     logic [7:0] choice;
     logic [7:0] other;
     avoid = clash;
-    avoid[active ? header[10:8] : dest_bank] = 1'b1;
+    if (job_known)
+      avoid[active ? header[10:8] : dest_bank] = 1'b1;
     avoid[aim] = 1'b1;
     if (switching)
       avoid[spare_bank[1]] = 1'b1;
     avoid[other_aim] = 1'b1;
+    avoid[other_aim_second] = 1'b1;
     clear     = eligible & ~avoid;
     preferred = clear & ~spacing;
     apart     = clear & ~headers;
@@ -271,7 +283,7 @@ module rsq_hold_writer (
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       spare_ok[i]      = spare_valid[i] & can_take[spare_bank[i]];
-      spare_refused[i] = (spare_bank[i] == job_header[10:8])
+      spare_refused[i] = (job_known & (spare_bank[i] == job_header[10:8]))
                        | (yield_target_valid & (spare_bank[i] == yield_target))
                        | (header_write & (spare_bank[i] == header_write_cell[10:8]))
                        | (yield_header_valid & (spare_bank[i] == yield_header));
@@ -285,13 +297,14 @@ module rsq_hold_writer (
                                      | (spare_near[0] & ~spare_refused[0] & ~spare_refused[1] & ~spare_near[1]));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || flush)
       spare_valid <= 2'b00;
-    end else begin
+    else
       spare_valid <= {other_found, pick_found};
-    end
-    spare_bank[0] <= pick_bank;
-    spare_bank[1] <= other_bank;
+    if (!rst_n)
+      spare_bank <= '0;
+    else
+      spare_bank <= {other_bank, pick_bank};
   end
 
   always_comb begin
