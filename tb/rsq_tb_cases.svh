@@ -874,23 +874,23 @@
     expect_log(keys[0], "0 1h 2h 3h", "release after the reserve cases");
     expect_log(keys[2], "0 1h", "release after the reserve cases");
 
-    // exactly 289 free cells and nothing being written: one more is held
+    // exactly 303 free cells (289 in reach) and nothing being written: one more is held
     for (int seq = 1; seq <= 3; seq++) begin
       void'(rx_packet(AE, keys[6], seq, MAX_BEATS));
       void'(rx_packet(AE, keys[7], seq, MAX_BEATS));
     end
     wait_quiet();
-    void'(rx_packet(AE, keys[8], 1, 24));
+    void'(rx_packet(AE, keys[8], 1, 10));
     wait_quiet();
-    check_occupancy("with 289 cells free");
+    check_occupancy("with 303 cells free");
     first = fresh_key();
     second = fresh_key();
     void'(rx_packet(SW, first, 1, 1));
     wait_quiet();
     void'(rx_packet(SW, second, 1, 1));
     wait_quiet();
-    expect_log(first, "", "an early packet with 289 cells free");
-    expect_log(second, "1", "an early packet with 287 cells free");
+    expect_log(first, "", "an early packet with 303 cells free");
+    expect_log(second, "1", "an early packet with 301 cells free");
     void'(rx_packet(AE, keys[6], 0, 1));
     void'(rx_packet(AE, keys[7], 0, 1));
     void'(rx_packet(AE, keys[8], 0, 1));

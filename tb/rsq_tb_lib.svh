@@ -695,9 +695,9 @@
 
     // buffer reserve
     buffer_range(lo, hi, low, high, writing_low, writing_high);
-    if (CELLS - low - BIG_CELLS * writing_low < BIG_CELLS)
+    if (CELLS - UNREACHED_CELLS - low - BIG_CELLS * writing_low < BIG_CELLS)
       return GIVE_UP;
-    if (CELLS - high - BIG_CELLS * writing_high < BIG_CELLS)
+    if (CELLS - UNREACHED_CELLS - high - BIG_CELLS * writing_high < BIG_CELLS)
       doubt = 1'b1;
     return doubt ? UNSURE : HOLD;
   endfunction

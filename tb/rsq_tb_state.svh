@@ -9,6 +9,8 @@
 
   localparam int CELLS = 2048;
   localparam int BIG_CELLS = 289;
+  // cells the reserve test leaves out, which a writer may not reach
+  localparam int UNREACHED_CELLS = 14;
   localparam int MAX_BEATS = 288;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 

@@ -466,29 +466,36 @@
 
   // Packets of one key on one stream, each offered 12 cycles after the one
   // before was taken, so that each is decided with nothing being written.
-  // Packets of 11 beats, then one of whatever size leaves free_cells.
-  static task automatic fill_buffer(int port, int key, int free_cells, output int last_seq);
+  // Packets of 11 beats, then one of whatever size leaves free_cells. Below
+  // the reserve, the packet is given up with the key's chain, which empties
+  // the buffer, and the fill ends there: reached is the free count left, and
+  // last_seq the last packet sent.
+  static task automatic fill_buffer(int port, int key, int free_cells, output int last_seq, output int reached);
     int id;
-    int free;
     int beats;
-    free = CELLS;
+    reached = CELLS;
     last_seq = 0;
-    while (free > free_cells) begin
-      beats = (free - free_cells) % 12 == 0 || free - free_cells >= 14 ? 11 : free - free_cells - 1;
+    while (reached > free_cells) begin
+      beats = (reached - free_cells) % 12 == 0 || reached - free_cells >= 14 ? 11 : reached - free_cells - 1;
       id = rx_packet(port, key, ++last_seq, beats);
       wait_entered(id, beats);
       cycles(11);
-      free -= beats + 1;
+      if (reached - UNREACHED_CELLS < BIG_CELLS) begin
+        reached = CELLS;
+        break;
+      end
+      reached -= beats + 1;
     end
     wait_quiet(8);
   endtask
 
-  // A held packet that takes the buffer's last reserve, with an in-order
-  // packet behind it on its stream, from the state that a core reset leaves.
-  // Key A fills the buffer from sw_rx to free_cells, then ae_rx sends key B's
-  // 288-beat packet, held, and key C's in-order packet back to back. Sequence
-  // 0 of A and of B follow on sw_rx 20 cycles after C has left, so that C
-  // meets no contention on tm.
+  // A 288-beat packet at the buffer's last cells, with an in-order packet
+  // behind it on its stream, from the state that a core reset leaves. Key A
+  // fills the buffer from sw_rx to free_cells, then ae_rx sends key B's
+  // 288-beat packet and key C's in-order packet back to back. B is held when
+  // the free cells less the unreached ones cover its 289, and is given up
+  // otherwise. Sequence 0 of A and of B follow on sw_rx 20 cycles after C has
+  // left, so that C meets no contention on tm.
   static task automatic last_cells(int free_cells);
     int          keys [3];
     int          last [3];
@@ -498,16 +505,23 @@
     int          held_last [$];
     longint      start;
     logic [31:0] free;
+    int          reached;
+    bit          filled;
+    string       given_run;
+    bit          held;
     string       what;
-    what = $sformatf("last cells, a 288-beat packet held with %0d free cells", free_cells);
+    what = $sformatf("last cells, the buffer filled to %0d free cells", free_cells);
     core_reset_alone(4);
     wait_quiet();
     expect_empty(what);
     set_queue_limit(2047);
     foreach (keys[i])
       keys[i] = traffic_key();
-    fill_buffer(SW, keys[0], free_cells, last[0]);
-    reg_expect(REG_FREE_CELLS, '1, free_cells, {"FREE_CELLS before ", what});
+    fill_buffer(SW, keys[0], free_cells, last[0], reached);
+    reg_expect(REG_FREE_CELLS, '1, reached, {"FREE_CELLS before ", what});
+    filled = reached <= free_cells;
+    given_run = held_run(last[0] - 1);
+    held = reached - UNREACHED_CELLS >= BIG_CELLS;
     last[1] = 1;
     last[2] = 0;
 
@@ -536,13 +550,19 @@
     // A's and B's packets after their triggers
     void'(rx_packet(SW, keys[0], 0, 1, -1, 0, 0, packets[behind].t_out + 20));
     void'(rx_packet(SW, keys[1], 0, 1, -1, 0, 0, packets[behind].t_out + 20));
-    held_keys.push_back(keys[0]);
-    held_keys.push_back(keys[1]);
-    held_last.push_back(last[0]);
-    held_last.push_back(last[1]);
-    wait_released(held_keys, held_last, what);
-    for (int i = 0; i < 2; i++)
-      expect_log(keys[i], held_run(last[i]), what);
+    if (filled) begin
+      held_keys.push_back(keys[0]);
+      held_last.push_back(last[0]);
+    end
+    if (held) begin
+      held_keys.push_back(keys[1]);
+      held_last.push_back(last[1]);
+    end
+    if (held_keys.size() > 0)
+      wait_released(held_keys, held_last, what);
+    wait_quiet();
+    expect_log(keys[0], filled ? held_run(last[0]) : $sformatf("%s %0d 0L", given_run.substr(2, given_run.len() - 1), last[0]), what);
+    expect_log(keys[1], held ? held_run(last[1]) : "1 0L", what);
     expect_log(keys[2], "0", what);
     set_queue_limit(1024);
     check_occupancy({"after ", what});
@@ -554,6 +574,7 @@
   static task automatic reserve_after_arrivals();
     int          filler;
     int          filler_last;
+    int          reached;
     int          early [$];
     int          early_keys [$];
     bit          given_up [$];
@@ -571,7 +592,7 @@
     expect_empty(what);
     set_queue_limit(2047);
     filler = traffic_key();
-    fill_buffer(SW, filler, 500, filler_last);
+    fill_buffer(SW, filler, 500, filler_last, reached);
     reg_expect(REG_FREE_CELLS, '1, 500, {"FREE_CELLS before ", what});
     reg_read(REG_OVERFLOW_COUNT, overflows);
 
@@ -596,7 +617,7 @@
     end
     reg_read(REG_OVERFLOW_COUNT, overflows_after);
     if (given > 0 || overflows_after != overflows)
-      fail($sformatf("%s: %0d of 5 early one-beat packets on sw_rx were given up (OVERFLOW_COUNT rose by %0d), the first %0d cycles after eight in-order packets began on ae_rx, where an early packet is held when the free cells are at least its own reserve of 289 plus 289 for each stream writing a held packet, and none was",
+      fail($sformatf("%s: %0d of 5 early one-beat packets on sw_rx were given up (OVERFLOW_COUNT rose by %0d), the first %0d cycles after eight in-order packets began on ae_rx, where an early packet is held when the free cells less 14 are at least its own reserve of 289 plus 289 for each stream writing a held packet, and none was",
                      what, given, overflows_after - overflows, first));
     foreach (early_keys[i])
       if (!given_up[i] && log_of(early_keys[i]) != "0 1h")
@@ -639,12 +660,12 @@
     end
 
     // one packet at a time, each offered 12 cycles after the one before was
-    // taken, to about 300 free cells
+    // taken, to the last free cells in reach of the reserve
     free = CELLS;
     forever begin
       key = random_below(key_count);
       beats = random_range(1, 11);
-      if (free - (beats + 1) < 290)
+      if (free - (beats + 1) < BIG_CELLS + UNREACHED_CELLS)
         break;
       id = rx_packet(random_below(2), keys[key], ++last[key], beats);
       ids.push_back(id);
@@ -727,6 +748,8 @@
   // The phase
 
   static task automatic traffic_phase();
+    // free cells for the last-cells case: two below the reserve, and both sides of it
+    int last_free [4] = '{289, 290, BIG_CELLS + UNREACHED_CELLS - 1, BIG_CELLS + UNREACHED_CELLS};
     // The test before ends as a run without this phase would
     drain();
     check_counters();
@@ -770,7 +793,7 @@
     // Reserve beside in-order arrivals, and the buffer filled to its last cells
     set_timeout(255, 4000);
     reserve_after_arrivals();
-    for (int free_cells = 289; free_cells <= 292; free_cells++)
-      last_cells(free_cells);
+    foreach (last_free[i])
+      last_cells(last_free[i]);
     set_timeout(255, 40);
   endtask
