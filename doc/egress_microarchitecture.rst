@@ -275,10 +275,13 @@ for a freed run that is the first or the second of the engine's FIFO. A freed ru
 writer has taken a bank's last cell, the tail is gone. A run freed into that bank
 then starts the list afresh without a link write, and the bank tells the writers,
 and one that carries on there splices from its last cell. Header cells never take
-a bank's last read-ahead cell. Every free cell is within each writer's reach, so
-E1 applies the reserve rule of the interface contract as it stands.
+a bank's last read-ahead cell, and a writer moves only to a bank with two cells
+read ahead, so a held packet may not reach one cell of each bank nor the two
+waiting header cells. The count also lags each writer by two beats. E1 therefore
+tests the reserve on ``FREE_CELLS`` less 14 cells (8 + 2 + 4), a second registered
+count of the hold buffer that never goes below zero.
 
-E1 takes the reserve from a registered compare of ``FREE_CELLS`` with the
+E1 takes the reserve from a registered compare of that count with the
 reserves of the two streams. A stream's count of held packets being written rises
 with E2's hold and falls with its writer's last beat. The compare is made a cycle
 ahead, so it also counts the held packet in E2, which the counts do not show yet.
@@ -298,8 +301,10 @@ the header registers lower and the freed runs raise, so it follows the sum of th
 banks' counts without an adder across the die. The takes and the freed run of a
 cycle are known late, so they are registered before the total adds them, through a
 prefix adder. The waiting header cells are added on the way into the
-``FREE_CELLS`` register, which therefore lags the banks' counts by two cycles, as
-the registered sum of the eight counts did before.
+``FREE_CELLS`` register, which therefore lags the banks' counts by two cycles. A
+header cell refilled in the cycle before is still in the total, whose take is a
+cycle behind, so it is added only from the next cycle, and the count never
+exceeds 2,048.
 
 ============================  ==========================================================
 port                          order of priority
@@ -354,9 +359,13 @@ take a cell, the first bank comes from the first of these sets that is not empty
 A write is refused in the other writer's bank, in the bank of the header of either
 writer's packet in progress or at its FIFO head, and in the banks of both writers'
 waiting headers. It is refused as well where a writer goes next. The other writer
-is expected in its own bank, or in its first spare bank when its run moves, and a
-writer whose run moves keeps clear of both its own spare banks, or else of its own
-bank. The header cells are the two waiting cells and the last two that E2 took
+is expected in its own bank, or in its first spare bank when its run moves, and the
+ae writer also keeps clear of the sw writer's second spare bank, which the sw writer
+may take instead. A writer whose run moves keeps clear of both its own spare banks,
+or else of its own bank. The spare banks are reset by the core reset, and the
+header bank of the FIFO head counts only while a packet waits there or is in
+progress, so the choice after a reset never depends on the power-up state.
+The header cells are the two waiting cells and the last two that E2 took
 (see Header cells), and the rest is the engine's last bank and the writer's own
 bank. The second bank is searched after each possible first one at the same time,
 from sets 2, 3 and 4 in that order.
@@ -655,6 +664,11 @@ whole block.
   the chains of 2 to 8 one-beat packets had an idle cycle on ``tm`` from the
   early header read, and none of the chains of 1 to 6 or of 2 to 6 beats had
   one. This falls short of the interface contract's rate for a released chain.
+* Timeout bound. A queue named for a deferred release is visited by the scanner
+  out of turn, and the scanner carries on its round from there and stands still
+  while an offer waits, so a timeout can come more than ``HOLD_QUEUES`` cycles
+  after it is due while releases are deferred. A round position kept apart from
+  these visits would bound it. The testbench does not measure it.
 * Timing. With the flow's constraints, synthesis finds the clock out of reach
   and relaxes every path to its worst, so its figures for single paths swing by
   some 70 ps between small changes of the RTL, and the placement moves single
