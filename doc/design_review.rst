@@ -402,7 +402,7 @@ in for any of them.
        stream that is writing held packets, 289 for one and 292 for more, as the
        interface contract (Hold queues) and the specification (Hold buffer)
        state.
-     - ``make bench-traffic`` (reserve cases A, B and C, no give-up);
+     - the ``registers-traffic`` run (reserve cases A, B and C, no give-up);
        ``make bench-queues-160``
    * - F2
      - A 288-beat held packet on ``sw_rx`` stopped ``ae_rx`` for its whole write,
@@ -413,7 +413,7 @@ in for any of them.
      - A writer for each return stream, in different banks. The interface
        contract defines the fast path's contention (Latency) and the rate of
        one-beat held packets (Rates).
-     - ``make bench-traffic`` (in-order packets within 6 cycles
+     - the ``registers-traffic`` run (in-order packets within 6 cycles
        beside held ones, held packets on both streams at one beat per cycle)
    * - F3
      - A released chain of short packets left ``tm`` idle for a cycle now and
@@ -422,7 +422,7 @@ in for any of them.
        header took the bank's link port ahead of the walk.
      - medium
      - See the egress microarchitecture (Release engine, Header cells).
-     - ``make bench-traffic`` (the report's chain and 80 random
+     - the ``registers-traffic`` run (the report's chain and 80 random
        chains, no idle cycle inside a release)
    * - F4
      - ``TICK_DIV`` 0 and ``TIMEOUT_TICKS`` 4095: the 12-bit age wrapped, so an
@@ -432,7 +432,7 @@ in for any of them.
      - high
      - The timebase and the stamps are 13 bits, so an entry stays due for at
        least 4,097 steps.
-     - ``make bench-traffic`` (4095 and 4094, 4000 as a control);
+     - the ``registers-traffic`` run (4095 and 4094, 4000 as a control);
        ``make bench-queues-160``
    * - F5
      - The clear walk after a memory test reset the sequence state but kept the
@@ -484,8 +484,8 @@ Found by the power-up runs
 
 Sign-off's gate-level runs start from random register states, where the
 testbench's own runs start from zeros. ``make bench-power-up`` repeats every run
-of the testbench from random states (seeds 1 to 8), and found the case G1. It
-is open.
+of the testbench from random states (seeds 1 to 8), and found the case G1. Its
+dependence on the power-up state is mended, and the veto behind it is open.
 
 .. list-table::
    :header-rows: 1
@@ -504,11 +504,14 @@ is open.
        up at its fifteenth with 395 cells free (``latency`` from state 6). From
        other states a packet was given up with 289 free cells (``giveup``).
      - high
-     - None in the RTL yet. Searching a bank apart from both targets mended
-       every run, but put the late targets in front of the refill's search and
-       missed the clock in synthesis (runs N19, N20).
-     - ``make bench-power-up`` (fails, listed); sign-off's gate-level runs
-       (fail, listed)
+     - The spare banks are reset, and an idle writer's bank choice ignores the
+       stream FIFO's unreset header fields, so every power-up state now fills
+       the banks in the order that zeros give, and the runs pass. The veto
+       itself is not mended: with cells left in a few banks, other traffic can
+       still meet it. Searching a bank apart from both targets mended it but
+       put the late targets in front of the refill's search and missed the
+       clock in synthesis (runs N19, N20).
+     - ``make bench-power-up`` (96 of 96 pass); sign-off's gate-level runs
 
 Found by the protocol models
 ----------------------------
@@ -548,3 +551,69 @@ Found by the protocol models
      - No design change. The interface contract allows a give-up packet to leave
        after higher numbers, and the testbench must allow it too.
      - case ``reserve_give_up_behind``; model ``rsq_pipeline``
+
+Found at the ports of the mended RTL
+------------------------------------
+
+Driving the ports of the mended RTL (c74ff36) against the requirements, the
+interface contract and the specification found the cases M1 to M5. Each has a
+case in the ``registers-traffic`` or ``resets`` run that failed on c74ff36 and
+passes now (testbench notes, Runs and Faults found).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The buffer filled to 289 free cells, then a 288-beat packet held and an
+       in-order packet behind it on ``ae_rx``. The writers never use a bank's
+       last read-ahead cell nor the two waiting header cells, so the held packet
+       waited for cells that no writer could reach, and the in-order packet
+       behind it stopped the merge until a core reset.
+     - high
+     - The reserve is tested on the free cells less 14: one in each bank, the
+       two header cells and two beats of each writer that the count shows late
+       (interface contract, Hold queues).
+     - ``registers-traffic`` (last cells, filled towards 289, 290, 302 and 303
+       free cells)
+   * - M2
+     - With 500 free cells and nothing being written, an early packet decided
+       just after in-order arrivals on the other stream was given up, because
+       the reserve counted each arrival in E1 as being written whether or not
+       it was held.
+     - medium
+     - The reserve test is made with and without E1's arrival, and E2's hold bit
+       picks one a cycle later.
+     - ``registers-traffic`` (reserve beside in-order arrivals)
+   * - M3
+     - Releases of 9 to 12 keys at once left ``tm`` idle for 18 to 58 cycles
+       (99 to 137 at 160 queues) while released packets waited. A queue named
+       while the list of four deferred releases was full waited for the timeout
+       scanner's round.
+     - medium
+     - A flag per queue in place of the list, and the lowest flagged queue goes
+       to the scanner next, so no deferred release waits for the round.
+     - ``registers-traffic`` (releases of many keys); ``make bench-queues-160``
+   * - M4
+     - From some power-up states, held two-beat packets on both streams took 202
+       and 201 cycles for 200 beats each. The spare banks came from registers
+       that no reset set, and the ae writer kept clear only of the sw writer's
+       first spare, so both could aim at one bank a cycle after the sw writer
+       moved to its second.
+     - medium
+     - The spare banks are reset, and the ae writer also keeps clear of the sw
+       writer's second spare.
+     - ``registers-traffic`` (held rate after power-up) in ``make
+       bench-power-up``
+   * - M5
+     - ``FREE_CELLS`` read 2049 a few hundred cycles after a short core reset: a
+       refilled header cell was counted in the header registers a cycle before
+       its take reached the running total.
+     - low
+     - A refilled header cell is counted from the cycle after its refill.
+     - ``resets`` (reads after core resets of 2 to 6 cycles)
