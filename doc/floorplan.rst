@@ -119,6 +119,11 @@ held in a band 3 um wide along its edge (about 1,000 registers on each side), as
 the plan has every stream registered at the edge. The ``tm`` outputs leave only
 302 ps of the cycle after their 620 ps budget, and without the band the placer
 left the output registers beside the merge, more than 100 um from their pins.
+On the west edge the band is cut midway between the three streams' pin ranges,
+so that the registers of ``sw_tx``, ``cls`` and ``ae_tx`` each face their own
+pins. In one band for the whole edge the output slices' registers gathered
+midway up the strip, near the tagger, and their wires back to the pins took the
+strip's horizontal tracks.
 
 Each memory test controller is held in a small fence beside the pins of its group
 (four times the controller's area): a bank's at the tier boundary of its channel,

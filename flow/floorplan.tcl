@@ -175,6 +175,14 @@ foreach column {0 1 link 2 3} {
 # registers with the merge, a hundred microns and more from the pins. A
 # register belongs here when only buffers or inverters stand between it and
 # a stream port.
+#
+# The west band is cut between the streams' pin ranges, so that each
+# stream's registers face their own pins. In one fence for the whole edge,
+# the output slices' registers drifted towards the tagger midway up the
+# strip, and their wires back to the pins crowded it.
+set stream_shares(west) {ae_tx {0.67 0.98} cls {0.35 0.65} sw_tx {0.02 0.33}}
+set stream_shares(east) {ae_rx {0.67 0.98} tm {0.35 0.65} sw_rx {0.02 0.33}}
+set split_port_bands {west}
 proc port_registers {bterm} {
     set outward [expr {[$bterm getIoType] eq "OUTPUT"}]
     set registers {}
@@ -200,16 +208,28 @@ proc port_registers {bterm} {
     return $registers
 }
 
+set edge_length [expr {$core_ury + $margin_y}]
 foreach edge {west east} {
     set members {}
     set area 0.0
+    array unset stream_members
     foreach bterm [$block getBTerms] {
         if {![regexp $stream_port_pattern($edge) [$bterm getName]]} {
             continue
         }
+        set stream all
+        if {$edge in $split_port_bands} {
+            foreach {name share} $stream_shares($edge) {
+                if {[string match ${name}_* [$bterm getName]]} {
+                    set stream $name
+                }
+            }
+        }
+        lappend stream_members($stream)
         foreach inst [port_registers $bterm] {
             if {[lsearch -exact $members $inst] < 0} {
                 lappend members $inst
+                lappend stream_members($stream) $inst
                 set master [$inst getMaster]
                 set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
             }
@@ -217,18 +237,44 @@ foreach edge {west east} {
     }
     set band($edge) [expr {ceil(max($min_port_band, $area / $port_band_density / $core_height) / $site_width) * $site_width}]
     if {$edge eq "west"} {
-        set box [list $core_llx $core_lly [expr {$core_llx + $band(west)}] $core_ury]
+        set x_band [list $core_llx [expr {$core_llx + $band(west)}]]
     } else {
-        set box [list [expr {$core_urx - $band(east)}] $core_lly $core_urx $core_ury]
+        set x_band [list [expr {$core_urx - $band(east)}] $core_urx]
     }
-    set region [odb::dbRegion_create $block ports_$edge]
-    $region setRegionType INCLUSIVE
-    lassign $box llx lly urx ury
-    odb::dbBox_create $region [expr {round($llx * $dbu)}] [expr {round($lly * $dbu)}] \
-        [expr {round($urx * $dbu)}] [expr {round($ury * $dbu)}]
-    set group_object [odb::dbGroup_create $region ports_$edge]
-    foreach inst $members {
-        $group_object addInst $inst
+
+    # One fence for the edge, or one for each stream, cut from the next
+    # midway between their pin ranges
+    set spans {}
+    if {$edge in $split_port_bands} {
+        set ranges {}
+        foreach {stream share} $stream_shares($edge) {
+            lappend ranges [list $stream {*}$share]
+        }
+        set ranges [lsort -real -index 1 $ranges]
+        set lly $core_lly
+        foreach range $ranges next [lrange $ranges 1 end] {
+            set ury $core_ury
+            if {$next ne ""} {
+                set cut [expr {([lindex $range 2] + [lindex $next 1]) / 2 * $edge_length}]
+                set ury [expr {$core_lly + round(($cut - $core_lly) / $row_height) * $row_height}]
+            }
+            lappend spans [list ports_${edge}_[lindex $range 0] [lindex $range 0] $lly $ury]
+            set lly $ury
+        }
+    } else {
+        lappend spans [list ports_$edge all $core_lly $core_ury]
+    }
+    foreach span $spans {
+        lassign $span name stream lly ury
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round([lindex $x_band 0] * $dbu)}] [expr {round($lly * $dbu)}] \
+            [expr {round([lindex $x_band 1] * $dbu)}] [expr {round($ury * $dbu)}]
+        set group_object [odb::dbGroup_create $region $name]
+        foreach inst $stream_members($stream) {
+            $group_object addInst $inst
+        }
+        puts [format "%s: %d registers, y = %.2f to %.2f um" $name [llength $stream_members($stream)] $lly $ury]
     }
     puts [format "ports_%s: %d registers, %.1f um2, band of %.2f um" $edge [llength $members] $area $band($edge)]
 }
@@ -310,12 +356,11 @@ proc edge_share {edge start end ports} {
     set_io_pin_constraint -pin_names $ports \
         -region [format "%s:%.2f-%.2f" $edge [expr {$start * $length}] [expr {$end * $length}]]
 }
-edge_share left 0.67 0.98 [ports {ae_tx_*}]
-edge_share left 0.35 0.65 [ports {cls_*}]
-edge_share left 0.02 0.33 [ports {sw_tx_*}]
-edge_share right 0.67 0.98 [ports {ae_rx_*}]
-edge_share right 0.35 0.65 [ports {tm_*}]
-edge_share right 0.02 0.33 [ports {sw_rx_*}]
+foreach edge {west east} side {left right} {
+    foreach {stream share} $stream_shares($edge) {
+        edge_share $side {*}$share [ports ${stream}_*]
+    }
+}
 set west_top [expr {$x_ingress / $die_width}]
 set east_top [expr {$x_east_strip / $die_width}]
 edge_share top 0.01 $west_top [ports {core_clk core_rst_n mbist_mode scan_mode scan_en}]
