@@ -201,6 +201,25 @@ if {$repair_setup || $repair_hold} {
     }
 }
 
+# Memory test mode. Its case analysis read one path of the hold-queue table's
+# scanner 5.6 ps later than the flow's constraints, which left it 0.3 ps
+# short after the repair above (run N25), so its misses are mended the same
+# way.
+read_sdc $mode_sdc(mbist)
+set mbist_setup [worst_slack -max]
+set mbist_failing [sta::endpoint_violation_count max]
+lappend notes [format "mbist mode: setup %.1f ps at %d endpoints" $mbist_setup $mbist_failing]
+set repair_mbist [expr {$mbist_setup < 0 && $mbist_setup >= $eco_setup_reach && $mbist_failing <= $eco_endpoints}]
+if {$repair_mbist} {
+    set before [cell_states]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin
+    lappend notes "rerouted [legalize_and_reroute $before] nets"
+    lappend notes [format "mbist mode after repair: setup %.1f ps at %d endpoints" \
+        [worst_slack -max] [sta::endpoint_violation_count max]]
+    set changed 1
+}
+
 # Scan shift. The at-speed constraints hold scan_mode low, which leaves the
 # scan outputs constant: on a trial the output of chain 15 missed hold by
 # 2.2 ps in shift mode alone. Its constraints are read over the flow's, and
@@ -249,4 +268,4 @@ set report [open [stage_log 10_eco.txt] w]
 puts $report [join $notes \n]
 close $report
 write_summary 10_eco [concat [design_figures] [list clock_pins_far [llength $far] setup_repaired $repair_setup \
-    hold_repaired $repair_hold shift_repaired $repair_shift drc $violations]]
+    hold_repaired $repair_hold mbist_repaired $repair_mbist shift_repaired $repair_shift drc $violations]]
