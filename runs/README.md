@@ -125,6 +125,12 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | S13 | 299a45d, clean clone | whole sign-off, `make signoff RECORD=1 SIGNOFF_JOBS=10`, 118 min | SIGNOFF FAIL: 25 passed; failed gatesim, crossings; open goals; setup +11.8, hold +0.5 | | 0 | +0.5 ps | | 0 (drc passed) | 88,006 (size check), 115,433 placed | 69.95% |
 | Q8 | 45eda24 on N16's layout | sign-off bench, crossings, gatesim, goals with the open items of 45eda24 | bench 16 of 16, crossings 8 of 8, gatesim open (the two listed runs), goals open on the stream rate; the goals check also errors on die_area_um2, a figure that only a whole run measures | | | | | | | |
 | C27 | 45eda24 | CI rehearsal, clean clone, empty HOME, with `make bench-power-up` | 9 of 9 steps, 31.2 min | | | | 4 (listed) | 0 | | |
+| K9 | fcf9dfe (the mends M1 to M5 and their cases) | make bench, bench-power-up, bench-split, bench-queues-160, bench-stuck-bit | 12 of 12; power-up 0 of 96 failed; split, 160 queues and stuck bit pass; stream 268.9 Gb/s | | | | | | | |
+| N21 | c429815 (the RTL of M1 to M5) on the flow of 4a892ea | `make final`, stopped at global route | met placed (+12.8 after repair, 721 slew repairs); -4.5 at global route (repair's figure) | | | | 201: about 95 at bank 6's channel mouth, 90 in the west strip; detailed routing not started | | 88,754 (synthesis), 120,319 at global route | 70.49% |
+| N22 | trials on N21: two sites of room around the west strip's cells, with and without free rows at the channel mouths | placement | legalization failed (DPL-0036): the port band's registers of the output slices found no room | | | | | | | |
+| N23 | trials on N21: free rows at 2 or 10 channel mouths from the macros' edge, one with two sites around the tagger | placement | the placement check failed: the rows' end caps at the mouths lay in the blocked rows | | | | | | | |
+| N24 | N23 with the free rows from the halo's edge | placement | the placement check failed: taps in the spine's rows lay in the blocked rows | | | | | | | |
+| N25 | a84e5b6 + f4faaf2: the west port band cut per stream; the ECO's repair in the memory test mode | `make final` | +18.0 placed (96 slew repairs); -91.0 / -91.2 at global route; -7.0 / -26.8 routed; +5.3 / +5.3 after the ECO | -0.02 routed | 7 / 31 routed, 0 after the ECO | -20.0 ps routed, +3.5 after the ECO (shift +3.5) | 6 | 0 | 117,651 after the ECO | 70.28% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1826,3 +1832,61 @@ share (SLVT 21.8%), scan shift through all 16 chains, chain map, the
 utilization ceiling (69.95%), views, scan and BIST maps and spares, while the
 starting utilization read 63.31% with the taps against 62% +- 1 point, which is
 listed since. `runs/signoff.csv` as `--record` wrote it is not committed.
+
+## K9 and N21 to N25: the mends M1 to M5, and the layout of their RTL
+
+The mends M1 to M5 (design review) and their cases were merged onto 4a892ea.
+The reserve now leaves out 14 cells that a held packet may not reach, so the
+testbench's model and its boundary cases moved with it (fcf9dfe). K9 ran every
+bench target on that commit: 12 of 12 runs, 0 of 96 power-up runs failed, and
+the split, 160-queue and stuck-bit targets passed. Sign-off's bench check on the
+same tree (Q9) read 16 of 16 once the rows of the runs that now pass were gone,
+with the stream rate at 268.9 Gb/s.
+
+Synthesis of the new RTL gave 88,754 cells and an estimate 63 ps short of the
+clock (N16's RTL: 88,229 and 82 ps). N21 placed it with the flow of N16 and met
+placed timing, but needed 721 slew repairs where N16 needed 154, and global
+routing left 201 gcell edges over the reserve:
+
+```
+     34 190 85      (x, y of the edge, 10 x 5 um bins)
+     24 210 85
+     16 10 130
+     12 10 95
+     12 10 120
+```
+
+About 95 stood at the mouth of bank 6's channel, where the spine's horizontal
+wires turn into it, and about 90 in the west strip between the pins and the
+ingress SRAMs. The strip held 873 rebuffer cells against N16's 196, most of them
+on the output slices' registers, and the slices' registers sat far from their
+pins: the mean height of `u_ae_tx_slice` was 109.5 um with its pins at 146 to
+194 um (N16: 128.5 um), and of `u_sw_tx_slice` 104.2 um with pins at 18 to 72 um
+(N16: 81.6 um). The one port band of the west edge lets a port register sit
+anywhere along it, and on this netlist the placer drew them towards the tagger
+midway up the strip.
+
+Trials that did not place: two sites of room around the strip's cells (N22; the
+port band's registers no longer fitted), and rows kept free of cells at the
+channel mouths (N23, N24; the blocked rows held end caps and taps).
+
+N25 cut the west band midway between the streams' pin ranges (a84e5b6). The
+slices then sat by their pins (means 153.3 and 53.7 um), placement needed 96
+slew repairs, and global routing left 6 edges, five at the east corner of bank
+6's channel mouth and one at bank 2's. Global route read -91.0 ps on one path
+where an OA331x1 drove a detoured net, and -55 to -60 ps on the hold-queue
+table's scanner; the router did better than the estimate:
+
+| stage | func setup | mbist setup | hold (fast) |
+|---|---|---|---|
+| global route | -91.0 ps, 93 ends | -91.2 ps, 89 ends | -22.8 ps |
+| detailed route | -7.0 ps, 7 ends | -26.8 ps, 31 ends | -20.0 ps |
+| ECO of a84e5b6 | +5.3 ps | -0.3 ps, 1 end | +3.5 ps |
+| ECO of f4faaf2 | +5.3 ps | +5.3 ps | +3.5 ps (shift +3.5) |
+
+The memory test mode reads the scanner's paths up to 20 ps later than the
+flow's constraints, so the ECO now mends that mode's setup ends too. The
+router left 0 DRC and 0 antennas, the ECO moved no clock pin, and the layout
+fills 70.28% of the core after it, against the floorplan document's ceiling of
+70%. The own utilization check reads 63.43% at the floorplan with the taps
+(listed as `utilization_start`).
