@@ -131,6 +131,8 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | N23 | trials on N21: free rows at 2 or 10 channel mouths from the macros' edge, one with two sites around the tagger | placement | the placement check failed: the rows' end caps at the mouths lay in the blocked rows | | | | | | | |
 | N24 | N23 with the free rows from the halo's edge | placement | the placement check failed: taps in the spine's rows lay in the blocked rows | | | | | | | |
 | N25 | a84e5b6 + f4faaf2: the west port band cut per stream; the ECO's repair in the memory test mode | `make final` | +18.0 placed (96 slew repairs); -91.0 / -91.2 at global route; -7.0 / -26.8 routed; +5.3 / +5.3 after the ECO | -0.02 routed | 7 / 31 routed, 0 after the ECO | -20.0 ps routed, +3.5 after the ECO (shift +3.5) | 6 | 0 | 117,651 after the ECO | 70.28% |
+| Q9 | fcf9dfe, the rows of the runs that now pass taken out | sign-off bench | 16 of 16; stream 268.9 Gb/s, decisions 1.000, fast 6 and held 5 cycles, MBIST 5,123 cycles | | | | | | | |
+| Q10 | 0cf7c88 with the same rows taken out | `signoff run --only lock,design,bench,mutants,coverage -j 6` | design 14 of 14, bench 16 of 16, coverage 99.46% of lines and 98.89% of branches, mutants 27 of 30 and 17 of 20 (survivors 12, 13, 26; 91, 106, 108) | | | | | | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
