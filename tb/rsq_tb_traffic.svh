@@ -349,6 +349,38 @@
     release_keys(keys, last, what);
   endtask
 
+  // Held packets of one key on one stream alone, in rounds of one two-beat
+  // packet and four one-beat packets, back to back. The first one-beat packet
+  // of a round fills the writer's second header register, so the two-beat
+  // packet's header must go out in the cycle after its last beat, or the
+  // stream loses a cycle in every round.
+  static task automatic held_mixed_rate(int port, int rounds);
+    int     key;
+    int     ids [$];
+    int     keys [$];
+    int     last [$];
+    int     beats;
+    longint span;
+    string  what;
+    what = $sformatf("held packets of two beats and one on %s alone", port == AE ? "ae_rx" : "sw_rx");
+    expect_empty(what);
+    key = traffic_key();
+    beats = 0;
+    for (int seq = 1; seq <= 5 * rounds; seq++) begin
+      ids.push_back(rx_packet(port, key, seq, seq % 5 == 1 ? 2 : 1, -1, 0, 0, cycle + 4));
+      beats += packets[ids[ids.size() - 1]].beats;
+    end
+    wait_quiet();
+    span = packets[ids[ids.size() - 1]].t_last - packets[ids[0]].t_first + 1;
+    if (span != beats)
+      fail($sformatf("%s: %0d beats taken in %0d cycles (cycles %0d to %0d), where held packets keep line rate on their stream while the buffer has cells and no release reads",
+                     what, beats, span, packets[ids[0]].t_first,
+                     packets[ids[ids.size() - 1]].t_last));
+    keys.push_back(key);
+    last.push_back(5 * rounds);
+    release_keys(keys, last, what);
+  endtask
+
   // A chain of held packets 1 to n, then a one-beat packet 0 30 cycles later.
   // gap is set when tm stood idle between the trigger's first beat and the last
   // released beat.
@@ -795,5 +827,9 @@
     reserve_after_arrivals();
     foreach (last_free[i])
       last_cells(last_free[i]);
+
+    // Held packets of one and two beats on one stream alone
+    held_mixed_rate(AE, 8);
+    held_mixed_rate(SW, 8);
     set_timeout(255, 40);
   endtask
