@@ -381,6 +381,53 @@
     release_keys(keys, last, what);
   endtask
 
+  // After a core reset, 77 packets of 11 beats from sw_rx, two keys in turn and
+  // each decided with nothing being written, end with one bank's last cells
+  // read ahead and the writer gone to other banks. The second key's release
+  // frees runs into that bank which do not follow its last cell, and the third
+  // key's packets are then written over the last cells and on into a freed run.
+  // The count was found for this RTL and bench, so another fill may miss that
+  // bank and still pass.
+  static task automatic freed_after_last_cells();
+    int    keys [3];
+    int    last [3];
+    int    id;
+    int    first_keys [$];
+    int    first_last [$];
+    int    rest_keys [$];
+    int    rest_last [$];
+    string what;
+    what = "a freed run after a bank's last cells";
+    core_reset_alone(4);
+    wait_quiet();
+    expect_empty(what);
+    foreach (keys[i]) begin
+      keys[i] = traffic_key();
+      last[i] = 0;
+    end
+    for (int i = 0; i < 77; i++) begin
+      id = rx_packet(SW, keys[i % 2], ++last[i % 2], 11, -1, 0, 0, cycle + 4);
+      wait_entered(id, 11);
+      cycles(11);
+    end
+    wait_quiet(8);
+    first_keys.push_back(keys[1]);
+    first_last.push_back(last[1]);
+    release_keys(first_keys, first_last, what);
+    for (int i = 0; i < 6; i++) begin
+      id = rx_packet(SW, keys[2], ++last[2], 11, -1, 0, 0, cycle + 4);
+      wait_entered(id, 11);
+      cycles(11);
+    end
+    wait_quiet(8);
+    rest_keys.push_back(keys[0]);
+    rest_last.push_back(last[0]);
+    rest_keys.push_back(keys[2]);
+    rest_last.push_back(last[2]);
+    release_keys(rest_keys, rest_last, what);
+    check_occupancy({"after ", what});
+  endtask
+
   // A chain of held packets 1 to n, then a one-beat packet 0 30 cycles later.
   // gap is set when tm stood idle between the trigger's first beat and the last
   // released beat.
@@ -831,5 +878,8 @@
     // Held packets of one and two beats on one stream alone
     held_mixed_rate(AE, 8);
     held_mixed_rate(SW, 8);
+
+    // A freed run into a bank whose last cells are read ahead
+    freed_after_last_cells();
     set_timeout(255, 40);
   endtask
