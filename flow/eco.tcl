@@ -225,6 +225,37 @@ if {$repair_mbist} {
 # 2.2 ps in shift mode alone. Its constraints are read over the flow's, and
 # with setup at 200 MHz only the ends that miss hold are mended.
 read_sdc $mode_sdc(shift)
+
+# The tester drives the reset pins in shift mode too, and the synchronizers'
+# scan bypass takes them to the first stages' data pins. The at-speed
+# constraints' hold exception on the pins stays once the shift constraints are
+# read over them, so it is taken off here. Sign-off counts the pins' budget
+# from a derated register's clock arrival and read one such end 3.9 ps below
+# the flow (-0.5 against +3.4 ps, run S14), so each data pin that a reset pin
+# reaches within eco_reset_hold of hold gets a delay cell in front of it.
+unset_path_exceptions -hold -from [get_ports {core_rst_n ctl_rst_n}]
+set eco_reset_hold 8.0
+set eco_reset_cell HB2xp67_ASAP7_75t_R
+with_output_to_variable text [list report_checks -path_delay min -corner fast -from [get_ports {core_rst_n ctl_rst_n}] \
+    -group_path_count 100 -endpoint_path_count 1 -format end -digits 3]
+set reset_ends {}
+foreach line [split $text \n] {
+    if {[regexp {^(\S+/D) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> pin slack] && $slack < $eco_reset_hold} {
+        lappend reset_ends $pin
+    }
+}
+if {[llength $reset_ends]} {
+    set before [cell_states]
+    global_route -start_incremental
+    unset_dont_use [get_lib_cells $eco_reset_cell]
+    foreach pin $reset_ends {
+        insert_buffer -buffer_cell $eco_reset_cell -load_pins [get_pins $pin] -buffer_name reset_hold -net_name reset_hold
+    }
+    lappend notes "reset pins: a delay cell before [join $reset_ends {, }]"
+    lappend notes "rerouted [legalize_and_reroute $before] nets"
+    set changed 1
+}
+
 set shift_hold [worst_slack -min]
 set shift_failing [sta::endpoint_violation_count min]
 lappend notes [format "shift mode: hold %.1f ps at %d endpoints" $shift_hold $shift_failing]
