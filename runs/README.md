@@ -133,6 +133,12 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | N25 | a84e5b6 + f4faaf2: the west port band cut per stream; the ECO's repair in the memory test mode | `make final` | +18.0 placed (96 slew repairs); -91.0 / -91.2 at global route; -7.0 / -26.8 routed; +5.3 / +5.3 after the ECO | -0.02 routed | 7 / 31 routed, 0 after the ECO | -20.0 ps routed, +3.5 after the ECO (shift +3.5) | 6 | 0 | 117,651 after the ECO | 70.28% |
 | Q9 | fcf9dfe, the rows of the runs that now pass taken out | sign-off bench | 16 of 16; stream 268.9 Gb/s, decisions 1.000, fast 6 and held 5 cycles, MBIST 5,123 cycles | | | | | | | |
 | Q10 | 0cf7c88 with the same rows taken out | `signoff run --only lock,design,bench,mutants,coverage -j 6` | design 14 of 14, bench 16 of 16, coverage 99.46% of lines and 98.89% of branches, mutants 27 of 30 and 17 of 20 (survivors 12, 13, 26; 91, 106, 108) | | | | | | | |
+| C28 | c5b3e54 | CI rehearsal, clean clone, empty HOME | 8 of 9 steps, 36.2 min: check-floorplan failed on the starting utilization without the taps (63.01%), not yet listed | | | | 6 (listed) | 0 | | |
+| Q11 | 7ab9161 (the cases for mutants 91 and 108) | `signoff run --only bench,coverage,mutants,gatesim -j 4` on N25's netlists | bench 16 of 16, coverage 99.46% and 98.89%, mutants 27 of 30 and 19 of 20 (survivors 12, 13, 26; 106), gatesim 24 of 24 | | | | | | | |
+| N26 | f563598: N25 with the reset pins' shift-mode hold in the ECO | ECO and `make final` | +5.3 / +5.3 after the ECO; delay cells before the two synchronizer first stages that the reset pins reach (+25.9 and +31.5 ps in shift mode) | | 0 after the ECO | +3.5 ps (shift +3.5) | 6 | 0 | 117,653 after the ECO | 70.28% |
+| S14 | f4faaf2, clean clone | whole sign-off, `make signoff RECORD=1 SIGNOFF_JOBS=10` | no verdict: the sign-off process was stopped by the kernel for want of memory at 89 min, with four other runs beside it; 23 checks had passed, and slack failed on one hold end in shift mode at FF (-0.5 ps, ctl_rst_n to u_core_ctrl.u_ctl_reset_sync.stage[0]) | | 1 (hold) | -0.5 ps | | 0 (drc passed) | | 70.28% |
+| C29 | f563598 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 42.4 min, beside S15 | | | | 6 (listed) | 0 | | |
+| S15 | f563598, clean clone | whole sign-off, `make signoff RECORD=1 SIGNOFF_JOBS=8`, 138 min | SIGNOFF FAIL: 27 passed; failed clocks (slew 63.2 ps at one pin against 60); setup +3.5, hold +0.0 | | 0 | +0.0 ps | | 0 (drc passed) | 88,497 (size check), 117,653 placed | 70.28% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1892,3 +1898,62 @@ router left 0 DRC and 0 antennas, the ECO moved no clock pin, and the layout
 fills 70.28% of the core after it, against the floorplan document's ceiling of
 70%. The own utilization check reads 63.43% at the floorplan with the taps
 (listed as `utilization_start`).
+
+## S14: the sign-off of N25, stopped
+
+`make signoff RECORD=1 SIGNOFF_JOBS=10` in a clean clone of f4faaf2 rebuilt N25
+exactly (final DEF md5 91457232...). Lock, size, structure, bench, design,
+placement, coverage, crossings, lvs, equiv, gatesim (24 of 24), rtl, grid, drc,
+macros, mutants, parasitics, electrical, power and corners passed. Slack failed
+on one end:
+
+```
+FAIL  slack        65 of 66 items passed, 1906 s
+        fail hold/shift/FF: -0.00053 ns (at least 0), ctl_rst_n to u_core_ctrl.u_ctl_reset_sync.stage[0]$_DFF_P_/D; 1 of 86452 endpoints miss, by 0.00053 ns in all
+```
+
+In shift mode the tester drives the reset pins, and the scan bypass of the
+reset synchronizer takes `ctl_rst_n` to the first stage of the core domain's
+copy. The flow never timed that end: the ECO read the shift constraints over
+the at-speed ones, whose hold exception on the reset pins stayed. With the
+exception taken off, the flow reads +3.4 ps there, 3.9 ps above sign-off,
+whose budget for the pin counts from a derated register's clock arrival. The
+ECO now takes the exception off in its shift pass and puts a delay cell before
+each data pin that a reset pin reaches within 8 ps of hold (f563598, N26): the
+two such ends read +25.9 and +31.5 ps in the flow.
+
+The sign-off process itself was then stopped by the kernel for want of memory
+(10.8 GB resident), while S15, C29 and a partial run shared the machine, so
+the later checks (ir, routing, clocks, sdc, constrained, exceptions, goals)
+gave no verdict in S14. The own checks that followed failed on the two
+utilization figures not yet listed then (70.28% after the ECO, and the
+floorplan check's 63.01%).
+
+## S15: the whole sign-off of N26
+
+`make signoff RECORD=1 SIGNOFF_JOBS=8` in a clean clone of f563598, from 17:30
+to 19:48 on 2026-12-24, with C29 beside it. The build gave N26's final DEF (md5
+238f03c1...). The verdict lines, with the notes left out:
+
+```
+PASS  lock, size, design, structure, bench 16/16, placement, coverage, crossings 8/8
+PASS  equiv, lvs, gatesim 24/24, grid, rtl, drc, electrical 19/19, slack 66/66
+PASS  corners, power, mutants, macros, ir, exceptions, constrained, sdc, routing, goals 6/6
+FAIL  clocks       21 of 24 items passed, 7304 s
+        fail slew/func/TT: 63.248 ps (at most 60), u_egress.u_key_pipeline.u_table.g_entry[57].stored_releasing$_DFF_P_/CLK; 1 of 27338 pins over
+SIGNOFF FAIL rsq (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+The same pin fails in mbist and shift. Placement put that table flop in bank
+6's pin channel (x = 211 um, y = 56 um), and the tree clocks it and two other
+flops from a leaf buffer at x = 255 um, so the leaf's wire is 44 um long. The
+three items are listed under sign-off's keys; no run has read the check with
+the rows, and the layout is not changed.
+
+The figures: setup +3.5 ps (func, SS, a path between two hold-buffer SRAMs, an
+estimate), hold +0.0 ps (0.01 ps at FF), port skew 45.7 ps, clock skew 63.3 ps,
+IR drop 2.06%, power 252.8 mW on the workload at TT (223.7 mW of it the SRAMs, an
+estimate), coverage 99.46% of lines and 98.89% of branches, mutants 27 of 30
+and 19 of 20, 88,497 cells by the size check. The own checks passed 8 of 8 with
+the listed misses (starting utilization 63.43%, 70.28% after the ECO). The
+figures of `--record` are not committed.
