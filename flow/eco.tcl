@@ -125,6 +125,104 @@ repair_design -slew_margin $eco_slew_margin
 lappend notes "rerouted [legalize_and_reroute $before] nets for design repair"
 set changed 1
 
+# Clock pin slew. Sign-off bounds the slew at register and macro clock pins
+# (60 ps at the typical corner). The router can take a leaf wire a long way
+# round a macro's pin channel, so a pin whose slew at the slow corner exceeds
+# the aim gets a buffer beside it, and the long wire then ends at the
+# buffer's input. The aim is taken at the slow corner, which reads about 6 ps
+# above the typical corner on such a pin. More leaves over the aim than
+# eco_clock_slew_nets point at the tree stage, and the ECO stops there.
+set eco_clock_slew 55.0
+set eco_clock_slew_nets 10
+
+proc clock_slews {} {
+    global macro_clock_pin
+    set slews {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {![string match ICG* [get_property [$pin instance] ref_name]]} {
+            dict set slews [get_full_name $pin] [get_property $pin slew_max]
+        }
+    }
+    foreach inst [macro_instances] {
+        set name [$inst getName]/$macro_clock_pin
+        dict set slews $name [get_property [get_pins $name] slew_max]
+    }
+    return $slews
+}
+
+proc slow_clock_pins {slews aim} {
+    set found {}
+    dict for {pin slew} $slews {
+        if {$slew > $aim} {
+            lappend found [format "%-70s %6.1f ps" $pin $slew]
+        }
+    }
+    return $found
+}
+
+set slews [clock_slews]
+set slow_pins [slow_clock_pins $slews $eco_clock_slew]
+lappend notes [format "clock pin slew at most %.1f ps at the slow corner over %d pins; %d over the aim of %.1f ps" \
+    [tcl::mathfunc::max {*}[dict values $slews]] [dict size $slews] [llength $slow_pins] $eco_clock_slew]
+set leaves {}
+foreach line $slow_pins {
+    set pin [lindex $line 0]
+    set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+    set iterm [$inst findITerm [string range $pin [string last / $pin]+1 end]]
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+}
+if {[dict size $leaves] > $eco_clock_slew_nets} {
+    set report [open [stage_log 10_eco.txt] w]
+    puts $report [join [concat $notes $slow_pins] \n]
+    close $report
+    error "[dict size $leaves] clock leaves with pins over the slew aim, to be mended at the tree stage:\n[join $slow_pins \n]"
+}
+if {[dict size $leaves]} {
+    set before [cell_states]
+    global_route -start_incremental
+    set index 0
+    dict for {name iterms} $leaves {
+        set net [$block findNet $name]
+        $net setDoNotTouch false
+        set xs {}
+        set ys {}
+        set pins {}
+        foreach iterm $iterms {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set location [list [expr {[mean $xs] / double($dbu)}] [expr {[mean $ys] / double($dbu)}]]
+        insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins -location $location \
+            -buffer_name clock_slew_$index -net_name clock_slew_$index
+        $net setDoNotTouch true
+        lappend notes "clock leaf $name: a buffer beside [llength $pins] pins"
+        incr index
+    }
+    lappend notes "rerouted [legalize_and_reroute $before] nets for the clock pin slew"
+    foreach inst [$block getInsts] {
+        if {[string match clock_slew_* [$inst getName]]} {
+            $inst setDoNotTouch true
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    [$iterm getNet] setDoNotTouch true
+                }
+            }
+        }
+    }
+    set slews [clock_slews]
+    set slow_pins [slow_clock_pins $slews $eco_clock_slew]
+    lappend notes [format "clock pin slew after the buffers: at most %.1f ps, %d over the aim" \
+        [tcl::mathfunc::max {*}[dict values $slews]] [llength $slow_pins]]
+    if {[llength $slow_pins]} {
+        set report [open [stage_log 10_eco.txt] w]
+        puts $report [join [concat $notes $slow_pins] \n]
+        close $report
+        error "clock pins over the slew aim after the ECO's buffers:\n[join $slow_pins \n]"
+    }
+}
+
 # Clock pins. A port register beyond the skew target, or an SRAM beyond the
 # macro tolerance, is a fault of the tree and goes back to the tree stage:
 # the ECO names it and stops, and mends nothing in the tree.
