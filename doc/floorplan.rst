@@ -555,6 +555,16 @@ read slews up to 340 ps where the flow read none over the 320 ps limit (run
 S1). The global routing stage keeps the same margin, so here it mends only
 the few nets that detailed routing made longer (6 nets on run I1).
 
+Next comes the clock slew at the register and SRAM clock pins, which sign-off
+holds to 60 ps at the typical corner. The router can take a leaf wire a long
+way round a macro's pin channel, so a pin that reads over 55 ps at the slow
+corner gets a BUFx4 beside it, and the long wire then ends at the buffer's
+input. The slow corner reads about 6 ps above the typical corner on such a
+pin. On run N27 three leaves had one pin each over the aim, the worst at 68.2
+ps, and the worst pin read 50.6 ps after the buffers. More than ten leaves over
+the aim, or a pin still over it after the buffers, fail the stage, since that
+points at the tree (run E7).
+
 It then checks the clock pins: every port register must switch within 25 ps of
 the ``core_clk`` mean at the slow corner, and every SRAM within 15 ps. A pin
 beyond its bound is a fault of the tree, so the stage writes each such pin with

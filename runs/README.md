@@ -139,6 +139,10 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | S14 | f4faaf2, clean clone | whole sign-off, `make signoff RECORD=1 SIGNOFF_JOBS=10` | no verdict: the sign-off process was stopped by the kernel for want of memory at 89 min, with four other runs beside it; 23 checks had passed, and slack failed on one hold end in shift mode at FF (-0.5 ps, ctl_rst_n to u_core_ctrl.u_ctl_reset_sync.stage[0]) | | 1 (hold) | -0.5 ps | | 0 (drc passed) | | 70.28% |
 | C29 | f563598 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 42.4 min, beside S15 | | | | 6 (listed) | 0 | | |
 | S15 | f563598, clean clone | whole sign-off, `make signoff RECORD=1 SIGNOFF_JOBS=8`, 138 min | SIGNOFF FAIL: 27 passed; failed clocks (slew 63.2 ps at one pin against 60); setup +3.5, hold +0.0 | | 0 | +0.0 ps | | 0 (drc passed) | 88,497 (size check), 117,653 placed | 70.28% |
+| N27 | 94958e1: N26 with a buffer beside register clock pins over the ECO's slew aim | `make eco`, `make final` | +5.3 / +5.3 after the ECO, as N26 | | 0 after the ECO | +3.5 ps (shift +3.5) | 6 | 0 | 117,656 after the ECO | 70.28% |
+| E7 | 94958e1 with the slew aim at 30 ps, on N27's routed layout | `make eco` | the ECO stopped: 90 clock leaves with 977 pins over the aim, named for the tree stage | | | | | | | |
+| C30 | 94958e1 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 75.8 min beside S16 and N28 | | | | 6 (listed) | 0 | | |
+| N28 | 94958e1 + trial: the writers' stay rule and four taken header banks, the refill's veto for writers with a packet only (not kept) | `make handoff` in a clean clone | +4.1 after the ECO; mbist -1.6 at 3 ends; hold -81.7 ps at 1,560 ends, which the ECO did not repair | | 3 (mbist) | -81.7 ps | 1 | 0 | 113,917 after the ECO | 69.68% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -1957,3 +1961,60 @@ estimate), coverage 99.46% of lines and 98.89% of branches, mutants 27 of 30
 and 19 of 20, 88,497 cells by the size check. The own checks passed 8 of 8 with
 the listed misses (starting utilization 63.43%, 70.28% after the ECO). The
 figures of `--record` are not committed.
+
+## N27 and E7: a buffer beside clock pins over the slew aim
+
+S15 failed on one register clock pin, `u_table.g_entry[57].stored_releasing`,
+at 63.2 ps of slew at TT against 60 ps. The DEF of N26 shows why: its leaf
+`clknet_leaf_10__030201_` (a BUFx12f at x = 255 um, y = 69 um, three loads)
+was routed some 120 um round bank 6's pin channel, with about 30 jogs between
+M6 and M7, to reach the flop at x = 211 um. The flow's own extraction read
+62.5 ps at TT there and sign-off's 63.25 ps, so the flow's figure can stand in
+for sign-off's within a picosecond. The next register pins read 56.7 and
+52.2 ps at TT.
+
+The ECO now measures every register and SRAM clock pin at the slow corner,
+where that pin reads 68.2 ps, and puts a BUFx4 beside the pins of each leaf
+over an aim of 55 ps, then legalizes, reroutes and measures again. From
+`build/rsq/reports/10_eco.txt` of N27 (the same in S16's build):
+
+```
+clock pin slew at most 68.2 ps at the slow corner over 27600 pins; 3 over the aim of 55.0 ps
+clock leaf clknet_leaf_4__030258_: a buffer beside 1 pins
+clock leaf clknet_leaf_4__030204_: a buffer beside 1 pins
+clock leaf clknet_leaf_10__030201_: a buffer beside 1 pins
+rerouted 6 nets for the clock pin slew
+clock pin slew after the buffers: at most 50.6 ps, 0 over the aim
+```
+
+| | N26 | N27 |
+|---|---|---|
+| worst register clock pin slew, SS (flow) | 68.2 ps | 50.6 ps |
+| setup / hold after the ECO | +5.3 / +3.5 ps | +5.3 / +3.5 ps |
+| cells after the ECO | 117,653 | 117,656 |
+
+E7 set the aim to 30 ps on a copy of N27's routed database: the ECO stopped
+with "90 clock leaves with pins over the slew aim, to be mended at the tree
+stage" and named the 977 pins, so the check fails on a bad input.
+
+Not judged by any check: the clock inputs of the clock gates. Sign-off's slew
+item counts register pins only (27,338), and S15's SPEF gives up to 120 ps at
+TT on a few clock gates at the end of long leaf wires
+(`u_hold_buffer.g_writer[0].u_writer.u_tag_gate` among them), within the
+Liberty limit of 320 ps that the electrical check holds.
+
+## N28: a trial of the writers' stay rule, not kept
+
+A trial on 94958e1 kept a new packet in its writer's own bank when both spare
+banks lay near header cells, kept runs away from the banks of the last four
+header cells taken rather than two, and let only writers with a packet veto the
+header refill's bank. In the testbench with a new group of 100 chains of
+one-beat packets and 60 of 1 and 2 beats, released chains with an idle cycle
+on `tm` fell from 82 to 12 of 7,953 over the `registers-traffic` run and the
+traffic phase with seeds 1 to 32, and placement gave +11.0 / +4.7 ps setup.
+Its layout, in a clean clone, put six SRAM clock pins of banks 0 to 3 17.4 to
+22.7 ps after the register mean at the slow corner, against the ECO's 15 ps,
+and with those listed the ECO left hold at -81.7 ps on 1,560 ends, which its
+hold repair did not touch, and -1.6 ps setup in the memory test mode. The trial
+was stopped before sign-off and is not in the tree; neither the tree's late
+SRAMs nor the hold ends were traced.
