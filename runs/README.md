@@ -143,6 +143,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | E7 | 94958e1 with the slew aim at 30 ps, on N27's routed layout | `make eco` | the ECO stopped: 90 clock leaves with 977 pins over the aim, named for the tree stage | | | | | | | |
 | C30 | 94958e1 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 75.8 min beside S16 and N28 | | | | 6 (listed) | 0 | | |
 | N28 | 94958e1 + trial: the writers' stay rule and four taken header banks, the refill's veto for writers with a packet only (not kept) | `make handoff` in a clean clone | +4.1 after the ECO; mbist -1.6 at 3 ends; hold -81.7 ps at 1,560 ends, which the ECO did not repair | | 3 (mbist) | -81.7 ps | 1 | 0 | 113,917 after the ECO | 69.68% |
+| S16 | 94958e1, clean clone | whole sign-off, `make signoff RECORD=1 SIGNOFF_JOBS=8`, 274 min beside C30 and N28 | SIGNOFF PASS: 28 passed, 6 n/a; own checks 8 of 8; setup +3.5, hold +0.0, clock slew 45.8 ps at TT | | 0 | +0.0 ps | 6 (listed) | 0 (drc passed) | 88,497 (size check), 117,656 placed | 70.28% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -2018,3 +2019,36 @@ and with those listed the ECO left hold at -81.7 ps on 1,560 ends, which its
 hold repair did not touch, and -1.6 ps setup in the memory test mode. The trial
 was stopped before sign-off and is not in the tree; neither the tree's late
 SRAMs nor the hold ends were traced.
+
+## S16: the whole sign-off of 94958e1, SIGNOFF PASS
+
+`make signoff RECORD=1 SIGNOFF_JOBS=8` in a clean clone of 94958e1, from 21:34
+on 2026-12-24 to 02:07 on 2026-12-25, with C30 and N28 beside it; the three
+timing audits at the slow corner took about 2 hours 40 minutes side by side.
+The build repeated N27's ECO line for line and gave a final DEF with md5
+7175f574... The verdict lines, with the notes left out:
+
+```
+PASS  lock, size, design, structure, bench 16/16, placement, coverage, crossings 8/8
+PASS  grid, equiv, lvs, gatesim 24/24, rtl, power, macros, drc, mutants, ir
+PASS  electrical 19/19, parasitics, slack 66/66, corners, exceptions, clocks 24/24
+PASS  constrained 26/26, sdc 30/30, routing, goals 6/6
+SIGNOFF PASS rsq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+The own checks then gave `8 checks, 0 failed`, with the listed misses
+(starting utilization 63.01% against 62% +- 1 point, 70.28% after the ECO).
+
+| | S15 (f563598) | S16 (94958e1) |
+|---|---|---|
+| clock slew, worst register pin at TT | 63.2 ps (failed) | 45.8 ps |
+| port register skew, the report's largest over the modes | 45.7 ps | 82.9 ps (shift; func 16.3 ps) |
+| setup / hold | +3.5 / +0.0 ps | +3.5 / +0.0 ps |
+| IR drop, power at TT | 2.06%, 252.8 mW | 2.06%, 252.8 mW |
+| coverage, mutants | 99.46% / 98.89%, 27 of 30 / 19 of 20 | the same |
+
+The shift-mode port skew grew because the slew buffer of
+`g_entry[54].stored_stamp[11]` puts that flop 82.9 ps after the mean at the
+slow corner, within the 250 ps that shift mode allows. S15's figure per mode
+was not read, and its report is not kept. The figures of `--record` are
+committed in `runs/signoff.csv`.
