@@ -220,10 +220,13 @@ fast-path packets.
 For example, let flows A and C share a key. Packet 0 is a miss of C, 1 to 10 are
 hits of A, 11 is a miss of C and 12 is a hit of C. The fast path returns 1 to 10 and
 12 first, and they go on the ae chain. Software then returns 0, which is in order
-and releases 1 to 10, and 11 right behind it. A release takes every decision cycle
-while it walks, so 11 waits in its stream FIFO until the walk stops at 10. It then
-leaves in order behind 10 and releases 12 from the ae chain.
-``tm`` carries 0 to 12 in order, with nothing late and no give-up.
+and releases 1 to 10, and 11 right behind it. 11 is decided in the next cycle,
+before the walk's first continuation, so it is early and goes on the sw chain.
+Expected reaches 11 after 10, and the walk releases 11 from the sw chain and then
+12 from the ae chain. An 11 that comes a cycle or more later waits in its stream
+FIFO while the walk takes the decision cycles, then leaves in order behind 10 and
+releases 12.
+``tm`` carries 0 to 12 in order either way, with nothing late and no give-up.
 
 A release takes whichever chain head equals expected, moves expected one past it,
 and then looks at both heads again. It stops when neither head is expected, and
