@@ -2,7 +2,7 @@
 
 source constraints/rsq_clocks.sdc
 
-# Scan mode is the only pin held here. mbist_mode and scan_en are timed as inputs, so the collar test side and the scan paths are built and repaired along with the functional paths: the collar at full speed and the scan pins with no outside budget.
+# Scan mode is the only pin held here. scan_en is timed as an input, so the scan paths are built and repaired along with the functional paths, with no outside budget for the scan pins.
 set_case_analysis 0 [get_ports scan_mode]
 
 # Scan pins carry no budget outside here. Shift and capture run at 200 MHz,
@@ -14,6 +14,6 @@ set test_budget 0
 source constraints/rsq_block.sdc
 source constraints/rsq_resets.sdc
 
-# mbist_mode is static while either side is in use, so it arrives with the clock edge and its whole period goes to the collar multiplexers behind it.
+# mbist_mode only enters its synchronizer, which may take it at any edge.
 set_input_delay {*}$core -max 0 [get_ports mbist_mode]
 set_input_delay {*}$core -min 0 [get_ports mbist_mode]

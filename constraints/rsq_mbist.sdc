@@ -2,7 +2,7 @@
 
 source constraints/rsq_clocks.sdc
 
-# mbist_mode is static for the whole test and scan stays off, so the collars are timed on their test side only.
+# mbist_mode is static for the whole test and scan stays off. The collars' select comes from its synchronizer, so both sides of the collars are timed, as in func mode.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports mbist_mode]

@@ -468,7 +468,7 @@ in for any of them.
        the block stayed closed until a core reset.
      - high
      - One synchronizer; every register that acts on the memory test takes its
-       output. The collars' select stays on the pin, held by case analysis.
+       output.
      - ``make bench-split`` (memory test end: ``init_done`` rises and
        ``cls_ready`` returns)
    * - F9

@@ -71,9 +71,9 @@ a synchronizer of its own in the core domain (``u_core_ctrl.u_core_reset_sync``,
 at least two edges after the pin rises, so an overlap of the two pins always gives
 at least one core edge at which both synchronizers' inputs are clean and low.
 ``mbist_mode`` is synchronized once into ``core_clk`` (``u_mbist_sync``), and every
-register that acts on it takes that copy. The collars' select alone comes from the
-pin, since it is a multiplexer and not a register and must be held by case
-analysis in timing.
+register that acts on it takes that copy, as does the collars' select. The collars
+take the macros on the edge at which the functional logic stops using them, so no
+functional read in flight returns the word of an idle collar.
 
 A core reset alone drops every packet inside the block. Packets that were already
 in the action engine or the software path still come back afterwards, and their

@@ -176,8 +176,9 @@ module rsq_top #(
     .port_rst_n (ctl_port_rst_n)
   );
 
-  // Every register that acts on the memory test takes this one copy, so they
-  // all see mbist_mode change on the same edge. The collars' select is the pin.
+  // Every register that acts on the memory test, and the collars' select, take
+  // this one copy. The collars then hand the macros over on the edge at which
+  // the functional logic stops, so no functional read returns a stale word.
   rsq_sync u_mbist_sync (
     .clk (core_clk),
     .in  (mbist_mode),
@@ -469,7 +470,7 @@ module rsq_top #(
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
     .mbist_mode    (mbist_mode_sync),
-    .collar_select (mbist_mode),
+    .collar_select (mbist_mode_sync),
     .start         (bist_start),
     .bist          (bist_bus[0]),
     .fail          (bist_fail_ingress),
@@ -483,7 +484,7 @@ module rsq_top #(
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
     .mbist_mode    (mbist_mode_sync),
-    .collar_select (mbist_mode),
+    .collar_select (mbist_mode_sync),
     .start         (bist_start),
     .bist          (bist_bus[1]),
     .fail          (bist_fail_expected),
@@ -498,7 +499,7 @@ module rsq_top #(
       .clk           (core_clk),
       .rst_n         (core_rst_sync_n),
       .mbist_mode    (mbist_mode_sync),
-      .collar_select (mbist_mode),
+      .collar_select (mbist_mode_sync),
       .start         (bist_start),
       .bist          (bist_bus[b + 2]),
       .fail          (bist_fail_bank[b]),

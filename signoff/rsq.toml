@@ -77,9 +77,9 @@ modes = ["shift"]
 reason = "with scan_mode high the synchronizers pass the pins straight through, and the tester drives them as timed inputs on the scan clocks"
 
 # mbist_mode has no entry: every mode holds it by case analysis, so the check
-# finds no crossing from it. Every register that acts on it takes it through
-# the two-flop rsq_sync u_mbist_sync, which the forced-split case of make
-# bench-split covers.
+# finds no crossing from it. Every register that acts on it, and the collars'
+# select, take it through the two-flop rsq_sync u_mbist_sync, which the
+# forced-split case of make bench-split covers.
 
 [power]
 workload = "test=workload"
