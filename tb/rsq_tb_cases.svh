@@ -1423,11 +1423,120 @@
     cycles(data + 200);
     reg_expect(REG_BIST_STATUS, '1, 0, "BIST_STATUS after a core reset with mbist_mode high and no start");
     end_memory_test();
+
+    // mbist_mode rising while tm sends a released packet, first a 9-beat
+    // packet after both resets, then packets of 1 to 10 beats with the rise
+    // at each of their beats
+    set_resets(1'b0, 1'b0);
+    cycles(8);
+    set_resets(1'b1, 1'b1);
+    check_init_after_reset();
+    set_timeout(255, 4000);
+    rise_during_release(9, 4, 1'b1);
+    rises_during_releases(10);
+    set_timeout(255, 40);
+  endtask
+
+  // Key K holds one packet on ae_rx, and 30 cycles after its last beat a
+  // one-beat sequence 0 on sw_rx releases it. Its first beat moves on tm at
+  // edge n, and mbist_mode rises between edges n + rise and n + rise + 1 and
+  // falls 20 cycles later. Every beat that tm sends must be the packet's own,
+  // and a cut packet is allowed. With report set a wrong beat fails the case,
+  // and otherwise the case is noted and counted for rises_during_releases.
+  static task automatic rise_during_release(int beats, int rise, bit report);
+    string  wrong;
+    int     key;
+    int     held;
+    int     owner;
+    int     after;
+    longint first;
+    longint start;
+    string  what;
+    string  beat_text;
+    what = $sformatf("mbist_mode rising between edges n+%0d and n+%0d of a released %0d-beat packet, whose first beat moved on tm at edge n",
+                     rise, rise + 1, beats);
+    wrong = "";
+    key = fresh_key();
+    held = rx_packet(AE, key, 1, beats);
+    wait_entered(held, beats);
+    cycles(30);
+    void'(rx_packet(SW, key, 0, 1));
+    tm_watch = held;
+    watch_cycle.delete();
+    watch_data.delete();
+    start = cycle;
+    do
+      @(negedge core_clk);
+    while (packets[held].t_out < 0 && cycle < start + 200);
+    if (packets[held].t_out < 0) begin
+      tm_watch = 0;
+      wrong = $sformatf("%s was not released within 200 cycles of its trigger", packet_name(held));
+      if (report)
+        fail({what, ": ", wrong});
+      rise_runs += !report;
+      rise_failures += !report;
+      return;
+    end
+    first = packets[held].t_out;
+    repeat (rise)
+      @(negedge core_clk);
+    mbist_mode = 1'b1;
+    cycles(20);
+    end_memory_test();
+    tm_watch = 0;
+
+    // what each beat carried
+    after = 0;
+    foreach (watch_cycle[i]) begin
+      if (watch_cycle[i] - first > rise)
+        after++;
+      if (watch_data[i] === beat_data(held, i, beats, 1'b0))
+        continue;
+      owner = -1;
+      for (int beat = 0; beat < beats; beat++)
+        if (watch_data[i] === payload(held, beat))
+          owner = beat;
+      beat_text = owner >= 0 ? $sformatf("the data of beat %0d", owner) : "data of none of its beats";
+      wrong = {wrong, wrong == "" ? "" : ", ", $sformatf("beat %0d at edge n+%0d carried %s", i, watch_cycle[i] - first, beat_text)};
+    end
+    if (wrong != "") begin
+      wrong = {wrong, watch_cycle.size() == beats ? ", and the packet ended whole"
+                                                   : $sformatf(", and the packet was cut after beat %0d", watch_cycle.size() - 1)};
+      if (report)
+        fail($sformatf("%s: %s (%0d beats after the rise), where every beat of a packet that tm sends is its own and a packet whose beats can no longer be read is cut",
+                       what, wrong, after));
+    end
+    expect_log(key, "0 1h", what);
+    rise_runs += !report;
+    if (!report && wrong != "") begin
+      rise_failures++;
+      rise_failed = {rise_failed, $sformatf(" %0d/%0d", beats, rise)};
+      note($sformatf("mbist_mode rising after edge n+%0d of a released %0d-beat packet: %s", rise, beats, wrong));
+    end
+  endtask
+
+  // A rise at each beat of released packets of 1 to the longest beats. Each
+  // failing case is noted, and one error gives the count. The cases count
+  // into the bench's state, which starts at zero. Counters set to zero in this
+  // task read zero again after the loop in the simulator, which loses the
+  // updates made by the calls.
+  static task automatic rises_during_releases(int longest);
+    for (int beats = 1; beats <= longest; beats++)
+      for (int rise = 0; rise < beats; rise++)
+        rise_during_release(beats, rise, 1'b0);
+    if (rise_failures > 0)
+      fail($sformatf("mbist_mode rising during released packets of 1 to %0d beats: in %0d of %0d cases tm sent beats that were not the packet's own (each noted above; beats/rise:%s), where every beat of a packet that tm sends is its own and a packet whose beats can no longer be read is cut",
+                     longest, rise_failures, rise_runs, rise_failed));
   endtask
 
   // mbist_mode falls: the state memories are cleared and the epoch steps by
   // one, so packets stamped before the test come back late
   static task automatic end_memory_test();
+    // a packet that tm had begun may have been cut, so its next beat is a first beat
+    if (tm_open) begin
+      packets[tm_id].state = DROPPED;
+      tm_open = 1'b0;
+    end
     mbist_mode = 1'b0;
     model_clear_state();
     model_epoch = (model_epoch + 1) & 3;

@@ -1322,12 +1322,14 @@
     out_last_control[port] = control;
   endfunction
 
-  static function automatic void check_beat(string where, int id, int beat, int beats, int empty, bit closed, int port);
+  // A case that names what each beat carried checks the data itself
+  static function automatic void check_beat(string where, int id, int beat, int beats, int empty, bit closed, int port,
+                                            bit data_checked = 1'b0);
     logic [255:0] data;
     bit           last;
     last = beat == beats - 1;
     data = beat_data(id, beat, beats, closed);
-    if (out_data[port] !== data)
+    if (out_data[port] !== data && !data_checked)
       fail($sformatf("%s: data of beat %0d of packet %0d differs", where, beat, id));
     if (out_eop[port] !== last)
       fail($sformatf("%s: beat %0d of %0d of packet %0d has eop %0b", where, beat, beats, id, out_eop[port]));
@@ -1433,7 +1435,11 @@
     id = tm_id;
     if (tm_beat >= packets[id].entered)
       fail($sformatf("tm sent beat %0d of %s before it entered", tm_beat, packet_name(id)));
-    check_beat("tm", id, tm_beat, packets[id].beats, packets[id].empty, packets[id].closed, TM);
+    if (id == tm_watch) begin
+      watch_cycle.push_back(cycle);
+      watch_data.push_back(out_data[TM]);
+    end
+    check_beat("tm", id, tm_beat, packets[id].beats, packets[id].empty, packets[id].closed, TM, id == tm_watch);
     tm_beat++;
     if (out_eop[TM] || tm_beat == packets[id].beats) begin
       tm_open = 1'b0;

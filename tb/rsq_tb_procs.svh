@@ -225,12 +225,22 @@
         if (out_valid[port] !== 1'b0)
           bench::fail($sformatf("%s offered a beat while the core was in reset", bench::out_name(port)));
     end
+    // The pin is synchronized, so the inputs may take beats up to the fourth
+    // edge after it rises and tm may send them up to the fifth.
+    if (mbist_mode) begin
+      if (mbist_edges < 6)
+        mbist_edges++;
+    end else begin
+      mbist_edges = 0;
+    end
     if (checking && mbist_mode) begin
-      if (cls_valid && cls_ready || rx_valid[AE] && rx_ready[AE] || rx_valid[SW] && rx_ready[SW])
-        bench::fail("a stream input accepted a beat with mbist_mode high");
-      for (int port = 0; port < 3; port++)
+      if (mbist_edges > 4 && (cls_valid && cls_ready || rx_valid[AE] && rx_ready[AE] || rx_valid[SW] && rx_ready[SW]))
+        bench::fail("a stream input accepted a beat after the fourth edge with mbist_mode high");
+      for (int port = 0; port < 2; port++)
         if (out_valid[port] !== 1'b0)
           bench::fail($sformatf("%s offered a beat with mbist_mode high", bench::out_name(port)));
+      if (mbist_edges > 5 && out_valid[TM] !== 1'b0)
+        bench::fail("tm offered a beat after the fifth edge with mbist_mode high");
     end
 
     if (checking && !core_blocked) begin

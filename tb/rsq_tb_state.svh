@@ -291,6 +291,7 @@
   logic [255:0] out_last_data [3];
   logic [70:0]  out_last_control [3];
 
+  int  mbist_edges = 0;
   int  core_low_edges = 0;
   int  core_high_edges = 2;
   bit  core_blocked = 1'b0;
@@ -318,3 +319,13 @@
   longint reading_cycle [$];
   int     reading_free [$];
   int     reading_active [$];
+
+  // Beats of one packet on tm, kept for a case that checks them itself
+  int           tm_watch = 0;
+  longint       watch_cycle [$];
+  logic [255:0] watch_data [$];
+
+  // Rises of mbist_mode during releases: cases run, cases failed and which
+  int           rise_runs = 0;
+  int           rise_failures = 0;
+  string        rise_failed = "";

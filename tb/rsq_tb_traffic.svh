@@ -349,6 +349,47 @@
     release_keys(keys, last, what);
   endtask
 
+  // After a core reset of the given cycles with nothing offered, held packets
+  // of the given length on both streams at once, back to back, until each
+  // stream has sent at least 300 beats. From the first beat taken on either
+  // stream, each takes its beats in as many cycles, and one more for a start
+  // shared with the other stream.
+  static task automatic held_length_rate(int beats, int reset_cycles);
+    int     keys [$];
+    int     ids [2][$];
+    int     last [$];
+    int     count;
+    longint start;
+    longint span;
+    string  what;
+    what = $sformatf("held packets of %0d beats on both streams after a core reset of %0d cycles", beats, reset_cycles);
+    set_resets(1'b0, 1'b1);
+    cycles(reset_cycles);
+    set_resets(1'b1, 1'b1);
+    check_init_after_reset();
+    wait_quiet();
+    expect_empty(what);
+    count = (300 + beats - 1) / beats;
+    keys.push_back(traffic_key());
+    keys.push_back(traffic_key());
+    for (int seq = 1; seq <= count; seq++)
+      for (int port = 0; port < 2; port++)
+        ids[port].push_back(rx_packet(port, keys[port], seq, beats, -1, 0, 0, cycle + 4));
+    wait_quiet();
+    start = packets[ids[AE][0]].t_first < packets[ids[SW][0]].t_first ? packets[ids[AE][0]].t_first
+                                                                       : packets[ids[SW][0]].t_first;
+    for (int port = 0; port < 2; port++) begin
+      span = packets[ids[port][count - 1]].t_last - start + 1;
+      if (span > count * beats + 1)
+        fail($sformatf("%s: %s took %0d beats in %0d cycles (cycles %0d to %0d, its first beat in cycle %0d), where held packets of any length keep line rate on their stream and a stream may take one cycle more for a start shared with the other stream",
+                       what, port == AE ? "ae_rx" : "sw_rx", count * beats, span, start, packets[ids[port][count - 1]].t_last,
+                       packets[ids[port][0]].t_first));
+    end
+    last.push_back(count);
+    last.push_back(count);
+    release_keys(keys, last, what);
+  endtask
+
   // Held packets of one key on one stream alone, in rounds of one two-beat
   // packet and four one-beat packets, back to back. The first one-beat packet
   // of a round fills the writer's second header register, so the two-beat
@@ -541,6 +582,71 @@
     wait_quiet();
     foreach (ids[i])
       expect_log(key_of_packet(ids[i]), "1h", what);
+  endtask
+
+  // Key T holds one early packet from sw_rx. Then, for about 1,100 cycles,
+  // key K holds an 8-beat odd sequence from ae_rx, and once three of its beats
+  // are in, sw_rx sends the even sequence below it, which releases it while it
+  // is still being written. T must still time out within TIMEOUT_TICKS steps
+  // and HOLD_QUEUES cycles, with the 10 cycles of long_timeout and 27 more for
+  // three rounds of K's packets ahead of it on tm.
+  static task automatic timeout_beside_deferred_releases();
+    int     timed_key;
+    int     busy_key;
+    int     timed;
+    int     held;
+    int     trigger;
+    int     seq;
+    int     bound;
+    longint start;
+    longint busy_end;
+    string  busy_log;
+    string  want;
+    string  what;
+    what = "timeout of key T while key K's releases wait for their writes";
+    expect_empty(what);
+    set_queue_limit(2047);
+    set_timeout(0, 300);
+    bound = 300 + queue_count + 10 + 27;
+    timed_key = traffic_key();
+    busy_key = traffic_key();
+    timed = rx_packet(SW, timed_key, 1, 1);
+    wait_entered(timed, 1);
+
+    // K's rounds
+    start = cycle;
+    seq = 0;
+    while (cycle < start + 1100) begin
+      held = rx_packet(AE, busy_key, seq + 1, 8);
+      wait_entered(held, 3);
+      trigger = rx_packet(SW, busy_key, seq, 1);
+      wait_entered(held, 8);
+      wait_entered(trigger, 1);
+      seq += 2;
+    end
+    busy_end = cycle;
+    wait_out(timed, 3000);
+    wait_quiet();
+    if (packets[timed].t_out < 0)
+      fail($sformatf("%s: %s, held in cycle %0d, has not left tm", what, packet_name(timed), packets[timed].t_first));
+    else if (packets[timed].t_out - packets[timed].t_first > bound)
+      fail($sformatf("%s: %s was held in cycle %0d and timed out on tm in cycle %0d, %0d cycles later, more than %0d (TICK_DIV 0, TIMEOUT_TICKS 300, %0d queues), while K's %0d rounds ran from cycle %0d to %0d, where a queue's timeout is decided within HOLD_QUEUES cycles of the step that completes TIMEOUT_TICKS whatever other queues do",
+                     what, packet_name(timed), packets[timed].t_first, packets[timed].t_out,
+                     packets[timed].t_out - packets[timed].t_first, bound, queue_count, seq / 2, start, busy_end));
+    expect_log(timed_key, "1h", what);
+
+    // K in sequence order, each release behind its trigger
+    busy_log = "";
+    foreach (tm_log[busy_key][i])
+      busy_log = {busy_log, i > 0 ? " " : "", $sformatf("%0d", tm_log[busy_key][i] / 4)};
+    want = "";
+    for (int i = 0; i < seq; i++)
+      want = {want, i > 0 ? " " : "", $sformatf("%0d", i)};
+    if (busy_log != want)
+      fail($sformatf("%s: key K (%03h) left tm as \"%s\", expected sequences 0 to %0d in order", what, busy_key,
+                     log_of(busy_key), seq - 1));
+    set_timeout(255, 4000);
+    set_queue_limit(1024);
   endtask
 
   // Packets of one key on one stream, each offered 12 cycles after the one
@@ -868,6 +974,7 @@
     long_timeout(4095);
     long_timeout(4094);
     long_timeout(4000);
+    timeout_beside_deferred_releases();
 
     // Reserve beside in-order arrivals, and the buffer filled to its last cells
     set_timeout(255, 4000);
@@ -881,5 +988,13 @@
 
     // A freed run into a bank whose last cells are read ahead
     freed_after_last_cells();
+
+    // Held packets of 2 to 12 beats on both streams at line rate. A stream's
+    // loss after a core reset can depend on the reset's length, so each
+    // length follows resets of 3 and of 4 cycles.
+    for (int beats = 2; beats <= 12; beats++) begin
+      held_length_rate(beats, 3);
+      held_length_rate(beats, 4);
+    end
     set_timeout(255, 40);
   endtask
