@@ -1,9 +1,10 @@
 // Hold-queue table: one entry per key with held packets, in flops.
 // The lookup stage compares a key with every entry at once, E1 gets the free entry
 // to allocate, and E2 writes whole entries. Cell counts change beside the entries, when the writer
-// finishes a packet and when the release engine gives one back. A scanner visits
-// one entry per cycle and offers a timeout, or a queue whose release waits for
-// room, to the decision pipeline.
+// finishes a packet and when the release engine gives one back. A scanner goes
+// round the entries one per cycle and offers a timeout, or a queue whose release
+// waits for room, to the decision pipeline. A queue named for a deferred release
+// is also visited out of turn, beside the round.
 
 module rsq_hold_queue_table #(
   parameter int ENTRIES = 128,
@@ -100,6 +101,12 @@ module rsq_hold_queue_table #(
   // scanner
   logic [ENTRIES-1:0] scan_select;
   logic               scan_hold;
+  logic [ENTRIES-1:0] visit_select;
+  logic [7:0]         visit_index;
+  logic               visit_due;
+  logic [11:0]        visit_key;
+  logic               visit_hold;
+  logic               event_busy;
   logic [ENTRIES-1:0] called;
   logic [ENTRIES-1:0] commit_named;
   logic               commit_deferred;
@@ -331,8 +338,8 @@ module rsq_hold_queue_table #(
     end
   end
 
-  // Timeout scanner. Its position is one-hot, so the visited entry comes out
-  // of an AND-OR tree and the age test starts early in the cycle.
+  // Timeout scanner. Its round position is one-hot, so the visited entry comes
+  // out of an AND-OR tree and the age test starts early in the cycle.
   always_comb begin
     scan_valid     = 1'b0;
     scan_releasing = 1'b0;
@@ -392,21 +399,26 @@ module rsq_hold_queue_table #(
   assign scan_due   = scan_valid & ~scan_releasing
                     & (scan_resume | (stamp_past ? ~limit[13] & stamp_old : ~limit[13] | stamp_old));
 
-  // A queue that waits to release is visited next: when E2 defers it, or when
-  // the writer finishes one of its packets. The scanner waits on a due entry
-  // while its offer is still pending, so no due queue is passed over. A queue
-  // named while another waits for the scanner sets a flag of its own, so none
-  // is dropped whatever the number of queues. The lowest flagged queue is
-  // registered as the chosen queue, which the scanner visits next. A queue is
-  // named again soon only while its release still finds no room, that is while
-  // others release, so the fixed order does not leave tm idle. Whether the scanner
-  // waits is known late, from the age test and E0's take, so it only decides
-  // whether the chosen queue is kept and whether a name with nothing ahead of
-  // it goes to the scanner at once or to the chosen place.
+  // A queue that waits to release is visited out of turn: when E2 defers it, or
+  // when the writer finishes one of its packets. The visit has a position of its
+  // own beside the round, and reads only what a resume offer needs, so the round
+  // goes on one entry per cycle whatever the visits do and every entry is checked
+  // once every ENTRIES cycles. The round has the first claim on the offer. The
+  // round and the visit each stay on an entry whose offer cannot go yet, so no
+  // due queue is passed over.
+  //
+  // A queue named while another waits for its visit sets a flag of its own, so
+  // none is dropped whatever the number of queues. The lowest flagged queue is
+  // registered as the chosen queue, which is visited next. A queue is named
+  // again soon only while its release still finds no room, that is while others
+  // release, so the fixed order does not leave tm idle. Whether the visit waits
+  // is known late, from the round's age test and E0's take, so it only decides
+  // whether the chosen queue is kept and whether a name with nothing ahead of it
+  // is visited at once or goes to the chosen place.
   //
   // A release deferred for a head still being written waits for the writer's
   // report. The report can come while E2 writes the deferral, and then it sets
-  // the queue's flag, which keeps E2 off the scanner's own jump.
+  // the queue's flag, which keeps E2 off the visit's own jump.
   assign commit_deferred = counted_valid & write & write_resume & (write_index == counted_queue);
 
   always_comb begin
@@ -463,9 +475,9 @@ module rsq_hold_queue_table #(
           called[i] <= 1'b0;
       end
       if (chosen_valid)
-        chosen_valid <= scan_hold;
+        chosen_valid <= visit_hold;
       else
-        chosen_valid <= called_found | (scan_hold & (hint_valid | commit_hint));
+        chosen_valid <= called_found | (visit_hold & (hint_valid | commit_hint));
       chosen_called <= ~chosen_valid & called_found;
     end
   end
@@ -475,33 +487,61 @@ module rsq_hold_queue_table #(
       chosen_index <= chosen_next;
   end
 
-  assign scan_hold = event_valid & ~event_take & scan_due;
+  // visited queue, still waiting to release
+  always_comb begin
+    visit_due = 1'b0;
+    visit_key = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      visit_due = visit_due | (visit_select[i] & valid[i] & ~releasing[i] & resume[i]);
+      visit_key = visit_key | (visit_select[i] ? key[i] : 12'd0);
+    end
+  end
 
+  assign event_busy = event_valid & ~event_take;
+  assign scan_hold  = scan_due & event_busy;
+  assign visit_hold = visit_due & (event_busy | scan_due);
+
+  // The visit position is zero while no queue is visited.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      scan_select <= ENTRIES'(1);
-      event_valid <= 1'b0;
+      scan_select  <= ENTRIES'(1);
+      visit_select <= '0;
+      event_valid  <= 1'b0;
     end else begin
-      if (scan_hold)
-        scan_select <= scan_select;
-      else if (chosen_valid)
-        scan_select <= ENTRIES'(1) << chosen_index;
-      else if (hint_valid && !called_found)
-        scan_select <= ENTRIES'(1) << hint_index;
-      else if (commit_hint && !called_found)
-        scan_select <= ENTRIES'(1) << counted_queue;
-      else
+      if (!scan_hold)
         scan_select <= {scan_select[ENTRIES-2:0], scan_select[ENTRIES-1]};
-      if (!event_valid || event_take)
-        event_valid <= scan_due;
+      if (visit_hold)
+        visit_select <= visit_select;
+      else if (chosen_valid)
+        visit_select <= ENTRIES'(1) << chosen_index;
+      else if (hint_valid && !called_found)
+        visit_select <= ENTRIES'(1) << hint_index;
+      else if (commit_hint && !called_found)
+        visit_select <= ENTRIES'(1) << counted_queue;
+      else
+        visit_select <= '0;
+      if (!event_busy)
+        event_valid <= scan_due | visit_due;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!event_valid || event_take) begin
-      event_resume <= scan_resume;
-      event_index  <= scan_index;
-      event_key    <= scan_key;
+    if (!visit_hold) begin
+      if (chosen_valid)
+        visit_index <= chosen_index;
+      else if (hint_valid)
+        visit_index <= hint_index;
+      else
+        visit_index <= counted_queue;
+    end
+  end
+
+  // A visit offers a resume, for which E1 reads no stamp.
+  always_ff @(posedge clk) begin
+    if (!event_busy) begin
+      event_resume <= scan_due ? scan_resume : 1'b1;
+      event_index  <= scan_due ? scan_index : visit_index;
+      event_key    <= scan_due ? scan_key : visit_key;
       event_stamp  <= scan_stamp;
     end
   end
