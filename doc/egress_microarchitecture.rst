@@ -180,32 +180,39 @@ The table offers the lowest and the highest free entry, each found by a tree of
 pairs. E1 takes the lowest unless E2 is allocating it in the same cycle, whatever
 key that is for.
 
-A timebase steps every ``TICK_DIV`` + 1 core cycles. The scanner visits one entry
-per cycle, from a one-hot position so that the entry comes out of an AND-OR tree,
-and offers a timeout when ``now - stamp`` has reached ``TIMEOUT_TICKS``, or a
+A timebase steps every ``TICK_DIV`` + 1 core cycles. The scanner's round visits one
+entry per cycle, from a one-hot position so that the entry comes out of an AND-OR
+tree, and offers a timeout when ``now - stamp`` has reached ``TIMEOUT_TICKS``, or a
 resume for an entry that waits. ``now`` and the stamps have 13 bits, so the age is
-right for 8,191 steps and the scanner always comes round while an entry is due
+right for 8,191 steps and the round always comes by while an entry is due
 (see the specification, Timeout). The stamp comes out of the tree late in the
 cycle, so the age is never formed. The stamp is compared with ``now`` and with
 ``now - TIMEOUT_TICKS`` instead, by comparators built as trees. That difference is
 registered for the timebase as it stands and one step on, and the low bit of
 ``now`` picks one, so a write of ``TIMEOUT_TICKS`` takes effect a cycle late in the
-table. The scanner stays on a due entry while its offer has not been taken, so
-a burst of timeouts is worked off in order rather than a round apart. When E2
-defers a release, or a writer finishes a packet of a waiting queue, the scanner
-jumps to that entry. Several chains released together defer many releases for
-lack of job room, so several queues are often named within a few cycles. A queue
-named while another is waiting for the scanner sets a flag of its own, one per
-entry, so no queue is lost and none waits for the scanner's round, whatever
-``HOLD_QUEUES`` is. The lowest flagged queue, found by a tree of pairs, is
-registered as the chosen queue, which the scanner visits next, so the search
-feeds no late logic. A queue is named again soon only while its release finds no
-room, that is while other chains release, so the fixed order does not leave
-``tm`` idle. Whether the scanner waits is known late, from the age test and E0's
-take, so it only decides whether the chosen queue is kept, and whether a queue
-named with none waiting goes to the scanner at once or to the chosen place. A
-writer's report can come in the cycle in which E2 writes the deferral that waits
-for it. The report then sets the queue's flag, which keeps E2 off the scanner's
+table. The round stays on a due entry while the offer register holds an offer that
+E0 has not taken, so a burst of timeouts is worked off in order rather than a round
+apart.
+
+When E2 defers a release, or a writer finishes a packet of a waiting queue, the
+queue is visited out of turn. The visit has its own one-hot position and a second,
+narrower AND-OR tree that reads only the valid, releasing and resume bits and the
+key, which is all a resume offer needs, since E1 checks no stamp for a resume.
+The round therefore moves on in the same cycle, and every entry is still checked
+once every ``HOLD_QUEUES`` cycles whatever other queues do. When the round and the
+visit both have an offer, the round's goes first and the visit stays on its queue.
+Several chains released together defer many releases for lack of job room, so
+several queues are often named within a few cycles. A queue named while another
+is waiting for its visit sets a flag of its own, one per entry, so no queue is lost
+and none waits for the round, whatever ``HOLD_QUEUES`` is. The lowest flagged queue,
+found by a tree of pairs, is registered as the chosen queue, which is visited next,
+so the search feeds no late logic. A queue is named again soon only while its
+release finds no room, that is while other chains release, so the fixed order
+does not leave ``tm`` idle. Whether the visit waits is known late, from the round's
+age test and E0's take, so it only decides whether the chosen queue is kept, and
+whether a queue named with none waiting is visited at once or goes to the chosen
+place. A writer's report can come in the cycle in which E2 writes the deferral that
+waits for it. The report then sets the queue's flag, which keeps E2 off the visit's
 own jump. E1 drops a timeout whose stamp, releasing or resume bit no longer match.
 
 
@@ -619,7 +626,7 @@ cycle kept for a continuation that does not come    void, E2's flop shows whethe
 give-up in the cycle after a release                the drain's pending chain is written with the continuation's
                                                     link as E2 pushes the job
 release reaches a packet still being written        the release is deferred with expected on the packet, and the
-                                                    writer's report sends the scanner to the queue
+                                                    writer's report has the queue visited out of turn
 drain reaches a packet still being written          the engine's header stage waits for it
 cell report after its queue gave up or closed       dropped, its generation is no longer the entry's
 empty free list gets a freed run                    the list restarts and a writer that carries on there
@@ -664,11 +671,6 @@ whole block.
   the chains of 2 to 8 one-beat packets had an idle cycle on ``tm`` from the
   early header read, and none of the chains of 1 to 6 or of 2 to 6 beats had
   one. This falls short of the interface contract's rate for a released chain.
-* Timeout bound. A queue named for a deferred release is visited by the scanner
-  out of turn, and the scanner carries on its round from there and stands still
-  while an offer waits, so a timeout can come more than ``HOLD_QUEUES`` cycles
-  after it is due while releases are deferred. A round position kept apart from
-  these visits would bound it. The testbench does not measure it.
 * Timing. With the flow's constraints, synthesis finds the clock out of reach
   and relaxes every path to its worst, so its figures for single paths swing by
   some 70 ps between small changes of the RTL, and the placement moves single

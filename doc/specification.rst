@@ -491,11 +491,10 @@ Timeout
 
 The timebase steps every ``TICK_DIV`` + 1 cycles, and a queue times out after
 ``TIMEOUT_TICKS`` steps. The defaults give 256 x 40 = 10,240 cycles, 9.75 us. The
-scanner checks one entry per cycle, so a timeout can come up to ``HOLD_QUEUES``
-cycles late, 81 cycles or 0.8% of the default, while no release is deferred. A
-deferred release sends the scanner out of turn, which can delay its round further
-(egress microarchitecture, Open points). The longest setting is
-65,536 x 4,095 cycles, about 0.26 s.
+scanner's round checks one entry per cycle, so a timeout can come up to
+``HOLD_QUEUES`` cycles late, 81 cycles or 0.8% of the default. Queues whose
+releases are deferred are visited beside the round and never hold it back. The
+longest setting is 65,536 x 4,095 cycles, about 0.26 s.
 
 The timebase and the stamps have 13 bits, one more than ``TIMEOUT_TICKS``. An entry
 is due from the age ``TIMEOUT_TICKS`` until its age wraps at 8,192 steps, which is
