@@ -478,7 +478,7 @@
       fail("a chain of 1, 2, 4 and 6 beats from both streams: tm stood idle inside the release (shown above)");
   endtask
 
-  static task automatic chain_group(int chains, int smallest, string what);
+  static task automatic chain_group(int chains, int smallest, int largest, string what);
     int  sizes [$];
     int  ports [$];
     int  gaps;
@@ -488,7 +488,7 @@
       sizes.delete();
       ports.delete();
       for (int i = random_range(2, 8); i > 0; i--) begin
-        sizes.push_back(random_range(smallest, 6));
+        sizes.push_back(random_range(smallest, largest));
         ports.push_back(random_below(2));
       end
       chain_release(sizes, ports, random_below(2), gap);
@@ -858,8 +858,10 @@
     // Released chains
     expect_empty("the released chains");
     fixed_chain();
-    chain_group(40, 2, "random chains of 2 to 6 beats");
-    chain_group(40, 1, "random chains of 1 to 6 beats");
+    chain_group(40, 2, 6, "random chains of 2 to 6 beats");
+    chain_group(40, 1, 6, "random chains of 1 to 6 beats");
+    chain_group(100, 1, 1, "random chains of one-beat packets");
+    chain_group(60, 1, 2, "random chains of 1 and 2 beats");
     for (int key_count = 9; key_count <= 12; key_count++)
       deferred_releases(key_count);
 
