@@ -170,7 +170,7 @@ module rsq_hold_buffer (
   logic [7:0]        refill_mask;
   logic [7:0]        refill_strict;
   logic [3:0][2:0]   recent_bank;
-  logic [1:0][3:0]   taken_bank;
+  logic [3:0][3:0]   taken_bank;
   logic [7:0]        taken_banks;
   logic [1:0][2:0]   recent_last;
   logic [1:0]        recent_moved;
@@ -566,19 +566,19 @@ module rsq_hold_buffer (
       recent[recent_bank[i]] = 1'b1;
   end
 
-  // Banks of the last two header cells that E2 took. Packets decided before
+  // Banks of the last four header cells that E2 took. Packets decided before
   // them may still wait to be written, and their runs are kept out of these
   // banks, since a release reads such a header while the walk streams them.
   always_ff @(posedge clk) begin
     if (!rst_n || flush)
       taken_bank <= '0;
     else if (header_take)
-      taken_bank <= {taken_bank[0], 1'b1, header_take_cell[10:8]};
+      taken_bank <= {taken_bank[2:0], 1'b1, header_take_cell[10:8]};
   end
 
   always_comb begin
     taken_banks = '0;
-    for (int i = 0; i < 2; i++)
+    for (int i = 0; i < 4; i++)
       if (taken_bank[i][3])
         taken_banks[taken_bank[i][2:0]] = 1'b1;
   end

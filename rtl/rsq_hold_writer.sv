@@ -125,6 +125,10 @@ module rsq_hold_writer (
   logic [1:0]  spare_refused;
   logic [1:0]  spare_near;
   logic        use_second;
+  logic        bank_near;
+  logic        bank_refused;
+  logic        stay;
+  logic        stayed;
   logic        attempt;
   logic        done;
   logic [7:0]  write_cell;
@@ -296,6 +300,22 @@ module rsq_hold_writer (
   assign use_second = spare_ok[1] & (~spare_ok[0] | (spare_refused[0] & ~spare_refused[1])
                                      | (spare_near[0] & ~spare_refused[0] & ~spare_refused[1] & ~spare_near[1]));
 
+  // A new packet stays in the writer's bank when neither spare can take it
+  // clear of header cells. No header cell is taken from a writer's bank, so
+  // the run keeps apart from the headers of the packets after it. A packet of
+  // two beats or more stays only once in a row, because a walk through several
+  // such runs in one bank holds its link port while their freed runs wait.
+  assign bank_near    = taken_banks[bank]
+                      | (header_bank_valid[0] & (header_bank[0] == bank))
+                      | (header_bank_valid[1] & (header_bank[1] == bank));
+  assign bank_refused = (job_known & (bank == job_header[10:8]))
+                      | (yield_target_valid & (bank == yield_target))
+                      | (header_write & (bank == header_write_cell[10:8]))
+                      | (yield_header_valid & (bank == yield_header));
+  assign stay = ~active & (head_eop | ~stayed) & ~failed & can_take[bank] & ~other_banks[bank] & ~bank_near & ~bank_refused
+              & (~spare_ok[0] | spare_refused[0] | spare_near[0])
+              & (~spare_ok[1] | spare_refused[1] | spare_near[1]);
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush)
       spare_valid <= 2'b00;
@@ -308,7 +328,7 @@ module rsq_hold_writer (
   end
 
   always_comb begin
-    if (!switching) begin
+    if (!switching || stay) begin
       target    = bank;
       target_ok = 1'b1;
     end else begin
@@ -341,6 +361,7 @@ module rsq_hold_writer (
     if (!rst_n || flush) begin
       active       <= 1'b0;
       failed       <= 1'b0;
+      stayed       <= 1'b0;
       intruded     <= 1'b0;
       bank         <= 3'd0;
       splice_valid <= 1'b0;
@@ -349,6 +370,9 @@ module rsq_hold_writer (
       drain        <= 1'b0;
     end else begin
       failed <= attempt & ~data_write_done;
+
+      if (done && !active)
+        stayed <= stay & ~head_eop;
 
       if (done)
         intruded <= 1'b0;
