@@ -419,11 +419,16 @@ in for any of them.
      - A released chain of short packets left ``tm`` idle for a cycle now and
        then: a one-beat packet was followed by an empty cycle while the next
        release waited for its continuation, and E2's link read of a released
-       header took the bank's link port ahead of the walk.
+       header took the bank's link port ahead of the walk. Once those were
+       mended, chains of one-beat packets still lost a beat in about 4 of 100,
+       where a writer had put the run of a packet in the bank of the next
+       packet's header cell.
      - medium
-     - See the egress microarchitecture (Release engine, Header cells).
-     - the ``registers-traffic`` run (the report's chain and 80 random
-       chains, no idle cycle inside a release)
+     - See the egress microarchitecture (Writers, Header cells, Release
+       engine). One chain in 3,133 still loses a beat (Open points).
+     - the ``registers-traffic`` run (the report's chain and 240 random
+       chains, 100 of them of one-beat packets and 60 of 1 and 2 beats, no
+       idle cycle inside a release)
    * - F4
      - ``TICK_DIV`` 0 and ``TIMEOUT_TICKS`` 4095: the 12-bit age wrapped, so an
        entry was due only for one step in each 4,096, and the scanner, coming by

@@ -365,7 +365,7 @@ may take instead. A writer whose run moves keeps clear of both its own spare ban
 or else of its own bank. The spare banks are reset by the core reset, and the
 header bank of the FIFO head counts only while a packet waits there or is in
 progress, so the choice after a reset never depends on the power-up state.
-The header cells are the two waiting cells and the last two that E2 took
+The header cells are the two waiting cells and the last four that E2 took
 (see Header cells), and the rest is the engine's last bank and the writer's own
 bank. The second bank is searched after each possible first one at the same time,
 from sets 2, 3 and 4 in that order.
@@ -385,6 +385,18 @@ through. What a writer must notice is a cell taken from its bank by the other
 writer or a header refill between two of its beats, since its last cell's link
 then names that cell. The writer keeps a flag for this and splices when it carries
 on in that bank, just as after a restarted list.
+
+A new packet may also stay in the writer's own bank. It does so when neither
+spare can take its first beat clear of header cells, that is when each spare
+is short of cells, refused or near a header, and the writer's bank is free,
+unrefused, outside the other writer's banks and near no header. The refill
+takes a header cell from a writer's bank only when no other bank can give one,
+so such a run keeps apart from the headers of the packets that follow it. A
+packet of two beats or more stays only once in a row. A walk through several
+such runs in one bank holds that bank's link port for their whole length, and
+their freed runs then fill the bank's link queue until the queue is forced
+ahead of the walk. The stay select is formed from the same terms as the choice
+between the spares and enters the same target multiplexer.
 
 For example, two-beat held packets start on both streams in one cycle. Both
 writers write from their first cycle, so the ``ae_rx`` and ``sw_rx`` writers each
@@ -433,19 +445,22 @@ either read can meet the walk whenever the header shares a bank with a data run
 of one of the packets just before it in the chain. The walk loses a cycle, or
 the header read waits for the walk to leave the bank, and ``tm`` loses a beat.
 
-Three rules keep headers and the runs of their chain apart:
+Four rules keep headers and the runs of their chain apart:
 
 * A header cell is taken from a bank outside the banks of the writers' last four
   data runs and outside their next banks when one can take it, and of the two
   cells waiting, E1 is offered the one outside the last four runs.
 * The writers keep new runs away from the banks of the waiting header cells and
-  of the last two header cells that E2 took. A held packet waits in its stream
+  of the last four header cells that E2 took. A held packet waits in its stream
   FIFO behind the packets before it, so a packet decided before a header is
   often written after it, and this rule keeps its run out of that header's bank.
 * A header cell can be refilled in the same cycle as a writer picks its next
   bank, from a register that did not yet see it. The writer then takes its
   second spare bank when the first holds a waiting or just taken header cell
   and the second does not (see Writers).
+* A writer that starts a packet and finds both spare banks refused or near a
+  header cell stays in its own bank, which the refill leaves alone while
+  another bank can give a cell (see Writers).
 
 For example, a chain of 2 to 5 beat packets of one key was held at line rate.
 With the first rule alone, headers and runs went round the eight banks at the
@@ -454,8 +469,16 @@ in about every hundred cycles (265.8 Gb/s). With it, the same chain and fifteen
 other random seeds of it leave at 268.9 Gb/s. Chains of 2 to 8 packets of 2 to 6
 beats, each packet on a random return stream, still had a gap in 75 chains of
 600, because a packet decided before a header could be written after it. With
-all three rules, the early header read and the last beat's read without the
-link port, one chain in 600 kept a gap of one cycle.
+the first three rules, the early header read and the last beat's read without
+the link port, one chain in 600 kept a gap of one cycle. Chains of one-beat
+packets still lost a beat in 2 to 5 chains of 100. In each, a header cell X.n
+had been refilled from bank X and the run of the packet before it was put at
+X.n+1, either because the refill came in the cycle in which the writer chose
+its spares, or because the writer's first spare was refused and its second was
+near that header, or because the header had been taken more than two takes
+before the run was written. With the fourth rule and the window of four takes,
+13 runs of the traffic phase (3,133 released chains) left one chain with a gap
+of one cycle.
 
 
 Release engine
@@ -634,7 +657,9 @@ two headers ready in one cycle                      each writer has its own head
                                                     registers, the ``sw_rx`` report waits a cycle
 cell taken from a writer's bank between its beats   the writer splices when it carries on in that bank
 header read or link read in the walk's bank         headers kept out of the banks of the runs around them,
-                                                    a last beat reads without the link port
+                                                    a new packet without a spare clear of headers stays in
+                                                    its writer's bank, a last beat reads without the link
+                                                    port
 early header read that the decision does not take   dropped unless E2's next job names its cell, taken only
                                                     while no other job waits or the job confirms the last one
 one-beat packets freeing two runs per cycle         two freed runs of different banks enter their link queues
@@ -656,14 +681,16 @@ Open points
 These were measured with the project testbench and with trial synthesis of the
 whole block.
 
-* Released chains. The placement rules leave a few chains in which a released
-  header shares a bank with the data cell of the packet before it. The early
+* Released chains. The placement rules can still, rarely, leave a released
+  header in the bank of the data cell of the packet before it. The early
   header read then meets the walk in that bank and waits a cycle, and so does
-  the walk when E2's link read of such a header holds the link port. In a run
-  of the testbench's released-chain checks with 100 chains of each kind, 4 of
-  the chains of 2 to 8 one-beat packets had an idle cycle on ``tm`` from the
-  early header read, and none of the chains of 1 to 6 or of 2 to 6 beats had
-  one. This falls short of the interface contract's rate for a released chain.
+  the walk when E2's link read of such a header holds the link port. In the
+  ``registers-traffic`` run and the traffic phase with seeds 1 to 12, each
+  with 241 released chains, one chain of 1 and 2 beats (seed 4) had an idle
+  cycle on ``tm``. Its header had been taken more than four takes before the
+  writer started the run of the packet before it, so the writer did not see
+  it. This still falls short of the interface contract's rate for a released
+  chain.
 * Timeout bound. A queue named for a deferred release is visited by the scanner
   out of turn, and the scanner carries on its round from there and stands still
   while an offer waits, so a timeout can come more than ``HOLD_QUEUES`` cycles
