@@ -301,10 +301,11 @@ module rsq_hold_writer (
                                      | (spare_near[0] & ~spare_refused[0] & ~spare_refused[1] & ~spare_near[1]));
 
   // A new packet stays in the writer's bank when neither spare can take it
-  // clear of header cells. No header cell is taken from a writer's bank, so
-  // the run keeps apart from the headers of the packets after it. A packet of
-  // two beats or more stays only once in a row, because a walk through several
-  // such runs in one bank holds its link port while their freed runs wait.
+  // clear of header cells. The refill takes no header cell from a writer's
+  // bank while another bank can give one, so the run keeps apart from the
+  // headers of the packets after it. A packet of two beats or more stays only
+  // once in a row, because a walk through several such runs in one bank holds
+  // its link port while their freed runs wait.
   assign bank_near    = taken_banks[bank]
                       | (header_bank_valid[0] & (header_bank[0] == bank))
                       | (header_bank_valid[1] & (header_bank[1] == bank));
