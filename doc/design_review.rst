@@ -425,7 +425,7 @@ in for any of them.
        packet's header cell.
      - medium
      - See the egress microarchitecture (Writers, Header cells, Release
-       engine). One chain in 3,133 still loses a beat (Open points).
+       engine). About one chain in 660 still loses a beat (Open points).
      - the ``registers-traffic`` run (the report's chain and 240 random
        chains, 100 of them of one-beat packets and 60 of 1 and 2 beats, no
        idle cycle inside a release)

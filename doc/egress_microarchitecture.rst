@@ -476,9 +476,9 @@ had been refilled from bank X and the run of the packet before it was put at
 X.n+1, either because the refill came in the cycle in which the writer chose
 its spares, or because the writer's first spare was refused and its second was
 near that header, or because the header had been taken more than two takes
-before the run was written. With the fourth rule and the window of four takes,
-13 runs of the traffic phase (3,133 released chains) left one chain with a gap
-of one cycle.
+before the run was written. Over the ``registers-traffic`` run and the traffic
+phase with seeds 1 to 32 (7,953 released chains), 82 chains had such a gap
+before the fourth rule and the window of four takes, and 12 have one with them.
 
 
 Release engine
@@ -685,12 +685,16 @@ whole block.
   header in the bank of the data cell of the packet before it. The early
   header read then meets the walk in that bank and waits a cycle, and so does
   the walk when E2's link read of such a header holds the link port. In the
-  ``registers-traffic`` run and the traffic phase with seeds 1 to 12, each
-  with 241 released chains, one chain of 1 and 2 beats (seed 4) had an idle
-  cycle on ``tm``. Its header had been taken more than four takes before the
-  writer started the run of the packet before it, so the writer did not see
-  it. This still falls short of the interface contract's rate for a released
-  chain.
+  ``registers-traffic`` run and the traffic phase with seeds 1 to 32, each
+  with 241 released chains, 12 chains had an idle cycle on ``tm`` (82 before
+  the writers' stay rule), ten of them chains of 1 to 3 beats. In six,
+  both spares lay near header cells, and the writer's own bank could not take
+  the packet or the writer had just stayed for a packet of two beats or more. In four, the header had been taken more than
+  four takes before the writer started the run of the packet before it, or was
+  refilled from a recent run's bank after it. In two, E2's link read or a full
+  link queue held the walk's link port. The 160-queue build meets one such
+  chain in its traffic phase. This still falls short of the interface
+  contract's rate for a released chain.
 * Timeout bound. A queue named for a deferred release is visited by the scanner
   out of turn, and the scanner carries on its round from there and stands still
   while an offer waits, so a timeout can come more than ``HOLD_QUEUES`` cycles
