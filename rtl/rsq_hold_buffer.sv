@@ -475,7 +475,10 @@ module rsq_hold_buffer (
   // A writer's target is its bank or one of its two next banks, and it comes
   // late. Those six are left out first, so the targets matter only when no
   // other bank can give a cell. Then a bank outside the writers' runs is
-  // taken, or else any bank, and the targets only veto the choice.
+  // taken, or else any bank, and the targets only veto the choice. A writer
+  // with no packet in progress or at its FIFO head writes nothing, so its
+  // target vetoes nothing. Otherwise two idle writers aiming at the banks
+  // that still have cells would keep the header cells empty.
   function automatic logic [3:0] pick_after(input logic [7:0] mask, input logic [2:0] after);
     logic [15:0] doubled;
     logic [7:0]  rotated;
@@ -508,8 +511,10 @@ module rsq_hold_buffer (
     primary       = pick_after((refill_strict != 8'd0) ? refill_strict : refill_mask, refill_last);
     outside       = pick_after(refill_ok & ~(8'd1 << writer_bank[0]) & ~(8'd1 << writer_bank[1]), refill_last);
     anywhere      = pick_after(refill_ok, refill_last);
-    outside_ok    = outside[3] & (outside[2:0] != writer_target[0]) & (outside[2:0] != writer_target[1]);
-    anywhere_ok   = anywhere[3] & (anywhere[2:0] != writer_target[0]) & (anywhere[2:0] != writer_target[1]);
+    outside_ok    = outside[3] & (~writer_job_valid[0] | (outside[2:0] != writer_target[0]))
+                  & (~writer_job_valid[1] | (outside[2:0] != writer_target[1]));
+    anywhere_ok   = anywhere[3] & (~writer_job_valid[0] | (anywhere[2:0] != writer_target[0]))
+                  & (~writer_job_valid[1] | (anywhere[2:0] != writer_target[1]));
     if (refill_mask != 8'd0)
       {refill_found, refill_bank} = primary;
     else if (outside_ok)
