@@ -490,7 +490,8 @@ Found by the power-up runs
 Sign-off's gate-level runs start from random register states, where the
 testbench's own runs start from zeros. ``make bench-power-up`` repeats every run
 of the testbench from random states (seeds 1 to 8), and found the case G1. Its
-dependence on the power-up state is mended, and the veto behind it is open.
+dependence on the power-up state is mended, and the veto behind it is mended for
+idle writers.
 
 .. list-table::
    :header-rows: 1
@@ -511,12 +512,15 @@ dependence on the power-up state is mended, and the veto behind it is open.
      - high
      - The spare banks are reset, and an idle writer's bank choice ignores the
        stream FIFO's unreset header fields, so every power-up state now fills
-       the banks in the order that zeros give, and the runs pass. The veto
-       itself is not mended: with cells left in a few banks, other traffic can
-       still meet it. Searching a bank apart from both targets mended it but
-       put the late targets in front of the refill's search and missed the
-       clock in synthesis (runs N19, N20).
+       the banks in the order that zeros give, and the runs pass. A writer
+       with no packet in progress and none at its FIFO head writes nothing, so
+       its target no longer vetoes the refill. Writers that are writing can
+       still veto every bank with cells left. Searching a bank apart from both
+       targets mended that too but put the late targets in front of the
+       refill's search and missed the clock in synthesis (runs N19, N20).
      - ``make bench-power-up`` (96 of 96 pass); sign-off's gate-level runs
+       and coverage build (``giveup``, which met the idle veto after the
+       writers' stay rule)
 
 Found by the protocol models
 ----------------------------

@@ -435,7 +435,10 @@ A writer's target comes late, but it is always the writer's bank or one of its
 two next banks, and those six are left out of the choice anyway unless no other
 bank can give a cell. Only then is a bank chosen without them, outside the
 writers' banks if possible, and the targets can only veto that choice for the
-cycle.
+cycle. Only a writer with a packet in progress or at its FIFO head vetoes,
+because an idle writer writes nothing. With cells left in a few banks, idle
+writers aiming at the bank that the refill finds would otherwise keep the
+header cells empty, and queues would be given up with free cells left.
 
 Where the header cell lies matters for a release. When E2 reads a released
 header's link, in the cycle it pushes the job, that read goes first on the bank's
