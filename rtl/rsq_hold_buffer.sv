@@ -147,7 +147,6 @@ module rsq_hold_buffer (
   logic [7:0]        bank_splice_second;
   logic [1:0][2:0]   writer_bank;
   logic [1:0][2:0]   writer_aim;
-  logic [1:0][2:0]   writer_aim_second;
   logic [1:0][2:0]   writer_target;
   logic [1:0][1:0][2:0] writer_next;
   logic [1:0][7:0]   other_banks;
@@ -335,10 +334,7 @@ module rsq_hold_buffer (
 
   // Each writer keeps clear of the other's run, its waiting headers and the
   // header of its packet in progress, and learns of every cell taken from a
-  // bank by someone else. The ae writer also keeps clear of the sw writer's
-  // second spare, since the sw writer, refused in a bank that both take, loses
-  // a beat there. The sw writer yields to the ae target when it weighs its
-  // spares, so it needs only the ae writer's first.
+  // bank by someone else.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       other_banks[w] = 8'd1 << writer_bank[1 - w];
@@ -378,7 +374,6 @@ module rsq_hold_buffer (
       .taken_elsewhere   (taken_elsewhere[w]),
       .other_banks       (other_banks[w]),
       .other_aim         (writer_aim[1 - w]),
-      .other_aim_second  ((w == 0) ? writer_aim_second[1] : writer_aim[0]),
       .header_bank_valid (header_valid),
       .header_bank       ({header_cell_q[1][10:8], header_cell_q[0][10:8]}),
       .taken_banks       (taken_banks),
@@ -408,7 +403,6 @@ module rsq_hold_buffer (
       .job_bank          (writer_job_bank[w]),
       .bank              (writer_bank[w]),
       .aim               (writer_aim[w]),
-      .aim_second        (writer_aim_second[w]),
       .target            (writer_target[w]),
       .next_banks        (writer_next[w]),
       .packet_end        (packet_end[w]),

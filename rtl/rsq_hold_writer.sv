@@ -34,7 +34,6 @@ module rsq_hold_writer (
   input  logic [7:0]          taken_elsewhere,
   input  logic [7:0]          other_banks,
   input  logic [2:0]          other_aim,
-  input  logic [2:0]          other_aim_second,
   input  logic [1:0]          header_bank_valid,
   input  logic [1:0][2:0]     header_bank,
   input  logic [7:0]          taken_banks,
@@ -68,7 +67,6 @@ module rsq_hold_writer (
   output logic [2:0]          job_bank,
   output logic [2:0]          bank,
   output logic [2:0]          aim,
-  output logic [2:0]          aim_second,
   output logic [2:0]          target,
   output logic [1:0][2:0]     next_banks,
 
@@ -231,13 +229,11 @@ module rsq_hold_writer (
   assign eligible = can_take & roomy;
 
   // A writer aims at its own bank, or at its first spare when the run moves,
-  // and the other writer keeps clear of that bank. The ae writer also keeps
-  // clear of the sw writer's second spare, given as other_aim_second. The
-  // writer itself keeps clear of both its spares when the run moves. Neither
-  // waits for the weighing of the two spares below, which would put the whole
-  // target path in front of the search.
-  assign aim        = switching ? spare_bank[0] : bank;
-  assign aim_second = switching ? spare_bank[1] : bank;
+  // and the other writer keeps clear of that bank. The writer itself keeps
+  // clear of both its spares when the run moves. Neither waits for the
+  // weighing of the two spares below, which would put the whole target path
+  // in front of the search.
+  assign aim = switching ? spare_bank[0] : bank;
 
   always_comb begin
     logic [7:0] avoid;
@@ -251,7 +247,6 @@ module rsq_hold_writer (
     if (switching)
       avoid[spare_bank[1]] = 1'b1;
     avoid[other_aim] = 1'b1;
-    avoid[other_aim_second] = 1'b1;
     clear     = eligible & ~avoid;
     preferred = clear & ~spacing;
     apart     = clear & ~headers;
@@ -280,17 +275,20 @@ module rsq_hold_writer (
 
   // A spare that holds the new packet's header, the ae writer's target or a
   // header write of this cycle would refuse the write or break the rule that a
-  // header and its run lie apart. A spare that holds a waiting or just taken
-  // header cell only brings a header near a run, which a header cell refilled
-  // in the cycle the spares were chosen can do. The second spare stands in
-  // when it is the better of the two.
+  // header and its run lie apart. So would a spare in the other writer's banks
+  // as they stand now, since the spares were chosen a cycle before, when the
+  // other run could still move to its second spare. A spare that holds a
+  // waiting or just taken header cell only brings a header near a run, which a
+  // header cell refilled in the cycle the spares were chosen can do. The second
+  // spare stands in when it is the better of the two.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       spare_ok[i]      = spare_valid[i] & can_take[spare_bank[i]];
       spare_refused[i] = (job_known & (spare_bank[i] == job_header[10:8]))
                        | (yield_target_valid & (spare_bank[i] == yield_target))
                        | (header_write & (spare_bank[i] == header_write_cell[10:8]))
-                       | (yield_header_valid & (spare_bank[i] == yield_header));
+                       | (yield_header_valid & (spare_bank[i] == yield_header))
+                       | other_banks[spare_bank[i]];
       spare_near[i]    = taken_banks[spare_bank[i]]
                        | (header_bank_valid[0] & (header_bank[0] == spare_bank[i]))
                        | (header_bank_valid[1] & (header_bank[1] == spare_bank[i]));
