@@ -122,6 +122,7 @@ module rsq_hold_writer (
   logic [1:0]  spare_ok;
   logic [1:0]  spare_refused;
   logic [1:0]  spare_near;
+  logic [1:0]  spare_waiting;
   logic        use_second;
   logic        bank_near;
   logic        bank_refused;
@@ -279,8 +280,10 @@ module rsq_hold_writer (
   // as they stand now, since the spares were chosen a cycle before, when the
   // other run could still move to its second spare. A spare that holds a
   // waiting or just taken header cell only brings a header near a run, which a
-  // header cell refilled in the cycle the spares were chosen can do. The second
-  // spare stands in when it is the better of the two.
+  // header cell refilled in the cycle the spares were chosen can do. A waiting
+  // cell is the worse of the two, since it most often becomes the header of the
+  // next packet that E2 takes, so with both spares near, one without a waiting
+  // cell is preferred. The second spare stands in when it is the better one.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       spare_ok[i]      = spare_valid[i] & can_take[spare_bank[i]];
@@ -289,14 +292,15 @@ module rsq_hold_writer (
                        | (header_write & (spare_bank[i] == header_write_cell[10:8]))
                        | (yield_header_valid & (spare_bank[i] == yield_header))
                        | other_banks[spare_bank[i]];
-      spare_near[i]    = taken_banks[spare_bank[i]]
-                       | (header_bank_valid[0] & (header_bank[0] == spare_bank[i]))
+      spare_waiting[i] = (header_bank_valid[0] & (header_bank[0] == spare_bank[i]))
                        | (header_bank_valid[1] & (header_bank[1] == spare_bank[i]));
+      spare_near[i]    = taken_banks[spare_bank[i]] | spare_waiting[i];
     end
   end
 
   assign use_second = spare_ok[1] & (~spare_ok[0] | (spare_refused[0] & ~spare_refused[1])
-                                     | (spare_near[0] & ~spare_refused[0] & ~spare_refused[1] & ~spare_near[1]));
+                                     | (spare_near[0] & ~spare_refused[0] & ~spare_refused[1] & ~spare_near[1])
+                                     | (spare_waiting[0] & ~spare_refused[0] & ~spare_refused[1] & ~spare_waiting[1]));
 
   // A new packet stays in the writer's bank when neither spare can take it
   // clear of header cells. The refill takes no header cell from a writer's
