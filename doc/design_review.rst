@@ -425,7 +425,7 @@ in for any of them.
        packet's header cell.
      - medium
      - See the egress microarchitecture (Writers, Header cells, Release
-       engine). About one chain in 660 still loses a beat (Open points).
+       engine). About one chain in 900 still loses a beat (Open points).
      - the ``registers-traffic`` run (the report's chain and 240 random
        chains, 100 of them of one-beat packets and 60 of 1 and 2 beats, no
        idle cycle inside a release)
@@ -615,8 +615,11 @@ passes now (testbench notes, Runs and Faults found).
        first spare, so both could aim at one bank a cycle after the sw writer
        moved to its second.
      - medium
-     - The spare banks are reset, and the ae writer also keeps clear of the sw
-       writer's second spare.
+     - The spare banks are reset, and at the move each writer counts a spare
+       that lies in the other writer's banks as refused, so it takes its other
+       spare or stays in its bank. Keeping the ae writer's search clear of the
+       sw writer's second spare instead cost each stream a cycle in about 61
+       with held packets of 3 to 12 beats on both streams.
      - ``registers-traffic`` (held rate after power-up) in ``make
        bench-power-up``
    * - M5

@@ -359,9 +359,8 @@ take a cell, the first bank comes from the first of these sets that is not empty
 A write is refused in the other writer's bank, in the bank of the header of either
 writer's packet in progress or at its FIFO head, and in the banks of both writers'
 waiting headers. It is refused as well where a writer goes next. The other writer
-is expected in its own bank, or in its first spare bank when its run moves, and the
-ae writer also keeps clear of the sw writer's second spare bank, which the sw writer
-may take instead. A writer whose run moves keeps clear of both its own spare banks,
+is expected in its own bank, or in its first spare bank when its run moves. A writer
+whose run moves keeps clear of both its own spare banks,
 or else of its own bank. The spare banks are reset by the core reset, and the
 header bank of the FIFO head counts only while a packet waits there or is in
 progress, so the choice after a reset never depends on the power-up state.
@@ -376,10 +375,16 @@ moves to its second spare bank is therefore seen there by the other writer a cyc
 late. At the write, the writer weighs its two banks. A bank is refused there when
 it holds the new packet's header, the ``ae_rx`` writer's target or a header write
 of that cycle, so the ``sw_rx`` writer leaves a bank that both writers chose to
-the ``ae_rx`` writer. A bank is near a header when it holds a waiting or just
-taken header cell, which a refill in the cycle of the choice can bring. The second
-bank is taken when only the first is refused, or when neither is refused and only
-the first is near a header. These compares use registered banks only. The bank's
+the ``ae_rx`` writer. A bank is refused as well when it lies among the other
+writer's banks as they stand in that cycle (its run, its waiting headers and its
+packet's header), which catches the other run's move to its second spare. A bank
+is near a header when it holds a waiting or just taken header cell, which a refill
+in the cycle of the choice can bring. The second bank is taken when only the first
+is refused, or when neither is refused and only the first is near a header, or
+only the first holds a waiting header cell. A waiting cell is the worse of the
+two, because it usually becomes the header of the next packet that E2 takes,
+often the next packet of the same chain. These compares use registered banks
+and the FIFO head only. The bank's
 read-ahead never gives a cell twice, and a refusal still sorts out what gets
 through. What a writer must notice is a cell taken from its bank by the other
 writer or a header refill between two of its beats, since its last cell's link
@@ -460,7 +465,8 @@ Four rules keep headers and the runs of their chain apart:
 * A header cell can be refilled in the same cycle as a writer picks its next
   bank, from a register that did not yet see it. The writer then takes its
   second spare bank when the first holds a waiting or just taken header cell
-  and the second does not (see Writers).
+  and the second does not, or when only the first holds a waiting cell (see
+  Writers).
 * A writer that starts a packet and finds both spare banks refused or near a
   header cell stays in its own bank, which the refill leaves alone while
   another bank can give a cell (see Writers).
@@ -481,7 +487,8 @@ its spares, or because the writer's first spare was refused and its second was
 near that header, or because the header had been taken more than two takes
 before the run was written. Over the ``registers-traffic`` run and the traffic
 phase with seeds 1 to 32 (7,953 released chains), 82 chains had such a gap
-before the fourth rule and the window of four takes, and 12 have one with them.
+before the fourth rule and the window of four takes, 12 with them, and 6 once
+a spare without a waiting header cell was preferred.
 
 
 Release engine
@@ -654,8 +661,9 @@ append made while a walk runs                       link queue forwards to reads
 run split over banks                                one splice link, queued before the header is written
 header cell taken from a writer's bank              header cells leave the banks the writers aim at alone
 both writers aim at one bank                        the ``sw_rx`` writer takes its other spare bank when the
-                                                    first holds the ``ae_rx`` writer's target, else it is
-                                                    refused and moves on
+                                                    first holds the ``ae_rx`` writer's target, either writer
+                                                    when the first lies in the other writer's banks, else it
+                                                    is refused and moves on
 two headers ready in one cycle                      each writer has its own header write and two header
                                                     registers, the ``sw_rx`` report waits a cycle
 cell taken from a writer's bank between its beats   the writer splices when it carries on in that bank
@@ -687,17 +695,16 @@ whole block.
 * Released chains. The placement rules can still, rarely, leave a released
   header in the bank of the data cell of the packet before it. The early
   header read then meets the walk in that bank and waits a cycle, and so does
-  the walk when E2's link read of such a header holds the link port. In the
-  ``registers-traffic`` run and the traffic phase with seeds 1 to 32, each
-  with 241 released chains, 12 chains had an idle cycle on ``tm`` (82 before
-  the writers' stay rule), ten of them chains of 1 to 3 beats. In six,
-  both spares lay near header cells, and the writer's own bank could not take
-  the packet or the writer had just stayed for a packet of two beats or more. In four, the header had been taken more than
-  four takes before the writer started the run of the packet before it, or was
-  refilled from a recent run's bank after it. In two, E2's link read or a full
-  link queue held the walk's link port. The 160-queue build meets one such
-  chain in its traffic phase. This still falls short of the interface
-  contract's rate for a released chain.
+  the walk when E2's link read of such a header holds the link port. The
+  ``registers-traffic`` run and ``make bench-queues-160`` have no idle chain,
+  but the traffic phase with seeds 1 to 64 (81 queues, 15,424 released chains)
+  has 16 chains with an idle cycle on ``tm``, and with seeds 1 to 16 at 160
+  queues (3,856 chains) 5. Of these 21, nine came after the writer had just
+  stayed for a packet of two beats or more, with both spares near header
+  cells. In eight, the spares were clear of header cells when chosen, and the
+  next packet's header was taken from the run's bank later. In one, a full
+  link queue was forced ahead of the walk, and three were not traced. This
+  still falls short of the interface contract's rate for a released chain.
 * Timeout bound. A queue named for a deferred release is visited by the scanner
   out of turn, and the scanner carries on its round from there and stands still
   while an offer waits, so a timeout can come more than ``HOLD_QUEUES`` cycles
