@@ -419,11 +419,16 @@ in for any of them.
      - A released chain of short packets left ``tm`` idle for a cycle now and
        then: a one-beat packet was followed by an empty cycle while the next
        release waited for its continuation, and E2's link read of a released
-       header took the bank's link port ahead of the walk.
+       header took the bank's link port ahead of the walk. Once those were
+       mended, chains of one-beat packets still lost a beat in about 4 of 100,
+       where a writer had put the run of a packet in the bank of the next
+       packet's header cell.
      - medium
-     - See the egress microarchitecture (Release engine, Header cells).
-     - the ``registers-traffic`` run (the report's chain and 80 random
-       chains, no idle cycle inside a release)
+     - See the egress microarchitecture (Writers, Header cells, Release
+       engine). About one chain in 900 still loses a beat (Open points).
+     - the ``registers-traffic`` run (the report's chain and 240 random
+       chains, 100 of them of one-beat packets and 60 of 1 and 2 beats, no
+       idle cycle inside a release)
    * - F4
      - ``TICK_DIV`` 0 and ``TIMEOUT_TICKS`` 4095: the 12-bit age wrapped, so an
        entry was due only for one step in each 4,096, and the scanner, coming by
@@ -485,7 +490,8 @@ Found by the power-up runs
 Sign-off's gate-level runs start from random register states, where the
 testbench's own runs start from zeros. ``make bench-power-up`` repeats every run
 of the testbench from random states (seeds 1 to 8), and found the case G1. Its
-dependence on the power-up state is mended, and the veto behind it is open.
+dependence on the power-up state is mended, and the veto behind it is mended for
+idle writers.
 
 .. list-table::
    :header-rows: 1
@@ -506,12 +512,15 @@ dependence on the power-up state is mended, and the veto behind it is open.
      - high
      - The spare banks are reset, and an idle writer's bank choice ignores the
        stream FIFO's unreset header fields, so every power-up state now fills
-       the banks in the order that zeros give, and the runs pass. The veto
-       itself is not mended: with cells left in a few banks, other traffic can
-       still meet it. Searching a bank apart from both targets mended it but
-       put the late targets in front of the refill's search and missed the
-       clock in synthesis (runs N19, N20).
+       the banks in the order that zeros give, and the runs pass. A writer
+       with no packet in progress and none at its FIFO head writes nothing, so
+       its target no longer vetoes the refill. Writers that are writing can
+       still veto every bank with cells left. Searching a bank apart from both
+       targets mended that too but put the late targets in front of the
+       refill's search and missed the clock in synthesis (runs N19, N20).
      - ``make bench-power-up`` (96 of 96 pass); sign-off's gate-level runs
+       and coverage build (``giveup``, which met the idle veto after the
+       writers' stay rule)
 
 Found by the protocol models
 ----------------------------
@@ -606,8 +615,11 @@ passes now (testbench notes, Runs and Faults found).
        first spare, so both could aim at one bank a cycle after the sw writer
        moved to its second.
      - medium
-     - The spare banks are reset, and the ae writer also keeps clear of the sw
-       writer's second spare.
+     - The spare banks are reset, and at the move each writer counts a spare
+       that lies in the other writer's banks as refused, so it takes its other
+       spare or stays in its bank. Keeping the ae writer's search clear of the
+       sw writer's second spare instead cost each stream a cycle in about 61
+       with held packets of 3 to 12 beats on both streams.
      - ``registers-traffic`` (held rate after power-up) in ``make
        bench-power-up``
    * - M5

@@ -147,7 +147,6 @@ module rsq_hold_buffer (
   logic [7:0]        bank_splice_second;
   logic [1:0][2:0]   writer_bank;
   logic [1:0][2:0]   writer_aim;
-  logic [1:0][2:0]   writer_aim_second;
   logic [1:0][2:0]   writer_target;
   logic [1:0][1:0][2:0] writer_next;
   logic [1:0][7:0]   other_banks;
@@ -170,7 +169,7 @@ module rsq_hold_buffer (
   logic [7:0]        refill_mask;
   logic [7:0]        refill_strict;
   logic [3:0][2:0]   recent_bank;
-  logic [1:0][3:0]   taken_bank;
+  logic [3:0][3:0]   taken_bank;
   logic [7:0]        taken_banks;
   logic [1:0][2:0]   recent_last;
   logic [1:0]        recent_moved;
@@ -335,10 +334,7 @@ module rsq_hold_buffer (
 
   // Each writer keeps clear of the other's run, its waiting headers and the
   // header of its packet in progress, and learns of every cell taken from a
-  // bank by someone else. The ae writer also keeps clear of the sw writer's
-  // second spare, since the sw writer, refused in a bank that both take, loses
-  // a beat there. The sw writer yields to the ae target when it weighs its
-  // spares, so it needs only the ae writer's first.
+  // bank by someone else.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       other_banks[w] = 8'd1 << writer_bank[1 - w];
@@ -378,7 +374,6 @@ module rsq_hold_buffer (
       .taken_elsewhere   (taken_elsewhere[w]),
       .other_banks       (other_banks[w]),
       .other_aim         (writer_aim[1 - w]),
-      .other_aim_second  ((w == 0) ? writer_aim_second[1] : writer_aim[0]),
       .header_bank_valid (header_valid),
       .header_bank       ({header_cell_q[1][10:8], header_cell_q[0][10:8]}),
       .taken_banks       (taken_banks),
@@ -408,7 +403,6 @@ module rsq_hold_buffer (
       .job_bank          (writer_job_bank[w]),
       .bank              (writer_bank[w]),
       .aim               (writer_aim[w]),
-      .aim_second        (writer_aim_second[w]),
       .target            (writer_target[w]),
       .next_banks        (writer_next[w]),
       .packet_end        (packet_end[w]),
@@ -475,7 +469,10 @@ module rsq_hold_buffer (
   // A writer's target is its bank or one of its two next banks, and it comes
   // late. Those six are left out first, so the targets matter only when no
   // other bank can give a cell. Then a bank outside the writers' runs is
-  // taken, or else any bank, and the targets only veto the choice.
+  // taken, or else any bank, and the targets only veto the choice. A writer
+  // with no packet in progress or at its FIFO head writes nothing, so its
+  // target vetoes nothing. Otherwise two idle writers aiming at the banks
+  // that still have cells would keep the header cells empty.
   function automatic logic [3:0] pick_after(input logic [7:0] mask, input logic [2:0] after);
     logic [15:0] doubled;
     logic [7:0]  rotated;
@@ -508,8 +505,10 @@ module rsq_hold_buffer (
     primary       = pick_after((refill_strict != 8'd0) ? refill_strict : refill_mask, refill_last);
     outside       = pick_after(refill_ok & ~(8'd1 << writer_bank[0]) & ~(8'd1 << writer_bank[1]), refill_last);
     anywhere      = pick_after(refill_ok, refill_last);
-    outside_ok    = outside[3] & (outside[2:0] != writer_target[0]) & (outside[2:0] != writer_target[1]);
-    anywhere_ok   = anywhere[3] & (anywhere[2:0] != writer_target[0]) & (anywhere[2:0] != writer_target[1]);
+    outside_ok    = outside[3] & (~writer_job_valid[0] | (outside[2:0] != writer_target[0]))
+                  & (~writer_job_valid[1] | (outside[2:0] != writer_target[1]));
+    anywhere_ok   = anywhere[3] & (~writer_job_valid[0] | (anywhere[2:0] != writer_target[0]))
+                  & (~writer_job_valid[1] | (anywhere[2:0] != writer_target[1]));
     if (refill_mask != 8'd0)
       {refill_found, refill_bank} = primary;
     else if (outside_ok)
@@ -566,19 +565,19 @@ module rsq_hold_buffer (
       recent[recent_bank[i]] = 1'b1;
   end
 
-  // Banks of the last two header cells that E2 took. Packets decided before
+  // Banks of the last four header cells that E2 took. Packets decided before
   // them may still wait to be written, and their runs are kept out of these
   // banks, since a release reads such a header while the walk streams them.
   always_ff @(posedge clk) begin
     if (!rst_n || flush)
       taken_bank <= '0;
     else if (header_take)
-      taken_bank <= {taken_bank[0], 1'b1, header_take_cell[10:8]};
+      taken_bank <= {taken_bank[2:0], 1'b1, header_take_cell[10:8]};
   end
 
   always_comb begin
     taken_banks = '0;
-    for (int i = 0; i < 2; i++)
+    for (int i = 0; i < 4; i++)
       if (taken_bank[i][3])
         taken_banks[taken_bank[i][2:0]] = 1'b1;
   end

@@ -34,7 +34,6 @@ module rsq_hold_writer (
   input  logic [7:0]          taken_elsewhere,
   input  logic [7:0]          other_banks,
   input  logic [2:0]          other_aim,
-  input  logic [2:0]          other_aim_second,
   input  logic [1:0]          header_bank_valid,
   input  logic [1:0][2:0]     header_bank,
   input  logic [7:0]          taken_banks,
@@ -68,7 +67,6 @@ module rsq_hold_writer (
   output logic [2:0]          job_bank,
   output logic [2:0]          bank,
   output logic [2:0]          aim,
-  output logic [2:0]          aim_second,
   output logic [2:0]          target,
   output logic [1:0][2:0]     next_banks,
 
@@ -124,7 +122,12 @@ module rsq_hold_writer (
   logic [1:0]  spare_ok;
   logic [1:0]  spare_refused;
   logic [1:0]  spare_near;
+  logic [1:0]  spare_waiting;
   logic        use_second;
+  logic        bank_near;
+  logic        bank_refused;
+  logic        stay;
+  logic        stayed;
   logic        attempt;
   logic        done;
   logic [7:0]  write_cell;
@@ -227,13 +230,11 @@ module rsq_hold_writer (
   assign eligible = can_take & roomy;
 
   // A writer aims at its own bank, or at its first spare when the run moves,
-  // and the other writer keeps clear of that bank. The ae writer also keeps
-  // clear of the sw writer's second spare, given as other_aim_second. The
-  // writer itself keeps clear of both its spares when the run moves. Neither
-  // waits for the weighing of the two spares below, which would put the whole
-  // target path in front of the search.
-  assign aim        = switching ? spare_bank[0] : bank;
-  assign aim_second = switching ? spare_bank[1] : bank;
+  // and the other writer keeps clear of that bank. The writer itself keeps
+  // clear of both its spares when the run moves. Neither waits for the
+  // weighing of the two spares below, which would put the whole target path
+  // in front of the search.
+  assign aim = switching ? spare_bank[0] : bank;
 
   always_comb begin
     logic [7:0] avoid;
@@ -247,7 +248,6 @@ module rsq_hold_writer (
     if (switching)
       avoid[spare_bank[1]] = 1'b1;
     avoid[other_aim] = 1'b1;
-    avoid[other_aim_second] = 1'b1;
     clear     = eligible & ~avoid;
     preferred = clear & ~spacing;
     apart     = clear & ~headers;
@@ -276,25 +276,48 @@ module rsq_hold_writer (
 
   // A spare that holds the new packet's header, the ae writer's target or a
   // header write of this cycle would refuse the write or break the rule that a
-  // header and its run lie apart. A spare that holds a waiting or just taken
-  // header cell only brings a header near a run, which a header cell refilled
-  // in the cycle the spares were chosen can do. The second spare stands in
-  // when it is the better of the two.
+  // header and its run lie apart. So would a spare in the other writer's banks
+  // as they stand now, since the spares were chosen a cycle before, when the
+  // other run could still move to its second spare. A spare that holds a
+  // waiting or just taken header cell only brings a header near a run, which a
+  // header cell refilled in the cycle the spares were chosen can do. A waiting
+  // cell is the worse of the two, since it most often becomes the header of the
+  // next packet that E2 takes, so with both spares near, one without a waiting
+  // cell is preferred. The second spare stands in when it is the better one.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       spare_ok[i]      = spare_valid[i] & can_take[spare_bank[i]];
       spare_refused[i] = (job_known & (spare_bank[i] == job_header[10:8]))
                        | (yield_target_valid & (spare_bank[i] == yield_target))
                        | (header_write & (spare_bank[i] == header_write_cell[10:8]))
-                       | (yield_header_valid & (spare_bank[i] == yield_header));
-      spare_near[i]    = taken_banks[spare_bank[i]]
-                       | (header_bank_valid[0] & (header_bank[0] == spare_bank[i]))
+                       | (yield_header_valid & (spare_bank[i] == yield_header))
+                       | other_banks[spare_bank[i]];
+      spare_waiting[i] = (header_bank_valid[0] & (header_bank[0] == spare_bank[i]))
                        | (header_bank_valid[1] & (header_bank[1] == spare_bank[i]));
+      spare_near[i]    = taken_banks[spare_bank[i]] | spare_waiting[i];
     end
   end
 
   assign use_second = spare_ok[1] & (~spare_ok[0] | (spare_refused[0] & ~spare_refused[1])
-                                     | (spare_near[0] & ~spare_refused[0] & ~spare_refused[1] & ~spare_near[1]));
+                                     | (spare_near[0] & ~spare_refused[0] & ~spare_refused[1] & ~spare_near[1])
+                                     | (spare_waiting[0] & ~spare_refused[0] & ~spare_refused[1] & ~spare_waiting[1]));
+
+  // A new packet stays in the writer's bank when neither spare can take it
+  // clear of header cells. The refill takes no header cell from a writer's
+  // bank while another bank can give one, so the run keeps apart from the
+  // headers of the packets after it. A packet of two beats or more stays only
+  // once in a row, because a walk through several such runs in one bank holds
+  // its link port while their freed runs wait.
+  assign bank_near    = taken_banks[bank]
+                      | (header_bank_valid[0] & (header_bank[0] == bank))
+                      | (header_bank_valid[1] & (header_bank[1] == bank));
+  assign bank_refused = (job_known & (bank == job_header[10:8]))
+                      | (yield_target_valid & (bank == yield_target))
+                      | (header_write & (bank == header_write_cell[10:8]))
+                      | (yield_header_valid & (bank == yield_header));
+  assign stay = ~active & (head_eop | ~stayed) & ~failed & can_take[bank] & ~other_banks[bank] & ~bank_near & ~bank_refused
+              & (~spare_ok[0] | spare_refused[0] | spare_near[0])
+              & (~spare_ok[1] | spare_refused[1] | spare_near[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush)
@@ -308,7 +331,7 @@ module rsq_hold_writer (
   end
 
   always_comb begin
-    if (!switching) begin
+    if (!switching || stay) begin
       target    = bank;
       target_ok = 1'b1;
     end else begin
@@ -341,6 +364,7 @@ module rsq_hold_writer (
     if (!rst_n || flush) begin
       active       <= 1'b0;
       failed       <= 1'b0;
+      stayed       <= 1'b0;
       intruded     <= 1'b0;
       bank         <= 3'd0;
       splice_valid <= 1'b0;
@@ -349,6 +373,9 @@ module rsq_hold_writer (
       drain        <= 1'b0;
     end else begin
       failed <= attempt & ~data_write_done;
+
+      if (done && !active)
+        stayed <= stay & ~head_eop;
 
       if (done)
         intruded <= 1'b0;
