@@ -78,7 +78,24 @@ foreach name [array names leaf_latencies] {
 # Each move is timed on the placement's estimates and kept only where it
 # brings the pin nearer the mean: the registers' mean on a leaf does not
 # foretell an SRAM's arrival there, since the pin lies further out, and taken
-# on that alone half the moves left the SRAM later than before.
+# on that alone half the moves left the SRAM later than before. An SRAM's
+# clock pin loads a leaf like 50 registers, so a move is also kept only where
+# the leaf's pins stay within clock_move_slew. Two moves without that bound
+# left leaves of 14 and 44 registers at 66 and 71 ps, and the ECO's slew
+# buffer could not serve them (run N29). The bound is at the slow corner on
+# the placement's estimates, 10 ps inside the ECO's aim.
+set clock_move_slew 45
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
 set moves {}
 foreach inst [macro_instances] {
     set name [$inst getName]
@@ -104,7 +121,7 @@ foreach inst [macro_instances] {
         $pin connect [lindex $candidate 0]
         estimate_parasitics -placement
         set tried [arrival_offset $name/$macro_clock_pin]
-        if {abs($tried) < abs([lindex $best 1]) - 2} {
+        if {abs($tried) < abs([lindex $best 1]) - 2 && [leaf_slew [lindex $candidate 0]] <= $clock_move_slew} {
             set best [list [lindex $candidate 0] $tried]
         }
     }
