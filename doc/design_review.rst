@@ -14,8 +14,9 @@ settle points that the plan had left open, and they are reviewed here the same w
 D9 and D10 are changes made after placement, and D11 is a weakness found later
 and fixed without a change at the ports. D12 to D15 restructure the egress RTL for placed timing without changing
 what the ports show, so the testbench runs and the placed slack cover them. Rows
-P1 to P3 are cases that the protocol models found, and F1 to F9 faults found at
-the ports of release 1.1.
+P1 to P3 are cases that the protocol models found, F1 to F9 faults found at
+the ports of release 1.1, M1 to M5 at the ports of the mended RTL and J1 to J3
+at the ports of the signed-off RTL.
 
 The last column names the testbench run (``+test=NAME``) that must show the fault
 is gone and, where there is one, the directed case of the reference model (in
@@ -629,3 +630,51 @@ passes now (testbench notes, Runs and Faults found).
      - low
      - A refilled header cell is counted from the cycle after its refill.
      - ``resets`` (reads after core resets of 2 to 6 cycles)
+
+Found at the ports of the signed-off RTL
+----------------------------------------
+
+Driving the ports of the RTL signed off in S16 (fcdda85) against the
+requirements, the interface contract, the specification and the integration
+notes found the cases J1 to J3. Each has a case in the ``mbist`` or
+``registers-traffic`` run that failed on fcdda85 and passes now (testbench
+notes, Runs), and ``make bench-queues-160`` repeats J2 and J3 at 160 queues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - ``mbist_mode`` rose while ``tm`` sent a released 9-beat packet. The
+       collars took the macros from the pin on the first edge after the rise,
+       while the walk and every other functional access ran on the synchronized
+       copy for some edges more, so their reads returned each macro's last word
+       and the packet ended whole with repeated beats.
+     - high
+     - The collars' select takes the synchronized copy, so the macros change
+       hands on the edge at which the functional logic stops using them.
+     - ``mbist`` (rises during released packets of 1 to 10 beats)
+   * - J2
+     - Held packets of 3 to 12 beats on both streams at once lost about one
+       cycle in 61 on each stream, because the ae writer's search kept clear of
+       the sw writer's second spare (the fix of M4).
+     - medium
+     - That term is gone. A spare in the other writer's banks is counted as
+       refused at the move, which still keeps the two writers out of one bank.
+     - ``registers-traffic`` (held packets of 2 to 12 beats after core resets
+       of 3 and 4 cycles)
+   * - J3
+     - A queue held by ``sw_rx`` timed out 1,200 cycles after it was held with
+       ``TIMEOUT_TICKS`` 300, while another key's releases were deferred every
+       few cycles. Each deferral sent the scanner to that queue, and it went on
+       round from there, so it reached the first queue only once the other key
+       stopped.
+     - high
+     - The scanner's round moves one entry every cycle apart from its
+       out-of-turn visits, which have a position and a read of their own.
+     - ``registers-traffic`` (timeout beside deferred releases)
