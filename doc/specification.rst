@@ -496,8 +496,9 @@ The timebase steps every ``TICK_DIV`` + 1 cycles, and a queue times out after
 ``TIMEOUT_TICKS`` steps. The defaults give 256 x 40 = 10,240 cycles, 9.75 us. The
 scanner's round checks one entry per cycle, so a timeout can come up to
 ``HOLD_QUEUES`` cycles late, 81 cycles or 0.8% of the default. Queues whose
-releases are deferred are visited beside the round and never hold it back. The
-longest setting is 65,536 x 4,095 cycles, about 0.26 s.
+releases are deferred are visited beside the round, which stops only on a due
+entry while an earlier offer still waits for the decision pipeline. The longest
+setting is 65,536 x 4,095 cycles, about 0.26 s.
 
 The timebase and the stamps have 13 bits, one more than ``TIMEOUT_TICKS``. An entry
 is due from the age ``TIMEOUT_TICKS`` until its age wraps at 8,192 steps, which is
