@@ -386,12 +386,18 @@ time, to the leaf nets within 30 um under the same gate whose registers switch
 nearest the mean, and a move is kept only where the SRAM's own arrival, timed on
 the placement's estimates, comes nearer the mean. A register mean does not
 foretell the arrival of an SRAM pin further out on the leaf: taken on that
-alone, half the moves left the SRAM later than before (run E5). Of 17 SRAMs
+alone, half the moves left the SRAM later than before (run E5). An SRAM's clock
+pin (25 fF) loads a leaf like 50 registers, so a move is also kept only where
+the leaf's pins stay within 45 ps at the slow corner on the placement's
+estimates, 10 ps inside the ECO's slew aim. Two moves without that bound left
+leaves of 14 and 44 registers at 66 and 71 ps (run N29). Of 17 SRAMs
 beyond the aim one moved (bank 7, from 11.8 ps before the mean to 7.8 ps
 after it). A tighter bound on the tree (25 and 20 ps) built the same tree, and
 a larger or smaller leaf buffer moved no SRAM nearer the mean, because their
-delay lies above the leaf (runs E3 and E4). Bank 5's link macro stays 16.8 ps
-after the mean once routed, listed in the open items (``eco_clock_pins``).
+delay lies above the leaf (runs E3 and E4). On the layout of the current RTL
+four SRAMs of the south banks stay 12.8 to 16.7 ps late at the tree stage, with
+no leaf within reach that serves, and 19.8 to 24.1 ps late once routed, listed
+in the open items (``eco_clock_pins``, run N30).
 
 The tree stage's estimates of the wires are read from the kit's extraction
 rules, layers and vias included (``tools/hooks/estimates.tcl``). With one

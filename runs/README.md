@@ -144,6 +144,10 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C30 | 94958e1 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 75.8 min beside S16 and N28 | | | | 6 (listed) | 0 | | |
 | N28 | 94958e1 + trial: the writers' stay rule and four taken header banks, the refill's veto for writers with a packet only (not kept) | `make handoff` in a clean clone | +4.1 after the ECO; mbist -1.6 at 3 ends; hold -81.7 ps at 1,560 ends, which the ECO did not repair | | 3 (mbist) | -81.7 ps | 1 | 0 | 113,917 after the ECO | 69.68% |
 | S16 | 94958e1, clean clone | whole sign-off, `make signoff RECORD=1 SIGNOFF_JOBS=8`, 274 min beside C30 and N28 | SIGNOFF PASS: 28 passed, 6 n/a; own checks 8 of 8; setup +3.5, hold +0.0, clock slew 45.8 ps at TT | | 0 | +0.0 ps | 6 (listed) | 0 (drc passed) | 88,497 (size check), 117,656 placed | 70.28% |
+| N29 | 189da91 (the collars' select on the synchronized `mbist_mode`), clean clone | `make eco` | placed +21.9 / +15.8; the ECO stopped: two SRAMs moved by the tree stage left leaves of 14 and 44 registers at 66 and 71 ps clock slew, and the ECO's buffers left 58 pins over its aim, up to 176.4 ps | | | | 1 | | 117,181 at global route | 70.14% |
+| N29b | 189da91 with the tree stage's slew bound on SRAM moves | `make eco` from the tree stage | both moves refused; clock slew at most 50.4 ps; the ECO stopped on two SRAMs at +20.5 and -17.6 ps against its 15 ps | | | | | | | |
+| K10 | 370a939 (the mends J1 to J3, the writers' trial and their cases) | make bench, bench-queues-160, bench-split, bench-power-up | 12 of 12 in 27 s of CPU time; 160 queues and split pass; power-up 0 of 96 failed | | | | | | | |
+| N30 | 62f1552, clean clone | `make eco`, then the ECO again on 6b932f4 | placed +1.6 / -3.4; routed -40.4 at 8 ends before the ECO, +0.6 / +3.5 after it; four SRAMs 19.8 to 24.1 ps late (listed) | | 0 after the ECO | +3.9 ps (shift +3.8) | | 0 | 90,302 (synthesis), 119,261 after the ECO | 70.36% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -2052,3 +2056,57 @@ The shift-mode port skew grew because the slew buffer of
 slow corner, within the 250 ps that shift mode allows. S15's figure per mode
 was not read, and its report is not kept. The figures of `--record` are
 committed in `runs/signoff.csv`.
+
+## N29, N29b, K10 and N30: the layout of the mends J1 to J3 and the writers' trial
+
+N29 laid out 189da91, the collars' select on the synchronized `mbist_mode`,
+alone. The func and mbist modes now time both sides of the collars, since the
+select is a register output, and placement gave +21.9 / +15.8 ps, with the
+writers' spare choice and not the collars at the worst ends. The tree stage
+moved two SRAMs onto other leaves to bring them nearer the register mean. An
+SRAM's clock pin is 25 fF, so the leaves that took them, of 14 and 44 registers,
+went from 37 to 66 and 71 ps of slew at the slow corner, as the placement's
+estimates showed before routing. The ECO's slew pass then put one BUFx4 beside
+45 pins and stopped with 58 pins over its 55 ps aim, the worst at 176.4 ps.
+
+The tree stage now keeps a move only where the new leaf's pins stay within 45
+ps on the placement's estimates. On N29's placement (N29b) both moves were
+refused, the worst clock pin read 50.4 ps after routing, and the ECO stopped on
+two SRAMs beyond its 15 ps tolerance (+20.5 and -17.6 ps). A trial that also let
+a late SRAM move up onto its leaf buffer's input net, run on N28's placement,
+moved eight SRAMs onto three upper nets and left them up to 47.2 ps late, since
+each 25 fF pin slowed every leaf below those nets; it was not kept.
+
+K10 ran every bench target on the merge of the three mends and the writers'
+trial (370a939): 12 of 12 runs in 27 s of CPU time, 0 of 96 power-up runs
+failed, and the 160-queue and split targets passed. The cases of J1 to J3 had
+failed on fcdda85 (testbench notes).
+
+N30 laid out 62f1552 in a clean clone. Synthesis gave 90,302 cells, 1,548 more
+than fcdda85's, most of them the scanner's second read for its out-of-turn
+visits, and the floorplan 63.00%. Placement gave +1.6 / -3.4 ps. The tree stage
+left four SRAMs of the south banks 12.8 to 16.7 ps after the register mean with
+no leaf within reach that kept its slew, and routing took them to 19.8 to 24.1
+ps, so the ECO stopped:
+
+```
+core_clk register mean 361.8 ps at the slow corner; 4 clock pins beyond their bound
+u_egress.u_hold_buffer.g_bank\[4\].u_bank.u_link.u_macro/clk  +23.9 ps, tolerance 15
+u_egress.u_hold_buffer.g_bank\[5\].u_bank.g_data\[1\].u_data.u_macro/clk  +19.8 ps, tolerance 15
+u_egress.u_hold_buffer.g_bank\[5\].u_bank.u_link.u_macro/clk  +20.7 ps, tolerance 15
+u_egress.u_hold_buffer.g_bank\[7\].u_bank.u_link.u_macro/clk  +24.1 ps, tolerance 15
+```
+
+With the four listed (`eco_clock_pins`, 6b932f4) the ECO went on:
+
+```
+before repair: setup -40.4 ps at 8 endpoints, hold 1.8 ps at 0 endpoints
+after repair: setup 0.6 ps at 0 endpoints, hold 3.9 ps at 0 endpoints
+mbist mode: setup -4.6 ps at 2 endpoints
+mbist mode after repair: setup 3.5 ps at 0 endpoints
+shift mode: hold 3.8 ps at 0 endpoints
+```
+
+The clock pins' slew was at most 36.8 ps at the slow corner, so the slew pass
+added no buffer, and the ECO left no router violation at 70.36% of the core.
+
