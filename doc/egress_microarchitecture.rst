@@ -741,8 +741,9 @@ whole block.
   These counts are for the RTL before the placed timing changes. The RTL of
   50315c0 takes 85,698 cells at 81 queues, against 82,295 for 57f5118 with the
   same script, and the sweep has not been repeated on it. Release 1.1 took
-  86,480. At 81 queues the current RTL takes 91,683 cells. Of the growth, the
-  second writer costs about 2,700, most of it the data multiplexers in front of
+  86,480. At 81 queues the flow's synthesis gives 90,302 cells for the current
+  RTL (run N30). Of the growth, the scanner's second read for its out-of-turn
+  visits costs about 1,400, the second writer about 2,700, most of it the data multiplexers in front of
   the banks, and the writers' own header writes, their second header registers
   and their bank choice about 850. The early header read, the freed-run FIFO of
   eight and the header placement rules cost about 1,200, E1's link read with
