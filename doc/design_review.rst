@@ -639,6 +639,7 @@ requirements, the interface contract, the specification and the integration
 notes found the cases J1 to J3. Each has a case in the ``mbist`` or
 ``registers-traffic`` run that failed on fcdda85 and passes now (testbench
 notes, Runs), and ``make bench-queues-160`` repeats J2 and J3 at 160 queues.
+J4 came with the mends of J2 and of the released chains, and is open.
 
 .. list-table::
    :header-rows: 1
@@ -678,3 +679,15 @@ notes, Runs), and ``make bench-queues-160`` repeats J2 and J3 at 160 queues.
      - The scanner's round moves one entry every cycle apart from its
        out-of-turn visits, which have a position and a read of their own.
      - ``registers-traffic`` (timeout beside deferred releases)
+   * - J4
+     - The workload's released chain of 230 packets of 2 to 5 beats left at
+       268.1 Gb/s: in three packets E2's link read of a header five to eight
+       packets ahead took the link port of the bank in which the walk went on,
+       and the walk lost a beat. The writers' rules of J2 and the released
+       chains put those headers there, and the refill keeps headers only out of
+       the banks of the writers' last four moves.
+     - medium
+     - None in the tree. A trial in which E2's link read gives way to the walk
+       and is read again by the next continuation removed every such bubble in
+       16 seeds of the workload, but has not been synthesized or laid out.
+     - ``workload`` (``stream_gbps``, judged by sign-off's goal)

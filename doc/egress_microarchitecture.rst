@@ -481,8 +481,9 @@ Four rules keep headers and the runs of their chain apart:
 For example, a chain of 2 to 5 beat packets of one key was held at line rate.
 With the first rule alone, headers and runs went round the eight banks at the
 same pace with a fixed lag of four or five packets, and the release lost a beat
-in about every hundred cycles (265.8 Gb/s). With it, the same chain and fifteen
-other random seeds of it leave at 268.9 Gb/s. Chains of 2 to 8 packets of 2 to 6
+in about every hundred cycles (265.8 Gb/s). With it, and before the writers'
+later rules, the same chain and fifteen other random seeds of it left at 268.9
+Gb/s; with the current rules it loses three beats (Open points). Chains of 2 to 8 packets of 2 to 6
 beats, each packet on a random return stream, still had a gap in 75 chains of
 600, because a packet decided before a header could be written after it. With
 the first three rules, the early header read and the last beat's read without
@@ -712,6 +713,16 @@ whole block.
   next packet's header was taken from the run's bank later. In one, a full
   link queue was forced ahead of the walk, and three were not traced. This
   still falls short of the interface contract's rate for a released chain.
+* Bubbles inside released packets. Releases run five to eight packets ahead of
+  the walk, while the header refill keeps headers only out of the banks of the
+  writers' last four moves, so a header can lie in the bank of a run that the
+  walk has not yet reached. E2's link read of that header goes ahead of the walk
+  on the bank's link port, and the walk loses a beat inside its packet. The
+  workload's released chain of 230 packets of 2 to 5 beats meets this three
+  times (268.1 Gb/s against 268.8), and 16 seeds of it met 39 such bubbles. A
+  trial in which E2's link read gives way to a walk that goes on in its bank,
+  and the next continuation reads it again, removed every one of them in the
+  testbench, but it has been neither synthesized nor laid out.
 * Timing. With the flow's constraints, synthesis finds the clock out of reach
   and relaxes every path to its worst, so its figures for single paths swing by
   some 70 ps between small changes of the RTL, and the placement moves single
