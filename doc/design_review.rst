@@ -689,5 +689,6 @@ J4 came with the mends of J2 and of the released chains, and is open.
      - medium
      - None in the tree. A trial in which E2's link read gives way to the walk
        and is read again by the next continuation removed every such bubble in
-       16 seeds of the workload, but has not been synthesized or laid out.
+       16 seeds of the workload and placed at -25.1 ps (run N31), but has not
+       been routed or signed off.
      - ``workload`` (``stream_gbps``, judged by sign-off's goal)

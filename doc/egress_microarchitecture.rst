@@ -722,7 +722,8 @@ whole block.
   times (268.1 Gb/s against 268.8), and 16 seeds of it met 39 such bubbles. A
   trial in which E2's link read gives way to a walk that goes on in its bank,
   and the next continuation reads it again, removed every one of them in the
-  testbench, but it has been neither synthesized nor laid out.
+  testbench. Placed, it gave 93,383 cells and -25.1 ps of setup with ideal
+  clocks (run N31); it has not been routed or signed off.
 * Timing. With the flow's constraints, synthesis finds the clock out of reach
   and relaxes every path to its worst, so its figures for single paths swing by
   some 70 ps between small changes of the RTL, and the placement moves single
