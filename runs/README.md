@@ -148,6 +148,9 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | N29b | 189da91 with the tree stage's slew bound on SRAM moves | `make eco` from the tree stage | both moves refused; clock slew at most 50.4 ps; the ECO stopped on two SRAMs at +20.5 and -17.6 ps against its 15 ps | | | | | | | |
 | K10 | 370a939 (the mends J1 to J3, the writers' trial and their cases) | make bench, bench-queues-160, bench-split, bench-power-up | 12 of 12 in 27 s of CPU time; 160 queues and split pass; power-up 0 of 96 failed | | | | | | | |
 | N30 | 62f1552, clean clone | `make eco`, then the ECO again on 6b932f4 | placed +1.6 / -3.4; routed -40.4 at 8 ends before the ECO, +0.6 / +3.5 after it; four SRAMs 19.8 to 24.1 ps late (listed) | | 0 after the ECO | +3.9 ps (shift +3.8) | | 0 | 90,302 (synthesis), 119,261 after the ECO | 70.36% |
+| C32 | 070910d | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 65.0 min beside S17 | | | | | 0 | | |
+| Q12 | de9bb53 | `signoff run --only design,bench` and `--only bench,goals` | bench 16 of 16; goals: `bench_stream_gbps` 268.1 against 268.8, shown with its open item | | | | | | | |
+| N31 | 070910d + trial: E2's link read gives way to a walk that goes on in its bank (not kept) | `make place` | placed -25.1 / -25.3 (release engine's `job_read` to bank 0's data SRAMs) | | 3 | | | | 93,383 (synthesis) | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -2109,4 +2112,29 @@ shift mode: hold 3.8 ps at 0 endpoints
 
 The clock pins' slew was at most 36.8 ps at the slow corner, so the slew pass
 added no buffer, and the ECO left no router violation at 70.36% of the core.
+
+## J4, N31 and Q12: the workload's released chain at 268.1 Gb/s
+
+The traffic run that CI's function step makes (C32) printed `bench_stream_gbps=268.1`,
+where fcdda85 gave 268.9 and sign-off's goal is 268.8. The workload's released
+chain of 230 held packets of 2 to 5 beats from `ae_rx` took a cycle more than
+its beats on `tm` in packets 35, 142 and 154. A bisect of the writers' commits
+in the testbench gave 268.9 for the trial of the released chains alone and for
+the fix of J2 alone, and 268.1 for both together. Keeping the ae writer clear
+of the sw writer's second spare while the sw writer is idle gave 268.9, but
+then one of the traffic phase's 60 chains of 1 and 2 beats had an idle cycle.
+
+A trace of the three packets showed the cause. Releases run five to eight
+packets ahead of the walk, and E2's link read of a header that far ahead took
+the link port of the bank in which the walk went on, since it has the first
+claim there. The header refill keeps headers out of the banks of the writers'
+last four moves only, so the writers' choices decide where such a header lies,
+and each change to them moved the bubbles. A trial in which E2's link read gives
+way to a walk that goes on in its bank, and the next continuation reads the
+same link again, gave 268.9 Gb/s on 16 seeds of the workload with no bubble
+(39 bubbles on the tree's RTL), passed the twelve runs and the 160-queue build,
+and placed at -25.1 ps with ideal clocks and 93,383 cells (N31). It came too
+late to be laid out and signed off in this round, so it is not in the tree,
+and the goal is listed as open (design review J4). Q12 shows the goal check
+failing with that row printed.
 
