@@ -2115,7 +2115,7 @@ added no buffer, and the ECO left no router violation at 70.36% of the core.
 
 ## J4, N31 and Q12: the workload's released chain at 268.1 Gb/s
 
-The traffic run that CI's function step makes (C32) printed `bench_stream_gbps=268.1`,
+The bench check of CI's function step (C32) printed `bench_stream_gbps=268.1`,
 where fcdda85 gave 268.9 and sign-off's goal is 268.8. The workload's released
 chain of 230 held packets of 2 to 5 beats from `ae_rx` took a cycle more than
 its beats on `tm` in packets 35, 142 and 154. A bisect of the writers' commits
