@@ -422,14 +422,15 @@
     release_keys(keys, last, what);
   endtask
 
-  // After a core reset, 77 packets of 11 beats from sw_rx, two keys in turn and
-  // each decided with nothing being written, end with one bank's last cells
-  // read ahead and the writer gone to other banks. The second key's release
-  // frees runs into that bank which do not follow its last cell, and the third
-  // key's packets are then written over the last cells and on into a freed run.
-  // The count was found for this RTL and bench, so another fill may miss that
-  // bank and still pass.
-  static task automatic freed_after_last_cells();
+  // After a core reset, count packets from sw_rx, two keys in turn and each
+  // decided with nothing being written. A bank that takes only data runs of
+  // 15 or 17 beats keeps one cell after its last run (256 = 15 x 17 + 1), and
+  // that cell stays read ahead, because no writer moves to a bank with fewer
+  // than two. The second key's release then frees runs into such a bank, and
+  // the third key's packets are written over its last cell and on into a
+  // freed run. Each fill reaches the last cells of the banks in turn, so
+  // several fills of both lengths are tried.
+  static task automatic freed_after_last_cells(int beats, int count);
     int    keys [3];
     int    last [3];
     int    id;
@@ -438,7 +439,7 @@
     int    rest_keys [$];
     int    rest_last [$];
     string what;
-    what = "a freed run after a bank's last cells";
+    what = $sformatf("a freed run after a bank's last cells (%0d packets of %0d beats)", count, beats);
     core_reset_alone(4);
     wait_quiet();
     expect_empty(what);
@@ -446,19 +447,19 @@
       keys[i] = traffic_key();
       last[i] = 0;
     end
-    for (int i = 0; i < 77; i++) begin
-      id = rx_packet(SW, keys[i % 2], ++last[i % 2], 11, -1, 0, 0, cycle + 4);
-      wait_entered(id, 11);
-      cycles(11);
+    for (int i = 0; i < count; i++) begin
+      id = rx_packet(SW, keys[i % 2], ++last[i % 2], beats, -1, 0, 0, cycle + 4);
+      wait_entered(id, beats);
+      cycles(beats);
     end
     wait_quiet(8);
     first_keys.push_back(keys[1]);
     first_last.push_back(last[1]);
     release_keys(first_keys, first_last, what);
     for (int i = 0; i < 6; i++) begin
-      id = rx_packet(SW, keys[2], ++last[2], 11, -1, 0, 0, cycle + 4);
-      wait_entered(id, 11);
-      cycles(11);
+      id = rx_packet(SW, keys[2], ++last[2], beats, -1, 0, 0, cycle + 4);
+      wait_entered(id, beats);
+      cycles(beats);
     end
     wait_quiet(8);
     rest_keys.push_back(keys[0]);
@@ -988,8 +989,10 @@
     held_mixed_rate(AE, 8);
     held_mixed_rate(SW, 8);
 
-    // A freed run into a bank whose last cells are read ahead
-    freed_after_last_cells();
+    // A freed run into a bank whose last cell is read ahead
+    freed_after_last_cells(17, 44);
+    freed_after_last_cells(17, 62);
+    freed_after_last_cells(15, 51);
 
     // Held packets of 2 to 12 beats on both streams at line rate. A stream's
     // loss after a core reset can depend on the reset's length, so each
