@@ -456,6 +456,64 @@
                    addr == REG_QUEUE_LIMIT ? int'(value) : cfg_queue_limit);
   endtask
 
+  // A release that reaches a packet still arriving, once in each hold queue.
+  // Every round holds one more key after it, so the next round's key takes the
+  // next free queue. The writer's report sends the scanner to the waiting
+  // queue beside its round, so the packet leaves soon after its last beat
+  // rather than when the round comes by, up to HOLD_QUEUES cycles later. The
+  // last round fills the table, where the model cannot tell a hold from a
+  // give-up, so its key is compared exactly instead.
+  static task automatic resume_in_every_queue(int limit);
+    int fillers [$];
+    int delays [$];
+    int known_queues;
+    int key;
+    int first;
+    int id;
+    int slow;
+    int fast;
+    int delay;
+    known_queues = hold_queues;
+    hold_queues = queue_count;
+    for (int n = 0; n < queue_count; n++) begin
+      slow = n % 2 ? SW : AE;
+      fast = n % 2 ? AE : SW;
+      key = fresh_key();
+      race_allowed[key] = n == queue_count - 1;
+      first = rx_packet(slow, key, 1, 1);
+      id = rx_packet(slow, key, 2, 24, -1, 0, 80);
+      wait_entered(id, 1);
+      cycles(28);
+      void'(rx_packet(fast, key, 0, 1));
+      wait_out(first);
+      if (packets[id].t_last >= 0)
+        fail("bench: the slow packet finished before the release reached it");
+      wait_out(id);
+      delay = int'(packets[id].t_out - packets[id].t_last);
+      delays.push_back(delay);
+      if (delay > limit)
+        fail($sformatf("release waiting for a packet still arriving, with %0d queues held: %s reached tm %0d cycles after its last beat, more than %0d",
+                       n, packet_name(id), delay, limit));
+      wait_quiet(8);
+      expect_log(key, "0 1h 2h", "release waiting for a packet still arriving");
+      if (n < queue_count - 1) begin
+        key = fresh_key();
+        void'(rx_packet(fast, key, 1, 1));
+        fillers.push_back(key);
+        wait_quiet(8);
+      end
+    end
+    note($sformatf("release waiting for a packet still arriving, in each of %0d queues: %0d to %0d cycles from its last beat to tm",
+                   queue_count, delays.min()[0], delays.max()[0]));
+    check_occupancy("with a key held in all queues but one");
+    foreach (fillers[i])
+      void'(rx_packet(i % 2 ? AE : SW, fillers[i], 0, 1));
+    wait_quiet();
+    foreach (fillers[i])
+      expect_log(fillers[i], "0 1h", "release of the keys held in all queues but one");
+    hold_queues = known_queues;
+  endtask
+
   // Order run
 
   static task automatic test_order();
@@ -535,6 +593,9 @@
       wait_quiet();
       expect_log(key, "0 1h 2h 3h", "release reaching a packet still arriving");
     end
+
+    // The same wait in every hold queue
+    resume_in_every_queue(16);
 
     // The same wait while P2 is still queued behind another packet on its
     // return stream. With tm stopped, a 5-beat packet of another key cannot
