@@ -151,6 +151,8 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | C32 | 070910d | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 65.0 min beside S17 | | | | | 0 | | |
 | Q12 | de9bb53 | `signoff run --only design,bench` and `--only bench,goals` | bench 16 of 16; goals: `bench_stream_gbps` 268.1 against 268.8, shown with its open item | | | | | | | |
 | N31 | 070910d + trial: E2's link read gives way to a walk that goes on in its bank (not kept) | `make place` | placed -25.1 / -25.3 (release engine's `job_read` to bank 0's data SRAMs) | | 3 | | | | 93,383 (synthesis) | |
+| Q13 | 8206ac0 (the freed-run case at three fills) | `signoff run --only design,bench,coverage,mutants` | coverage 99.36% / 98.79%; mutants 27 of 30, 16 of 20; survivors 12, 13, 26, 101, 105, 109, 110 | | | | | | | |
+| Q14 | df0cba1 (a release waiting in each hold queue) | `signoff run --only design,bench,coverage,mutants` | coverage 99.36% / 98.79%; mutants 27 of 30, 18 of 20; survivors 12, 13, 26, 105, 110 | | | | | | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -2137,4 +2139,34 @@ and placed at -25.1 ps with ideal clocks and 93,383 cells (N31). It came too
 late to be laid out and signed off in this round, so it is not in the tree,
 and the goal is listed as open (design review J4). Q12 shows the goal check
 failing with that row printed.
+
+## Q13 and Q14: the surviving mutants of the current RTL
+
+S17's mutants check passed its bars but left 91 alive in the control draw, and
+12, 13 and 26 in the draw of all modules. The traffic phase's case of a freed
+run after a bank's last cells had filled bank 6 to its last cells with 77
+packets of 11 beats; with the writers' new rules that fill emptied the bank, so
+the mutant's condition never came. The case now fills with 44 and 62 packets
+of 17 beats and 51 of 15 (8206ac0), and a hand-made copy of 91 fails it:
+
+```
+ERROR cycle 100630: tm: data of beat 1 of packet 4915 differs
+```
+
+Q13 drew other control mutants and left 101 and 109 (one hold-queue entry's
+out-of-turn visit) and 105 (writer 0's stay rule) alive besides 110. A case of
+the `order` run that makes a release wait for a packet still arriving, once in
+each hold queue, catches copies of 101 and 109 (df0cba1):
+
+```
+ERROR cycle 18860: release waiting for a packet still arriving, with 49 queues held: packet 320 (key 7da seq 2) reached tm 47 cycles after its last beat, more than 16
+ERROR cycle 22526: release waiting for a packet still arriving, with 70 queues held: packet 404 (key 487 seq 2) reached tm 34 cycles after its last beat, more than 16
+```
+
+Its bound of 16 cycles is the bench's own: the interface contract gives none
+for a deferred release. 105 can only break the rule that a released chain
+moves one beat per cycle, which the RTL misses too (J4); it stays a survivor
+with that reason. Q14 read 27 of 30 and 18 of 20 with 12, 13, 26, 105 and 110
+alive. The bench took 67 s of CPU time in Q14 on the loaded machine, against
+about 28 s alone before these cases; it was not timed again alone.
 
