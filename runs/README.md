@@ -153,6 +153,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | N31 | 070910d + trial: E2's link read gives way to a walk that goes on in its bank (not kept) | `make place` | placed -25.1 / -25.3 (release engine's `job_read` to bank 0's data SRAMs) | | 3 | | | | 93,383 (synthesis) | |
 | Q13 | 8206ac0 (the freed-run case at three fills) | `signoff run --only design,bench,coverage,mutants` | coverage 99.36% / 98.79%; mutants 27 of 30, 16 of 20; survivors 12, 13, 26, 101, 105, 109, 110 | | | | | | | |
 | Q14 | df0cba1 (a release waiting in each hold queue) | `signoff run --only design,bench,coverage,mutants` | coverage 99.36% / 98.79%; mutants 27 of 30, 18 of 20; survivors 12, 13, 26, 105, 110 | | | | | | | |
+| S17 | 070910d, clean clone (layout at 488c454, ECO at 6b932f4) | whole sign-off, `make signoff RECORD=1 SIGNOFF_JOBS=8`, 211 min beside C32 and Q13 | SIGNOFF FAIL: 27 passed, failed: goals (`bench_stream_gbps` 268.1 against 268.8); own checks 8 of 8; setup +9.6, hold +3.1, clock slew 31.7 ps at TT | | 0 | +3.1 ps | 1 (listed) | 0 (drc passed) | 89,989 (size check), 119,261 placed | 70.36% |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -2169,4 +2170,37 @@ moves one beat per cycle, which the RTL misses too (J4); it stays a survivor
 with that reason. Q14 read 27 of 30 and 18 of 20 with 12, 13, 26, 105 and 110
 alive. The bench took 67 s of CPU time in Q14 on the loaded machine, against
 about 28 s alone before these cases; it was not timed again alone.
+
+## S17: the whole sign-off of 070910d, SIGNOFF FAIL on the stream goal
+
+`make signoff RECORD=1 SIGNOFF_JOBS=8` in a clean clone, 07:16 to 10:47 on
+2026-12-25. The clone had built the layout at 488c454, whose ECO stopped on the
+four late SRAMs; pulled to 6b932f4 (the four listed) it ran the ECO and the
+hand-off views, and that sign-off was stopped when the stream figure was
+found. Pulled to 070910d, which differs only in documents, `make signoff` found
+every stage standing and ran the sign-off and the own checks. The verdict lines,
+with the notes left out:
+
+```
+PASS  lock, size, design, structure, bench 16/16, placement, coverage, equiv, crossings 8/8
+PASS  gatesim 24/24, rtl, power, lvs, grid, electrical 19/19, parasitics, slack 66/66
+PASS  corners, macros, ir, drc, mutants, exceptions, clocks 24/24, constrained 26/26, sdc 30/30, routing
+FAIL  goals        5 of 6 items passed
+SIGNOFF FAIL rsq (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+| | S16 (94958e1) | S17 (070910d) |
+|---|---|---|
+| setup / hold | +3.5 / +0.0 ps | +9.6 / +3.1 ps |
+| clock slew, worst register pin at TT | 45.8 ps | 31.7 ps |
+| port register skew, func SS / largest | 16.3 / 82.9 ps | 13.8 / 23.7 ps |
+| IR drop, power at TT | 2.06%, 252.8 mW | 2.09%, 252.8 mW |
+| coverage, mutants | 99.46% / 98.89%, 27 of 30 / 19 of 20 | 99.36% / 98.79%, 27 of 30 / 15 of 20 |
+| stream rate | 268.9 Gb/s | 268.1 Gb/s (failed) |
+| size check, placed cells | 88,497, 117,656 | 89,989, 119,261 |
+
+The ECO added no slew buffer on this layout, so no flop stands 80 ps after the
+mean as in S16. The own checks read 63.64% at the floorplan with the taps,
+63.21% without, and 70.36% after the ECO, all listed. Mutants 91, 101 and 109
+of S17's draw are now caught (Q13, Q14); 105 and 110 remain.
 
