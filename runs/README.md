@@ -154,6 +154,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | Q13 | 8206ac0 (the freed-run case at three fills) | `signoff run --only design,bench,coverage,mutants` | coverage 99.36% / 98.79%; mutants 27 of 30, 16 of 20; survivors 12, 13, 26, 101, 105, 109, 110 | | | | | | | |
 | Q14 | df0cba1 (a release waiting in each hold queue) | `signoff run --only design,bench,coverage,mutants` | coverage 99.36% / 98.79%; mutants 27 of 30, 18 of 20; survivors 12, 13, 26, 105, 110 | | | | | | | |
 | S17 | 070910d, clean clone (layout at 488c454, ECO at 6b932f4) | whole sign-off, `make signoff RECORD=1 SIGNOFF_JOBS=8`, 211 min beside C32 and Q13 | SIGNOFF FAIL: 27 passed, failed: goals (`bench_stream_gbps` 268.1 against 268.8); own checks 8 of 8; setup +9.6, hold +3.1, clock slew 31.7 ps at TT | | 0 | +3.1 ps | 1 (listed) | 0 (drc passed) | 89,989 (size check), 119,261 placed | 70.36% |
+| C33 | 5280ea8 (the tree of d84e529 but for documents) | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 81.5 min; routed -41.6 / -41.6 before the ECO (listed), hold met | | | | 1 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
