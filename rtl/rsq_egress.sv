@@ -115,6 +115,8 @@ module rsq_egress #(
 
   // hold buffer
   logic               link_read;
+  logic               link_yield;
+  logic               link_refused;
   logic [10:0]        link_read_cell;
   logic [20:0]        link_result;
   logic [10:0]        link_copy_cell;
@@ -279,6 +281,8 @@ module rsq_egress #(
     .early_cell          (early_cell),
     .link_read           (link_read),
     .link_read_cell      (link_read_cell),
+    .link_yield          (link_yield),
+    .link_refused        (link_refused),
     .fast_read           (fast_read),
     .fast_cell           (fast_cell),
     .link_result         (link_result),
@@ -336,6 +340,8 @@ module rsq_egress #(
     .pop              (writer_pop),
     .link_read        (link_read),
     .link_read_cell   (link_read_cell),
+    .link_yield       (link_yield),
+    .link_refused     (link_refused),
     .fast_read        (fast_read),
     .fast_cell        (fast_cell),
     .link_result      (link_result),
@@ -408,6 +414,7 @@ module rsq_egress #(
     .early_cell      (early_cell),
     .link_read       (link_read),
     .link_read_bank  (link_read_cell[10:8]),
+    .link_yield      (link_yield),
     .forced          (forced),
     .busy_valid      ({pending_valid, busy_valid[1], busy_valid[0]}),
     .busy_cell       ({pending_header, busy_cell[1], busy_cell[0]}),

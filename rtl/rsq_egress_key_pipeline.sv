@@ -57,6 +57,8 @@ module rsq_egress_key_pipeline #(
 
   output logic                link_read,
   output logic [10:0]         link_read_cell,
+  output logic                link_yield,
+  input  logic                link_refused,
   output logic                fast_read,
   output logic [10:0]         fast_cell,
   input  logic [20:0]         link_result,
@@ -1037,6 +1039,22 @@ module rsq_egress_key_pipeline #(
       n.ne_value                                    = expected_plus_one;
     end
 
+    // E2's read of the released header's link gave way to the walk, so the
+    // queue stays as it is and E2 reads that link again
+    if (link_continue && link_refused) begin
+      n.table_write  = 1'b1;
+      n.entry        = x;
+      n.queue_closed = 1'b0;
+      n.proceed      = 1'b1;
+      n.job          = '0;
+      n.job.header   = x.rest.chain[link_chain].head;
+      n.link_read    = 1'b1;
+      n.ticket_first = '0;
+      n.hint         = 1'b0;
+      n.ne_write     = 1'b0;
+      n.ne_value     = expected;
+    end
+
     // a give-up or a close ends the queue's generation; an allocation takes
     // the entry's generation as it stands
     n.retire = (n.count_clear & ~n.allocate) | n.queue_closed;
@@ -1073,11 +1091,11 @@ module rsq_egress_key_pipeline #(
 
   // A release from a slot goes on in the next cycle when E1 reads its head's
   // link now, or needs none. Otherwise E2 reads the link as before.
-  assign fast_go = slot & n.proceed & (fast_free | ~n.link_read);
+  assign fast_go = slot & ~link_refused & n.proceed & (fast_free | ~n.link_read);
 
   // The engine reads the continuation's head early, and the job that E2 pushes
   // in the next cycle confirms it.
-  assign early_request = e1_valid & (e1_type == EVENT_CONTINUE) & hit
+  assign early_request = e1_valid & (e1_type == EVENT_CONTINUE) & hit & ~link_refused
                        & (x.rest.pending | x.rest.chain[0].filled | x.rest.chain[1].filled);
   assign early_cell    = fast_cell;
 
@@ -1153,6 +1171,9 @@ module rsq_egress_key_pipeline #(
   assign job_chain_tail  = {e2.entry.rest.chain[1].tail, e2.entry.rest.chain[0].tail};
 
   assign link_read        = e2_valid & e2.link_read;
+  // A give-up right behind in E1 takes this link for its drain, so the read
+  // keeps its place then.
+  assign link_yield       = ~(follow & e1_valid);
   assign link_read_cell   = e2.job.header;
   assign append           = e2_valid & e2.append;
   assign append_cell      = e2.append_cell;

@@ -29,6 +29,8 @@ module rsq_hold_buffer (
 
   input  logic                          link_read,
   input  logic [10:0]                   link_read_cell,
+  input  logic                          link_yield,
+  output logic                          link_refused,
   input  logic                          fast_read,
   input  logic [10:0]                   fast_cell,
   output logic [20:0]                   link_result,
@@ -108,6 +110,8 @@ module rsq_hold_buffer (
   logic [7:0]        bank_drain_read;
   logic [7:0]        bank_walk_read;
   logic [7:0]        bank_link_read;
+  logic [7:0]        bank_link_port;
+  logic [7:0]        walk_link_bank;
   logic [7:0]        bank_fast_read;
   logic [7:0]        bank_header_write;
   logic [7:0]        bank_header_write_done;
@@ -204,11 +208,13 @@ module rsq_hold_buffer (
   // the bank's own link-port conflict, which are early, and its late address.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      link_blocked[b]      = (link_read & (link_read_cell[10:8] == b[2:0])) | forced[b];
+      link_blocked[b]      = (link_read & ~link_yield & (link_read_cell[10:8] == b[2:0])) | forced[b];
       bank_header_read[b]  = header_request & (header_cell[10:8] == b[2:0]);
       bank_drain_read[b]   = drain_request & (drain_cell[10:8] == b[2:0]);
       bank_walk_read[b]    = walk_request & ~(link_blocked[b] & walk_link) & (walk_cell[10:8] == b[2:0]);
       bank_link_read[b]    = link_read & (link_read_cell[10:8] == b[2:0]);
+      walk_link_bank[b]    = walk_request & walk_link & ~forced[b] & (walk_cell[10:8] == b[2:0]);
+      bank_link_port[b]    = bank_link_read[b] & ~(link_yield & walk_link_bank[b]);
       bank_fast_read[b]    = fast_read & ~forced[b] & (fast_cell[10:8] == b[2:0]);
       bank_header_write[b] = (writer_header_go[0] & (writer_header_cell[0][10:8] == b[2:0]))
                            | (writer_header_go[1] & (writer_header_cell[1][10:8] == b[2:0]));
@@ -277,7 +283,7 @@ module rsq_hold_buffer (
       .data_write_data    (bank_data_write_data[b]),
       .data_write_done    (bank_data_write_done[b]),
       .read_data          (read_data[b]),
-      .link_read          (bank_link_read[b]),
+      .link_read          (bank_link_port[b]),
       .link_read_index    (link_read_cell[7:0]),
       .fast_read          (bank_fast_read[b]),
       .fast_index         (fast_cell[7:0]),
@@ -652,6 +658,15 @@ module rsq_hold_buffer (
 
   always_ff @(posedge clk) begin
     usable_cells <= usable_next[12] ? 12'd0 : usable_next[11:0];
+  end
+
+  // E2's link read gives way to a walk that needs the same bank's link
+  // port, and the continuation then asks again.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      link_refused <= 1'b0;
+    else
+      link_refused <= link_read & link_yield & walk_link_bank[link_read_cell[10:8]];
   end
 
   // last bank the engine walked, for the writer to avoid

@@ -31,6 +31,7 @@ module rsq_release_engine #(
 
   input  logic                link_read,
   input  logic [2:0]          link_read_bank,
+  input  logic                link_yield,
   input  logic [7:0]          forced,
   input  logic [13:0]         busy_valid,
   input  logic [13:0][10:0]   busy_cell,
@@ -440,7 +441,7 @@ module rsq_release_engine #(
   // picks one of them.
   always_comb begin
     for (int b = 0; b < 8; b++)
-      blocked[b] = (link_read & (link_read_bank == b[2:0])) | forced[b];
+      blocked[b] = (link_read & ~link_yield & (link_read_bank == b[2:0])) | forced[b];
   end
 
   // A packet's last beat needs no link, so its read takes the data macros
