@@ -75,7 +75,10 @@ it and the continuation comes two cycles after the release. It enters EL
 directly and takes the place of the picked event, which waits in its register.
 E0 picks nothing while that register is full and a continuation of either kind
 is due. A continuation needs neither the compare nor a read: its entry and its
-word are the ones E2 writes in that cycle.
+word are the ones E2 writes in that cycle. E2's read gives way to a walk that
+goes on in the same bank (see Hold buffer). The continuation then changes
+nothing, and E2 reads the link again, so that continuation comes two cycles
+later.
 
 The link comes out of a link macro and the bank multiplexer late in E1's cycle,
 so a continuation whose chain goes on is decided apart from the other events.
@@ -327,7 +330,12 @@ link macro                    E2's link read, a full queue, engine walk or give-
 
 The walk needs no link at a packet's last beat, so that read takes the data
 macros alone and goes ahead while E2's link read or a full queue holds the link
-port. Only a walk that goes on in the bank waits for the port. E1's link read
+port. A walk that goes on in the bank takes the port ahead of E2's link read,
+which is refused and made again by the next continuation, because a release
+runs several packets ahead of the walk and a later read costs it nothing. The
+read keeps its place only when E1 holds an event of the same queue, since a
+give-up there takes the link for its drain in the next cycle. A walk that goes
+on waits, then, only for a full queue or such a read. E1's link read
 goes only while E2, the walk and a give-up read no link anywhere and the bank's
 queue holds fewer than three writes, so it never meets them and needs no place
 in the early part of their priorities.
@@ -452,13 +460,12 @@ because an idle writer writes nothing. With cells left in a few banks, idle
 writers aiming at the bank that the refill finds would otherwise keep the
 header cells empty, and queues would be given up with free cells left.
 
-Where the header cell lies matters for a release. When E2 reads a released
-header's link, in the cycle it pushes the job, that read goes first on the bank's
-link port. The engine reads the header on the data port, where the walk goes
-first. Releases of a long chain run up to five packets ahead of the walk, so
-either read can meet the walk whenever the header shares a bank with a data run
-of one of the packets just before it in the chain. The walk loses a cycle, or
-the header read waits for the walk to leave the bank, and ``tm`` loses a beat.
+Where the header cell lies matters for a release. The engine reads the header
+on the data port, where the walk goes first. In a short chain, or one of
+one-beat packets, the releases keep no packet in hand, so a header read that meets the walk of the
+packet just before it waits for the walk to leave the bank, and ``tm`` loses a
+beat. Releases of a long chain run up to seven packets ahead of the walk (five
+jobs and two read headers), which hides such a wait.
 
 Four rules keep headers and the runs of their chain apart:
 
@@ -654,6 +661,8 @@ next chain head unknown after a release             E1 reads the released head's
 E1's link read on a port that another reader takes  read only while E2, the walk and a give-up read no link and
                                                     the bank's queue holds fewer than three writes, else E2
                                                     reads the link
+E2's link read in the bank of a walk that goes on   refused unless E1 holds an event of the same queue, and
+                                                    read again by the next continuation
 E1's link read of a cell that E2 appends to         not made while E2 appends to the same queue, E2 reads the
                                                     link in the next cycle
 cycle kept for a continuation that does not come    void, E2's flop shows whether the release used E1's read
@@ -702,28 +711,16 @@ whole block.
 
 * Released chains. The placement rules can still, rarely, leave a released
   header in the bank of the data cell of the packet before it. The early
-  header read then meets the walk in that bank and waits a cycle, and so does
-  the walk when E2's link read of such a header holds the link port. The
+  header read then meets the walk in that bank and waits a cycle. The
   ``registers-traffic`` run and ``make bench-queues-160`` have no idle chain,
-  but the traffic phase with seeds 1 to 64 (81 queues, 15,424 released chains)
-  has 16 chains with an idle cycle on ``tm``, and with seeds 1 to 16 at 160
-  queues (3,856 chains) 5. Of these 21, nine came after the writer had just
-  stayed for a packet of two beats or more, with both spares near header
-  cells. In eight, the spares were clear of header cells when chosen, and the
-  next packet's header was taken from the run's bank later. In one, a full
-  link queue was forced ahead of the walk, and three were not traced. This
-  still falls short of the interface contract's rate for a released chain.
-* Bubbles inside released packets. Releases run five to eight packets ahead of
-  the walk, while the header refill keeps headers only out of the banks of the
-  writers' last four moves, so a header can lie in the bank of a run that the
-  walk has not yet reached. E2's link read of that header goes ahead of the walk
-  on the bank's link port, and the walk loses a beat inside its packet. The
-  workload's released chain of 230 packets of 2 to 5 beats meets this three
-  times (268.1 Gb/s against 268.8), and 16 seeds of it met 39 such bubbles. A
-  trial in which E2's link read gives way to a walk that goes on in its bank,
-  and the next continuation reads it again, removed every one of them in the
-  testbench. Placed, it gave 93,383 cells and -25.1 ps of setup with ideal
-  clocks (run N31); it has not been routed or signed off.
+  but the traffic phase with seeds 1 to 32 (81 queues, 7,712 released chains)
+  has 12 chains with an idle cycle on ``tm``, and with seeds 1 to 12 at 160
+  queues (2,892 chains) 2. Each of the 12 at 81 queues is such a header
+  read, in a chain that kept no packet in hand, and in all 12 the header cell
+  lies just below the first data cell of the packet before it. The
+  workload's released chains of 2 to 5 beats, with seeds 1 to 16, lose no
+  beat. This still falls short of the interface contract's rate for a
+  released chain.
 * Timing. With the flow's constraints, synthesis finds the clock out of reach
   and relaxes every path to its worst, so its figures for single paths swing by
   some 70 ps between small changes of the RTL, and the placement moves single
