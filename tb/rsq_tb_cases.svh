@@ -1217,6 +1217,14 @@
     loop_on = 1'b1;
     tuple = fresh_tuple();
     void'(cls_packet(tuple, 1'b1, 5, 2));
+    wait_quiet();
+
+    // A cut packet stays open at its output until the next first beat closes
+    // it, and the packet counters count it from its first beat.
+    reg_expect(REG_AE_PACKETS, '1, count_ae, "AE_PACKETS with a cut packet open on ae_tx");
+    void'(cls_packet(tuple, 1'b0, 4, 1));
+    wait_quiet();
+    reg_expect(REG_SW_PACKETS, '1, count_sw, "SW_PACKETS with a cut packet open on sw_tx");
     void'(cls_packet(tuple, 1'b0, 3));
     wait_quiet(600);
     check_counters();

@@ -1347,6 +1347,10 @@
     last_activity = cycle;
     if (out_sop[port]) begin
       first_beats_out[port]++;
+      if (port == AE)
+        count_ae++;
+      else
+        count_sw++;
       if (tx_open[port])
         fail($sformatf("%s started a packet before the last one ended", out_name(port)));
       if (tx_expect[port].size() == 0) begin
@@ -1371,10 +1375,6 @@
     tx_beat[port]++;
     if (out_eop[port] || tx_beat[port] == current.beats) begin
       tx_open[port] = 1'b0;
-      if (port == AE)
-        count_ae++;
-      else
-        count_sw++;
       tx_order[port].push_back(current.id);
       tx_done[current.id] = current;
       loop_back(port, current);
