@@ -24,7 +24,12 @@ set_register_policy keep
 set_keep_registers
 
 # Enables of register groups that the RTL leaves ungated get inferred gates.
-set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
+# The writers' beat counters keep their multiplexers: their enable comes late
+# from the stream FIFO's header, and a gate's clock pin, above its leaf tree,
+# sees the clock some 115 ps before the counter's launching registers, so
+# those two gates missed setup by 9 ps after the ECO (N35).
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
+    -except {u_egress.u_hold_buffer.g_writer*.u_writer.beats*}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
@@ -35,9 +40,11 @@ set_false_path -from [get_ports {core_rst_n ctl_rst_n}] -to [all_outputs]
 
 # High effort: the RTL misses the clock by about 9% at synthesis, where the
 # tool gives some 4% more after layout for five times its time (under five
-# minutes here).
-synthesize -effort high -stages $out/stages
+# minutes here). The operators are built as in the synthesis whose layout
+# closed (synth_like.txt, README.rst gives the reason).
+synthesize -effort high -like tools/synth_like.txt -stages $out/stages
 write_hints $out/hints
+report_choices > $out/choices.txt
 write_netlist $out/rsq_top.v
 
 # Reports

@@ -3,6 +3,7 @@
 # Names that the other makefiles may use:
 #   THREADS        threads for one run (pinned, 4)
 #   SYNTH_RUN      synthesis of the RTL, driven by the SYNTH_* variables below
+#   SYNTH_INPUTS   files that SYNTH_RUN reads besides the RTL and constraints
 #   SYNTH_REF      reference netlist of the RTL for the equivalence check
 #   SYNTH_LINT     lint of the RTL by the synthesis reader: $(SYNTH_LINT) FILES
 #   EQUIV_RUN      equivalence check: $(call EQUIV_RUN,netlist,folder,log)
@@ -25,6 +26,7 @@ THREADS ?= 4
 SYNTH_TOOL := gatesyn
 SYNTH_VERSION_CMD := $(SYNTH_TOOL) --version
 SYNTH_RUN = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+SYNTH_INPUTS := tools/synth.tcl tools/synth_like.txt
 SYNTH_REF = $(SYNTH_TOOL) ref
 LINT_CELLS := tools/lint_cells.sv
 SYNTH_LINT = $(SYNTH_TOOL) lint --rules chip --top $(TOP) --ours $(LINT_CELLS) $(addprefix --ours ,$(MACRO_MODELS))
