@@ -2,6 +2,7 @@
 # mean arrival, then the last setup and hold misses
 
 source flow/common.tcl
+source flow/droute.tcl
 set_thread_count $threads
 read_corner_libraries
 read_db $out/9_fill.odb
@@ -24,7 +25,7 @@ file delete $drc
 # The nets given lose their wires and are routed again, the rest keep theirs;
 # the design is then extracted afresh
 proc reroute {nets} {
-    global drc droute_iterations signal_layers top_signal_layer platform out
+    global drc platform out
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -32,8 +33,7 @@ proc reroute {nets} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $drc -droute_end_iter $droute_iterations \
-        -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer -verbose 1
+    detailed_route_until_clean $drc
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/10_eco.spef
     foreach corner {slow fast} {
@@ -269,6 +269,7 @@ if {[llength $far] && [llength $far] <= $listed} {
 # sign-off timing of the same layouts read up to 0.3 ps apart from the flow's
 # (runs R6 and Q1).
 set eco_setup_margin 5.0
+tool_hook eco_setup
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set setup_failing [sta::endpoint_violation_count max]
@@ -371,17 +372,7 @@ if {$repair_shift} {
 filler_placement $fill_masters
 connect_supplies
 
-# Each violation of the router's report starts with its type
-set violations 0
-if {[file exists $drc]} {
-    set handle [open $drc]
-    foreach line [split [read $handle] \n] {
-        if {[regexp {^violation type:} $line]} {
-            incr violations
-        }
-    }
-    close $handle
-}
+set violations [violation_count $drc]
 
 write_db $out/10_eco.odb
 write_def $out/10_eco.def

@@ -18,7 +18,7 @@ LAYOUT_TIMES = $(LAYOUT_OUT)/reports/stage_times.txt
 PICTURE = doc/layout.png
 FINAL_FILES = $(addprefix $(LAYOUT_OUT)/final.,odb def v spef gds)
 
-.PHONY: floorplan scan pdn place cts groute route fill eco final picture floorplan-picture check-floorplan clock-report layout-force
+.PHONY: floorplan scan pdn place cts groute route fill eco final picture floorplan-picture check-floorplan clock-report place-seed layout-force
 
 floorplan: $(LAYOUT_OUT)/2_floorplan.odb
 scan: $(LAYOUT_OUT)/3_scan.odb
@@ -67,7 +67,7 @@ $(LAYOUT_OUT)/4_pdn.sum: $(LAYOUT_COMMON) flow/pdn.tcl $(LAYOUT_OUT)/3_scan.odb 
 $(LAYOUT_OUT)/4_pdn.odb $(LAYOUT_OUT)/4_pdn.def &: $(LAYOUT_OUT)/4_pdn.sum
 	$(call layout_stage,4_pdn,pdn.tcl)
 
-$(LAYOUT_OUT)/5_place.sum: $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SDC) \
+$(LAYOUT_OUT)/5_place.sum: $(LAYOUT_COMMON) flow/place.tcl flow/place_seed.txt flow/scan_stitch.tcl $(LAYOUT_SDC) \
 		$(wildcard constraints/*.sdc) $(LAYOUT_OUT)/4_pdn.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/5_place.odb $(LAYOUT_OUT)/5_place.def &: $(LAYOUT_OUT)/5_place.sum
@@ -85,7 +85,7 @@ $(LAYOUT_OUT)/7_groute.odb: $(LAYOUT_OUT)/7_groute.sum
 	$(call layout_stage,7_groute,groute.tcl)
 
 # Detailed routing runs on its own thread count
-$(LAYOUT_OUT)/8_route.sum: $(LAYOUT_COMMON) flow/route.tcl $(LAYOUT_OUT)/7_groute.odb layout-force
+$(LAYOUT_OUT)/8_route.sum: $(LAYOUT_COMMON) flow/route.tcl flow/droute.tcl $(LAYOUT_OUT)/7_groute.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/8_route.odb $(LAYOUT_OUT)/8_route.def $(LAYOUT_OUT)/8_route.spef &: $(LAYOUT_OUT)/8_route.sum
 	$(call layout_stage,8_route,route.tcl,$(ROUTE_THREADS))
@@ -95,7 +95,7 @@ $(LAYOUT_OUT)/9_fill.sum: $(LAYOUT_COMMON) flow/fill.tcl $(LAYOUT_OUT)/8_route.o
 $(LAYOUT_OUT)/9_fill.odb $(LAYOUT_OUT)/9_fill.def &: $(LAYOUT_OUT)/9_fill.sum
 	$(call layout_stage,9_fill,fill.tcl)
 
-$(LAYOUT_OUT)/10_eco.sum: $(LAYOUT_COMMON) flow/eco.tcl signoff/pending $(wildcard $(LAYOUT_HOOKS)/eco.tcl) $(wildcard constraints/*.sdc) \
+$(LAYOUT_OUT)/10_eco.sum: $(LAYOUT_COMMON) flow/eco.tcl flow/droute.tcl signoff/pending $(wildcard $(LAYOUT_HOOKS)/eco*.tcl) $(wildcard constraints/*.sdc) \
 		$(LAYOUT_OUT)/9_fill.odb layout-force
 	$(layout_sum)
 $(LAYOUT_OUT)/10_eco.odb $(LAYOUT_OUT)/10_eco.def $(LAYOUT_OUT)/10_eco.spef &: $(LAYOUT_OUT)/10_eco.sum
@@ -155,5 +155,12 @@ $(FLOORPLAN_PICTURE): scripts/floorplan_picture.py $(LAYOUT_OUT)/final.def
 check-floorplan: $(LAYOUT_OUT)/2_floorplan.def $(LAYOUT_OUT)/5_place.def
 	python3 scripts/check_floorplan.py --settings flow/common.tcl \
 		--floorplan $(LAYOUT_OUT)/2_floorplan.def --placed $(LAYOUT_OUT)/5_place.def
+
+# The registers' and clock gates' places that the placement starts from,
+# taken from a placed layout: make place-seed SEED_DB=FOLDER/5_place.odb
+# SEED_NAME='the placed layout of run NAME (COMMIT)'
+place-seed:
+	@test -n "$(SEED_DB)" -a -n "$(SEED_NAME)" || { echo "place-seed needs SEED_DB and SEED_NAME"; exit 1; }
+	SEED_DB=$(SEED_DB) SEED_OUT=flow/place_seed.txt SEED_NAME='$(SEED_NAME)' $(PNR) flow/place_seed.tcl
 
 layout-force:

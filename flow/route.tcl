@@ -2,6 +2,7 @@
 # gcell edges over the reserve
 
 source flow/common.tcl
+source flow/droute.tcl
 set_thread_count $threads
 
 # Global routing leaves 2 to 18 edges over the reserve on M2 and M3 where the
@@ -38,20 +39,7 @@ if {![grt::have_routes]} {
 # Every fifth iteration leaves its violations in 8_route_drc-N.rpt, to follow
 # convergence while the router runs
 set drc [stage_log 8_route_drc.rpt]
-detailed_route -output_drc $drc -drc_report_iter_step 5 -droute_end_iter $droute_iterations \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer -verbose 1
-
-# Each violation of the router's report starts with its type
-set violations 0
-if {[file exists $drc]} {
-    set handle [open $drc]
-    foreach line [split [read $handle] \n] {
-        if {[regexp {^violation type:} $line]} {
-            incr violations
-        }
-    }
-    close $handle
-}
+set violations [detailed_route_until_clean $drc -drc_report_iter_step 5]
 set antennas [check_antennas -report_file [stage_log 8_route_antennas.rpt]]
 
 check_port_buffers

@@ -14,7 +14,7 @@ SYNTH_PARAMS ?=
 SYNTH_SETTINGS = $(TOP) $(SYNTH_PARAMS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MIN_BITS) \
     $(notdir $(LIBS_SLOW)) $(SYNTH_RUN) $(shell $(SYNTH_VERSION_CMD) 2>/dev/null)
 
-$(eval $(call stamp_rule,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl flow/synth.mk,$(SYNTH_SETTINGS)))
+$(eval $(call stamp_rule,synth,$(RTL) $(CONSTRAINTS) $(SYNTH_INPUTS) flow/synth.mk,$(SYNTH_SETTINGS)))
 
 $(SYNTH_NETLIST) $(SYNTH_FLOW_SDC) &: $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR)
