@@ -24,12 +24,7 @@ set_register_policy keep
 set_keep_registers
 
 # Enables of register groups that the RTL leaves ungated get inferred gates.
-# The writers' beat counters keep their multiplexers: their enable comes late
-# from the stream FIFO's header, and a gate's clock pin, above its leaf tree,
-# sees the clock some 115 ps before the counter's launching registers, so
-# those two gates missed setup by 9 ps after the ECO (N35).
-set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
-    -except {u_egress.u_hold_buffer.g_writer*.u_writer.beats*}
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
