@@ -156,7 +156,7 @@ check-floorplan: $(LAYOUT_OUT)/2_floorplan.def $(LAYOUT_OUT)/5_place.def
 	python3 scripts/check_floorplan.py --settings flow/common.tcl \
 		--floorplan $(LAYOUT_OUT)/2_floorplan.def --placed $(LAYOUT_OUT)/5_place.def
 
-# The registers' and clock gates' places that the placement starts from,
+# The registers' and the RTL's clock gates' places that the placement starts from,
 # taken from a placed layout: make place-seed SEED_DB=FOLDER/5_place.odb
 # SEED_NAME='the placed layout of run NAME (COMMIT)'
 place-seed:

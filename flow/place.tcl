@@ -26,12 +26,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_placement_padding -instances [get_cells $west_cells] -left 1 -right 1
 
 # First placement, only to give the scan chains their order. The registers
-# and clock gates start where the layout of N30 placed them (place_seed.txt,
-# written by flow/place_seed.tcl): from scratch,
-# two netlists of nearly the same RTL spread the hold-queue table and the
-# bank logic over the spine and missed setup by 60 to 150 ps after routing,
-# where N30 closed. New registers, and the rest of the cells, are placed
-# among them.
+# start where the layout of N30 placed them (place_seed.txt, written by
+# flow/place_seed.tcl): from scratch, two netlists of nearly the same RTL
+# spread the hold-queue table and the bank logic over the spine and missed
+# setup by 60 to 150 ps after routing, where N30 closed. New registers, the
+# inferred clock gates and the rest of the cells are placed among them.
 set seeded 0
 set handle [open flow/place_seed.txt]
 foreach line [split [read $handle] \n] {
@@ -48,7 +47,7 @@ foreach line [split [read $handle] \n] {
     }
 }
 close $handle
-puts "registers and clock gates seeded: $seeded"
+puts "registers seeded: $seeded"
 global_placement -incremental -density $place_density
 source flow/scan_stitch.tcl
 
