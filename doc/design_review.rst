@@ -639,7 +639,8 @@ requirements, the interface contract, the specification and the integration
 notes found the cases J1 to J3. Each has a case in the ``mbist`` or
 ``registers-traffic`` run that failed on fcdda85 and passes now (testbench
 notes, Runs), and ``make bench-queues-160`` repeats J2 and J3 at 160 queues.
-J4 came with the mends of J2 and of the released chains, and is open.
+J4 came with the mends of J2 and of the released chains; its case is the
+workload's stream figure, which failed on 070910d and passes now.
 
 .. list-table::
    :header-rows: 1
@@ -687,8 +688,8 @@ J4 came with the mends of J2 and of the released chains, and is open.
        chains put those headers there, and the refill keeps headers only out of
        the banks of the writers' last four moves.
      - medium
-     - None in the tree. A trial in which E2's link read gives way to the walk
-       and is read again by the next continuation removed every such bubble in
-       16 seeds of the workload and placed at -25.1 ps (run N31), but has not
-       been routed or signed off.
+     - E2's link read gives way to a walk that needs the same bank's link
+       port, unless a give-up of the same queue follows in E1, and the next
+       continuation reads the link again. 268.9 Gb/s, and no beat lost
+       inside a packet in 16 seeds of the workload.
      - ``workload`` (``stream_gbps``, judged by sign-off's goal)

@@ -728,11 +728,13 @@ whole block.
   spare. The writers, the early header read and E1's link read add paths out
   of the link macros into the banks' port control and the writers' take, and
   the second writer and the scanner's flags add searches. After the restructuring
-  described above, the current RTL misses setup by 54 ps after placement and by
-  182 ps after routing, where the routed clock tree, some 400 ps deep, costs a
-  path out of a macro 50 to 60 ps against the ideal clocks of placement, and
-  the ``tm_ready`` paths into the merge take hold delay for registers clocked
-  up to 80 ps apart. The runs are recorded in Placed timing of the egress RTL.
+  described above, the current RTL meets setup after placement and misses it
+  by 8.7 ps after routing and the ECO (12.3 ps in the memory test mode). The
+  worst ends are the two clock gates that synthesis infers for writer 1's beat
+  counter: their enable comes late through the writer's decision, and their
+  clock pin sees the clock about 115 ps before the registers that launch it.
+  Without those gates the layout did not route. The runs are recorded in
+  Placed timing of the egress RTL and in the run records (N32 to N38).
 * Size. Synthesis with the flow's script gives these counts:
 
   ===========  =======

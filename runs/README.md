@@ -155,6 +155,15 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | Q14 | df0cba1 (a release waiting in each hold queue) | `signoff run --only design,bench,coverage,mutants` | coverage 99.36% / 98.79%; mutants 27 of 30, 18 of 20; survivors 12, 13, 26, 105, 110 | | | | | | | |
 | S17 | 070910d, clean clone (layout at 488c454, ECO at 6b932f4) | whole sign-off, `make signoff RECORD=1 SIGNOFF_JOBS=8`, 211 min beside C32 and Q13 | SIGNOFF FAIL: 27 passed, failed: goals (`bench_stream_gbps` 268.1 against 268.8); own checks 8 of 8; setup +9.6, hold +3.1, clock slew 31.7 ps at TT | | 0 | +3.1 ps | 1 (listed) | 0 (drc passed) | 89,989 (size check), 119,261 placed | 70.36% |
 | C33 | 5280ea8 (the tree of d84e529 but for documents) | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 81.5 min; routed -41.6 / -41.6 before the ECO (listed), hold met | | | | 1 (listed) | 0 | | |
+| E8 | 61e8f83 (6fb97a2: E2's link read gives way to the walk) | `make bench bench-split bench-power-up bench-queues-160 lint`, four-state check of the RTL | 12 of 12, `stream_gbps` 268.9; split passes; power-up 0 of 96 failed; 160 queues passes; lint passes; four-state check passes | | | | | | | |
+| Q15 | 61e8f83 | `signoff run --only design,bench,coverage,mutants` | bench 16 of 16, `bench_stream_gbps` 268.9; coverage 99.37% / 98.80%; mutants 27 of 30, 18 of 20; survivors 12, 13, 26, 105, 110 | | | | | | | |
+| N32 | 61e8f83, clean clone | `make eco` | placed -25.1 / -25.3; detailed routing not started | | | | 264, spine east of bank 1 | | 93,383 (synthesis, effort-2 build) | 70.92% |
+| N32c | N32 with the overflow gate raised (not kept) | route and ECO | 0 DRC in one call; routed -61.2 / -61.2 at 317 ends, left by the ECO as beyond its reach; -51.9 with the reach widened (not kept) | -5.92 | 317 | +3.5 ps | 264 | 0 | 123,921 | 70.92% |
+| N33 | N32 with synthesis at maximum effort (not kept) | synthesis | the effort-2 build stood again (93,383 cells) | | | | | | | |
+| N34 | 5b22e8a + synthesis `-like` the choices of 073b91f | `make eco` | placed -6.2 / -11.9; -66.1 after the tree; ECO: first router call left 53 violations, extraction refused the shorts; with a second call -156.6 at 401 ends (stream 0's write data to bank 4) | -11.05 | 401 | | 1 | 0 | 90,399 (synthesis) | 70.59% |
+| N35 | N34 + registers seeded from N30's placement | `make eco`, ECO again with the area price of 83e464b (N35h) | placed 0.0 / 0.0; -41.2 after the tree; routed -11.8 at 12 ends; after the ECO -8.7 / -12.3 (writer 1's beat counter gates, `clockgate$_3` and `$_4`) | -0.02 | 6 / 11 | +3.2 ps | 1 | 0 | 90,399 (synthesis) | 70.33% at global route |
+| N36 | N35 with the inferred clock gates seeded too (not kept) | `make eco` | placed 0.0 / 0.0; -21.7 after the tree; routed -41.5 at 24 ends; -17.9 / -22.4 after the ECO | | 15 / 34 | +3.3 ps | | 0 | | |
+| N37 | 52be388: N36 with the writers' beat counters ungated (not kept) | `make eco` | placed 0.0 / 0.0; -0.6 after the tree, -3.5 at global route; detailed routing stalled at 110, 81 and 81 violations (M6 over bank 6's SRAMs) in three calls | | | | 2 | 81 | 90,098 (synthesis) | 70.35% at global route |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -2205,3 +2214,57 @@ mean as in S16. The own checks read 63.64% at the floorplan with the taps,
 63.21% without, and 70.36% after the ECO, all listed. Mutants 91, 101 and 109
 of S17's draw are now caught (Q13, Q14); 105 and 110 remain.
 
+
+## E8, Q15 and N32 to N37: the layout of E2's yielding link read
+
+The mend of J4 (6fb97a2) lets E2's link read give way to a walk that goes on
+in the same bank, and has the next continuation read the link again. On
+61e8f83 the twelve bench runs, the forced split, 96 power-up runs, the
+160-queue build, lint and the four-state check passed (E8), with
+`stream_gbps` at 268.9 Gb/s. Sign-off's design, bench, coverage and mutants
+checks passed too (Q15): coverage 99.37% and 98.80%, mutants 27 of 30 and 18
+of 20 with the survivors of Q14.
+
+The layout of that RTL did not close. Synthesis builds at effort 3 and 2 and
+keeps the better by its estimate; for 073b91f effort 3 stood, for 61e8f83
+effort 2 on a lead of 0.9%, with 93,383 cells against 90,302. Its placement
+wired 9% longer (1.76 against 1.61 million um of HPWL), spread
+the hold-queue table east over the spine and moved the bank logic west, and
+global routing left 264 edges over the reserve (N32). Routed anyway, it
+needed no second router call but stood at -61.2 ps at 317 ends, out of the
+ECO's reach (N32c). Maximum effort kept the same build (N33).
+
+`synthesize -like` with the choices of 073b91f's synthesis had effort 3 stand
+again (N34: 90,399 cells, 72 of 83 operators as the file gives). That
+netlist placed from scratch spread the table over the whole die: -66.1 ps
+after the tree and -156.6 ps once routed, on stream 0's write data to bank 4
+across the die. Its ECO also showed that the router can end a call with
+violations left (53, which extraction refused as shorts) and close them in a
+second call.
+
+Starting the registers where N30 placed them (N35) gave a placement with no
+miss, -11.8 ps at 12 ends once routed and -9.0 ps after the ECO; the ECO's
+repair stopped on its area price (RSZ-9933), and with a lower price (N35h)
+the misses were
+
+```
+func   -8.7 clockgate$_3, clockgate$_4 (writer 1's beat counter), -3.5 bank 2 ahead_fill[1],
+       -1.1 writer 0 intruded, -0.8 bank 2 ahead_read[1]
+mbist  -12.3 and -12.2 the same gates, -6.0, -3.7, -3.4, -0.8 bank 2's next-expected macro
+```
+
+The gates' clock pin sees the clock about 115 ps before the launching
+registers, and the enable comes late through the writer's decision. Seeding
+the inferred clock gates as well (N36) made it worse, -17.9 ps after the ECO.
+Leaving the beat counters ungated in synthesis (N37) met timing at the tree
+and at global route (-0.6 and -3.5 ps before repair), but the detailed router
+stalled at 81 to 110 violations on M6 over bank 6's SRAMs in three calls.
+So the tree keeps the gates, and the flow is that of N35 (a75e22f).
+
+| | N30 (073b91f) | N32 (61e8f83) | N35h (a75e22f) |
+|---|---|---|---|
+| synthesized cells | 90,302 | 93,383 | 90,399 |
+| placed setup, func / mbist | +1.6 / -3.4 | -25.1 / -25.3 | 0.0 / 0.0 |
+| global route, edges over the reserve | 1 | 264 | 1 |
+| routed setup before the ECO | -40.4 | -61.2 | -11.8 |
+| setup after the ECO, func / mbist | +0.6 / +3.5 | not repaired | -8.7 / -12.3 |
