@@ -264,6 +264,53 @@ if {[llength $far] && [llength $far] <= $listed} {
     error "clock pins off the mean, to be mended at the tree stage:\n[join $far \n]"
 }
 
+# Clock gates whose enable misses setup take the SLVT twin of their cell,
+# which setup repair may not choose. A gate's clock pin sees the clock about
+# 115 ps before the registers that launch its enable, and on the layout of
+# N38 the two gates of writer 1's beat counter were left 8.7 ps short by the
+# repair. The SLVT gate asks some 20 ps less setup of its enable (37 against
+# 59 ps at the slow corner), on the same footprint and pins, so no wire moves.
+proc speed_up_gates {} {
+    set swapped {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^ICGx1_ASAP7_75t_(R|L)$} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set name [$inst getName]
+        if {[get_property [get_pins $name/ENA] slack_max] < 0} {
+            replace_cell $name ICGx1_ASAP7_75t_SL
+            lappend swapped $name
+        }
+    }
+    return $swapped
+}
+
+set gates [speed_up_gates]
+lappend notes "clock gates made SLVT for their enable's setup: [llength $gates] [join $gates {, }]"
+
+# The registers at both ends of a path that the repair leaves short of setup
+# take their SLVT twin, also on the same footprint: on N39 three ends of
+# bank 2 and writer 0 stayed 0.2 to 3.0 ps short, on paths launched by LVT
+# registers of the stream FIFO. Hold is repaired after this.
+proc speed_up_registers {} {
+    set swapped {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+        foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+            set cell [get_cells -of_objects $pin]
+            if {$cell eq ""} {
+                continue
+            }
+            set name [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            if {[regexp {^((SDF|DFF)\w+_ASAP7_75t_)(L|R)$} $master -> stem] && $name ni $swapped} {
+                replace_cell $name ${stem}SL
+                lappend swapped $name
+            }
+        }
+    }
+    return $swapped
+}
+
 # The ECO's setup repair is the last, so it aims a little above zero: with no
 # margin it left -0.2 ps at one endpoint on one layout (run Q3), where the
 # sign-off timing of the same layouts read up to 0.3 ps apart from the flow's
@@ -305,6 +352,8 @@ if {$repair_setup || $repair_hold} {
 # short after the repair above (run N25), so its misses are mended the same
 # way.
 read_sdc $mode_sdc(mbist)
+set gates [speed_up_gates]
+lappend notes "clock gates made SLVT in the memory test mode: [llength $gates] [join $gates {, }]"
 set mbist_setup [worst_slack -max]
 set mbist_failing [sta::endpoint_violation_count max]
 lappend notes [format "mbist mode: setup %.1f ps at %d endpoints" $mbist_setup $mbist_failing]
@@ -317,6 +366,28 @@ if {$repair_mbist} {
     lappend notes [format "mbist mode after repair: setup %.1f ps at %d endpoints" \
         [worst_slack -max] [sta::endpoint_violation_count max]]
     set changed 1
+}
+
+# The last setup misses of both at-speed modes, then hold in both
+set registers [speed_up_registers]
+read_sdc $mode_sdc(func)
+set registers [concat $registers [speed_up_registers]]
+lappend notes "registers made SLVT at the ends of setup misses: [llength $registers] [join $registers {, }]"
+lappend notes [format "after them: setup %.1f ps at %d endpoints, hold %.1f ps at %d endpoints" \
+    [worst_slack -max] [sta::endpoint_violation_count max] [worst_slack -min] [sta::endpoint_violation_count min]]
+foreach mode {func mbist} {
+    if {$mode eq "mbist"} {
+        read_sdc $mode_sdc(mbist)
+    }
+    if {[worst_slack -min] < $eco_hold_floor && [sta::endpoint_violation_count min] <= $eco_endpoints} {
+        set before [cell_states]
+        global_route -start_incremental
+        mend_hold
+        lappend notes "rerouted [legalize_and_reroute $before] nets"
+        set changed 1
+    }
+    lappend notes [format "$mode mode at the end: setup %.1f ps at %d endpoints, hold %.1f ps at %d endpoints" \
+        [worst_slack -max] [sta::endpoint_violation_count max] [worst_slack -min] [sta::endpoint_violation_count min]]
 }
 
 # Scan shift. The at-speed constraints hold scan_mode low, which leaves the
