@@ -164,6 +164,9 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | N35 | N34 + registers seeded from N30's placement | `make eco`, ECO again with the area price of 83e464b (N35h) | placed 0.0 / 0.0; -41.2 after the tree; routed -11.8 at 12 ends; after the ECO -8.7 / -12.3 (writer 1's beat counter gates, `clockgate$_3` and `$_4`) | -0.02 | 6 / 11 | +3.2 ps | 1 | 0 | 90,399 (synthesis) | 70.33% at global route |
 | N36 | N35 with the inferred clock gates seeded too (not kept) | `make eco` | placed 0.0 / 0.0; -21.7 after the tree; routed -41.5 at 24 ends; -17.9 / -22.4 after the ECO | | 15 / 34 | +3.3 ps | | 0 | | |
 | N37 | 52be388: N36 with the writers' beat counters ungated (not kept) | `make eco` | placed 0.0 / 0.0; -0.6 after the tree, -3.5 at global route; detailed routing stalled at 110, 81 and 81 violations (M6 over bank 6's SRAMs) in three calls | | | | 2 | 81 | 90,098 (synthesis) | 70.35% at global route |
+| N38 | a75e22f, clean clone | `make eco`, then `make route`, `check-floorplan` and `check-utilization` | the same layout as N35 (5_place.def md5 4102cb45...); routed -31.6 / -37.4 at 13 and 17 ends, hold -0.8 (mbist) and -6.7 (shift) at the fast corner; after the ECO -8.7 / -12.3, hold -0.8 in mbist | -0.02 | 6 / 11 | +3.3 ps (mbist -0.8) | 1 | 0 | 90,399 (synthesis), 118,555 after the ECO | 63.21% / 63.63% at the floorplan, 70.33% after the ECO |
+| N39 | N38's routed layout, ECO of 5f6c754 | `make eco` | 2 clock gates and 7 registers made SLVT; after the ECO 0.0 / 0.0 (func +1.0, mbist +0.2 by the ECO's own count), hold +3.2 in every mode | 0.0 | 0 | +3.2 ps | 1 | 0 | 118,559 after the ECO | 70.33% |
+| C34 | a75e22f | CI rehearsal, clean clone, empty HOME | stopped after its function step: the route step would have failed on two hold rows that the open items did not list yet | | | | | | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
@@ -2268,3 +2271,34 @@ So the tree keeps the gates, and the flow is that of N35 (a75e22f).
 | global route, edges over the reserve | 1 | 264 | 1 |
 | routed setup before the ECO | -40.4 | -61.2 | -11.8 |
 | setup after the ECO, func / mbist | +0.6 / +3.5 | not repaired | -8.7 / -12.3 |
+
+N38 laid out a75e22f in a clean clone and gave N35's layout again (the same
+placed DEF). Two of its route-stage misses, hold at the fast corner in the
+memory test mode (-0.8 ps) and in scan shift (-6.7 ps), were not yet listed,
+so the CI rehearsal C34 on that commit would have failed its route step; it
+was stopped, and C35 ran on 1004ce8, which lists them.
+
+Setup repair may not choose clock gates, and it prices area against period.
+The ECO of 5f6c754 (N39, on N38's routed layout) gives a clock gate whose
+enable misses setup the SLVT twin of its cell, whose enable setup is some 20
+ps shorter (37 against 59 ps at the slow corner) on the same footprint. After
+the repairs of both at-speed modes, the registers at both ends of each path
+still short take their SLVT twins, and hold is repaired in func and in the
+memory test mode.
+
+```
+clock gates made SLVT for their enable's setup: 2 clockgate$_3, clockgate$_4
+after repair: setup -0.5 ps at 1 endpoints, hold 3.3 ps at 0 endpoints
+mbist mode after repair: setup -3.0 ps at 6 endpoints
+registers made SLVT at the ends of setup misses: 7 ...
+after them: setup 1.0 ps at 0 endpoints, hold -3.3 ps at 3 endpoints
+func mode at the end: setup 1.0 ps at 0 endpoints, hold 3.2 ps at 0 endpoints
+mbist mode at the end: setup 0.2 ps at 0 endpoints, hold 3.2 ps at 0 endpoints
+```
+
+| | N38 | N39 |
+|---|---|---|
+| setup after the ECO, func / mbist | -8.7 / -12.3 | +1.0 / +0.2 |
+| hold after the ECO, worst mode | -0.8 (mbist) | +3.2 |
+| cells after the ECO, SLVT cells changed | 118,555 | 118,559, 9 |
+| router DRC | 0 | 0 |
