@@ -168,6 +168,7 @@ in `backend.md`, the RTL timing work in `placed_timing.md`.
 | N39 | N38's routed layout, ECO of 5f6c754 | `make eco` | 2 clock gates and 7 registers made SLVT; after the ECO 0.0 / 0.0 (func +1.0, mbist +0.2 by the ECO's own count), hold +3.2 in every mode | 0.0 | 0 | +3.2 ps | 1 | 0 | 118,559 after the ECO | 70.33% |
 | C34 | a75e22f | CI rehearsal, clean clone, empty HOME | stopped after its function step: the route step would have failed on two hold rows that the open items did not list yet | | | | | | | |
 | C35 | 1004ce8 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 63.8 min; placed 0.0 / 0.0; routed -31.6 / -37.4, hold -0.8 (mbist) and -6.7 (shift), all listed | | | | 1 (listed) | 0 | | |
+| C36 | de85466 | CI rehearsal, clean clone, empty HOME, beside S18 | 9 of 9 steps, 54.9 min | | | | 1 (listed) | 0 | | |
 | C1 | 501b1de | CI rehearsal, clean clone, empty HOME | 7 of 8 steps | | | | | | | |
 | C3 | dcc1804 | CI rehearsal, clean clone, empty HOME | 9 of 9 steps, 53.9 min | | | | | | | |
 | P3 | 3e0d3da | placement with setup repair, flow of 5ef7465 | -68.1 / -72.5 | -11.2 | 469 | n/a | n/a | n/a | 84,025 (synthesis) | |
