@@ -2304,3 +2304,22 @@ mbist mode at the end: setup 0.2 ps at 0 endpoints, hold 3.2 ps at 0 endpoints
 | hold after the ECO, worst mode | -0.8 (mbist) | +3.2 |
 | cells after the ECO, SLVT cells changed | 118,555 | 118,559, 9 |
 | router DRC | 0 | 0 |
+
+## S18: the whole sign-off of e896c6a
+
+`make signoff RECORD=1 SIGNOFF_JOBS=8` ran in N39's clone, pulled to e896c6a
+(which differs from 5f6c754 only in documents and the open items), from
+16:00 on 2026-12-25, beside the CI rehearsals C35 and C36. The ECO ran again,
+since it reads the open items, and gave the same layout (final DEF md5
+8839c32c...). By 18:15 these checks had passed, with their times in seconds:
+
+```
+PASS  lock, size, structure 7/7, design 14/14, bench 16/16, coverage, crossings 8/8, grid 7/7
+PASS  equiv 6/6, rtl, power, placement, lvs 7/7, gatesim 24/24, macros 15/15, ir, parasitics
+PASS  electrical 19/19, slack 66/66 (3296), corners 14/14, drc 3/3, mutants (27 of 30, 18 of 20)
+```
+
+Sign-off's timing read setup +7.5 ps (bank 1's data SRAM write enable from
+stream FIFO 1, slow corner) and hold +0.5 ps (scan_en to the tagger's state
+in scan shift, fast corner). The timing audits of the three modes were still
+running.
